@@ -1,0 +1,312 @@
+Interface
+=========
+
+This document fixes what is seen at the ports, in the data words and at the
+registers of bergamot-tdc. The RTL and the C++ reference model both follow it
+bit for bit, and the testbench compares against it. Derivations of the
+numbers used here are in the specification.
+
+Time base
+---------
+
+The tdc clock runs at 120 MHz, three times the 40 MHz machine clock, so one
+tdc cycle is T = 25/3 ns. The coarse count C is a 32-bit counter in the tdc
+domain that advances once per cycle. Sample k is the line state captured at
+the rising tdc edge at which C = k, and every raw word carries the low 11 bits
+of the sample index at which its edge was first seen.
+
+Fine and corrected times use the unit u = T/2048 (about 4.07 ps). A time in
+u is written as a 22-bit modular value ``(coarse << 11) - fine``, so coarse
+and fine arithmetic wrap together every 2^11 cycles (17.07 us).
+
+Delay line and sample vector
+----------------------------
+
+Each line has 192 taps, one CCU2C per tap, and tap ``i`` is the sum output
+sampled for that CCU2C. Tap 0 is nearest the input. In sample k, bit ``i``
+holds the input level at the time ``t_k + skew_i - D_i``, where ``D_i`` is
+the delay from the line input to tap ``i`` for the edge direction in question
+and ``skew_i`` is the sampling-clock arrival offset of that tap. A low tap
+index therefore holds a more recent input level.
+
+Encoder
+-------
+
+The encoder takes the 192-bit vector ``s`` after the second flop rank and
+produces at most one new rising and one new falling edge per sample.
+
+1. Bubble filter. ``f[i] = MAJ(s[i-1], s[i], s[i+1])`` for i = 0 to 191, with
+   ``s[-1] = s[0]`` and ``s[192] = s[191]``.
+2. Transitions. For c = 1 to 191, a rising transition lies at c when
+   ``f[c-1] = 1`` and ``f[c] = 0`` (the newer level is high), and a falling
+   transition when ``f[c-1] = 0`` and ``f[c] = 1``.
+3. Codes. The rising code is the lowest c holding a rising transition, and
+   the falling code the lowest c holding a falling transition. The code is the
+   number of taps the edge has travelled, so a larger code is an earlier edge.
+4. Old-edge rule. Let ``p`` be the code of the new rising edge reported for
+   the previous sample, if there was one. A rising transition at code c is old
+   when ``c >= p + 96``. An old edge is not reported as new, and instead gives
+   a period sample ``c - p`` for that polarity. The falling side is treated in
+   the same way. The threshold of 96 taps lies between the largest distance by
+   which a genuinely new edge can exceed the previous one (negative, because
+   same-polarity edges are at least 13 ns apart and the line is shorter) and
+   the smallest period in taps (about 140).
+
+The encoder output per sample is ``{rise_new, rise_code, fall_new,
+fall_code, rise_period_valid, fall_period_valid, rise_period, fall_period}``
+with 8-bit codes. Its latency is fixed and equal in the RTL and the model's
+cycle-level view.
+
+Edge pairing
+------------
+
+Each channel keeps ``open``, ``lead_k`` (sample index) and ``lead_code``.
+When one sample reports a new rising and a new falling edge, they are taken
+in time order: the edge with the larger code first.
+
+* Rising edge. If a hit is open, it is emitted first with trailing code 0xFF
+  and ToT coarse ``min(k - lead_k, 3)``. Then ``open = 1``, ``lead_k = k``,
+  ``lead_code = code``.
+* Falling edge. If a hit is open, the raw hit
+  ``{lead_k[10:0], lead_code, code, k - lead_k}`` is emitted and ``open = 0``.
+  A falling edge with no open hit is ignored.
+* Timeout. If a hit is still open at sample ``lead_k + 4``, it is emitted
+  with trailing code 0xFF and ToT coarse 3, and ``open = 0``.
+
+Within one sample, a timeout is emitted before the edges of that sample.
+
+Raw word
+--------
+
+A raw word is 29 bits, written to the latency buffer with 7 SECDED bits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Hit
+     - Marker
+   * - 28:18
+     - leading sample index, low 11 bits
+     - sample index, low 11 bits
+   * - 17:10
+     - leading code, 1 to 191
+     - marker type, 0xC0 to 0xFF
+   * - 9:2
+     - trailing code, 1 to 191, or 0xFF for no trailing edge
+     - payload 9:2
+   * - 1:0
+     - ToT coarse, trailing sample minus leading sample
+     - payload 1:0
+
+.. list-table:: Markers
+   :header-rows: 1
+
+   * - Type
+     - Name
+     - Sample index
+     - Payload
+   * - 0xF0
+     - injection
+     - sample at which the pulser toggle is seen
+     - defined under Pulser injection
+   * - 0xF1
+     - overflow
+     - sample at which the marker is written
+     - words lost since the last written word, saturating at 1023
+   * - 0xF2
+     - period
+     - sample of the old edge
+     - 9:2 period sample ``c - p``, 1 polarity (1 = falling), 0 zero
+
+The latency-buffer word is ``{ecc[6:0], raw[28:0]}``. The code is an extended
+Hamming (36,29) code: check bits ``ecc[5:0]`` sit at the power-of-two
+positions of a Hamming code over the 29 data bits in ascending order, and
+``ecc[6]`` is the parity of all 35 other bits. The same construction, with
+its own length, is used for every RAM, so one generator serves the RTL and
+the model.
+
+Trigger
+-------
+
+The trigger input is sampled in the tdc domain through two flops, and its
+rising edge gives the trigger stamp ``{epoch[7:0], C[31:0]}`` of the sample in
+which it is first seen high. Triggers closer than 4 cycles to the previous one
+are merged into it. Triggers are numbered from 0 after the evt reset in the
+order they reach the event builder.
+
+Trigger matching
+----------------
+
+The window of a trigger with stamp ``C_t`` starts at ``ws = C_t - L`` cycles
+and is ``W`` cycles long. A raw hit with leading sample index ``k`` is copied
+for the trigger when ``d = (k - ws) mod 2^11``, read as a signed 11-bit
+number, satisfies ``-E_early <= d < W + E_late``. Copied hits keep buffer
+order and carry the channel's active table bank at the moment the matcher
+starts on the trigger. A channel is flagged in a window when an overflow
+marker reports lost words whose span overlaps the widened window, or when an
+injection span overlaps it (spans as defined under Pulser injection). A
+trigger is matched only after the write side of every latency buffer has
+passed ``ws + W + E_late + 16`` cycles.
+
+.. list-table:: Matching registers
+   :header-rows: 1
+
+   * - Name
+     - Width
+     - Default
+     - Meaning
+   * - L
+     - 11
+     - 600
+     - window offset before the trigger, cycles (at most 768)
+   * - W
+     - 9
+     - 12
+     - window width, cycles
+   * - E_early
+     - 4
+     - 3
+     - widening before the window, cycles
+   * - E_late
+     - 4
+     - 4
+     - widening after the window, cycles
+
+Lookup and walk correction
+--------------------------
+
+Each channel has a table RAM of 1024 x 18 bits, each word 12 data bits and 6
+SECDED bits. The word at address ``{bank, polarity, code}`` (1 + 1 + 8 bits,
+polarity 0 for leading) holds ``E(code)``, the time in u from the edge to
+the sample, for codes 1 to 191. Codes 192 to 255 of bank 0 hold the walk
+coefficients and other channel constants (see Registers). The entries cover
+up to two periods, which keeps the codes beyond the period valid after the
+line speeds up.
+
+For a copied hit with bank ``b``:
+
+.. code-block:: text
+
+   fine_lead  = (E(b, 0, lead_code)  * S) >> 15          S: period scale, Q1.15
+   fine_trail = (E(b, 1, trail_code) * S) >> 15
+   t_lead  = ((k << 11) - fine_lead) mod 2^22
+   t_trail = (((k + tot_coarse) << 11) - fine_trail) mod 2^22
+   tot     = t_trail - t_lead, as signed 22-bit, then clamped to [0, 16383]
+             (16383 when the trailing code is 0xFF)
+   walk    = A + ((B * tot) >>> 16) + ((Cq * ((tot * tot) >> 10)) >>> 22)
+   t_corr  = (t_lead - walk) mod 2^22
+   t_rel   = (t_corr - (ws << 11)) mod 2^22, as signed 22-bit
+
+A, B and Cq are signed 18-bit numbers, held in bank 0, polarity 0 of the
+table RAM, low 12 bits first.
+
+.. list-table:: Channel constants in the table RAM
+   :header-rows: 1
+
+   * - Address (bank, polarity, code)
+     - Data bits 11:0
+   * - 0, 0, 192
+     - A[11:0]
+   * - 0, 0, 193
+     - A[17:12] in bits 5:0
+   * - 0, 0, 194
+     - B[11:0]
+   * - 0, 0, 195
+     - B[17:12] in bits 5:0
+   * - 0, 0, 196
+     - Cq[11:0]
+   * - 0, 0, 197
+     - Cq[17:12] in bits 5:0
+   * - b, 0, 198
+     - bit 0 set when bank b holds a calibrated table
+
+The table word is ``{ecc[5:0], data[11:0]}`` with the same extended Hamming
+construction as the raw word. The hit is kept when
+``0 <= t_rel < W << 11``. ``S`` defaults to 0x8000 and is the ratio of the
+period in taps at calibration to the period now.
+
+Event format
+------------
+
+An event is a stream of 64-bit words, most significant byte first on the
+wire and in SDRAM.
+
+.. list-table:: Header word
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 63:60
+     - 0xA
+   * - 59:56
+     - flags: 59 window before the clock epoch or trigger retired at a clock
+       loss, 58 some channel flagged, 57 word count truncated, 56 zero
+   * - 55:48
+     - number of hit and status words
+   * - 47:40
+     - events dropped since the previous header, saturating at 255
+   * - 39:32
+     - clock epoch of the trigger
+   * - 31:0
+     - trigger stamp ``C_t``
+
+.. list-table:: Hit word
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 63:60
+     - 0x1
+   * - 59:54
+     - channel
+   * - 53
+     - table not calibrated
+   * - 52
+     - no trailing edge
+   * - 51:32
+     - ``t_rel``, the corrected leading time from the window start, in u
+   * - 31:16
+     - ``tot`` in u
+   * - 15:8
+     - leading code
+   * - 7:0
+     - trailing code
+
+.. list-table:: Status word, one per flagged channel, ahead of its hits
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 63:60
+     - 0x5
+   * - 59:54
+     - channel
+   * - 53
+     - latency-buffer overflow in the window
+   * - 52
+     - injection span overlaps the window
+   * - 51
+     - table not calibrated
+   * - 50:0
+     - zero
+
+.. list-table:: Trailer word
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 63:60
+     - 0xE
+   * - 59:44
+     - trigger number, low 16 bits
+   * - 43:32
+     - zero
+   * - 31:0
+     - CRC-32
+
+Channels appear in ascending order. The CRC is the Ethernet CRC-32
+(polynomial 0x04C11DB7, reflected, initial value and final XOR 0xFFFFFFFF)
+over the bytes of the header, hit and status words and bits 63:32 of the
+trailer, in wire order. At most 255 hit and status words are sent. Words
+beyond that are dropped and the truncation flag is set.

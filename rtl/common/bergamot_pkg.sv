@@ -1,0 +1,42 @@
+// Shared sizes and word layouts
+package bergamot_pkg;
+
+  localparam int NUM_CHANNELS   = 32;
+  localparam int CHANNEL_BITS   = 6;
+  localparam int TAPS           = 192;
+  localparam int CODE_BITS      = 8;
+  localparam int OLD_EDGE_TAPS  = 96;
+
+  // raw word in the latency buffer
+  localparam int COARSE_BITS    = 11;
+  localparam int RAW_BITS       = 29;
+  localparam int RAW_ECC_BITS   = 7;
+  localparam int LATENCY_DEPTH  = 512;
+
+  localparam logic [7:0] CODE_NO_TRAIL   = 8'hFF;
+  localparam logic [7:0] MARKER_INJECT   = 8'hF0;
+  localparam logic [7:0] MARKER_OVERFLOW = 8'hF1;
+  localparam logic [7:0] MARKER_PERIOD   = 8'hF2;
+  localparam logic [7:0] MARKER_FIRST    = 8'hC0;
+
+  // fine time unit is one tdc period / 2048
+  localparam int FINE_BITS      = 11;
+  localparam int TIME_BITS      = 22;
+  localparam int TABLE_BITS     = 12;
+  localparam int TABLE_ECC_BITS = 6;
+  localparam int TOT_MAX        = 16383;
+
+  // event words
+  localparam logic [3:0] TAG_HEADER  = 4'hA;
+  localparam logic [3:0] TAG_HIT     = 4'h1;
+  localparam logic [3:0] TAG_STATUS  = 4'h5;
+  localparam logic [3:0] TAG_TRAILER = 4'hE;
+
+  typedef struct packed {
+    logic [COARSE_BITS-1:0] sample;
+    logic [CODE_BITS-1:0]   lead_code;
+    logic [CODE_BITS-1:0]   trail_code;
+    logic [1:0]             tot_coarse;
+  } raw_hit_t;
+
+endpackage
