@@ -310,3 +310,151 @@ Channels appear in ascending order. The CRC is the Ethernet CRC-32
 over the bytes of the header, hit and status words and bits 63:32 of the
 trailer, in wire order. At most 255 hit and status words are sent. Words
 beyond that are dropped and the truncation flag is set.
+
+Registers
+---------
+
+The register map is in doc/registers.rst, and requests reach it through the
+register port of doc/link_protocol.rst. The following rules hold for every
+register.
+
+* Registers are 32 bits wide. Bits not listed read as zero, and writes to
+  them are ignored.
+* The operations of one request execute in order, and each ends, including
+  its crossing into another domain, before the next begins.
+* A write to a read-only register ends with status 2 and changes nothing. An
+  unused address ends with status 1 and reads as zero.
+* An access to a register whose domain is in reset ends at once with status
+  3, reads as zero, changes nothing and is counted in REFUSED.
+* A write to a configuration register changes the master copy when it is
+  replied to. The working copies in the using domain hold the new value
+  within 10 us of the reply. A trigger that the matcher starts after that
+  uses the new value, and a trigger already started keeps the old one.
+* A read of a status window returns the value held in the owning domain at
+  one cycle between the request and the reply. Counters saturate unless
+  doc/registers.rst says otherwise.
+* A write to a command register (TABLE_COMMAND, MDIO_COMMAND) while its BUSY
+  bit is set is ignored, so the host polls BUSY before it writes.
+
+Resets
+------
+
+A domain counts as in reset from the assertion of its reset until its
+working configuration is loaded again (STATUS.CONFIG_VALID). While it is in
+reset, no port or crossing into it accepts a transfer. The table gives what
+is seen outside the board.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Domain in reset
+     - Seen at the ports and in the data
+   * - tdc
+     - Hits and triggers are not timed. Triggers are still counted, and the
+       events that their windows would have built are sent as retired
+       events (header flag 59, no hit words, stamp 0). Every trigger pending
+       at the assertion is retired in the same way. After the release the
+       clock epoch has advanced by one, every count with ``C mod 3 = 0``
+       again falls on a rising edge of the 40 MHz machine clock, and a
+       window that starts before the release is flagged (flag 59).
+   * - evt
+     - No event is built and the ring is emptied. The readout follows the
+       readout-reset rules of doc/link_protocol.rst (new epoch, stream
+       offsets from 0, unsolicited resync answers). Trigger numbers restart
+       at 0. Tables and walk coefficients are kept.
+   * - reg
+     - Register requests are refused as described in doc/link_protocol.rst
+       (no session, 100 ms quiet time). Configuration, tables, triggers and
+       the event stream are not disturbed.
+   * - tx
+     - No frame is sent, and a frame in progress is cut short (the DAQ sees
+       an FCS error). Lost data packets are replayed by the retransmission
+       timer, and lost replies are recovered by the host's retry.
+   * - rx
+     - Received frames are dropped without a count. Lost acknowledgements
+       and requests are recovered by the protocol.
+   * - pulser
+     - No pulser pulse reaches a line. Histograms pause, and no injection
+       marker or flag is produced for the time in reset.
+
+A reset of one domain never changes the configuration registers, the table
+selection, the clock epoch or the stream epoch. The first access after a
+reset ends is served normally once STATUS.CONFIG_VALID shows the domain's
+copy, and is refused with status 3 before that.
+
+Where requests meet
+-------------------
+
+Wherever two requests can meet on one address or resource, the outcome is
+fixed below, or the order is stated to be free.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Resource
+     - Requests
+     - Outcome
+   * - Table RAM port B of a channel
+     - engine writing the shadow bank, scrubber read-modify-write, register
+       table access
+     - One at a time. A read-modify-write is never split, so a register
+       write to the word being scrubbed is applied after the scrub and
+       wins. The scrubber skips the bank that the engine is building.
+   * - Shadow bank being built
+     - engine write, register write to an entry of codes 1 to 191 or 198
+     - Order free. The engine rewrites every entry before the swap, so a
+       register write there can be lost. Walk coefficients (codes 192 to
+       197 of bank 0) are never written by the engine.
+   * - Active bank entry
+     - register write, lookup read
+     - Order free per hit. A hit reads the old or the new entry.
+   * - Walk coefficients
+     - register write, lookup
+     - Every hit of one trigger and channel uses one set of A, B and Cq. A
+       write takes effect from a trigger that the matcher starts after the
+       write's reply.
+   * - Bank selection of a channel
+     - engine swap, write to ACTIVE_BANK
+     - The later in the reg domain's order wins. Either takes effect at the
+       next trigger that the matcher starts, and every hit carries its bank.
+   * - Period scale of a channel
+     - engine update after a burst, write to PERIOD_SCALE
+     - The later in the reg domain's order wins, and the engine's next
+       update replaces a host value.
+   * - Configuration register
+     - register write, periodic refresh of the working copies
+     - The working copies end with the master's last value.
+   * - One register address
+     - read after write in one request or in consecutive requests
+     - The read returns the written value (for configuration registers,
+       the master copy).
+   * - Latency buffer
+     - write into a full buffer, read freeing a word in the same cycle
+     - The write is lost and counted. Loss is decided on the write side's
+       view of the read pointer.
+   * - Trigger input
+     - two rising edges less than 4 tdc cycles apart
+     - One trigger, one event.
+   * - Trigger input
+     - edge near the release of the tdc reset
+     - The trigger is stamped or retired, never both and never neither.
+   * - SDRAM ring
+     - builder writes, readout reads
+     - They never meet. Reads stay below W and writes above A, with
+       ``W - A <= 2^25``.
+   * - Readout offsets
+     - acknowledgement that advances A, timer expiry in the same cycle
+     - The acknowledgement is applied first and restarts the timer, so the
+       timer does not fire.
+   * - Register session
+     - session-open, request of the previous session
+     - Once the open is taken, requests of the previous session are
+       dropped. An operation already executing completes, and its reply is
+       sent.
+   * - Domain reset
+     - write to SOFT_RESET, transfer in flight to that domain
+     - The transfer is refused with status 3 if it has not reached the
+       domain when the reset asserts. Otherwise it completes.
+   * - Pulser
+     - gate requests from two engines
+     - Order free. One pulse may reach a gated channel of each engine.

@@ -1,0 +1,1394 @@
+Specification
+=============
+
+bergamot-tdc reads 32 LVDS discriminator outputs on an LFE5U-85F-8BG554 and
+times both edges of every pulse with a carry-chain delay line. Raw edges wait
+in per-channel latency buffers until the experiment's trigger arrives up to
+6 us later. The hits inside the trigger's window are then calibrated with
+the channel's own code-density table, corrected for amplitude walk, built
+into an event with a CRC, buffered in a 32 MB SDRAM ring and sent to the DAQ
+as UDP over gigabit Ethernet, which also carries register access.
+
+The words, layouts and algorithms seen at the ports are fixed in
+doc/interface.rst, the link packets and their rules in doc/link_protocol.rst,
+and the register addresses in doc/registers.rst. This document explains how
+the units do it and derives the sizes and margins. The fine-time method,
+code-density calibration and pulse-width walk correction follow Korkan,
+"Novel Time-of-Flight (TOF) Measurement, Calibration, and Error Correction
+Methods for TOF Based LiDARs", Boğaziçi University, 2025, sections 2.1.1,
+2.1.2 and 4. We call it the reference below.
+
+Data path
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Count
+     - Clock
+     - Operation
+   * - Input and delay line
+     - 32
+     - tdc
+     - LVDS buffer, OR with the channel's pulser gate, 192 CCU2C in one carry
+       run, one sum output sampled per CCU2C, second flop rank
+   * - Encoder
+     - 32
+     - tdc
+     - bubble filter, up to one new rising and one new falling code per
+       sample, old-edge rule and period samples
+   * - Edge pairing
+     - 32
+     - tdc
+     - pairs edges into raw hits, writes injection, overflow and period
+       markers
+   * - Latency buffer
+     - 32
+     - tdc write, evt read
+     - 512 x 36 EBR, dual-clock FIFO with Gray pointers and (36,29) SECDED
+   * - Trigger input and FIFO
+     - 1
+     - tdc write, evt read
+     - two-flop sampling, 4-cycle merge, stamp ``{epoch, C}``, 128-entry
+       dual-clock FIFO
+   * - Trigger matcher
+     - 32
+     - evt
+     - copies the hits of each widened window with the active bank bit and
+       flags the window
+   * - Lookup and walk correction
+     - 32
+     - evt
+     - table lookup, period scale, walk quadratic, exact window cut
+   * - Code-density engine
+     - 4
+     - evt
+     - histograms accepted pulser edges of one channel at a time, builds the
+       shadow table, runs period bursts on all 8 channels
+   * - Event builder
+     - 1
+     - evt
+     - header, status and hit words in channel order, trailer with CRC-32
+   * - SDRAM controller
+     - 1
+     - evt
+     - 16-bit SDR at 90 MHz, CAS latency 3, 32 MB ring
+   * - Readout
+     - 1
+     - evt, tx, rx
+     - packet table, replay and probe timer, RGMII MAC, ARP
+   * - Register bus
+     - 1
+     - reg
+     - sessions and sequence numbers, transfers into every domain, MDIO
+   * - Voted control
+     - 1
+     - all
+     - triplicated state, clock supervisor, reset control, table scrubber
+
+Input and delay line
+~~~~~~~~~~~~~~~~~~~~
+
+Each hit pair enters through an LVDS input buffer with on-chip 100 ohm
+termination. The buffer output is ORed with the channel's pulser gate and
+drives the first CCU2C of a 192-CCU2C carry run. One sum output of each CCU2C
+is registered in its own slice by the tdc clock, and the second flop of the
+slice is the metastability rank. The sampled vector is described under Delay
+line and sample vector in doc/interface.rst.
+
+A location script places each line from the Trellis tile grid. Carry runs
+east along one row with no break in the logic columns. The sixteen lines of
+a side sit in the rows beside their own input pairs and span the same
+columns, so every line on a side sees the same tdc clock taps. Rows 83, 86
+and 89 on both sides stay free for the three channels of the later release.
+
+Encoder and pairing
+~~~~~~~~~~~~~~~~~~~
+
+The encoder follows doc/interface.rst exactly (majority filter, lowest code of
+each polarity, old when ``c >= p + 96``). Its latency is four tdc cycles. The
+pairing unit turns the encoder outputs into raw words and markers. It writes
+a period marker only for an old edge that lies inside an injection span
+(doc/injection.rst), because physics edges are bunch-locked and would give
+the same biased period sample every time. Without that rule the markers of
+physics edges would add 0.74 words per hit at the slow-hot corner (37% of
+edges seen twice, two edges a hit). At the burst limit the 779 cycles that a
+hit must be kept would then take 452 of the 512 words and leave 0.9 us for
+a matcher backlog instead of 6.3 us.
+
+Latency buffer and matcher
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The latency buffer is a dual-clock FIFO in one 512 x 36 EBR per channel.
+The write side never stops. When the buffer is full the word is lost, the
+loss is counted, and an overflow marker is written as soon as there is room
+(doc/interface.rst, Markers). The matcher of a channel takes triggers in
+order from a broadcast of the trigger FIFO. For each trigger it waits until
+the write side has passed ``ws + W + E_late + 16`` cycles, reads the buffer
+from its oldest live word and copies every hit with ``-E_early <= d < W +
+E_late``. It keeps a read mark at the oldest word that a later window can
+still reach and frees words below it. The mark also advances with the write
+side's sample index when no trigger comes, so no word stays longer than the
+779 cycles derived under Latency-buffer depth plus the matcher's backlog,
+well inside the 2^11-cycle range of the sample index. A window that overlaps
+an overflow or an injection span is flagged for the channel. The copied hit
+carries the channel's active bank bit as it was when the matcher started the
+trigger.
+
+Lookup and walk correction
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The lookup reads both table entries of a hit from port A of the channel's
+1024 x 18 table EBR, scales them by the channel's period scale ``S`` and
+applies the walk quadratic and the exact window cut of doc/interface.rst.
+It uses three MULT18X18D blocks per channel over two cycles: the two
+``E * S`` products, then ``tot * tot``, ``B * tot`` and ``Cq * (tot^2 >> 10)``.
+The lookup keeps its own copy of A, B and Cq, which it reloads from the table
+RAM between two triggers after a register write to them, so every hit of one
+trigger sees one consistent set.
+
+Code-density engine
+~~~~~~~~~~~~~~~~~~~
+
+Each engine serves 8 channels (engine ``e`` serves channels ``8e`` to
+``8e + 7``). It gates the pulser into one channel at a time, reads the
+injection markers and pulser hits that the matcher passes to it, applies the
+acceptance rule of doc/injection.rst and counts the codes of accepted edges
+in its 512 x 36 histogram EBR (192 leading and 192 trailing counters of 21
+bits with 6 SECDED bits). First and second sightings are both counted, so the
+histogram reaches code 191. When the table is complete and passes the
+flatness check, the engine writes the cumulative bin-centre times into the
+shadow bank and requests the swap. Between histogram pulses it runs the
+period bursts described under Period scale.
+
+Event builder, SDRAM and readout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The builder writes the event words of doc/interface.rst into the ring through
+the SDRAM controller. When the ring lacks room for a whole event it drops the
+event and counts it. The readout reads the ring from the send offset into
+data packets, keeps the packet table and runs the retransmission timer, all
+as described in doc/link_protocol.rst. Register requests from the receive
+side go to the register bus in the reg domain, and replies return to the
+transmit side through their own FIFO.
+
+Delay line and fine time
+------------------------
+
+Tap delay and coverage
+~~~~~~~~~~~~~~~~~~~~~~
+
+The speed-8 figures of the Trellis timing database
+(``ECP5/timing/speed_8/cells.json``, cell ``SCCU2C``) are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Fast
+     - Typical
+     - Slow
+   * - FCI to FCO
+     - 50 ps
+     - 53 ps
+     - 56 ps
+   * - FCI to F0
+     - 179 ps
+     - 253 ps
+     - 328 ps
+   * - FCI to F1
+     - 257 ps
+     - 303 ps
+     - 349 ps
+
+Sampling both sum outputs fails at the fast corner. F1 of CCU2C ``j`` comes
+257 ps after its carry input, while F0 of CCU2C ``j + 1`` comes 50 + 179 =
+229 ps after the same input, so the two taps cross and every other bin is
+empty. We sample one sum output per CCU2C, and a tap is then one FCI to FCO
+step.
+
+The database does not name a temperature. We take its three figures at the
+reference temperature of the model and add 0.4% per degree (the reference,
+section 2.1.2) over a band of 15 degrees either side, which gives the two
+outer rows below. The period is T = 1/120 MHz = 8.333 ns.
+
+.. list-table:: Line of 192 taps
+   :header-rows: 1
+
+   * - Condition
+     - Tap
+     - Taps per period N
+     - Line length
+     - Periods on the line
+     - Edges seen twice
+   * - fast, 15 degrees cold
+     - 47.0 ps
+     - 177.3
+     - 9.02 ns
+     - 1.08
+     - 8%
+   * - fast
+     - 50 ps
+     - 166.7
+     - 9.60 ns
+     - 1.15
+     - 15%
+   * - typical
+     - 53 ps
+     - 157.2
+     - 10.18 ns
+     - 1.22
+     - 22%
+   * - slow
+     - 56 ps
+     - 148.8
+     - 10.75 ns
+     - 1.29
+     - 29%
+   * - slow, 15 degrees hot
+     - 59.4 ps
+     - 140.4
+     - 11.40 ns
+     - 1.37
+     - 37%
+
+Every condition covers a full period with at least 14 taps to spare
+(192 - 177.3 = 14.7), and the line stays under two periods, so an edge is
+seen at most twice. The share seen twice is ``(192 - N) / N``. The code has 8
+bits, and codes 192 to 255 encode the markers.
+
+Bubble window
+~~~~~~~~~~~~~
+
+Tap ``i`` holds the input at ``t - e_i`` with ``e_i = D_i - skew_i``. A bubble
+appears where ``e`` is not increasing, that is where the sampling-clock skew
+between two taps exceeds their delay difference. A 3-input majority removes
+every bubble of one tap, which covers every case in which only neighbours can
+swap order. That needs ``skew_(i+2) - skew_i < D_(i+2) - D_i`` for all ``i``.
+The model (``model/src/taps.cpp``) draws each carry step with a spread of 8%
+(sigma, clipped at three sigma) and a 3 ps shorter step inside a tile, so
+the shortest step at the fast-cold condition is
+(50 x 0.97 - 3) x 0.76 x 0.94 = 32.5 ps and two steps are at least 65 ps.
+Its sampling skew is a smooth part across the 48 columns (15 ps slope and
+10 ps bow, under 1 ps between neighbouring taps) plus 2.5 ps per flop,
+clipped at 7.5 ps, so two taps differ by at most about 16 ps. The model
+therefore never swaps even neighbours, the majority only has to clean up
+metastable bits, and no wider window is needed. The routed design must keep
+the skew between any two taps two apart below 65 ps, and the line report
+checks that.
+
+Old edges
+~~~~~~~~~
+
+An edge first seen at code ``p`` is seen one sample later at ``p + N`` if
+that is still on the line, and it must not be reported twice. A genuinely new
+edge that follows a same-polarity edge by ``delta`` lies at
+``c = p + N - delta / tap``. With the rule of doc/interface.rst (old when
+``c >= p + 96``) the two cases are separated as long as
+
+* ``N >= 96``, which holds for any tap below T / 96 = 86.8 ps, against
+  59.4 ps at worst, and
+* ``N - delta / tap < 96``, which holds for ``delta > T - 96 x tap``, that is
+  ``delta > 3.82 ns`` at the fast-cold 47 ps tap.
+
+The pulse model below gives at least 18.1 ns between edges of one polarity
+at the specified 25 ns pulse spacing. That is also longer than the longest
+line (11.4 ns at slow-hot), so a sample never holds two edges of one
+polarity, and taking the lowest code of each polarity loses nothing.
+
+The earlier rule, "old when the previous sample reported a new edge of the
+same polarity", drops real hits. Take a 2.5 ns pulse followed 25 ns later by
+the largest pulse, with leading edges at 0.1 ns and 15.1 ns and samples at
+8.333, 16.667 and 25 ns. With 53 ps taps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sample
+     - Rising codes on the line
+     - Earlier rule
+     - Code-difference rule
+   * - 8.333 ns
+     - 155 (edge at 0.1 ns)
+     - new
+     - new, p = 155
+   * - 16.667 ns
+     - 29 (edge at 15.1 ns). The edge at 0.1 ns is 16.6 ns old and off the
+       line.
+     - old, hit lost
+     - 29 < 155 + 96, new, p = 29
+   * - 25 ns
+     - 186 (edge at 15.1 ns)
+     - new, hit doubled
+     - 186 >= 29 + 96, old, period sample 157
+
+At slow-hot the codes are 138, 26 and 166 (period sample 140), and at
+fast-cold 175 and 33, with the second sighting beyond code 191. The
+code-difference rule keeps the hit in every case. The 2.5 ns pulse is
+shorter than the model's smallest (5.1 ns), and with the model's pulses the
+leading edges are even further apart.
+
+Tables beyond one period
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+When the line cools after a table was built, N grows and new edges reach
+codes that were above N at calibration. The engine therefore counts first
+and second sightings in one histogram. Each accepted edge contributes a first
+sighting at an age uniform over [0, T) and, when the code stays on the line,
+a second sighting at an age uniform over [T, 2T), so the cumulative count
+times T / M gives the bin edges over the whole line up to code 191. The
+entries are in u = T / 2048 and have 12 bits, so they reach 4095 u, just under
+two periods, against 1.37 periods for code 191 at slow-hot. Codes above the
+calibration period thus keep a calibrated time after cooling.
+
+Pulse model
+-----------
+
+The model (``model/include/bergamot/pulse.h``) shapes each discriminator
+input as the reference's Gaussian (section 4),
+``V(t) = A exp(-t^2 / 2 sigma^2)``, sums overlapping pulses and adds a
+comparator delay that falls with overdrive.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Parameter
+     - Value
+   * - FWHM
+     - 10 ns, so sigma = 10 / 2.355 = 4.247 ns
+   * - Threshold
+     - 0.5 V
+   * - Amplitude
+     - 0.6 V to 5 V, ratio r = 10 to the threshold
+   * - ToT
+     - ``2 sigma sqrt(2 ln(A / 0.5))``, 5.13 ns to 18.23 ns
+   * - Comparator delay
+     - ``2.5 ns + 0.5 ns / (1 + (A - 0.5 V) / 0.2 V)``, 2.83 ns at the
+       smallest and 2.52 ns at the largest amplitude, same on both edges
+
+Two equal pulses 25 ns apart stay separated when their sum at the midpoint is
+below the threshold, ``2A exp(-12.5^2 / 2 sigma^2) < V``. With
+``ToT_max = 2 sigma sqrt(2 ln r)`` that becomes
+``ToT_max < 25 sqrt(ln r / ln 2r)`` ns. For r = 10 the limit is
+25 x sqrt(2.303 / 2.996) = 21.9 ns, and the model's ToT_max of 18.2 ns leaves
+3.7 ns (17%). Put another way, the midpoint sum of the two largest pulses is
+10 V x exp(-4.33) = 0.13 V, a quarter of the threshold, and the output stays
+low for 25 - 18.2 = 6.8 ns, less than a period, which exercises the
+encoder's two-transition case.
+
+Same-polarity spacing at 25 ns is smallest for a small pulse followed by a
+large one. The leading edges lie at -2.57 + 2.83 and 25 - 9.11 + 2.52 ns,
+18.1 ns apart. The trailing edges of a large pulse followed by a small one
+are 18.8 ns apart.
+
+The leading crossing alone is exactly ``-ToT / 2`` (reference, section 4),
+which a linear walk term would fit. The comparator delay bends it. A
+least-squares quadratic over the model's amplitudes, worked out by hand for
+this document, gives about c = 0.0016 per ns (Cq near 28,500 in the format
+of doc/interface.rst) and b = -0.56 with a residual near 10 ps. The walk
+test of the model (tests/model/, planned) reports the fitted figures. The
+walk spans -6.59 ns (largest) to +0.27 ns (smallest) around the pulse
+peak. We read the requirement of two bins on the
+walk-corrected leading time as a limit on the mean at each model amplitude,
+because the per-hit spread includes the quantization of both edges.
+
+Calibration
+-----------
+
+Pulser and acceptance
+~~~~~~~~~~~~~~~~~~~~~
+
+The pulser is clocked by the transmit PLL's pulser output at 125 MHz, whose
+phase the reg domain steps continuously through the PLL's dynamic phase
+port, so its edges are uncorrelated with the 120 MHz sampling clock. A pulse
+is one high phase of that clock, 4 ns (about 75 taps). Pulses are fired at
+pseudo-random intervals with a mean rate of 1 kHz per engine. The acceptance
+rule is in doc/injection.rst. A physics pulse spoils an injection when any
+part of it falls in the guarded cycles around the injection, so the accepted
+share at a physics rate R is ``exp(-R x tau)``, where tau is the guarded time
+plus the mean physics ToT. The 86% used below corresponds to tau = 37.7 ns at
+4 MHz (``-ln 0.86 / 4 MHz``). A guard of four cycles (33.3 ns) with a mean
+ToT of 10 to 15 ns gives tau = 43 to 48 ns and 82 to 84%, which lengthens
+the table time by 2 to 5%. The model test of the acceptance rule reports the
+share.
+
+Table statistics and times
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Arithmetic
+     - Value
+   * - Pulses per table M
+     - fixed, 2^18
+     - 262,144
+   * - INL from statistics, mid-line
+     - ``0.5 N / sqrt(M)`` for N = 140, 157, 177
+     - 0.14, 0.15, 0.17 bin
+   * - Histogram pulses per engine
+     - 1000/s less 128/s of bursts
+     - 872/s
+   * - Table pair time
+     - 262,144 / (872 x 0.86)
+     - 350 s
+   * - Sweep of 8 channels
+     - 8 x 350 s
+     - 47 min
+   * - Flagged events
+     - 4 engines x 1000/s x (30 ns span + 158 ns widened window)
+     - 7.5 in 10^4
+
+The injection span is ToT_max before the pulse to 8 ns after it, 18.2 + 4 + 8
+= 30.2 ns. The widened window is W + E_early + E_late = 19 cycles = 158 ns.
+Both figures are larger than the bare 100 ns window that gave the earlier
+figure of 5 in 10^4.
+
+Temperature moves the carry delay by up to 0.4% per degree, 0.63 bin per
+degree at N = 157, which no 47-minute sweep can follow. The period scale
+below covers it between rebuilds.
+
+Period scale
+~~~~~~~~~~~~
+
+The lookup multiplies every table entry by ``S = P_cal / P_now`` (Q1.15, 0x8000
+for 1.0), where P is the channel's mean period sample in taps. Every 15
+degrees of drift moves S by 6%, well inside its range of 0 to 2, and the
+Q1.15 step costs at most 4096 x 2^-15 = 0.125 u at code 191.
+
+Only pulser edges give unbiased period samples, and the histogram run feeds
+one channel of eight. Every engine therefore sends a short burst to each of
+its other seven channels in turn: 128 pulses, one burst per second, so every
+channel is refreshed every 7 s. The mean of the accepted second sightings
+gives P_now, and P_cal is the same mean taken while the channel's table was
+built.
+
+A period sample is the integer number of taps crossed in one period, so a
+single sample is off by at most half a tap in standard deviation.
+
+.. list-table:: Period error at the end of a period
+   :header-rows: 1
+
+   * - N
+     - Samples per burst, ``128 x 0.86 x 2 x (192 - N) / N``
+     - Statistical, ``0.5 / sqrt(samples)``
+     - Age, ``N x 0.4%/degree x 1 degree/min x 7.1 s``
+   * - 140
+     - 82
+     - 0.06 tap
+     - 0.07 tap
+   * - 157
+     - 49
+     - 0.07 tap
+     - 0.07 tap
+   * - 177
+     - 19
+     - 0.12 tap
+     - 0.08 tap
+
+The slew of 1 degree a minute at the die is an assumed figure for a board in
+a tunnel. Both terms together stay near 0.2 bin at the end of the period and
+fall to zero at code 0, which leaves the INL limit of one bin to the table
+statistics and the DNL of the table itself.
+
+Matching and buffering
+----------------------
+
+Window widening
+~~~~~~~~~~~~~~~
+
+A hit is copied on its raw leading sample index ``k`` and kept on its
+corrected time. With the fine time ``f`` and walk ``w`` in cycles,
+``d = k - ws = t_rel + f + w``. For a hit inside the exact window
+(``0 <= t_rel < W``):
+
+* ``f`` lies in [0, 2), because table entries reach two periods.
+* ``w`` lies in [-6.59, +0.27] ns from the pulse model plus a channel
+  offset spread that we take as 4 ns either way, which is an assumed figure
+  for the detector cabling. That is [-1.27, +0.51] cycles.
+
+So ``d`` lies in [-1.27, W + 2.51), and as an integer in [-1, W + 2]. The
+window needs ``E_early >= 1`` and ``E_late >= 3``. In general a hit is
+copied whenever ``w > -(E_early + 1)`` and ``f + w <= E_late`` cycles. The
+defaults of 3 and 4 therefore cover channel offsets from -26.7 ns
+(-4 cycles + 6.59 ns) to +16.4 ns (2 cycles - 0.27 ns).
+
+Latency-buffer depth
+~~~~~~~~~~~~~~~~~~~~
+
+A hit must stay until every window that can reach it has been matched. A
+trigger arriving now reaches back to ``L + E_early`` cycles, and the trigger
+path (two flops, stamp, FIFO and Gray pointer) adds about 8 cycles, which
+makes 768 + 3 + 8 = 779 cycles at the largest L. At the 25 ns burst limit
+(one hit every 3 cycles) that is 260 words, and at 4 MHz on average it is 27
+words. The 512 words leave 252 words, 6.3 us at the burst limit, for a
+matcher that is behind on earlier triggers. Injection and period markers add
+about 1 word per ms, overflow markers only after a loss.
+
+Trigger FIFO depth
+~~~~~~~~~~~~~~~~~~
+
+A trigger waits in the FIFO until its window has been written, which takes
+``W + E_late + 16 - L`` cycles when that is positive, and while the builder
+is busy with earlier events. The trigger input is specified at least 25 ns
+high and 25 ns low, so triggers come at most every 50 ns. The worst legal
+setting (L = 0, W = 511) holds a trigger for 531 cycles, 4.4 us, in which 89
+triggers can arrive. The FIFO has 128 entries of 40 bits plus 7 SECDED bits
+in two EBRs. At the defaults the wait is set by the builder alone, about
+0.37 us for a 13-hit event, and a burst would need 74 triggers at the minimum
+spacing to fill it. A trigger that finds the FIFO full is counted as a
+dropped event and reported in the next header.
+
+Event storage and readout
+-------------------------
+
+SDRAM bandwidth
+~~~~~~~~~~~~~~~
+
+The SDRAM is a 256 Mbit, 16-bit SDR part (4 banks, 8192 rows, 512 columns)
+at 90 MHz, 180 MB/s peak. The ring maps its word address as column in bits
+8:0, bank in 10:9 and row in 23:11, so each stream changes row every 1 KB
+and consecutive rows fall in different banks. The controller alternates
+blocks of up to 128 words between the write stream (events) and the read
+stream (readout).
+
+The assumed data-sheet figures (a -7 grade part) are tRCD = tRP = 15 ns
+(2 cycles), tRFC = 66 ns (6 cycles), tWR = 2 cycles and 8192 refreshes in
+64 ms.
+
+.. list-table:: Cycles per refresh interval of 7.8125 us (703 cycles)
+   :header-rows: 1
+
+   * - Item
+     - Cycles
+   * - Refresh, precharge all and tRFC
+     - 8
+   * - Stream switch, worst case in one bank: tWR, precharge, activate,
+       CAS latency
+     - 9 per 128-word block
+   * - Row change inside a stream: precharge, activate, CAS latency
+     - 7 per 512 words
+
+A saturated controller spends 128 + 9 + 128 x 7 / 512 = 138.8 cycles per
+128-word block, so 695 cycles move 641 words, 1282 bytes per 7.8125 us or
+164 MB/s usable. That meets the 126 MB/s of the requirement, and the load of
+36 MB/s of writes and at most 76 MB/s of reads (112 MB/s) uses 68% of it.
+In-band SECDED would add 8 check bits per 64 data bits to both streams, 126
+of 164 MB/s, and would leave the 126 MB/s requirement with no margin. The
+ring therefore relies on the event CRC.
+
+SDRAM timing
+~~~~~~~~~~~~
+
+The SDRAM clock is the evt clock forwarded inverted through an ODDRX1F, so
+the part samples commands half a cycle after they leave the IOL flops. Reads
+use CAS latency 3, and each data word is captured in the IOL input flop at
+the second evt edge after the edge that produced the SDRAM clock edge
+launching it. Trellis speed-8 figures: ODDRX1F clock to output
+0.74 ns, OREG clock to output 1.02 ns, LVCMOS33 output 1.82 to 2.19 ns,
+input 0.92 to 0.97 ns, IREG setup 0.32 ns and hold 0.26 ns. Assumed SDRAM and
+board figures: tAC 5.4 ns, tOH 2.7 ns, tIS 1.5 ns, tIH 0.8 ns, board delay
+0.3 to 0.6 ns each way. T = 11.11 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Arithmetic
+     - Result
+   * - SDRAM clock edge at the part
+     - T/2 + 0.74 + (1.82 to 2.19) + (0.3 to 0.6)
+     - 8.42 to 9.10 ns
+   * - Command and write data, setup
+     - 8.42 - (1.02 + 2.19 + 0.6) - 1.5
+     - 3.11 ns
+   * - Command and write data, hold
+     - (T + 1.02 + 1.82 + 0.3) - 9.10 - 0.8
+     - 4.35 ns
+   * - Read data, setup at 2T
+     - 2T - 0.32 - (9.10 + 5.4 + 0.6 + 0.97)
+     - 5.83 ns
+   * - Read data, hold at 2T
+     - (8.42 + T + 2.7 + 0.3 + 0.92) - 2T - 0.26
+     - 0.97 ns
+
+Both IOL clocks come from the same primary clock, and the routed report must
+show their skew below 0.3 ns, which the hold slack of 0.97 ns absorbs. With
+CAS latency 2 (tAC 6 ns, assumed) the read setup would still have 5.2 ns, so
+the choice of 3 costs only one cycle per stream switch and keeps the
+supply of parts wide.
+
+Ethernet
+~~~~~~~~
+
+A full data packet carries 1456 bytes of events behind the 16-byte packet
+header. On the wire it adds IPv4 and UDP (28 bytes), the Ethernet header and
+FCS (18) and preamble and gap (20), 1538 bytes in all, so events move at
+1456 / 1538 = 94.7% of 125 MB/s, 118.3 MB/s at most. At the readout limit of
+76 MB/s the transmitter is busy 64% of the time. Every data packet is
+acknowledged, which at 76 MB/s is 52,200 acknowledgements a second of 84
+bytes on the wire (minimum frame, preamble and gap), 4.4 MB/s or 3.5% of the
+receive direction. Register replies, probes and ARP are negligible. The
+64-entry packet table keeps the link busy at 76 MB/s for acknowledgement
+round trips up to 1.2 ms (doc/link_protocol.rst).
+
+DAQ pause
+~~~~~~~~~
+
+Events arrive at 36 MB/s, so a 0.5 s pause fills 18 MB of the 33.5 MB
+(2^25 bytes) ring, and the ring is full after 0.93 s. After the pause the
+ring drains at 76 - 36 = 40 MB/s, in 0.45 s.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - PLL settings
+     - Phase detector
+   * - tdc 120 MHz
+     - tdc PLL from the machine clock on W2/W3
+     - VCO 600 MHz, CLKOP / 5, feedback CLKOP / 3
+     - 40 MHz
+   * - bunch 40 MHz
+     - tdc PLL, CLKOS / 15
+     - rising edge placed half a tdc cycle from the tdc edges
+     -
+   * - evt 90 MHz
+     - system PLL from the 25 MHz oscillator on A2
+     - VCO 450 MHz, CLKOP / 5
+     - 25 MHz
+   * - reg 50 MHz
+     - system PLL, CLKOS
+     - VCO / 9, feedback from this output / 2
+     -
+   * - tx 125 MHz
+     - transmit PLL from the oscillator
+     - VCO 500 MHz, CLKOP / 4, feedback / 5
+     - 25 MHz
+   * - tx90 125 MHz
+     - transmit PLL, CLKOS2
+     - VCO / 4, one VCO cycle (2 ns) after tx, for TXC when the PHY adds no
+       delay
+     -
+   * - pulser 125 MHz
+     - transmit PLL, CLKOS
+     - VCO / 4, phase stepped through the dynamic phase port
+     -
+   * - rx 125 MHz
+     - PHY RXC on A12 (PCLKT0_0)
+     -
+     -
+
+Every phase detector runs at or above 10 MHz, which we take as the data
+sheet's minimum (assumed). The raw machine clock also clocks a
+divide-by-four flop, a 10 MHz square wave with an edge every 50 ns, and the
+reg domain counts its edges.
+The bunch clock is sampled by the tdc clock at the release of the tdc reset
+to load the coarse count's phase, so its edges must sit half a tdc cycle
+(4.17 ns, 2.5 VCO cycles) away from the tdc edges.
+
+Clock crossings
+~~~~~~~~~~~~~~~
+
+Every crossing is listed below. A crossing path is bounded by the routed
+delay from its launching flop to the first synchronizer flop or to the
+capturing register. For Gray pointers and handshake data the bound is the
+smaller of the two periods, so at most one pointer bit is in flight and data
+settles before its request is seen. For single-bit synchronizers the bound is
+the destination period, which keeps the latency known. The crossing script
+reads the routed delays and fails on any path over its bound or missing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - From
+     - To
+     - What
+     - Synchronizer
+     - Bound
+   * - tdc
+     - evt
+     - raw words, 32 latency buffers
+     - EBR dual-clock FIFO, Gray pointers, two flops
+     - 8.3 ns
+   * - tdc
+     - evt
+     - trigger stamps
+     - EBR dual-clock FIFO, Gray pointers, two flops
+     - 8.3 ns
+   * - reg
+     - tdc, evt, tx, rx
+     - configuration, three transfers per working copy
+     - request toggle, two flops, held data
+     - 8.3, 11.1, 8.0, 8.0 ns
+   * - reg
+     - any
+     - register transfers (read, write, counters)
+     - request and acknowledge toggles, two flops each way, held data
+     - smaller period
+   * - evt
+     - reg
+     - table swaps and period scales into their masters, events issued
+       (Gray count)
+     - request toggle, Gray count, two flops
+     - 11.1 ns
+   * - evt
+     - tx
+     - packet bytes
+     - distributed-RAM FIFO, Gray pointers, two flops
+     - 8.0 ns
+   * - rx
+     - evt
+     - acknowledgements and resync requests
+     - distributed-RAM FIFO, Gray pointers, two flops
+     - 8.0 ns
+   * - rx
+     - reg
+     - register and session requests
+     - distributed-RAM FIFO, Gray pointers, two flops
+     - 8.0 ns
+   * - reg
+     - tx
+     - register and session replies
+     - distributed-RAM FIFO, Gray pointers, two flops
+     - 8.0 ns
+   * - rx
+     - tx
+     - ARP requests to answer
+     - request toggle, two flops, held data
+     - 8.0 ns
+   * - evt
+     - pulser
+     - gate mask and fire request
+     - request toggle, two flops, held mask
+     - 8.0 ns
+   * - pulser
+     - tdc
+     - injection toggle
+     - two flops, toggle receiver
+     - 8.3 ns
+   * - reg
+     - pulser PLL
+     - phase steps
+     - PLL dynamic phase port, pulse stretched to three reg cycles
+     - 20 ns
+   * - machine clock
+     - reg
+     - divide-by-four square wave
+     - two flops, toggle receiver
+     - 20 ns
+   * - PLLs
+     - reg
+     - lock
+     - two flops
+     - 20 ns
+   * - trigger pad
+     - tdc, reg
+     - trigger
+     - two flops in each
+     - none, asynchronous input
+   * - hit pads
+     - tdc
+     - delay line
+     - sampling flop and second rank
+     - none, asynchronous by design
+
+Resets
+------
+
+Every domain has its own reset with asynchronous assertion and synchronous
+release through three flops (``rtl/common/reset_sync.sv``). The sources are
+the end of configuration (all domains), the PLL locks (tdc, evt, reg, tx),
+the clock supervisor (tdc), loss of RXC (rx) and the domain reset register
+(each domain alone, SOFT_RESET in doc/registers.rst). The pulser clock
+carries a sixth, small domain with its own reset.
+
+A crossing is reset as a unit. A reset on either side is passed to the other
+side through a reset synchronizer, both pointers are cleared while both sides
+are held, and both sides refuse transfers until both have left reset. A
+toggle receiver loads its previous-value flop from its synchronizer output
+during reset, so the first compare after the release sees no change. No port
+accepts a transfer while the logic behind it is in reset, and its peer counts
+what it could not deliver where the protocol says so.
+
+A few registers, called the retained state, are cleared only by the end of
+configuration: the configuration master, the table selection master, the
+trigger count and the clock epoch in reg, and the stream epoch with its token
+and destination in evt (doc/link_protocol.rst). A domain reset therefore
+never changes the configuration.
+
+.. list-table:: Reset of one domain alone
+   :header-rows: 1
+
+   * - Domain
+     - What is lost
+     - What the rest of the design sees
+     - After release
+   * - tdc
+     - lines, encoders, pairing, coarse count, trigger stamping, write sides
+       of the latency buffers and trigger FIFO
+     - the matchers retire pending triggers as flagged events, reg keeps
+       counting triggers
+     - working copies reload, the clock epoch increments, the coarse count
+       restarts on the bunch phase, windows starting before the new epoch
+       are flagged
+   * - evt
+     - matchers, lookups, engines, builder, SDRAM contents and offsets,
+       histograms in progress
+     - the stream restarts as described in doc/link_protocol.rst, tdc
+       buffers are emptied with their crossings
+     - SDRAM is initialized again (about 200 us, assumed), working copies and
+       the table selection reload from reg, tables in EBR are kept, trigger
+       numbers restart at 0
+   * - reg
+     - register bus, session, supervisor windows, transfers in flight
+     - the register port drops packets for 100 ms, the other domains keep
+       running on their working copies
+     - a session-open is needed before any request, the supervisor restarts
+       its windows without touching the tdc reset request
+   * - tx
+     - transmitter, packet FIFO read side, reply FIFO read side
+     - frames in progress are cut, the readout's timer replays from A
+     - ARP and data continue, a lost reply is recovered by the host's retry
+   * - rx
+     - receiver, request and acknowledgement FIFO write sides
+     - frames arriving in reset are dropped
+     - lost acknowledgements are replaced by later ones, a lost request is
+       retried by the host
+   * - pulser
+     - pulse generator, gate request in flight
+     - no pulse and no injection toggle, the engine abandons the pending
+       injection and counts it
+     - pulses resume at the next gate request
+
+Clock loss and recovery
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The machine clock divided by four is a 10 MHz square wave, and the
+supervisor counts its edges in windows of 256 reg cycles (5.12 us), 102.4
+edges at 40 MHz. A window with fewer than 64 edges flags the loss
+(CLOCK_THRESHOLDS in doc/registers.rst), so detection takes at most two
+windows (10.2 us). The supervisor then holds the tdc domain in reset. The
+PLL is not reset. When a window counts 96 edges or more and the tdc PLL
+reports lock, the supervisor waits CLOCK_SETTLE (5000 reg cycles, 100 us),
+reloads the tdc working copies and releases the tdc reset.
+
+.. list-table:: Recovery after the clock returns
+   :header-rows: 1
+
+   * - Step
+     - Time
+   * - Detection of the return, up to two windows
+     - 10.2 us
+   * - PLL lock, data-sheet maximum (assumed)
+     - 15 ms
+   * - Settle time
+     - 100 us
+   * - Configuration reload and release
+     - below 2 us
+   * - Total
+     - 15.1 ms
+
+The assumed lock time alone is fifteen times the 1 ms budget. The image
+releases the tdc domain as soon as lock is reported, so the 1 ms requirement
+is met whenever the PLL relocks within 0.89 ms, but it cannot be shown
+against the assumed maximum. It is a known issue. The last recovery time
+should be readable in a status word, which doc/registers.rst does not list
+yet.
+
+Triggers at a clock loss
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Triggers queued in the trigger FIFO vanish with its crossing reset, and a
+trigger can arrive between the loss and its detection. The reg domain
+therefore counts every trigger at all times, through its own two-flop
+synchronizer, and the evt domain counts every event it issues (built,
+dropped or retired) and passes that count to reg in Gray code. Because the
+input is at least 25 ns high and 25 ns low, the reg count and the tdc stamps
+agree on every trigger.
+
+* At a loss, once the tdc domain is in reset and the evt side is idle, reg
+  asks the builder for (trigger count - events issued) retired events, and
+  keeps doing so for every trigger counted during the loss.
+* After the release, the first quiet point (no trigger edge for 16 reg
+  cycles and the evt side idle) settles the triggers that fell between the
+  release and the arming of the tdc trigger input in the same way.
+
+A retired event has header flag 59 set, no hits, the last clock epoch and a
+zero stamp. The event count then follows the experiment's trigger count
+across any loss.
+
+Protection
+----------
+
+.. list-table:: Protected state, bits per copy (estimates), three copies each
+   :header-rows: 1
+
+   * - State
+     - Domain
+     - Bits
+   * - Configuration master (MATCH_*, CLOCK_*, PULSER_PHASE, MAC, IP,
+       PHY_CONTROL)
+     - reg
+     - 163
+   * - Configuration working copies
+     - evt 28, tx 80, rx 80
+     - 188
+   * - Table selection (ACTIVE_BANK), master and working copy
+     - reg, evt
+     - 64
+   * - Period scales (PERIOD_SCALE), master and working copy
+     - reg, evt
+     - 1024
+   * - Swap requests
+     - evt
+     - 16
+   * - Run and trigger control: run state, trigger enable, trigger count,
+       events issued, clock epoch (reg and tdc), trigger number
+     - reg, tdc, evt
+     - 108
+   * - Clock supervision: state, window and edge counters, settle counter,
+       loss count, epoch
+     - reg
+     - 63
+   * - SDRAM offsets W, S, H, A, L and the refresh counter
+     - evt
+     - 170
+   * - Stream epoch, token and destination
+     - evt
+     - 136
+   * - Register session and next sequence number
+     - reg
+     - 48
+   * - Total
+     -
+     - 1980, 5940 flops
+
+The copies carry keep attributes, a netlist check counts them against this
+table, and placement puts each copy in its own region. Each copy has its own
+majority voter and loads the voted value every cycle unless it is written.
+The bit counts follow the fields of doc/registers.rst and are updated with
+it. Half of the total is the 32 period scales. Held in a SECDED RAM in the
+evt domain instead, they would save about 3,000 LUTs and 3,000 flops, since
+the requirements list them under neither configuration nor table selection.
+
+Configuration updates
+~~~~~~~~~~~~~~~~~~~~~
+
+Each working copy is fed through its own crossing from its own master copy.
+Voting every cycle would erase an update, because the three transfers land in
+different cycles and the two copies still holding the old value outvote the
+first new one. Each transfer therefore lands in its own holding register
+with an update tag (one bit that the master flips for every update). When
+two holding registers carry a tag that differs from the working tag, all
+three working copies load together from the majority of the three holding
+registers, and the working tag takes the new value. The third transfer
+arrives later with the same tag and changes nothing. An upset in one holding
+register or its tag is outvoted, and the working copies return to voting
+every cycle between updates.
+
+Memories and events
+~~~~~~~~~~~~~~~~~~~
+
+Every EBR and distributed-RAM word carries the extended Hamming code of
+doc/interface.rst. Single errors are corrected on read and counted, double
+errors are flagged and counted. The scrubber walks the table EBRs through
+port B, holds the port for its whole read-modify-write and skips a shadow
+bank that its engine is writing. It starts one read-modify-write per table
+every 64 evt cycles, so a pass over a table's 1024 words takes 0.73 ms. The
+event CRC covers everything from the builder to the DAQ, including SDRAM and
+the MAC buffers, so an upset there is flagged and never silent.
+
+Registers
+---------
+
+The addresses and fields are in doc/registers.rst, and the rules of access
+in doc/interface.rst. Every register sits in the reg domain. Configuration
+registers are master copies whose working copies live in the domains that
+use them, and status windows read counters that stay in their own domain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - Working copy or source
+     - Reset value
+   * - MATCH_OFFSET, MATCH_WIDTH, MATCH_WIDEN
+     - evt
+     - L = 600, W = 12, E_early = 3, E_late = 4
+   * - ACTIVE_BANK_LOW, ACTIVE_BANK_HIGH
+     - evt, written back by the engines at each swap
+     - bank 0
+   * - PERIOD_SCALE
+     - evt, written back by the engines after each burst
+     - 0x8000
+   * - CLOCK_THRESHOLDS, CLOCK_SETTLE
+     - reg (supervisor)
+     - lost below 64, back at 96 edges, 5000 cycles
+   * - PULSER_PHASE
+     - reg (phase stepping)
+     - a step every 100 cycles, enabled
+   * - MAC_HIGH, MAC_LOW, IP_ADDRESS
+     - tx, rx
+     - 02:00:00:00:00:10, 192.168.100.10
+   * - PHY_CONTROL, MDIO_COMMAND
+     - reg (MDIO master, PHY reset pin)
+     - PHY released
+   * - SOFT_RESET
+     - reg (reset control)
+     - all released
+   * - TABLE_SELECT, TABLE_DATA, TABLE_COMMAND
+     - evt table RAM, port B
+     - zero
+   * - EVT_STATUS, TDC_STATUS, TX_STATUS, RX_STATUS
+     - their own domain
+     - zero after the domain's reset
+   * - CLOCK_STATUS, LOST_TRIGGERS, REFUSED
+     - reg
+     - zero after configuration
+
+Configuration registers are retained state, so a reg reset leaves them and
+their working copies alone. The calibration settings (M, pulser rate, burst
+length and interval) and the readout settings (rate limit 76 MB/s, flush
+time 20 us, timer 2 ms) are fixed parameters in this version and have no
+registers yet.
+
+Register sessions follow doc/link_protocol.rst. A session-open request is
+accepted in any state, carries a host-chosen session identifier, sets the
+next sequence number and clears the cached reply, and later requests carry
+the identifier. A restarted host, or a board whose reg domain was reset, is
+therefore never locked out by a stale sequence number.
+
+Pins and banks
+--------------
+
+The pin list is generated by ``scripts/pin_plan.py`` into
+``constraints/pins.lpf`` and checked there against the Trellis I/O database
+(``LFE5U-85F/iodb.json``, package CABGA554, 259 user pins). The table below
+must agree with that file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bank
+     - Side
+     - VCCIO
+     - Use
+     - Pins used of available
+   * - 7
+     - left
+     - 2.5 V
+     - hit channels 0 to 7
+     - 16 of 32
+   * - 6
+     - left
+     - 2.5 V
+     - hit channels 8 to 15, machine clock
+     - 18 of 48
+   * - 2
+     - right
+     - 2.5 V
+     - hit channels 16 to 23
+     - 16 of 32
+   * - 3
+     - right
+     - 2.5 V
+     - hit channels 24 to 31, trigger
+     - 18 of 48
+   * - 1
+     - top
+     - 3.3 V
+     - SDRAM
+     - 39 of 40
+   * - 0
+     - top
+     - 2.5 V
+     - RGMII, MDC, MDIO, PHY reset, oscillator
+     - 16 of 32
+   * - 4, 8
+     - bottom
+     -
+     - configuration, unused
+     - 0 of 27
+
+Every LVDS input is on the A pin of a pair (B is the complement) except the
+machine clock, which uses the C/D pair that feeds the LLC PLL directly. The
+LVDS inputs use IO_TYPE=LVDS with DIFFRESISTOR=100.
+
+.. list-table:: Differential inputs, IO_TYPE=LVDS
+   :header-rows: 1
+
+   * - Port
+     - P
+     - N
+     - Bank
+     - Port
+     - P
+     - N
+     - Bank
+   * - hit 0
+     - C2
+     - C1
+     - 7
+     - hit 16
+     - C25
+     - C26
+     - 2
+   * - hit 1
+     - D4
+     - D3
+     - 7
+     - hit 17
+     - D23
+     - D24
+     - 2
+   * - hit 2
+     - D2
+     - E1
+     - 7
+     - hit 18
+     - D25
+     - E26
+     - 2
+   * - hit 3
+     - F2
+     - F1
+     - 7
+     - hit 19
+     - F25
+     - F26
+     - 2
+   * - hit 4
+     - F5
+     - F4
+     - 7
+     - hit 20
+     - F22
+     - F23
+     - 2
+   * - hit 5
+     - J6
+     - K6
+     - 7
+     - hit 21
+     - J21
+     - K21
+     - 2
+   * - hit 6
+     - K5
+     - J4
+     - 7
+     - hit 22
+     - K22
+     - J23
+     - 2
+   * - hit 7
+     - K4
+     - L4
+     - 7
+     - hit 23
+     - K23
+     - L23
+     - 2
+   * - hit 8
+     - H3
+     - J3
+     - 6
+     - hit 24
+     - H24
+     - J24
+     - 3
+   * - hit 9
+     - K2
+     - J1
+     - 6
+     - hit 25
+     - K25
+     - J26
+     - 3
+   * - hit 10
+     - L2
+     - M1
+     - 6
+     - hit 26
+     - L25
+     - M26
+     - 3
+   * - hit 11
+     - N1
+     - N2
+     - 6
+     - hit 27
+     - N26
+     - N25
+     - 3
+   * - hit 12
+     - P4
+     - P5
+     - 6
+     - hit 28
+     - P23
+     - P22
+     - 3
+   * - hit 13
+     - R4
+     - T5
+     - 6
+     - hit 29
+     - R23
+     - T22
+     - 3
+   * - hit 14
+     - V4
+     - U5
+     - 6
+     - hit 30
+     - V23
+     - U22
+     - 3
+   * - hit 15
+     - W4
+     - V6
+     - 6
+     - hit 31
+     - W23
+     - V21
+     - 3
+   * - machine clock
+     - W2
+     - W3
+     - 6
+     - trigger
+     - V24
+     - W26
+     - 3
+
+.. list-table:: SDRAM, bank 1, IO_TYPE=LVCMOS33, fast slew, 8 mA
+   :header-rows: 1
+
+   * - Signal
+     - Pins, bit 0 first
+   * - ``sdram_dq[15:0]``
+     - E13 E14 D13 D14 C13 C14 B13 B14 A14 A15 D16 E16 B16 C16 A16 A17
+   * - ``sdram_dqm[1:0]``
+     - B17 C17
+   * - ``sdram_a[12:0]``
+     - D17 E17 C18 D18 E19 D19 C19 B19 A18 A19 A21 A22 B21
+   * - ``sdram_ba[1:0]``
+     - C21 D21
+   * - ``sdram_cs_n``, ``sdram_ras_n``, ``sdram_cas_n``, ``sdram_we_n``
+     - E21, C22, D22, A23
+   * - ``sdram_cke``, ``sdram_clk``
+     - B23, A24
+
+.. list-table:: Ethernet PHY and oscillator, bank 0, IO_TYPE=LVCMOS25
+   :header-rows: 1
+
+   * - Signal
+     - Pins, bit 0 first
+     - Note
+   * - ``oscillator``
+     - A2
+     - ULC_GPLL1T_IN, 25 MHz
+   * - ``rgmii_rxc``
+     - A12
+     - PCLKT0_0
+   * - ``rgmii_rx_ctl``
+     - E11
+     -
+   * - ``rgmii_rxd[3:0]``
+     - D11 C11 B11 A10
+     -
+   * - ``rgmii_txc``, ``rgmii_tx_ctl``
+     - E8, D8
+     - fast slew, 8 mA
+   * - ``rgmii_txd[3:0]``
+     - D9 C9 E10 D10
+     - fast slew, 8 mA
+   * - ``phy_mdc``, ``phy_mdio``, ``phy_reset_n``
+     - B8, C8, A8
+     - MDIO with pull-up
+
+The three channels of the later release go on rows 83, 86 and 89, which are
+free on both sides.
+
+Resources
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - LUT
+     - FF
+     - EBR
+     - MULT18
+   * - Lines, sampling, pairing
+     - 14,200
+     - 15,500
+     - 0
+     - 0
+   * - Encoders
+     - 15,000, pending
+     - 9,600
+     - 0
+     - 0
+   * - Lookup, walk, period scale
+     - 8,500
+     - 6,400
+     - 32
+     - 96
+   * - Latency buffers, matchers
+     - 8,500
+     - 5,800
+     - 32
+     - 0
+   * - Engines
+     - 3,000
+     - 1,600
+     - 4
+     - 0
+   * - Event builder, trigger FIFO, SDRAM
+     - 4,000
+     - 2,000
+     - 12
+     - 0
+   * - MAC, UDP, register bus
+     - 4,500
+     - 3,500
+     - 4
+     - 0
+   * - Voted control, supervisors, scrubber
+     - 7,000
+     - 6,000
+     - 0
+     - 0
+   * - Total
+     - 64,700 of 83,640
+     - 50,400 of 83,640
+     - 84 of 208
+     - 96 of 156
+
+Every figure above is an estimate. The design uses 3 of 4 PLLs and 9 of 16
+primary clocks (tdc, bunch, evt, reg, tx, tx90, pulser, rx and the machine
+clock that drives the divide-by-four flop). The encoder figure will come
+from the one-channel prototype recorded in runs/encoder_prototype.md. That
+run is pending, so the 15,000 is still the estimate of 470 LUTs a channel.
+
+The voted-control row carries one 3-input voter per protected bit and copy
+(5,940 LUTs). It is 2,000 LUTs above the earlier estimate because of the
+period scales, which takes the total from 62,700 to 64,700.
+
+The requirements estimate about 53,000 LUTs (52,800 in their table), and we
+keep that as the target. Our estimate exceeds it by 11,900 LUTs (22%, 77%
+against 63% of the device). Most of the difference is the 384 LUT positions
+of each 192-tap line (12,288 in all against 11,200 for lines, sampling and hit
+detection), the second transition in each encoder and the SECDED coders on
+every RAM port, which the requirements' table does not carry. The target
+stays open, as a known issue, until the full-design utilization is reported.
