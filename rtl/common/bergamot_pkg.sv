@@ -1,4 +1,6 @@
 // Shared sizes and word layouts
+// Not every unit uses every size, so unused-parameter warnings are off here
+/* verilator lint_off UNUSEDPARAM */
 package bergamot_pkg;
 
   localparam int NUM_CHANNELS   = 32;
@@ -40,3 +42,4 @@ package bergamot_pkg;
   } raw_hit_t;
 
 endpackage
+/* verilator lint_on UNUSEDPARAM */

@@ -1,0 +1,138 @@
+# bergamot-tdc build and test
+
+SHELL := /bin/bash
+.SHELLFLAGS := -euo pipefail -c
+.DELETE_ON_ERROR:
+
+PYTHON ?= python3
+FLOW   := build/flow
+TOP    := build/top
+
+RTL_FILES       := $(shell cat flow/rtl.f)
+PRIMITIVE_FILES := $(shell cat flow/primitives.f)
+LPF             := constraints/top.lpf constraints/pins.lpf
+NEXTPNR_DEVICE  := --85k --package CABGA554 --speed 8 $(addprefix --lpf ,$(LPF))
+SEED            := $(shell cat flow/seed)
+RELEASE_SEEDS   := $(SEED) 2 3 4
+
+.PHONY: all test lint synth pack pnr release model scripts-check pins-check \
+        regmap-check unit-tests top-tests model-tests clean FORCE
+
+all: test
+
+# Stamps hold a hash of their inputs' content and change only when it does
+$(FLOW)/%.inputs: FORCE
+	@mkdir -p $(FLOW)
+	@$(PYTHON) scripts/content_stamp.py $@ $(STAMP_$*)
+
+STAMP_synth := flow/synth.ys flow/rtl.f flow/primitives.f $(RTL_FILES) $(PRIMITIVE_FILES) \
+               --version yosys
+STAMP_pack  := $(FLOW)/bergamot.json $(LPF) --version nextpnr-ecp5
+STAMP_pnr   := $(FLOW)/bergamot.json $(LPF) flow/seed --version nextpnr-ecp5
+
+# Lint
+lint:
+	verilator --lint-only -Wall --top-module bergamot_top $(PRIMITIVE_FILES) $(RTL_FILES)
+	@echo "lint: clean"
+
+# Synthesis
+synth: $(FLOW)/bergamot.json
+
+$(FLOW)/bergamot.json: $(FLOW)/synth.inputs
+	yosys -q -l $(FLOW)/synth.log -s flow/synth.ys
+	@grep -A24 "=== bergamot_top ===" $(FLOW)/stat.txt | grep -E "LUT4|TRELLIS_FF|DP16KD|MULT18|EHXPLLL|CCU2C|cells" || true
+
+# Packing only, no placement
+pack: $(FLOW)/pack.done
+
+$(FLOW)/pack.done: $(FLOW)/pack.inputs
+	nextpnr-ecp5 $(NEXTPNR_DEVICE) --json $(FLOW)/bergamot.json --pack-only -q -l $(FLOW)/pack.log
+	@grep -E "ERROR|Warning" $(FLOW)/pack.log || true
+	touch $@
+
+$(FLOW)/pack.inputs $(FLOW)/pnr.inputs: $(FLOW)/bergamot.json
+
+# Place and route on the committed seed, bitstream and timing check
+pnr: $(FLOW)/pnr.done
+
+$(FLOW)/pnr.done: $(FLOW)/pnr.inputs
+	nextpnr-ecp5 $(NEXTPNR_DEVICE) --json $(FLOW)/bergamot.json \
+	  --placer static --seed $(SEED) \
+	  --report $(FLOW)/report.json --write $(FLOW)/routed.json \
+	  --textcfg $(FLOW)/bergamot.config -q -l $(FLOW)/pnr.log
+	ecppack $(FLOW)/bergamot.config $(FLOW)/bergamot.bit
+	$(PYTHON) scripts/check_timing.py $(FLOW)/report.json $(FLOW)/pnr.log \
+	  --expect clk_tdc --expect clk_evt --expect clk_reg --expect clk_tx --expect rgmii_rxc
+	touch $@
+
+# Full-size runs outside CI: the committed seed and three others side by side
+release: $(FLOW)/bergamot.json
+	$(MAKE) -j 2 $(addprefix $(FLOW)/release/seed_,$(addsuffix /done,$(RELEASE_SEEDS)))
+	$(PYTHON) scripts/release_report.py $(FLOW)/release $(RELEASE_SEEDS)
+
+$(FLOW)/release/seed_%/done: $(FLOW)/bergamot.json
+	@mkdir -p $(dir $@)
+	nextpnr-ecp5 $(NEXTPNR_DEVICE) --json $(FLOW)/bergamot.json --placer static --seed $* \
+	  --report $(dir $@)report.json --write $(dir $@)routed.json \
+	  --textcfg $(dir $@)bergamot.config -q -l $(dir $@)pnr.log
+	ecppack $(dir $@)bergamot.config $(dir $@)bergamot.bit
+	touch $@
+
+# Murphi models, outside CI
+model:
+	$(MAKE) -C formal
+
+# Flow scripts on good and planted-bad inputs
+scripts-check:
+	$(PYTHON) scripts/selftest.py
+
+pins-check:
+	@mkdir -p $(FLOW)/pins
+	$(PYTHON) scripts/pin_plan.py --output $(FLOW)/pins
+	cmp constraints/pins.lpf $(FLOW)/pins/pins.lpf
+	cmp constraints/top.lpf $(FLOW)/pins/top.lpf
+
+regmap-check:
+	$(PYTHON) scripts/regmap.py --check
+
+# Reference model tests, from the model's own make fragments
+MODEL_TESTS :=
+ifneq ($(wildcard model/front.mk),)
+include model/front.mk
+MODEL_TESTS += front-selftest
+endif
+ifneq ($(wildcard model/backend.mk),)
+include model/backend.mk
+MODEL_TESTS += backend-selftest
+endif
+
+model-tests: $(MODEL_TESTS)
+
+# Unit testbenches: every tb/<unit> folder with a Makefile, run by its test target
+UNIT_DIRS := $(patsubst %/Makefile,%,$(filter-out tb/top/Makefile,$(wildcard tb/*/Makefile)))
+UNIT_SKIPPED := $(filter-out $(UNIT_DIRS) tb/top tb/models,$(patsubst %/,%,$(wildcard tb/*/)))
+
+unit-tests:
+	@for dir in $(UNIT_SKIPPED); do echo "unit-tests: $$dir has no Makefile, not run"; done
+	@for dir in $(UNIT_DIRS); do echo "unit-tests: $$dir"; $(MAKE) -C $$dir test; done
+
+top-tests:
+	$(MAKE) -C tb/top test
+
+# The test command of the README
+test:
+	@status=0; results=(); \
+	for step in scripts-check pins-check regmap-check lint model-tests unit-tests top-tests synth pack; do \
+	  if $(MAKE) --no-print-directory $$step; then results+=("pass $$step"); \
+	  else results+=("FAIL $$step"); status=1; fi; \
+	done; \
+	printf '%s\n' "$${results[@]}"; \
+	passed=$$(printf '%s\n' "$${results[@]}" | grep -c '^pass' || true); \
+	failed=$$(printf '%s\n' "$${results[@]}" | grep -c '^FAIL' || true); \
+	echo "$$passed passed, $$failed failed"; \
+	exit $$status
+
+clean:
+	rm -rf $(FLOW) $(TOP)
+
+FORCE:

@@ -1,0 +1,1 @@
+rtl/top/ecp5_pll.sv

@@ -1,0 +1,641 @@
+// Register block in the reg domain
+//
+// Local registers answer in the cycle after the request. Status windows and
+// the table port of other domains go through request/acknowledge crossings,
+// and an access whose domain is in reset ends at once with status 3. The
+// configuration masters live here, and every domain that uses them gets its
+// own working copies through cdc_config.
+module registers #(
+  parameter int CHANNELS         = 32,
+  parameter int COPIES           = 3,
+  parameter int PHY_RESET_CYCLES = 1 << 19
+) (
+  input  logic        clk_reg,
+  // mdio_master takes its reset synchronously, which is safe here because
+  // reg_rst_n is released synchronously to clk_reg
+  /* verilator lint_off SYNCASYNCNET */
+  input  logic        reg_rst_n,
+  /* verilator lint_on SYNCASYNCNET */
+  input  logic        reg_por_rst_n,
+  input  logic [top_pkg::DOMAINS-1:0] reset_request,
+
+  // register bus
+  input  logic        bus_request,
+  input  logic        bus_write,
+  input  logic [23:0] bus_address,
+  input  logic [31:0] bus_write_data,
+  output logic [31:0] bus_read_data,
+  output logic        bus_done,
+  output logic [1:0]  bus_status,
+
+  // clocks and resets, reg domain
+  input  logic        system_lock,
+  input  logic        tdc_lock,
+  input  logic        transmit_lock,
+  input  logic        machine_clock_lost,
+  input  logic        tdc_held,
+  input  logic [7:0]  clock_epoch,
+  input  logic [15:0] loss_count,
+  input  logic [15:0] lost_triggers,
+  input  logic [7:0]  window_edges,
+  input  logic [top_pkg::DOMAINS-1:0] soft_hold,
+  output logic        soft_write,
+  output logic [top_pkg::DOMAINS-1:0] soft_data,
+  output logic [7:0]  loss_threshold,
+  output logic [7:0]  return_threshold,
+  output logic [19:0] settle_cycles,
+  output logic        phase_step_enable,
+  output logic        phase_step_direction,
+  output logic [15:0] phase_step_interval,
+
+  // PHY management
+  output logic        phy_reset_n,
+  output logic        mdc,
+  output logic        mdio_out,
+  output logic        mdio_enable,
+  input  logic        mdio_in,
+
+  // tdc domain
+  input  logic        clk_tdc,
+  output logic [7:0]  tdc_epoch,
+  output logic        tdc_config_valid,
+  input  logic [15:0][31:0] tdc_status,
+
+  // evt domain
+  input  logic        clk_evt,
+  output logic [10:0] match_offset,
+  output logic [8:0]  match_width,
+  output logic [3:0]  match_early,
+  output logic [3:0]  match_late,
+  output logic [CHANNELS-1:0] active_bank,
+  output logic [CHANNELS-1:0][15:0] period_scale,
+  output logic        evt_config_valid,
+  input  logic [63:0][31:0] evt_status,
+
+  output logic        table_request,
+  output logic        table_write,
+  output logic [5:0]  table_channel,
+  output logic [9:0]  table_address,
+  output logic [11:0] table_write_data,
+  input  logic [11:0] table_read_data,
+  input  logic [1:0]  table_error,
+  input  logic        table_done,
+
+  // tx and rx domains
+  input  logic        clk_tx,
+  output logic [47:0] tx_mac,
+  output logic [31:0] tx_ip,
+  output logic        tx_config_valid,
+  input  logic [15:0][31:0] tx_status,
+
+  input  logic        clk_rx,
+  output logic [47:0] rx_mac,
+  output logic [31:0] rx_ip,
+  output logic        rx_config_valid,
+  input  logic [15:0][31:0] rx_status
+);
+
+  import regmap_pkg::*;
+  import top_pkg::*;
+
+  localparam logic [1:0] STATUS_DONE      = 2'd0;
+  localparam logic [1:0] STATUS_NO_SUCH   = 2'd1;
+  localparam logic [1:0] STATUS_READ_ONLY = 2'd2;
+  localparam logic [1:0] STATUS_IN_RESET  = 2'd3;
+
+  // Crossing resets, one pair per destination domain. The reg-side resets
+  // are also read as data, so an access waiting on a crossing ends when the
+  // crossing is reset.
+  /* verilator lint_off SYNCASYNCNET */
+  logic tdc_src_rst_n, tdc_dst_rst_n;
+  logic evt_src_rst_n, evt_dst_rst_n;
+  logic tx_src_rst_n,  tx_dst_rst_n;
+  logic rx_src_rst_n,  rx_dst_rst_n;
+  /* verilator lint_on SYNCASYNCNET */
+
+  crossing_reset tdc_crossing_reset (
+    .clk_reg, .reg_por_rst_n,
+    .request_a (reset_request[DOMAIN_REG]), .request_b (reset_request[DOMAIN_TDC]),
+    .clk_a (clk_reg), .clk_b (clk_tdc), .rst_a_n (tdc_src_rst_n), .rst_b_n (tdc_dst_rst_n)
+  );
+
+  crossing_reset evt_crossing_reset (
+    .clk_reg, .reg_por_rst_n,
+    .request_a (reset_request[DOMAIN_REG]), .request_b (reset_request[DOMAIN_EVT]),
+    .clk_a (clk_reg), .clk_b (clk_evt), .rst_a_n (evt_src_rst_n), .rst_b_n (evt_dst_rst_n)
+  );
+
+  crossing_reset tx_crossing_reset (
+    .clk_reg, .reg_por_rst_n,
+    .request_a (reset_request[DOMAIN_REG]), .request_b (reset_request[DOMAIN_TX]),
+    .clk_a (clk_reg), .clk_b (clk_tx), .rst_a_n (tx_src_rst_n), .rst_b_n (tx_dst_rst_n)
+  );
+
+  crossing_reset rx_crossing_reset (
+    .clk_reg, .reg_por_rst_n,
+    .request_a (reset_request[DOMAIN_REG]), .request_b (reset_request[DOMAIN_RX]),
+    .clk_a (clk_reg), .clk_b (clk_rx), .rst_a_n (rx_src_rst_n), .rst_b_n (rx_dst_rst_n)
+  );
+
+  // Lock inputs come straight from the PLLs
+  logic [2:0] locks;
+
+  sync_bits #(.WIDTH(3)) lock_sync (
+    .clk (clk_reg),
+    .d   ({system_lock, tdc_lock, transmit_lock}),
+    .q   (locks)
+  );
+
+  // Masters
+  logic [31:0] scratch;
+  logic [31:0] clock_thresholds;
+  logic [31:0] clock_settle;
+  logic [31:0] pulser_phase;
+  logic [31:0] match_offset_master;
+  logic [31:0] match_width_master;
+  logic [31:0] match_widen_master;
+  logic [63:0] bank_master;
+  logic [CHANNELS-1:0][15:0] scale_master;
+  logic [31:0] table_select;
+  logic [31:0] table_data;
+  logic [15:0] mac_high;
+  logic [31:0] mac_low;
+  logic [31:0] ip_address;
+  logic        phy_reset_bit;
+  logic [15:0] refused;
+
+  logic        match_written;
+  logic        bank_written;
+  logic [CHANNELS-1:0] scale_written;
+  logic        net_written;
+
+  assign loss_threshold       = clock_thresholds[CLOCK_THRESHOLDS_LOSS_LSB +: CLOCK_THRESHOLDS_LOSS_BITS];
+  assign return_threshold     = clock_thresholds[CLOCK_THRESHOLDS_RETURN_LSB +: CLOCK_THRESHOLDS_RETURN_BITS];
+  assign settle_cycles        = clock_settle[CLOCK_SETTLE_CYCLES_LSB +: CLOCK_SETTLE_CYCLES_BITS];
+  assign phase_step_enable    = pulser_phase[PULSER_PHASE_ENABLE_LSB];
+  assign phase_step_direction = pulser_phase[PULSER_PHASE_DIRECTION_LSB];
+  assign phase_step_interval  = pulser_phase[PULSER_PHASE_INTERVAL_LSB +: PULSER_PHASE_INTERVAL_BITS];
+
+  // Status crossings, one per domain
+  logic        status_window;
+  logic [1:0]  status_domain;
+  logic        status_start;
+  logic [5:0]  status_index;
+  logic [3:0]  status_ready;
+  logic [3:0]  status_done;
+  logic [3:0][31:0] status_response;
+
+  logic [3:0]  status_valid;
+  logic [3:0][5:0] status_request;
+  logic [3:0]  status_rst_n;
+
+  assign status_rst_n = {rx_src_rst_n, tx_src_rst_n, evt_src_rst_n, tdc_src_rst_n};
+
+  cdc_transaction #(.REQUEST_BITS(6), .RESPONSE_BITS(32)) tdc_status_crossing (
+    .clk_src (clk_reg), .rst_src_n (tdc_src_rst_n),
+    .start (status_start && status_domain == 2'd0), .request (status_index),
+    .ready (status_ready[0]), .done (status_done[0]), .response (status_response[0]),
+    .clk_dst (clk_tdc), .rst_dst_n (tdc_dst_rst_n),
+    .request_valid (status_valid[0]), .request_data (status_request[0]),
+    .respond (status_valid[0]), .response_data (tdc_status[status_request[0][3:0]])
+  );
+
+  cdc_transaction #(.REQUEST_BITS(6), .RESPONSE_BITS(32)) evt_status_crossing (
+    .clk_src (clk_reg), .rst_src_n (evt_src_rst_n),
+    .start (status_start && status_domain == 2'd1), .request (status_index),
+    .ready (status_ready[1]), .done (status_done[1]), .response (status_response[1]),
+    .clk_dst (clk_evt), .rst_dst_n (evt_dst_rst_n),
+    .request_valid (status_valid[1]), .request_data (status_request[1]),
+    .respond (status_valid[1]), .response_data (evt_status[status_request[1]])
+  );
+
+  cdc_transaction #(.REQUEST_BITS(6), .RESPONSE_BITS(32)) tx_status_crossing (
+    .clk_src (clk_reg), .rst_src_n (tx_src_rst_n),
+    .start (status_start && status_domain == 2'd2), .request (status_index),
+    .ready (status_ready[2]), .done (status_done[2]), .response (status_response[2]),
+    .clk_dst (clk_tx), .rst_dst_n (tx_dst_rst_n),
+    .request_valid (status_valid[2]), .request_data (status_request[2]),
+    .respond (status_valid[2]), .response_data (tx_status[status_request[2][3:0]])
+  );
+
+  cdc_transaction #(.REQUEST_BITS(6), .RESPONSE_BITS(32)) rx_status_crossing (
+    .clk_src (clk_reg), .rst_src_n (rx_src_rst_n),
+    .start (status_start && status_domain == 2'd3), .request (status_index),
+    .ready (status_ready[3]), .done (status_done[3]), .response (status_response[3]),
+    .clk_dst (clk_rx), .rst_dst_n (rx_dst_rst_n),
+    .request_valid (status_valid[3]), .request_data (status_request[3]),
+    .respond (status_valid[3]), .response_data (rx_status[status_request[3][3:0]])
+  );
+
+  // Table port crossing. The evt side holds table_request until table_done.
+  logic        table_start;
+  logic        table_refuse;
+  logic        table_ready;
+  logic        table_finished;
+  logic [13:0] table_response;
+  logic        table_busy;
+  logic [1:0]  table_last_error;
+  logic        table_refused;
+  logic        table_arrived;
+  logic [28:0] table_word;
+
+  cdc_transaction #(.REQUEST_BITS(29), .RESPONSE_BITS(14)) table_crossing (
+    .clk_src (clk_reg), .rst_src_n (evt_src_rst_n),
+    .start (table_start),
+    .request ({bus_write_data[TABLE_COMMAND_WRITE_LSB],
+               table_select[TABLE_SELECT_CHANNEL_LSB +: TABLE_SELECT_CHANNEL_BITS],
+               table_select[TABLE_SELECT_ADDRESS_LSB +: TABLE_SELECT_ADDRESS_BITS],
+               table_data[TABLE_DATA_DATA_LSB +: TABLE_DATA_DATA_BITS]}),
+    .ready (table_ready), .done (table_finished), .response (table_response),
+    .clk_dst (clk_evt), .rst_dst_n (evt_dst_rst_n),
+    .request_valid (table_arrived), .request_data (table_word),
+    .respond (table_request && table_done), .response_data ({table_error, table_read_data})
+  );
+
+  always_ff @(posedge clk_evt or negedge evt_dst_rst_n) begin
+    if (!evt_dst_rst_n) begin
+      table_request    <= 1'b0;
+      table_write      <= 1'b0;
+      table_channel    <= '0;
+      table_address    <= '0;
+      table_write_data <= '0;
+    end else if (table_arrived) begin
+      table_request <= 1'b1;
+      {table_write, table_channel, table_address, table_write_data} <= table_word;
+    end else if (table_done) begin
+      table_request <= 1'b0;
+    end
+  end
+
+  // MDIO
+  logic        mdio_start;
+  logic        mdio_busy;
+  logic        unused_mdio_done;
+  logic [15:0] mdio_read_data;
+
+  mdio_master #(.HALF_PERIOD(10)) mdio (
+    .clk              (clk_reg),
+    .rst_n            (reg_rst_n),
+    .command_valid    (mdio_start),
+    .command_read     (bus_write_data[MDIO_COMMAND_READ_LSB]),
+    .command_phy      (bus_write_data[MDIO_COMMAND_PHY_LSB +: MDIO_COMMAND_PHY_BITS]),
+    .command_register (bus_write_data[MDIO_COMMAND_REGISTER_LSB +: MDIO_COMMAND_REGISTER_BITS]),
+    .command_data     (bus_write_data[MDIO_COMMAND_DATA_LSB +: MDIO_COMMAND_DATA_BITS]),
+    .busy             (mdio_busy),
+    .done             (unused_mdio_done),
+    .read_data        (mdio_read_data),
+    .mdc,
+    .mdio_out,
+    .mdio_enable,
+    .mdio_in
+  );
+
+  // PHY reset: held after power-up, then under register control
+  logic [$clog2(PHY_RESET_CYCLES + 1)-1:0] phy_reset_count;
+
+  always_ff @(posedge clk_reg or negedge reg_por_rst_n) begin
+    if (!reg_por_rst_n)
+      phy_reset_count <= '0;
+    else if (phy_reset_count != $bits(phy_reset_count)'(PHY_RESET_CYCLES))
+      phy_reset_count <= phy_reset_count + 1'b1;
+  end
+
+  always_ff @(posedge clk_reg) begin
+    phy_reset_n <= phy_reset_count == $bits(phy_reset_count)'(PHY_RESET_CYCLES) && !phy_reset_bit;
+  end
+
+  // Configuration valid flags, synchronized for STATUS
+  logic [3:0] config_valid;
+
+  sync_bits #(.WIDTH(4)) valid_sync (
+    .clk (clk_reg),
+    .d   ({rx_config_valid, tx_config_valid, evt_config_valid, tdc_config_valid}),
+    .q   (config_valid)
+  );
+
+  // Periodic refresh of every working copy, every 2^16 reg cycles
+  logic [15:0] refresh_count;
+  logic        refresh;
+
+  always_ff @(posedge clk_reg or negedge reg_rst_n) begin
+    if (!reg_rst_n) begin
+      refresh_count <= '0;
+      refresh       <= 1'b0;
+    end else begin
+      refresh_count <= refresh_count + 16'd1;
+      refresh       <= refresh_count == 16'hFFFF;
+    end
+  end
+
+  // Address decode
+  logic local_hit;
+  logic read_only;
+  logic [31:0] local_data;
+  logic scale_hit;
+  logic [5:0] scale_channel;
+
+  assign scale_channel = bus_address[5:0];
+  assign scale_hit     = bus_address[23:6] == ADDR_PERIOD_SCALE[23:6] && 32'(scale_channel) < CHANNELS;
+  assign status_index  = bus_address[5:0];
+
+  always_comb begin
+    status_window = 1'b1;
+    status_domain = 2'd1;
+    if (bus_address[23:6] == ADDR_EVT_STATUS[23:6])      status_domain = 2'd1;
+    else if (bus_address[23:4] == ADDR_TDC_STATUS[23:4]) status_domain = 2'd0;
+    else if (bus_address[23:4] == ADDR_TX_STATUS[23:4])  status_domain = 2'd2;
+    else if (bus_address[23:4] == ADDR_RX_STATUS[23:4])  status_domain = 2'd3;
+    else status_window = 1'b0;
+  end
+
+  always_comb begin
+    local_hit  = 1'b1;
+    read_only  = 1'b0;
+    local_data = '0;
+    unique case (bus_address)
+      ADDR_ID:               begin local_data = VALUE_ID; read_only = 1'b1; end
+      ADDR_VERSION:          begin
+        local_data = VALUE_VERSION;
+        local_data[VERSION_CHANNELS_LSB +: VERSION_CHANNELS_BITS] = 8'(CHANNELS);
+        read_only  = 1'b1;
+      end
+      ADDR_STATUS:           begin
+        local_data[STATUS_SYSTEM_LOCK_LSB]   = locks[2];
+        local_data[STATUS_TDC_LOCK_LSB]      = locks[1];
+        local_data[STATUS_TRANSMIT_LOCK_LSB] = locks[0];
+        local_data[STATUS_CLOCK_LOST_LSB]    = machine_clock_lost;
+        local_data[STATUS_TDC_HELD_LSB]      = tdc_held;
+        local_data[STATUS_RESET_LSB +: STATUS_RESET_BITS] = reset_request;
+        local_data[STATUS_PHY_RESET_LSB]     = !phy_reset_n;
+        local_data[STATUS_CONFIG_VALID_LSB +: STATUS_CONFIG_VALID_BITS] = config_valid;
+        read_only = 1'b1;
+      end
+      ADDR_SCRATCH:          local_data = scratch;
+      ADDR_SOFT_RESET:       local_data = 32'(soft_hold);
+      ADDR_REFUSED:          begin local_data = 32'(refused); read_only = 1'b1; end
+      ADDR_CLOCK_THRESHOLDS: local_data = clock_thresholds;
+      ADDR_CLOCK_SETTLE:     local_data = clock_settle;
+      ADDR_CLOCK_STATUS:     begin
+        local_data = {loss_count, clock_epoch, window_edges};
+        read_only  = 1'b1;
+      end
+      ADDR_LOST_TRIGGERS:    begin local_data = 32'(lost_triggers); read_only = 1'b1; end
+      ADDR_PULSER_PHASE:     local_data = pulser_phase;
+      ADDR_MATCH_OFFSET:     local_data = match_offset_master;
+      ADDR_MATCH_WIDTH:      local_data = match_width_master;
+      ADDR_MATCH_WIDEN:      local_data = match_widen_master;
+      ADDR_ACTIVE_BANK_LOW:  local_data = bank_master[31:0];
+      ADDR_ACTIVE_BANK_HIGH: local_data = bank_master[63:32];
+      ADDR_TABLE_SELECT:     local_data = table_select;
+      ADDR_TABLE_DATA:       local_data = table_data;
+      ADDR_TABLE_COMMAND:    begin
+        local_data[TABLE_COMMAND_BUSY_LSB]    = table_busy;
+        local_data[TABLE_COMMAND_REFUSED_LSB] = table_refused;
+        local_data[TABLE_COMMAND_ERROR_LSB +: TABLE_COMMAND_ERROR_BITS] = table_last_error;
+      end
+      ADDR_MAC_HIGH:         local_data = 32'(mac_high);
+      ADDR_MAC_LOW:          local_data = mac_low;
+      ADDR_IP_ADDRESS:       local_data = ip_address;
+      ADDR_MDIO_COMMAND:     begin
+        local_data[MDIO_COMMAND_BUSY_LSB] = mdio_busy;
+        local_data[MDIO_COMMAND_READ_DATA_LSB +: MDIO_COMMAND_READ_DATA_BITS] = mdio_read_data;
+      end
+      ADDR_PHY_CONTROL:      local_data = 32'(phy_reset_bit);
+      default: begin
+        local_hit = scale_hit;
+        local_data = scale_hit ? 32'(scale_master[scale_channel[$clog2(CHANNELS)-1:0]]) : '0;
+      end
+    endcase
+  end
+
+  // Bus sequencing
+  typedef enum logic [1:0] {IDLE, STATUS_WAIT} bus_state_t;
+  bus_state_t state;
+
+  logic accept;
+  assign accept       = state == IDLE && bus_request && !bus_done;
+  assign status_start = accept && status_window && !bus_write && status_ready[status_domain];
+
+  always_ff @(posedge clk_reg or negedge reg_rst_n) begin
+    if (!reg_rst_n) begin
+      state               <= IDLE;
+      bus_done            <= 1'b0;
+      bus_status          <= STATUS_DONE;
+      bus_read_data       <= '0;
+      scratch             <= RESET_SCRATCH;
+      clock_thresholds    <= RESET_CLOCK_THRESHOLDS;
+      clock_settle        <= RESET_CLOCK_SETTLE;
+      pulser_phase        <= RESET_PULSER_PHASE;
+      match_offset_master <= RESET_MATCH_OFFSET;
+      match_width_master  <= RESET_MATCH_WIDTH;
+      match_widen_master  <= RESET_MATCH_WIDEN;
+      bank_master         <= {RESET_ACTIVE_BANK_HIGH, RESET_ACTIVE_BANK_LOW};
+      scale_master        <= {CHANNELS{RESET_PERIOD_SCALE[15:0]}};
+      table_select        <= RESET_TABLE_SELECT;
+      table_data          <= RESET_TABLE_DATA;
+      mac_high            <= RESET_MAC_HIGH[15:0];
+      mac_low             <= RESET_MAC_LOW;
+      ip_address          <= RESET_IP_ADDRESS;
+      phy_reset_bit       <= RESET_PHY_CONTROL[0];
+      refused             <= '0;
+      soft_write          <= 1'b0;
+      soft_data           <= '0;
+      match_written       <= 1'b0;
+      bank_written        <= 1'b0;
+      scale_written       <= '0;
+      net_written         <= 1'b0;
+      table_start         <= 1'b0;
+      table_refuse        <= 1'b0;
+      mdio_start          <= 1'b0;
+    end else begin
+      bus_done      <= 1'b0;
+      soft_write    <= 1'b0;
+      match_written <= 1'b0;
+      bank_written  <= 1'b0;
+      scale_written <= '0;
+      net_written   <= 1'b0;
+      table_start   <= 1'b0;
+      table_refuse  <= 1'b0;
+      mdio_start    <= 1'b0;
+
+      if (state == STATUS_WAIT) begin
+        if (status_done[status_domain]) begin
+          state         <= IDLE;
+          bus_done      <= 1'b1;
+          bus_status    <= STATUS_DONE;
+          bus_read_data <= status_response[status_domain];
+        end else if (!status_rst_n[status_domain]) begin
+          state      <= IDLE;
+          bus_done   <= 1'b1;
+          bus_status <= STATUS_IN_RESET;
+          if (refused != 16'hFFFF) refused <= refused + 16'd1;
+        end
+      end else if (accept) begin
+        bus_done      <= 1'b1;
+        bus_status    <= STATUS_DONE;
+        bus_read_data <= '0;
+
+        if (status_window) begin
+          if (bus_write) begin
+            bus_status <= STATUS_READ_ONLY;
+          end else if (status_ready[status_domain]) begin
+            bus_done <= 1'b0;
+            state    <= STATUS_WAIT;
+          end else begin
+            bus_status <= STATUS_IN_RESET;
+            if (refused != 16'hFFFF) refused <= refused + 16'd1;
+          end
+        end else if (!local_hit) begin
+          bus_status <= STATUS_NO_SUCH;
+        end else if (!bus_write) begin
+          bus_read_data <= local_data;
+        end else if (read_only) begin
+          bus_status <= STATUS_READ_ONLY;
+        end else begin
+          unique case (bus_address)
+            ADDR_SCRATCH:          scratch <= bus_write_data;
+            ADDR_SOFT_RESET:       begin
+              soft_write <= 1'b1;
+              soft_data  <= bus_write_data[DOMAINS-1:0];
+            end
+            ADDR_CLOCK_THRESHOLDS: clock_thresholds <= bus_write_data & MASK_CLOCK_THRESHOLDS;
+            ADDR_CLOCK_SETTLE:     clock_settle     <= bus_write_data & MASK_CLOCK_SETTLE;
+            ADDR_PULSER_PHASE:     pulser_phase     <= bus_write_data & MASK_PULSER_PHASE;
+            ADDR_MATCH_OFFSET:     begin
+              match_offset_master <= bus_write_data & MASK_MATCH_OFFSET;
+              match_written       <= 1'b1;
+            end
+            ADDR_MATCH_WIDTH:      begin
+              match_width_master <= bus_write_data & MASK_MATCH_WIDTH;
+              match_written      <= 1'b1;
+            end
+            ADDR_MATCH_WIDEN:      begin
+              match_widen_master <= bus_write_data & MASK_MATCH_WIDEN;
+              match_written      <= 1'b1;
+            end
+            ADDR_ACTIVE_BANK_LOW:  begin
+              bank_master[31:0] <= bus_write_data;
+              bank_written      <= 1'b1;
+            end
+            ADDR_ACTIVE_BANK_HIGH: begin
+              bank_master[63:32] <= bus_write_data;
+              bank_written       <= 1'b1;
+            end
+            ADDR_TABLE_SELECT:     table_select <= bus_write_data & MASK_TABLE_SELECT;
+            ADDR_TABLE_DATA:       table_data   <= bus_write_data & MASK_TABLE_DATA;
+            ADDR_TABLE_COMMAND:    begin
+              if (!table_busy && !table_ready) begin
+                bus_status <= STATUS_IN_RESET;
+                if (refused != 16'hFFFF) refused <= refused + 16'd1;
+              end
+              table_start  <= !table_busy && table_ready;
+              table_refuse <= !table_busy && !table_ready;
+            end
+            ADDR_MAC_HIGH:         begin
+              mac_high    <= bus_write_data[15:0];
+              net_written <= 1'b1;
+            end
+            ADDR_MAC_LOW:          begin
+              mac_low     <= bus_write_data;
+              net_written <= 1'b1;
+            end
+            ADDR_IP_ADDRESS:       begin
+              ip_address  <= bus_write_data;
+              net_written <= 1'b1;
+            end
+            ADDR_MDIO_COMMAND:     mdio_start    <= !mdio_busy;
+            ADDR_PHY_CONTROL:      phy_reset_bit <= bus_write_data[0];
+            default:               begin
+              scale_master[scale_channel[$clog2(CHANNELS)-1:0]] <= bus_write_data[15:0];
+              scale_written[scale_channel[$clog2(CHANNELS)-1:0]] <= 1'b1;
+            end
+          endcase
+        end
+      end
+
+      if (table_finished) table_data <= 32'(table_response[11:0]) & MASK_TABLE_DATA;
+    end
+  end
+
+  // Table access status. The request word is taken from bus_write_data one
+  // cycle after the command write, while the master still holds it. An evt
+  // reset during an access clears the crossing, so the access is reported
+  // as refused.
+  always_ff @(posedge clk_reg or negedge reg_rst_n) begin
+    if (!reg_rst_n) begin
+      table_busy       <= 1'b0;
+      table_last_error <= '0;
+      table_refused    <= 1'b0;
+    end else if (table_start) begin
+      table_busy    <= 1'b1;
+      table_refused <= 1'b0;
+    end else if (table_refuse) begin
+      table_refused    <= 1'b1;
+      table_last_error <= '0;
+    end else if (table_finished) begin
+      table_busy       <= 1'b0;
+      table_last_error <= table_response[13:12];
+    end else if (table_busy && !evt_src_rst_n) begin
+      table_busy    <= 1'b0;
+      table_refused <= 1'b1;
+    end
+  end
+
+  // Working copies
+  logic unused_tdc_update, unused_evt_update, unused_tx_update, unused_rx_update;
+  logic unused_bank_update, unused_scale_update;
+  logic match_valid, bank_valid, scale_valid;
+
+  cdc_config #(.WIDTH(8), .COPIES(COPIES)) tdc_config (
+    .clk_src (clk_reg), .rst_src_n (tdc_src_rst_n),
+    .master (clock_epoch), .written (1'b0), .refresh (refresh),
+    .clk_dst (clk_tdc), .rst_dst_n (tdc_dst_rst_n),
+    .working (tdc_epoch), .valid (tdc_config_valid), .update (unused_tdc_update)
+  );
+
+  cdc_config #(.WIDTH(28), .COPIES(COPIES),
+               .RESET_VALUE({RESET_MATCH_OFFSET[10:0], RESET_MATCH_WIDTH[8:0],
+                             RESET_MATCH_WIDEN[3:0], RESET_MATCH_WIDEN[11:8]})) match_config (
+    .clk_src (clk_reg), .rst_src_n (evt_src_rst_n),
+    .master ({match_offset_master[10:0], match_width_master[8:0],
+              match_widen_master[MATCH_WIDEN_E_EARLY_LSB +: 4], match_widen_master[MATCH_WIDEN_E_LATE_LSB +: 4]}),
+    .written (match_written), .refresh (refresh),
+    .clk_dst (clk_evt), .rst_dst_n (evt_dst_rst_n),
+    .working ({match_offset, match_width, match_early, match_late}),
+    .valid (match_valid), .update (unused_evt_update)
+  );
+
+  cdc_config #(.WIDTH(CHANNELS), .COPIES(COPIES)) bank_config (
+    .clk_src (clk_reg), .rst_src_n (evt_src_rst_n),
+    .master (bank_master[CHANNELS-1:0]), .written (bank_written), .refresh (refresh),
+    .clk_dst (clk_evt), .rst_dst_n (evt_dst_rst_n),
+    .working (active_bank), .valid (bank_valid), .update (unused_bank_update)
+  );
+
+  cdc_config #(.WIDTH(16), .ENTRIES(CHANNELS), .COPIES(COPIES),
+               .RESET_VALUE(RESET_PERIOD_SCALE[15:0])) scale_config (
+    .clk_src (clk_reg), .rst_src_n (evt_src_rst_n),
+    .master (scale_master), .written (scale_written), .refresh (refresh),
+    .clk_dst (clk_evt), .rst_dst_n (evt_dst_rst_n),
+    .working (period_scale), .valid (scale_valid), .update (unused_scale_update)
+  );
+
+  assign evt_config_valid = match_valid && bank_valid && scale_valid;
+
+  localparam logic [79:0] NET_RESET = {RESET_MAC_HIGH[15:0], RESET_MAC_LOW, RESET_IP_ADDRESS};
+
+  cdc_config #(.WIDTH(80), .COPIES(COPIES), .RESET_VALUE(NET_RESET)) tx_config (
+    .clk_src (clk_reg), .rst_src_n (tx_src_rst_n),
+    .master ({mac_high, mac_low, ip_address}), .written (net_written), .refresh (refresh),
+    .clk_dst (clk_tx), .rst_dst_n (tx_dst_rst_n),
+    .working ({tx_mac, tx_ip}), .valid (tx_config_valid), .update (unused_tx_update)
+  );
+
+  cdc_config #(.WIDTH(80), .COPIES(COPIES), .RESET_VALUE(NET_RESET)) rx_config (
+    .clk_src (clk_reg), .rst_src_n (rx_src_rst_n),
+    .master ({mac_high, mac_low, ip_address}), .written (net_written), .refresh (refresh),
+    .clk_dst (clk_rx), .rst_dst_n (rx_dst_rst_n),
+    .working ({rx_mac, rx_ip}), .valid (rx_config_valid), .update (unused_rx_update)
+  );
+
+endmodule

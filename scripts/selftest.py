@@ -1,0 +1,71 @@
+#!/usr/bin/env python3
+"""Checks of the flow scripts on good and planted-bad inputs from tests/cases."""
+
+import os
+import shutil
+import subprocess
+import sys
+import tempfile
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+CASES = os.path.join(ROOT, "tests", "cases")
+
+
+def run(arguments):
+    result = subprocess.run([sys.executable] + arguments, cwd=ROOT, capture_output=True, text=True)
+    return result.returncode, result.stdout + result.stderr
+
+
+def case(name):
+    return os.path.join(CASES, name)
+
+
+def main():
+    scratch = tempfile.mkdtemp(prefix="bergamot_selftest_")
+    stale = os.path.join(scratch, "regmap_pkg.sv")
+    with open(os.path.join(ROOT, "rtl", "top", "regmap_pkg.sv")) as source:
+        text = source.read()
+    with open(stale, "w") as target:
+        target.write(text.replace("24'h000003", "24'h000007", 1))
+
+    pin_plan = "scripts/pin_plan.py"
+    timing = "scripts/check_timing.py"
+    checks = [
+        # (description, arguments, expected exit code, text expected in the output)
+        ("pin plan builds", [pin_plan, "--output", scratch], 0, "ports written"),
+        ("pin used twice", [pin_plan, "--check", case("pins_clash.txt")], 1, "already used"),
+        ("two VCCIO levels in a bank", [pin_plan, "--check", case("pins_bank_vccio.txt")], 1, "more than one VCCIO"),
+        ("LVDS on a complement pin", [pin_plan, "--check", case("pins_false_pair.txt")], 1, "not the true side"),
+        ("pin not in the package", [pin_plan, "--check", case("pins_not_bonded.txt")], 1, "is not in CABGA554"),
+        ("complement of a used pair", [pin_plan, "--check", case("pins_partner_used.txt")], 1, "already used"),
+        ("register map matches", ["scripts/regmap.py", "--check"], 0, "match"),
+        ("register package edited by hand", ["scripts/regmap.py", "--check", "--package", stale], 1, "differs"),
+        ("timing met", [timing, case("timing_pass.json"), case("timing_pass.log")], 0, "meet setup"),
+        ("setup failure", [timing, case("timing_setup_fail.json"), case("timing_pass.log")], 1, "below"),
+        ("hold failure", [timing, case("timing_pass.json"), case("timing_hold_fail.log")], 1, "hold"),
+        ("missing fmax section", [timing, case("timing_no_fmax.json"), case("timing_pass.log")], 1, "no 'fmax'"),
+        ("truncated report", [timing, case("timing_truncated.json"), case("timing_pass.log")], 1, "FAIL"),
+        ("unrouted run", [timing, case("timing_pass.json"), case("timing_unrouted.log")], 1, "did not finish"),
+        ("expected clock missing", [timing, case("timing_pass.json"), case("timing_pass.log"),
+                                    "--expect", "clk_tx"], 1, "no clock matches"),
+        ("missing report file", [timing, case("no_such_report.json"), case("timing_pass.log")], 1, "FAIL"),
+    ]
+
+    passed = failed = 0
+    for description, arguments, expected, text in checks:
+        code, output = run(arguments)
+        if code == expected and text in output:
+            passed += 1
+            print(f"ok   {description}")
+        else:
+            failed += 1
+            print(f"FAIL {description}: exit {code}, expected {expected} with '{text}'")
+            print("     " + output.strip().replace("\n", "\n     "))
+
+    shutil.rmtree(scratch)
+    print(f"selftest: {passed} passed, {failed} failed")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

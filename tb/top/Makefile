@@ -1,0 +1,26 @@
+# Top-level frame testbenches, built under build/top
+ROOT   := $(abspath ../..)
+BUILD  := $(ROOT)/build/top
+RTL    := $(addprefix $(ROOT)/,$(shell cat $(ROOT)/flow/rtl.f))
+MODELS := $(ROOT)/tb/models/pll_sim.sv
+
+VERILATOR_FLAGS := --binary --timing -j 2 --timescale 1ns/1ps -Wall -Wno-fatal \
+                   --x-assign unique --x-initial unique
+
+TESTS := clocks_tb registers_tb
+
+.PHONY: test $(TESTS)
+test: $(TESTS)
+
+define testbench
+$(BUILD)/$(1)/$(1): $(1).sv $(RTL) $(MODELS)
+	mkdir -p $(BUILD)/$(1)
+	verilator $(VERILATOR_FLAGS) --top-module $(1) -Mdir $(BUILD)/$(1) -o $(1) \
+	  $(MODELS) $(RTL) $(1).sv > $(BUILD)/$(1)/build.log 2>&1 || (cat $(BUILD)/$(1)/build.log; exit 1)
+
+$(1): $(BUILD)/$(1)/$(1)
+	$(BUILD)/$(1)/$(1) +verilator+seed+1 | tee $(BUILD)/$(1)/run.log
+	grep -q "$(1): [0-9]* passed, 0 failed" $(BUILD)/$(1)/run.log
+endef
+
+$(foreach test,$(TESTS),$(eval $(call testbench,$(test))))

@@ -1,0 +1,363 @@
+// Register block, domain resets and crossings on the behavioral PLLs
+module registers_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import regmap_pkg::*;
+  import top_pkg::*;
+
+  localparam int CHANNELS = 32;
+
+  // Board clocks
+  logic machine_clock = 1'b0;
+  logic oscillator    = 1'b0;
+  logic rgmii_rxc     = 1'b0;
+  logic machine_run   = 1'b1;
+  logic trigger       = 1'b0;
+
+  always #12.5 machine_clock = machine_run ? !machine_clock : 1'b0;
+  always #20.0 oscillator = !oscillator;
+  always #4.0  rgmii_rxc  = !rgmii_rxc;
+
+  // Frame: the same wiring as bergamot_top, with the bus driven from here
+  logic clk_tdc, clk_bunch, clk_evt, clk_reg, clk_tx, clk_tx90, clk_pulser, clk_rx;
+  logic tdc_lock, system_lock, transmit_lock, machine_toggle;
+  logic phase_step_enable, phase_step_direction;
+  logic [15:0] phase_step_interval;
+  logic tdc_rst_n, evt_rst_n, reg_rst_n, tx_rst_n, rx_rst_n, pulser_rst_n, reg_por_rst_n;
+  logic [DOMAINS-1:0] reset_request, soft_hold, soft_data;
+  logic soft_write;
+  logic [7:0] loss_threshold, return_threshold, clock_epoch, window_edges;
+  logic [19:0] settle_cycles;
+  logic machine_clock_lost, tdc_held;
+  logic [15:0] loss_count, lost_triggers;
+
+  clocks clocks (
+    .machine_clock, .oscillator, .rgmii_rxc,
+    .clk_tdc, .clk_bunch, .clk_evt, .clk_reg, .clk_tx, .clk_tx90, .clk_pulser, .clk_rx,
+    .tdc_lock, .system_lock, .transmit_lock, .machine_toggle,
+    .reg_rst_n, .phase_step_enable, .phase_step_direction, .phase_step_interval
+  );
+
+  reset_control reset_control (
+    .clk_reg, .system_lock, .tdc_lock, .transmit_lock, .machine_toggle, .trigger_raw (trigger),
+    .soft_write, .soft_data, .soft_hold, .loss_threshold, .return_threshold, .settle_cycles,
+    .machine_clock_lost, .tdc_held, .clock_epoch, .loss_count, .lost_triggers, .window_edges,
+    .reg_por_rst_n, .reset_request,
+    .clk_tdc, .clk_evt, .clk_tx, .clk_rx, .clk_pulser,
+    .tdc_rst_n, .evt_rst_n, .reg_rst_n, .tx_rst_n, .rx_rst_n, .pulser_rst_n
+  );
+
+  logic        bus_request = 1'b0;
+  logic        bus_write = 1'b0;
+  logic [23:0] bus_address = '0;
+  logic [31:0] bus_write_data = '0;
+  logic [31:0] bus_read_data;
+  logic        bus_done;
+  logic [1:0]  bus_status;
+
+  logic [7:0]  tdc_epoch;
+  logic        tdc_config_valid, evt_config_valid, tx_config_valid, rx_config_valid;
+  logic [10:0] match_offset;
+  logic [8:0]  match_width;
+  logic [3:0]  match_early, match_late;
+  logic [CHANNELS-1:0] active_bank;
+  logic [CHANNELS-1:0][15:0] period_scale;
+  logic [47:0] tx_mac, rx_mac;
+  logic [31:0] tx_ip, rx_ip;
+  logic [15:0][31:0] tdc_status, tx_status, rx_status;
+  logic [63:0][31:0] evt_status;
+  logic        table_request, table_write;
+  logic [5:0]  table_channel;
+  logic [9:0]  table_address;
+  logic [11:0] table_write_data;
+  logic [11:0] table_read_data;
+  logic [1:0]  table_error;
+  logic        table_done;
+  logic        phy_reset_n, mdc, mdio_out, mdio_enable;
+
+  registers #(.CHANNELS(CHANNELS), .COPIES(3), .PHY_RESET_CYCLES(100)) registers (
+    .clk_reg, .reg_rst_n, .reg_por_rst_n, .reset_request,
+    .bus_request, .bus_write, .bus_address, .bus_write_data, .bus_read_data, .bus_done, .bus_status,
+    .system_lock, .tdc_lock, .transmit_lock, .machine_clock_lost, .tdc_held, .clock_epoch,
+    .loss_count, .lost_triggers, .window_edges,
+    .soft_hold, .soft_write, .soft_data, .loss_threshold, .return_threshold, .settle_cycles,
+    .phase_step_enable, .phase_step_direction, .phase_step_interval,
+    .phy_reset_n, .mdc, .mdio_out, .mdio_enable, .mdio_in (1'b1),
+    .clk_tdc, .tdc_epoch, .tdc_config_valid, .tdc_status,
+    .clk_evt, .match_offset, .match_width, .match_early, .match_late, .active_bank, .period_scale,
+    .evt_config_valid, .evt_status,
+    .table_request, .table_write, .table_channel, .table_address, .table_write_data,
+    .table_read_data, .table_error, .table_done,
+    .clk_tx, .tx_mac, .tx_ip, .tx_config_valid, .tx_status,
+    .clk_rx, .rx_mac, .rx_ip, .rx_config_valid, .rx_status
+  );
+
+  // Unit stand-ins: a status word per domain that counts its own cycles
+  logic [31:0] tdc_cycles, evt_cycles, tx_cycles, rx_cycles;
+
+  always_ff @(posedge clk_tdc or negedge tdc_rst_n) tdc_cycles <= !tdc_rst_n ? '0 : tdc_cycles + 1;
+  always_ff @(posedge clk_evt or negedge evt_rst_n) evt_cycles <= !evt_rst_n ? '0 : evt_cycles + 1;
+  always_ff @(posedge clk_tx  or negedge tx_rst_n)  tx_cycles  <= !tx_rst_n  ? '0 : tx_cycles + 1;
+  always_ff @(posedge clk_rx  or negedge rx_rst_n)  rx_cycles  <= !rx_rst_n  ? '0 : rx_cycles + 1;
+
+  always_comb begin
+    tdc_status = '0;
+    evt_status = '0;
+    tx_status  = '0;
+    rx_status  = '0;
+    tdc_status[0] = 32'h1;
+    evt_status[0] = 32'h1;
+    tx_status[0]  = 32'h1;
+    rx_status[0]  = 32'h1;
+    tdc_status[1] = tdc_cycles;
+    evt_status[1] = evt_cycles;
+    evt_status[63] = 32'hE0E0_0063;
+    tx_status[1]  = tx_cycles;
+    rx_status[1]  = rx_cycles;
+  end
+
+  // Table RAM stand-in in the evt domain, answering three cycles after a request
+  logic [11:0] table_memory [64][1024];
+  logic [1:0]  table_delay;
+
+  always_ff @(posedge clk_evt) begin
+    table_done <= 1'b0;
+    if (!evt_rst_n) begin
+      table_delay <= '0;
+    end else if (table_request && !table_done) begin
+      table_delay <= table_delay + 2'd1;
+      if (table_delay == 2'd2) begin
+        table_delay <= '0;
+        table_done  <= 1'b1;
+        table_error <= table_address == 10'h3FF ? 2'd2 : 2'd0;
+        if (table_write) table_memory[table_channel][table_address] <= table_write_data;
+        else             table_read_data <= table_memory[table_channel][table_address];
+      end
+    end
+  end
+
+  // Checks
+  int failures = 0;
+  int checks   = 0;
+
+  task automatic expect_equal(input string what, input logic [31:0] value, input logic [31:0] target);
+    checks++;
+    if (value !== target) begin
+      failures++;
+      $display("FAIL %s: 0x%08h, expected 0x%08h at %0t", what, value, target, $time);
+    end
+  endtask
+
+  // Bus access as the link's register master makes it: request held until
+  // done, dropped on the edge that sees done
+  task automatic access(input logic write, input logic [23:0] address, input logic [31:0] data,
+                        output logic [31:0] read_data, output logic [1:0] status);
+    @(posedge clk_reg);
+    bus_request    <= 1'b1;
+    bus_write      <= write;
+    bus_address    <= address;
+    bus_write_data <= data;
+    do @(posedge clk_reg); while (!bus_done);
+    bus_request <= 1'b0;
+    read_data = bus_read_data;
+    status    = bus_status;
+  endtask
+
+  logic [31:0] data;
+  logic [1:0]  status;
+
+  task automatic write_register(input logic [23:0] address, input logic [31:0] value);
+    access(1'b1, address, value, data, status);
+    expect_equal($sformatf("write 0x%04h status", address), 32'(status), 0);
+  endtask
+
+  task automatic read_expect(input string what, input logic [23:0] address, input logic [31:0] value);
+    access(1'b0, address, '0, data, status);
+    expect_equal({what, " status"}, 32'(status), 0);
+    expect_equal(what, data, value);
+  endtask
+
+  task automatic wait_cycles(input int count);
+    repeat (count) @(posedge clk_reg);
+  endtask
+
+  // Copies of a working value must agree with each other and with the output
+  task automatic expect_copies_agree(input string what);
+    for (int c = 0; c < 3; c++)
+      expect_equal($sformatf("%s copy %0d", what, c), 32'(registers.match_config.copy[c][0]),
+                   32'({match_offset, match_width, match_early, match_late}));
+  endtask
+
+  // Reset of one domain alone, with reads of every domain count_before, during and
+  // right after it
+  task automatic domain_reset(input int domain, input logic [23:0] window, input string name);
+    logic [31:0] count_before;
+    read_expect({name, " status before reset"}, window, 32'h1);
+    access(1'b0, window + 24'd1, '0, count_before, status);
+
+    write_register(ADDR_SOFT_RESET, 32'(1 << domain));
+    wait_cycles(8);
+    access(1'b0, window, '0, data, status);
+    expect_equal({name, " read during reset status"}, 32'(status), 3);
+    expect_equal({name, " read during reset data"}, data, 0);
+    for (int d = 0; d < 4; d++) begin
+      logic [23:0] other;
+      other = d == 0 ? ADDR_TDC_STATUS : d == 1 ? ADDR_EVT_STATUS : d == 2 ? ADDR_TX_STATUS : ADDR_RX_STATUS;
+      if (other != window) read_expect({name, " reset leaves other domains"}, other, 32'h1);
+    end
+
+    // First access right after the release: refused while the crossing is
+    // still in reset, then served, never hung or wrong
+    write_register(ADDR_SOFT_RESET, 32'h0);
+    for (int attempt = 0; attempt < 20; attempt++) begin
+      access(1'b0, window, '0, data, status);
+      if (status == 0) break;
+      expect_equal({name, " first access after release"}, 32'(status), 3);
+    end
+    expect_equal({name, " served after release"}, 32'(status), 0);
+    expect_equal({name, " data after release"}, data, 32'h1);
+    access(1'b0, window + 24'd1, '0, data, status);
+    checks++;
+    if (data >= count_before) begin
+      failures++;
+      $display("FAIL %s: cycle count %0d not restarted (was %0d)", name, data, count_before);
+    end
+  endtask
+
+  initial begin
+    wait (reg_rst_n && tdc_rst_n && evt_rst_n && tx_rst_n && rx_rst_n);
+    $display("all domains out of reset at %0t", $time);
+
+    // Identity, local registers, status codes
+    read_expect("ID", ADDR_ID, 32'h4254_4443);
+    read_expect("VERSION", ADDR_VERSION, 32'h0001_0020);
+    write_register(ADDR_SCRATCH, 32'hCAFE_F00D);
+    read_expect("SCRATCH", ADDR_SCRATCH, 32'hCAFE_F00D);
+    access(1'b1, ADDR_ID, 32'h0, data, status);
+    expect_equal("write to ID status", 32'(status), 2);
+    read_expect("ID unchanged", ADDR_ID, 32'h4254_4443);
+    access(1'b0, 24'h00_7FFF, '0, data, status);
+    expect_equal("unmapped address status", 32'(status), 1);
+    access(1'b1, ADDR_EVT_STATUS, 32'h0, data, status);
+    expect_equal("write to status window", 32'(status), 2);
+
+    // Status windows through the crossings
+    read_expect("TDC_STATUS[0]", ADDR_TDC_STATUS, 32'h1);
+    read_expect("EVT_STATUS[0]", ADDR_EVT_STATUS, 32'h1);
+    read_expect("EVT_STATUS[63]", ADDR_EVT_STATUS + 24'd63, 32'hE0E0_0063);
+    read_expect("TX_STATUS[0]", ADDR_TX_STATUS, 32'h1);
+    read_expect("RX_STATUS[0]", ADDR_RX_STATUS, 32'h1);
+
+    // Working copies: defaults, then written values
+    wait (evt_config_valid && tdc_config_valid && tx_config_valid && rx_config_valid);
+    expect_equal("match offset default", 32'(match_offset), 600);
+    expect_equal("match width default", 32'(match_width), 12);
+    expect_equal("period scale default", 32'(period_scale[31]), 32'h8000);
+    expect_equal("tx MAC default", 32'(tx_mac[31:0]), RESET_MAC_LOW);
+    write_register(ADDR_MATCH_OFFSET, 32'd700);
+    write_register(ADDR_MATCH_WIDEN, 32'h0000_0502);
+    write_register(ADDR_PERIOD_SCALE + 24'd5, 32'h7F00);
+    write_register(ADDR_ACTIVE_BANK_LOW, 32'h8000_0001);
+    write_register(ADDR_IP_ADDRESS, 32'h0A00_0001);
+    wait_cycles(40);
+    expect_equal("match offset written", 32'(match_offset), 700);
+    expect_equal("match early written", 32'(match_early), 2);
+    expect_equal("match late written", 32'(match_late), 5);
+    expect_equal("period scale 5 written", 32'(period_scale[5]), 32'h7F00);
+    expect_equal("period scale 6 untouched", 32'(period_scale[6]), 32'h8000);
+    expect_equal("active bank written", active_bank, 32'h8000_0001);
+    expect_equal("tx IP written", tx_ip, 32'h0A00_0001);
+    expect_equal("rx IP written", rx_ip, 32'h0A00_0001);
+    expect_copies_agree("match");
+
+    // An upset in one working copy is outvoted and repaired on the next edge
+    @(negedge clk_evt);
+    registers.match_config.copy[1][0][20] = !registers.match_config.copy[1][0][20];
+    #0.1;
+    expect_equal("match offset with one copy upset", 32'(match_offset), 700);
+    @(posedge clk_evt);
+    #0.1;
+    expect_copies_agree("match after repair");
+
+    // Table port
+    write_register(ADDR_TABLE_SELECT, 32'h00C5_0007);
+    write_register(ADDR_TABLE_DATA, 32'h123);
+    write_register(ADDR_TABLE_COMMAND, 32'h1);
+    do access(1'b0, ADDR_TABLE_COMMAND, '0, data, status); while (data[31]);
+    expect_equal("table write result", data, 32'h0);
+    write_register(ADDR_TABLE_DATA, 32'h0);
+    write_register(ADDR_TABLE_COMMAND, 32'h0);
+    do access(1'b0, ADDR_TABLE_COMMAND, '0, data, status); while (data[31]);
+    expect_equal("table read result", data, 32'h0);
+    read_expect("table word read back", ADDR_TABLE_DATA, 32'h123);
+    write_register(ADDR_TABLE_SELECT, 32'h03FF_0007);
+    write_register(ADDR_TABLE_COMMAND, 32'h0);
+    do access(1'b0, ADDR_TABLE_COMMAND, '0, data, status); while (data[31]);
+    expect_equal("table error passed back", data, 32'h2);
+
+    // Each domain reset alone
+    domain_reset(DOMAIN_EVT, ADDR_EVT_STATUS, "evt");
+    wait (evt_config_valid);
+    wait_cycles(4);
+    expect_equal("evt copy reloaded from the master", 32'(match_offset), 700);
+    expect_equal("evt scale reloaded from the master", 32'(period_scale[5]), 32'h7F00);
+    domain_reset(DOMAIN_TDC, ADDR_TDC_STATUS, "tdc");
+    domain_reset(DOMAIN_TX, ADDR_TX_STATUS, "tx");
+    domain_reset(DOMAIN_RX, ADDR_RX_STATUS, "rx");
+    wait (rx_config_valid);
+    expect_equal("rx IP reloaded from the master", rx_ip, 32'h0A00_0001);
+
+    // Table access refused while evt is in reset
+    write_register(ADDR_SOFT_RESET, 32'(1 << DOMAIN_EVT));
+    wait_cycles(8);
+    access(1'b1, ADDR_TABLE_COMMAND, 32'h0, data, status);
+    expect_equal("table command during evt reset", 32'(status), 3);
+    read_expect("table refused flag", ADDR_TABLE_COMMAND, 32'h4);
+    write_register(ADDR_SOFT_RESET, 32'h0);
+
+    // Machine clock lost and back
+    expect_equal("epoch before loss", 32'(clock_epoch), 1);
+    machine_run = 1'b0;
+    wait_cycles(600);
+    trigger = 1'b1;
+    wait_cycles(10);
+    trigger = 1'b0;
+    access(1'b0, ADDR_STATUS, '0, data, status);
+    expect_equal("clock lost flagged", 32'(data[STATUS_CLOCK_LOST_LSB]), 1);
+    expect_equal("tdc held", 32'(data[STATUS_TDC_HELD_LSB]), 1);
+    expect_equal("tdc reset asserted", 32'(tdc_rst_n), 0);
+    expect_equal("evt kept running", 32'(evt_rst_n), 1);
+    read_expect("lost trigger counted", ADDR_LOST_TRIGGERS, 32'h1);
+    read_expect("registers kept through the loss", ADDR_MATCH_OFFSET, 32'd700);
+    machine_run = 1'b1;
+    wait (tdc_rst_n);
+    $display("tdc released %0t after the machine clock returned", $time);
+    expect_equal("epoch after recovery", 32'(clock_epoch), 2);
+    wait (tdc_config_valid);
+    wait_cycles(4);
+    expect_equal("tdc working epoch", 32'(tdc_epoch), 2);
+    access(1'b0, ADDR_CLOCK_STATUS, '0, data, status);
+    expect_equal("one loss counted", data[31:16], 1);
+
+    // reg soft reset: registers back to their reset values
+    write_register(ADDR_SOFT_RESET, 32'(1 << DOMAIN_REG));
+    wait (!reg_rst_n);
+    wait (reg_rst_n);
+    read_expect("SCRATCH after reg reset", ADDR_SCRATCH, RESET_SCRATCH);
+    read_expect("MATCH_OFFSET after reg reset", ADDR_MATCH_OFFSET, RESET_MATCH_OFFSET);
+    wait_cycles(60);
+    expect_equal("evt copy follows the reset master", 32'(match_offset), 600);
+
+    $display("registers_tb: %0d passed, %0d failed", checks - failures, failures);
+    if (failures != 0) $fatal(1, "registers_tb failed");
+    $finish;
+  end
+
+  initial begin
+    #2ms;
+    $fatal(1, "registers_tb: time-out");
+  end
+
+endmodule
