@@ -1,0 +1,147 @@
+// Link packets from the UDP payload stream, in rx. Register and
+// session-open requests are written to the request FIFO as they arrive and
+// committed only when the frame is accepted and well formed. Stream control
+// packets (acknowledgement, resync request) go to the control FIFO whole.
+module link_receive
+  import net_pkg::*;
+(
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic [15:0]  stream_port,
+  input  logic [15:0]  register_port,
+
+  input  logic         payload_valid,
+  input  logic [7:0]   payload_data,
+  input  logic [10:0]  payload_index,
+  input  logic [15:0]  payload_port,
+  input  logic         accept,
+  input  logic         reject,
+  input  logic [47:0]  source_mac,
+  input  logic [31:0]  source_ip,
+  input  logic [15:0]  source_port,
+  input  logic [15:0]  payload_length,
+
+  // register requests, 64-bit entries
+  output logic         request_valid,
+  output logic [63:0]  request_data,
+  output logic         request_commit,
+  output logic         request_abort,
+  input  logic [5:0]   request_free,
+  input  logic         request_resetting,
+
+  // stream control
+  output logic         control_valid,
+  output logic [128:0] control_data,
+  input  logic         control_ready,
+
+  output logic [15:0]  error_count,
+  output logic [15:0]  overflow_count
+);
+
+  // bytes 2-3 and 12-15 are kept only to index the header simply
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [127:0] head;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [55:0]  entry;
+  logic         commands_ok;
+  logic         overflow;
+  logic [4:0]   entries;
+
+  logic register_frame;
+  logic stream_frame;
+  assign register_frame = payload_port == register_port;
+  assign stream_frame   = payload_port == stream_port;
+
+  logic [7:0] frame_type;
+  logic [7:0] operations;
+  assign frame_type = head[127:120];
+  assign operations = head[119:112];
+
+  logic register_ok;
+  logic session_ok;
+  logic acknowledge_ok;
+  logic resync_ok;
+
+  assign register_ok = frame_type == TYPE_REGISTER && operations != '0
+                       && operations <= 8'(MAX_OPERATIONS) && commands_ok
+                       && payload_length == {5'd0, operations, 3'b000} + 16'd8;
+  assign session_ok  = frame_type == TYPE_SESSION && payload_length == 16'd8 && head[95:64] != '0;
+  assign acknowledge_ok = frame_type == TYPE_ACKNOWLEDGE && payload_length == 16'd12;
+  assign resync_ok      = frame_type == TYPE_RESYNC_REQUEST && payload_length == 16'd8 && head[95:64] != '0;
+
+  always_ff @(posedge clk) begin
+    request_valid  <= 1'b0;
+    request_commit <= 1'b0;
+    request_abort  <= 1'b0;
+
+    if (!rst_n) begin
+      error_count    <= '0;
+      overflow_count <= '0;
+      entries        <= '0;
+      overflow       <= 1'b0;
+      commands_ok    <= 1'b1;
+    end else begin
+      control_valid <= 1'b0;
+
+      if (payload_valid) begin
+        if (payload_index < 11'd16) head[8*(15 - payload_index[3:0]) +: 8] <= payload_data;
+        entry <= {entry[47:0], payload_data};
+
+        // room for the largest request is checked once, at the start
+        if (payload_index == '0) begin
+          entries     <= '0;
+          overflow    <= request_free < 6'(MAX_OPERATIONS + 3);
+          commands_ok <= 1'b1;
+        end
+
+        // operation command is byte 0 of each 8-byte group after the first
+        if (payload_index >= 11'd8 && payload_index[2:0] == 3'd0
+            && payload_data != 8'h01 && payload_data != 8'h02)
+          commands_ok <= 1'b0;
+
+        // addresses first, then the request header and operations
+        if (register_frame) begin
+          if (payload_index == 11'd0 || payload_index == 11'd1 || payload_index[2:0] == 3'd7) begin
+            if (entries == 5'(MAX_OPERATIONS + 3)) begin
+              overflow <= 1'b1;
+            end else begin
+              request_valid <= 1'b1;
+              entries       <= (payload_index == '0 ? 5'd0 : entries) + 1'b1;
+            end
+            if (payload_index == 11'd0)      request_data <= {source_mac, source_port};
+            else if (payload_index == 11'd1) request_data <= {source_ip, 32'd0};
+            else                             request_data <= {entry[55:0], payload_data};
+          end
+        end
+      end
+
+      // a FIFO reset under the frame loses entries already written
+      if (request_resetting) overflow <= 1'b1;
+
+      if (accept && register_frame) begin
+        if ((register_ok || session_ok) && !overflow) begin
+          request_commit <= 1'b1;
+        end else begin
+          request_abort <= 1'b1;
+          if (overflow) overflow_count <= overflow_count + 1'b1;
+          else          error_count    <= error_count + 1'b1;
+        end
+      end else if (accept && stream_frame) begin
+        if (acknowledge_ok || resync_ok) begin
+          if (!control_ready) begin
+            overflow_count <= overflow_count + 1'b1;
+          end else begin
+            control_valid <= 1'b1;
+            control_data  <= resync_ok ? {1'b1, head[95:64], source_mac, source_ip, source_port}
+                                       : {1'b0, 56'd0, head[119:112], head[95:32]};
+          end
+        end else begin
+          error_count <= error_count + 1'b1;
+        end
+      end else if (reject || accept) begin
+        request_abort <= 1'b1;
+      end
+    end
+  end
+
+endmodule

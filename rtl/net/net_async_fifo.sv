@@ -1,0 +1,155 @@
+// Dual-clock FIFO with Gray pointers and a first-word-fall-through output.
+// Writes become visible to the reader only when committed, so a packet is
+// never seen in part and one that turns out bad is taken back by an abort.
+// The FIFO is reset as a unit: either side's reset clears both pointers,
+// asynchronously so the far synchronizers see zero before the near side is
+// released, and each side refuses transfers until its own release.
+module net_async_fifo #(
+  parameter int WIDTH      = 36,
+  parameter int DEPTH_BITS = 9,
+  parameter bit ECC        = 1'b0
+) (
+  input  logic                write_clk,
+  input  logic                write_rst_n,
+  input  logic                write_valid,
+  input  logic [WIDTH-1:0]    write_data,
+  input  logic                write_commit,
+  input  logic                write_abort,
+  output logic                write_ready,
+  output logic [DEPTH_BITS:0] write_free,
+  output logic                write_resetting,
+
+  input  logic                read_clk,
+  input  logic                read_rst_n,
+  output logic                read_valid,
+  output logic [WIDTH-1:0]    read_data,
+  output logic                read_error,
+  output logic                read_resetting,
+  input  logic                read_ready
+);
+
+  localparam int DEPTH     = 1 << DEPTH_BITS;
+  localparam int ECC_BITS  = ECC ? secded_pkg::check_bits(WIDTH) + 1 : 0;
+  localparam int RAM_WIDTH = WIDTH + ECC_BITS;
+
+  // reset both sides together
+  logic write_side_rst_n;
+  logic read_side_rst_n;
+  logic both_rst_n;
+
+  assign both_rst_n = write_rst_n & read_rst_n;
+
+  reset_sync write_reset (.clk(write_clk), .arst_n(both_rst_n), .rst_n(write_side_rst_n));
+  reset_sync read_reset  (.clk(read_clk),  .arst_n(both_rst_n), .rst_n(read_side_rst_n));
+
+  function automatic logic [DEPTH_BITS:0] to_gray(input logic [DEPTH_BITS:0] value);
+    return value ^ (value >> 1);
+  endfunction
+
+  function automatic logic [DEPTH_BITS:0] from_gray(input logic [DEPTH_BITS:0] value);
+    logic [DEPTH_BITS:0] result;
+    result[DEPTH_BITS] = value[DEPTH_BITS];
+    for (int i = DEPTH_BITS - 1; i >= 0; i--) result[i] = result[i+1] ^ value[i];
+    return result;
+  endfunction
+
+  // write side
+  logic [DEPTH_BITS:0] write_pointer;
+  logic [DEPTH_BITS:0] committed_pointer;
+  logic [DEPTH_BITS:0] write_gray;
+  logic [DEPTH_BITS:0] read_gray;
+  logic [DEPTH_BITS:0] read_gray_synced;
+  logic [DEPTH_BITS:0] write_next;
+  logic                write_take;
+
+  sync_bits #(.WIDTH(DEPTH_BITS + 1)) read_pointer_sync (
+    .clk(write_clk), .d(read_gray), .q(read_gray_synced)
+  );
+
+  assign write_resetting = !write_side_rst_n;
+  assign write_free  = DEPTH[DEPTH_BITS:0] - (write_pointer - from_gray(read_gray_synced));
+  assign write_ready = write_side_rst_n && write_free != '0;
+  assign write_take  = write_valid && write_ready;
+  assign write_next  = write_pointer + (DEPTH_BITS + 1)'(write_take);
+
+  always_ff @(posedge write_clk or negedge write_side_rst_n) begin
+    if (!write_side_rst_n) begin
+      write_pointer     <= '0;
+      committed_pointer <= '0;
+      write_gray        <= '0;
+    end else if (write_abort) begin
+      write_pointer <= committed_pointer;
+    end else begin
+      write_pointer <= write_next;
+      if (write_commit) begin
+        committed_pointer <= write_next;
+        write_gray        <= to_gray(write_next);
+      end
+    end
+  end
+
+  logic [RAM_WIDTH-1:0] write_word;
+  logic [RAM_WIDTH-1:0] read_word;
+
+  if (ECC) begin : g_encode
+    logic [ECC_BITS-1:0] check;
+    secded_encoder #(.DATA_BITS(WIDTH)) encoder (.data(write_data), .ecc(check));
+    assign write_word = {check, write_data};
+  end else begin : g_plain
+    assign write_word = write_data;
+  end
+
+  // read side
+  assign read_resetting = !read_side_rst_n;
+
+  logic [DEPTH_BITS:0] read_pointer;
+  logic [DEPTH_BITS:0] write_gray_synced;
+  logic                fetch;
+
+  sync_bits #(.WIDTH(DEPTH_BITS + 1)) write_pointer_sync (
+    .clk(read_clk), .d(write_gray), .q(write_gray_synced)
+  );
+
+  assign fetch = read_side_rst_n && write_gray_synced != read_gray && (!read_valid || read_ready);
+
+  always_ff @(posedge read_clk or negedge read_side_rst_n) begin
+    if (!read_side_rst_n) begin
+      read_pointer <= '0;
+      read_gray    <= '0;
+      read_valid   <= 1'b0;
+    end else begin
+      if (fetch) begin
+        read_pointer <= read_pointer + 1'b1;
+        read_gray    <= to_gray(read_pointer + 1'b1);
+      end
+      if (fetch)           read_valid <= 1'b1;
+      else if (read_ready) read_valid <= 1'b0;
+    end
+  end
+
+  // storage
+  logic [RAM_WIDTH-1:0] memory [DEPTH];
+
+  always_ff @(posedge write_clk) begin
+    if (write_take) memory[write_pointer[DEPTH_BITS-1:0]] <= write_word;
+  end
+
+  always_ff @(posedge read_clk) begin
+    if (fetch) read_word <= memory[read_pointer[DEPTH_BITS-1:0]];
+  end
+
+  if (ECC) begin : g_decode
+    // single errors are corrected on the way out and not counted
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic corrected;
+    /* verilator lint_on UNUSEDSIGNAL */
+    secded_decoder #(.DATA_BITS(WIDTH)) decoder (
+      .data_in(read_word[WIDTH-1:0]), .ecc_in(read_word[RAM_WIDTH-1:WIDTH]),
+      .data_out(read_data), .corrected(corrected), .detected(read_error)
+    );
+  end else begin : g_pass
+    assign read_data  = read_word;
+    assign read_error = 1'b0;
+  end
+
+endmodule

@@ -1,0 +1,38 @@
+// Packet table: length and first-header offset of each packet in flight
+module readout_table (
+  input  logic       clk,
+
+  input  logic       write_enable,
+  input  logic [5:0] write_index,
+  input  logic [7:0] write_length,
+  input  logic [7:0] write_first,
+
+  input  logic [5:0] read_index,
+  output logic [7:0] read_length,
+  output logic [7:0] read_first,
+  output logic       read_error
+);
+
+  logic [21:0] entries [64];
+  logic [5:0]  check;
+
+  secded_encoder #(.DATA_BITS(16)) encoder (.data({write_length, write_first}), .ecc(check));
+
+  always_ff @(posedge clk) begin
+    if (write_enable) entries[write_index] <= {check, write_length, write_first};
+  end
+
+  logic [21:0] word;
+  // single errors are corrected on the way out and not counted
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic        corrected;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign word = entries[read_index];
+
+  secded_decoder #(.DATA_BITS(16)) decoder (
+    .data_in(word[15:0]), .ecc_in(word[21:16]),
+    .data_out({read_length, read_first}), .corrected(corrected), .detected(read_error)
+  );
+
+endmodule

@@ -1,0 +1,300 @@
+// Register requests in the reg domain. A request is read whole from the
+// request FIFO into the reply buffer before anything runs, so a FIFO reset
+// can lose a request but never leave one half done. The session and
+// sequence rules decide whether it runs, is answered from the cached reply
+// or is dropped, and every reply goes back to the address it came from.
+module register_engine
+  import net_pkg::*;
+#(
+  parameter int QUIET_CYCLES = 5_000_000
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  input  logic        request_valid,
+  input  logic [63:0] request_data,
+  input  logic        request_error,
+  input  logic        request_resetting,
+  output logic        request_ready,
+
+  output logic        reply_valid,
+  output logic [63:0] reply_data,
+  output logic        reply_commit,
+  output logic        reply_abort,
+  input  logic [5:0]  reply_free,
+  input  logic        reply_resetting,
+
+  output logic        bus_request,
+  output logic        bus_write,
+  output logic [23:0] bus_address,
+  output logic [31:0] bus_write_data,
+  input  logic [31:0] bus_read_data,
+  input  logic [1:0]  bus_status,
+  input  logic        bus_done,
+
+  output logic [15:0] dropped_count,
+  output logic [15:0] executed_count
+);
+
+  localparam int QUIET_BITS = $clog2(QUIET_CYCLES + 1);
+
+  typedef enum logic [3:0] {QUIET, ADDRESS, HEADER, SKIP, LOAD, EXECUTE, WAIT, REPLY} state_t;
+  state_t state;
+
+  // session state
+  logic        open;
+  logic        advance;
+  logic        have_session;
+  logic [31:0] session;
+  logic [15:0] next_sequence;
+  logic        have_reply;
+
+  logic [4:0]  operations;
+  logic [15:0] sequence_number;
+  logic [31:0] request_session;
+
+  register_sequence sequencer (
+    .clk, .rst_n,
+    .open, .open_session(request_session), .open_sequence(sequence_number), .advance,
+    .have_session, .session, .next_sequence, .have_reply
+  );
+
+  // reply buffer
+  logic [71:0] buffer [16];
+  logic [3:0]  buffer_index;
+  logic [3:0]  buffer_write_index;
+  logic        buffer_write;
+  logic [63:0] buffer_in;
+  logic [7:0]  buffer_check;
+  logic [71:0] buffer_word;
+  logic [63:0] buffer_out;
+  // the buffer is written and read back within one request, so an error
+  // there is left to the host's check of the reply
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic        buffer_corrected;
+  logic        buffer_detected;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  secded_encoder #(.DATA_BITS(64)) buffer_encoder (.data(buffer_in), .ecc(buffer_check));
+
+  always_ff @(posedge clk) begin
+    if (buffer_write) buffer[buffer_write_index] <= {buffer_check, buffer_in};
+  end
+
+  assign buffer_word = buffer[buffer_index];
+
+  secded_decoder #(.DATA_BITS(64)) buffer_decoder (
+    .data_in(buffer_word[63:0]), .ecc_in(buffer_word[71:64]),
+    .data_out(buffer_out), .corrected(buffer_corrected), .detected(buffer_detected)
+  );
+
+  // bus master
+  logic        command_valid;
+  logic        command_ready;
+  logic        result_valid;
+  logic [31:0] result_data;
+  logic [1:0]  result_status;
+
+  register_bus_master master (
+    .clk, .rst_n,
+    .command_valid, .command_write(buffer_out[57:56] == 2'd2),
+    .command_address({8'd0, buffer_out[47:32]}), .command_data(buffer_out[31:0]),
+    .command_ready,
+    .result_valid, .result_data, .result_status,
+    .bus_request, .bus_write, .bus_address, .bus_write_data, .bus_read_data, .bus_status, .bus_done
+  );
+
+  // reply header, the cached one and the one being sent
+  logic [63:0] reply_header;
+  logic [63:0] cached_header;
+  logic [47:0] peer_mac;
+  logic [15:0] peer_port;
+  logic [31:0] peer_ip;
+  logic        address_index;
+  logic        damaged;
+  logic        then_reply;
+  logic [4:0]  count;
+  logic [4:0]  reply_operations;
+  logic [4:0]  reply_step;
+  logic [QUIET_BITS-1:0] quiet;
+
+  logic header_session;
+  logic header_newer;
+  assign header_session = request_data[63:56] == TYPE_SESSION;
+  assign header_newer   = !have_session || $signed(request_data[31:0] - session) > 0;
+
+  assign request_ready = state == QUIET || state == ADDRESS || state == HEADER
+                         || ((state == LOAD || state == SKIP) && count != '0);
+  assign command_valid = state == EXECUTE && !buffer_write && !damaged;
+
+  always_ff @(posedge clk) begin
+    open         <= 1'b0;
+    advance      <= 1'b0;
+    buffer_write <= 1'b0;
+    reply_valid  <= 1'b0;
+    reply_commit <= 1'b0;
+    reply_abort  <= 1'b0;
+
+    if (!rst_n) begin
+      state          <= QUIET;
+      quiet          <= '0;
+      address_index  <= 1'b0;
+      dropped_count  <= '0;
+      executed_count <= '0;
+      buffer_index   <= '0;
+    end else if (request_resetting && request_ready && state != QUIET) begin
+      // the FIFO was cleared under a request that has not started to run
+      state         <= ADDRESS;
+      address_index <= 1'b0;
+    end else begin
+      unique case (state)
+        // requests sent before the reset may still be on the network
+        QUIET: begin
+          if (quiet == QUIET_BITS'(QUIET_CYCLES)) state <= ADDRESS;
+          else                                    quiet <= quiet + 1'b1;
+        end
+
+        ADDRESS: begin
+          if (request_valid) begin
+            address_index <= !address_index;
+            if (!address_index) begin
+              {peer_mac, peer_port} <= request_data;
+              damaged <= request_error;
+            end else begin
+              peer_ip <= request_data[63:32];
+              if (request_error) damaged <= 1'b1;
+              state <= HEADER;
+            end
+          end
+        end
+
+        HEADER: begin
+          buffer_index <= '0;
+          reply_step   <= '0;
+          if (request_valid) begin
+            operations      <= request_data[52:48];
+            sequence_number <= request_data[47:32];
+            request_session <= request_data[31:0];
+            count           <= header_session ? 5'd0 : request_data[52:48];
+            then_reply      <= 1'b0;
+            state           <= header_session ? ADDRESS : SKIP;
+
+            if (damaged || request_error) begin
+              dropped_count <= dropped_count + 1'b1;
+            end else if (header_session && header_newer) begin
+              open             <= 1'b1;
+              reply_header     <= {TYPE_SESSION_REPLY, 8'd0, request_data[47:0]};
+              reply_operations <= '0;
+              state            <= REPLY;
+            end else if (header_session && request_data[31:0] == session) begin
+              reply_header     <= {TYPE_SESSION_REPLY, 8'd0, request_data[47:0]};
+              reply_operations <= '0;
+              state            <= REPLY;
+            end else if (header_session) begin
+              dropped_count <= dropped_count + 1'b1;
+            end else if (!have_session || request_data[31:0] != session) begin
+              dropped_count <= dropped_count + 1'b1;
+            end else if (request_data[47:32] == next_sequence) begin
+              state <= LOAD;
+            end else if (request_data[47:32] == next_sequence - 1'b1 && have_reply) begin
+              then_reply       <= 1'b1;
+              reply_header     <= cached_header;
+              reply_operations <= cached_header[52:48];
+            end else begin
+              dropped_count <= dropped_count + 1'b1;
+            end
+          end
+        end
+
+        // operations of a request that does not run are read and dropped
+        SKIP: begin
+          if (count == '0) begin
+            address_index <= 1'b0;
+            state         <= then_reply ? REPLY : ADDRESS;
+          end else if (request_valid) begin
+            count <= count - 1'b1;
+          end
+        end
+
+        LOAD: begin
+          if (count == '0) begin
+            buffer_index <= '0;
+            state        <= EXECUTE;
+          end else if (request_valid) begin
+            buffer_write       <= 1'b1;
+            buffer_write_index <= buffer_index;
+            buffer_index       <= buffer_index + 1'b1;
+            buffer_in          <= request_data;
+            if (request_error) damaged <= 1'b1;
+            count <= count - 1'b1;
+          end
+        end
+
+        EXECUTE: begin
+          if (buffer_write) begin
+            // let the last write land before it is read
+          end else if (damaged) begin
+            // an uncorrectable request word is dropped before anything runs
+            dropped_count <= dropped_count + 1'b1;
+            state         <= ADDRESS;
+          end else if (command_ready) begin
+            state <= WAIT;
+          end
+        end
+
+        WAIT: begin
+          if (result_valid) begin
+            buffer_write       <= 1'b1;
+            buffer_write_index <= buffer_index;
+            buffer_in          <= {buffer_out[63:56], 6'd0, result_status, buffer_out[47:32], result_data};
+            if (buffer_index == 4'(operations - 1'b1)) begin
+              buffer_index     <= '0;
+              advance          <= 1'b1;
+              executed_count   <= executed_count + 1'b1;
+              reply_header     <= {TYPE_REGISTER_REPLY, 3'd0, operations, sequence_number, request_session};
+              cached_header    <= {TYPE_REGISTER_REPLY, 3'd0, operations, sequence_number, request_session};
+              reply_operations <= operations;
+              state            <= REPLY;
+            end else begin
+              buffer_index <= buffer_index + 1'b1;
+              state        <= EXECUTE;
+            end
+          end
+        end
+
+        // addresses, header, then the buffered operations
+        REPLY: begin
+          if (buffer_write) begin
+            // the last result is still being written
+          end else if (reply_step == '0 && (reply_resetting || reply_free < 6'(reply_operations) + 6'd3)) begin
+            // tx cannot take the reply now, and the host will ask again
+            dropped_count <= dropped_count + 1'b1;
+            state         <= ADDRESS;
+          end else if (reply_resetting) begin
+            reply_abort <= 1'b1;
+            state       <= ADDRESS;
+          end else begin
+            reply_valid <= 1'b1;
+            reply_step  <= reply_step + 1'b1;
+            unique case (reply_step)
+              5'd0:    reply_data <= {peer_mac, peer_port};
+              5'd1:    reply_data <= {peer_ip, 32'd0};
+              5'd2:    reply_data <= reply_header;
+              default: begin
+                reply_data   <= buffer_out;
+                buffer_index <= buffer_index + 1'b1;
+              end
+            endcase
+            if (reply_step == reply_operations + 5'd2) begin
+              reply_commit <= 1'b1;
+              state        <= ADDRESS;
+            end
+          end
+        end
+
+        default: state <= ADDRESS;
+      endcase
+    end
+  end
+
+endmodule

@@ -1,0 +1,28 @@
+# Out-of-context timing of the MAC and the readout sender, under build/net/ooc
+ROOT  := $(abspath ../..)
+OUT   := $(ROOT)/build/net/ooc
+RTL   := $(ROOT)/rtl
+NET_RTL := $(RTL)/common/reset_sync.sv $(RTL)/common/sync_bits.sv $(RTL)/common/secded.sv \
+           $(RTL)/net/net_pkg.sv $(filter-out $(RTL)/net/net_pkg.sv,$(wildcard $(RTL)/net/*.sv))
+
+.PHONY: all
+all: $(OUT)/ooc_mac_top.report $(OUT)/readout_sender.report
+
+$(OUT)/ooc_mac_top.json: ooc_mac_top.sv $(NET_RTL)
+	mkdir -p $(OUT)
+	yosys -l $(OUT)/ooc_mac_top.synth.log -p "read_verilog -lib -specify +/ecp5/cells_bb.v; \
+	  read_slang --unroll-limit=200000 $(NET_RTL) ooc_mac_top.sv --top ooc_mac_top; \
+	  synth_ecp5 -top ooc_mac_top -json $@" > /dev/null
+
+$(OUT)/readout_sender.json: $(NET_RTL)
+	mkdir -p $(OUT)
+	yosys -l $(OUT)/readout_sender.synth.log -p "read_slang --unroll-limit=200000 $(NET_RTL) --top readout_sender; \
+	  synth_ecp5 -top readout_sender -json $@" > /dev/null
+
+$(OUT)/ooc_mac_top.report: $(OUT)/ooc_mac_top.json
+	nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --placer static \
+	  --freq 166 --json $< --report $@ --log $(OUT)/ooc_mac_top.pnr.log
+
+$(OUT)/readout_sender.report: $(OUT)/readout_sender.json
+	nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --placer static \
+	  --freq 120 --json $< --report $@ --log $(OUT)/readout_sender.pnr.log
