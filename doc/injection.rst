@@ -1,0 +1,287 @@
+Pulser injection and calibration
+================================
+
+Each code-density engine builds the tables of its eight channels from pulser
+edges. It gates 4 ns pulses into one channel at a time through the OR at the
+line entry, reads that channel's raw words as the matcher passes them on,
+keeps the injections that no physics pulse came near, and counts their codes.
+After M accepted injections the histogram becomes a table in the shadow bank.
+Between tables it sends short bursts into all of its channels so that every
+channel's period in taps stays fresh for the period scale ``S``. This document
+fixes what the RTL and the model must agree on. Words and tables are those of
+doc/interface.rst.
+
+Pulser
+------
+
+The pulser clock is the 125 MHz output of the second local PLL, whose phase
+is stepped continuously through the PLL's dynamic phase port (one step of
+250 ps, VCO/8, every 1024 pulser cycles). The stepping and the independent
+oscillator keep pulser edges uncorrelated with the tdc clock. A pulse is one
+high phase of the pulser clock, 4 ns.
+
+Each engine has its own 16-bit Galois LFSR (polynomial
+x^16 + x^14 + x^13 + x^11 + 1, shifted right, feedback mask 0xB400), which
+starts from 0xACE1 after reset. The LFSR steps once per pulse, and the next
+pulse follows ``base + (lfsr & mask)`` pulser cycles later.
+
+.. list-table:: Pulser settings
+   :header-rows: 1
+
+   * - Setting
+     - Default
+     - Meaning
+   * - m
+     - 18
+     - M = 2^m accepted injections per table, 12 to 20
+   * - base, mask
+     - 92,232, 0xFFFF
+     - histogram injections, mean 125,000 cycles (1.000 kHz)
+   * - burst base, mask
+     - 2,048, 0x0FFF
+     - burst injections, mean 4,096 cycles (32.8 us)
+   * - burst length
+     - 256
+     - injections per channel in one burst
+   * - burst interval
+     - 2^30 cycles
+     - 8.59 s between bursts
+   * - nominal period
+     - 157 taps
+     - period before the first period sample, and of the uniform table
+   * - nominal width
+     - 75 taps
+     - start of the running pulser width
+   * - width tolerance
+     - 12 bins
+     - acceptance window around the running width
+
+A burst pauses the histogram channel and sends 256 injections to each of the
+engine's eight channels in turn, 8.4 ms a channel and 67 ms a burst. The
+histogram loses 0.8% of its pulser time to bursts.
+
+Toggle and injection sample
+---------------------------
+
+Every channel has its own injection toggle. The pulser domain flips the toggle
+of the gated channel at pulser cycle ``n - 8`` and fires the pulse at cycle
+``n``, so the toggle leads the pulse by 64 ns. The toggle crosses into the tdc
+domain through two flops. The toggle sample ``k_t`` is the sample at whose
+edge the second flop takes the new value.
+
+The model assumes 1.0 ns of routing from the pulser flops to the first
+synchronizer flop and 1.5 ns to the line entry, so the pulse reaches the line
+64.5 ns after the toggle reaches the synchronizer, plus up to one 250 ps phase
+step. The toggle arrives between ``t(k_t - 2)`` and ``t(k_t - 1)``, or one
+cycle earlier when the first flop goes metastable and resolves late. The
+pulse therefore enters the line between ``t(k_t) + 4.74 T`` and
+``t(k_t) + 6.77 T``. The line origin (the travel time at which tap 0 first
+sees an edge) is 0.09 T to 0.14 T across the corners, so the leading edge is
+first seen in sample ``k_t + 5``, ``k_t + 6`` or ``k_t + 7``, the trailing
+edge one sample later at most, and a second sighting no later than
+``k_t + 9``.
+
+Words in the latency buffer
+---------------------------
+
+.. list-table:: Markers of the injection
+   :header-rows: 1
+
+   * - Type
+     - Written at
+     - Sample index
+     - Payload
+   * - 0xF0 injection
+     - ``k_t + 4``
+     - ``k_t``
+     - bit 9 line low, bits 8:0 injection count modulo 512
+   * - 0xF2 period
+     - the sample of the old edge
+     - the sample of the old edge
+     - as doc/interface.rst
+   * - 0xF3 unpaired edge
+     - the sample of the edge
+     - the sample of the edge
+     - bits 9:2 falling code, bits 1:0 zero
+
+The injection marker is written four samples after the toggle, in the last
+sample before the earliest possible injection, and its line-low bit is taken
+there. The bit is set when every bit of the bubble-filtered vector of that
+sample is zero and no hit is open after the sample's pairing. The count starts
+at 0 after a tdc reset and counts this channel's markers.
+
+Period markers and unpaired-edge markers are written only for samples inside
+the injection span of the channel's latest toggle. Physics edges are
+bunch-locked, so their period samples would all fall on the same few codes,
+and leaving them out keeps the buffer traffic low.
+
+An unpaired-edge marker is written when a new falling edge finds no open hit.
+Within one sample the encoder reports only the lowest code of each polarity,
+so a short physics pulse that falls in the same sample as the pulser's
+leading edge can vanish without a hit word. Its falling edge is then reported
+alone. Without this marker the engine would accept such an injection, and
+because only late pulser phases leave room for the hidden pulse, the
+acceptance would depend on the pulser's phase. The 0xF3 type extends the
+marker list of doc/interface.rst.
+
+When several words fall due in one sample they are written in this order:
+the timeout hit, the hits in time order, the period markers (rising before
+falling), the unpaired-edge marker and the injection marker. An overflow
+marker always goes before the first word written after a loss.
+
+Injection span
+--------------
+
+The injection span of a toggle at ``k_t`` is samples ``k_t + 2`` to
+``k_t + 10``. It starts more than ToT_max (18.2 ns, 2.19 T) before the
+earliest pulse, so a physics pulse first seen at ``k_t + 1`` or earlier has
+ended 1.6 T before the pulser can start. It ends after the latest trailing edge plus 8 ns, which
+is first seen by ``k_t + 9``. The matcher flags a channel in every window that
+overlaps the span of one of its injection markers, whether or not an edge was
+seen there.
+
+Acceptance
+----------
+
+The engine judges an injection once the write side has passed ``k_t + 10``.
+The injection is accepted when all of these hold:
+
+* the line-low bit of the injection marker is set,
+* exactly one hit read after the marker has its leading sample in the span,
+* that hit has a trailing code,
+* no unpaired-edge marker and no overflow marker was read after the marker
+  with a sample in the span,
+* the hit's raw width is within 12 bins of the running pulser width.
+
+The span is a whole number of cycles fixed against the toggle, and physics
+pulses are independent of the pulser, so the chance that a physics pulse
+spoils an injection does not depend on the pulser's phase. A physics pulse
+that merges with the pulser fails the width test. A physics pulse hidden
+inside the pulser leaves the pulser's edges intact.
+
+The raw width in bins is ``tot * N + lead_code - trail_code``, where ``tot``
+is the hit's ToT coarse and ``N`` the rising period estimate rounded to whole
+taps. The running width is kept in 1/16 bin. It starts at the nominal width
+and moves by 1/16 bin towards the width of every injection that passes the
+other four tests, so a rare merged pulse cannot drag it away. The leading and
+trailing codes come from differently sized taps (falling edges run 2.5%
+slower in the model), which moves the raw width of a clean pulse by up to
+4 bins across the period, plus up to 1 bin of raw INL. The narrowest merge is
+the smallest physics ToT less the pulse, 5.13 - 4.03 = 1.10 ns, 19.7 bins at
+the slow corner. A tolerance of 12 bins passes every clean pulse and rejects
+every merge. With 6 bins the model rejects clean pulses at some phases, and
+the largest INL of the fast corner rises from 0.20 to 0.37 bin
+(doc/model.rst).
+
+Histograms
+----------
+
+The engine keeps 192 leading and 192 trailing counters of 21 bits for the
+channel it is calibrating. Each accepted injection adds one to the leading
+counter of its leading code and one to the trailing counter of its trailing
+code (the first sightings). If a period marker of the same polarity sits one
+sample after the first sighting, it adds one more at code ``c + period`` (the
+second sighting). Both sightings are counted, so the histogram covers the
+line up to code 191, and an edge is never counted twice as two first
+sightings. Counters saturate. Injections of a burst are not counted.
+
+The histogram is complete after M accepted injections, that is M leading and
+M trailing first sightings.
+
+Flatness check
+--------------
+
+For each polarity, let ``n`` be its period estimate rounded to whole taps. The
+histogram passes when every code from 1 to ``n - 2`` holds at least one count
+and at most M/32 (about five times the mean). The top two codes of the period
+are left out because they straddle the end of the first sightings.
+
+A histogram that fails is discarded, the old table stays, and the engine
+reports the failing code and whether it was empty or full. A pulser that
+shares its reference with the tdc clock fails this way. The 8 ns pulser
+period, the 250 ps phase step and the 8.333 ns tdc period share a lattice of
+83.3 ps, so the pulser reaches only 100 phases, and at 53 ps per bin some
+bins stay empty.
+
+Table build
+-----------
+
+The table entry of code ``c`` is the bin-centre cumulative sum, normalized by
+the number of first sightings:
+
+.. code-block:: text
+
+   E(c) = ((2 * sum(h[1 .. c-1]) + h[c]) * 1024 + 2^(m-1)) >> m,  saturating at 4095
+
+for codes 1 to 191 of both polarities (code 0 is written as 0). One period of
+first sightings sums to M, which gives 2048 u, and the second sightings carry
+the sum on past the period. For example, with m = 8 and two counts in each of
+codes 1 to 128, ``E(1) = 8``, ``E(64) = 1016`` and ``E(128) = 2040``.
+
+The engine writes both polarities into the shadow bank, sets its calibrated
+bit and requests the swap.
+
+Before the first table, a bank holds the uniform table
+
+.. code-block:: text
+
+   E(c) = ((2c - 1) * 1024 + floor(N_nom / 2)) / N_nom
+
+with ``N_nom`` the nominal period, and its hits are flagged uncalibrated.
+
+Period and period scale
+-----------------------
+
+Every second sighting of an accepted injection, from a histogram or a burst,
+is a period sample ``c - p``. The engine sums 64 rising samples into one
+block and 64 falling samples into another, and the latest completed blocks
+give ``P = P_rise + P_fall``, the channel's period in taps times 128. Before
+the first block, each block reads ``64 * N_nom``.
+
+When a table is built, the current ``P`` becomes that bank's ``P_cal``. The
+uniform table has ``P_cal = 128 * N_nom``. The engine keeps ``P_cal`` for both
+banks of each of its channels and recomputes both scales whenever a block
+completes:
+
+.. code-block:: text
+
+   S = min(0xFFFF, (P_cal * 2^15 + floor(P / 2)) / P)     integer division
+
+The lookup uses the ``S`` of the hit's bank, so a hit still queued when the
+bank swaps is scaled for its own table. ``S`` is 0x8000 when the table is
+built, and the uniform table follows the measured period too.
+
+A burst of 256 injections gives each channel about 256 x 0.74 x f second
+sightings per polarity, where f is the share of edges seen twice (15%, 22%
+and 29% at the fast, typical and slow corners in ``front-selftest``). A block of 64 therefore
+completes every one to three bursts, that is every 9 to 26 s.
+
+Rates and times
+---------------
+
+At 4 MHz of physics the model accepts 74% of injections (doc/model.rst).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Arithmetic
+     - Value
+   * - Histogram injections
+     - 1000/s less 0.8% for bursts
+     - 992/s
+   * - Table pair
+     - 262,144 / (992 x 0.74)
+     - 357 s
+   * - Sweep of eight channels
+     - 8 x 357 s
+     - 48 min
+   * - Injections per engine
+     - 992/s + 8 x 256 / 8.59 s
+     - 1,230/s
+   * - Flagged events
+     - 4 x 1,230/s x (9 + 19 - 1) cycles x 8.33 ns
+     - 1.1 in 10^3
+
+The flag rate counts every window of 19 widened cycles that overlaps a span
+of 9 cycles.
