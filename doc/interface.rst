@@ -37,12 +37,27 @@ produces at most one new rising and one new falling edge per sample.
 
 1. Bubble filter. ``f[i] = MAJ(s[i-1], s[i], s[i+1])`` for i = 0 to 191, with
    ``s[-1] = s[0]`` and ``s[192] = s[191]``.
-2. Transitions. For c = 1 to 191, a rising transition lies at c when
-   ``f[c-1] = 1`` and ``f[c] = 0`` (the newer level is high), and a falling
-   transition when ``f[c-1] = 0`` and ``f[c] = 1``.
-3. Codes. The rising code is the lowest c holding a rising transition, and
-   the falling code the lowest c holding a falling transition. The code is the
-   number of taps the edge has travelled, so a larger code is an earlier edge.
+2. Marks. For c = 1 to 191, a transition lies at c when ``f[c-1] != f[c]``.
+   A rising transition is one whose newer level ``f[c-1]`` is high.
+3. Codes. The marks are taken in 12 groups of 16 (group g holds c = 16g to
+   16g + 15). Each group with a mark gives the code ``16g + (OR of the
+   offsets c - 16g of its marks)``, which is the position of its mark when it
+   holds one. The first code comes from the lowest marked group, the last
+   code from the highest. The first transition is rising when ``f[0] = 1``.
+   When the lowest and highest marked groups differ and ``f[0] = f[191]``,
+   the last transition is reported too, with the other polarity. The code is
+   the number of taps the edge has travelled, so a larger code is an earlier
+   edge.
+
+   For a sample with at most one mark per group and at most one transition
+   of each polarity, this gives exactly the lowest rising and lowest falling
+   transition. Two transitions closer than 16 taps (about 0.85 ns) can share
+   a group, and then the OR of their offsets is reported as one edge. A
+   pulse or gap that short is below the model's smallest ToT, so it never
+   occurs in normal operation, and the rule is fixed here so the RTL and the
+   model still agree on it. The grouped form costs about half the LUTs of a
+   full priority encoder over 191 marks, which the one-channel prototype
+   showed the device cannot afford for 32 channels.
 4. Old-edge rule. Let ``p`` be the code of the new rising edge reported for
    the previous sample, if there was one. A rising transition at code c is old
    when ``c >= p + 96``. An old edge is not reported as new, and instead gives
@@ -109,7 +124,7 @@ A raw word is 29 bits, written to the latency buffer with 7 SECDED bits.
    * - 0xF0
      - injection
      - sample at which the pulser toggle is seen
-     - defined under Pulser injection
+     - defined in doc/injection.rst
    * - 0xF1
      - overflow
      - sample at which the marker is written
@@ -118,6 +133,14 @@ A raw word is 29 bits, written to the latency buffer with 7 SECDED bits.
      - period
      - sample of the old edge
      - 9:2 period sample ``c - p``, 1 polarity (1 = falling), 0 zero
+   * - 0xF3
+     - unpaired edge
+     - sample of the edge
+     - 9:2 falling code, 1:0 zero
+
+Which samples give period and unpaired-edge markers, when the injection
+marker is written and the order of words due in one sample are fixed in
+doc/injection.rst.
 
 The latency-buffer word is ``{ecc[6:0], raw[28:0]}``. The code is an extended
 Hamming (36,29) code: check bits ``ecc[5:0]`` sit at the power-of-two
@@ -145,7 +168,7 @@ number, satisfies ``-E_early <= d < W + E_late``. Copied hits keep buffer
 order and carry the channel's active table bank at the moment the matcher
 starts on the trigger. A channel is flagged in a window when an overflow
 marker reports lost words whose span overlaps the widened window, or when an
-injection span overlaps it (spans as defined under Pulser injection). A
+injection span overlaps it (spans as defined in doc/injection.rst). A
 trigger is matched only after the write side of every latency buffer has
 passed ``ws + W + E_late + 16`` cycles.
 
@@ -188,8 +211,8 @@ For a copied hit with bank ``b``:
 
 .. code-block:: text
 
-   fine_lead  = (E(b, 0, lead_code)  * S) >> 15          S: period scale, Q1.15
-   fine_trail = (E(b, 1, trail_code) * S) >> 15
+   fine_lead  = (E(b, 0, lead_code)  * S[b]) >> 15       S[b]: period scale of bank b, Q1.15
+   fine_trail = (E(b, 1, trail_code) * S[b]) >> 15
    t_lead  = ((k << 11) - fine_lead) mod 2^22
    t_trail = (((k + tot_coarse) << 11) - fine_trail) mod 2^22
    tot     = t_trail - t_lead, as signed 22-bit, then clamped to [0, 16383]
@@ -197,6 +220,10 @@ For a copied hit with bank ``b``:
    walk    = A + ((B * tot) >>> 16) + ((Cq * ((tot * tot) >> 10)) >>> 22)
    t_corr  = (t_lead - walk) mod 2^22
    t_rel   = (t_corr - (ws << 11)) mod 2^22, as signed 22-bit
+
+The hit is kept when ``0 <= t_rel < W << 11``. Each ``S[b]`` defaults to
+0x8000 and is the ratio of the period in taps at the calibration of bank b to
+the period now.
 
 A, B and Cq are signed 18-bit numbers, held in bank 0, polarity 0 of the
 table RAM, low 12 bits first.
@@ -222,9 +249,7 @@ table RAM, low 12 bits first.
      - bit 0 set when bank b holds a calibrated table
 
 The table word is ``{ecc[5:0], data[11:0]}`` with the same extended Hamming
-construction as the raw word. The hit is kept when
-``0 <= t_rel < W << 11``. ``S`` defaults to 0x8000 and is the ratio of the
-period in taps at calibration to the period now.
+construction as the raw word.
 
 Event format
 ------------

@@ -20,13 +20,6 @@ Bits shift_down(const Bits& x, uint64_t fill)
     return {{(x.w[0] >> 1) | (x.w[1] << 63), (x.w[1] >> 1) | (x.w[2] << 63), (x.w[2] >> 1) | (fill << 63)}};
 }
 
-int lowest(const Bits& x)
-{
-    for (int j = 0; j < 3; ++j)
-        if (x.w[j]) return 64 * j + __builtin_ctzll(x.w[j]);
-    return 0;
-}
-
 } // namespace
 
 Transitions find_transitions(const SampleVector& sample)
@@ -42,19 +35,34 @@ Transitions find_transitions(const SampleVector& sample)
     for (int j = 0; j < 3; ++j)
         f.w[j] = (below.w[j] & s.w[j]) | (below.w[j] & above.w[j]) | (s.w[j] & above.w[j]);
 
-    // transitions at c = 1 to 191 against f[c-1]
+    // transition marks at c = 1 to 191
     const Bits previous = shift_up(f, 0);
-    Bits rise{}, fall{};
-    for (int j = 0; j < 3; ++j) {
-        rise.w[j] = previous.w[j] & ~f.w[j];
-        fall.w[j] = ~previous.w[j] & f.w[j];
-    }
-    rise.w[0] &= ~1ull;
-    fall.w[0] &= ~1ull;
+    Bits mark{};
+    for (int j = 0; j < 3; ++j) mark.w[j] = previous.w[j] ^ f.w[j];
+    mark.w[0] &= ~1ull;
 
+    // groups of 16 marks, each reduced to a flag and the OR of its offsets
+    int first = 0, last = 0;
+    for (int group = 0; group < kEncoderGroups; ++group) {
+        const uint64_t bits = (mark.w[group / 4] >> (16 * (group % 4))) & 0xFFFFu;
+        if (!bits) continue;
+        int offset = 0;
+        for (int k = 0; k < 16; ++k)
+            if (bits >> k & 1u) offset |= k;
+        if (!first) first = 16 * group + offset;
+        last = 16 * group + offset;
+    }
+
+    // the newest level sets the first polarity, the oldest level the last
+    const bool newest_high = f.w[0] & 1u;
+    const bool oldest_high = f.w[2] >> 63;
     Transitions t;
-    t.rise = lowest(rise);
-    t.fall = lowest(fall);
+    if (first) {
+        if (newest_high) t.rise = first; else t.fall = first;
+        if (last != first && newest_high == oldest_high) {
+            if (newest_high) t.fall = last; else t.rise = last;
+        }
+    }
     t.all_low = (f.w[0] | f.w[1] | f.w[2]) == 0;
     return t;
 }

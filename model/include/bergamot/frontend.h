@@ -9,6 +9,7 @@
 namespace bergamot::front {
 
 constexpr int kOldEdgeTaps = 96;
+constexpr int kEncoderGroups = 12;
 constexpr uint8_t kNoTrail = 0xFF;
 constexpr uint8_t kMarkerInjection = 0xF0;
 constexpr uint8_t kMarkerOverflow = 0xF1;
