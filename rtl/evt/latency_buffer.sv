@@ -1,0 +1,176 @@
+// Dual-clock latency buffer of raw words with SECDED
+//
+// The tdc side appends raw words with their check bits into one 512 x 36 EBR.
+// The evt side reads any entry between its free pointer and the synchronized
+// write pointer, so the matcher can re-read entries for overlapping windows,
+// and releases entries one at a time by advancing the free pointer. Both
+// pointers cross in Gray code. The crossing is reset as a unit: a reset on
+// either side clears both pointers and both ports refuse transfers until it ends.
+module latency_buffer
+  import bergamot_pkg::*;
+#(
+  parameter int ADDRESS_BITS = 9
+) (
+  // write side, tdc
+  input  logic                  clk_tdc,
+  input  logic                  rst_tdc_n,
+  input  logic                  raw_valid,
+  input  logic [RAW_BITS-1:0]   raw_word,
+  output logic                  raw_ready,
+
+  // read side, evt
+  input  logic                  clk_evt,
+  input  logic                  rst_evt_n,
+  output logic                  read_reset,
+  input  logic                  read_enable,
+  input  logic [ADDRESS_BITS-1:0] read_address,
+  output logic                  read_valid,
+  output logic [RAW_BITS-1:0]   read_data,
+  output logic                  read_error,
+  output logic [ADDRESS_BITS:0] write_pointer,
+  output logic [ADDRESS_BITS:0] free_pointer,
+  input  logic                  free_advance,
+  output logic [15:0]           single_errors,
+  output logic [15:0]           double_errors
+);
+
+  localparam int DEPTH      = 1 << ADDRESS_BITS;
+  localparam int WORD_BITS  = RAW_BITS + RAW_ECC_BITS;
+
+  // Unit reset. Either domain reset asserts both sides at once, and each side
+  // leaves reset three of its own cycles after both have ended, which also
+  // flushes the pointer synchronizers before the first transfer.
+  logic unit_arst_n;
+  logic write_rst_n;
+  logic read_rst_n;
+
+  assign unit_arst_n = rst_tdc_n & rst_evt_n;
+
+  reset_sync write_reset (.clk(clk_tdc), .arst_n(unit_arst_n), .rst_n(write_rst_n));
+  reset_sync read_reset_sync (.clk(clk_evt), .arst_n(unit_arst_n), .rst_n(read_rst_n));
+
+  assign read_reset = !read_rst_n;
+
+  (* ram_style = "block" *) logic [WORD_BITS-1:0] memory [DEPTH];
+
+  // Write side
+  logic [ADDRESS_BITS:0]   write_binary;
+  logic [ADDRESS_BITS:0]   write_gray;
+  logic [ADDRESS_BITS:0]   free_gray_sync;
+  logic [ADDRESS_BITS:0]   free_binary_sync;
+  logic [RAW_ECC_BITS-1:0] write_ecc;
+  logic                    write_full;
+
+  // Read side
+  logic [ADDRESS_BITS:0]  free_binary;
+  logic [ADDRESS_BITS:0]  free_gray;
+  logic [ADDRESS_BITS:0]  write_gray_sync;
+  logic [WORD_BITS-1:0]   memory_data;
+  logic [WORD_BITS-1:0]   memory_word;
+  logic [1:0]             memory_valid;
+  logic [RAW_BITS-1:0]    corrected_data;
+  logic                   corrected;
+  logic                   detected;
+
+  secded_encoder #(.DATA_BITS(RAW_BITS), .ECC_BITS(RAW_ECC_BITS)) encoder (
+    .data(raw_word), .ecc(write_ecc)
+  );
+
+  sync_bits #(.WIDTH(ADDRESS_BITS + 1)) free_sync (
+    .clk(clk_tdc), .d(free_gray), .q(free_gray_sync)
+  );
+
+  always_comb begin
+    free_binary_sync[ADDRESS_BITS] = free_gray_sync[ADDRESS_BITS];
+    for (int i = ADDRESS_BITS - 1; i >= 0; i--)
+      free_binary_sync[i] = free_binary_sync[i+1] ^ free_gray_sync[i];
+  end
+
+  assign write_full = (write_binary - free_binary_sync) == (ADDRESS_BITS + 1)'(DEPTH);
+  assign raw_ready  = write_rst_n && !write_full;
+
+  always_ff @(posedge clk_tdc) begin
+    if (raw_valid && raw_ready) memory[write_binary[ADDRESS_BITS-1:0]] <= {write_ecc, raw_word};
+  end
+
+  always_ff @(posedge clk_tdc or negedge write_rst_n) begin
+    if (!write_rst_n) begin
+      write_binary <= '0;
+      write_gray   <= '0;
+    end else if (raw_valid && raw_ready) begin
+      write_binary <= write_binary + 1'b1;
+      write_gray   <= (write_binary + 1'b1) ^ ((write_binary + 1'b1) >> 1);
+    end
+  end
+
+  // Read pointers
+  logic [ADDRESS_BITS:0] write_binary_sync;
+
+  always_comb begin
+    write_binary_sync[ADDRESS_BITS] = write_gray_sync[ADDRESS_BITS];
+    for (int i = ADDRESS_BITS - 1; i >= 0; i--)
+      write_binary_sync[i] = write_binary_sync[i+1] ^ write_gray_sync[i];
+  end
+
+  sync_bits #(.WIDTH(ADDRESS_BITS + 1)) write_sync (
+    .clk(clk_evt), .d(write_gray), .q(write_gray_sync)
+  );
+
+  always_ff @(posedge clk_evt or negedge read_rst_n) begin
+    if (!read_rst_n) begin
+      write_pointer <= '0;
+    end else begin
+      write_pointer <= write_binary_sync;
+    end
+  end
+
+  always_ff @(posedge clk_evt or negedge read_rst_n) begin
+    if (!read_rst_n) begin
+      free_binary <= '0;
+      free_gray   <= '0;
+    end else if (free_advance && free_binary != write_pointer) begin
+      free_binary <= free_binary + 1'b1;
+      free_gray   <= (free_binary + 1'b1) ^ ((free_binary + 1'b1) >> 1);
+    end
+  end
+
+  assign free_pointer = free_binary;
+
+  // One register behind the EBR keeps its clock-to-out off the decoder path
+  always_ff @(posedge clk_evt) begin
+    if (read_enable) memory_data <= memory[read_address];
+    memory_word <= memory_data;
+  end
+
+  secded_decoder #(.DATA_BITS(RAW_BITS), .ECC_BITS(RAW_ECC_BITS)) decoder (
+    .data_in(memory_word[RAW_BITS-1:0]), .ecc_in(memory_word[WORD_BITS-1:RAW_BITS]),
+    .data_out(corrected_data), .corrected, .detected
+  );
+
+  always_ff @(posedge clk_evt or negedge read_rst_n) begin
+    if (!read_rst_n) begin
+      memory_valid <= '0;
+      read_valid   <= 1'b0;
+    end else begin
+      memory_valid <= {memory_valid[0], read_enable};
+      read_valid   <= memory_valid[1];
+    end
+  end
+
+  always_ff @(posedge clk_evt) begin
+    read_data  <= corrected_data;
+    read_error <= detected;
+  end
+
+  // Error counts survive a tdc reset
+  always_ff @(posedge clk_evt or negedge rst_evt_n) begin
+    if (!rst_evt_n) begin
+      single_errors <= '0;
+      double_errors <= '0;
+    end else begin
+      if (memory_valid[1] && corrected && single_errors != '1) single_errors <= single_errors + 1'b1;
+      if (memory_valid[1] && detected && double_errors != '1) double_errors <= double_errors + 1'b1;
+    end
+  end
+
+endmodule

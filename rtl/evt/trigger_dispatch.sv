@@ -1,0 +1,122 @@
+// Trigger release to the matchers and the event builder
+//
+// The trigger at the head of the FIFO is held until the synchronized tdc time
+// has passed the end of its widened window plus the write-side pipeline, and
+// is then handed to every matcher at once and queued for the event builder.
+// A trigger held while the tdc side is in reset, or one so late that its
+// window is outside the 11-bit reach of the matchers, is retired: it still
+// reaches the builder, flagged, and every channel closes it without hits.
+module trigger_dispatch #(
+  parameter int NUM_CHANNELS = 32,
+  parameter int PIPELINE_CYCLES = 16,
+  parameter int REACH_CYCLES = 896
+) (
+  input  logic                    clk,
+  input  logic                    rst_n,
+
+  // trigger FIFO
+  input  logic                    fifo_valid,
+  input  logic [40:0]             fifo_data,
+  output logic                    fifo_pop,
+
+  // tdc time
+  input  logic                    time_valid,
+  input  logic [15:0]             time_sync,
+
+  // registers
+  input  logic [10:0]             window_offset,
+  input  logic [8:0]              window_width,
+  input  logic [3:0]              early_margin,
+  input  logic [3:0]              late_margin,
+
+  // matchers
+  output logic                    match_valid,
+  output logic [10:0]             match_window_start,
+  output logic                    match_retire,
+  input  logic [NUM_CHANNELS-1:0] match_ready,
+  output logic [10:0]             horizon,
+
+  // event builder
+  output logic                    trigger_valid,
+  output logic [31:0]             trigger_stamp,
+  output logic [7:0]              trigger_epoch,
+  output logic [3:0]              trigger_flags,
+  input  logic                    trigger_ready,
+
+  output logic [15:0]             retired_triggers
+);
+
+  logic        hold_valid;
+  logic        hold_lost;
+  logic [7:0]  hold_epoch;
+  logic [31:0] hold_stamp;
+  logic [10:0] hold_start;
+  logic [10:0] head_start;
+  logic [10:0] window_done;
+  logic [10:0] time_past;
+  logic [15:0] age;
+  logic        window_passed;
+  logic        too_late;
+  logic        before_epoch;
+  logic        retire;
+  logic        release_trigger;
+
+  assign hold_start = hold_stamp[10:0] - window_offset;
+  assign head_start = fifo_data[10:0] - window_offset;
+
+  // readiness
+  assign window_done   = hold_start + 11'(window_width) + 11'(late_margin) + 11'(PIPELINE_CYCLES);
+  assign time_past     = time_sync[10:0] - window_done;
+  assign window_passed = $signed(time_past) >= 0;
+
+  // A stamp can be a cycle or two ahead of the synchronized time, so a
+  // negative age is taken as fresh.
+  assign age          = time_sync - hold_stamp[15:0];
+  assign too_late     = !age[15] && (17'(age) + 17'(window_offset)) >= 17'(REACH_CYCLES);
+  assign before_epoch = hold_stamp < 32'(window_offset) + 32'(early_margin);
+  assign retire       = !time_valid || too_late;
+
+  assign release_trigger = hold_valid && &match_ready && !trigger_valid &&
+                           (retire || window_passed);
+
+  assign fifo_pop = fifo_valid && (!hold_valid || release_trigger);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hold_valid       <= 1'b0;
+      match_valid      <= 1'b0;
+      trigger_valid    <= 1'b0;
+      retired_triggers <= '0;
+    end else begin
+      match_valid <= 1'b0;
+
+      if (fifo_pop) begin
+        hold_valid <= 1'b1;
+        {hold_lost, hold_epoch, hold_stamp} <= fifo_data;
+      end else if (release_trigger) begin
+        hold_valid <= 1'b0;
+      end
+
+      if (release_trigger) begin
+        match_valid        <= 1'b1;
+        match_window_start <= hold_start;
+        match_retire       <= retire;
+        trigger_valid      <= 1'b1;
+        trigger_stamp      <= hold_stamp;
+        trigger_epoch      <= hold_epoch;
+        trigger_flags      <= {1'b0, hold_lost, retire, before_epoch || !time_valid};
+        if (retire && retired_triggers != '1) retired_triggers <= retired_triggers + 1'b1;
+      end else if (trigger_ready) begin
+        trigger_valid <= 1'b0;
+      end
+    end
+  end
+
+  // Oldest window start any later trigger can have
+  always_ff @(posedge clk) begin
+    if (hold_valid)      horizon <= hold_start;
+    else if (fifo_valid) horizon <= head_start;
+    else                 horizon <= time_sync[10:0] - window_offset - 11'(PIPELINE_CYCLES);
+  end
+
+endmodule

@@ -1,0 +1,59 @@
+// Trigger input sampling, edge merge and timestamp
+module trigger_sampler #(
+  parameter int MERGE_CYCLES = 4
+) (
+  input  logic        clk_tdc,
+  input  logic        rst_tdc_n,
+  input  logic        trigger_in,
+  input  logic [31:0] coarse,
+  input  logic [7:0]  epoch,
+
+  output logic        stamp_valid,
+  output logic [40:0] stamp_data,
+  input  logic        stamp_ready,
+  output logic [15:0] lost_triggers
+);
+
+  logic       trigger_sync;
+  logic       trigger_previous;
+  logic [31:0] coarse_previous;
+  logic [2:0] holdoff;
+  logic       lost_pending;
+  logic       rising;
+
+  sync_bits #(.WIDTH(1)) trigger_synchronizer (.clk(clk_tdc), .d(trigger_in), .q(trigger_sync));
+
+  // The synchronizer output shows sample k while the coarse count is already
+  // k + 1, so the stamp is the count of the previous cycle.
+  always_ff @(posedge clk_tdc) coarse_previous <= coarse;
+
+  assign rising = trigger_sync && !trigger_previous && holdoff == '0;
+
+  always_ff @(posedge clk_tdc) begin
+    if (!rst_tdc_n) begin
+      trigger_previous <= 1'b1;
+      holdoff          <= '0;
+      stamp_valid      <= 1'b0;
+      lost_pending     <= 1'b0;
+      lost_triggers    <= '0;
+    end else begin
+      trigger_previous <= trigger_sync;
+      stamp_valid      <= 1'b0;
+
+      if (holdoff != '0) holdoff <= holdoff - 1'b1;
+
+      if (rising) begin
+        holdoff <= 3'(MERGE_CYCLES - 1);
+        if (stamp_ready) begin
+          stamp_valid  <= 1'b1;
+          stamp_data   <= {lost_pending, epoch, coarse_previous};
+          lost_pending <= 1'b0;
+        end else begin
+          lost_pending <= 1'b1;
+          if (lost_triggers != '1) lost_triggers <= lost_triggers + 1'b1;
+        end
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,471 @@
+// Trigger path, matchers and lookups of two channels against a scoreboard
+//
+// Bank 1 tables hold one cycle (2048 u) for every code and bank 0 holds zero,
+// so each hit word shows the bank it was corrected with.
+module backend_tb;
+
+  localparam int CHANNELS = 2;
+  localparam int TRIGGERS = 400;
+
+  logic clk_tdc = 0;
+  logic clk_evt = 0;
+  logic rst_tdc_n = 0;
+  logic rst_evt_n = 0;
+
+  initial forever #4.167 clk_tdc = ~clk_tdc;
+  initial forever begin
+    #(1ps * $urandom_range(5545, 5567));
+    clk_evt = ~clk_evt;
+  end
+
+  logic                     trigger_in = 0;
+  logic [31:0]              coarse = 0;
+  logic [CHANNELS-1:0]      raw_valid;
+  logic [CHANNELS-1:0][28:0] raw_word;
+  logic [CHANNELS-1:0]      raw_ready;
+  logic [15:0]              lost_triggers;
+  logic [10:0]              window_offset = 11'd40;
+  logic [8:0]               window_width = 9'd12;
+  logic [3:0]               early_margin = 4'd3;
+  logic [3:0]               late_margin = 4'd4;
+  logic [CHANNELS-1:0]      active_bank = '0;
+  logic [CHANNELS-1:0][15:0] period_scale = {CHANNELS{16'h8000}};
+  logic                     trigger_valid;
+  logic [31:0]              trigger_stamp;
+  logic [7:0]               trigger_epoch;
+  logic [3:0]               trigger_flags;
+  logic                     trigger_ready = 0;
+  logic [CHANNELS-1:0]      hit_valid;
+  logic [CHANNELS-1:0][63:0] hit_word;
+  logic [CHANNELS-1:0]      hit_end;
+  logic [CHANNELS-1:0]      hit_ready = '0;
+  logic [CHANNELS-1:0]      table_request = '0;
+  logic [CHANNELS-1:0]      table_write = '0;
+  logic [CHANNELS-1:0][9:0] table_address;
+  logic [CHANNELS-1:0][11:0] table_write_data;
+  logic [CHANNELS-1:0][11:0] table_read_data;
+  logic [CHANNELS-1:0][1:0] table_error;
+  logic [CHANNELS-1:0]      table_done;
+  logic [CHANNELS-1:0]      calibration_valid;
+  logic [CHANNELS-1:0][28:0] calibration_word;
+  logic [CHANNELS-1:0]      calibration_ready = '1;
+  logic [15:0]              retired_triggers;
+  logic [15:0]              trigger_single_errors;
+  logic [15:0]              trigger_double_errors;
+  logic [CHANNELS-1:0][15:0] buffer_single_errors;
+  logic [CHANNELS-1:0][15:0] buffer_double_errors;
+  logic [CHANNELS-1:0][15:0] table_single_errors;
+  logic [CHANNELS-1:0][15:0] table_double_errors;
+  logic [CHANNELS-1:0][15:0] queue_single_errors;
+  logic [CHANNELS-1:0][15:0] queue_double_errors;
+  logic [CHANNELS-1:0][15:0] dropped_windows;
+
+  logic [7:0] epoch = 8'd0;
+
+  backend_array #(.CHANNELS(CHANNELS)) dut (.*);
+
+  int errors = 0;
+
+  task automatic fail(string message);
+    $display("ERROR %0t: %s", $time, message);
+    errors++;
+  endtask
+
+  // Coarse count
+  always @(posedge clk_tdc) coarse <= rst_tdc_n ? coarse + 1 : 0;
+
+  // Words accepted by each buffer, in buffer order
+  typedef struct {
+    int          index;
+    int          time_written;
+    logic [28:0] word;
+  } record_t;
+
+  record_t accepted [CHANNELS][$];
+  bit      bank_at_start [CHANNELS][$];
+  int      generated_injections [CHANNELS];
+  int      forwarded_injections [CHANNELS];
+  int      forwarded_periods [CHANNELS];
+  int      generated_periods [CHANNELS];
+
+  function automatic int signed_distance(int sample, int start);
+    int d = (sample - start) & 2047;
+    return d >= 1024 ? d - 2048 : d;
+  endfunction
+
+  // Front end stand-in. A hit led at sample k is written between k + 2 and
+  // k + 9, in order. Injection markers come with a pulser hit just before
+  // them, and overflow and period markers are written now and then.
+  bit generate_on = 0;
+
+  for (genvar channel = 0; channel < CHANNELS; channel++) begin : g_front
+    logic [28:0] pending [$];
+    int          due [$];
+    int          index = 0;
+    int          last_due = 0;
+
+    always @(posedge clk_tdc) begin
+      int now;
+      int roll;
+      logic [7:0] trail;
+      now = int'(coarse);
+      if (raw_valid[channel] && raw_ready[channel]) begin
+        record_t r;
+        r.index        = index;
+        r.time_written = now;
+        r.word         = raw_word[channel];
+        accepted[channel].push_back(r);
+        index++;
+        void'(pending.pop_front());
+        void'(due.pop_front());
+      end else if (raw_valid[channel]) begin
+        fail("front end stand-in expects raw_ready");
+      end
+
+      if (generate_on) begin
+        roll = $urandom_range(0, 999);
+        if (roll < 33) begin
+          trail = $urandom_range(0, 5) == 0 ? 8'hFF : 8'($urandom_range(1, 191));
+          pending.push_back({11'(now), 8'($urandom_range(1, 191)), trail, 2'($urandom_range(0, 3))});
+          last_due = (last_due + 1 > now + $urandom_range(2, 9)) ? last_due + 1 : now + $urandom_range(2, 9);
+          due.push_back(last_due);
+        end else if (roll < 35) begin
+          pending.push_back({11'(now - 1), 8'd60, 8'd40, 2'd0});
+          pending.push_back({11'(now), 8'hF0, 10'd0});
+          last_due = (last_due + 1 > now + 3) ? last_due + 1 : now + 3;
+          due.push_back(last_due);
+          due.push_back(last_due + 1);
+          last_due++;
+          generated_injections[channel]++;
+        end else if (roll < 36) begin
+          pending.push_back({11'(now), 8'hF1, 10'd5});
+          last_due = (last_due + 1 > now + 2) ? last_due + 1 : now + 2;
+          due.push_back(last_due);
+        end else if (roll < 37) begin
+          pending.push_back({11'(now), 8'hF2, 8'd157, 2'b10});
+          last_due = (last_due + 1 > now + 2) ? last_due + 1 : now + 2;
+          due.push_back(last_due);
+          generated_periods[channel]++;
+        end
+      end
+
+      raw_valid[channel] <= pending.size() > 0 && due[0] <= now + 1;
+      if (pending.size() > 0) raw_word[channel] <= pending[0];
+    end
+
+    always @(posedge clk_evt) begin
+      if (calibration_valid[channel] && calibration_ready[channel]) begin
+        if (calibration_word[channel][17:10] == 8'hF0) forwarded_injections[channel]++;
+        if (calibration_word[channel][17:10] == 8'hF2) forwarded_periods[channel]++;
+      end
+    end
+
+    // Latency assertion. When the matcher starts a window, the write pointer
+    // it sees must already cover every accepted hit of the widened window.
+    // This holds only while both Gray crossings stay within their routed bound.
+    logic active_previous = 0;
+    always @(posedge clk_evt) begin
+      int start;
+      int write_pointer;
+      int d;
+      active_previous <= dut.g_channel[channel].backend.channel_matcher.active;
+      if (dut.g_channel[channel].backend.channel_matcher.active && !active_previous &&
+          !dut.g_channel[channel].backend.channel_matcher.retire) begin
+        start = int'(dut.g_channel[channel].backend.channel_matcher.window_start);
+        write_pointer = int'(dut.g_channel[channel].backend.write_pointer);
+        bank_at_start[channel].push_back(dut.g_channel[channel].backend.channel_matcher.bank);
+        foreach (accepted[channel][i]) begin
+          if (accepted[channel][i].time_written < int'(coarse) - 1000) continue;
+          d = signed_distance(int'(accepted[channel][i].word[28:18]), start);
+          if (d >= -int'(early_margin) && d < int'(window_width) + int'(late_margin) &&
+              (((write_pointer - accepted[channel][i].index) & 1023) == 0 ||
+               ((write_pointer - accepted[channel][i].index) & 1023) > 512))
+            fail($sformatf("ch %0d window %0d: word %0d not yet visible, write pointer %0d",
+                           channel, start, accepted[channel][i].index, write_pointer));
+        end
+      end
+    end
+  end
+
+  // Trigger input. Rising edges are logged with the stamp they must produce,
+  // the count of the cycle after the one in which the input rises.
+  int expected_stamps [$];
+
+  task automatic pulse_trigger(int high, int low);
+    @(posedge clk_tdc);
+    #1;
+    trigger_in = 1;
+    expected_stamps.push_back(int'(coarse) + 1);
+    repeat (high) @(posedge clk_tdc);
+    #1;
+    trigger_in = 0;
+    repeat (low) @(posedge clk_tdc);
+  endtask
+
+  // Bank swaps at random times
+  always @(posedge clk_evt) begin
+    if ($urandom_range(0, 60) == 0) active_bank <= active_bank ^ CHANNELS'($urandom_range(1, 3));
+  end
+
+  // Event builder stand-in with stalls
+  int stall_percent = 20;
+  int events = 0;
+  int dropped_seen = 0;
+  int hits_checked = 0;
+  int flagged_windows = 0;
+
+  // Only words written within 600 cycles of the window count, because the
+  // 11-bit sample index repeats every 2048 cycles.
+  function automatic bit recent(int channel, int i, int stamp);
+    int written = accepted[channel][i].time_written;
+    return written > stamp - int'(window_offset) - 600 && written < stamp + 600;
+  endfunction
+
+  task automatic expected_window(int channel, int stamp, int start, bit bank,
+                                 output logic [63:0] words [$], output bit overflow,
+                                 output bit inject, output bit late_overflow);
+    words.delete();
+    overflow = 0;
+    late_overflow = 0;
+    inject = 0;
+    foreach (accepted[channel][i]) begin
+      logic [28:0] w;
+      int d;
+      if (!recent(channel, i, stamp)) continue;
+      w = accepted[channel][i].word;
+      d = signed_distance(int'(w[28:18]), start);
+      if (w[17:10] == 8'hF0 && d + 4 >= -int'(early_margin) && d - 4 < int'(window_width) + int'(late_margin))
+        inject = 1;
+      // A marker written after the matcher may have scanned is optional
+      if (w[17:10] == 8'hF1 && i > 0) begin
+        int span_start;
+        span_start = signed_distance(int'(accepted[channel][i-1].word[28:18]) - 4, start);
+        if (d >= -int'(early_margin) && span_start < int'(window_width) + int'(late_margin)) begin
+          if (accepted[channel][i].time_written <= stamp - int'(window_offset) +
+              int'(window_width) + int'(late_margin) + 16) overflow = 1;
+          else late_overflow = 1;
+        end
+      end
+    end
+    foreach (accepted[channel][i]) begin
+      logic [28:0] w;
+      int d;
+      bit pulser_hit;
+      if (!recent(channel, i, stamp)) continue;
+      w = accepted[channel][i].word;
+      d = signed_distance(int'(w[28:18]), start);
+      pulser_hit = 0;
+      if (w[17:16] == 2'b11) continue;
+      if (d < -int'(early_margin) || d >= int'(window_width) + int'(late_margin)) continue;
+      foreach (accepted[channel][j])
+        if (recent(channel, j, stamp) && accepted[channel][j].word[17:10] == 8'hF0 &&
+            signed_distance(int'(w[28:18]), int'(accepted[channel][j].word[28:18])) inside {[-4:4]})
+          pulser_hit = 1;
+      if (pulser_hit) continue;
+      // bank 1 moves every edge one cycle earlier
+      if (d - int'(bank) < 0 || d - int'(bank) >= int'(window_width)) continue;
+      words.push_back({4'h1, 6'(channel), 1'b0, w[9:2] == 8'hFF,
+                       20'((d - int'(bank)) * 2048),
+                       16'(w[9:2] == 8'hFF ? 16383 : int'(w[1:0]) * 2048),
+                       w[17:10], w[9:2]});
+    end
+  endtask
+
+  // The builder stand-in samples and drives on the clock edge like the RTL,
+  // so its view of each handshake matches the DUT's.
+  int          builder_channel = -1;
+  bit          builder_retired;
+  int          retired_seen = 0;
+  int          builder_stamp;
+  int          builder_start;
+  logic [63:0] got [$];
+
+  always @(posedge clk_evt) begin
+    bit stall;
+    stall = $urandom_range(0, 99) < stall_percent;
+
+    if (builder_channel < 0) begin
+      if (trigger_valid && trigger_ready) begin
+        builder_stamp = int'(trigger_stamp);
+        if (expected_stamps.size() == 0) fail("trigger with no pulse");
+        else if (builder_stamp != expected_stamps[0])
+          fail($sformatf("stamp %0d, expected %0d", builder_stamp, expected_stamps[0]));
+        if (expected_stamps.size() != 0) void'(expected_stamps.pop_front());
+        builder_retired = trigger_flags[1];
+        if (trigger_flags[1]) retired_seen++;
+        if (trigger_flags[3:2] != 2'b00 || trigger_flags[0])
+          fail($sformatf("trigger flags %b", trigger_flags));
+        builder_start   = (builder_stamp - int'(window_offset)) & 2047;
+        builder_channel = 0;
+        got.delete();
+        trigger_ready <= 1'b0;
+        hit_ready     <= CHANNELS'(!stall);
+      end else begin
+        trigger_ready <= !stall;
+      end
+    end else begin
+      if (hit_valid[builder_channel] && hit_ready[builder_channel]) begin
+        if (!hit_end[builder_channel]) begin
+          got.push_back(hit_word[builder_channel]);
+        end else begin
+          check_window(builder_channel);
+          got.delete();
+          builder_channel++;
+        end
+      end
+      hit_ready <= '0;
+      if (builder_channel == CHANNELS) begin
+        builder_channel = -1;
+        events++;
+        trigger_ready <= !stall;
+      end else begin
+        hit_ready[builder_channel] <= !stall;
+      end
+    end
+  end
+
+  task automatic check_window(int channel);
+    logic [63:0] words [$];
+    logic [63:0] flagged [$];
+    bit overflow, inject, late_overflow, bank;
+    if (builder_retired) begin
+      if (got.size() != 0) fail($sformatf("ch %0d: retired trigger with %0d words", channel, got.size()));
+      return;
+    end
+    if (bank_at_start[channel].size() == 0) begin
+      fail($sformatf("ch %0d: window closed before the matcher started it", channel));
+      return;
+    end
+    bank = bank_at_start[channel].pop_front();
+    expected_window(channel, builder_stamp, builder_start, bank, words, overflow, inject, late_overflow);
+    flagged = words;
+    flagged.push_front({4'h5, 6'(channel), 1'b1, inject, 1'b0, 51'd0});
+    if (overflow || inject) begin
+      flagged_windows++;
+      words.push_front({4'h5, 6'(channel), overflow, inject, 1'b0, 51'd0});
+    end
+    if (late_overflow && !overflow && got == flagged) words = flagged;
+    if (got != words && got.size() == 1 && got[0][63:60] == 4'h5 && got[0][53] &&
+        got[0][52] == inject) begin
+      dropped_seen++;
+    end else if (got != words) begin
+      fail($sformatf("ch %0d trigger %0d bank %0d: %0d words, expected %0d",
+                     channel, builder_stamp, bank, got.size(), words.size()));
+      foreach (got[i]) $display("  got      %h", got[i]);
+      foreach (words[i]) $display("  expected %h", words[i]);
+    end else begin
+      hits_checked += words.size();
+    end
+  endtask
+
+  // Table port access
+  // Inputs driven from initial blocks change 1 ns after the edge, clear of
+  // the sampling edge.
+  task automatic table_write_word(int channel, int address, logic [11:0] data);
+    @(posedge clk_evt);
+    #1;
+    table_request[channel]    = 1'b1;
+    table_write[channel]      = 1'b1;
+    table_address[channel]    = 10'(address);
+    table_write_data[channel] = data;
+    @(posedge clk_evt);
+    #1;
+    table_request[channel] = 1'b0;
+    while (!table_done[channel]) @(posedge clk_evt);
+  endtask
+
+  initial begin
+    repeat (4) @(posedge clk_evt);
+    rst_evt_n = 1;
+    rst_tdc_n = 1;
+
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      for (int code = 1; code < 256; code++) begin
+        table_write_word(channel, {1'b1, 1'b0, 8'(code)}, 12'd2048);
+        table_write_word(channel, {1'b1, 1'b1, 8'(code)}, 12'd2048);
+      end
+      for (int code = 192; code < 198; code++) table_write_word(channel, {2'b00, 8'(code)}, '0);
+      table_write_word(channel, {1'b0, 9'd198}, 12'd1);
+      table_write_word(channel, {1'b1, 9'd198}, 12'd1);
+    end
+
+    generate_on = 1;
+    repeat (200) @(posedge clk_tdc);
+
+    // Triggers with a long offset, overlapping windows included
+    for (int i = 0; i < TRIGGERS / 2; i++)
+      pulse_trigger($urandom_range(3, 6), i % 4 == 0 ? $urandom_range(3, 60) : $urandom_range(100, 500));
+
+    // Short offset: the window is not written yet when the trigger arrives
+    repeat (400) @(posedge clk_tdc);
+    wait (expected_stamps.size() == 0);
+    wait (builder_channel < 0);
+    repeat (20) @(posedge clk_evt);
+    window_offset = 11'd6;
+    for (int i = 0; i < TRIGGERS / 4; i++)
+      pulse_trigger($urandom_range(3, 6), i % 4 == 0 ? $urandom_range(3, 40) : $urandom_range(100, 500));
+
+    // A slow builder forces the output queues to drop whole windows
+    repeat (400) @(posedge clk_tdc);
+    wait (expected_stamps.size() == 0);
+    wait (builder_channel < 0);
+    repeat (20) @(posedge clk_evt);
+    window_offset = 11'd40;
+    window_width  = 9'd400;
+    stall_percent = 60;
+    for (int i = 0; i < TRIGGERS / 4; i++)
+      pulse_trigger($urandom_range(3, 6), $urandom_range(3, 10));
+    wait (expected_stamps.size() == 0);
+    wait (builder_channel < 0);
+    stall_percent = 20;
+
+    // Pulses closer than four cycles merge into the first
+    repeat (20) @(posedge clk_evt);
+    window_width = 9'd12;
+    repeat (400) @(posedge clk_tdc);
+    pulse_trigger(2, 1);
+    #1;
+    trigger_in = 1;
+    repeat (2) @(posedge clk_tdc);
+    #1;
+    trigger_in = 0;
+    wait (expected_stamps.size() == 0);
+
+    // Let the buffers drain with no triggers
+    generate_on = 0;
+    repeat (20000) @(posedge clk_tdc);
+
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      if (forwarded_injections[channel] != generated_injections[channel])
+        fail($sformatf("ch %0d: %0d injection markers forwarded of %0d", channel,
+                       forwarded_injections[channel], generated_injections[channel]));
+      if (forwarded_periods[channel] != generated_periods[channel])
+        fail($sformatf("ch %0d: %0d period markers forwarded of %0d", channel,
+                       forwarded_periods[channel], generated_periods[channel]));
+    end
+    if (dut.g_channel[0].backend.write_pointer != dut.g_channel[0].backend.free_pointer ||
+        dut.g_channel[1].backend.write_pointer != dut.g_channel[1].backend.free_pointer)
+      fail("buffers not drained without triggers");
+    if (dropped_seen == 0) fail("no window was dropped under a slow builder");
+    if (dropped_seen != int'(dropped_windows[0]) + int'(dropped_windows[1]))
+      fail($sformatf("%0d drops seen, counters say %0d", dropped_seen,
+                     int'(dropped_windows[0]) + int'(dropped_windows[1])));
+    if (lost_triggers != 0) fail("triggers lost");
+
+    $display("backend_tb: %0d events, %0d hits checked, %0d flagged windows, %0d dropped, %0d retired, %0d errors",
+             events, hits_checked, flagged_windows, dropped_seen, retired_seen, errors);
+    if (errors != 0 || events < TRIGGERS) begin
+      $display("FAIL backend_tb");
+      $fatal(1);
+    end
+    $display("PASS backend_tb");
+    $finish;
+  end
+
+  initial begin
+    #20ms;
+    $display("FAIL backend_tb: timeout, %0d events", events);
+    $fatal(1);
+  end
+
+endmodule

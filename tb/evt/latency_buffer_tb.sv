@@ -1,0 +1,200 @@
+// Latency buffer across free-running clocks, with each side reset alone
+module latency_buffer_tb;
+
+  localparam int WORDS = 30000;
+
+  logic        clk_tdc = 0;
+  logic        clk_evt = 0;
+  logic        rst_tdc_n = 0;
+  logic        rst_evt_n = 0;
+  logic        raw_valid;
+  logic [28:0] raw_word;
+  logic        raw_ready;
+  logic        read_reset;
+  logic        read_enable;
+  logic [8:0]  read_address;
+  logic        read_valid;
+  logic [28:0] read_data;
+  logic        read_error;
+  logic [9:0]  write_pointer;
+  logic [9:0]  free_pointer;
+  logic        free_advance;
+  logic [15:0] single_errors;
+  logic [15:0] double_errors;
+
+  latency_buffer dut (.*);
+
+  // Clocks drift against each other, evt half periods in ps
+  initial forever #4.167 clk_tdc = ~clk_tdc;
+
+  initial forever begin
+    #(1ps * $urandom_range(5545, 5567));
+    clk_evt = ~clk_evt;
+  end
+
+  int errors = 0;
+  int written = 0;
+  int checked = 0;
+  int first_after_reset = 0;
+  int full_cycles = 0;
+
+  // Scoreboard of accepted words, cleared when a reset empties the unit
+  logic [28:0] expected [$];
+
+  task automatic fail(string message);
+    $display("ERROR %0t: %s", $time, message);
+    errors++;
+  endtask
+
+  // Write side: valid most of the time, value counts up
+  logic [28:0] next_value = 29'h1;
+  logic        write_armed;
+  logic        watch_write;
+
+  always @(posedge clk_tdc) begin
+    if (raw_valid && raw_ready) begin
+      expected.push_back(raw_word);
+      written++;
+      if (watch_write) begin
+        first_after_reset++;
+        watch_write <= 1'b0;
+      end
+      next_value <= next_value + 1;
+      raw_word   <= next_value + 1;
+    end
+    if (!rst_tdc_n || !rst_evt_n) begin
+      if (raw_ready) fail("raw_ready while a side is in reset");
+    end else if (!raw_ready && dut.write_rst_n) begin
+      full_cycles++;
+    end
+    raw_valid <= write_armed && ($urandom_range(0, 3) != 0);
+  end
+
+  // Read side: read the oldest entry, check it, free it
+  typedef enum {READ_IDLE, READ_WAIT} read_state_t;
+  read_state_t read_state;
+  logic        watch_read;
+
+  always @(posedge clk_evt) begin
+    read_enable  <= 1'b0;
+    free_advance <= 1'b0;
+    if (read_reset) begin
+      read_state <= READ_IDLE;
+      if (write_pointer != free_pointer) fail("read side shows words in reset");
+    end else begin
+      case (read_state)
+        READ_IDLE: if (write_pointer != free_pointer && !free_advance && $urandom_range(0, 4) != 0) begin
+          read_enable  <= 1'b1;
+          read_address <= free_pointer[8:0];
+          read_state   <= READ_WAIT;
+        end
+        READ_WAIT: if (read_valid) begin
+          if (expected.size() == 0) fail("read with empty scoreboard");
+          else begin
+            if (read_data !== expected[0])
+              fail($sformatf("read %h expected %h", read_data, expected[0]));
+            void'(expected.pop_front());
+            checked++;
+            if (watch_read) watch_read <= 1'b0;
+          end
+          free_advance <= 1'b1;
+          read_state   <= READ_IDLE;
+        end
+      endcase
+    end
+  end
+
+  // Reset of one side in mid-traffic. The scoreboard is cleared at the
+  // assertion because both pointers clear at once. The writer keeps raw_valid
+  // up across the release, so the first cycle with raw_ready must take a word.
+  task automatic reset_side(bit tdc_side);
+    int cycles;
+    if (tdc_side) @(posedge clk_tdc);
+    else          @(posedge clk_evt);
+    #0.1;
+    if (tdc_side) rst_tdc_n = 0;
+    else          rst_evt_n = 0;
+    expected.delete();
+    cycles = $urandom_range(1, 6);
+    repeat (cycles) begin
+      if (tdc_side) @(posedge clk_tdc);
+      else          @(posedge clk_evt);
+    end
+    #0.1;
+    watch_write = 1'b1;
+    watch_read  = 1'b1;
+    if (tdc_side) rst_tdc_n = 1;
+    else          rst_evt_n = 1;
+
+    // raw_ready must rise within the three-stage release in tdc
+    repeat (8) @(posedge clk_tdc);
+    if (watch_write) fail("no transfer within eight cycles of the release");
+  endtask
+
+  // The first cycle with raw_ready after a release, with raw_valid forced high
+  always @(posedge clk_tdc) begin
+    if (watch_write && raw_ready && !raw_valid) fail("writer not presenting at first ready cycle");
+  end
+
+  initial begin
+    raw_valid    = 0;
+    raw_word     = 29'h1;
+    write_armed  = 0;
+    watch_write  = 0;
+    watch_read   = 0;
+    read_enable  = 0;
+    free_advance = 0;
+    read_address = '0;
+    read_state   = READ_IDLE;
+
+    repeat (5) @(posedge clk_evt);
+    rst_tdc_n = 1;
+    rst_evt_n = 1;
+    write_armed = 1;
+
+    for (int round = 0; round < 12; round++) begin
+      repeat ($urandom_range(300, 3000)) @(posedge clk_tdc);
+      // Hold raw_valid high through the release so the first ready cycle transfers
+      force raw_valid = 1'b1;
+      reset_side(round % 2 == 0);
+      wait (!watch_write);
+      @(posedge clk_tdc);
+      #0.1;
+      release raw_valid;
+      // The first word after the release must come out of the read side
+      wait (!watch_read);
+    end
+
+    wait (written >= WORDS);
+    write_armed = 0;
+    wait (expected.size() == 0);
+    repeat (20) @(posedge clk_evt);
+
+    if (first_after_reset != 12) fail($sformatf("%0d first transfers after reset", first_after_reset));
+    if (full_cycles == 0) fail("buffer never ran full");
+    if (single_errors != 0 || double_errors != 0) fail("ECC errors reported on clean data");
+    $display("latency_buffer_tb: %0d written, %0d checked, %0d resets, %0d full cycles, %0d errors",
+             written, checked, first_after_reset, full_cycles, errors);
+    if (errors != 0) begin
+      $display("FAIL latency_buffer_tb");
+      $fatal(1);
+    end
+    $display("PASS latency_buffer_tb");
+    $finish;
+  end
+
+  initial begin
+    forever begin
+      #500us;
+      $display("%0t written %0d checked %0d expected %0d watch %0d %0d wp %0d fp %0d rr %0d wr %0d rd %0d full %0d arst %0d", $time, written, checked,
+               expected.size(), watch_write, watch_read, write_pointer, free_pointer, raw_ready, dut.write_rst_n, dut.read_rst_n, dut.write_full, dut.unit_arst_n);
+    end
+  end
+
+  initial begin
+    #10ms;
+    $display("FAIL latency_buffer_tb: timeout");
+    $fatal(1);
+  end
+
+endmodule

@@ -1,0 +1,268 @@
+// Lookup and walk correction against hand-computed and reference values
+module lookup_tb;
+
+  import lookup_reference::*;
+
+  logic        clk = 0;
+  logic        rst_n = 0;
+  logic [15:0] period_scale = 16'h8000;
+  logic [8:0]  window_width = 9'd12;
+  logic        entry_valid = 0;
+  logic [1:0]  entry_kind;
+  logic        entry_bank;
+  logic [28:0] entry_word;
+  logic        entry_ready;
+  logic        result_valid;
+  logic [1:0]  result_kind;
+  logic [53:0] result_word;
+  logic        result_cut;
+  logic        table_request = 0;
+  logic        table_write;
+  logic [9:0]  table_address;
+  logic [11:0] table_write_data;
+  logic [11:0] table_read_data;
+  logic [1:0]  table_error;
+  logic        table_done;
+  logic [15:0] single_errors;
+  logic [15:0] double_errors;
+
+  channel_lookup dut (.*);
+
+  always #5 clk = ~clk;
+
+  int errors = 0;
+  int compared = 0;
+  int cut = 0;
+
+  task automatic fail(string message);
+    $display("ERROR %0t: %s", $time, message);
+    errors++;
+  endtask
+
+  // Table image kept by the testbench
+  logic [11:0] image [1024];
+
+  task automatic table_access(bit write, int address, logic [11:0] data);
+    @(posedge clk);
+    #1;
+    table_request    = 1'b1;
+    table_write      = write;
+    table_address    = 10'(address);
+    table_write_data = data;
+    @(posedge clk);
+    #1;
+    table_request = 1'b0;
+    while (!table_done) @(posedge clk);
+    if (write) image[address] = data;
+    else if (table_read_data !== image[address] || table_error != 0)
+      fail($sformatf("table read %03h gave %03h/%0d, expected %03h", address, table_read_data,
+                     table_error, image[address]));
+  endtask
+
+  task automatic set_constants(int a, int b, int c, bit calibrated0, bit calibrated1);
+    table_access(1, 192, 12'(a));
+    table_access(1, 193, 12'(6'(a >> 12)));
+    table_access(1, 194, 12'(b));
+    table_access(1, 195, 12'(6'(b >> 12)));
+    table_access(1, 196, 12'(c));
+    table_access(1, 197, 12'(6'(c >> 12)));
+    table_access(1, 198, 12'(calibrated0));
+    table_access(1, 512 + 198, 12'(calibrated1));
+  endtask
+
+  // Expected results in order
+  typedef struct {
+    logic [1:0]  kind;
+    bit          keep;
+    logic [53:0] word;
+  } expect_t;
+
+  expect_t expected [$];
+
+  // Sends exactly one hit. The entry is held until the lookup takes it.
+  task automatic send_hit(bit bank, int sample, int tot_coarse, int lead, int trail,
+                          int a, int b, int c, int window_start, bit not_calibrated,
+                          bit check_hand = 0, logic [53:0] hand_word = '0,
+                          bit hand_keep = 1);
+    result_t r;
+    expect_t e;
+    r = hit(sample, tot_coarse, lead, trail, image[{bank, 1'b0, 8'(lead)}],
+            image[{bank, 1'b1, 8'(trail)}], period_scale, a, b, c, window_start, window_width,
+            not_calibrated);
+    if (check_hand && (r.keep != hand_keep || (hand_keep && r.word !== hand_word)))
+      fail($sformatf("reference %h/%0d disagrees with hand value %h/%0d", r.word, r.keep,
+                     hand_word, hand_keep));
+    e.kind = 2'd1;
+    e.keep = r.keep;
+    e.word = r.word;
+    expected.push_back(e);
+    @(posedge clk);
+    while (!entry_ready) @(posedge clk);
+    #1;
+    entry_valid = 1'b1;
+    entry_kind  = 2'd1;
+    entry_bank  = bank;
+    entry_word  = {11'(sample), 8'(lead), 8'(trail), 2'(tot_coarse)};
+    @(posedge clk);
+    #1;
+    entry_valid = 1'b0;
+  endtask
+
+  task automatic send_window(bit bank, int window_start);
+    @(posedge clk);
+    while (!entry_ready) @(posedge clk);
+    #1;
+    entry_valid = 1'b1;
+    entry_kind  = 2'd0;
+    entry_bank  = bank;
+    entry_word  = 29'(window_start);
+    @(posedge clk);
+    #1;
+    entry_valid = 1'b0;
+  endtask
+
+  task automatic send_marker(logic [1:0] kind, logic [1:0] flags, bit not_calibrated);
+    expect_t e;
+    e.kind = kind;
+    e.keep = 1;
+    e.word = kind == 2'd2 ? {flags, not_calibrated, 51'd0} : '0;
+    expected.push_back(e);
+    @(posedge clk);
+    while (!entry_ready) @(posedge clk);
+    #1;
+    entry_valid = 1'b1;
+    entry_kind  = kind;
+    entry_word  = 29'(flags);
+    @(posedge clk);
+    #1;
+    entry_valid = 1'b0;
+  endtask
+
+  // Result checker
+  always @(posedge clk) begin
+    if (result_valid || result_cut) begin
+      if (expected.size() == 0) fail("result with nothing expected");
+      else begin
+        expect_t e;
+        e = expected.pop_front();
+        compared++;
+        if (result_cut) begin
+          cut++;
+          if (e.kind != 2'd1 || e.keep) fail($sformatf("hit cut, expected kept %h", e.word));
+        end else if (result_kind != e.kind || result_word !== e.word || (e.kind == 2'd1 && !e.keep))
+          fail($sformatf("result %0d/%h expected %0d/%h keep %0d", result_kind, result_word,
+                         e.kind, e.word, e.keep));
+      end
+    end
+  end
+
+  task automatic drain;
+    repeat (20) @(posedge clk);
+    if (expected.size() != 0) fail($sformatf("%0d results missing", expected.size()));
+  endtask
+
+  initial begin
+    int a, b, c;
+    for (int i = 0; i < 1024; i++) image[i] = '0;
+    repeat (3) @(posedge clk);
+    #1;
+    rst_n = 1'b1;
+
+    // Zero the RAM through port B so that every word has valid check bits
+    for (int i = 0; i < 1024; i++) table_access(1, i, '0);
+
+    // Hand-computed hits
+    table_access(1, {1'b0, 1'b0, 8'd100}, 12'd1300);
+    table_access(1, {1'b0, 1'b1, 8'd50}, 12'd650);
+    table_access(1, {1'b1, 1'b0, 8'd20}, 12'd260);
+    table_access(1, {1'b0, 1'b0, 8'd150}, 12'd1950);
+    table_access(1, {1'b0, 1'b1, 8'd20}, 12'd260);
+    set_constants(-2000, 3000, -5000, 1, 0);
+    send_window(1'b0, 100);
+
+    // t_lead = 105*2048 - 1300 = 213740, tot = 2698, walk = -2000 + 123 - 9,
+    // t_rel = 213740 + 1886 - 204800 = 10826
+    send_hit(0, 105, 1, 100, 50, -2000, 3000, -5000, 100, 0, 1,
+             {1'b0, 1'b0, 20'd10826, 16'd2698, 8'd100, 8'd50}, 1);
+
+    // S = 0x8400 scales the fine times to 1340 and 670: tot 2718, walk -1885, t_rel 10785
+    send_marker(2'd3, 2'b00, 0);
+    period_scale = 16'h8400;
+    send_window(1'b0, 100);
+    send_hit(0, 105, 1, 100, 50, -2000, 3000, -5000, 100, 0, 1,
+             {1'b0, 1'b0, 20'd10785, 16'd2718, 8'd100, 8'd50}, 1);
+
+    // t_lead before the window start by 1950 u: cut
+    send_marker(2'd3, 2'b00, 0);
+    period_scale = 16'h8000;
+    send_window(1'b0, 100);
+    send_hit(0, 100, 0, 150, 20, -2000, 3000, -5000, 100, 0, 1, '0, 0);
+    send_marker(2'd2, 2'b10, 0);
+    send_marker(2'd3, 2'b00, 0);
+    drain();
+
+    // Window across the wrap of the 11-bit count, bank 1 uncalibrated, no trailing edge.
+    // tot = 16383, walk = 1500 - 17499 + 5624 = -10375, t_lead = 2047*2048 - 251,
+    // t_rel = (4192005 + 10375 - 2040*2048) mod 2^22 = 24460
+    set_constants(1500, -70000, 90000, 1, 0);
+    period_scale = 16'h7C00;
+    send_window(1'b1, 2040);
+    send_hit(1, 2047, 2, 20, 255, 1500, -70000, 90000, 2040, 1, 1,
+             {1'b1, 1'b1, 20'd24460, 16'd16383, 8'd20, 8'd255}, 1);
+    send_marker(2'd2, 2'b01, 1);
+    drain();
+
+    // Random tables, coefficients, scales and hits
+    for (int i = 0; i < 1024; i++)
+      if (i[7:0] < 192 || i[7:0] > 198) table_access(1, i, 12'($urandom_range(0, 4095)));
+    for (int i = 0; i < 1024; i += 97) table_access(0, i, 'x);
+
+    for (int window = 0; window < 200; window++) begin
+      bit bank = 1'($urandom);
+      int start = $urandom_range(0, 2047);
+      a = $urandom_range(0, 8191) - 4096;
+      b = $urandom_range(0, 262143) - 131072;
+      c = $urandom_range(0, 262143) - 131072;
+      if (window % 4 == 0) set_constants(a, b, c, 1'($urandom), 1'($urandom));
+      else begin
+        a = signed'(18'({image[193][5:0], image[192]}));
+        b = signed'(18'({image[195][5:0], image[194]}));
+        c = signed'(18'({image[197][5:0], image[196]}));
+      end
+      period_scale = 16'($urandom_range(16'h7000, 16'h9000));
+      window_width = 9'($urandom_range(1, 40));
+      send_window(bank, start);
+      repeat ($urandom_range(0, 12)) begin
+        int lead = $urandom_range(1, 191);
+        int trail = $urandom_range(0, 4) == 0 ? 255 : $urandom_range(1, 191);
+        send_hit(bank, 11'(start + $urandom_range(0, window_width + 8) - 4), $urandom_range(0, 3),
+                 lead, trail, a, b, c, start, !image[{bank, 9'd198}][0]);
+      end
+      send_marker(2'd3, 2'b00, 0);
+      drain();
+    end
+
+    // Double error in a leading entry: hit flagged not calibrated and counted
+    set_constants(0, 0, 0, 1, 1);
+    table_access(1, {1'b0, 1'b0, 8'd40}, 12'd100);
+    dut.table_ram[{1'b0, 1'b0, 8'd40}] = dut.table_ram[{1'b0, 1'b0, 8'd40}] ^ 18'h00003;
+    dut.table_ram[{1'b0, 1'b1, 8'd41}] = dut.table_ram[{1'b0, 1'b1, 8'd41}] ^ 18'h00100;
+    // A double error leaves the stored bits as they are, only flagged
+    image[{1'b0, 1'b0, 8'd40}] = 12'd103;
+    window_width = 9'd12;
+    send_window(1'b0, 10);
+    send_hit(0, 12, 1, 40, 41, 0, 0, 0, 10, 1);
+    drain();
+    if (double_errors != 1) fail($sformatf("double errors %0d, expected 1", double_errors));
+    if (single_errors != 1) fail($sformatf("single errors %0d, expected 1", single_errors));
+
+    $display("lookup_tb: %0d results compared, %0d cut, %0d errors", compared, cut, errors);
+    if (errors != 0) begin
+      $display("FAIL lookup_tb");
+      $fatal(1);
+    end
+    $display("PASS lookup_tb");
+    $finish;
+  end
+
+endmodule
