@@ -145,7 +145,7 @@ void TableRam::set_calibrated(int bank, bool calibrated) {
 void TableRam::set_uniform(int bank, int period_taps) {
     for (int polarity = 0; polarity < 2; ++polarity) {
         for (int code = 1; code < 192; ++code) {
-            uint32_t centre = static_cast<uint32_t>(((2 * code - 1) * 1024) / period_taps);
+            uint32_t centre = static_cast<uint32_t>(((2 * code - 1) * 1024 + period_taps / 2) / period_taps);
             set_entry(bank, polarity, code, std::min<uint32_t>(centre, 0xFFF));
         }
     }
