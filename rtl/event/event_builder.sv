@@ -1,0 +1,407 @@
+// Event builder
+//
+// The fill side takes one trigger, then drains channels 0 to NUM_CHANNELS-1
+// in order, writing status and hit words into a local SECDED-protected buffer
+// behind a reserved header slot that it writes once the word count is known.
+// The commit side reads finished events back in order and either streams
+// header, words and trailer into the ring with a 64-bit CRC datapath, or, if
+// the ring has no room, drops the whole event and counts it for the next
+// header. Both sides run concurrently, so the back end is never held up by a
+// dropped event.
+
+module event_builder #(
+  parameter int NUM_CHANNELS = bergamot_pkg::NUM_CHANNELS,
+  parameter int BUFFER_DEPTH = 512
+) (
+  input  logic                         clk,
+  input  logic                         rst_n,
+
+  input  logic                         trigger_valid,
+  input  logic [31:0]                  trigger_stamp,
+  input  logic [7:0]                   trigger_epoch,
+  // Header bit 56 is zero by definition, so trigger_flags[0] is not used
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [3:0]                   trigger_flags,
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic                         trigger_ready,
+
+  input  logic [NUM_CHANNELS-1:0]      hit_valid,
+  input  logic [NUM_CHANNELS-1:0][63:0] hit_word,
+  input  logic [NUM_CHANNELS-1:0]      hit_end,
+  output logic [NUM_CHANNELS-1:0]      hit_ready,
+
+  output logic                         ring_write_valid,
+  input  logic                         ring_write_ready,
+  output logic [63:0]                  ring_write_word,
+  input  logic                         ring_write_idle,
+  output logic                         ring_commit,
+  input  logic [25:0]                  ring_free_bytes,
+
+  output logic [31:0]                  dropped_events,
+  output logic [15:0]                  buffer_corrected,
+  output logic [15:0]                  buffer_uncorrectable
+);
+
+  import bergamot_pkg::TAG_HEADER;
+  import bergamot_pkg::TAG_STATUS;
+  import bergamot_pkg::TAG_TRAILER;
+
+  localparam int ADDRESS_BITS = $clog2(BUFFER_DEPTH);
+  localparam int CHANNEL_BITS = $clog2(NUM_CHANNELS);
+  localparam logic [7:0] MAX_WORDS = 8'd255;
+
+  if (BUFFER_DEPTH < 2 * 256) begin : g_bad_depth
+    $error("event_builder: the buffer must hold two largest events");
+  end
+
+  // Event buffer
+  logic [71:0]             buffer [BUFFER_DEPTH];
+  logic                    stage_write;
+  logic                    stage_slot;
+  logic [ADDRESS_BITS-1:0] stage_address;
+  logic [63:0]             stage_data;
+  logic [7:0]              stage_ecc;
+  logic [ADDRESS_BITS-1:0] read_address;
+  logic [71:0]             read_raw;
+
+  secded_encoder #(.DATA_BITS(64)) encoder (
+    .data (stage_data),
+    .ecc  (stage_ecc)
+  );
+
+  always_ff @(posedge clk) begin
+    if (stage_write) buffer[stage_address] <= {stage_ecc, stage_data};
+    read_raw <= buffer[read_address];
+  end
+
+  // Fill side
+  typedef enum logic {FILL_IDLE, FILL_CHANNELS} fill_state_t;
+
+  fill_state_t             fill_state;
+  logic [CHANNEL_BITS-1:0] channel;
+  logic [ADDRESS_BITS-1:0] fill_address;
+  logic [ADDRESS_BITS-1:0] slot_address;
+  logic [ADDRESS_BITS:0]   buffer_used;
+  logic [ADDRESS_BITS:0]   events_ready;
+  logic [7:0]              fill_count;
+  logic                    fill_truncated;
+  logic                    fill_status_seen;
+  logic [31:0]             fill_stamp;
+  logic [7:0]              fill_epoch;
+  logic [3:1]              fill_flags;
+
+  logic        buffer_room;
+  logic        trigger_take;
+  logic        beat_ready;
+  logic        beat_take;
+  logic        beat_end;
+  logic [63:0] beat_word;
+  logic        last_channel;
+  logic        keep_word;
+  logic        close_event;
+  logic [3:0]  header_flags;
+  logic [63:0] slot_word;
+
+  assign buffer_room   = buffer_used != (ADDRESS_BITS + 1)'(BUFFER_DEPTH);
+  assign trigger_ready = rst_n && fill_state == FILL_IDLE && buffer_room;
+  assign trigger_take  = trigger_valid && trigger_ready;
+
+  // Words past the limit are taken and thrown away, so a full buffer never
+  // blocks a truncated event.
+  assign beat_ready = rst_n && fill_state == FILL_CHANNELS && (buffer_room || fill_count == MAX_WORDS);
+  assign beat_take  = beat_ready && hit_valid[channel];
+  assign beat_end   = hit_end[channel];
+  assign beat_word  = hit_word[channel];
+
+  always_comb begin
+    hit_ready          = '0;
+    hit_ready[channel] = beat_ready;
+  end
+
+  assign last_channel = 32'(channel) == NUM_CHANNELS - 1;
+  assign keep_word    = beat_take && !beat_end && fill_count != MAX_WORDS;
+  assign close_event  = beat_take && beat_end && last_channel;
+
+  assign header_flags = {fill_flags[3], fill_flags[2] | fill_status_seen, fill_flags[1] | fill_truncated, 1'b0};
+  assign slot_word    = {TAG_HEADER, header_flags, fill_count, 8'h00, fill_epoch, fill_stamp};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fill_state       <= FILL_IDLE;
+      channel          <= '0;
+      fill_address     <= '0;
+      slot_address     <= '0;
+      fill_count       <= '0;
+      fill_truncated   <= 1'b0;
+      fill_status_seen <= 1'b0;
+      fill_stamp       <= '0;
+      fill_epoch       <= '0;
+      fill_flags       <= '0;
+    end else begin
+      if (trigger_take) begin
+        fill_state       <= FILL_CHANNELS;
+        channel          <= '0;
+        slot_address     <= fill_address;
+        fill_address     <= fill_address + 1'b1;
+        fill_count       <= '0;
+        fill_truncated   <= 1'b0;
+        fill_status_seen <= 1'b0;
+        fill_stamp       <= trigger_stamp;
+        fill_epoch       <= trigger_epoch;
+        fill_flags       <= trigger_flags[3:1];
+      end
+
+      if (beat_take) begin
+        if (beat_end) begin
+          if (last_channel) fill_state <= FILL_IDLE;
+          else              channel    <= channel + 1'b1;
+        end else begin
+          if (fill_count == MAX_WORDS) begin
+            fill_truncated <= 1'b1;
+          end else begin
+            fill_address <= fill_address + 1'b1;
+            fill_count   <= fill_count + 1'b1;
+          end
+          if (beat_word[63:60] == TAG_STATUS) fill_status_seen <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // One register stage in front of the encoder and the EBR keeps the channel
+  // mux and the SECDED tree in separate cycles.
+  always_ff @(posedge clk) begin
+    stage_write   <= rst_n && (keep_word || close_event);
+    stage_slot    <= rst_n && close_event;
+    stage_address <= close_event ? slot_address : fill_address;
+    stage_data    <= close_event ? slot_word : beat_word;
+  end
+
+  // Commit side
+  typedef enum logic [3:0] {
+    COMMIT_IDLE, COMMIT_SLOT, COMMIT_CHECK, COMMIT_DECIDE, COMMIT_HEADER,
+    COMMIT_BODY, COMMIT_CRC, COMMIT_TRAILER, COMMIT_FLUSH
+  } commit_state_t;
+
+  commit_state_t commit_state;
+  logic [1:0]    fetch_wait;
+  logic [71:0]   read_stage;
+  logic [63:0]   decoded;
+  logic          decoded_corrected;
+  logic          decoded_detected;
+  logic [63:0]   read_word;
+  logic          read_corrected;
+  logic          read_detected;
+  logic          word_ready;
+
+  secded_decoder #(.DATA_BITS(64)) decoder (
+    .data_in   (read_stage[63:0]),
+    .ecc_in    (read_stage[71:64]),
+    .data_out  (decoded),
+    .corrected (decoded_corrected),
+    .detected  (decoded_detected)
+  );
+
+  // EBR output, then decode, each in its own cycle
+  always_ff @(posedge clk) begin
+    read_stage     <= read_raw;
+    read_word      <= decoded;
+    read_corrected <= decoded_corrected;
+    read_detected  <= decoded_detected;
+  end
+
+  assign word_ready = fetch_wait == '0;
+
+  logic [63:48] header_high;
+  logic [39:0]  header_low;
+  logic [7:0]  event_count;
+  logic [8:0]  event_words;
+  logic [11:0] required_bytes;
+  logic        room_ok;
+  logic [7:0]  remaining;
+  logic [31:0] crc;
+  logic        event_error;
+  logic [7:0]  dropped_since_header;
+  logic [15:0] trigger_number;
+  logic [1:0]  trailer_byte;
+
+  // Observed by the testbench, which checks the registered free space here
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic        room_check;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [31:0] trailer_high;
+  logic [63:0] header_out;
+  logic        write_take;
+  logic        word_consumed;
+  logic        release_event;
+  logic        fetch_restart;
+  logic [31:0] crc_wide_in;
+  logic [31:0] crc_wide_out;
+  logic [7:0]  crc_trailer_data;
+  logic [31:0] crc_trailer_out;
+
+  assign room_check     = commit_state == COMMIT_CHECK;
+  assign trailer_high   = {TAG_TRAILER, trigger_number, 12'h000};
+  assign header_out     = {header_high, dropped_since_header, header_low};
+
+  always_comb begin
+    ring_write_valid = 1'b0;
+    ring_write_word  = header_out;
+    unique case (commit_state)
+      COMMIT_HEADER: ring_write_valid = 1'b1;
+      COMMIT_BODY: begin
+        ring_write_valid = word_ready;
+        ring_write_word  = read_word;
+      end
+      // An uncorrectable buffer word spoils the CRC on purpose, so the event
+      // is flagged downstream instead of passing as good data.
+      COMMIT_TRAILER: begin
+        ring_write_valid = 1'b1;
+        ring_write_word  = {trailer_high, ~crc ^ {31'b0, event_error}};
+      end
+      default: ;
+    endcase
+  end
+
+  assign write_take  = ring_write_valid && ring_write_ready;
+  assign ring_commit = commit_state == COMMIT_FLUSH && ring_write_idle;
+
+  assign crc_wide_in = commit_state == COMMIT_HEADER ? 32'hFFFFFFFF : crc;
+
+  event_crc #(.DATA_BITS(64)) crc_wide (
+    .crc_in  (crc_wide_in),
+    .data    (ring_write_word),
+    .crc_out (crc_wide_out)
+  );
+
+  // Trailer bits 63:32 go through the CRC a byte per cycle, which costs three
+  // cycles per event and saves a second wide XOR tree.
+  assign crc_trailer_data = trailer_high[{~trailer_byte, 3'b000} +: 8];
+
+  event_crc #(.DATA_BITS(8)) crc_trailer (
+    .crc_in  (crc),
+    .data    (crc_trailer_data),
+    .crc_out (crc_trailer_out)
+  );
+
+  assign word_consumed = (commit_state == COMMIT_SLOT && word_ready)
+                       || (commit_state == COMMIT_BODY && write_take);
+  assign release_event = (commit_state == COMMIT_DECIDE && !room_ok)
+                       || (commit_state == COMMIT_TRAILER && write_take);
+  assign fetch_restart = (commit_state == COMMIT_IDLE && events_ready != '0) || word_consumed
+                       || (commit_state == COMMIT_DECIDE && !room_ok);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      commit_state         <= COMMIT_IDLE;
+      read_address         <= '0;
+      fetch_wait           <= 2'd3;
+      header_high          <= '0;
+      header_low           <= '0;
+      event_count          <= '0;
+      event_words          <= '0;
+      required_bytes       <= '0;
+      room_ok              <= 1'b0;
+      remaining            <= '0;
+      crc                  <= '0;
+      event_error          <= 1'b0;
+      dropped_since_header <= '0;
+      dropped_events       <= '0;
+      trigger_number       <= '0;
+      trailer_byte         <= '0;
+      buffer_corrected     <= '0;
+      buffer_uncorrectable <= '0;
+    end else begin
+      // A fetch restarts whenever the address moves or a newly finished
+      // event may have rewritten the word under the read port.
+      if (fetch_restart)          fetch_wait <= 2'd3;
+      else if (fetch_wait != '0)  fetch_wait <= fetch_wait - 1'b1;
+
+      if (word_consumed) begin
+        read_address <= read_address + 1'b1;
+        if (read_corrected && buffer_corrected != '1)        buffer_corrected     <= buffer_corrected + 1'b1;
+        if (read_detected && buffer_uncorrectable != '1)     buffer_uncorrectable <= buffer_uncorrectable + 1'b1;
+      end
+
+      unique case (commit_state)
+        COMMIT_IDLE:
+          if (events_ready != '0) commit_state <= COMMIT_SLOT;
+
+        COMMIT_SLOT:
+          if (word_ready) begin
+            header_high  <= read_word[63:48];
+            header_low   <= read_word[39:0];
+            event_count    <= read_word[55:48];
+            event_words    <= {1'b0, read_word[55:48]} + 9'd1;
+            required_bytes <= {1'b0, read_word[55:48], 3'b000} + 12'd16;
+            event_error    <= read_detected;
+            commit_state   <= COMMIT_CHECK;
+          end
+
+        // The room compare gets a cycle of its own, off the occupancy update
+        COMMIT_CHECK: begin
+          room_ok      <= 26'(required_bytes) <= ring_free_bytes;
+          commit_state <= COMMIT_DECIDE;
+        end
+
+        COMMIT_DECIDE:
+          if (room_ok) begin
+            commit_state <= COMMIT_HEADER;
+          end else begin
+            read_address   <= read_address + ADDRESS_BITS'(event_count);
+            dropped_events <= dropped_events + 1'b1;
+            trigger_number <= trigger_number + 1'b1;
+            if (dropped_since_header != '1) dropped_since_header <= dropped_since_header + 1'b1;
+            commit_state   <= COMMIT_IDLE;
+          end
+
+        COMMIT_HEADER:
+          if (write_take) begin
+            crc                  <= crc_wide_out;
+            dropped_since_header <= '0;
+            remaining            <= event_count;
+            commit_state         <= event_count == '0 ? COMMIT_CRC : COMMIT_BODY;
+          end
+
+        COMMIT_BODY:
+          if (write_take) begin
+            crc         <= crc_wide_out;
+            remaining   <= remaining - 1'b1;
+            event_error <= event_error | read_detected;
+            if (remaining == 8'd1) commit_state <= COMMIT_CRC;
+          end
+
+        COMMIT_CRC: begin
+          crc          <= crc_trailer_out;
+          trailer_byte <= trailer_byte + 1'b1;
+          if (trailer_byte == 2'd3) commit_state <= COMMIT_TRAILER;
+        end
+
+        COMMIT_TRAILER:
+          if (write_take) begin
+            trigger_number <= trigger_number + 1'b1;
+            commit_state   <= COMMIT_FLUSH;
+          end
+
+        COMMIT_FLUSH:
+          if (ring_write_idle) commit_state <= COMMIT_IDLE;
+
+        default: commit_state <= COMMIT_IDLE;
+      endcase
+    end
+  end
+
+  // Buffer occupancy
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      buffer_used  <= '0;
+      events_ready <= '0;
+    end else begin
+      buffer_used <= buffer_used
+                   + (ADDRESS_BITS + 1)'(trigger_take || keep_word)
+                   - (release_event ? (ADDRESS_BITS + 1)'(event_words) : '0);
+      events_ready <= events_ready + (ADDRESS_BITS + 1)'(stage_slot) - (ADDRESS_BITS + 1)'(release_event);
+    end
+  end
+
+endmodule
