@@ -172,6 +172,21 @@ injection span overlaps it (spans as defined in doc/injection.rst). A
 trigger is matched only after the write side of every latency buffer has
 passed ``ws + W + E_late + 16`` cycles.
 
+The words lost before an overflow marker are taken to have leading samples
+from 4 cycles before the sample of the last word written ahead of them (a
+hit is written at most 4 cycles after its leading sample) up to the marker's
+own sample. When the matcher holds no earlier word of the channel, the span
+starts 255 cycles before the marker. The channel is also flagged as
+overflowed in a window when the matcher reads a word with an uncorrectable
+SECDED error, when the buffer is full at the end of the window's scan, and
+when the tdc side of the buffer is reset while the window is being scanned.
+In the last case the window gets no hits from that channel.
+
+A trigger is retired instead of matched when the tdc domain is in reset
+while it waits, or when its window start lies 896 cycles or more behind the
+tdc time (the reach of the 11-bit sample index less a margin). A retired
+trigger still produces an event, with flag 59 and no hit or status words.
+
 .. list-table:: Matching registers
    :header-rows: 1
 
@@ -330,11 +345,41 @@ wire and in SDRAM.
    * - 31:0
      - CRC-32
 
+The flags of the header are set as follows.
+
+* Bit 59 is set when the trigger was retired, and when the window starts
+  before the start of the trigger's clock epoch, that is when
+  ``C_t < L + E_early``.
+* Bit 58 is set when the event holds at least one status word.
+* Bit 57 is set when hit or status words beyond the 255th were dropped.
+* Bits 47:40 count the events dropped because the ring had no room and the
+  triggers lost because the trigger FIFO was full, since the previous
+  header that was written.
+
 Channels appear in ascending order. The CRC is the Ethernet CRC-32
 (polynomial 0x04C11DB7, reflected, initial value and final XOR 0xFFFFFFFF)
 over the bytes of the header, hit and status words and bits 63:32 of the
 trailer, in wire order. At most 255 hit and status words are sent. Words
 beyond that are dropped and the truncation flag is set.
+
+The builder holds each event in a local buffer with (72,64) SECDED before it
+copies it to the ring. A single error there is corrected and counted. When a
+word of the event has an uncorrectable error, the event is still written,
+with the word as read, and bit 0 of the CRC field is inverted, so the event
+fails its CRC at the DAQ instead of passing as good. Both counts are in
+EVT_STATUS[4] (doc/registers.rst).
+
+Event ring
+----------
+
+The ring keeps its own write offset W (the end of the last event that the
+SDRAM has taken completely) and acknowledged offset A, in bytes, as in
+doc/link_protocol.rst. An event becomes readable only when W moves past it.
+The readout's acknowledgement is applied to the ring only when
+``A <= a <= W``, compared as 32-bit differences from A. Any other value is
+refused, leaves A unchanged and is counted in EVT_STATUS[5] bits 15:0. A
+read that reaches outside [A, W] is served but counted in EVT_STATUS[5] bits
+31:16. Neither count can move with a correct readout.
 
 Registers
 ---------

@@ -11,7 +11,8 @@ as UDP over gigabit Ethernet, which also carries register access.
 
 The words, layouts and algorithms seen at the ports are fixed in
 doc/interface.rst, the link packets and their rules in doc/link_protocol.rst,
-and the register addresses in doc/registers.rst. This document explains how
+the register addresses in doc/registers.rst, and the budgets of the
+external interfaces in doc/timing_budgets.rst. This document explains how
 the units do it and derives the sizes and margins. The fine-time method,
 code-density calibration and pulse-width walk correction follow Korkan,
 "Novel Time-of-Flight (TOF) Measurement, Calibration, and Error Correction
@@ -36,8 +37,8 @@ Data path
    * - Encoder
      - 32
      - tdc
-     - bubble filter, up to one new rising and one new falling code per
-       sample, old-edge rule and period samples
+     - bubble filter, marks grouped in sixteens, up to one new rising and
+       one new falling code per sample, old-edge rule and period samples
    * - Edge pairing
      - 32
      - tdc
@@ -51,7 +52,7 @@ Data path
      - 1
      - tdc write, evt read
      - two-flop sampling, 4-cycle merge, stamp ``{epoch, C}``, 128-entry
-       dual-clock FIFO
+       dual-clock FIFO in two EBR with SECDED
    * - Trigger matcher
      - 32
      - evt
@@ -106,9 +107,17 @@ and 89 on both sides stay free for the three channels of the later release.
 Encoder and pairing
 ~~~~~~~~~~~~~~~~~~~
 
-The encoder follows doc/interface.rst exactly (majority filter, lowest code of
-each polarity, old when ``c >= p + 96``). Its latency is four tdc cycles. The
-pairing unit turns the encoder outputs into raw words and markers. It writes
+The encoder follows doc/interface.rst exactly (majority filter, marks in
+twelve groups of 16, old when ``c >= p + 96``). Its latency is four tdc cycles.
+The first encoder took the lowest mark of each polarity with two full
+priority encoders over 191 marks. The one-channel prototype
+(runs/encoder_prototype.md) put it at 1,011 LUT4 and the whole channel at
+1,857 LUT positions, which is 59,400 for 32 channels and does not fit the
+device beside the rest of the design. The grouped form reduces each group to
+a flag and the OR of its offsets and gives the same codes whenever no group
+holds two marks. Synthesized alone it takes 442 LUT4, 16 CCU2C and 315 flops
+(``synth_ecp5 -nowidelut`` on ``rtl/front/tdc_encoder.sv``, then ``stat``,
+not placed). The pairing unit turns the encoder outputs into raw words and markers. It writes
 a period marker only for an old edge that lies inside an injection span
 (doc/injection.rst), because physics edges are bunch-locked and would give
 the same biased period sample every time. Without that rule the markers of
@@ -165,9 +174,11 @@ period bursts described under Period scale.
 Event builder, SDRAM and readout
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The builder writes the event words of doc/interface.rst into the ring through
-the SDRAM controller. When the ring lacks room for a whole event it drops the
-event and counts it. The readout reads the ring from the send offset into
+The builder collects each event in a local 512 x 72 buffer with (72,64)
+SECDED, writes the header once the word count is known, and then copies the
+event into the ring through the SDRAM controller. When the ring lacks room
+for a whole event it drops the event and counts it. An event becomes visible
+to the readout only after the SDRAM has taken its last word. The readout reads the ring from the send offset into
 data packets, keeps the packet table and runs the retransmission timer, all
 as described in doc/link_protocol.rst. Register requests from the receive
 side go to the register bus in the reg domain, and replies return to the
@@ -383,13 +394,14 @@ large one. The leading edges lie at -2.57 + 2.83 and 25 - 9.11 + 2.52 ns,
 are 18.8 ns apart.
 
 The leading crossing alone is exactly ``-ToT / 2`` (reference, section 4),
-which a linear walk term would fit. The comparator delay bends it. A
-least-squares quadratic over the model's amplitudes, worked out by hand for
-this document, gives about c = 0.0016 per ns (Cq near 28,500 in the format
-of doc/interface.rst) and b = -0.56 with a residual near 10 ps. The walk
-test of the model (tests/model/, planned) reports the fitted figures. The
-walk spans -6.59 ns (largest) to +0.27 ns (smallest) around the pulse
-peak. We read the requirement of two bins on the
+which a linear walk term would fit. The comparator delay bends it. The
+model check ``walk_residual`` (doc/model_tests.rst, run with
+``make -f tests/model/tests.mk model-tests``) fits the quadratic over 24
+amplitudes from 0.6 to 5 V and gets A = 1005, B = -36964 and Cq = 30563 in
+the format of doc/interface.rst, that is b = -0.564 and c = 0.00175 per ns.
+The worst mean error at any amplitude is 0.093 bin, against 1.175 bin for
+the best fit with c = 0. The walk spans -6.59 ns (largest) to +0.27 ns
+(smallest) around the pulse peak. We read the requirement of two bins on the
 walk-corrected leading time as a limit on the mean at each model amplitude,
 because the per-hit spread includes the quantization of both edges.
 
@@ -404,14 +416,11 @@ phase the reg domain steps continuously through the PLL's dynamic phase
 port, so its edges are uncorrelated with the 120 MHz sampling clock. A pulse
 is one high phase of that clock, 4 ns (about 75 taps). Pulses are fired at
 pseudo-random intervals with a mean rate of 1 kHz per engine. The acceptance
-rule is in doc/injection.rst. A physics pulse spoils an injection when any
-part of it falls in the guarded cycles around the injection, so the accepted
-share at a physics rate R is ``exp(-R x tau)``, where tau is the guarded time
-plus the mean physics ToT. The 86% used below corresponds to tau = 37.7 ns at
-4 MHz (``-ln 0.86 / 4 MHz``). A guard of four cycles (33.3 ns) with a mean
-ToT of 10 to 15 ns gives tau = 43 to 48 ns and 82 to 84%, which lengthens
-the table time by 2 to 5%. The model test of the acceptance rule reports the
-share.
+rule is in doc/injection.rst. An injection is lost when a physics hit has its
+leading sample in the nine-sample injection span, so the accepted share at a
+physics rate R is about ``exp(-R x 9T)``, which is exp(-0.3) = 74% at 4 MHz.
+The model check ``calibrated_inl`` measures the same 74% (doc/model_tests.rst),
+and the figures below use it.
 
 Table statistics and times
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -429,25 +438,28 @@ Table statistics and times
      - ``0.5 N / sqrt(M)`` for N = 140, 157, 177
      - 0.14, 0.15, 0.17 bin
    * - Histogram pulses per engine
-     - 1000/s less 128/s of bursts
-     - 872/s
+     - 1000/s less 0.8% for bursts
+     - 992/s
    * - Table pair time
-     - 262,144 / (872 x 0.86)
-     - 350 s
+     - 262,144 / (992 x 0.74)
+     - 357 s
    * - Sweep of 8 channels
-     - 8 x 350 s
-     - 47 min
+     - 8 x 357 s
+     - 48 min
+   * - Pulses per engine, bursts included
+     - 992/s + 8 x 256 / 8.59 s
+     - 1,230/s
    * - Flagged events
-     - 4 engines x 1000/s x (30 ns span + 158 ns widened window)
-     - 7.5 in 10^4
+     - 4 x 1,230/s x (9 + 19 - 1) cycles x 8.33 ns
+     - 1.1 in 10^3
 
-The injection span is ToT_max before the pulse to 8 ns after it, 18.2 + 4 + 8
-= 30.2 ns. The widened window is W + E_early + E_late = 19 cycles = 158 ns.
-Both figures are larger than the bare 100 ns window that gave the earlier
-figure of 5 in 10^4.
+A burst sends 256 pulses to each of the engine's eight channels in turn,
+every 2^30 pulser cycles (8.59 s), and takes 67 ms of the histogram's pulser
+time. A window of W + E_early + E_late = 19 cycles is flagged when it
+overlaps a span of 9 cycles, which gives the 27 cycles in the last row.
 
 Temperature moves the carry delay by up to 0.4% per degree, 0.63 bin per
-degree at N = 157, which no 47-minute sweep can follow. The period scale
+degree at N = 157, which no 48-minute sweep can follow. The period scale
 below covers it between rebuilds.
 
 Period scale
@@ -459,39 +471,49 @@ degrees of drift moves S by 6%, well inside its range of 0 to 2, and the
 Q1.15 step costs at most 4096 x 2^-15 = 0.125 u at code 191.
 
 Only pulser edges give unbiased period samples, and the histogram run feeds
-one channel of eight. Every engine therefore sends a short burst to each of
-its other seven channels in turn: 128 pulses, one burst per second, so every
-channel is refreshed every 7 s. The mean of the accepted second sightings
-gives P_now, and P_cal is the same mean taken while the channel's table was
-built.
+one channel of eight. Every engine therefore sends a burst of 256 pulses to
+each of its eight channels in turn every 8.59 s (doc/injection.rst). The
+engine sums 64 rising and 64 falling second sightings into one block each,
+and ``P_now`` comes from the latest completed blocks. ``P_cal`` is the same
+figure when the channel's table was built.
 
 A period sample is the integer number of taps crossed in one period, so a
-single sample is off by at most half a tap in standard deviation.
+single sample is off by at most half a tap in standard deviation, and the
+128 samples of a block pair give 0.5 / sqrt(128) = 0.044 tap. The other term
+is the age of the block. A burst gives ``256 x 0.74 x (192 - N) / N`` second
+sightings per polarity, so a block of 64 takes one or more bursts.
 
 .. list-table:: Period error at the end of a period
    :header-rows: 1
 
    * - N
-     - Samples per burst, ``128 x 0.86 x 2 x (192 - N) / N``
-     - Statistical, ``0.5 / sqrt(samples)``
-     - Age, ``N x 0.4%/degree x 1 degree/min x 7.1 s``
+     - Sightings per burst and polarity
+     - Bursts per block
+     - Age, ``N x 0.4%/degree x 1 degree/min x bursts x 8.59 s``
+     - Total with 0.044 tap
    * - 140
-     - 82
-     - 0.06 tap
-     - 0.07 tap
-   * - 157
-     - 49
-     - 0.07 tap
-     - 0.07 tap
-   * - 177
-     - 19
-     - 0.12 tap
+     - 70
+     - 1
      - 0.08 tap
+     - 0.12 tap
+   * - 157
+     - 42
+     - 2
+     - 0.18 tap
+     - 0.22 tap
+   * - 177
+     - 16
+     - 4
+     - 0.41 tap
+     - 0.45 tap
 
 The slew of 1 degree a minute at the die is an assumed figure for a board in
-a tunnel. Both terms together stay near 0.2 bin at the end of the period and
-fall to zero at code 0, which leaves the INL limit of one bin to the table
-statistics and the DNL of the table itself.
+a tunnel. The error falls to zero at code 0, so at the fast-cold corner it
+adds up to 0.45 bin near the end of the line to the table's own INL (0.20
+bin at the fast corner in ``calibrated_inl``). That is inside the one-bin
+limit, but with less margin than at the other corners. The model check
+``temperature_ramp`` measures 0.845 bin at worst with the period scale over a
+ramp of the typical line from 25 to 40 to 10 degrees.
 
 Matching and buffering
 ----------------------
@@ -535,11 +557,13 @@ A trigger waits in the FIFO until its window has been written, which takes
 is busy with earlier events. The trigger input is specified at least 25 ns
 high and 25 ns low, so triggers come at most every 50 ns. The worst legal
 setting (L = 0, W = 511) holds a trigger for 531 cycles, 4.4 us, in which 89
-triggers can arrive. The FIFO has 128 entries of 40 bits plus 7 SECDED bits
-in two EBRs. At the defaults the wait is set by the builder alone, about
-0.37 us for a 13-hit event, and a burst would need 74 triggers at the minimum
-spacing to fill it. A trigger that finds the FIFO full is counted as a
-dropped event and reported in the next header.
+triggers can arrive. The FIFO has 128 entries. Each is the 32-bit stamp,
+the 8-bit epoch and a bit that marks a trigger lost ahead of it, 41 bits
+with 7 SECDED bits, so the FIFO takes two EBR. At the defaults the wait is
+set by the builder alone, about 0.37 us for a 13-hit event, and a burst would
+need 74 triggers at the minimum spacing to fill it. A trigger that finds the FIFO full is counted
+in TDC_STATUS[1] (doc/registers.rst) and as a dropped event in the next
+header.
 
 Event storage and readout
 -------------------------
@@ -549,79 +573,71 @@ SDRAM bandwidth
 
 The SDRAM is a 256 Mbit, 16-bit SDR part (4 banks, 8192 rows, 512 columns)
 at 90 MHz, 180 MB/s peak. The ring maps its word address as column in bits
-8:0, bank in 10:9 and row in 23:11, so each stream changes row every 1 KB
-and consecutive rows fall in different banks. The controller alternates
-blocks of up to 128 words between the write stream (events) and the read
-stream (readout).
+8:0, bank in 10:9 and row in 23:11, so each stream changes row every 1 KB.
+The controller (``rtl/event/sdram_controller.sv``) keeps one row open at a
+time and runs the part with burst length 1 and a column command every cycle,
+so a 64-bit word is four WRITE or READ commands. When both streams wait,
+writes and reads alternate in runs of at most 64 words. A refresh is due
+every 660 cycles (7.33 us) and is taken at the next word boundary, which
+keeps every interval below the 7.8125 us of 8192 refreshes in 64 ms. The
+assumed data-sheet figures are those of a -7 grade part: tRCD = tRP = 15 ns
+(2 cycles), tRFC = 66 ns (6 cycles) and tWR = 2 cycles.
 
-The assumed data-sheet figures (a -7 grade part) are tRCD = tRP = 15 ns
-(2 cycles), tRFC = 66 ns (6 cycles), tWR = 2 cycles and 8192 refreshes in
-64 ms.
+A run of 64 words moves 512 bytes in 256 column cycles plus about 8 cycles
+to change row and direction, and refresh takes 8 of every 660 cycles, so a
+saturated controller moves about 512 / 264 x 90 MHz x 0.99 = 173 MB/s. The
+simulation of builder, ring, controller and SDRAM model measured the
+following (``make -C tb/event bandwidth rate``, runs/event_ooc.md).
 
-.. list-table:: Cycles per refresh interval of 7.8125 us (703 cycles)
+.. list-table::
    :header-rows: 1
 
-   * - Item
-     - Cycles
-   * - Refresh, precharge all and tRFC
-     - 8
-   * - Stream switch, worst case in one bank: tWR, precharge, activate,
-       CAS latency
-     - 9 per 128-word block
-   * - Row change inside a stream: precharge, activate, CAS latency
-     - 7 per 512 words
+   * - Run
+     - Writes
+     - Reads
+     - Sum
+     - Events dropped
+   * - reads unlimited
+     - 36.0 MB/s
+     - 133.7 MB/s
+     - 169.7 MB/s
+     - 0
+   * - reads limited to 76 MB/s
+     - 36.0 MB/s
+     - 76.0 MB/s
+     - 112.0 MB/s
+     - 0
 
-A saturated controller spends 128 + 9 + 128 x 7 / 512 = 138.8 cycles per
-128-word block, so 695 cycles move 641 words, 1282 bytes per 7.8125 us or
-164 MB/s usable. That meets the 126 MB/s of the requirement, and the load of
-36 MB/s of writes and at most 76 MB/s of reads (112 MB/s) uses 68% of it.
-In-band SECDED would add 8 check bits per 64 data bits to both streams, 126
-of 164 MB/s, and would leave the 126 MB/s requirement with no margin. The
-ring therefore relies on the event CRC.
+The specified load of 112 MB/s therefore stays under the 126 MB/s that the
+requirements give as usable, and the controller has 169.7 MB/s for this mix.
+In-band SECDED would add 8 check bits per 64 data bits to both streams,
+112 x 72 / 64 = 126 MB/s, which leaves no margin against the requirements'
+figure. The ring therefore relies on the event CRC.
 
 SDRAM timing
 ~~~~~~~~~~~~
 
 The SDRAM clock is the evt clock forwarded inverted through an ODDRX1F, so
-the part samples commands half a cycle after they leave the IOL flops. Reads
-use CAS latency 3, and each data word is captured in the IOL input flop at
-the second evt edge after the edge that produced the SDRAM clock edge
-launching it. Trellis speed-8 figures: ODDRX1F clock to output
-0.74 ns, OREG clock to output 1.02 ns, LVCMOS33 output 1.82 to 2.19 ns,
-input 0.92 to 0.97 ns, IREG setup 0.32 ns and hold 0.26 ns. Assumed SDRAM and
-board figures: tAC 5.4 ns, tOH 2.7 ns, tIS 1.5 ns, tIH 0.8 ns, board delay
-0.3 to 0.6 ns each way. T = 11.11 ns.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Path
-     - Arithmetic
-     - Result
-   * - SDRAM clock edge at the part
-     - T/2 + 0.74 + (1.82 to 2.19) + (0.3 to 0.6)
-     - 8.42 to 9.10 ns
-   * - Command and write data, setup
-     - 8.42 - (1.02 + 2.19 + 0.6) - 1.5
-     - 3.11 ns
-   * - Command and write data, hold
-     - (T + 1.02 + 1.82 + 0.3) - 9.10 - 0.8
-     - 4.35 ns
-   * - Read data, setup at 2T
-     - 2T - 0.32 - (9.10 + 5.4 + 0.6 + 0.97)
-     - 5.83 ns
-   * - Read data, hold at 2T
-     - (8.42 + T + 2.7 + 0.3 + 0.92) - 2T - 0.26
-     - 0.97 ns
-
-Both IOL clocks come from the same primary clock, and the routed report must
-show their skew below 0.3 ns, which the hold slack of 0.97 ns absorbs. With
-CAS latency 2 (tAC 6 ns, assumed) the read setup would still have 5.2 ns, so
-the choice of 3 costs only one cycle per stream switch and keeps the
-supply of parts wide.
+the part samples commands half a cycle after they leave their flops. Reads
+use CAS latency 3, and the data is captured on the evt clock itself, four
+cycles after the READ leaves the command register. That needs no second PLL
+output and no crossing. With the assumed board delays of the unit
+testbench (4 ns from the evt clock to the SDRAM pins, 1.5 ns back to the
+capture flop) the capture edge has 5.8 ns of setup and 2.9 ns of hold. The
+arithmetic, and the range of board delays that it allows, are in
+doc/timing_budgets.rst.
 
 Ethernet
 ~~~~~~~~
+
+The network block (``rtl/net/net_top.sv``) takes its rules from
+doc/link_protocol.rst. Stream offsets, epoch, token and destination are kept
+by one controller in the evt domain, and the packet table is a 64-word
+distributed RAM with SECDED. The sender forms packets of up to 182 words,
+flushes a partial packet after 20 us, paces reads with a rate limiter set to
+76 MB/s and runs one retransmission timer of 2 ms. TXC comes from the 90
+degree copy of the tx clock by default, and the receive side expects the
+PHY to delay RXC (doc/timing_budgets.rst).
 
 A full data packet carries 1456 bytes of events behind the 16-byte packet
 header. On the wire it adds IPv4 and UDP (28 bytes), the Ethernet header and
@@ -1321,74 +1337,130 @@ free on both sides.
 Resources
 ---------
 
+The estimates below were made before any unit was built. The measured
+column gives LUT positions as nextpnr counts them (two per CCU2C, six per
+distributed-RAM cell), from the out-of-context runs in runs/ or from
+synthesis where a unit was not placed.
+
 .. list-table::
    :header-rows: 1
 
    * - Unit
-     - LUT
-     - FF
+     - Estimate, LUT
+     - Measured, LUT positions
+     - Source
      - EBR
      - MULT18
-   * - Lines, sampling, pairing
-     - 14,200
-     - 15,500
+   * - Front end (line, encoder, pairing, queue), 32 channels
+     - 29,200
+     - 59,400 with the first encoder (1,857 a channel), about 41,200 with
+       the grouped one
+     - runs/encoder_prototype.md, less the 569 LUT4 that the grouped
+       encoder saves in synthesis
      - 0
      - 0
-   * - Encoders
-     - 15,000, pending
-     - 9,600
-     - 0
-     - 0
-   * - Lookup, walk, period scale
-     - 8,500
-     - 6,400
-     - 32
+   * - Channel back end (latency buffer, matcher, lookup, walk), 32
+       channels
+     - 17,000
+     - 72,300 (2,260 a channel)
+     - runs/evt_channel_ooc.md
+     - 64
      - 96
-   * - Latency buffers, matchers
-     - 8,500
-     - 5,800
-     - 32
-     - 0
-   * - Engines
+   * - Code-density engines, 4
      - 3,000
-     - 1,600
+     - not built
+     -
      - 4
      - 0
-   * - Event builder, trigger FIFO, SDRAM
+   * - Trigger FIFO, event builder, ring pointers, SDRAM controller
      - 4,000
-     - 2,000
-     - 12
-     - 0
-   * - MAC, UDP, register bus
-     - 4,500
-     - 3,500
+     - about 4,600
+     - runs/event_ooc.md, builder placed, controller synthesized
      - 4
+     - 0
+   * - MAC, UDP, readout, register engine
+     - 4,500
+     - about 8,300 (5,903 LUT4, 813 CCU2C, 132 DPR16X4)
+     - runs/net_ooc.md, synthesis of ``net_top``
+     - 1
      - 0
    * - Voted control, supervisors, scrubber
      - 7,000
-     - 6,000
+     - not built
+     -
      - 0
      - 0
    * - Total
-     - 64,700 of 83,640
-     - 50,400 of 83,640
-     - 84 of 208
+     - 64,700
+     - about 136,400, with the estimates for the units not built
+     -
+     - 73 of 208
      - 96 of 156
 
-Every figure above is an estimate. The design uses 3 of 4 PLLs and 9 of 16
-primary clocks (tdc, bunch, evt, reg, tx, tx90, pulser, rx and the machine
-clock that drives the divide-by-four flop). The encoder figure will come
-from the one-channel prototype recorded in runs/encoder_prototype.md. That
-run is pending, so the 15,000 is still the estimate of 470 LUTs a channel.
+The device has 83,640 LUTs. The requirements estimate about 53,000 (52,800
+in their table), and that stays the target. The first estimate of 64,700
+already exceeded it by 22% because of the 384 LUT positions of each 192-tap
+line, the second transition in each encoder and the SECDED coders on every
+RAM port. The units as built need about 136,400, which is 163% of the device
+and 2.6 times the target, so the design does not fit. It is a known issue.
+The channel back end is the largest gap, at 2,260 LUT positions a channel
+against about 530 budgeted, mainly its output queue with a (63,56) SECDED
+coder, the matcher's parallel window compares and the lookup's pipeline
+registers, and it is being reduced. The front end is second, at about
+1,290 a channel against 912 even with the grouped encoder. Both are
+multiplied by 32, so each LUT saved per channel counts 32 times. We use
+fewer EBRs than the requirements estimate because one EBR holds both tables
+of a channel and a raw hit fits 29 bits.
 
-The voted-control row carries one 3-input voter per protected bit and copy
-(5,940 LUTs). It is 2,000 LUTs above the earlier estimate because of the
-period scales, which takes the total from 62,700 to 64,700.
+The design uses 3 of 4 PLLs and 9 of 16 primary clocks (tdc, bunch, evt,
+reg, tx, tx90, pulser, rx and the machine clock that drives the
+divide-by-four flop).
 
-The requirements estimate about 53,000 LUTs (52,800 in their table), and we
-keep that as the target. Our estimate exceeds it by 11,900 LUTs (22%, 77%
-against 63% of the device). Most of the difference is the 384 LUT positions
-of each 192-tap line (12,288 in all against 11,200 for lines, sampling and hit
-detection), the second transition in each encoder and the SECDED coders on
-every RAM port, which the requirements' table does not carry. The target
-stays open, as a known issue, until the full-design utilization is reported.
+.. list-table:: Unit timing, out of context, seed 1 or the default seed
+   :header-rows: 1
+
+   * - Unit
+     - Clock
+     - Aim
+     - Fmax
+     - Source
+   * - Front-end channel, line placed
+     - tdc 120 MHz
+     - 160 MHz
+     - 176.5 MHz
+     - runs/encoder_prototype.md
+   * - Channel back end
+     - evt 90 MHz
+     - 120 MHz
+     - 111.7 MHz, aim missed, clock met
+     - runs/evt_channel_ooc.md
+   * - Event builder, 32 channels
+     - evt 90 MHz
+     - 120 MHz
+     - 127.1 MHz
+     - runs/event_ooc.md
+   * - Ring pointers, three copies
+     - evt 90 MHz
+     - 120 MHz
+     - 124.3 MHz
+     - runs/event_ooc.md
+   * - MAC receive side
+     - rx 125 MHz
+     - 166 MHz
+     - 169.9 MHz
+     - runs/net_ooc.md
+   * - MAC transmit side
+     - tx 125 MHz
+     - 166 MHz
+     - 145.1 MHz, aim missed, clock met
+     - runs/net_ooc.md
+   * - Readout sender
+     - evt 90 MHz
+     - 120 MHz
+     - 71.1 MHz, clock missed
+     - runs/net_ooc.md
+
+The readout sender misses the evt clock itself. Its worst path runs from the
+replay flag through the asynchronous read of the packet table, its SECDED
+decoder and the space compare into the header registers, and the planned
+fix reads the table entry one cycle ahead into a register.
