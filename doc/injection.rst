@@ -126,8 +126,12 @@ marker list of doc/interface.rst.
 
 When several words fall due in one sample they are written in this order:
 the timeout hit, the hits in time order, the period markers (rising before
-falling), the unpaired-edge marker and the injection marker. An overflow
-marker always goes before the first word written after a loss.
+falling), the unpaired-edge marker and the injection marker. The words of one
+sample are kept or dropped together. When the channel's queue has no room for
+them, they are all lost and counted, and the overflow marker is written in the
+first sample that finds room, whether or not that sample has words of its own,
+ahead of every other word. Its payload is the number of words lost, saturating
+at 1023.
 
 Injection span
 --------------

@@ -11,7 +11,8 @@ module front_prototype
   output logic                 rise_period_valid,
   output logic [CODE_BITS-1:0] rise_period,
   output logic                 fall_period_valid,
-  output logic [CODE_BITS-1:0] fall_period
+  output logic [CODE_BITS-1:0] fall_period,
+  output logic                 unpaired
 );
 
   logic [TAPS-1:0]        taps;
@@ -44,7 +45,8 @@ module front_prototype
     .rise_period_valid(rise_period_valid),
     .rise_period      (rise_period),
     .fall_period_valid(fall_period_valid),
-    .fall_period      (fall_period)
+    .fall_period      (fall_period),
+    .line_low         ()
   );
 
   edge_pairing pairing (
@@ -56,7 +58,9 @@ module front_prototype
     .fall_new  (fall_new),
     .fall_code (fall_code),
     .word_valid(word_valid),
-    .word      (word)
+    .word      (word),
+    .open      (),
+    .unpaired  (unpaired)
   );
 
 endmodule

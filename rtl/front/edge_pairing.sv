@@ -5,7 +5,8 @@
 // emits any hit still open with no trailing edge, a falling edge closes the open hit,
 // and a hit still open four samples after its leading edge is emitted without one.
 // At most two words result per sample, and when there are two the second is always
-// the hit opened and closed inside this sample.
+// the hit opened and closed inside this sample. A falling edge that finds no open hit
+// gives no word and is flagged as unpaired.
 module edge_pairing
   import bergamot_pkg::*;
 (
@@ -18,7 +19,8 @@ module edge_pairing
   input  logic [CODE_BITS-1:0]   fall_code,
   output logic [1:0]             word_valid,
   output raw_hit_t               word [2],
-  output logic                   open
+  output logic                   open,
+  output logic                   unpaired
 );
 
   logic [2:0]             age;
@@ -31,6 +33,7 @@ module edge_pairing
   logic [CODE_BITS-1:0]   next_lead_code;
   logic [1:0]             emit_valid;
   raw_hit_t               emit [2];
+  logic                   lone_fall;
 
   // edges of this sample in time order
   logic [1:0] edge_valid;
@@ -51,6 +54,7 @@ module edge_pairing
     next_lead_sample = lead_sample;
     next_lead_code   = lead_code;
     emit_valid       = '0;
+    lone_fall        = 1'b0;
     emit[0]          = '0;
     emit[1]          = '0;
 
@@ -79,6 +83,8 @@ module edge_pairing
         emit_valid[count] = 1'b1;
         count++;
         next_open = 1'b0;
+      end else if (edge_valid[step]) begin
+        lone_fall = 1'b1;
       end
     end
 
@@ -91,10 +97,12 @@ module edge_pairing
       open       <= 1'b0;
       age        <= '0;
       word_valid <= '0;
+      unpaired   <= 1'b0;
     end else begin
       open       <= next_open;
       age        <= next_age;
       word_valid <= emit_valid;
+      unpaired   <= lone_fall;
     end
     lead_sample <= next_lead_sample;
     lead_code   <= next_lead_code;

@@ -1,14 +1,11 @@
 // One tdc channel: delay line, encoder, pairing, markers and output queue.
 //
-// Every sample that yields words becomes one bundle: an optional overflow marker, up
-// to two hits from the pairing, the rising and falling period markers and the
-// injection marker, in that order. Period markers are written only for old edges
-// two to ten samples after the latest injection. A bundle is accepted whole when the
-// queue holds fewer than BUNDLE_DEPTH bundles, and dropped whole otherwise, adding its
-// word count to the lost count. The first bundle accepted after a loss carries the
-// overflow marker, and a marker-only bundle is written as soon as there is room. One
-// more bundle waits in a head register, and the drain hands out one word per cycle on
-// a valid/ready port.
+// Every sample that yields words becomes one bundle: an optional overflow marker, up to
+// two hits, the period markers, the unpaired-edge marker and the injection marker, in
+// that order. A bundle is accepted whole when the queue has room for it and dropped whole
+// otherwise, adding its word count to the lost count, and the next accepted bundle leads
+// with the overflow marker. One more bundle waits in a head register, and the drain hands
+// out one word per cycle on a valid/ready port.
 module tdc_channel
   import bergamot_pkg::*;
   import tdc_front_pkg::*;
@@ -27,11 +24,11 @@ module tdc_channel
 );
 
   localparam int LOST_BITS = 10;
-  localparam int SLOTS     = 6;
+  localparam int SLOTS     = 7;
 
   typedef enum logic [2:0] {
     SLOT_OVERFLOW, SLOT_FIRST_HIT, SLOT_SECOND_HIT, SLOT_RISE_PERIOD, SLOT_FALL_PERIOD,
-    SLOT_INJECT
+    SLOT_UNPAIRED, SLOT_INJECT
   } slot_e;
 
   // line and encoder
@@ -72,6 +69,7 @@ module tdc_channel
   logic [1:0] hit_valid;
   raw_hit_t   hit_word [2];
   logic       hit_open;
+  logic       unpaired;
 
   edge_pairing pairing (
     .clk       (clk),
@@ -83,7 +81,8 @@ module tdc_channel
     .fall_code (fall_code),
     .word_valid(hit_valid),
     .word      (hit_word),
-    .open      (hit_open)
+    .open      (hit_open),
+    .unpaired  (unpaired)
   );
 
   // injection toggle
@@ -105,59 +104,62 @@ module tdc_channel
     else        inject_delay <= {inject_delay[SAMPLE_OFFSET-2:0], inject_sync != inject_previous};
   end
 
-  // markers aligned with the pairing outputs
-  localparam int SPAN_FIRST = 2;
-  localparam int SPAN_LAST  = 10;
-  localparam int AGE_BITS   = 4;
-
+  // encoder outputs and toggle aligned with the pairing outputs
+  // A polarity is either new or old in one sample, so its code and its period share
+  // one field. The second hit's codes are this sample's codes.
   logic [COARSE_BITS-1:0] sample;
   logic                   rise_old;
   logic                   fall_old;
-  logic [CODE_BITS-1:0]   rise_marker_period;
-  logic [CODE_BITS-1:0]   fall_marker_period;
+  logic [CODE_BITS-1:0]   rise_field;
+  logic [CODE_BITS-1:0]   fall_field;
   logic                   sample_low;
-  logic                   inject_marker;
-  logic [AGE_BITS-1:0]    inject_age;
-  logic                   in_span;
-  logic                   rise_marker;
-  logic                   fall_marker;
-  logic [8:0]             inject_count;
-  logic [9:0]             inject_payload;
+  logic                   toggle_seen;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      rise_old      <= 1'b0;
-      fall_old      <= 1'b0;
-      inject_marker <= 1'b0;
+      rise_old    <= 1'b0;
+      fall_old    <= 1'b0;
+      toggle_seen <= 1'b0;
     end else begin
-      rise_old      <= rise_period_valid;
-      fall_old      <= fall_period_valid;
-      inject_marker <= inject_delay[SAMPLE_OFFSET-1];
+      rise_old    <= rise_period_valid;
+      fall_old    <= fall_period_valid;
+      toggle_seen <= inject_delay[SAMPLE_OFFSET-1];
     end
-    sample             <= sample_count;
-    rise_marker_period <= rise_period;
-    fall_marker_period <= fall_period;
-    sample_low         <= line_low;
+    sample     <= sample_count;
+    rise_field <= rise_period_valid ? rise_period : rise_code;
+    fall_field <= fall_period_valid ? fall_period : fall_code;
+    sample_low <= line_low;
   end
 
-  // Samples since the latest injection, held at SPAN_LAST + 1 once past the span and
-  // after reset.
-  assign in_span     = inject_age >= AGE_BITS'(SPAN_FIRST) && inject_age <= AGE_BITS'(SPAN_LAST);
-  assign rise_marker = rise_old && in_span;
-  assign fall_marker = fall_old && in_span;
+  // injection span and marker
+  // The age counts samples since the latest toggle and rests at SPAN_LAST + 1. Only a
+  // toggle restarts it, so it passes MARKER_DELAY once per toggle, and a toggle that
+  // comes before the marker of the previous one replaces it.
+  localparam int AGE_BITS = $clog2(SPAN_LAST + 2);
 
-  // injection payload: bit 9 line low and no hit open, bits 8:0 injection count
+  logic [AGE_BITS-1:0] inject_age;
+  logic [AGE_BITS-1:0] next_age;
+  logic                in_span;
+  logic                inject_marker;
+  logic [8:0]          inject_count;
+  logic [9:0]          inject_payload;
+
+  assign next_age       = toggle_seen ? AGE_BITS'(1)
+                        : inject_age + AGE_BITS'(inject_age <= AGE_BITS'(SPAN_LAST));
   assign inject_payload = {sample_low && !hit_open, inject_count};
 
+  // span and marker flags are decoded from the next age to keep them off the lost-count path
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      inject_age   <= AGE_BITS'(SPAN_LAST + 1);
-      inject_count <= '0;
-    end else if (inject_marker) begin
-      inject_age   <= AGE_BITS'(1);
-      inject_count <= inject_count + 1'b1;
-    end else if (inject_age <= AGE_BITS'(SPAN_LAST)) begin
-      inject_age   <= inject_age + 1'b1;
+      inject_age    <= AGE_BITS'(SPAN_LAST + 1);
+      in_span       <= 1'b0;
+      inject_marker <= 1'b0;
+      inject_count  <= '0;
+    end else begin
+      inject_age    <= next_age;
+      in_span       <= next_age >= AGE_BITS'(SPAN_FIRST) && next_age <= AGE_BITS'(SPAN_LAST);
+      inject_marker <= next_age == AGE_BITS'(MARKER_DELAY);
+      if (inject_marker) inject_count <= inject_count + 1'b1;
     end
   end
 
@@ -166,11 +168,11 @@ module tdc_channel
     logic [COARSE_BITS-1:0] sample;
     logic [SLOTS-1:0]       slots;
     logic [LOST_BITS-1:0]   lost;
-    raw_hit_t               first_hit;
-    logic [CODE_BITS-1:0]   second_lead;
-    logic [CODE_BITS-1:0]   second_trail;
-    logic [CODE_BITS-1:0]   rise_period;
-    logic [CODE_BITS-1:0]   fall_period;
+    logic [2:0]             first_age;
+    logic [CODE_BITS-1:0]   first_lead;
+    logic [CODE_BITS-1:0]   first_trail;
+    logic [CODE_BITS-1:0]   rise;
+    logic [CODE_BITS-1:0]   fall;
     logic [9:0]             inject;
   } bundle_t;
 
@@ -183,31 +185,51 @@ module tdc_channel
   logic [LOST_BITS-1:0]    lost;
   logic [SLOTS-1:0]        due;
   logic [2:0]              due_count;
+  logic [LOST_BITS:0]      lost_sum;
   logic                    push;
   logic                    pop;
   bundle_t                 incoming;
 
-  assign due = {inject_marker, fall_marker, rise_marker, hit_valid[1], hit_valid[0], 1'b0};
+  assign due[SLOT_OVERFLOW]    = 1'b0;
+  assign due[SLOT_FIRST_HIT]   = hit_valid[0];
+  assign due[SLOT_SECOND_HIT]  = hit_valid[1];
+  assign due[SLOT_RISE_PERIOD] = rise_old && in_span;
+  assign due[SLOT_FALL_PERIOD] = fall_old && in_span;
+  assign due[SLOT_UNPAIRED]    = unpaired && in_span;
+  assign due[SLOT_INJECT]      = inject_marker;
 
+  // Word count of a dropped bundle, written out as two full adders so that synthesis
+  // does not build carry chains for it. The overflow slot is never due.
+  logic [1:0] low_count;
+  logic [1:0] high_count;
+
+  assign low_count  = {(due[1] & due[2]) | (due[1] & due[3]) | (due[2] & due[3]), due[1] ^ due[2] ^ due[3]};
+  assign high_count = {(due[4] & due[5]) | (due[4] & due[6]) | (due[5] & due[6]), due[4] ^ due[5] ^ due[6]};
+  assign due_count  = {(low_count[1] & high_count[1]) |
+                       ((low_count[1] ^ high_count[1]) & low_count[0] & high_count[0]),
+                       low_count[1] ^ high_count[1] ^ (low_count[0] & high_count[0]),
+                       low_count[0] ^ high_count[0]};
+
+  // A bundle may take the place that the head fetch frees in the same cycle.
+  assign push = (|due || lost != '0) && (held < (POINTER_BITS+1)'(BUNDLE_DEPTH) || pop);
+
+  // The first hit's leading sample is at most four samples back, so the queue keeps
+  // only the distance. Its ToT coarse is the same distance, except for a timeout.
   always_comb begin
-    due_count = '0;
-    for (int slot = 0; slot < SLOTS; slot++) due_count += 3'(due[slot]);
+    incoming             = '0;
+    incoming.sample      = sample;
+    incoming.slots       = due;
+    incoming.lost        = lost;
+    incoming.first_age   = sample[2:0] - hit_word[0].sample[2:0];
+    incoming.first_lead  = hit_word[0].lead_code;
+    incoming.first_trail = hit_word[0].trail_code;
+    incoming.rise        = rise_field;
+    incoming.fall        = fall_field;
+    incoming.inject      = inject_payload;
+    incoming.slots[SLOT_OVERFLOW] = lost != '0;
   end
 
-  assign push = (|due || lost != '0) && held < (POINTER_BITS+1)'(BUNDLE_DEPTH);
-
-  always_comb begin
-    incoming              = '0;
-    incoming.sample       = sample;
-    incoming.slots        = due | {5'b0, lost != '0};
-    incoming.lost         = lost;
-    incoming.first_hit    = hit_word[0];
-    incoming.second_lead  = hit_word[1].lead_code;
-    incoming.second_trail = hit_word[1].trail_code;
-    incoming.rise_period  = rise_marker_period;
-    incoming.fall_period  = fall_marker_period;
-    incoming.inject       = inject_payload;
-  end
+  assign lost_sum = {1'b0, lost} + (LOST_BITS+1)'(due_count);
 
   always_ff @(posedge clk) begin
     if (push) queue[write_pointer] <= incoming;
@@ -224,15 +246,13 @@ module tdc_channel
       if (push)
         lost <= '0;
       else if (|due)
-        lost <= (lost > LOST_BITS'((1 << LOST_BITS) - 1) - LOST_BITS'(due_count))
-                ? '1 : lost + LOST_BITS'(due_count);
+        lost <= lost_sum[LOST_BITS] ? '1 : lost_sum[LOST_BITS-1:0];
     end
   end
 
   // head bundle
   // The head is copied out of the queue memory first, so that the memory read and
-  // the slot selection do not share a cycle.
-  // its slot mask is tracked in head_left instead
+  // the slot selection do not share a cycle. Its slot mask is tracked in head_left.
   /* verilator lint_off UNUSEDSIGNAL */
   bundle_t          head;
   /* verilator lint_on UNUSEDSIGNAL */
@@ -242,7 +262,6 @@ module tdc_channel
   logic             load;
   logic             head_done;
   logic             fetch;
-  raw_hit_t         word;
 
   always_comb begin
     next_slot = '0;
@@ -272,15 +291,26 @@ module tdc_channel
   end
 
   // drain
+  logic [2:0]             back;
+  logic [COARSE_BITS-1:0] word_sample;
+  logic [1:0]             first_tot;
+  raw_hit_t               word;
+
+  assign back        = next_slot[SLOT_FIRST_HIT] ? head.first_age
+                     : next_slot[SLOT_INJECT]    ? 3'(MARKER_DELAY) : 3'd0;
+  assign word_sample = head.sample - COARSE_BITS'(back);
+  assign first_tot   = head.first_age[2] ? 2'd3 : head.first_age[1:0];
+
   always_comb begin
     word = '0;
     case (1'b1)
-      next_slot[SLOT_OVERFLOW]:    word = '{head.sample, MARKER_OVERFLOW, head.lost[9:2], head.lost[1:0]};
-      next_slot[SLOT_FIRST_HIT]:   word = head.first_hit;
-      next_slot[SLOT_SECOND_HIT]:  word = '{head.sample, head.second_lead, head.second_trail, 2'd0};
-      next_slot[SLOT_RISE_PERIOD]: word = '{head.sample, MARKER_PERIOD, head.rise_period, 2'b00};
-      next_slot[SLOT_FALL_PERIOD]: word = '{head.sample, MARKER_PERIOD, head.fall_period, 2'b10};
-      next_slot[SLOT_INJECT]:      word = '{head.sample, MARKER_INJECT, head.inject[9:2], head.inject[1:0]};
+      next_slot[SLOT_OVERFLOW]:    word = '{word_sample, MARKER_OVERFLOW, head.lost[9:2], head.lost[1:0]};
+      next_slot[SLOT_FIRST_HIT]:   word = '{word_sample, head.first_lead, head.first_trail, first_tot};
+      next_slot[SLOT_SECOND_HIT]:  word = '{word_sample, head.rise, head.fall, 2'd0};
+      next_slot[SLOT_RISE_PERIOD]: word = '{word_sample, MARKER_PERIOD, head.rise, 2'b00};
+      next_slot[SLOT_FALL_PERIOD]: word = '{word_sample, MARKER_PERIOD, head.fall, 2'b10};
+      next_slot[SLOT_UNPAIRED]:    word = '{word_sample, MARKER_UNPAIRED, head.fall, 2'b00};
+      next_slot[SLOT_INJECT]:      word = '{word_sample, MARKER_INJECT, head.inject[9:2], head.inject[1:0]};
       default:                     word = '0;
     endcase
   end
@@ -293,11 +323,19 @@ module tdc_channel
   end
 
 `ifndef SYNTHESIS
-  // the second hit of a sample always opened and closed in that sample
+  // The queue rebuilds both hits from fields that these assertions show to be
+  // sufficient: the second hit opened and closed in its own sample, and the first
+  // hit's ToT coarse follows from its distance to the sample.
   always_ff @(posedge clk) begin
     if (rst_n && hit_valid[1])
-      assert (hit_word[1].sample == sample && hit_word[1].tot_coarse == 2'd0)
+      assert (hit_word[1].sample == sample && hit_word[1].tot_coarse == 2'd0 &&
+              hit_word[1].lead_code == rise_field && hit_word[1].trail_code == fall_field)
       else $error("tdc_channel %0d: second hit not from its own sample", CHANNEL);
+    if (rst_n && hit_valid[0])
+      assert (incoming.first_age <= 3'd4 &&
+              hit_word[0].tot_coarse == (incoming.first_age[2] ? 2'd3 : incoming.first_age[1:0]))
+      else $error("tdc_channel %0d: first hit %0d samples back with ToT coarse %0d", CHANNEL,
+                  incoming.first_age, hit_word[0].tot_coarse);
   end
 `endif
 

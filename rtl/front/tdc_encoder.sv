@@ -1,11 +1,11 @@
-// Two-edge thermometer encoder with bubble filter and old-edge rule.
+// Grouped two-edge thermometer encoder with bubble filter and old-edge rule.
 //
-// A 3-tap majority cleans the vector, and we mark rising and falling transitions at
-// every code. The lowest marked code of each polarity is found in two registered
-// steps, first inside groups of GROUP_TAPS codes, then across the groups. The last
-// stage compares the code with the new edge reported one sample earlier: an edge
-// that has travelled at least OLD_EDGE_TAPS further is the same edge seen again and
-// becomes a period sample instead of a new edge.
+// We mark every transition of the majority-filtered vector and reduce each group of 16
+// marks to a flag and the OR of its offsets. The lowest marked group gives the first
+// code, rising when tap 0 is high, and the highest marked group gives a second code of
+// the other polarity when it differs and tap 0 and tap 191 agree. The last stage compares
+// each code with the new edge reported one sample earlier, and an edge that has travelled
+// at least OLD_EDGE_TAPS further is the same edge seen again and becomes a period sample.
 module tdc_encoder
   import bergamot_pkg::*;
   import tdc_front_pkg::*;
@@ -24,16 +24,19 @@ module tdc_encoder
   output logic                 line_low
 );
 
-  localparam int GROUP_TAPS  = 16;
-  localparam int GROUPS      = TAPS / GROUP_TAPS;
-  localparam int LOCAL_BITS  = $clog2(GROUP_TAPS);
-  localparam int GROUP_BITS  = CODE_BITS - LOCAL_BITS;
+  localparam int GROUP_TAPS = 16;
+  localparam int GROUPS     = TAPS / GROUP_TAPS;
+  localparam int LOCAL_BITS = $clog2(GROUP_TAPS);
+  localparam int GROUP_BITS = CODE_BITS - LOCAL_BITS;
 
   // bubble filter and transition marks
+  // The padding repeats the end taps, so the filtered tap 0 is taps[0] and the filtered
+  // tap 191 is taps[191].
   logic [TAPS+1:0] padded;
   logic [TAPS-1:0] filtered;
-  logic [TAPS-1:0] rise_mark;
-  logic [TAPS-1:0] fall_mark;
+  logic [TAPS-1:0] mark;
+  logic [1:0]      newest_high;
+  logic [1:0]      oldest_high;
 
   assign padded = {taps[TAPS-1], taps, taps[0]};
 
@@ -43,59 +46,68 @@ module tdc_encoder
                     (padded[i] & padded[i+2]);
   end
 
-  // A vector with no transition holds its tap 0 level throughout, so the line is low
-  // exactly when nothing was found and tap 0 is low.
-  logic [2:0] tap0_high;
-
   always_ff @(posedge clk) begin
-    tap0_high    <= {tap0_high[1:0], filtered[0]};
-    rise_mark[0] <= 1'b0;
-    fall_mark[0] <= 1'b0;
-    for (int c = 1; c < TAPS; c++) begin
-      rise_mark[c] <= filtered[c-1] & ~filtered[c];
-      fall_mark[c] <= ~filtered[c-1] & filtered[c];
-    end
+    mark[0] <= 1'b0;
+    for (int c = 1; c < TAPS; c++) mark[c] <= filtered[c-1] ^ filtered[c];
+    newest_high <= {newest_high[0], filtered[0]};
+    oldest_high <= {oldest_high[0], filtered[TAPS-1]};
   end
 
-  // lowest mark within each group
-  logic [GROUPS-1:0]     rise_group_any;
-  logic [GROUPS-1:0]     fall_group_any;
-  logic [LOCAL_BITS-1:0] rise_group_low [GROUPS];
-  logic [LOCAL_BITS-1:0] fall_group_low [GROUPS];
-
-  function automatic logic [LOCAL_BITS-1:0] lowest_local(input logic [GROUP_TAPS-1:0] marks);
-    lowest_local = '0;
-    for (int i = GROUP_TAPS - 1; i >= 0; i--)
-      if (marks[i]) lowest_local = LOCAL_BITS'(i);
-  endfunction
+  // group offsets
+  // A group's flag is rebuilt from its offset and its base mark in the next stage, which
+  // saves the 16-input OR.
+  logic [LOCAL_BITS-1:0] offset [GROUPS];
+  logic [GROUPS-1:0]     base_mark;
 
   always_ff @(posedge clk) begin
     for (int g = 0; g < GROUPS; g++) begin
-      rise_group_any[g] <= |rise_mark[g*GROUP_TAPS +: GROUP_TAPS];
-      fall_group_any[g] <= |fall_mark[g*GROUP_TAPS +: GROUP_TAPS];
-      rise_group_low[g] <= lowest_local(rise_mark[g*GROUP_TAPS +: GROUP_TAPS]);
-      fall_group_low[g] <= lowest_local(fall_mark[g*GROUP_TAPS +: GROUP_TAPS]);
+      logic [LOCAL_BITS-1:0] bits;
+      bits = '0;
+      for (int i = 1; i < GROUP_TAPS; i++)
+        if (mark[g*GROUP_TAPS + i]) bits |= LOCAL_BITS'(i);
+      offset[g]    <= bits;
+      base_mark[g] <= mark[g*GROUP_TAPS];
     end
   end
 
-  // lowest group
+  // first and last marked group
+  logic [GROUPS-1:0]    flag;
+  logic [CODE_BITS-1:0] first_code;
+  logic [CODE_BITS-1:0] last_code;
+  logic                 several;
   logic                 rise_found;
   logic                 fall_found;
   logic [CODE_BITS-1:0] rise_lowest;
   logic [CODE_BITS-1:0] fall_lowest;
+  logic                 nothing_found;
 
-  function automatic logic [CODE_BITS-1:0] lowest_code(input logic [GROUPS-1:0] any,
-                                                       input logic [LOCAL_BITS-1:0] low [GROUPS]);
-    lowest_code = '0;
+  always_comb begin
+    logic higher;
+
+    for (int g = 0; g < GROUPS; g++) flag[g] = base_mark[g] || offset[g] != '0;
+
+    first_code = '0;
     for (int g = GROUPS - 1; g >= 0; g--)
-      if (any[g]) lowest_code = {GROUP_BITS'(g), low[g]};
-  endfunction
+      if (flag[g]) first_code = {GROUP_BITS'(g), offset[g]};
+
+    last_code = '0;
+    for (int g = 0; g < GROUPS; g++)
+      if (flag[g]) last_code = {GROUP_BITS'(g), offset[g]};
+
+    higher  = 1'b0;
+    several = 1'b0;
+    for (int g = GROUPS - 1; g >= 0; g--) begin
+      several |= flag[g] && higher;
+      higher  |= flag[g];
+    end
+  end
 
   always_ff @(posedge clk) begin
-    rise_found  <= |rise_group_any;
-    fall_found  <= |fall_group_any;
-    rise_lowest <= lowest_code(rise_group_any, rise_group_low);
-    fall_lowest <= lowest_code(fall_group_any, fall_group_low);
+    rise_found    <= |flag && (newest_high[1] || (several && !oldest_high[1]));
+    fall_found    <= |flag && (!newest_high[1] || (several && oldest_high[1]));
+    rise_lowest   <= newest_high[1] ? first_code : last_code;
+    fall_lowest   <= newest_high[1] ? last_code : first_code;
+    nothing_found <= !(|flag) && !newest_high[1];
   end
 
   // A sample captured by the line while rst_n was low is dropped at the output, so
@@ -133,7 +145,7 @@ module tdc_encoder
       rise_period_valid <= live[SAMPLE_OFFSET-1] && rise_found && rise_old;
       fall_period_valid <= live[SAMPLE_OFFSET-1] && fall_found && fall_old;
     end
-    line_low    <= !rise_found && !fall_found && !tap0_high[2];
+    line_low    <= nothing_found;
     rise_code   <= rise_lowest;
     fall_code   <= fall_lowest;
     rise_period <= rise_lowest - rise_previous;

@@ -1,4 +1,4 @@
-// Front-end pipeline depths shared by the channel and the coarse counter
+// Front-end pipeline depths and marker constants shared by the channel and the coarse counter
 package tdc_front_pkg;
 
   // cycles from the line vector at the encoder input to the encoder outputs
@@ -9,7 +9,14 @@ package tdc_front_pkg;
   // cycle is the second flop rank.
   localparam int SAMPLE_OFFSET = 1 + ENCODER_LATENCY;
 
-  // bundles held in the channel output queue
+  // bundles held in the channel output queue, besides the head register
   localparam int BUNDLE_DEPTH = 4;
+
+  // injection span and injection marker, in samples after the toggle sample
+  localparam int SPAN_FIRST   = 2;
+  localparam int SPAN_LAST    = 10;
+  localparam int MARKER_DELAY = 4;
+
+  localparam logic [7:0] MARKER_UNPAIRED = 8'hF3;
 
 endpackage

@@ -1,5 +1,5 @@
 #!/bin/sh
-# Lint the front end and run its unit testbench
+# Lint the front end and run its unit testbench and the cross-check against the model
 set -e
 
 ROOT=$(cd "$(dirname "$0")/../.." && pwd)
@@ -24,6 +24,19 @@ verilator --binary --timing -DBERGAMOT_SIM_LINE -Wno-fatal --assert \
 
 "$OUT/obj/tb_front" | tee "$OUT/tb_front.log"
 grep -q "^PASS tb_front" "$OUT/tb_front.log"
+if grep -q "^FAIL\|%Error" "$OUT/tb_front.log"; then exit 1; fi
+
+# encoder and pairing against the model's own, on random and line-model vectors
+MODEL=$OUT/model
+make --no-print-directory -C "$ROOT" -f model/front.mk FRONT_BUILD="$MODEL" "$MODEL/libbergamot_front.a" > "$OUT/model.log"
+
+verilator --cc --exe --build -Wno-fatal --assert --Mdir "$OUT/obj_cross" --top-module cross_bench \
+  -o cross_check -CFLAGS "-std=c++17 -I$ROOT/model/include" \
+  $PACKAGES "$RTL_DIR/tdc_encoder.sv" "$RTL_DIR/edge_pairing.sv" "$ROOT/tb/front/cross_bench.sv" \
+  "$ROOT/tb/front/cross_check.cpp" "$MODEL/libbergamot_front.a" > "$OUT/build_cross.log"
+
+"$OUT/obj_cross/cross_check" --seed "${CROSS_SEED:-1}" | tee "$OUT/cross_check.log"
+grep -q "^PASS cross_check" "$OUT/cross_check.log"
 
 # synthesis view of the line against the tool's own ECP5 cell models
 CELLS=$(yosys-config --datdir)/lattice

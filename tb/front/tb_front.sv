@@ -131,6 +131,13 @@ module tb_front;
     expected.push_back(word);
   endtask
 
+  task automatic expect_offset(input string name, input int got, input int want);
+    if (got != want) begin
+      $display("FAIL %s: edge at k_t + %0d, expected k_t + %0d", name, got, want);
+      errors++;
+    end
+  endtask
+
   function automatic string show(input logic [RAW_BITS-1:0] w);
     return $sformatf("{sample %0d, %02x, %02x, %0d}", w[28:18], w[17:10], w[9:2], w[1:0]);
   endfunction
@@ -157,6 +164,13 @@ module tb_front;
   endtask
 
   int k;
+  int k_t;
+
+  // The toggle flips in the cycle after the edge that loaded count, and the second
+  // synchronizer flop takes it two edges later.
+  function automatic int toggle_sample();
+    return int'(current_sample()) + 2;
+  endfunction
 
   initial begin
     tb_set_line(CHANNEL, '0);
@@ -253,64 +267,98 @@ module tb_front;
     expect_word(hit_word(k + 1, 40, 90, 2));
     check("open hit replaced");
 
-    // injection marker on a quiet line: low flag set, count 0
-    inject_toggle = ~inject_toggle;
-    hold(0, 12);
-    if (received.size() == 1 && received[0][17:10] == MARKER_INJECT && received[0][9:0] == 10'h200)
-      $display("pass injection");
-    else begin
-      $display("FAIL injection: %0d words", received.size());
-      foreach (received[i]) $display("  got %s", show(received[i]));
-      errors++;
+    // several marks in the highest group: their offsets are ORed (85, 88 and 90 give 95)
+    begin
+      bit [TAPS-1:0] v;
+      v = band(1, 40, 85);
+      for (int i = 88; i < 90; i++) v[i] = 1'b1;
+      drive(v); k = int'(current_sample());
+      hold(0, 6);
+      expect_word(hit_word(k, 95, 40, 0));
+      check("offsets ORed in one group");
     end
-    received.delete();
+
+    // a narrow pulse inside one group leaves one falling code, which finds no open hit
+    // and gives no word outside an injection span
+    drive(band(1, 36, 41));
+    hold(0, 6);
+    check("lone falling edge outside a span");
+
+    // injection marker on a quiet line: written at k_t + 4 with sample k_t, low flag set,
+    // count 0
+    inject_toggle = ~inject_toggle;
+    k_t = toggle_sample();
+    hold(0, 12);
+    expect_word(marker(k_t, MARKER_INJECT, 'h200));
+    check("injection");
 
     // edges seen twice inside the span give period markers, count 1
-    begin
-      int toggle_sample;
-      inject_toggle = ~inject_toggle;
-      hold(0, 5);
-      drive(step(1, 20)); k = int'(current_sample());
-      drive(step(1, 170));
-      drive(step(0, 10));
-      drive(step(0, 160));
-      hold(0, 6);
-      toggle_sample = received.size() > 0 ? int'(received[0][28:18]) : -100;
-      expect_word(marker(toggle_sample, MARKER_INJECT, 'h201));
-      if (k + 1 - toggle_sample >= 2 && k + 1 - toggle_sample <= 10)
-        expect_word(marker(k + 1, MARKER_PERIOD, 150 << 2));
-      else
-        $display("FAIL period markers: edge at %0d, injection at %0d", k, toggle_sample);
-      expect_word(hit_word(k, 20, 10, 2));
-      expect_word(marker(k + 3, MARKER_PERIOD, (150 << 2) | 2));
-      check("period markers in the injection span");
-    end
+    inject_toggle = ~inject_toggle;
+    k_t = toggle_sample();
+    hold(0, 6);
+    drive(step(1, 20)); k = int'(current_sample());
+    drive(step(1, 170));
+    drive(step(0, 10));
+    drive(step(0, 160));
+    hold(0, 6);
+    expect_offset("period markers", k - k_t, 5);
+    expect_word(marker(k_t, MARKER_INJECT, 'h201));
+    expect_word(marker(k + 1, MARKER_PERIOD, 150 << 2));
+    expect_word(hit_word(k, 20, 10, 2));
+    expect_word(marker(k + 3, MARKER_PERIOD, (150 << 2) | 2));
+    check("period markers in the injection span");
 
-    // injection while a hit is open: low flag clear, count 2
-    begin
-      int markers;
-      markers = 0;
-      drive(step(1, 40));
-      inject_toggle = ~inject_toggle;
-      hold(1, 2);
-      drive(step(0, 20));
-      hold(0, 20);
-      foreach (received[i])
-        if (received[i][17:10] == MARKER_INJECT) begin
-          markers++;
-          if (received[i][9:0] !== 10'd2) begin
-            $display("FAIL injection with hit open: payload %h", received[i][9:0]);
-            errors++;
-          end
-        end
-      if (markers != 1) begin
-        $display("FAIL injection with hit open: %0d markers", markers);
-        errors++;
-      end else if (errors == 0) begin
-        $display("pass injection with hit open");
-      end
-      received.delete();
-    end
+    // words of sample k_t + 4 come before its injection marker, whose low flag is clear
+    // because the falling edge is still on the line
+    inject_toggle = ~inject_toggle;
+    k_t = toggle_sample();
+    hold(0, 4);
+    drive(step(1, 60)); k = int'(current_sample());
+    drive(step(0, 30));
+    hold(0, 10);
+    expect_offset("marker order", k - k_t, 3);
+    expect_word(hit_word(k, 60, 30, 1));
+    expect_word(marker(k_t, MARKER_INJECT, 'h002));
+    check("hit before the injection marker of its sample");
+
+    // unpaired falling edge inside the span: code 45 from the ORed offsets 4 and 9
+    inject_toggle = ~inject_toggle;
+    k_t = toggle_sample();
+    hold(0, 6);
+    drive(band(1, 36, 41)); k = int'(current_sample());
+    hold(0, 6);
+    expect_offset("unpaired-edge marker", k - k_t, 5);
+    expect_word(marker(k_t, MARKER_INJECT, 'h203));
+    expect_word(marker(k, MARKER_UNPAIRED, 45 << 2));
+    check("unpaired-edge marker");
+
+    // span end: a rising edge seen again at k_t + 10 gives a period marker, a falling
+    // edge seen again at k_t + 12 does not
+    inject_toggle = ~inject_toggle;
+    k_t = toggle_sample();
+    hold(0, 10);
+    drive(step(1, 20)); k = int'(current_sample());
+    drive(step(1, 170));
+    drive(step(0, 10));
+    drive(step(0, 160));
+    hold(0, 6);
+    expect_offset("span end", k + 1 - k_t, SPAN_LAST);
+    expect_word(marker(k_t, MARKER_INJECT, 'h204));
+    expect_word(marker(k + 1, MARKER_PERIOD, 150 << 2));
+    expect_word(hit_word(k, 20, 10, 2));
+    check("span end");
+
+    // injection while a hit is open at k_t + 4: low flag clear, count 5
+    inject_toggle = ~inject_toggle;
+    k_t = toggle_sample();
+    hold(0, 3);
+    drive(step(1, 40)); k = int'(current_sample());
+    hold(1, 2);
+    drive(step(0, 20));
+    hold(0, 8);
+    expect_word(marker(k_t, MARKER_INJECT, 'h005));
+    expect_word(hit_word(k, 40, 20, 3));
+    check("injection with hit open");
 
     // overflow: ready low, one narrow pulse per sample fills the queue and the rest
     // are counted, then the marker leads the first word after space returns
@@ -352,6 +400,26 @@ module tb_front;
     hold(0, 6);
     expect_word(hit_word(k, 77, 33, 0));
     check("after overflow");
+
+    // lost-word count saturates at 1023
+    raw_ready = 1'b0;
+    for (int pulse = 0; pulse < 1100; pulse++) drive(band(1, 20 + pulse % 50, 120));
+    hold(0, 10);
+    raw_ready = 1'b1;
+    hold(0, 20);
+    begin
+      int kept;
+      kept = BUNDLE_DEPTH + 2;
+      if (received.size() != kept + 1 || received[kept][17:10] !== MARKER_OVERFLOW ||
+          received[kept][9:0] !== 10'd1023) begin
+        $display("FAIL overflow saturation: %0d words", received.size());
+        if (received.size() > kept) $display("  marker %s", show(received[kept]));
+        errors++;
+      end else if (errors == 0) begin
+        $display("pass overflow saturation");
+      end
+      received.delete();
+    end
 
     // reset in mid-hit clears the pairing, then a hit in the first sample after release
     drive(step(1, 40));

@@ -136,3 +136,120 @@ without a BEL and nextpnr stopped in routing, so every chain cell is bound.
   one of the three hard places.
 - The carry chain itself is not timed. Its input is asynchronous, and nextpnr reports
   the delays through it only as paths from an unconstrained input.
+
+# Grouped encoder and smaller channel, out of context
+
+The encoder now follows the grouped form of the interface. Each mark is one LUT4 over four
+taps (two majority filters and their XOR) and is registered, the next stage ORs the offsets of
+each group of 16 marks, and the third stage picks the lowest and highest marked group and sets
+the polarities from tap 0 and tap 191. The old-edge stage is unchanged, so the latency is still
+four cycles and `SAMPLE_OFFSET` did not move. A group's flag is rebuilt from its OR and its base
+mark in the third stage, which saves the 16-input OR. The first try counted the marked groups
+with an adder to decide whether a second code exists, and synthesis built a carry chain for it:
+
+```
+ERROR: Max frequency for clock 'clk': 126.14 MHz (FAIL at 160.00 MHz)
+```
+
+A running OR from the top group down gives the same flag in two LUT levels.
+
+The channel keeps its bundle queue, but a bundle shrank from 98 to 73 bits (19 instead of 25
+DPR16X4). A polarity is either new or old in one sample, so the second hit's code, the period
+and the unpaired-edge code of that polarity share one field. The first hit keeps only its
+distance to the bundle's sample (0 to 4), from which the drain rebuilds its leading sample and
+ToT coarse, and the injection marker's sample is always the bundle's sample minus 4. Simulation
+assertions in `tdc_channel` check on every hit that these fields are enough. The first channel
+run missed 160 MHz on the lost count (span flag, word count, adder, saturation compare):
+
+```
+ERROR: Max frequency for clock 'clk': 157.43 MHz (FAIL at 160.00 MHz)
+```
+
+The word count is now two full adders in LUTs, saturation uses the adder's carry out, and the
+span and marker flags are registered from the next age. The path still ends at the lost count:
+
+```
+Info:      logic  0.18  5.59 Source fall_old_LUT4_C_Z_LUT4_D_Z_CCU2C_A0_S1_LUT4_C_Z_LUT4_Z_5.F
+Info:      setup  0.00  5.71 Source lost_TRELLIS_FF_Q_9.DI
+Info: Max frequency for clock 'clk': 175.13 MHz (PASS at 160.00 MHz)
+```
+
+In the prototype the critical path is the third encoder stage, seven LUT levels from the group
+offsets to `fall_lowest`:
+
+```
+Info:      setup  0.00  5.76 Source encoder.fall_lowest_TRELLIS_FF_Q.DI
+Info: Max frequency for clock 'clk': 173.70 MHz (PASS at 160.00 MHz)
+```
+
+## Queue depth
+
+One sample reports at most two transitions (the lowest and the highest marked group), so it
+yields at most a timeout hit, two words from its reports and the injection marker, four words.
+Two hits need both edges new, which leaves no period marker. The drain takes one word per cycle,
+so the queue only has to ride out the samples around an injection, where period and
+unpaired-edge markers add to the hits. `tb/front/queue_depth.py` walks every pattern of physics
+pulses 3 or more samples apart (ToT coarse 0 to 3) together with a pulser pulse at `k_t + 5`
+to `k_t + 7`, with every edge seen twice and with seeded random choices of which edges are seen
+twice (3,971,681 patterns). It replays the drain cycle by cycle and reports at most 4 bundles
+waiting besides the head:
+
+```
+largest queue occupancy in bundles, head apart: 4
+[(-4, -4), (-1, 2), (2, 4), (5, 6), (7, 8), (8, 9)]
+```
+
+A bundle may now be written into the place that the head fetch frees in the same cycle, so
+`BUNDLE_DEPTH` = 4 covers that case. In distributed RAM a depth of 4 costs the same as 16, so the
+saving is in width only.
+
+## Before and after
+
+All runs used `flow/ooc/prototype.sh` settings (`synth_ecp5 -nowidelut`, nextpnr-ecp5 0.11,
+`--freq 160 --placer static --seed 1`), with the line placed at channel 0 by
+`scripts/place_lines.py --prototype 0` as a `--pre-place` script. The encoder alone has its 192
+taps as free ports. The "before" rows are the committed RTL rebuilt with the same commands.
+
+| Block | LUT positions before | after | FF before | after | Fmax before (MHz) | after (MHz) |
+|---|---|---|---|---|---|---|
+| Encoder alone | 1,043 | 474 | 565 | 315 | 232.50 | 175.01 |
+| Prototype: line, encoder, pairing | 1,551 | 989 | 1,039 | 792 | 220.02 | 173.70 |
+| Whole channel (`tdc_channel`) | 1,857 | 1,272 | 1,219 | 913 | 180.70 | 175.13 |
+| 32 channels | 59,424 | 40,704 | 39,008 | 29,216 | | |
+
+Thirty-two channels now take 40,704 of the 83,640 LUTs (49%). With the other units at the
+specification's estimates (35,500 LUTs) the design would need about 76,200 LUTs (91%), so it
+fits the device, but the front end is still about 11,500 LUTs above the 29,200 that the
+architecture gave lines, sampling, pairing and encoders, and the requirements' 53,000 stays out
+of reach. The part of the channel beyond the prototype fell only from 306 to 283 LUT positions,
+because the 0xF3 marker, the shared fields and the sample rebuild in the drain took back most
+of the six DPR16X4 saved. The word multiplexer of the drain (about 50 LUT4) is the largest part
+left.
+
+## Checks
+
+`tb/front/run.sh` passes: the directed testbench (now with a group holding three marks, the
+0xF3 marker in and out of the span, the injection marker at `k_t + 4` after the words of that
+sample, both ends of the span and the lost count saturating at 1023) and a cross-check of
+`tdc_encoder` and `edge_pairing` against the model's `Encoder` and `EdgePairing`, word for word,
+on 200,018 samples (random bits, random transitions with bubbles and narrow bands, and the model
+line at the three corners):
+
+```
+cross_check seed 1: 200018 samples, 83070 hit words, 51248 samples with two marks in a group, 12754 unpaired edges, 29182 period samples, 28537 samples with both edges new
+PASS cross_check
+```
+
+`tb/front/planted.sh` plants four faults in copies of the RTL (highest offset instead of the OR,
+marker delay 3, unpaired-edge markers outside the span instead of inside, an 11-bit lost count)
+and requires `run.sh` to fail on each with a failing check, not a lint or build error. All four
+were caught (3, 3, 6 and 2 failing checks).
+
+## Not checked
+
+- The marker logic of `tdc_channel` is compared with the model only through the directed cases.
+  The cross-check covers the encoder and pairing, not `FrontEndChannel`.
+- The queue depth rests on the pattern walk, which models the encoder's two reports and the
+  pairing but not the line. No directed case drives the worst pattern through the RTL.
+- One seed, one channel, no fill. The 175 MHz out of context leaves less margin than the 220 MHz
+  prototype of the first encoder, and 120 MHz at full fill is not shown.
