@@ -19,7 +19,8 @@ module event_builder #(
   input  logic                         trigger_valid,
   input  logic [31:0]                  trigger_stamp,
   input  logic [7:0]                   trigger_epoch,
-  // Header bit 56 is zero by definition, so trigger_flags[0] is not used
+  // trigger_flags: 0 window before the clock epoch, 1 retired without hits,
+  // 2 triggers lost ahead of this one
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [3:0]                   trigger_flags,
   /* verilator lint_on UNUSEDSIGNAL */
@@ -88,7 +89,7 @@ module event_builder #(
   logic                    fill_status_seen;
   logic [31:0]             fill_stamp;
   logic [7:0]              fill_epoch;
-  logic [3:1]              fill_flags;
+  logic [2:0]              fill_flags;
 
   logic        buffer_room;
   logic        trigger_take;
@@ -122,7 +123,9 @@ module event_builder #(
   assign keep_word    = beat_take && !beat_end && fill_count != MAX_WORDS;
   assign close_event  = beat_take && beat_end && last_channel;
 
-  assign header_flags = {fill_flags[3], fill_flags[2] | fill_status_seen, fill_flags[1] | fill_truncated, 1'b0};
+  // Bit 56 of the slot carries the lost-trigger flag to the commit side, which
+  // counts it as a dropped event and clears it before the header goes out.
+  assign header_flags = {fill_flags[0] | fill_flags[1], fill_status_seen, fill_truncated, fill_flags[2]};
   assign slot_word    = {TAG_HEADER, header_flags, fill_count, 8'h00, fill_epoch, fill_stamp};
 
   always_ff @(posedge clk) begin
@@ -148,7 +151,7 @@ module event_builder #(
         fill_status_seen <= 1'b0;
         fill_stamp       <= trigger_stamp;
         fill_epoch       <= trigger_epoch;
-        fill_flags       <= trigger_flags[3:1];
+        fill_flags       <= trigger_flags[2:0];
       end
 
       if (beat_take) begin
@@ -329,7 +332,11 @@ module event_builder #(
 
         COMMIT_SLOT:
           if (word_ready) begin
-            header_high  <= read_word[63:48];
+            header_high  <= {read_word[63:57], 1'b0, read_word[55:48]};
+            if (read_word[56]) begin
+              trigger_number <= trigger_number + 1'b1;
+              if (dropped_since_header != '1) dropped_since_header <= dropped_since_header + 1'b1;
+            end
             header_low   <= read_word[39:0];
             event_count    <= read_word[55:48];
             event_words    <= {1'b0, read_word[55:48]} + 9'd1;

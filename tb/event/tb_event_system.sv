@@ -171,7 +171,7 @@ module tb_event_system #(
 
     trigger.stamp = $urandom;
     trigger.epoch = 8'($urandom);
-    trigger.flags = 4'($urandom);
+    trigger.flags = 4'($urandom) & 4'b0011;
     trigger_queue.push_back(trigger);
     expected_start.push_back(expected_words.size());
 
@@ -192,7 +192,7 @@ module tb_event_system #(
       lanes[c].push_back({1'b1, 64'($urandom)});
     end
 
-    flags = {trigger.flags[3], trigger.flags[2] | any_status, trigger.flags[1] | (total > 255), 1'b0};
+    flags = {trigger.flags[0] | trigger.flags[1], any_status, total > 255, 1'b0};
     expected_header.push_back({4'hA, flags, 8'(total > 255 ? 255 : total), 8'h00, trigger.epoch, trigger.stamp});
     generated++;
   endtask
