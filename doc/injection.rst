@@ -195,17 +195,88 @@ M trailing first sightings.
 Flatness check
 --------------
 
-For each polarity, let ``n`` be its period estimate rounded to whole taps. The
-histogram passes when every code from 1 to ``n - 2`` holds at least one count
-and at most M/32 (about five times the mean). The top two codes of the period
-are left out because they straddle the end of the first sightings.
+For each polarity, let ``n`` be its period estimate rounded to whole taps.
+The engine reads codes 1 to ``n - 2`` once, and the histogram passes when
 
-A histogram that fails is discarded, the old table stays, and the engine
-reports the failing code and whether it was empty or full. A pulser that
-shares its reference with the tdc clock fails this way. The 8 ns pulser
-period, the 250 ps phase step and the 8.333 ns tdc period share a lattice of
-83.3 ps, so the pulser reaches only 100 phases, and at 53 ps per bin some
-bins stay empty.
+* every code holds at least one count,
+* no code holds more than M/32 (about five times the mean),
+* at most 8 codes are low, that is below M/512 (about a third of the mean).
+
+The top two codes of the period are left out because they straddle the end of
+the first sightings. Both bounds are shifts of M, so the pass needs only
+comparators and a counter of low codes.
+
+A histogram that fails is discarded and counted, and the old table stays. The
+engine reports the polarity, the number of low codes and the reason with its
+code. The reason is ``empty_bin`` or ``full_bin`` at the first code that is
+empty or too full, and otherwise ``lattice`` at the first low code. The rising
+polarity is judged first.
+
+The low-code limit catches a pulser that shares its reference with the tdc
+clock. The 8 ns pulser period, the 250 ps phase step and the 8.333 ns tdc
+period then share a lattice of 83.3 ps, so the pulser reaches only 100 phases
+and each phase carries M/100, about 1.6 times the mean of a 53 ps code. Clock
+jitter (7 ps rms in the model) spreads every phase a little into its
+neighbours. An empty code is therefore a matter of chance, and no code comes
+near M/32, but a code with no phase within about a jitter sigma of its edges
+stays below M/512. A table built from such a histogram steps every 83.3 ps,
+which is up to half a step (0.8 bin) of INL on top of the statistical error.
+
+A genuine code is low only when it is narrower than T/512 (16.3 ps). In the
+model that happens where two tap positions nearly cross. Over seeds 1 to 64,
+channels 0 to 31, the three corners and 15, 25 and 45 C, the smallest DNL is
+-0.996, and 7.0% of the 36,864 polarities have a code narrower than T/512
+(12.3% at the slow corner and 15 C). Taken as Poisson with a mean of 0.13 per
+polarity, more than 8 such codes has a chance below 10^-13. The counting noise
+is small beside this, since a 20 ps code holds 630 counts with a sigma of 25
+at M = 2^18. We ran ``bergamot_model calibrate --max-injections 1`` for each
+line and compared its smallest DNL with ``n/512 - 1``.
+
+.. list-table:: Low codes per polarity (``bergamot_model calibrate --histogram``, M = 2^18, 4 MHz of physics unless stated)
+   :header-rows: 1
+
+   * - Pulser and conditions
+     - Runs
+     - Low codes
+     - Status
+   * - fast, typical and slow, seeds 1 to 3, channels 0, 5 and 17
+     - 27
+     - 0 to 1
+     - built
+   * - each corner at 15 C and 45 C
+     - 6
+     - 0
+     - built
+   * - each corner without physics (``--rate 0``)
+     - 3
+     - 0
+     - built
+   * - commensurate, fast, seeds 1 to 3, channels 0 and 5
+     - 6
+     - 32 to 45
+     - ``lattice`` or ``empty_bin``
+   * - commensurate, typical, the same
+     - 6
+     - 22 to 42
+     - ``lattice`` or ``empty_bin``
+   * - commensurate, slow, the same
+     - 6
+     - 21 to 32
+     - ``lattice`` or ``empty_bin``
+
+The low codes were counted from the printed histograms over codes 1 to
+``n - 2`` of each polarity. The model checks ``calibrated_inl`` and
+``temperature_ramp`` build their tables through the same check, and
+``commensurate_refused`` sees the commensurate pulser refused at every corner
+(doc/model_tests.rst).
+
+In the product the pulser runs from the local oscillator, which is free
+against the machine clock, so its phases never fall on a lattice. The phase
+stepping cannot break the lattice of a shared reference, because every step
+is a fixed fraction of the VCO period and so of the reference. The low-code
+limit is therefore a guard. It keeps a bench setup, or an oscillator locked to
+the machine clock by mistake, from installing a lattice table, and its status
+tells the operator why the channel stays uncalibrated.
 
 Table build
 -----------

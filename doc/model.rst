@@ -358,8 +358,10 @@ INL near mid-line is 0.5 N / sqrt(M) = 0.15 bin at N = 157.
 
 Of the injections at 4 MHz, 8.8% find the line high at ``k_t + 4``, 11.2%
 have another hit or an unpaired edge in the span and 6.0% fail the width
-test. The commensurate pulser (``calibrate --commensurate``) is refused with
-an empty bin at trailing code 81.
+test. The commensurate pulser (``calibrate --commensurate --corner C``) is
+refused at every corner. The fast and typical corners fail on the low-code
+limit of doc/injection.rst (status ``lattice``, 41 and 23 low leading codes
+against a limit of 8), and the slow corner on an empty leading code 5.
 
 .. list-table:: Temperature ramp, 25 to 45 C in 2 C steps (``bergamot_model ramp --corner C --end 45``)
    :header-rows: 1

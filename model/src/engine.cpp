@@ -26,6 +26,7 @@ const char* table_status_name(TableStatus status)
     case TableStatus::built: return "built";
     case TableStatus::empty_bin: return "empty_bin";
     case TableStatus::full_bin: return "full_bin";
+    case TableStatus::lattice: return "lattice";
     }
     return "?";
 }
@@ -57,18 +58,26 @@ FlatnessResult check_flatness(const Histogram& histogram, uint32_t period_sum, i
     FlatnessResult result;
     result.falling = falling;
     const int inside = static_cast<int>((period_sum + kPeriodBlock / 2) / kPeriodBlock) - 2;
-    const uint32_t bound = (1u << m_log2) >> 5;
+    const uint32_t full = (1u << m_log2) >> 5;
+    const uint32_t low = (1u << m_log2) >> kLowCodeShift;
+    int first_low = 0;
     for (int c = 1; c <= std::min(inside, kTaps - 1); ++c) {
-        if (histogram[c] == 0) {
-            result.status = TableStatus::empty_bin;
+        const bool empty = histogram[c] == 0;
+        if ((empty || histogram[c] > full) && result.status == TableStatus::built) {
+            result.status = empty ? TableStatus::empty_bin : TableStatus::full_bin;
             result.code = c;
-            return result;
         }
-        if (histogram[c] > bound) {
-            result.status = TableStatus::full_bin;
-            result.code = c;
-            return result;
+        if (histogram[c] < low) {
+            if (!first_low) first_low = c;
+            ++result.low_codes;
         }
+    }
+
+    // A pulser on the tdc reference puts its phases on a lattice of 83.3 ps. Clock
+    // jitter fills every bin a little, but the bins between lattice points stay low.
+    if (result.status == TableStatus::built && result.low_codes > kLowCodeLimit) {
+        result.status = TableStatus::lattice;
+        result.code = first_low;
     }
     return result;
 }

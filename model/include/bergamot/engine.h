@@ -11,6 +11,10 @@ namespace bergamot::front {
 constexpr uint32_t kCounterMax = (1u << 21) - 1;
 constexpr int kPeriodBlock = 64;       // period samples per polarity in one estimate
 
+// flatness check
+constexpr int kLowCodeShift = 9;       // a code below M >> 9 is low
+constexpr int kLowCodeLimit = 8;       // low codes allowed in one polarity
+
 struct EngineSettings {
     int m_log2 = 18;                   // M = 2^m accepted injections per table
     int width_tolerance = 12;          // bins either side of the running pulser width
@@ -41,6 +45,7 @@ enum class TableStatus {
     built,
     empty_bin,        // some code inside the period never occurred
     full_bin,         // some code holds more than M / 32
+    lattice,          // more than kLowCodeLimit low codes, as from a pulser locked to the tdc clock
 };
 
 const char* table_status_name(TableStatus status);
@@ -49,6 +54,7 @@ struct FlatnessResult {
     TableStatus status = TableStatus::built;
     int code = 0;                      // first failing code
     bool falling = false;
+    int low_codes = 0;                 // codes inside the period below M >> kLowCodeShift
 };
 
 // E(code) table of one polarity, 12-bit entries for codes 0 to 191 (code 0 unused)
