@@ -1,0 +1,2 @@
+ctx.addClock("clk_source", 100)
+ctx.addClock("clk_destination", 90)
