@@ -48,13 +48,13 @@ pulse follows ``base + (lfsr & mask)`` pulser cycles later.
      - 8.59 s between bursts
    * - nominal period
      - 157 taps
-     - period before the first period sample, and of the uniform table
+     - period before the first period block, and of the uniform table
    * - nominal width
      - 75 taps
-     - start of the running pulser width
+     - start of the running widths
    * - width tolerance
      - 12 bins
-     - acceptance window around the running width
+     - acceptance window around a running width
 
 A burst pauses the histogram channel and sends 256 injections to each of the
 engine's eight channels in turn, 8.4 ms a channel and 67 ms a burst. The
@@ -155,7 +155,8 @@ The injection is accepted when all of these hold:
 * that hit has a trailing code,
 * no unpaired-edge marker and no overflow marker was read after the marker
   with a sample in the span,
-* the hit's raw width is within 12 bins of the running pulser width.
+* the hit's ToT coarse is 0 or 1, and its raw width is within 12 bins of the
+  running width of that ToT coarse.
 
 The span is a whole number of cycles fixed against the toggle, and physics
 pulses are independent of the pulser, so the chance that a physics pulse
@@ -163,19 +164,41 @@ spoils an injection does not depend on the pulser's phase. A physics pulse
 that merges with the pulser fails the width test. A physics pulse hidden
 inside the pulser leaves the pulser's edges intact.
 
-The raw width in bins is ``tot * N + lead_code - trail_code``, where ``tot``
-is the hit's ToT coarse and ``N`` the rising period estimate rounded to whole
-taps. The running width is kept in 1/16 bin. It starts at the nominal width
-and moves by 1/16 bin towards the width of every injection that passes the
-other four tests, so a rare merged pulse cannot drag it away. The leading and
-trailing codes come from differently sized taps (falling edges run 2.5%
-slower in the model), which moves the raw width of a clean pulse by up to
-4 bins across the period, plus up to 1 bin of raw INL. The narrowest merge is
-the smallest physics ToT less the pulse, 5.13 - 4.03 = 1.10 ns, 19.7 bins at
-the slow corner. A tolerance of 12 bins passes every clean pulse and rejects
-every merge. With 6 bins the model rejects clean pulses at some phases, and
-the largest INL of the fast corner rises from 0.20 to 0.37 bin
-(doc/model.rst).
+The raw width in bins is ``lead_code - trail_code``. A 4 ns pulse is shorter
+than a period, so its edges are first seen either in one sample (ToT coarse
+0, raw width about W, the pulse in taps) or in two neighbouring samples (ToT
+coarse 1, raw width about W - N). We call the second kind split. The engine
+keeps one running width for each kind, in 1/16 bin. They start at the
+nominal width and at the nominal width less the nominal period (75 and -82
+taps), and each moves by 1/16 bin towards the raw width of every injection
+of its kind that passes the other four tests, so a rare merged pulse cannot
+drag it away. A hit with ToT coarse 2 or 3 is wider than the pulser can be
+and fails the test.
+
+The leading and trailing codes come from differently sized taps (falling
+edges run 2.5% slower in the model), which moves the raw width of a clean
+pulse by up to 4 bins across the period, plus up to 1 bin of raw INL. The
+narrowest merge is the smallest physics ToT less the pulse, 5.13 - 4.03 =
+1.10 ns, 18.5 bins at the slow corner 15 degrees hot. A merge that stays of
+one kind, or turns an unsplit pulse into a split one, is that much wider than
+the running width it is compared with, and a wider merge has ToT coarse 2 or
+more. A tolerance of 12 bins therefore passes every clean pulse and rejects
+every merge.
+
+The test needs no period. An earlier form compared ``tot * N + lead_code -
+trail_code`` with one running width, where ``N`` was the rising period
+estimate. Until the first rising period block ``N`` is the nominal 157 taps,
+while the fast corner 15 degrees cold has 178 taps a period, so every split
+pulse missed the running width by about 20 bins and failed. Rising second
+sightings come only from split pulses, because an edge is seen twice only
+when it is first seen within ``192 - N`` taps of the line start, which is
+well inside the pulse. The period estimate therefore never left 157 at 10
+and 12 C, about 43% of injections failed the width test and the histogram
+was refused as ``empty_bin``. At 15 C a block completed late, and the
+histogram held about 10% too few leading codes below the pulse width. Its
+table had 11.4 bins of INL and passed every per-code test
+(``bergamot_model calibrate --corner fast --temperature 15 --histogram``
+with the earlier form).
 
 Histograms
 ----------
@@ -188,6 +211,13 @@ sample after the first sighting, it adds one more at code ``c + period`` (the
 second sighting). Both sightings are counted, so the histogram covers the
 line up to code 191, and an edge is never counted twice as two first
 sightings. Counters saturate. Injections of a burst are not counted.
+
+The histogram starts once the channel has completed a rising and a falling
+period block since reset (Period and period scale). Until then, accepted
+injections only feed the period blocks and the running widths, 180 to 1,580
+of them in the runs of doc/model.rst. This keeps the nominal period out of
+the flatness range and out of ``P_cal``. A further counter holds the number
+of split injections in the histogram.
 
 The histogram is complete after M accepted injections, that is M leading and
 M trailing first sightings.
@@ -206,11 +236,12 @@ The top two codes of the period are left out because they straddle the end of
 the first sightings. Both bounds are shifts of M, so the pass needs only
 comparators and a counter of low codes.
 
-A histogram that fails is discarded and counted, and the old table stays. The
-engine reports the polarity, the number of low codes and the reason with its
-code. The reason is ``empty_bin`` or ``full_bin`` at the first code that is
-empty or too full, and otherwise ``lattice`` at the first low code. The rising
-polarity is judged first.
+A histogram that passes both polarities must also pass the phase check
+below. A histogram that fails is discarded and counted, and the old table
+stays. The engine reports the polarity, the number of low codes and the
+reason with its code. The reason is ``empty_bin`` or ``full_bin`` at the
+first code that is empty or too full, ``lattice`` at the first low code, and
+otherwise ``phase_bias``. The rising polarity is judged first.
 
 The low-code limit catches a pulser that shares its reference with the tdc
 clock. The 8 ns pulser period, the 250 ps phase step and the 8.333 ns tdc
@@ -247,6 +278,10 @@ line and compared its smallest DNL with ``n/512 - 1``.
      - 6
      - 0
      - built
+   * - each corner at 10, 15, 25, 35 and 40 C, seed 1 channel 0 and seed 2 channel 5
+     - 30
+     - 0 to 1
+     - built
    * - each corner without physics (``--rate 0``)
      - 3
      - 0
@@ -277,6 +312,36 @@ is a fixed fraction of the VCO period and so of the reference. The low-code
 limit is therefore a guard. It keeps a bench setup, or an oscillator locked to
 the machine clock by mistake, from installing a lattice table, and its status
 tells the operator why the channel stays uncalibrated.
+
+Phase check
+-----------
+
+The per-code bounds cannot see a histogram whose pulser phases were accepted
+unevenly, because a smooth shortfall over many codes keeps every code near
+the mean. The acceptance gives a second view of the pulser width that
+catches this. With evenly spread phases, the share of split injections is
+the pulse width over the period, so the histogram places the pulser width at
+``A1 * n / M`` bins, where ``A1`` is the split count and ``n`` the rising
+period estimate rounded to whole taps. The running width of unsplit pulses
+measures the same width directly. The histogram is refused as
+``phase_bias`` when
+
+.. code-block:: text
+
+   | ((A1 * n * 16 + 2^(m-1)) >> m) - R0 |  >  64 + (6144 >> floor(m / 2))
+
+with ``R0`` the unsplit running width in 1/16 bin. The limit is 4 bins plus
+four sigmas of the split count, whose sigma is at most 192 / (2 sqrt(M))
+bins. That gives 4.75 bins at m = 18 and 10 bins at m = 12. A phase bias
+moves the table by about the same number of bins as it moves this
+difference, so a table that is off by more than about 5 bins cannot pass.
+
+The two views differ a little even with even phases. Falling taps are
+longer, which puts ``R0`` about ``0.025 (N - W) / 2`` bins, roughly one bin,
+above the histogram's figure, and the raw INL of the codes involved adds its
+own part. Over seeds 1 to 4, channels 0, 5, 17 and 31, the three corners and
+10 and 40 C, at m = 16, the difference ranges from -2.31 to +0.50 bin with
+a mean of -1.04 (``bergamot_model calibrate --m 16`` prints both widths).
 
 Table build
 -----------
@@ -311,7 +376,8 @@ Every second sighting of an accepted injection, from a histogram or a burst,
 is a period sample ``c - p``. The engine sums 64 rising samples into one
 block and 64 falling samples into another, and the latest completed blocks
 give ``P = P_rise + P_fall``, the channel's period in taps times 128. Before
-the first block, each block reads ``64 * N_nom``.
+the first block, each block reads ``64 * N_nom``, and no histogram is
+counted.
 
 When a table is built, the current ``P`` becomes that bank's ``P_cal``. The
 uniform table has ``P_cal = 128 * N_nom``. The engine keeps ``P_cal`` for both

@@ -34,8 +34,10 @@ library. ``FRONT_BUILD`` moves the build folder. Options of the tool are
 (physics rate per channel in Hz, default 4 MHz), ``--temperature``, ``--end``
 and ``--steps`` (ramp), ``--commensurate``, ``--width-tolerance`` and
 ``--histogram`` (prints histograms, tables and per-code INL). ``calibrate``
-exits with 1 when the table is refused, ``collisions`` when a physics hit is
-lost outside the span.
+prints the measured rising and falling periods next to the true ones, the low
+codes of each polarity, both running widths and the two figures of the phase
+check of doc/injection.rst. It exits with 1 when the table is refused,
+``collisions`` when a physics hit is lost outside the span.
 
 Tap delays
 ----------
@@ -318,48 +320,88 @@ INL near mid-line is 0.5 N / sqrt(M) = 0.15 bin at N = 157.
      - -0.82 to +0.78
      - -0.17 to +0.09
      - -0.08 to +0.20
-     - 7.5 s
+     - 8.1 s
    * - typical
      - 74.0%
      - -0.86 to +0.60
-     - -0.10 to +0.33
+     - -0.12 to +0.33
      - -0.13 to +0.13
-     - 6.6 s
+     - 7.8 s
    * - slow
      - 74.0%
      - -0.90 to +0.60
-     - -0.09 to +0.10
-     - -0.08 to +0.40
-     - 5.8 s
+     - -0.10 to +0.10
+     - -0.07 to +0.40
+     - 8.1 s
    * - fast, seed 2, channel 5
      - 74.0%
      - -0.95 to +0.81
-     - -0.18 to +0.16
+     - -0.13 to +0.19
      - -0.15 to +0.18
-     - 6.5 s
+     - 7.6 s
    * - typical, seed 2, channel 5
      - 74.1%
      - -0.96 to +0.81
-     - -0.24 to +0.37
+     - -0.20 to +0.37
      - -0.17 to +0.26
-     - 7.1 s
+     - 7.0 s
    * - slow, seed 2, channel 5
      - 74.1%
      - -0.99 to +0.81
-     - -0.18 to +0.21
-     - -0.13 to +0.37
-     - 6.4 s
+     - -0.17 to +0.20
+     - -0.17 to +0.37
+     - 7.6 s
    * - fast, width tolerance 6
-     - 73.7%
+     - 73.9%
      - -0.82 to +0.78
-     - -0.37 to +0.03
-     - -0.06 to +0.35
-     - 4.9 s
+     - -0.17 to +0.09
+     - -0.08 to +0.20
+     - 8.4 s
 
-Of the injections at 4 MHz, 8.8% find the line high at ``k_t + 4``, 11.2%
-have another hit or an unpaired edge in the span and 6.0% fail the width
-test. The commensurate pulser (``calibrate --commensurate --corner C``) is
-refused at every corner. The fast and typical corners fail on the low-code
+Of the injections at 4 MHz, 8.8% find the line high at ``k_t + 4``, 10.4%
+have another hit or an unpaired edge in the span and 6.9% fail the width
+test (fast corner). A width tolerance of 6 bins refuses only 23 more
+injections and leaves the INL unchanged, because each running width sees
+only the spread of its own kind of pulse.
+
+The band of the specification is 15 degrees either side of the reference.
+Every corner builds its table within it, and the phase check passes with the
+histogram's pulser width 0.25 to 2.06 bins below the running width.
+
+.. list-table:: Largest calibrated INL in bins, seed 1 channel 0 and seed 2 channel 5 (``bergamot_model calibrate --corner C --temperature T``)
+   :header-rows: 1
+
+   * - Corner
+     - 10 C
+     - 15 C
+     - 25 C
+     - 35 C
+     - 40 C
+   * - fast
+     - 0.44, 0.28
+     - 0.18, 0.21
+     - 0.20, 0.19
+     - 0.50, 0.19
+     - 0.32, 0.29
+   * - typical
+     - 0.42, 0.30
+     - 0.17, 0.35
+     - 0.33, 0.37
+     - 0.28, 0.40
+     - 0.35, 0.41
+   * - slow
+     - 0.34, 0.22
+     - 0.52, 0.51
+     - 0.40, 0.37
+     - 0.53, 0.65
+     - 0.43, 0.20
+
+The histogram starts after the first rising and falling period blocks, which
+takes 180 to 1,580 accepted injections, the most at the fast corner and 10 C
+where only 6% of edges are seen twice.
+
+The commensurate pulser (``calibrate --commensurate --corner C``) is refused
+at every corner. The fast and typical corners fail on the low-code
 limit of doc/injection.rst (status ``lattice``, 41 and 23 low leading codes
 against a limit of 8), and the slow corner on an empty leading code 5.
 
@@ -372,11 +414,11 @@ against a limit of 8), and the slow corner on an empty leading code 5.
      - Largest INL with S held at 0x8000
    * - fast
      - 167.2, 154.9
-     - 0.51
+     - 0.67
      - 11.5
    * - typical
      - 157.8, 146.1
-     - 0.62
+     - 0.55
      - 10.8
    * - slow
      - 149.3, 138.3
@@ -396,17 +438,17 @@ comes from the latest period blocks, which carry their own noise.
      - Worst mean error (bins)
      - Worst single hit (bins)
    * - fast
-     - 962, -36990, 30865
+     - 962, -36989, 30861
      - 137.7
      - 0.12
      - 0.88
    * - typical
-     - 1005, -36951, 30485
+     - 1005, -36951, 30483
      - 130.0
      - 0.13
-     - 0.77
+     - 0.80
    * - slow
-     - 1048, -36942, 30342
+     - 1048, -36942, 30343
      - 123.0
      - 0.09
      - 0.75
@@ -451,9 +493,13 @@ Self-test and planted faults
 
 ``front-selftest`` checks the encoder and pairing rules against hand-made
 vectors, the DPI sampler against the tap positions, one hit per pulse at
-3000 phases per corner, the double-pulse case, the table, flatness, scale
-and lookup arithmetic, determinism from the seed, the commensurate refusal
-and a collision sweep. ``front-planted`` copies the sources, plants one
+3000 phases per corner, the double-pulse case, the table, flatness, phase
+check, scale and lookup arithmetic, determinism from the seed, the
+commensurate refusal and a collision sweep. It also feeds the engine split
+and unsplit pulses of a 178-tap line before any period sample, which must all
+pass the width test, and builds a table at the fast corner and 10 C (M =
+2^16), whose rising period must come within one tap of the truth and whose
+INL must stay within one bin. ``front-planted`` copies the sources, plants one
 fault each (an old-edge threshold 100 taps too high, the rising and falling
 order swapped within a sample, bin edges instead of bin centres in the table,
 an injection span three samples short), builds and expects the self-test to

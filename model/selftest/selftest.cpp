@@ -231,6 +231,13 @@ void table_checks()
 
     const Table uniform = uniform_table(157);
     check(uniform[1] == 7 && uniform[157] == 2041, "uniform table");
+
+    // 42.2% split pulses at N = 174 put the pulser at 73.5 bins, against 86.5 measured
+    const uint32_t m18 = 1u << 18;
+    const PhaseCheck biased = check_phase(m18 * 422 / 1000, 174 * 64, 86 * 16 + 8, 18);
+    const PhaseCheck even = check_phase(m18 * 494 / 1000, 174 * 64, 86 * 16 + 8, 18);
+    check(!biased.pass && even.pass && even.limit_q4 == 76,
+          "pulser width from the split share must match the running width");
 }
 
 void lookup_checks()
@@ -263,6 +270,7 @@ void calibration_checks()
           "calibration is built and repeats exactly from its seed");
     check(first.max_abs_inl() < 1.0, "INL within one bin at M = 2^14 (" + std::to_string(first.max_abs_inl()) + ")");
 
+    check(first.verdicts[0] > (1u << 14), "histogram starts after the first period blocks, not at the first injection");
     config.clocks.commensurate = true;
     const CalibrationResult commensurate = run_calibration(config);
     check(commensurate.status == TableStatus::empty_bin, "commensurate pulser is refused");
@@ -284,6 +292,42 @@ void calibration_checks()
                                      "never lends its codes to an accepted injection");
 }
 
+// Fast corner 15 degrees below the reference, where the line is longest in taps
+void cold_checks()
+{
+    // Clean pulses of 86 taps on a line of N = 178, before any period sample. Lead minus
+    // trail is 86 when both edges share a sample and 86 - 178 when they are split.
+    ChannelEngine engine{EngineSettings{}};
+    int64_t k = 1000;
+    uint64_t refused = 0;
+    for (int n = 0; n < 1000; ++n, k += 40) {
+        const bool split = n % 5 >= 3;
+        const int lead = split ? 20 + n % 7 : 130 + n % 7;
+        const int trail = split ? lead + 178 - 86 : lead - 86;
+        engine.consume({k + 4, make_marker(k, kMarkerInjection, 0x200)});
+        engine.consume({k + 6 + (split ? 1 : 0), make_hit(k + 6, lead, trail, split ? 1 : 0)});
+        engine.advance(k + 12);
+        if (n >= 500 && engine.last_verdict() != Verdict::accepted) ++refused;
+    }
+    check(refused == 0 && engine.rise_period_sum() == 157 * 64,
+          "split and unsplit clean pulses pass the width test while the period is still nominal");
+
+    CalibrationConfig config;
+    config.corner = Corner::fast;
+    config.temperature_c = 10.0;
+    config.engine.m_log2 = 16;
+    const CalibrationResult cold = run_calibration(config);
+    const double width_failures = static_cast<double>(cold.verdicts[static_cast<size_t>(Verdict::width)])
+        / static_cast<double>(cold.injections);
+    check(cold.status == TableStatus::built && std::fabs(cold.rise_period_sum / 64.0 - cold.true_period_taps) < 1.0,
+          "fast corner at 10 C is built with its rising period measured ("
+              + std::to_string(cold.rise_period_sum / 64.0) + " taps against " + std::to_string(cold.true_period_taps)
+              + ")");
+    check(width_failures < 0.1, "width test fails " + std::to_string(100.0 * width_failures)
+                                    + "% of injections, merges only");
+    check(cold.max_abs_inl() < 1.0, "INL within one bin at 10 C (" + std::to_string(cold.max_abs_inl()) + ")");
+}
+
 } // namespace
 
 int main()
@@ -297,6 +341,7 @@ int main()
     table_checks();
     lookup_checks();
     calibration_checks();
+    cold_checks();
     std::printf("%d failed\n", failures);
     return failures ? 1 : 0;
 }

@@ -27,6 +27,7 @@ const char* table_status_name(TableStatus status)
     case TableStatus::empty_bin: return "empty_bin";
     case TableStatus::full_bin: return "full_bin";
     case TableStatus::lattice: return "lattice";
+    case TableStatus::phase_bias: return "phase_bias";
     }
     return "?";
 }
@@ -82,6 +83,21 @@ FlatnessResult check_flatness(const Histogram& histogram, uint32_t period_sum, i
     return result;
 }
 
+PhaseCheck check_phase(uint32_t split_count, uint32_t rise_period_sum, int running_width_q4, int m_log2)
+{
+    PhaseCheck result;
+    const uint64_t period = (rise_period_sum + kPeriodBlock / 2) / kPeriodBlock;
+    const uint64_t width = (static_cast<uint64_t>(split_count) * period * 16 + (1ull << (m_log2 - 1))) >> m_log2;
+    result.histogram_width_q4 = static_cast<int>(width);
+    result.running_width_q4 = running_width_q4;
+
+    // The split share has a counting sigma below 192 / (2 sqrt(M)) bins. The shift
+    // rounds the square root down, so odd m get a little more room.
+    result.limit_q4 = kPhaseLimit * 16 + ((kPhaseSigmas * 96 * 16) >> (m_log2 / 2));
+    result.pass = std::abs(result.histogram_width_q4 - running_width_q4) <= result.limit_q4;
+    return result;
+}
+
 uint16_t period_scale(uint32_t calibration_sum, uint32_t current_sum)
 {
     if (current_sum == 0) return 0xFFFF;
@@ -91,7 +107,8 @@ uint16_t period_scale(uint32_t calibration_sum, uint32_t current_sum)
 
 ChannelEngine::ChannelEngine(const EngineSettings& settings) : settings_(settings)
 {
-    running_width_ = static_cast<uint32_t>(settings.nominal_width) << 4;
+    running_width_[0] = settings.nominal_width * 16;
+    running_width_[1] = (settings.nominal_width - settings.nominal_period) * 16;
     rise_period_sum_ = fall_period_sum_ = static_cast<uint32_t>(settings.nominal_period * kPeriodBlock);
     for (int bank = 0; bank < 2; ++bank) {
         tables_[bank][0] = tables_[bank][1] = uniform_table(settings.nominal_period);
@@ -105,6 +122,7 @@ void ChannelEngine::clear_histograms()
     rise_histogram_.fill(0);
     fall_histogram_.fill(0);
     histogram_count_ = 0;
+    split_count_ = 0;
     status_ = TableStatus::collecting;
 }
 
@@ -166,6 +184,7 @@ void ChannelEngine::add_period(bool falling, int period)
     accumulator += static_cast<uint32_t>(period);
     if (++count == kPeriodBlock) {
         (falling ? fall_period_sum_ : rise_period_sum_) = accumulator;
+        (falling ? fall_measured_ : rise_measured_) = true;
         accumulator = 0;
         count = 0;
         update_scales();
@@ -186,15 +205,17 @@ void ChannelEngine::judge()
     else if (hits_ == 0) verdict = Verdict::no_hit;
     else if (hits_ > 1 || unpaired_) verdict = Verdict::extra_hits;
     else if (trail == kNoTrail) verdict = Verdict::no_trail;
+    else if (tot > 1) verdict = Verdict::width;
     else {
-        // The running width follows every candidate by 1/16 bin, so that a rare
+        // Unsplit and split pulses each have their own running width, so the test needs
+        // no period and neither kind is refused while the period is still nominal. Each
+        // running width follows every candidate of its kind by 1/16 bin, so that a rare
         // merged pulse cannot drag it away.
-        const int period = static_cast<int>((rise_period_sum_ + kPeriodBlock / 2) / kPeriodBlock);
-        const int width_q4 = (tot * period + lead - trail) * 16;
-        const int running = static_cast<int>(running_width_);
+        const int width_q4 = (lead - trail) * 16;
+        int& running = running_width_[static_cast<size_t>(tot)];
         if (std::abs(width_q4 - running) > settings_.width_tolerance * 16) verdict = Verdict::width;
-        if (width_q4 > running) ++running_width_;
-        else if (width_q4 < running) --running_width_;
+        if (width_q4 > running) ++running;
+        else if (width_q4 < running) --running;
     }
     last_verdict_ = verdict;
     ++verdict_counts_[static_cast<size_t>(verdict)];
@@ -209,6 +230,10 @@ void ChannelEngine::judge()
     if (fall_period) add_period(true, fall_period);
 
     if (!histogram_enabled_ || status_ != TableStatus::collecting) return;
+
+    // The histogram starts once both periods are measured, so that the flatness range
+    // and P_cal are the channel's own and the running widths have settled.
+    if (!period_measured()) return;
     auto bump = [](Histogram& histogram, int code) {
         if (code > 0 && code < kTaps && histogram[code] < kCounterMax) ++histogram[code];
     };
@@ -216,15 +241,18 @@ void ChannelEngine::judge()
     bump(fall_histogram_, trail);
     if (rise_period) bump(rise_histogram_, lead + rise_period);
     if (fall_period) bump(fall_histogram_, trail + fall_period);
+    if (tot == 1) ++split_count_;
     if (++histogram_count_ == (1u << settings_.m_log2)) finish_histogram();
 }
 
 void ChannelEngine::finish_histogram()
 {
-    flatness_ = check_flatness(rise_histogram_, rise_period_sum_, settings_.m_log2, false);
-    if (flatness_.status == TableStatus::built)
-        flatness_ = check_flatness(fall_histogram_, fall_period_sum_, settings_.m_log2, true);
+    rise_flatness_ = check_flatness(rise_histogram_, rise_period_sum_, settings_.m_log2, false);
+    fall_flatness_ = check_flatness(fall_histogram_, fall_period_sum_, settings_.m_log2, true);
+    flatness_ = rise_flatness_.status == TableStatus::built ? fall_flatness_ : rise_flatness_;
+    phase_ = check_phase(split_count_, rise_period_sum_, running_width_[0], settings_.m_log2);
     status_ = flatness_.status;
+    if (status_ == TableStatus::built && !phase_.pass) status_ = TableStatus::phase_bias;
     if (status_ != TableStatus::built) {
         ++tables_refused_;
         return;

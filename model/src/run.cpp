@@ -91,13 +91,20 @@ void fill_result(CalibrationResult& result, Bench& bench, const TapSet& taps)
     const ChannelEngine& engine = bench.engine();
     result.status = engine.status();
     result.flatness = engine.last_flatness();
+    result.rise_flatness = engine.flatness(false);
+    result.fall_flatness = engine.flatness(true);
+    result.phase = engine.phase_check();
     result.injections = bench.injections();
     result.verdicts = engine.verdicts();
     result.acceptance = result.injections
         ? static_cast<double>(result.verdicts[0]) / static_cast<double>(result.injections) : 0.0;
     result.simulated_s = bench.last_time() * 1e-12;
     result.period_sum = engine.period_sum();
+    result.rise_period_sum = engine.rise_period_sum();
+    result.fall_period_sum = engine.fall_period_sum();
     result.true_period_taps = kTdcPeriodPs / tap_statistics(taps, false).mean_tap_ps;
+    result.true_fall_period_taps = kTdcPeriodPs / tap_statistics(taps, true).mean_tap_ps;
+    result.running_width_q4 = {engine.running_width_q4(0), engine.running_width_q4(1)};
     const int bank = engine.active_bank();
     result.rise_table = engine.table(bank, false);
     result.fall_table = engine.table(bank, true);
@@ -194,6 +201,7 @@ RampResult run_temperature_ramp(const RampConfig& config)
         row.temperature_c = temperature;
         row.true_period_taps = kTdcPeriodPs / tap_statistics(taps, false).mean_tap_ps;
         row.period_sum = engine.period_sum();
+        row.rise_period_sum = engine.rise_period_sum();
         row.scale = engine.scale(bank);
         const CodeBins rise_bins = code_bins(taps, false);
         const CodeBins fall_bins = code_bins(taps, true);

@@ -93,7 +93,8 @@ void print_settings(const CalibrationConfig& config)
 void print_calibration(const CalibrationResult& result, bool histograms)
 {
     std::printf("status %s", table_status_name(result.status));
-    if (result.status == TableStatus::empty_bin || result.status == TableStatus::full_bin)
+    if (result.status == TableStatus::empty_bin || result.status == TableStatus::full_bin
+        || result.status == TableStatus::lattice)
         std::printf(" at %s code %d", result.flatness.falling ? "trailing" : "leading", result.flatness.code);
     std::printf("\n");
     std::printf("injections %lld  accepted %.2f%%  simulated %.1f s  run time %.2f s\n",
@@ -104,8 +105,18 @@ void print_calibration(const CalibrationResult& result, bool histograms)
         std::printf("  %s %llu", verdict_name(static_cast<Verdict>(v)),
                     static_cast<unsigned long long>(result.verdicts[v]));
     std::printf("\n");
-    std::printf("period sum %u (%.2f taps)  true period %.2f taps  S 0x%04X\n", result.period_sum,
-                result.period_sum / 128.0, result.true_period_taps, result.scale);
+    std::printf("period rising %.2f taps (true %.2f)  falling %.2f taps (true %.2f)  S 0x%04X\n",
+                result.rise_period_sum / 64.0, result.true_period_taps, result.fall_period_sum / 64.0,
+                result.true_fall_period_taps, result.scale);
+    if (result.status != TableStatus::collecting) {
+        std::printf("low codes leading %d  trailing %d  (limit %d)\n", result.rise_flatness.low_codes,
+                    result.fall_flatness.low_codes, kLowCodeLimit);
+        std::printf("pulser width from the histogram %.2f bins  running %.2f bins  (limit %.2f)\n",
+                    result.phase.histogram_width_q4 / 16.0, result.phase.running_width_q4 / 16.0,
+                    result.phase.limit_q4 / 16.0);
+    }
+    std::printf("running width ToT 0 %.2f bins  ToT 1 %.2f bins\n", result.running_width_q4[0] / 16.0,
+                result.running_width_q4[1] / 16.0);
     const char* names[2] = {"leading", "trailing"};
     const Linearity* sides[2] = {&result.rise, &result.fall};
     for (int s = 0; s < 2; ++s) {
@@ -183,10 +194,10 @@ int command_ramp(const Options& options)
     const RampResult result = run_temperature_ramp(config);
     print_calibration(result.calibration, false);
     if (result.calibration.status != TableStatus::built) return 1;
-    std::printf("temperature  true period  measured period  S       max |INL| scaled  unscaled\n");
+    std::printf("temperature  rising period  measured  S       max |INL| scaled  unscaled\n");
     for (const auto& step : result.steps)
-        std::printf("%8.2f C   %8.2f     %8.2f         0x%04X  %8.3f          %8.3f\n", step.temperature_c,
-                    step.true_period_taps, step.period_sum / 128.0, step.scale, step.max_abs_inl,
+        std::printf("%8.2f C   %8.2f       %8.2f  0x%04X  %8.3f          %8.3f\n", step.temperature_c,
+                    step.true_period_taps, step.rise_period_sum / 64.0, step.scale, step.max_abs_inl,
                     step.max_abs_inl_unscaled);
     std::printf("worst max |INL| over the ramp %.3f bins\n", result.worst_inl);
     return 0;

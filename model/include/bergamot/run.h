@@ -39,14 +39,19 @@ struct CalibrationConfig {
 
 struct CalibrationResult {
     TableStatus status = TableStatus::collecting;
-    FlatnessResult flatness;
+    FlatnessResult flatness;                 // the deciding polarity
+    FlatnessResult rise_flatness, fall_flatness;
+    PhaseCheck phase;
     int64_t injections = 0;
     std::array<uint64_t, 7> verdicts{};
     double acceptance = 0.0;
     double simulated_s = 0.0;                // pulser time covered
     double run_s = 0.0;                      // wall time of the run
     uint32_t period_sum = 0;                 // rising plus falling, 2 x 64 samples
+    uint32_t rise_period_sum = 0, fall_period_sum = 0;
     double true_period_taps = 0.0;           // T over the mean rising tap
+    double true_fall_period_taps = 0.0;
+    std::array<int, 2> running_width_q4{};   // ToT coarse 0 and 1
     Table rise_table{}, fall_table{};
     Histogram rise_histogram{}, fall_histogram{};
     uint16_t scale = 0x8000;
@@ -61,6 +66,7 @@ struct RampStep {
     double temperature_c;
     double true_period_taps;
     uint32_t period_sum;
+    uint32_t rise_period_sum;
     uint16_t scale;
     double max_abs_inl;                      // with the measured scale
     double max_abs_inl_unscaled;             // with the scale left at calibration
