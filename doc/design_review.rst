@@ -5,7 +5,7 @@ This table keeps every fault found in the plan, each with the case that
 shows it, the fix now in the design and the test or run that covers it.
 DR1 to DR23 come from the review of the first architecture, DR24 to DR29
 from a second reading of the revised plan, DR30 and DR31 from writing the
-specification, and DR32 to DR36 from building the units. Rows are never
+specification, and DR32 to DR37 from building the units. Rows are never
 removed. A cover marked planned is not written yet. Model checks are those
 of ``make -f tests/model/tests.mk model-tests`` (tests/model/, results in
 doc/model_tests.rst), and formal/link.m is the Murphi model of the link
@@ -314,17 +314,30 @@ named without a remark passed when it was last run.
        at the fast corner no bin stays empty and a table is built (INL 0.69
        bin).
      - moderate
-     - Open. The engine's rule must refuse every corner.
-     - model check ``commensurate_refused``, which FAILS at the fast corner
+     - A histogram with more than 8 codes below M/512 in one polarity is
+       refused as a lattice (doc/injection.rst, Flatness check).
+     - model check ``commensurate_refused``, passes at all three corners
    * - DR36
      - The trigger dispatcher passes its flags as {0, lost, retired, before
        epoch} while the builder reads them in header order, so a retired
        trigger sets flag 57, a trigger lost at the FIFO sets flag 58 and a
        window before the epoch sets nothing.
      - serious
-     - Open. The dispatcher must set bit 3 for a retired trigger or a window
-       before the epoch, and a lost trigger must count as a dropped event
-       (doc/interface.rst, Event format).
-     - a check of the header flags against the interface (planned).
-       tb/evt/backend_tb.sv checks the dispatcher's own order and cannot
-       see it.
+     - The builder maps before-epoch and retired onto header bit 59, and a
+       lost trigger counts as a dropped event and advances the trigger
+       number.
+     - tb/event ``events`` checks bit 59 from random flags. A directed case
+       for the lost flag is planned.
+   * - DR37
+     - At the fast corner below about 15 C the pulser width test compared
+       split pulses against the nominal 157-tap period, rejected nearly all
+       of them, the rising period was never measured, and a table built at
+       15 C passed the flatness check with 11.4 bins of INL.
+     - serious
+     - Separate running widths for split and unsplit pulses, the histogram
+       waits for both period blocks, and a phase check refuses a histogram
+       whose split share disagrees with the running width
+       (doc/injection.rst).
+     - model self-test, fast corner at 10 C. Tables from 10 to 40 C at every
+       corner stay within 0.65 bin (doc/model.rst). A model check over the
+       temperature band in tests/model is planned.
