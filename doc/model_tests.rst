@@ -17,8 +17,9 @@ Running them
 
 .. code-block:: text
 
-   make -f tests/model/tests.mk model-tests          # every check, about a minute on one core
-   make -f tests/model/tests.mk model-tests-planted  # every check on its planted input, about 70 s
+   make -f tests/model/tests.mk model-tests          # every check, about 2 min on one core
+   make -f tests/model/tests.mk model-tests-full     # the same with every band point, outside CI
+   make -f tests/model/tests.mk model-tests-planted  # every check on its planted input, about 2 min
    build/model_tests/model_tests --only NAME         # one check
    build/model_tests/model_tests --m 14              # smaller tables, for a quick look only
 
@@ -33,8 +34,13 @@ and fails unless every run exits with 1, so a planted input that crashes
 does not count as caught.
 
 Every check uses the specification's defaults: M = 2^18, the pulser at
-1 kHz, physics at 4 MHz per channel, seed 1, channel 0. The whole run fits
-the CI budget, so there is no separate full-size target.
+1 kHz, physics at 4 MHz per channel, seed 1, channel 0. Each table takes about
+8 s, and ``inl_temperature_band`` builds one per corner and temperature. The
+default run builds its tables at the two edges of the band (10 and 40 C), six
+in all, because ``calibrated_inl`` already builds the same three tables at
+25 C. ``model-tests-full`` passes ``--full`` to the runner, which adds the
+middle of the band to ``inl_temperature_band`` and makes it nine tables. The
+other checks are the same in both runs.
 
 Checks
 ------
@@ -53,6 +59,14 @@ Checks
        the INL of both polarities against the true tap delays.
      - table built, abs(INL) at most 1 bin at every corner
      - table shifted by one code
+   * - ``inl_temperature_band``
+     - Builds a table in the same way at each corner and at a steady 10 and
+       40 C, the edges of the operating band (25 C as well with ``--full``),
+       and measures it against the true tap delays at the temperature where
+       it was built.
+     - every table built, abs(INL) at most 1 bin at every point
+     - each table applied to the line at the next temperature of the run,
+       with S held at 0x8000
    * - ``temperature_ramp``
      - Builds the typical table at 25 C, then ramps 25 to 40 to 10 C at
        1 C a minute with one 256-injection burst every 8.59 s, and measures
@@ -128,7 +142,9 @@ Results
 -------
 
 The figures below are from ``make -f tests/model/tests.mk model-tests`` on
-the model sources of this checkout (8 passed, 2 failed, 57 s).
+the model sources of this checkout (11 passed, 0 failed). The run took
+2 min 29 s on one core from a clean build folder, of which the checks took
+118 s and ``inl_temperature_band`` 49 s.
 
 .. list-table::
    :header-rows: 1
@@ -140,17 +156,20 @@ the model sources of this checkout (8 passed, 2 failed, 57 s).
      - pass
      - worst abs(INL) 0.198 fast, 0.326 typical, 0.401 slow (bin), against a
        statistical 0.15 to 0.16 bin, 74% of injections accepted
+   * - ``inl_temperature_band``
+     - pass
+     - six tables built, worst abs(INL) 0.435 bin (fast, 10 C)
    * - ``temperature_ramp``
      - pass
      - worst 0.845 bin with S over 316 bursts, 11.24 bin at 10 C without S
    * - ``walk_residual``
      - pass
-     - worst mean 0.093 bin, A 1005, B -36964, Cq 30563 (c = 0.00175 per ns,
-       b = -0.564), the c = 0 fit 1.175 bin, standard error 0.018 bin
+     - worst mean 0.088 bin, A 1005, B -36963, Cq 30559 (c = 0.00175 per ns,
+       b = -0.564), the c = 0 fit 1.178 bin, standard error 0.018 bin
    * - ``commensurate_refused``
-     - fail
-     - fast corner built a table (no empty code, INL 0.69 bin), typical and
-       slow refused with one empty code each
+     - pass
+     - refused at every corner, fast and typical as ``lattice``, slow as
+       ``empty_bin``, active bank left uncalibrated
    * - ``edges_once``
      - pass
      - 33,320 inputs, no wrong count, no difference from the interface,
@@ -166,28 +185,44 @@ the model sources of this checkout (8 passed, 2 failed, 57 s).
      - pass
      - CRC 0xCBF43926, no SECDED fault, event equal
    * - ``backend_uniform_table``
-     - fail
-     - 101 of 191 entries one below the specification (code 1 gives 6, not 7)
+     - pass
+     - all 191 entries equal to the specification
    * - ``late_pulse``
      - pass
      - ToT 18226.153 and 18226.156 ps
 
-``make -f tests/model/tests.mk model-tests-planted`` caught all ten planted
-inputs. The planted run of ``backend_uniform_table`` proves little while the
-check fails on the model itself.
+``make -f tests/model/tests.mk model-tests-full`` also passes all eleven
+checks. Its ``inl_temperature_band`` builds nine tables in 74 s, and its
+25 C tables give the same INL as those of ``calibrated_inl``. Every table was
+built, with 73.6 to 74.0% of the injections accepted.
+
+.. list-table:: Calibrated INL over the band, leading and trailing (bin, seed 1, channel 0)
+   :header-rows: 1
+
+   * - Corner
+     - 10 C
+     - 25 C
+     - 40 C
+   * - fast
+     - -0.18 to +0.32, -0.13 to +0.44
+     - -0.17 to +0.09, -0.08 to +0.20
+     - -0.11 to +0.32, -0.09 to +0.12
+   * - typical
+     - -0.14 to +0.42, -0.16 to +0.40
+     - -0.12 to +0.33, -0.13 to +0.13
+     - -0.10 to +0.35, -0.10 to +0.11
+   * - slow
+     - -0.10 to +0.34, -0.10 to +0.12
+     - -0.10 to +0.10, -0.08 to +0.40
+     - -0.10 to +0.35, -0.05 to +0.43
+
+``make -f tests/model/tests.mk model-tests-planted`` caught all eleven
+planted inputs. The planted ``inl_temperature_band`` reaches 23.0 bin at
+the fast corner, where the 40 C table meets the 10 C line, and at least
+15.4 bin at every other point of the default run.
 
 Open items
 ----------
-
-The flatness check does not reliably refuse a commensurate pulser. The 83.3 ps
-lattice of pulser phases is smeared by the clock jitter, so a 50 to 56 ps bin
-rarely stays completely empty and no bin reaches M/32. Whether a table is
-refused then depends on one bin of one polarity. The check stays failing
-until the engine's rule refuses every corner.
-
-The back end builds the uniform table without the rounding term
-``floor(N / 2)`` of doc/injection.rst, so uncalibrated hits can differ by one u
-between the back end and the front-end engine.
 
 The acceptance share at 4 MHz is 74%, below the 86% that the specification's
 table and sweep times use, because the guard is the nine-sample injection

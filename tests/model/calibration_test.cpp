@@ -87,6 +87,71 @@ Outcome calibrated_inl(const Options& options)
     return outcome;
 }
 
+// INL over the operating band
+// The band is 15 degrees either side of the reference temperature. Each point builds
+// its own table at a steady temperature and is judged against the line at that point.
+// The default run leaves out the middle, where calibrated_inl builds the same tables.
+Outcome inl_temperature_band(const Options& options)
+{
+    Outcome outcome;
+    outcome.pass = true;
+    const double band = 15.0;
+    std::vector<double> temperatures{kReferenceTemperatureC - band, kReferenceTemperatureC + band};
+    if (options.full) temperatures.insert(temperatures.begin() + 1, kReferenceTemperatureC);
+    outcome.limit = "|INL| <= 1 bin, table built, at";
+    for (size_t i = 0; i < temperatures.size(); ++i)
+        outcome.limit += format("%s %.0f C", i == 0 ? "" : i + 1 == temperatures.size() ? " and" : ",",
+                                temperatures[i]);
+    outcome.limit += " at every corner";
+    double worst = 0.0;
+    std::string worst_at = "none";
+    int points = 0, not_built = 0;
+    for (Corner corner : {Corner::fast, Corner::typical, Corner::slow}) {
+        for (size_t i = 0; i < temperatures.size(); ++i) {
+            ++points;
+            BenchConfig config = bench_config(corner, options);
+            config.temperature_c = temperatures[i];
+            Bench bench(config);
+            bench.calibrate(int64_t{8} << options.m_log2);
+            ChannelEngine& engine = bench.engine();
+            const int bank = engine.active_bank();
+            const bool built = engine.status() == TableStatus::built && engine.calibrated(bank);
+
+            // the planted design applies the table to the line at the next point, unscaled
+            TapSet taps = bench.line().taps();
+            uint16_t scale = engine.scale(bank);
+            if (options.planted) {
+                taps.temperature_c = temperatures[(i + 1) % temperatures.size()];
+                scale = 0x8000;
+            }
+            const TableInl inl = measure(taps, entries(engine.table(bank, false)), entries(engine.table(bank, true)),
+                                         scale);
+            const double period = kTdcPeriodPs / spec::first_sighting_bins(taps, false).bin_ps;
+
+            note("%-7s %4.1f C  %s, %lld injections, %.1f%% accepted, N %.1f taps, leading INL %+.3f to %+.3f, "
+                 "trailing %+.3f to %+.3f", corner_name(corner), temperatures[i], table_status_name(engine.status()),
+                 static_cast<long long>(bench.injections()),
+                 100.0 * static_cast<double>(bench.accepted()) / static_cast<double>(bench.injections()), period,
+                 inl.rise.min, inl.rise.max, inl.fall.min, inl.fall.max);
+            if (!built) {
+                ++not_built;
+                outcome.pass = false;
+                outcome.figure += format("%s %.0f C not built (%s), ", corner_name(corner), temperatures[i],
+                                         table_status_name(engine.status()));
+                continue;
+            }
+            if (inl.worst() > 1.0) outcome.pass = false;
+            if (inl.worst() > worst) {
+                worst = inl.worst();
+                worst_at = format("%s %.0f C", corner_name(corner), temperatures[i]);
+            }
+        }
+    }
+    outcome.figure += format("worst |INL| %.3f bin (%s), %d of %d tables not built", worst, worst_at.c_str(), not_built,
+                             points);
+    return outcome;
+}
+
 // Temperature ramp
 Outcome temperature_ramp(const Options& options)
 {
@@ -206,6 +271,7 @@ Outcome late_pulse(const Options& options)
 }
 
 const Register inl_check({10, "calibrated_inl", 200.0, calibrated_inl});
+const Register band_check({15, "inl_temperature_band", 600.0, inl_temperature_band});
 const Register ramp_check({20, "temperature_ramp", 120.0, temperature_ramp});
 const Register commensurate_check({40, "commensurate_refused", 200.0, commensurate_refused});
 const Register late_check({90, "late_pulse", 10.0, late_pulse});

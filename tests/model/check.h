@@ -9,6 +9,7 @@ namespace model_tests {
 
 struct Options {
     bool planted = false;
+    bool full = false;
     int m_log2 = 18;
 };
 

@@ -116,7 +116,7 @@ Result run_isolated(const Check& check, const Options& options)
 
 int usage()
 {
-    std::fprintf(stderr, "usage: model_tests [--list] [--only NAME] [--planted NAME] [--m LOG2]\n");
+    std::fprintf(stderr, "usage: model_tests [--list] [--only NAME] [--planted NAME] [--m LOG2] [--full]\n");
     return 2;
 }
 
@@ -134,6 +134,7 @@ int main(int argc, char** argv)
             only = argv[++i];
             options.planted = argument == "--planted";
         } else if (argument == "--m" && i + 1 < argc) options.m_log2 = std::atoi(argv[++i]);
+        else if (argument == "--full") options.full = true;
         else return usage();
     }
 

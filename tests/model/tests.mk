@@ -24,7 +24,7 @@ else
 MODEL_TESTS_CXXFLAGS += -DMODEL_TESTS_NO_BACKEND
 endif
 
-.PHONY: model-tests model-tests-planted model-tests-build FORCE_MODEL_LIBRARIES
+.PHONY: model-tests model-tests-full model-tests-planted model-tests-build FORCE_MODEL_LIBRARIES
 
 model-tests-build: $(MODEL_TESTS_RUNNER)
 
@@ -47,6 +47,10 @@ $(MODEL_TESTS_RUNNER): $(addprefix $(MODEL_TESTS_BUILD)/obj/,$(MODEL_TESTS_SOURC
 
 model-tests: $(MODEL_TESTS_RUNNER)
 	$(MODEL_TESTS_RUNNER)
+
+# outside CI, every point of the temperature band
+model-tests-full: $(MODEL_TESTS_RUNNER)
+	$(MODEL_TESTS_RUNNER) --full
 
 # Every planted variant must fail on its own verdict (exit status 1). A variant that
 # passes, or that could not run (status 2), fails the target.
