@@ -338,6 +338,6 @@ named without a remark passed when it was last run.
        waits for both period blocks, and a phase check refuses a histogram
        whose split share disagrees with the running width
        (doc/injection.rst).
-     - model self-test, fast corner at 10 C. Tables from 10 to 40 C at every
-       corner stay within 0.65 bin (doc/model.rst). A model check over the
-       temperature band in tests/model is planned.
+     - model check ``inl_temperature_band`` (10 and 40 C at every corner,
+       25 C as well under ``model-tests-full``), and the model self-test at
+       the fast corner and 10 C
