@@ -29,9 +29,10 @@ module link_receive
   input  logic [5:0]   request_free,
   input  logic         request_resetting,
 
-  // stream control
+  // Stream control: request flag, epoch, token or acknowledged offset,
+  // credit limit, then the sender's addresses
   output logic         control_valid,
-  output logic [128:0] control_data,
+  output logic [168:0] control_data,
   input  logic         control_ready,
 
   output logic [15:0]  error_count,
@@ -132,8 +133,7 @@ module link_receive
             overflow_count <= overflow_count + 1'b1;
           end else begin
             control_valid <= 1'b1;
-            control_data  <= resync_ok ? {1'b1, head[95:64], source_mac, source_ip, source_port}
-                                       : {1'b0, 56'd0, head[119:112], head[95:32]};
+            control_data  <= {resync_ok, head[119:112], head[95:32], source_mac, source_ip, source_port};
           end
         end else begin
           error_count <= error_count + 1'b1;

@@ -46,6 +46,10 @@ module mac_rx
       errored    <= 1'b0;
       crc        <= CRC_INIT;
     end else begin
+      // counted from the registered verdict, one cycle after it
+      if (frame_end && frame_good)  good_count <= good_count + 1'b1;
+      if (frame_end && !frame_good) bad_count  <= bad_count + 1'b1;
+
       unique case (state)
         IDLE: begin
           if (data_valid && !data_error && data == 8'h55) state <= PREAMBLE;
@@ -77,9 +81,7 @@ module mac_rx
           end else begin
             state      <= IDLE;
             frame_end  <= 1'b1;
-            frame_good <= !errored && crc == CRC_RESIDUE && length >= 64;
-            if (!errored && crc == CRC_RESIDUE && length >= 64) good_count <= good_count + 1'b1;
-            else                                                 bad_count  <= bad_count + 1'b1;
+            frame_good <= !errored && crc == CRC_RESIDUE && |length[10:6];
           end
         end
 

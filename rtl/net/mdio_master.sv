@@ -25,7 +25,8 @@ module mdio_master #(
 
   localparam int PHASE_BITS = $clog2(2 * HALF_PERIOD);
 
-  logic [63:0]           frame;
+  // the 32 preamble ones are counted, not stored
+  logic [31:0]           frame;
   logic [6:0]            bit_index;
   logic [PHASE_BITS-1:0] phase;
   logic                  reading;
@@ -50,8 +51,7 @@ module mdio_master #(
         reading   <= command_read;
         bit_index <= '0;
         phase     <= '0;
-        frame     <= {32'hFFFF_FFFF, 2'b01, command_read ? 2'b10 : 2'b01,
-                      command_phy, command_register, 2'b10, command_data};
+        frame     <= {2'b01, command_read ? 2'b10 : 2'b01, command_phy, command_register, 2'b10, command_data};
       end
     end else begin
       phase <= (phase == PHASE_BITS'(2 * HALF_PERIOD - 1)) ? '0 : phase + 1'b1;
@@ -59,9 +59,9 @@ module mdio_master #(
       // drive while MDC is low, the PHY samples on the rising edge
       if (phase == '0) begin
         mdc         <= 1'b0;
-        mdio_out    <= frame[63];
+        mdio_out    <= bit_index < 7'd32 || frame[31];
         mdio_enable <= !(reading && bit_index >= 7'd46);
-        frame       <= {frame[62:0], 1'b0};
+        if (bit_index >= 7'd32) frame <= {frame[30:0], 1'b0};
       end
 
       // sample just before our own rising edge

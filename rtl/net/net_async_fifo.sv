@@ -7,7 +7,7 @@
 module net_async_fifo #(
   parameter int WIDTH      = 36,
   parameter int DEPTH_BITS = 9,
-  parameter bit ECC        = 1'b0
+  parameter bit BLOCK_RAM  = 1'b0
 ) (
   input  logic                write_clk,
   input  logic                write_rst_n,
@@ -23,14 +23,11 @@ module net_async_fifo #(
   input  logic                read_rst_n,
   output logic                read_valid,
   output logic [WIDTH-1:0]    read_data,
-  output logic                read_error,
   output logic                read_resetting,
   input  logic                read_ready
 );
 
-  localparam int DEPTH     = 1 << DEPTH_BITS;
-  localparam int ECC_BITS  = ECC ? secded_pkg::check_bits(WIDTH) + 1 : 0;
-  localparam int RAM_WIDTH = WIDTH + ECC_BITS;
+  localparam int DEPTH = 1 << DEPTH_BITS;
 
   // reset both sides together
   logic write_side_rst_n;
@@ -88,17 +85,6 @@ module net_async_fifo #(
     end
   end
 
-  logic [RAM_WIDTH-1:0] write_word;
-  logic [RAM_WIDTH-1:0] read_word;
-
-  if (ECC) begin : g_encode
-    logic [ECC_BITS-1:0] check;
-    secded_encoder #(.DATA_BITS(WIDTH)) encoder (.data(write_data), .ecc(check));
-    assign write_word = {check, write_data};
-  end else begin : g_plain
-    assign write_word = write_data;
-  end
-
   // read side
   assign read_resetting = !read_side_rst_n;
 
@@ -128,28 +114,26 @@ module net_async_fifo #(
   end
 
   // storage
-  logic [RAM_WIDTH-1:0] memory [DEPTH];
+  if (BLOCK_RAM) begin : g_block
+    (* ram_style = "block" *) logic [WIDTH-1:0] memory [DEPTH];
 
-  always_ff @(posedge write_clk) begin
-    if (write_take) memory[write_pointer[DEPTH_BITS-1:0]] <= write_word;
-  end
+    always_ff @(posedge write_clk) begin
+      if (write_take) memory[write_pointer[DEPTH_BITS-1:0]] <= write_data;
+    end
 
-  always_ff @(posedge read_clk) begin
-    if (fetch) read_word <= memory[read_pointer[DEPTH_BITS-1:0]];
-  end
+    always_ff @(posedge read_clk) begin
+      if (fetch) read_data <= memory[read_pointer[DEPTH_BITS-1:0]];
+    end
+  end else begin : g_distributed
+    logic [WIDTH-1:0] memory [DEPTH];
 
-  if (ECC) begin : g_decode
-    // single errors are corrected on the way out and not counted
-    /* verilator lint_off UNUSEDSIGNAL */
-    logic corrected;
-    /* verilator lint_on UNUSEDSIGNAL */
-    secded_decoder #(.DATA_BITS(WIDTH)) decoder (
-      .data_in(read_word[WIDTH-1:0]), .ecc_in(read_word[RAM_WIDTH-1:WIDTH]),
-      .data_out(read_data), .corrected(corrected), .detected(read_error)
-    );
-  end else begin : g_pass
-    assign read_data  = read_word;
-    assign read_error = 1'b0;
+    always_ff @(posedge write_clk) begin
+      if (write_take) memory[write_pointer[DEPTH_BITS-1:0]] <= write_data;
+    end
+
+    always_ff @(posedge read_clk) begin
+      if (fetch) read_data <= memory[read_pointer[DEPTH_BITS-1:0]];
+    end
   end
 
 endmodule

@@ -29,7 +29,7 @@ package net_pkg;
     return 32'(a - b) >= 32'h8000_0000;
   endfunction
 
-  // readout state, triplicated as one group
+  // readout state
   typedef struct packed {
     logic [31:0] send;
     logic [31:0] high;

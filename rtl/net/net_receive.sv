@@ -48,11 +48,16 @@ module net_receive
   logic [16:0] ip_sum;
   logic [15:0] ip_total;
   logic [15:0] udp_length;
+  logic [15:0] payload_left;
+  logic        past_header;
   logic [15:0] word;
-  logic [7:0]  previous;
+  logic [39:0] window;
   logic        in_frame;
 
-  assign word = {previous, byte_data};
+  // The last five bytes are kept in a window that shifts with every byte,
+  // and an address field is taken from it with its last byte, so each field
+  // register needs one enable.
+  assign word = {window[7:0], byte_data};
   assign payload_length = udp_length - 16'd8;
 
   logic [47:0] sender_mac;
@@ -62,6 +67,63 @@ module net_receive
   logic is_udp;
   assign is_arp = ethertype == ETHERTYPE_ARP && arp_ok && (mac_match || broadcast);
   assign is_udp = ethertype == ETHERTYPE_IPV4 && ip_ok && mac_match;
+
+  // Header bytes are found from a one-hot copy of the index that shifts with
+  // every byte and runs out after byte 63, so a field's enable is one flop
+  // and no compare sits in front of the wide enables.
+  logic [63:0] at_byte;
+
+  function automatic logic [63:0] span(input int first, input int last);
+    logic [63:0] mask = '0;
+    for (int i = first; i <= last; i++) mask[i] = 1'b1;
+    return mask;
+  endfunction
+
+  localparam logic [63:0] DESTINATION_BYTES = span(0, 5);
+  localparam logic [63:0] TARGET_IP_BYTES   = span(38, 41);
+  localparam logic [63:0] OUR_IP_BYTES      = span(30, 33);
+  // IPv4 header words after the first end at the odd bytes 17 to 33
+  localparam logic [63:0] SUM_BYTES         = 64'h0000_0002_AAAA_0000;
+
+  logic at_header;
+  assign at_header = byte_valid && in_frame && !frame_start;
+
+  // expected byte of our MAC and IP addresses at this byte (the IP
+  // address ends at byte 33 of an IPv4 frame and at byte 41 of an ARP one)
+  logic [2:0] mac_lane;
+  logic [1:0] ip_lane;
+  logic [7:0] mac_byte;
+  logic [7:0] ip_byte;
+  assign mac_lane = 3'd5 - index[2:0];
+  assign ip_lane  = 2'd1 - index[1:0];
+  assign mac_byte = board_mac[8*mac_lane +: 8];
+  assign ip_byte  = board_ip[8*ip_lane +: 8];
+
+  // Header checks are taken in one cycle and applied in the next, so no
+  // check sits on the path from the index to the verdict flags. Every
+  // verdict is final well before the payload starts at byte 42.
+  logic        mac_fault;
+  logic        broadcast_fault;
+  logic        arp_fault;
+  logic        ip_fault;
+  logic [15:0] udp_limit;
+
+  always_ff @(posedge clk) begin
+    mac_fault       <= at_header && |(at_byte & DESTINATION_BYTES) && byte_data != mac_byte;
+    broadcast_fault <= at_header && |(at_byte & DESTINATION_BYTES) && byte_data != 8'hFF;
+    arp_fault       <= at_header && ((at_byte[15] && word != 16'h0001)
+                                     || (at_byte[17] && word != ETHERTYPE_IPV4)
+                                     || (at_byte[19] && word != 16'h0604)
+                                     || (at_byte[21] && word != 16'h0001)
+                                     || (|(at_byte & TARGET_IP_BYTES) && byte_data != ip_byte));
+    ip_fault        <= at_header && ((at_byte[14] && byte_data != 8'h45)
+                                     || (at_byte[21] && word[13:0] != 14'd0)
+                                     || (at_byte[23] && byte_data != IP_PROTOCOL_UDP)
+                                     || (|(at_byte & OUR_IP_BYTES) && byte_data != ip_byte)
+                                     || (at_byte[34] && checksum_add(ip_sum, 16'd0) != 17'h0FFFF)
+                                     || (at_byte[40] && (udp_length < 16'd8 || udp_length > udp_limit)));
+    udp_limit       <= ip_total - 16'd20;
+  end
 
   always_ff @(posedge clk) begin
     payload_valid <= 1'b0;
@@ -75,68 +137,64 @@ module net_receive
       ignored_count <= '0;
     end else begin
       if (byte_valid) begin
-        previous <= byte_data;
+        window  <= {window[31:0], byte_data};
+        at_byte <= frame_start ? 64'd2 : at_byte << 1;
         if (frame_start)      index <= 11'd1;
         else if (index != '1) index <= index + 1'b1;
       end
 
       if (byte_valid && frame_start) begin
-        in_frame  <= 1'b1;
-        mac_match <= byte_data == board_mac[47:40];
-        broadcast <= byte_data == 8'hFF;
-        arp_ok    <= 1'b1;
-        ip_ok     <= 1'b1;
-      end else if (byte_valid && in_frame) begin
+        in_frame    <= 1'b1;
+        past_header <= 1'b0;
+        mac_match   <= byte_data == board_mac[47:40];
+        broadcast   <= byte_data == 8'hFF;
+        arp_ok      <= 1'b1;
+        ip_ok       <= 1'b1;
+      end else begin
+        if (mac_fault)       mac_match <= 1'b0;
+        if (broadcast_fault) broadcast <= 1'b0;
+        if (arp_fault)       arp_ok    <= 1'b0;
+        if (ip_fault)        ip_ok     <= 1'b0;
+      end
+
+      if (at_header) begin
         // Ethernet header
-        if (index <= 11'd5) begin
-          if (byte_data != board_mac[8*(5 - index) +: 8]) mac_match <= 1'b0;
-          if (byte_data != 8'hFF)                          broadcast <= 1'b0;
-        end
-        if (index >= 11'd6 && index <= 11'd11) source_mac <= {source_mac[39:0], byte_data};
-        if (index == 11'd13) ethertype <= word;
+        if (at_byte[11]) source_mac <= {window[39:0], byte_data};
+        if (at_byte[13]) ethertype  <= word;
 
         // ARP request for our address
-        if (index == 11'd15 && word != 16'h0001)      arp_ok <= 1'b0;
-        if (index == 11'd17 && word != ETHERTYPE_IPV4) arp_ok <= 1'b0;
-        if (index == 11'd19 && word != 16'h0604)      arp_ok <= 1'b0;
-        if (index == 11'd21 && word != 16'h0001)      arp_ok <= 1'b0;
-        if (index >= 11'd22 && index <= 11'd27) sender_mac <= {sender_mac[39:0], byte_data};
-        if (index >= 11'd28 && index <= 11'd31) sender_ip  <= {sender_ip[23:0], byte_data};
-        if (index >= 11'd38 && index <= 11'd41 && byte_data != board_ip[8*(41 - index) +: 8]) arp_ok <= 1'b0;
+        if (at_byte[27]) sender_mac <= {window[39:0], byte_data};
+        if (at_byte[31]) sender_ip  <= {window[23:0], byte_data};
 
         // IPv4 header, no options and no fragments
-        if (index == 11'd14 && byte_data != 8'h45) ip_ok <= 1'b0;
-        if (index == 11'd17) ip_total <= word;
-        if (index == 11'd21 && word[13:0] != 14'd0) ip_ok <= 1'b0;
-        if (index == 11'd23 && byte_data != IP_PROTOCOL_UDP) ip_ok <= 1'b0;
-        if (index >= 11'd26 && index <= 11'd29) source_ip <= {source_ip[23:0], byte_data};
-        if (index >= 11'd30 && index <= 11'd33 && byte_data != board_ip[8*(33 - index) +: 8]) ip_ok <= 1'b0;
-        if (index == 11'd15) ip_sum <= {1'b0, word};
-        else if (index >= 11'd17 && index <= 11'd33 && index[0]) ip_sum <= checksum_add(ip_sum, word);
-        if (index == 11'd34 && checksum_add(ip_sum, 16'd0) != 17'h0FFFF) ip_ok <= 1'b0;
+        if (at_byte[17]) ip_total  <= word;
+        if (at_byte[29]) source_ip <= {window[23:0], byte_data};
+        if (at_byte[15])       ip_sum <= {1'b0, word};
+        else if (|(at_byte & SUM_BYTES)) ip_sum <= checksum_add(ip_sum, word);
 
         // UDP header, checksum ignored
-        if (index == 11'd35) source_port  <= word;
-        if (index == 11'd37) payload_port <= word;
-        if (index == 11'd39) udp_length   <= word;
-        if (index == 11'd40 && (udp_length < 16'd8 || udp_length > ip_total - 16'd20)) ip_ok <= 1'b0;
+        if (at_byte[35]) source_port  <= word;
+        if (at_byte[37]) payload_port <= word;
+        if (at_byte[39]) udp_length   <= word;
+        if (at_byte[40]) payload_left <= udp_length - 16'd8;
+        if (at_byte[41]) past_header  <= 1'b1;
+      end
 
-        // payload
-        if (index >= 11'd42 && is_udp && {5'd0, index} < udp_length + 16'd34) begin
-          payload_valid <= 1'b1;
-          payload_data  <= byte_data;
-          payload_index <= index - 11'd42;
-        end
+      // payload, counted down so that no compare on the index is needed
+      if (byte_valid && in_frame && !frame_start && past_header && is_udp && payload_left != '0) begin
+        payload_valid <= 1'b1;
+        payload_data  <= byte_data;
+        payload_index <= index - 11'd42;
+        payload_left  <= payload_left - 1'b1;
       end
 
       if (frame_end) begin
         in_frame <= 1'b0;
-        if (in_frame && frame_good && is_arp && index >= 11'd42) begin
+        if (in_frame && frame_good && is_arp && past_header) begin
           arp_request <= 1'b1;
           arp_mac     <= sender_mac;
           arp_ip      <= sender_ip;
-        end else if (in_frame && frame_good && is_udp && index != '1
-                     && {5'd0, index} >= udp_length + 16'd34) begin
+        end else if (in_frame && frame_good && is_udp && index != '1 && past_header && payload_left == '0) begin
           accept <= 1'b1;
         end else begin
           reject <= 1'b1;

@@ -166,7 +166,7 @@ module net_top
   logic [5:0]   request_free;
   logic         request_write_resetting;
   logic         control_write;
-  logic [128:0] control_entry;
+  logic [168:0] control_entry;
   logic         control_space;
   logic [15:0]  link_errors;
   logic [15:0]  rx_overflows;
@@ -188,9 +188,9 @@ module net_top
   logic [79:0] arp_entry;
   logic        arp_ready;
 
-  // A full ARP FIFO drops the request, and the host asks again
+  // A request that finds the slot full is dropped, and the host asks again
   /* verilator lint_off PINCONNECTEMPTY */
-  net_flop_fifo #(.WIDTH(80)) arp_fifo (
+  net_flop_fifo #(.WIDTH(80), .SLOTS(1)) arp_fifo (
     .write_clk(rx_clk), .write_rst_n(rx_rst_n),
     .write_valid(arp_request), .write_data({arp_mac, arp_ip}), .write_ready(),
     .read_clk(tx_clk), .read_rst_n(tx_rst_n),
@@ -199,10 +199,12 @@ module net_top
   /* verilator lint_on PINCONNECTEMPTY */
 
   logic         control_valid;
-  logic [128:0] control_data;
+  logic [168:0] control_data;
   logic         control_ready;
 
-  net_flop_fifo #(.WIDTH(129)) control_fifo (
+  // One slot is enough, because an acknowledgement or resync request that
+  // finds it full is counted and dropped, and the protocol recovers both.
+  net_flop_fifo #(.WIDTH(169), .SLOTS(1)) control_fifo (
     .write_clk(rx_clk), .write_rst_n(rx_rst_n),
     .write_valid(control_write), .write_data(control_entry), .write_ready(control_space),
     .read_clk(evt_clk), .read_rst_n(evt_rst_n),
@@ -210,27 +212,30 @@ module net_top
   );
 
   logic        request_valid;
-  logic [63:0] request_data;
-  logic        request_error;
+  logic [71:0] request_word;
   logic        request_read_resetting;
   logic        request_ready;
+  logic [7:0]  request_check;
 
-  // Writers of the committed FIFOs check free space up front, so write_ready
-  // is not used, and the packet FIFO has no ECC to report.
+  // The register FIFOs carry SECDED code words that their users code and
+  // check. Writers of the committed FIFOs check free space up front, so
+  // write_ready is not used.
+  secded_encoder #(.DATA_BITS(64)) request_encoder (.data(request_entry), .ecc(request_check));
+
   /* verilator lint_off PINCONNECTEMPTY */
-  net_async_fifo #(.WIDTH(64), .DEPTH_BITS(5), .ECC(1'b1)) request_fifo (
+  net_async_fifo #(.WIDTH(72), .DEPTH_BITS(5), .BLOCK_RAM(1'b1)) request_fifo (
     .write_clk(rx_clk), .write_rst_n(rx_rst_n),
-    .write_valid(request_write), .write_data(request_entry),
+    .write_valid(request_write), .write_data({request_check, request_entry}),
     .write_commit(request_commit), .write_abort(request_abort),
     .write_ready(), .write_free(request_free), .write_resetting(request_write_resetting),
     .read_clk(reg_clk), .read_rst_n(reg_rst_n),
-    .read_valid(request_valid), .read_data(request_data), .read_error(request_error),
+    .read_valid(request_valid), .read_data(request_word),
     .read_resetting(request_read_resetting), .read_ready(request_ready)
   );
 
   // register requests
   logic        reply_write;
-  logic [63:0] reply_entry;
+  logic [71:0] reply_entry;
   logic        reply_commit;
   logic        reply_abort;
   logic [5:0]  reply_free;
@@ -238,7 +243,7 @@ module net_top
 
   register_engine #(.QUIET_CYCLES(QUIET_CYCLES)) registers (
     .clk(reg_clk), .rst_n(reg_rst_n),
-    .request_valid, .request_data, .request_error,
+    .request_valid, .request_word,
     .request_resetting(request_read_resetting), .request_ready,
     .reply_valid(reply_write), .reply_data(reply_entry), .reply_commit, .reply_abort,
     .reply_free, .reply_resetting(reply_write_resetting),
@@ -247,24 +252,35 @@ module net_top
   );
 
   logic        reply_valid;
+  logic [71:0] reply_word;
   logic [63:0] reply_data;
   logic        reply_error;
   logic        reply_read_resetting;
   logic        reply_ready;
 
-  net_async_fifo #(.WIDTH(64), .DEPTH_BITS(5), .ECC(1'b1)) reply_fifo (
+  net_async_fifo #(.WIDTH(72), .DEPTH_BITS(5)) reply_fifo (
     .write_clk(reg_clk), .write_rst_n(reg_rst_n),
     .write_valid(reply_write), .write_data(reply_entry),
     .write_commit(reply_commit), .write_abort(reply_abort),
     .write_ready(), .write_free(reply_free), .write_resetting(reply_write_resetting),
     .read_clk(tx_clk), .read_rst_n(tx_rst_n),
-    .read_valid(reply_valid), .read_data(reply_data), .read_error(reply_error),
+    .read_valid(reply_valid), .read_data(reply_word),
     .read_resetting(reply_read_resetting), .read_ready(reply_ready)
+  );
+
+  // single errors are corrected on the way out and not counted
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic reply_corrected;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  secded_decoder #(.DATA_BITS(64)) reply_decoder (
+    .data_in(reply_word[63:0]), .ecc_in(reply_word[71:64]),
+    .data_out(reply_data), .corrected(reply_corrected), .detected(reply_error)
   );
 
   // readout
   logic        packet_write;
-  logic [35:0] packet_entry;
+  logic [71:0] packet_entry;
   logic        packet_commit;
   logic        packet_abort;
   logic        packet_space;
@@ -287,17 +303,17 @@ module net_top
   );
 
   logic        packet_valid;
-  logic [35:0] packet_data;
+  logic [71:0] packet_data;
   logic        packet_read_resetting;
   logic        packet_ready;
 
-  net_async_fifo #(.WIDTH(36), .DEPTH_BITS(9)) packet_fifo (
+  net_async_fifo #(.WIDTH(72), .DEPTH_BITS(9)) packet_fifo (
     .write_clk(evt_clk), .write_rst_n(evt_rst_n),
     .write_valid(packet_write), .write_data(packet_entry),
     .write_commit(packet_commit), .write_abort(packet_abort),
     .write_ready(packet_space), .write_free(packet_free), .write_resetting(packet_write_resetting),
     .read_clk(tx_clk), .read_rst_n(tx_rst_n),
-    .read_valid(packet_valid), .read_data(packet_data), .read_error(),
+    .read_valid(packet_valid), .read_data(packet_data),
     .read_resetting(packet_read_resetting), .read_ready(packet_ready)
   );
   /* verilator lint_on PINCONNECTEMPTY */
@@ -369,10 +385,15 @@ module net_top
     .mdc, .mdio_out, .mdio_enable, .mdio_in
   );
 
-  always_ff @(posedge reg_clk) begin
-    if (!reg_rst_n) phy_reset_n <= 1'b0;
-    else            phy_reset_n <= !config_phy_reset;
-  end
+  // The PHY reset follows the retained configuration and ignores the reg
+  // reset, because a reg reset must not take the link down.
+  /* verilator lint_off PROCASSINIT */
+  logic phy_reset_hold = 1'b1;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge reg_clk) phy_reset_hold <= !config_phy_reset;
+
+  assign phy_reset_n = phy_reset_hold;
 
   // counters into reg
   net_cdc_word #(.WIDTH(80)) rx_status (

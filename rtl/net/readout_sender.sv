@@ -1,15 +1,14 @@
 // Readout sender in the evt domain. It forms data packets from the ring,
-// keeps the packet table, applies acknowledgements and resync requests
-// from the DAQ, and runs the retransmission timer that drives replay,
-// probes and the announcement of a new stream after a readout reset. Each
-// packet is written to the packet FIFO as a length word, three destination
-// words, four header words and the payload, and committed when complete.
+// keeps the packet table, applies acknowledgements and resync requests, and
+// runs the retransmission timer for replays, probes and announcements. The
+// controller takes one event at a time and changes the offsets only through
+// one command at its end. Its decisions are registered from the offsets in
+// up to three stages, so IDLE waits three settle cycles after each command.
 module readout_sender
   import net_pkg::*;
 #(
   parameter int TIMER_CYCLES = 180_000,
-  parameter int FLUSH_CYCLES = 1_800,
-  parameter int CHUNK_WORDS  = 8
+  parameter int FLUSH_CYCLES = 1_800
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -27,19 +26,19 @@ module readout_sender
   input  logic         read_request_ready,
   input  logic         read_valid,
   input  logic [63:0]  read_word,
-  // chunk ends are counted here, so the ring's last flag is not needed
+  // words are counted here, so the ring's last flag is not needed
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic         read_last,
   /* verilator lint_on UNUSEDSIGNAL */
 
   // acknowledgements and resync requests from rx
   input  logic         control_valid,
-  input  logic [128:0] control_data,
+  input  logic [168:0] control_data,
   output logic         control_ready,
 
-  // packet FIFO to tx
+  // packet FIFO to tx, 64-bit words with byte parity
   output logic         fifo_valid,
-  output logic [35:0]  fifo_data,
+  output logic [71:0]  fifo_data,
   output logic         fifo_commit,
   output logic         fifo_abort,
   input  logic         fifo_ready,
@@ -52,43 +51,56 @@ module readout_sender
 
   localparam int TIMER_BITS = $clog2(TIMER_CYCLES + 1);
   localparam int FLUSH_BITS = $clog2(FLUSH_CYCLES + 1);
+  localparam logic [9:0] HEADER_ENTRIES = 10'd4;
 
-  function automatic logic [3:0] byte_parity(input logic [31:0] word);
-    return {^word[31:24], ^word[23:16], ^word[15:8], ^word[7:0]};
-  endfunction
+  typedef enum logic [1:0] {KIND_DATA, KIND_PROBE, KIND_ANSWER} kind_t;
+  typedef enum logic [2:0] {START, IDLE, ACK_WAIT, ACK_CHECK, WALK, HEADER, STREAM, FINISH} state_t;
+  state_t state;
 
-  // protected state
+  // commands to the protected state
+  logic            command_resync;
+  logic [31:0]     resync_token;
+  destination_t    resync_destination;
+  logic            command_replay;
+  logic            command_ack;
+  logic [31:0]     ack_position;
+  logic [6:0]      walk_index;
+  logic            ack_moves_send;
+  logic            ack_raises_limit;
+  logic [31:0]     ack_limit;
+  logic            command_sent;
+  logic            packet_new;
+  logic [7:0]      packet_length;
+  logic [8:0]      header_countdown;
+  logic            epoch_step;
+
   stream_offsets_t offsets;
-  stream_offsets_t offsets_next;
-  logic            offsets_load;
-  logic            epoch_load;
-  logic [7:0]      epoch_next;
   destination_t    destination;
-  destination_t    destination_next;
-  logic            destination_load;
 
   readout_pointers pointers (
     .clk, .rst_n,
-    .offsets_load, .offsets_next, .offsets,
-    .epoch_load, .epoch_next, .epoch,
-    .destination_load, .destination_next, .destination
+    .resync(command_resync), .resync_token, .resync_destination,
+    .replay(command_replay),
+    .acknowledge(command_ack), .ack_position, .ack_index(walk_index),
+    .ack_moves_send, .ack_raises_limit, .ack_limit,
+    .sent(command_sent), .sent_new(packet_new), .sent_words(packet_length),
+    .sent_header_words(header_countdown),
+    .epoch_step, .offsets, .epoch, .destination
   );
 
   // packet table
   logic       table_write;
-  logic [5:0] table_read_index;
-  logic [7:0] table_length;
-  logic [7:0] table_first;
-  logic       table_error;
-  logic [7:0] packet_length;
   logic [7:0] packet_first;
+  logic [7:0] entry_length;
+  logic [7:0] entry_first;
+  logic       entry_error;
 
   readout_table packet_table (
     .clk,
     .write_enable(table_write), .write_index(offsets.tail[5:0]),
     .write_length(packet_length), .write_first(packet_first),
-    .read_index(table_read_index), .read_length(table_length), .read_first(table_first),
-    .read_error(table_error)
+    .read_index(state == WALK ? walk_index[5:0] : offsets.send_index[5:0]),
+    .read_length(entry_length), .read_first(entry_first), .read_error(entry_error)
   );
 
   // rate limit
@@ -98,19 +110,6 @@ module readout_sender
   readout_rate limiter (
     .clk, .rst_n, .rate, .spend(rate_spend),
     .spend_bytes({packet_length, 3'b000}), .allowed(rate_allowed)
-  );
-
-  // ring words wait here while each goes out as two FIFO entries
-  logic        skid_valid;
-  logic [63:0] skid_word;
-  logic        skid_error;
-  logic        skid_pop;
-
-  readout_skid skid (
-    .clk, .rst_n,
-    .write_valid(read_valid), .write_data(read_word),
-    .read_valid(skid_valid), .read_data(skid_word), .read_error(skid_error),
-    .read_ready(skid_pop)
   );
 
   // timers
@@ -128,99 +127,124 @@ module readout_sender
     if (!rst_n || timer_restart || timer_expired) timer <= '0;
     else                                          timer <= timer + 1'b1;
 
-
-    if (!rst_n || offsets.send != offsets.high || !offset_before(offsets.send, write_offset))
-      flush <= '0;
-    else if (!flush_expired)
-      flush <= flush + 1'b1;
+    if (!rst_n || offsets.send != offsets.high || offsets.send == write_offset) flush <= '0;
+    else if (!flush_expired)                                                   flush <= flush + 1'b1;
   end
 
-  // candidate new packet
-  // offsets are whole words, so the low three bits are always zero
+  // Decisions are registered in three stages: differences of the offsets,
+  // the candidate packet, then its first-header offset and the room checks.
+  // The low three bits of every offset are zero and go unused.
   /* verilator lint_off UNUSEDSIGNAL */
   logic [31:0] available_bytes;
   logic [31:0] credit_bytes;
-  logic [31:0] header_distance;
+  logic [12:0] header_distance;
   /* verilator lint_on UNUSEDSIGNAL */
   logic [7:0]  maximum_words;
   logic [7:0]  available_words;
   logic [7:0]  credit_words;
-  logic [7:0]  new_length;
-  logic [7:0]  new_first;
-  logic        new_ready;
+  logic [8:0]  distance_words;
+  logic        replaying;
+  logic        pending;
+  logic        table_full;
+  logic        replay_due;
 
-  assign maximum_words   = (packet_words == '0 || packet_words > 8'(MAX_PACKET_WORDS))
-                           ? 8'(MAX_PACKET_WORDS) : packet_words;
   assign available_bytes = write_offset - offsets.send;
   assign credit_bytes    = offsets.limit - offsets.send;
-  assign header_distance = offsets.next_header - offsets.send;
-  assign available_words = |available_bytes[31:11] ? 8'hFF : available_bytes[10:3];
-  assign credit_words    = |credit_bytes[31:11]    ? 8'hFF : credit_bytes[10:3];
+  // The next header never lies below H, and a new packet starts at H, so the
+  // distance is short whenever it is used and 13 bits of it are enough.
+  assign header_distance = offsets.next_header[12:0] - offsets.send[12:0];
+
+  always_ff @(posedge clk) begin
+    maximum_words   <= (packet_words == '0 || packet_words > 8'(MAX_PACKET_WORDS))
+                       ? 8'(MAX_PACKET_WORDS) : packet_words;
+    available_words <= |available_bytes[31:11] ? 8'hFF : available_bytes[10:3];
+    credit_words    <= credit_bytes[31] ? 8'h00 : |credit_bytes[30:11] ? 8'hFF : credit_bytes[10:3];
+    distance_words  <= header_distance[12] ? 9'h1FF : header_distance[11:3];
+    replaying       <= offsets.send != offsets.high;
+    pending         <= offsets.send != write_offset;
+    table_full      <= offsets.tail - offsets.head == 7'd64;
+    replay_due      <= offsets.acknowledged != offsets.send;
+  end
+
+  // candidate new packet
+  logic [7:0] new_length;
+  logic [7:0] next_length;
+  logic [8:0] next_distance;
+  logic       next_ready;
+  logic       credit_open;
+  logic       candidate_ready;
 
   always_comb begin
     new_length = maximum_words;
     if (available_words < new_length) new_length = available_words;
     if (credit_words < new_length)    new_length = credit_words;
-    new_first = (header_distance[31:3] < 29'(new_length)) ? header_distance[10:3] : 8'hFF;
-    new_ready = new_length == maximum_words || credit_words <= available_words || flush_expired;
   end
-
-  // The decisions are registered to keep the 32-bit compares off the state
-  // logic. Every change of the offsets is followed by two settle cycles, so
-  // IDLE never acts on a decision taken from old offsets.
-  logic       sending_allowed;
-  logic       replaying;
-  logic       table_full;
-  logic       replay_due;
-  logic       probe_due;
-  logic [7:0] next_length;
-  logic [7:0] next_first;
-  logic       next_ready;
-  logic [1:0] settle;
-  logic       settled;
 
   always_ff @(posedge clk) begin
-    replaying       <= offsets.send != offsets.high;
-    table_full      <= offsets.tail - offsets.head == 7'd64;
-    sending_allowed <= !offsets.announce && destination.valid && rate_allowed
-                       && offset_before(offsets.send, write_offset)
-                       && offset_before(offsets.send, offsets.limit);
-    replay_due      <= offset_before(offsets.acknowledged, offsets.high);
-    probe_due       <= offset_before(offsets.high, write_offset)
-                       && !offset_before(offsets.high, offsets.limit);
     next_length     <= new_length;
-    next_first      <= new_first;
-    next_ready      <= new_ready && new_length != '0;
+    next_distance   <= distance_words;
+    candidate_ready <= new_length != '0 && (new_length == maximum_words || credit_words <= available_words
+                                            || flush_expired);
+    credit_open     <= credit_words != '0;
   end
 
-  // packet being formed
-  typedef enum logic [2:0] {START, IDLE, WALK, HEADER, STREAM, FINISH} state_t;
-  state_t state;
+  // First-header offset and room in the packet FIFO. W, the FIFO space and
+  // the rate budget move without a command, so the new packet is taken from
+  // this one stage, where length, first-header offset, room and readiness
+  // all come from the same candidate.
+  logic [7:0] send_length;
+  logic [7:0] send_first;
+  logic [8:0] send_distance;
+  logic       replay_fits;
+  logic       room_header;
+  logic       room_replay;
+  logic       room_new;
 
-  logic        answer_pending;
-  logic [15:0] answer_flags;
-  logic [31:0] answer_token;
-  logic        probe_pending;
+  always_ff @(posedge clk) begin
+    send_length   <= next_length;
+    send_distance <= next_distance;
+    send_first    <= next_distance < 9'(next_length) ? next_distance[7:0] : 8'hFF;
+    next_ready    <= candidate_ready;
+    replay_fits   <= credit_words >= entry_length;
+    room_header   <= fifo_free >= HEADER_ENTRIES;
+    room_replay   <= fifo_free >= HEADER_ENTRIES + 10'(entry_length);
+    room_new      <= fifo_free >= HEADER_ENTRIES + 10'(next_length);
+  end
 
-  logic [7:0]   packet_type;
-  logic         packet_new;
-  logic [2:0]   header_index;
-  logic [31:0]  header_word [1:7];
-  logic [8:0]   requested;
-  logic [8:0]   consumed;
-  logic         low_half;
-  logic         packet_lost;
-  logic [31:0]  word_offset;
+  logic send_enabled;
+  logic probe_due;
+  assign send_enabled = !offsets.announce && destination.valid && rate_allowed;
+  assign probe_due    = replaying ? !replay_fits : pending && (!credit_open || table_full);
 
-  logic [31:0] walk_position;
-  logic [6:0]  walk_index;
-  logic [31:0] ack_position;
-  logic [31:0] ack_limit;
+  // ack checks against the latched acknowledgement
+  logic        ack_epoch_ok;
+  logic [31:0] ack_distance;
+  logic [16:0] high_distance;
+  logic [16:0] send_span;
+  logic [13:0] remaining;
+  logic [1:0]  walk_wait;
 
-  logic [8:0]  entry_count;
-  assign entry_count = 9'd8 + {packet_length, 1'b0};
+  // S, H and an accepted acknowledgement lie within 2^17 bytes above A
+  always_ff @(posedge clk) begin
+    ack_distance     <= ack_position - offsets.acknowledged;
+    high_distance    <= 17'(offsets.high - offsets.acknowledged);
+    send_span        <= 17'(offsets.send - offsets.acknowledged);
+    ack_moves_send   <= ack_distance[16:0] > send_span;
+    ack_raises_limit <= offset_before(offsets.limit, ack_limit);
+  end
 
-  // an expiry waits until IDLE can act on it
+  // settle after every command and every event
+  logic [1:0] settle;
+  logic       settled;
+  logic       commanding;
+
+  assign commanding = command_resync || command_replay || command_ack || command_sent || rate_spend;
+  assign settled    = settle == '0 && !commanding;
+
+  logic answer_pending;
+  logic probe_pending;
+  logic ack_advanced;
+
   always_ff @(posedge clk) begin
     if (!rst_n || timer_restart) timer_pending <= 1'b0;
     else if (timer_expired)      timer_pending <= 1'b1;
@@ -228,260 +252,269 @@ module readout_sender
                                  timer_pending <= 1'b0;
   end
 
-  assign table_read_index = state == WALK ? walk_index[5:0] : offsets.send_index[5:0];
-
-  assign settled       = settle == '0 && !offsets_load && !epoch_load && !destination_load && !rate_spend;
   assign control_ready = state == IDLE && settled;
   assign ack_offset    = offsets.acknowledged;
 
-  // ring reads in chunks that always fit the skid buffer
-  logic [8:0] in_flight;
-  logic [8:0] chunk;
-  assign in_flight = requested - consumed;
-  assign chunk     = (9'(packet_length) - requested > 9'(CHUNK_WORDS)) ? 9'(CHUNK_WORDS)
-                                                                      : 9'(packet_length) - requested;
+  // packet being formed
+  kind_t      packet_kind;
+  logic [1:0] header_index;
+  logic       requested;
+  logic [7:0] consumed;
+  logic       packet_lost;
+  logic       lost_now;
+  logic [8:0] count;
 
-  assign read_request_valid  = state == STREAM && requested != 9'(packet_length)
-                               && in_flight + 9'(CHUNK_WORDS) <= 9'd16;
-  assign read_request_offset = offsets.send + {20'd0, requested, 3'b000};
-  assign read_request_words  = chunk;
+  assign read_request_valid  = state == STREAM && !requested;
+  assign read_request_offset = offsets.send;
+  assign read_request_words  = {1'b0, packet_length};
 
-  // FIFO entries
-  assign skid_pop   = state == STREAM && skid_valid && low_half;
-  assign fifo_valid = state == HEADER || (state == STREAM && skid_valid);
+  assign count    = 9'd2 + 9'(packet_length);
+  assign lost_now = packet_lost || (fifo_valid && !fifo_ready) || fifo_resetting;
+
+  // header entries
+  logic [63:0] header_entry;
+  logic [7:0]  packet_type;
+  logic [15:0] type_field;
+  logic [31:0] offset_field;
+  logic [31:0] word_field;
 
   always_comb begin
-    logic [31:0] word;
-    logic        bad;
-    if (state == HEADER && header_index == '0) begin
-      // entry count three times, so the reader can vote out one upset
-      word = {5'd0, entry_count, entry_count, entry_count};
-      bad  = 1'b0;
-    end else if (state == HEADER) begin
-      word = header_word[header_index];
-      bad  = 1'b0;
-    end else begin
-      word = low_half ? skid_word[31:0] : skid_word[63:32];
-      bad  = skid_error;
-    end
-    // an uncorrectable word leaves with a parity error, so tx drops the frame
-    fifo_data = {byte_parity(word) ^ {3'b000, bad}, word};
+    unique case (packet_kind)
+      KIND_DATA: begin
+        packet_type = TYPE_DATA;
+        type_field  = {5'd0, packet_length, 3'd0};
+        word_field  = {packet_first == 8'hFF ? 16'hFFFF : {5'd0, packet_first, 3'd0}, 16'd0};
+      end
+      KIND_PROBE: begin
+        packet_type = TYPE_PROBE;
+        type_field  = '0;
+        word_field  = 32'hFFFF_0000;
+      end
+      default: begin
+        packet_type = TYPE_RESYNC_ANSWER;
+        type_field  = offsets.announce ? 16'h0003 : 16'h0000;
+        word_field  = offsets.token;
+      end
+    endcase
+    offset_field = packet_kind == KIND_ANSWER ? offsets.acknowledged : offsets.send;
+
+    unique case (header_index)
+      2'd0:    header_entry = {count, count, count, 5'd0, destination.mac[47:16]};
+      2'd1:    header_entry = {destination.mac[15:0], destination.port, destination.ip};
+      2'd2:    header_entry = {packet_type, epoch, type_field, offset_field};
+      default: header_entry = {word_field, write_offset};
+    endcase
   end
 
-  assign word_offset = offsets.send + {20'd0, consumed, 3'b000};
+  function automatic logic [7:0] byte_parity(input logic [63:0] word);
+    logic [7:0] parity;
+    for (int i = 0; i < 8; i++) parity[i] = ^word[8*i +: 8];
+    return parity;
+  endfunction
 
-  // header, its hit and status words and the trailer
-  logic [10:0] event_words;
-  assign event_words = 11'(skid_word[55:48]) + 11'd2;
+  // FIFO writes, registered
+  always_ff @(posedge clk) begin
+    fifo_valid <= rst_n && (state == HEADER || (state == STREAM && read_valid));
+    if (state == HEADER) fifo_data <= {byte_parity(header_entry), header_entry};
+    else                 fifo_data <= {byte_parity(read_word), read_word};
+  end
+
+`ifdef VERILATOR
+  // The decisions are a pipeline of up to three stages from the offsets,
+  // and the settle cycles are what keeps IDLE from acting on stale ones.
+  // Whenever IDLE may act, the testbench checks each decision against its
+  // value from the offsets and the table as they are now. W, the FIFO space
+  // and the rate budget only grow between commands, so a candidate may lag
+  // behind them but never exceed what they allow.
+  logic [15:0] table_now;
+  logic [7:0]  credit_now;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [31:0] credit_now_bytes;
+  logic [31:0] available_now_bytes;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign table_now           = packet_table.entries[offsets.send_index[5:0]][15:0];
+  assign credit_now_bytes    = offsets.limit - offsets.send;
+  assign available_now_bytes = write_offset - offsets.send;
+  assign credit_now          = credit_now_bytes[31] ? 8'h00 : |credit_now_bytes[30:11] ? 8'hFF : credit_now_bytes[10:3];
 
   always_ff @(posedge clk) begin
-    ack_valid   <= 1'b0;
-    fifo_commit <= 1'b0;
-    fifo_abort  <= 1'b0;
+    if (rst_n && state == IDLE && settled) begin
+      assert (replaying == (offsets.send != offsets.high)) else $error("stale replaying");
+      assert (replay_due == (offsets.acknowledged != offsets.send)) else $error("stale replay_due");
+      assert (table_full == (offsets.tail - offsets.head == 7'd64)) else $error("stale table_full");
+      assert (credit_open == (credit_now != '0)) else $error("stale credit_open");
+      if (replaying) begin
+        assert ({entry_length, entry_first} == table_now) else $error("stale table entry");
+        assert (replay_fits == (credit_now >= entry_length)) else $error("stale replay_fits");
+      end else if (next_ready) begin
+        assert (send_length <= credit_now) else $error("candidate beyond the credit");
+        assert (32'(send_length) <= available_now_bytes[31:3]) else $error("candidate beyond W");
+      end
+    end
+  end
+`endif
 
-    offsets_load     <= 1'b0;
-    epoch_load       <= 1'b0;
-    destination_load <= 1'b0;
-    table_write      <= 1'b0;
-    rate_spend       <= 1'b0;
-    timer_restart    <= 1'b0;
+  // controller
+  always_ff @(posedge clk) begin
+    ack_valid      <= command_ack && ack_advanced;
+    fifo_commit    <= 1'b0;
+    fifo_abort     <= 1'b0;
+    command_resync <= 1'b0;
+    command_replay <= 1'b0;
+    command_ack    <= 1'b0;
+    command_sent   <= 1'b0;
+    epoch_step     <= 1'b0;
+    table_write    <= 1'b0;
+    rate_spend     <= 1'b0;
+    timer_restart  <= 1'b0;
 
-    if (offsets_load || epoch_load || destination_load || rate_spend || state != IDLE) settle <= 2'd2;
-    else if (settle != '0)                                                          settle <= settle - 1'b1;
+    if (commanding || state != IDLE) settle <= 2'd3;
+    else if (settle != '0)           settle <= settle - 1'b1;
+
+    if (fifo_valid && !fifo_ready) packet_lost <= 1'b1;
+    if (fifo_resetting && state != IDLE) packet_lost <= 1'b1;
 
     if (!rst_n) begin
       state          <= START;
-      settle         <= 2'd2;
+      settle         <= 2'd3;
       answer_pending <= 1'b0;
       probe_pending  <= 1'b0;
       error_count    <= '0;
       packet_length  <= '0;
+      ack_valid      <= 1'b0;
     end else begin
       unique case (state)
-        // a readout reset starts a new epoch and announces it
+        // a readout reset starts a new epoch if a stream was ever opened,
+        // announces it, and tells the ring that nothing is acknowledged
         START: begin
-          epoch_load     <= 1'b1;
-          epoch_next     <= epoch + 1'b1;
+          epoch_step     <= destination.valid;
           answer_pending <= destination.valid;
-          answer_flags   <= 16'h0003;
-          answer_token   <= '0;
           ack_valid      <= 1'b1;
           state          <= IDLE;
         end
 
         IDLE: begin
-          offsets_next <= offsets;
           header_index <= '0;
-          requested    <= '0;
+          requested    <= 1'b0;
           consumed     <= '0;
-          low_half     <= 1'b0;
           packet_lost  <= 1'b0;
 
           if (!settled) begin
-            // wait for the state just written and the decisions taken from it
-          end else if (control_valid && control_data[128]) begin
+            // the offsets or the decisions taken from them are still moving
+          end else if (control_valid && control_data[168]) begin
             // resync request
-            if (control_data[127:96] == offsets.token) begin
-              answer_pending <= 1'b1;
-              answer_flags   <= '0;
-              answer_token   <= control_data[127:96];
-            end else begin
-              epoch_load                <= 1'b1;
-              epoch_next                <= epoch + 1'b1;
-              offsets_load              <= 1'b1;
-              offsets_next.token        <= control_data[127:96];
-              offsets_next.send         <= offsets.acknowledged;
-              offsets_next.send_index   <= offsets.head;
-              offsets_next.limit        <= offsets.acknowledged;
-              offsets_next.announce     <= 1'b0;
-              destination_load          <= 1'b1;
-              destination_next          <= {1'b1, control_data[95:0]};
-              answer_pending            <= 1'b1;
-              answer_flags              <= '0;
-              answer_token              <= control_data[127:96];
-              probe_pending             <= 1'b0;
+            answer_pending <= 1'b1;
+            if (control_data[159:128] != offsets.token) begin
+              command_resync     <= 1'b1;
+              epoch_step         <= 1'b1;
+              resync_token       <= control_data[159:128];
+              resync_destination <= {1'b1, control_data[95:0]};
+              probe_pending      <= 1'b0;
             end
           end else if (control_valid) begin
             // acknowledgement
-            ack_position  <= control_data[63:32];
-            ack_limit     <= control_data[31:0];
-            walk_position <= offsets.acknowledged;
-            walk_index    <= offsets.head;
-            if (control_data[71:64] == epoch && !offset_before(control_data[63:32], offsets.acknowledged))
-              state <= WALK;
-          end else if (answer_pending) begin
-            if (fifo_free >= 10'd8) begin
+            ack_position <= control_data[159:128];
+            ack_limit    <= control_data[127:96];
+            ack_epoch_ok <= control_data[167:160] == epoch;
+            state        <= ACK_WAIT;
+          end else if (answer_pending || probe_pending) begin
+            if (room_header) begin
               answer_pending <= 1'b0;
-              packet_type    <= TYPE_RESYNC_ANSWER;
+              if (!answer_pending) probe_pending <= 1'b0;
+              packet_kind    <= answer_pending ? KIND_ANSWER : KIND_PROBE;
               packet_length  <= '0;
-              header_word[4] <= {TYPE_RESYNC_ANSWER, epoch, answer_flags};
-              header_word[5] <= offsets.acknowledged;
-              header_word[6] <= answer_token;
-              header_word[7] <= write_offset;
-              state          <= HEADER;
-            end
-          end else if (probe_pending) begin
-            if (fifo_free >= 10'd8) begin
-              probe_pending  <= 1'b0;
-              packet_type    <= TYPE_PROBE;
-              packet_length  <= '0;
-              header_word[4] <= {TYPE_PROBE, epoch, 16'd0};
-              header_word[5] <= offsets.send;
-              header_word[6] <= 32'hFFFF_0000;
-              header_word[7] <= write_offset;
               state          <= HEADER;
             end
           end else if (timer_pending) begin
-            if (offsets.announce) begin
-              answer_pending <= destination.valid;
-              answer_flags   <= 16'h0003;
-              answer_token   <= '0;
-            end else if (replay_due) begin
-              offsets_load            <= 1'b1;
-              offsets_next.send       <= offsets.acknowledged;
-              offsets_next.send_index <= offsets.head;
-            end else if (probe_due) begin
-              probe_pending <= destination.valid;
+            if (offsets.announce)  answer_pending <= destination.valid;
+            else if (replay_due)   command_replay <= 1'b1;
+            else if (probe_due)    probe_pending  <= destination.valid;
+          end else if (send_enabled && replaying) begin
+            if (replay_fits && room_replay) begin
+              packet_kind   <= KIND_DATA;
+              packet_new    <= 1'b0;
+              packet_length <= entry_length;
+              packet_first  <= entry_first;
+              rate_spend    <= 1'b1;
+              if (entry_error) error_count <= error_count + 1'b1;
+              state         <= HEADER;
             end
-          end else if (sending_allowed && replaying) begin
-            if (fifo_free >= 10'd8 + {1'b0, table_length, 1'b0}) begin
-              packet_type    <= TYPE_DATA;
-              packet_new     <= 1'b0;
-              packet_length  <= table_length;
-              packet_first   <= table_first;
-              rate_spend     <= 1'b1;
-              if (table_error) error_count <= error_count + 1'b1;
-              header_word[4] <= {TYPE_DATA, epoch, 5'd0, table_length, 3'd0};
-              header_word[5] <= offsets.send;
-              header_word[6] <= {table_first == 8'hFF ? 16'hFFFF : {5'd0, table_first, 3'd0}, 16'd0};
-              header_word[7] <= write_offset;
-              state          <= HEADER;
-            end
-          end else if (sending_allowed && !table_full && next_ready) begin
-            if (fifo_free >= 10'd8 + {1'b0, next_length, 1'b0}) begin
-              packet_type    <= TYPE_DATA;
-              packet_new     <= 1'b1;
-              packet_length  <= next_length;
-              packet_first   <= next_first;
-              rate_spend     <= 1'b1;
-              header_word[4] <= {TYPE_DATA, epoch, 5'd0, next_length, 3'd0};
-              header_word[5] <= offsets.send;
-              header_word[6] <= {next_first == 8'hFF ? 16'hFFFF : {5'd0, next_first, 3'd0}, 16'd0};
-              header_word[7] <= write_offset;
-              state          <= HEADER;
+          end else if (send_enabled && pending && credit_open && !table_full && next_ready) begin
+            if (room_new) begin
+              packet_kind      <= KIND_DATA;
+              packet_new       <= 1'b1;
+              packet_length    <= send_length;
+              packet_first     <= send_first;
+              header_countdown <= send_distance;
+              rate_spend       <= 1'b1;
+              state            <= HEADER;
             end
           end
-
-          header_word[1] <= destination.mac[47:16];
-          header_word[2] <= {destination.mac[15:0], destination.port};
-          header_word[3] <= destination.ip;
         end
 
-        // the table is walked from the head to find the acknowledged start
-        WALK: begin
-          if (walk_position == ack_position) begin
-            offsets_load               <= 1'b1;
-            offsets_next.acknowledged  <= ack_position;
-            offsets_next.head          <= walk_index;
-            offsets_next.announce      <= 1'b0;
-            if (offset_before(offsets.send, ack_position)) begin
-              offsets_next.send       <= ack_position;
-              offsets_next.send_index <= walk_index;
-            end
-            if (offset_before(offsets.limit, ack_limit)) offsets_next.limit <= ack_limit;
-            if (ack_position != offsets.acknowledged) begin
-              ack_valid     <= 1'b1;
-              timer_restart <= 1'b1;
-            end
+        // the differences to the latched acknowledgement settle here
+        ACK_WAIT: state <= ACK_CHECK;
+
+        ACK_CHECK: begin
+          walk_index <= offsets.head;
+          walk_wait  <= 2'd2;
+          remaining  <= ack_distance[16:3];
+          if (!ack_epoch_ok || ack_distance[31]) begin
+            // another epoch, or older than A
             state <= IDLE;
-          end else if (walk_index == offsets.tail || offset_before(ack_position, walk_position)) begin
+          end else if (|ack_distance[30:17] || ack_distance[16:0] > high_distance || |ack_distance[2:0]) begin
             error_count <= error_count + 1'b1;
             state       <= IDLE;
           end else begin
-            walk_position <= walk_position + {21'd0, table_length, 3'b000};
-            walk_index    <= walk_index + 1'b1;
+            state <= WALK;
+          end
+        end
+
+        // the table is walked from the head to the acknowledged start
+        WALK: begin
+          if (walk_wait != '0) begin
+            walk_wait <= walk_wait - 1'b1;
+          end else if (remaining == '0) begin
+            command_ack   <= 1'b1;
+            ack_advanced  <= ack_distance != '0;
+            timer_restart <= ack_distance != '0;
+            state         <= IDLE;
+          end else if (walk_index == offsets.tail || remaining < 14'(entry_length)) begin
+            error_count <= error_count + 1'b1;
+            state       <= IDLE;
+          end else begin
+            remaining  <= remaining - 14'(entry_length);
+            walk_index <= walk_index + 1'b1;
+            walk_wait  <= 2'd2;
           end
         end
 
         HEADER: begin
-          if (!fifo_ready || fifo_resetting) packet_lost <= 1'b1;
           header_index <= header_index + 1'b1;
-          if (header_index == 3'd7) state <= packet_length == '0 ? FINISH : STREAM;
+          if (header_index == 2'd3) state <= packet_length == '0 ? FINISH : STREAM;
         end
 
         STREAM: begin
-          // a reset of the FIFO's far side between two writes also loses the packet
-          if (fifo_resetting) packet_lost <= 1'b1;
-          if (read_request_valid && read_request_ready) requested <= requested + chunk;
-          if (skid_valid) begin
-            if (!fifo_ready) packet_lost <= 1'b1;
-            low_half <= !low_half;
-            if (low_half) begin
-              consumed <= consumed + 1'b1;
-              // follow the event headers through new data
-              if (packet_new && word_offset == offsets_next.next_header)
-                offsets_next.next_header <= offsets_next.next_header + {18'd0, event_words, 3'b000};
-              if (consumed + 1'b1 == 9'(packet_length)) state <= FINISH;
-            end
+          if (read_request_valid && read_request_ready) requested <= 1'b1;
+          if (read_valid) begin
+            consumed <= consumed + 1'b1;
+            // follow the event headers through new data
+            if (header_countdown == '0) header_countdown <= 9'(read_word[55:48]) + 9'd1;
+            else                        header_countdown <= header_countdown - 1'b1;
+            if (consumed + 1'b1 == packet_length) state <= FINISH;
           end
         end
 
+        // the last entry is written in this cycle
         FINISH: begin
           timer_restart <= 1'b1;
-          if (packet_lost) begin
+          if (lost_now) begin
             fifo_abort <= 1'b1;
           end else begin
             fifo_commit  <= 1'b1;
-            offsets_load <= packet_type == TYPE_DATA;
-            offsets_next.send <= offsets.send + {21'd0, packet_length, 3'b000};
-            if (packet_new) begin
-              table_write             <= 1'b1;
-              offsets_next.tail       <= offsets.tail + 1'b1;
-              offsets_next.send_index <= offsets.tail + 1'b1;
-              offsets_next.high       <= offsets.send + {21'd0, packet_length, 3'b000};
-            end else begin
-              offsets_next.send_index <= offsets.send_index + 1'b1;
-            end
+            command_sent <= packet_kind == KIND_DATA;
+            table_write  <= packet_kind == KIND_DATA && packet_new;
           end
           state <= IDLE;
         end

@@ -1,4 +1,6 @@
-// Packet table: length and first-header offset of each packet in flight
+// Packet table: length and first-header offset of each packet in flight.
+// The read is registered before and after the SECDED decoder, so an entry
+// appears two cycles after its index.
 module readout_table (
   input  logic       clk,
 
@@ -23,16 +25,23 @@ module readout_table (
   end
 
   logic [21:0] word;
+  logic [15:0] corrected_data;
+  logic        uncorrectable;
   // single errors are corrected on the way out and not counted
   /* verilator lint_off UNUSEDSIGNAL */
   logic        corrected;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  assign word = entries[read_index];
+  always_ff @(posedge clk) word <= entries[read_index];
 
   secded_decoder #(.DATA_BITS(16)) decoder (
     .data_in(word[15:0]), .ecc_in(word[21:16]),
-    .data_out({read_length, read_first}), .corrected(corrected), .detected(read_error)
+    .data_out(corrected_data), .corrected(corrected), .detected(uncorrectable)
   );
+
+  always_ff @(posedge clk) begin
+    {read_length, read_first} <= corrected_data;
+    read_error                <= uncorrectable;
+  end
 
 endmodule

@@ -8,7 +8,7 @@ module readout_transmit (
   input  logic [15:0] stream_port,
 
   input  logic        fifo_valid,
-  input  logic [35:0] fifo_data,
+  input  logic [71:0] fifo_data,
   input  logic        fifo_resetting,
   output logic        fifo_ready,
 
@@ -25,44 +25,46 @@ module readout_transmit (
   input  logic        payload_ready
 );
 
-  typedef enum logic [2:0] {COUNT, DESTINATION, OFFER, STREAM} state_t;
+  typedef enum logic [1:0] {COUNT, DESTINATION, OFFER, STREAM} state_t;
   state_t state;
 
-  logic [8:0]  entries;
-  logic [1:0]  destination_index;
-  logic [1:0]  byte_index;
+  logic [7:0]  words;
+  logic [2:0]  byte_index;
   logic [10:0] remaining;
   logic        damaged;
 
+  // the word count is sent three times, so one upset is outvoted
   logic [8:0] vote_a;
   logic [8:0] vote_b;
   logic [8:0] vote_c;
   logic [8:0] voted;
 
-  assign vote_a = fifo_data[26:18];
-  assign vote_b = fifo_data[17:9];
-  assign vote_c = fifo_data[8:0];
+  assign vote_a = fifo_data[63:55];
+  assign vote_b = fifo_data[54:46];
+  assign vote_c = fifo_data[45:37];
   assign voted  = (vote_a & vote_b) | (vote_a & vote_c) | (vote_b & vote_c);
 
-  logic parity_ok;
-  assign parity_ok = fifo_data[35:32] == {^fifo_data[31:24], ^fifo_data[23:16], ^fifo_data[15:8], ^fifo_data[7:0]};
+  logic [7:0] parity;
+  logic       parity_ok;
+  always_comb begin
+    for (int i = 0; i < 8; i++) parity[i] = ^fifo_data[8*i +: 8];
+  end
+  assign parity_ok = parity == fifo_data[71:64];
 
-  assign udp_valid            = state == OFFER;
-  assign udp_source_port      = stream_port;
-  assign udp_length           = {entries - 9'd4, 2'b00};
+  assign udp_valid       = state == OFFER;
+  assign udp_source_port = stream_port;
+  assign udp_length      = {words, 3'b000};
 
-  logic [1:0] lane;
-  assign lane = 2'd3 - byte_index;
+  logic [2:0] lane;
+  assign lane = 3'd7 - byte_index;
 
   assign payload_data = fifo_data[{1'b0, lane, 3'b000} +: 8];
-  assign payload_bad  = damaged || !fifo_valid || fifo_resetting
-                        || fifo_data[{4'b1000, lane}] != ^payload_data;
+  assign payload_bad  = damaged || !fifo_valid || fifo_resetting || fifo_data[{4'b1000, lane}] != ^payload_data;
 
   always_comb begin
-    fifo_ready = 1'b0;
     unique case (state)
       COUNT, DESTINATION: fifo_ready = 1'b1;
-      STREAM:             fifo_ready = payload_ready && byte_index == 2'd3;
+      STREAM:             fifo_ready = payload_ready && byte_index == 3'd7;
       default:            fifo_ready = 1'b0;
     endcase
   end
@@ -73,13 +75,12 @@ module readout_transmit (
     end else begin
       unique case (state)
         COUNT: begin
-          destination_index <= '0;
-          byte_index        <= '0;
-          damaged           <= 1'b0;
+          byte_index <= '0;
           if (fifo_valid && !fifo_resetting) begin
-            entries <= voted;
-            damaged <= !parity_ok;
-            state   <= DESTINATION;
+            words          <= voted[7:0];
+            udp_mac[47:16] <= fifo_data[31:0];
+            damaged        <= !parity_ok || voted[8];
+            state          <= DESTINATION;
           end
         end
 
@@ -87,14 +88,9 @@ module readout_transmit (
           if (fifo_resetting) begin
             state <= COUNT;
           end else if (fifo_valid) begin
-            destination_index <= destination_index + 1'b1;
+            {udp_mac[15:0], udp_destination_port, udp_ip} <= fifo_data[63:0];
             if (!parity_ok) damaged <= 1'b1;
-            unique case (destination_index)
-              2'd0:    udp_mac[47:16] <= fifo_data[31:0];
-              2'd1:    {udp_mac[15:0], udp_destination_port} <= fifo_data[31:0];
-              default: udp_ip <= fifo_data[31:0];
-            endcase
-            if (destination_index == 2'd2) state <= OFFER;
+            state <= OFFER;
           end
         end
 

@@ -3,6 +3,10 @@
 // can lose a request but never leave one half done. The session and
 // sequence rules decide whether it runs, is answered from the cached reply
 // or is dropped, and every reply goes back to the address it came from.
+// Both FIFOs carry SECDED code words. One decoder serves the request FIFO
+// while a request is read and the buffer after that, and one encoder serves
+// the buffer and the reply words that are built here. Buffer words go to the
+// reply FIFO as they are stored, and tx corrects them.
 module register_engine
   import net_pkg::*;
 #(
@@ -12,13 +16,12 @@ module register_engine
   input  logic        rst_n,
 
   input  logic        request_valid,
-  input  logic [63:0] request_data,
-  input  logic        request_error,
+  input  logic [71:0] request_word,
   input  logic        request_resetting,
   output logic        request_ready,
 
   output logic        reply_valid,
-  output logic [63:0] reply_data,
+  output logic [71:0] reply_data,
   output logic        reply_commit,
   output logic        reply_abort,
   input  logic [5:0]  reply_free,
@@ -67,15 +70,23 @@ module register_engine
   logic [63:0] buffer_in;
   logic [7:0]  buffer_check;
   logic [71:0] buffer_word;
-  logic [63:0] buffer_out;
-  // the buffer is written and read back within one request, so an error
-  // there is left to the host's check of the reply
+  logic [63:0] request_data;
+  logic        request_error;
+  logic        reading_request;
+  logic [63:0] decoded;
+  logic        decode_error;
+  logic [63:0] encoder_in;
+  logic [63:0] built_word;
+  // Single errors are corrected on the way out and not counted. An error in
+  // the buffer is not acted on, because the buffer is written and read back
+  // within one request and tx checks the reply again.
   /* verilator lint_off UNUSEDSIGNAL */
-  logic        buffer_corrected;
-  logic        buffer_detected;
+  logic        corrected;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  secded_encoder #(.DATA_BITS(64)) buffer_encoder (.data(buffer_in), .ecc(buffer_check));
+  assign encoder_in = buffer_write ? buffer_in : built_word;
+
+  secded_encoder #(.DATA_BITS(64)) encoder (.data(encoder_in), .ecc(buffer_check));
 
   always_ff @(posedge clk) begin
     if (buffer_write) buffer[buffer_write_index] <= {buffer_check, buffer_in};
@@ -83,10 +94,14 @@ module register_engine
 
   assign buffer_word = buffer[buffer_index];
 
-  secded_decoder #(.DATA_BITS(64)) buffer_decoder (
-    .data_in(buffer_word[63:0]), .ecc_in(buffer_word[71:64]),
-    .data_out(buffer_out), .corrected(buffer_corrected), .detected(buffer_detected)
+  secded_decoder #(.DATA_BITS(64)) decoder (
+    .data_in(reading_request ? request_word[63:0] : buffer_word[63:0]),
+    .ecc_in(reading_request ? request_word[71:64] : buffer_word[71:64]),
+    .data_out(decoded), .corrected(corrected), .detected(decode_error)
   );
+
+  assign request_data  = decoded;
+  assign request_error = decode_error;
 
   // bus master
   logic        command_valid;
@@ -97,16 +112,19 @@ module register_engine
 
   register_bus_master master (
     .clk, .rst_n,
-    .command_valid, .command_write(buffer_out[57:56] == 2'd2),
-    .command_address({8'd0, buffer_out[47:32]}), .command_data(buffer_out[31:0]),
+    .command_valid, .command_write(decoded[57:56] == 2'd2),
+    .command_address({8'd0, decoded[47:32]}), .command_data(decoded[31:0]),
     .command_ready,
     .result_valid, .result_data, .result_status,
     .bus_request, .bus_write, .bus_address, .bus_write_data, .bus_read_data, .bus_status, .bus_done
   );
 
-  // reply header, the cached one and the one being sent
+  // The reply header is built from the request's own sequence number and
+  // session. A cached reply answers a repeat of the previous number in the
+  // current session, so only its operation count needs keeping.
+  logic        reply_session;
+  logic [4:0]  cached_operations;
   logic [63:0] reply_header;
-  logic [63:0] cached_header;
   logic [47:0] peer_mac;
   logic [15:0] peer_port;
   logic [31:0] peer_ip;
@@ -118,10 +136,24 @@ module register_engine
   logic [4:0]  reply_step;
   logic [QUIET_BITS-1:0] quiet;
 
+  assign reply_header = {reply_session ? TYPE_SESSION_REPLY : TYPE_REGISTER_REPLY, 3'd0, reply_operations,
+                        sequence_number, request_session};
+
   logic header_session;
   logic header_newer;
   assign header_session = request_data[63:56] == TYPE_SESSION;
   assign header_newer   = !have_session || $signed(request_data[31:0] - session) > 0;
+
+  assign reading_request = state == QUIET || state == ADDRESS || state == HEADER || state == SKIP
+                           || state == LOAD;
+
+  always_comb begin
+    unique case (reply_step)
+      5'd0:    built_word = {peer_mac, peer_port};
+      5'd1:    built_word = {peer_ip, 32'd0};
+      default: built_word = reply_header;
+    endcase
+  end
 
   assign request_ready = state == QUIET || state == ADDRESS || state == HEADER
                          || ((state == LOAD || state == SKIP) && count != '0);
@@ -183,11 +215,11 @@ module register_engine
               dropped_count <= dropped_count + 1'b1;
             end else if (header_session && header_newer) begin
               open             <= 1'b1;
-              reply_header     <= {TYPE_SESSION_REPLY, 8'd0, request_data[47:0]};
+              reply_session    <= 1'b1;
               reply_operations <= '0;
               state            <= REPLY;
             end else if (header_session && request_data[31:0] == session) begin
-              reply_header     <= {TYPE_SESSION_REPLY, 8'd0, request_data[47:0]};
+              reply_session    <= 1'b1;
               reply_operations <= '0;
               state            <= REPLY;
             end else if (header_session) begin
@@ -198,8 +230,8 @@ module register_engine
               state <= LOAD;
             end else if (request_data[47:32] == next_sequence - 1'b1 && have_reply) begin
               then_reply       <= 1'b1;
-              reply_header     <= cached_header;
-              reply_operations <= cached_header[52:48];
+              reply_session    <= 1'b0;
+              reply_operations <= cached_operations;
             end else begin
               dropped_count <= dropped_count + 1'b1;
             end
@@ -246,14 +278,14 @@ module register_engine
           if (result_valid) begin
             buffer_write       <= 1'b1;
             buffer_write_index <= buffer_index;
-            buffer_in          <= {buffer_out[63:56], 6'd0, result_status, buffer_out[47:32], result_data};
+            buffer_in          <= {decoded[63:56], 6'd0, result_status, decoded[47:32], result_data};
             if (buffer_index == 4'(operations - 1'b1)) begin
               buffer_index     <= '0;
               advance          <= 1'b1;
               executed_count   <= executed_count + 1'b1;
-              reply_header     <= {TYPE_REGISTER_REPLY, 3'd0, operations, sequence_number, request_session};
-              cached_header    <= {TYPE_REGISTER_REPLY, 3'd0, operations, sequence_number, request_session};
-              reply_operations <= operations;
+              reply_session     <= 1'b0;
+              cached_operations <= operations;
+              reply_operations  <= operations;
               state            <= REPLY;
             end else begin
               buffer_index <= buffer_index + 1'b1;
@@ -277,11 +309,9 @@ module register_engine
             reply_valid <= 1'b1;
             reply_step  <= reply_step + 1'b1;
             unique case (reply_step)
-              5'd0:    reply_data <= {peer_mac, peer_port};
-              5'd1:    reply_data <= {peer_ip, 32'd0};
-              5'd2:    reply_data <= reply_header;
+              5'd0, 5'd1, 5'd2: reply_data <= {buffer_check, built_word};
               default: begin
-                reply_data   <= buffer_out;
+                reply_data   <= buffer_word;
                 buffer_index <= buffer_index + 1'b1;
               end
             endcase

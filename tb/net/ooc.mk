@@ -1,9 +1,13 @@
-# Out-of-context timing of the MAC and the readout sender, under build/net/ooc
+# Out-of-context timing of the MAC and the readout sender, under build/net/ooc,
+# and the size of the whole block (make -f ooc.mk area), under build/net/area
 ROOT  := $(abspath ../..)
 OUT   := $(ROOT)/build/net/ooc
 RTL   := $(ROOT)/rtl
 NET_RTL := $(RTL)/common/reset_sync.sv $(RTL)/common/sync_bits.sv $(RTL)/common/secded.sv \
            $(RTL)/net/net_pkg.sv $(filter-out $(RTL)/net/net_pkg.sv,$(wildcard $(RTL)/net/*.sv))
+
+# both runs report even when the first misses its clock, and make still fails
+MAKEFLAGS += --keep-going
 
 .PHONY: all
 all: $(OUT)/ooc_mac_top.report $(OUT)/readout_sender.report
@@ -26,3 +30,25 @@ $(OUT)/ooc_mac_top.report: $(OUT)/ooc_mac_top.json
 $(OUT)/readout_sender.report: $(OUT)/readout_sender.json
 	nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --placer static \
 	  --freq 120 --json $< --report $@ --log $(OUT)/readout_sender.pnr.log
+
+# Size of net_top, flat as it is built into the design, and per module with
+# the hierarchy kept. Keeping the hierarchy stops optimization across module
+# boundaries, so the per-module figures add up to more than the flat total.
+AREA := $(ROOT)/build/net/area
+
+.PHONY: area
+area: $(AREA)/flat.log $(AREA)/hierarchy.log
+
+$(AREA)/flat.log: $(NET_RTL)
+	mkdir -p $(AREA)
+	yosys -l $@.tmp -p "read_verilog -lib -specify +/ecp5/cells_bb.v; \
+	  read_slang --unroll-limit=200000 $(NET_RTL) --top net_top; \
+	  synth_ecp5 -top net_top; stat" > /dev/null
+	mv $@.tmp $@
+
+$(AREA)/hierarchy.log: $(NET_RTL)
+	mkdir -p $(AREA)
+	yosys -l $@.tmp -p "read_verilog -lib -specify +/ecp5/cells_bb.v; \
+	  read_slang --keep-hierarchy --unroll-limit=200000 $(NET_RTL) --top net_top; \
+	  hierarchy -top net_top; synth_ecp5 -noflatten -top net_top; stat" > /dev/null
+	mv $@.tmp $@

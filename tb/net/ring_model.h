@@ -23,6 +23,16 @@ class RingModel {
     events_++;
   }
 
+  // appends one event of a given size in bytes, a header, hits and a trailer
+  void add_event_bytes(unsigned bytes) {
+    unsigned hits = bytes / 8 - 2;
+    words_.push_back((uint64_t(0xA) << 60) | (uint64_t(hits) << 48) | (uint64_t(events_ & 0xFF) << 32) |
+                     uint32_t(events_ * 977));
+    for (unsigned i = 0; i < hits; i++) words_.push_back((uint64_t(0x1) << 60) | (uint64_t(i) << 54) | (events_ << 8));
+    words_.push_back((uint64_t(0xE) << 60) | (uint64_t(events_ & 0xFFFF) << 44) | uint32_t(events_ * 31));
+    events_++;
+  }
+
   uint32_t write_offset() const { return uint32_t(words_.size() * 8); }
   uint64_t word_at(uint32_t offset) const { return words_[offset / 8]; }
   const std::vector<uint64_t>& words() const { return words_; }

@@ -1,205 +1,5 @@
 // Network block testbench: ARP, registers and readout against the DAQ model
-#include <cstdio>
-#include <cstdlib>
-#include <cstring>
-#include <functional>
-#include <map>
-#include <random>
-#include <string>
-
-#include "Vnet_top.h"
-#include "clocks.h"
-#include "daq_model.h"
-#include "daq_packet.h"
-#include "rgmii_phy.h"
-#include "ring_model.h"
-#include "verilated.h"
-
-static int failures = 0;
-#define CHECK(condition)                                                   \
-  do {                                                                     \
-    if (!(condition)) {                                                    \
-      std::printf("FAIL %s:%d: %s\n", __FILE__, __LINE__, #condition);     \
-      failures++;                                                          \
-    }                                                                      \
-  } while (0)
-
-// Register slave: 256 words, 0x10-0x1F read-only, nothing from 0x100 up
-struct RegisterSlave {
-  std::map<uint32_t, uint32_t> memory;
-  unsigned writes = 0;
-  int delay = -1;
-  std::mt19937 random{7};
-
-  void clock(Vnet_top& dut, bool reset) {
-    dut.bus_done = 0;
-    if (reset || !dut.bus_request) {
-      delay = -1;
-      return;
-    }
-    if (delay < 0) delay = 2 + random() % 6;
-    if (delay-- > 0) return;
-    uint32_t address = dut.bus_address;
-    dut.bus_done = 1;
-    dut.bus_status = 0;
-    dut.bus_read_data = 0;
-    if (address >= 0x100) {
-      dut.bus_status = 1;
-    } else if (dut.bus_write && address >= 0x10 && address < 0x20) {
-      dut.bus_status = 2;
-    } else if (dut.bus_write) {
-      memory[address] = dut.bus_write_data;
-      writes++;
-    } else {
-      dut.bus_read_data = memory.count(address) ? memory[address] : 0xA5000000u | address;
-    }
-    delay = -1;
-  }
-};
-
-struct Bench {
-  Vnet_top dut;
-  rgmii::RgmiiPhy phy;
-  ClockSet clocks;
-  int rx, tx, tx90, reg, evt;
-  RingModel ring{11};
-  RegisterSlave slave;
-  daq::Endpoint host{{0x02, 0x00, 0x00, 0x00, 0x00, 0x20}, 0xC0A86401, 40000};
-  daq::Endpoint board{{0x02, 0x00, 0x00, 0x00, 0x00, 0x10}, 0xC0A8640A, 50000};
-  daq::DaqModel daq{host, board, 0x1111};
-
-  unsigned event_period = 200;
-  unsigned evt_cycles = 0;
-  bool ring_reset = false;
-  uint32_t last_ack = 0;
-  unsigned ack_regressions = 0;
-  unsigned arp_replies = 0;
-
-  Bench() {
-    rx = clocks.add(8000, 1700);
-    tx = clocks.add(8002);
-    tx90 = clocks.add(8002, 2000);
-    reg = clocks.add(20000, 300);
-    evt = clocks.add(11111, 900);
-    daq.resync_interval_ps = 200'000'000;  // 200 us in simulation
-    dut.config_mac = 0x020000000010ull;
-    dut.config_ip = 0xC0A8640A;
-    dut.config_stream_port = 50000;
-    dut.config_register_port = 50001;
-    dut.config_rate = 55342;
-    dut.config_packet_words = 182;
-  }
-
-  void step() {
-    for (int clock : clocks.step()) {
-      bool level = clocks.level(clock);
-      if (clock == rx) {
-        dut.rx_clk = level;
-        dut.eval();
-        auto pins = phy.rx_pins(!level);
-        dut.rgmii_rxd = pins.rxd;
-        dut.rgmii_rx_ctl = pins.ctl;
-        dut.eval();
-      } else if (clock == tx) {
-        dut.tx_clk = level;
-        dut.eval();
-        phy.sample_tx(level, dut.rgmii_txd, dut.rgmii_tx_ctl);
-      } else if (clock == tx90) {
-        dut.tx_clk_shifted = level;
-        dut.eval();
-      } else if (clock == reg) {
-        bool request = dut.bus_request;
-        dut.reg_clk = level;
-        dut.eval();
-        if (level) {
-          (void)request;
-          slave.clock(dut, !dut.reg_rst_n);
-          dut.eval();
-        }
-      } else if (clock == evt) {
-        bool request_valid = dut.read_request_valid;
-        uint32_t request_offset = dut.read_request_offset;
-        uint32_t request_words = dut.read_request_words;
-        bool ack_valid = dut.ack_valid;
-        uint32_t ack = dut.ack_offset;
-        dut.evt_clk = level;
-        dut.eval();
-        if (level) {
-          evt_cycles++;
-          if (!ring_reset && dut.evt_rst_n && evt_cycles % event_period == 0) ring.add_event();
-          ring.clock(request_valid, request_offset, request_words, ring_reset || !dut.evt_rst_n);
-          auto out = ring.outputs();
-          dut.read_request_ready = out.request_ready;
-          dut.read_valid = out.valid;
-          dut.read_word = out.word;
-          dut.read_last = out.last;
-          dut.write_offset = ring.write_offset();
-          if (ack_valid && dut.evt_rst_n) {
-            if (int32_t(ack - last_ack) < 0) ack_regressions++;
-            last_ack = ack;
-          }
-          dut.eval();
-        }
-      }
-    }
-    while (phy.has_received()) {
-      auto frame = phy.pop_received();
-      if (!frame.fcs_good || frame.error) {
-        daq.bad_frames++;
-        continue;
-      }
-      auto parsed = daq::parse_frame(frame.data);
-      if (parsed.kind == daq::Parsed::Kind::arp_reply) arp_replies++;
-      daq.receive(frame.data);
-    }
-    daq.tick(clocks.now_ps());
-    while (daq.has_frame()) phy.send_frame(daq.pop_frame());
-  }
-
-  void run_us(double microseconds) {
-    uint64_t end = clocks.now_ps() + uint64_t(microseconds * 1e6);
-    while (clocks.now_ps() < end) step();
-  }
-
-  bool run_until(double microseconds, const std::function<bool()>& done) {
-    uint64_t end = clocks.now_ps() + uint64_t(microseconds * 1e6);
-    while (clocks.now_ps() < end) {
-      step();
-      if (done()) return true;
-    }
-    return false;
-  }
-
-  // hold one domain's reset for a number of its own cycles
-  void reset_domain(uint8_t& reset_n, int clock, unsigned cycles) {
-    reset_n = 0;
-    unsigned seen = 0;
-    while (seen < cycles) {
-      bool before = clocks.level(clock);
-      step();
-      if (!before && clocks.level(clock)) seen++;
-    }
-    reset_n = 1;
-  }
-
-  // the DAQ's words must be the ring's words from its base on
-  bool stream_matches(unsigned& compared) {
-    const auto& words = daq.stream_words();
-    uint32_t first = daq.base() / 8;
-    compared = unsigned(words.size());
-    for (size_t i = 0; i < words.size(); i++) {
-      if (first + i >= ring.words().size() || words[i] != ring.words()[first + i]) {
-        std::printf("  word %zu (offset 0x%x) differs\n", i, unsigned(daq.base() + 8 * i));
-        return false;
-      }
-    }
-    return true;
-  }
-
-  bool caught_up(uint32_t margin = 3000) {
-    return daq.running() && ring.write_offset() - daq.expected() < margin;
-  }
-};
+#include "net_bench.h"
 
 static void check_stream(Bench& bench, const char* phase) {
   unsigned compared = 0;
@@ -344,6 +144,12 @@ int main(int argc, char** argv) {
   bench.ring = RingModel(23);
   bench.last_ack = 0;
   bench.ring_reset = false;
+  // the builder writes an event in the first evt cycle after the release
+  int first_cycle_events = 1;
+  bench.on_evt_edge = [&] {
+    if (first_cycle_events > 0) bench.ring.add_event();
+    first_cycle_events = 0;
+  };
   daq.clear_restarted();
   CHECK(bench.run_until(1000, [&] { return daq.restarted_stream() && bench.caught_up() && daq.expected() > 4000; }));
   CHECK(int8_t(daq.epoch() - epoch_before) > 0);
@@ -374,10 +180,50 @@ int main(int argc, char** argv) {
   CHECK(bench.run_until(1000, [&] { return bench.caught_up() && daq.data_accepted > accepted_before + 10; }));
   check_stream(bench, "tx reset");
 
+  // An ARP request is accepted by rx while tx leaves reset. The release is
+  // swept over 32 rx cycles around the end of the frame, so one step puts
+  // the request at the first tx cycle after the release. Each step must give
+  // a good reply or none, and a repeated request must then be answered.
+  unsigned bad_before = daq.bad_frames;
+  unsigned answered_at_release = 0;
+  bench.generate_events = false;
+  for (int step = 0; step < 32; step++) {
+    dut.tx_rst_n = 0;
+    bench.run_us(1);
+    CHECK(bench.run_until(50, [&] { return bench.phy.rx_idle(); }));
+    unsigned replies_before = bench.arp_replies;
+    bench.phy.send_frame(daq::build_arp_request(bench.host, bench.board.ip));
+    bench.run_us(0.008 * (60 + step));
+    dut.tx_rst_n = 1;
+    bench.run_us(20);
+    if (bench.arp_replies > replies_before) answered_at_release++;
+    replies_before = bench.arp_replies;
+    bench.phy.send_frame(daq::build_arp_request(bench.host, bench.board.ip));
+    CHECK(bench.run_until(20, [&] { return bench.arp_replies > replies_before; }));
+  }
+  std::printf("%-28s %u of 32 requests at the release answered, bad frames %u\n", "tx release sweep",
+              answered_at_release, daq.bad_frames - bad_before);
+  CHECK(answered_at_release > 0 && answered_at_release < 32);
+  bench.generate_events = true;
+  CHECK(bench.run_until(2000, [&] { return bench.caught_up(); }));
+  check_stream(bench, "tx release sweep");
+
   // after a reg reset the register port stays quiet, then a new session works
   daq.send_register(10, 6000, {{2, 0, 0x0007, 0x77}});
   bench.run_us(2);
+  // the PHY reset pin must not move while reg is in reset
+  unsigned phy_reset_low = 0;
+  bench.on_reg_edge = [&] { phy_reset_low += !dut.phy_reset_n; };
   bench.reset_domain(dut.reg_rst_n, bench.reg, 10);
+  // an MDIO command in the first reg cycle after the release is taken
+  bench.mdio.bits.clear();
+  dut.mdio_command_valid = 1;
+  dut.mdio_command_read = 0;
+  dut.mdio_command_phy = 3;
+  dut.mdio_command_register = 9;
+  dut.mdio_command_data = 0x0F0F;
+  bench.run_to_edge(bench.reg);
+  dut.mdio_command_valid = 0;
   daq.send_session_open(1, 7000);
   bench.run_us(5);
   CHECK(daq.replies.size() <= 1);
@@ -388,10 +234,82 @@ int main(int argc, char** argv) {
   daq.replies.clear();
   daq.send_register(1, 7000, {{1, 0, 0x0006, 0}});
   CHECK(bench.run_until(60, [&] { return !daq.replies.empty(); }));
-  if (!daq.replies.empty()) CHECK(daq.replies.front().operations.at(0).data == 0x66);
+  if (!daq.replies.empty()) {
+    const auto& operations = daq.replies.front().operations;
+    CHECK(!operations.empty() && operations[0].data == 0x66);
+  }
   daq.replies.clear();
   CHECK(bench.run_until(1000, [&] { return bench.caught_up(); }));
   check_stream(bench, "reg reset");
+  CHECK(bench.mdio.bits == MdioSlave::expected(false, 3, 9, 0x0F0F));
+  CHECK(phy_reset_low == 0);
+  bench.on_reg_edge = nullptr;
+
+  // MDIO write and read, and a command while busy is ignored
+  unsigned mdio_done = 0;
+  bench.on_reg_edge = [&] { mdio_done += dut.mdio_done; };
+  auto mdio_command = [&](bool read, unsigned phy, unsigned address, uint16_t data) {
+    dut.mdio_command_valid = 1;
+    dut.mdio_command_read = read;
+    dut.mdio_command_phy = phy;
+    dut.mdio_command_register = address;
+    dut.mdio_command_data = data;
+    bench.run_to_edge(bench.reg);
+    dut.mdio_command_valid = 0;
+  };
+  bench.mdio.bits.clear();
+  mdio_command(false, 1, 4, 0x1234);
+  CHECK(dut.mdio_busy);
+  bench.run_us(5);
+  mdio_command(true, 7, 7, 0);
+  CHECK(bench.run_until(60, [&] { return !dut.mdio_busy; }));
+  bench.run_us(30);
+  CHECK(!dut.mdio_busy && mdio_done == 1);
+  CHECK(bench.mdio.bits == MdioSlave::expected(false, 1, 4, 0x1234));
+
+  bench.mdio.bits.clear();
+  bench.mdio.read_value = 0xBEEF;
+  mdio_command(true, 2, 1, 0);
+  CHECK(bench.run_until(60, [&] { return !dut.mdio_busy; }));
+  bench.run_us(1);
+  CHECK(mdio_done == 2);
+  CHECK(bench.mdio.bits == MdioSlave::expected(true, 2, 1, 0));
+  CHECK(dut.mdio_read_data == 0xBEEF);
+  std::printf("%-28s write and read frames %s, read 0x%04x\n", "mdio",
+              bench.mdio.bits == MdioSlave::expected(true, 2, 1, 0) ? "match" : "DIFFER",
+              unsigned(dut.mdio_read_data));
+  bench.on_reg_edge = nullptr;
+
+  // PHY reset pin follows PHY_CONTROL
+  dut.config_phy_reset = 1;
+  bench.run_us(1);
+  CHECK(dut.phy_reset_n == 0);
+  dut.config_phy_reset = 0;
+  bench.run_us(1);
+  CHECK(dut.phy_reset_n == 1);
+
+  // The rate limiter caps the payload at its register value. Events arrive
+  // faster than the cap, and the payload is counted over 500 us once the
+  // burst allowance is spent. The bound allows the full bucket of 2912
+  // bytes and one packet of 1456 either way.
+  auto measure_rate = [&](uint16_t rate) {
+    dut.config_rate = rate;
+    bench.run_us(300);
+    uint64_t start = bench.payload_bytes;
+    bench.run_us(500);
+    double bytes = double(bench.payload_bytes - start);
+    double expected = rate / 65536.0 * 90e6 * 500e-6;
+    std::printf("%-28s register %5u  expected %.1f MB/s  measured %.1f MB/s\n", "rate limit", unsigned(rate),
+                expected / 500.0, bytes / 500.0);
+    CHECK(bytes <= expected + 2912 + 1456);
+    CHECK(bytes >= expected - 2 * 1456);
+  };
+  bench.event_period = 60;
+  measure_rate(55342);
+  measure_rate(27671);
+  dut.config_rate = 55342;
+  bench.event_period = 200;
+  check_stream(bench, "rate limit");
 
   CHECK(daq.header_errors == 0);
   CHECK(bench.ack_regressions == 0);
