@@ -28,6 +28,20 @@ package secded_pkg;
     return masks;
   endfunction
 
+  // Data bits whose position has an even number of ones. The overall parity
+  // of a codeword equals the parity of these bits alone, because every other
+  // data bit is counted an even number of times across itself and its checks.
+  function automatic logic [127:0] even_mask(int data_bits);
+    logic [127:0] mask = '0;
+    int next = 0;
+    for (int pos = 3; next < data_bits; pos++) begin
+      if ((pos & (pos - 1)) == 0) continue;
+      mask[next] = ($countones(pos) % 2) == 0;
+      next++;
+    end
+    return mask;
+  endfunction
+
   // Hamming position of each data bit
   function automatic logic [127:0][7:0] positions(int data_bits);
     logic [127:0][7:0] table_of_positions = '0;
@@ -57,6 +71,7 @@ module secded_encoder #(
   end
 
   localparam logic [7:0][127:0] MASKS = secded_pkg::check_masks(DATA_BITS);
+  localparam logic [127:0]      EVEN  = secded_pkg::even_mask(DATA_BITS);
 
   logic [CHECK_BITS-1:0] hamming;
 
@@ -64,7 +79,7 @@ module secded_encoder #(
     for (int j = 0; j < CHECK_BITS; j++) hamming[j] = ^(data & MASKS[j][DATA_BITS-1:0]);
   end
 
-  assign ecc = {^{data, hamming}, hamming};
+  assign ecc = {^(data & EVEN[DATA_BITS-1:0]), hamming};
 
 endmodule
 
@@ -81,31 +96,42 @@ module secded_decoder #(
 
   localparam int CHECK_BITS = ECC_BITS - 1;
   localparam int CODE_BITS  = DATA_BITS + CHECK_BITS;
+  localparam int HIGH_BITS  = CHECK_BITS - 3;
 
-  if (CHECK_BITS != secded_pkg::check_bits(DATA_BITS) || DATA_BITS > 120) begin : g_bad_width
+  if (CHECK_BITS != secded_pkg::check_bits(DATA_BITS) || DATA_BITS > 120 || DATA_BITS < 5) begin : g_bad_width
     $error("secded_decoder: ECC_BITS does not match DATA_BITS");
   end
+
+  localparam logic [7:0][127:0]  MASKS     = secded_pkg::check_masks(DATA_BITS);
+  localparam logic [127:0]       EVEN      = secded_pkg::even_mask(DATA_BITS);
+  localparam logic [127:0][7:0]  POSITIONS = secded_pkg::positions(DATA_BITS);
 
   logic [CHECK_BITS-1:0] syndrome;
   logic                  parity_error;
   logic                  syndrome_valid;
 
-  localparam logic [7:0][127:0]  MASKS     = secded_pkg::check_masks(DATA_BITS);
-  localparam logic [127:0][7:0]  POSITIONS = secded_pkg::positions(DATA_BITS);
-
   always_comb begin
     for (int j = 0; j < CHECK_BITS; j++) syndrome[j] = ecc_in[j] ^ ^(data_in & MASKS[j][DATA_BITS-1:0]);
   end
 
-  assign parity_error = ^{data_in, ecc_in};
+  // Overall parity, reusing the syndrome for the odd-weight data bits
+  assign parity_error = ecc_in[CHECK_BITS] ^ ^syndrome ^ ^(data_in & EVEN[DATA_BITS-1:0]);
 
   // A syndrome beyond the last code position can only come from three or more
   // flips, so it is reported as uncorrectable rather than steering a flip.
   assign syndrome_valid = 32'(syndrome) <= CODE_BITS;
 
+  // Flip position, decoded in two halves so each data bit needs one small gate
+  logic [7:0]              low_select;
+  logic [(1<<HIGH_BITS)-1:0] high_select;
+
   always_comb begin
+    for (int i = 0; i < 8; i++) low_select[i] = syndrome[2:0] == 3'(i);
+    for (int i = 0; i < (1 << HIGH_BITS); i++)
+      high_select[i] = parity_error && syndrome[CHECK_BITS-1:3] == HIGH_BITS'(i);
     for (int i = 0; i < DATA_BITS; i++)
-      data_out[i] = data_in[i] ^ (parity_error && 8'(syndrome) == POSITIONS[i]);
+      data_out[i] = data_in[i] ^ (low_select[POSITIONS[i][2:0]] &&
+                                  high_select[POSITIONS[i][CHECK_BITS-1:3]]);
   end
 
   assign corrected = parity_error && syndrome_valid;

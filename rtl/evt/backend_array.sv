@@ -28,7 +28,7 @@ module backend_array
   input  logic [3:0]                        early_margin,
   input  logic [3:0]                        late_margin,
   input  logic [CHANNELS-1:0]               active_bank,
-  input  logic [CHANNELS-1:0][15:0]         period_scale,
+  input  logic [CHANNELS-1:0][1:0][15:0]    period_scale,
 
   // event builder
   output logic                              trigger_valid,
@@ -76,6 +76,7 @@ module backend_array
   logic [40:0] fifo_data;
   logic        fifo_pop;
   logic        fifo_reset;
+  logic        fifo_empty;
 
   trigger_sampler sampler (
     .clk_tdc, .rst_tdc_n, .trigger_in, .coarse, .epoch,
@@ -86,7 +87,7 @@ module backend_array
     .clk_tdc, .rst_tdc_n, .write_valid(stamp_valid), .write_data(stamp_data),
     .write_ready(stamp_ready),
     .clk_evt, .rst_evt_n, .read_reset(fifo_reset), .read_valid(fifo_valid),
-    .read_data(fifo_data), .read_pop(fifo_pop),
+    .read_data(fifo_data), .read_pop(fifo_pop), .read_empty(fifo_empty),
     .single_errors(trigger_single_errors), .double_errors(trigger_double_errors)
   );
 
@@ -108,7 +109,7 @@ module backend_array
 
   trigger_dispatch #(.NUM_CHANNELS(CHANNELS)) dispatch (
     .clk(clk_evt), .rst_n(rst_evt_n),
-    .fifo_valid(fifo_valid && !fifo_reset), .fifo_data, .fifo_pop,
+    .fifo_valid(fifo_valid && !fifo_reset), .fifo_data, .fifo_pop, .fifo_empty,
     .time_valid, .time_sync,
     .window_offset, .window_width, .early_margin, .late_margin,
     .match_valid, .match_window_start, .match_retire, .match_ready, .horizon,

@@ -2,11 +2,12 @@
 //
 // One 1024 x 18 EBR holds both banks of the leading and trailing tables and
 // the channel constants. Port A serves the lookup and port B the table access
-// port. At the start of every window the lookup drains its pipeline and reads
-// A, B, Cq and the bank's calibrated flag and takes the period scale, so all
-// hits of one trigger see one set of constants. Then each hit takes two port A
-// reads and one pass through a fixed pipeline. Three multipliers are shared
-// between the five products, which is why hits enter at most every other cycle.
+// port, and both share one SECDED decoder. At the start of every window the
+// lookup reads A, B, Cq and the bank's calibrated flag and takes the bank's
+// period scale, so all hits of one trigger see one set of constants. A hit
+// then runs through one accumulator and three multipliers in a dozen cycles,
+// and the finished word is held in the working registers until the event
+// builder takes it.
 module channel_lookup
   import bergamot_pkg::*;
 (
@@ -14,21 +15,21 @@ module channel_lookup
   input  logic                rst_n,
 
   // registers
-  input  logic [15:0]         period_scale,
+  input  logic [1:0][15:0]    period_scale,
   input  logic [8:0]          window_width,
 
-  // entries from the matcher
+  // entries from the matcher, hits carry the sample minus the window start
   input  logic                entry_valid,
   input  logic [1:0]          entry_kind,
   input  logic                entry_bank,
   input  logic [RAW_BITS-1:0] entry_word,
   output logic                entry_ready,
 
-  // results, word bits 53:0
+  // finished words, bits 53:0 of the event word
   output logic                result_valid,
   output logic [1:0]          result_kind,
   output logic [53:0]         result_word,
-  output logic                result_cut,
+  input  logic                result_ready,
 
   // table access
   input  logic                table_request,
@@ -47,12 +48,9 @@ module channel_lookup
   localparam logic [1:0] KIND_HIT    = 2'd1;
   localparam logic [1:0] KIND_STATUS = 2'd2;
   localparam logic [1:0] KIND_END    = 2'd3;
-  localparam int         STAGES      = 12;
   localparam int         WORD_BITS   = TABLE_BITS + TABLE_ECC_BITS;
 
-  // Table RAM. The two ports may hit one word in the same cycle. The EBR
-  // returns undefined data then, so the collision is detected below and the
-  // read is treated as a double error rather than emulated in logic.
+  // Table RAM
   (* ram_style = "block", no_rw_check *) logic [WORD_BITS-1:0] table_ram [1024];
 
   logic [9:0]           port_a_address;
@@ -82,329 +80,257 @@ module channel_lookup
     end
   end
 
-  // Port B decode
-  logic [11:0] port_b_corrected;
-  logic        port_b_single;
-  logic        port_b_double;
-  logic [1:0]  port_b_pending;
+  // Shared decoder. Port A never reads in a cycle with a port B request, so
+  // the two words never reach the decoder together, and a port A read never
+  // meets a port B write to the same word.
+  logic [1:0]           port_a_pending;
+  logic [1:0]           port_b_pending;
+  logic [1:0]           repeat_pending;
+  logic                 repeat_read;
+  logic                 counted;
+  logic [WORD_BITS-1:0] decoder_word;
+  logic [11:0]          corrected_data;
+  logic                 corrected;
+  logic                 detected;
+  logic [11:0]          table_value;
+  logic                 table_value_error;
 
-  secded_decoder #(.DATA_BITS(TABLE_BITS), .ECC_BITS(TABLE_ECC_BITS)) port_b_decoder (
-    .data_in(port_b_word[TABLE_BITS-1:0]), .ecc_in(port_b_word[WORD_BITS-1:TABLE_BITS]),
-    .data_out(port_b_corrected), .corrected(port_b_single), .detected(port_b_double)
-  );
+  assign decoder_word = port_b_pending[1] ? port_b_word : port_a_word;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      port_b_pending <= '0;
-      table_done     <= 1'b0;
-    end else begin
-      port_b_pending <= {port_b_pending[0], table_request};
-      table_done     <= port_b_pending[1];
-    end
-    if (port_b_pending[1]) begin
-      table_read_data <= port_b_corrected;
-      table_error     <= {port_b_double, port_b_single};
-    end
-  end
+  // The second read of the leading entry is not counted again
+  assign counted = port_a_pending[1] && !repeat_pending[1];
 
-  // Port A decode, three cycles after the address
-  logic [11:0] port_a_corrected;
-  logic        port_a_single;
-  logic        port_a_double;
-  logic [1:0]  port_a_pending;
-  logic [1:0]  collision_read;
-  logic [11:0] table_value;
-  logic        table_value_error;
-
-  secded_decoder #(.DATA_BITS(TABLE_BITS), .ECC_BITS(TABLE_ECC_BITS)) port_a_decoder (
-    .data_in(port_a_word[TABLE_BITS-1:0]), .ecc_in(port_a_word[WORD_BITS-1:TABLE_BITS]),
-    .data_out(port_a_corrected), .corrected(port_a_single), .detected(port_a_double)
+  secded_decoder #(.DATA_BITS(TABLE_BITS), .ECC_BITS(TABLE_ECC_BITS)) table_decoder (
+    .data_in(decoder_word[TABLE_BITS-1:0]), .ecc_in(decoder_word[WORD_BITS-1:TABLE_BITS]),
+    .data_out(corrected_data), .corrected, .detected
   );
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       port_a_pending <= '0;
-      collision_read <= '0;
+      port_b_pending <= '0;
+      repeat_pending <= '0;
+      table_done     <= 1'b0;
       single_errors  <= '0;
       double_errors  <= '0;
     end else begin
       port_a_pending <= {port_a_pending[0], port_a_enable};
-      collision_read <= {collision_read[0], port_a_enable && table_request && table_write &&
-                                            port_a_address == table_address};
-      if (port_a_pending[1] && port_a_single && single_errors != '1) single_errors <= single_errors + 1'b1;
-      if (port_a_pending[1] && port_a_double && double_errors != '1) double_errors <= double_errors + 1'b1;
+      repeat_pending <= {repeat_pending[0], port_a_enable && repeat_read};
+      port_b_pending <= {port_b_pending[0], table_request};
+      table_done     <= port_b_pending[1];
+      if (counted && corrected && single_errors != '1) single_errors <= single_errors + 1'b1;
+      if (counted && detected && double_errors != '1) double_errors <= double_errors + 1'b1;
     end
-    table_value       <= port_a_corrected;
-    table_value_error <= port_a_double || collision_read[1];
+    if (port_b_pending[1]) begin
+      table_read_data <= corrected_data;
+      table_error     <= {detected, corrected};
+    end
+    if (port_a_pending[1]) begin
+      table_value       <= corrected_data;
+      table_value_error <= detected;
+    end
   end
 
-  // Pipeline token
-  typedef struct packed {
-    logic        valid;
-    logic [1:0]  kind;
-    logic [10:0] sample;
-    logic [1:0]  tot_coarse;
-    logic [7:0]  lead_code;
-    logic [7:0]  trail_code;
-    logic        no_trail;
-    logic        error;
-    logic [1:0]  flags;
-    logic [21:0] lead_time;
-    logic [21:0] trail_time;
-    logic [21:0] lead_relative;
-    logic [13:0] tot;
-    logic [19:0] walk;
-    logic [21:0] relative;
-  } token_t;
+  // Sequencer
+  typedef enum logic [1:0] {IDLE, CONSTANTS, HIT, OUTPUT} state_t;
 
-  token_t [STAGES:1] stage;
-  token_t entry_token;
-  logic   pipeline_busy;
-
-  always_comb begin
-    pipeline_busy = 1'b0;
-    for (int i = 1; i <= STAGES; i++) pipeline_busy |= stage[i].valid;
-  end
-
-  // Sequencer on port A
-  typedef enum logic [1:0] {SEQ_IDLE, SEQ_TRAIL, SEQ_DRAIN, SEQ_CONSTANTS} sequence_t;
-
-  sequence_t   sequence_state;
+  state_t      state;
+  logic [3:0]  step;
+  logic        restart;
   logic        window_bank;
-  logic [10:0] window_start;
-  logic [15:0] window_scale;
-  logic [2:0]  constant_index;
-  logic [2:0]  constant_tag [3];
-  logic [2:0]  constant_tag_valid;
-  logic [7:0]  pending_trail;
-  logic        launch;
+  logic [15:0] scale;
+  logic [1:0]  kind;
+  logic [10:0] distance;
+  logic [7:0]  lead_code;
+  logic [7:0]  trail_code;
+  logic [1:0]  tot_coarse;
+  logic        no_trail;
+  logic        hit_error;
 
-  assign entry_ready = sequence_state == SEQ_IDLE;
+  assign entry_ready = state == IDLE;
 
+  // Reads go out on consecutive steps. A port B request in any of them
+  // starts the sequence again, which keeps the decoder free for port B.
   always_comb begin
     port_a_enable  = 1'b0;
-    port_a_address = '0;
-    launch         = 1'b0;
-    case (sequence_state)
-      SEQ_IDLE: if (entry_valid) begin
-        launch = entry_kind != KIND_WINDOW;
-        if (entry_kind == KIND_HIT) begin
-          port_a_enable  = 1'b1;
-          port_a_address = {entry_bank, 1'b0, entry_word[17:10]};
-        end
+    port_a_address = {window_bank, 1'b0, lead_code};
+    case (state)
+      CONSTANTS: begin
+        port_a_enable  = step <= 4'd6;
+        port_a_address = step == 4'd6 ? {window_bank, 9'd198} : {2'b00, 8'd192 + 8'(step)};
       end
-      SEQ_TRAIL: begin
-        port_a_enable  = 1'b1;
-        port_a_address = {window_bank, 1'b1, pending_trail};
+      HIT: begin
+        port_a_enable = step <= 4'd2;
+        if (step == 4'd1) port_a_address = {window_bank, 1'b1, trail_code};
       end
-      SEQ_CONSTANTS: begin
-        port_a_enable  = 1'b1;
-        port_a_address = constant_index == 3'd6 ? {window_bank, 9'd198}
-                                                : {2'b00, 8'd192 + 8'(constant_index)};
+      default: ;
+    endcase
+    repeat_read   = state == HIT && step == 4'd2;
+    restart       = port_a_enable && table_request;
+    port_a_enable = port_a_enable && !table_request;
+  end
+
+  // Channel constants, captured three cycles after their reads
+  logic signed [17:0] coefficient_a;
+  logic signed [17:0] coefficient_b;
+  logic        [17:0] coefficient_c;
+  logic               calibrated;
+  logic               constant_error;
+  logic [3:0]         constant_index;
+
+  assign constant_index = step - 4'd3;
+
+  always_ff @(posedge clk) begin
+    if (state == CONSTANTS && step >= 4'd3 && !restart) begin
+      case (constant_index)
+        4'd0: coefficient_a[11:0]  <= table_value;
+        4'd1: coefficient_a[17:12] <= table_value[5:0];
+        4'd2: coefficient_b[11:0]  <= table_value;
+        4'd3: coefficient_b[17:12] <= table_value[5:0];
+        4'd4: coefficient_c[11:0]  <= table_value;
+        4'd5: coefficient_c[17:12] <= table_value[5:0];
+        default: calibrated <= table_value[0];
+      endcase
+      if (constant_index == 4'd0) constant_error <= table_value_error;
+      else if (table_value_error) constant_error <= 1'b1;
+    end
+  end
+
+  // Multipliers. The first scales the table entries, the second forms the
+  // square of the ToT and then B * ToT, the third Cq * square.
+  logic [27:0]        scale_product;
+  logic signed [35:0] walk_product;
+  // The low half of Cq * square never reaches the walk
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [35:0]        square_product;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [13:0]        tot;
+  logic signed [17:0] walk_right;
+  logic [17:0]        square;
+  logic signed [18:0] square_term;
+
+  assign walk_right = step == 4'd8 ? coefficient_b : 18'(tot);
+
+  always_ff @(posedge clk) begin
+    scale_product  <= table_value * scale;
+    walk_product   <= $signed(18'(tot)) * walk_right;
+    square_product <= coefficient_c * walk_product[27:10];
+  end
+
+  // Cq * square is formed unsigned, so for a negative Cq the square is taken
+  // off again at bit 18. Only bits 35:18 reach the walk, because the >>> 22
+  // that follows drops the rest.
+  always_ff @(posedge clk) begin
+    if (step == 4'd8) square <= walk_product[27:10];
+    square_term <= $signed({1'b0, square_product[35:18]}) -
+                   $signed({1'b0, coefficient_c[17] ? square : 18'd0});
+  end
+
+  // Accumulator. Table values arrive three steps after their reads and the
+  // scaled ones a step later, leading at 4, trailing at 5 and leading again
+  // from 6 on, so the leading fine time needs no register of its own.
+  logic [21:0] accumulator;
+  logic [21:0] base;
+  logic [21:0] operand;
+  logic        subtract;
+
+  always_comb begin
+    base     = accumulator;
+    operand  = 22'(scale_product >> 15);
+    subtract = 1'b1;
+    case (step)
+      4'd4: begin
+        base     = {9'd0, tot_coarse, 11'd0};
+        subtract = 1'b0;
       end
+      4'd6:  base    = {distance, 11'd0};
+      4'd7:  operand = 22'(coefficient_a);
+      4'd9:  operand = 22'(walk_product >>> 16);
+      4'd10: operand = 22'(square_term >>> 4);
       default: ;
     endcase
   end
 
-  always_comb begin
-    entry_token            = '0;
-    entry_token.valid      = launch;
-    entry_token.kind       = entry_kind;
-    entry_token.sample     = entry_word[28:18];
-    entry_token.lead_code  = entry_word[17:10];
-    entry_token.trail_code = entry_word[9:2];
-    entry_token.tot_coarse = entry_word[1:0];
-    entry_token.no_trail   = entry_word[9:2] == CODE_NO_TRAIL;
-    entry_token.flags      = entry_word[1:0];
-  end
+  logic keep;
+
+  assign keep = accumulator[21:20] == 2'b00 && accumulator[19:11] < window_width;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      sequence_state     <= SEQ_IDLE;
-      constant_tag_valid <= '0;
+      state        <= IDLE;
+      step         <= '0;
+      result_valid <= 1'b0;
     end else begin
-      case (sequence_state)
-        SEQ_IDLE: if (entry_valid) begin
-          if (entry_kind == KIND_HIT) begin
-            pending_trail  <= entry_word[9:2];
-            sequence_state <= SEQ_TRAIL;
-          end else if (entry_kind == KIND_WINDOW) begin
-            window_bank    <= entry_bank;
-            window_start   <= entry_word[10:0];
-            sequence_state <= SEQ_DRAIN;
+      case (state)
+        IDLE: begin
+          step <= '0;
+          if (entry_valid) begin
+            kind        <= entry_kind;
+            distance    <= entry_word[28:18];
+            lead_code   <= entry_word[17:10];
+            trail_code  <= entry_word[9:2];
+            tot_coarse  <= entry_word[1:0];
+            no_trail    <= entry_word[9:2] == CODE_NO_TRAIL;
+            accumulator <= '0;
+            tot         <= '0;
+            case (entry_kind)
+              KIND_WINDOW: begin
+                window_bank <= entry_bank;
+                scale       <= period_scale[entry_bank];
+                state       <= CONSTANTS;
+              end
+              KIND_HIT: state <= HIT;
+              default:  state <= OUTPUT;
+            endcase
           end
         end
-        SEQ_TRAIL: sequence_state <= SEQ_IDLE;
-        SEQ_DRAIN: if (!pipeline_busy) begin
-          window_scale   <= period_scale;
-          constant_index <= '0;
-          sequence_state <= SEQ_CONSTANTS;
+
+        CONSTANTS: begin
+          step <= restart ? 4'd0 : step + 1'b1;
+          if (step == 4'd9) state <= IDLE;
         end
-        SEQ_CONSTANTS: begin
-          constant_index <= constant_index + 1'b1;
-          if (constant_index == 3'd6) sequence_state <= SEQ_IDLE;
+
+        HIT: begin
+          step <= restart ? 4'd0 : step + 1'b1;
+          if (step == 4'd3) hit_error <= table_value_error;
+          if (step == 4'd4 && !no_trail && table_value_error) hit_error <= 1'b1;
+
+          if (step == 4'd6) begin
+            if (no_trail || (!accumulator[21] && accumulator[20:14] != '0)) tot <= 14'd16383;
+            else if (accumulator[21])                                      tot <= '0;
+            else                                                           tot <= accumulator[13:0];
+          end
+
+          if (step inside {4'd4, 4'd5, 4'd6, 4'd7, 4'd9, 4'd10})
+            accumulator <= base + (subtract ? ~operand : operand) + 22'(subtract);
+
+          if (step == 4'd11) state <= keep ? OUTPUT : IDLE;
         end
-        default: sequence_state <= SEQ_IDLE;
+
+        OUTPUT: begin
+          result_valid <= 1'b1;
+          if (result_valid && result_ready) begin
+            result_valid <= 1'b0;
+            state        <= IDLE;
+          end
+        end
+
+        default: state <= IDLE;
       endcase
-
-      constant_tag_valid <= {constant_tag_valid[1:0], sequence_state == SEQ_CONSTANTS};
-    end
-    constant_tag[0] <= constant_index;
-    constant_tag[1] <= constant_tag[0];
-    constant_tag[2] <= constant_tag[1];
-  end
-
-  // Channel constants
-  logic signed [17:0] coefficient_a;
-  logic signed [17:0] coefficient_b;
-  logic signed [17:0] coefficient_c;
-  logic               calibrated;
-  logic               constant_error;
-
-  always_ff @(posedge clk) begin
-    if (constant_tag_valid[2]) begin
-      case (constant_tag[2])
-        3'd0: coefficient_a[11:0]  <= table_value;
-        3'd1: coefficient_a[17:12] <= table_value[5:0];
-        3'd2: coefficient_b[11:0]  <= table_value;
-        3'd3: coefficient_b[17:12] <= table_value[5:0];
-        3'd4: coefficient_c[11:0]  <= table_value;
-        3'd5: coefficient_c[17:12] <= table_value[5:0];
-        default: calibrated <= table_value[0];
-      endcase
-      if (constant_tag[2] == 3'd0) constant_error <= table_value_error;
-      else if (table_value_error)  constant_error <= 1'b1;
     end
   end
 
-  // Shared multipliers. Hits enter two cycles apart, so each multiplier sees
-  // at most one of its two uses per cycle.
-  logic [27:0]        scale_product;
-  logic signed [35:0] walk_product;
-  logic [35:0]        square_product;
-  logic signed [17:0] walk_left;
-  logic signed [17:0] walk_right;
-  logic [17:0]        square_scaled;
-  logic [17:0]        coefficient_c_bits;
+  // Finished word, straight from the working registers. Status and end entries
+  // clear them, so their low bits read as zero.
+  logic uncalibrated;
 
-  logic square_turn;
-  assign square_turn = stage[7].valid && stage[7].kind == KIND_HIT;
-  assign walk_left   = square_turn ? 18'(stage[7].tot) : coefficient_b;
-  assign walk_right  = square_turn ? 18'(stage[7].tot) : 18'(stage[8].tot);
-
-  // Cq * square is formed unsigned and corrected for the sign of Cq, so the
-  // 18-bit square keeps one MULT18X18D.
-  assign square_scaled      = walk_product[27:10];
-  assign coefficient_c_bits = coefficient_c;
-
-  always_ff @(posedge clk) begin
-    scale_product  <= table_value * window_scale;
-    walk_product   <= walk_left * walk_right;
-    square_product <= coefficient_c_bits * square_scaled;
-  end
-
-  // Stage arithmetic
-  logic [12:0]        trail_fine;
-  logic [10:0]        trail_sample;
-  logic signed [21:0] tot_difference;
-  logic signed [36:0] square_term;
-  logic signed [19:0] walk_sum;
-  logic signed [21:0] relative_signed;
-  logic [21:0]        window_time;
-  logic [21:0]        window_limit;
-
-  assign trail_fine     = 13'(scale_product >> 15);
-  assign trail_sample   = stage[5].sample + 11'(stage[5].tot_coarse);
-  assign tot_difference = stage[6].trail_time - stage[6].lead_time;
-  assign window_time    = {window_start, 11'd0};
-  assign window_limit   = {2'b00, window_width, 11'd0};
-  assign relative_signed = stage[12].relative;
+  assign uncalibrated = constant_error | !calibrated;
+  assign result_kind  = kind;
 
   always_comb begin
-    square_term = $signed({1'b0, square_product});
-    if (coefficient_c[17]) square_term = $signed({1'b0, square_product}) -
-                                         $signed({1'b0, 18'(stage[9].walk), 18'd0});
-  end
-
-  assign walk_sum = 20'(coefficient_a) + 20'(walk_product >>> 16) + 20'(square_term >>> 22);
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      for (int i = 1; i <= STAGES; i++) stage[i].valid <= 1'b0;
-    end else begin
-      for (int i = 1; i <= STAGES; i++) stage[i].valid <= i == 1 ? entry_token.valid
-                                                                 : stage[i-1].valid;
-    end
-
-    // 1: trail read issued
-    stage[1] <= entry_token;
-
-    // 2: lead word out of the EBR output register
-    stage[2] <= stage[1];
-
-    // 3: lead value decoded
-    stage[3] <= stage[2];
-
-    // 4: lead product in hand, trail value decoded
-    stage[4]       <= stage[3];
-    stage[4].error <= stage[3].error | table_value_error;
-
-    // 5: lead product scaled, trail product in hand
-    stage[5]           <= stage[4];
-    stage[5].lead_time <= 22'(scale_product >> 15);
-    stage[5].error     <= stage[4].error | (table_value_error & !stage[4].no_trail);
-
-    // 6: both edge times
-    stage[6]            <= stage[5];
-    stage[6].lead_time  <= {stage[5].sample, 11'd0} - 22'(stage[5].lead_time);
-    stage[6].trail_time <= {trail_sample, 11'd0} - 22'(trail_fine);
-
-    // 7: ToT and lead time from the window start
-    stage[7] <= stage[6];
-    stage[7].lead_relative <= stage[6].lead_time - window_time;
-    if (stage[6].no_trail || tot_difference > 22'sd16383) stage[7].tot <= 14'd16383;
-    else if (tot_difference < 0)                          stage[7].tot <= '0;
-    else                                                  stage[7].tot <= 14'(tot_difference);
-
-    // 8: ToT squared
-    stage[8] <= stage[7];
-
-    // 9: B * ToT, and Cq * square unsigned; the square rides along for the sign fix
-    stage[9]      <= stage[8];
-    stage[9].walk <= 20'(square_scaled);
-
-    // 10: walk
-    stage[10]      <= stage[9];
-    stage[10].walk <= walk_sum;
-
-    // 11: corrected time from the window start
-    stage[11]          <= stage[10];
-    stage[11].relative <= stage[10].lead_relative - {{2{stage[10].walk[19]}}, stage[10].walk};
-
-    // 12: error flags folded in
-    stage[12]       <= stage[11];
-    stage[12].error <= stage[11].error | constant_error | !calibrated;
-  end
-
-  logic keep;
-  assign keep = relative_signed >= 0 && stage[12].relative < window_limit;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      result_valid <= 1'b0;
-      result_cut   <= 1'b0;
-    end else begin
-      result_valid <= stage[12].valid && (stage[12].kind != KIND_HIT || keep);
-      result_cut   <= stage[12].valid && stage[12].kind == KIND_HIT && !keep;
-    end
-    result_kind <= stage[12].kind;
-    case (stage[12].kind)
-      KIND_HIT: result_word <= {stage[12].error | constant_error | !calibrated,
-                                stage[12].no_trail, stage[12].relative[19:0],
-                                2'b00, stage[12].tot, stage[12].lead_code, stage[12].trail_code};
-      KIND_STATUS: result_word <= {stage[12].flags, constant_error | !calibrated, 51'd0};
-      default: result_word <= '0;
-    endcase
+    result_word = {hit_error | uncalibrated, no_trail, accumulator[19:0], 2'b00, tot,
+                   lead_code, trail_code};
+    if (kind != KIND_HIT) result_word[53:51] = kind == KIND_STATUS ? {tot_coarse, uncalibrated} : 3'b000;
   end
 
 endmodule

@@ -86,7 +86,18 @@ module latency_buffer
       free_binary_sync[i] = free_binary_sync[i+1] ^ free_gray_sync[i];
   end
 
-  assign write_full = (write_binary - free_binary_sync) == (ADDRESS_BITS + 1)'(DEPTH);
+  // The free pointer is converted from Gray code one cycle ahead, which keeps
+  // the conversion off the 160 MHz path into the write enable. The buffer then
+  // looks full for one cycle longer, never emptier than it is.
+  logic [ADDRESS_BITS:0] free_binary_write;
+
+  always_ff @(posedge clk_tdc or negedge write_rst_n) begin
+    if (!write_rst_n) free_binary_write <= '0;
+    else              free_binary_write <= free_binary_sync;
+  end
+
+  assign write_full = write_binary[ADDRESS_BITS] != free_binary_write[ADDRESS_BITS] &&
+                      write_binary[ADDRESS_BITS-1:0] == free_binary_write[ADDRESS_BITS-1:0];
   assign raw_ready  = write_rst_n && !write_full;
 
   always_ff @(posedge clk_tdc) begin

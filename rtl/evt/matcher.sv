@@ -1,23 +1,22 @@
 // Trigger matcher for one channel
 //
-// Between triggers the matcher frees latency-buffer entries that no pending or
-// later window can reach, and forwards injection and period words to the
-// calibration stream as they are freed. For each trigger it scans the buffer
-// from the free pointer to just past the widened window, collecting the
-// overflow and injection flags and counting candidate hits, then reserves room
-// in the channel's output queue for the whole window. When the room is there
-// it re-reads the same entries and copies the hits, each with the bank bit
-// taken at the start of the trigger. When it is not, the hits are dropped, the
-// channel is flagged as overflowed in this window and the drop is counted.
+// The matcher reads the latency buffer one word at a time and measures each
+// sample from the window start (or from the oldest window start still possible)
+// with one subtractor, and every window test is then a sign or a small compare
+// on that distance. Words that no later window can reach are freed from the
+// head of the buffer, between triggers and during the flag pass of a trigger,
+// and markers and the hits of an injection span go to the calibration stream.
+// For a trigger the matcher reads from the oldest live word twice, first for
+// the overflow and injection flags and then to copy the hits, so the status
+// word can go ahead of them.
 module matcher
   import bergamot_pkg::*;
 #(
   parameter int ADDRESS_BITS = 9,
-  parameter int CREDIT_BITS  = 6,
   parameter int SCAN_SLACK   = 8,
-  parameter int INJECT_SPAN  = 4,
-  parameter int REORDER_SPAN = 4,
-  parameter int UNKNOWN_SPAN = 255
+  parameter int SPAN_FIRST   = 2,
+  parameter int SPAN_LAST    = 10,
+  parameter int EARLY_MOST   = 15
 ) (
   input  logic                    clk,
   input  logic                    rst_n,
@@ -46,26 +45,17 @@ module matcher
   input  logic [ADDRESS_BITS:0]   free_pointer,
   output logic                    free_advance,
 
-  // entries to the lookup
+  // entries to the lookup, hits carry the sample minus the window start
   output logic                    entry_valid,
   output logic [1:0]              entry_kind,
   output logic                    entry_bank,
   output logic [RAW_BITS-1:0]     entry_word,
   input  logic                    entry_ready,
 
-  // output queue room
-  input  logic [CREDIT_BITS-1:0]  credit_available,
-  output logic                    reserve_valid,
-  output logic [CREDIT_BITS-1:0]  reserve_count,
-  output logic                    release_valid,
-  output logic [CREDIT_BITS-1:0]  release_count,
-
   // calibration stream
   output logic                    calibration_valid,
   output logic [RAW_BITS-1:0]     calibration_word,
-  input  logic                    calibration_ready,
-
-  output logic [15:0]             dropped_windows
+  input  logic                    calibration_ready
 );
 
   localparam logic [1:0] KIND_WINDOW = 2'd0;
@@ -74,161 +64,118 @@ module matcher
   localparam logic [1:0] KIND_END    = 2'd3;
 
   typedef enum logic [3:0] {
-    IDLE,
-    FREE_READ,
-    FREE_HELD,
-    FREE_FORWARD,
-    START,
-    SCAN_ISSUE,
-    SCAN_READ,
-    DECIDE,
-    STATUS,
-    COPY_ISSUE,
-    COPY_READ,
-    COPY_PUSH,
-    CLOSE
+    IDLE, START, ISSUE, WAIT, EVALUATE, FORWARD, STATUS, PUSH, CLOSE
   } state_t;
 
-  state_t state;
+  typedef enum logic [1:0] {PASS_FREE, PASS_FLAGS, PASS_COPY} pass_t;
 
-  // pending trigger
+  state_t state;
+  pass_t  pass;
+
+  // pending and current trigger
   logic        pending_valid;
   logic [10:0] pending_start;
   logic        pending_retire;
-
-  // current trigger
-  logic        active;
-  logic [10:0] window_start;
   logic        retire;
   logic        bank;
+  logic [3:0]  early;
+  logic [9:0]  window_end;
 
-  // scan results
-  logic [ADDRESS_BITS:0]  scan_pointer;
-  logic [ADDRESS_BITS:0]  scan_end;
-  logic [CREDIT_BITS-1:0] hit_count;
-  logic [CREDIT_BITS-1:0] hits_left;
-  logic                   overflow_flag;
-  logic                   inject_flag;
-  logic                   inject_valid;
-  logic [10:0]            inject_first;
-  logic [10:0]            inject_last;
-  logic                   previous_valid;
-  logic [10:0]            previous_sample;
-  logic                   drop_window;
+  // Window start, or the oldest window start a later trigger can have while
+  // no trigger is open
+  logic [10:0] reference;
 
-  // free side
-  logic                  freed_valid;
-  logic [10:0]           freed_sample;
-  logic                  held_valid;
-  logic [RAW_BITS-1:0]   held_word;
-  logic                  last_inject_valid;
-  logic [10:0]           last_inject;
-  logic [RAW_BITS-1:0]   word;
-  logic                  forward_word;
-
-  // Entry decode
-  logic [10:0] sample;
-  logic [7:0]  kind_code;
-  logic        is_marker;
-  logic        is_overflow;
-  logic        is_inject;
-  logic        is_period;
-
-  assign sample      = read_data[28:18];
-  assign kind_code   = read_data[17:10];
-  assign is_marker   = kind_code[7:6] == 2'b11;
-  assign is_overflow = kind_code == MARKER_OVERFLOW;
-  assign is_inject   = kind_code == MARKER_INJECT;
-  assign is_period   = kind_code == MARKER_PERIOD;
-
-  // Window arithmetic, all relative to the window start in 13-bit signed
-  logic signed [12:0] offset;
-  logic signed [12:0] early_limit;
-  logic signed [12:0] late_limit;
-  logic signed [12:0] span_length;
-  logic               in_window;
-  logic               past_scan;
-  logic               inject_overlap;
-  logic               overflow_overlap;
-  logic               inject_tagged;
-  logic [10:0]        first_distance;
-  logic [10:0]        last_distance;
-
-  assign offset      = 13'(signed'(sample - window_start));
-  assign early_limit = -13'(early_margin);
-  assign late_limit  = 13'(window_width) + 13'(late_margin);
-
-  assign in_window = offset >= early_limit && offset < late_limit;
-  assign past_scan = offset >= late_limit + 13'(SCAN_SLACK);
-
-  assign inject_overlap = offset + 13'(INJECT_SPAN) >= early_limit &&
-                          offset - 13'(INJECT_SPAN) < late_limit;
-
-  // The words lost before an overflow marker lie between the previous entry,
-  // less the pairing timeout, and the marker itself.
-  assign span_length = previous_valid ?
-                       13'(sample - previous_sample) + 13'(REORDER_SPAN) : 13'(UNKNOWN_SPAN);
-  assign overflow_overlap = offset >= early_limit && offset - span_length < late_limit;
-
-  // Pulser hits lie within the injection span of the first or the last
-  // injection seen by the scan. Two injections in one window are already far
-  // above the engines' rate, so a third is not tracked.
-  assign first_distance = sample - inject_first;
-  assign last_distance  = sample - inject_last;
-  assign inject_tagged  = inject_valid &&
-                          ((signed'(first_distance) <= 11'(INJECT_SPAN) &&
-                            signed'(first_distance) >= -11'(INJECT_SPAN)) ||
-                           (signed'(last_distance) <= 11'(INJECT_SPAN) &&
-                            signed'(last_distance) >= -11'(INJECT_SPAN)));
-
-  // Free rule against the oldest window start still possible
-  logic [10:0]        free_horizon;
-  logic signed [12:0] free_offset;
-  logic               freeable;
-  logic [10:0]        forward_distance;
-  logic               after_inject;
-  logic               held_before;
-
-  always_comb begin
-    if (active)             free_horizon = window_start;
-    else if (pending_valid) free_horizon = pending_start;
-    else                    free_horizon = horizon;
+  always_ff @(posedge clk) begin
+    if (state == IDLE) begin
+      reference  <= pending_valid ? pending_start : horizon;
+      early      <= early_margin;
+      window_end <= 10'(window_width) + 10'(late_margin);
+    end
   end
 
-  assign free_offset = 13'(signed'(sample - free_horizon)) + (is_inject ? 13'(INJECT_SPAN) : 13'd0);
-  assign freeable    = free_offset < early_limit;
+  // walk state
+  logic [ADDRESS_BITS:0] pointer;
+  logic [ADDRESS_BITS:0] scan_end;
+  logic [RAW_BITS-1:0]   word;
+  logic                  word_error;
+  logic [10:0]           difference;
+  logic                  overflow_flag;
+  logic                  inject_flag;
+  logic                  skip_copy;
+  logic                  at_head;
+  logic                  previous_below_end;
+  logic                  last_inject_valid;
+  logic [10:0]           last_inject;
 
-  assign forward_distance = sample - last_inject;
-  assign after_inject = last_inject_valid && !forward_distance[10] &&
-                        forward_distance <= 11'(INJECT_SPAN);
-  assign held_before  = held_valid &&
-                        (sample - held_word[28:18]) <= 11'(INJECT_SPAN);
+  // Word decode
+  logic [10:0] sample;
+  logic [7:0]  code;
+  logic        is_marker;
+  logic        is_inject;
+  logic        is_overflow;
+
+  assign sample      = word[28:18];
+  assign code        = word[17:10];
+  assign is_marker   = code[7:6] == 2'b11;
+  assign is_inject   = code == MARKER_INJECT;
+  assign is_overflow = code == MARKER_OVERFLOW && word[9:0] != '0;
+
+  // Window tests on the distance from the window start. A word is freed
+  // below the largest early margin, so a margin raised between two triggers
+  // still finds its words, and an injection marker only once its whole span
+  // lies below that. The excess over the window end is taken in 12 bits, so a
+  // distance far below the window cannot wrap into it.
+  logic        [10:0] widened;
+  logic        [11:0] excess;
+  logic        [10:0] span_distance;
+  logic               free_hit;
+  logic               free_inject;
+  logic               freeable;
+  logic               below_window;
+  logic               below_inject;
+  logic               below_end;
+  logic               below_inject_end;
+  logic               below_stop;
+  logic               in_span;
+
+  assign widened          = difference + 11'(early);
+  assign excess           = {difference[10], difference} - {2'b00, window_end};
+  assign free_hit         = $signed(difference) < -11'(EARLY_MOST);
+  assign free_inject      = $signed(difference) < -11'(EARLY_MOST + SPAN_LAST);
+  assign freeable         = is_inject ? free_inject : free_hit;
+  assign below_window     = widened[10];
+  assign below_inject     = $signed(widened) < -11'(SPAN_LAST);
+  assign below_end        = excess[11];
+  assign below_inject_end = $signed(excess) < -12'(SPAN_FIRST);
+  assign below_stop       = $signed(excess) < 12'(SCAN_SLACK);
+
+  assign span_distance = sample - last_inject;
+  assign in_span       = last_inject_valid && span_distance >= 11'(SPAN_FIRST) &&
+                         span_distance <= 11'(SPAN_LAST);
 
   logic [ADDRESS_BITS:0] occupancy;
-  assign occupancy = write_pointer - free_pointer;
+  logic                  pass_done;
 
-  assign trigger_ready = !pending_valid;
+  assign occupancy = write_pointer - free_pointer;
+  assign pass_done = pass == PASS_COPY ? pointer == scan_end : pointer == write_pointer;
+
+  // A trigger is taken only by an idle matcher, so its window is no older than
+  // the dispatch allowed at the release and stays inside the 11-bit reach.
+  assign trigger_ready = !pending_valid && (state == IDLE || pass == PASS_FREE);
+  assign read_enable   = state == ISSUE && !pass_done && !buffer_reset;
+  assign read_address  = pointer[ADDRESS_BITS-1:0];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state             <= IDLE;
+      pass              <= PASS_FREE;
       pending_valid     <= 1'b0;
-      active            <= 1'b0;
-      read_enable       <= 1'b0;
       free_advance      <= 1'b0;
       entry_valid       <= 1'b0;
-      reserve_valid     <= 1'b0;
-      release_valid     <= 1'b0;
       calibration_valid <= 1'b0;
-      freed_valid       <= 1'b0;
-      held_valid        <= 1'b0;
       last_inject_valid <= 1'b0;
-      dropped_windows   <= '0;
     end else begin
-      read_enable   <= 1'b0;
-      free_advance  <= 1'b0;
-      reserve_valid <= 1'b0;
-      release_valid <= 1'b0;
+      free_advance <= 1'b0;
 
       if (trigger_valid && !pending_valid) begin
         pending_valid  <= 1'b1;
@@ -241,197 +188,143 @@ module matcher
 
       case (state)
         IDLE: begin
-          if (!active && pending_valid) begin
-            active        <= 1'b1;
-            window_start  <= pending_start;
+          pointer <= free_pointer;
+          if (pending_valid) begin
             retire        <= pending_retire;
             bank          <= active_bank;
             pending_valid <= 1'b0;
+            state         <= START;
           end else if (!buffer_reset && free_pointer != write_pointer) begin
-            read_enable  <= 1'b1;
-            read_address <= free_pointer[ADDRESS_BITS-1:0];
-            state        <= FREE_READ;
-          end else if (active) begin
-            state <= START;
-          end
-        end
-
-        FREE_READ: begin
-          if (read_valid) begin
-            word <= read_data;
-            if (!freeable) begin
-              state <= active ? START : IDLE;
-            end else begin
-              free_advance <= 1'b1;
-              freed_valid  <= 1'b1;
-              freed_sample <= sample;
-              if (is_inject) begin
-                last_inject_valid <= 1'b1;
-                last_inject       <= sample;
-                held_valid        <= 1'b0;
-                forward_word      <= 1'b1;
-                state             <= held_before ? FREE_HELD : FREE_FORWARD;
-              end else if (is_period || (!is_marker && after_inject)) begin
-                forward_word <= 1'b1;
-                state        <= FREE_FORWARD;
-              end else begin
-                if (!is_marker) begin
-                  held_valid <= 1'b1;
-                  held_word  <= read_data;
-                end
-                forward_word <= 1'b0;
-                state        <= FREE_FORWARD;
-              end
-            end
-          end
-        end
-
-        // Forward the hit just before an injection marker
-        FREE_HELD: begin
-          if (!calibration_valid || calibration_ready) begin
-            calibration_valid <= 1'b1;
-            calibration_word  <= held_word;
-            state             <= FREE_FORWARD;
-          end
-        end
-
-        // Also waits out the free pointer update before the next read
-        FREE_FORWARD: begin
-          if (!forward_word) begin
-            state <= IDLE;
-          end else if (!calibration_valid || calibration_ready) begin
-            calibration_valid <= 1'b1;
-            calibration_word  <= word;
-            state             <= IDLE;
+            pass  <= PASS_FREE;
+            state <= ISSUE;
           end
         end
 
         START: begin
-          scan_pointer    <= free_pointer;
-          previous_valid  <= freed_valid;
-          previous_sample <= freed_sample;
-          hit_count       <= '0;
-          hits_left       <= '0;
-          overflow_flag   <= 1'b0;
-          inject_flag     <= 1'b0;
-          inject_valid    <= 1'b0;
-          drop_window     <= retire;
+          overflow_flag      <= 1'b0;
+          inject_flag        <= 1'b0;
+          skip_copy          <= 1'b0;
+          at_head            <= 1'b1;
+          previous_below_end <= 1'b1;
+          pass               <= PASS_FLAGS;
+          pointer            <= free_pointer;
+          // A retired window runs the flag pass only as far as it frees words
+          // at the head, and then closes without a status word or hits.
           if (retire) begin
-            state <= DECIDE;
+            state <= ISSUE;
           end else if (!entry_valid) begin
             entry_valid <= 1'b1;
             entry_kind  <= KIND_WINDOW;
             entry_bank  <= bank;
-            entry_word  <= RAW_BITS'(window_start);
-            state       <= SCAN_ISSUE;
+            entry_word  <= '0;
+            state       <= ISSUE;
           end
         end
 
-        // First pass: flags and candidate count
-        SCAN_ISSUE: begin
-          if (scan_pointer == write_pointer) begin
-            scan_end <= scan_pointer;
-            // A full buffer at the scan end may still be losing window hits
-            if (occupancy[ADDRESS_BITS]) overflow_flag <= 1'b1;
-            state <= DECIDE;
+        ISSUE: begin
+          if (pass_done) begin
+            case (pass)
+              PASS_FLAGS: begin
+                scan_end <= pointer;
+                // A full buffer at the scan end may still be losing window hits
+                if (occupancy[ADDRESS_BITS]) overflow_flag <= 1'b1;
+                state <= STATUS;
+              end
+              PASS_COPY: state <= CLOSE;
+              default:   state <= IDLE;
+            endcase
           end else begin
-            read_enable  <= 1'b1;
-            read_address <= scan_pointer[ADDRESS_BITS-1:0];
-            state        <= SCAN_READ;
+            state <= WAIT;
           end
         end
 
-        SCAN_READ: begin
+        WAIT: begin
           if (read_valid) begin
-            previous_valid  <= 1'b1;
-            previous_sample <= sample;
-            scan_pointer    <= scan_pointer + 1'b1;
-            if (read_error) overflow_flag <= 1'b1;
-            if (is_overflow && overflow_overlap) overflow_flag <= 1'b1;
-            if (is_inject && inject_overlap) begin
-              inject_flag  <= 1'b1;
-              inject_valid <= 1'b1;
-              inject_last  <= sample;
-              if (!inject_valid) inject_first <= sample;
-            end
-            if (!is_marker && in_window && hit_count != '1) hit_count <= hit_count + 1'b1;
-            if (past_scan) begin
-              scan_end <= scan_pointer + 1'b1;
-              state    <= DECIDE;
-            end else begin
-              state <= SCAN_ISSUE;
-            end
+            word       <= read_data;
+            word_error <= read_error;
+            difference <= read_data[28:18] - reference;
+            state      <= EVALUATE;
           end
         end
 
-        DECIDE: begin
-          if (drop_window) begin
-            if (credit_available != '0) begin
-              reserve_valid <= 1'b1;
-              reserve_count <= CREDIT_BITS'(1);
-              state         <= CLOSE;
+        EVALUATE: begin
+          case (pass)
+            // The free edge follows the horizon, which moves on as soon as a
+            // trigger is released. Once that trigger is pending the word is
+            // left for later rather than freed against the newer horizon.
+            PASS_FREE: begin
+              if (!pending_valid && freeable) begin
+                free_advance <= 1'b1;
+                pointer      <= pointer + 1'b1;
+                state        <= is_marker || in_span ? FORWARD : ISSUE;
+              end else begin
+                state <= IDLE;
+              end
             end
-          end else if (32'(credit_available) >= 32'(hit_count) + 32'(overflow_flag | inject_flag) + 1) begin
-            reserve_valid <= 1'b1;
-            reserve_count <= hit_count + CREDIT_BITS'(overflow_flag | inject_flag) + 1'b1;
-            hits_left     <= hit_count;
-            scan_pointer  <= free_pointer;
-            state         <= (overflow_flag | inject_flag) ? STATUS : COPY_ISSUE;
-          end else if (credit_available >= CREDIT_BITS'(2)) begin
-            reserve_valid <= 1'b1;
-            reserve_count <= CREDIT_BITS'(2);
-            overflow_flag <= 1'b1;
-            drop_window   <= 1'b1;
-            hits_left     <= '0;
-            if (dropped_windows != '1) dropped_windows <= dropped_windows + 1'b1;
-            state <= STATUS;
+
+            // Words freed here lie below every window from this one on, so
+            // they raise no flag.
+            PASS_FLAGS: begin
+              previous_below_end <= below_end;
+              if (word_error) overflow_flag <= 1'b1;
+              if (is_overflow && !below_window && previous_below_end) overflow_flag <= 1'b1;
+              if (is_inject && !below_inject && below_inject_end) inject_flag <= 1'b1;
+              pointer <= pointer + 1'b1;
+              if (at_head && freeable) free_advance <= 1'b1;
+              else                     at_head <= 1'b0;
+              if (!below_stop || (retire && !(at_head && freeable))) begin
+                scan_end <= pointer + 1'b1;
+                state    <= STATUS;
+              end else if (at_head && freeable && (is_marker || in_span)) begin
+                state <= FORWARD;
+              end else begin
+                state <= ISSUE;
+              end
+            end
+
+            default: begin
+              if (!is_marker && !word_error && !below_window && below_end) begin
+                state <= PUSH;
+              end else begin
+                pointer <= pointer + 1'b1;
+                state   <= ISSUE;
+              end
+            end
+          endcase
+        end
+
+        FORWARD: begin
+          if (!calibration_valid || calibration_ready) begin
+            calibration_valid <= 1'b1;
+            calibration_word  <= word;
+            state             <= ISSUE;
           end
         end
 
         STATUS: begin
-          if (!entry_valid) begin
+          if (retire) begin
+            state <= CLOSE;
+          end else if (!overflow_flag && !inject_flag) begin
+            pass    <= PASS_COPY;
+            pointer <= free_pointer;
+            state   <= skip_copy ? CLOSE : ISSUE;
+          end else if (!entry_valid) begin
             entry_valid <= 1'b1;
             entry_kind  <= KIND_STATUS;
             entry_word  <= RAW_BITS'({overflow_flag, inject_flag});
-            state       <= drop_window ? CLOSE : COPY_ISSUE;
+            pass        <= PASS_COPY;
+            pointer     <= free_pointer;
+            state       <= skip_copy ? CLOSE : ISSUE;
           end
         end
 
-        // Second pass: copy
-        COPY_ISSUE: begin
-          if (scan_pointer == scan_end) begin
-            state <= CLOSE;
-          end else begin
-            read_enable  <= 1'b1;
-            read_address <= scan_pointer[ADDRESS_BITS-1:0];
-            state        <= COPY_READ;
-          end
-        end
-
-        COPY_READ: begin
-          if (read_valid) begin
-            scan_pointer <= scan_pointer + 1'b1;
-            word         <= read_data;
-            state        <= COPY_ISSUE;
-            if (!is_marker && in_window && hits_left != '0) begin
-              hits_left <= hits_left - 1'b1;
-              if (inject_tagged || read_error) begin
-                release_valid <= 1'b1;
-                release_count <= CREDIT_BITS'(1);
-              end else begin
-                state <= COPY_PUSH;
-              end
-            end
-          end
-        end
-
-        COPY_PUSH: begin
+        PUSH: begin
           if (!entry_valid) begin
             entry_valid <= 1'b1;
             entry_kind  <= KIND_HIT;
-            entry_bank  <= bank;
-            entry_word  <= word;
-            state       <= COPY_ISSUE;
+            entry_word  <= {difference, word[17:0]};
+            pointer     <= pointer + 1'b1;
+            state       <= ISSUE;
           end
         end
 
@@ -440,38 +333,43 @@ module matcher
             entry_valid <= 1'b1;
             entry_kind  <= KIND_END;
             entry_word  <= '0;
-            if (hits_left != '0) begin
-              release_valid <= 1'b1;
-              release_count <= hits_left;
-            end
-            hits_left <= '0;
-            active    <= 1'b0;
-            state  <= IDLE;
+            pass        <= PASS_FREE;
+            state       <= IDLE;
           end
         end
 
         default: state <= IDLE;
       endcase
 
-      // A reset of the buffer's tdc side empties it under us. A window still
-      // scanning is flagged and closed without hits, and one already copying
-      // is closed with the hits sent so far.
+      // Latest injection of the freed words. The span is forgotten once a
+      // freed word lies well past it, before the 11-bit distance can wrap round.
+      if (state == EVALUATE && pass != PASS_COPY && freeable &&
+          (pass == PASS_FLAGS ? at_head : !pending_valid)) begin
+        if (is_inject) begin
+          last_inject_valid <= 1'b1;
+          last_inject       <= sample;
+        end else if (!span_distance[10] && span_distance > 11'(SPAN_LAST + SCAN_SLACK)) begin
+          last_inject_valid <= 1'b0;
+        end
+      end
+
+      // A reset of the buffer's tdc side empties it under us and the read
+      // pipeline returns nothing more. A window still collecting flags is
+      // flagged and closed without hits, and one already copying is closed
+      // with the hits sent so far.
       if (buffer_reset) begin
-        freed_valid       <= 1'b0;
-        held_valid        <= 1'b0;
         last_inject_valid <= 1'b0;
-        read_enable       <= 1'b0;
-        free_advance      <= 1'b0;
-        case (state)
-          FREE_READ, FREE_HELD, FREE_FORWARD: state <= IDLE;
-          SCAN_ISSUE, SCAN_READ: begin
-            overflow_flag <= 1'b1;
-            hit_count     <= '0;
-            state         <= DECIDE;
-          end
-          COPY_ISSUE, COPY_READ, COPY_PUSH: state <= CLOSE;
-          default: ;
-        endcase
+        if (state inside {ISSUE, WAIT, EVALUATE}) begin
+          case (pass)
+            PASS_FLAGS: begin
+              overflow_flag <= 1'b1;
+              skip_copy     <= 1'b1;
+              state         <= STATUS;
+            end
+            PASS_COPY: state <= CLOSE;
+            default:   state <= IDLE;
+          endcase
+        end
       end
     end
   end

@@ -18,6 +18,7 @@ module trigger_dispatch #(
   input  logic                    fifo_valid,
   input  logic [40:0]             fifo_data,
   output logic                    fifo_pop,
+  input  logic                    fifo_empty,
 
   // tdc time
   input  logic                    time_valid,
@@ -112,11 +113,14 @@ module trigger_dispatch #(
     end
   end
 
-  // Oldest window start any later trigger can have
+  // Oldest window start any later trigger can have. While the FIFO fetches
+  // its next word after a pop, neither the hold nor the FIFO output shows the
+  // queued trigger, so the horizon stays where it was instead of jumping to
+  // the time-based value and letting the matchers free that trigger's hits.
   always_ff @(posedge clk) begin
     if (hold_valid)      horizon <= hold_start;
     else if (fifo_valid) horizon <= head_start;
-    else                 horizon <= time_sync[10:0] - window_offset - 11'(PIPELINE_CYCLES);
+    else if (fifo_empty) horizon <= time_sync[10:0] - window_offset - 11'(PIPELINE_CYCLES);
   end
 
 endmodule

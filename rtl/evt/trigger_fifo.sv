@@ -16,6 +16,7 @@ module trigger_fifo #(
   output logic             read_valid,
   output logic [WIDTH-1:0] read_data,
   input  logic             read_pop,
+  output logic             read_empty,
   output logic [15:0]      single_errors,
   output logic [15:0]      double_errors
 );
@@ -110,6 +111,9 @@ module trigger_fifo #(
       else if (read_pop)    read_valid <= 1'b0;
     end
   end
+
+  // Nothing written, in flight to the output register or waiting there
+  assign read_empty = read_binary == write_binary_sync && fetch_pending == '0 && !read_valid;
 
   always_ff @(posedge clk_evt) begin
     if (fetch_pending[1]) read_data <= corrected_data;

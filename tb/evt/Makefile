@@ -4,17 +4,20 @@ BUILD := $(ROOT)/build/evt
 COMMON := $(ROOT)/rtl/common/bergamot_pkg.sv $(ROOT)/rtl/common/secded.sv \
           $(ROOT)/rtl/common/sync_bits.sv $(ROOT)/rtl/common/reset_sync.sv
 EVT := $(addprefix $(ROOT)/rtl/evt/,trigger_sampler.sv trigger_fifo.sv coarse_crossing.sv \
-         trigger_dispatch.sv latency_buffer.sv matcher.sv channel_lookup.sv hit_queue.sv \
+         trigger_dispatch.sv latency_buffer.sv matcher.sv channel_lookup.sv \
          channel_backend.sv backend_array.sv)
 RTL ?= $(COMMON) $(EVT)
 
 VERILATOR_FLAGS := --binary --timing --timescale 1ns/1ps -Wall -Wno-fatal -Wno-UNUSEDPARAM --assert -O2 -j 2
 
-TESTS := secded latency_buffer lookup backend
+TESTS := secded latency_buffer lookup backend model
 
-.PHONY: all lint synth planted clean $(TESTS)
+.PHONY: all test lint synth planted clean $(TESTS)
 
 all: lint $(TESTS)
+
+# Every check of the evt back end; make stops at the first failure
+test: lint $(TESTS) synth planted
 
 lint:
 	verilator --lint-only -Wall -Wno-UNUSEDPARAM $(COMMON) $(EVT) --top-module backend_array
@@ -33,6 +36,26 @@ $(eval $(call testbench,secded,))
 $(eval $(call testbench,latency_buffer,))
 $(eval $(call testbench,lookup,$(ROOT)/tb/evt/lookup_reference.sv))
 $(eval $(call testbench,backend,$(ROOT)/tb/evt/lookup_reference.sv))
+
+# One channel against the C++ back-end model, word for word
+MODEL_LIBRARY := $(BUILD)/model/libbergamot_backend.a
+MODEL_RUNS := --seed=1 --offset=600|--seed=2 --offset=40|--seed=3 --offset=600 --stress|--seed=4 --offset=300 --triggers=4000
+
+$(MODEL_LIBRARY): $(ROOT)/model/backend.cpp $(ROOT)/model/backend_stream.cpp $(ROOT)/model/include/bergamot/backend.h
+	$(MAKE) -C $(ROOT) -f model/backend.mk BACKEND_BUILD=$(BUILD)/model $(MODEL_LIBRARY)
+
+model: $(MODEL_LIBRARY)
+	mkdir -p $(BUILD)/model_compare
+	verilator --cc --exe --build -O2 -j 2 -Wall -Wno-fatal -Wno-UNUSEDPARAM --assert \
+	  --top-module model_bench -Mdir $(BUILD)/model_compare -o model_compare \
+	  -CFLAGS "-std=c++17 -I$(ROOT)/model/include" -LDFLAGS "$(MODEL_LIBRARY)" \
+	  $(RTL) $(ROOT)/tb/evt/model_bench.sv $(ROOT)/tb/evt/model_compare.cpp \
+	  > $(BUILD)/model_compare/build.log 2>&1 || (tail -20 $(BUILD)/model_compare/build.log; exit 1)
+	@echo '$(MODEL_RUNS)' | tr '|' '\n' | while read -r arguments; do \
+	  $(BUILD)/model_compare/model_compare $$arguments > $(BUILD)/model_compare/run.log 2>&1; status=$$?; \
+	  grep -E "^(model_compare|PASS|FAIL|ERROR)" $(BUILD)/model_compare/run.log | head -12; \
+	  if [ $$status -ne 0 ] || ! grep -q "^PASS" $(BUILD)/model_compare/run.log; then exit 1; fi; \
+	done
 
 synth:
 	$(ROOT)/tb/evt/synth_check.sh $(BUILD)/synth

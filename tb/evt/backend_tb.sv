@@ -1,7 +1,8 @@
 // Trigger path, matchers and lookups of two channels against a scoreboard
 //
 // Bank 1 tables hold one cycle (2048 u) for every code and bank 0 holds zero,
-// so each hit word shows the bank it was corrected with.
+// so each hit word shows the bank it was corrected with. Bank 0 has a period
+// scale near 2, so a bank 1 hit scaled with the wrong bank's S shows too.
 module backend_tb;
 
   localparam int CHANNELS = 2;
@@ -29,7 +30,7 @@ module backend_tb;
   logic [3:0]               early_margin = 4'd3;
   logic [3:0]               late_margin = 4'd4;
   logic [CHANNELS-1:0]      active_bank = '0;
-  logic [CHANNELS-1:0][15:0] period_scale = {CHANNELS{16'h8000}};
+  logic [CHANNELS-1:0][1:0][15:0] period_scale = {CHANNELS{16'h8000, 16'hFFFF}};
   logic                     trigger_valid;
   logic [31:0]              trigger_stamp;
   logic [7:0]               trigger_epoch;
@@ -130,12 +131,12 @@ module backend_tb;
           last_due = (last_due + 1 > now + $urandom_range(2, 9)) ? last_due + 1 : now + $urandom_range(2, 9);
           due.push_back(last_due);
         end else if (roll < 35) begin
-          pending.push_back({11'(now - 1), 8'd60, 8'd40, 2'd0});
-          pending.push_back({11'(now), 8'hF0, 10'd0});
-          last_due = (last_due + 1 > now + 3) ? last_due + 1 : now + 3;
+          pending.push_back({11'(now - 4), 8'hF0, 10'd0});
+          pending.push_back({11'(now + 2), 8'd60, 8'd40, 2'd0});
+          last_due = (last_due + 1 > now) ? last_due + 1 : now;
           due.push_back(last_due);
-          due.push_back(last_due + 1);
-          last_due++;
+          due.push_back(last_due + 7);
+          last_due += 7;
           generated_injections[channel]++;
         end else if (roll < 36) begin
           pending.push_back({11'(now), 8'hF1, 10'd5});
@@ -163,15 +164,17 @@ module backend_tb;
     // Latency assertion. When the matcher starts a window, the write pointer
     // it sees must already cover every accepted hit of the widened window.
     // This holds only while both Gray crossings stay within their routed bound.
+    // The matcher's START state (value 1) is entered once per trigger.
     logic active_previous = 0;
+    logic active;
+    assign active = dut.g_channel[channel].backend.channel_matcher.state == 4'd1;
     always @(posedge clk_evt) begin
       int start;
       int write_pointer;
       int d;
-      active_previous <= dut.g_channel[channel].backend.channel_matcher.active;
-      if (dut.g_channel[channel].backend.channel_matcher.active && !active_previous &&
-          !dut.g_channel[channel].backend.channel_matcher.retire) begin
-        start = int'(dut.g_channel[channel].backend.channel_matcher.window_start);
+      active_previous <= active;
+      if (active && !active_previous && !dut.g_channel[channel].backend.channel_matcher.retire) begin
+        start = int'(dut.g_channel[channel].backend.channel_matcher.reference);
         write_pointer = int'(dut.g_channel[channel].backend.write_pointer);
         bank_at_start[channel].push_back(dut.g_channel[channel].backend.channel_matcher.bank);
         foreach (accepted[channel][i]) begin
@@ -224,23 +227,27 @@ module backend_tb;
   task automatic expected_window(int channel, int stamp, int start, bit bank,
                                  output logic [63:0] words [$], output bit overflow,
                                  output bit inject, output bit late_overflow);
+    int last;
     words.delete();
     overflow = 0;
     late_overflow = 0;
     inject = 0;
+    last = int'(window_width) + int'(late_margin) - 1;
     foreach (accepted[channel][i]) begin
       logic [28:0] w;
       int d;
       if (!recent(channel, i, stamp)) continue;
       w = accepted[channel][i].word;
       d = signed_distance(int'(w[28:18]), start);
-      if (w[17:10] == 8'hF0 && d + 4 >= -int'(early_margin) && d - 4 < int'(window_width) + int'(late_margin))
+      // Injection span k_t + 2 to k_t + 10 against the widened window
+      if (w[17:10] == 8'hF0 && d + 10 >= -int'(early_margin) && d + 2 <= last)
         inject = 1;
-      // A marker written after the matcher may have scanned is optional
-      if (w[17:10] == 8'hF1 && i > 0) begin
+      // Lost words lie between the previous word and the overflow marker.
+      // A marker written after the matcher may have scanned is optional.
+      if (w[17:10] == 8'hF1 && w[9:0] != 0 && i > 0) begin
         int span_start;
-        span_start = signed_distance(int'(accepted[channel][i-1].word[28:18]) - 4, start);
-        if (d >= -int'(early_margin) && span_start < int'(window_width) + int'(late_margin)) begin
+        span_start = signed_distance(int'(accepted[channel][i-1].word[28:18]), start);
+        if (d >= -int'(early_margin) && span_start <= last) begin
           if (accepted[channel][i].time_written <= stamp - int'(window_offset) +
               int'(window_width) + int'(late_margin) + 16) overflow = 1;
           else late_overflow = 1;
@@ -250,18 +257,11 @@ module backend_tb;
     foreach (accepted[channel][i]) begin
       logic [28:0] w;
       int d;
-      bit pulser_hit;
       if (!recent(channel, i, stamp)) continue;
       w = accepted[channel][i].word;
       d = signed_distance(int'(w[28:18]), start);
-      pulser_hit = 0;
       if (w[17:16] == 2'b11) continue;
-      if (d < -int'(early_margin) || d >= int'(window_width) + int'(late_margin)) continue;
-      foreach (accepted[channel][j])
-        if (recent(channel, j, stamp) && accepted[channel][j].word[17:10] == 8'hF0 &&
-            signed_distance(int'(w[28:18]), int'(accepted[channel][j].word[28:18])) inside {[-4:4]})
-          pulser_hit = 1;
-      if (pulser_hit) continue;
+      if (d < -int'(early_margin) || d > last) continue;
       // bank 1 moves every edge one cycle earlier
       if (d - int'(bank) < 0 || d - int'(bank) >= int'(window_width)) continue;
       words.push_back({4'h1, 6'(channel), 1'b0, w[9:2] == 8'hFF,
@@ -345,10 +345,7 @@ module backend_tb;
       words.push_front({4'h5, 6'(channel), overflow, inject, 1'b0, 51'd0});
     end
     if (late_overflow && !overflow && got == flagged) words = flagged;
-    if (got != words && got.size() == 1 && got[0][63:60] == 4'h5 && got[0][53] &&
-        got[0][52] == inject) begin
-      dropped_seen++;
-    end else if (got != words) begin
+    if (got != words) begin
       fail($sformatf("ch %0d trigger %0d bank %0d: %0d words, expected %0d",
                      channel, builder_stamp, bank, got.size(), words.size()));
       foreach (got[i]) $display("  got      %h", got[i]);
@@ -405,7 +402,7 @@ module backend_tb;
     for (int i = 0; i < TRIGGERS / 4; i++)
       pulse_trigger($urandom_range(3, 6), i % 4 == 0 ? $urandom_range(3, 40) : $urandom_range(100, 500));
 
-    // A slow builder forces the output queues to drop whole windows
+    // A slow builder holds the matchers back, and no hit may be lost
     repeat (400) @(posedge clk_tdc);
     wait (expected_stamps.size() == 0);
     wait (builder_channel < 0);
@@ -446,10 +443,7 @@ module backend_tb;
     if (dut.g_channel[0].backend.write_pointer != dut.g_channel[0].backend.free_pointer ||
         dut.g_channel[1].backend.write_pointer != dut.g_channel[1].backend.free_pointer)
       fail("buffers not drained without triggers");
-    if (dropped_seen == 0) fail("no window was dropped under a slow builder");
-    if (dropped_seen != int'(dropped_windows[0]) + int'(dropped_windows[1]))
-      fail($sformatf("%0d drops seen, counters say %0d", dropped_seen,
-                     int'(dropped_windows[0]) + int'(dropped_windows[1])));
+    if (dropped_windows[0] != 0 || dropped_windows[1] != 0) fail("windows dropped");
     if (lost_triggers != 0) fail("triggers lost");
 
     $display("backend_tb: %0d events, %0d hits checked, %0d flagged windows, %0d dropped, %0d retired, %0d errors",

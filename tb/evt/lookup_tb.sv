@@ -5,7 +5,7 @@ module lookup_tb;
 
   logic        clk = 0;
   logic        rst_n = 0;
-  logic [15:0] period_scale = 16'h8000;
+  logic [1:0][15:0] period_scale = {2{16'h8000}};
   logic [8:0]  window_width = 9'd12;
   logic        entry_valid = 0;
   logic [1:0]  entry_kind;
@@ -15,7 +15,7 @@ module lookup_tb;
   logic        result_valid;
   logic [1:0]  result_kind;
   logic [53:0] result_word;
-  logic        result_cut;
+  logic        result_ready = 1'b1;
   logic        table_request = 0;
   logic        table_write;
   logic [9:0]  table_address;
@@ -87,7 +87,7 @@ module lookup_tb;
     result_t r;
     expect_t e;
     r = hit(sample, tot_coarse, lead, trail, image[{bank, 1'b0, 8'(lead)}],
-            image[{bank, 1'b1, 8'(trail)}], period_scale, a, b, c, window_start, window_width,
+            image[{bank, 1'b1, 8'(trail)}], period_scale[bank], a, b, c, window_start, window_width,
             not_calibrated);
     if (check_hand && (r.keep != hand_keep || (hand_keep && r.word !== hand_word)))
       fail($sformatf("reference %h/%0d disagrees with hand value %h/%0d", r.word, r.keep,
@@ -95,14 +95,15 @@ module lookup_tb;
     e.kind = 2'd1;
     e.keep = r.keep;
     e.word = r.word;
-    expected.push_back(e);
+    if (r.keep) expected.push_back(e);
+    else cut++;
     @(posedge clk);
     while (!entry_ready) @(posedge clk);
     #1;
     entry_valid = 1'b1;
     entry_kind  = 2'd1;
     entry_bank  = bank;
-    entry_word  = {11'(sample), 8'(lead), 8'(trail), 2'(tot_coarse)};
+    entry_word  = {11'(sample - window_start), 8'(lead), 8'(trail), 2'(tot_coarse)};
     @(posedge clk);
     #1;
     entry_valid = 1'b0;
@@ -115,7 +116,7 @@ module lookup_tb;
     entry_valid = 1'b1;
     entry_kind  = 2'd0;
     entry_bank  = bank;
-    entry_word  = 29'(window_start);
+    entry_word  = '0;
     @(posedge clk);
     #1;
     entry_valid = 1'b0;
@@ -138,26 +139,23 @@ module lookup_tb;
     entry_valid = 1'b0;
   endtask
 
-  // Result checker
+  // Result checker, with the builder stalling now and then
   always @(posedge clk) begin
-    if (result_valid || result_cut) begin
+    if (result_valid && result_ready) begin
       if (expected.size() == 0) fail("result with nothing expected");
       else begin
         expect_t e;
         e = expected.pop_front();
         compared++;
-        if (result_cut) begin
-          cut++;
-          if (e.kind != 2'd1 || e.keep) fail($sformatf("hit cut, expected kept %h", e.word));
-        end else if (result_kind != e.kind || result_word !== e.word || (e.kind == 2'd1 && !e.keep))
-          fail($sformatf("result %0d/%h expected %0d/%h keep %0d", result_kind, result_word,
-                         e.kind, e.word, e.keep));
+        if (result_kind != e.kind || result_word !== e.word)
+          fail($sformatf("result %0d/%h expected %0d/%h", result_kind, result_word, e.kind, e.word));
       end
     end
+    result_ready <= $urandom_range(0, 3) != 0;
   end
 
   task automatic drain;
-    repeat (20) @(posedge clk);
+    repeat (40) @(posedge clk);
     if (expected.size() != 0) fail($sformatf("%0d results missing", expected.size()));
   endtask
 
@@ -187,14 +185,14 @@ module lookup_tb;
 
     // S = 0x8400 scales the fine times to 1340 and 670: tot 2718, walk -1885, t_rel 10785
     send_marker(2'd3, 2'b00, 0);
-    period_scale = 16'h8400;
+    period_scale[0] = 16'h8400;
     send_window(1'b0, 100);
     send_hit(0, 105, 1, 100, 50, -2000, 3000, -5000, 100, 0, 1,
              {1'b0, 1'b0, 20'd10785, 16'd2718, 8'd100, 8'd50}, 1);
 
     // t_lead before the window start by 1950 u: cut
     send_marker(2'd3, 2'b00, 0);
-    period_scale = 16'h8000;
+    period_scale[0] = 16'h8000;
     send_window(1'b0, 100);
     send_hit(0, 100, 0, 150, 20, -2000, 3000, -5000, 100, 0, 1, '0, 0);
     send_marker(2'd2, 2'b10, 0);
@@ -205,7 +203,7 @@ module lookup_tb;
     // tot = 16383, walk = 1500 - 17499 + 5624 = -10375, t_lead = 2047*2048 - 251,
     // t_rel = (4192005 + 10375 - 2040*2048) mod 2^22 = 24460
     set_constants(1500, -70000, 90000, 1, 0);
-    period_scale = 16'h7C00;
+    period_scale = {16'h7C00, 16'h9000};
     send_window(1'b1, 2040);
     send_hit(1, 2047, 2, 20, 255, 1500, -70000, 90000, 2040, 1, 1,
              {1'b1, 1'b1, 20'd24460, 16'd16383, 8'd20, 8'd255}, 1);
@@ -229,7 +227,8 @@ module lookup_tb;
         b = signed'(18'({image[195][5:0], image[194]}));
         c = signed'(18'({image[197][5:0], image[196]}));
       end
-      period_scale = 16'($urandom_range(16'h7000, 16'h9000));
+      period_scale[0] = 16'($urandom_range(16'h7000, 16'h9000));
+      period_scale[1] = 16'($urandom_range(16'h7000, 16'h9000));
       window_width = 9'($urandom_range(1, 40));
       send_window(bank, start);
       repeat ($urandom_range(0, 12)) begin

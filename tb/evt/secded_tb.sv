@@ -122,9 +122,22 @@ module secded_tb;
     .errors(errors_histogram), .done(done_histogram)
   );
 
+  // Trigger FIFO and event buffer widths
+  int   errors_trigger;
+  logic done_trigger;
+  int   errors_event;
+  logic done_event;
+
+  secded_check #(.DATA_BITS(40), .ECC_BITS(7), .TRIALS(400)) trigger_word (
+    .errors(errors_trigger), .done(done_trigger)
+  );
+  secded_check #(.DATA_BITS(64), .ECC_BITS(8), .TRIALS(400)) event_word (
+    .errors(errors_event), .done(done_event)
+  );
+
   initial begin
-    wait (done_raw && done_table && done_histogram);
-    if (errors_raw + errors_table + errors_histogram != 0) begin
+    wait (done_raw && done_table && done_histogram && done_trigger && done_event);
+    if (errors_raw + errors_table + errors_histogram + errors_trigger + errors_event != 0) begin
       $display("FAIL secded_tb");
       $fatal(1);
     end

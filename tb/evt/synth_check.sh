@@ -19,7 +19,7 @@ check() {
 }
 
 yosys -q -l "$out/channel_backend.log" \
-  -p "read_slang rtl/common/bergamot_pkg.sv rtl/common/secded.sv rtl/common/sync_bits.sv rtl/common/reset_sync.sv rtl/evt/latency_buffer.sv rtl/evt/matcher.sv rtl/evt/channel_lookup.sv rtl/evt/hit_queue.sv rtl/evt/channel_backend.sv --top channel_backend" \
+  -p "read_slang rtl/common/bergamot_pkg.sv rtl/common/secded.sv rtl/common/sync_bits.sv rtl/common/reset_sync.sv rtl/evt/latency_buffer.sv rtl/evt/matcher.sv rtl/evt/channel_lookup.sv rtl/evt/channel_backend.sv --top channel_backend" \
   -p "synth_ecp5 -top channel_backend" \
   -p "tee -q -o $out/channel_backend_stat.txt stat"
 
