@@ -12,10 +12,11 @@ RTL_FILES       := $(shell cat flow/rtl.f)
 PRIMITIVE_FILES := $(shell cat flow/primitives.f)
 LPF             := constraints/top.lpf constraints/pins.lpf
 NEXTPNR_DEVICE  := --85k --package CABGA554 --speed 8 $(addprefix --lpf ,$(LPF))
+PRE_PLACE       := constraints/lines_place.py
 SEED            := $(shell cat flow/seed)
 RELEASE_SEEDS   := $(SEED) 2 3 4
 
-.PHONY: all test lint synth pack pnr release model scripts-check pins-check \
+.PHONY: all test lint synth synth-units pack pnr release model scripts-check pins-check \
         regmap-check unit-tests top-tests model-tests clean FORCE
 
 all: test
@@ -28,7 +29,7 @@ $(FLOW)/%.inputs: FORCE
 STAMP_synth := flow/synth.ys flow/rtl.f flow/primitives.f $(RTL_FILES) $(PRIMITIVE_FILES) \
                --version yosys
 STAMP_pack  := $(FLOW)/bergamot.json $(LPF) --version nextpnr-ecp5
-STAMP_pnr   := $(FLOW)/bergamot.json $(LPF) flow/seed --version nextpnr-ecp5
+STAMP_pnr   := $(FLOW)/bergamot.json $(LPF) $(PRE_PLACE) flow/seed --version nextpnr-ecp5
 
 # Lint
 lint:
@@ -40,7 +41,14 @@ synth: $(FLOW)/bergamot.json
 
 $(FLOW)/bergamot.json: $(FLOW)/synth.inputs
 	yosys -q -l $(FLOW)/synth.log -s flow/synth.ys
-	@grep -A24 "=== bergamot_top ===" $(FLOW)/stat.txt | grep -E "LUT4|TRELLIS_FF|DP16KD|MULT18|EHXPLLL|CCU2C|cells" || true
+	@grep -A40 "=== bergamot_top ===" $(FLOW)/stat.txt | grep -E "LUT4|TRELLIS_FF|DPR16X4|DP16KD|MULT18|EHXPLLL|CCU2C|cells" || true
+
+# The same synthesis with the hierarchy kept, for the resource split per unit
+synth-units: $(FLOW)/units/stat.txt
+
+$(FLOW)/units/stat.txt: $(FLOW)/synth.inputs flow/synth_units.ys
+	@mkdir -p $(FLOW)/units
+	yosys -q -l $(FLOW)/units/synth.log -s flow/synth_units.ys
 
 # Packing only, no placement
 pack: $(FLOW)/pack.done
@@ -48,6 +56,7 @@ pack: $(FLOW)/pack.done
 $(FLOW)/pack.done: $(FLOW)/pack.inputs
 	nextpnr-ecp5 $(NEXTPNR_DEVICE) --json $(FLOW)/bergamot.json --pack-only -q -l $(FLOW)/pack.log
 	@grep -E "ERROR|Warning" $(FLOW)/pack.log || true
+	$(PYTHON) scripts/check_timing.py --utilization $(FLOW)/pack.log
 	touch $@
 
 $(FLOW)/pack.inputs $(FLOW)/pnr.inputs: $(FLOW)/bergamot.json
@@ -57,7 +66,7 @@ pnr: $(FLOW)/pnr.done
 
 $(FLOW)/pnr.done: $(FLOW)/pnr.inputs
 	nextpnr-ecp5 $(NEXTPNR_DEVICE) --json $(FLOW)/bergamot.json \
-	  --placer static --seed $(SEED) \
+	  --pre-place $(PRE_PLACE) --placer static --seed $(SEED) \
 	  --report $(FLOW)/report.json --write $(FLOW)/routed.json \
 	  --textcfg $(FLOW)/bergamot.config -q -l $(FLOW)/pnr.log
 	ecppack $(FLOW)/bergamot.config $(FLOW)/bergamot.bit
@@ -72,7 +81,8 @@ release: $(FLOW)/bergamot.json
 
 $(FLOW)/release/seed_%/done: $(FLOW)/bergamot.json
 	@mkdir -p $(dir $@)
-	nextpnr-ecp5 $(NEXTPNR_DEVICE) --json $(FLOW)/bergamot.json --placer static --seed $* \
+	nextpnr-ecp5 $(NEXTPNR_DEVICE) --json $(FLOW)/bergamot.json --pre-place $(PRE_PLACE) \
+	  --placer static --seed $* \
 	  --report $(dir $@)report.json --write $(dir $@)routed.json \
 	  --textcfg $(dir $@)bergamot.config -q -l $(dir $@)pnr.log
 	ecppack $(dir $@)bergamot.config $(dir $@)bergamot.bit
@@ -114,7 +124,9 @@ UNIT_SKIPPED := $(filter-out $(UNIT_DIRS) tb/top tb/models,$(patsubst %/,%,$(wil
 
 unit-tests:
 	@for dir in $(UNIT_SKIPPED); do echo "unit-tests: $$dir has no Makefile, not run"; done
-	@for dir in $(UNIT_DIRS); do echo "unit-tests: $$dir"; $(MAKE) -C $$dir test; done
+	@status=0; for dir in $(UNIT_DIRS); do echo "unit-tests: $$dir"; \
+	  $(MAKE) -C $$dir test || { echo "unit-tests: $$dir FAILED"; status=1; }; \
+	done; exit $$status
 
 top-tests:
 	$(MAKE) -C tb/top test

@@ -4,7 +4,9 @@
 Reads the --report JSON for the setup result of every clock and the log for
 hold violations. Fails on any clock below its constraint, any hold
 violation, a clock without a constraint, a missing expected clock, and any
-missing or unreadable section.
+missing or unreadable section. With --utilization it reads only a packing
+log and fails when any resource is used beyond what the device has, because
+nextpnr finishes packing normally even then.
 """
 
 import argparse
@@ -13,6 +15,7 @@ import re
 import sys
 
 HOLD = re.compile(r"(\d+) Hold/min time violations|Hold/min time violation for")
+USAGE_LINE = re.compile(r"^Info:\s+(\w+):\s+(\d+)/\s*(\d+)\s+\d+%$", re.M)
 FMAX_LINE = re.compile(r"Max frequency for clock\s+'([^']+)': ([0-9.]+) MHz \((PASS|FAIL) at ([0-9.]+) MHz\)")
 
 
@@ -49,7 +52,33 @@ def scan_log(path):
     return final, len(hold)
 
 
+def check_utilization(path):
+    try:
+        with open(path) as handle:
+            text = handle.read()
+    except OSError as error:
+        print(f"check_timing: FAIL: {error}", file=sys.stderr)
+        return 1
+    block = text.rfind("Device utilisation:")
+    usage = USAGE_LINE.findall(text[block:]) if block >= 0 else []
+    if not usage:
+        print(f"check_timing: FAIL: {path}: no device utilisation table", file=sys.stderr)
+        return 1
+    over = [(name, int(used), int(available)) for name, used, available in usage
+            if int(used) > int(available)]
+    for name, used, available in over:
+        print(f"check_timing: FAIL: {name} {used} of {available}, {used - available} over "
+              f"({100.0 * used / available:.1f}%)", file=sys.stderr)
+    if over:
+        return 1
+    print(f"check_timing: {len(usage)} resources within the device")
+    return 0
+
+
 def main():
+    if len(sys.argv) == 3 and sys.argv[1] == "--utilization":
+        return check_utilization(sys.argv[2])
+
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("report", help="nextpnr --report JSON")
     parser.add_argument("log", help="nextpnr log of the same run")

@@ -28,6 +28,17 @@ def main():
     with open(stale, "w") as target:
         target.write(text.replace("24'h000003", "24'h000007", 1))
 
+    packed = os.path.join(scratch, "pack_fits.log")
+    overfull = os.path.join(scratch, "pack_overfull.log")
+    table = ("Info: Device utilisation:\n"
+             "Info: \t          TRELLIS_IO:      89/    365    24%\n"
+             "Info: \t          TRELLIS_FF:   62985/  83640    75%\n"
+             "Info: \t        TRELLIS_COMB:   {comb}/  83640   {percent}%\n")
+    with open(packed, "w") as target:
+        target.write(table.format(comb=80000, percent=95))
+    with open(overfull, "w") as target:
+        target.write(table.format(comb=91938, percent=109))
+
     pin_plan = "scripts/pin_plan.py"
     timing = "scripts/check_timing.py"
     checks = [
@@ -49,6 +60,9 @@ def main():
         ("expected clock missing", [timing, case("timing_pass.json"), case("timing_pass.log"),
                                     "--expect", "clk_tx"], 1, "no clock matches"),
         ("missing report file", [timing, case("no_such_report.json"), case("timing_pass.log")], 1, "FAIL"),
+        ("packed design fits", [timing, "--utilization", packed], 0, "within the device"),
+        ("packed design over the device", [timing, "--utilization", overfull], 1, "TRELLIS_COMB 91938 of 83640"),
+        ("packing log without a table", [timing, "--utilization", case("timing_unrouted.log")], 1, "no device"),
     ]
 
     passed = failed = 0

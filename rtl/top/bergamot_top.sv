@@ -1,9 +1,10 @@
 // bergamot-tdc top level
 //
-// The top holds the pads, the PLLs, the domain resets, the register block and
-// the crossings between domains, and connects the units. Every LVDS pair is
-// one port on its positive pin; the pin plan gives it IO_TYPE=LVDS and the
-// tools place the complement.
+// The top holds the pads, the PLLs, the domain resets and the register block, and
+// connects the units: the tdc channels with their coarse counter, the back ends, the
+// event builder with the SDRAM ring, and the link. Every LVDS pair is one port on its
+// positive pin, and the pin plan gives it IO_TYPE=LVDS so the tools place the
+// complement.
 module bergamot_top #(
   parameter int CHANNELS         = bergamot_pkg::NUM_CHANNELS,
   parameter int COPIES           = 3,
@@ -44,7 +45,13 @@ module bergamot_top #(
   import top_pkg::*;
 
   // Clocks
-  logic tdc_rst_n, evt_rst_n, reg_rst_n, tx_rst_n, rx_rst_n, pulser_rst_n;
+  // The coarse counter takes tdc_rst_n as a synchronous reset and the unit reset
+  // below takes it as an asynchronous one. Both are safe because reset_sync releases
+  // it on a tdc edge.
+  /* verilator lint_off SYNCASYNCNET */
+  logic tdc_rst_n;
+  /* verilator lint_on SYNCASYNCNET */
+  logic evt_rst_n, reg_rst_n, tx_rst_n, rx_rst_n, pulser_rst_n;
   logic clk_tdc, clk_bunch, clk_evt, clk_reg, clk_tx, clk_tx90, clk_pulser, clk_rx;
   logic tdc_lock, system_lock, transmit_lock, machine_toggle;
   logic phase_step_enable, phase_step_direction;
@@ -98,7 +105,7 @@ module bergamot_top #(
   logic [8:0]  match_width;
   logic [3:0]  match_early, match_late;
   logic [CHANNELS-1:0] active_bank;
-  logic [CHANNELS-1:0][15:0] period_scale;
+  logic [CHANNELS-1:0][1:0][15:0] period_scale;
   logic        evt_config_valid;
   logic [47:0] tx_mac, rx_mac;
   logic [31:0] tx_ip, rx_ip;
@@ -118,6 +125,9 @@ module bergamot_top #(
   logic        table_done;
 
   logic        mdio_out, mdio_enable;
+  logic [47:0] net_mac;
+  logic [31:0] net_ip;
+  logic [15:0][31:0] link_status;
 
   registers #(
     .CHANNELS         (CHANNELS),
@@ -137,59 +147,292 @@ module bergamot_top #(
     .table_request, .table_write, .table_channel, .table_address, .table_write_data,
     .table_read_data, .table_error, .table_done,
     .clk_tx, .tx_mac, .tx_ip, .tx_config_valid, .tx_status,
-    .clk_rx, .rx_mac, .rx_ip, .rx_config_valid, .rx_status
+    .clk_rx, .rx_mac, .rx_ip, .rx_config_valid, .rx_status,
+    .net_mac, .net_ip, .link_status
   );
 
   assign phy_mdio = mdio_enable ? mdio_out : 1'bz;
 
-  // Domain alive words, first word of each status window
-  always_comb begin
-    tdc_status = '0;
-    evt_status = '0;
-    tx_status  = '0;
-    rx_status  = '0;
-    tdc_status[0][0] = 1'b1;
-    evt_status[0][0] = 1'b1;
-    tx_status[0][0]  = 1'b1;
-    rx_status[0][0]  = 1'b1;
+  // Unit resets. The tdc units stay in reset until the coarse count is aligned and
+  // the tdc working copy (the clock epoch) has arrived, and the evt units until their
+  // working copies have arrived, so nothing is stamped or matched with stale values.
+  // Both keep the asynchronous assertion of the domain reset.
+  logic coarse_aligned;
+  logic tdc_unit_rst_n;
+  logic evt_unit_rst_n;
+
+  always_ff @(posedge clk_tdc or negedge tdc_rst_n) begin
+    if (!tdc_rst_n) tdc_unit_rst_n <= 1'b0;
+    else            tdc_unit_rst_n <= coarse_aligned && tdc_config_valid;
   end
 
-  // Units not yet connected: tables answer with no error, the bus is idle,
-  // SDRAM and RGMII outputs are parked.
-  assign table_read_data = '0;
-  assign table_error     = '0;
-  assign table_done      = table_request;
+  always_ff @(posedge clk_evt or negedge evt_rst_n) begin
+    if (!evt_rst_n) evt_unit_rst_n <= 1'b0;
+    else            evt_unit_rst_n <= evt_config_valid;
+  end
 
-  assign bus_request    = 1'b0;
-  assign bus_write      = 1'b0;
-  assign bus_address    = '0;
-  assign bus_write_data = '0;
+  // Coarse count, one sample-index copy per four channels
+  localparam int GROUPS = (CHANNELS + 3) / 4;
 
-  assign sdram_clk   = 1'b0;
-  assign sdram_cke   = 1'b0;
-  assign sdram_cs_n  = 1'b1;
-  assign sdram_ras_n = 1'b1;
-  assign sdram_cas_n = 1'b1;
-  assign sdram_we_n  = 1'b1;
-  assign sdram_ba    = '0;
-  assign sdram_a     = '0;
-  assign sdram_dqm   = '1;
-  assign sdram_dq    = 'z;
+  logic [31:0] coarse_count;
+  logic        phase_error;
+  logic [bergamot_pkg::COARSE_BITS-1:0] sample_count [GROUPS];
 
-  assign rgmii_txc    = 1'b0;
-  assign rgmii_tx_ctl = 1'b0;
-  assign rgmii_txd    = '0;
+  coarse_counter #(.SAMPLE_COPIES(GROUPS)) coarse (
+    .clk             (clk_tdc),
+    .rst_n           (tdc_rst_n),
+    .bunch_reference (clk_bunch),
+    .count           (coarse_count),
+    .aligned         (coarse_aligned),
+    .phase_error,
+    .sample_count
+  );
 
-  // Inputs and working copies that only the units use. The waiver goes
-  // with the units: each signal leaves this list when its unit is connected.
+  // Channel resets, one register per group to keep the fan-out down
+  logic [GROUPS-1:0] group_rst_n;
+
+  for (genvar group = 0; group < GROUPS; group++) begin : g_group
+    (* keep *) always_ff @(posedge clk_tdc) group_rst_n[group] <= tdc_unit_rst_n;
+  end
+
+  // Channels. The pulser gate and the injection toggle are held inactive until the
+  // pulser and the code-density engines exist.
+  logic [CHANNELS-1:0]                            raw_valid;
+  logic [CHANNELS-1:0][bergamot_pkg::RAW_BITS-1:0] raw_word;
+  logic [CHANNELS-1:0]                            raw_ready;
+
+  for (genvar channel = 0; channel < CHANNELS; channel++) begin : g_channel
+    tdc_channel #(.CHANNEL(channel)) front (
+      .clk           (clk_tdc),
+      .rst_n         (group_rst_n[channel / 4]),
+      .hit           (hit_p[channel]),
+      .pulse         (1'b0),
+      .inject_toggle (1'b0),
+      .sample_count  (sample_count[channel / 4]),
+      .raw_valid     (raw_valid[channel]),
+      .raw_word      (raw_word[channel]),
+      .raw_ready     (raw_ready[channel])
+    );
+  end
+
+  // Table port, one channel at a time. The lookup takes one access per request
+  // cycle, so the held request is cut to its first cycle. A request that arrives
+  // while the back ends are still in reset waits for their release, because the
+  // table RAM would take the write anyway.
+  logic                      table_previous;
+  logic                      table_start;
+  logic                      table_outside;
+  logic [CHANNELS-1:0]       channel_table_request;
+  logic [CHANNELS-1:0][11:0] channel_table_read_data;
+  logic [CHANNELS-1:0][1:0]  channel_table_error;
+  logic [CHANNELS-1:0]       channel_table_done;
+  logic [$clog2(CHANNELS)-1:0] table_index;
+
+  assign table_start   = table_request && !table_previous && evt_unit_rst_n;
+  assign table_outside = 32'(table_channel) >= CHANNELS;
+  assign table_index   = table_channel[$clog2(CHANNELS)-1:0];
+
+  always_comb begin
+    channel_table_request = '0;
+    if (!table_outside) channel_table_request[table_index] = table_start;
+  end
+
+  always_ff @(posedge clk_evt or negedge evt_unit_rst_n) begin
+    if (!evt_unit_rst_n) table_previous <= 1'b0;
+    else                 table_previous <= table_request && !table_done;
+  end
+
+  // A channel that does not exist answers at once and reads zero
+  assign table_done      = table_outside ? table_start : channel_table_done[table_index];
+  assign table_read_data = table_outside ? '0 : channel_table_read_data[table_index];
+  assign table_error     = table_outside ? '0 : channel_table_error[table_index];
+
+  // Back ends and trigger path
+  logic        trigger_valid, trigger_ready;
+  logic [31:0] trigger_stamp;
+  logic [7:0]  trigger_epoch;
+  logic [3:0]  trigger_flags;
+  logic [CHANNELS-1:0]       hit_valid, hit_end, hit_ready;
+  logic [CHANNELS-1:0][63:0] hit_word;
+  logic [CHANNELS-1:0]       calibration_valid;
+  logic [CHANNELS-1:0][bergamot_pkg::RAW_BITS-1:0] calibration_word;
+  logic [15:0] tdc_lost_triggers;
+  logic [15:0] retired_triggers, trigger_single_errors, trigger_double_errors;
+  logic [CHANNELS-1:0][15:0] buffer_single_errors, buffer_double_errors;
+  logic [CHANNELS-1:0][15:0] table_single_errors, table_double_errors;
+  logic [CHANNELS-1:0][15:0] queue_single_errors, queue_double_errors;
+  logic [CHANNELS-1:0][15:0] dropped_windows;
+
+  backend_array #(.CHANNELS(CHANNELS)) backend (
+    .clk_tdc, .rst_tdc_n (tdc_unit_rst_n),
+    .trigger_in (trigger_p), .coarse (coarse_count), .epoch (tdc_epoch),
+    .raw_valid, .raw_word, .raw_ready,
+    .lost_triggers (tdc_lost_triggers),
+    .clk_evt, .rst_evt_n (evt_unit_rst_n),
+    .window_offset (match_offset), .window_width (match_width),
+    .early_margin (match_early), .late_margin (match_late),
+    .active_bank, .period_scale,
+    .trigger_valid, .trigger_stamp, .trigger_epoch, .trigger_flags, .trigger_ready,
+    .hit_valid, .hit_word, .hit_end, .hit_ready,
+    .table_request (channel_table_request),
+    .table_write ({CHANNELS{table_write}}),
+    .table_address ({CHANNELS{table_address}}),
+    .table_write_data ({CHANNELS{table_write_data}}),
+    .table_read_data (channel_table_read_data),
+    .table_error (channel_table_error),
+    .table_done (channel_table_done),
+    .calibration_valid, .calibration_word,
+    .calibration_ready ('1),
+    .retired_triggers, .trigger_single_errors, .trigger_double_errors,
+    .buffer_single_errors, .buffer_double_errors,
+    .table_single_errors, .table_double_errors,
+    .queue_single_errors, .queue_double_errors,
+    .dropped_windows
+  );
+
+  // Event builder
+  logic        ring_write_valid, ring_write_ready, ring_write_idle, ring_commit;
+  logic [63:0] ring_write_word;
+  logic [25:0] ring_free_bytes;
+  logic [31:0] dropped_events;
+  logic [15:0] builder_corrected, builder_uncorrectable;
+
+  event_builder #(.NUM_CHANNELS(CHANNELS)) builder (
+    .clk (clk_evt), .rst_n (evt_unit_rst_n),
+    .trigger_valid, .trigger_stamp, .trigger_epoch, .trigger_flags, .trigger_ready,
+    .hit_valid, .hit_word, .hit_end, .hit_ready,
+    .ring_write_valid, .ring_write_ready, .ring_write_word, .ring_write_idle, .ring_commit,
+    .ring_free_bytes,
+    .dropped_events,
+    .buffer_corrected (builder_corrected),
+    .buffer_uncorrectable (builder_uncorrectable)
+  );
+
+  // SDRAM ring
+  logic [31:0] write_offset, ack_offset, read_request_offset;
+  logic        ack_valid, read_request_valid, read_request_ready;
+  logic [8:0]  read_request_words;
+  logic        read_valid, read_last;
+  logic [63:0] read_word;
+  logic        sdram_ready;
+  logic [31:0] acked_offset, send_offset;
+  logic [15:0] ack_refused_count, read_range_errors;
+  logic [15:0] sdram_dq_out;
+  logic        sdram_dq_oe;
+
+  event_ring ring (
+    .clk (clk_evt), .rst_n (evt_unit_rst_n),
+    .write_valid (ring_write_valid), .write_ready (ring_write_ready),
+    .write_word (ring_write_word), .write_idle (ring_write_idle),
+    .commit (ring_commit), .free_bytes (ring_free_bytes),
+    .write_offset, .ack_valid, .ack_offset,
+    .read_request_valid, .read_request_offset, .read_request_words, .read_request_ready,
+    .read_valid, .read_word, .read_last,
+    .sdram_ready, .acked_offset, .send_offset, .ack_refused_count, .read_range_errors,
+    .sdram_clk, .sdram_cke, .sdram_cs_n, .sdram_ras_n, .sdram_cas_n, .sdram_we_n,
+    .sdram_ba, .sdram_a, .sdram_dqm, .sdram_dq_out, .sdram_dq_oe,
+    .sdram_dq_in (sdram_dq)
+  );
+
+  assign sdram_dq = sdram_dq_oe ? sdram_dq_out : 'z;
+
+  // Link. MDIO and the PHY reset pin are served by the register block, so the
+  // link's own management port is left idle and its outputs open.
+  logic [15:0] rx_good, rx_bad, rx_ignored, link_errors, rx_overflows;
+  logic [15:0] tx_frames, tx_aborts, stream_errors;
+  logic [7:0]  stream_epoch;
+  logic [15:0] register_dropped, register_executed;
+
+  /* verilator lint_off PINCONNECTEMPTY */
+  net_top network (
+    .rx_clk (clk_rx), .rx_rst_n,
+    .tx_clk (clk_tx), .tx_clk_shifted (clk_tx90), .tx_rst_n,
+    .reg_clk (clk_reg), .reg_rst_n,
+    .evt_clk (clk_evt), .evt_rst_n (evt_unit_rst_n),
+    .rgmii_rxd, .rgmii_rx_ctl, .rgmii_txd, .rgmii_tx_ctl, .rgmii_txc,
+    .mdc (), .mdio_out (), .mdio_enable (), .mdio_in (1'b1), .phy_reset_n (),
+    .config_mac (net_mac), .config_ip (net_ip),
+    .config_stream_port (net_pkg::DEFAULT_STREAM_PORT),
+    .config_register_port (net_pkg::DEFAULT_REGISTER_PORT),
+    .config_rate (net_pkg::DEFAULT_RATE),
+    .config_packet_words (net_pkg::DEFAULT_PACKET_WORDS),
+    .config_phy_reset (1'b0),
+    .mdio_command_valid (1'b0), .mdio_command_read (1'b0), .mdio_command_phy ('0),
+    .mdio_command_register ('0), .mdio_command_data ('0),
+    .mdio_busy (), .mdio_done (), .mdio_read_data (),
+    .bus_request, .bus_write, .bus_address, .bus_write_data,
+    .bus_read_data, .bus_status, .bus_done,
+    .write_offset, .ack_offset, .ack_valid,
+    .read_request_valid, .read_request_offset, .read_request_words, .read_request_ready,
+    .read_valid, .read_word, .read_last,
+    .status_rx_good (rx_good), .status_rx_bad (rx_bad), .status_rx_ignored (rx_ignored),
+    .status_link_errors (link_errors), .status_rx_overflows (rx_overflows),
+    .status_tx_frames (tx_frames), .status_tx_aborts (tx_aborts),
+    .status_stream_errors (stream_errors), .status_epoch (stream_epoch),
+    .status_register_dropped (register_dropped), .status_register_executed (register_executed)
+  );
+  /* verilator lint_on PINCONNECTEMPTY */
+
+  // Status windows
+  always_comb begin
+    tdc_status = '0;
+    tdc_status[0][0] = 1'b1;
+    tdc_status[1]    = 32'(tdc_lost_triggers);
+    tdc_status[2][0] = coarse_aligned;
+    tdc_status[2][1] = phase_error;
+  end
+
+  always_comb begin
+    evt_status = '0;
+    evt_status[0][0] = 1'b1;
+    evt_status[1]    = 32'(retired_triggers);
+    evt_status[2]    = {trigger_double_errors, trigger_single_errors};
+    evt_status[3]    = dropped_events;
+    evt_status[4]    = {builder_uncorrectable, builder_corrected};
+    evt_status[5]    = {read_range_errors, ack_refused_count};
+    evt_status[6][0] = sdram_ready;
+    evt_status[7]    = write_offset;
+    evt_status[8]    = acked_offset;
+    evt_status[9]    = send_offset;
+    for (int channel = 0; channel < CHANNELS && channel < 48; channel++) begin
+      evt_status[16 + channel][15:0] = dropped_windows[channel];
+      evt_status[16 + channel][16]   = |{buffer_single_errors[channel], table_single_errors[channel],
+                                         queue_single_errors[channel]};
+      evt_status[16 + channel][17]   = |{buffer_double_errors[channel], table_double_errors[channel],
+                                         queue_double_errors[channel]};
+    end
+  end
+
+  always_comb begin
+    tx_status = '0;
+    rx_status = '0;
+    tx_status[0][0] = 1'b1;
+    rx_status[0][0] = 1'b1;
+  end
+
+  always_comb begin
+    link_status = '0;
+    link_status[0]  = 32'(rx_good);
+    link_status[1]  = 32'(rx_bad);
+    link_status[2]  = 32'(rx_ignored);
+    link_status[3]  = 32'(link_errors);
+    link_status[4]  = 32'(rx_overflows);
+    link_status[5]  = 32'(tx_frames);
+    link_status[6]  = 32'(tx_aborts);
+    link_status[7]  = 32'(stream_errors);
+    link_status[8]  = 32'(stream_epoch);
+    link_status[9]  = 32'(register_dropped);
+    link_status[10] = 32'(register_executed);
+  end
+
+  // Signals without a user yet. The calibration streams wait for the code-density
+  // engines, the pulser reset for the pulser, and the register block's tx
+  // and rx working copies duplicate the link's own configuration crossings.
   /* verilator lint_off UNUSEDSIGNAL */
-  logic unused_until_units;
-  assign unused_until_units = ^{hit_p, rgmii_rx_ctl, rgmii_rxd, tdc_rst_n, evt_rst_n, tx_rst_n,
-                                rx_rst_n, pulser_rst_n, clk_bunch, clk_tx90, bus_read_data, bus_done,
-                                bus_status, tdc_epoch, tdc_config_valid, match_offset, match_width,
-                                match_early, match_late, active_bank, period_scale, evt_config_valid,
-                                tx_mac, rx_mac, tx_ip, rx_ip, tx_config_valid, rx_config_valid,
-                                table_write, table_channel, table_address, table_write_data};
+  logic unused_signals;
+  assign unused_signals = ^{calibration_valid, calibration_word, pulser_rst_n,
+                            tx_mac, tx_ip, rx_mac, rx_ip, tx_config_valid, rx_config_valid,
+                            table_channel[5:$clog2(CHANNELS)]};
   /* verilator lint_on UNUSEDSIGNAL */
 
 endmodule

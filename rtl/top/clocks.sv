@@ -34,7 +34,11 @@ module clocks (
   // Unused PLL outputs are left open
   /* verilator lint_off PINCONNECTEMPTY */
 
-  // tdc PLL: PFD 40 MHz, VCO 600 MHz, CLKOP 120 MHz, CLKOS 40 MHz
+  // tdc PLL: PFD 40 MHz, VCO 600 MHz, CLKOP 120 MHz, CLKOS 40 MHz.
+  // The bunch reference is sampled as data by tdc flops. CLKOS runs 1.25 VCO cycles
+  // (2.08 ns, a quarter of a tdc cycle) behind CLKOP, so both of its edges sit
+  // 2.08 ns from the nearest tdc edge. Its high time is 1.5 tdc cycles, so no phase
+  // keeps both edges half a cycle away, and in phase its rising edge would coincide.
   (* ICP_CURRENT = "12", LPF_RESISTOR = "8", MFG_ENABLE_FILTEROPAMP = "1", MFG_GMCREF_SEL = "2" *)
   EHXPLLL #(
     .CLKI_DIV        (1),
@@ -46,8 +50,8 @@ module clocks (
     .CLKOP_FPHASE    (0),
     .CLKOS_ENABLE    ("ENABLED"),
     .CLKOS_DIV       (15),
-    .CLKOS_CPHASE    (2),
-    .CLKOS_FPHASE    (0),
+    .CLKOS_CPHASE    (3),
+    .CLKOS_FPHASE    (2),
     .CLKOS2_ENABLE   ("DISABLED"),
     .CLKOS2_DIV      (1),
     .CLKOS2_CPHASE   (0),

@@ -68,7 +68,7 @@ module registers #(
   output logic [3:0]  match_early,
   output logic [3:0]  match_late,
   output logic [CHANNELS-1:0] active_bank,
-  output logic [CHANNELS-1:0][15:0] period_scale,
+  output logic [CHANNELS-1:0][1:0][15:0] period_scale,
   output logic        evt_config_valid,
   input  logic [63:0][31:0] evt_status,
 
@@ -92,7 +92,12 @@ module registers #(
   output logic [47:0] rx_mac,
   output logic [31:0] rx_ip,
   output logic        rx_config_valid,
-  input  logic [15:0][31:0] rx_status
+  input  logic [15:0][31:0] rx_status,
+
+  // link, reg domain
+  output logic [47:0] net_mac,
+  output logic [31:0] net_ip,
+  input  logic [15:0][31:0] link_status
 );
 
   import regmap_pkg::*;
@@ -155,7 +160,7 @@ module registers #(
   logic [31:0] match_width_master;
   logic [31:0] match_widen_master;
   logic [63:0] bank_master;
-  logic [CHANNELS-1:0][15:0] scale_master;
+  logic [CHANNELS-1:0][1:0][15:0] scale_master;
   logic [31:0] table_select;
   logic [31:0] table_data;
   logic [15:0] mac_high;
@@ -166,7 +171,7 @@ module registers #(
 
   logic        match_written;
   logic        bank_written;
-  logic [CHANNELS-1:0] scale_written;
+  logic [2*CHANNELS-1:0] scale_written;
   logic        net_written;
 
   assign loss_threshold       = clock_thresholds[CLOCK_THRESHOLDS_LOSS_LSB +: CLOCK_THRESHOLDS_LOSS_BITS];
@@ -333,10 +338,14 @@ module registers #(
   logic [31:0] local_data;
   logic scale_hit;
   logic [5:0] scale_channel;
+  logic scale_bank;
+  logic link_hit;
 
   assign scale_channel = bus_address[5:0];
-  assign scale_hit     = bus_address[23:6] == ADDR_PERIOD_SCALE[23:6] && 32'(scale_channel) < CHANNELS;
+  assign scale_bank    = bus_address[6];
+  assign scale_hit     = bus_address[23:7] == ADDR_PERIOD_SCALE[23:7] && 32'(scale_channel) < CHANNELS;
   assign status_index  = bus_address[5:0];
+  assign link_hit      = bus_address[23:4] == ADDR_LINK_STATUS[23:4];
 
   always_comb begin
     status_window = 1'b1;
@@ -402,8 +411,10 @@ module registers #(
       end
       ADDR_PHY_CONTROL:      local_data = 32'(phy_reset_bit);
       default: begin
-        local_hit = scale_hit;
-        local_data = scale_hit ? 32'(scale_master[scale_channel[$clog2(CHANNELS)-1:0]]) : '0;
+        local_hit  = scale_hit || link_hit;
+        read_only  = link_hit;
+        if (scale_hit) local_data = 32'(scale_master[scale_channel[$clog2(CHANNELS)-1:0]][scale_bank]);
+        if (link_hit)  local_data = link_status[bus_address[3:0]];
       end
     endcase
   end
@@ -430,7 +441,7 @@ module registers #(
       match_width_master  <= RESET_MATCH_WIDTH;
       match_widen_master  <= RESET_MATCH_WIDEN;
       bank_master         <= {RESET_ACTIVE_BANK_HIGH, RESET_ACTIVE_BANK_LOW};
-      scale_master        <= {CHANNELS{RESET_PERIOD_SCALE[15:0]}};
+      scale_master        <= {2*CHANNELS{RESET_PERIOD_SCALE[15:0]}};
       table_select        <= RESET_TABLE_SELECT;
       table_data          <= RESET_TABLE_DATA;
       mac_high            <= RESET_MAC_HIGH[15:0];
@@ -546,8 +557,8 @@ module registers #(
             ADDR_MDIO_COMMAND:     mdio_start    <= !mdio_busy;
             ADDR_PHY_CONTROL:      phy_reset_bit <= bus_write_data[0];
             default:               begin
-              scale_master[scale_channel[$clog2(CHANNELS)-1:0]] <= bus_write_data[15:0];
-              scale_written[scale_channel[$clog2(CHANNELS)-1:0]] <= 1'b1;
+              scale_master[scale_channel[$clog2(CHANNELS)-1:0]][scale_bank] <= bus_write_data[15:0];
+              scale_written[{scale_channel[$clog2(CHANNELS)-1:0], scale_bank}] <= 1'b1;
             end
           endcase
         end
@@ -612,7 +623,7 @@ module registers #(
     .working (active_bank), .valid (bank_valid), .update (unused_bank_update)
   );
 
-  cdc_config #(.WIDTH(16), .ENTRIES(CHANNELS), .COPIES(COPIES),
+  cdc_config #(.WIDTH(16), .ENTRIES(2 * CHANNELS), .COPIES(COPIES),
                .RESET_VALUE(RESET_PERIOD_SCALE[15:0])) scale_config (
     .clk_src (clk_reg), .rst_src_n (evt_src_rst_n),
     .master (scale_master), .written (scale_written), .refresh (refresh),
@@ -621,6 +632,9 @@ module registers #(
   );
 
   assign evt_config_valid = match_valid && bank_valid && scale_valid;
+
+  assign net_mac = {mac_high, mac_low};
+  assign net_ip  = ip_address;
 
   localparam logic [79:0] NET_RESET = {RESET_MAC_HIGH[15:0], RESET_MAC_LOW, RESET_IP_ADDRESS};
 

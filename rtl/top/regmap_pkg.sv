@@ -216,9 +216,9 @@ package regmap_pkg;
   localparam int PHY_CONTROL_RESET_LSB = 0;
   localparam int PHY_CONTROL_RESET_BITS = 1;
 
-  // PERIOD_SCALE, 64 words, RW
+  // PERIOD_SCALE, 128 words, RW
   localparam logic [23:0] ADDR_PERIOD_SCALE = 24'h000100;
-  localparam int PERIOD_SCALE_WORDS = 64;
+  localparam int PERIOD_SCALE_WORDS = 128;
   localparam logic [31:0] RESET_PERIOD_SCALE = 32'h00008000;
   localparam logic [31:0] MASK_PERIOD_SCALE = 32'h0000FFFF;
 
@@ -237,6 +237,10 @@ package regmap_pkg;
   // RX_STATUS, 16 words, RO
   localparam logic [23:0] ADDR_RX_STATUS = 24'h0000E0;
   localparam int RX_STATUS_WORDS = 16;
+
+  // LINK_STATUS, 16 words, RO
+  localparam logic [23:0] ADDR_LINK_STATUS = 24'h0000F0;
+  localparam int LINK_STATUS_WORDS = 16;
 
 endpackage
 /* verilator lint_on UNUSEDPARAM */

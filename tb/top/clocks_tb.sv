@@ -70,7 +70,26 @@ module clocks_tb;
     offset = $realtime - start;
   endtask
 
-  realtime offset, phase_before, phase_after;
+  // Smallest distance from a bunch edge, rising or falling, to the nearest tdc
+  // rising edge over 40 bunch periods
+  realtime last_tdc_edge = 0.0;
+
+  always @(posedge clk_tdc) last_tdc_edge = $realtime;
+
+  task automatic nearest_sampling_edge(output realtime smallest);
+    realtime distance;
+    smallest = 1.0e9;
+    @(posedge clk_tdc);
+    repeat (80) begin
+      @(clk_bunch);
+      #0;
+      distance = $realtime - last_tdc_edge;
+      if (25.0 / 3.0 - distance < distance) distance = 25.0 / 3.0 - distance;
+      if (distance < smallest) smallest = distance;
+    end
+  endtask
+
+  realtime offset, phase_before, phase_after, margin;
 
   initial begin
     #100;
@@ -89,13 +108,18 @@ module clocks_tb;
     measure("pulser", clk_pulser, 8.0);
     measure("rx",     clk_rx,     8.0);
 
-    // bunch reference and tdc edges coincide with the machine clock
+    // tdc edges on the machine clock, bunch reference a quarter tdc cycle later
     @(posedge machine_clock);
     #0.001;
     edge_offset(clk_bunch, clk_tdc, offset);
-    expect_near("tdc edge after bunch edge", offset, 25.0 / 3.0, 0.003);
+    expect_near("tdc edge after bunch edge", offset, 6.25, 0.003);
     edge_offset(machine_clock, clk_bunch, offset);
-    expect_near("bunch edge after machine clock edge", offset, 25.0, 0.003);
+    expect_near("bunch edge after machine clock edge", offset, 25.0 / 12.0, 0.003);
+
+    // both bunch edges keep 2 ns from every tdc edge, where they are sampled
+    nearest_sampling_edge(margin);
+    $display("bunch edges at least %0.4f ns from a tdc edge", margin);
+    expect_true("bunch edges at least 2 ns from a tdc edge", margin >= 2.0);
 
     // tx90 lags tx by one VCO cycle
     edge_offset(clk_tx, clk_tx90, offset);
@@ -130,7 +154,9 @@ module clocks_tb;
     @(posedge machine_clock);
     #0.001;
     edge_offset(machine_clock, clk_bunch, offset);
-    expect_near("bunch edge after machine clock edge, relocked", offset, 25.0, 0.003);
+    expect_near("bunch edge after machine clock edge, relocked", offset, 25.0 / 12.0, 0.003);
+    nearest_sampling_edge(margin);
+    expect_true("bunch edges at least 2 ns from a tdc edge, relocked", margin >= 2.0);
 
     $display("clocks_tb: %0d passed, %0d failed", checks - failures, failures);
     if (failures != 0) $fatal(1, "clocks_tb failed");

@@ -63,7 +63,7 @@ module registers_tb;
   logic [8:0]  match_width;
   logic [3:0]  match_early, match_late;
   logic [CHANNELS-1:0] active_bank;
-  logic [CHANNELS-1:0][15:0] period_scale;
+  logic [CHANNELS-1:0][1:0][15:0] period_scale;
   logic [47:0] tx_mac, rx_mac;
   logic [31:0] tx_ip, rx_ip;
   logic [15:0][31:0] tdc_status, tx_status, rx_status;
@@ -76,6 +76,14 @@ module registers_tb;
   logic [1:0]  table_error;
   logic        table_done;
   logic        phy_reset_n, mdc, mdio_out, mdio_enable;
+  logic [47:0] net_mac;
+  logic [31:0] net_ip;
+  logic [15:0][31:0] link_status;
+
+  always_comb begin
+    link_status = '0;
+    for (int word = 0; word < 11; word++) link_status[word] = 32'h11C0_0000 + 32'(word);
+  end
 
   registers #(.CHANNELS(CHANNELS), .COPIES(3), .PHY_RESET_CYCLES(100)) registers (
     .clk_reg, .reg_rst_n, .reg_por_rst_n, .reset_request,
@@ -91,7 +99,8 @@ module registers_tb;
     .table_request, .table_write, .table_channel, .table_address, .table_write_data,
     .table_read_data, .table_error, .table_done,
     .clk_tx, .tx_mac, .tx_ip, .tx_config_valid, .tx_status,
-    .clk_rx, .rx_mac, .rx_ip, .rx_config_valid, .rx_status
+    .clk_rx, .rx_mac, .rx_ip, .rx_config_valid, .rx_status,
+    .net_mac, .net_ip, .link_status
   );
 
   // Unit stand-ins: a status word per domain that counts its own cycles
@@ -249,27 +258,38 @@ module registers_tb;
     read_expect("EVT_STATUS[63]", ADDR_EVT_STATUS + 24'd63, 32'hE0E0_0063);
     read_expect("TX_STATUS[0]", ADDR_TX_STATUS, 32'h1);
     read_expect("RX_STATUS[0]", ADDR_RX_STATUS, 32'h1);
+    read_expect("LINK_STATUS[0]", ADDR_LINK_STATUS, 32'h11C0_0000);
+    read_expect("LINK_STATUS[10]", ADDR_LINK_STATUS + 24'd10, 32'h11C0_000A);
+    read_expect("LINK_STATUS[15]", ADDR_LINK_STATUS + 24'd15, 32'h0);
+    access(1'b1, ADDR_LINK_STATUS + 24'd3, 32'h0, data, status);
+    expect_equal("write to LINK_STATUS", 32'(status), 2);
 
     // Working copies: defaults, then written values
     wait (evt_config_valid && tdc_config_valid && tx_config_valid && rx_config_valid);
     expect_equal("match offset default", 32'(match_offset), 600);
     expect_equal("match width default", 32'(match_width), 12);
-    expect_equal("period scale default", 32'(period_scale[31]), 32'h8000);
+    expect_equal("period scale default", 32'(period_scale[31][1]), 32'h8000);
     expect_equal("tx MAC default", 32'(tx_mac[31:0]), RESET_MAC_LOW);
     write_register(ADDR_MATCH_OFFSET, 32'd700);
     write_register(ADDR_MATCH_WIDEN, 32'h0000_0502);
     write_register(ADDR_PERIOD_SCALE + 24'd5, 32'h7F00);
+    write_register(ADDR_PERIOD_SCALE + 24'd64 + 24'd6, 32'h8123);
     write_register(ADDR_ACTIVE_BANK_LOW, 32'h8000_0001);
     write_register(ADDR_IP_ADDRESS, 32'h0A00_0001);
     wait_cycles(40);
     expect_equal("match offset written", 32'(match_offset), 700);
     expect_equal("match early written", 32'(match_early), 2);
     expect_equal("match late written", 32'(match_late), 5);
-    expect_equal("period scale 5 written", 32'(period_scale[5]), 32'h7F00);
-    expect_equal("period scale 6 untouched", 32'(period_scale[6]), 32'h8000);
+    expect_equal("period scale 5 bank 0 written", 32'(period_scale[5][0]), 32'h7F00);
+    expect_equal("period scale 5 bank 1 untouched", 32'(period_scale[5][1]), 32'h8000);
+    expect_equal("period scale 6 bank 1 written", 32'(period_scale[6][1]), 32'h8123);
+    expect_equal("period scale 6 bank 0 untouched", 32'(period_scale[6][0]), 32'h8000);
+    read_expect("PERIOD_SCALE bank 1 read back", ADDR_PERIOD_SCALE + 24'd70, 32'h8123);
     expect_equal("active bank written", active_bank, 32'h8000_0001);
     expect_equal("tx IP written", tx_ip, 32'h0A00_0001);
     expect_equal("rx IP written", rx_ip, 32'h0A00_0001);
+    expect_equal("link IP written", net_ip, 32'h0A00_0001);
+    expect_equal("link MAC default", net_mac[31:0], RESET_MAC_LOW);
     expect_copies_agree("match");
 
     // An upset in one working copy is outvoted and repaired on the next edge
@@ -302,7 +322,8 @@ module registers_tb;
     wait (evt_config_valid);
     wait_cycles(4);
     expect_equal("evt copy reloaded from the master", 32'(match_offset), 700);
-    expect_equal("evt scale reloaded from the master", 32'(period_scale[5]), 32'h7F00);
+    expect_equal("evt scale reloaded from the master", 32'(period_scale[5][0]), 32'h7F00);
+    expect_equal("evt bank 1 scale reloaded from the master", 32'(period_scale[6][1]), 32'h8123);
     domain_reset(DOMAIN_TDC, ADDR_TDC_STATUS, "tdc");
     domain_reset(DOMAIN_TX, ADDR_TX_STATUS, "tx");
     domain_reset(DOMAIN_RX, ADDR_RX_STATUS, "rx");

@@ -31,8 +31,9 @@ command. CI (`.ci/run`) installs what it needs and calls `make test`.
 |---|---|
 | `lint` | `verilator --lint-only -Wall` over `flow/rtl.f` with `bergamot_top` |
 | `synth` | Yosys `read_slang` and `synth_ecp5 -nowidelut`, netlist and `stat.txt` in `build/flow/` |
-| `pack` | nextpnr-ecp5 `--pack-only` with both constraint files |
-| `pnr` | place and route on the seed in `flow/seed` (static placer), bitstream, `scripts/check_timing.py` |
+| `synth-units` | the same synthesis with the hierarchy kept, for the resource split per unit (outside CI) |
+| `pack` | nextpnr-ecp5 `--pack-only` with both constraint files, failing when any resource is over the device |
+| `pnr` | place and route on the seed in `flow/seed` (static placer, delay lines bound by `constraints/lines_place.py`), bitstream, `scripts/check_timing.py` |
 | `release` | P&R on the committed seed and three others, two at a time, with a side-by-side timing report |
 | `model` | Murphi models in `formal/` (outside CI) |
 | `test` | the CI test command above |
@@ -61,7 +62,7 @@ release, so they fit on either side.
 
 | Clock | Source | Frequency |
 |---|---|---|
-| tdc, bunch | tdc PLL from the machine clock, PFD 40 MHz, VCO 600 MHz | 120 MHz, 40 MHz |
+| tdc, bunch | tdc PLL from the machine clock, PFD 40 MHz, VCO 600 MHz, bunch 2.08 ns after tdc | 120 MHz, 40 MHz |
 | evt, reg | system PLL from the oscillator, PFD 25 MHz, VCO 450 MHz, feedback from reg | 90 MHz, 50 MHz |
 | tx, tx90, pulser | transmit PLL from the oscillator, PFD 25 MHz, VCO 500 MHz | 125 MHz each |
 | rx | PHY receive clock | 125 MHz |
@@ -72,20 +73,35 @@ whose detector runs below it or whose VCO leaves 400 to 800 MHz.
 
 ## Status
 
+Every unit is connected in `bergamot_top`: 32 tdc channels with the coarse
+counter, the back ends with the trigger path, the event builder with the
+SDRAM ring, and the link with its register master. The first whole-design
+synthesis and place-and-route attempt is recorded in `runs/first_pnr.md`.
+
 Met and checked by `make test`: the pin plan against the database, the
 register map against its generator, the clock plan against the PLL model
-(`tb/top/clocks_tb.sv`), and the register block, domain resets, crossings and
-machine-clock recovery on the frame (`tb/top/registers_tb.sv`).
+(`tb/top/clocks_tb.sv`, including the bunch-reference margin), and the
+register block, domain resets, crossings and machine-clock recovery on the
+frame (`tb/top/registers_tb.sv`).
 
 Known issues:
 
-- The units in `rtl/front`, `rtl/evt`, `rtl/event` and `rtl/net` are not yet
-  connected in `bergamot_top`. The top synthesizes and packs as a frame of
-  pads, PLLs, resets, register block and crossings only. The register bus is
-  tied off until the link's register master is connected.
-- `make lint` fails on unused parameters of `rtl/common/bergamot_pkg.sv`,
-  which has no waiver yet.
-- No top-level testbench of the full design exists yet.
+- The design does not fit. After packing it needs about 92,000 of the 83,640
+  logic cells (110%), so `make pack` fails and `make pnr` cannot place it
+  (`runs/first_pnr.md`). The units are being reduced.
+- The pulser and the code-density engines are not built. Every channel's
+  pulser gate and injection toggle are tied inactive, the calibration streams
+  of the back ends are drained and dropped, and no table is built on chip.
+- `make lint` fails on an unused parameter (`KIND_END`) in
+  `rtl/evt/channel_lookup.sv`.
+- The link crosses its MAC and IPv4 address from reg with single copies of its
+  own. The triplicated tx and rx working copies in the register block now feed
+  only STATUS.CONFIG_VALID. MDIO and the PHY reset pin are served by the
+  register block, and the link's own management port is left idle.
+- The link's stream and register ports, rate limit and packet size have no
+  registers and use the defaults of `rtl/net/net_pkg.sv`.
+- Only the per-channel dropped-window counts and error flags of the back ends
+  are readable (EVT_STATUS). The error counters themselves have no status word.
 - The 1 ms recovery after a machine-clock loss depends on the PLL lock time,
   a data-sheet figure not checked here. The supervisor adds up to two windows
   of 5.12 us for detection and the settle time (100 us by default).
