@@ -180,7 +180,7 @@ named without a remark passed when it was last run.
        c = 0 and a broken square term passes.
      - moderate
      - Comparator delay falling with overdrive, tests with non-zero c.
-     - model check ``walk_residual``, Cq = 30563 and a c = 0 fit worse by
+     - model check ``walk_residual``, Cq = 30559 and a c = 0 fit worse by
        more than 5 standard errors
    * - DR19
      - The tdc reset is released from the local clock, so after a recovery

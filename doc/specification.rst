@@ -397,9 +397,9 @@ The leading crossing alone is exactly ``-ToT / 2`` (reference, section 4),
 which a linear walk term would fit. The comparator delay bends it. The
 model check ``walk_residual`` (doc/model_tests.rst, run with
 ``make -f tests/model/tests.mk model-tests``) fits the quadratic over 24
-amplitudes from 0.6 to 5 V and gets A = 1005, B = -36964 and Cq = 30563 in
+amplitudes from 0.6 to 5 V and gets A = 1005, B = -36963 and Cq = 30559 in
 the format of doc/interface.rst, that is b = -0.564 and c = 0.00175 per ns.
-The worst mean error at any amplitude is 0.093 bin, against 1.175 bin for
+The worst mean error at any amplitude is 0.088 bin, against 1.178 bin for
 the best fit with c = 0. The walk spans -6.59 ns (largest) to +0.27 ns
 (smallest) around the pulse peak. We read the requirement of two bins on the
 walk-corrected leading time as a limit on the mean at each model amplitude,
@@ -673,7 +673,7 @@ Clocks
      - 40 MHz
    * - bunch 40 MHz
      - tdc PLL, CLKOS / 15
-     - rising edge placed half a tdc cycle from the tdc edges
+     - both edges placed a quarter tdc cycle (2.08 ns) from the tdc edges
      -
    * - evt 90 MHz
      - system PLL from the 25 MHz oscillator on A2
@@ -706,8 +706,12 @@ sheet's minimum (assumed). The raw machine clock also clocks a
 divide-by-four flop, a 10 MHz square wave with an edge every 50 ns, and the
 reg domain counts its edges.
 The bunch clock is sampled by the tdc clock at the release of the tdc reset
-to load the coarse count's phase, so its edges must sit half a tdc cycle
-(4.17 ns, 2.5 VCO cycles) away from the tdc edges.
+to load the coarse count's phase, so both of its edges must stay clear of
+the tdc edges. The reference is high for 1.5 tdc cycles, so a shift of half a
+cycle would put its falling edge on a tdc edge. We shift it by a quarter
+cycle instead (CPHASE 3, FPHASE 2 on the 600 MHz VCO, 2.08 ns), which leaves
+2.08 ns between either edge and every tdc edge (tb/top/clocks_tb.sv checks
+this margin).
 
 Clock crossings
 ~~~~~~~~~~~~~~~

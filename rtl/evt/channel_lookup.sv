@@ -279,8 +279,9 @@ module channel_lookup
                 scale       <= period_scale[entry_bank];
                 state       <= CONSTANTS;
               end
-              KIND_HIT: state <= HIT;
-              default:  state <= OUTPUT;
+              KIND_HIT:    state <= HIT;
+              KIND_STATUS,
+              KIND_END:    state <= OUTPUT;
             endcase
           end
         end
