@@ -429,22 +429,82 @@ reach the board after it.
 Controller and pipeline
 -----------------------
 
-A, S, H, L, the epoch, the token and the packet table are owned by one
-controller in the evt domain. It takes one event at a time (a written event,
-a packet to form, an acknowledgement, a resync request, a timer expiry or a
-readout reset), reads the state in its first cycle and writes it back in its
-second, and accepts the next event no earlier than the third cycle. Events
-come at most once per packet, so the two-cycle slot costs nothing, and every
-read sees every earlier write. There is therefore no pipeline that reads the
-protocol state and writes it later, and no cycle-level model of one is
-needed. Two readers outside the controller see its state late, and both are
-safe for that reason alone.
+A, S, H, L, the packet table with its head, send and tail indices, the
+position of the next event header, the epoch, the token and the announce flag
+are owned by one controller in the evt domain (``readout_sender``). The
+offsets, epoch and token sit in ``readout_pointers`` and the entries in
+``readout_table``. Apart from the readout reset they change only through four
+commands, each issued in one cycle and applied at the end of the next.
+
+.. list-table:: Commands
+   :header-rows: 1
+
+   * - Command
+     - Issued
+     - Writes
+   * - resync
+     - in IDLE, for a resync request with a new token
+     - S and the send index back to A and the head, L to A, the token, and
+       the epoch steps
+   * - replay
+     - in IDLE, on a timer expiry with ``A != S``
+     - S and the send index back to A and the head
+   * - acknowledge
+     - at the end of the table walk, for an accepted acknowledgement
+     - A and the head, S and the send index when the acknowledgement lies
+       beyond S, L when it grows
+   * - sent
+     - when a data packet has been committed to the packet FIFO
+     - S and the send index, and for a new packet also H, the tail, the next
+       header and the table entry at the tail
+
+The controller decides from registered copies of the state, in three stages.
+The first holds the differences of the offsets and the flags taken from them
+(words available below W, credit words below L, distance to the next header,
+``S != H``, ``S != W``, table full, ``A != S``). The second holds the
+candidate new packet (its length, whether it is ready, whether any credit is
+open), and the third its first-header offset, whether the next replayed
+packet fits below L, and the room in the packet FIFO. A new packet is taken
+from the third stage only, where its length and first-header offset come from
+the same candidate. The table is read through two registers, so an entry
+appears two cycles after its index, which is the send index in IDLE and the
+walk index during an acknowledgement.
+
+The stalls are these, and there is no bypass around them.
+
+* After every command, and after every cycle outside IDLE, IDLE waits three
+  settle cycles. The offsets change at the end of the command's cycle, and
+  the third stage and the table entry show the new values exactly three
+  cycles later, which is when IDLE may act again.
+* Acknowledgements and resync requests wait in the one-slot crossing from rx
+  until IDLE has settled. They come before answers, probes, timer actions and
+  packets.
+* An acknowledgement is latched in IDLE and checked one cycle later against
+  the differences to A and H (ACK_WAIT). The walk over the table from the
+  head then waits two cycles for each entry.
+* Packets wait for room in the packet FIFO and for the rate budget.
+
+Some signals are read directly: the epoch for the epoch check of an
+acknowledgement, the token for a resync request, the announce flag, the
+pending answer, probe and timer flags, the head and tail in the walk, and
+A, S and the token in the header of a packet being formed. Once IDLE has
+settled they equal the current state. W, the FIFO space and the rate budget
+move without a command, so the decisions may lag them. W reaches the
+pending flag one cycle late and the length of a new packet three cycles late.
+W only grows between readout resets, so a late W gives a shorter packet and
+never one beyond W.
+
+So whenever IDLE takes the next event, every decision in front of it is the
+one that the current state gives, and every event is handled as the rules
+above state, one at a time. The pipeline model below checks this claim cycle
+by cycle. Two readers outside the controller see its state late, and both
+are safe for that reason alone.
 
 * The event builder reads A for its room check. A only grows between readout
   resets, so a late A understates the room.
-* The transmit side reads packet descriptors (offset, length, first-header
-  offset) that the controller has already committed. A replay only issues new
-  descriptors and never changes one in flight.
+* The transmit side reads only packets that the controller has committed to
+  the packet FIFO. A replay writes new packets and never changes one in
+  flight.
 
 Model check
 -----------
@@ -526,6 +586,87 @@ What the model leaves out:
 * timing, so the quiet time after a reg reset is represented by emptying the
   channel into the register port at the reset.
 
+Sender pipeline
+~~~~~~~~~~~~~~~
+
+``formal/sender_pipeline.m`` models ``readout_sender`` cycle by cycle: the
+controller states, the settle counter, the three decision stages, the two
+read registers of the packet table, the registers of the acknowledgement
+check and walk, and the commands, applied by the pointers one cycle after
+they are issued. In any cycle an acknowledgement or resync request may arrive
+in the crossing slot, the timer may expire, the event builder may finish an
+event, the packet FIFO or the rate budget may hold a packet back, and a packet
+may be lost in the FIFO when it is finished. Acknowledgements carry the
+current epoch or the one before, any offset, and any limit not below their
+offset. The stream is three words long in two events, a packet holds at most
+two words and the table has two entries. The run starts right after a
+readout reset of an open stream, with the announcement pending.
+
+In every cycle in which IDLE may act, the model works out what the
+single-event controller does in the current state, following the rules of
+this document with W as the stages see it, and requires IDLE to do exactly
+that. It also checks the following.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Property
+     - Checked
+   * - an applied acknowledgement is of the current epoch, lies between A and
+       H on a packet boundary, and moves S and L as the rules state
+     - when the pointers apply it
+   * - an acknowledgement is dropped only where the rules drop it
+     - where the walk or the check drops it
+   * - a packet never extends beyond L or W
+     - when IDLE starts it
+   * - a replayed packet starts at S with the length and first-header offset
+       of the table entry there, and a new packet has the first-header offset
+       of the event layout
+     - when IDLE starts it
+   * - the table is never written at an entry that is still between the head
+       and the tail
+     - when a new packet is decided and when the entry is written
+   * - the offsets agree with the packets committed so far, and the table
+       holds exactly those between the head and the tail
+     - invariants
+   * - the controller settles: outside a settled IDLE a bound on the cycles
+       to the next settled IDLE falls in every cycle
+     - assertion, plus Rumur's check for states with no enabled rule
+
+With the last property and the check of every settled IDLE cycle, an event
+that is waiting is always taken, so the pipeline cannot deadlock where the
+single-event controller would not. Whether the protocol then makes progress
+is the question that ``link.m`` answers. Rumur's own liveness check was tried
+first and took more than three of the five minutes on its own, so the bound
+takes its place.
+
+.. list-table:: Result of ``make -C formal model`` for the pipeline (two threads)
+   :header-rows: 1
+
+   * - Model
+     - States
+     - Time
+   * - sender_pipeline
+     - 2,896,496
+     - 76 s
+
+It reports no error, and every ``cover`` in the model is reached, among them
+a replayed packet after the first, a probe for a replayed packet that does
+not fit, an acknowledgement beyond S, an acknowledgement of the epoch before,
+a resync with packets in the table and a new packet held by a full table.
+The RTL therefore holds to the single-event rules in this model.
+
+What the pipeline model leaves out:
+
+* a table of 64 entries and the wrap of its indices (two entries, indices
+  that do not wrap), and offsets beyond three words,
+* more than one resync that starts an epoch, and the readout reset itself
+  (the run starts after one),
+* the flush time, which is taken as expired, so a packet is formed as soon as
+  a word is available,
+* the latency of the ring, which delivers one word a cycle,
+* SECDED errors in the table, the register side and the packet formats.
+
 Planted faults
 ~~~~~~~~~~~~~~
 
@@ -556,6 +697,17 @@ property named in it. A time-out or a stop on anything else fails the target.
      - error rule, acknowledgement beyond the data sent
    * - ``replay_repacketized``: replayed packets formed afresh
      - error rule, acknowledgement beyond the data sent
+   * - ``settle_two_cycles``: IDLE waits two settle cycles
+     - decision differs from the current state
+   * - ``length_from_stage_two``: a new packet's length from stage 2
+     - wrong first-header offset
+   * - ``ack_without_stall``: IDLE takes an acknowledgement before it has
+       settled
+     - acknowledgement of another epoch applied
+   * - ``walk_wait_one``: the walk waits one cycle per entry
+     - acknowledgement dropped wrongly
+   * - ``table_full_late``: the table counts as full only beyond its depth
+     - table entry overwritten while live
 
 Findings and decisions
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -593,6 +745,28 @@ case in ``tests/cases/link/``.
 * After a reg reset the board has no memory of the session. Without the
   quiet time a delayed session-open and request of the old session would be
   executed again.
+
+The pipeline model found no fault in the RTL. Its planted faults show why
+each stall is there.
+
+* Three settle cycles are exactly enough. With two, IDLE acts while the third
+  stage still holds the candidate formed before the last command. The first
+  stop is a packet one word shorter than a credit grant allows. With that
+  check turned off, the model goes on to a two-word packet at 2, sent right
+  after a two-word packet at 0 while L and W are at three words
+  (``settle_two_cycles``).
+* IDLE compares the epoch of an acknowledgement directly, and a resync steps
+  the epoch two cycles after IDLE takes it. Without the stall on the crossing
+  slot, an acknowledgement of the old epoch right behind a resync request
+  frees data in the new epoch (``ack_without_stall``, case
+  ``ack_behind_resync``).
+* The walk must wait for both read registers of the table. With one cycle it
+  compares the acknowledgement with an entry read for another index, and an
+  acknowledgement that frees the first packet in the table is dropped
+  (``walk_wait_one``, case ``ack_frees_first_packet``).
+* A new packet must take its length and first-header offset from the same
+  stage (``length_from_stage_two``), as ``replay_keeps_boundaries`` showed in
+  the RTL.
 
 Test cases
 ----------
@@ -641,3 +815,9 @@ The first issue of this document probed only when ``A = H`` and replayed
 when ``A < H``. The model shows the stall after a resync that this misses
 (fault ``probe_only_when_idle``), so the timer now replays when ``A < S`` and
 probes whenever the next packet does not fit.
+
+The first issue also described a controller that reads the state in one
+cycle and writes it in the next. The timing work on the sender turned its
+decisions into three registered stages with settle cycles, so the section on
+the controller now describes that pipeline, and ``formal/sender_pipeline.m``
+checks it.

@@ -1,4 +1,4 @@
-# Murphi link model and its planted faults
+# Murphi models of the link and of the sender pipeline, and their planted faults
 
 BUILD   ?= $(abspath ../build/formal)
 RUMUR   ?= rumur
@@ -10,6 +10,7 @@ RUMUR_FLAGS = --threads $(THREADS) --deadlock-detection stuck --colour off
 CFLAGS      = -O2 -mcx16
 
 CONFIGS = stream_restart stream_reset registers
+MODELS  = $(CONFIGS) sender_pipeline
 FAULTS  = $(basename $(notdir $(wildcard faults/*.sed)))
 
 # constants that each configuration overrides
@@ -22,7 +23,7 @@ registers_SED      = -e 's/^  STREAM_PART: true;/  STREAM_PART: false;/'
 .PHONY: model model-bugs clean tools
 .SECONDARY:
 
-model: $(CONFIGS:%=$(BUILD)/%.pass)
+model: $(MODELS:%=$(BUILD)/%.pass)
 
 model-bugs: $(FAULTS:%=$(BUILD)/fault_%.caught)
 
@@ -37,8 +38,17 @@ $(BUILD)/%.m: link.m Makefile | tools
 	@test $$(diff link.m $@ | grep -c '^>') -eq $(words $(filter -e,$($*_SED))) \
 	  || { echo "error: configuration $* did not apply"; rm -f $@; exit 1; }
 
+# the pipeline model has one configuration
+$(BUILD)/sender_pipeline.m: sender_pipeline.m | tools
+	@mkdir -p $(BUILD)
+	cp sender_pipeline.m $@
+
+# Named as targets so that make counts them as files to build when it
+# matches the fault rule below, which it would otherwise skip.
+$(MODELS:%=$(BUILD)/%.m):
+
 # planted faults, each on top of the configuration named in its file
-$(BUILD)/fault_%.m: faults/%.sed $(BUILD)/stream_restart.m $(BUILD)/stream_reset.m $(BUILD)/registers.m
+$(BUILD)/fault_%.m: faults/%.sed $(MODELS:%=$(BUILD)/%.m)
 	sed -f $< $(BUILD)/$$(sed -n 's/^# config: //p' $<).m > $@
 	@test $$(diff $(BUILD)/$$(sed -n 's/^# config: //p' $<).m $@ | grep -c '^>') -ge 1 \
 	  || { echo "error: fault $* changed nothing"; rm -f $@; exit 1; }
