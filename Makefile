@@ -16,7 +16,7 @@ PRE_PLACE       := constraints/lines_place.py
 SEED            := $(shell cat flow/seed)
 RELEASE_SEEDS   := $(SEED) 2 3 4
 
-.PHONY: all test lint synth synth-units pack pnr release model scripts-check pins-check \
+.PHONY: all test lint synth synth-units pack pnr release model crossings crossings-list planted scripts-check pins-check \
         regmap-check unit-tests top-tests model-tests clean FORCE
 
 all: test
@@ -67,12 +67,27 @@ pnr: $(FLOW)/pnr.done
 $(FLOW)/pnr.done: $(FLOW)/pnr.inputs
 	nextpnr-ecp5 $(NEXTPNR_DEVICE) --json $(FLOW)/bergamot.json \
 	  --pre-place $(PRE_PLACE) --placer static --seed $(SEED) \
-	  --report $(FLOW)/report.json --write $(FLOW)/routed.json \
+	  --report $(FLOW)/report.json --write $(FLOW)/routed.json --sdf $(FLOW)/routed.sdf \
 	  --textcfg $(FLOW)/bergamot.config -q -l $(FLOW)/pnr.log
 	ecppack $(FLOW)/bergamot.config $(FLOW)/bergamot.bit
 	$(PYTHON) scripts/check_timing.py $(FLOW)/report.json $(FLOW)/pnr.log \
 	  --expect clk_tdc --expect clk_evt --expect clk_reg --expect clk_tx --expect rgmii_rxc
 	touch $@
+
+# Clock crossings: the list from the netlist, the bounds from the routed delays
+CROSSING_INPUTS := --lpf constraints/top.lpf --input hit_p=async --input trigger_p=async \
+  --input rgmii_rx_ctl=rgmii_rxc --input rgmii_rxd=rgmii_rxc --input sdram_dq=evt --input phy_mdio=reg
+
+crossings-list: $(FLOW)/bergamot.json
+	$(PYTHON) scripts/check_crossings.py list $(FLOW)/bergamot.json $(CROSSING_INPUTS) --check doc/crossings.rst
+
+crossings: $(FLOW)/pnr.done
+	$(PYTHON) scripts/check_crossings.py bound $(FLOW)/routed.json --sdf $(FLOW)/routed.sdf \
+	  --report $(FLOW)/report.json $(CROSSING_INPUTS)
+
+# Planted faults in copies of the tree
+planted:
+	$(PYTHON) scripts/plant_faults.py run
 
 # Full-size runs outside CI: the committed seed and three others side by side
 release: $(FLOW)/bergamot.json
@@ -133,16 +148,7 @@ top-tests:
 
 # The test command of the README
 test:
-	@status=0; results=(); \
-	for step in scripts-check pins-check regmap-check lint model-tests unit-tests top-tests synth pack; do \
-	  if $(MAKE) --no-print-directory $$step; then results+=("pass $$step"); \
-	  else results+=("FAIL $$step"); status=1; fi; \
-	done; \
-	printf '%s\n' "$${results[@]}"; \
-	passed=$$(printf '%s\n' "$${results[@]}" | grep -c '^pass' || true); \
-	failed=$$(printf '%s\n' "$${results[@]}" | grep -c '^FAIL' || true); \
-	echo "$$passed passed, $$failed failed"; \
-	exit $$status
+	$(PYTHON) scripts/run_tests.py
 
 clean:
 	rm -rf $(FLOW) $(TOP)

@@ -72,7 +72,11 @@ module readout_sender
   logic            packet_new;
   logic [7:0]      packet_length;
   logic [8:0]      header_countdown;
-  logic            epoch_step;
+  // The epoch outlives resets, so its step flop starts cleared at
+  // configuration instead of stepping it on the first edge.
+  /* verilator lint_off PROCASSINIT */
+  logic            epoch_step = 1'b0;
+  /* verilator lint_on PROCASSINIT */
 
   stream_offsets_t offsets;
   destination_t    destination;

@@ -631,7 +631,9 @@ module registers #(
     .working (period_scale), .valid (scale_valid), .update (unused_scale_update)
   );
 
-  assign evt_config_valid = match_valid && bank_valid && scale_valid;
+  // The three flags are voted in logic, so they are registered once in evt
+  // before they reach the reg synchronizer, which must see a flop.
+  always_ff @(posedge clk_evt) evt_config_valid <= match_valid && bank_valid && scale_valid;
 
   assign net_mac = {mac_high, mac_low};
   assign net_ip  = ip_address;

@@ -9,6 +9,19 @@ mkdir -p "$logs"
 limit=${CASE_TIMEOUT:-300}
 passed=0
 failed=0
+unexpected=0
+
+# Cases that fail for a reason written in the known-failures file still run.
+# Their failure is reported but does not fail the run, and a known case that
+# passes fails the run so that the file stays true.
+known_file=${KNOWN_CASES:-$(dirname "$0")/cases/known_failures.txt}
+declare -A known
+if [ -f "$known_file" ]; then
+  while read -r name reason; do
+    case "$name" in ''|'#'*) continue ;; esac
+    known[$name]=$reason
+  done < "$known_file"
+fi
 
 # run_binary BINARY CASE LOG: exit code of the testbench, 124 on time-out
 run_binary() {
@@ -56,12 +69,22 @@ for case in "$@"; do
 
   if [ $verdict = PASS ]; then
     passed=$((passed + 1))
+    if [ -n "${known[$name]+set}" ]; then
+      unexpected=$((unexpected + 1))
+      echo "    now passes, take it off $known_file"
+    fi
   else
     failed=$((failed + 1))
     sed 's/^/    /' "$log" | tail -40
+    if [ -n "${known[$name]+set}" ]; then
+      verdict="KNOWN FAIL"
+      echo "    known failure: ${known[$name]}"
+    else
+      unexpected=$((unexpected + 1))
+    fi
   fi
   printf '%s %s (%d s)\n' "$verdict" "$name" $((SECONDS - start))
 done
 
 echo "$passed passed, $failed failed"
-[ $failed -eq 0 ] && [ $passed -gt 0 ]
+[ $unexpected -eq 0 ] && [ $passed -gt 0 ]
