@@ -5,7 +5,7 @@ This table keeps every fault found in the plan, each with the case that
 shows it, the fix now in the design and the test or run that covers it.
 DR1 to DR23 come from the review of the first architecture, DR24 to DR29
 from a second reading of the revised plan, DR30 and DR31 from writing the
-specification, and DR32 to DR37 from building the units. Rows are never
+specification, and DR32 to DR39 from building the units. Rows are never
 removed. A cover marked planned is not written yet. Model checks are those
 of ``make -f tests/model/tests.mk model-tests`` (tests/model/, results in
 doc/model_tests.rst), and formal/link.m is the Murphi model of the link
@@ -341,3 +341,24 @@ named without a remark passed when it was last run.
      - model check ``inl_temperature_band`` (10 and 40 C at every corner,
        25 C as well under ``model-tests-full``), and the model self-test at
        the fast corner and 10 C
+   * - DR38
+     - At 300,000 triggers/s with injections the matchers start some
+       triggers up to 310 cycles after the stamp, so with L = 600 the window
+       lies beyond the 896-cycle reach and the trigger is retired without
+       hits. After trigger bursts the matchers also fall more than 1,024
+       cycles behind and the 11-bit distance wraps.
+     - serious
+     - Open. The matcher's per-trigger latency and backlog must be bounded
+       below the reach, or the sample index widened.
+     - system cases ``system_physics``, ``link_lost_grant``,
+       ``link_lost_packets`` and tb/evt ``backend``, all FAILING (listed in
+       the known failures)
+   * - DR39
+     - Hits that wait in the front-end queues while the evt side of the
+       latency buffers is in reset are written after the release, and a window
+       across the reset is built without them and without a flag.
+     - serious
+     - Open. Words held across a crossing reset must be dropped and counted so
+       the overflow marker flags the window.
+     - system case ``system_reset_evt``, FAILING (listed in the known
+       failures)

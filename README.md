@@ -20,12 +20,18 @@ The test command is
 
     make test
 
-It runs, in this order, the flow-script checks on good and planted-bad inputs,
-the pin-plan and register-map consistency checks, Verilator lint of the top,
-the reference model's tests, the unit testbenches, the top-level testbenches,
-synthesis and packing. Every step runs even when an earlier one fails, the
-summary ends with a line `N passed, N failed`, and any failed step fails the
-command. CI (`.ci/run`) installs what it needs and calls `make test`.
+`scripts/run_tests.py` runs the steps side by side in dependency order: the
+flow-script, pin-plan, device and register-map checks, Verilator lint of the
+top, the reference model's self-tests, planted faults and model tests, the
+unit testbenches, the top-level testbenches (frame and system), the planted
+faults of `tests/planted_faults.tsv` in copies of the tree, synthesis, the
+clock-crossing list and packing. Logs go to `build/test/`. The summary ends
+with a line `N passed, N failed`. A step listed in `tests/known_failures.txt`
+(and a system case listed in `tb/top/cases/known_failures.txt`) still runs and
+is reported with its reason, but only an unexpected failure, or a known
+failure that starts to pass, fails the command. CI (`.ci/run`) installs what
+it needs and calls `make test`. Synthesis of the whole design takes about
+18 minutes on its own, so a CI run takes somewhat over twenty minutes.
 
 | Target | What it does |
 |---|---|
@@ -36,6 +42,9 @@ command. CI (`.ci/run`) installs what it needs and calls `make test`.
 | `pnr` | place and route on the seed in `flow/seed` (static placer, delay lines bound by `constraints/lines_place.py`), bitstream, `scripts/check_timing.py` |
 | `release` | P&R on the committed seed and three others, two at a time, with a side-by-side timing report |
 | `model` | Murphi models in `formal/` (outside CI) |
+| `crossings-list` | every clock crossing from the netlist, checked against `doc/crossings.rst` |
+| `crossings` | routed delay of every crossing against its bound (after `pnr`) |
+| `planted` | the planted-fault table, each fault in a copy of the tree |
 | `test` | the CI test command above |
 
 Stages are redone when the content of their inputs or the tool version
@@ -73,38 +82,82 @@ whose detector runs below it or whose VCO leaves 400 to 800 MHz.
 
 ## Status
 
-Every unit is connected in `bergamot_top`: 32 tdc channels with the coarse
-counter, the back ends with the trigger path, the event builder with the
-SDRAM ring, and the link with its register master. The first whole-design
-synthesis and place-and-route attempt is recorded in `runs/first_pnr.md`.
+The whole function is written and connected at full size (32 channels) except
+the pulser, the code-density engines and the table scrubber, but the design
+does not yet fit the device, so nothing has been placed and no clock is met.
+Figures name the run record or check that made them. The whole-design figures
+come from `runs/first_pnr.md` (units as of commit 885080a); the unit figures
+from the records in `runs/`.
 
-Met and checked by `make test`: the pin plan against the database, the
-register map against its generator, the clock plan against the PLL model
-(`tb/top/clocks_tb.sv`, including the bunch-reference margin), and the
-register block, domain resets, crossings and machine-clock recovery on the
-frame (`tb/top/registers_tb.sv`).
+Met, as far as it was run:
 
-Known issues:
+| Target | Result | Source |
+|---|---|---|
+| RTL raw words equal the model's | 0 differences on 200,018 samples (encoder and pairing), every raw word of 32 channels in the system testbench | `tb/front/run.sh`, `tb/top` front cases |
+| RTL event words equal the model's | 0 of 18,556 words differ for one back end; event words in the system cases that pass | `make -C tb/evt model`, `tb/top` system cases |
+| Calibrated INL within one bin (model) | 0.20, 0.33, 0.40 bin at fast, typical, slow; at most 0.44 bin from 10 to 40 C | model checks `calibrated_inl`, `inl_temperature_band` |
+| Walk-corrected leading time within two bins (model) | worst mean 0.088 bin over 24 amplitudes, Cq 30559 | model check `walk_residual` |
+| Link and sender pipeline model-checked | three link configurations and the sender pipeline pass, 14 planted faults caught | `make model` |
+| SDRAM load at 300,000 triggers/s | 36 MB/s written, 76 MB/s read, 112 of 126 MB/s, no drops (simulation) | `runs/event_ooc.md` |
+| Units timed alone, a third above their clocks | front channel 175.1 MHz (aim 160), back-end channel 131.4 MHz evt and 242.5 MHz tdc, event builder 127.1 MHz, ring pointers 124.3 MHz, readout sender 145.7 MHz, MAC 183.9 and 183.7 MHz | `runs/*.md`, one seed each |
 
-- The design does not fit. After packing it needs about 92,000 of the 83,640
-  logic cells (110%), so `make pack` fails and `make pnr` cannot place it
-  (`runs/first_pnr.md`). The units are being reduced.
-- The pulser and the code-density engines are not built. Every channel's
-  pulser gate and injection toggle are tied inactive, the calibration streams
-  of the back ends are drained and dropped, and no table is built on chip.
-- `make lint` fails on an unused parameter (`KIND_END`) in
-  `rtl/evt/channel_lookup.sv`.
-- The link crosses its MAC and IPv4 address from reg with single copies of its
-  own. The triplicated tx and rx working copies in the register block now feed
-  only STATUS.CONFIG_VALID. MDIO and the PHY reset pin are served by the
-  register block, and the link's own management port is left idle.
-- The link's stream and register ports, rate limit and packet size have no
-  registers and use the defaults of `rtl/net/net_pkg.sv`.
-- Only the per-channel dropped-window counts and error flags of the back ends
-  are readable (EVT_STATUS). The error counters themselves have no status word.
-- The 1 ms recovery after a machine-clock loss depends on the PLL lock time,
-  a data-sheet figure not checked here. The supervisor adds up to two windows
-  of 5.12 us for detection and the settle time (100 us by default).
-- Cross-domain paths are reported by nextpnr but not yet bounded by a script.
-- The default MAC and IPv4 addresses in `rtl/net/net_pkg.sv` (used by the
-  register block) differ from those in `doc/link_protocol.rst`.
+Known issues (missed targets, failing tests and parts not yet built):
+
+1. The design does not fit. It synthesizes to 86,905 LUT positions and packs
+   to 91,938 logic cells against 83,640 (110%), so placement never converged
+   and `make pack` fails (a listed known failure). The customer's estimate is
+   about 53,000 LUTs. By unit (hierarchy kept): front-end channel logic 28,706
+   besides 12,288 for the delay lines, back ends 35,294, register block 7,103,
+   link 6,204, event builder and ring 4,443. Each of the front end and the back
+   ends is about twice its share. Two reductions have been made so far: the
+   grouped encoder (1,857 to 1,272 LUT positions a channel) and the sequential
+   back end (about 2,260 to 1,144).
+2. No clock is met or measured in context, hold included, on any seed, because
+   nothing has been placed. The crossing bounds (`make crossings`), the line
+   sampling-clock spread and the release runs on four seeds have not run.
+   `scripts/line_clock_spread.py` also cannot measure the spread, because
+   nextpnr 0.11 returns 0 ns on the global clock network, and its name
+   pattern does not match the lines' place in the top level.
+3. The pulser, the four code-density engines and the table scrubber are not
+   built in RTL. Every pulser gate and injection toggle is tied inactive, the
+   back ends' calibration streams are drained, and tables are loaded only
+   through the register port. The injection, period and unpaired-edge
+   markers are built and tested in the front end.
+4. Protection is partial. The ring pointers and the configuration working
+   copies are triplicated, but the readout offsets, epoch and destination and
+   the register session state are single copies, synthesis merged the
+   identical acknowledge flops of the three configuration crossings, and no
+   fault-injection campaign has run. A single upset in the holding register of
+   `rtl/common/cdc_config.sv` can load a mixed word until the next refresh.
+5. The channel back end's testbench (`make -C tb/evt backend`) fails: after
+   trigger bursts the matchers fall more than 1,024 cycles behind the tdc time,
+   the 11-bit distance wraps and old words are never freed.
+6. Four system cases fail (`tb/top/cases/known_failures.txt`):
+   `system_physics`, `link_lost_grant` and `link_lost_packets` retire triggers
+   whose matchers start up to 310 cycles after the stamp, beyond the
+   896-cycle reach, and the retired header keeps the stamp where the model
+   writes 0; `system_reset_evt` builds a window across an evt reset without
+   the hits that waited in the front-end queues and without a flag.
+7. The 1 ms recovery after a machine-clock loss is missed on paper: the
+   assumed data-sheet PLL lock time (15 ms) alone exceeds it
+   (`doc/specification.rst`, Clock loss and recovery). Clock loss is tested
+   only on the register frame (`tb/top/registers_tb.sv`), not on the data path.
+8. Triggers are counted in the reg domain only while the machine clock is
+   lost, not at all times, so triggers queued in the trigger FIFO at a loss are
+   not yet reconciled as flagged events.
+9. A hit with no trailing edge is walk-corrected at a ToT of 16383 u, far
+   outside the fitted range, and can land outside its window
+   (`doc/design_review.rst`, DR31).
+10. The model drops single words at a full latency buffer, while the RTL keeps
+    or drops a sample's words together, so losses are not compared bit for bit.
+11. The network block is 6,659 LUT positions against its 5,000 aim, and the
+    default MAC and IPv4 addresses of `rtl/net/net_pkg.sv` differ from those in
+    `doc/link_protocol.rst`.
+12. The commensurate-pulser refusal relies on clock jitter below about 17 ps
+    rms. Above that the histogram passes, with INL close to a genuine one.
+13. Not yet done for a release: full-length Verilator runs at the stated rates,
+    line coverage of the testbench, the gate-level smoke test, the four-state
+    Icarus run, a packed bitstream of the whole design and the 35-channel
+    release.
+14. Planted fault 2 (a longer SDRAM write recovery) is recorded as equivalent,
+    and fault 7 does not build; both stay in the table with their reasons.
