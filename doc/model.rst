@@ -288,7 +288,7 @@ by the period end and left out of the DNL range.
 Walk fit
 --------
 
-The walk helper sends 200 isolated pulses at random phases for each of 40
+The walk fit sends 200 isolated pulses at random phases for each of 40
 amplitudes, log-spaced from 0.6 to 5 V, through the line, encoder, pairing and
 the lookup arithmetic of doc/interface.rst with a calibrated table. It fits
 ``t_lead - t_true = a + b tot + c tot^2`` by least squares, where ``t_true``

@@ -4,7 +4,7 @@
 // position has bit j set. Data bits fill the other positions from 3 upward
 // in ascending order. The top ECC bit is the parity of all other stored bits.
 
-// The helper package and both coders live in this one file, so every RAM
+// The package of shared functions and both coders live in this one file, so every RAM
 // pulls in a single source.
 /* verilator lint_off DECLFILENAME */
 
