@@ -105,7 +105,10 @@ Known issues (missed targets, failing tests and parts not yet built):
 
 1. The design does not fit. It synthesizes to 86,905 LUT positions and packs
    to 91,938 logic cells against 83,640 (110%), so placement never converged
-   and `make pack` fails (a listed known failure). The customer's estimate is
+   and `make pack` fails (a listed known failure). `make test` at commit
+   6b0d16f, run from a fresh clone through `.ci/run` in 20 minutes, packs to
+   92,195 cells (110.2%) and otherwise passes with the two known failures of
+   `tests/known_failures.txt`. The customer's estimate is
    about 53,000 LUTs. By unit (hierarchy kept): front-end channel logic 28,706
    besides 12,288 for the delay lines, back ends 35,294, register block 7,103,
    link 6,204, event builder and ring 4,443. Each of the front end and the back
