@@ -97,7 +97,7 @@ Met, as far as it was run:
 | RTL event words equal the model's | 0 of 18,556 words differ for one back end; event words in the system cases that pass | `make -C tb/evt model`, `tb/top` system cases |
 | Calibrated INL within one bin (model) | 0.20, 0.33, 0.40 bin at fast, typical, slow; at most 0.44 bin from 10 to 40 C | model checks `calibrated_inl`, `inl_temperature_band` |
 | Walk-corrected leading time within two bins (model) | worst mean 0.088 bin over 24 amplitudes, Cq 30559 | model check `walk_residual` |
-| Link and sender pipeline model-checked | three link configurations and the sender pipeline pass, 14 planted faults caught | `make model` |
+| Link and sender pipeline model-checked | three link configurations and the sender pipeline pass in 4 min 51 s, 14 planted faults caught in 3 min 20 s | `make model`, `make -C formal model-bugs` |
 | SDRAM load at 300,000 triggers/s | 36 MB/s written, 76 MB/s read, 112 of 126 MB/s, no drops (simulation) | `runs/event_ooc.md` |
 | Units timed alone, a third above their clocks | front channel 175.1 MHz (aim 160), back-end channel 131.4 MHz evt and 242.5 MHz tdc, event builder 127.1 MHz, ring pointers 124.3 MHz, readout sender 145.7 MHz, MAC 183.9 and 183.7 MHz | `runs/*.md`, one seed each |
 
