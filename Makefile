@@ -65,13 +65,15 @@ $(FLOW)/pack.inputs $(FLOW)/pnr.inputs: $(FLOW)/bergamot.json
 pnr: $(FLOW)/pnr.done
 
 $(FLOW)/pnr.done: $(FLOW)/pnr.inputs
+	rm -f $(FLOW)/report.json $(FLOW)/routed.json $(FLOW)/routed.sdf $(FLOW)/bergamot.config
 	nextpnr-ecp5 $(NEXTPNR_DEVICE) --json $(FLOW)/bergamot.json \
 	  --pre-place $(PRE_PLACE) --placer static --seed $(SEED) \
 	  --report $(FLOW)/report.json --write $(FLOW)/routed.json --sdf $(FLOW)/routed.sdf \
-	  --textcfg $(FLOW)/bergamot.config -q -l $(FLOW)/pnr.log
+	  --textcfg $(FLOW)/bergamot.config -q -l $(FLOW)/pnr.log; echo $$? > $(FLOW)/pnr.rc
 	ecppack $(FLOW)/bergamot.config $(FLOW)/bergamot.bit
 	$(PYTHON) scripts/check_timing.py $(FLOW)/report.json $(FLOW)/pnr.log \
 	  --expect clk_tdc --expect clk_evt --expect clk_reg --expect clk_tx --expect rgmii_rxc
+	test "$$(cat $(FLOW)/pnr.rc)" = 0
 	touch $@
 
 # Clock crossings: the list from the netlist, the bounds from the routed delays
@@ -99,7 +101,7 @@ $(FLOW)/release/seed_%/done: $(FLOW)/bergamot.json
 	nextpnr-ecp5 $(NEXTPNR_DEVICE) --json $(FLOW)/bergamot.json --pre-place $(PRE_PLACE) \
 	  --placer static --seed $* \
 	  --report $(dir $@)report.json --write $(dir $@)routed.json \
-	  --textcfg $(dir $@)bergamot.config -q -l $(dir $@)pnr.log
+	  --textcfg $(dir $@)bergamot.config -q -l $(dir $@)pnr.log; echo $$? > $(dir $@)pnr.rc
 	ecppack $(dir $@)bergamot.config $(dir $@)bergamot.bit
 	touch $@
 

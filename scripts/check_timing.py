@@ -40,7 +40,13 @@ def load_report(path):
 def scan_log(path):
     with open(path) as handle:
         text = handle.read()
-    if "Program finished normally" not in text and "Info: Program finished normally." not in text:
+    # A clock below its target ends nextpnr with an error after routing, and the
+    # run is still reported. Any other error, or no end at all, is refused.
+    errors = [line for line in text.splitlines() if line.startswith("ERROR:")]
+    other_errors = [line for line in errors if not FMAX_LINE.search(line)]
+    if other_errors:
+        raise ValueError(f"{path}: nextpnr error: {other_errors[0][6:].strip()}")
+    if "Program finished normally" not in text and not errors:
         raise ValueError(f"{path}: nextpnr did not finish normally")
     routed = text.rfind("Routing complete") if "Routing complete" in text else text.rfind("Router2 time")
     if routed < 0:

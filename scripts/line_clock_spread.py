@@ -12,7 +12,7 @@ import json
 import os
 import re
 
-pattern = re.compile(r"(?:channel\[(\d+)\]\.)?line\.tap\[(\d+)\]\.first$")
+pattern = re.compile(r"(?:channel\[(\d+)\]\.(?:front\.)?)?line\.tap\[(\d+)\]\.first$")
 arrivals = {}
 clock_nets = set()
 
