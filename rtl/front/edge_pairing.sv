@@ -19,78 +19,51 @@ module edge_pairing
   input  logic [CODE_BITS-1:0]   fall_code,
   output logic [1:0]             word_valid,
   output raw_hit_t               word [2],
+  output logic [2:0]             first_back,
+  output logic                   first_no_trail,
   output logic                   open,
   output logic                   unpaired
 );
+
+  localparam int GROUP_BITS = 4;
 
   logic [2:0]             age;
   logic [COARSE_BITS-1:0] lead_sample;
   logic [CODE_BITS-1:0]   lead_code;
 
-  logic                   next_open;
-  logic [2:0]             next_age;
-  logic [COARSE_BITS-1:0] next_lead_sample;
-  logic [CODE_BITS-1:0]   next_lead_code;
-  logic [1:0]             emit_valid;
-  raw_hit_t               emit [2];
-  logic                   lone_fall;
-
   // edges of this sample in time order
-  logic [1:0] edge_valid;
-  logic [1:0] edge_is_rise;
+  // Two new edges of one sample come from different encoder groups, so their group
+  // numbers alone decide the order, and no carry chain is needed for it.
+  logic timeout;
+  logic held;
+  logic rise_first;
+  logic own_hit;
+  logic older_word;
 
-  assign edge_valid[0]   = rise_new | fall_new;
-  assign edge_is_rise[0] = rise_new && (!fall_new || rise_code > fall_code);
-  assign edge_valid[1]   = rise_new & fall_new;
-  assign edge_is_rise[1] = !edge_is_rise[0];
+  assign timeout    = open && age == 3'd4;
+  assign held       = open && !timeout;
+  assign rise_first = rise_new &&
+                      (!fall_new || rise_code[CODE_BITS-1 -: GROUP_BITS] > fall_code[CODE_BITS-1 -: GROUP_BITS]);
+  assign own_hit    = rise_first && fall_new;
+  assign older_word = timeout || (held && (rise_new || fall_new));
 
-  always_comb begin
-    int  count;
-    logic opened;
+  // words
+  // The first word is the older hit when there is one, else the hit of this sample.
+  // An older hit ends without a trailing edge on a timeout or when a new leading edge
+  // comes first.
+  logic [1:0] emit_valid;
+  raw_hit_t   emit [2];
+  logic       older_no_trail;
+  logic [2:0] emit_back;
 
-    count            = 0;
-    opened           = 1'b0;
-    next_open        = open;
-    next_lead_sample = lead_sample;
-    next_lead_code   = lead_code;
-    emit_valid       = '0;
-    lone_fall        = 1'b0;
-    emit[0]          = '0;
-    emit[1]          = '0;
-
-    // timeout
-    if (open && age == 3'd4) begin
-      emit[count]       = '{lead_sample, lead_code, CODE_NO_TRAIL, 2'd3};
-      emit_valid[count] = 1'b1;
-      count++;
-      next_open = 1'b0;
-    end
-
-    for (int step = 0; step < 2; step++) begin
-      if (edge_valid[step] && edge_is_rise[step]) begin
-        if (next_open) begin
-          emit[count]       = '{next_lead_sample, next_lead_code, CODE_NO_TRAIL, age[1:0]};
-          emit_valid[count] = 1'b1;
-          count++;
-        end
-        next_open        = 1'b1;
-        next_lead_sample = sample;
-        next_lead_code   = rise_code;
-        opened           = 1'b1;
-      end else if (edge_valid[step] && next_open) begin
-        emit[count]       = '{next_lead_sample, next_lead_code, fall_code,
-                              opened ? 2'd0 : age[1:0]};
-        emit_valid[count] = 1'b1;
-        count++;
-        next_open = 1'b0;
-      end else if (edge_valid[step]) begin
-        lone_fall = 1'b1;
-      end
-    end
-
-    // age only matters while a hit is open, and every opening restarts it
-    next_age = opened ? 3'd1 : age + 3'd1;
-  end
+  assign older_no_trail = timeout || rise_first;
+  assign emit_valid     = {older_word && own_hit, older_word || own_hit};
+  assign emit[1]        = '{sample, rise_code, fall_code, 2'd0};
+  assign emit[0]        = older_word ? '{lead_sample, lead_code,
+                                         older_no_trail ? CODE_NO_TRAIL : fall_code,
+                                         timeout ? 2'd3 : age[1:0]}
+                                     : emit[1];
+  assign emit_back      = !older_word ? 3'd0 : timeout ? 3'd4 : age;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -99,14 +72,28 @@ module edge_pairing
       word_valid <= '0;
       unpaired   <= 1'b0;
     end else begin
-      open       <= next_open;
-      age        <= next_age;
+      // a rising edge that comes last leaves its hit open
+      open       <= rise_new ? !own_hit : held && !fall_new;
+      // age only matters while a hit is open, and every opening restarts it
+      age        <= rise_new ? 3'd1 : age + 3'd1;
       word_valid <= emit_valid;
-      unpaired   <= lone_fall;
+      unpaired   <= fall_new && !rise_first && !held;
     end
-    lead_sample <= next_lead_sample;
-    lead_code   <= next_lead_code;
-    word        <= emit;
+    if (rise_new) begin
+      lead_sample <= sample;
+      lead_code   <= rise_code;
+    end
+    word           <= emit;
+    first_back     <= emit_back;
+    first_no_trail <= older_word && older_no_trail;
   end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (rst_n && rise_new && fall_new)
+      assert (rise_code[CODE_BITS-1 -: GROUP_BITS] != fall_code[CODE_BITS-1 -: GROUP_BITS])
+      else $error("edge_pairing: rising code %0d and falling code %0d share a group", rise_code,
+                  fall_code);
+`endif
 
 endmodule

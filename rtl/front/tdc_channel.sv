@@ -68,21 +68,25 @@ module tdc_channel
   // pairing
   logic [1:0] hit_valid;
   raw_hit_t   hit_word [2];
+  logic [2:0] first_back;
+  logic       first_no_trail;
   logic       hit_open;
   logic       unpaired;
 
   edge_pairing pairing (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .sample    (sample_count),
-    .rise_new  (rise_new),
-    .rise_code (rise_code),
-    .fall_new  (fall_new),
-    .fall_code (fall_code),
-    .word_valid(hit_valid),
-    .word      (hit_word),
-    .open      (hit_open),
-    .unpaired  (unpaired)
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .sample        (sample_count),
+    .rise_new      (rise_new),
+    .rise_code     (rise_code),
+    .fall_new      (fall_new),
+    .fall_code     (fall_code),
+    .word_valid    (hit_valid),
+    .word          (hit_word),
+    .first_back    (first_back),
+    .first_no_trail(first_no_trail),
+    .open          (hit_open),
+    .unpaired      (unpaired)
   );
 
   // injection toggle
@@ -164,13 +168,16 @@ module tdc_channel
   end
 
   // bundle queue
+  // The overflow slot is not stored, because it is due exactly when the lost count is
+  // not zero. A first hit with no trailing edge is never from the bundle's own sample,
+  // so a timeout, four samples back, is kept as no trailing edge and distance 0.
   typedef struct packed {
     logic [COARSE_BITS-1:0] sample;
-    logic [SLOTS-1:0]       slots;
+    logic [SLOTS-1:1]       slots;
     logic [LOST_BITS-1:0]   lost;
-    logic [2:0]             first_age;
+    logic                   first_no_trail;
+    logic [1:0]             first_back;
     logic [CODE_BITS-1:0]   first_lead;
-    logic [CODE_BITS-1:0]   first_trail;
     logic [CODE_BITS-1:0]   rise;
     logic [CODE_BITS-1:0]   fall;
     logic [9:0]             inject;
@@ -214,20 +221,18 @@ module tdc_channel
   assign push = (|due || lost != '0) && (held < (POINTER_BITS+1)'(BUNDLE_DEPTH) || pop);
 
   // The first hit's leading sample is at most four samples back, so the queue keeps
-  // only the distance. Its ToT coarse is the same distance, except for a timeout.
-  always_comb begin
-    incoming             = '0;
-    incoming.sample      = sample;
-    incoming.slots       = due;
-    incoming.lost        = lost;
-    incoming.first_age   = sample[2:0] - hit_word[0].sample[2:0];
-    incoming.first_lead  = hit_word[0].lead_code;
-    incoming.first_trail = hit_word[0].trail_code;
-    incoming.rise        = rise_field;
-    incoming.fall        = fall_field;
-    incoming.inject      = inject_payload;
-    incoming.slots[SLOT_OVERFLOW] = lost != '0;
-  end
+  // only the distance. Its trailing code is either none or the sample's falling code.
+  assign incoming = '{
+    sample:         sample,
+    slots:          due[SLOTS-1:1],
+    lost:           lost,
+    first_no_trail: first_no_trail,
+    first_back:     first_back[1:0],
+    first_lead:     hit_word[0].lead_code,
+    rise:           rise_field,
+    fall:           fall_field,
+    inject:         inject_payload
+  };
 
   assign lost_sum = {1'b0, lost} + (LOST_BITS+1)'(due_count);
 
@@ -282,7 +287,7 @@ module tdc_channel
     end else if (fetch) begin
       read_pointer <= read_pointer + 1'b1;
       head_valid   <= 1'b1;
-      head_left    <= queue[read_pointer].slots;
+      head_left    <= {queue[read_pointer].slots, queue[read_pointer].lost != '0};
     end else if (load) begin
       head_valid   <= !head_done;
       head_left    <= head_left & ~next_slot;
@@ -291,28 +296,41 @@ module tdc_channel
   end
 
   // drain
+  logic                   first_timeout;
   logic [2:0]             back;
   logic [COARSE_BITS-1:0] word_sample;
   logic [1:0]             first_tot;
+  logic [CODE_BITS-1:0]   first_trail;
   raw_hit_t               word;
 
-  assign back        = next_slot[SLOT_FIRST_HIT] ? head.first_age
-                     : next_slot[SLOT_INJECT]    ? 3'(MARKER_DELAY) : 3'd0;
-  assign word_sample = head.sample - COARSE_BITS'(back);
-  assign first_tot   = head.first_age[2] ? 2'd3 : head.first_age[1:0];
+  assign first_timeout = head.first_no_trail && head.first_back == 2'd0;
+  assign back          = next_slot[SLOT_FIRST_HIT] ? (first_timeout ? 3'd4 : {1'b0, head.first_back})
+                       : next_slot[SLOT_INJECT]    ? 3'(MARKER_DELAY) : 3'd0;
+  assign word_sample   = head.sample - COARSE_BITS'(back);
+  assign first_tot     = first_timeout ? 2'd3 : head.first_back;
+  assign first_trail   = head.first_no_trail ? CODE_NO_TRAIL : head.fall;
+
+  // Exactly one slot is picked whenever the word is loaded, so the word needs no
+  // default value. Every marker code holds the bits of the injection code, so the
+  // codes can be ORed onto it.
+  logic [CODE_BITS-1:0] marker_code;
+  logic [9:0]           marker_payload;
+
+  assign marker_code = MARKER_INJECT | (next_slot[SLOT_OVERFLOW] ? MARKER_OVERFLOW : '0)
+                     | (next_slot[SLOT_RISE_PERIOD] || next_slot[SLOT_FALL_PERIOD] ? MARKER_PERIOD : '0)
+                     | (next_slot[SLOT_UNPAIRED] ? MARKER_UNPAIRED : '0);
 
   always_comb begin
-    word = '0;
-    case (1'b1)
-      next_slot[SLOT_OVERFLOW]:    word = '{word_sample, MARKER_OVERFLOW, head.lost[9:2], head.lost[1:0]};
-      next_slot[SLOT_FIRST_HIT]:   word = '{word_sample, head.first_lead, head.first_trail, first_tot};
-      next_slot[SLOT_SECOND_HIT]:  word = '{word_sample, head.rise, head.fall, 2'd0};
-      next_slot[SLOT_RISE_PERIOD]: word = '{word_sample, MARKER_PERIOD, head.rise, 2'b00};
-      next_slot[SLOT_FALL_PERIOD]: word = '{word_sample, MARKER_PERIOD, head.fall, 2'b10};
-      next_slot[SLOT_UNPAIRED]:    word = '{word_sample, MARKER_UNPAIRED, head.fall, 2'b00};
-      next_slot[SLOT_INJECT]:      word = '{word_sample, MARKER_INJECT, head.inject[9:2], head.inject[1:0]};
-      default:                     word = '0;
-    endcase
+    marker_payload = {head.fall, next_slot[SLOT_FALL_PERIOD], 1'b0};
+    if (next_slot[SLOT_OVERFLOW])    marker_payload = head.lost[9:0];
+    if (next_slot[SLOT_INJECT])      marker_payload = head.inject;
+    if (next_slot[SLOT_RISE_PERIOD]) marker_payload[9:2] = head.rise;
+  end
+
+  always_comb begin
+    word = '{word_sample, marker_code, marker_payload[9:2], marker_payload[1:0]};
+    if (next_slot[SLOT_FIRST_HIT])  word = '{word_sample, head.first_lead, first_trail, first_tot};
+    if (next_slot[SLOT_SECOND_HIT]) word = '{word_sample, head.rise, head.fall, 2'd0};
   end
 
   always_ff @(posedge clk) begin
@@ -332,10 +350,12 @@ module tdc_channel
               hit_word[1].lead_code == rise_field && hit_word[1].trail_code == fall_field)
       else $error("tdc_channel %0d: second hit not from its own sample", CHANNEL);
     if (rst_n && hit_valid[0])
-      assert (incoming.first_age <= 3'd4 &&
-              hit_word[0].tot_coarse == (incoming.first_age[2] ? 2'd3 : incoming.first_age[1:0]))
+      assert (first_back == 3'(sample - hit_word[0].sample) && first_back <= 3'd4 &&
+              (first_back == 3'd4) == (first_no_trail && first_back[1:0] == 2'd0) &&
+              hit_word[0].tot_coarse == (first_back[2] ? 2'd3 : first_back[1:0]) &&
+              hit_word[0].trail_code == (first_no_trail ? CODE_NO_TRAIL : fall_field))
       else $error("tdc_channel %0d: first hit %0d samples back with ToT coarse %0d", CHANNEL,
-                  incoming.first_age, hit_word[0].tot_coarse);
+                  first_back, hit_word[0].tot_coarse);
   end
 `endif
 

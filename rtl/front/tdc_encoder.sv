@@ -54,10 +54,11 @@ module tdc_encoder
   end
 
   // group offsets
-  // A group's flag is rebuilt from its offset and its base mark in the next stage, which
-  // saves the 16-input OR.
+  // A group's flag is rebuilt from its offset in the next stage, which saves the 16-input
+  // OR. Every mark above the second sets one of the upper offset bits, so only the first
+  // two marks are kept aside.
   logic [LOCAL_BITS-1:0] offset [GROUPS];
-  logic [GROUPS-1:0]     base_mark;
+  logic [GROUPS-1:0]     low_mark;
 
   always_ff @(posedge clk) begin
     for (int g = 0; g < GROUPS; g++) begin
@@ -65,8 +66,8 @@ module tdc_encoder
       bits = '0;
       for (int i = 1; i < GROUP_TAPS; i++)
         if (mark[g*GROUP_TAPS + i]) bits |= LOCAL_BITS'(i);
-      offset[g]    <= bits;
-      base_mark[g] <= mark[g*GROUP_TAPS];
+      offset[g]   <= bits;
+      low_mark[g] <= mark[g*GROUP_TAPS] || mark[g*GROUP_TAPS + 1];
     end
   end
 
@@ -84,7 +85,7 @@ module tdc_encoder
   always_comb begin
     logic higher;
 
-    for (int g = 0; g < GROUPS; g++) flag[g] = base_mark[g] || offset[g] != '0;
+    for (int g = 0; g < GROUPS; g++) flag[g] = low_mark[g] || offset[g][LOCAL_BITS-1:1] != '0;
 
     first_code = '0;
     for (int g = GROUPS - 1; g >= 0; g--)
@@ -121,17 +122,24 @@ module tdc_encoder
   end
 
   // old-edge rule
+  // One subtraction per polarity gives both the period and the old-edge test, since
+  // c >= p + OLD_EDGE_TAPS exactly when c - p does not borrow and is at least
+  // OLD_EDGE_TAPS.
   logic                 rise_previous_valid;
   logic                 fall_previous_valid;
   logic [CODE_BITS-1:0] rise_previous;
   logic [CODE_BITS-1:0] fall_previous;
+  logic [CODE_BITS:0]   rise_distance;
+  logic [CODE_BITS:0]   fall_distance;
   logic                 rise_old;
   logic                 fall_old;
 
-  assign rise_old = rise_previous_valid &&
-                    ({1'b0, rise_lowest} >= {1'b0, rise_previous} + (CODE_BITS+1)'(OLD_EDGE_TAPS));
-  assign fall_old = fall_previous_valid &&
-                    ({1'b0, fall_lowest} >= {1'b0, fall_previous} + (CODE_BITS+1)'(OLD_EDGE_TAPS));
+  assign rise_distance = {1'b0, rise_lowest} - {1'b0, rise_previous};
+  assign fall_distance = {1'b0, fall_lowest} - {1'b0, fall_previous};
+  assign rise_old      = rise_previous_valid && !rise_distance[CODE_BITS] &&
+                         rise_distance[CODE_BITS-1:0] >= CODE_BITS'(OLD_EDGE_TAPS);
+  assign fall_old      = fall_previous_valid && !fall_distance[CODE_BITS] &&
+                         fall_distance[CODE_BITS-1:0] >= CODE_BITS'(OLD_EDGE_TAPS);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -148,8 +156,8 @@ module tdc_encoder
     line_low    <= nothing_found;
     rise_code   <= rise_lowest;
     fall_code   <= fall_lowest;
-    rise_period <= rise_lowest - rise_previous;
-    fall_period <= fall_lowest - fall_previous;
+    rise_period <= rise_distance[CODE_BITS-1:0];
+    fall_period <= fall_distance[CODE_BITS-1:0];
   end
 
   // the output registers still hold the previous sample's report

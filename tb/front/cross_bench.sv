@@ -18,6 +18,8 @@ module cross_bench
   output logic [1:0]             word_valid,
   output logic [RAW_BITS-1:0]    first_word,
   output logic [RAW_BITS-1:0]    second_word,
+  output logic [2:0]             first_back,
+  output logic                   first_no_trail,
   output logic                   open,
   output logic                   unpaired
 );
@@ -40,17 +42,19 @@ module cross_bench
   );
 
   edge_pairing pairing (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .sample    (sample),
-    .rise_new  (rise_new),
-    .rise_code (rise_code),
-    .fall_new  (fall_new),
-    .fall_code (fall_code),
-    .word_valid(word_valid),
-    .word      (word),
-    .open      (open),
-    .unpaired  (unpaired)
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .sample        (sample),
+    .rise_new      (rise_new),
+    .rise_code     (rise_code),
+    .fall_new      (fall_new),
+    .fall_code     (fall_code),
+    .word_valid    (word_valid),
+    .word          (word),
+    .first_back    (first_back),
+    .first_no_trail(first_no_trail),
+    .open          (open),
+    .unpaired      (unpaired)
   );
 
   assign first_word  = word[0];

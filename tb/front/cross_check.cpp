@@ -49,8 +49,10 @@ public:
 
     void reset(int cycles)
     {
-        // let the samples in flight reach the outputs before the reset clears them
+        // Empty samples close any open hit, and further cycles bring their outputs out
+        // of the pipeline before the reset clears it.
         for (int i = 0; i <= kLatency; ++i) tick(SampleVector{}, true);
+        for (int i = 0; i < kLatency; ++i) tick(SampleVector{}, false);
         dut_.rst_n = 0;
         for (int i = 0; i < cycles; ++i) tick(SampleVector{}, false);
         dut_.rst_n = 1;
@@ -145,6 +147,13 @@ private:
         } else {
             for (size_t i = 0; i < got.size(); ++i)
                 if (got[i] != e.words[i]) report(k, i ? "second word" : "first word", got[i], e.words[i]);
+            // the channel queues the first word as its distance and trailing-edge flag
+            if (!got.empty()) {
+                const long back = static_cast<long>((k - word_sample(e.words[0])) & kSampleMask);
+                const long no_trail = word_trail(e.words[0]) == kNoTrail;
+                if (dut_.first_back != back) report(k, "first_back", dut_.first_back, back);
+                if (dut_.first_no_trail != no_trail) report(k, "first_no_trail", dut_.first_no_trail, no_trail);
+            }
         }
         if (dut_.open != e.open) report(k, "open", dut_.open, e.open);
         if (dut_.unpaired != e.unpaired) report(k, "unpaired", dut_.unpaired, e.unpaired);

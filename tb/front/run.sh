@@ -35,8 +35,10 @@ verilator --cc --exe --build -Wno-fatal --assert --Mdir "$OUT/obj_cross" --top-m
   $PACKAGES "$RTL_DIR/tdc_encoder.sv" "$RTL_DIR/edge_pairing.sv" "$ROOT/tb/front/cross_bench.sv" \
   "$ROOT/tb/front/cross_check.cpp" "$MODEL/libbergamot_front.a" > "$OUT/build_cross.log"
 
-"$OUT/obj_cross/cross_check" --seed "${CROSS_SEED:-1}" | tee "$OUT/cross_check.log"
-grep -q "^PASS cross_check" "$OUT/cross_check.log"
+for seed in ${CROSS_SEEDS:-1 2 3 4}; do
+  "$OUT/obj_cross/cross_check" --seed "$seed" | tee "$OUT/cross_check_$seed.log"
+  grep -q "^PASS cross_check" "$OUT/cross_check_$seed.log"
+done
 
 # synthesis view of the line against the tool's own ECP5 cell models
 CELLS=$(yosys-config --datdir)/lattice

@@ -267,6 +267,18 @@ module tb_front;
     expect_word(hit_word(k + 1, 40, 90, 2));
     check("open hit replaced");
 
+    // the same three samples later: ToT coarse 3 like a timeout, but the leading sample is
+    // three samples back, not four
+    drive(step(1, 30)); k = int'(current_sample());
+    hold(1, 2);
+    drive(step(1, 40));
+    hold(1, 1);
+    drive(step(0, 90));
+    hold(0, 6);
+    expect_word(hit_word(k, 30, 255, 3));
+    expect_word(hit_word(k + 3, 40, 90, 2));
+    check("open hit replaced one sample before its timeout");
+
     // several marks in the highest group: their offsets are ORed (85, 88 and 90 give 95)
     begin
       bit [TAPS-1:0] v;

@@ -253,3 +253,122 @@ were caught (3, 3, 6 and 2 failing checks).
   pairing but not the line. No directed case drives the worst pattern through the RTL.
 - One seed, one channel, no fill. The 175 MHz out of context leaves less margin than the 220 MHz
   prototype of the first encoder, and 120 MHz at full fill is not shown.
+
+# Channel logic trimmed, out of context
+
+The whole design packed to about 92,200 logic cells against 83,640, and the channel logic
+beyond the line is repeated 32 times, so we went through it once more for LUTs that do not
+change any word. The line is untouched. Five changes gave the saving:
+
+- The old-edge test and the period came from two carry chains per polarity (a compare with
+  `p + 96` and the subtraction `c - p`). One 9-bit subtraction now gives both, because
+  `c >= p + 96` exactly when `c - p` does not borrow and is at least 96. The encoder went
+  from 16 to 10 CCU2C.
+- A group's flag was rebuilt from five bits (the base mark and the four offset bits). Every
+  mark above the second sets one of offset bits 3 to 1, so the second stage now keeps the
+  OR of the first two marks instead of the base mark and the flag is a 4-input OR.
+- The pairing compared the two new codes of a sample with an 8-bit carry chain. Two new
+  edges of one sample always come from different encoder groups, so the group numbers
+  decide the order (an assertion checks that they differ). The first word is no longer
+  cleared when it is not valid, and the pairing hands the channel the first hit's distance
+  to the sample and a no-trailing-edge flag, which removes the channel's 3-bit subtraction
+  and leaves the pairing's leading-sample register unused.
+- A bundle shrank from 73 to 64 bits, 16 DPR16X4 instead of 19. The first hit's trailing
+  code is either none or the sample's falling code, so it became a flag. A first hit with
+  no trailing edge is never from the bundle's own sample, so a timeout (four samples back)
+  is kept as distance 0 with the flag set, and the distance needs two bits. The overflow
+  slot is rebuilt at the head fetch from a non-zero lost count.
+- The drain cleared the word when no slot was picked, which gated every bit. Exactly one
+  slot is picked whenever the word is loaded, so the clearing is gone, and the four marker
+  codes are ORed onto the injection code from the slot bits.
+
+## Before and after
+
+Synthesis is `synth_ecp5 -nowidelut` of `tdc_channel` (with `read_slang --keep-hierarchy`
+and `-noflatten` for the split), then `stat`. LUT positions count a CCU2C as two and a
+DPR16X4 as six. Placement used the settings of the runs above (`--85k --package CABGA554
+--speed 8 --out-of-context --freq 160 --placer static`, line placed at channel 0 by
+`scripts/place_lines.py --prototype 0`). "Before" is commit 3b04028 rebuilt with the same
+commands.
+
+| Block | LUT4 | CCU2C | DPR16X4 | FF | LUT positions |
+|---|---|---|---|---|---|
+| `tdc_encoder`, before | 442 | 16 | 0 | 315 | 474 |
+| `tdc_encoder`, after | 446 | 10 | 0 | 316 | 466 |
+| `edge_pairing`, before | 99 | 4 | 0 | 84 | 107 |
+| `edge_pairing`, after | 48 | 0 | 0 | 86 | 48 |
+| `tdc_channel` alone, before | 170 | 17 | 19 | 175 | 318 |
+| `tdc_channel` alone, after | 152 | 17 | 16 | 167 | 282 |
+| Sum beyond the line, before | 711 | 37 | 19 | 574 | 899 |
+| Sum beyond the line, after | 646 | 27 | 16 | 569 | 796 |
+
+| Whole channel, flat | Before | After |
+|---|---|---|
+| LUT4, CCU2C, DPR16X4 (synthesis) | 700, 229, 19 | 621, 219, 16 |
+| LUT positions beyond the line (synthesis) | 888 | 771 |
+| nextpnr "Total LUT4s" | 1,272 | 1,155 |
+| TRELLIS_COMB after packing | 1,308 | 1,179 |
+| TRELLIS_FF | 913 | 895 |
+| Fmax, seeds 1, 2, 3 (MHz) | 175.13, 170.50, 166.17 | 171.12, 177.87, 182.18 |
+
+The flat netlist is what the whole-design flow builds. It saves 117 LUT positions and 129
+packed logic cells a channel, 3,744 positions and 4,128 cells for 32 channels. With the
+hierarchy kept the saving is 103 positions. The flag change alone costs 5 LUT4 in the
+hierarchical run and saves 14 in the flat one, because ABC maps the third stage differently
+in the two, and we kept it for the flat count.
+
+```
+Info:     Total LUT4s:      1155/83640     1%
+Info: 	        TRELLIS_COMB:    1179/  83640     1%
+Info: Max frequency for clock 'clk': 171.12 MHz (PASS at 160.00 MHz)
+```
+
+On seed 1 the critical path runs from the head's slot mask through the slot pick, the head
+fetch and the push to the synchronous reset of the lost count (5.84 ns). On other seeds it
+is the encoder's third stage, from a group offset to `rise_lowest` (5.62 and 5.49 ns). The
+three seeds of each version spread over 9 to 11 MHz, so the change in Fmax is within the
+placement noise.
+
+What is left beyond the line is mostly fixed by the encoding: 191 LUT4 for the marks, 96
+for the group offsets and about 150 for picking the lowest and highest marked group and
+swapping them by polarity. Two hand-built forms of that stage (a tree of group pairs and a
+chain with kept nets) came out at 155 and 174 LUT4 against 150 when synthesized alone, so we
+left it to ABC. In the channel, 58 LUT4 feed only the output word (76 before), and the queue
+memory takes 96 positions.
+
+## SECDED on the bundle queue
+
+The queue memory has no SECDED. An extended Hamming (72,64) code on the 64-bit bundle would
+take 8 more bits (18 DPR16X4 instead of 16, 12 LUT positions), and `rtl/common/secded.sv`
+synthesizes to 78 LUT4 for the encoder and 180 LUT4 and 1 CCU2C for the decoder at 64 data
+bits (`synth_ecp5 -nowidelut`, each alone). That is about 272 LUT positions a channel, or
+8,700 for 32 channels, more than twice this saving. The decoder would also add several LUT
+levels between the memory read and the head register, which we have not timed. We did not
+add it.
+
+## Checks
+
+`tb/front/run.sh` passes: the directed testbench, the line-cell check and the cross-check.
+The cross-check now also compares the pairing's first-hit distance and no-trailing-edge
+flag with the model's first word, and it runs four seeds (`CROSS_SEEDS`, default 1 to 4),
+800,072 samples in all. Seeds 3 and 4 failed on the committed RTL before any change
+(`word count is 0, model 1` at sample 80022): the bench compared samples whose outputs were
+still in the pipeline when it reset the RTL between the random and the line-model vectors.
+It now lets the pipeline empty before the reset, and the committed RTL passes seeds 1 to 12
+with that fix, as does the new RTL. A distance planted 3 instead of 4 on a timeout is caught
+by the cross-check (85 mismatches) and by the channel's assertion. A new directed case
+replaces an open hit three samples after its leading edge, the one hit without a trailing
+edge that has the timeout's ToT coarse but not its distance. A drain that read it as a
+timeout fails that case alone.
+
+`tb/front/planted.sh` catches all four plants (3, 3, 6 and 2 failing checks). The
+lost-count plant first gave a lint error instead of a failing check, because the overflow
+payload took the whole lost field. The drain now takes bits 9 to 0, as before.
+
+The front-end stage of the system testbench passes all seven `front_*` cases, built into
+`build/front_area/tb_top` (`front_physics`: 3,989 model words, 0 of 32 channels differ).
+
+Not run: the `system_*` and `link_*` cases, the whole-design synthesis and packing, and any
+in-context placement. The drain and the queue are still compared with the model only
+through the directed cases and the front-end stage, which keeps the raw port ready, so a
+dropped bundle is checked by the directed overflow cases alone.
