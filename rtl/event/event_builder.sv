@@ -4,10 +4,10 @@
 // in order, writing status and hit words into a local SECDED-protected buffer
 // behind a reserved header slot that it writes once the word count is known.
 // The commit side reads finished events back in order and either streams
-// header, words and trailer into the ring with a 64-bit CRC datapath, or, if
-// the ring has no room, drops the whole event and counts it for the next
-// header. Both sides run concurrently, so the back end is never held up by a
-// dropped event.
+// header, words and trailer into the ring with the CRC taken 32 bits a
+// cycle, or, if the ring has no room, drops the whole event and counts it
+// for the next header. Both sides run concurrently, so the back end is never
+// held up by a dropped event.
 
 module event_builder #(
   parameter int NUM_CHANNELS = bergamot_pkg::NUM_CHANNELS,
@@ -80,6 +80,7 @@ module event_builder #(
 
   fill_state_t             fill_state;
   logic [CHANNEL_BITS-1:0] channel;
+  logic [NUM_CHANNELS-1:0] channel_select;
   logic [ADDRESS_BITS-1:0] fill_address;
   logic [ADDRESS_BITS-1:0] slot_address;
   logic [ADDRESS_BITS:0]   buffer_used;
@@ -94,6 +95,7 @@ module event_builder #(
   logic        buffer_room;
   logic        trigger_take;
   logic        beat_ready;
+  logic        word_held;
   logic        beat_take;
   logic        beat_end;
   logic [63:0] beat_word;
@@ -109,14 +111,28 @@ module event_builder #(
 
   // Words past the limit are taken and thrown away, so a full buffer never
   // blocks a truncated event.
-  assign beat_ready = rst_n && fill_state == FILL_CHANNELS && (buffer_room || fill_count == MAX_WORDS);
-  assign beat_take  = beat_ready && hit_valid[channel];
-  assign beat_end   = hit_end[channel];
-  assign beat_word  = hit_word[channel];
+  assign beat_ready = rst_n && fill_state == FILL_CHANNELS && (buffer_room || fill_count == MAX_WORDS)
+                      && (beat_end || word_held);
+  assign beat_take  = beat_ready && |(hit_valid & channel_select);
+  assign beat_end   = |(hit_end & channel_select);
+  assign hit_ready  = channel_select & {NUM_CHANNELS{beat_ready}};
+
+  // Every channel's word is registered behind a synchronous clear that keeps
+  // all but the selected channel at zero, so the drain multiplexer is a plain
+  // OR and the AND in front of it costs no LUTs. A word is taken only once it
+  // has been offered for a whole cycle on the selected channel without being
+  // taken, so the register holds the word still offered, which the back end
+  // keeps unchanged until it is taken. End beats carry no data and go at once.
+  logic [NUM_CHANNELS-1:0][63:0] held_word;
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < NUM_CHANNELS; c++) held_word[c] <= channel_select[c] ? hit_word[c] : '0;
+    word_held <= rst_n && |(hit_valid & channel_select) && !beat_take;
+  end
 
   always_comb begin
-    hit_ready          = '0;
-    hit_ready[channel] = beat_ready;
+    beat_word = '0;
+    for (int c = 0; c < NUM_CHANNELS; c++) beat_word |= held_word[c];
   end
 
   assign last_channel = 32'(channel) == NUM_CHANNELS - 1;
@@ -132,6 +148,7 @@ module event_builder #(
     if (!rst_n) begin
       fill_state       <= FILL_IDLE;
       channel          <= '0;
+      channel_select   <= NUM_CHANNELS'(1);
       fill_address     <= '0;
       slot_address     <= '0;
       fill_count       <= '0;
@@ -144,6 +161,7 @@ module event_builder #(
       if (trigger_take) begin
         fill_state       <= FILL_CHANNELS;
         channel          <= '0;
+        channel_select   <= NUM_CHANNELS'(1);
         slot_address     <= fill_address;
         fill_address     <= fill_address + 1'b1;
         fill_count       <= '0;
@@ -156,6 +174,7 @@ module event_builder #(
 
       if (beat_take) begin
         if (beat_end) begin
+          channel_select <= channel_select << 1;
           if (last_channel) fill_state <= FILL_IDLE;
           else              channel    <= channel + 1'b1;
         end else begin
@@ -226,7 +245,6 @@ module event_builder #(
   logic        event_error;
   logic [7:0]  dropped_since_header;
   logic [15:0] trigger_number;
-  logic [1:0]  trailer_byte;
 
   // Observed by the testbench, which checks the registered free space here
   /* verilator lint_off UNUSEDSIGNAL */
@@ -238,10 +256,10 @@ module event_builder #(
   logic        word_consumed;
   logic        release_event;
   logic        fetch_restart;
-  logic [31:0] crc_wide_in;
-  logic [31:0] crc_wide_out;
-  logic [7:0]  crc_trailer_data;
-  logic [31:0] crc_trailer_out;
+  logic [31:0] crc_low;
+  logic        crc_low_due;
+  logic        crc_advance;
+  logic [31:0] crc_next;
 
   assign room_check     = commit_state == COMMIT_CHECK;
   assign trailer_high   = {TAG_TRAILER, trigger_number, 12'h000};
@@ -253,13 +271,13 @@ module event_builder #(
     unique case (commit_state)
       COMMIT_HEADER: ring_write_valid = 1'b1;
       COMMIT_BODY: begin
-        ring_write_valid = word_ready;
+        ring_write_valid = word_ready && !crc_low_due;
         ring_write_word  = read_word;
       end
       // An uncorrectable buffer word spoils the CRC on purpose, so the event
       // is flagged downstream instead of passing as good data.
-      COMMIT_TRAILER: begin
-        ring_write_valid = 1'b1;
+      COMMIT_CRC, COMMIT_TRAILER: begin
+        ring_write_valid = commit_state == COMMIT_TRAILER;
         ring_write_word  = {trailer_high, ~crc ^ {31'b0, event_error}};
       end
       default: ;
@@ -269,22 +287,18 @@ module event_builder #(
   assign write_take  = ring_write_valid && ring_write_ready;
   assign ring_commit = commit_state == COMMIT_FLUSH && ring_write_idle;
 
-  assign crc_wide_in = commit_state == COMMIT_HEADER ? 32'hFFFFFFFF : crc;
+  // The CRC takes 32 bits a cycle: the high half of a word as it is
+  // written, its low half from a copy in the next cycle, and trailer bits
+  // 63:32 in a cycle of their own. The controller takes a word at most every
+  // two cycles, so the CRC never holds back a write, and the trailer is
+  // ready three cycles after the last word, in time to stay in its run.
+  assign crc_advance = (write_take && commit_state != COMMIT_TRAILER) || crc_low_due
+                       || commit_state == COMMIT_CRC;
 
-  event_crc #(.DATA_BITS(64)) crc_wide (
-    .crc_in  (crc_wide_in),
-    .data    (ring_write_word),
-    .crc_out (crc_wide_out)
-  );
-
-  // Trailer bits 63:32 go through the CRC a byte per cycle, which costs three
-  // cycles per event and saves a second wide XOR tree.
-  assign crc_trailer_data = trailer_high[{~trailer_byte, 3'b000} +: 8];
-
-  event_crc #(.DATA_BITS(8)) crc_trailer (
+  event_crc #(.DATA_BITS(32)) crc_half (
     .crc_in  (crc),
-    .data    (crc_trailer_data),
-    .crc_out (crc_trailer_out)
+    .data    (crc_low_due ? crc_low : ring_write_word[63:32]),
+    .crc_out (crc_next)
   );
 
   assign word_consumed = (commit_state == COMMIT_SLOT && word_ready)
@@ -307,11 +321,11 @@ module event_builder #(
       room_ok              <= 1'b0;
       remaining            <= '0;
       crc                  <= '0;
+      crc_low_due          <= 1'b0;
       event_error          <= 1'b0;
       dropped_since_header <= '0;
       dropped_events       <= '0;
       trigger_number       <= '0;
-      trailer_byte         <= '0;
       buffer_corrected     <= '0;
       buffer_uncorrectable <= '0;
     end else begin
@@ -325,6 +339,10 @@ module event_builder #(
         if (read_corrected && buffer_corrected != '1)        buffer_corrected     <= buffer_corrected + 1'b1;
         if (read_detected && buffer_uncorrectable != '1)     buffer_uncorrectable <= buffer_uncorrectable + 1'b1;
       end
+
+      crc_low_due <= write_take && commit_state != COMMIT_TRAILER;
+      crc_low     <= ring_write_word[31:0];
+      if (crc_advance) crc <= crc_next;
 
       unique case (commit_state)
         COMMIT_IDLE:
@@ -353,6 +371,7 @@ module event_builder #(
 
         COMMIT_DECIDE:
           if (room_ok) begin
+            crc          <= '1;
             commit_state <= COMMIT_HEADER;
           end else begin
             read_address   <= read_address + ADDRESS_BITS'(event_count);
@@ -364,7 +383,6 @@ module event_builder #(
 
         COMMIT_HEADER:
           if (write_take) begin
-            crc                  <= crc_wide_out;
             dropped_since_header <= '0;
             remaining            <= event_count;
             commit_state         <= event_count == '0 ? COMMIT_CRC : COMMIT_BODY;
@@ -372,17 +390,13 @@ module event_builder #(
 
         COMMIT_BODY:
           if (write_take) begin
-            crc         <= crc_wide_out;
             remaining   <= remaining - 1'b1;
             event_error <= event_error | read_detected;
             if (remaining == 8'd1) commit_state <= COMMIT_CRC;
           end
 
-        COMMIT_CRC: begin
-          crc          <= crc_trailer_out;
-          trailer_byte <= trailer_byte + 1'b1;
-          if (trailer_byte == 2'd3) commit_state <= COMMIT_TRAILER;
-        end
+        COMMIT_CRC:
+          if (!crc_low_due) commit_state <= COMMIT_TRAILER;
 
         COMMIT_TRAILER:
           if (write_take) begin

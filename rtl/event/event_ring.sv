@@ -136,14 +136,16 @@ module event_ring #(
 
   // Free space is registered. The builder reads it at least two cycles after
   // its last write, and acknowledges only ever add space, so the registered
-  // value is never larger than the true one when it is used.
-  logic [31:0] used_bytes;
+  // value is never larger than the true one when it is used. The space is
+  // 2^RING_BITS + A - write pointer, taken in 26 bits, so the ring size is
+  // added to the high bits of one subtraction.
+  logic [25:0] free_low;
 
-  assign used_bytes = write_pointer - acked_offset;
+  assign free_low = 26'(acked_offset - write_pointer);
 
   always_ff @(posedge clk) begin
     if (!rst_n || !sdram_ready) free_bytes <= '0;
-    else                        free_bytes <= 26'((33'd1 << RING_BITS) - 33'(used_bytes));
+    else                        free_bytes <= {free_low[25:RING_BITS] + 1'b1, free_low[RING_BITS-1:0]};
   end
 
   // Reads outside [acked_offset, write_offset] are served but counted

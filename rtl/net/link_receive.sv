@@ -70,6 +70,13 @@ module link_receive
   assign acknowledge_ok = frame_type == TYPE_ACKNOWLEDGE && payload_length == 16'd12;
   assign resync_ok      = frame_type == TYPE_RESYNC_REQUEST && payload_length == 16'd8 && head[95:64] != '0;
 
+  // A stream control packet goes into the control FIFO in the cycle of the
+  // verdict, straight from the parsed fields, which stay put until the next
+  // frame, so the entry is not held twice.
+  assign control_valid = accept && !register_frame && stream_frame && (acknowledge_ok || resync_ok)
+                         && control_ready;
+  assign control_data  = {resync_ok, head[119:112], head[95:32], source_mac, source_ip, source_port};
+
   always_ff @(posedge clk) begin
     request_valid  <= 1'b0;
     request_commit <= 1'b0;
@@ -82,8 +89,6 @@ module link_receive
       overflow       <= 1'b0;
       commands_ok    <= 1'b1;
     end else begin
-      control_valid <= 1'b0;
-
       if (payload_valid) begin
         if (payload_index < 11'd16) head[8*(15 - payload_index[3:0]) +: 8] <= payload_data;
         entry <= {entry[47:0], payload_data};
@@ -129,12 +134,7 @@ module link_receive
         end
       end else if (accept && stream_frame) begin
         if (acknowledge_ok || resync_ok) begin
-          if (!control_ready) begin
-            overflow_count <= overflow_count + 1'b1;
-          end else begin
-            control_valid <= 1'b1;
-            control_data  <= {resync_ok, head[119:112], head[95:32], source_mac, source_ip, source_port};
-          end
+          if (!control_ready) overflow_count <= overflow_count + 1'b1;
         end else begin
           error_count <= error_count + 1'b1;
         end

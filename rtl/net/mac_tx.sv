@@ -31,7 +31,11 @@ module mac_tx
   logic        aborted;
 
   logic [31:0] crc_final;
+  logic [31:0] crc_next;
   assign crc_final = aborted ? crc : ~crc;
+
+  // data and padding share one CRC step
+  assign crc_next = crc32_byte(crc, state == DATA ? in_data : 8'h00);
 
   assign in_ready = (state == DATA);
 
@@ -70,7 +74,7 @@ module mac_tx
 
         DATA: begin
           out_data <= in_data;
-          crc      <= crc32_byte(crc, in_data);
+          crc      <= crc_next;
           if (length != 6'd63) length <= length + 1'b1;
           if (!in_valid || in_bad) begin
             aborted   <= 1'b1;
@@ -84,7 +88,7 @@ module mac_tx
 
         PAD: begin
           out_data <= 8'h00;
-          crc      <= crc32_byte(crc, 8'h00);
+          crc      <= crc_next;
           length   <= length + 1'b1;
           if (length == 6'd59) state <= FCS;
         end

@@ -64,7 +64,8 @@ module net_async_fifo #(
   );
 
   assign write_resetting = !write_side_rst_n;
-  assign write_free  = DEPTH[DEPTH_BITS:0] - (write_pointer - from_gray(read_gray_synced));
+  // DEPTH minus the words in use, where adding DEPTH only flips the top bit
+  assign write_free  = (from_gray(read_gray_synced) - write_pointer) ^ DEPTH[DEPTH_BITS:0];
   assign write_ready = write_side_rst_n && write_free != '0;
   assign write_take  = write_valid && write_ready;
   assign write_next  = write_pointer + (DEPTH_BITS + 1)'(write_take);

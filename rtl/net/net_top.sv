@@ -329,6 +329,7 @@ module net_top
   logic [1:0][7:0]  udp_payload;
   logic [1:0]       udp_bad;
   logic [1:0]       udp_ready;
+  logic             udp_last;
 
   register_transmit reply_source (
     .clk(tx_clk), .rst_n(tx_rst_n), .register_port(tx_register_port),
@@ -337,7 +338,8 @@ module net_top
     .udp_valid(udp_valid[0]), .udp_mac(udp_mac[0]), .udp_ip(udp_ip[0]),
     .udp_source_port(udp_source_port[0]), .udp_destination_port(udp_destination_port[0]),
     .udp_length(udp_length[0]), .udp_start(udp_start[0]),
-    .payload_data(udp_payload[0]), .payload_bad(udp_bad[0]), .payload_ready(udp_ready[0])
+    .payload_data(udp_payload[0]), .payload_bad(udp_bad[0]), .payload_ready(udp_ready[0]),
+    .payload_last(udp_last)
   );
 
   readout_transmit stream_source (
@@ -347,7 +349,8 @@ module net_top
     .udp_valid(udp_valid[1]), .udp_mac(udp_mac[1]), .udp_ip(udp_ip[1]),
     .udp_source_port(udp_source_port[1]), .udp_destination_port(udp_destination_port[1]),
     .udp_length(udp_length[1]), .udp_start(udp_start[1]),
-    .payload_data(udp_payload[1]), .payload_bad(udp_bad[1]), .payload_ready(udp_ready[1])
+    .payload_data(udp_payload[1]), .payload_bad(udp_bad[1]), .payload_ready(udp_ready[1]),
+    .payload_last(udp_last)
   );
 
   logic       mac_valid;
@@ -361,7 +364,7 @@ module net_top
     .arp_valid, .arp_mac(arp_entry[79:32]), .arp_ip(arp_entry[31:0]), .arp_ready,
     .udp_valid, .udp_mac, .udp_ip, .udp_source_port, .udp_destination_port, .udp_length, .udp_start,
     .payload_data(udp_payload), .payload_bad(udp_bad), .payload_ready(udp_ready),
-    .mac_valid, .mac_data, .mac_last, .mac_bad, .mac_ready
+    .payload_last(udp_last), .mac_valid, .mac_data, .mac_last, .mac_bad, .mac_ready
   );
 
   logic [15:0] tx_frames;

@@ -32,6 +32,7 @@ module net_transmit
   input  logic [1:0][7:0]  payload_data,
   input  logic [1:0]       payload_bad,
   output logic [1:0]       payload_ready,
+  output logic             payload_last,
 
   // to the MAC
   output logic        mac_valid,
@@ -49,10 +50,7 @@ module net_transmit
   logic [10:0] length;
   logic [10:0] remaining;
   logic [5:0]  header_count;
-  logic [5:0]  load_index;
   logic [7:0]  header_byte;
-  logic [1:0]  lane;
-  logic [7:0]  lane_byte;
 
   // the selected peer, copied so the header multiplexer starts from flops
   logic [47:0] peer_mac;
@@ -80,35 +78,73 @@ module net_transmit
     ip_checksum    <= ~(folded[15:0] + 16'(folded[16]));
   end
 
-  // The header goes out in two steps, each a short multiplexer: a group of
-  // four bytes of each frame kind is fetched one byte ahead, then the byte
-  // is taken from the group of the kind being sent.
-  logic [44*8-1:0] arp_header;
-  logic [44*8-1:0] udp_header;
-  logic [31:0]     arp_group;
-  logic [31:0]     udp_group;
-  logic [31:0]     next_arp_group;
-  logic [31:0]     next_udp_group;
-  logic [3:0]      group_index;
+  // The header byte is an AND-OR of the 30 field bytes and a constant byte.
+  // Their enables are registered from a one-hot position that shifts with
+  // every byte loaded, so the OR starts from flops. A field byte that
+  // appears twice in a frame has one enable.
+  typedef logic [29:0][41:0] positions_t;
 
-  assign arp_header = {peer_mac, board_mac, ETHERTYPE_ARP,
-                       16'h0001, ETHERTYPE_IPV4, 16'h0604, 16'h0002,
-                       board_mac, board_ip, peer_mac, peer_ip, 16'h0000};
-  assign udp_header = {peer_mac, board_mac, ETHERTYPE_IPV4,
-                       16'h4500, ip_total, 16'h0000, 16'h4000, IP_TTL, IP_PROTOCOL_UDP, ip_checksum,
-                       board_ip, peer_ip,
-                       source_port, destination_port, udp_total, 16'h0000, 16'h0000};
-
-  // beyond the last group the last one repeats, which is never sent
-  always_comb begin
-    next_arp_group = arp_header[31:0];
-    next_udp_group = udp_header[31:0];
-    for (int i = 0; i < 10; i++) begin
-      if (group_index == 4'(i)) begin
-        next_arp_group = arp_header[44*8-1-32*i -: 32];
-        next_udp_group = udp_header[44*8-1-32*i -: 32];
+  function automatic positions_t field_positions(input bit arp);
+    positions_t at = '0;
+    // peer and board MAC
+    for (int j = 0; j < 6; j++) begin
+      at[j][j]     = 1'b1;
+      at[6+j][6+j] = 1'b1;
+      if (arp) begin
+        at[j][32+j]   = 1'b1;
+        at[6+j][22+j] = 1'b1;
       end
     end
+    // board and peer IP
+    for (int j = 0; j < 4; j++) begin
+      at[12+j][arp ? 28+j : 26+j] = 1'b1;
+      at[16+j][arp ? 38+j : 30+j] = 1'b1;
+    end
+    // IPv4 length and checksum, UDP ports and length
+    for (int j = 0; j < 2 && !arp; j++) begin
+      at[20+j][16+j] = 1'b1;
+      at[22+j][24+j] = 1'b1;
+      at[24+j][34+j] = 1'b1;
+      at[26+j][36+j] = 1'b1;
+      at[28+j][38+j] = 1'b1;
+    end
+    return at;
+  endfunction
+
+  localparam positions_t UDP_FIELDS = field_positions(1'b0);
+  localparam positions_t ARP_FIELDS = field_positions(1'b1);
+
+  // constant bytes by position, zero where a field goes
+  localparam logic [41:0][7:0] UDP_CONSTANTS = {96'h0, ETHERTYPE_IPV4, 16'h4500, 16'h0000, 16'h0000,
+                                                16'h4000, IP_TTL, IP_PROTOCOL_UDP, 128'h0, 16'h0000};
+  localparam logic [41:0][7:0] ARP_CONSTANTS = {96'h0, ETHERTYPE_ARP, 16'h0001, ETHERTYPE_IPV4, 16'h0604,
+                                                16'h0002, 160'h0};
+
+  logic [29:0][7:0] field_bytes;
+  logic [41:0]      at_byte;
+  logic [41:0]      at_next;
+  logic [29:0]      field_enable;
+  logic [29:0]      enable_next;
+  logic [7:0]       constant_byte;
+  logic [7:0]       constant_next;
+  logic [7:0]       next_byte;
+
+  // field byte k is byte k from the left
+  assign field_bytes = {peer_mac, board_mac, board_ip, peer_ip, ip_total, ip_checksum,
+                        source_port, destination_port, udp_total};
+
+  assign at_next = state == FOLD ? 42'd1 : at_byte << 1;
+
+  always_comb begin
+    constant_next = '0;
+    for (int i = 0; i < 42; i++)
+      if (at_next[i]) constant_next |= is_arp ? ARP_CONSTANTS[41-i] : UDP_CONSTANTS[41-i];
+    for (int k = 0; k < 30; k++)
+      enable_next[k] = |(at_next & (is_arp ? ARP_FIELDS[k] : UDP_FIELDS[k]));
+
+    next_byte = constant_byte;
+    for (int k = 0; k < 30; k++)
+      if (field_enable[k]) next_byte |= field_bytes[29-k];
   end
 
   assign arp_ready    = state == HEADER && is_arp && header_count == 6'd41 && mac_ready;
@@ -116,13 +152,12 @@ module net_transmit
   assign udp_start[1] = state == IDLE && !arp_valid && !udp_valid[0] && udp_valid[1];
 
   assign mac_valid = state == HEADER || state == PAYLOAD;
-  assign lane      = ~load_index[1:0];
-  assign lane_byte = is_arp ? arp_group[8*lane +: 8] : udp_group[8*lane +: 8];
   assign mac_data  = state == HEADER ? header_byte : payload_data[source];
   assign mac_bad   = state == PAYLOAD && payload_bad[source];
   assign mac_last  = state == HEADER ? ((is_arp || length == '0) && header_count == 6'd41)
                                      : remaining == 11'd1;
 
+  assign payload_last     = remaining == 11'd1;
   assign payload_ready[0] = state == PAYLOAD && source == 1'b0 && mac_ready;
   assign payload_ready[1] = state == PAYLOAD && source == 1'b1 && mac_ready;
 
@@ -148,30 +183,23 @@ module net_transmit
         end
 
         SUM:   state <= TOTAL;
-        TOTAL: begin
-          group_index <= '0;
-          state       <= FOLD;
-        end
+        TOTAL: state <= FOLD;
 
         FOLD: begin
-          remaining   <= length;
-          arp_group   <= next_arp_group;
-          udp_group   <= next_udp_group;
-          group_index <= 4'd1;
-          load_index  <= '0;
-          state       <= HEADER;
+          remaining     <= length;
+          at_byte       <= at_next;
+          field_enable  <= enable_next;
+          constant_byte <= constant_next;
+          state         <= HEADER;
         end
 
         // header_byte is loaded once before the MAC takes the first byte
         HEADER: begin
-          if (load_index == '0 || mac_ready) begin
-            header_byte <= lane_byte;
-            load_index  <= load_index + 1'b1;
-            if (load_index[1:0] == 2'd3) begin
-              arp_group   <= next_arp_group;
-              udp_group   <= next_udp_group;
-              group_index <= group_index + 1'b1;
-            end
+          if (at_byte[0] || mac_ready) begin
+            header_byte   <= next_byte;
+            at_byte       <= at_next;
+            field_enable  <= enable_next;
+            constant_byte <= constant_next;
           end
           if (mac_ready) begin
             header_count <= header_count + 1'b1;

@@ -72,6 +72,15 @@ module readout_pointers
       end else if (acknowledge && ack_raises_limit) begin
         offsets.limit <= ack_limit;
       end
+
+      // These offsets only ever move by whole words, because an
+      // acknowledgement that is not a whole number of words above A is
+      // refused. Their low bits are tied to zero so that synthesis drops them
+      // from every difference and compare.
+      offsets.send[2:0]         <= '0;
+      offsets.high[2:0]         <= '0;
+      offsets.acknowledged[2:0] <= '0;
+      offsets.next_header[2:0]  <= '0;
     end
   end
 

@@ -22,7 +22,8 @@ module readout_transmit (
 
   output logic [7:0]  payload_data,
   output logic        payload_bad,
-  input  logic        payload_ready
+  input  logic        payload_ready,
+  input  logic        payload_last
 );
 
   typedef enum logic [1:0] {COUNT, DESTINATION, OFFER, STREAM} state_t;
@@ -30,7 +31,6 @@ module readout_transmit (
 
   logic [7:0]  words;
   logic [2:0]  byte_index;
-  logic [10:0] remaining;
   logic        damaged;
 
   // the word count is sent three times, so one upset is outvoted
@@ -95,7 +95,6 @@ module readout_transmit (
         end
 
         OFFER: begin
-          remaining <= udp_length;
           if (udp_start)           state <= STREAM;
           else if (fifo_resetting) state <= COUNT;
         end
@@ -103,9 +102,8 @@ module readout_transmit (
         STREAM: begin
           if (payload_ready) begin
             byte_index <= byte_index + 1'b1;
-            remaining  <= remaining - 1'b1;
             if (payload_bad) damaged <= 1'b1;
-            if (remaining == 11'd1) state <= COUNT;
+            if (payload_last) state <= COUNT;
           end
         end
 

@@ -62,9 +62,14 @@ module register_engine
     .have_session, .session, .next_sequence, .have_reply
   );
 
-  // reply buffer
-  logic [71:0] buffer [16];
+  // Reply buffer in block RAM with a registered read, so buffer_word is the
+  // word at the index of the previous cycle. No word is used from a read that
+  // met its own write, so that case is left open (no_rw_check), which saves
+  // the bypass synthesis would otherwise add.
+  (* ram_style = "block", no_rw_check *) logic [71:0] buffer [16];
   logic [3:0]  buffer_index;
+  logic [3:0]  buffer_read_index;
+  logic        buffer_stale;
   logic [3:0]  buffer_write_index;
   logic        buffer_write;
   logic [63:0] buffer_in;
@@ -92,7 +97,13 @@ module register_engine
     if (buffer_write) buffer[buffer_write_index] <= {buffer_check, buffer_in};
   end
 
-  assign buffer_word = buffer[buffer_index];
+  always_ff @(posedge clk) begin
+    buffer_word       <= buffer[buffer_index];
+    buffer_read_index <= buffer_index;
+  end
+
+  // stale while a write lands or just after the index moved
+  assign buffer_stale = buffer_write || buffer_read_index != buffer_index;
 
   secded_decoder #(.DATA_BITS(64)) decoder (
     .data_in(reading_request ? request_word[63:0] : buffer_word[63:0]),
@@ -157,7 +168,7 @@ module register_engine
 
   assign request_ready = state == QUIET || state == ADDRESS || state == HEADER
                          || ((state == LOAD || state == SKIP) && count != '0);
-  assign command_valid = state == EXECUTE && !buffer_write && !damaged;
+  assign command_valid = state == EXECUTE && !buffer_stale && !damaged;
 
   always_ff @(posedge clk) begin
     open         <= 1'b0;
@@ -263,8 +274,8 @@ module register_engine
         end
 
         EXECUTE: begin
-          if (buffer_write) begin
-            // let the last write land before it is read
+          if (buffer_stale) begin
+            // let the last write land and the operation be read
           end else if (damaged) begin
             // an uncorrectable request word is dropped before anything runs
             dropped_count <= dropped_count + 1'b1;
@@ -308,13 +319,9 @@ module register_engine
           end else begin
             reply_valid <= 1'b1;
             reply_step  <= reply_step + 1'b1;
-            unique case (reply_step)
-              5'd0, 5'd1, 5'd2: reply_data <= {buffer_check, built_word};
-              default: begin
-                reply_data   <= buffer_word;
-                buffer_index <= buffer_index + 1'b1;
-              end
-            endcase
+            reply_data  <= reply_step < 5'd3 ? {buffer_check, built_word} : buffer_word;
+            // the index runs a step ahead of the registered read
+            if (reply_step >= 5'd2) buffer_index <= buffer_index + 1'b1;
             if (reply_step == reply_operations + 5'd2) begin
               reply_commit <= 1'b1;
               state        <= ADDRESS;

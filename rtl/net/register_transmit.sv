@@ -20,7 +20,8 @@ module register_transmit (
 
   output logic [7:0]  payload_data,
   output logic        payload_bad,
-  input  logic        payload_ready
+  input  logic        payload_ready,
+  input  logic        payload_last
 );
 
   typedef enum logic [1:0] {ADDRESS, OFFER, STREAM} state_t;
@@ -28,7 +29,6 @@ module register_transmit (
 
   logic       address_index;
   logic [2:0] byte_index;
-  logic [10:0] remaining;
   logic       damaged;
 
   assign udp_valid       = state == OFFER && fifo_valid && !fifo_resetting;
@@ -73,7 +73,6 @@ module register_transmit (
         end
 
         OFFER: begin
-          remaining <= udp_length;
           if (udp_start)           state <= STREAM;
           else if (fifo_resetting) state <= ADDRESS;
         end
@@ -81,9 +80,8 @@ module register_transmit (
         STREAM: begin
           if (payload_ready) begin
             byte_index <= byte_index + 1'b1;
-            remaining  <= remaining - 1'b1;
             if (payload_bad) damaged <= 1'b1;
-            if (remaining == 11'd1) begin
+            if (payload_last) begin
               state         <= ADDRESS;
               address_index <= 1'b0;
             end

@@ -20,7 +20,7 @@ SLANG_FLAGS := --unroll-limit=100000
 TESTS  := crc events upsets reset full wrap bandwidth rate
 FAULTS := fault_trcd fault_capture
 
-.PHONY: all test lint ooc $(TESTS) $(FAULTS)
+.PHONY: all test lint ooc area $(TESTS) $(FAULTS)
 
 all: test
 
@@ -101,3 +101,20 @@ $(OOC)/pointers.json: $(RTL)/event/ring_pointers.sv
 $(OOC)/%_pnr.log: $(OOC)/%.json
 	nextpnr-ecp5 $(PNR_FLAGS) --json $< --report $(OOC)/$*_report.json --log $@.partial > /dev/null 2>&1
 	mv $@.partial $@
+
+# Size of the builder with its 32 channels and of the ring with its controller,
+# each flat and with -nowidelut like the whole-design flow
+AREA := $(BUILD)/area
+
+area: $(AREA)/builder_stat.txt $(AREA)/ring_stat.txt
+	grep -E "LUT4|CCU2C|DPR16X4|TRELLIS_FF|DP16KD" $^
+
+$(AREA)/builder_stat.txt: $(PACKAGES) $(BUILDER)
+	mkdir -p $(@D)
+	yosys -q -p "read_slang $(SLANG_FLAGS) $^ --top event_builder; \
+	  synth_ecp5 -nowidelut -top event_builder; tee -q -o $@ stat"
+
+$(AREA)/ring_stat.txt: $(RTL)/common/bergamot_pkg.sv $(RING)
+	mkdir -p $(@D)
+	yosys -q -p "read_verilog -lib -specify +/ecp5/cells_bb.v; read_slang $^ --top event_ring; \
+	  synth_ecp5 -nowidelut -top event_ring; tee -q -o $@ stat"

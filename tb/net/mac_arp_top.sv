@@ -65,7 +65,7 @@ module mac_arp_top (
     .arp_valid, .arp_mac(arp_entry[79:32]), .arp_ip(arp_entry[31:0]), .arp_ready,
     .udp_valid('0), .udp_mac('0), .udp_ip('0), .udp_source_port('0),
     .udp_destination_port('0), .udp_length('0), .udp_start(),
-    .payload_data('0), .payload_bad('0), .payload_ready(),
+    .payload_data('0), .payload_bad('0), .payload_ready(), .payload_last(),
     .mac_valid, .mac_data, .mac_last, .mac_bad, .mac_ready
   );
 

@@ -34,6 +34,7 @@ $(OUT)/readout_sender.report: $(OUT)/readout_sender.json
 # Size of net_top, flat as it is built into the design, and per module with
 # the hierarchy kept. Keeping the hierarchy stops optimization across module
 # boundaries, so the per-module figures add up to more than the flat total.
+# Both use -nowidelut like the whole-design flow.
 AREA := $(ROOT)/build/net/area
 
 .PHONY: area
@@ -43,12 +44,12 @@ $(AREA)/flat.log: $(NET_RTL)
 	mkdir -p $(AREA)
 	yosys -l $@.tmp -p "read_verilog -lib -specify +/ecp5/cells_bb.v; \
 	  read_slang --unroll-limit=200000 $(NET_RTL) --top net_top; \
-	  synth_ecp5 -top net_top; stat" > /dev/null
+	  synth_ecp5 -nowidelut -top net_top; stat" > /dev/null
 	mv $@.tmp $@
 
 $(AREA)/hierarchy.log: $(NET_RTL)
 	mkdir -p $(AREA)
 	yosys -l $@.tmp -p "read_verilog -lib -specify +/ecp5/cells_bb.v; \
 	  read_slang --keep-hierarchy --unroll-limit=200000 $(NET_RTL) --top net_top; \
-	  hierarchy -top net_top; synth_ecp5 -noflatten -top net_top; stat" > /dev/null
+	  hierarchy -top net_top; synth_ecp5 -nowidelut -noflatten -top net_top; stat" > /dev/null
 	mv $@.tmp $@

@@ -42,6 +42,7 @@ module ooc_mac_top (
   input  logic [1:0][7:0]  payload_in,
   input  logic [1:0]       payload_bad,
   output logic [1:0]       payload_ready,
+  output logic             payload_last,
 
   output logic [15:0] counters
 );
@@ -70,7 +71,7 @@ module ooc_mac_top (
     .clk(tx_clk), .rst_n(tx_rst_n), .board_mac, .board_ip,
     .arp_valid, .arp_mac(source_mac), .arp_ip(source_ip), .arp_ready,
     .udp_valid, .udp_mac, .udp_ip, .udp_source_port, .udp_destination_port, .udp_length, .udp_start,
-    .payload_data(payload_in), .payload_bad, .payload_ready,
+    .payload_data(payload_in), .payload_bad, .payload_ready, .payload_last,
     .mac_valid, .mac_data, .mac_last, .mac_bad, .mac_ready
   );
 

@@ -8,65 +8,50 @@ nextpnr-ecp5 0.11 (`--85k --package CABGA554 --speed 8 --out-of-context
 and `mac_tx` through `tb/net/ooc_mac_top.sv`, without the DDR cells, because
 nextpnr cannot place an IDDRX1F or ODDRX1F without its pad out of context.
 The sender run covers `readout_sender` with its table, rate limiter and
-pointers. Each unit is timed against a clock a third above its own.
+pointers. Each unit is timed against a clock a third above its own. The size
+runs use `synth_ecp5 -nowidelut` like the whole-design flow. They did not
+before this round, so the earlier figures of this record are given both ways.
 
 ## Timing
 
-| Unit | Clock | Target | Fmax before | Fmax now | Result |
-|---|---|---|---|---|---|
-| Readout sender | evt 90 MHz | 120 MHz | 71.1 MHz | 145.7 MHz | met |
-| MAC, rx side | rx 125 MHz | 166 MHz | 169.9 MHz | 183.9 MHz | met |
-| MAC, tx side | tx 125 MHz | 166 MHz | 145.1 MHz | 183.7 MHz | met |
+| Unit | Clock | Target | First RTL | Earlier | Now | Result |
+|---|---|---|---|---|---|---|
+| Readout sender | evt 90 MHz | 120 MHz | 71.1 MHz | 145.7 MHz | 141.5 MHz | met |
+| MAC, rx side | rx 125 MHz | 166 MHz | 169.9 MHz | 183.9 MHz | 189.9 MHz | met |
+| MAC, tx side | tx 125 MHz | 166 MHz | 145.1 MHz | 183.7 MHz | 197.6 MHz | met |
 
-The sender failed on the replayed-packet path: the registered `replaying`
+```
+Info: Max frequency for clock 'clk': 141.48 MHz (PASS at 120.00 MHz)
+Info: Max frequency for clock 'rx_clk': 189.93 MHz (PASS at 166.00 MHz)
+Info: Max frequency for clock 'tx_clk': 197.59 MHz (PASS at 166.00 MHz)
+```
+
+The sender first failed on the replayed-packet path: the registered `replaying`
 flag, the asynchronous read of the packet table, its SECDED decoder and the
-FIFO-space compare, into the enables of the header registers. We now read the
+FIFO-space compare, into the enables of the header registers. We read the
 table through two registers (before and after the decoder) and register every
-check that uses the entry. The next path was the candidate for a new packet,
-three 32-bit differences, their clamps and the first-header compare in one
-cycle, so the decisions are now registered in three stages. A new packet is
-taken from the last stage only, where length, first-header offset, room and
-readiness come from the same candidate. The first try took the length from
-the second stage and the first-header offset from the third, and the link
-case `replay_keeps_boundaries` caught it as a wrong first-header offset when
-W moved between the two.
-
-IDLE acts on these registers only after three settle cycles that follow every
-command to the offsets. That is a multicycle assumption inside one clock, so
+check that uses the entry, and the decisions are registered in three stages.
+A new packet is taken from the last stage only, where length, first-header
+offset, room and readiness come from the same candidate. IDLE acts on these
+registers only after three settle cycles that follow every command to the
+offsets. That is a multicycle assumption inside one clock, so
 `readout_sender` carries assertions (Verilator only) that compare every
 decision with its value from the current offsets and table whenever IDLE may
 act. They hold in `tb_net_top` and `tb_link_cases`, and the planted fault
-`settle` in `make -C tb/net fault` (one settle cycle) trips them.
+`settle` in `make -C tb/net fault` (one settle cycle) trips them. The tx side
+first missed its aim on the IPv4 checksum, which is now summed and folded in
+registered steps.
 
-The tx side missed its aim on the checksum, three chained adders from the
-partial sums into the header load. The sums and folds are now one register
-each, and the 42 header bytes are taken from four-byte groups fetched a byte
-ahead.
+The critical paths now are the token update of the rate limiter in the
+sender (7.07 ns, 3.72 ns of it routing), the byte index into `mac_fault` in
+`net_receive` (5.26 ns) and the payload source select into the MAC's CRC
+(5.06 ns, 3.75 ns routing). The sender places as 1901 COMB, 906 FF and 24
+RAMW (1932, 921 and 24 earlier), the MAC wrapper as 1610 COMB and 1067 FF
+(1882 and 1064 earlier).
 
-```
-Info: Max frequency for clock 'clk': 145.73 MHz (PASS at 120.00 MHz)
-Info: Max frequency for clock 'rx_clk': 183.89 MHz (PASS at 166.00 MHz)
-Info: Max frequency for clock 'tx_clk': 183.69 MHz (PASS at 166.00 MHz)
-```
-
-The rx side was the weak one during this work, between 153 and 177 MHz as
-the placement moved, on two paths: the header checks into the verdict flags
-and the position decode into the wide enables of the address fields. The
-checks are now taken in one cycle and applied in the next, the byte position
-is a one-hot copy of the index that shifts with each byte, the address
-fields are loaded from a byte window with one enable each, and the UDP
-length limit is computed ahead.
-
-The critical paths now are the new-packet readiness in the sender (6.86 ns,
-4.04 ns of it routing), the UDP length check into `ip_fault` in
-`net_receive` (5.44 ns) and the group multiplexer in `net_transmit`
-(5.44 ns, 4.14 ns routing). The sender places as 1932 COMB, 921 FF and
-24 RAMW (3019, 1162 and 42 before), the MAC wrapper as 1882 COMB and 1064 FF
-(1866 and 1132 before).
-
-Both wrappers were also placed with seeds 2, 3 and 4 (same JSON, same
-options plus `--seed`, logs in `build/net/seeds`). Every clock met its
-target on every seed, tx with the least margin.
+The earlier RTL was also placed with seeds 2, 3 and 4 (same JSON, same
+options plus `--seed`). Every clock met its target on every seed, tx with the
+least margin. These seeds were not run on the new RTL.
 
 | Seed | Sender | MAC rx | MAC tx |
 |---|---|---|---|
@@ -77,53 +62,78 @@ target on every seed, tx with the least margin.
 
 ## Size
 
-The whole `net_top`, synthesized flat as it is built into the design:
+The whole `net_top`, synthesized flat as it is built into the design. LUT
+positions count a LUT4 as one, a CCU2C as two and a DPR16X4 as six.
 
-| | LUT4 | CCU2C | DPR16X4 | LUT positions | FF | DP16KD |
-|---|---|---|---|---|---|---|
-| Before | 5903 | 813 | 132 | 8321 | 5671 | 1 |
-| Now | 4971 | 610 | 78 | 6659 | 4609 | 4 |
+| RTL | Synthesis | LUT4 | CCU2C | DPR16X4 | LUT positions | FF | DP16KD |
+|---|---|---|---|---|---|---|---|
+| First | `synth_ecp5` | 5903 | 813 | 132 | 8321 | 5671 | 1 |
+| Earlier (commit 3b04028) | `synth_ecp5` | 4971 | 610 | 78 | 6659 | 4609 | 4 |
+| Earlier (commit 3b04028) | `synth_ecp5 -nowidelut` | 4362 | 614 | 78 | 6058 | 4609 | 4 |
+| Now | `synth_ecp5 -nowidelut` | 4001 | 586 | 60 | 5533 | 4405 | 6 |
 
-LUT positions count a LUT4 as one, a CCU2C as two and a DPR16X4 as six. The
-per-instance figures below are from the run with the hierarchy kept, which
-stops optimization across module boundaries, so they add up to more than the
-flat total (9203 before, 6707 now). The flat figure moves by about 150
-between runs of nearly the same RTL, as ABC maps it differently.
+The per-instance figures below are from the run with the hierarchy kept,
+which stops optimization across module boundaries, so they add up to more
+than the flat total (6080 earlier, 5589 now). The flat figure moves by about
+150 between runs of nearly the same RTL, as ABC maps it differently.
 
-| Instance | Before | Now | Change |
+| Instance | Earlier | Now | Change |
 |---|---|---|---|
-| readout sender, table, rate limiter, pointers | 2921 | 1833 | skid buffer removed, 72-bit packet FIFO written straight from the ring, header entries built from state, offsets written by command, narrower compares |
-| register engine | 1223 | 1289 | one SECDED decoder for the request FIFO and the reply buffer, one encoder for the buffer and the reply words |
-| request FIFO and its coders | 704 | 164 | two EBR, decoding left to the engine |
-| reply FIFO and its coders | 704 | 617 | carries the buffer's code words, no encoder of its own |
-| frame builder | 826 | 1065 | checksum pipelined, header in four-byte groups for timing |
-| control crossing | 571 | 11 | one slot with toggles, fields packed without a multiplexer |
-| ARP crossing | 375 | 11 | one slot with toggles |
-| receive checks | 494 | 370 | header ranges as constant masks, checks applied a cycle later, fields from a byte window, payload counted down |
-| link receive | 425 | 351 | |
-| MAC tx and rx framing | 429 | 436 | verdict counted a cycle later |
-| readout and register transmit | 251 | 285 | 64-bit packet entries |
-| packet FIFO | 134 | 134 | two EBR instead of one |
-| MDIO master | 94 | 90 | preamble counted |
-| configuration and status crossings, rest | 52 | 51 | |
+| readout sender, table, rate limiter, pointers | 1770 | 1748 | low three bits of S, H, A and the next header tied to zero |
+| register engine, its coders, sequencer and bus master | 1125 | 983 | reply buffer in two EBR with a registered read |
+| request FIFO and its encoder | 141 | 135 | free space from one subtraction |
+| reply FIFO and its decoder | 531 | 525 | free space from one subtraction |
+| frame builder | 879 | 702 | header byte as an AND-OR of field bytes with registered enables |
+| receive checks | 344 | 344 | |
+| link receive | 337 | 330 | control entry written straight into the crossing slot |
+| MAC tx framing | 248 | 190 | one CRC step for data and padding |
+| MAC rx framing | 167 | 166 | |
+| readout and register transmit | 265 | 208 | end of payload taken from the frame builder |
+| packet FIFO | 106 | 91 | free space from one subtraction |
+| MDIO master | 88 | 88 | |
+| crossings, rest | 78 | 78 | |
 
-The block now uses four DP16KD, the architecture's four for the MAC, UDP and
-registers: the packet FIFO (512 x 72) and the request FIFO.
+The frame builder picked each header byte from four-byte groups of both frame
+kinds, a ten-way multiplexer over 64 bits. It now ORs the 30 field bytes
+(the copied peer fields, the board addresses, lengths, checksum and ports)
+with one registered enable each and a registered constant byte. The enables
+come from a one-hot position that shifts with every byte loaded, and a field
+byte that appears twice in an ARP reply has one enable. The frame builder and
+both payload sources counted the same payload bytes down, so the sources now
+take the frame builder's last-byte flag instead of their own 11-bit counters.
+
+The register engine's 16-word reply buffer is now block RAM, so its read is
+registered. The engine waits one more cycle before it executes the first
+operation of a request, and the reply index runs one step ahead of the words
+that go out. The buffer is written and read in different cycles wherever the
+read is used, so it carries `no_rw_check`. Without that attribute Yosys adds
+a bypass of about 150 flops and 100 LUT4 for a collision that never matters.
+
+Two more EBR changes were made and taken back. With the packet table in block
+RAM (about 150 LUT positions less) the sender reached only 108.9 MHz, because
+the RAM's 4.1 ns clock-to-out and the SECDED decoder lie on one cycle into
+the entry registers. With the reply FIFO in block RAM (about 290 less) the
+same clock-to-out and the decoder would lie in front of the tx byte path,
+which no out-of-context run covers, so both stay in distributed RAM.
+
+The block now uses six DP16KD: the packet FIFO (512 x 72), the request FIFO
+and the reply buffer, two each. The architecture gave four to the MAC, UDP and
+registers, and the device has 208.
 
 ## Not met, not checked
 
 The size target of about 5,000 LUT positions is not met. The block is at
-6,659, and a state of this work before the last MAC timing fixes reached
-6,504. The largest items left are the sender (about 1,800), the four 64-bit
-SECDED coders of the register path (about 660) and the frame builder (about
-1,050 with the hierarchy kept). Getting below 5,000 needs a change of
-structure, for example sending register replies from the engine's buffer
-through a handshake instead of the reply FIFO (about 350), which changes a
-crossing of the specification.
+5,533 with `-nowidelut`. The largest items left are the sender (about 1,750
+with the hierarchy kept, about 260 LUT4 of it the four header entries and
+their multiplexer into the packet FIFO), the four 64-bit SECDED coders of the
+register path (about 510) and the frame builder (about 700).
 
 The readout offsets, epoch and destination are not triplicated, although the
 protocol document says they are. Voting them will add to the sender.
 
 Not checked in these runs: hold, the DDR cells, the dual-clock FIFOs, the
 register engine and the MDIO master (none of them is in either wrapper), and
-timing of the flat `net_top` in context.
+timing of the flat `net_top` in context. The packet FIFO is block RAM and
+feeds the tx byte path without a register, like before this round, so its
+clock-to-out sits in front of the MAC's CRC on an unchecked path. The seeds 2
+to 4 were not rerun.
