@@ -381,16 +381,18 @@ counted.
 
 When a table is built, the current ``P`` becomes that bank's ``P_cal``. The
 uniform table has ``P_cal = 128 * N_nom``. The engine keeps ``P_cal`` for both
-banks of each of its channels and recomputes both scales whenever a block
-completes:
+banks of each of its channels, recomputes both scales whenever a block
+completes and writes each into codes 199 and 200 of its bank in the
+channel's table RAM (doc/interface.rst):
 
 .. code-block:: text
 
    S = min(0xFFFF, (P_cal * 2^15 + floor(P / 2)) / P)     integer division
 
-The lookup uses the ``S`` of the hit's bank, so a hit still queued when the
-bank swaps is scaled for its own table. ``S`` is 0x8000 when the table is
-built, and the uniform table follows the measured period too.
+The lookup reads the ``S`` of the window's bank when the window starts, so a
+hit still queued when the bank swaps is scaled for its own table. ``S`` is
+0x8000 when the table is built, and the uniform table follows the measured
+period too.
 
 A burst of 256 injections gives each channel about 256 x 0.74 x f second
 sightings per polarity, where f is the share of edges seen twice (15%, 22%

@@ -217,16 +217,16 @@ Lookup and walk correction
 Each channel has a table RAM of 1024 x 18 bits, each word 12 data bits and 6
 SECDED bits. The word at address ``{bank, polarity, code}`` (1 + 1 + 8 bits,
 polarity 0 for leading) holds ``E(code)``, the time in u from the edge to
-the sample, for codes 1 to 191. Codes 192 to 255 of bank 0 hold the walk
-coefficients and other channel constants (see Registers). The entries cover
-up to two periods, which keeps the codes beyond the period valid after the
-line speeds up.
+the sample, for codes 1 to 191. Codes 192 to 197 of bank 0 hold the walk
+coefficients, and codes 198 to 200 of each bank hold that bank's calibrated
+flag and period scale. The entries cover up to two periods, which keeps the
+codes beyond the period valid after the line speeds up.
 
 For a copied hit with bank ``b``:
 
 .. code-block:: text
 
-   fine_lead  = (E(b, 0, lead_code)  * S[b]) >> 15       S[b]: period scale of bank b, Q1.15
+   fine_lead  = (E(b, 0, lead_code)  * S[b]) >> 15       S[b]: period scale of bank b, Q1.15, codes 199 and 200
    fine_trail = (E(b, 1, trail_code) * S[b]) >> 15
    t_lead  = ((k << 11) - fine_lead) mod 2^22
    t_trail = (((k + tot_coarse) << 11) - fine_trail) mod 2^22
@@ -236,9 +236,8 @@ For a copied hit with bank ``b``:
    t_corr  = (t_lead - walk) mod 2^22
    t_rel   = (t_corr - (ws << 11)) mod 2^22, as signed 22-bit
 
-The hit is kept when ``0 <= t_rel < W << 11``. Each ``S[b]`` defaults to
-0x8000 and is the ratio of the period in taps at the calibration of bank b to
-the period now.
+The hit is kept when ``0 <= t_rel < W << 11``. ``S[b]`` is the ratio of the
+period in taps at the calibration of bank b to the period now.
 
 A, B and Cq are signed 18-bit numbers, held in bank 0, polarity 0 of the
 table RAM, low 12 bits first.
@@ -262,9 +261,146 @@ table RAM, low 12 bits first.
      - Cq[17:12] in bits 5:0
    * - b, 0, 198
      - bit 0 set when bank b holds a calibrated table
+   * - b, 0, 199
+     - S[b][11:0]
+   * - b, 0, 200
+     - S[b][15:12] in bits 3:0, bits 11:4 ignored
 
 The table word is ``{ecc[5:0], data[11:0]}`` with the same extended Hamming
-construction as the raw word.
+construction as the raw word. Bits that a constant ignores are stored as
+written and read back unchanged.
+
+The table RAMs power up from their initial values with S = 0x8000 in both
+banks, that is data 0x008 at (b, 0, 200), and with data 0 in every other word.
+Each word carries its check bits, which are 0 for data 0. A reset never
+rewrites a table, so the scales and every other entry keep their values
+through the reset of any domain.
+
+Shared lookup
+-------------
+
+The lookups of four channels form one unit, ``shared_lookup``, with one
+table RAM per channel as laid out above. Its parameter CHANNELS is 4, and
+``backend_array`` builds one unit for every four channels (and a smaller
+one for a remainder). Channel c of the unit uses element c of every port
+vector below.
+
+.. list-table:: Ports of shared_lookup, per channel where the width is per channel
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Direction
+     - Meaning
+   * - ``clk``, ``rst_n``
+     - 1
+     - in
+     - evt clock, synchronous reset (low)
+   * - ``window_width``
+     - 9
+     - in
+     - W, used for the window cut when a hit finishes
+   * - ``entry_valid``, ``entry_kind``, ``entry_bank``, ``entry_word``
+     - 1, 2, 1, 29
+     - in
+     - entry from the channel's matcher, kinds below
+   * - ``entry_ready``
+     - 1
+     - out
+     - the entry is taken in a cycle with ``entry_valid`` and ``entry_ready``
+   * - ``result_valid``, ``result_kind``, ``result_word``
+     - 1, 2, 54
+     - out
+     - finished word, bits 53:0 of the event word, and the kind of its entry
+   * - ``result_ready``
+     - 1
+     - in
+     - the word is taken in a cycle with ``result_valid`` and ``result_ready``
+   * - ``table_request``, ``table_write``, ``table_address``,
+       ``table_write_data``
+     - 1, 1, 10, 12
+     - in
+     - one access to the channel's table RAM
+   * - ``table_read_data``, ``table_error``, ``table_done``
+     - 12, 2, 1
+     - out
+     - result of the access, ``table_error`` is {uncorrectable, corrected}
+   * - ``single_errors``, ``double_errors``
+     - 16, 16
+     - out
+     - corrected and uncorrectable words among the lookup's reads
+
+.. list-table:: Entry kinds
+   :header-rows: 1
+
+   * - Kind
+     - Entry
+     - Result
+   * - 0, window
+     - starts a window in bank ``entry_bank``, word ignored
+     - none
+   * - 1, hit
+     - word ``{d[10:0], lead_code, trail_code, tot_coarse}`` with
+       ``d = (k - ws) mod 2^11``
+     - hit word when the hit is kept
+   * - 2, status
+     - word bits 1:0 are {overflow, injection}
+     - status word
+   * - 3, end
+     - last entry of the channel for the trigger
+     - end word
+
+A window entry reads the channel's nine constant words (codes 192 to 197 of
+bank 0, codes 198 to 200 of the window's bank), and every following hit and
+status entry of the channel uses them until the next window. The words are:
+
+* hit: ``{uncalibrated, no_trail, t_rel[19:0], 2'b00, tot[13:0], lead_code,
+  trail_code}``, from the formulas above.
+* status: ``{overflow, injection, uncalibrated}`` in bits 53:51 and zero
+  below.
+* end: zero.
+
+In status and end words bits 15:0 repeat bits 17:2 of the entry word, which
+the matcher sends as zero.
+
+Uncalibrated is set when the window's calibrated flag is 0 or any of its
+nine reads found an uncorrectable word, and for a hit also when its leading
+entry, or its trailing entry unless the trailing code is 0xFF, was
+uncorrectable. Corrected words are used as corrected.
+
+The rules at the ports are:
+
+* An entry of a channel is taken only while its result register is empty
+  and no earlier entry of the channel is still inside, so a channel whose
+  word waits for the builder never holds up another. ``entry_ready`` of a
+  channel does not depend on its own ``entry_valid`` of the same cycle, but
+  it can stay low while other channels are served. A requester therefore holds
+  ``entry_valid`` and the entry until they are taken. At most one entry is
+  taken per cycle.
+* A hit taken in cycle T gives its word in cycle T + 13, and a status or
+  end entry in cycle T + 2 or T + 3. The channel can hand over its next
+  entry once that word has been taken, from T + 13 after a hit that is cut,
+  and from T + 12 after a window.
+* The words of each channel come out in the order of its entries, and the
+  order between channels is free. A word stays valid and unchanged until
+  ``result_ready``.
+* A table access is held, with its other inputs, until ``table_done``, a
+  one-cycle pulse that comes with ``table_read_data`` and ``table_error``.
+  Those keep their values until the channel's next access. A request that
+  drops after one cycle is also served once, as long as the other inputs
+  stay. A write stores the data with new check bits and returns the data
+  and error flags of the word it replaced.
+* Lookup reads go first, and no entry is taken while an access waits. An
+  access therefore ends with ``table_done`` 4 to 12 cycles after its
+  request, one cycle later for every access of a lower channel that waits
+  with it.
+* The counters count the lookup's reads only, nine for each window and two
+  for each hit (the leading and the trailing entry, also for trailing code
+  0xFF), and stop at 65535. Table accesses are not counted.
+* While ``rst_n`` is low no entry and no access is taken, and the reset
+  clears the words and the counters. An access in progress when the reset
+  starts gets no ``table_done`` and may or may not have been written. The
+  table contents are kept.
 
 Event format
 ------------
@@ -471,7 +607,7 @@ fixed below, or the order is stated to be free.
        write to the word being scrubbed is applied after the scrub and
        wins. The scrubber skips the bank that the engine is building.
    * - Shadow bank being built
-     - engine write, register write to an entry of codes 1 to 191 or 198
+     - engine write, register write to an entry of codes 1 to 191 or 198 to 200
      - Order free. The engine rewrites every entry before the swap, so a
        register write there can be lost. Walk coefficients (codes 192 to
        197 of bank 0) are never written by the engine.
@@ -487,10 +623,25 @@ fixed below, or the order is stated to be free.
      - engine swap, write to ACTIVE_BANK
      - The later in the reg domain's order wins. Either takes effect at the
        next trigger that the matcher starts, and every hit carries its bank.
-   * - Period scale of a channel
-     - engine update after a burst, write to PERIOD_SCALE
-     - The later in the reg domain's order wins, and the engine's next
-       update replaces a host value.
+   * - Period scale of a bank
+     - engine update after a burst, register write to code 199 or 200
+     - The later at the table RAM wins, and the engine's next update
+       replaces a host value. A window takes S with its other constants
+       when it starts, so a window that starts between the writes of the
+       two halves uses one half new and the other old.
+   * - Shared lookup of four channels
+     - entries of several channels in one cycle
+     - One is taken a cycle, by round robin from the channel after the last
+       one taken. Each channel's words keep its entry order, and the order
+       between channels is free.
+   * - Table RAM of a channel in a shared lookup
+     - table access, lookup read
+     - The lookup read goes first and the access waits (Shared lookup
+       above). A read never meets a write in the same cycle, so a hit reads
+       the old or the new entry.
+   * - Table accesses of a shared lookup
+     - requests of several channels in one cycle
+     - One is served a cycle, the lowest channel first.
    * - Configuration register
      - register write, periodic refresh of the working copies
      - The working copies end with the master's last value.

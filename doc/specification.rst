@@ -59,9 +59,10 @@ Data path
      - copies the hits of each widened window with the active bank bit and
        flags the window
    * - Lookup and walk correction
-     - 32
+     - 8
      - evt
-     - table lookup, period scale, walk quadratic, exact window cut
+     - one pipeline for four channels, each with its own table EBR: table
+       lookup, period scale, walk quadratic, exact window cut
    * - Code-density engine
      - 4
      - evt
@@ -148,14 +149,49 @@ trigger.
 Lookup and walk correction
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The lookup reads both table entries of a hit from port A of the channel's
-1024 x 18 table EBR, scales them by the channel's period scale ``S`` and
-applies the walk quadratic and the exact window cut of doc/interface.rst.
-It uses three MULT18X18D blocks per channel over two cycles: the two
-``E * S`` products, then ``tot * tot``, ``B * tot`` and ``Cq * (tot^2 >> 10)``.
-The lookup keeps its own copy of A, B and Cq, which it reloads from the table
-RAM between two triggers after a register write to them, so every hit of one
-trigger sees one consistent set.
+Four channels share one lookup (``shared_lookup``), because a lookup of its
+own would sit idle most of the time. At 300,000 triggers/s the evt clock
+gives 300 cycles per trigger, and a channel needs 12 of them for its window
+constants and 13 for each of its roughly 0.6 copied hits (4 MHz over the
+19-cycle widened default window). Each channel keeps its own 1024 x 18
+table EBR, and the group shares one sequencer, one SECDED decoder, three
+MULT18X18D blocks and three adders. The ports and rules are given under
+Shared lookup in doc/interface.rst.
+
+When the matcher starts a window, the lookup reads the nine constant words
+of the channel (A, B and Cq from bank 0, then the calibrated flag and both
+halves of ``S`` from the window's bank) into registers of that channel, so
+every hit of one trigger sees one set of constants, even when the host
+rewrites them in the middle of the window. These registers take 72 flops a
+channel, and the window's bank one more.
+
+A hit then runs through a twelve-stage pipeline. It reads its leading entry
+on stage 0 and its trailing entry on stage 1, forms the two ``E * S``
+products on stages 3 and 4, the ToT on stages 4 to 6, ``tot * tot`` and
+``B * tot`` on stages 7 and 8 with ``Cq * (tot^2 >> 10)`` on stage 8, and
+takes the walk terms off the time on stages 5, 9 and 10. Each adder,
+multiplier and the decoder are used on at most two neighbouring stages, so
+hits two cycles apart never meet, and a new hit can start every second
+cycle. Status and end markers read nothing and give their words from stage
+0, a cycle later if a hit writes its own word in that cycle.
+
+Only one entry of a channel is inside at a time, so its words leave in the
+order its matcher sent them, and a channel whose result register still
+waits for the builder sends no new entry. A channel
+therefore gets a hit through every 13 cycles, as with a lookup of
+its own, and a slow builder on one channel never stops the other three. The
+group is shared in two places. The nine window reads of the channels go
+through the one decoder one after another, 36 cycles when all four windows
+start together, and the last channel's constants then arrive up to 27 cycles
+later than with a lookup of its own. A table access waits while the lookup
+reads, and no entry starts while an access waits, so an access ends within
+12 cycles of its request.
+
+As an example, take a burst at the 25 ns limit on all four channels of a
+group, so each widened window holds 6 hits. The group then needs 36 read
+cycles for the windows and 48 for the hits, 84 of the 300, while each
+channel is busy for 12 + 6 x 13 = 90 cycles plus its wait for the windows
+ahead of it.
 
 Code-density engine
 ~~~~~~~~~~~~~~~~~~~
@@ -468,7 +504,10 @@ Period scale
 The lookup multiplies every table entry by ``S = P_cal / P_now`` (Q1.15, 0x8000
 for 1.0), where P is the channel's mean period sample in taps. Every 15
 degrees of drift moves S by 6%, well inside its range of 0 to 2, and the
-Q1.15 step costs at most 4096 x 2^-15 = 0.125 u at code 191.
+Q1.15 step costs at most 4096 x 2^-15 = 0.125 u at code 191. Each bank has
+its own S in codes 199 and 200 of the channel's table RAM, which the engine
+rewrites after every period block and the lookup reads with the window's
+other constants.
 
 Only pulser edges give unbiased period samples, and the histogram run feeds
 one channel of eight. Every engine therefore sends a burst of 256 pulses to
@@ -754,7 +793,7 @@ reads the routed delays and fails on any path over its bound or missing.
      - smaller period
    * - evt
      - reg
-     - table swaps and period scales into their masters, events issued
+     - table swaps into their masters, events issued
        (Gray count)
      - request toggle, Gray count, two flops
      - 11.1 ns
@@ -963,9 +1002,6 @@ Protection
    * - Table selection (ACTIVE_BANK), master and working copy
      - reg, evt
      - 64
-   * - Period scales (PERIOD_SCALE), master and working copy
-     - reg, evt
-     - 1024
    * - Swap requests
      - evt
      - 16
@@ -988,15 +1024,16 @@ Protection
      - 48
    * - Total
      -
-     - 1980, 5940 flops
+     - 956, 2868 flops
 
 The copies carry keep attributes, a netlist check counts them against this
 table, and placement puts each copy in its own region. Each copy has its own
 majority voter and loads the voted value every cycle unless it is written.
 The bit counts follow the fields of doc/registers.rst and are updated with
-it. Half of the total is the 32 period scales. Held in a SECDED RAM in the
-evt domain instead, they would save about 3,000 LUTs and 3,000 flops, since
-the requirements list them under neither configuration nor table selection.
+it. The period scales are not in this table. They are words of the channels'
+table RAMs (doc/interface.rst), which carry SECDED and are walked by the
+scrubber like every other table word, because the requirements list them
+under neither configuration nor table selection.
 
 Configuration updates
 ~~~~~~~~~~~~~~~~~~~~~
@@ -1045,9 +1082,6 @@ use them, and status windows read counters that stay in their own domain.
    * - ACTIVE_BANK_LOW, ACTIVE_BANK_HIGH
      - evt, written back by the engines at each swap
      - bank 0
-   * - PERIOD_SCALE
-     - evt, written back by the engines after each burst
-     - 0x8000
    * - CLOCK_THRESHOLDS, CLOCK_SETTLE
      - reg (supervisor)
      - lost below 64, back at 96 edges, 5000 cycles

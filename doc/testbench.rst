@@ -37,11 +37,15 @@ What the benches wire themselves, and the top will have to wire the same
 way: the coarse counter's sample copies go to four channels each, the
 trigger input and the clock epoch go to ``backend_array``, the builder's
 ring port goes to ``event_ring``, and ``event_ring`` faces ``net_top``. The
-tables are loaded through the per-channel table port of ``backend_array``
-rather than through the register block, and the register bus of ``net_top``
+tables are loaded through the per-channel table port of ``backend_array``,
+every channel with its own address and request, rather than through the
+register block, and the register bus of ``net_top``
 ends in a C++ register slave (256 words, SCRATCH at 0x0003). The matching
-registers, banks and period scales are driven as working copies. In
-``link_bench`` the network configuration is tied to its defaults.
+registers and banks are driven as working copies. The period scales are
+table words 199 and 200 of each bank and are loaded with the tables, except
+bank 1 of channels 2, 6, 10 and so on, which keeps the power-up value of the
+table RAM. In ``link_bench`` the network configuration is tied to its
+defaults.
 
 Clocks and stimulus
 -------------------
@@ -67,9 +71,9 @@ sample with the RTL's count (sample k is the edge that loads k into the
 count). The back-end model gets the raw words that the RTL wrote, with their
 full sample index, the triggers stamped from the input times (the count of
 the edge at which the first synchronizer flop takes the trigger), the same
-table contents, each channel's bank at the moment its matcher started the
-trigger, and the bank's period scale. It then builds every event with
-``build_event``.
+table contents with the period scales, and each channel's bank at the moment
+its matcher started the trigger. It then builds every event with
+``build_event``, which reads the bank's scale from the model's table.
 
 A few values are cut down so that a case runs in seconds: the
 retransmission timer is 4000 evt cycles (44 us) and the register port's
@@ -231,3 +235,252 @@ with every bench rebuilt. It ended with 25 passed, 10 failed.
        ``epoch_step`` flop has no initial value, starts high in this seed,
        and the epoch, which has no reset, counts it at the first evt edge.
        With seeds 2 and 3 these cases pass.
+
+Shared lookup unit testbench
+----------------------------
+
+``tb/evt/shared_lookup_tb.sv`` drives the four channels of one
+``shared_lookup`` at once and checks every word that comes out against a
+reference inside the testbench. The reference is written from the formulas
+and word layouts of doc/interface.rst (Lookup and walk correction, Event
+format), not from the RTL, and it is checked against hand-worked hits before
+the run starts. The testbench keeps its own image of each channel's table.
+When the lookup takes an entry, we turn it into its expected result from that
+image and the constants of the channel's open window, and queue it for the
+channel. Results are compared in order per channel, and the order among
+channels is left free.
+
+Every port is sampled at the falling clock edge, and the testbench changes
+its inputs 1 ns after the rising edge. Besides the words, the monitor checks
+the port rules in every cycle:
+
+* a waiting result stays valid and unchanged until ``result_ready``,
+* no entry is taken while the channel's own result waits,
+* ``table_done`` comes only while the channel's request is held, so a held
+  request is served exactly once,
+* from the second clock edge of a reset on, no entry is taken, no result is
+  valid and no ``table_done`` pulses.
+
+Expected results
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 50 38
+
+   * - Entry
+     - Result
+     - Counted table reads
+   * - window
+     - none
+     - nine: codes 192 to 197 of bank 0, then 198, 199 and 200 of the
+       window's bank
+   * - hit
+     - kind 1 and the hit word when ``0 <= t_rel < W << 11``, otherwise none
+     - two: the leading entry and the trailing entry (the second read of the
+       leading entry is not counted)
+   * - status
+     - kind 2, bits 53:52 from bits 1:0 of the entry word, bit 51 the
+       window's flag, zeros below
+     - none
+   * - end
+     - kind 3, all zeros
+     - none
+
+A window's flag is set when bit 0 of code 198 is clear or when any of its
+nine reads has a double error. Bit 53 of a hit word is the window's flag, a
+double error in the leading entry, or a double error in the trailing entry
+of a hit that has a trailing edge. A single error is corrected and counted
+in ``single_errors``. A double error is counted in ``double_errors`` and
+passes the stored data bits on uncorrected. Reads through the table port
+report ``{detected, corrected}`` in ``table_error`` and are not counted. The
+counts are compared at every point where no entry is in flight.
+
+Stimulus
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Phase
+     - What is driven
+   * - power-up
+     - every word of the four tables is read before any write (data 0, 0x008
+       at code 200 of both banks, no error). Entries, coefficients and
+       calibrated flags are then loaded, but never words 199 and 200, and 20
+       windows a channel run with S = 0x8000 in both banks.
+   * - window edges
+     - walk = A = -100, S = 0x8000 and W = 12, hits at ``t_rel`` = -1, 0,
+       24575 and 24576 on every channel, between status and end entries
+   * - random
+     - 100 to 150 windows a channel with W = 12, 1, 511 and a random width
+   * - stall
+     - each channel in turn gets no ``result_ready`` for 4000 cycles. Every
+       other channel must give at least 4 results in that time, and at least
+       half of what it gave in the 4000 cycles before.
+   * - table collisions
+     - 40 rounds of table writes and reads started in one cycle on all four
+       channels or on two, while entries flow
+   * - upsets
+     - planted upsets with no table request while entries flow, then one
+       single upset in the coefficients and one in the scale words of each
+       channel under random traffic with table requests
+   * - reset
+     - a reset of about 8 cycles in random traffic, a window entry held on
+       every channel through it, table reads raised on channels 1 and 3 in
+       the first cycle after the release, and 64 words a channel read back
+   * - after reset
+     - 100 random windows a channel
+
+In random traffic a window has 0 to 12 hits (13 to 40 one time in ten), a
+status entry with flags 1 to 3 one time in four, and always an end entry. A
+hit has codes from 1 to 191, no trailing edge one time in five, a random ToT
+coarse value, and a distance within three cycles of the window three times
+in four and anywhere in its 11 bits otherwise. Half of the entries follow the
+one before back to back. Each channel's ``result_ready`` is high with a
+probability drawn for each phase. Before one window in six a channel waits
+until its results are out and then gets new A, B and Cq over their full 18
+bits, new calibrated words, new scales for both banks and eight new entries.
+The scales lie between 0x7000 and 0x9000, or anywhere in 16 bits one time in
+four, and bits 11:4 of word 200 are written at random.
+
+Each channel's table requester runs in the middle of the lookups. It reads
+random words, writes new values to words that no lookup reads (polarity 0
+codes 0 and 201 to 255, codes 192 to 197 of bank 1, polarity 1 codes 0 and
+192 to 254) and rewrites every other word with the value it holds. A hit may
+read either the old or the new entry of a word being written, so the words
+in use never change value under traffic. Every request is held until
+``table_done``.
+
+Upsets are planted by flipping bits of the stored word through the
+hierarchical path ``dut.g_table[c].table_ram``. The path is the macro
+``TABLE_WORD``, which the make file replaces (``TABLE_WORD=...``) for a
+design that keeps its RAM elsewhere. Each channel gets single upsets in A, in
+a check bit of word 200 and in one leading and one trailing entry, and double
+upsets in one leading and one trailing entry, and then a double upset in each
+of the nine window constants in turn. Polarity 1 code 255 is never upset, so
+whether a hit without a trailing edge reads it is left open.
+
+Running
+~~~~~~~
+
+The command ::
+
+    make -f tb/evt/shared_lookup.mk
+
+builds the testbench with Verilator under ``build/evt_shared_tb/`` and runs
+it with seeds 1 to 8 and random initial values (``+verilator+rand+reset+2``),
+then once with seed 1 and every undeclared initial value at all ones. The
+build takes about a minute and each run a few seconds, because the C++ is
+compiled at ``-O0``. The target fails unless every run prints ``PASS
+shared_lookup_tb``, prints no ``FAIL`` line and exits with status 0.
+``LOOKUP=`` builds another copy of the RTL and ``SEEDS=`` sets the seeds. The
+logs are ``build.log`` and ``run_<seed>_<values>.log``.
+
+Planted faults
+~~~~~~~~~~~~~~
+
+Each check was seen to fail on one fault planted in a private copy of
+``rtl/evt/shared_lookup.sv``, taken from the working tree before the last
+rework of its table port scheduling (not a commit). Every fault failed the
+run with seed 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Fault
+     - First failing check
+   * - S read from the other bank (codes 199 and 200)
+     - result words, from the window edges on
+   * - leading and trailing codes swapped in the result
+     - result words
+   * - a channel with a waiting result still claims the arbitration
+     - stall, the other channels give 0 or 1 result
+   * - entry taken while the channel's result waits
+     - entry rule and stability
+   * - a channel's next entry taken while one is in flight
+     - result words and stability
+   * - window entries give a result
+     - result with nothing expected
+   * - status flags swapped
+     - status words
+   * - window cut at ``<= W`` instead of ``< W``
+     - window edges, a hit at ``t_rel`` = 24576 kept
+   * - a result cleared by another channel's ``result_ready``
+     - result words and stability
+   * - a waiting table request forgotten
+     - table access never done
+   * - a held request served again every cycle
+     - ``table_done`` without a request
+   * - write data taken from channel 0
+     - table read-back
+   * - word 200 powers up as 0x004
+     - power-up read of code 200
+   * - the read of code 200 not counted
+     - counts after the upset entries
+   * - table port reads counted
+     - counts after the port reads
+   * - a double error in the leading entry not flagged
+     - result words with upsets
+   * - a double error in the scale words not flagged
+     - result words, upsets in codes 199 and 200
+   * - error counters not reset
+     - counts at power-up and counts kept in reset
+   * - ``entry_ready`` not gated by the reset
+     - entry taken in reset
+   * - window entry taken in the first cycle after a reset is dropped
+     - result words after the reset
+
+Last run
+~~~~~~~~
+
+The last run was ``make -f tb/evt/shared_lookup.mk`` on the working tree
+(not a commit). Its nine runs took 36 s after the build. Six pass and three
+fail, all on one cause.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 14 60
+
+   * - Runs
+     - Result
+     - Note
+   * - seeds 1 to 5 and 8
+     - pass
+     - 6,100 to 10,900 hits kept and 19,600 to 24,700 cut a run, with 207
+       to 357 cut one cycle before the window and at W, 18,900 to 19,800
+       table reads and 37,800 to 40,500 writes, requests of two or more
+       channels in 102,000 to 109,000 cycles, the longest access 16 cycles
+   * - seeds 6 and 7
+     - fail
+     - at power-up one table word reads back wrong (seed 6: channel 0, word
+       0x124 gives 0x994 with a double error)
+   * - seed 1, all ones
+     - fail
+     - channel 3, word 0x3FF reads 0xFFF with a double error, and every
+       hit without a trailing edge in bank 1 counts it
+
+The access registers of the table port (``access_issue``, ``access_write``,
+``access_address``, ``ram_write_word``) have no initial value and take the
+reset only at a clock edge, so the first edge writes a random word into one
+table when they start as a write. The device clears every flop at
+configuration, so this shows in simulation only, but the RTL relies on an
+undeclared power-up value. An initial value of 0 on ``access_issue``, or a
+write enable gated by the reset, removes it.
+
+No entry is taken in the first cycle after the reset in this version. The
+entry offered there is held and taken a few cycles later, and its results
+are right.
+
+Not covered yet
+~~~~~~~~~~~~~~~
+
+The testbench does not cover table requests of a single cycle (the RTL
+accepts them), a table request held across a reset, counter saturation at
+65535, ``window_width`` changed while entries are in flight, the hit rates of
+the specification, or any other value of ``CHANNELS`` than 4. Whether a hit
+without a trailing edge reads and counts polarity 1 code 255 is not checked,
+and the bank input of hit, status and end entries is always the window's
+bank, as the matcher drives it.

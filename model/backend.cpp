@@ -120,7 +120,10 @@ uint32_t crc32(const uint8_t* bytes, size_t length, uint32_t crc) {
 
 // Table RAM
 
-TableRam::TableRam() : words_(1024, table_encode(0)) {}
+// The scale words start at 0x8000, which the EBR initial values also give
+TableRam::TableRam() : words_(1024, table_encode(0)) {
+    for (int bank = 0; bank < 2; ++bank) set_period_scale(bank, 0x8000);
+}
 
 uint32_t TableRam::read(int address) {
     EccResult result = table_decode(words_[address]);
@@ -140,6 +143,17 @@ void TableRam::set_walk(int32_t a, int32_t b, int32_t cq) {
 
 void TableRam::set_calibrated(int bank, bool calibrated) {
     set_entry(bank, 0, 198, calibrated ? 1 : 0);
+}
+
+void TableRam::set_period_scale(int bank, uint16_t scale) {
+    set_entry(bank, 0, 199, scale & 0xFFF);
+    set_entry(bank, 0, 200, scale >> 12);
+}
+
+uint16_t TableRam::read_period_scale(int bank) {
+    uint32_t low = read(address(bank, 0, 199));
+    uint32_t high = read(address(bank, 0, 200)) & 0xF;
+    return static_cast<uint16_t>((high << 12) | low);
 }
 
 void TableRam::set_uniform(int bank, int period_taps) {
@@ -285,8 +299,9 @@ std::vector<uint64_t> build_event(const Trigger& trigger, std::array<ChannelStat
             }
 
             WalkCoefficients walk = read_walk(state.table);
+            uint16_t scale = state.table.read_period_scale(state.bank);
             for (uint32_t raw : match.hits) {
-                Correction c = correct_hit(raw, state.bank, state.table, state.period_scale, walk,
+                Correction c = correct_hit(raw, state.bank, state.table, scale, walk,
                                            window_start, config.width);
                 if (!c.kept) continue;
                 body.push_back(make_hit(channel, uncalibrated, raw_trail(raw) == kNoTrail, c.t_rel,

@@ -78,6 +78,11 @@ void test_lookup() {
 
     WalkCoefficients walk = read_walk(table);
     check(walk.a == -500 && walk.b == 3000 && walk.cq == -20000, "walk coefficients round trip");
+    check(table.read_period_scale(0) == 0x8000 && table.read_period_scale(1) == 0x8000,
+          "period scales start at 0x8000");
+    table.set_period_scale(1, 0x7A5C);
+    check(table.read_period_scale(1) == 0x7A5C && table.read_period_scale(0) == 0x8000,
+          "period scale of one bank round trip");
 
     Correction c = correct_hit(raw_hit(1000, 80, 60, 2), 0, table, 0x8800, walk, 995, 12);
     check(c.t_lead == 2046832, "t_lead");
@@ -150,7 +155,7 @@ void test_event() {
     seven.table.set_entry(0, 1, 60, 820);
     seven.table.set_walk(-500, 3000, -20000);
     seven.table.set_calibrated(0, true);
-    seven.period_scale = 0x8800;
+    seven.table.set_period_scale(0, 0x8800);
     seven.words.push_back({1000, raw_hit(1000, 80, 60, 2)});
     (*channels)[2].words.push_back({990, (uint32_t(990) << 18) | (uint32_t(kMarkerInjection) << 10)});
 

@@ -28,7 +28,6 @@ module backend_array
   input  logic [3:0]                        early_margin,
   input  logic [3:0]                        late_margin,
   input  logic [CHANNELS-1:0]               active_bank,
-  input  logic [CHANNELS-1:0][1:0][15:0]    period_scale,
 
   // event builder
   output logic                              trigger_valid,
@@ -118,30 +117,63 @@ module backend_array
   );
 
   // Channels
+  logic [CHANNELS-1:0]               entry_valid;
+  logic [CHANNELS-1:0][1:0]          entry_kind;
+  logic [CHANNELS-1:0]               entry_bank;
+  logic [CHANNELS-1:0][RAW_BITS-1:0] entry_word;
+  logic [CHANNELS-1:0]               entry_ready;
+  logic [CHANNELS-1:0]               result_valid;
+  logic [CHANNELS-1:0][1:0]          result_kind;
+  logic [CHANNELS-1:0][53:0]         result_word;
+  logic [CHANNELS-1:0]               result_ready;
+
   for (genvar channel = 0; channel < CHANNELS; channel++) begin : g_channel
     channel_backend #(.CHANNEL(channel)) backend (
       .clk_tdc, .rst_tdc_n,
       .raw_valid(raw_valid[channel]), .raw_word(raw_word[channel]), .raw_ready(raw_ready[channel]),
       .clk_evt, .rst_evt_n,
-      .window_width, .early_margin, .late_margin,
-      .active_bank(active_bank[channel]), .period_scale(period_scale[channel]),
+      .window_width, .early_margin, .late_margin, .active_bank(active_bank[channel]),
       .trigger_valid(match_valid), .trigger_window_start(match_window_start),
       .trigger_retire(match_retire), .trigger_ready(match_ready[channel]), .horizon,
       .hit_valid(hit_valid[channel]), .hit_word(hit_word[channel]), .hit_end(hit_end[channel]),
       .hit_ready(hit_ready[channel]),
-      .table_request(table_request[channel]), .table_write(table_write[channel]),
-      .table_address(table_address[channel]), .table_write_data(table_write_data[channel]),
-      .table_read_data(table_read_data[channel]), .table_error(table_error[channel]),
-      .table_done(table_done[channel]),
+      .entry_valid(entry_valid[channel]), .entry_kind(entry_kind[channel]),
+      .entry_bank(entry_bank[channel]), .entry_word(entry_word[channel]),
+      .entry_ready(entry_ready[channel]),
+      .result_valid(result_valid[channel]), .result_kind(result_kind[channel]),
+      .result_word(result_word[channel]), .result_ready(result_ready[channel]),
       .calibration_valid(calibration_valid[channel]), .calibration_word(calibration_word[channel]),
       .calibration_ready(calibration_ready[channel]),
       .buffer_single_errors(buffer_single_errors[channel]),
       .buffer_double_errors(buffer_double_errors[channel]),
-      .table_single_errors(table_single_errors[channel]),
-      .table_double_errors(table_double_errors[channel]),
       .queue_single_errors(queue_single_errors[channel]),
       .queue_double_errors(queue_double_errors[channel]),
       .dropped_windows(dropped_windows[channel])
+    );
+  end
+
+  // Lookups, one for every four channels. A count that is not a multiple of
+  // four leaves a smaller last group.
+  localparam int GROUP = 4;
+
+  for (genvar group = 0; group < (CHANNELS + GROUP - 1) / GROUP; group++) begin : g_group
+    localparam int FIRST = group * GROUP;
+    localparam int SIZE  = CHANNELS - FIRST < GROUP ? CHANNELS - FIRST : GROUP;
+
+    shared_lookup #(.CHANNELS(SIZE)) lookup (
+      .clk(clk_evt), .rst_n(rst_evt_n), .window_width,
+      .entry_valid(entry_valid[FIRST +: SIZE]), .entry_kind(entry_kind[FIRST +: SIZE]),
+      .entry_bank(entry_bank[FIRST +: SIZE]), .entry_word(entry_word[FIRST +: SIZE]),
+      .entry_ready(entry_ready[FIRST +: SIZE]),
+      .result_valid(result_valid[FIRST +: SIZE]), .result_kind(result_kind[FIRST +: SIZE]),
+      .result_word(result_word[FIRST +: SIZE]), .result_ready(result_ready[FIRST +: SIZE]),
+      .table_request(table_request[FIRST +: SIZE]), .table_write(table_write[FIRST +: SIZE]),
+      .table_address(table_address[FIRST +: SIZE]),
+      .table_write_data(table_write_data[FIRST +: SIZE]),
+      .table_read_data(table_read_data[FIRST +: SIZE]), .table_error(table_error[FIRST +: SIZE]),
+      .table_done(table_done[FIRST +: SIZE]),
+      .single_errors(table_single_errors[FIRST +: SIZE]),
+      .double_errors(table_double_errors[FIRST +: SIZE])
     );
   end
 

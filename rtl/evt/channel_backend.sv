@@ -1,4 +1,4 @@
-// Latency buffer, matcher and lookup of one channel
+// Latency buffer and matcher of one channel, and its port to the event builder
 module channel_backend
   import bergamot_pkg::*;
 #(
@@ -24,7 +24,6 @@ module channel_backend
   input  logic [3:0]          early_margin,
   input  logic [3:0]          late_margin,
   input  logic                active_bank,
-  input  logic [1:0][15:0]    period_scale,
 
   // triggers
   input  logic                trigger_valid,
@@ -39,14 +38,16 @@ module channel_backend
   output logic                hit_end,
   input  logic                hit_ready,
 
-  // table access
-  input  logic                table_request,
-  input  logic                table_write,
-  input  logic [9:0]          table_address,
-  input  logic [11:0]         table_write_data,
-  output logic [11:0]         table_read_data,
-  output logic [1:0]          table_error,
-  output logic                table_done,
+  // entries to the shared lookup and its finished words
+  output logic                entry_valid,
+  output logic [1:0]          entry_kind,
+  output logic                entry_bank,
+  output logic [RAW_BITS-1:0] entry_word,
+  input  logic                entry_ready,
+  input  logic                result_valid,
+  input  logic [1:0]          result_kind,
+  input  logic [53:0]         result_word,
+  output logic                result_ready,
 
   // calibration stream
   output logic                calibration_valid,
@@ -56,8 +57,6 @@ module channel_backend
   // counters
   output logic [15:0]         buffer_single_errors,
   output logic [15:0]         buffer_double_errors,
-  output logic [15:0]         table_single_errors,
-  output logic [15:0]         table_double_errors,
   output logic [15:0]         queue_single_errors,
   output logic [15:0]         queue_double_errors,
   output logic [15:0]         dropped_windows
@@ -83,12 +82,6 @@ module channel_backend
   );
 
   // Matcher
-  logic                entry_valid;
-  logic [1:0]          entry_kind;
-  logic                entry_bank;
-  logic [RAW_BITS-1:0] entry_word;
-  logic                entry_ready;
-
   matcher channel_matcher (
     .clk(clk_evt), .rst_n(rst_evt_n),
     .window_width, .early_margin, .late_margin, .active_bank,
@@ -99,35 +92,18 @@ module channel_backend
     .calibration_valid, .calibration_word, .calibration_ready
   );
 
-  // Lookup with its output register
-  logic        result_valid;
-  logic [1:0]  result_kind;
-  logic [53:0] result_word;
-
-  channel_lookup lookup (
-    .clk(clk_evt), .rst_n(rst_evt_n), .period_scale, .window_width,
-    .entry_valid, .entry_kind, .entry_bank, .entry_word, .entry_ready,
-    .result_valid, .result_kind, .result_word, .result_ready(hit_ready),
-    .table_request, .table_write, .table_address, .table_write_data,
-    .table_read_data, .table_error, .table_done,
-    .single_errors(table_single_errors), .double_errors(table_double_errors)
-  );
-
-  // Builder port. Finished words wait in flops, so there is no queue RAM to
-  // count errors in, and a window is never dropped because the matcher waits.
+  // Builder port. Finished words wait in the lookup's result register, so
+  // there is no queue RAM to count errors in, and a window is never dropped
+  // because the matcher waits.
   logic [5:0] channel_field;
   assign channel_field = 6'(CHANNEL);
 
-  assign hit_valid = result_valid;
+  assign hit_valid    = result_valid;
+  assign result_ready = hit_ready;
   assign hit_end   = result_kind == 2'd3;
 
-  always_comb begin
-    case (result_kind)
-      2'd1:    hit_word = {TAG_HIT, channel_field, result_word};
-      2'd2:    hit_word = {TAG_STATUS, channel_field, result_word};
-      default: hit_word = '0;
-    endcase
-  end
+  // The builder reads no data on an end beat, so its word is left as it comes
+  assign hit_word = {result_kind == 2'd2 ? TAG_STATUS : TAG_HIT, channel_field, result_word};
 
   assign queue_single_errors = '0;
   assign queue_double_errors = '0;

@@ -105,7 +105,6 @@ module bergamot_top #(
   logic [8:0]  match_width;
   logic [3:0]  match_early, match_late;
   logic [CHANNELS-1:0] active_bank;
-  logic [CHANNELS-1:0][1:0][15:0] period_scale;
   logic        evt_config_valid;
   logic [47:0] tx_mac, rx_mac;
   logic [31:0] tx_ip, rx_ip;
@@ -142,7 +141,7 @@ module bergamot_top #(
     .phase_step_enable, .phase_step_direction, .phase_step_interval,
     .phy_reset_n, .mdc (phy_mdc), .mdio_out, .mdio_enable, .mdio_in (phy_mdio),
     .clk_tdc, .tdc_epoch, .tdc_config_valid, .tdc_status,
-    .clk_evt, .match_offset, .match_width, .match_early, .match_late, .active_bank, .period_scale,
+    .clk_evt, .match_offset, .match_width, .match_early, .match_late, .active_bank,
     .evt_config_valid, .evt_status,
     .table_request, .table_write, .table_channel, .table_address, .table_write_data,
     .table_read_data, .table_error, .table_done,
@@ -215,12 +214,10 @@ module bergamot_top #(
     );
   end
 
-  // Table port, one channel at a time. The lookup takes one access per request
-  // cycle, so the held request is cut to its first cycle. A request that arrives
-  // while the back ends are still in reset waits for their release, because the
-  // table RAM would take the write anyway.
+  // Table port, one channel at a time. The request is held for the addressed
+  // channel until its lookup answers, but only once the back ends are out of
+  // reset, because the table RAM would take a write even while they are held.
   logic                      table_previous;
-  logic                      table_start;
   logic                      table_outside;
   logic [CHANNELS-1:0]       channel_table_request;
   logic [CHANNELS-1:0][11:0] channel_table_read_data;
@@ -228,13 +225,12 @@ module bergamot_top #(
   logic [CHANNELS-1:0]       channel_table_done;
   logic [$clog2(CHANNELS)-1:0] table_index;
 
-  assign table_start   = table_request && !table_previous && evt_unit_rst_n;
   assign table_outside = 32'(table_channel) >= CHANNELS;
   assign table_index   = table_channel[$clog2(CHANNELS)-1:0];
 
   always_comb begin
     channel_table_request = '0;
-    if (!table_outside) channel_table_request[table_index] = table_start;
+    if (!table_outside) channel_table_request[table_index] = table_request && evt_unit_rst_n;
   end
 
   always_ff @(posedge clk_evt or negedge evt_unit_rst_n) begin
@@ -242,10 +238,19 @@ module bergamot_top #(
     else                 table_previous <= table_request && !table_done;
   end
 
-  // A channel that does not exist answers at once and reads zero
-  assign table_done      = table_outside ? table_start : channel_table_done[table_index];
-  assign table_read_data = table_outside ? '0 : channel_table_read_data[table_index];
-  assign table_error     = table_outside ? '0 : channel_table_error[table_index];
+  // Only the addressed channel answers, so its table_done selects its data
+  // instead of a mux on the channel number. A channel that does not exist
+  // answers at once and reads zero.
+  always_comb begin
+    table_done      = table_outside && table_request && !table_previous && evt_unit_rst_n;
+    table_read_data = '0;
+    table_error     = '0;
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      table_done      |= channel_table_done[channel];
+      table_read_data |= channel_table_read_data[channel] & {12{channel_table_done[channel]}};
+      table_error     |= channel_table_error[channel] & {2{channel_table_done[channel]}};
+    end
+  end
 
   // Back ends and trigger path
   logic        trigger_valid, trigger_ready;
@@ -271,7 +276,7 @@ module bergamot_top #(
     .clk_evt, .rst_evt_n (evt_unit_rst_n),
     .window_offset (match_offset), .window_width (match_width),
     .early_margin (match_early), .late_margin (match_late),
-    .active_bank, .period_scale,
+    .active_bank,
     .trigger_valid, .trigger_stamp, .trigger_epoch, .trigger_flags, .trigger_ready,
     .hit_valid, .hit_word, .hit_end, .hit_ready,
     .table_request (channel_table_request),
@@ -373,6 +378,32 @@ module bergamot_top #(
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
+  // Error flags of EVT_STATUS. Every back-end error counter steps by one from
+  // zero, saturates and is cleared only by evt_unit_rst_n, so a sticky flag on
+  // bit 0 equals the OR of all its bits. A counter that could skip 1 or clear
+  // on its own would break this.
+  logic [CHANNELS-1:0] single_seen, double_seen;
+  logic [CHANNELS-1:0] single_held, double_held;
+
+  always_comb begin
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      single_seen[channel] = single_held[channel] || buffer_single_errors[channel][0]
+                             || table_single_errors[channel][0] || queue_single_errors[channel][0];
+      double_seen[channel] = double_held[channel] || buffer_double_errors[channel][0]
+                             || table_double_errors[channel][0] || queue_double_errors[channel][0];
+    end
+  end
+
+  always_ff @(posedge clk_evt or negedge evt_unit_rst_n) begin
+    if (!evt_unit_rst_n) begin
+      single_held <= '0;
+      double_held <= '0;
+    end else begin
+      single_held <= single_seen;
+      double_held <= double_seen;
+    end
+  end
+
   // Status windows
   always_comb begin
     tdc_status = '0;
@@ -396,10 +427,8 @@ module bergamot_top #(
     evt_status[9]    = send_offset;
     for (int channel = 0; channel < CHANNELS && channel < 48; channel++) begin
       evt_status[16 + channel][15:0] = dropped_windows[channel];
-      evt_status[16 + channel][16]   = |{buffer_single_errors[channel], table_single_errors[channel],
-                                         queue_single_errors[channel]};
-      evt_status[16 + channel][17]   = |{buffer_double_errors[channel], table_double_errors[channel],
-                                         queue_double_errors[channel]};
+      evt_status[16 + channel][16]   = single_seen[channel];
+      evt_status[16 + channel][17]   = double_seen[channel];
     end
   end
 
@@ -428,11 +457,14 @@ module bergamot_top #(
   // Signals without a user yet. The calibration streams wait for the code-density
   // engines, the pulser reset for the pulser, and the register block's tx
   // and rx working copies duplicate the link's own configuration crossings.
+  // The error flags use bit 0 of each counter only.
   /* verilator lint_off UNUSEDSIGNAL */
   logic unused_signals;
   assign unused_signals = ^{calibration_valid, calibration_word, pulser_rst_n,
                             tx_mac, tx_ip, rx_mac, rx_ip, tx_config_valid, rx_config_valid,
-                            table_channel[5:$clog2(CHANNELS)]};
+                            table_channel[5:$clog2(CHANNELS)],
+                            buffer_single_errors, buffer_double_errors, table_single_errors,
+                            table_double_errors, queue_single_errors, queue_double_errors};
   /* verilator lint_on UNUSEDSIGNAL */
 
 endmodule

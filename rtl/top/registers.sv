@@ -68,7 +68,6 @@ module registers #(
   output logic [3:0]  match_early,
   output logic [3:0]  match_late,
   output logic [CHANNELS-1:0] active_bank,
-  output logic [CHANNELS-1:0][1:0][15:0] period_scale,
   output logic        evt_config_valid,
   input  logic [63:0][31:0] evt_status,
 
@@ -160,7 +159,6 @@ module registers #(
   logic [31:0] match_width_master;
   logic [31:0] match_widen_master;
   logic [63:0] bank_master;
-  logic [CHANNELS-1:0][1:0][15:0] scale_master;
   logic [31:0] table_select;
   logic [31:0] table_data;
   logic [15:0] mac_high;
@@ -171,7 +169,6 @@ module registers #(
 
   logic        match_written;
   logic        bank_written;
-  logic [2*CHANNELS-1:0] scale_written;
   logic        net_written;
 
   assign loss_threshold       = clock_thresholds[CLOCK_THRESHOLDS_LOSS_LSB +: CLOCK_THRESHOLDS_LOSS_BITS];
@@ -336,14 +333,8 @@ module registers #(
   logic local_hit;
   logic read_only;
   logic [31:0] local_data;
-  logic scale_hit;
-  logic [5:0] scale_channel;
-  logic scale_bank;
   logic link_hit;
 
-  assign scale_channel = bus_address[5:0];
-  assign scale_bank    = bus_address[6];
-  assign scale_hit     = bus_address[23:7] == ADDR_PERIOD_SCALE[23:7] && 32'(scale_channel) < CHANNELS;
   assign status_index  = bus_address[5:0];
   assign link_hit      = bus_address[23:4] == ADDR_LINK_STATUS[23:4];
 
@@ -411,10 +402,9 @@ module registers #(
       end
       ADDR_PHY_CONTROL:      local_data = 32'(phy_reset_bit);
       default: begin
-        local_hit  = scale_hit || link_hit;
+        local_hit  = link_hit;
         read_only  = link_hit;
-        if (scale_hit) local_data = 32'(scale_master[scale_channel[$clog2(CHANNELS)-1:0]][scale_bank]);
-        if (link_hit)  local_data = link_status[bus_address[3:0]];
+        local_data = link_status[bus_address[3:0]];
       end
     endcase
   end
@@ -441,7 +431,6 @@ module registers #(
       match_width_master  <= RESET_MATCH_WIDTH;
       match_widen_master  <= RESET_MATCH_WIDEN;
       bank_master         <= {RESET_ACTIVE_BANK_HIGH, RESET_ACTIVE_BANK_LOW};
-      scale_master        <= {2*CHANNELS{RESET_PERIOD_SCALE[15:0]}};
       table_select        <= RESET_TABLE_SELECT;
       table_data          <= RESET_TABLE_DATA;
       mac_high            <= RESET_MAC_HIGH[15:0];
@@ -453,7 +442,6 @@ module registers #(
       soft_data           <= '0;
       match_written       <= 1'b0;
       bank_written        <= 1'b0;
-      scale_written       <= '0;
       net_written         <= 1'b0;
       table_start         <= 1'b0;
       table_refuse        <= 1'b0;
@@ -463,7 +451,6 @@ module registers #(
       soft_write    <= 1'b0;
       match_written <= 1'b0;
       bank_written  <= 1'b0;
-      scale_written <= '0;
       net_written   <= 1'b0;
       table_start   <= 1'b0;
       table_refuse  <= 1'b0;
@@ -556,10 +543,7 @@ module registers #(
             end
             ADDR_MDIO_COMMAND:     mdio_start    <= !mdio_busy;
             ADDR_PHY_CONTROL:      phy_reset_bit <= bus_write_data[0];
-            default:               begin
-              scale_master[scale_channel[$clog2(CHANNELS)-1:0]][scale_bank] <= bus_write_data[15:0];
-              scale_written[{scale_channel[$clog2(CHANNELS)-1:0], scale_bank}] <= 1'b1;
-            end
+            default:               ;
           endcase
         end
       end
@@ -594,8 +578,8 @@ module registers #(
 
   // Working copies
   logic unused_tdc_update, unused_evt_update, unused_tx_update, unused_rx_update;
-  logic unused_bank_update, unused_scale_update;
-  logic match_valid, bank_valid, scale_valid;
+  logic unused_bank_update;
+  logic match_valid, bank_valid;
 
   cdc_config #(.WIDTH(8), .COPIES(COPIES)) tdc_config (
     .clk_src (clk_reg), .rst_src_n (tdc_src_rst_n),
@@ -623,17 +607,9 @@ module registers #(
     .working (active_bank), .valid (bank_valid), .update (unused_bank_update)
   );
 
-  cdc_config #(.WIDTH(16), .ENTRIES(2 * CHANNELS), .COPIES(COPIES),
-               .RESET_VALUE(RESET_PERIOD_SCALE[15:0])) scale_config (
-    .clk_src (clk_reg), .rst_src_n (evt_src_rst_n),
-    .master (scale_master), .written (scale_written), .refresh (refresh),
-    .clk_dst (clk_evt), .rst_dst_n (evt_dst_rst_n),
-    .working (period_scale), .valid (scale_valid), .update (unused_scale_update)
-  );
-
-  // The three flags are voted in logic, so they are registered once in evt
-  // before they reach the reg synchronizer, which must see a flop.
-  always_ff @(posedge clk_evt) evt_config_valid <= match_valid && bank_valid && scale_valid;
+  // Both flags are voted in logic, so they are registered once in evt before
+  // they reach the reg synchronizer, which must see a flop.
+  always_ff @(posedge clk_evt) evt_config_valid <= match_valid && bank_valid;
 
   assign net_mac = {mac_high, mac_low};
   assign net_ip  = ip_address;

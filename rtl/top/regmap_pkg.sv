@@ -216,12 +216,6 @@ package regmap_pkg;
   localparam int PHY_CONTROL_RESET_LSB = 0;
   localparam int PHY_CONTROL_RESET_BITS = 1;
 
-  // PERIOD_SCALE, 128 words, RW
-  localparam logic [23:0] ADDR_PERIOD_SCALE = 24'h000100;
-  localparam int PERIOD_SCALE_WORDS = 128;
-  localparam logic [31:0] RESET_PERIOD_SCALE = 32'h00008000;
-  localparam logic [31:0] MASK_PERIOD_SCALE = 32'h0000FFFF;
-
   // EVT_STATUS, 64 words, RO
   localparam logic [23:0] ADDR_EVT_STATUS = 24'h000080;
   localparam int EVT_STATUS_WORDS = 64;

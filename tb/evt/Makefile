@@ -4,7 +4,7 @@ BUILD := $(ROOT)/build/evt
 COMMON := $(ROOT)/rtl/common/bergamot_pkg.sv $(ROOT)/rtl/common/secded.sv \
           $(ROOT)/rtl/common/sync_bits.sv $(ROOT)/rtl/common/reset_sync.sv
 EVT := $(addprefix $(ROOT)/rtl/evt/,trigger_sampler.sv trigger_fifo.sv coarse_crossing.sv \
-         trigger_dispatch.sv latency_buffer.sv matcher.sv channel_lookup.sv \
+         trigger_dispatch.sv latency_buffer.sv matcher.sv shared_lookup.sv \
          channel_backend.sv backend_array.sv)
 RTL ?= $(COMMON) $(EVT)
 
@@ -37,9 +37,9 @@ $(eval $(call testbench,latency_buffer,))
 $(eval $(call testbench,lookup,$(ROOT)/tb/evt/lookup_reference.sv))
 $(eval $(call testbench,backend,$(ROOT)/tb/evt/lookup_reference.sv))
 
-# One channel against the C++ back-end model, word for word
+# Four channels on one shared lookup against the C++ back-end model, word for word
 MODEL_LIBRARY := $(BUILD)/model/libbergamot_backend.a
-MODEL_RUNS := --seed=1 --offset=600|--seed=2 --offset=40|--seed=3 --offset=600 --stress|--seed=4 --offset=300 --triggers=4000
+MODEL_RUNS := --seed=1 --offset=600|--seed=2 --offset=40|--seed=3 --offset=600 --stress|--seed=4 --offset=300 --triggers=4000|--seed=5 --offset=600 --rated
 
 $(MODEL_LIBRARY): $(ROOT)/model/backend.cpp $(ROOT)/model/backend_stream.cpp $(ROOT)/model/include/bergamot/backend.h
 	$(MAKE) -C $(ROOT) -f model/backend.mk BACKEND_BUILD=$(BUILD)/model $(MODEL_LIBRARY)

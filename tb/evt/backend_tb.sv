@@ -1,11 +1,12 @@
-// Trigger path, matchers and lookups of two channels against a scoreboard
+// Trigger path, matchers and shared lookups of a few channels against a scoreboard
 //
 // Bank 1 tables hold one cycle (2048 u) for every code and bank 0 holds zero,
 // so each hit word shows the bank it was corrected with. Bank 0 has a period
 // scale near 2, so a bank 1 hit scaled with the wrong bank's S shows too.
-module backend_tb;
+module backend_tb #(
+  parameter int CHANNELS = 2
+);
 
-  localparam int CHANNELS = 2;
   localparam int TRIGGERS = 400;
 
   logic clk_tdc = 0;
@@ -30,7 +31,6 @@ module backend_tb;
   logic [3:0]               early_margin = 4'd3;
   logic [3:0]               late_margin = 4'd4;
   logic [CHANNELS-1:0]      active_bank = '0;
-  logic [CHANNELS-1:0][1:0][15:0] period_scale = {CHANNELS{16'h8000, 16'hFFFF}};
   logic                     trigger_valid;
   logic [31:0]              trigger_stamp;
   logic [7:0]               trigger_epoch;
@@ -94,10 +94,15 @@ module backend_tb;
     return d >= 1024 ? d - 2048 : d;
   endfunction
 
+  // Largest distance from a window start to the tdc time when its matcher starts
+  int max_lag = 0;
+  int late_starts = 0;
+
   // Front end stand-in. A hit led at sample k is written between k + 2 and
   // k + 9, in order. Injection markers come with a pulser hit just before
   // them, and overflow and period markers are written now and then.
   bit generate_on = 0;
+  logic [CHANNELS-1:0] drained;
 
   for (genvar channel = 0; channel < CHANNELS; channel++) begin : g_front
     logic [28:0] pending [$];
@@ -161,6 +166,9 @@ module backend_tb;
       end
     end
 
+    assign drained[channel] = dut.g_channel[channel].backend.write_pointer ==
+                              dut.g_channel[channel].backend.free_pointer;
+
     // Latency assertion. When the matcher starts a window, the write pointer
     // it sees must already cover every accepted hit of the widened window.
     // This holds only while both Gray crossings stay within their routed bound.
@@ -177,6 +185,8 @@ module backend_tb;
         start = int'(dut.g_channel[channel].backend.channel_matcher.reference);
         write_pointer = int'(dut.g_channel[channel].backend.write_pointer);
         bank_at_start[channel].push_back(dut.g_channel[channel].backend.channel_matcher.bank);
+        if (((int'(coarse) - start) & 2047) > max_lag) max_lag = (int'(coarse) - start) & 2047;
+        if (((int'(coarse) - start) & 2047) >= 896) late_starts++;
         foreach (accepted[channel][i]) begin
           if (accepted[channel][i].time_written < int'(coarse) - 1000) continue;
           d = signed_distance(int'(accepted[channel][i].word[28:18]), start);
@@ -384,6 +394,12 @@ module backend_tb;
       for (int code = 192; code < 198; code++) table_write_word(channel, {2'b00, 8'(code)}, '0);
       table_write_word(channel, {1'b0, 9'd198}, 12'd1);
       table_write_word(channel, {1'b1, 9'd198}, 12'd1);
+
+      // S[0] = 0xFFFF and S[1] = 0x8000, after the fill wrote codes 199 and 200 of bank 1
+      table_write_word(channel, {1'b0, 9'd199}, 12'hFFF);
+      table_write_word(channel, {1'b0, 9'd200}, 12'h00F);
+      table_write_word(channel, {1'b1, 9'd199}, 12'h000);
+      table_write_word(channel, {1'b1, 9'd200}, 12'h008);
     end
 
     generate_on = 1;
@@ -440,14 +456,14 @@ module backend_tb;
         fail($sformatf("ch %0d: %0d period markers forwarded of %0d", channel,
                        forwarded_periods[channel], generated_periods[channel]));
     end
-    if (dut.g_channel[0].backend.write_pointer != dut.g_channel[0].backend.free_pointer ||
-        dut.g_channel[1].backend.write_pointer != dut.g_channel[1].backend.free_pointer)
-      fail("buffers not drained without triggers");
-    if (dropped_windows[0] != 0 || dropped_windows[1] != 0) fail("windows dropped");
+    if (drained != '1) fail("buffers not drained without triggers");
+    if (dropped_windows != '0) fail("windows dropped");
     if (lost_triggers != 0) fail("triggers lost");
 
     $display("backend_tb: %0d events, %0d hits checked, %0d flagged windows, %0d dropped, %0d retired, %0d errors",
              events, hits_checked, flagged_windows, dropped_seen, retired_seen, errors);
+    $display("backend_tb: largest matcher lag %0d cycles, %0d windows started 896 or more behind", max_lag,
+             late_starts);
     if (errors != 0 || events < TRIGGERS) begin
       $display("FAIL backend_tb");
       $fatal(1);

@@ -1,32 +1,36 @@
-// Lookup and walk correction against hand-computed and reference values
+// Lookup and walk correction of one channel of a shared lookup against
+// hand-computed and reference values, with the other channels as load
 module lookup_tb;
 
   import lookup_reference::*;
 
-  logic        clk = 0;
-  logic        rst_n = 0;
-  logic [1:0][15:0] period_scale = {2{16'h8000}};
-  logic [8:0]  window_width = 9'd12;
-  logic        entry_valid = 0;
-  logic [1:0]  entry_kind;
-  logic        entry_bank;
-  logic [28:0] entry_word;
-  logic        entry_ready;
-  logic        result_valid;
-  logic [1:0]  result_kind;
-  logic [53:0] result_word;
-  logic        result_ready = 1'b1;
-  logic        table_request = 0;
-  logic        table_write;
-  logic [9:0]  table_address;
-  logic [11:0] table_write_data;
-  logic [11:0] table_read_data;
-  logic [1:0]  table_error;
-  logic        table_done;
-  logic [15:0] single_errors;
-  logic [15:0] double_errors;
+  localparam int CHANNELS = 4;
+  localparam int CH       = 2;
 
-  channel_lookup dut (.*);
+  logic                      clk = 0;
+  logic                      rst_n = 0;
+  logic [1:0][15:0]          period_scale = {2{16'h8000}};
+  logic [8:0]                window_width = 9'd12;
+  logic [CHANNELS-1:0]       entry_valid = '0;
+  logic [CHANNELS-1:0][1:0]  entry_kind = '0;
+  logic [CHANNELS-1:0]       entry_bank = '0;
+  logic [CHANNELS-1:0][28:0] entry_word = '0;
+  logic [CHANNELS-1:0]       entry_ready;
+  logic [CHANNELS-1:0]       result_valid;
+  logic [CHANNELS-1:0][1:0]  result_kind;
+  logic [CHANNELS-1:0][53:0] result_word;
+  logic [CHANNELS-1:0]       result_ready = '1;
+  logic [CHANNELS-1:0]       table_request = '0;
+  logic [CHANNELS-1:0]       table_write = '0;
+  logic [CHANNELS-1:0][9:0]  table_address = '0;
+  logic [CHANNELS-1:0][11:0] table_write_data = '0;
+  logic [CHANNELS-1:0][11:0] table_read_data;
+  logic [CHANNELS-1:0][1:0]  table_error;
+  logic [CHANNELS-1:0]       table_done;
+  logic [CHANNELS-1:0][15:0] single_errors;
+  logic [CHANNELS-1:0][15:0] double_errors;
+
+  shared_lookup #(.CHANNELS(CHANNELS)) dut (.*);
 
   always #5 clk = ~clk;
 
@@ -42,21 +46,44 @@ module lookup_tb;
   // Table image kept by the testbench
   logic [11:0] image [1024];
 
+  // The request is held until table_done. Handshakes are sampled at the
+  // falling edge, clear of the rising edge that moves them.
   task automatic table_access(bit write, int address, logic [11:0] data);
     @(posedge clk);
     #1;
-    table_request    = 1'b1;
-    table_write      = write;
-    table_address    = 10'(address);
-    table_write_data = data;
+    table_request[CH]    = 1'b1;
+    table_write[CH]      = write;
+    table_address[CH]    = 10'(address);
+    table_write_data[CH] = data;
+    do @(negedge clk); while (!table_done[CH]);
     @(posedge clk);
     #1;
-    table_request = 1'b0;
-    while (!table_done) @(posedge clk);
+    table_request[CH] = 1'b0;
     if (write) image[address] = data;
-    else if (table_read_data !== image[address] || table_error != 0)
-      fail($sformatf("table read %03h gave %03h/%0d, expected %03h", address, table_read_data,
-                     table_error, image[address]));
+    else if (table_read_data[CH] !== image[address] || table_error[CH] != 0)
+      fail($sformatf("table read %03h gave %03h/%0d, expected %03h", address, table_read_data[CH],
+                     table_error[CH], image[address]));
+  endtask
+
+  // S[b] in codes 199 and 200, with junk in the bits above S[15:12]
+  task automatic set_scale(bit bank, logic [15:0] value);
+    table_access(1, {bank, 9'd199}, value[11:0]);
+    table_access(1, {bank, 9'd200}, {8'($urandom), value[15:12]});
+    period_scale[bank] = value;
+  endtask
+
+  // Entries are held until taken
+  task automatic send_entry(logic [1:0] kind, bit bank, logic [28:0] word);
+    @(posedge clk);
+    #1;
+    entry_valid[CH] = 1'b1;
+    entry_kind[CH]  = kind;
+    entry_bank[CH]  = bank;
+    entry_word[CH]  = word;
+    do @(negedge clk); while (!entry_ready[CH]);
+    @(posedge clk);
+    #1;
+    entry_valid[CH] = 1'b0;
   endtask
 
   task automatic set_constants(int a, int b, int c, bit calibrated0, bit calibrated1);
@@ -97,29 +124,11 @@ module lookup_tb;
     e.word = r.word;
     if (r.keep) expected.push_back(e);
     else cut++;
-    @(posedge clk);
-    while (!entry_ready) @(posedge clk);
-    #1;
-    entry_valid = 1'b1;
-    entry_kind  = 2'd1;
-    entry_bank  = bank;
-    entry_word  = {11'(sample - window_start), 8'(lead), 8'(trail), 2'(tot_coarse)};
-    @(posedge clk);
-    #1;
-    entry_valid = 1'b0;
+    send_entry(2'd1, bank, {11'(sample - window_start), 8'(lead), 8'(trail), 2'(tot_coarse)});
   endtask
 
   task automatic send_window(bit bank, int window_start);
-    @(posedge clk);
-    while (!entry_ready) @(posedge clk);
-    #1;
-    entry_valid = 1'b1;
-    entry_kind  = 2'd0;
-    entry_bank  = bank;
-    entry_word  = '0;
-    @(posedge clk);
-    #1;
-    entry_valid = 1'b0;
+    send_entry(2'd0, bank, '0);
   endtask
 
   task automatic send_marker(logic [1:0] kind, logic [1:0] flags, bit not_calibrated);
@@ -128,30 +137,59 @@ module lookup_tb;
     e.keep = 1;
     e.word = kind == 2'd2 ? {flags, not_calibrated, 51'd0} : '0;
     expected.push_back(e);
-    @(posedge clk);
-    while (!entry_ready) @(posedge clk);
-    #1;
-    entry_valid = 1'b1;
-    entry_kind  = kind;
-    entry_word  = 29'(flags);
-    @(posedge clk);
-    #1;
-    entry_valid = 1'b0;
+    send_entry(kind, 1'b0, 29'(flags));
   endtask
 
   // Result checker, with the builder stalling now and then
   always @(posedge clk) begin
-    if (result_valid && result_ready) begin
+    if (result_valid[CH] && result_ready[CH]) begin
       if (expected.size() == 0) fail("result with nothing expected");
       else begin
         expect_t e;
         e = expected.pop_front();
         compared++;
-        if (result_kind != e.kind || result_word !== e.word)
-          fail($sformatf("result %0d/%h expected %0d/%h", result_kind, result_word, e.kind, e.word));
+        if (result_kind[CH] != e.kind || result_word[CH] !== e.word)
+          fail($sformatf("result %0d/%h expected %0d/%h", result_kind[CH], result_word[CH], e.kind,
+                         e.word));
       end
     end
-    result_ready <= $urandom_range(0, 3) != 0;
+    result_ready[CH] <= $urandom_range(0, 3) != 0;
+  end
+
+  // Load on the other channels: windows and end markers, whose end words must
+  // be zero, and table reads of their untouched power-up contents
+  bit load_on = 0;
+  int load_entries = 0;
+
+  for (genvar c = 0; c < CHANNELS; c++) begin : g_load
+    if (c != CH) begin : g_other
+      always @(posedge clk) begin
+        if (entry_valid[c] && entry_ready[c]) begin
+          entry_valid[c] <= 1'b0;
+          load_entries++;
+        end else if (!entry_valid[c] && load_on && $urandom_range(0, 15) == 0) begin
+          entry_valid[c] <= 1'b1;
+          entry_kind[c]  <= $urandom_range(0, 1) == 0 ? 2'd0 : 2'd3;
+          entry_bank[c]  <= 1'($urandom);
+          entry_word[c]  <= '0;
+        end
+        if (result_valid[c] && result_ready[c] && (result_kind[c] != 2'd3 || result_word[c] != '0))
+          fail($sformatf("channel %0d gave %0d/%h", c, result_kind[c], result_word[c]));
+        result_ready[c] <= $urandom_range(0, 1) != 0;
+
+        if (table_done[c]) begin
+          table_request[c] <= 1'b0;
+          if (table_read_data[c] !== (table_address[c][8:0] == 9'd200 ? 12'h008 : 12'h000) ||
+              table_error[c] != 0)
+            fail($sformatf("channel %0d read %03h gave %03h/%0d", c, table_address[c],
+                           table_read_data[c], table_error[c]));
+        end else if (!table_request[c] && load_on && $urandom_range(0, 7) == 0) begin
+          table_request[c] <= 1'b1;
+          table_write[c]   <= 1'b0;
+          table_address[c] <= 10'($urandom_range(0, 1023));
+        end
+      end
+    end
   end
 
   task automatic drain;
@@ -162,12 +200,15 @@ module lookup_tb;
   initial begin
     int a, b, c;
     for (int i = 0; i < 1024; i++) image[i] = '0;
+    image[{1'b0, 9'd200}] = 12'h008;
+    image[{1'b1, 9'd200}] = 12'h008;
     repeat (3) @(posedge clk);
     #1;
     rst_n = 1'b1;
 
-    // Zero the RAM through port B so that every word has valid check bits
-    for (int i = 0; i < 1024; i++) table_access(1, i, '0);
+    // Power-up contents: S = 0x8000 in both banks, zero elsewhere
+    for (int i = 0; i < 1024; i++) table_access(0, i, 'x);
+    load_on = 1;
 
     // Hand-computed hits
     table_access(1, {1'b0, 1'b0, 8'd100}, 12'd1300);
@@ -185,14 +226,14 @@ module lookup_tb;
 
     // S = 0x8400 scales the fine times to 1340 and 670: tot 2718, walk -1885, t_rel 10785
     send_marker(2'd3, 2'b00, 0);
-    period_scale[0] = 16'h8400;
+    set_scale(0, 16'h8400);
     send_window(1'b0, 100);
     send_hit(0, 105, 1, 100, 50, -2000, 3000, -5000, 100, 0, 1,
              {1'b0, 1'b0, 20'd10785, 16'd2718, 8'd100, 8'd50}, 1);
 
     // t_lead before the window start by 1950 u: cut
     send_marker(2'd3, 2'b00, 0);
-    period_scale[0] = 16'h8000;
+    set_scale(0, 16'h8000);
     send_window(1'b0, 100);
     send_hit(0, 100, 0, 150, 20, -2000, 3000, -5000, 100, 0, 1, '0, 0);
     send_marker(2'd2, 2'b10, 0);
@@ -203,7 +244,8 @@ module lookup_tb;
     // tot = 16383, walk = 1500 - 17499 + 5624 = -10375, t_lead = 2047*2048 - 251,
     // t_rel = (4192005 + 10375 - 2040*2048) mod 2^22 = 24460
     set_constants(1500, -70000, 90000, 1, 0);
-    period_scale = {16'h7C00, 16'h9000};
+    set_scale(0, 16'h9000);
+    set_scale(1, 16'h7C00);
     send_window(1'b1, 2040);
     send_hit(1, 2047, 2, 20, 255, 1500, -70000, 90000, 2040, 1, 1,
              {1'b1, 1'b1, 20'd24460, 16'd16383, 8'd20, 8'd255}, 1);
@@ -227,8 +269,8 @@ module lookup_tb;
         b = signed'(18'({image[195][5:0], image[194]}));
         c = signed'(18'({image[197][5:0], image[196]}));
       end
-      period_scale[0] = 16'($urandom_range(16'h7000, 16'h9000));
-      period_scale[1] = 16'($urandom_range(16'h7000, 16'h9000));
+      set_scale(0, 16'($urandom_range(16'h7000, 16'h9000)));
+      set_scale(1, 16'($urandom_range(16'h7000, 16'h9000)));
       window_width = 9'($urandom_range(1, 40));
       send_window(bank, start);
       repeat ($urandom_range(0, 12)) begin
@@ -244,18 +286,23 @@ module lookup_tb;
     // Double error in a leading entry: hit flagged not calibrated and counted
     set_constants(0, 0, 0, 1, 1);
     table_access(1, {1'b0, 1'b0, 8'd40}, 12'd100);
-    dut.table_ram[{1'b0, 1'b0, 8'd40}] = dut.table_ram[{1'b0, 1'b0, 8'd40}] ^ 18'h00003;
-    dut.table_ram[{1'b0, 1'b1, 8'd41}] = dut.table_ram[{1'b0, 1'b1, 8'd41}] ^ 18'h00100;
+    dut.g_table[CH].table_ram[{1'b0, 1'b0, 8'd40}] = dut.g_table[CH].table_ram[{1'b0, 1'b0, 8'd40}] ^ 18'h00003;
+    dut.g_table[CH].table_ram[{1'b0, 1'b1, 8'd41}] = dut.g_table[CH].table_ram[{1'b0, 1'b1, 8'd41}] ^ 18'h00100;
     // A double error leaves the stored bits as they are, only flagged
     image[{1'b0, 1'b0, 8'd40}] = 12'd103;
     window_width = 9'd12;
     send_window(1'b0, 10);
     send_hit(0, 12, 1, 40, 41, 0, 0, 0, 10, 1);
     drain();
-    if (double_errors != 1) fail($sformatf("double errors %0d, expected 1", double_errors));
-    if (single_errors != 1) fail($sformatf("single errors %0d, expected 1", single_errors));
+    if (double_errors[CH] != 1) fail($sformatf("double errors %0d, expected 1", double_errors[CH]));
+    if (single_errors[CH] != 1) fail($sformatf("single errors %0d, expected 1", single_errors[CH]));
+    for (int other = 0; other < CHANNELS; other++)
+      if (other != CH && (single_errors[other] != 0 || double_errors[other] != 0))
+        fail($sformatf("channel %0d counted errors", other));
+    if (load_entries == 0) fail("no load on the other channels");
 
-    $display("lookup_tb: %0d results compared, %0d cut, %0d errors", compared, cut, errors);
+    $display("lookup_tb: %0d results compared, %0d cut, %0d load entries, %0d errors", compared,
+             cut, load_entries, errors);
     if (errors != 0) begin
       $display("FAIL lookup_tb");
       $fatal(1);

@@ -1,21 +1,33 @@
 #!/bin/sh
-# Out-of-context synthesis, placement and routing of one channel back end
+# Out-of-context synthesis, placement and routing of a back-end unit:
+# channel_backend (default), shared_lookup (one group) or backend_array (four channels)
 set -e
 root=$(cd "$(dirname "$0")/../.." && pwd)
 out=${1:-$root/build/evt/ooc}
 seed=${2:-1}
+top=${3:-channel_backend}
 mkdir -p "$out"
 cd "$root"
+export TMPDIR=${TMPDIR:-/tmp}
 
 sources="rtl/common/bergamot_pkg.sv rtl/common/secded.sv rtl/common/sync_bits.sv
-  rtl/common/reset_sync.sv rtl/evt/latency_buffer.sv rtl/evt/matcher.sv
-  rtl/evt/channel_lookup.sv rtl/evt/channel_backend.sv"
+  rtl/common/reset_sync.sv rtl/evt/trigger_sampler.sv rtl/evt/trigger_fifo.sv
+  rtl/evt/coarse_crossing.sv rtl/evt/trigger_dispatch.sv rtl/evt/latency_buffer.sv
+  rtl/evt/matcher.sv rtl/evt/shared_lookup.sv rtl/evt/channel_backend.sv
+  rtl/evt/backend_array.sv"
 
-yosys -l "$out/synth.log" -p "read_slang $(echo $sources) --top channel_backend" \
-  -p "synth_ecp5 -top channel_backend -json $out/channel_backend.json" \
+case $top in
+  channel_backend) parameters="";            sdc=tb/evt/ooc_channel.sdc ;;
+  shared_lookup)   parameters="-G CHANNELS=4"; sdc=tb/evt/ooc_lookup.sdc ;;
+  backend_array)   parameters="-G CHANNELS=4"; sdc=tb/evt/ooc_channel.sdc ;;
+  *) echo "unknown top $top"; exit 1 ;;
+esac
+
+yosys -l "$out/synth.log" -p "read_slang $(echo $sources) $parameters --top $top" \
+  -p "synth_ecp5 -nowidelut -top $top -json $out/$top.json" \
   -p "tee -o $out/stat.txt stat"
 
 nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context \
-  --sdc tb/evt/ooc_channel.sdc --placer static --seed "$seed" --threads 1 \
-  --json "$out/channel_backend.json" --log "$out/nextpnr.log" \
+  --sdc "$sdc" --placer static --seed "$seed" --threads 1 \
+  --json "$out/$top.json" --log "$out/nextpnr.log" \
   --report "$out/report.json"

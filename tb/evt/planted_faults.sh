@@ -19,7 +19,7 @@ plant() {
   fi
   rtl="$(cd "$out/$name/rtl" && ls bergamot_pkg.sv secded.sv sync_bits.sv reset_sync.sv \
         trigger_sampler.sv trigger_fifo.sv coarse_crossing.sv trigger_dispatch.sv \
-        latency_buffer.sv matcher.sv channel_lookup.sv channel_backend.sv \
+        latency_buffer.sv matcher.sv shared_lookup.sv channel_backend.sv \
         backend_array.sv | sed "s|^|$out/$name/rtl/|" | tr '\n' ' ')"
   if make -C "$root/tb/evt" "$test" RTL="$rtl" BUILD="$out/$name/build" > "$out/$name/make.log" 2>&1; then
     echo "planted $name: NOT caught by $test"
@@ -29,7 +29,8 @@ plant() {
   fi
 }
 
-plant walk_shift channel_lookup.sv "square_term >>> 4" "square_term >>> 3" lookup
+plant walk_shift shared_lookup.sv "square_term >>> 4" "square_term >>> 3" lookup
+plant constant_channel shared_lookup.sv "hit_a <= coefficient_a\[stage_channel\[4\]\]" "hit_a <= coefficient_a[stage_channel[5]]" model
 plant overall_parity secded.sv "assign ecc = {^(data \& EVEN\[DATA_BITS-1:0\]), hamming};" "assign ecc = {^data, hamming};" secded
 plant free_edge matcher.sv "< -11'(EARLY_MOST);" "< -11'(EARLY_MOST - 8);" model
 plant free_pointer_gray latency_buffer.sv "free_gray   <= (free_binary + 1'b1) ^ ((free_binary + 1'b1) >> 1);" "free_gray   <= free_binary + 1'b1;" latency_buffer

@@ -3,7 +3,6 @@ module link_bench
   import bergamot_pkg::*;
 #(
   parameter int  CHANNELS     = NUM_CHANNELS,
-  parameter int  SCALE_BANKS  = 2,
   parameter int  TIMER_CYCLES = 180_000,
   parameter int  FLUSH_CYCLES = 1_800,
   parameter int  QUIET_CYCLES = 5_000_000,
@@ -33,10 +32,9 @@ module link_bench
   input  logic [3:0]                        early_margin,
   input  logic [3:0]                        late_margin,
   input  logic [CHANNELS-1:0]               active_bank,
-  input  logic [CHANNELS-1:0][SCALE_BANKS-1:0][15:0] period_scale,
   input  logic [CHANNELS-1:0]               table_request,
-  input  logic                              table_write,
-  input  logic [9:0]                        table_address,
+  input  logic [CHANNELS-1:0]               table_write,
+  input  logic [CHANNELS-1:0][9:0]          table_address,
   input  logic [CHANNELS-1:0][11:0]         table_write_data,
   output logic [CHANNELS-1:0]               table_done,
   output logic [CHANNELS-1:0][1:0]          table_error,
@@ -81,11 +79,11 @@ module link_bench
 
   logic ring_write_idle;
 
-  system_bench #(.CHANNELS(CHANNELS), .SCALE_BANKS(SCALE_BANKS)) system (
+  system_bench #(.CHANNELS(CHANNELS)) system (
     .clk_tdc, .clk_bunch, .rst_tdc_n, .trigger_in, .epoch, .inject_toggle,
     .count, .aligned, .phase_error, .raw_valid, .raw_ready, .raw_word, .lost_triggers,
     .clk_evt, .rst_evt_n, .window_offset, .window_width, .early_margin, .late_margin,
-    .active_bank, .period_scale, .table_request, .table_write, .table_address, .table_write_data,
+    .active_bank, .table_request, .table_write, .table_address, .table_write_data,
     .table_done, .table_error,
     .ring_write_valid, .ring_write_ready, .ring_write_word, .ring_write_idle, .ring_commit,
     .ring_free_bytes, .dropped_events, .retired_triggers, .dispatch_valid, .dispatch_stamp

@@ -8,6 +8,7 @@ module registers_tb;
   import top_pkg::*;
 
   localparam int CHANNELS = 32;
+  localparam logic [23:0] OLD_SCALE_ADDRESSES [4] = '{24'h00_0100, 24'h00_0105, 24'h00_0146, 24'h00_017F};
 
   // Board clocks
   logic machine_clock = 1'b0;
@@ -63,7 +64,6 @@ module registers_tb;
   logic [8:0]  match_width;
   logic [3:0]  match_early, match_late;
   logic [CHANNELS-1:0] active_bank;
-  logic [CHANNELS-1:0][1:0][15:0] period_scale;
   logic [47:0] tx_mac, rx_mac;
   logic [31:0] tx_ip, rx_ip;
   logic [15:0][31:0] tdc_status, tx_status, rx_status;
@@ -94,7 +94,7 @@ module registers_tb;
     .phase_step_enable, .phase_step_direction, .phase_step_interval,
     .phy_reset_n, .mdc, .mdio_out, .mdio_enable, .mdio_in (1'b1),
     .clk_tdc, .tdc_epoch, .tdc_config_valid, .tdc_status,
-    .clk_evt, .match_offset, .match_width, .match_early, .match_late, .active_bank, .period_scale,
+    .clk_evt, .match_offset, .match_width, .match_early, .match_late, .active_bank,
     .evt_config_valid, .evt_status,
     .table_request, .table_write, .table_channel, .table_address, .table_write_data,
     .table_read_data, .table_error, .table_done,
@@ -252,6 +252,16 @@ module registers_tb;
     access(1'b1, ADDR_EVT_STATUS, 32'h0, data, status);
     expect_equal("write to status window", 32'(status), 2);
 
+    // The period scales are table words, so the range 0x0100 to 0x017F that
+    // held them answers like any unused address
+    foreach (OLD_SCALE_ADDRESSES[i]) begin
+      access(1'b0, OLD_SCALE_ADDRESSES[i], '0, data, status);
+      expect_equal($sformatf("old PERIOD_SCALE 0x%04h read status", OLD_SCALE_ADDRESSES[i]), 32'(status), 1);
+      expect_equal($sformatf("old PERIOD_SCALE 0x%04h read data", OLD_SCALE_ADDRESSES[i]), data, 0);
+      access(1'b1, OLD_SCALE_ADDRESSES[i], 32'h7F00, data, status);
+      expect_equal($sformatf("old PERIOD_SCALE 0x%04h write status", OLD_SCALE_ADDRESSES[i]), 32'(status), 1);
+    end
+
     // Status windows through the crossings
     read_expect("TDC_STATUS[0]", ADDR_TDC_STATUS, 32'h1);
     read_expect("EVT_STATUS[0]", ADDR_EVT_STATUS, 32'h1);
@@ -268,23 +278,15 @@ module registers_tb;
     wait (evt_config_valid && tdc_config_valid && tx_config_valid && rx_config_valid);
     expect_equal("match offset default", 32'(match_offset), 600);
     expect_equal("match width default", 32'(match_width), 12);
-    expect_equal("period scale default", 32'(period_scale[31][1]), 32'h8000);
     expect_equal("tx MAC default", 32'(tx_mac[31:0]), RESET_MAC_LOW);
     write_register(ADDR_MATCH_OFFSET, 32'd700);
     write_register(ADDR_MATCH_WIDEN, 32'h0000_0502);
-    write_register(ADDR_PERIOD_SCALE + 24'd5, 32'h7F00);
-    write_register(ADDR_PERIOD_SCALE + 24'd64 + 24'd6, 32'h8123);
     write_register(ADDR_ACTIVE_BANK_LOW, 32'h8000_0001);
     write_register(ADDR_IP_ADDRESS, 32'h0A00_0001);
     wait_cycles(40);
     expect_equal("match offset written", 32'(match_offset), 700);
     expect_equal("match early written", 32'(match_early), 2);
     expect_equal("match late written", 32'(match_late), 5);
-    expect_equal("period scale 5 bank 0 written", 32'(period_scale[5][0]), 32'h7F00);
-    expect_equal("period scale 5 bank 1 untouched", 32'(period_scale[5][1]), 32'h8000);
-    expect_equal("period scale 6 bank 1 written", 32'(period_scale[6][1]), 32'h8123);
-    expect_equal("period scale 6 bank 0 untouched", 32'(period_scale[6][0]), 32'h8000);
-    read_expect("PERIOD_SCALE bank 1 read back", ADDR_PERIOD_SCALE + 24'd70, 32'h8123);
     expect_equal("active bank written", active_bank, 32'h8000_0001);
     expect_equal("tx IP written", tx_ip, 32'h0A00_0001);
     expect_equal("rx IP written", rx_ip, 32'h0A00_0001);
@@ -322,8 +324,6 @@ module registers_tb;
     wait (evt_config_valid);
     wait_cycles(4);
     expect_equal("evt copy reloaded from the master", 32'(match_offset), 700);
-    expect_equal("evt scale reloaded from the master", 32'(period_scale[5][0]), 32'h7F00);
-    expect_equal("evt bank 1 scale reloaded from the master", 32'(period_scale[6][1]), 32'h8123);
     domain_reset(DOMAIN_TDC, ADDR_TDC_STATUS, "tdc");
     domain_reset(DOMAIN_TX, ADDR_TX_STATUS, "tx");
     domain_reset(DOMAIN_RX, ADDR_RX_STATUS, "rx");

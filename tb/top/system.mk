@@ -25,7 +25,7 @@ EVT_RTL := $(addprefix $(DESIGN_ROOT)/, \
   rtl/front/coarse_counter.sv rtl/front/tdc_channel.sv \
   rtl/evt/trigger_sampler.sv rtl/evt/trigger_fifo.sv rtl/evt/coarse_crossing.sv \
   rtl/evt/trigger_dispatch.sv rtl/evt/latency_buffer.sv rtl/evt/matcher.sv \
-  rtl/evt/channel_lookup.sv rtl/evt/hit_queue.sv rtl/evt/channel_backend.sv \
+  rtl/evt/shared_lookup.sv rtl/evt/hit_queue.sv rtl/evt/channel_backend.sv \
   rtl/evt/backend_array.sv rtl/event/event_crc.sv rtl/event/event_builder.sv) \
   $(SYSTEM_ROOT)/tb/top/system_bench.sv $(SYSTEM_ROOT)/tb/top/system.vlt
 
@@ -41,9 +41,6 @@ SYSTEM_VERILATOR := verilator --cc --exe --build -j $(SYSTEM_JOBS) -Wno-fatal -W
 # A unit whose port changes width must not be padded silently inside a bench
 BENCH_PORTS_CHECK = @if grep -A3 "Warning-WIDTH" $(dir $@)build.log | grep -q "tb/top/"; then \
 	  grep -A3 "Warning-WIDTH" $(dir $@)build.log; rm -f $@; exit 1; fi
-
-# period scales per channel, or per channel and bank, as the back end has them
-SCALE_BANKS := $(if $(shell grep -l '\[1:0\]\[15:0\] *period_scale' $(DESIGN_ROOT)/rtl/evt/backend_array.sv),2,1)
 
 SYSTEM_CASES := $(sort $(wildcard $(SYSTEM_ROOT)/tb/top/cases/*.case))
 
@@ -77,9 +74,8 @@ $(SYSTEM_BUILD)/front_flip/bergamot_tb: $(FRONT_RTL) $(TB_SOURCES) $(TB_HEADERS)
 
 $(SYSTEM_BUILD)/system/bergamot_tb: $(EVT_RTL) $(SYSTEM_SOURCES) $(TB_HEADERS) $(MODEL_LIBRARY) $(BACKEND_LIBRARY)
 	@mkdir -p $(dir $@)
-	$(SYSTEM_VERILATOR) -CFLAGS "-DTB_SYSTEM -DTB_SCALE_BANKS=$(SCALE_BANKS)" -LDFLAGS "$(BACKEND_LIBRARY)" \
-	  --top-module system_bench -GSCALE_BANKS=$(SCALE_BANKS) \
-	  -Mdir $(dir $@) -o bergamot_tb \
+	$(SYSTEM_VERILATOR) -CFLAGS "-DTB_SYSTEM" -LDFLAGS "$(BACKEND_LIBRARY)" \
+	  --top-module system_bench -Mdir $(dir $@) -o bergamot_tb \
 	  $(EVT_RTL) $(SYSTEM_SOURCES) > $(dir $@)build.log 2>&1 || (tail -40 $(dir $@)build.log; exit 1)
 	$(BENCH_PORTS_CHECK)
 
@@ -89,9 +85,8 @@ NET_RTL  := $(DESIGN_ROOT)/rtl/net/net_pkg.sv \
 # the same bench with a bit flipped in channel 7's hit words on the way to the ring
 $(SYSTEM_BUILD)/system_event/bergamot_tb: $(EVT_RTL) $(SYSTEM_SOURCES) $(TB_HEADERS) $(MODEL_LIBRARY) $(BACKEND_LIBRARY)
 	@mkdir -p $(dir $@)
-	$(SYSTEM_VERILATOR) -DTB_PLANT_EVENT -CFLAGS "-DTB_SYSTEM -DTB_SCALE_BANKS=$(SCALE_BANKS)" \
-	  -LDFLAGS "$(BACKEND_LIBRARY)" --top-module system_bench -GSCALE_BANKS=$(SCALE_BANKS) \
-	  -Mdir $(dir $@) -o bergamot_tb \
+	$(SYSTEM_VERILATOR) -DTB_PLANT_EVENT -CFLAGS "-DTB_SYSTEM" \
+	  -LDFLAGS "$(BACKEND_LIBRARY)" --top-module system_bench -Mdir $(dir $@) -o bergamot_tb \
 	  $(EVT_RTL) $(SYSTEM_SOURCES) > $(dir $@)build.log 2>&1 || (tail -40 $(dir $@)build.log; exit 1)
 	$(BENCH_PORTS_CHECK)
 
@@ -108,8 +103,8 @@ LINK_SOURCES := $(addprefix $(SYSTEM_ROOT)/tb/top/,bergamot_tb.cpp system_stage.
 $(SYSTEM_BUILD)/link/bergamot_tb: $(LINK_RTL) $(LINK_SOURCES) $(TB_HEADERS) $(MODEL_LIBRARY) $(BACKEND_LIBRARY)
 	@mkdir -p $(dir $@)
 	$(subst --timescale 1ps/1ps,--timescale 1ns/1ps --timing,$(SYSTEM_VERILATOR)) \
-	  -CFLAGS "-DTB_LINK -DTB_SCALE_BANKS=$(SCALE_BANKS) -I$(DESIGN_ROOT)/tb/models" -LDFLAGS "$(BACKEND_LIBRARY)" \
-	  --top-module link_bench -GSCALE_BANKS=$(SCALE_BANKS) -GTIMER_CYCLES=4000 -GQUIET_CYCLES=2000 -Mdir $(dir $@) -o bergamot_tb \
+	  -CFLAGS "-DTB_LINK -I$(DESIGN_ROOT)/tb/models" -LDFLAGS "$(BACKEND_LIBRARY)" \
+	  --top-module link_bench -GTIMER_CYCLES=4000 -GQUIET_CYCLES=2000 -Mdir $(dir $@) -o bergamot_tb \
 	  $(LINK_RTL) $(LINK_SOURCES) > $(dir $@)build.log 2>&1 || (tail -40 $(dir $@)build.log; exit 1)
 	$(BENCH_PORTS_CHECK)
 

@@ -3,8 +3,7 @@ module system_bench
   import bergamot_pkg::*;
 #(
   parameter int CHANNELS      = NUM_CHANNELS,
-  parameter int SAMPLE_COPIES = 8,
-  parameter int SCALE_BANKS   = 2
+  parameter int SAMPLE_COPIES = 8
 ) (
   // tdc domain
   input  logic                              clk_tdc,
@@ -29,10 +28,9 @@ module system_bench
   input  logic [3:0]                        early_margin,
   input  logic [3:0]                        late_margin,
   input  logic [CHANNELS-1:0]               active_bank,
-  input  logic [CHANNELS-1:0][SCALE_BANKS-1:0][15:0] period_scale,
   input  logic [CHANNELS-1:0]               table_request,
-  input  logic                              table_write,
-  input  logic [9:0]                        table_address,
+  input  logic [CHANNELS-1:0]               table_write,
+  input  logic [CHANNELS-1:0][9:0]          table_address,
   input  logic [CHANNELS-1:0][11:0]         table_write_data,
   output logic [CHANNELS-1:0]               table_done,
   output logic [CHANNELS-1:0][1:0]          table_error,
@@ -107,11 +105,10 @@ module system_bench
     .clk_tdc, .rst_tdc_n, .trigger_in, .coarse(count), .epoch,
     .raw_valid, .raw_word, .raw_ready, .lost_triggers,
     .clk_evt, .rst_evt_n,
-    .window_offset, .window_width, .early_margin, .late_margin, .active_bank, .period_scale,
+    .window_offset, .window_width, .early_margin, .late_margin, .active_bank,
     .trigger_valid, .trigger_stamp, .trigger_epoch, .trigger_flags, .trigger_ready,
     .hit_valid, .hit_word, .hit_end, .hit_ready,
-    .table_request, .table_write({CHANNELS{table_write}}),
-    .table_address({CHANNELS{table_address}}), .table_write_data,
+    .table_request, .table_write, .table_address, .table_write_data,
     .table_read_data, .table_error, .table_done,
     .calibration_valid, .calibration_word, .calibration_ready('1),
     .retired_triggers,

@@ -112,7 +112,10 @@ public:
 #endif
         tdc_reset_end_ps_ = tdc_reset_ps_ + (file.number("reset_cycles", 40) + 12) * tb::kTdcPeriodPs;
 
-        // tables: uniform of a channel's own period, calibrated bank 0, bank 1 partly not
+        // tables: uniform of a channel's own period, calibrated bank 0, bank 1 partly not,
+        // and the period scales in codes 199 and 200. Bank 1 of every fourth channel,
+        // starting at 2, keeps the power-up scale of the table RAM, which the model's
+        // TableRam also starts with. Those channels swap to bank 1 in the swap cases.
         for (int channel = 0; channel < tb::kChannels; ++channel) {
             be::TableRam& table = tables_[channel];
             table.set_uniform(0, 150 + channel % 17);
@@ -120,15 +123,18 @@ public:
             table.set_walk(walk_a_ + 23 * channel, -36700 + 157 * channel, 28500 - 91 * channel);
             table.set_calibrated(0, true);
             table.set_calibrated(1, channel % 3 != 0);
-            scale_[0][channel] = static_cast<uint16_t>(0x8000 - 96 * 16 + 96 * channel);
-            // a unit with one scale per channel uses it for both banks
-            scale_[1][channel] = TB_SCALE_BANKS == 2 ? static_cast<uint16_t>(0x8000 + 64 * 16 - 64 * channel)
-                                                     : scale_[0][channel];
+            table.set_period_scale(0, static_cast<uint16_t>(0x8000 - 96 * 16 + 96 * channel));
+            const bool power_up_scale = channel % 4 == 2;
+            if (!power_up_scale) table.set_period_scale(1, static_cast<uint16_t>(0x8000 + 64 * 16 - 64 * channel));
+
+            for (int bank = 0; bank < 2; ++bank)
+                for (int polarity = 0; polarity < 2; ++polarity)
+                    for (int code = 1; code <= 200; ++code) {
+                        if (polarity == 1 && code >= 192) break;
+                        if (code >= 199 && bank == 1 && power_up_scale) break;
+                        load_[channel].push_back(be::TableRam::address(bank, polarity, code));
+                    }
         }
-        for (int bank = 0; bank < 2; ++bank)
-            for (int polarity = 0; polarity < 2; ++polarity)
-                for (int code = 1; code <= 198; ++code)
-                    if (polarity == 0 || code < 192) load_.push_back(be::TableRam::address(bank, polarity, code));
     }
 
     // the tdc loop runs this much longer than the traffic, for loading and latency
@@ -150,8 +156,6 @@ public:
         dut.early_margin = config_.early;
         dut.late_margin = config_.late;
         dut.active_bank = 0;
-        for (int channel = 0; channel < tb::kChannels; ++channel)
-            for (int bank = 0; bank < 2; ++bank) set_scale(dut, channel, bank, scale_[bank][channel]);
         dut.table_request = 0;
         dut.table_write = 0;
 #ifdef TB_LINK
@@ -810,27 +814,14 @@ private:
             nominal + wander_ps_ * std::sin(kTwoPi * nominal / wander_period_ps_ + wander_phase_)));
     }
 
-    template <typename Dut> void set_scale(Dut& dut, int channel, int bank, uint16_t value)
+    // a field of a wide port, one per channel
+    template <typename Wide> static void set_field(Wide& port, int channel, int width, uint32_t value)
     {
-        if (bank >= TB_SCALE_BANKS) return;
-        const int low = 16 * TB_SCALE_BANKS * channel + 16 * bank;
-        for (int bit = 0; bit < 16; ++bit) {
-            uint32_t& word = dut.period_scale[(low + bit) / 32];
+        const int low = width * channel;
+        for (int bit = 0; bit < width; ++bit) {
+            uint32_t& word = port[(low + bit) / 32];
             const uint32_t mask = 1u << ((low + bit) % 32);
             word = (value >> bit) & 1u ? (word | mask) : (word & ~mask);
-        }
-    }
-
-    template <typename Dut> void set_table_data(Dut& dut, int address)
-    {
-        for (int channel = 0; channel < tb::kChannels; ++channel) {
-            const uint32_t value = tables_[channel].read(address);
-            const int low = 12 * channel;
-            for (int bit = 0; bit < 12; ++bit) {
-                uint32_t& word = dut.table_write_data[(low + bit) / 32];
-                const uint32_t mask = 1u << ((low + bit) % 32);
-                word = (value >> bit) & 1u ? (word | mask) : (word & ~mask);
-            }
         }
     }
 
@@ -927,17 +918,30 @@ private:
 
         // table loading through the port, one access until its done
         if (dut.rst_evt_n && !tables_loaded_ && evt_cycle_ > 40) {
-            if (dut.table_request && (dut.table_done & 1u)) {
-                dut.table_request = 0;
-                ++load_index_;
-                if (load_index_ == load_.size()) tables_loaded_ = true;
-            } else if (!dut.table_request && load_index_ < load_.size() && ++load_gap_ >= 2) {
-                load_gap_ = 0;
-                dut.table_write = 1;
-                dut.table_address = static_cast<uint32_t>(load_[load_index_]);
-                set_table_data(dut, load_[load_index_]);
-                dut.table_request = 0xFFFFFFFFu;
+            // every channel loads on its own and drops its request when its lookup answers
+            uint32_t request = dut.table_request;
+            const uint32_t done = dut.table_done;
+            bool finished = true;
+            for (int channel = 0; channel < tb::kChannels; ++channel) {
+                const uint32_t bit = 1u << channel;
+                const std::vector<int>& list = load_[channel];
+                size_t& index = load_index_[channel];
+                if (request & bit) {
+                    if (done & bit) {
+                        request &= ~bit;
+                        ++index;
+                    }
+                } else if (index < list.size() && ++load_gap_[channel] >= 2) {
+                    load_gap_[channel] = 0;
+                    set_field(dut.table_address, channel, 10, static_cast<uint32_t>(list[index]));
+                    set_field(dut.table_write_data, channel, 12, tables_[channel].read(list[index]));
+                    request |= bit;
+                }
+                if (index < list.size()) finished = false;
             }
+            dut.table_write = 0xFFFFFFFFu;
+            dut.table_request = request;
+            tables_loaded_ = finished;
         }
 
         // bank swap between triggers
@@ -982,12 +986,11 @@ private:
 
     // model state
     std::array<be::TableRam, tb::kChannels> tables_;
-    std::array<std::array<uint16_t, tb::kChannels>, 2> scale_{};   // bank, channel
     std::array<int, tb::kChannels> bank_{};
     std::vector<std::pair<int64_t, std::array<int, tb::kChannels>>> bank_changes_;
-    std::vector<int> load_;
-    size_t load_index_ = 0;
-    int load_gap_ = 0;
+    std::array<std::vector<int>, tb::kChannels> load_;   // table addresses per channel
+    std::array<size_t, tb::kChannels> load_index_{};
+    std::array<int, tb::kChannels> load_gap_{};
     bool tables_loaded_ = false;
 
     // clocks and time
@@ -1036,7 +1039,12 @@ std::string event_text(uint64_t word)
 
 void EvtSide::finish(tb::Checks& checks)
 {
-    checks.check(tables_loaded_, "tables loaded through the table port: %zu of %zu words", load_index_, load_.size());
+    size_t loaded = 0, listed = 0;
+    for (int channel = 0; channel < tb::kChannels; ++channel) {
+        loaded += load_index_[channel];
+        listed += load_[channel].size();
+    }
+    checks.check(tables_loaded_, "tables loaded through the table port: %zu of %zu words", loaded, listed);
 
     // the model's events, one per trigger, numbered from 0 after each evt reset
     std::array<be::ChannelState, tb::kChannels> channels;
@@ -1055,7 +1063,6 @@ void EvtSide::finish(tb::Checks& checks)
             channels[channel].words = session_words_[static_cast<size_t>(trigger.words)][channel];
         for (int channel = 0; channel < tb::kChannels; ++channel) {
             channels[channel].bank = bank_at(i, channel);
-            channels[channel].period_scale = scale_[channels[channel].bank][channel];
         }
         // A trigger whose window start lies 896 cycles or more behind the tdc time when
         // the matchers take it is retired with its stamp. The bench reads that moment
@@ -1163,7 +1170,8 @@ void EvtSide::finish(tb::Checks& checks)
                 session_words_[static_cast<size_t>(triggers_[i].words)][channel], window_start, config_);
             const be::WalkCoefficients walk = be::read_walk(channels[channel].table);
             for (uint32_t raw : match.hits) {
-                const be::Correction c = be::correct_hit(raw, bank, channels[channel].table, scale_[bank][channel], walk,
+                const uint16_t scale = channels[channel].table.read_period_scale(bank);
+                const be::Correction c = be::correct_hit(raw, bank, channels[channel].table, scale, walk,
                                                          window_start, config_.width);
                 const int d = static_cast<int>((static_cast<uint32_t>(be::raw_sample(raw)) - window_start) & 0x7FF);
                 const int signed_d = d >= 1024 ? d - 2048 : d;

@@ -82,6 +82,9 @@ public:
     }
     void set_walk(int32_t a, int32_t b, int32_t cq);
     void set_calibrated(int bank, bool calibrated);
+    // S[b] in Q1.15, low 12 bits at code 199 and high 4 bits at code 200
+    void set_period_scale(int bank, uint16_t scale);
+    uint16_t read_period_scale(int bank);
     // a uniform table of `period` taps over the 2048-u period
     void set_uniform(int bank, int period_taps);
 
@@ -149,7 +152,6 @@ struct Trigger {
 struct ChannelState {
     std::vector<RawWord> words;  // latency-buffer contents when the matcher starts
     int bank = 0;
-    uint16_t period_scale = 0x8000;
     TableRam table;
 };
 

@@ -1,0 +1,563 @@
+// Table lookup, period scale, walk correction and window cut for a group of channels
+//
+// Every channel keeps its own 1024 x 18 table EBR, while one sequencer, three
+// multipliers and one SECDED decoder serve them all. A window entry reads A,
+// B, Cq, the calibrated flag and the period scale of the window's bank into
+// the channel's own constant registers. Hits then run through a twelve-stage
+// pipeline that can take a new hit every second cycle, and status and end
+// markers give their words a cycle or two after they are taken. At most one
+// entry of each channel is inside at a time, so one channel sees the same
+// rate as from a lookup of its own. The finished word waits in the channel's
+// result register until the event builder takes it.
+module shared_lookup
+  import bergamot_pkg::*;
+#(
+  parameter int CHANNELS = 4
+) (
+  input  logic                              clk,
+  input  logic                              rst_n,
+  input  logic [8:0]                        window_width,
+
+  // entries from the matchers, hits carry the sample minus the window start
+  input  logic [CHANNELS-1:0]               entry_valid,
+  input  logic [CHANNELS-1:0][1:0]          entry_kind,
+  input  logic [CHANNELS-1:0]               entry_bank,
+  input  logic [CHANNELS-1:0][RAW_BITS-1:0] entry_word,
+  output logic [CHANNELS-1:0]               entry_ready,
+
+  // finished words, bits 53:0 of the event word
+  output logic [CHANNELS-1:0]               result_valid,
+  output logic [CHANNELS-1:0][1:0]          result_kind,
+  output logic [CHANNELS-1:0][53:0]         result_word,
+  input  logic [CHANNELS-1:0]               result_ready,
+
+  // table access
+  input  logic [CHANNELS-1:0]               table_request,
+  input  logic [CHANNELS-1:0]               table_write,
+  input  logic [CHANNELS-1:0][9:0]          table_address,
+  input  logic [CHANNELS-1:0][11:0]         table_write_data,
+  output logic [CHANNELS-1:0][11:0]         table_read_data,
+  output logic [CHANNELS-1:0][1:0]          table_error,
+  output logic [CHANNELS-1:0]               table_done,
+
+  output logic [CHANNELS-1:0][15:0]         single_errors,
+  output logic [CHANNELS-1:0][15:0]         double_errors
+);
+
+  localparam logic [1:0] KIND_WINDOW = 2'd0;
+  localparam logic [1:0] KIND_HIT    = 2'd1;
+  localparam logic [1:0] KIND_STATUS = 2'd2;
+  localparam int         WORD_BITS   = TABLE_BITS + TABLE_ECC_BITS;
+  localparam int         INDEX_BITS  = CHANNELS > 1 ? $clog2(CHANNELS) : 1;
+  localparam int         LAST        = 11;
+  localparam logic [3:0] READ_HIT    = 4'd15;
+
+  typedef logic [INDEX_BITS-1:0] index_t;
+
+  // Power-up contents
+  localparam logic [7:0][127:0] MASKS = secded_pkg::check_masks(TABLE_BITS);
+  localparam logic [127:0]      EVEN  = secded_pkg::even_mask(TABLE_BITS);
+
+  function automatic logic [WORD_BITS-1:0] encoded(logic [TABLE_BITS-1:0] data);
+    logic [TABLE_ECC_BITS-1:0] ecc;
+    for (int j = 0; j < TABLE_ECC_BITS - 1; j++) ecc[j] = ^(data & MASKS[j][TABLE_BITS-1:0]);
+    ecc[TABLE_ECC_BITS-1] = ^(data & EVEN[TABLE_BITS-1:0]);
+    return {ecc, data};
+  endfunction
+
+  // Both period scales start at 0x8000, so code 200 of polarity 0 holds 0x008
+  // in each bank. Every other word is data 0, whose check bits are also 0.
+  localparam logic [WORD_BITS-1:0] SCALE_HIGH_WORD = encoded(12'h008);
+
+  // Pipeline stages. Stage 0 is the cycle after an entry is taken, and a hit
+  // moves on one stage a cycle. A marker stops at stage 0, where it writes
+  // its word unless a hit writes its own on stage 11, and then waits there
+  // for one cycle. Windows do not enter, they only read.
+  logic [LAST:0]             stage_valid;
+  logic [1:0]                kind;
+  index_t [LAST:0]           stage_channel;
+  logic [LAST:1]             stage_no_trail;
+  logic [4:0][1:0]           stage_tot_coarse;
+  logic [4:0][10:0]          stage_distance;
+  logic [LAST:4]             stage_error;
+  logic [7:0]                lead_code;
+  logic [1:0][7:0]           trail_code;
+  logic                      marker_write;
+  logic                      marker_wait;
+
+  function automatic logic hit_at(int stage);
+    return stage_valid[stage] && (stage != 0 || kind == KIND_HIT);
+  endfunction
+
+  assign marker_write = stage_valid[0] && kind != KIND_HIT && !stage_valid[LAST];
+  assign marker_wait  = stage_valid[0] && kind != KIND_HIT && stage_valid[LAST];
+
+  // Window reads, nine on consecutive cycles
+  logic       window_active;
+  logic [3:0] window_step;
+  index_t     window_channel;
+
+  // Constants of each channel's open window
+  logic [CHANNELS-1:0]       window_bank;
+  logic [CHANNELS-1:0][17:0] coefficient_a;
+  logic [CHANNELS-1:0][17:0] coefficient_b;
+  logic [CHANNELS-1:0][17:0] coefficient_c;
+  logic [CHANNELS-1:0][15:0] scale;
+  logic [CHANNELS-1:0]       calibrated;
+  logic [CHANNELS-1:0]       constant_error;
+  logic [CHANNELS-1:0]       uncalibrated;
+
+  assign uncalibrated = constant_error | ~calibrated;
+
+  // Table RAMs. Each channel has one EBR with a single port, shared in time
+  // between the lookup reads and the table port, so every read goes through
+  // the one decoder and a lookup read never meets a write.
+  logic                               read_enable;
+  logic [9:0]                         read_address;
+  index_t                             read_channel;
+  logic [3:0]                         read_tag;
+  logic                               access_issue;
+  index_t                             access_channel;
+  logic [CHANNELS-1:0]                ram_enable;
+  logic [CHANNELS-1:0]                ram_write;
+  logic [9:0]                         ram_address;
+  logic [WORD_BITS-1:0]               ram_write_word;
+  logic [TABLE_ECC_BITS-1:0]          write_ecc;
+  logic [CHANNELS-1:0][WORD_BITS-1:0] ram_data;
+
+  // The leading entry is read on stage 0, the trailing one on stage 1, and a
+  // window reads A, B and Cq from bank 0, then the calibrated flag and both
+  // halves of S from its own bank. Read tags name the constant, or a hit.
+  always_comb begin
+    read_enable  = 1'b1;
+    read_channel = stage_channel[0];
+    read_tag     = READ_HIT;
+    read_address = {window_bank[stage_channel[0]], 1'b0, lead_code};
+    if (hit_at(1)) begin
+      read_channel = stage_channel[1];
+      read_address = {window_bank[stage_channel[1]], 1'b1, trail_code[1]};
+    end else if (!hit_at(0)) begin
+      read_enable  = window_active;
+      read_channel = window_channel;
+      read_tag     = window_step;
+      read_address = {window_step >= 4'd6 && window_bank[window_channel], 1'b0, 8'd192 + 8'(window_step)};
+    end
+  end
+
+  // Table port arbitration. A request is taken once and then remembered, so
+  // it may be held until table_done or be a single cycle. An access is
+  // chosen one cycle ahead into registers, which keeps the write data coder
+  // off the EBR inputs, and only for a cycle that no lookup read has
+  // claimed. No entry is taken while an access waits, so an access waits at
+  // most for the rest of one window's reads. Of several waiting channels the
+  // lowest goes first.
+  logic [CHANNELS-1:0] table_busy;
+  logic [CHANNELS-1:0] table_waiting;
+  logic [CHANNELS-1:0] table_candidates;
+  logic                access_schedule;
+  index_t              access_next;
+  logic                access_write;
+  logic [9:0]          access_address;
+
+  assign table_candidates = rst_n ? table_waiting | (table_request & ~table_busy) : '0;
+
+  always_comb begin
+    access_schedule = 1'b0;
+    access_next     = '0;
+    if (!hit_at(0) && !(window_active && window_step < 4'd8)) begin
+      for (int c = CHANNELS - 1; c >= 0; c--) begin
+        if (table_candidates[c]) begin
+          access_schedule = 1'b1;
+          access_next     = index_t'(c);
+        end
+      end
+    end
+  end
+
+  secded_encoder #(.DATA_BITS(TABLE_BITS), .ECC_BITS(TABLE_ECC_BITS)) table_encoder (
+    .data(table_write_data[access_next]), .ecc(write_ecc)
+  );
+
+  always_ff @(posedge clk) begin
+    access_channel <= access_next;
+    access_write   <= table_write[access_next];
+    access_address <= table_address[access_next];
+    ram_write_word <= {write_ecc, table_write_data[access_next]};
+    if (!rst_n) begin
+      access_issue  <= 1'b0;
+      table_busy    <= '0;
+      table_waiting <= '0;
+    end else begin
+      access_issue <= access_schedule;
+      for (int c = 0; c < CHANNELS; c++) begin
+        table_busy[c]    <= (table_busy[c] && !table_done[c]) || (table_request[c] && !table_busy[c]);
+        table_waiting[c] <= table_candidates[c] && !(access_schedule && access_next == index_t'(c));
+      end
+    end
+  end
+
+  assign ram_address = access_issue ? access_address : read_address;
+
+  // Nothing reaches the RAMs during a reset. The access registers are not
+  // yet cleared in its first cycle, and a write there would change a table.
+  always_comb begin
+    ram_enable = '0;
+    ram_write  = '0;
+    if (rst_n) begin
+      if (access_issue) begin
+        ram_enable[access_channel] = 1'b1;
+        ram_write[access_channel]  = access_write;
+      end else if (read_enable) begin
+        ram_enable[read_channel] = 1'b1;
+      end
+    end
+  end
+
+  for (genvar c = 0; c < CHANNELS; c++) begin : g_table
+    (* ram_style = "block", no_rw_check *) logic [WORD_BITS-1:0] table_ram [1024];
+
+    initial begin
+      for (int address = 0; address < 1024; address++) table_ram[address] = '0;
+      table_ram[{1'b0, 1'b0, 8'd200}] = SCALE_HIGH_WORD;
+      table_ram[{1'b1, 1'b0, 8'd200}] = SCALE_HIGH_WORD;
+    end
+
+    // A write returns the old word, as the table port reports its errors
+    always_ff @(posedge clk) begin
+      if (ram_enable[c]) begin
+        if (ram_write[c]) table_ram[ram_address] <= ram_write_word;
+        ram_data[c] <= table_ram[ram_address];
+      end
+    end
+  end
+
+  // Read pipeline. The EBR word of the channel read one cycle earlier is
+  // registered once more, because the EBR clock-to-out alone is half the cycle.
+  logic [1:0]           read_pending;
+  logic [1:0]           access_pending;
+  index_t [1:0]         read_stage_channel;
+  logic [1:0][3:0]      read_stage_tag;
+  logic [WORD_BITS-1:0] ram_word;
+
+  always_ff @(posedge clk) begin
+    read_stage_channel <= {read_stage_channel[0], access_issue ? access_channel : read_channel};
+    read_stage_tag     <= {read_stage_tag[0], read_tag};
+    ram_word           <= ram_data[read_stage_channel[0]];
+  end
+
+  // Shared decoder
+  logic        [11:0] corrected_data;
+  logic               corrected;
+  logic               detected;
+  logic        [11:0] table_value;
+  logic               table_value_error;
+  index_t             decoded_channel;
+  logic               constant_read;
+  logic        [3:0]  constant_index;
+
+  assign decoded_channel = read_stage_channel[1];
+  assign constant_index  = read_stage_tag[1];
+  assign constant_read   = read_pending[1] && constant_index != READ_HIT;
+
+  secded_decoder #(.DATA_BITS(TABLE_BITS), .ECC_BITS(TABLE_ECC_BITS)) table_decoder (
+    .data_in(ram_word[TABLE_BITS-1:0]), .ecc_in(ram_word[WORD_BITS-1:TABLE_BITS]),
+    .data_out(corrected_data), .corrected, .detected
+  );
+
+  // Counters saturate on the carry out of their incrementers
+  logic [CHANNELS-1:0][16:0] single_next;
+  logic [CHANNELS-1:0][16:0] double_next;
+
+  always_comb begin
+    for (int c = 0; c < CHANNELS; c++) begin
+      single_next[c] = 17'(single_errors[c]) + 17'd1;
+      double_next[c] = 17'(double_errors[c]) + 17'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_pending   <= '0;
+      access_pending <= '0;
+      table_done     <= '0;
+      single_errors  <= '0;
+      double_errors  <= '0;
+    end else begin
+      read_pending   <= {read_pending[0], read_enable};
+      access_pending <= {access_pending[0], access_issue};
+      for (int c = 0; c < CHANNELS; c++) begin
+        table_done[c] <= access_pending[1] && decoded_channel == index_t'(c);
+        if (read_pending[1] && decoded_channel == index_t'(c)) begin
+          if (corrected && !single_next[c][16]) single_errors[c] <= single_next[c][15:0];
+          if (detected && !double_next[c][16]) double_errors[c] <= double_next[c][15:0];
+        end
+      end
+    end
+    if (access_pending[1]) begin
+      table_read_data[decoded_channel] <= corrected_data;
+      table_error[decoded_channel]     <= {detected, corrected};
+    end
+    if (read_pending[1] && !constant_read) begin
+      table_value       <= corrected_data;
+      table_value_error <= detected;
+    end
+  end
+
+  // Window constants land from the decoder into the channel's registers
+  always_ff @(posedge clk) begin
+    if (constant_read) begin
+      case (constant_index)
+        4'd0: coefficient_a[decoded_channel][11:0]  <= corrected_data;
+        4'd1: coefficient_a[decoded_channel][17:12] <= corrected_data[5:0];
+        4'd2: coefficient_b[decoded_channel][11:0]  <= corrected_data;
+        4'd3: coefficient_b[decoded_channel][17:12] <= corrected_data[5:0];
+        4'd4: coefficient_c[decoded_channel][11:0]  <= corrected_data;
+        4'd5: coefficient_c[decoded_channel][17:12] <= corrected_data[5:0];
+        4'd6: calibrated[decoded_channel]           <= corrected_data[0];
+        4'd7: scale[decoded_channel][11:0]          <= corrected_data;
+        default: scale[decoded_channel][15:12]      <= corrected_data[3:0];
+      endcase
+      if (constant_index == 4'd0) constant_error[decoded_channel] <= detected;
+      else if (detected) constant_error[decoded_channel] <= 1'b1;
+    end
+  end
+
+  // Entry arbitration. A channel may hand over an entry only while its result
+  // register is free and none of its entries is in flight, so a channel that
+  // waits for the builder never holds up the others and each channel's words
+  // stay in order. An entry is taken only when its reads can start on the
+  // next cycle. One channel at a time holds the grant, which is chosen a
+  // cycle ahead from registered state to keep the choice off the entry
+  // paths: the first channel from the round-robin start that offers an
+  // entry, or else the next one free, so that a channel which waits for
+  // entry_ready before it offers an entry still gets its turn. A channel
+  // taken in this cycle may hold the grant for one more cycle, in which its
+  // in_flight keeps entry_ready low.
+  logic [CHANNELS-1:0] in_flight;
+  logic [CHANNELS-1:0] still_in_flight;
+  logic [CHANNELS-1:0] free_next;
+  logic                front_free;
+  logic                entry_taken;
+  logic                grant_valid;
+  index_t              grant_channel;
+  index_t              first_channel;
+  logic                next_valid;
+  index_t              next_channel;
+
+  assign front_free    = !hit_at(0) && !marker_wait && !(window_active && window_step < 4'd8) &&
+                         !(|table_candidates);
+  assign entry_ready   = rst_n && front_free && grant_valid ?
+                         CHANNELS'(1) << grant_channel & ~result_valid & ~in_flight : '0;
+  assign entry_taken   = |(entry_ready & entry_valid);
+
+  always_comb begin
+    for (int c = 0; c < CHANNELS; c++) begin
+      still_in_flight[c] = in_flight[c] &&
+                           !(stage_valid[LAST] && stage_channel[LAST] == index_t'(c)) &&
+                           !(marker_write && stage_channel[0] == index_t'(c)) &&
+                           !(constant_read && constant_index == 4'd8 && decoded_channel == index_t'(c));
+      free_next[c]       = !(result_valid[c] && !result_ready[c]) && !still_in_flight[c];
+    end
+  end
+
+  always_comb begin
+    int c;
+    next_valid   = 1'b0;
+    next_channel = grant_channel;
+    for (int offset = 0; offset < CHANNELS; offset++) begin
+      c = int'(first_channel) + offset;
+      if (c >= CHANNELS) c -= CHANNELS;
+      if (!next_valid && free_next[c] && entry_valid[c]) begin
+        next_valid   = 1'b1;
+        next_channel = index_t'(c);
+      end
+    end
+    for (int offset = 1; offset <= CHANNELS; offset++) begin
+      c = int'(grant_channel) + offset;
+      if (c >= CHANNELS) c -= CHANNELS;
+      if (!next_valid && free_next[c]) begin
+        next_valid   = 1'b1;
+        next_channel = index_t'(c);
+      end
+    end
+  end
+
+  // Hit arithmetic. Each resource is used on at most two stages, one cycle
+  // apart, so hits two cycles apart never meet. The table values arrive on
+  // stages 3 and 4 and their scaled values one stage later. The ToT sum and
+  // the time sum take the leading fine time on stage 4, and the walk terms
+  // are taken off the time on stage 5 (A) and stages 9 and 10.
+  logic        [15:0] hit_scale;
+  logic signed [17:0] hit_a;
+  logic signed [17:0] hit_b;
+  logic        [17:0] hit_c;
+  logic        [27:0] scale_product;
+  logic signed [35:0] walk_product;
+  // The low half of Cq * square never reaches the walk
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic        [35:0] square_product;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic        [21:0] fine_time;
+  logic        [21:0] tot_sum;
+  logic        [21:0] time_sum;
+  logic [1:0]  [21:0] time_delay;
+  logic        [21:0] final_sum;
+  logic        [13:0] tot_next;
+  logic        [13:0] tot;
+  logic [1:0]  [13:0] tot_delay;
+  logic signed [17:0] walk_right;
+  logic        [17:0] square;
+  logic signed [18:0] square_term;
+  logic               keep;
+
+  assign fine_time  = 22'(scale_product >> 15);
+  assign walk_right = hit_at(8) ? hit_b : 18'(tot);
+
+  always_comb begin
+    if (stage_no_trail[6] || (!tot_sum[21] && tot_sum[20:14] != '0)) tot_next = 14'd16383;
+    else if (tot_sum[21])                                            tot_next = '0;
+    else                                                             tot_next = tot_sum[13:0];
+  end
+
+  always_ff @(posedge clk) begin
+    scale_product  <= table_value * hit_scale;
+    walk_product   <= $signed(18'(tot)) * walk_right;
+    square_product <= hit_c * walk_product[27:10];
+
+    // Cq * square is formed unsigned, so for a negative Cq the square is
+    // taken off again at bit 18. Only bits 35:18 reach the walk, because the
+    // >>> 22 that follows drops the rest.
+    square_term <= $signed({1'b0, square_product[35:18]}) -
+                   $signed({1'b0, hit_c[17] ? square : 18'd0});
+
+    // Constants are copied from the channel as late as each use allows
+    if (hit_at(2)) hit_scale <= scale[stage_channel[2]];
+    if (hit_at(4)) hit_a <= coefficient_a[stage_channel[4]];
+    if (hit_at(7)) begin
+      hit_b <= coefficient_b[stage_channel[7]];
+      hit_c <= coefficient_c[stage_channel[7]];
+    end
+
+    if (hit_at(4)) begin
+      tot_sum  <= {9'd0, stage_tot_coarse[4], 11'd0} + fine_time;
+      time_sum <= {stage_distance[4], 11'd0} - fine_time;
+    end
+    if (hit_at(5)) begin
+      tot_sum  <= tot_sum - fine_time;
+      time_sum <= time_sum - 22'(hit_a);
+    end
+    if (hit_at(6)) begin
+      tot           <= tot_next;
+      time_delay[0] <= time_sum;
+    end
+    if (hit_at(8)) begin
+      square        <= walk_product[27:10];
+      time_delay[1] <= time_delay[0];
+      tot_delay[0]  <= tot;
+    end
+    if (hit_at(10)) tot_delay[1] <= tot_delay[0];
+    if (hit_at(9))  final_sum <= time_delay[1] - 22'(walk_product >>> 16);
+    if (hit_at(10)) final_sum <= final_sum - 22'(square_term >>> 4);
+  end
+
+  assign keep = final_sum[21:20] == 2'b00 && final_sum[19:11] < window_width;
+
+  // Result words are written in two parts: the codes from stage 0, and the
+  // rest from stage 11 for a hit or from stage 0 for a marker, over one bus.
+  // Markers carry zeros in the ToT and time fields.
+  logic        finished_valid;
+  index_t      finished_channel;
+  logic [1:0]  finished_kind;
+  logic [37:0] finished_high;
+
+  always_comb begin
+    finished_valid   = stage_valid[LAST] || marker_write;
+    finished_channel = stage_channel[LAST];
+    finished_kind    = KIND_HIT;
+    finished_high    = {stage_error[LAST] | uncalibrated[stage_channel[LAST]], stage_no_trail[LAST],
+                        final_sum[19:0], 2'b00, tot_delay[1]};
+    if (marker_write) begin
+      finished_channel = stage_channel[0];
+      finished_kind    = kind;
+      finished_high    = {kind == KIND_STATUS ? {stage_tot_coarse[0], uncalibrated[stage_channel[0]]} : 3'b000,
+                          35'd0};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (stage_valid[0]) result_word[stage_channel[0]][15:0] <= {lead_code, trail_code[0]};
+    if (finished_valid) begin
+      result_word[finished_channel][53:16] <= finished_high;
+      result_kind[finished_channel]        <= finished_kind;
+    end
+  end
+
+  // Sequencer
+  always_ff @(posedge clk) begin
+    // A waiting marker keeps stage 0
+    if (!marker_wait) begin
+      kind                <= entry_kind[grant_channel];
+      stage_channel[0]    <= grant_channel;
+      stage_tot_coarse[0] <= entry_word[grant_channel][1:0];
+      lead_code           <= entry_word[grant_channel][17:10];
+      trail_code[0]       <= entry_word[grant_channel][9:2];
+    end
+    stage_channel[LAST:1]    <= stage_channel[LAST-1:0];
+    stage_tot_coarse[4:1]    <= stage_tot_coarse[3:0];
+    trail_code[1]            <= trail_code[0];
+    stage_no_trail           <= {stage_no_trail[LAST-1:1], trail_code[0] == CODE_NO_TRAIL};
+    stage_distance           <= {stage_distance[3:0], entry_word[grant_channel][28:18]};
+    stage_error              <= {stage_error[LAST-1:5],
+                                 stage_error[4] || (table_value_error && !stage_no_trail[4]), table_value_error};
+
+    if (!rst_n) begin
+      stage_valid    <= '0;
+      window_active  <= 1'b0;
+      window_step    <= '0;
+      window_channel <= '0;
+      in_flight      <= '0;
+      first_channel  <= '0;
+      grant_valid    <= 1'b0;
+      grant_channel  <= '0;
+      result_valid   <= '0;
+    end else begin
+      stage_valid <= {stage_valid[LAST-1:1], hit_at(0),
+                      marker_wait || (entry_taken && entry_kind[grant_channel] != KIND_WINDOW)};
+
+      for (int c = 0; c < CHANNELS; c++)
+        if (result_valid[c] && result_ready[c]) result_valid[c] <= 1'b0;
+
+      if (window_active) begin
+        window_step <= window_step + 1'b1;
+        if (window_step == 4'd8) window_active <= 1'b0;
+      end
+
+      if (constant_read && constant_index == 4'd8) in_flight[decoded_channel] <= 1'b0;
+
+      if (stage_valid[LAST]) begin
+        in_flight[stage_channel[LAST]] <= 1'b0;
+        if (keep) result_valid[stage_channel[LAST]] <= 1'b1;
+      end
+
+      if (marker_write) begin
+        in_flight[stage_channel[0]]    <= 1'b0;
+        result_valid[stage_channel[0]] <= 1'b1;
+      end
+
+      grant_valid   <= next_valid;
+      grant_channel <= next_channel;
+
+      if (entry_taken) begin
+        in_flight[grant_channel] <= 1'b1;
+        first_channel            <= 32'(grant_channel) == CHANNELS - 1 ? '0 : grant_channel + 1'b1;
+        if (entry_kind[grant_channel] == KIND_WINDOW) begin
+          window_bank[grant_channel] <= entry_bank[grant_channel];
+          window_active              <= 1'b1;
+          window_step                <= '0;
+          window_channel             <= grant_channel;
+        end
+      end
+    end
+  end
+
+endmodule

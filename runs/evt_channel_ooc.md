@@ -151,3 +151,154 @@ the free edge is caught by it.
   model comparison, whose horizon never lags, does not see this. A fix needs a
   bound on the matcher backlog or a wider sample index.
 - Only seed 1 was run, and hold was not examined.
+
+## Shared lookup for four channels
+
+The channel lookups were merged four at a time into `shared_lookup`. One
+lookup sits idle most of the time (300 evt cycles per trigger at 300 kHz
+against about 12 for a window's constants and 13 for each of its roughly
+0.6 hits), while its multipliers, decoder and pipeline registers cost about
+400 LUT positions a channel. Each channel keeps its table EBR, its window
+constants and its result register. The period scale now comes from codes 199
+and 200 of the table, read with the other window constants, so
+`backend_array` lost its `period_scale` port.
+
+### Throughput
+
+The first version ran one entry at a time through the old twelve-step
+sequence. It was the smallest (1,095 LUT positions a group), but with four
+channels fed the same hits, the stress run of `model_compare` (seed 3)
+retired 411 of 2,000 triggers late, where a lookup per channel retired 45,
+because a burst on all four channels queued every hit behind the others. A
+split into a front and a back half with the one accumulator took a hit every
+7 cycles and brought it to 192.
+
+The final version gives the ToT, the time and the walk each an adder, so a
+hit can start every second cycle, and lets only one entry of a channel in at
+a time. A channel then gets a hit through every 13 cycles, as before, and
+status and end markers give their words a cycle or two after they are taken
+instead of after the twelve stages. The one decoder still reads the windows
+of the four channels one after another (36 cycles when they start together),
+which is what is left of the difference below.
+
+`model_compare` now runs four channel back ends on one lookup with the same
+words and triggers and different tables, which is the worst case for the
+sharing. The same bench with `-GLOOKUP_CHANNELS=1` gives every channel its
+own lookup for comparison. Six seeds each, 12,000 triggers, committed
+matcher and dispatch:
+
+```
+build/evt/model_compare/model_compare --seed=N --offset=600 --stress   (N = 11 to 16)
+build/evt/model_compare/model_compare --seed=N --offset=600 --rated
+the same built with verilator -GLOOKUP_CHANNELS=1
+```
+
+| Run | Lookup | Retired late | Largest occupancy | Longest entry wait |
+|---|---|---|---|---|
+| `--stress` | own per channel | 346 | 106 | 21 cycles |
+| `--stress` | shared by four | 535 | 118 | 46 cycles |
+| `--rated` (W 12, 300 kHz, 25 ns bursts) | own per channel | 22 | 93 | 18 cycles |
+| `--rated` | shared by four | 44 | 95 | 45 cycles |
+
+`backend_tb` still fails as before (the matchers fall behind after trigger
+bursts), no earlier and no worse:
+
+| Run | First error | Errors | Retired | Largest matcher lag | Hits checked |
+|---|---|---|---|---|---|
+| 2 channels, before | 693.8 us, trigger 83,200 | 2 | 99 | 436 cycles | 306 |
+| 2 channels, shared | 696.9 us, trigger 83,512 | 2 | 99 | 435 cycles | 326 |
+| 4 channels, before | 747.2 us, trigger 89,609 | 3 | 99 | 433 cycles | 689 |
+| 4 channels, shared (`-GCHANNELS=4`) | 773.6 us, trigger 92,744 | 3 | 99 | 435 cycles | 702 |
+
+The model runs above were made before the reset change under Checks, which
+alters nothing outside a reset. The two-channel run was repeated after it
+with the same result.
+
+### Timing
+
+```
+tb/evt/ooc_channel.sh build/evt_lookup/ooc_final_s1 1 shared_lookup   (clk 120 MHz)
+Info:     Total LUT4s:      1238/83640     1%
+Info:      Total DFFs:      1261/83640     1%
+Info: Max frequency for clock 'clk': 131.01 MHz (PASS at 120.00 MHz)
+```
+
+Seeds 2 and 3 give 132.1 and 132.5 MHz. The first pipelined version reached
+110.7 MHz. Its path ran from the table port arbitration through the entry
+choice and the entry mux into the result registers. The codes now go to the
+result register from stage 0 and an entry waits on registered access flags
+(121.5 MHz). Four channel back ends with their lookup then gave 98.7 MHz
+through the entry choice, so the grant is chosen a cycle ahead. The next
+path, 116.7 MHz, ran from the table request through the write data coder
+into the EBR, so the access is chosen a cycle ahead into registers as well
+(124.5 MHz). After the markers were made faster, seed 2 gave 111.8 MHz
+through the grant choice, which still depended on the entry taken in the
+same cycle, and that dependence was removed.
+
+On the two netlists before the last one, the static placer often did not
+converge: two of the four table EBRs stayed on top of each other (RAM
+overlap 50% after 1,800 to 3,400 iterations) on 10 of 12 runs, which were
+stopped. The last netlist placed on all three seeds.
+
+Four channel back ends with their lookup (`backend_array -G CHANNELS=4`,
+committed matcher and dispatch, seed 1) give 100.0 MHz evt and 128.1 MHz
+tdc, against 118.4 and 123.6 MHz before (114.8 and 139.0 MHz on seed 2).
+The worst evt path is the same in both, from the trigger dispatch's held
+stamp through the reach compare and the FIFO pop back into the held stamp,
+with 6.5 ns of its 10.0 ns in routing.
+
+### Size
+
+`synth_ecp5 -nowidelut`, `stat`, LUT positions counting two per CCU2C:
+
+| Unit | LUT4 | CCU2C | LUT positions | FF | EBR | MULT18X18D |
+|---|---|---|---|---|---|---|
+| `channel_lookup`, before | 312 | 43 | 398 | 340 | 1 | 3 |
+| four of them, before | 1,248 | 172 | 1,592 | 1,360 | 4 | 12 |
+| `shared_lookup`, four channels | 952 | 143 | 1,238 | 1,261 | 4 | 3 |
+| `channel_backend` with its lookup, before | 774 | 150 | 1,074 | 739 | 2 | 3 |
+| `channel_backend` without it | 466 | 108 | 682 | 399 | 1 | 0 |
+| a channel with a quarter of the group | | | 992 | 714 | 2 | 0.75 |
+| `backend_array`, 4 channels, before | 3,440 | 698 | 4,836 | 3,414 | 10 | 12 |
+
+For 32 channels the back ends come to about 31,700 LUT positions against
+34,400. In the top level every channel gets the same table address and data,
+and synthesis then drops their four-way selects, 76 LUT4 a group. The window
+constants and bank of the open window take 73 flops a channel and 278 LUT4 a
+group for their loads and four-way selects (952 against 674 LUT4 with one
+set for the group).
+
+### Checks
+
+`make -C tb/evt lint secded latency_buffer lookup model synth planted`
+passes with the committed matcher and dispatch. `lookup_tb` drives channel
+2 of a four-channel lookup with the hand-computed and random hits, sets S
+through the table with junk in bits 11:4 of code 200, reads back the
+power-up contents, and keeps the other three channels busy with windows, end
+markers and table reads. `model_compare` reads every power-up word of the
+four tables, writes S through the table in both the lookup and the model's
+`TableRam`, and now accepts an overflow flag from a marker written after the
+trigger's release, which the matcher may or may not have seen. The new
+planted change `constant_channel` (A of the neighbouring stage's channel) is
+caught by the model comparison.
+
+The unit testbench (`make -f tb/evt/shared_lookup.mk run`) starts every
+flop at a random value or at all ones. It found that the access registers,
+not yet cleared in the first cycle of the reset, could write a random table
+word, which showed as power-up words read back wrong and as double errors
+counted on the trailing reads of code 0xFF. The RAM enables are now held off
+during the reset, and the nine runs pass.
+
+### Open
+
+- The shared lookup retires about twice as many triggers late as a lookup
+  per channel when four channels burst together (44 against 22 of 12,000 at
+  the rated load, 535 against 346 under stress), because the one decoder
+  reads the four windows' constants in turn.
+- The four-channel back end misses 120 MHz in the trigger dispatch, as it
+  did before (100.0 MHz against 118.4 MHz on seed 1).
+- With the matcher and dispatch as they stand in the working tree, which are
+  being changed separately, `make -C tb/evt model` fails on seed 1 (1,197
+  errors from trigger 412,944 on, the free pointer stuck at 913), while the
+  same matcher with a lookup per channel passes it.
+- Only the seeds listed were run, and hold was not examined.
