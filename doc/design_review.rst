@@ -5,7 +5,9 @@ This table keeps every fault found in the plan, each with the case that
 shows it, the fix now in the design and the test or run that covers it.
 DR1 to DR23 come from the review of the first architecture, DR24 to DR29
 from a second reading of the revised plan, DR30 and DR31 from writing the
-specification, and DR32 to DR39 from building the units. Rows are never
+specification, DR32 to DR39 from building the units, and DR40 to DR44 from
+the review of the shared lookup and of the period scales' move into the
+table RAMs. Rows are never
 removed. A cover marked planned is not written yet. Model checks are those
 of ``make -f tests/model/tests.mk model-tests`` (tests/model/, results in
 doc/model_tests.rst), and formal/link.m is the Murphi model of the link
@@ -362,3 +364,52 @@ named without a remark passed when it was last run.
        the overflow marker flags the window.
      - system case ``system_reset_evt``, FAILING (listed in the known
        failures)
+   * - DR40
+     - A lookup shared by four channels with one result register would hold
+       a finished word of channel 1 while the builder, which drains the
+       channels in order, waits for channel 0, whose entries sit behind it.
+       The event never closes.
+     - serious
+     - Each channel keeps its own result register, and the shared lookup
+       takes an entry of a channel only while that channel's register is
+       free (doc/interface.rst, Shared lookup).
+     - tb/evt ``shared_lookup_tb`` (one channel never drained while the
+       other three run), tb/evt ``model`` over four channels
+   * - DR41
+     - Four windows' constants go through the one decoder in turn, 36
+       cycles after each trigger, so in bursts an entry waits up to 46
+       cycles against 21 with a lookup per channel, and the tb/evt model
+       comparison retires 44 of 12,000 triggers late at the rated load
+       against 22 before.
+     - moderate
+     - Three adders let a new hit start every second cycle. The remaining
+       wait adds to the matcher latency of DR38 and is fixed with it.
+     - tb/evt ``model`` (``--rated``), system cases of DR38
+   * - DR42
+     - With S read from the table, a double error in word 199 or 200 would
+       scale every hit of the window wrongly and without a flag.
+     - serious
+     - Both scale words are among the nine counted window reads, and an
+       uncorrectable one sets the uncalibrated flag of every hit and status
+       word of the window, as for the walk coefficients.
+     - tb/evt ``shared_lookup_tb`` (double errors planted in table words)
+   * - DR43
+     - After configuration the table RAMs hold zero, and S = 0 would give
+       every hit a fine time of zero until the host writes the scales.
+     - moderate
+     - The EBR initial values give S = 0x8000 in both banks, the former
+       register default. A reset never rewrites a table.
+     - tb/evt ``shared_lookup_tb`` (power-up read of both banks), tb/evt
+       ``model`` (every power-up word compared), the system cases that
+       leave bank 1 of every fourth channel unwritten
+   * - DR44
+     - The EVT_STATUS error flags are now set from bit 0 of each error
+       counter. A counter that could skip from zero to an even value, or be
+       cleared by anything but the evt unit reset, would leave its flag
+       wrong.
+     - minor
+     - Every counter behind a flag steps by one from zero, saturates and is
+       cleared only by the evt unit reset, which also clears the flags
+       (comment at the flags in rtl/top/bergamot_top.sv).
+     - none yet: no testbench simulates bergamot_top, which is linted and
+       synthesized only

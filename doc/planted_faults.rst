@@ -140,7 +140,7 @@ the table are not drawn again.
      - ``make -C tb/net test``
    * - ``rtl/evt/latency_buffer.sv``
      - ``make -C tb/evt latency_buffer``
-   * - ``rtl/evt/channel_lookup.sv``
+   * - ``rtl/evt/shared_lookup.sv``
      - ``make -C tb/evt lookup``
    * - ``rtl/common/secded.sv``
      - ``make -C tb/evt secded``

@@ -21,7 +21,6 @@ rtl/evt/trigger_dispatch.sv
 rtl/evt/latency_buffer.sv
 rtl/evt/matcher.sv
 rtl/evt/shared_lookup.sv
-rtl/evt/hit_queue.sv
 rtl/evt/channel_backend.sv
 rtl/evt/backend_array.sv
 rtl/event/event_crc.sv

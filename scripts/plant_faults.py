@@ -28,7 +28,7 @@ TESTBENCH = r"^(FAIL|ERROR)\b|Assertion failed|%Fatal|: FAILED"
 RTL_POOL = [
     ("net", ["rtl/net/*.sv"], "make -C tb/net test", TESTBENCH),
     ("latency buffer", ["rtl/evt/latency_buffer.sv"], "make -C tb/evt latency_buffer", TESTBENCH),
-    ("lookup", ["rtl/evt/channel_lookup.sv"], "make -C tb/evt lookup", TESTBENCH),
+    ("lookup", ["rtl/evt/shared_lookup.sv"], "make -C tb/evt lookup", TESTBENCH),
     ("secded", ["rtl/common/secded.sv"], "make -C tb/evt secded", TESTBENCH),
     ("event crc", ["rtl/event/event_crc.sv"], "make -C tb/event crc", TESTBENCH),
     ("event ring", ["rtl/event/event_builder.sv", "rtl/event/event_ring.sv", "rtl/event/ring_pointers.sv",

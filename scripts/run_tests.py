@@ -24,7 +24,7 @@ STEPS = [
     ("model-tests-planted", "make --no-print-directory -f tests/model/tests.mk model-tests-planted",
                             ["model-tests"]),
     ("unit-front",          "sh tb/front/run.sh", ["model-selftest"]),
-    ("unit-evt",            "make --no-print-directory -C tb/evt lint secded latency_buffer lookup model synth planted",
+    ("unit-evt",            "make --no-print-directory -C tb/evt lint secded compare latency_buffer lookup model synth planted",
                             ["model-selftest"]),
     ("unit-evt-backend",    "make --no-print-directory -C tb/evt backend", ["unit-evt"]),
     ("unit-event",          "make --no-print-directory -C tb/event test", []),

@@ -41,5 +41,36 @@ package bergamot_pkg;
     logic [1:0]             tot_coarse;
   } raw_hit_t;
 
+  // value < limit for a constant limit, on the low `bits` bits of value, taken as
+  // two's complement when is_signed is set. Synthesis maps a compare operator to a
+  // carry chain even against a constant, which costs about four times the LUTs
+  // that this explicit form needs.
+  function automatic logic below_constant(input logic [15:0] value, input int bits,
+                                          input longint limit, input bit is_signed);
+    logic        less;
+    logic        equal;
+    logic [15:0] flipped;
+    longint      shifted;
+
+    flipped = value;
+    shifted = limit;
+    if (is_signed) begin
+      flipped[bits-1] = !value[bits-1];
+      shifted         = limit + (longint'(1) << (bits - 1));
+    end
+
+    less  = 1'b0;
+    equal = 1'b1;
+    for (int i = bits - 1; i >= 0; i--) begin
+      if (shifted[i]) begin
+        less  = less | (equal & !flipped[i]);
+        equal = equal & flipped[i];
+      end else begin
+        equal = equal & !flipped[i];
+      end
+    end
+    return less;
+  endfunction
+
 endpackage
 /* verilator lint_on UNUSEDPARAM */

@@ -2,7 +2,9 @@
 module backend_array
   import bergamot_pkg::*;
 #(
-  parameter int CHANNELS = NUM_CHANNELS
+  parameter int CHANNELS         = NUM_CHANNELS,
+  // width of the per-channel buffer and table error counters, 1 for a sticky flag
+  parameter int ERROR_COUNT_BITS = 16
 ) (
   // tdc domain
   input  logic                              clk_tdc,
@@ -128,7 +130,7 @@ module backend_array
   logic [CHANNELS-1:0]               result_ready;
 
   for (genvar channel = 0; channel < CHANNELS; channel++) begin : g_channel
-    channel_backend #(.CHANNEL(channel)) backend (
+    channel_backend #(.CHANNEL(channel), .ERROR_COUNT_BITS(ERROR_COUNT_BITS)) backend (
       .clk_tdc, .rst_tdc_n,
       .raw_valid(raw_valid[channel]), .raw_word(raw_word[channel]), .raw_ready(raw_ready[channel]),
       .clk_evt, .rst_evt_n,
@@ -160,7 +162,7 @@ module backend_array
     localparam int FIRST = group * GROUP;
     localparam int SIZE  = CHANNELS - FIRST < GROUP ? CHANNELS - FIRST : GROUP;
 
-    shared_lookup #(.CHANNELS(SIZE)) lookup (
+    shared_lookup #(.CHANNELS(SIZE), .ERROR_COUNT_BITS(ERROR_COUNT_BITS)) lookup (
       .clk(clk_evt), .rst_n(rst_evt_n), .window_width,
       .entry_valid(entry_valid[FIRST +: SIZE]), .entry_kind(entry_kind[FIRST +: SIZE]),
       .entry_bank(entry_bank[FIRST +: SIZE]), .entry_word(entry_word[FIRST +: SIZE]),

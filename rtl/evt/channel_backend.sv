@@ -2,7 +2,8 @@
 module channel_backend
   import bergamot_pkg::*;
 #(
-  parameter int CHANNEL = 0
+  parameter int CHANNEL          = 0,
+  parameter int ERROR_COUNT_BITS = 16
 ) (
   // tdc side
   input  logic                clk_tdc,
@@ -73,7 +74,7 @@ module channel_backend
   logic [9:0]          free_pointer;
   logic                free_advance;
 
-  latency_buffer buffer (
+  latency_buffer #(.ERROR_COUNT_BITS(ERROR_COUNT_BITS)) buffer (
     .clk_tdc, .rst_tdc_n, .raw_valid, .raw_word, .raw_ready,
     .clk_evt, .rst_evt_n, .read_reset(buffer_reset),
     .read_enable, .read_address, .read_valid, .read_data, .read_error,

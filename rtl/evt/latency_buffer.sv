@@ -9,7 +9,8 @@
 module latency_buffer
   import bergamot_pkg::*;
 #(
-  parameter int ADDRESS_BITS = 9
+  parameter int ADDRESS_BITS     = 9,
+  parameter int ERROR_COUNT_BITS = 16
 ) (
   // write side, tdc
   input  logic                  clk_tdc,
@@ -174,14 +175,20 @@ module latency_buffer
   end
 
   // Error counts survive a tdc reset
+  logic [ERROR_COUNT_BITS-1:0] single_count;
+  logic [ERROR_COUNT_BITS-1:0] double_count;
+
   always_ff @(posedge clk_evt or negedge rst_evt_n) begin
     if (!rst_evt_n) begin
-      single_errors <= '0;
-      double_errors <= '0;
+      single_count <= '0;
+      double_count <= '0;
     end else begin
-      if (memory_valid[1] && corrected && single_errors != '1) single_errors <= single_errors + 1'b1;
-      if (memory_valid[1] && detected && double_errors != '1) double_errors <= double_errors + 1'b1;
+      if (memory_valid[1] && corrected && single_count != '1) single_count <= single_count + 1'b1;
+      if (memory_valid[1] && detected && double_count != '1) double_count <= double_count + 1'b1;
     end
   end
+
+  assign single_errors = 16'(single_count);
+  assign double_errors = 16'(double_count);
 
 endmodule

@@ -12,7 +12,8 @@
 module shared_lookup
   import bergamot_pkg::*;
 #(
-  parameter int CHANNELS = 4
+  parameter int CHANNELS         = 4,
+  parameter int ERROR_COUNT_BITS = 16
 ) (
   input  logic                              clk,
   input  logic                              rst_n,
@@ -265,13 +266,17 @@ module shared_lookup
   );
 
   // Counters saturate on the carry out of their incrementers
-  logic [CHANNELS-1:0][16:0] single_next;
-  logic [CHANNELS-1:0][16:0] double_next;
+  logic [CHANNELS-1:0][ERROR_COUNT_BITS-1:0] single_count;
+  logic [CHANNELS-1:0][ERROR_COUNT_BITS-1:0] double_count;
+  logic [CHANNELS-1:0][ERROR_COUNT_BITS:0]   single_next;
+  logic [CHANNELS-1:0][ERROR_COUNT_BITS:0]   double_next;
 
   always_comb begin
     for (int c = 0; c < CHANNELS; c++) begin
-      single_next[c] = 17'(single_errors[c]) + 17'd1;
-      double_next[c] = 17'(double_errors[c]) + 17'd1;
+      single_next[c]   = (ERROR_COUNT_BITS+1)'(single_count[c]) + 1'b1;
+      double_next[c]   = (ERROR_COUNT_BITS+1)'(double_count[c]) + 1'b1;
+      single_errors[c] = 16'(single_count[c]);
+      double_errors[c] = 16'(double_count[c]);
     end
   end
 
@@ -280,16 +285,18 @@ module shared_lookup
       read_pending   <= '0;
       access_pending <= '0;
       table_done     <= '0;
-      single_errors  <= '0;
-      double_errors  <= '0;
+      single_count   <= '0;
+      double_count   <= '0;
     end else begin
       read_pending   <= {read_pending[0], read_enable};
       access_pending <= {access_pending[0], access_issue};
       for (int c = 0; c < CHANNELS; c++) begin
         table_done[c] <= access_pending[1] && decoded_channel == index_t'(c);
         if (read_pending[1] && decoded_channel == index_t'(c)) begin
-          if (corrected && !single_next[c][16]) single_errors[c] <= single_next[c][15:0];
-          if (detected && !double_next[c][16]) double_errors[c] <= double_next[c][15:0];
+          if (corrected && !single_next[c][ERROR_COUNT_BITS])
+            single_count[c] <= single_next[c][ERROR_COUNT_BITS-1:0];
+          if (detected && !double_next[c][ERROR_COUNT_BITS])
+            double_count[c] <= double_next[c][ERROR_COUNT_BITS-1:0];
         end
       end
     end

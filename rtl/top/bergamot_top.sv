@@ -268,7 +268,9 @@ module bergamot_top #(
   logic [CHANNELS-1:0][15:0] queue_single_errors, queue_double_errors;
   logic [CHANNELS-1:0][15:0] dropped_windows;
 
-  backend_array #(.CHANNELS(CHANNELS)) backend (
+  // EVT_STATUS shows only whether a channel has seen an error, so the channel
+  // counters are one bit wide here and each is a sticky flag
+  backend_array #(.CHANNELS(CHANNELS), .ERROR_COUNT_BITS(1)) backend (
     .clk_tdc, .rst_tdc_n (tdc_unit_rst_n),
     .trigger_in (trigger_p), .coarse (coarse_count), .epoch (tdc_epoch),
     .raw_valid, .raw_word, .raw_ready,
@@ -380,8 +382,8 @@ module bergamot_top #(
 
   // Error flags of EVT_STATUS. Every back-end error counter steps by one from
   // zero, saturates and is cleared only by evt_unit_rst_n, so a sticky flag on
-  // bit 0 equals the OR of all its bits. A counter that could skip 1 or clear
-  // on its own would break this.
+  // bit 0 equals the OR of all its bits, whatever the counter width. A counter
+  // that could skip 1 or clear on its own would break this.
   logic [CHANNELS-1:0] single_seen, double_seen;
   logic [CHANNELS-1:0] single_held, double_held;
 

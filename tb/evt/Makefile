@@ -10,7 +10,7 @@ RTL ?= $(COMMON) $(EVT)
 
 VERILATOR_FLAGS := --binary --timing --timescale 1ns/1ps -Wall -Wno-fatal -Wno-UNUSEDPARAM --assert -O2 -j 2
 
-TESTS := secded latency_buffer lookup backend model
+TESTS := secded compare latency_buffer lookup backend model
 
 .PHONY: all test lint synth planted clean $(TESTS)
 
@@ -33,6 +33,7 @@ $(1):
 endef
 
 $(eval $(call testbench,secded,))
+$(eval $(call testbench,compare,))
 $(eval $(call testbench,latency_buffer,))
 $(eval $(call testbench,lookup,$(ROOT)/tb/evt/lookup_reference.sv))
 $(eval $(call testbench,backend,$(ROOT)/tb/evt/lookup_reference.sv))

@@ -25,7 +25,7 @@ EVT_RTL := $(addprefix $(DESIGN_ROOT)/, \
   rtl/front/coarse_counter.sv rtl/front/tdc_channel.sv \
   rtl/evt/trigger_sampler.sv rtl/evt/trigger_fifo.sv rtl/evt/coarse_crossing.sv \
   rtl/evt/trigger_dispatch.sv rtl/evt/latency_buffer.sv rtl/evt/matcher.sv \
-  rtl/evt/shared_lookup.sv rtl/evt/hit_queue.sv rtl/evt/channel_backend.sv \
+  rtl/evt/shared_lookup.sv rtl/evt/channel_backend.sv \
   rtl/evt/backend_array.sv rtl/event/event_crc.sv rtl/event/event_builder.sv) \
   $(SYSTEM_ROOT)/tb/top/system_bench.sv $(SYSTEM_ROOT)/tb/top/system.vlt
 
