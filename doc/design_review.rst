@@ -350,11 +350,17 @@ named without a remark passed when it was last run.
        hits. After trigger bursts the matchers also fall more than 1,024
        cycles behind and the 11-bit distance wraps.
      - serious
-     - Open. The matcher's per-trigger latency and backlog must be bounded
-       below the reach, or the sample index widened.
-     - system cases ``system_physics``, ``link_lost_grant``,
-       ``link_lost_packets`` and tb/evt ``backend``, all FAILING (listed in
-       the known failures)
+     - Partly fixed. The matcher reads one word a cycle, ages words against
+       the horizon in the background however long a trigger takes, and
+       reads only the window again, so its own time falls from 34 to 16
+       cycles a trigger. The dispatcher keeps the horizon within the reach.
+       What remains open is that the lookup holds one finished word per
+       channel until the builder reaches it, so a busy event holds the next
+       trigger past the reach.
+     - tb/evt ``matcher_tb`` and ``backend``. System cases
+       ``system_physics``, ``link_lost_grant``, ``link_lost_packets``,
+       ``system_bank_swap_inflight`` and ``system_ring_full`` still FAILING
+       (listed in the known failures)
    * - DR39
      - Hits that wait in the front-end queues while the evt side of the
        latency buffers is in reset are written after the release, and a window
@@ -362,8 +368,9 @@ named without a remark passed when it was last run.
      - serious
      - Open. Words held across a crossing reset must be dropped and counted so
        the overflow marker flags the window.
-     - system case ``system_reset_evt``, FAILING (listed in the known
-       failures)
+     - none now: ``system_reset_evt``, which showed it, passes since the
+       dispatch stopped holding the horizon for triggers beyond the reach,
+       so its failure may have had that cause instead
    * - DR40
      - A lookup shared by four channels with one result register would hold
        a finished word of channel 1 while the builder, which drains the

@@ -133,18 +133,70 @@ Latency buffer and matcher
 The latency buffer is a dual-clock FIFO in one 512 x 36 EBR per channel.
 The write side never stops. When the buffer is full the word is lost, the
 loss is counted, and an overflow marker is written as soon as there is room
-(doc/interface.rst, Markers). The matcher of a channel takes triggers in
-order from a broadcast of the trigger FIFO. For each trigger it waits until
-the write side has passed ``ws + W + E_late + 16`` cycles, reads the buffer
-from its oldest live word and copies every hit with ``-E_early <= d < W +
-E_late``. It keeps a read mark at the oldest word that a later window can
-still reach and frees words below it. The mark also advances with the write
-side's sample index when no trigger comes, so no word stays longer than the
-779 cycles derived under Latency-buffer depth plus the matcher's backlog,
-well inside the 2^11-cycle range of the sample index. A window that overlaps
-an overflow or an injection span is flagged for the channel. The copied hit
-carries the channel's active bank bit as it was when the matcher started the
-trigger.
+(doc/interface.rst, Markers).
+
+The matcher of a channel takes triggers in order from a broadcast of the
+trigger FIFO, once the write side has passed ``ws + W + E_late + 16``
+cycles. It issues one buffer read per evt cycle, and each word comes back
+three cycles later. Between triggers it ages the words, oldest first,
+against the horizon, which is the oldest window start that a later trigger
+can have. A word more than 15 cycles below the horizon (25 for an injection
+marker) goes to the calibration stream if it is a marker or lies in an
+injection span, and is then freed. For a trigger the matcher scans from the
+oldest word that has not aged up to the first word with ``d >= W + E_late +
+8`` and collects the overflow and injection flags. It then reads again from
+the first scanned word that did not age and copies every hit with
+``-E_early <= d < W + E_late``, so the status entry goes ahead of the hits. Reads that are in
+flight behind the stop word, or behind a word that has to wait for a busy
+lookup or calibration port, are dropped and issued again. A window that
+overlaps an overflow or an injection span is flagged for the channel, and
+the copied hit carries the channel's active bank bit as it was when the
+matcher started the trigger.
+
+Every distance is taken in 11 bits, so a word must never lie 1024 cycles or
+more from the reference it is judged against. New words stay within reach of
+the horizon because the dispatcher never lets the horizon fall more than the
+896-cycle reach behind the tdc time. A trigger further behind is retired and
+needs no words. Old words stay within reach because the matcher also ages
+while a trigger waits for the lookup, and gives way to an aging round after
+every 32 words of a flag scan and after every fourth copied hit. The oldest
+word is thus judged again within about 60 evt cycles however long a trigger
+takes, and the words that the copy pass has still to read are kept until it
+has read them. Raising L moves the horizon back, but the words that were
+already freed are gone, so the first windows after an increase of L can miss
+hits.
+
+At 300,000 triggers/s a trigger comes every 300 evt cycles on average, and
+in that time a channel with 4 MHz of hits writes about 13 words, which take
+13 read cycles to age. The flag scan of a default window reads the words
+from 15 cycles before it to 8 cycles past it, one or two words at 4 MHz, and
+the copy pass reads the window words again. Each pass takes about six
+cycles to start, two to change over and four of read latency. The matcher
+testbench (``make -f tb/evt/matcher.mk run``, seeds 1 to 3, 1,000 triggers
+in each phase) measures the following in its rated phase, and the same bench
+was run on the matcher of commit 447a44e for comparison.
+
+.. list-table:: Matcher time per trigger at 4 MHz and 300 kHz, default window
+   :header-rows: 1
+
+   * - Matcher
+     - Busy per trigger, mean (most)
+     - Without lookup waits, mean (most)
+     - Aged words per evt cycle
+   * - commit 447a44e, five cycles per word, live words read twice
+     - 41 (159) cycles
+     - 34 (106) cycles
+     - 0.20
+   * - one read per cycle, aging in the background
+     - 22 (99) cycles
+     - 16 (64) cycles
+     - 0.99
+
+The aging rates are the free rates of ``make -C tb/evt model``. In the
+system testbench most of the time a trigger takes is spent waiting for the
+lookup. Its result register holds one word per channel until the builder
+reaches that channel, so every further word of a channel costs the builder
+13 cycles.
 
 Lookup and walk correction
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

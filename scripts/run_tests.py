@@ -27,6 +27,8 @@ STEPS = [
     ("unit-evt",            "make --no-print-directory -C tb/evt lint secded compare latency_buffer lookup model synth planted",
                             ["model-selftest"]),
     ("unit-evt-backend",    "make --no-print-directory -C tb/evt backend", ["unit-evt"]),
+    ("unit-evt-shared",     "make --no-print-directory -f tb/evt/shared_lookup.mk"
+                            " && make --no-print-directory -f tb/evt/matcher.mk", ["model-selftest"]),
     ("unit-event",          "make --no-print-directory -C tb/event test", []),
     ("unit-net",            "make --no-print-directory -C tb/net test"
                             " && make --no-print-directory -C tb/net fault", []),

@@ -1,14 +1,15 @@
 // Trigger matcher for one channel
 //
-// The matcher reads the latency buffer one word at a time and measures each
-// sample from the window start (or from the oldest window start still possible)
-// with one subtractor, and every window test is then a sign or a small compare
-// on that distance. Words that no later window can reach are freed from the
-// head of the buffer, between triggers and during the flag pass of a trigger,
-// and markers and the hits of an injection span go to the calibration stream.
-// For a trigger the matcher reads from the oldest live word twice, first for
-// the overflow and injection flags and then to copy the hits, so the status
-// word can go ahead of them.
+// The matcher keeps the latency buffer's read port busy with one read a cycle
+// and judges each returned word by its distance from a reference. Between
+// triggers, and while a trigger waits for the lookup, it ages words against
+// the horizon and frees every word that no later window can reach, after
+// passing markers and injection hits to the calibration stream. A trigger
+// gets one flag scan from the oldest word that has not aged to the first word
+// past its widened window, and the copy pass reads again only from the first
+// of those words that did not age, so the status entry goes ahead of the
+// hits. Reads in flight behind a stop, or behind a word that waits for a busy
+// output, are dropped and issued again.
 module matcher
   import bergamot_pkg::*;
 #(
@@ -63,14 +64,24 @@ module matcher
   localparam logic [1:0] KIND_STATUS = 2'd2;
   localparam logic [1:0] KIND_END    = 2'd3;
 
-  typedef enum logic [3:0] {
-    IDLE, START, ISSUE, WAIT, EVALUATE, FORWARD, STATUS, PUSH, CLOSE
-  } state_t;
+  // limits of the compares
+  localparam longint AGED_INJECT    = -(longint'(EARLY_MOST) + longint'(SPAN_LAST));
+  localparam longint INJECT_EARLY   = -longint'(SPAN_LAST);
+  localparam longint INJECT_LATE    = -longint'(SPAN_FIRST);
+  localparam longint STOP           = longint'(SCAN_SLACK);
+  localparam longint SPAN_START     = longint'(SPAN_FIRST);
+  localparam longint SPAN_END       = longint'(SPAN_LAST) + 1;
+  localparam longint SPAN_FORGOTTEN = longint'(SPAN_LAST) + longint'(SCAN_SLACK) + 1;
 
-  typedef enum logic [1:0] {PASS_FREE, PASS_FLAGS, PASS_COPY} pass_t;
+  typedef enum logic [3:0] {IDLE, START, SCAN, STATUS, COPY, CLOSE} state_t;
+
+  // What the reads in flight are for: aging words against the horizon, the
+  // flag scan of a trigger, or the copy pass
+  typedef enum logic [1:0] {READ_NONE, READ_AGE, READ_SCAN, READ_COPY} read_t;
 
   state_t state;
-  pass_t  pass;
+  read_t  mode;
+  read_t  next_mode;
 
   // pending and current trigger
   logic        pending_valid;
@@ -81,29 +92,45 @@ module matcher
   logic [3:0]  early;
   logic [9:0]  window_end;
 
-  // Window start, or the oldest window start a later trigger can have while
-  // no trigger is open
+  // Window start of the current trigger. Words age against the horizon
+  // alone, never against a window start, which can lie more than the 11-bit
+  // reach behind the newest words once its trigger has taken long.
   logic [10:0] reference;
 
-  always_ff @(posedge clk) begin
-    if (state == IDLE) begin
-      reference  <= pending_valid ? pending_start : horizon;
-      early      <= early_margin;
-      window_end <= 10'(window_width) + 10'(late_margin);
-    end
-  end
+  // window entry still owed to the lookup
+  logic window_due;
 
-  // walk state
+  // Every word below old_end lies below every later window and has gone to
+  // the calibration stream, so it can be freed once no copy pass needs it.
+  logic [ADDRESS_BITS:0] old_end;
   logic [ADDRESS_BITS:0] pointer;
-  logic [ADDRESS_BITS:0] scan_end;
+
+  // An aging round is owed after every fourth copied hit and every 32
+  // scanned words
+  logic                  age_due;
+  logic [1:0]            hits_pushed;
+
+  // read pipeline
+  logic [2:0]            in_flight;
+  logic                  word_valid;
   logic [RAW_BITS-1:0]   word;
   logic                  word_error;
   logic [10:0]           difference;
+  logic                  copy_hold;
+
+  // flag scan
   logic                  overflow_flag;
   logic                  inject_flag;
-  logic                  skip_copy;
   logic                  at_head;
   logic                  previous_below_end;
+  logic                  copy_any;
+
+  // First word that may not be freed yet, which is the head during the flag
+  // scan, then the scan's first word that did not age, and during the copy
+  // pass the word being copied
+  logic [ADDRESS_BITS:0] keep;
+
+  // latest injection among the aged words
   logic                  last_inject_valid;
   logic [10:0]           last_inject;
 
@@ -120,63 +147,149 @@ module matcher
   assign is_inject   = code == MARKER_INJECT;
   assign is_overflow = code == MARKER_OVERFLOW && word[9:0] != '0;
 
-  // Window tests on the distance from the window start. A word is freed
-  // below the largest early margin, so a margin raised between two triggers
-  // still finds its words, and an injection marker only once its whole span
-  // lies below that. The excess over the window end is taken in 12 bits, so a
-  // distance far below the window cannot wrap into it.
+  // Window tests on the distance from the horizon or the window start. A word
+  // ages below the largest early margin, so a margin raised between two
+  // triggers still finds its words, and an injection marker only once its
+  // whole span lies below that. The excess over the window end is taken in 12
+  // bits, so a distance far below the window cannot wrap into it.
   logic        [10:0] widened;
   logic        [11:0] excess;
   logic        [10:0] span_distance;
-  logic               free_hit;
-  logic               free_inject;
-  logic               freeable;
+  logic               aged_hit;
+  logic               aged_inject;
+  logic               aged;
   logic               below_window;
   logic               below_inject;
   logic               below_end;
   logic               below_inject_end;
   logic               below_stop;
   logic               in_span;
+  logic               candidate;
+  logic               forwarded;
 
   assign widened          = difference + 11'(early);
   assign excess           = {difference[10], difference} - {2'b00, window_end};
-  assign free_hit         = $signed(difference) < -11'(EARLY_MOST);
-  assign free_inject      = $signed(difference) < -11'(EARLY_MOST + SPAN_LAST);
-  assign freeable         = is_inject ? free_inject : free_hit;
+  assign aged_hit         = $signed(difference) < -11'(EARLY_MOST);
+  assign aged_inject      = below_constant(16'(difference), 11, AGED_INJECT, 1'b1);
+  assign aged             = is_inject ? aged_inject : aged_hit;
   assign below_window     = widened[10];
-  assign below_inject     = $signed(widened) < -11'(SPAN_LAST);
+  assign below_inject     = below_constant(16'(widened), 11, INJECT_EARLY, 1'b1);
   assign below_end        = excess[11];
-  assign below_inject_end = $signed(excess) < -12'(SPAN_FIRST);
-  assign below_stop       = $signed(excess) < 12'(SCAN_SLACK);
+  assign below_inject_end = below_constant(16'(excess), 12, INJECT_LATE, 1'b1);
+  assign below_stop       = below_constant(16'(excess), 12, STOP, 1'b1);
 
   assign span_distance = sample - last_inject;
-  assign in_span       = last_inject_valid && span_distance >= 11'(SPAN_FIRST) &&
-                         span_distance <= 11'(SPAN_LAST);
+  assign in_span       = last_inject_valid && !below_constant(16'(span_distance), 11, SPAN_START, 1'b0) &&
+                         below_constant(16'(span_distance), 11, SPAN_END, 1'b0);
+
+  assign candidate = !is_marker && !word_error && !below_window && below_end;
+  assign forwarded = is_marker || in_span;
+
+  // Outputs free for the next entry or forwarded word
+  logic entry_free;
+  logic forward_free;
+
+  assign entry_free   = !entry_valid && !window_due;
+  assign forward_free = !calibration_valid || calibration_ready;
+
+  // Verdict on the word in hand. A word that is not consumed stops the
+  // pipeline, and the reads behind it are issued again from that word.
+  logic consume;
+  logic age_word;
+  logic push_hit;
+
+  always_comb begin
+    consume  = 1'b0;
+    age_word = 1'b0;
+    push_hit = 1'b0;
+    if (word_valid) begin
+      case (mode)
+        // The horizon moves on as soon as a trigger is released, so no word
+        // ages once that trigger is pending. A word ages only while the
+        // calibration output is free, whether or not it goes there, which
+        // keeps the span arithmetic off the path that restarts the reads.
+        READ_AGE: begin
+          consume  = !pending_valid && aged && forward_free;
+          age_word = consume;
+        end
+
+        // Words that age at the head lie below every window from this one on,
+        // so they raise no flag.
+        READ_SCAN: begin
+          consume  = !(at_head && aged) || forward_free;
+          age_word = at_head && aged && forward_free;
+        end
+
+        READ_COPY: begin
+          consume  = !candidate || entry_free;
+          push_hit = candidate && entry_free;
+        end
+
+        default: ;
+      endcase
+    end
+  end
 
   logic [ADDRESS_BITS:0] occupancy;
-  logic                  pass_done;
+  logic                  caught_up;
+  logic                  scan_stop;
 
   assign occupancy = write_pointer - free_pointer;
-  assign pass_done = pass == PASS_COPY ? pointer == scan_end : pointer == write_pointer;
+  assign caught_up = pointer == write_pointer && !word_valid;
+  assign scan_stop = (mode == READ_SCAN || mode == READ_COPY) && word_valid && !below_stop;
 
-  // A trigger is taken only by an idle matcher, so its window is no older than
-  // the dispatch allowed at the release and stays inside the 11-bit reach.
-  assign trigger_ready = !pending_valid && (state == IDLE || pass == PASS_FREE);
-  assign read_enable   = state == ISSUE && !pass_done && !buffer_reset;
-  assign read_address  = pointer[ADDRESS_BITS-1:0];
+  // Between triggers, and whenever a trigger waits for the lookup, the words
+  // from old_end on are aged against the horizon. The copy pass also gives
+  // way to one aging round after every fourth hit, and a long flag scan after
+  // every 32 words. The oldest live word is thus judged again before the
+  // horizon can move more than the 11-bit reach past it, however long a
+  // trigger takes. The scan gives way only once it has left the head, because
+  // the words it ages there must not be aged twice.
+  always_comb begin
+    case (state)
+      IDLE:    next_mode = pending_valid ? READ_NONE : READ_AGE;
+      SCAN:    next_mode = age_due && !at_head ? READ_AGE : READ_SCAN;
+      COPY:    next_mode = copy_hold || age_due ? READ_AGE : READ_COPY;
+      STATUS,
+      CLOSE:   next_mode = READ_AGE;
+      default: next_mode = READ_NONE;
+    endcase
+  end
+
+  // Reads go out back to back from the word being judged, so the next address
+  // is that word's address plus the reads still in flight.
+  logic [ADDRESS_BITS:0] read_pointer;
+
+  assign read_pointer = (mode == READ_AGE ? old_end : pointer) +
+                        (ADDRESS_BITS + 1)'(word_valid) + (ADDRESS_BITS + 1)'(in_flight[0]) +
+                        (ADDRESS_BITS + 1)'(in_flight[1]) + (ADDRESS_BITS + 1)'(in_flight[2]);
+  assign read_enable  = mode != READ_NONE && read_pointer != write_pointer && !buffer_reset;
+  assign read_address = read_pointer[ADDRESS_BITS-1:0];
+  assign trigger_ready = state == IDLE && !pending_valid;
+
+  // Aged words are freed at once, except those that the flag scan has still
+  // to judge or the copy pass to read.
+  assign free_advance = !buffer_reset && free_pointer != old_end &&
+                        !(state != IDLE && free_pointer == keep);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state             <= IDLE;
-      pass              <= PASS_FREE;
+      mode              <= READ_NONE;
       pending_valid     <= 1'b0;
-      free_advance      <= 1'b0;
+      window_due        <= 1'b0;
+      in_flight         <= '0;
+      word_valid        <= 1'b0;
+      copy_hold         <= 1'b0;
+      copy_any          <= 1'b0;
+      age_due           <= 1'b0;
+      hits_pushed       <= '0;
+      pointer           <= '0;
+      old_end           <= '0;
       entry_valid       <= 1'b0;
       calibration_valid <= 1'b0;
       last_inject_valid <= 1'b0;
     end else begin
-      free_advance <= 1'b0;
-
       if (trigger_valid && !pending_valid) begin
         pending_valid  <= 1'b1;
         pending_start  <= trigger_window_start;
@@ -186,154 +299,143 @@ module matcher
       if (entry_valid && entry_ready) entry_valid <= 1'b0;
       if (calibration_valid && calibration_ready) calibration_valid <= 1'b0;
 
+      // read pipeline
+      in_flight  <= {in_flight[1:0], read_enable};
+      word_valid <= in_flight[2] && read_valid;
+      if (read_valid) begin
+        word       <= read_data;
+        word_error <= read_error;
+        difference <= read_data[28:18] - (mode == READ_AGE ? horizon : reference);
+      end
+      if (consume && mode != READ_AGE) pointer <= pointer + 1'b1;
+      if (age_word) old_end <= old_end + 1'b1;
+      if (word_valid && !consume) begin
+        in_flight  <= '0;
+        word_valid <= 1'b0;
+        if (mode == READ_COPY) copy_hold <= 1'b1;
+      end
+      if (copy_hold && entry_free) copy_hold <= 1'b0;
+
+      if (push_hit) hits_pushed <= hits_pushed + 1'b1;
+      if (push_hit && hits_pushed == '1) age_due <= 1'b1;
+      if (mode == READ_SCAN && consume && !at_head && pointer[4:0] == '1) age_due <= 1'b1;
+      if (mode == READ_AGE && ((word_valid && !consume) || old_end == write_pointer)) age_due <= 1'b0;
+
+      // A change of mode drops the reads in flight and starts again from the
+      // new mode's word one cycle later.
+      if (mode != next_mode) begin
+        in_flight  <= '0;
+        word_valid <= 1'b0;
+        mode       <= mode == READ_NONE ? next_mode : READ_NONE;
+      end
+
+      if (forwarded && age_word) begin
+        calibration_valid <= 1'b1;
+        calibration_word  <= word;
+      end
+
+      // The span is forgotten once an aged word lies well past it, before the
+      // 11-bit distance can wrap round.
+      if (age_word) begin
+        if (is_inject) begin
+          last_inject_valid <= 1'b1;
+          last_inject       <= sample;
+        end else if (!span_distance[10] && !below_constant(16'(span_distance), 11, SPAN_FORGOTTEN, 1'b0)) begin
+          last_inject_valid <= 1'b0;
+        end
+      end
+
+      // The window entry goes out while the flag scan runs
+      if (!entry_valid && window_due) begin
+        entry_valid <= 1'b1;
+        entry_kind  <= KIND_WINDOW;
+        entry_bank  <= bank;
+        entry_word  <= '0;
+        window_due  <= 1'b0;
+      end
+      if (push_hit) begin
+        entry_valid <= 1'b1;
+        entry_kind  <= KIND_HIT;
+        entry_word  <= {difference, word[17:0]};
+      end
+
       case (state)
         IDLE: begin
-          pointer <= free_pointer;
           if (pending_valid) begin
+            reference     <= pending_start;
             retire        <= pending_retire;
             bank          <= active_bank;
+            early         <= early_margin;
+            window_end    <= 10'(window_width) + 10'(late_margin);
             pending_valid <= 1'b0;
             state         <= START;
-          end else if (!buffer_reset && free_pointer != write_pointer) begin
-            pass  <= PASS_FREE;
-            state <= ISSUE;
           end
         end
 
         START: begin
+          pointer            <= old_end;
+          keep               <= old_end;
           overflow_flag      <= 1'b0;
           inject_flag        <= 1'b0;
-          skip_copy          <= 1'b0;
           at_head            <= 1'b1;
           previous_below_end <= 1'b1;
-          pass               <= PASS_FLAGS;
-          pointer            <= free_pointer;
-          // A retired window runs the flag pass only as far as it frees words
-          // at the head, and then closes without a status word or hits.
-          if (retire) begin
-            state <= ISSUE;
-          end else if (!entry_valid) begin
-            entry_valid <= 1'b1;
-            entry_kind  <= KIND_WINDOW;
-            entry_bank  <= bank;
-            entry_word  <= '0;
-            state       <= ISSUE;
+          copy_any           <= 1'b0;
+          window_due         <= !retire;
+          state              <= retire ? CLOSE : SCAN;
+        end
+
+        SCAN: begin
+          // A word that ages at the head but waits for the calibration output
+          // is judged again, and it raises no flag either time.
+          if (at_head) keep <= pointer;
+          if (mode == READ_SCAN && word_valid) begin
+            previous_below_end <= below_end;
+            if (word_error) overflow_flag <= 1'b1;
+            if (is_overflow && !below_window && previous_below_end) overflow_flag <= 1'b1;
+            if (is_inject && !below_inject && below_inject_end) inject_flag <= 1'b1;
+            if (!aged) at_head <= 1'b0;
+            if (candidate) copy_any <= 1'b1;
           end
-        end
-
-        ISSUE: begin
-          if (pass_done) begin
-            case (pass)
-              PASS_FLAGS: begin
-                scan_end <= pointer;
-                // A full buffer at the scan end may still be losing window hits
-                if (occupancy[ADDRESS_BITS]) overflow_flag <= 1'b1;
-                state <= STATUS;
-              end
-              PASS_COPY: state <= CLOSE;
-              default:   state <= IDLE;
-            endcase
-          end else begin
-            state <= WAIT;
-          end
-        end
-
-        WAIT: begin
-          if (read_valid) begin
-            word       <= read_data;
-            word_error <= read_error;
-            difference <= read_data[28:18] - reference;
-            state      <= EVALUATE;
-          end
-        end
-
-        EVALUATE: begin
-          case (pass)
-            // The free edge follows the horizon, which moves on as soon as a
-            // trigger is released. Once that trigger is pending the word is
-            // left for later rather than freed against the newer horizon.
-            PASS_FREE: begin
-              if (!pending_valid && freeable) begin
-                free_advance <= 1'b1;
-                pointer      <= pointer + 1'b1;
-                state        <= is_marker || in_span ? FORWARD : ISSUE;
-              end else begin
-                state <= IDLE;
-              end
-            end
-
-            // Words freed here lie below every window from this one on, so
-            // they raise no flag.
-            PASS_FLAGS: begin
-              previous_below_end <= below_end;
-              if (word_error) overflow_flag <= 1'b1;
-              if (is_overflow && !below_window && previous_below_end) overflow_flag <= 1'b1;
-              if (is_inject && !below_inject && below_inject_end) inject_flag <= 1'b1;
-              pointer <= pointer + 1'b1;
-              if (at_head && freeable) free_advance <= 1'b1;
-              else                     at_head <= 1'b0;
-              if (!below_stop || (retire && !(at_head && freeable))) begin
-                scan_end <= pointer + 1'b1;
-                state    <= STATUS;
-              end else if (at_head && freeable && (is_marker || in_span)) begin
-                state <= FORWARD;
-              end else begin
-                state <= ISSUE;
-              end
-            end
-
-            default: begin
-              if (!is_marker && !word_error && !below_window && below_end) begin
-                state <= PUSH;
-              end else begin
-                pointer <= pointer + 1'b1;
-                state   <= ISSUE;
-              end
-            end
-          endcase
-        end
-
-        FORWARD: begin
-          if (!calibration_valid || calibration_ready) begin
-            calibration_valid <= 1'b1;
-            calibration_word  <= word;
-            state             <= ISSUE;
+          if (scan_stop) begin
+            state <= STATUS;
+          end else if (mode == READ_SCAN && caught_up) begin
+            // A full buffer at the scan end may still be losing window hits
+            if (occupancy[ADDRESS_BITS]) overflow_flag <= 1'b1;
+            state <= STATUS;
           end
         end
 
         STATUS: begin
-          if (retire) begin
-            state <= CLOSE;
-          end else if (!overflow_flag && !inject_flag) begin
-            pass    <= PASS_COPY;
-            pointer <= free_pointer;
-            state   <= skip_copy ? CLOSE : ISSUE;
-          end else if (!entry_valid) begin
+          pointer   <= keep;
+          copy_hold <= 1'b0;
+          if (!overflow_flag && !inject_flag) begin
+            state <= copy_any ? COPY : CLOSE;
+          end else if (entry_free) begin
             entry_valid <= 1'b1;
             entry_kind  <= KIND_STATUS;
             entry_word  <= RAW_BITS'({overflow_flag, inject_flag});
-            pass        <= PASS_COPY;
-            pointer     <= free_pointer;
-            state       <= skip_copy ? CLOSE : ISSUE;
+            state       <= copy_any ? COPY : CLOSE;
           end
         end
 
-        PUSH: begin
-          if (!entry_valid) begin
-            entry_valid <= 1'b1;
-            entry_kind  <= KIND_HIT;
-            entry_word  <= {difference, word[17:0]};
-            pointer     <= pointer + 1'b1;
-            state       <= ISSUE;
+        // The copy pass reads on to the word that stopped the scan, or to
+        // the write pointer as the scan did.
+        COPY: begin
+          keep <= pointer;
+          if (scan_stop || (mode == READ_COPY && caught_up)) begin
+            copy_any <= 1'b0;
+            state    <= CLOSE;
           end
         end
 
+        // The next trigger is taken only once the end entry is out. Its
+        // window entry would otherwise make the shared lookup read constants
+        // ahead of hits that the builder still waits for.
         CLOSE: begin
-          if (!entry_valid) begin
+          if (entry_free) begin
             entry_valid <= 1'b1;
             entry_kind  <= KIND_END;
             entry_word  <= '0;
-            pass        <= PASS_FREE;
             state       <= IDLE;
           end
         end
@@ -341,35 +443,35 @@ module matcher
         default: state <= IDLE;
       endcase
 
-      // Latest injection of the freed words. The span is forgotten once a
-      // freed word lies well past it, before the 11-bit distance can wrap round.
-      if (state == EVALUATE && pass != PASS_COPY && freeable &&
-          (pass == PASS_FLAGS ? at_head : !pending_valid)) begin
-        if (is_inject) begin
-          last_inject_valid <= 1'b1;
-          last_inject       <= sample;
-        end else if (!span_distance[10] && span_distance > 11'(SPAN_LAST + SCAN_SLACK)) begin
-          last_inject_valid <= 1'b0;
-        end
-      end
-
       // A reset of the buffer's tdc side empties it under us and the read
       // pipeline returns nothing more. A window still collecting flags is
       // flagged and closed without hits, and one already copying is closed
       // with the hits sent so far.
       if (buffer_reset) begin
+        in_flight         <= '0;
+        word_valid        <= 1'b0;
+        mode              <= READ_NONE;
+        old_end           <= '0;
+        pointer           <= '0;
         last_inject_valid <= 1'b0;
-        if (state inside {ISSUE, WAIT, EVALUATE}) begin
-          case (pass)
-            PASS_FLAGS: begin
+        case (state)
+          START, SCAN: begin
+            if (!retire) begin
               overflow_flag <= 1'b1;
-              skip_copy     <= 1'b1;
+              copy_any      <= 1'b0;
               state         <= STATUS;
             end
-            PASS_COPY: state <= CLOSE;
-            default:   state <= IDLE;
-          endcase
-        end
+          end
+          STATUS: begin
+            overflow_flag <= 1'b1;
+            copy_any      <= 1'b0;
+          end
+          COPY: begin
+            copy_any <= 1'b0;
+            state    <= CLOSE;
+          end
+          default: ;
+        endcase
       end
     end
   end

@@ -71,8 +71,9 @@ module trigger_dispatch #(
   assign window_passed = $signed(time_past) >= 0;
 
   // A stamp can be a cycle or two ahead of the synchronized time, so a
-  // negative age is taken as fresh.
-  assign age          = time_sync - hold_stamp[15:0];
+  // negative age is taken as fresh. The age is that of the held trigger, or
+  // of the FIFO head while nothing is held, for the horizon below.
+  assign age          = time_sync - (hold_valid ? hold_stamp[15:0] : fifo_data[15:0]);
   assign too_late     = !age[15] && (17'(age) + 17'(window_offset)) >= 17'(REACH_CYCLES);
   assign before_epoch = hold_stamp < 32'(window_offset) + 32'(early_margin);
   assign retire       = !time_valid || too_late;
@@ -117,10 +118,18 @@ module trigger_dispatch #(
   // its next word after a pop, neither the hold nor the FIFO output shows the
   // queued trigger, so the horizon stays where it was instead of jumping to
   // the time-based value and letting the matchers free that trigger's hits.
+  // A trigger beyond the reach will be retired and needs no words, so the
+  // horizon never lies more than the reach behind the tdc time. Newer words
+  // then stay within the 11-bit distance of it after a burst of triggers.
   always_ff @(posedge clk) begin
-    if (hold_valid)      horizon <= hold_start;
-    else if (fifo_valid) horizon <= head_start;
-    else if (fifo_empty) horizon <= time_sync[10:0] - window_offset - 11'(PIPELINE_CYCLES);
+    if ((hold_valid || fifo_valid) && too_late)
+      horizon <= time_sync[10:0] - 11'(REACH_CYCLES);
+    else if (hold_valid)
+      horizon <= hold_start;
+    else if (fifo_valid)
+      horizon <= head_start;
+    else if (fifo_empty)
+      horizon <= time_sync[10:0] - window_offset - 11'(PIPELINE_CYCLES);
   end
 
 endmodule

@@ -187,7 +187,8 @@ struct Bench {
         int64_t value = tdc_count - offset - 24;
         for (const Trigger& t : scheduled) {
             if (t.stamp > tdc_count) break;
-            value = std::min(value, t.stamp - offset);
+            // as the dispatch does, a trigger beyond the 896-cycle reach no longer holds the horizon
+            value = std::min(value, std::max(t.stamp - offset, tdc_count - 896));
         }
         return value;
     }
