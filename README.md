@@ -31,7 +31,7 @@ with a line `N passed, N failed`. A step listed in `tests/known_failures.txt`
 is reported with its reason, but only an unexpected failure, or a known
 failure that starts to pass, fails the command. CI (`.ci/run`) installs what
 it needs and calls `make test`. Synthesis of the whole design takes about
-18 minutes on its own, so a CI run takes somewhat over twenty minutes.
+14 minutes on its own (825 s at 13669f6), most of the twenty-minute aim.
 
 | Target | What it does |
 |---|---|
@@ -83,64 +83,72 @@ whose detector runs below it or whose VCO leaves 400 to 800 MHz.
 ## Status
 
 The whole function is written and connected at full size (32 channels) except
-the pulser, the code-density engines and the table scrubber, but the design
-does not yet fit the device, so nothing has been placed and no clock is met.
+the pulser, the code-density engines and the table scrubber. The design now
+fits the device by cell count, but nextpnr does not legalise a placement at
+this fill, so nothing has been routed and no clock is met in context.
 Figures name the run record or check that made them. The whole-design figures
-come from `runs/first_pnr.md` (units as of commit 885080a); the unit figures
+come from `runs/second_pnr.md` (commits 13669f6 and 447a44e); the unit figures
 from the records in `runs/`.
 
 Met, as far as it was run:
 
 | Target | Result | Source |
 |---|---|---|
-| RTL raw words equal the model's | 0 differences on 200,018 samples (encoder and pairing), every raw word of 32 channels in the system testbench | `tb/front/run.sh`, `tb/top` front cases |
-| RTL event words equal the model's | 0 of 18,556 words differ for one back end; event words in the system cases that pass | `make -C tb/evt model`, `tb/top` system cases |
+| RTL raw words equal the model's | 0 differences on 800,072 samples (encoder and pairing, seeds 1 to 4), every raw word of 32 channels in the system testbench | `tb/front/run.sh`, `tb/top` front cases |
+| RTL event words equal the model's | 0 differences over four channels sharing one lookup, five runs; event words in the system cases that pass | `make -C tb/evt model`, `tb/top` system cases |
 | Calibrated INL within one bin (model) | 0.20, 0.33, 0.40 bin at fast, typical, slow; at most 0.44 bin from 10 to 40 C | model checks `calibrated_inl`, `inl_temperature_band` |
 | Walk-corrected leading time within two bins (model) | worst mean 0.088 bin over 24 amplitudes, Cq 30559 | model check `walk_residual` |
 | Link and sender pipeline model-checked | three link configurations and the sender pipeline pass in 4 min 51 s, 14 planted faults caught in 3 min 20 s | `make model`, `make -C formal model-bugs` |
-| SDRAM load at 300,000 triggers/s | 36 MB/s written, 76 MB/s read, 112 of 126 MB/s, no drops (simulation) | `runs/event_ooc.md` |
-| Units timed alone, a third above their clocks | front channel 175.1 MHz (aim 160), back-end channel 131.4 MHz evt and 242.5 MHz tdc, event builder 127.1 MHz, ring pointers 124.3 MHz, readout sender 145.7 MHz, MAC 183.9 and 183.7 MHz | `runs/*.md`, one seed each |
+| SDRAM load at 300,000 triggers/s | 36.1 MB/s written, 133.7 MB/s read with reads unlimited, no drops (simulation) | `runs/event_ooc.md` |
+| Design fits the device by cells | 77,349 of 83,640 logic cells (92.5%) at 447a44e, 74 of 208 EBR, 24 of 156 multipliers | `runs/second_pnr.md` |
+| Units timed alone, a third above their clocks | front channel 171.1 MHz (aim 160), channel back end 137.3 MHz evt (aim 120), lookup group 131.0 MHz, event builder 127.8 MHz, ring pointers 124.3 MHz, readout sender 141.5 MHz, MAC 189.9 and 197.6 MHz (aim 166) | `runs/*.md`, one or two seeds each |
 
 Known issues (missed targets, failing tests and parts not yet built):
 
-1. The design does not fit. It synthesizes to 86,905 LUT positions and packs
-   to 91,938 logic cells against 83,640 (110%), so placement never converged
-   and `make pack` fails (a listed known failure). `make test` at commit
-   6b0d16f, run from a fresh clone through `.ci/run` in 20 minutes, packs to
-   92,195 cells (110.2%) and otherwise passes with the two known failures of
-   `tests/known_failures.txt`. The customer's estimate is
-   about 53,000 LUTs. By unit (hierarchy kept): front-end channel logic 28,706
-   besides 12,288 for the delay lines, back ends 35,294, register block 7,103,
-   link 6,204, event builder and ring 4,443. Each of the front end and the back
-   ends is about twice its share. Two reductions have been made so far: the
-   grouped encoder (1,857 to 1,272 LUT positions a channel) and the sequential
-   back end (about 2,260 to 1,144).
+1. No placement of the whole design legalises. At 96.0% of the logic cells
+   (13669f6) the static placer's legaliser ran an hour on four seeds without
+   finishing and the heap placer failed on a flop; at 92.5% (447a44e) the
+   static legaliser had not finished either when the runs were stopped
+   (`runs/second_pnr.md`). The carry chains (11,400 CCU2C) and the flops'
+   shared controls leave too little slack above about 90%. The customer's
+   estimate is about 53,000 LUTs; the design has 47,254 LUT4 and 11,423 CCU2C
+   besides 572 distributed RAMs. The next reductions are the compares against
+   constants that still build carry chains, and the per-channel window
+   constants of the shared lookup (tried, but it costs lookup throughput, see
+   the record).
 2. No clock is met or measured in context, hold included, on any seed, because
    nothing has been placed. The crossing bounds (`make crossings`), the line
    sampling-clock spread and the release runs on four seeds have not run.
    `scripts/line_clock_spread.py` also cannot measure the spread, because
-   nextpnr 0.11 returns 0 ns on the global clock network, and its name
-   pattern does not match the lines' place in the top level.
+   nextpnr 0.11 returns 0 ns on the global clock network.
 3. The pulser, the four code-density engines and the table scrubber are not
    built in RTL. Every pulser gate and injection toggle is tied inactive, the
-   back ends' calibration streams are drained, and tables are loaded only
-   through the register port. The injection, period and unpaired-edge
-   markers are built and tested in the front end.
+   back ends' calibration streams are drained, and tables and period scales
+   are loaded only through the register port. The injection, period and
+   unpaired-edge markers are built and tested in the front end.
 4. Protection is partial. The ring pointers and the configuration working
    copies are triplicated, but the readout offsets, epoch and destination and
    the register session state are single copies, synthesis merged the
    identical acknowledge flops of the three configuration crossings, and no
    fault-injection campaign has run. A single upset in the holding register of
    `rtl/common/cdc_config.sv` can load a mixed word until the next refresh.
-5. The channel back end's testbench (`make -C tb/evt backend`) fails: after
-   trigger bursts the matchers fall more than 1,024 cycles behind the tdc time,
-   the 11-bit distance wraps and old words are never freed.
-6. Four system cases fail (`tb/top/cases/known_failures.txt`):
-   `system_physics`, `link_lost_grant` and `link_lost_packets` retire triggers
-   whose matchers start up to 310 cycles after the stamp, beyond the
-   896-cycle reach, and the retired header keeps the stamp where the model
-   writes 0; `system_reset_evt` builds a window across an evt reset without
-   the hits that waited in the front-end queues and without a flag.
+   The front-end bundle queues (16 distributed RAMs a channel) carry no SECDED,
+   which the specification requires of every RAM; a (72,64) code would cost
+   about 272 LUT positions a channel.
+5. Five system cases fail (`tb/top/cases/known_failures.txt`), all for DR38:
+   `system_physics`, `link_lost_grant`, `link_lost_packets`,
+   `system_bank_swap_inflight` and `system_ring_full` retire triggers whose
+   windows lie beyond the 896-cycle reach when they are started. The matcher
+   now reads a word per cycle and ages words against the horizon, and
+   `make -C tb/evt backend` passes, but the shared lookup keeps one finished
+   word per channel until the event builder reaches that channel, about 240
+   evt cycles per event at the rated load, and the matchers wait for it. The
+   retired header also keeps the stamp where the model writes 0.
+6. DR39 (hits waiting in the front-end queues during an evt reset are written
+   after the release without a flag) has no test that shows it any more:
+   `system_reset_evt` passes since the dispatch stopped holding the horizon
+   for triggers beyond the reach, so its failure may have had that cause. The
+   flush of the front-end queues at an evt reset is not built.
 7. The 1 ms recovery after a machine-clock loss is missed on paper: the
    assumed data-sheet PLL lock time (15 ms) alone exceeds it
    (`doc/specification.rst`, Clock loss and recovery). Clock loss is tested
@@ -153,14 +161,19 @@ Known issues (missed targets, failing tests and parts not yet built):
    (`doc/design_review.rst`, DR31).
 10. The model drops single words at a full latency buffer, while the RTL keeps
     or drops a sample's words together, so losses are not compared bit for bit.
-11. The network block is 6,659 LUT positions against its 5,000 aim, and the
+11. The network block is 5,533 LUT positions against its 5,000 aim, and the
     default MAC and IPv4 addresses of `rtl/net/net_pkg.sv` differ from those in
-    `doc/link_protocol.rst`.
+    `doc/link_protocol.rst`. The packet FIFO's block RAM feeds the transmit
+    byte path and the MAC CRC without a register; that path is not timed out
+    of context.
 12. The commensurate-pulser refusal relies on clock jitter below about 17 ps
     rms. Above that the histogram passes, with INL close to a genuine one.
-13. Not yet done for a release: full-length Verilator runs at the stated rates,
+13. Nothing simulates `bergamot_top` itself: its table-port hold, the
+    EVT_STATUS error flags (DR44) and the one-bit error counters it selects
+    are linted and synthesized only.
+14. Not yet done for a release: full-length Verilator runs at the stated rates,
     line coverage of the testbench, the gate-level smoke test, the four-state
     Icarus run, a packed bitstream of the whole design and the 35-channel
     release.
-14. Planted fault 2 (a longer SDRAM write recovery) is recorded as equivalent,
+15. Planted fault 2 (a longer SDRAM write recovery) is recorded as equivalent,
     and fault 7 does not build; both stay in the table with their reasons.
