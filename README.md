@@ -31,7 +31,8 @@ with a line `N passed, N failed`. A step listed in `tests/known_failures.txt`
 is reported with its reason, but only an unexpected failure, or a known
 failure that starts to pass, fails the command. CI (`.ci/run`) installs what
 it needs and calls `make test`. Synthesis of the whole design takes about
-14 minutes on its own (825 s at 13669f6), most of the twenty-minute aim.
+14 minutes on its own (862 s at 3e2dd85), and a CI run from a fresh clone
+took 15 min 37 s.
 
 | Target | What it does |
 |---|---|
@@ -87,7 +88,7 @@ the pulser, the code-density engines and the table scrubber. The design now
 fits the device by cell count, but nextpnr does not legalise a placement at
 this fill, so nothing has been routed and no clock is met in context.
 Figures name the run record or check that made them. The whole-design figures
-come from `runs/second_pnr.md` (commits 13669f6 and 447a44e); the unit figures
+come from `runs/second_pnr.md` (commits 13669f6, 447a44e and 3e2dd85); the unit figures
 from the records in `runs/`.
 
 Met, as far as it was run:
@@ -100,7 +101,7 @@ Met, as far as it was run:
 | Walk-corrected leading time within two bins (model) | worst mean 0.088 bin over 24 amplitudes, Cq 30559 | model check `walk_residual` |
 | Link and sender pipeline model-checked | three link configurations and the sender pipeline pass in 4 min 51 s, 14 planted faults caught in 3 min 20 s | `make model`, `make -C formal model-bugs` |
 | SDRAM load at 300,000 triggers/s | 36.1 MB/s written, 133.7 MB/s read with reads unlimited, no drops (simulation) | `runs/event_ooc.md` |
-| Design fits the device by cells | 77,349 of 83,640 logic cells (92.5%) at 447a44e, 74 of 208 EBR, 24 of 156 multipliers | `runs/second_pnr.md` |
+| Design fits the device by cells | 76,880 of 83,640 logic cells (91.9%) at 3e2dd85, 74 of 208 EBR, 24 of 156 multipliers | `runs/second_pnr.md`, `make pack` |
 | Units timed alone, a third above their clocks | front channel 171.1 MHz (aim 160), channel back end 137.3 MHz evt (aim 120), lookup group 131.0 MHz, event builder 127.8 MHz, ring pointers 124.3 MHz, readout sender 141.5 MHz, MAC 189.9 and 197.6 MHz (aim 166) | `runs/*.md`, one or two seeds each |
 
 Known issues (missed targets, failing tests and parts not yet built):
@@ -111,8 +112,8 @@ Known issues (missed targets, failing tests and parts not yet built):
    static legaliser had not finished either when the runs were stopped
    (`runs/second_pnr.md`). The carry chains (11,400 CCU2C) and the flops'
    shared controls leave too little slack above about 90%. The customer's
-   estimate is about 53,000 LUTs; the design has 47,254 LUT4 and 11,423 CCU2C
-   besides 572 distributed RAMs. The next reductions are the compares against
+   estimate is about 53,000 LUTs; the design has 49,475 LUT4 and 10,462 CCU2C
+   besides 572 distributed RAMs (3e2dd85). The next reductions are the compares against
    constants that still build carry chains, and the per-channel window
    constants of the shared lookup (tried, but it costs lookup throughput, see
    the record).

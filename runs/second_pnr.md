@@ -11,6 +11,7 @@ there is still no routed design and no timing figure.
 | 885080a (`runs/first_pnr.md`) | 56,559 | 13,115 | 686 | 62,985 | 91,938 | 109.9% |
 | 13669f6 | 47,528 | 12,513 | 572 | 61,163 | 80,315 | 96.0% |
 | 447a44e | 47,254 | 11,423 | 572 | 59,243 | 77,349 | 92.5% |
+| 3e2dd85 | 49,475 | 10,462 | 572 | 58,891 | 76,880 | 91.9% |
 
 Both later netlists also use 74 DP16KD, 24 MULT18X18D (96 before) and three
 PLLs. The cells come from `synth_ecp5 -nowidelut` and the packed counts from
@@ -26,7 +27,10 @@ cleared on end beats. The unit records give the details:
 `runs/evt_channel_ooc.md`. From 13669f6 to 447a44e the per-channel buffer and
 table error counters became one-bit sticky flags in the top level, since
 EVT_STATUS shows only a flag per channel. That took 1,090 CCU2C and 1,920
-flops.
+flops. The matcher of e8b3f99 reads a word per cycle for DR38 and uses
+`below_constant` for seven of its compares, which turns about 960 CCU2C into
+2,200 LUT4 and saves 469 logic cells in all. The 3e2dd85 netlist was made by
+the CI run of that commit and was not placed.
 
 ## Place and route
 
