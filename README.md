@@ -31,8 +31,9 @@ with a line `N passed, N failed`. A step listed in `tests/known_failures.txt`
 is reported with its reason, but only an unexpected failure, or a known
 failure that starts to pass, fails the command. CI (`.ci/run`) installs what
 it needs and calls `make test`. Synthesis of the whole design takes about
-14 minutes on its own (862 s at 3e2dd85), and a CI run from a fresh clone
-took 15 min 37 s.
+14 minutes on its own (862 s at 3e2dd85). `.ci/run` from a fresh clone passed
+at ffa8ec8 in 15 min 35 s, with 20 steps passing and five system cases failing
+as listed.
 
 | Target | What it does |
 |---|---|

@@ -41,12 +41,13 @@ by `constraints/lines_place.py`), side by side, one core each.
 |---|---|---|---|---|---|
 | 13669f6 | static | 1 to 4 | 9 min, overlap 11.5 to 11.7% | not finished after 60 min | stopped |
 | 13669f6 | heap | 1 | 16 min | fails on a flop | error |
-| 447a44e | static | 1, 2 | 7 min, overlap 9.9% | see below | |
-| 447a44e | heap, `--placer-heap-cell-placement-timeout 2` | 1 | | | |
+| 447a44e | static | 1, 2 | 7 min, overlap 9.9% | not finished after 90 min | stopped |
+| 447a44e | heap, `--placer-heap-cell-placement-timeout 2` | 1 | no message after 70 min in the main loop | | stopped |
 
 The static placer stops its global placement at 600 iterations with about
 10% of the logic cells still overlapping, and then its strict legaliser has to
-find a site for each of them. At 96% it ran for an hour without a message:
+find a site for each of them. At 96% it ran for an hour without a message,
+and at 92.5% for an hour and a half:
 
 ```
 Info: overlap: COMB=11.7%, FF=4.0%, RAM=0.0%, MUL=0.0%
