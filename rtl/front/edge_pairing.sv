@@ -63,7 +63,7 @@ module edge_pairing
                                          older_no_trail ? CODE_NO_TRAIL : fall_code,
                                          timeout ? 2'd3 : age[1:0]}
                                      : emit[1];
-  assign emit_back      = !older_word ? 3'd0 : timeout ? 3'd4 : age;
+  assign emit_back      = {3{older_word}} & (timeout ? 3'd4 : age);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -74,8 +74,10 @@ module edge_pairing
     end else begin
       // a rising edge that comes last leaves its hit open
       open       <= rise_new ? !own_hit : held && !fall_new;
-      // age only matters while a hit is open, and every opening restarts it
-      age        <= rise_new ? 3'd1 : age + 3'd1;
+      // Age only matters while a hit is open, and every opening restarts it. The
+      // restart is written as logic so that rise_new does not become a set/reset net
+      // of its own, which would hold a whole logic tile's flop control.
+      age        <= ((age + 3'd1) & {3{!rise_new}}) | {2'b00, rise_new};
       word_valid <= emit_valid;
       unpaired   <= fall_new && !rise_first && !held;
     end

@@ -327,10 +327,17 @@ module tdc_channel
     if (next_slot[SLOT_RISE_PERIOD]) marker_payload[9:2] = head.rise;
   end
 
+  // The second hit's zero ToT coarse is masked in, so that the slot bit does not
+  // become a reset net of the two word flops.
+  logic [1:0] word_tot;
+
+  assign word_tot = next_slot[SLOT_FIRST_HIT] ? first_tot
+                  : marker_payload[1:0] & {2{!next_slot[SLOT_SECOND_HIT]}};
+
   always_comb begin
-    word = '{word_sample, marker_code, marker_payload[9:2], marker_payload[1:0]};
-    if (next_slot[SLOT_FIRST_HIT])  word = '{word_sample, head.first_lead, first_trail, first_tot};
-    if (next_slot[SLOT_SECOND_HIT]) word = '{word_sample, head.rise, head.fall, 2'd0};
+    word = '{word_sample, marker_code, marker_payload[9:2], word_tot};
+    if (next_slot[SLOT_FIRST_HIT])  word = '{word_sample, head.first_lead, first_trail, word_tot};
+    if (next_slot[SLOT_SECOND_HIT]) word = '{word_sample, head.rise, head.fall, word_tot};
   end
 
   always_ff @(posedge clk) begin

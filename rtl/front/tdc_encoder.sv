@@ -56,17 +56,22 @@ module tdc_encoder
   // group offsets
   // A group's flag is rebuilt from its offset in the next stage, which saves the 16-input
   // OR. Every mark above the second sets one of the upper offset bits, so only the first
-  // two marks are kept aside.
+  // two marks are kept aside. Each offset bit is a plain OR over a constant mask, because
+  // an if chain lets synthesis turn one mark into the flop's set input, and 48 flops with
+  // a set net each would each hold a logic tile's whole flop control.
+  function automatic logic [GROUP_TAPS-1:0] offset_mask(int position);
+    logic [GROUP_TAPS-1:0] mask;
+    for (int i = 0; i < GROUP_TAPS; i++) mask[i] = ((i >> position) & 1) == 1;
+    return mask;
+  endfunction
+
   logic [LOCAL_BITS-1:0] offset [GROUPS];
   logic [GROUPS-1:0]     low_mark;
 
   always_ff @(posedge clk) begin
     for (int g = 0; g < GROUPS; g++) begin
-      logic [LOCAL_BITS-1:0] bits;
-      bits = '0;
-      for (int i = 1; i < GROUP_TAPS; i++)
-        if (mark[g*GROUP_TAPS + i]) bits |= LOCAL_BITS'(i);
-      offset[g]   <= bits;
+      for (int b = 0; b < LOCAL_BITS; b++)
+        offset[g][b] <= |(mark[g*GROUP_TAPS +: GROUP_TAPS] & offset_mask(b));
       low_mark[g] <= mark[g*GROUP_TAPS] || mark[g*GROUP_TAPS + 1];
     end
   end
