@@ -418,5 +418,5 @@ named without a remark passed when it was last run.
      - Every counter behind a flag steps by one from zero, saturates and is
        cleared only by the evt unit reset, which also clears the flags
        (comment at the flags in rtl/top/bergamot_top.sv).
-     - none yet: no testbench simulates bergamot_top, which is linted and
-       synthesized only
+     - tb/top ``top_bench`` (flags clear after reset and traffic, one
+       single and one double upset in table words, the single one met twice)

@@ -236,6 +236,173 @@ with every bench rebuilt. It ended with 25 passed, 10 failed.
        and the epoch, which has no reset, counts it at the first evt edge.
        With seeds 2 and 3 these cases pass.
 
+Testbench of bergamot_top
+-------------------------
+
+``top_bench`` simulates ``bergamot_top`` itself, with nothing between the
+testbench and its pins but the board. The three PLLs are ``pll_sim.sv``, the
+DDR cells of the SDRAM clock and of RGMII are ``ecp5_ddr_sim.sv``, and the
+delay lines are the model's line, as in the benches above. The wrapper
+``tb/top/top_bench.sv`` adds the SDRAM (``sdram_model.sv`` behind 4 ns and
+1.5 ns of board delay), and the C++ side (``tb/top/top_bench.cpp``) drives
+the 25 MHz oscillator, the 40 MHz machine clock, the hit and trigger inputs
+and the PHY's receive clock. The DAQ model talks to the board through the
+RGMII PHY model, both for the event stream and as the register host, so
+every register access in the run is a UDP request to the register port.
+
+The clocks follow the benches above. The oscillator is 23 ppm fast with
+400 ps of wander, the machine clock rises at every third sample of the
+model's ``TdcClock`` (150 ps of wander over 40 us and 4 ps of jitter), and
+the PHY runs at -41 ppm. The tdc edges are made by the PLL model, so the
+wrapper reports the time of every rising tdc edge, the coarse count after
+it, whether the channels ran at it, and the raw words written into the
+latency buffers. The reference line is sampled at exactly those times, and
+the back-end model builds each trigger's event from the reference's own raw
+words, the tables as the run wrote them and the registers as it set them.
+Each event that the DAQ model holds is compared with the model's, word for
+word, and with what the builder wrote into the ring.
+
+The run goes through these steps, each with a time budget.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Step
+     - What is driven and checked
+   * - power-up
+     - Only the oscillator runs. The PLLs lock, ``reset_control`` releases
+       the domains, and a session is opened once ``phy_reset_n`` rises.
+   * - identify
+     - ID, VERSION and STATUS (local PLLs locked, tdc held and in reset, evt,
+       tx and rx configured), SCRATCH written and read, and a TDC_STATUS
+       read refused with status 3 and counted in REFUSED
+   * - flags after reset
+     - EVT_STATUS[16] to [47] read as zero
+   * - configuration
+     - CLOCK_SETTLE 250, L = 520, W = 14, widening 2 and 5, channels 3 and
+       12 on bank 1, all read back
+   * - table writes
+     - 88 words through TABLE_SELECT, TABLE_DATA and TABLE_COMMAND. These are
+       the walk coefficients, calibrated flag and period scale of bank 0 on
+       channels 0, 5, 10, 15, 16, 21, 26 and 31 (every lookup group and
+       every place in a group), the bank 1 scale of channel 12, and the codes
+       that channel 5's pulses reach.
+   * - tdc domain
+     - The machine clock starts once the tables are written, and not before
+       195 us (256 us in the last run). STATUS is polled until the tdc PLL is
+       locked, the supervisor has released tdc and the SDRAM is up. Then
+       CLOCK_STATUS must show epoch 1 and TDC_STATUS an aligned count.
+   * - traffic
+     - 100 us of physics at 2 MHz a channel and 300 kHz of triggers. The
+       read-back of every written word, a power-up word and channel 40
+       starts with it, and about two fifths of it falls in the traffic.
+   * - drain and status
+     - one event per trigger at the DAQ, none retired, dropped or lost, the
+       ring offsets equal to the bytes built, no link error, flags clear
+   * - planted upsets
+     - a single upset in channel 21's period scale and a double upset in
+       channel 10's walk A, then two triggers. EVT_STATUS[37] must read
+       0x10000, EVT_STATUS[26] 0x20000 and every other channel 0, and the
+       table port must report both words.
+   * - largest request
+     - a register request of 16 operations and one more right after it
+
+Channel 5 gets pulses of one phase (3.3 ns after the bunch edge) and one
+width (9 ns) instead of physics, so that its edges fall on a few codes. Those
+codes and three on either side are loaded, and its period scale then shows
+in every one of its hit words. The other channels keep the power-up tables,
+which read zero, so their hits depend on the walk constants and the
+calibrated flag only.
+
+The table port takes one access at a time, and a command written while BUSY
+is set is ignored. The end of every access, a write too, also overwrites
+TABLE_DATA. We therefore send three accesses to a request and read
+TABLE_COMMAND between each TABLE_SELECT and its TABLE_DATA, two operations
+after the command before. A batch in which any of these reads finds BUSY is
+sent again, which happened 5 times among the writes and 13 times among the
+reads of the last run.
+
+The table port encodes every word it writes, so the design offers no way to
+store a word with a flipped bit. The upsets are planted in the table RAMs of
+the RTL through Verilator's public access (``tb/top/top_bench.vlt``) and in
+the model's tables. Only the lookup's own reads are counted, so the flags
+rise at the windows of the next two triggers, not at a port read. Their
+windows hold no hits, which keeps the events independent of the damaged
+words. With one-bit counters, the single error met twice must still read as
+one flag.
+
+Three things are done for the testbench's sake. The register port ignores
+requests for 5,000,000 reg cycles (100 ms) after a reg reset, and the
+testbench loads that counter close to its end instead of simulating the
+time. ``PHY_RESET_CYCLES`` is 2,000 (40 us) instead of 2^19. The run starts
+from all flops at zero, as the device leaves them after configuration. With
+random initial values (``+verilator+rand+reset+2``) the assertion of
+``cdc_transaction`` stops the run at the first reg edge (82 ns), because the
+power-on resets are low from time zero and Verilator applies such a reset
+only at the first clock edge.
+
+Run it with ::
+
+    make -C tb/top top-bench
+
+which builds under ``build/top_bench/`` and runs with a limit of 300 s
+(``TOP_TIMEOUT``). The target fails on any failed check, a step that
+overruns its budget, a register reply that does not come within 200 us,
+1.5 ms of simulated time, a model assertion or a crash, and unless the run
+prints ``PASS top_bench``. The binary, ``build/top_bench/obj/top_bench``,
+takes ``+seed=N`` for other stimulus and ``+trace`` to print the register
+requests. ``TOP_DESIGN`` builds the testbench around another tree.
+
+The last run was ``make -C tb/top top-bench`` on the working tree at 14032ae
+with this testbench added (not a commit), from an empty build folder on two
+cores. It took 2 min 0 s (build about 97 s, run 23 s for 642 us of
+simulated time) and failed one check of 34.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 54
+
+   * - Checks
+     - Result
+     - Note
+   * - the other 33
+     - pass
+     - 88 table words written and 90 read back, 6,255 raw words identical on
+       all 32 channels, 35 events with 222 hit words (9 of channel 5)
+       identical to the model's and to the ring writes, flags clear after
+       reset and traffic and set on channels 21 and 10 only after the upsets
+   * - request after a 16-operation request
+     - fail
+     - dropped as a receive FIFO overflow (LINK_STATUS[4] = 1), answered when
+       repeated after an acknowledgement to the stream port
+
+The failure lies in ``rtl/net/link_receive.sv``. At byte 0 of a register
+frame, ``entries`` still holds the count of the previous register frame, 19
+after a request of 16 operations, so ``entries == MAX_OPERATIONS + 3`` sets
+the overflow. Because the count is then not restarted, every later register
+frame is refused too, and only a frame to the stream port clears it. Seeds 6
+and 11 give the same result.
+
+Each of two faults planted in a copy of ``rtl/top/bergamot_top.sv`` outside
+the repository made the target fail with further checks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Fault
+     - Failing checks
+   * - table port steered to channel ``table_channel ^ 1``
+     - event words (33 of 35 events differ), upsets at the table port
+   * - double flag taken from the table's single-error counter
+     - the flags of channels 21 (0x30000) and 10 (0)
+
+The testbench does not cover resets after power-up, clock loss, stalls of
+the DAQ, the pulser, MDIO, errors in the latency buffers or the hit queues,
+random initial values, or the rated hit rate. At 4 MHz a channel, 5 of the
+35 triggers of this run are retired for lying beyond the reach (DR38).
+
 Shared lookup unit testbench
 ----------------------------
 

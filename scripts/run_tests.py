@@ -33,6 +33,7 @@ STEPS = [
     ("unit-net",            "make --no-print-directory -C tb/net test"
                             " && make --no-print-directory -C tb/net fault", []),
     ("top-tests",           "make --no-print-directory -C tb/top test", ["model-selftest"]),
+    ("top-bench",           "make --no-print-directory -C tb/top top-bench", ["model-selftest"]),
     ("planted",             "python3 scripts/plant_faults.py run",
                             ["unit-front", "unit-evt", "unit-event", "unit-net", "pins-check", "device-check"]),
     ("synth",               "make --no-print-directory synth", []),

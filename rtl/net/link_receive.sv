@@ -108,7 +108,8 @@ module link_receive
         // addresses first, then the request header and operations
         if (register_frame) begin
           if (payload_index == 11'd0 || payload_index == 11'd1 || payload_index[2:0] == 3'd7) begin
-            if (entries == 5'(MAX_OPERATIONS + 3)) begin
+            // the count of the previous frame is still held at its first byte
+            if (payload_index != '0 && entries == 5'(MAX_OPERATIONS + 3)) begin
               overflow <= 1'b1;
             end else begin
               request_valid <= 1'b1;

@@ -35,3 +35,6 @@ ifneq ($(wildcard system.mk),)
 include system.mk
 test: system-tests
 endif
+
+# Testbench of bergamot_top itself, make top-bench
+include top.mk
