@@ -16,7 +16,7 @@ PRE_PLACE       := constraints/lines_place.py
 SEED            := $(shell cat flow/seed)
 RELEASE_SEEDS   := $(SEED) 2 3 4
 
-.PHONY: all test lint synth synth-units pack pnr release model crossings crossings-list planted scripts-check pins-check \
+.PHONY: all test lint synth synth-units control-sets pack pnr release model crossings crossings-list planted scripts-check pins-check \
         regmap-check unit-tests top-tests model-tests clean FORCE
 
 all: test
@@ -49,6 +49,13 @@ synth-units: $(FLOW)/units/stat.txt
 $(FLOW)/units/stat.txt: $(FLOW)/synth.inputs flow/synth_units.ys
 	@mkdir -p $(FLOW)/units
 	yosys -q -l $(FLOW)/units/synth.log -s flow/synth_units.ys
+
+# Flop control sets. A set of fewer than eight flops still takes a whole logic
+# tile's clock and LSR, so such sets may hold at most 2% of the 10,455 tiles.
+CONTROL_SET_TILES := 209
+
+control-sets: $(FLOW)/bergamot.json
+	$(PYTHON) scripts/control_sets.py $(FLOW)/bergamot.json --max-small-tiles $(CONTROL_SET_TILES)
 
 # Packing only, no placement
 pack: $(FLOW)/pack.done

@@ -67,6 +67,11 @@ def main():
         ("packed design fits", [timing, "--utilization", packed], 0, "within the device"),
         ("packed design over the device", [timing, "--utilization", overfull], 1, "TRELLIS_COMB 91938 of 83640"),
         ("packing log without a table", [timing, "--utilization", case("timing_unrouted.log")], 1, "no device"),
+        ("control sets within budget", ["scripts/control_sets.py", case("control_sets_good.json"),
+                                        "--max-small-tiles", "8"], 0, "pass control sets"),
+        ("flops with their own set/reset nets", ["scripts/control_sets.py", case("control_sets_small.json"),
+                                                 "--max-small-tiles", "8"], 1, "16 tiles hold small"),
+        ("netlist missing", ["scripts/control_sets.py", case("no_such_netlist.json")], 1, "cannot read"),
     ]
 
     passed = failed = 0

@@ -23,7 +23,8 @@ The test command is
 `scripts/run_tests.py` runs the steps side by side in dependency order: the
 flow-script, pin-plan, device and register-map checks, Verilator lint of the
 top, the reference model's self-tests, planted faults and model tests, the
-unit testbenches, the top-level testbenches (frame and system), the planted
+unit testbenches, the top-level testbenches (frame, system and `bergamot_top`
+itself), the planted
 faults of `tests/planted_faults.tsv` in copies of the tree, synthesis, the
 clock-crossing list and packing. Logs go to `build/test/`. The summary ends
 with a line `N passed, N failed`. A step listed in `tests/known_failures.txt`
@@ -40,6 +41,7 @@ as listed.
 | `lint` | `verilator --lint-only -Wall` over `flow/rtl.f` with `bergamot_top` |
 | `synth` | Yosys `read_slang` and `synth_ecp5 -nowidelut`, netlist and `stat.txt` in `build/flow/` |
 | `synth-units` | the same synthesis with the hierarchy kept, for the resource split per unit (outside CI) |
+| `control-sets` | flop clock and set/reset sets of the netlist and the logic tiles they need, failing when sets of fewer than eight flops take more than 209 tiles (2%) |
 | `pack` | nextpnr-ecp5 `--pack-only` with both constraint files, failing when any resource is over the device |
 | `pnr` | place and route on the seed in `flow/seed` (static placer, delay lines bound by `constraints/lines_place.py`), bitstream, `scripts/check_timing.py` |
 | `release` | P&R on the committed seed and three others, two at a time, with a side-by-side timing report |
@@ -170,9 +172,12 @@ Known issues (missed targets, failing tests and parts not yet built):
     of context.
 12. The commensurate-pulser refusal relies on clock jitter below about 17 ps
     rms. Above that the histogram passes, with INL close to a genuine one.
-13. Nothing simulates `bergamot_top` itself: its table-port hold, the
-    EVT_STATUS error flags (DR44) and the one-bit error counters it selects
-    are linted and synthesized only.
+13. The testbench of `bergamot_top` (`make -C tb/top top-bench`) covers
+    power-up, register and table access over UDP, 100 us of traffic at 2 MHz
+    a channel and the EVT_STATUS flags, but no reset after power-up, clock
+    loss, DAQ stall or pulser. It runs at half the rated hit rate because of
+    item 5, and starts every flop at zero: with random initial values a
+    crossing assertion fires before the power-on reset reaches it.
 14. Not yet done for a release: full-length Verilator runs at the stated rates,
     line coverage of the testbench, the gate-level smoke test, the four-state
     Icarus run, a packed bitstream of the whole design and the 35-channel
