@@ -350,17 +350,22 @@ named without a remark passed when it was last run.
        hits. After trigger bursts the matchers also fall more than 1,024
        cycles behind and the 11-bit distance wraps.
      - serious
-     - Partly fixed. The matcher reads one word a cycle, ages words against
-       the horizon in the background however long a trigger takes, and
-       reads only the window again, so its own time falls from 34 to 16
-       cycles a trigger. The dispatcher keeps the horizon within the reach.
-       What remains open is that the lookup holds one finished word per
-       channel until the builder reaches it, so a busy event holds the next
-       trigger past the reach.
-     - tb/evt ``matcher_tb`` and ``backend``. System cases
-       ``system_physics``, ``link_lost_grant``, ``link_lost_packets``,
-       ``system_bank_swap_inflight`` and ``system_ring_full`` still FAILING
-       (listed in the known failures)
+     - Fixed. The matcher reads one word a cycle, ages words against the
+       horizon in the background however long a trigger takes, and reads
+       only the window again, so its own time falls from 34 to 16 cycles a
+       trigger. The dispatcher keeps the horizon within the reach. The
+       lookup's result register was the only place for a finished word, so a
+       busy channel held its matcher until the builder reached it. Each
+       channel back end now has a slot behind that register, the builder a
+       holding register per channel that it drains at a word a cycle, and
+       the matcher owes its end entry instead of waiting to send it. At
+       300 kHz 583 of 4,722 triggers were retired late before and none after
+       (doc/specification.rst, Trigger bursts).
+     - ``make -C tb/evt rate`` (40 runs at 300 kHz, 10 at 600 kHz), tb/evt
+       ``matcher_tb``, ``backend`` and ``model``, tb/event ``events``.
+       System cases ``system_physics``, ``link_lost_grant``,
+       ``link_lost_packets``, ``system_bank_swap_inflight`` and
+       ``system_ring_full``
    * - DR39
      - Hits that wait in the front-end queues while the evt side of the
        latency buffers is in reset are written after the release, and a window

@@ -185,7 +185,8 @@ In the last case the window gets no hits from that channel.
 A trigger is retired instead of matched when the tdc domain is in reset
 while it waits, or when its window start lies 896 cycles or more behind the
 tdc time (the reach of the 11-bit sample index less a margin). A retired
-trigger still produces an event, with flag 59 and no hit or status words.
+trigger still produces an event, with flag 59, a zero stamp and no hit or
+status words.
 
 .. list-table:: Matching registers
    :header-rows: 1

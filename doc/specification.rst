@@ -191,12 +191,20 @@ was run on the matcher of commit 447a44e for comparison.
      - 22 (99) cycles
      - 16 (64) cycles
      - 0.99
+   * - the same with the end entry owed
+     - 20 (107) cycles
+     - 15 (68) cycles
+     - 0.99
 
-The aging rates are the free rates of ``make -C tb/evt model``. In the
-system testbench most of the time a trigger takes is spent waiting for the
-lookup. Its result register holds one word per channel until the builder
-reaches that channel, so every further word of a channel costs the builder
-13 cycles.
+The aging rates are the free rates of ``make -C tb/evt model``. A matcher
+is ready for the next trigger as soon as its last hit is in its entry
+register, because the end entry is owed and goes out when the register is
+free, always ahead of the next window entry. Each channel can then keep four
+words between its matcher and the builder's fill side (the entry register,
+the lookup's result register, the slot in the channel back end and the
+holding register in the builder), so a matcher waits for the builder only
+when more than four of its channel's words are still waiting there. Trigger
+bursts below gives the resulting delays.
 
 Lookup and walk correction
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -228,10 +236,13 @@ cycle. Status and end markers read nothing and give their words from stage
 0, a cycle later if a hit writes its own word in that cycle.
 
 Only one entry of a channel is inside at a time, so its words leave in the
-order its matcher sent them, and a channel whose result register still
-waits for the builder sends no new entry. A channel
-therefore gets a hit through every 13 cycles, as with a lookup of
-its own, and a slow builder on one channel never stops the other three. The
+order its matcher sent them, and a channel whose result register is still
+full sends no new entry. The channel back end moves a finished word into a
+slot of its own whenever the slot is empty, and the builder's holding
+register takes it from there, so the result register is normally free a
+cycle after the word is finished. A channel therefore gets a hit through
+every 13 cycles, as with a lookup of its own, and a slow builder on one
+channel never stops the other three. The
 group is shared in two places. The nine window reads of the channels go
 through the one decoder one after another, 36 cycles when all four windows
 start together, and the last channel's constants then arrive up to 27 cycles
@@ -264,7 +275,12 @@ Event builder, SDRAM and readout
 
 The builder collects each event in a local 512 x 72 buffer with (72,64)
 SECDED, writes the header once the word count is known, and then copies the
-event into the ring through the SDRAM controller. When the ring lacks room
+event into the ring through the SDRAM controller. It drains the channels in
+order, but every channel has a holding register in the builder that takes
+the channel's next word or end mark as soon as it is empty, so the channels
+hand over words before the fill side reaches them. The fill side takes one
+word or end mark a cycle from the current channel's register through a
+32-way AND-OR multiplexer. When the ring lacks room
 for a whole event it drops the event and counts it. An event becomes visible
 to the readout only after the SDRAM has taken its last word. The readout reads the ring from the send offset into
 data packets, keeps the packet table and runs the retransmission timer, all
@@ -650,11 +666,64 @@ high and 25 ns low, so triggers come at most every 50 ns. The worst legal
 setting (L = 0, W = 511) holds a trigger for 531 cycles, 4.4 us, in which 89
 triggers can arrive. The FIFO has 128 entries. Each is the 32-bit stamp,
 the 8-bit epoch and a bit that marks a trigger lost ahead of it, 41 bits
-with 7 SECDED bits, so the FIFO takes two EBR. At the defaults the wait is
-set by the builder alone, about 0.37 us for a 13-hit event, and a burst would
-need 74 triggers at the minimum spacing to fill it. A trigger that finds the FIFO full is counted
+with 7 SECDED bits, so the FIFO takes two EBR. At the defaults a trigger
+waits only for the triggers ahead of it (Trigger bursts below), and a burst
+would need 74 triggers at the minimum spacing to fill it. A trigger that finds the FIFO full is counted
 in TDC_STATUS[1] (doc/registers.rst) and as a dropped event in the next
 header.
+
+Trigger bursts
+~~~~~~~~~~~~~~
+
+The matchers must start a trigger before its window start lies 896 cycles
+behind the tdc time, so at the default L = 600 a trigger may wait at most
+296 cycles (3.3 us) for the one ahead of it, and at L = 768 only 128. The
+dispatcher hands a trigger to every matcher at once and only when all of
+them are ready, so each trigger waits for the slowest channel of the
+trigger before. Triggers arrive at random, and at 300 kHz a trigger is
+followed by three more within 300 cycles about one time in twelve, so a
+trigger must normally take well under 100 cycles.
+
+Each channel therefore keeps up to four words between its matcher and the
+builder's fill side, and the fill side takes them at one a cycle. Before
+this, a channel's only place for a finished word was the lookup's result
+register, and the matcher could not close a trigger until the builder had
+taken all but its last word. Every further word of a channel then cost the
+builder 13 to 15 cycles when it reached that channel, and the next trigger
+waited for it. The figures below come from ``make -C tb/evt rate``
+(``tb/evt/rate_runs.sh``), which runs the system testbench with pulser
+injections, 4 MHz of hits a channel and the default window, 40 runs of
+400 us at 300 kHz (seeds 101 to 140) and 10 runs of 200 us at 600 kHz
+(seeds 201 to 210). The delay is how far the window start lay behind the
+tdc time when the matchers took the trigger, and a trigger at 896 or more
+is retired.
+
+.. list-table:: Triggers retired for lying beyond the reach
+   :header-rows: 1
+
+   * - Design
+     - Triggers at 300 kHz
+     - Retired late
+     - Largest delay
+     - Builder busy per event
+     - At 600 kHz, retired late
+   * - commit 8d73b8d, one result register a channel
+     - 4,722
+     - 583
+     - 1,250 cycles
+     - 177 cycles
+     - 421 of 1,128
+   * - slot, holding registers, owed end entry
+     - 4,722
+     - 0
+     - 828 cycles
+     - 107 cycles
+     - 2 of 1,128
+
+Two of the 4,722 triggers at 300 kHz came within 100 cycles of the limit.
+Much of the builder's remaining busy time is its wait for the first words
+after a trigger that finds it idle, which holds up no later trigger. A
+larger L leaves less room, and L = 768 has not been run.
 
 Event storage and readout
 -------------------------

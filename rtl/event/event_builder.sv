@@ -3,6 +3,8 @@
 // The fill side takes one trigger, then drains channels 0 to NUM_CHANNELS-1
 // in order, writing status and hit words into a local SECDED-protected buffer
 // behind a reserved header slot that it writes once the word count is known.
+// Every channel has a holding register that takes its next beat whenever it
+// is empty, so channels hand over words before the fill side reaches them.
 // The commit side reads finished events back in order and either streams
 // header, words and trailer into the ring with the CRC taken 32 bits a
 // cycle, or, if the ring has no room, drops the whole event and counts it
@@ -44,6 +46,7 @@ module event_builder #(
 );
 
   import bergamot_pkg::TAG_HEADER;
+  import bergamot_pkg::TAG_HIT;
   import bergamot_pkg::TAG_STATUS;
   import bergamot_pkg::TAG_TRAILER;
 
@@ -94,10 +97,9 @@ module event_builder #(
 
   logic        buffer_room;
   logic        trigger_take;
-  logic        beat_ready;
-  logic        word_held;
-  logic        beat_take;
+  logic        beat_valid;
   logic        beat_end;
+  logic        beat_take;
   logic [63:0] beat_word;
   logic        last_channel;
   logic        keep_word;
@@ -109,30 +111,43 @@ module event_builder #(
   assign trigger_ready = rst_n && fill_state == FILL_IDLE && buffer_room;
   assign trigger_take  = trigger_valid && trigger_ready;
 
+  // Holding registers. A register takes the channel's next beat in the cycle
+  // in which the fill side takes the one it holds, so a channel can give a
+  // beat a cycle. It keeps only the status bit of the tag and bits 53:0. The
+  // tag is rebuilt on the way out and the channel field is taken from the
+  // channel count, so the back ends' own channel fields are not used.
+  logic [NUM_CHANNELS-1:0][54:0] held_word;
+  logic [NUM_CHANNELS-1:0]       held_valid;
+  logic [NUM_CHANNELS-1:0]       held_end;
+  logic [NUM_CHANNELS-1:0]       held_free;
+  logic [54:0]                   beat_held;
+
+  assign beat_valid = |(held_valid & channel_select);
+  assign beat_end   = |(held_end & channel_select);
+
   // Words past the limit are taken and thrown away, so a full buffer never
   // blocks a truncated event.
-  assign beat_ready = rst_n && fill_state == FILL_CHANNELS && (buffer_room || fill_count == MAX_WORDS)
-                      && (beat_end || word_held);
-  assign beat_take  = beat_ready && |(hit_valid & channel_select);
-  assign beat_end   = |(hit_end & channel_select);
-  assign hit_ready  = channel_select & {NUM_CHANNELS{beat_ready}};
-
-  // Every channel's word is registered behind a synchronous clear that keeps
-  // all but the selected channel at zero, so the drain multiplexer is a plain
-  // OR and the AND in front of it costs no LUTs. A word is taken only once it
-  // has been offered for a whole cycle on the selected channel without being
-  // taken, so the register holds the word still offered, which the back end
-  // keeps unchanged until it is taken. End beats carry no data and go at once.
-  logic [NUM_CHANNELS-1:0][63:0] held_word;
+  assign beat_take = rst_n && fill_state == FILL_CHANNELS && beat_valid &&
+                     (beat_end || buffer_room || fill_count == MAX_WORDS);
+  assign held_free = ~held_valid | (channel_select & {NUM_CHANNELS{beat_take}});
+  assign hit_ready = rst_n ? held_free : '0;
 
   always_ff @(posedge clk) begin
-    for (int c = 0; c < NUM_CHANNELS; c++) held_word[c] <= channel_select[c] ? hit_word[c] : '0;
-    word_held <= rst_n && |(hit_valid & channel_select) && !beat_take;
+    for (int c = 0; c < NUM_CHANNELS; c++) begin
+      if (held_free[c]) begin
+        held_word[c] <= {hit_word[c][63:60] == TAG_STATUS, hit_word[c][53:0]};
+        held_end[c]  <= hit_end[c];
+      end
+    end
+    if (!rst_n) held_valid <= '0;
+    else        held_valid <= hit_valid | ~held_free;
   end
 
+  // Drain multiplexer
   always_comb begin
-    beat_word = '0;
-    for (int c = 0; c < NUM_CHANNELS; c++) beat_word |= held_word[c];
+    beat_held = '0;
+    for (int c = 0; c < NUM_CHANNELS; c++) if (channel_select[c]) beat_held |= held_word[c];
+    beat_word = {beat_held[54] ? TAG_STATUS : TAG_HIT, 6'(channel), beat_held[53:0]};
   end
 
   assign last_channel = 32'(channel) == NUM_CHANNELS - 1;

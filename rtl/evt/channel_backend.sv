@@ -93,18 +93,35 @@ module channel_backend
     .calibration_valid, .calibration_word, .calibration_ready
   );
 
-  // Builder port. Finished words wait in the lookup's result register, so
-  // there is no queue RAM to count errors in, and a window is never dropped
-  // because the matcher waits.
-  logic [5:0] channel_field;
-  assign channel_field = 6'(CHANNEL);
+  // Builder port. A finished word moves out of the lookup's result register
+  // into the slot as soon as the slot is empty, so the lookup can finish the
+  // channel's next word while the builder has not taken this one. The
+  // handover looks only at the slot's own flag, which keeps the builder's
+  // ready out of the lookup's entry arbitration. There is no queue RAM to
+  // count errors in, and a window is never dropped because the matcher waits.
+  logic        slot_valid;
+  logic [1:0]  slot_kind;
+  logic [53:0] slot_word;
+  logic [5:0]  channel_field;
 
-  assign hit_valid    = result_valid;
-  assign result_ready = hit_ready;
-  assign hit_end   = result_kind == 2'd3;
+  assign channel_field = 6'(CHANNEL);
+  assign result_ready  = !slot_valid;
+
+  always_ff @(posedge clk_evt) begin
+    if (result_valid && !slot_valid) begin
+      slot_kind <= result_kind;
+      slot_word <= result_word;
+    end
+    if (!rst_evt_n)      slot_valid <= 1'b0;
+    else if (slot_valid) slot_valid <= !hit_ready;
+    else                 slot_valid <= result_valid;
+  end
+
+  assign hit_valid = slot_valid;
+  assign hit_end   = slot_kind == 2'd3;
 
   // The builder reads no data on an end beat, so its word is left as it comes
-  assign hit_word = {result_kind == 2'd2 ? TAG_STATUS : TAG_HIT, channel_field, result_word};
+  assign hit_word = {slot_kind == 2'd2 ? TAG_STATUS : TAG_HIT, channel_field, slot_word};
 
   assign queue_single_errors = '0;
   assign queue_double_errors = '0;

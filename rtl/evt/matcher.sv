@@ -9,7 +9,9 @@
 // past its widened window, and the copy pass reads again only from the first
 // of those words that did not age, so the status entry goes ahead of the
 // hits. Reads in flight behind a stop, or behind a word that waits for a busy
-// output, are dropped and issued again.
+// output, are dropped and issued again. The end entry is owed rather than
+// waited for, so the matcher is ready for the next trigger once its last hit
+// is in the entry register.
 module matcher
   import bergamot_pkg::*;
 #(
@@ -97,8 +99,9 @@ module matcher
   // reach behind the newest words once its trigger has taken long.
   logic [10:0] reference;
 
-  // window entry still owed to the lookup
+  // window and end entries still owed to the lookup
   logic window_due;
+  logic end_due;
 
   // Every word below old_end lies below every later window and has gone to
   // the calibration stream, so it can be freed once no copy pass needs it.
@@ -189,7 +192,7 @@ module matcher
   logic entry_free;
   logic forward_free;
 
-  assign entry_free   = !entry_valid && !window_due;
+  assign entry_free   = !entry_valid && !window_due && !end_due;
   assign forward_free = !calibration_valid || calibration_ready;
 
   // Verdict on the word in hand. A word that is not consumed stops the
@@ -278,6 +281,7 @@ module matcher
       mode              <= READ_NONE;
       pending_valid     <= 1'b0;
       window_due        <= 1'b0;
+      end_due           <= 1'b0;
       in_flight         <= '0;
       word_valid        <= 1'b0;
       copy_hold         <= 1'b0;
@@ -345,8 +349,14 @@ module matcher
         end
       end
 
-      // The window entry goes out while the flag scan runs
-      if (!entry_valid && window_due) begin
+      // Owed entries go out in order, the previous trigger's end before this
+      // trigger's window, and the window while the flag scan runs
+      if (!entry_valid && end_due) begin
+        entry_valid <= 1'b1;
+        entry_kind  <= KIND_END;
+        entry_word  <= '0;
+        end_due     <= 1'b0;
+      end else if (!entry_valid && window_due) begin
         entry_valid <= 1'b1;
         entry_kind  <= KIND_WINDOW;
         entry_bank  <= bank;
@@ -428,15 +438,13 @@ module matcher
           end
         end
 
-        // The next trigger is taken only once the end entry is out. Its
-        // window entry would otherwise make the shared lookup read constants
-        // ahead of hits that the builder still waits for.
+        // The next trigger may start while this end entry is owed. Its
+        // window entry still follows the end entry, so the shared lookup
+        // never reads constants ahead of hits that the builder waits for.
         CLOSE: begin
-          if (entry_free) begin
-            entry_valid <= 1'b1;
-            entry_kind  <= KIND_END;
-            entry_word  <= '0;
-            state       <= IDLE;
+          if (!end_due && !window_due) begin
+            end_due <= 1'b1;
+            state   <= IDLE;
           end
         end
 

@@ -5,7 +5,8 @@
 // is then handed to every matcher at once and queued for the event builder.
 // A trigger held while the tdc side is in reset, or one so late that its
 // window is outside the 11-bit reach of the matchers, is retired: it still
-// reaches the builder, flagged, and every channel closes it without hits.
+// reaches the builder, flagged and with a zero stamp, and every channel
+// closes it without hits.
 module trigger_dispatch #(
   parameter int NUM_CHANNELS = 32,
   parameter int PIPELINE_CYCLES = 16,
@@ -61,6 +62,7 @@ module trigger_dispatch #(
   logic        before_epoch;
   logic        retire;
   logic        release_trigger;
+  logic [31:0] release_stamp;
 
   assign hold_start = hold_stamp[10:0] - window_offset;
   assign head_start = fifo_data[10:0] - window_offset;
@@ -83,6 +85,10 @@ module trigger_dispatch #(
 
   assign fifo_pop = fifo_valid && (!hold_valid || release_trigger);
 
+  // The stamp is cleared behind its register, not in it, to keep the retire
+  // flag off the register's set/reset input.
+  assign trigger_stamp = trigger_flags[1] ? '0 : release_stamp;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       hold_valid       <= 1'b0;
@@ -104,7 +110,7 @@ module trigger_dispatch #(
         match_window_start <= hold_start;
         match_retire       <= retire;
         trigger_valid      <= 1'b1;
-        trigger_stamp      <= hold_stamp;
+        release_stamp      <= hold_stamp;
         trigger_epoch      <= hold_epoch;
         trigger_flags      <= {1'b0, hold_lost, retire, before_epoch || !time_valid};
         if (retire && retired_triggers != '1) retired_triggers <= retired_triggers + 1'b1;

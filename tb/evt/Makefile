@@ -12,7 +12,7 @@ VERILATOR_FLAGS := --binary --timing --timescale 1ns/1ps -Wall -Wno-fatal -Wno-U
 
 TESTS := secded compare latency_buffer lookup backend model
 
-.PHONY: all test lint synth planted clean $(TESTS)
+.PHONY: all test lint synth planted rate clean $(TESTS)
 
 all: lint $(TESTS)
 
@@ -63,6 +63,10 @@ synth:
 
 planted:
 	$(ROOT)/tb/evt/planted_faults.sh $(BUILD)/planted
+
+# Trigger start delays in the system testbench at 300 and 600 kHz, outside CI
+rate:
+	$(ROOT)/tb/evt/rate_runs.sh $(BUILD)/rate
 
 clean:
 	rm -rf $(BUILD)

@@ -298,8 +298,8 @@ module backend_tb #(
       if (trigger_valid && trigger_ready) begin
         builder_stamp = int'(trigger_stamp);
         if (expected_stamps.size() == 0) fail("trigger with no pulse");
-        else if (builder_stamp != expected_stamps[0])
-          fail($sformatf("stamp %0d, expected %0d", builder_stamp, expected_stamps[0]));
+        else if (builder_stamp != (trigger_flags[1] ? 0 : expected_stamps[0]))
+          fail($sformatf("stamp %0d, expected %0d", builder_stamp, trigger_flags[1] ? 0 : expected_stamps[0]));
         if (expected_stamps.size() != 0) void'(expected_stamps.pop_front());
         builder_retired = trigger_flags[1];
         if (trigger_flags[1]) retired_seen++;
