@@ -38,6 +38,7 @@ STEPS = [
                             ["unit-front", "unit-evt", "unit-event", "unit-net", "pins-check", "device-check"]),
     ("synth",               "make --no-print-directory synth", []),
     ("crossings-list",      "make --no-print-directory crossings-list", ["synth"]),
+    ("control-sets",        "make --no-print-directory control-sets", ["synth"]),
     ("pack",                "make --no-print-directory pack", ["synth"]),
 ]
 

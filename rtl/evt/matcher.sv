@@ -67,6 +67,7 @@ module matcher
   localparam logic [1:0] KIND_END    = 2'd3;
 
   // limits of the compares
+  localparam longint AGED_HIT       = -longint'(EARLY_MOST);
   localparam longint AGED_INJECT    = -(longint'(EARLY_MOST) + longint'(SPAN_LAST));
   localparam longint INJECT_EARLY   = -longint'(SPAN_LAST);
   localparam longint INJECT_LATE    = -longint'(SPAN_FIRST);
@@ -172,7 +173,7 @@ module matcher
 
   assign widened          = difference + 11'(early);
   assign excess           = {difference[10], difference} - {2'b00, window_end};
-  assign aged_hit         = $signed(difference) < -11'(EARLY_MOST);
+  assign aged_hit         = below_constant(16'(difference), 11, AGED_HIT, 1'b1);
   assign aged_inject      = below_constant(16'(difference), 11, AGED_INJECT, 1'b1);
   assign aged             = is_inject ? aged_inject : aged_hit;
   assign below_window     = widened[10];
@@ -233,12 +234,25 @@ module matcher
     end
   end
 
+  // Address of the word in hand, the address after it and whether the word in
+  // hand would be the write pointer. One increment serves both pointers,
+  // because a word ages in the flag scan only at the head, where pointer and
+  // old_end are equal. START takes old_end without the increment, so the scan
+  // and keep start there through the same path.
+  logic [ADDRESS_BITS:0] base;
+  logic [ADDRESS_BITS:0] next_address;
+  logic                  at_write;
+
+  assign base         = mode == READ_AGE || state == START ? old_end : pointer;
+  assign next_address = base + (ADDRESS_BITS + 1)'(state != START);
+  assign at_write     = base == write_pointer;
+
   logic [ADDRESS_BITS:0] occupancy;
   logic                  caught_up;
   logic                  scan_stop;
 
   assign occupancy = write_pointer - free_pointer;
-  assign caught_up = pointer == write_pointer && !word_valid;
+  assign caught_up = at_write && !word_valid;
   assign scan_stop = (mode == READ_SCAN || mode == READ_COPY) && word_valid && !below_stop;
 
   // Between triggers, and whenever a trigger waits for the lookup, the words
@@ -263,7 +277,7 @@ module matcher
   // is that word's address plus the reads still in flight.
   logic [ADDRESS_BITS:0] read_pointer;
 
-  assign read_pointer = (mode == READ_AGE ? old_end : pointer) +
+  assign read_pointer = base +
                         (ADDRESS_BITS + 1)'(word_valid) + (ADDRESS_BITS + 1)'(in_flight[0]) +
                         (ADDRESS_BITS + 1)'(in_flight[1]) + (ADDRESS_BITS + 1)'(in_flight[2]);
   assign read_enable  = mode != READ_NONE && read_pointer != write_pointer && !buffer_reset;
@@ -275,6 +289,61 @@ module matcher
   assign free_advance = !buffer_reset && free_pointer != old_end &&
                         !(state != IDLE && free_pointer == keep);
 
+  // Entries to the lookup, with one load enable. Owed entries go out in
+  // order, the previous trigger's end before this trigger's window, and the
+  // window while the flag scan runs.
+  logic load_window;
+  logic load_status;
+  logic load_end;
+
+  assign load_end    = !entry_valid && end_due;
+  assign load_window = !entry_valid && !end_due && window_due;
+  assign load_status = state == STATUS && (overflow_flag || inject_flag) && entry_free;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) entry_valid <= 1'b0;
+    else        entry_valid <= load_window || push_hit || load_status || load_end || (entry_valid && !entry_ready);
+
+    if (rst_n && (load_window || push_hit || load_status || load_end)) begin
+      entry_kind <= KIND_WINDOW | ({2{push_hit}} & KIND_HIT) | ({2{load_status}} & KIND_STATUS) |
+                    ({2{load_end}} & KIND_END);
+      entry_word <= push_hit ? {difference, word[17:0]} : RAW_BITS'({2{load_status}} & {overflow_flag, inject_flag});
+    end
+    if (rst_n && load_window) entry_bank <= bank;
+  end
+
+  // Read pipeline and its flags. The reads in flight are dropped behind a
+  // word that is not consumed, at a change of mode and at a buffer reset.
+  // These flops clear through their logic rather than a set/reset net of
+  // their own, which would take a logic tile each.
+  logic restart;
+  logic age_set;
+  logic age_clear;
+
+  assign restart   = (word_valid && !consume) || mode != next_mode || buffer_reset;
+  assign age_set   = (push_hit && hits_pushed == '1) ||
+                     (mode == READ_SCAN && consume && !at_head && pointer[4:0] == '1);
+  assign age_clear = mode == READ_AGE && ((word_valid && !consume) || at_write);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      in_flight  <= '0;
+      word_valid <= 1'b0;
+      copy_hold  <= 1'b0;
+      age_due    <= 1'b0;
+    end else begin
+      in_flight  <= {in_flight[1:0], read_enable} & {3{!restart}};
+      word_valid <= in_flight[2] && read_valid && !restart;
+      copy_hold  <= state != STATUS &&
+                    (copy_hold ? !entry_free : mode == READ_COPY && word_valid && !consume);
+      age_due    <= (age_due || age_set) && !age_clear;
+    end
+
+    // A flag scan starts as if below the window end
+    if (rst_n && (state == START || (state == SCAN && mode == READ_SCAN && word_valid)))
+      previous_below_end <= state == START || below_end;
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state             <= IDLE;
@@ -282,15 +351,10 @@ module matcher
       pending_valid     <= 1'b0;
       window_due        <= 1'b0;
       end_due           <= 1'b0;
-      in_flight         <= '0;
-      word_valid        <= 1'b0;
-      copy_hold         <= 1'b0;
       copy_any          <= 1'b0;
-      age_due           <= 1'b0;
       hits_pushed       <= '0;
       pointer           <= '0;
       old_end           <= '0;
-      entry_valid       <= 1'b0;
       calibration_valid <= 1'b0;
       last_inject_valid <= 1'b0;
     end else begin
@@ -300,38 +364,20 @@ module matcher
         pending_retire <= trigger_retire;
       end
 
-      if (entry_valid && entry_ready) entry_valid <= 1'b0;
       if (calibration_valid && calibration_ready) calibration_valid <= 1'b0;
 
-      // read pipeline
-      in_flight  <= {in_flight[1:0], read_enable};
-      word_valid <= in_flight[2] && read_valid;
       if (read_valid) begin
         word       <= read_data;
         word_error <= read_error;
         difference <= read_data[28:18] - (mode == READ_AGE ? horizon : reference);
       end
-      if (consume && mode != READ_AGE) pointer <= pointer + 1'b1;
-      if (age_word) old_end <= old_end + 1'b1;
-      if (word_valid && !consume) begin
-        in_flight  <= '0;
-        word_valid <= 1'b0;
-        if (mode == READ_COPY) copy_hold <= 1'b1;
-      end
-      if (copy_hold && entry_free) copy_hold <= 1'b0;
-
+      if (consume && mode != READ_AGE) pointer <= next_address;
+      if (age_word) old_end <= next_address;
       if (push_hit) hits_pushed <= hits_pushed + 1'b1;
-      if (push_hit && hits_pushed == '1) age_due <= 1'b1;
-      if (mode == READ_SCAN && consume && !at_head && pointer[4:0] == '1) age_due <= 1'b1;
-      if (mode == READ_AGE && ((word_valid && !consume) || old_end == write_pointer)) age_due <= 1'b0;
 
       // A change of mode drops the reads in flight and starts again from the
       // new mode's word one cycle later.
-      if (mode != next_mode) begin
-        in_flight  <= '0;
-        word_valid <= 1'b0;
-        mode       <= mode == READ_NONE ? next_mode : READ_NONE;
-      end
+      if (mode != next_mode) mode <= mode == READ_NONE ? next_mode : READ_NONE;
 
       if (forwarded && age_word) begin
         calibration_valid <= 1'b1;
@@ -349,25 +395,8 @@ module matcher
         end
       end
 
-      // Owed entries go out in order, the previous trigger's end before this
-      // trigger's window, and the window while the flag scan runs
-      if (!entry_valid && end_due) begin
-        entry_valid <= 1'b1;
-        entry_kind  <= KIND_END;
-        entry_word  <= '0;
-        end_due     <= 1'b0;
-      end else if (!entry_valid && window_due) begin
-        entry_valid <= 1'b1;
-        entry_kind  <= KIND_WINDOW;
-        entry_bank  <= bank;
-        entry_word  <= '0;
-        window_due  <= 1'b0;
-      end
-      if (push_hit) begin
-        entry_valid <= 1'b1;
-        entry_kind  <= KIND_HIT;
-        entry_word  <= {difference, word[17:0]};
-      end
+      if (load_end) end_due <= 1'b0;
+      if (load_window) window_due <= 1'b0;
 
       case (state)
         IDLE: begin
@@ -383,23 +412,21 @@ module matcher
         end
 
         START: begin
-          pointer            <= old_end;
-          keep               <= old_end;
-          overflow_flag      <= 1'b0;
-          inject_flag        <= 1'b0;
-          at_head            <= 1'b1;
-          previous_below_end <= 1'b1;
-          copy_any           <= 1'b0;
-          window_due         <= !retire;
-          state              <= retire ? CLOSE : SCAN;
+          pointer       <= next_address;
+          keep          <= base;
+          overflow_flag <= 1'b0;
+          inject_flag   <= 1'b0;
+          at_head       <= 1'b1;
+          copy_any      <= 1'b0;
+          window_due    <= !retire;
+          state         <= retire ? CLOSE : SCAN;
         end
 
         SCAN: begin
           // A word that ages at the head but waits for the calibration output
           // is judged again, and it raises no flag either time.
-          if (at_head) keep <= pointer;
+          if (at_head) keep <= base;
           if (mode == READ_SCAN && word_valid) begin
-            previous_below_end <= below_end;
             if (word_error) overflow_flag <= 1'b1;
             if (is_overflow && !below_window && previous_below_end) overflow_flag <= 1'b1;
             if (is_inject && !below_inject && below_inject_end) inject_flag <= 1'b1;
@@ -416,22 +443,16 @@ module matcher
         end
 
         STATUS: begin
-          pointer   <= keep;
-          copy_hold <= 1'b0;
-          if (!overflow_flag && !inject_flag) begin
-            state <= copy_any ? COPY : CLOSE;
-          end else if (entry_free) begin
-            entry_valid <= 1'b1;
-            entry_kind  <= KIND_STATUS;
-            entry_word  <= RAW_BITS'({overflow_flag, inject_flag});
-            state       <= copy_any ? COPY : CLOSE;
-          end
+          pointer <= keep;
+          if (entry_free || (!overflow_flag && !inject_flag)) state <= copy_any ? COPY : CLOSE;
         end
 
         // The copy pass reads on to the word that stopped the scan, or to
         // the write pointer as the scan did.
+        // During an aging round base is old_end, and keep already equals
+        // the copy pointer, which does not move.
         COPY: begin
-          keep <= pointer;
+          if (mode != READ_AGE) keep <= base;
           if (scan_stop || (mode == READ_COPY && caught_up)) begin
             copy_any <= 1'b0;
             state    <= CLOSE;
@@ -456,8 +477,6 @@ module matcher
       // flagged and closed without hits, and one already copying is closed
       // with the hits sent so far.
       if (buffer_reset) begin
-        in_flight         <= '0;
-        word_valid        <= 1'b0;
         mode              <= READ_NONE;
         old_end           <= '0;
         pointer           <= '0;
