@@ -401,7 +401,250 @@ the repository made the target fail with further checks.
 The testbench does not cover resets after power-up, clock loss, stalls of
 the DAQ, the pulser, MDIO, errors in the latency buffers or the hit queues,
 random initial values, or the rated hit rate. At 4 MHz a channel, 5 of the
-35 triggers of this run are retired for lying beyond the reach (DR38).
+35 triggers of this run were retired for lying beyond the reach before DR38
+was fixed, and the bench has not been run at 4 MHz since.
+
+Four-state run of bergamot_top
+------------------------------
+
+``tb/top/xcheck_tb.sv`` powers up ``bergamot_top`` in Icarus Verilog 13
+(``iverilog -g2012``), where every flop without a declared initial value
+starts at X, and fails if a control output is unknown after reset. It
+compiles the files of ``flow/rtl.f`` except the blackboxes listed in
+``flow/primitives.f``. These are replaced by ``pll_sim.sv`` (EHXPLLL),
+``ecp5_ddr_sim.sv`` (ODDRX1F, IDDRX1F) and ``tb/top/xcheck_cells.sv``, which
+holds four-state models of CCU2C and TRELLIS_FF written for this run. The
+delay lines are therefore the carry-chain branch of ``tdc_line.sv`` as it is
+written for synthesis, not the DPI line model of the Verilator benches. The
+line flops start at X too, although the device clears them at configuration.
+
+The testbench drives the 25 MHz oscillator, the 40 MHz machine clock and the
+PHY's 125 MHz receive clock from the start, at unrelated phases. The hit and
+trigger inputs are held low, RGMII receive is idle (RX_CTL low, RXD zero),
+MDIO has the board's pull-up, and the SDRAM is ``sdram_model.sv`` behind the
+board delays of ``top_bench``. Nobody talks to the board, so every register
+keeps its reset value. ``PHY_RESET_CYCLES`` is 2,000 (40 us) instead of
+2^19, so that ``phy_reset_n`` rises during the run.
+
+A domain counts as released once its reset has been seen low and then high.
+The first half of the rule is needed because the synchronizers of the rx and
+tdc domains shift in ones while their request flops are still X, before the
+first reg edge asserts the power-on reset (at 21 ns and 73 ns). The nine
+resets below must all be released within 200 us and must not be asserted
+again. The times are those of every run listed under Last run, which agree
+to the nanosecond.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 22 38
+
+   * - Reset
+     - Released at
+     - Note
+   * - ``reg_por_rst_n``
+     - 2.663 us
+     - system PLL model locked after 64 detector cycles
+   * - ``rx_rst_n``, ``tx_rst_n``, ``pulser_rst_n``, ``evt_rst_n``,
+       ``reg_rst_n``
+     - 2.701 to 2.743 us
+     -
+   * - ``evt_unit_rst_n``
+     - 2.879 us
+     - the evt working copies have arrived
+   * - ``tdc_rst_n``, ``tdc_unit_rst_n``
+     - 107.840 us, 107.965 us
+     - after the machine-clock supervisor and the default CLOCK_SETTLE of
+       5,000 reg cycles
+
+Each port is checked from the release of the domain that drives it, and the
+run ends 20 us after the last release. The rules are applied at the pins.
+``sdram_clk`` rises half an evt cycle after the command pins change, so the
+SDRAM rules are sampled there, as the device samples them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 18 46
+
+   * - Port
+     - Checked from
+     - Rule
+   * - ``sdram_clk``, ``sdram_cke``, ``sdram_cs_n``, ``sdram_ras_n``,
+       ``sdram_cas_n``, ``sdram_we_n``, ``sdram_dqm``, DQ output enable
+       (``sdram_dq_oe``)
+     - ``evt_unit_rst_n``
+     - never X or Z
+   * - ``sdram_ba``, ``sdram_a``
+     - ``evt_unit_rst_n``
+     - known at a rising ``sdram_clk`` with CS low and a command other than
+       NOP, free otherwise
+   * - ``sdram_dq``
+     - ``evt_unit_rst_n``
+     - bytes with DQM low known at a rising ``sdram_clk`` with WRITE, free
+       otherwise
+   * - ``rgmii_txc``, ``rgmii_tx_ctl``
+     - ``tx_rst_n``
+     - never X or Z
+   * - ``rgmii_txd``
+     - ``tx_rst_n``
+     - known at a rising TXC with TX_CTL high and at the falling TXC after
+       it, free while TX_CTL is low
+   * - ``phy_mdc``, MDIO output enable (``mdio_enable``), ``phy_reset_n``
+     - ``reg_rst_n``
+     - never X or Z
+   * - ``phy_mdio``
+     - ``reg_rst_n``
+     - never X (Z is pulled up)
+
+The first unknown value of each port is printed as ``XCHECK <port> = <value>
+at <time> us``, and the summary counts every unknown value seen. The
+testbench also counts the SDRAM commands other than NOP, the writes and the
+RGMII cycles with TX_CTL high, so a rule that was never exercised shows.
+
+Running
+~~~~~~~
+
+The command ::
+
+    make -C tb/top xcheck
+
+builds and runs the testbench under ``build/xcheck/`` (``build.log`` and
+``run.log``). It fails on an Icarus build error, on a broken rule, on a
+domain that is not released or is reset again, on a model's ``$fatal`` (the
+SDRAM and PLL models check their own timing), when ``PASS xcheck_tb`` is
+missing, and when build and run together take longer than
+``XCHECK_TIMEOUT`` (120 s). ``XCHECK_CHANNELS`` (2) sets the channel count
+of the top, ``XCHECK_TIME`` (20) the check time in microseconds after the
+last release, and ``XCHECK_DESIGN`` builds the run around another tree.
+
+Two channels is the smallest count that the top elaborates, and we use it
+because of the simulation speed. Icarus spends about 0.4 s of CPU per
+simulated microsecond on every channel, because the line flops and the
+encoder's loops are evaluated at every tdc edge, in reset as well. As tdc is
+released only at 108 us, the default run of 128 us took 148 s and 177 s in
+the two runs that were allowed to finish, and four other runs were stopped
+by the 120 s limit on this shared machine. The two-minute limit is therefore not met. The full 32
+channels took 35 min.
+
+Last run
+~~~~~~~~
+
+``make -C tb/top xcheck`` on the working tree (not a commit) fails in the
+build, because Icarus 13 rejects the constructs below. Its first pass stops
+at the first three rows. We found the others by rewriting each construct in
+a copy of the tree outside the repository and building again. The RTL is
+unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 36 30
+
+   * - File and lines
+     - Construct
+     - Icarus 13 reports
+   * - ``rtl/common/secded.sv`` 73, 105, 107, ``rtl/evt/shared_lookup.sv``
+       59, ``rtl/net/net_transmit.sv`` 118, 120
+     - localparam of a two-dimensional packed type
+     - sorry: packed array parameters are not supported yet
+   * - ``rtl/front/tdc_channel.sv`` 225
+     - assignment pattern with member names (``'{sample: ...}``)
+     - syntax error in continuous assignment
+   * - ``tb/models/pll_sim.sv`` 77, 78, 80
+     - localparam arrays ``DIVIDER``, ``PHASE`` and ``ENABLED``
+     - sorry: unpacked array parameters are not supported yet
+   * - ``tb/models/pll_sim.sv`` 82
+     - string parameter compared with a literal of another length
+       (``FEEDBK_PATH == "CLKOS2"``)
+     - failed assertion in eval_tree.cc:570, the compiler aborts
+   * - ``rtl/common/secded.sv`` 25, ``rtl/net/net_transmit.sv`` 91 to 109
+     - bit select of a two-dimensional packed variable with a loop index,
+       in a constant function
+     - A reference to a net or variable is not allowed in a constant
+       expression
+   * - ``rtl/front/tdc_line.sv`` 76 to 79
+     - genvar in a port expression (``.A0 (i == 0 ? hit : 1'b0)``), after
+       which every output connected to ``[i]`` is refused
+     - errors at lines 82, 83, 95 and 107, such as Variable 'sum' cannot
+       have multiple drivers
+   * - ``rtl/front/edge_pairing.sv`` 62, 88
+     - assignment pattern as an operand of ``?:``, and a whole unpacked
+       array of structs assigned at once
+     - failed assertion in elab_expr.cc:461, and the type of the variable
+       'emit' doesn't match the context type
+   * - ``rtl/front/tdc_channel.sv`` 231, 290
+     - member of an element of an unpacked array of structs
+       (``queue[read_pointer].slots``)
+     - failed assertion in elab_expr.cc:2677, the compiler aborts
+   * - ``rtl/evt/matcher.sv`` 253 to 255, 333, 394, 422, 427,
+       ``rtl/event/event_builder.sv`` 403, ``rtl/event/sdram_controller.sv``
+       352, 354, 365, ``rtl/net/readout_sender.sv`` 429, 499,
+       ``rtl/net/register_engine.sv`` 223, 256, ``rtl/net/mac_tx.sv`` 85,
+       ``rtl/net/net_transmit.sv`` 206
+     - ``?:`` between two enum literals assigned to an enum variable
+     - This assignment requires an explicit cast
+   * - ``rtl/evt/shared_lookup.sv`` 296, 298, 317 to 325, 495, 497, 508 to
+       516, ``rtl/top/bergamot_top.sv`` 392 to 395, 431 to 433,
+       ``rtl/event/event_builder.sv`` 138
+     - bit or part select of a two-dimensional packed variable whose first
+       index is a variable (``entry_word[grant_channel][1:0]``)
+     - Array index expressions must be constant here, and as an assignment
+       target a failed assertion in elab_lval.cc:757
+   * - ``rtl/net/net_transmit.sv`` 143
+     - element of a two-dimensional packed localparam taken with a loop
+       index
+     - failed assertion in netmisc.cc:1860, the compiler aborts
+
+With these rewrites the copy builds and runs. Its results stand for the RTL
+only as far as the rewrites keep the logic, which we checked by reading
+them, not by a proof. No control output was unknown in any run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 12 36
+
+   * - Run on the rewritten copy
+     - Channels
+     - Wall time
+     - Result
+   * - defaults
+     - 2
+     - 120 s
+     - time-out in four runs, one of them after the tdc release
+   * - ``XCHECK_TIMEOUT=900``, twice
+     - 2
+     - 148 s, 177 s
+     - pass, no command other than NOP, no write, no TX_CTL high
+   * - ``XCHECK_TIME=110``, so that the SDRAM power-up sequence falls in
+       the run
+     - 2
+     - 168 s
+     - pass, 11 commands other than NOP (PRECHARGE ALL, 8 REFRESH, LOAD
+       MODE and one periodic REFRESH), no write, no TX_CTL high
+   * - ``XCHECK_CHANNELS=32``, ``XCHECK_TIMEOUT=3600``
+     - 32
+     - 2,102 s
+     - pass
+
+Two faults were planted, each in a further copy, and the target was run on
+it with ``XCHECK_TIMEOUT=900``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Fault
+     - Result
+   * - asynchronous reset of ``phy_reset_count`` removed in
+       ``rtl/top/registers.sv``
+     - fail with ``XCHECK phy_reset_n = x at 2.743 us`` (the reg release),
+       4 channels, 185 s
+   * - ``tdc_held`` never cleared in ``rtl/top/reset_control.sv``
+     - fail with ``tdc_rst_n`` and ``tdc_unit_rst_n`` still low at 200 us,
+       2 channels, 190 s
+
+The run does not cover a frame from the PHY or a DAQ, so no SDRAM write and
+no transmit cycle takes place and the DQ and TXD rules are not exercised.
+Hits, triggers, resets after power-up, clock loss and register values other
+than the reset values are not covered either.
 
 Shared lookup unit testbench
 ----------------------------

@@ -38,3 +38,6 @@ endif
 
 # Testbench of bergamot_top itself, make top-bench
 include top.mk
+
+# Four-state power-up run in Icarus, make xcheck
+include xcheck.mk
