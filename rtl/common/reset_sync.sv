@@ -9,7 +9,10 @@ module reset_sync #(
 
   (* keep *) logic [STAGES-1:0] chain;
 
-  always_ff @(posedge clk or negedge arst_n) begin
+  // The flops themselves are kept too, which keeps them apart from every other
+  // synchronizer of the same reset, so each unit drives its own reset net
+  // instead of one chip-wide net.
+  (* keep *) always_ff @(posedge clk or negedge arst_n) begin
     if (!arst_n) chain <= '0;
     else         chain <= {chain[STAGES-2:0], 1'b1};
   end
