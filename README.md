@@ -87,42 +87,50 @@ whose detector runs below it or whose VCO leaves 400 to 800 MHz.
 ## Status
 
 The whole function is written and connected at full size (32 channels) except
-the pulser, the code-density engines and the table scrubber. The design now
-fits the device by cell count, but nextpnr does not legalise a placement at
-this fill, so nothing has been routed and no clock is met in context.
-Figures name the run record or check that made them. The whole-design figures
-come from `runs/second_pnr.md` (commits 13669f6, 447a44e and 3e2dd85); the unit figures
-from the records in `runs/`.
+the pulser, the code-density engines and the table scrubber. The 32-channel
+design packs into the device but does not place; builds of the same RTL with
+28 and 30 channels place and route, and give the first timing figures, with
+no clock met yet. Figures name the run record or check that made them. The
+whole-design figures come from `runs/third_pnr.md` (commits 14032ae and
+a24e760) and `runs/second_pnr.md`; the unit figures from the records in
+`runs/`, DR38 and the matcher from `runs/dr38_rate.md`.
 
 Met, as far as it was run:
 
 | Target | Result | Source |
 |---|---|---|
 | RTL raw words equal the model's | 0 differences on 800,072 samples (encoder and pairing, seeds 1 to 4), every raw word of 32 channels in the system testbench | `tb/front/run.sh`, `tb/top` front cases |
-| RTL event words equal the model's | 0 differences over four channels sharing one lookup, five runs; event words in the system cases that pass | `make -C tb/evt model`, `tb/top` system cases |
+| RTL event words equal the model's | 0 differences over four channels sharing one lookup, five runs; every event word in all 35 system cases and in the `bergamot_top` bench | `make -C tb/evt model`, `tb/top` system cases, `make -C tb/top top-bench` |
+| 300,000 triggers/s without late triggers | 0 of 4,722 triggers retired late over 40 rated runs, worst start 828 of 896 cycles | `make -C tb/evt rate`, `runs/dr38_rate.md` |
 | Calibrated INL within one bin (model) | 0.20, 0.33, 0.40 bin at fast, typical, slow; at most 0.44 bin from 10 to 40 C | model checks `calibrated_inl`, `inl_temperature_band` |
 | Walk-corrected leading time within two bins (model) | worst mean 0.088 bin over 24 amplitudes, Cq 30559 | model check `walk_residual` |
 | Link and sender pipeline model-checked | three link configurations and the sender pipeline pass in 4 min 51 s, 14 planted faults caught in 3 min 20 s | `make model`, `make -C formal model-bugs` |
 | SDRAM load at 300,000 triggers/s | 36.1 MB/s written, 133.7 MB/s read with reads unlimited, no drops (simulation) | `runs/event_ooc.md` |
-| Design fits the device by cells | 76,880 of 83,640 logic cells (91.9%) at 3e2dd85, 74 of 208 EBR, 24 of 156 multipliers | `runs/second_pnr.md`, `make pack` |
+| Design fits the device by cells | 74,690 of 83,640 logic cells (89.3%) at a24e760, 74 of 208 EBR, 24 of 156 multipliers | `runs/third_pnr.md`, `make pack` |
 | Units timed alone, a third above their clocks | front channel 171.1 MHz (aim 160), channel back end 137.3 MHz evt (aim 120), lookup group 131.0 MHz, event builder 127.8 MHz, ring pointers 124.3 MHz, readout sender 141.5 MHz, MAC 189.9 and 197.6 MHz (aim 166) | `runs/*.md`, one or two seeds each |
 
 Known issues (missed targets, failing tests and parts not yet built):
 
-1. No placement of the whole design legalises. At 96.0% of the logic cells
-   (13669f6) the static placer's legaliser ran an hour on four seeds without
-   finishing and the heap placer failed on a flop; at 92.5% (447a44e) the
-   static legaliser had not finished either when the runs were stopped
-   (`runs/second_pnr.md`). The carry chains (11,400 CCU2C) and the flops'
-   shared controls leave too little slack above about 90%. The customer's
-   estimate is about 53,000 LUTs; the design has 49,475 LUT4 and 10,462 CCU2C
-   besides 572 distributed RAMs (3e2dd85). The next reductions are the compares against
-   constants that still build carry chains, and the per-channel window
-   constants of the shared lookup (tried, but it costs lookup throughput, see
-   the record).
-2. No clock is met or measured in context, hold included, on any seed, because
-   nothing has been placed. The crossing bounds (`make crossings`), the line
-   sampling-clock spread and the release runs on four seeds have not run.
+1. No placement of the 32-channel design has finished. At 14032ae it packed
+   to 77,615 of 83,640 logic cells (92.8%), and neither the static placer
+   (3 h 50 min), the heap placer without its attempt limit (1 h 40 min) nor
+   simulated annealing finished placing it. The same RTL built with 30
+   channels (88.0%) or 28 (82.8%) places in about ten minutes and routes
+   (`runs/third_pnr.md`). The smaller matcher of 27e4530 brings the design to
+   74,690 logic cells (89.3%, a24e760), still a little above the 88% that
+   placed. Flop control sets are no longer the limit: they need 7,780 of the
+   10,455 tiles (`make control-sets`, in CI). The customer's estimate is
+   about 53,000 LUTs; the design has 48,165 LUT4 and 10,148 CCU2C besides
+   572 distributed RAMs (a24e760).
+2. No clock is met. The routed 28-channel build reaches 91.8 MHz on clk_tdc
+   (120), 66.1 on clk_evt (90), 70.2 on clk_tx (125), 96.5 on rgmii_rxc (125)
+   and 52.4 on clk_reg (50), with no hold violation; the 30-channel build is
+   close to it (`runs/third_pnr.md`). The limiting paths are a merged reset
+   synchronizer in the tdc domain (now kept apart per unit, not yet placed
+   again), a configuration-derived sum shared by the matchers and the trigger
+   dispatch, the reply path into the transmit CRC, and the receive UDP length
+   check. The crossing bounds (`make crossings`), the line sampling-clock
+   spread and the release runs on four seeds have not run on the whole design.
    `scripts/line_clock_spread.py` also cannot measure the spread, because
    nextpnr 0.11 returns 0 ns on the global clock network.
 3. The pulser, the four code-density engines and the table scrubber are not
@@ -139,15 +147,11 @@ Known issues (missed targets, failing tests and parts not yet built):
    The front-end bundle queues (16 distributed RAMs a channel) carry no SECDED,
    which the specification requires of every RAM; a (72,64) code would cost
    about 272 LUT positions a channel.
-5. Five system cases fail (`tb/top/cases/known_failures.txt`), all for DR38:
-   `system_physics`, `link_lost_grant`, `link_lost_packets`,
-   `system_bank_swap_inflight` and `system_ring_full` retire triggers whose
-   windows lie beyond the 896-cycle reach when they are started. The matcher
-   now reads a word per cycle and ages words against the horizon, and
-   `make -C tb/evt backend` passes, but the shared lookup keeps one finished
-   word per channel until the event builder reaches that channel, about 240
-   evt cycles per event at the rated load, and the matchers wait for it. The
-   retired header also keeps the stamp where the model writes 0.
+5. At the rated 300,000 triggers/s no trigger is retired late any more (0 of
+   4,722 in `make -C tb/evt rate`, DR38), and every system case passes, but
+   at twice the rate 2 of 1,128 triggers still start beyond the 896-cycle
+   reach, and the worst rated start delay, 828 cycles, leaves 68 cycles. A
+   window offset L of 768 would leave less and has not been run.
 6. DR39 (hits waiting in the front-end queues during an evt reset are written
    after the release without a flag) has no test that shows it any more:
    `system_reset_evt` passes since the dispatch stopped holding the horizon
@@ -175,12 +179,18 @@ Known issues (missed targets, failing tests and parts not yet built):
 13. The testbench of `bergamot_top` (`make -C tb/top top-bench`) covers
     power-up, register and table access over UDP, 100 us of traffic at 2 MHz
     a channel and the EVT_STATUS flags, but no reset after power-up, clock
-    loss, DAQ stall or pulser. It runs at half the rated hit rate because of
-    item 5, and starts every flop at zero: with random initial values a
-    crossing assertion fires before the power-on reset reaches it.
+    loss, DAQ stall or pulser, and it has not been run again at the full
+    4 MHz since DR38 was fixed. It starts every flop at zero: with random
+    initial values a crossing assertion fires before the power-on reset
+    reaches it.
 14. Not yet done for a release: full-length Verilator runs at the stated rates,
-    line coverage of the testbench, the gate-level smoke test, the four-state
-    Icarus run, a packed bitstream of the whole design and the 35-channel
-    release.
+    line coverage of the testbench, the gate-level smoke test, a packed
+    bitstream of the whole design and the 35-channel release. The four-state
+    Icarus run (`make -C tb/top xcheck`) is written but fails: Icarus 13
+    cannot compile constructs in eleven RTL files and in
+    `tb/models/pll_sim.sv` (listed in `doc/testbench.rst`). On a copy with
+    those constructs rewritten, no control output was unknown after reset
+    with 2 and with 32 channels, but a 2-channel run takes about 150 s
+    against the two minutes aimed at.
 15. Planted fault 2 (a longer SDRAM write recovery) is recorded as equivalent,
     and fault 7 does not build; both stay in the table with their reasons.

@@ -43,7 +43,7 @@ legalisation in 1 h 40 min at 14032ae (`--placer-heap-beta` 0.9 and 0.95).
 
 | Channels | Logic cells | Placer | Result |
 |---|---|---|---|
-| 32 | 77,615 (92.8%) | static, seeds 1 and 2 | global placement 12 min, strict legaliser not finished after 2 h |
+| 32 | 77,615 (92.8%) | static, seeds 1 and 2 | global placement 12 min, strict legaliser not finished after 3 h 50 min |
 | 32 | 77,615 | heap, no attempt limit, seeds 1 and 2 | first legalisation not finished after 1 h 40 min |
 | 32 | 77,615 | simulated annealing, seed 1 | initial placement stopped at 99,000 of 112,536 cells for 50 min |
 | 30 | 73,639 (88.0%) | static, seed 1 | placed and legalised in about 10 min, routed in 32 min, 51 min in all |
@@ -103,10 +103,13 @@ network, cyan the registers and grey the I/O.
 ## What follows
 
 The 32-channel design has to come down to about 88% of the logic cells,
-which is 4,000 cells less than 14032ae. The largest unit that can still
-shrink is the matcher (381 LUT positions a channel in the flattened netlist,
-12,195 in all). The evt and tx paths above need registers, and the whole
-design then needs placing again on four seeds.
+which is 4,000 cells less than 14032ae. The matcher was the largest unit
+that could still shrink (381 LUT positions a channel in the flattened
+netlist, 12,195 in all), and 27e4530 takes about 3,500 off it
+(`runs/dr38_rate.md`), while the DR38 slots of f1bc29f add about 800. At
+a24e760 the design packs to 74,690 logic cells (89.3%). The evt and tx paths
+above need registers, and the whole design then needs placing again on four
+seeds.
 
 Not run: the 32-channel design did not reach routing, so there is no
 bitstream, crossing bound or line clock spread of the whole design, and
