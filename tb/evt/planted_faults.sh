@@ -32,7 +32,7 @@ plant() {
 plant walk_shift shared_lookup.sv "square_term >>> 4" "square_term >>> 3" lookup
 plant constant_channel shared_lookup.sv "hit_a <= coefficient_a\[stage_channel\[4\]\]" "hit_a <= coefficient_a[stage_channel[5]]" model
 plant overall_parity secded.sv "assign ecc = {^(data \& EVEN\[DATA_BITS-1:0\]), hamming};" "assign ecc = {^data, hamming};" secded
-plant free_edge matcher.sv "< -11'(EARLY_MOST);" "< -11'(EARLY_MOST - 8);" model
+plant free_edge matcher.sv "AGED_HIT       = -longint'(EARLY_MOST);" "AGED_HIT       = -longint'(EARLY_MOST - 8);" model
 plant free_pointer_gray latency_buffer.sv "free_gray   <= (free_binary + 1'b1) ^ ((free_binary + 1'b1) >> 1);" "free_gray   <= free_binary + 1'b1;" latency_buffer
 
 exit $status
