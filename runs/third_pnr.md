@@ -46,6 +46,7 @@ legalisation in 1 h 40 min at 14032ae (`--placer-heap-beta` 0.9 and 0.95).
 | 32 | 77,615 (92.8%) | static, seeds 1 and 2 | global placement 12 min, strict legaliser not finished after 3 h 50 min |
 | 32 | 77,615 | heap, no attempt limit, seeds 1 and 2 | first legalisation not finished after 1 h 40 min |
 | 32 | 77,615 | simulated annealing, seed 1 | initial placement stopped at 99,000 of 112,536 cells for 50 min |
+| 32, a24e760 | 74,690 (89.3%) | static, seeds 1 to 3 | global placement under 9 min, strict legaliser not finished after 20 min, when the runs were stopped |
 | 30 | 73,639 (88.0%) | static, seed 1 | placed and legalised in about 10 min, routed in 32 min, 51 min in all |
 | 28 | 69,227 (82.8%) | static, seed 1 | placed and legalised in about 10 min, routed in 21 min, 44 min in all |
 
@@ -107,7 +108,10 @@ which is 4,000 cells less than 14032ae. The matcher was the largest unit
 that could still shrink (381 LUT positions a channel in the flattened
 netlist, 12,195 in all), and 27e4530 takes about 3,500 off it
 (`runs/dr38_rate.md`), while the DR38 slots of f1bc29f add about 800. At
-a24e760 the design packs to 74,690 logic cells (89.3%). The evt and tx paths
+a24e760 the design packs to 74,690 logic cells (89.3%), and its legaliser
+had still not finished on three seeds after 20 minutes, where the 88.0%
+build had placed and legalised in about ten minutes in all, so the cliff lies
+between the two fills. The evt and tx paths
 above need registers, and the whole design then needs placing again on four
 seeds.
 
