@@ -32,9 +32,8 @@ with a line `N passed, N failed`. A step listed in `tests/known_failures.txt`
 is reported with its reason, but only an unexpected failure, or a known
 failure that starts to pass, fails the command. CI (`.ci/run`) installs what
 it needs and calls `make test`. Synthesis of the whole design takes about
-14 minutes on its own (862 s at 3e2dd85). `.ci/run` from a fresh clone passed
-at ffa8ec8 in 15 min 35 s, with 20 steps passing and five system cases failing
-as listed.
+14 minutes on its own (803 s at a668395). `.ci/run` from a fresh clone passed
+at a668395 in 14 min 13 s, with all 22 steps passing and no known failure.
 
 | Target | What it does |
 |---|---|
