@@ -16,7 +16,7 @@ PRE_PLACE       := constraints/lines_place.py
 SEED            := $(shell cat flow/seed)
 RELEASE_SEEDS   := $(SEED) 2 3 4
 
-.PHONY: all test lint synth synth-units control-sets pack pnr release model crossings crossings-list planted scripts-check pins-check \
+.PHONY: all test lint synth synth-units control-sets carry-check pack pnr release model crossings crossings-list planted scripts-check pins-check \
         regmap-check unit-tests top-tests model-tests clean FORCE
 
 all: test
@@ -26,8 +26,8 @@ $(FLOW)/%.inputs: FORCE
 	@mkdir -p $(FLOW)
 	@$(PYTHON) scripts/content_stamp.py $@ $(STAMP_$*)
 
-STAMP_synth := flow/synth.ys flow/rtl.f flow/primitives.f $(RTL_FILES) $(PRIMITIVE_FILES) \
-               --version yosys
+STAMP_synth := flow/synth.ys flow/carry_map.v scripts/open_carry_ends.py flow/rtl.f flow/primitives.f \
+               $(RTL_FILES) $(PRIMITIVE_FILES) --version yosys
 STAMP_pack  := $(FLOW)/bergamot.json $(LPF) --version nextpnr-ecp5
 STAMP_pnr   := $(FLOW)/bergamot.json $(LPF) $(PRE_PLACE) flow/seed --version nextpnr-ecp5
 
@@ -41,6 +41,7 @@ synth: $(FLOW)/bergamot.json
 
 $(FLOW)/bergamot.json: $(FLOW)/synth.inputs
 	yosys -q -l $(FLOW)/synth.log -s flow/synth.ys
+	$(PYTHON) scripts/open_carry_ends.py $(FLOW)/synth.json $@
 	@grep -A40 "=== bergamot_top ===" $(FLOW)/stat.txt | grep -E "LUT4|TRELLIS_FF|DPR16X4|DP16KD|MULT18|EHXPLLL|CCU2C|cells" || true
 
 # The same synthesis with the hierarchy kept, for the resource split per unit
@@ -56,6 +57,10 @@ CONTROL_SET_TILES := 209
 
 control-sets: $(FLOW)/bergamot.json
 	$(PYTHON) scripts/control_sets.py $(FLOW)/bergamot.json --max-small-tiles $(CONTROL_SET_TILES)
+
+# The carry map and the opened carry ends against the RTL of a test module
+carry-check:
+	$(PYTHON) scripts/check_carry_map.py --work $(FLOW)/carry_check
 
 # Packing only, no placement
 pack: $(FLOW)/pack.done

@@ -1,4 +1,8 @@
 # Synthesis of bergamot_top for the LFE5U-85F
 read_slang --unroll-limit=200000 -f flow/primitives.f -f flow/rtl.f --top bergamot_top
-synth_ecp5 -nowidelut -top bergamot_top -json build/flow/bergamot.json
+synth_ecp5 -nowidelut -cmp2softlogic -top bergamot_top -run :map_gates
+
+# our carry chains in place of the default $alu mapping
+techmap -map flow/carry_map.v
+synth_ecp5 -nowidelut -cmp2softlogic -top bergamot_top -run map_gates: -json build/flow/synth.json
 tee -o build/flow/stat.txt stat

@@ -39,6 +39,14 @@ def main():
     with open(overfull, "w") as target:
         target.write(table.format(comb=91938, percent=109))
 
+    wrong_map = os.path.join(scratch, "carry_map_wrong.v")
+    with open(os.path.join(ROOT, "flow", "carry_map.v")) as source:
+        text = source.read()
+    if "PASS_INIT  = 16'h0000" not in text:
+        sys.exit("selftest: flow/carry_map.v no longer has the pass-through INIT to plant a fault in")
+    with open(wrong_map, "w") as target:
+        target.write(text.replace("PASS_INIT  = 16'h0000", "PASS_INIT  = 16'h0100"))
+
     pin_plan = "scripts/pin_plan.py"
     timing = "scripts/check_timing.py"
     checks = [
@@ -72,6 +80,13 @@ def main():
         ("flops with their own set/reset nets", ["scripts/control_sets.py", case("control_sets_small.json"),
                                                  "--max-small-tiles", "8"], 1, "16 tiles hold small"),
         ("netlist missing", ["scripts/control_sets.py", case("no_such_netlist.json")], 1, "cannot read"),
+        ("carry ends opened only where unused", ["scripts/open_carry_ends.py", case("carry/open_ends.json"),
+                                                 os.path.join(scratch, "open_ends.json")], 0,
+         "3 CCU2C, 1 carry-ins and 1 carry-outs opened"),
+        ("carry map equals the RTL", ["scripts/check_carry_map.py", "--work", os.path.join(scratch, "carry")],
+         0, "check_carry_map: pass"),
+        ("carry map with a wrong top half", ["scripts/check_carry_map.py", "--map", wrong_map,
+                                             "--work", os.path.join(scratch, "carry_wrong")], 1, "differs from the RTL"),
     ]
 
     passed = failed = 0

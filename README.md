@@ -38,7 +38,8 @@ at a668395 in 14 min 13 s, with all 22 steps passing and no known failure.
 | Target | What it does |
 |---|---|
 | `lint` | `verilator --lint-only -Wall` over `flow/rtl.f` with `bergamot_top` |
-| `synth` | Yosys `read_slang` and `synth_ecp5 -nowidelut`, netlist and `stat.txt` in `build/flow/` |
+| `synth` | Yosys `read_slang` and `synth_ecp5 -nowidelut -cmp2softlogic` with the project's carry map (`flow/carry_map.v`) in place of the default `$alu` mapping, then `scripts/open_carry_ends.py`, which opens chain ends that nothing uses so that nextpnr adds no feed-in or feed-out cell for them; netlist and `stat.txt` in `build/flow/` |
+| `carry-check` | SAT proof that the carry map and the opened ends equal the RTL of `tests/cases/carry/arith_shapes.sv` (also run, with a planted wrong map, by `scripts/selftest.py`) |
 | `synth-units` | the same synthesis with the hierarchy kept, for the resource split per unit (outside CI) |
 | `control-sets` | flop clock and set/reset sets of the netlist and the logic tiles they need, failing when sets of fewer than eight flops take more than 209 tiles (2%) |
 | `pack` | nextpnr-ecp5 `--pack-only` with both constraint files, failing when any resource is over the device |
