@@ -19,7 +19,7 @@ TILEGRID = "/usr/local/share/trellis/database/ECP5/LFE5U-85F/tilegrid.json"
 TAPS = 192
 SLICES_PER_TILE = 4
 
-# 48 tiles of taps and the packer's feed-out cell in slice A of one more tile
+# 48 tiles of taps and room for a packer feed-out cell in slice A of one more tile
 LINE_TILES = TAPS // SLICES_PER_TILE + 1
 
 LEFT_IO_COL = 0
@@ -120,12 +120,15 @@ def place_lines():
         if tap == TAPS - 1 and match.group("cell") == "ccu$CCU2_COMB1":
             last[channel] = cell
 
-    # The packer appends a feed-out CCU2C to each chain. It must be bound with the
-    # chain, or the placer leaves it without a BEL.
+    # The whole-design flow opens the line's last carry-out, but a netlist that kept it
+    # gets a feed-out CCU2C from the packer, which must be bound with the chain or the
+    # placer leaves it without a BEL.
     for channel, cell in last.items():
         users = list(cell.ports["FCO"].net.users) if cell.ports["FCO"].net else []
+        if not users:
+            continue
         if len(users) != 1:
-            raise Exception("line %d: expected one feed-out cell after tap %d" % (channel, TAPS - 1))
+            raise Exception("line %d: %d cells on the carry-out of tap %d" % (channel, len(users), TAPS - 1))
         feed_out = users[0].cell
         feed_out.setAttr("BEL", bel_name(channel, TAPS, "K0"))
         ctx.cells[feed_out.name.replace("COMB0", "COMB1")].setAttr("BEL", bel_name(channel, TAPS, "K1"))
