@@ -48,33 +48,86 @@ module link_receive
   logic         overflow;
   logic [4:0]   entries;
 
-  logic register_frame;
-  logic stream_frame;
-  assign register_frame = payload_port == register_port;
-  assign stream_frame   = payload_port == stream_port;
-
   logic [7:0] frame_type;
   logic [7:0] operations;
   assign frame_type = head[127:120];
   assign operations = head[119:112];
 
+  // packet checks on the fields as they stand
+  logic register_match;
+  logic stream_match;
+  logic register_form;
+  logic session_form;
+  logic acknowledge_form;
+  logic resync_form;
+
+  assign register_match   = payload_port == register_port;
+  assign stream_match     = payload_port == stream_port;
+  assign register_form    = frame_type == TYPE_REGISTER && operations != '0
+                            && operations <= 8'(MAX_OPERATIONS) && commands_ok
+                            && payload_length == {5'd0, operations, 3'b000} + 16'd8;
+  assign session_form     = frame_type == TYPE_SESSION && payload_length == 16'd8 && head[95:64] != '0;
+  assign acknowledge_form = frame_type == TYPE_ACKNOWLEDGE && payload_length == 16'd12;
+  assign resync_form      = frame_type == TYPE_RESYNC_REQUEST && payload_length == 16'd8
+                            && head[95:64] != '0;
+
+  // The checks are registered and the verdict is acted on two cycles late,
+  // one for the payload register below and one for the checks, so no
+  // compare sits in front of the FIFO enables. The last payload byte comes
+  // at least one cycle before the verdict, so the registered checks see the
+  // final fields.
+  logic register_frame;
+  logic stream_frame;
   logic register_ok;
   logic session_ok;
   logic acknowledge_ok;
   logic resync_ok;
+  logic control_wanted;
+  logic accept_seen;
+  logic reject_seen;
+  logic accepted;
+  logic rejected;
 
-  assign register_ok = frame_type == TYPE_REGISTER && operations != '0
-                       && operations <= 8'(MAX_OPERATIONS) && commands_ok
-                       && payload_length == {5'd0, operations, 3'b000} + 16'd8;
-  assign session_ok  = frame_type == TYPE_SESSION && payload_length == 16'd8 && head[95:64] != '0;
-  assign acknowledge_ok = frame_type == TYPE_ACKNOWLEDGE && payload_length == 16'd12;
-  assign resync_ok      = frame_type == TYPE_RESYNC_REQUEST && payload_length == 16'd8 && head[95:64] != '0;
+  always_ff @(posedge clk) begin
+    register_frame <= register_match;
+    stream_frame   <= stream_match;
+    register_ok    <= register_form;
+    session_ok     <= session_form;
+    acknowledge_ok <= acknowledge_form;
+    resync_ok      <= resync_form;
+    control_wanted <= !register_match && stream_match && (acknowledge_form || resync_form);
+    accept_seen    <= rst_n && accept;
+    reject_seen    <= rst_n && reject;
+    accepted       <= rst_n && accept_seen;
+    rejected       <= rst_n && reject_seen;
+  end
 
-  // A stream control packet goes into the control FIFO in the cycle of the
-  // verdict, straight from the parsed fields, which stay put until the next
-  // frame, so the entry is not held twice.
-  assign control_valid = accept && !register_frame && stream_frame && (acknowledge_ok || resync_ok)
-                         && control_ready;
+  // Payload bytes are registered with flags for their position, so no index
+  // compare sits in front of the request writes.
+  logic       staged;
+  logic [7:0] staged_data;
+  logic [3:0] staged_lane;
+  logic       staged_head;
+  logic       staged_first;
+  logic       staged_second;
+  logic       staged_command;
+  logic       staged_group_end;
+
+  always_ff @(posedge clk) begin
+    staged           <= rst_n && payload_valid;
+    staged_data      <= payload_data;
+    staged_lane      <= 4'd15 - payload_index[3:0];
+    staged_head      <= payload_index < 11'd16;
+    staged_first     <= payload_index == '0;
+    staged_second    <= payload_index == 11'd1;
+    staged_command   <= payload_index >= 11'd8 && payload_index[2:0] == 3'd0;
+    staged_group_end <= payload_index[2:0] == 3'd7;
+  end
+
+  // A stream control packet goes into the control FIFO in the cycle after
+  // the verdict, straight from the parsed fields, which stay put until the
+  // next frame, so the entry is not held twice.
+  assign control_valid = accepted && control_wanted && control_ready;
   assign control_data  = {resync_ok, head[119:112], head[95:32], source_mac, source_ip, source_port};
 
   always_ff @(posedge clk) begin
@@ -89,35 +142,33 @@ module link_receive
       overflow       <= 1'b0;
       commands_ok    <= 1'b1;
     end else begin
-      if (payload_valid) begin
-        if (payload_index < 11'd16) head[8*(15 - payload_index[3:0]) +: 8] <= payload_data;
-        entry <= {entry[47:0], payload_data};
+      if (staged) begin
+        if (staged_head) head[8*staged_lane +: 8] <= staged_data;
+        entry <= {entry[47:0], staged_data};
 
         // room for the largest request is checked once, at the start
-        if (payload_index == '0) begin
+        if (staged_first) begin
           entries     <= '0;
           overflow    <= request_free < 6'(MAX_OPERATIONS + 3);
           commands_ok <= 1'b1;
         end
 
         // operation command is byte 0 of each 8-byte group after the first
-        if (payload_index >= 11'd8 && payload_index[2:0] == 3'd0
-            && payload_data != 8'h01 && payload_data != 8'h02)
-          commands_ok <= 1'b0;
+        if (staged_command && staged_data != 8'h01 && staged_data != 8'h02) commands_ok <= 1'b0;
 
         // addresses first, then the request header and operations
         if (register_frame) begin
-          if (payload_index == 11'd0 || payload_index == 11'd1 || payload_index[2:0] == 3'd7) begin
+          if (staged_first || staged_second || staged_group_end) begin
             // the count of the previous frame is still held at its first byte
-            if (payload_index != '0 && entries == 5'(MAX_OPERATIONS + 3)) begin
+            if (!staged_first && entries == 5'(MAX_OPERATIONS + 3)) begin
               overflow <= 1'b1;
             end else begin
               request_valid <= 1'b1;
-              entries       <= (payload_index == '0 ? 5'd0 : entries) + 1'b1;
+              entries       <= (staged_first ? 5'd0 : entries) + 1'b1;
             end
-            if (payload_index == 11'd0)      request_data <= {source_mac, source_port};
-            else if (payload_index == 11'd1) request_data <= {source_ip, 32'd0};
-            else                             request_data <= {entry[55:0], payload_data};
+            if (staged_first)       request_data <= {source_mac, source_port};
+            else if (staged_second) request_data <= {source_ip, 32'd0};
+            else                    request_data <= {entry[55:0], staged_data};
           end
         end
       end
@@ -125,7 +176,7 @@ module link_receive
       // a FIFO reset under the frame loses entries already written
       if (request_resetting) overflow <= 1'b1;
 
-      if (accept && register_frame) begin
+      if (accepted && register_frame) begin
         if ((register_ok || session_ok) && !overflow) begin
           request_commit <= 1'b1;
         end else begin
@@ -133,13 +184,13 @@ module link_receive
           if (overflow) overflow_count <= overflow_count + 1'b1;
           else          error_count    <= error_count + 1'b1;
         end
-      end else if (accept && stream_frame) begin
+      end else if (accepted && stream_frame) begin
         if (acknowledge_ok || resync_ok) begin
           if (!control_ready) overflow_count <= overflow_count + 1'b1;
         end else begin
           error_count <= error_count + 1'b1;
         end
-      end else if (reject || accept) begin
+      end else if (rejected || accepted) begin
         request_abort <= 1'b1;
       end
     end

@@ -30,16 +30,24 @@ module mac_tx
   logic [31:0] crc;
   logic        aborted;
 
-  logic [31:0] crc_final;
+  // The CRC takes each data and padding byte from out_data one cycle after
+  // it was loaded, so the source's byte path ends at a register. The first
+  // FCS byte therefore folds in the last byte itself.
+  logic        crc_pending;
   logic [31:0] crc_next;
-  assign crc_final = aborted ? crc : ~crc;
+  logic [31:0] crc_final;
+  logic [7:0]  crc_last;
 
-  // data and padding share one CRC step
-  assign crc_next = crc32_byte(crc, state == DATA ? in_data : 8'h00);
+  assign crc_next  = crc32_byte(crc, out_data);
+  assign crc_final = aborted ? crc : ~crc;
+  assign crc_last  = aborted ? crc_next[7:0] : ~crc_next[7:0];
 
   assign in_ready = (state == DATA);
 
   always_ff @(posedge clk) begin
+    crc_pending <= rst_n && (state == DATA || state == PAD);
+    if (crc_pending) crc <= crc_next;
+
     if (!rst_n) begin
       state       <= IDLE;
       count       <= '0;
@@ -74,7 +82,6 @@ module mac_tx
 
         DATA: begin
           out_data <= in_data;
-          crc      <= crc_next;
           if (length != 6'd63) length <= length + 1'b1;
           if (!in_valid || in_bad) begin
             aborted   <= 1'b1;
@@ -88,13 +95,12 @@ module mac_tx
 
         PAD: begin
           out_data <= 8'h00;
-          crc      <= crc_next;
           length   <= length + 1'b1;
           if (length == 6'd59) state <= FCS;
         end
 
         FCS: begin
-          out_data <= crc_final[8*count[1:0] +: 8];
+          out_data <= count == 4'd0 ? crc_last : crc_final[8*count[1:0] +: 8];
           count    <= count + 1'b1;
           if (count == 4'd3) begin
             state <= GAP;

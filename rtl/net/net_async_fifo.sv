@@ -4,10 +4,15 @@
 // The FIFO is reset as a unit: either side's reset clears both pointers,
 // asynchronously so the far synchronizers see zero before the near side is
 // released, and each side refuses transfers until its own release.
+// With OUTPUT_REGISTER the RAM's read is followed by one more register, so
+// a block RAM's clock-to-out does not reach the reader's logic. That
+// register loads only when empty, so the reader's ready does not reach the
+// RAM either, and the reader gets at most one word every other cycle.
 module net_async_fifo #(
-  parameter int WIDTH      = 36,
-  parameter int DEPTH_BITS = 9,
-  parameter bit BLOCK_RAM  = 1'b0
+  parameter int WIDTH           = 36,
+  parameter int DEPTH_BITS      = 9,
+  parameter bit BLOCK_RAM       = 1'b0,
+  parameter bit OUTPUT_REGISTER = 1'b0
 ) (
   input  logic                write_clk,
   input  logic                write_rst_n,
@@ -56,6 +61,10 @@ module net_async_fifo #(
   logic [DEPTH_BITS:0] write_gray;
   logic [DEPTH_BITS:0] read_gray;
   logic [DEPTH_BITS:0] read_gray_synced;
+  logic [DEPTH_BITS:0] read_pointer_seen;
+  logic [DEPTH_BITS:0] kept_pointer;
+  logic [DEPTH_BITS:0] free_after_keep;
+  logic [DEPTH_BITS:0] free_after_take;
   logic [DEPTH_BITS:0] write_next;
   logic                write_take;
 
@@ -64,11 +73,28 @@ module net_async_fifo #(
   );
 
   assign write_resetting = !write_side_rst_n;
-  // DEPTH minus the words in use, where adding DEPTH only flips the top bit
-  assign write_free  = (from_gray(read_gray_synced) - write_pointer) ^ DEPTH[DEPTH_BITS:0];
   assign write_ready = write_side_rst_n && write_free != '0;
   assign write_take  = write_valid && write_ready;
   assign write_next  = write_pointer + (DEPTH_BITS + 1)'(write_take);
+
+  // Free space is registered, so no Gray decode or subtraction sits in front
+  // of the writer's decisions. The read pointer is one cycle older than the
+  // synchronizer, which only ever understates the space. Both outcomes of
+  // this cycle's write are prepared from flops and the write picks one.
+  // DEPTH minus the words in use, where adding DEPTH only flips the top bit.
+  assign kept_pointer    = write_abort ? committed_pointer : write_pointer;
+  assign free_after_keep = (read_pointer_seen - kept_pointer) ^ DEPTH[DEPTH_BITS:0];
+  assign free_after_take = (read_pointer_seen + ~kept_pointer) ^ DEPTH[DEPTH_BITS:0];
+
+  always_ff @(posedge write_clk or negedge write_side_rst_n) begin
+    if (!write_side_rst_n) begin
+      read_pointer_seen <= '0;
+      write_free        <= DEPTH[DEPTH_BITS:0];
+    end else begin
+      read_pointer_seen <= from_gray(read_gray_synced);
+      write_free        <= write_take && !write_abort ? free_after_take : free_after_keep;
+    end
+  end
 
   always_ff @(posedge write_clk or negedge write_side_rst_n) begin
     if (!write_side_rst_n) begin
@@ -92,26 +118,48 @@ module net_async_fifo #(
   logic [DEPTH_BITS:0] read_pointer;
   logic [DEPTH_BITS:0] write_gray_synced;
   logic                fetch;
+  logic                ram_valid;
+  logic [WIDTH-1:0]    ram_data;
+  logic                ram_ready;
 
   sync_bits #(.WIDTH(DEPTH_BITS + 1)) write_pointer_sync (
     .clk(read_clk), .d(write_gray), .q(write_gray_synced)
   );
 
-  assign fetch = read_side_rst_n && write_gray_synced != read_gray && (!read_valid || read_ready);
+  assign fetch = read_side_rst_n && write_gray_synced != read_gray && (!ram_valid || ram_ready);
 
   always_ff @(posedge read_clk or negedge read_side_rst_n) begin
     if (!read_side_rst_n) begin
       read_pointer <= '0;
       read_gray    <= '0;
-      read_valid   <= 1'b0;
+      ram_valid    <= 1'b0;
     end else begin
       if (fetch) begin
         read_pointer <= read_pointer + 1'b1;
         read_gray    <= to_gray(read_pointer + 1'b1);
       end
-      if (fetch)           read_valid <= 1'b1;
-      else if (read_ready) read_valid <= 1'b0;
+      if (fetch)          ram_valid <= 1'b1;
+      else if (ram_ready) ram_valid <= 1'b0;
     end
+  end
+
+  // output register
+  if (OUTPUT_REGISTER) begin : g_output
+    assign ram_ready = !read_valid;
+
+    always_ff @(posedge read_clk or negedge read_side_rst_n) begin
+      if (!read_side_rst_n) read_valid <= 1'b0;
+      else if (!read_valid) read_valid <= ram_valid;
+      else if (read_ready)  read_valid <= 1'b0;
+    end
+
+    always_ff @(posedge read_clk) begin
+      if (ram_ready && ram_valid) read_data <= ram_data;
+    end
+  end else begin : g_direct
+    assign ram_ready  = read_ready;
+    assign read_valid = ram_valid;
+    assign read_data  = ram_data;
   end
 
   // storage
@@ -123,7 +171,7 @@ module net_async_fifo #(
     end
 
     always_ff @(posedge read_clk) begin
-      if (fetch) read_data <= memory[read_pointer[DEPTH_BITS-1:0]];
+      if (fetch) ram_data <= memory[read_pointer[DEPTH_BITS-1:0]];
     end
   end else begin : g_distributed
     logic [WIDTH-1:0] memory [DEPTH];
@@ -133,7 +181,7 @@ module net_async_fifo #(
     end
 
     always_ff @(posedge read_clk) begin
-      if (fetch) read_data <= memory[read_pointer[DEPTH_BITS-1:0]];
+      if (fetch) ram_data <= memory[read_pointer[DEPTH_BITS-1:0]];
     end
   end
 

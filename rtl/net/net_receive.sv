@@ -58,7 +58,6 @@ module net_receive
   // and an address field is taken from it with its last byte, so each field
   // register needs one enable.
   assign word = {window[7:0], byte_data};
-  assign payload_length = udp_length - 16'd8;
 
   logic [47:0] sender_mac;
   logic [31:0] sender_ip;
@@ -176,7 +175,10 @@ module net_receive
         if (at_byte[35]) source_port  <= word;
         if (at_byte[37]) payload_port <= word;
         if (at_byte[39]) udp_length   <= word;
-        if (at_byte[40]) payload_left <= udp_length - 16'd8;
+        if (at_byte[40]) begin
+          payload_left   <= udp_length - 16'd8;
+          payload_length <= udp_length - 16'd8;
+        end
         if (at_byte[41]) past_header  <= 1'b1;
       end
 

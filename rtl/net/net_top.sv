@@ -253,8 +253,6 @@ module net_top
 
   logic        reply_valid;
   logic [71:0] reply_word;
-  logic [63:0] reply_data;
-  logic        reply_error;
   logic        reply_read_resetting;
   logic        reply_ready;
 
@@ -266,16 +264,6 @@ module net_top
     .read_clk(tx_clk), .read_rst_n(tx_rst_n),
     .read_valid(reply_valid), .read_data(reply_word),
     .read_resetting(reply_read_resetting), .read_ready(reply_ready)
-  );
-
-  // single errors are corrected on the way out and not counted
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic reply_corrected;
-  /* verilator lint_on UNUSEDSIGNAL */
-
-  secded_decoder #(.DATA_BITS(64)) reply_decoder (
-    .data_in(reply_word[63:0]), .ecc_in(reply_word[71:64]),
-    .data_out(reply_data), .corrected(reply_corrected), .detected(reply_error)
   );
 
   // readout
@@ -307,7 +295,7 @@ module net_top
   logic        packet_read_resetting;
   logic        packet_ready;
 
-  net_async_fifo #(.WIDTH(72), .DEPTH_BITS(9)) packet_fifo (
+  net_async_fifo #(.WIDTH(72), .DEPTH_BITS(9), .OUTPUT_REGISTER(1'b1)) packet_fifo (
     .write_clk(evt_clk), .write_rst_n(evt_rst_n),
     .write_valid(packet_write), .write_data(packet_entry),
     .write_commit(packet_commit), .write_abort(packet_abort),
@@ -333,7 +321,7 @@ module net_top
 
   register_transmit reply_source (
     .clk(tx_clk), .rst_n(tx_rst_n), .register_port(tx_register_port),
-    .fifo_valid(reply_valid), .fifo_data(reply_data), .fifo_error(reply_error),
+    .fifo_valid(reply_valid), .fifo_data(reply_word),
     .fifo_resetting(reply_read_resetting), .fifo_ready(reply_ready),
     .udp_valid(udp_valid[0]), .udp_mac(udp_mac[0]), .udp_ip(udp_ip[0]),
     .udp_source_port(udp_source_port[0]), .udp_destination_port(udp_destination_port[0]),

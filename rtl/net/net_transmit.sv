@@ -50,6 +50,10 @@ module net_transmit
   logic [10:0] length;
   logic [10:0] remaining;
   logic [5:0]  header_count;
+
+  // last-byte flags, registered so no count compare reaches the MAC
+  logic        header_only;
+  logic        header_last;
   logic [7:0]  header_byte;
 
   // the selected peer, copied so the header multiplexer starts from flops
@@ -154,10 +158,8 @@ module net_transmit
   assign mac_valid = state == HEADER || state == PAYLOAD;
   assign mac_data  = state == HEADER ? header_byte : payload_data[source];
   assign mac_bad   = state == PAYLOAD && payload_bad[source];
-  assign mac_last  = state == HEADER ? ((is_arp || length == '0) && header_count == 6'd41)
-                                     : remaining == 11'd1;
+  assign mac_last  = state == HEADER ? header_only && header_last : payload_last;
 
-  assign payload_last     = remaining == 11'd1;
   assign payload_ready[0] = state == PAYLOAD && source == 1'b0 && mac_ready;
   assign payload_ready[1] = state == PAYLOAD && source == 1'b1 && mac_ready;
 
@@ -182,11 +184,17 @@ module net_transmit
           state            <= SUM;
         end
 
-        SUM:   state <= TOTAL;
+        SUM: begin
+          header_only <= is_arp || length == '0;
+          header_last <= 1'b0;
+          state       <= TOTAL;
+        end
+
         TOTAL: state <= FOLD;
 
         FOLD: begin
           remaining     <= length;
+          payload_last  <= length == 11'd1;
           at_byte       <= at_next;
           field_enable  <= enable_next;
           constant_byte <= constant_next;
@@ -203,14 +211,16 @@ module net_transmit
           end
           if (mac_ready) begin
             header_count <= header_count + 1'b1;
-            if (header_count == 6'd41) state <= (is_arp || length == '0) ? IDLE : PAYLOAD;
+            header_last  <= header_count == 6'd40;
+            if (header_last) state <= header_only ? IDLE : PAYLOAD;
           end
         end
 
         PAYLOAD: begin
           if (mac_ready) begin
-            remaining <= remaining - 1'b1;
-            if (remaining == 11'd1) state <= IDLE;
+            remaining    <= remaining - 1'b1;
+            payload_last <= remaining == 11'd2;
+            if (payload_last) state <= IDLE;
           end
         end
 

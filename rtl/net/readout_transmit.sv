@@ -33,41 +33,62 @@ module readout_transmit (
   logic [2:0]  byte_index;
   logic        damaged;
 
+  // One word is held ahead of the FIFO and shifts up a byte, with the
+  // parity bits still to be checked, for every payload byte taken. The parity checks of the
+  // whole word and of the top byte are registered with it, so the byte out
+  // and its bad flag come straight from flops.
+  logic        held;
+  logic [70:0] word;
+  logic        parity_ok;
+  logic        byte_bad;
+  logic        word_done;
+  logic [7:0]  fifo_parity;
+
+  always_comb begin
+    for (int i = 0; i < 8; i++) fifo_parity[i] = ^fifo_data[8*i +: 8];
+  end
+
+  always_comb begin
+    unique case (state)
+      COUNT, DESTINATION: word_done = held;
+      STREAM:             word_done = payload_ready && byte_index == 3'd7;
+      default:            word_done = 1'b0;
+    endcase
+  end
+
+  assign fifo_ready = !held || word_done;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || fifo_resetting) held <= 1'b0;
+    else if (fifo_ready)          held <= fifo_valid;
+
+    if (fifo_ready) begin
+      word      <= fifo_data[70:0];
+      parity_ok <= fifo_parity == fifo_data[71:64];
+      byte_bad  <= fifo_parity[7] != fifo_data[71];
+    end else if (state == STREAM && payload_ready) begin
+      word      <= {word[69:64], 1'b0, word[55:0], 8'd0};
+      byte_bad  <= word[70] != ^word[55:48];
+    end
+  end
+
   // the word count is sent three times, so one upset is outvoted
   logic [8:0] vote_a;
   logic [8:0] vote_b;
   logic [8:0] vote_c;
   logic [8:0] voted;
 
-  assign vote_a = fifo_data[63:55];
-  assign vote_b = fifo_data[54:46];
-  assign vote_c = fifo_data[45:37];
+  assign vote_a = word[63:55];
+  assign vote_b = word[54:46];
+  assign vote_c = word[45:37];
   assign voted  = (vote_a & vote_b) | (vote_a & vote_c) | (vote_b & vote_c);
-
-  logic [7:0] parity;
-  logic       parity_ok;
-  always_comb begin
-    for (int i = 0; i < 8; i++) parity[i] = ^fifo_data[8*i +: 8];
-  end
-  assign parity_ok = parity == fifo_data[71:64];
 
   assign udp_valid       = state == OFFER;
   assign udp_source_port = stream_port;
   assign udp_length      = {words, 3'b000};
 
-  logic [2:0] lane;
-  assign lane = 3'd7 - byte_index;
-
-  assign payload_data = fifo_data[{1'b0, lane, 3'b000} +: 8];
-  assign payload_bad  = damaged || !fifo_valid || fifo_resetting || fifo_data[{4'b1000, lane}] != ^payload_data;
-
-  always_comb begin
-    unique case (state)
-      COUNT, DESTINATION: fifo_ready = 1'b1;
-      STREAM:             fifo_ready = payload_ready && byte_index == 3'd7;
-      default:            fifo_ready = 1'b0;
-    endcase
-  end
+  assign payload_data = word[63:56];
+  assign payload_bad  = damaged || !held || fifo_resetting || byte_bad;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -76,9 +97,9 @@ module readout_transmit (
       unique case (state)
         COUNT: begin
           byte_index <= '0;
-          if (fifo_valid && !fifo_resetting) begin
+          if (held && !fifo_resetting) begin
             words          <= voted[7:0];
-            udp_mac[47:16] <= fifo_data[31:0];
+            udp_mac[47:16] <= word[31:0];
             damaged        <= !parity_ok || voted[8];
             state          <= DESTINATION;
           end
@@ -87,8 +108,8 @@ module readout_transmit (
         DESTINATION: begin
           if (fifo_resetting) begin
             state <= COUNT;
-          end else if (fifo_valid) begin
-            {udp_mac[15:0], udp_destination_port, udp_ip} <= fifo_data[63:0];
+          end else if (held) begin
+            {udp_mac[15:0], udp_destination_port, udp_ip} <= word[63:0];
             if (!parity_ok) damaged <= 1'b1;
             state <= OFFER;
           end

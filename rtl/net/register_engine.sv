@@ -3,10 +3,10 @@
 // can lose a request but never leave one half done. The session and
 // sequence rules decide whether it runs, is answered from the cached reply
 // or is dropped, and every reply goes back to the address it came from.
-// Both FIFOs carry SECDED code words. One decoder serves the request FIFO
-// while a request is read and the buffer after that, and one encoder serves
-// the buffer and the reply words that are built here. Buffer words go to the
-// reply FIFO as they are stored, and tx corrects them.
+// Both FIFOs carry SECDED code words. Request words are decoded into a
+// holding register in front of the engine, the buffer has its own decoder,
+// and one encoder serves the buffer and the reply words that are built here.
+// Buffer words go to the reply FIFO as they are stored, and tx corrects them.
 module register_engine
   import net_pkg::*;
 #(
@@ -75,18 +75,15 @@ module register_engine
   logic [63:0] buffer_in;
   logic [7:0]  buffer_check;
   logic [71:0] buffer_word;
-  logic [63:0] request_data;
-  logic        request_error;
-  logic        reading_request;
-  logic [63:0] decoded;
-  logic        decode_error;
   logic [63:0] encoder_in;
   logic [63:0] built_word;
   // Single errors are corrected on the way out and not counted. An error in
   // the buffer is not acted on, because the buffer is written and read back
   // within one request and tx checks the reply again.
   /* verilator lint_off UNUSEDSIGNAL */
+  logic [63:0] decoded;
   logic        corrected;
+  logic        decode_error;
   /* verilator lint_on UNUSEDSIGNAL */
 
   assign encoder_in = buffer_write ? buffer_in : built_word;
@@ -106,13 +103,39 @@ module register_engine
   assign buffer_stale = buffer_write || buffer_read_index != buffer_index;
 
   secded_decoder #(.DATA_BITS(64)) decoder (
-    .data_in(reading_request ? request_word[63:0] : buffer_word[63:0]),
-    .ecc_in(reading_request ? request_word[71:64] : buffer_word[71:64]),
+    .data_in(buffer_word[63:0]), .ecc_in(buffer_word[71:64]),
     .data_out(decoded), .corrected(corrected), .detected(decode_error)
   );
 
-  assign request_data  = decoded;
-  assign request_error = decode_error;
+  // The request word is decoded into a holding register, so the block RAM's
+  // clock-to-out and the decoder are not in front of the request checks.
+  // The register refills in the cycle its word is taken.
+  logic [63:0] request_decoded;
+  logic        request_detected;
+  logic        request_held;
+  logic [63:0] request_data;
+  logic        request_error;
+  logic        request_wanted;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic        request_corrected;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  secded_decoder #(.DATA_BITS(64)) request_decoder (
+    .data_in(request_word[63:0]), .ecc_in(request_word[71:64]),
+    .data_out(request_decoded), .corrected(request_corrected), .detected(request_detected)
+  );
+
+  assign request_ready = !request_held || request_wanted;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || request_resetting) request_held <= 1'b0;
+    else if (request_ready)          request_held <= request_valid;
+
+    if (request_ready) begin
+      request_data  <= request_decoded;
+      request_error <= request_detected;
+    end
+  end
 
   // bus master
   logic        command_valid;
@@ -155,9 +178,6 @@ module register_engine
   assign header_session = request_data[63:56] == TYPE_SESSION;
   assign header_newer   = !have_session || $signed(request_data[31:0] - session) > 0;
 
-  assign reading_request = state == QUIET || state == ADDRESS || state == HEADER || state == SKIP
-                           || state == LOAD;
-
   always_comb begin
     unique case (reply_step)
       5'd0:    built_word = {peer_mac, peer_port};
@@ -166,8 +186,8 @@ module register_engine
     endcase
   end
 
-  assign request_ready = state == QUIET || state == ADDRESS || state == HEADER
-                         || ((state == LOAD || state == SKIP) && count != '0);
+  assign request_wanted = state == QUIET || state == ADDRESS || state == HEADER
+                          || ((state == LOAD || state == SKIP) && count != '0);
   assign command_valid = state == EXECUTE && !buffer_stale && !damaged;
 
   always_ff @(posedge clk) begin
@@ -185,7 +205,7 @@ module register_engine
       dropped_count  <= '0;
       executed_count <= '0;
       buffer_index   <= '0;
-    end else if (request_resetting && request_ready && state != QUIET) begin
+    end else if (request_resetting && request_wanted && state != QUIET) begin
       // the FIFO was cleared under a request that has not started to run
       state         <= ADDRESS;
       address_index <= 1'b0;
@@ -198,7 +218,7 @@ module register_engine
         end
 
         ADDRESS: begin
-          if (request_valid) begin
+          if (request_held) begin
             address_index <= !address_index;
             if (!address_index) begin
               {peer_mac, peer_port} <= request_data;
@@ -214,7 +234,7 @@ module register_engine
         HEADER: begin
           buffer_index <= '0;
           reply_step   <= '0;
-          if (request_valid) begin
+          if (request_held) begin
             operations      <= request_data[52:48];
             sequence_number <= request_data[47:32];
             request_session <= request_data[31:0];
@@ -254,7 +274,7 @@ module register_engine
           if (count == '0) begin
             address_index <= 1'b0;
             state         <= then_reply ? REPLY : ADDRESS;
-          end else if (request_valid) begin
+          end else if (request_held) begin
             count <= count - 1'b1;
           end
         end
@@ -263,7 +283,7 @@ module register_engine
           if (count == '0) begin
             buffer_index <= '0;
             state        <= EXECUTE;
-          end else if (request_valid) begin
+          end else if (request_held) begin
             buffer_write       <= 1'b1;
             buffer_write_index <= buffer_index;
             buffer_index       <= buffer_index + 1'b1;

@@ -1,12 +1,13 @@
-// Register replies from the reply FIFO to the frame builder, in tx
+// Register replies from the reply FIFO to the frame builder, in tx. The
+// FIFO carries SECDED code words, which are corrected here in two registered
+// steps, and the corrected word shifts out a byte at a time.
 module register_transmit (
   input  logic        clk,
   input  logic        rst_n,
   input  logic [15:0] register_port,
 
   input  logic        fifo_valid,
-  input  logic [63:0] fifo_data,
-  input  logic        fifo_error,
+  input  logic [71:0] fifo_data,
   input  logic        fifo_resetting,
   output logic        fifo_ready,
 
@@ -31,23 +32,85 @@ module register_transmit (
   logic [2:0] byte_index;
   logic       damaged;
 
-  assign udp_valid       = state == OFFER && fifo_valid && !fifo_resetting;
-  assign udp_source_port = register_port;
-  assign udp_length      = {fifo_data[55:48], 3'b000} + 11'd8;
+  // One decoder in one cycle is too slow for tx, so the syndrome and the
+  // overall parity are registered as a word leaves the FIFO, and the flip
+  // is applied on the way into the shifting word. Errors are located as in
+  // secded_decoder.
+  localparam logic [7:0][127:0] MASKS     = secded_pkg::check_masks(64);
+  localparam logic [127:0][7:0] POSITIONS = secded_pkg::positions(64);
 
-  logic [2:0] lane;
-  assign lane = 3'd7 - byte_index;
-
-  assign payload_data = fifo_data[{lane, 3'b000} +: 8];
-  assign payload_bad  = damaged || !fifo_valid || fifo_error || fifo_resetting;
+  logic        checked;
+  logic [63:0] checked_data;
+  logic [6:0]  syndrome;
+  logic        parity_error;
+  logic        held;
+  logic [63:0] word;
+  logic        word_error;
+  logic        word_done;
+  logic        word_load;
 
   always_comb begin
     unique case (state)
-      ADDRESS: fifo_ready = 1'b1;
-      STREAM:  fifo_ready = payload_ready && byte_index == 3'd7;
-      default: fifo_ready = 1'b0;
+      ADDRESS: word_done = held;
+      STREAM:  word_done = payload_ready && byte_index == 3'd7;
+      default: word_done = 1'b0;
     endcase
   end
+
+  // The syndrome step takes a word only when it is empty, so the MAC's
+  // ready never reaches the FIFO's read enable. It refills in the cycle
+  // after it hands a word on, which is early enough because a payload word
+  // lasts eight cycles.
+  assign word_load  = !held || word_done;
+  assign fifo_ready = !checked;
+
+  // syndrome step
+  always_ff @(posedge clk) begin
+    if (!rst_n || fifo_resetting) checked <= 1'b0;
+    else if (!checked)            checked <= fifo_valid;
+    else if (word_load)           checked <= 1'b0;
+
+    if (fifo_ready) begin
+      checked_data <= fifo_data[63:0];
+      for (int j = 0; j < 7; j++) syndrome[j] <= fifo_data[64+j] ^ ^(fifo_data[63:0] & MASKS[j][63:0]);
+      parity_error <= ^fifo_data;
+    end
+  end
+
+  // correction step, the flip position decoded in two halves
+  logic [7:0]  low_select;
+  logic [15:0] high_select;
+  logic [63:0] corrected_data;
+  logic        uncorrectable;
+
+  always_comb begin
+    for (int i = 0; i < 8; i++)  low_select[i]  = syndrome[2:0] == 3'(i);
+    for (int i = 0; i < 16; i++) high_select[i] = parity_error && syndrome[6:3] == 4'(i);
+    for (int i = 0; i < 64; i++)
+      corrected_data[i] = checked_data[i] ^ (low_select[POSITIONS[i][2:0]] && high_select[POSITIONS[i][6:3]]);
+  end
+
+  // a syndrome beyond the last of the 71 code positions means three or more flips
+  assign uncorrectable = (!parity_error && syndrome != '0) || (parity_error && syndrome > 7'd71);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || fifo_resetting) held <= 1'b0;
+    else if (word_load)           held <= checked;
+
+    if (word_load) begin
+      word       <= corrected_data;
+      word_error <= uncorrectable;
+    end else if (state == STREAM && payload_ready) begin
+      word <= word << 8;
+    end
+  end
+
+  assign udp_valid       = state == OFFER && held && !fifo_resetting;
+  assign udp_source_port = register_port;
+  assign udp_length      = {word[55:48], 3'b000} + 11'd8;
+
+  assign payload_data = word[63:56];
+  assign payload_bad  = damaged || !held || word_error || fifo_resetting;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -59,14 +122,14 @@ module register_transmit (
           byte_index <= '0;
           if (fifo_resetting) begin
             address_index <= 1'b0;
-          end else if (fifo_valid) begin
+          end else if (held) begin
             address_index <= !address_index;
             if (!address_index) begin
-              {udp_mac, udp_destination_port} <= fifo_data;
-              damaged <= fifo_error;
+              {udp_mac, udp_destination_port} <= word;
+              damaged <= word_error;
             end else begin
-              udp_ip <= fifo_data[63:32];
-              if (fifo_error) damaged <= 1'b1;
+              udp_ip <= word[63:32];
+              if (word_error) damaged <= 1'b1;
               state <= OFFER;
             end
           end

@@ -15,7 +15,7 @@ TESTS := tb_mac_arp tb_net_top tb_link_cases
 CASES := $(ROOT)/tests/cases/link
 NET_GENERICS := -GTIMER_CYCLES=9000 -GFLUSH_CYCLES=180 -GQUIET_CYCLES=500
 
-.PHONY: all test lint fault $(TESTS)
+.PHONY: all test lint fault $(TESTS) reply_decode_tb
 all: test
 
 define testbench
@@ -32,7 +32,17 @@ $(eval $(call testbench,tb_mac_arp,mac_arp_top))
 $(eval $(call testbench,tb_net_top,net_top,$(NET_GENERICS)))
 $(eval $(call testbench,tb_link_cases,net_top,$(NET_GENERICS),$(CASES)))
 
-test: $(TESTS)
+test: $(TESTS) reply_decode_tb
+
+# SECDED correction of reply words in register_transmit, in SystemVerilog
+$(BUILD)/reply_decode_tb/reply_decode_tb: reply_decode_tb.sv $(RTL)/common/secded.sv $(RTL)/net/register_transmit.sv
+	mkdir -p $(BUILD)/reply_decode_tb
+	verilator --binary --timing -j 2 -Wall --top-module reply_decode_tb -Mdir $(BUILD)/reply_decode_tb \
+	  -o reply_decode_tb $(RTL)/common/secded.sv $(RTL)/net/register_transmit.sv reply_decode_tb.sv
+
+reply_decode_tb: $(BUILD)/reply_decode_tb/reply_decode_tb
+	$(BUILD)/reply_decode_tb/reply_decode_tb | tee $(BUILD)/reply_decode_tb/run.log
+	grep -q "reply_decode_tb: .* PASSED" $(BUILD)/reply_decode_tb/run.log
 
 lint:
 	verilator --lint-only -Wall $(COMMON_RTL) --top-module net_top

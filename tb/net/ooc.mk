@@ -1,5 +1,6 @@
 # Out-of-context timing of the MAC and the readout sender, under build/net/ooc,
-# and the size of the whole block (make -f ooc.mk area), under build/net/area
+# of the whole block (make -f ooc.mk net-top), and its size (make -f ooc.mk
+# area), under build/net/area
 ROOT  := $(abspath ../..)
 OUT   := $(ROOT)/build/net/ooc
 RTL   := $(ROOT)/rtl
@@ -30,6 +31,20 @@ $(OUT)/ooc_mac_top.report: $(OUT)/ooc_mac_top.json
 $(OUT)/readout_sender.report: $(OUT)/readout_sender.json
 	nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --placer static \
 	  --freq 120 --json $< --report $@ --log $(OUT)/readout_sender.pnr.log
+
+# The whole block with flops in place of the DDR cells, which cannot be placed
+# without their pads out of context. Every clock is timed a third above its own.
+.PHONY: net-top
+net-top: $(OUT)/net_top.report
+
+$(OUT)/net_top.json: ooc_ddr_stub.sv $(NET_RTL)
+	mkdir -p $(OUT)
+	yosys -l $(OUT)/net_top.synth.log -p "read_slang --unroll-limit=200000 $(NET_RTL) ooc_ddr_stub.sv --top net_top; \
+	  synth_ecp5 -nowidelut -top net_top -json $@" > /dev/null
+
+$(OUT)/net_top.report: $(OUT)/net_top.json ooc_clocks.py
+	nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --placer static \
+	  --pre-pack ooc_clocks.py --json $< --report $@ --log $(OUT)/net_top.pnr.log
 
 # Size of net_top, flat as it is built into the design, and per module with
 # the hierarchy kept. Keeping the hierarchy stops optimization across module
