@@ -109,14 +109,16 @@ Encoder and pairing
 ~~~~~~~~~~~~~~~~~~~
 
 The encoder follows doc/interface.rst exactly (majority filter, marks in
-twelve groups of 16, old when ``c >= p + 96``). Its latency is four tdc cycles.
+twelve groups of 16, old when ``c >= p + 96``). Its latency is three tdc cycles.
 The first encoder took the lowest mark of each polarity with two full
 priority encoders over 191 marks. The one-channel prototype
 (runs/encoder_prototype.md) put it at 1,011 LUT4 and the whole channel at
 1,857 LUT positions, which is 59,400 for 32 channels and does not fit the
 device beside the rest of the design. The grouped form reduces each group to
 a flag and the OR of its offsets and gives the same codes whenever no group
-holds two marks. Synthesized alone it takes 442 LUT4, 16 CCU2C and 315 flops
+holds two marks. The marks feed the group stage without a register, because
+a rank of 191 flops a channel took more flop sites than the OR trees need
+time. Synthesized alone the encoder takes 478 LUT4, 10 CCU2C and 122 flops
 (``synth_ecp5 -nowidelut`` on ``rtl/front/tdc_encoder.sv``, then ``stat``,
 not placed). The pairing unit turns the encoder outputs into raw words and markers. It writes
 a period marker only for an old edge that lies inside an injection span

@@ -32,11 +32,14 @@ module tdc_encoder
   // bubble filter and transition marks
   // The padding repeats the end taps, so the filtered tap 0 is taps[0] and the filtered
   // tap 191 is taps[191].
+  // The marks are not registered, because a rank of 191 flops would cost a channel more
+  // flop sites than its OR trees need time. Each mark is kept as a net of its own, so it
+  // stays one LUT4 of four taps instead of being merged into every OR tree that reads it.
   logic [TAPS+1:0] padded;
   logic [TAPS-1:0] filtered;
-  logic [TAPS-1:0] mark;
-  logic [1:0]      newest_high;
-  logic [1:0]      oldest_high;
+  (* keep *) logic [TAPS-1:0] mark;
+  logic            newest_high;
+  logic            oldest_high;
 
   assign padded = {taps[TAPS-1], taps, taps[0]};
 
@@ -44,13 +47,13 @@ module tdc_encoder
     for (int i = 0; i < TAPS; i++)
       filtered[i] = (padded[i] & padded[i+1]) | (padded[i+1] & padded[i+2]) |
                     (padded[i] & padded[i+2]);
+    mark[0] = 1'b0;
+    for (int c = 1; c < TAPS; c++) mark[c] = filtered[c-1] ^ filtered[c];
   end
 
   always_ff @(posedge clk) begin
-    mark[0] <= 1'b0;
-    for (int c = 1; c < TAPS; c++) mark[c] <= filtered[c-1] ^ filtered[c];
-    newest_high <= {newest_high[0], filtered[0]};
-    oldest_high <= {oldest_high[0], filtered[TAPS-1]};
+    newest_high <= filtered[0];
+    oldest_high <= filtered[TAPS-1];
   end
 
   // group offsets
@@ -109,11 +112,11 @@ module tdc_encoder
   end
 
   always_ff @(posedge clk) begin
-    rise_found    <= |flag && (newest_high[1] || (several && !oldest_high[1]));
-    fall_found    <= |flag && (!newest_high[1] || (several && oldest_high[1]));
-    rise_lowest   <= newest_high[1] ? first_code : last_code;
-    fall_lowest   <= newest_high[1] ? last_code : first_code;
-    nothing_found <= !(|flag) && !newest_high[1];
+    rise_found    <= |flag && (newest_high || (several && !oldest_high));
+    fall_found    <= |flag && (!newest_high || (several && oldest_high));
+    rise_lowest   <= newest_high ? first_code : last_code;
+    fall_lowest   <= newest_high ? last_code : first_code;
+    nothing_found <= !(|flag) && !newest_high;
   end
 
   // A sample captured by the line while rst_n was low is dropped at the output, so
