@@ -133,7 +133,34 @@ protocol document says they are. Voting them will add to the sender.
 
 Not checked in these runs: hold, the DDR cells, the dual-clock FIFOs, the
 register engine and the MDIO master (none of them is in either wrapper), and
-timing of the flat `net_top` in context. The packet FIFO is block RAM and
-feeds the tx byte path without a register, like before this round, so its
-clock-to-out sits in front of the MAC's CRC on an unchecked path. The seeds 2
-to 4 were not rerun.
+timing of the flat `net_top` in context. The seeds 2 to 4 were not rerun.
+
+## Whole net_top out of context (00b8baa)
+
+The routed 30-channel chip failed rgmii_rxc at 85.5 MHz, clk_tx at 78.7 and
+nearly clk_reg at 50.9, on the UDP length check into the control FIFO enable,
+the reply FIFO through the byte multiplexer into the CRC, and the request EBR
+through the register decoder (runs/third_pnr.md). `make -C tb/net -f ooc.mk
+net-top` now places the whole `net_top` out of context (nextpnr-ecp5 0.11,
+`--out-of-context --placer static`), with flops standing in for the DDR
+cells, which nextpnr cannot place without their pads.
+
+The receive checks and payload bytes are registered and acted on two rx
+cycles later, FIFO free space is a register, the packet FIFO has an output
+register that loads only when empty, and each transmit source holds a word
+that shifts out a byte per cycle, so no RAM clock-to-out or decoder reaches
+the MAC's CRC. Requests are decoded into a holding register. LUT positions
+went from 5,538 to 5,756 and flops from 4,435 to 4,880.
+
+| Clock | Target (a third above) | Before | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|---|
+| rgmii_rxc | 166 | 118.1 | 200.8 | 199.6 | 197.0 | 182.2 |
+| clk_tx | 166 | 82.0 | 190.0 | 190.0 | 180.5 | 186.6 |
+| clk_reg | 66.7 | 52.6 | 91.6 | 90.5 | 90.7 | 92.4 |
+| clk_evt (sender) | 120 | 79.9 | 135.3 | 138.3 | 146.8 | 136.1 |
+
+The worst paths left are the packet FIFO EBR into its output register on tx
+(5.26 ns), the reply buffer EBR through its decoder into the register bus on
+reg (11.3 ns), the parsed header bytes into the stream-control flag on rx and
+`candidate_ready` in the sender on evt (7.1 ns). Hold and the DDR cells were
+not checked, and the chip was not placed again with these changes.
