@@ -536,7 +536,9 @@ register.
 * A write to a configuration register changes the master copy when it is
   replied to. The working copies in the using domain hold the new value
   within 10 us of the reply. A trigger that the matcher starts after that
-  uses the new value, and a trigger already started keeps the old one.
+  uses the new value, and a trigger already started keeps the old one. In
+  evt the window settings are registered once more beside each group of four
+  channels and in the trigger dispatch, which adds two evt cycles.
 * A read of a status window returns the value held in the owning domain at
   one cycle between the request and the reply. Counters saturate unless
   doc/registers.rst says otherwise.

@@ -672,7 +672,9 @@ with 7 SECDED bits, so the FIFO takes two EBR. At the defaults a trigger
 waits only for the triggers ahead of it (Trigger bursts below), and a burst
 would need 74 triggers at the minimum spacing to fill it. A trigger that finds the FIFO full is counted
 in TDC_STATUS[1] (doc/registers.rst) and as a dropped event in the next
-header.
+header. The write side compares against the read pointer registered after
+its Gray conversion, so the FIFO looks full for one tdc cycle longer than it
+is.
 
 Trigger bursts
 ~~~~~~~~~~~~~~
@@ -1152,6 +1154,11 @@ Protection
 The copies carry keep attributes, a netlist check counts them against this
 table, and placement puts each copy in its own region. Each copy has its own
 majority voter and loads the voted value every cycle unless it is written.
+The window settings are registered again from the voted evt working copy,
+once for each group of four channels and once in the trigger dispatch, so
+that no net carries them across the device. These flops reload every cycle
+and are single copies. An upset in one lasts one cycle and changes a window
+only if a matcher starts a trigger in that cycle.
 The bit counts follow the fields of doc/registers.rst and are updated with
 it. The period scales are not in this table. They are words of the channels'
 table RAMs (doc/interface.rst), which carry SECDED and are walked by the

@@ -118,6 +118,24 @@ module backend_array
     .retired_triggers
   );
 
+  // Window settings, one registered copy for each group of four channels and
+  // its lookup. The copies are kept apart so that each is placed with its
+  // group rather than merged into one net across the device.
+  localparam int GROUP  = 4;
+  localparam int GROUPS = (CHANNELS + GROUP - 1) / GROUP;
+
+  logic [GROUPS-1:0][8:0] group_width;
+  logic [GROUPS-1:0][3:0] group_early;
+  logic [GROUPS-1:0][3:0] group_late;
+
+  for (genvar group = 0; group < GROUPS; group++) begin : g_settings
+    (* keep *) always_ff @(posedge clk_evt) begin
+      group_width[group] <= window_width;
+      group_early[group] <= early_margin;
+      group_late[group]  <= late_margin;
+    end
+  end
+
   // Channels
   logic [CHANNELS-1:0]               entry_valid;
   logic [CHANNELS-1:0][1:0]          entry_kind;
@@ -134,7 +152,8 @@ module backend_array
       .clk_tdc, .rst_tdc_n,
       .raw_valid(raw_valid[channel]), .raw_word(raw_word[channel]), .raw_ready(raw_ready[channel]),
       .clk_evt, .rst_evt_n,
-      .window_width, .early_margin, .late_margin, .active_bank(active_bank[channel]),
+      .window_width(group_width[channel / GROUP]), .early_margin(group_early[channel / GROUP]),
+      .late_margin(group_late[channel / GROUP]), .active_bank(active_bank[channel]),
       .trigger_valid(match_valid), .trigger_window_start(match_window_start),
       .trigger_retire(match_retire), .trigger_ready(match_ready[channel]), .horizon,
       .hit_valid(hit_valid[channel]), .hit_word(hit_word[channel]), .hit_end(hit_end[channel]),
@@ -156,14 +175,12 @@ module backend_array
 
   // Lookups, one for every four channels. A count that is not a multiple of
   // four leaves a smaller last group.
-  localparam int GROUP = 4;
-
-  for (genvar group = 0; group < (CHANNELS + GROUP - 1) / GROUP; group++) begin : g_group
+  for (genvar group = 0; group < GROUPS; group++) begin : g_group
     localparam int FIRST = group * GROUP;
     localparam int SIZE  = CHANNELS - FIRST < GROUP ? CHANNELS - FIRST : GROUP;
 
     shared_lookup #(.CHANNELS(SIZE), .ERROR_COUNT_BITS(ERROR_COUNT_BITS)) lookup (
-      .clk(clk_evt), .rst_n(rst_evt_n), .window_width,
+      .clk(clk_evt), .rst_n(rst_evt_n), .window_width(group_width[group]),
       .entry_valid(entry_valid[FIRST +: SIZE]), .entry_kind(entry_kind[FIRST +: SIZE]),
       .entry_bank(entry_bank[FIRST +: SIZE]), .entry_word(entry_word[FIRST +: SIZE]),
       .entry_ready(entry_ready[FIRST +: SIZE]),

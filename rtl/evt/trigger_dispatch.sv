@@ -54,36 +54,74 @@ module trigger_dispatch #(
   logic [31:0] hold_stamp;
   logic [10:0] hold_start;
   logic [10:0] head_start;
-  logic [10:0] window_done;
+
+  // Window settings, registered every cycle so that the working copy drives
+  // only these flops and no compare. A written value reaches the held
+  // trigger's limits two cycles after the working copy.
+  logic [10:0] offset;
+  logic [10:0] done_shift;
+  logic [15:0] reach_shift;
+  logic        beyond_reach;
+  logic [11:0] epoch_limit;
+
+  always_ff @(posedge clk) begin
+    offset       <= window_offset;
+    done_shift   <= 11'(window_width) + 11'(late_margin) + 11'(PIPELINE_CYCLES) - window_offset;
+    reach_shift  <= 16'(REACH_CYCLES) - 16'(window_offset);
+    beyond_reach <= 12'(window_offset) >= 12'(REACH_CYCLES);
+    epoch_limit  <= 12'(window_offset) + 12'(early_margin);
+  end
+
+  assign hold_start = hold_stamp[10:0] - offset;
+  assign head_start = fifo_data[10:0] - offset;
+
+  // Limits of the held trigger, in tdc time: the end of its widened window
+  // plus the write-side pipeline, and the time from which its window start
+  // lies beyond the reach. They follow the settings while the trigger is
+  // held, and are loaded with the stamp.
+  logic [15:0] next_stamp;
+  logic [10:0] hold_done;
+  logic [15:0] hold_late;
+
+  assign next_stamp = fifo_pop ? fifo_data[15:0] : hold_stamp[15:0];
+
+  always_ff @(posedge clk) begin
+    hold_done <= next_stamp[10:0] + done_shift;
+    hold_late <= next_stamp + reach_shift;
+  end
+
+  // Release tests, each a sign of one difference from the tdc time
   logic [10:0] time_past;
-  logic [15:0] age;
+  logic [15:0] hold_age;
+  logic [15:0] late_past;
   logic        window_passed;
-  logic        too_late;
+  logic        hold_too_late;
   logic        before_epoch;
   logic        retire;
   logic        release_trigger;
   logic [31:0] release_stamp;
 
-  assign hold_start = hold_stamp[10:0] - window_offset;
-  assign head_start = fifo_data[10:0] - window_offset;
-
-  // readiness
-  assign window_done   = hold_start + 11'(window_width) + 11'(late_margin) + 11'(PIPELINE_CYCLES);
-  assign time_past     = time_sync[10:0] - window_done;
+  assign time_past     = time_sync[10:0] - hold_done;
   assign window_passed = $signed(time_past) >= 0;
 
   // A stamp can be a cycle or two ahead of the synchronized time, so a
-  // negative age is taken as fresh. The age is that of the held trigger, or
-  // of the FIFO head while nothing is held, for the horizon below.
-  assign age          = time_sync - (hold_valid ? hold_stamp[15:0] : fifo_data[15:0]);
-  assign too_late     = !age[15] && (17'(age) + 17'(window_offset)) >= 17'(REACH_CYCLES);
-  assign before_epoch = hold_stamp < 32'(window_offset) + 32'(early_margin);
-  assign retire       = !time_valid || too_late;
+  // negative age is taken as fresh. With the age below 2^15 and the reach
+  // shift below 2^15, the age has reached the shift exactly when the time
+  // minus hold_late is not negative.
+  assign hold_age      = time_sync - hold_stamp[15:0];
+  assign late_past     = time_sync - hold_late;
+  assign hold_too_late = $signed(hold_age) >= 0 && (beyond_reach || $signed(late_past) >= 0);
+  assign before_epoch  = hold_stamp < 32'(epoch_limit);
+  assign retire        = !time_valid || hold_too_late;
 
   assign release_trigger = hold_valid && &match_ready && !trigger_valid &&
                            (retire || window_passed);
 
-  assign fifo_pop = fifo_valid && (!hold_valid || release_trigger);
+  // The next trigger is taken into the hold only once it is empty, which
+  // keeps the release off the FIFO's read side and the hold's enables. This
+  // costs no release slot, because trigger_valid blocks the first cycle after
+  // a release and the matchers, busy with the pending trigger, the second.
+  assign fifo_pop = fifo_valid && !hold_valid;
 
   // The stamp is cleared behind its register, not in it, to keep the retire
   // flag off the register's set/reset input.
@@ -120,6 +158,15 @@ module trigger_dispatch #(
     end
   end
 
+  // Reach test of the FIFO head for the horizon, while nothing is held
+  logic [15:0] head_age;
+  logic        head_too_late;
+  logic        too_late;
+
+  assign head_age      = time_sync - fifo_data[15:0];
+  assign head_too_late = $signed(head_age) >= 0 && (17'(head_age) + 17'(offset)) >= 17'(REACH_CYCLES);
+  assign too_late      = hold_valid ? hold_too_late : head_too_late;
+
   // Oldest window start any later trigger can have. While the FIFO fetches
   // its next word after a pop, neither the hold nor the FIFO output shows the
   // queued trigger, so the horizon stays where it was instead of jumping to
@@ -135,7 +182,7 @@ module trigger_dispatch #(
     else if (fifo_valid)
       horizon <= head_start;
     else if (fifo_empty)
-      horizon <= time_sync[10:0] - window_offset - 11'(PIPELINE_CYCLES);
+      horizon <= time_sync[10:0] - offset - 11'(PIPELINE_CYCLES);
   end
 
 endmodule

@@ -56,8 +56,19 @@ module trigger_fifo #(
   // Write side
   secded_encoder #(.DATA_BITS(WIDTH), .ECC_BITS(ECC_BITS)) encoder (.data(write_data), .ecc(write_ecc));
 
+  // The read pointer is converted from Gray code one cycle ahead, which keeps
+  // the conversion and a subtractor off the path into the write enable. The
+  // FIFO then looks full for one cycle longer, never emptier than it is.
+  logic [ADDRESS_BITS:0] read_binary_write;
+
+  always_ff @(posedge clk_tdc or negedge write_rst_n) begin
+    if (!write_rst_n) read_binary_write <= '0;
+    else              read_binary_write <= read_binary_sync;
+  end
+
   assign write_ready = write_rst_n &&
-                       (write_binary - read_binary_sync) != (ADDRESS_BITS + 1)'(DEPTH);
+                       !(write_binary[ADDRESS_BITS] != read_binary_write[ADDRESS_BITS] &&
+                         write_binary[ADDRESS_BITS-1:0] == read_binary_write[ADDRESS_BITS-1:0]);
 
   always_ff @(posedge clk_tdc) begin
     if (write_valid && write_ready) memory[write_binary[ADDRESS_BITS-1:0]] <= {write_ecc, write_data};

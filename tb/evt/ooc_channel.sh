@@ -1,6 +1,9 @@
 #!/bin/sh
-# Out-of-context synthesis, placement and routing of a back-end unit:
-# channel_backend (default), shared_lookup (one group) or backend_array (four channels)
+# Out-of-context synthesis, placement and routing of a back-end unit: channel_backend
+# (default), shared_lookup (one group), backend_array (four channels), ooc_backend
+# (backend_array behind a voted settings copy, CHANNELS channels, 8 unless set, and
+# ERROR_COUNT_BITS, 16 unless set, 1 as in bergamot_top) or
+# ooc_trigger (the trigger path alone, for 32 channels)
 set -e
 root=$(cd "$(dirname "$0")/../.." && pwd)
 out=${1:-$root/build/evt/ooc}
@@ -20,6 +23,11 @@ case $top in
   channel_backend) parameters="";            sdc=tb/evt/ooc_channel.sdc ;;
   shared_lookup)   parameters="-G CHANNELS=4"; sdc=tb/evt/ooc_lookup.sdc ;;
   backend_array)   parameters="-G CHANNELS=4"; sdc=tb/evt/ooc_channel.sdc ;;
+  ooc_backend)     parameters="-G CHANNELS=${CHANNELS:-8} -G ERROR_COUNT_BITS=${ERROR_COUNT_BITS:-16}"
+                   sdc=tb/evt/ooc_channel.sdc
+                   sources="$sources tb/evt/ooc_backend.sv" ;;
+  ooc_trigger)     parameters="";            sdc=tb/evt/ooc_channel.sdc
+                   sources="$sources tb/evt/ooc_trigger.sv" ;;
   *) echo "unknown top $top"; exit 1 ;;
 esac
 

@@ -34,7 +34,7 @@ module builder_rate_monitor (
 endmodule
 
 bind trigger_dispatch dispatch_rate_monitor dispatch_rate (
-  .clk, .release_trigger, .retire, .age, .window_offset
+  .clk, .release_trigger, .retire, .age(hold_age), .window_offset
 );
 
 bind event_builder builder_rate_monitor builder_rate (
