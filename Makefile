@@ -90,7 +90,8 @@ $(FLOW)/pnr.done: $(FLOW)/pnr.inputs
 
 # Clock crossings: the list from the netlist, the bounds from the routed delays
 CROSSING_INPUTS := --lpf constraints/top.lpf --input hit_p=async --input trigger_p=async \
-  --input rgmii_rx_ctl=rgmii_rxc --input rgmii_rxd=rgmii_rxc --input sdram_dq=evt --input phy_mdio=reg
+  --input rgmii_rx_ctl=rgmii_rxc --input rgmii_rxd=rgmii_rxc --input rgmii_rxc=rgmii_rxc \
+  --input sdram_dq=evt --input phy_mdio=reg
 
 crossings-list: $(FLOW)/bergamot.json
 	$(PYTHON) scripts/check_crossings.py list $(FLOW)/bergamot.json $(CROSSING_INPUTS) --check doc/crossings.rst
