@@ -88,11 +88,10 @@ whose detector runs below it or whose VCO leaves 400 to 800 MHz.
 
 The whole function is written and connected at full size (32 channels) except
 the pulser, the code-density engines and the table scrubber. The 32-channel
-design packs into the device but does not place; builds of the same RTL with
-28 and 30 channels place and route, and give the first timing figures, with
-no clock met yet. Figures name the run record or check that made them. The
-whole-design figures come from `runs/third_pnr.md` (commits 14032ae and
-a24e760) and `runs/second_pnr.md`; the unit figures from the records in
+design places and routes on three seeds out of three (`runs/fourth_pnr.md`),
+with clk_reg met and the other clocks not yet. Figures name the run record or
+check that made them. The whole-design figures come from `runs/fourth_pnr.md`
+(014f9a3 with the encoder of 09f6e6c), the unit figures from the records in
 `runs/`, DR38 and the matcher from `runs/dr38_rate.md`.
 
 Met, as far as it was run:
@@ -106,33 +105,31 @@ Met, as far as it was run:
 | Walk-corrected leading time within two bins (model) | worst mean 0.088 bin over 24 amplitudes, Cq 30559 | model check `walk_residual` |
 | Link and sender pipeline model-checked | three link configurations and the sender pipeline pass in 4 min 51 s, 14 planted faults caught in 3 min 20 s | `make model`, `make -C formal model-bugs` |
 | SDRAM load at 300,000 triggers/s | 36.1 MB/s written, 133.7 MB/s read with reads unlimited, no drops (simulation) | `runs/event_ooc.md` |
-| Design fits the device by cells | 74,690 of 83,640 logic cells (89.3%) at a24e760, 74 of 208 EBR, 24 of 156 multipliers | `runs/third_pnr.md`, `make pack` |
+| Design places and routes on the device | 72,612 of 83,640 logic cells (86.8%), 54,759 flops (65.5%), 74 of 208 EBR, 24 of 156 multipliers; seeds 1, 2 and 3 placed and routed, bitstream packed; all 13,207 crossing paths within their bounds (seed 1) | `runs/fourth_pnr.md` |
 | Units timed alone, a third above their clocks | front channel 171.1 MHz (aim 160), channel back end 137.3 MHz evt (aim 120), lookup group 131.0 MHz, event builder 127.8 MHz, ring pointers 124.3 MHz, readout sender 141.5 MHz, MAC 189.9 and 197.6 MHz (aim 166) | `runs/*.md`, one or two seeds each |
 
 Known issues (missed targets, failing tests and parts not yet built):
 
-1. No placement of the 32-channel design has finished. At 14032ae it packed
-   to 77,615 of 83,640 logic cells (92.8%), and neither the static placer
-   (3 h 50 min), the heap placer without its attempt limit (1 h 40 min) nor
-   simulated annealing finished placing it. The same RTL built with 30
-   channels (88.0%) or 28 (82.8%) places in about ten minutes and routes
-   (`runs/third_pnr.md`). The smaller matcher of 27e4530 brings the design to
-   74,690 logic cells (89.3%, a24e760), still a little above the 88% that
-   placed. Flop control sets are no longer the limit: they need 7,780 of the
-   10,455 tiles (`make control-sets`, in CI). The customer's estimate is
-   about 53,000 LUTs; the design has 48,165 LUT4 and 10,148 CCU2C besides
-   572 distributed RAMs (a24e760).
-2. No clock is met. The routed 28-channel build reaches 91.8 MHz on clk_tdc
-   (120), 66.1 on clk_evt (90), 70.2 on clk_tx (125), 96.5 on rgmii_rxc (125)
-   and 52.4 on clk_reg (50), with no hold violation; the 30-channel build is
-   close to it (`runs/third_pnr.md`). The limiting paths are a merged reset
-   synchronizer in the tdc domain (now kept apart per unit, not yet placed
-   again), a configuration-derived sum shared by the matchers and the trigger
-   dispatch, the reply path into the transmit CRC, and the receive UDP length
-   check. The crossing bounds (`make crossings`), the line sampling-clock
-   spread and the release runs on four seeds have not run on the whole design.
-   `scripts/line_clock_spread.py` also cannot measure the spread, because
-   nextpnr 0.11 returns 0 ns on the global clock network.
+1. The design is at 72,612 of 83,640 logic cells (86.8%) and 54,759 flops
+   (65.5%). It placed only after the carry map (57e207f) and the encoder
+   without mark flops (09f6e6c): at 60,944 flops the static legaliser did
+   not finish (`runs/fourth_pnr.md`). The customer's estimate is about 53,000
+   LUTs; the design has 48,487 LUT4 and 10,288 CCU2C besides 572 distributed
+   RAMs. Adding SECDED to the front-end queues or the 35-channel release will
+   take it back towards the fill at which placement stopped.
+2. Only clk_reg is met on the whole design. The three routed seeds reach
+   90.2 to 103.2 MHz on clk_tdc (120), 66.3 to 70.0 on clk_evt (90), 72.6 to
+   84.4 on clk_tx (125) and 96.1 to 101.1 on rgmii_rxc (125), with no hold
+   violation (`runs/fourth_pnr.md`). Their worst paths (trigger FIFO full
+   test, packet FIFO free space, reply path into the CRC, receive checks) and
+   the dispatch path are registered by 00b8baa and 2e9a7c7, which reach 181 to
+   201 MHz on the network clocks and 107.8 MHz on clk_evt out of context
+   (`runs/net_ooc.md`, 32-channel back end), but have not been placed on the
+   whole design yet. The next evt limits are the SECDED decoders of the lookup
+   and the latency buffer and the matcher's word decode (about 9 ns out of
+   context). The release runs on four seeds have not run.
+   `scripts/line_clock_spread.py` cannot measure the line clock spread,
+   because nextpnr 0.11 returns 0 ns on the global clock network.
 3. The pulser, the four code-density engines and the table scrubber are not
    built in RTL. Every pulser gate and injection toggle is tied inactive, the
    back ends' calibration streams are drained, and tables and period scales
@@ -144,7 +141,10 @@ Known issues (missed targets, failing tests and parts not yet built):
    identical acknowledge flops of the three configuration crossings, and no
    fault-injection campaign has run. A single upset in the holding register of
    `rtl/common/cdc_config.sv` can load a mixed word until the next refresh.
-   The front-end bundle queues (16 distributed RAMs a channel) carry no SECDED,
+   The window settings registered again beside each group of four channels
+   and in the trigger dispatch (2e9a7c7) are single copies reloaded every
+   cycle, so an upset there changes a window if a trigger starts in that
+   cycle. The front-end bundle queues (16 distributed RAMs a channel) carry no SECDED,
    which the specification requires of every RAM; a (72,64) code would cost
    about 272 LUT positions a channel.
 5. At the rated 300,000 triggers/s no trigger is retired late any more (0 of
@@ -169,11 +169,9 @@ Known issues (missed targets, failing tests and parts not yet built):
    (`doc/design_review.rst`, DR31).
 10. The model drops single words at a full latency buffer, while the RTL keeps
     or drops a sample's words together, so losses are not compared bit for bit.
-11. The network block is 5,533 LUT positions against its 5,000 aim, and the
+11. The network block is 5,756 LUT positions against its 5,000 aim, and the
     default MAC and IPv4 addresses of `rtl/net/net_pkg.sv` differ from those in
-    `doc/link_protocol.rst`. The packet FIFO's block RAM feeds the transmit
-    byte path and the MAC CRC without a register; that path is not timed out
-    of context.
+    `doc/link_protocol.rst`.
 12. The commensurate-pulser refusal relies on clock jitter below about 17 ps
     rms. Above that the histogram passes, with INL close to a genuine one.
 13. The testbench of `bergamot_top` (`make -C tb/top top-bench`) covers
