@@ -1507,8 +1507,8 @@ Resources
 
 The estimates below were made before any unit was built. The measured
 column gives LUT positions as nextpnr counts them (two per CCU2C, six per
-distributed-RAM cell), from the out-of-context runs in runs/ or from
-synthesis where a unit was not placed.
+distributed-RAM cell) in the flattened whole-design netlist of 2e9a7c7
+(``make synth``), before packing.
 
 .. list-table::
    :header-rows: 1
@@ -1516,69 +1516,70 @@ synthesis where a unit was not placed.
    * - Unit
      - Estimate, LUT
      - Measured, LUT positions
-     - Source
+     - Flops
      - EBR
      - MULT18
    * - Front end (line, encoder, pairing, queue), 32 channels
      - 29,200
-     - 59,400 with the first encoder (1,857 a channel), about 41,200 with
-       the grouped one
-     - runs/encoder_prototype.md, less the 569 LUT4 that the grouped
-       encoder saves in synthesis
+     - 37,662 (1,177 a channel, 384 of it the line)
+     - 21,792
      - 0
      - 0
    * - Channel back end (latency buffer, matcher, lookup, walk), 32
        channels
      - 17,000
-     - 72,300 (2,260 a channel)
-     - runs/evt_channel_ooc.md
+     - 23,161 (15,498 buffers and matchers, 7,663 lookups)
+     - 21,275
      - 64
-     - 96
+     - 24
    * - Code-density engines, 4
      - 3,000
      - not built
      -
-     - 4
-     - 0
-   * - Trigger FIFO, event builder, ring pointers, SDRAM controller
+     -
+     -
+   * - Trigger FIFO and dispatch, event builder, ring pointers, SDRAM
+       controller
      - 4,000
-     - about 4,600
-     - runs/event_ooc.md, builder placed, controller synthesized
+     - 4,331
+     - 4,121
      - 4
      - 0
    * - MAC, UDP, readout, register engine
      - 4,500
-     - about 8,300 (5,903 LUT4, 813 CCU2C, 132 DPR16X4)
-     - runs/net_ooc.md, synthesis of ``net_top``
-     - 1
+     - 5,815
+     - 4,609
+     - 6
      - 0
-   * - Voted control, supervisors, scrubber
+   * - Configuration, resets, clocks, coarse count (scrubber and
+       supervisors not built)
      - 7,000
-     - not built
-     -
+     - 2,132
+     - 3,587
      - 0
      - 0
    * - Total
      - 64,700
-     - about 136,400, with the estimates for the units not built
-     -
-     - 73 of 208
-     - 96 of 156
+     - 73,253 logic cells after packing (87.6%)
+     - 55,422 (66.3%)
+     - 74 of 208
+     - 24 of 156
 
 The device has 83,640 LUTs. The requirements estimate about 53,000 (52,800
 in their table), and that stays the target. The first estimate of 64,700
 already exceeded it by 22% because of the 384 LUT positions of each 192-tap
 line, the second transition in each encoder and the SECDED coders on every
-RAM port. The units as built need about 136,400, which is 163% of the device
-and 2.6 times the target, so the design does not fit. It is a known issue.
-The channel back end is the largest gap, at 2,260 LUT positions a channel
-against about 530 budgeted, mainly its output queue with a (63,56) SECDED
-coder, the matcher's parallel window compares and the lookup's pipeline
-registers, and it is being reduced. The front end is second, at about
-1,290 a channel against 912 even with the grouped encoder. Both are
-multiplied by 32, so each LUT saved per channel counts 32 times. We use
-fewer EBRs than the requirements estimate because one EBR holds both tables
-of a channel and a raw hit fits 29 bits.
+RAM port. The design as built packs into 87.6% of the logic cells, 38% over
+the target, and places and routes (runs/fourth_pnr.md), but the pulser, the
+code-density engines and the scrubber still have to fit in what is left.
+Placement depends on the flops as much as on the logic cells: a tile's eight
+flops share one clock and one LSR net, and at 60,944 flops (72.9%) the
+legaliser did not finish. The carry chains are mapped by flow/carry_map.v,
+which saves the feed-in and feed-out cells that nextpnr adds to chains with
+tied or unused ends (2,231 logic cells in all, runs/fourth_pnr.md). The
+front end and the back end are multiplied by 32, so each LUT saved per
+channel counts 32 times. We use fewer EBRs than the requirements estimate
+because one EBR holds both tables of a channel and a raw hit fits 29 bits.
 
 The design uses 3 of 4 PLLs and 9 of 16 primary clocks (tdc, bunch, evt,
 reg, tx, tx90, pulser, rx and the machine clock that drives the
