@@ -109,7 +109,7 @@ Encoder and pairing
 ~~~~~~~~~~~~~~~~~~~
 
 The encoder follows doc/interface.rst exactly (majority filter, marks in
-twelve groups of 16, old when ``c >= p + 96``). Its latency is three tdc cycles.
+twelve groups of 16, old when ``c >= p + 96``). Its latency is four tdc cycles.
 The first encoder took the lowest mark of each polarity with two full
 priority encoders over 191 marks. The one-channel prototype
 (runs/encoder_prototype.md) put it at 1,011 LUT4 and the whole channel at

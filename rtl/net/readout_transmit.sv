@@ -90,6 +90,18 @@ module readout_transmit (
   assign payload_data = word[63:56];
   assign payload_bad  = damaged || !held || fifo_resetting || byte_bad;
 
+  // The damage flag is written as gates, so that synthesis does not make its
+  // set condition this one flop's LSR net
+  logic count_word;
+  logic damage_add;
+
+  assign count_word = state == COUNT && held && !fifo_resetting;
+  assign damage_add = (state == DESTINATION && !fifo_resetting && held && !parity_ok) ||
+                      (state == STREAM && payload_ready && payload_bad);
+
+  always_ff @(posedge clk)
+    damaged <= count_word ? (!parity_ok || voted[8]) : (damaged || damage_add);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= COUNT;
@@ -100,7 +112,6 @@ module readout_transmit (
           if (held && !fifo_resetting) begin
             words          <= voted[7:0];
             udp_mac[47:16] <= word[31:0];
-            damaged        <= !parity_ok || voted[8];
             state          <= DESTINATION;
           end
         end
@@ -110,7 +121,6 @@ module readout_transmit (
             state <= COUNT;
           end else if (held) begin
             {udp_mac[15:0], udp_destination_port, udp_ip} <= word[63:0];
-            if (!parity_ok) damaged <= 1'b1;
             state <= OFFER;
           end
         end
@@ -123,7 +133,6 @@ module readout_transmit (
         STREAM: begin
           if (payload_ready) begin
             byte_index <= byte_index + 1'b1;
-            if (payload_bad) damaged <= 1'b1;
             if (payload_last) state <= COUNT;
           end
         end

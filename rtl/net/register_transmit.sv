@@ -112,6 +112,19 @@ module register_transmit (
   assign payload_data = word[63:56];
   assign payload_bad  = damaged || !held || word_error || fifo_resetting;
 
+  // The damage flag is written as gates, not as an if chain, because synthesis
+  // would make the set condition this one flop's LSR net, which keeps it apart
+  // from its logic.
+  logic address_word;
+  logic damage_start;
+  logic damage_add;
+
+  assign address_word = state == ADDRESS && !fifo_resetting && held;
+  assign damage_start = address_word && !address_index;
+  assign damage_add   = (address_word && word_error) || (state == STREAM && payload_ready && payload_bad);
+
+  always_ff @(posedge clk) damaged <= (damaged && !damage_start) || damage_add;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state         <= ADDRESS;
@@ -126,10 +139,8 @@ module register_transmit (
             address_index <= !address_index;
             if (!address_index) begin
               {udp_mac, udp_destination_port} <= word;
-              damaged <= word_error;
             end else begin
               udp_ip <= word[63:32];
-              if (word_error) damaged <= 1'b1;
               state <= OFFER;
             end
           end
@@ -143,7 +154,6 @@ module register_transmit (
         STREAM: begin
           if (payload_ready) begin
             byte_index <= byte_index + 1'b1;
-            if (payload_bad) damaged <= 1'b1;
             if (payload_last) begin
               state         <= ADDRESS;
               address_index <= 1'b0;
