@@ -140,7 +140,9 @@ loss is counted, and an overflow marker is written as soon as there is room
 The matcher of a channel takes triggers in order from a broadcast of the
 trigger FIFO, once the write side has passed ``ws + W + E_late + 16``
 cycles. It issues one buffer read per evt cycle, and each word comes back
-three cycles later. Between triggers it ages the words, oldest first,
+three cycles later. Behind the EBR the buffer forms only the syndrome and
+parity of each third of the word and registers them with the data, and the
+next cycle adds the thirds and corrects. Between triggers it ages the words, oldest first,
 against the horizon, which is the oldest window start that a later trigger
 can have. A word more than 15 cycles below the horizon (25 for an injection
 marker) goes to the calibration stream if it is a marker or lies in an
@@ -234,7 +236,11 @@ products on stages 3 and 4, the ToT on stages 4 to 6, ``tot * tot`` and
 takes the walk terms off the time on stages 5, 9 and 10. Each adder,
 multiplier and the decoder are used on at most two neighbouring stages, so
 hits two cycles apart never meet, and a new hit can start every second
-cycle. Status and end markers read nothing and give their words from stage
+cycle. The decoder is split at its syndrome. Each table EBR has its own
+syndrome and parity logic right behind its output, registered with the data
+word, and in the next cycle the word of the channel that was read is
+selected, corrected and written into its destination. A read still takes two
+cycles. Status and end markers read nothing and give their words from stage
 0, a cycle later if a hit writes its own word in that cycle.
 
 Only one entry of a channel is inside at a time, so its words leave in the

@@ -94,35 +94,87 @@ module secded_decoder #(
   output logic                 detected
 );
 
+  logic [ECC_BITS-2:0] syndrome;
+  logic                parity_error;
+
+  secded_syndrome #(.DATA_BITS(DATA_BITS), .ECC_BITS(ECC_BITS)) check (
+    .data_in, .ecc_in, .syndrome, .parity_error
+  );
+
+  secded_correct #(.DATA_BITS(DATA_BITS), .ECC_BITS(ECC_BITS)) correct (
+    .data_in, .syndrome, .parity_error, .data_out, .corrected, .detected
+  );
+
+endmodule
+
+// First half of the decoder. A pipelined read registers the syndrome and the
+// parity error with the data word and corrects on the next cycle.
+module secded_syndrome #(
+  parameter int DATA_BITS   = 29,
+  parameter int ECC_BITS    = secded_pkg::check_bits(DATA_BITS) + 1,
+  parameter bit FLAT_PARITY = 1'b0
+) (
+  input  logic [DATA_BITS-1:0] data_in,
+  input  logic [ECC_BITS-1:0]  ecc_in,
+  output logic [ECC_BITS-2:0]  syndrome,
+  output logic                 parity_error
+);
+
   localparam int CHECK_BITS = ECC_BITS - 1;
-  localparam int CODE_BITS  = DATA_BITS + CHECK_BITS;
-  localparam int HIGH_BITS  = CHECK_BITS - 3;
 
   if (CHECK_BITS != secded_pkg::check_bits(DATA_BITS) || DATA_BITS > 120 || DATA_BITS < 5) begin : g_bad_width
-    $error("secded_decoder: ECC_BITS does not match DATA_BITS");
+    $error("secded_syndrome: ECC_BITS does not match DATA_BITS");
   end
 
-  localparam logic [7:0][127:0]  MASKS     = secded_pkg::check_masks(DATA_BITS);
-  localparam logic [127:0]       EVEN      = secded_pkg::even_mask(DATA_BITS);
-  localparam logic [127:0][7:0]  POSITIONS = secded_pkg::positions(DATA_BITS);
-
-  logic [CHECK_BITS-1:0] syndrome;
-  logic                  parity_error;
-  logic                  syndrome_valid;
+  localparam logic [7:0][127:0] MASKS = secded_pkg::check_masks(DATA_BITS);
+  localparam logic [127:0]      EVEN  = secded_pkg::even_mask(DATA_BITS);
 
   always_comb begin
     for (int j = 0; j < CHECK_BITS; j++) syndrome[j] = ecc_in[j] ^ ^(data_in & MASKS[j][DATA_BITS-1:0]);
   end
 
-  // Overall parity, reusing the syndrome for the odd-weight data bits
-  assign parity_error = ecc_in[CHECK_BITS] ^ ^syndrome ^ ^(data_in & EVEN[DATA_BITS-1:0]);
+  // Overall parity, reusing the syndrome for the odd-weight data bits. Behind
+  // an EBR output the flat parity of all stored bits is taken instead, which
+  // costs a few LUTs but keeps the parity as shallow as the syndrome.
+  if (FLAT_PARITY) begin : g_flat
+    assign parity_error = ^{ecc_in, data_in};
+  end else begin : g_reuse
+    assign parity_error = ecc_in[CHECK_BITS] ^ ^syndrome ^ ^(data_in & EVEN[DATA_BITS-1:0]);
+  end
+
+endmodule
+
+// Second half of the decoder: flip and flags from the syndrome
+module secded_correct #(
+  parameter int DATA_BITS = 29,
+  parameter int ECC_BITS  = secded_pkg::check_bits(DATA_BITS) + 1
+) (
+  input  logic [DATA_BITS-1:0] data_in,
+  input  logic [ECC_BITS-2:0]  syndrome,
+  input  logic                 parity_error,
+  output logic [DATA_BITS-1:0] data_out,
+  output logic                 corrected,
+  output logic                 detected
+);
+
+  localparam int CHECK_BITS = ECC_BITS - 1;
+  localparam int CODE_BITS  = DATA_BITS + CHECK_BITS;
+  localparam int HIGH_BITS  = CHECK_BITS - 3;
+
+  if (CHECK_BITS != secded_pkg::check_bits(DATA_BITS) || DATA_BITS > 120 || DATA_BITS < 5) begin : g_bad_width
+    $error("secded_correct: ECC_BITS does not match DATA_BITS");
+  end
+
+  localparam logic [127:0][7:0] POSITIONS = secded_pkg::positions(DATA_BITS);
+
+  logic syndrome_valid;
 
   // A syndrome beyond the last code position can only come from three or more
   // flips, so it is reported as uncorrectable rather than steering a flip.
   assign syndrome_valid = 32'(syndrome) <= CODE_BITS;
 
   // Flip position, decoded in two halves so each data bit needs one small gate
-  logic [7:0]              low_select;
+  logic [7:0]                low_select;
   logic [(1<<HIGH_BITS)-1:0] high_select;
 
   always_comb begin

@@ -54,6 +54,12 @@ module latency_buffer
 
   (* ram_style = "block" *) logic [WORD_BITS-1:0] memory [DEPTH];
 
+  // Every bit is its own XOR reduction. Written as a ripple from the top bit,
+  // the conversion was mapped as a chain of nine LUTs.
+  function automatic logic [ADDRESS_BITS:0] gray_to_binary(logic [ADDRESS_BITS:0] gray);
+    for (int i = 0; i <= ADDRESS_BITS; i++) gray_to_binary[i] = ^(gray >> i);
+  endfunction
+
   // Write side
   logic [ADDRESS_BITS:0]   write_binary;
   logic [ADDRESS_BITS:0]   write_gray;
@@ -67,7 +73,7 @@ module latency_buffer
   logic [ADDRESS_BITS:0]  free_gray;
   logic [ADDRESS_BITS:0]  write_gray_sync;
   logic [WORD_BITS-1:0]   memory_data;
-  logic [WORD_BITS-1:0]   memory_word;
+  logic [RAW_BITS-1:0]    memory_word;
   logic [1:0]             memory_valid;
   logic [RAW_BITS-1:0]    corrected_data;
   logic                   corrected;
@@ -81,11 +87,7 @@ module latency_buffer
     .clk(clk_tdc), .d(free_gray), .q(free_gray_sync)
   );
 
-  always_comb begin
-    free_binary_sync[ADDRESS_BITS] = free_gray_sync[ADDRESS_BITS];
-    for (int i = ADDRESS_BITS - 1; i >= 0; i--)
-      free_binary_sync[i] = free_binary_sync[i+1] ^ free_gray_sync[i];
-  end
+  assign free_binary_sync = gray_to_binary(free_gray_sync);
 
   // The free pointer is converted from Gray code one cycle ahead, which keeps
   // the conversion off the 160 MHz path into the write enable. The buffer then
@@ -118,11 +120,7 @@ module latency_buffer
   // Read pointers
   logic [ADDRESS_BITS:0] write_binary_sync;
 
-  always_comb begin
-    write_binary_sync[ADDRESS_BITS] = write_gray_sync[ADDRESS_BITS];
-    for (int i = ADDRESS_BITS - 1; i >= 0; i--)
-      write_binary_sync[i] = write_binary_sync[i+1] ^ write_gray_sync[i];
-  end
+  assign write_binary_sync = gray_to_binary(write_gray_sync);
 
   sync_bits #(.WIDTH(ADDRESS_BITS + 1)) write_sync (
     .clk(clk_evt), .d(write_gray), .q(write_gray_sync)
@@ -148,14 +146,52 @@ module latency_buffer
 
   assign free_pointer = free_binary;
 
-  // One register behind the EBR keeps its clock-to-out off the decoder path
-  always_ff @(posedge clk_evt) begin
-    if (read_enable) memory_data <= memory[read_address];
-    memory_word <= memory_data;
+  // Read decoder over two cycles. The EBR clock-to-out takes half a cycle,
+  // so behind it we only form the syndrome and parity of each third of the
+  // word and register them with the data. Both are linear in the word, so
+  // the next cycle adds the thirds and corrects, and the read latency stays
+  // at three cycles.
+  localparam int PARTS     = 3;
+  localparam int PART_BITS = (WORD_BITS + PARTS - 1) / PARTS;
+
+  logic [PARTS-1:0][RAW_ECC_BITS-2:0] part_syndrome_next;
+  logic [PARTS-1:0]                   part_parity_next;
+  logic [PARTS-1:0][RAW_ECC_BITS-2:0] part_syndrome;
+  logic [PARTS-1:0]                   part_parity;
+  logic [RAW_ECC_BITS-2:0]            syndrome;
+  logic                               parity_error;
+
+  for (genvar p = 0; p < PARTS; p++) begin : g_part
+    localparam logic [WORD_BITS-1:0] PART_MASK = WORD_BITS'(((64'd1 << PART_BITS) - 1) << (p * PART_BITS));
+
+    logic [WORD_BITS-1:0] piece;
+
+    assign piece = memory_data & PART_MASK;
+
+    secded_syndrome #(.DATA_BITS(RAW_BITS), .ECC_BITS(RAW_ECC_BITS), .FLAT_PARITY(1)) check (
+      .data_in(piece[RAW_BITS-1:0]), .ecc_in(piece[WORD_BITS-1:RAW_BITS]),
+      .syndrome(part_syndrome_next[p]), .parity_error(part_parity_next[p])
+    );
   end
 
-  secded_decoder #(.DATA_BITS(RAW_BITS), .ECC_BITS(RAW_ECC_BITS)) decoder (
-    .data_in(memory_word[RAW_BITS-1:0]), .ecc_in(memory_word[WORD_BITS-1:RAW_BITS]),
+  always_ff @(posedge clk_evt) begin
+    if (read_enable) memory_data <= memory[read_address];
+    memory_word   <= memory_data[RAW_BITS-1:0];
+    part_syndrome <= part_syndrome_next;
+    part_parity   <= part_parity_next;
+  end
+
+  always_comb begin
+    syndrome     = '0;
+    parity_error = 1'b0;
+    for (int p = 0; p < PARTS; p++) begin
+      syndrome     ^= part_syndrome[p];
+      parity_error ^= part_parity[p];
+    end
+  end
+
+  secded_correct #(.DATA_BITS(RAW_BITS), .ECC_BITS(RAW_ECC_BITS)) correct (
+    .data_in(memory_word), .syndrome, .parity_error,
     .data_out(corrected_data), .corrected, .detected
   );
 

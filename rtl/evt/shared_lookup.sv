@@ -232,21 +232,37 @@ module shared_lookup
     end
   end
 
-  // Read pipeline. The EBR word of the channel read one cycle earlier is
-  // registered once more, because the EBR clock-to-out alone is half the cycle.
-  logic [1:0]           read_pending;
-  logic [1:0]           access_pending;
-  index_t [1:0]         read_stage_channel;
-  logic [1:0][3:0]      read_stage_tag;
-  logic [WORD_BITS-1:0] ram_word;
+  // Read pipeline. The EBR clock-to-out alone is half the cycle, so behind
+  // each EBR we only form the syndrome of its word and register it with the
+  // data. The next cycle selects the channel read and corrects its word, so
+  // that step and the fan-out into the constant registers get a cycle of
+  // their own and a read still takes two cycles.
+  logic [1:0]                              read_pending;
+  logic [1:0]                              access_pending;
+  index_t [1:0]                            read_stage_channel;
+  logic [1:0][3:0]                         read_stage_tag;
+  logic [CHANNELS-1:0][TABLE_ECC_BITS-2:0] syndrome_next;
+  logic [CHANNELS-1:0]                     parity_error_next;
+  logic [CHANNELS-1:0][TABLE_BITS-1:0]     checked_data;
+  logic [CHANNELS-1:0][TABLE_ECC_BITS-2:0] syndrome;
+  logic [CHANNELS-1:0]                     parity_error;
+
+  for (genvar c = 0; c < CHANNELS; c++) begin : g_syndrome
+    secded_syndrome #(.DATA_BITS(TABLE_BITS), .ECC_BITS(TABLE_ECC_BITS), .FLAT_PARITY(1)) check (
+      .data_in(ram_data[c][TABLE_BITS-1:0]), .ecc_in(ram_data[c][WORD_BITS-1:TABLE_BITS]),
+      .syndrome(syndrome_next[c]), .parity_error(parity_error_next[c])
+    );
+  end
 
   always_ff @(posedge clk) begin
     read_stage_channel <= {read_stage_channel[0], access_issue ? access_channel : read_channel};
     read_stage_tag     <= {read_stage_tag[0], read_tag};
-    ram_word           <= ram_data[read_stage_channel[0]];
+    for (int c = 0; c < CHANNELS; c++) checked_data[c] <= ram_data[c][TABLE_BITS-1:0];
+    syndrome     <= syndrome_next;
+    parity_error <= parity_error_next;
   end
 
-  // Shared decoder
+  // Shared correction
   logic        [11:0] corrected_data;
   logic               corrected;
   logic               detected;
@@ -260,8 +276,9 @@ module shared_lookup
   assign constant_index  = read_stage_tag[1];
   assign constant_read   = read_pending[1] && constant_index != READ_HIT;
 
-  secded_decoder #(.DATA_BITS(TABLE_BITS), .ECC_BITS(TABLE_ECC_BITS)) table_decoder (
-    .data_in(ram_word[TABLE_BITS-1:0]), .ecc_in(ram_word[WORD_BITS-1:TABLE_BITS]),
+  secded_correct #(.DATA_BITS(TABLE_BITS), .ECC_BITS(TABLE_ECC_BITS)) table_correct (
+    .data_in(checked_data[decoded_channel]), .syndrome(syndrome[decoded_channel]),
+    .parity_error(parity_error[decoded_channel]),
     .data_out(corrected_data), .corrected, .detected
   );
 

@@ -1,4 +1,5 @@
-// Latency buffer across free-running clocks, with each side reset alone
+// Latency buffer across free-running clocks, with each side reset alone and
+// upsets planted in the stored words
 module latency_buffer_tb;
 
   localparam int WORDS = 30000;
@@ -70,20 +71,41 @@ module latency_buffer_tb;
     raw_valid <= write_armed && ($urandom_range(0, 3) != 0);
   end
 
-  // Read side: read the oldest entry, check it, free it
+  // Read side: read the oldest entry, check it, free it. Before some reads
+  // one or two bits of the stored word are flipped, over all 36 positions.
+  // A read that a reset cuts off may or may not have been counted, so the
+  // counts are checked against a lowest and a highest tally.
   typedef enum {READ_IDLE, READ_WAIT} read_state_t;
   read_state_t read_state;
   logic        watch_read;
+  int          upset_bits;
+  int          single_least = 0;
+  int          single_most = 0;
+  int          double_least = 0;
+  int          double_most = 0;
+  int          singles_planted = 0;
+  int          doubles_planted = 0;
 
   always @(posedge clk_evt) begin
     read_enable  <= 1'b0;
     free_advance <= 1'b0;
     if (read_reset) begin
+      if (read_state == READ_WAIT) begin
+        if (upset_bits == 1) single_most++;
+        if (upset_bits == 2) double_most++;
+      end
       read_state <= READ_IDLE;
       if (write_pointer != free_pointer) fail("read side shows words in reset");
     end else begin
       case (read_state)
         READ_IDLE: if (write_pointer != free_pointer && !free_advance && $urandom_range(0, 4) != 0) begin
+          int first;
+          int second;
+          upset_bits = $urandom_range(0, 7) == 0 ? $urandom_range(1, 2) : 0;
+          first      = $urandom_range(0, 35);
+          second     = (first + $urandom_range(1, 35)) % 36;
+          if (upset_bits >= 1) dut.memory[free_pointer[8:0]][first] ^= 1'b1;
+          if (upset_bits == 2) dut.memory[free_pointer[8:0]][second] ^= 1'b1;
           read_enable  <= 1'b1;
           read_address <= free_pointer[8:0];
           read_state   <= READ_WAIT;
@@ -91,17 +113,37 @@ module latency_buffer_tb;
         READ_WAIT: if (read_valid) begin
           if (expected.size() == 0) fail("read with empty scoreboard");
           else begin
-            if (read_data !== expected[0])
-              fail($sformatf("read %h expected %h", read_data, expected[0]));
+            if (upset_bits < 2 && read_data !== expected[0])
+              fail($sformatf("read %h expected %h with %0d upsets", read_data, expected[0], upset_bits));
+            if (read_error !== (upset_bits == 2))
+              fail($sformatf("read_error %b with %0d upsets", read_error, upset_bits));
             void'(expected.pop_front());
             checked++;
             if (watch_read) watch_read <= 1'b0;
+          end
+          if (upset_bits == 1) begin
+            single_least++;
+            single_most++;
+            singles_planted++;
+          end
+          if (upset_bits == 2) begin
+            double_least++;
+            double_most++;
+            doubles_planted++;
           end
           free_advance <= 1'b1;
           read_state   <= READ_IDLE;
         end
       endcase
     end
+  end
+
+  // The error counts clear with the evt reset only
+  always @(negedge rst_evt_n) begin
+    single_least = 0;
+    single_most  = 0;
+    double_least = 0;
+    double_most  = 0;
   end
 
   // Reset of one side in mid-traffic. The scoreboard is cleared at the
@@ -172,9 +214,15 @@ module latency_buffer_tb;
 
     if (first_after_reset != 12) fail($sformatf("%0d first transfers after reset", first_after_reset));
     if (full_cycles == 0) fail("buffer never ran full");
-    if (single_errors != 0 || double_errors != 0) fail("ECC errors reported on clean data");
+    if (int'(single_errors) < single_least || int'(single_errors) > single_most)
+      fail($sformatf("%0d single errors counted, %0d to %0d expected", single_errors, single_least, single_most));
+    if (int'(double_errors) < double_least || int'(double_errors) > double_most)
+      fail($sformatf("%0d double errors counted, %0d to %0d expected", double_errors, double_least, double_most));
+    if (singles_planted < 100 || doubles_planted < 100) fail("too few upsets planted");
     $display("latency_buffer_tb: %0d written, %0d checked, %0d resets, %0d full cycles, %0d errors",
              written, checked, first_after_reset, full_cycles, errors);
+    $display("latency_buffer_tb: %0d single and %0d double upsets read, counted %0d and %0d since the last evt reset",
+             singles_planted, doubles_planted, single_errors, double_errors);
     if (errors != 0) begin
       $display("FAIL latency_buffer_tb");
       $fatal(1);

@@ -22,6 +22,8 @@ module shared_lookup_tb;
   localparam int DRAIN_TIMEOUT  = 20000;
   localparam int STALL_CYCLES   = 4000;
   localparam int STALL_MINIMUM  = 4;
+  localparam int HIT_LATENCY    = 13;
+  localparam int WINDOW_BUSY    = 12;
 
   logic                              clk = 1'b0;
   logic                              rst_n = 1'b0;
@@ -320,16 +322,48 @@ module shared_lookup_tb;
   logic [CHANNELS-1:0][53:0] held_word;
   int                        reset_edges = 0;
 
+  // Word latency and hit spacing
+  int                        cycle = 0;
+  int                        taken_cycle [CHANNELS];
+  logic [CHANNELS-1:0][1:0]  taken_kind;
+  logic [CHANNELS-1:0]       taken_waiting = '0;
+  logic [CHANNELS-1:0]       was_valid = '0;
+  int                        last_hit_cycle = -100;
+  int                        hits_two_apart = 0;
+  int                        taken_after_window = 0;
+
   always @(negedge clk) begin
+    cycle++;
     if ($countones(table_request) > 1) table_overlaps++;
     for (int channel = 0; channel < CHANNELS; channel++) begin
       if (rst_n) begin
         if (held_valid[channel] && (!result_valid[channel] || result_kind[channel] !== held_kind[channel] ||
                                     result_word[channel] !== held_word[channel]))
           fail("stability", $sformatf("channel %0d changed a waiting result", channel));
+        if (result_valid[channel] && !was_valid[channel] && taken_waiting[channel]) begin
+          if (taken_kind[channel] == KIND_HIT ? cycle - taken_cycle[channel] != HIT_LATENCY :
+                                                !(cycle - taken_cycle[channel] inside {2, 3}))
+            fail("latency", $sformatf("channel %0d word of kind %0d after %0d cycles", channel,
+                                      taken_kind[channel], cycle - taken_cycle[channel]));
+          taken_waiting[channel] = 1'b0;
+        end
         if (entry_valid[channel] && entry_ready[channel]) begin
           if (result_valid[channel] && !result_ready[channel])
             fail("entry rule", $sformatf("channel %0d took an entry while its result waits", channel));
+          if (taken_kind[channel] == KIND_WINDOW && cycle - taken_cycle[channel] <= WINDOW_BUSY) begin
+            if (cycle - taken_cycle[channel] < WINDOW_BUSY)
+              fail("entry rule", $sformatf("channel %0d took an entry %0d cycles after a window", channel,
+                                           cycle - taken_cycle[channel]));
+            taken_after_window++;
+          end
+          if (entry_kind[channel] == KIND_HIT) begin
+            if (cycle - last_hit_cycle < 2) fail("spacing", "two hits taken in consecutive cycles");
+            if (cycle - last_hit_cycle == 2) hits_two_apart++;
+            last_hit_cycle = cycle;
+          end
+          taken_cycle[channel]   = cycle;
+          taken_kind[channel]    = entry_kind[channel];
+          taken_waiting[channel] = entry_kind[channel] != KIND_WINDOW;
           take_entry(channel);
         end
         if (result_valid[channel] && result_ready[channel]) check_result(channel);
@@ -338,8 +372,12 @@ module shared_lookup_tb;
         held_valid[channel] = result_valid[channel] && !result_ready[channel];
         held_kind[channel]  = result_kind[channel];
         held_word[channel]  = result_word[channel];
+        was_valid[channel] = result_valid[channel];
       end else begin
-        held_valid[channel] = 1'b0;
+        held_valid[channel]    = 1'b0;
+        taken_waiting[channel] = 1'b0;
+        taken_kind[channel]    = KIND_END;
+        was_valid[channel]     = 1'b0;
         if (reset_edges > 0) begin
           if (entry_valid[channel] && entry_ready[channel])
             fail("reset", $sformatf("channel %0d takes an entry in reset", channel));
@@ -501,7 +539,7 @@ module shared_lookup_tb;
   logic [CHANNELS-1:0] driver_busy = '0;
 
   task automatic offer(int channel, logic [1:0] kind, logic bank, logic [RAW_BITS-1:0] word,
-                       output bit taken);
+                       output bit taken, input bit at_once = 1'b0);
     int gap;
     int cycles = 0;
     case ($urandom_range(0, 9))
@@ -509,6 +547,7 @@ module shared_lookup_tb;
       5, 6, 7, 8:    gap = $urandom_range(1, 4);
       default:       gap = $urandom_range(5, 40);
     endcase
+    if (at_once) gap = 0;
     if (gap > 0) begin
       entry_valid[channel] = 1'b0;
       entry_kind[channel]  = 2'($urandom);
@@ -646,7 +685,7 @@ module shared_lookup_tb;
   // Work done on several channels side by side
   typedef enum {
     JOB_READ_ALL, JOB_LOAD_ENTRIES, JOB_FILL, JOB_EDGES, JOB_COLLIDE, JOB_SECDED_PREPARE, JOB_SECDED,
-    JOB_CONSTANT_UPSET, JOB_RELEASE, JOB_READ_BACK
+    JOB_CONSTANT_UPSET, JOB_CONSTANT_LAST, JOB_RELEASE, JOB_READ_BACK
   } job_t;
 
   int forks_running = 0;
@@ -664,6 +703,7 @@ module shared_lookup_tb;
       JOB_SECDED_PREPARE: secded_prepare(c);
       JOB_SECDED:         secded_channel(c);
       JOB_CONSTANT_UPSET: constant_upset_channel(c, argument);
+      JOB_CONSTANT_LAST:  constant_upset_channel(c, 8, 1'b1);
       JOB_RELEASE:        release_channel(c);
       default:            repeat (64) table_check(c, $urandom_range(0, 1023));
     endcase
@@ -883,13 +923,13 @@ module shared_lookup_tb;
     entry_valid[c] = 1'b0;
   endtask
 
-  task automatic constant_upset_channel(int c, int word);
+  task automatic constant_upset_channel(int c, int word, bit at_once = 1'b0);
     logic bank = 1'($urandom);
     int   address = word < 6 ? 192 + word : 512 * bank + 192 + word;
     bit   taken;
     plant(c, address, 18'h00003 << $urandom_range(0, 10));
-    offer(c, KIND_WINDOW, bank, '0, taken);
-    offer(c, KIND_STATUS, bank, 29'd1, taken);
+    offer(c, KIND_WINDOW, bank, '0, taken, at_once);
+    offer(c, KIND_STATUS, bank, 29'd1, taken, at_once);
     repeat (4) offer(c, KIND_HIT, bank, {11'($urandom_range(2, 10)), 8'($urandom_range(1, 191)),
                                          8'($urandom_range(1, 191)), 2'($urandom)}, taken);
     offer(c, KIND_END, bank, '0, taken);
@@ -925,6 +965,18 @@ module shared_lookup_tb;
           if (upset[channel][address] != '0 && address[7:0] >= 8'd192)
             table_put(channel, address, image[channel][address]);
       every_channel(JOB_CONSTANT_UPSET, word);
+      drain_all();
+      check_counts();
+    end
+
+    // A status entry right behind its window, one channel at a time, must
+    // see the flag of the window's last constant
+    phase = "secded last constant";
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      for (int address = 0; address < 1024; address++)
+        if (upset[channel][address] != '0 && address[7:0] >= 8'd192)
+          table_put(channel, address, image[channel][address]);
+      every_channel(JOB_CONSTANT_LAST, 0, CHANNELS'(1) << channel);
       drain_all();
       check_counts();
     end
@@ -1075,10 +1127,14 @@ module shared_lookup_tb;
 
     if (table_overlaps == 0 || tot_zero == 0 || hits_no_trail == 0 || hits_cut == 0)
       fail("coverage", "table overlaps, zero ToT, missing trailing edges or cut hits not seen");
+    if (hits_two_apart == 0) fail("coverage", "no two hits taken two cycles apart");
+    if (taken_after_window == 0) fail("coverage", "no entry taken as soon as a window allows");
     $display("shared_lookup_tb: %0d hits kept, %0d cut (%0d one cycle early, %0d at W), %0d flagged, %0d status, %0d end",
              hits_kept, hits_cut, cut_early, cut_late, flagged_hits, status_words, end_words);
     $display("shared_lookup_tb: %0d table reads, %0d writes, %0d cycles with overlapping requests, longest access %0d cycles",
              table_reads, table_writes, table_overlaps, longest_table);
+    $display("shared_lookup_tb: %0d hits taken two cycles after the one before, %0d entries %0d cycles after a window",
+             hits_two_apart, taken_after_window, WINDOW_BUSY);
     $display("shared_lookup_tb: results per channel %0d %0d %0d %0d, %0d errors", result_count[0],
              result_count[1], result_count[2], result_count[3], errors);
     if (errors != 0) begin
