@@ -135,14 +135,18 @@ Latency buffer and matcher
 The latency buffer is a dual-clock FIFO in one 512 x 36 EBR per channel.
 The write side never stops. When the buffer is full the word is lost, the
 loss is counted, and an overflow marker is written as soon as there is room
-(doc/interface.rst, Markers).
+(doc/interface.rst, Markers). Behind the EBR the buffer forms only the
+syndrome and parity of each third of a read word and registers them with the
+data, and the next cycle adds the thirds and corrects.
 
 The matcher of a channel takes triggers in order from a broadcast of the
 trigger FIFO, once the write side has passed ``ws + W + E_late + 16``
 cycles. It issues one buffer read per evt cycle, and each word comes back
-three cycles later. Behind the EBR the buffer forms only the syndrome and
-parity of each third of the word and registers them with the data, and the
-next cycle adds the thirds and corrects. Between triggers it ages the words, oldest first,
+three cycles later. It judges a returned word from flags registered with
+it: the marker decode and the tests against the window start and window end.
+Only an aging round tests the registered distance from the horizon, after
+the register. Its ready flag is a flop, because the ready flags of all
+channels are combined across the chip. Between triggers it ages the words, oldest first,
 against the horizon, which is the oldest window start that a later trigger
 can have. A word more than 15 cycles below the horizon (25 for an injection
 marker) goes to the calibration stream if it is a marker or lies in an

@@ -574,7 +574,7 @@ unchanged.
      - member of an element of an unpacked array of structs
        (``queue[read_pointer].slots``)
      - failed assertion in elab_expr.cc:2677, the compiler aborts
-   * - ``rtl/evt/matcher.sv`` 253 to 255, 333, 394, 422, 427,
+   * - ``rtl/evt/matcher.sv`` 268 to 270, 404, 446, 471,
        ``rtl/event/event_builder.sv`` 403, ``rtl/event/sdram_controller.sv``
        352, 354, 365, ``rtl/net/readout_sender.sv`` 429, 499,
        ``rtl/net/register_engine.sv`` 223, 256, ``rtl/net/mac_tx.sv`` 85,
@@ -846,31 +846,8 @@ run with seed 1.
 Last run
 ~~~~~~~~
 
-The last run was ``make -f tb/evt/shared_lookup.mk`` on the working tree
-(not a commit). Its nine runs took 36 s after the build. Six pass and three
-fail, all on one cause.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 26 14 60
-
-   * - Runs
-     - Result
-     - Note
-   * - seeds 1 to 5 and 8
-     - pass
-     - 6,100 to 10,900 hits kept and 19,600 to 24,700 cut a run, with 207
-       to 357 cut one cycle before the window and at W, 18,900 to 19,800
-       table reads and 37,800 to 40,500 writes, requests of two or more
-       channels in 102,000 to 109,000 cycles, the longest access 16 cycles
-   * - seeds 6 and 7
-     - fail
-     - at power-up one table word reads back wrong (seed 6: channel 0, word
-       0x124 gives 0x994 with a double error)
-   * - seed 1, all ones
-     - fail
-     - channel 3, word 0x3FF reads 0xFFF with a double error, and every
-       hit without a trailing edge in bank 1 counts it
+The last run was ``make -f tb/evt/shared_lookup.mk`` on the files of
+6e00d90. All nine runs pass, and the longest table access was 16 cycles.
 
 The access registers of the table port (``access_issue``, ``access_write``,
 ``access_address``, ``ram_write_word``) have no initial value and take the
@@ -894,3 +871,15 @@ the specification, or any other value of ``CHANNELS`` than 4. Whether a hit
 without a trailing edge reads and counts polarity 1 code 255 is not checked,
 and the bank input of hit, status and end entries is always the window's
 bank, as the matcher drives it.
+
+Matcher in lockstep
+~~~~~~~~~~~~~~~~~~~
+
+The default goal of ``tb/evt/matcher.mk`` also runs the matcher bench in
+lockstep. The matcher of 2e9a7c7 (``tb/evt/matcher_reference.sv``) sits
+beside the one under test on the same buffer and inputs, and the run fails on
+any evt cycle in which an output differs. The read address is compared only
+with a read. A change that is meant to move a matcher cycle must replace the
+reference in the same commit. Three seeds ran 1,848,898 to 1,936,519 evt
+cycles with no difference, and a planted mutant (no read while a word is in
+flight) differed in 337,254 of 408,439 cycles.

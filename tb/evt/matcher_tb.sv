@@ -138,6 +138,53 @@ extern "C" int model_forwarded(int index) {
     errors++;
   endtask
 
+`ifdef LOCKSTEP
+  // Reference matcher on the same inputs. Every output must match in every
+  // cycle, the read address only with a read, because the buffer ignores it
+  // otherwise.
+  logic                ref_trigger_ready;
+  logic                ref_read_enable;
+  logic [8:0]          ref_read_address;
+  logic                ref_free_advance;
+  logic                ref_entry_valid;
+  logic [1:0]          ref_entry_kind;
+  logic                ref_entry_bank;
+  logic [RAW_BITS-1:0] ref_entry_word;
+  logic                ref_calibration_valid;
+  logic [RAW_BITS-1:0] ref_calibration_word;
+  longint              lockstep_cycles = 0;
+  int                  lockstep_errors = 0;
+
+  matcher_reference reference_matcher (
+    .clk(clk_evt), .rst_n(rst_evt_n),
+    .window_width, .early_margin, .late_margin, .active_bank,
+    .trigger_valid, .trigger_window_start, .trigger_retire, .trigger_ready(ref_trigger_ready), .horizon,
+    .buffer_reset, .read_enable(ref_read_enable), .read_address(ref_read_address), .read_valid,
+    .read_data, .read_error, .write_pointer, .free_pointer, .free_advance(ref_free_advance),
+    .entry_valid(ref_entry_valid), .entry_kind(ref_entry_kind), .entry_bank(ref_entry_bank),
+    .entry_word(ref_entry_word), .entry_ready,
+    .calibration_valid(ref_calibration_valid), .calibration_word(ref_calibration_word),
+    .calibration_ready
+  );
+
+  always @(negedge clk_evt) begin
+    lockstep_cycles++;
+    if ({trigger_ready, read_enable, read_enable ? read_address : 9'd0, free_advance, entry_valid,
+         entry_kind, entry_word, entry_bank, calibration_valid, calibration_word} !==
+        {ref_trigger_ready, ref_read_enable, ref_read_enable ? ref_read_address : 9'd0, ref_free_advance,
+         ref_entry_valid, ref_entry_kind, ref_entry_word, ref_entry_bank,
+         ref_calibration_valid, ref_calibration_word}) begin
+      if (lockstep_errors < 10)
+        $display("ERROR lockstep %0t: ready %b/%b read %b/%b %h/%h free %b/%b entry %b/%b %0d/%0d %b/%b %h/%h calibration %b/%b %h/%h",
+                 $time, trigger_ready, ref_trigger_ready, read_enable, ref_read_enable, read_address,
+                 ref_read_address, free_advance, ref_free_advance, entry_valid, ref_entry_valid, entry_kind,
+                 ref_entry_kind, entry_bank, ref_entry_bank, entry_word, ref_entry_word, calibration_valid,
+                 ref_calibration_valid, calibration_word, ref_calibration_word);
+      lockstep_errors++;
+    end
+  end
+`endif
+
   // Run shape, set by the phases below
   real    hit_rate = 4.0 / 120.0;   // hits a tdc cycle, 4 MHz
   real    inject_rate = 0.002;
@@ -725,6 +772,10 @@ extern "C" int model_forwarded(int index) {
     report("buffer reset");
 
     if (buffer_full_seen != 0) fail($sformatf("latency buffer full for %0d cycles", buffer_full_seen));
+`ifdef LOCKSTEP
+    if (lockstep_errors != 0) fail($sformatf("lockstep: %0d of %0d evt cycles differ", lockstep_errors, lockstep_cycles));
+    $display("matcher_tb: lockstep over %0d evt cycles, %0d differ", lockstep_cycles, lockstep_errors);
+`endif
     if (double_errors != 0) fail("uncorrectable buffer words");
     if (free_rate < 0.5) fail($sformatf("free rate %.3f words a cycle, below 0.5", free_rate));
     $display("matcher_tb: %0d settings changes, %0d calibration words, %0d errors", settings_changes,
