@@ -880,6 +880,9 @@ lockstep. The matcher of 2e9a7c7 (``tb/evt/matcher_reference.sv``) sits
 beside the one under test on the same buffer and inputs, and the run fails on
 any evt cycle in which an output differs. The read address is compared only
 with a read. A change that is meant to move a matcher cycle must replace the
-reference in the same commit. Three seeds ran 1,848,898 to 1,936,519 evt
-cycles with no difference, and a planted mutant (no read while a word is in
-flight) differed in 337,254 of 408,439 cycles.
+reference in the same commit. The matcher with registered word verdicts of
+895419b ran 1,848,898 to 1,936,519 evt cycles on three seeds with no
+difference, and a planted mutant of it (no read while a word is in flight)
+differed in 337,254 of 408,439 cycles. The present matcher, which is that of
+2e9a7c7 with its ready flag as a flop, ran 1,935,159 cycles with no
+difference.

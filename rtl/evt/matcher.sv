@@ -92,15 +92,13 @@ module matcher
   logic        pending_retire;
   logic        retire;
   logic        bank;
+  logic [3:0]  early;
   logic [9:0]  window_end;
 
   // Window start of the current trigger. Words age against the horizon
   // alone, never against a window start, which can lie more than the 11-bit
   // reach behind the newest words once its trigger has taken long.
   logic [10:0] reference;
-
-  // Window start less the early margin
-  logic [10:0] window_low;
 
   // window and end entries still owed to the lookup
   logic window_due;
@@ -122,7 +120,6 @@ module matcher
   logic [RAW_BITS-1:0]   word;
   logic                  word_error;
   logic [10:0]           difference;
-  logic [10:0]           horizon_distance;
   logic                  copy_hold;
 
   // flag scan
@@ -141,33 +138,30 @@ module matcher
   logic                  last_inject_valid;
   logic [10:0]           last_inject;
 
-  // Word decode, registered with the word
+  // Word decode
   logic [10:0] sample;
-  logic [7:0]  read_code;
+  logic [7:0]  code;
   logic        is_marker;
   logic        is_inject;
   logic        is_overflow;
 
-  assign sample    = word[28:18];
-  assign read_code = read_data[17:10];
+  assign sample      = word[28:18];
+  assign code        = word[17:10];
+  assign is_marker   = code[7:6] == 2'b11;
+  assign is_inject   = code == MARKER_INJECT;
+  assign is_overflow = code == MARKER_OVERFLOW && word[9:0] != '0;
 
   // Window tests on the distance from the horizon or the window start. A word
   // ages below the largest early margin, so a margin raised between two
   // triggers still finds its words, and an injection marker only once its
   // whole span lies below that. The excess over the window end is taken in 12
   // bits, so a distance far below the window cannot wrap into it.
-  //
-  // The tests against the window are made on the returned word and
-  // registered with it. They serve only the flag scan and the copy pass,
-  // whose words are all read after the window settings were taken. An aging
-  // round tests the registered distance from the horizon instead, to keep
-  // the horizon's path across the chip short.
-  logic        [10:0] distance;
   logic        [10:0] widened;
   logic        [11:0] excess;
   logic        [10:0] span_distance;
-  logic               aged_horizon;
-  logic               aged_window;
+  logic               aged_hit;
+  logic               aged_inject;
+  logic               aged;
   logic               below_window;
   logic               below_inject;
   logic               below_end;
@@ -177,11 +171,16 @@ module matcher
   logic               candidate;
   logic               forwarded;
 
-  assign distance     = read_data[28:18] - reference;
-  assign widened      = read_data[28:18] - window_low;
-  assign excess       = {distance[10], distance} - {2'b00, window_end};
-  assign aged_horizon = is_inject ? below_constant(16'(horizon_distance), 11, AGED_INJECT, 1'b1) :
-                                    below_constant(16'(horizon_distance), 11, AGED_HIT, 1'b1);
+  assign widened          = difference + 11'(early);
+  assign excess           = {difference[10], difference} - {2'b00, window_end};
+  assign aged_hit         = below_constant(16'(difference), 11, AGED_HIT, 1'b1);
+  assign aged_inject      = below_constant(16'(difference), 11, AGED_INJECT, 1'b1);
+  assign aged             = is_inject ? aged_inject : aged_hit;
+  assign below_window     = widened[10];
+  assign below_inject     = below_constant(16'(widened), 11, INJECT_EARLY, 1'b1);
+  assign below_end        = excess[11];
+  assign below_inject_end = below_constant(16'(excess), 12, INJECT_LATE, 1'b1);
+  assign below_stop       = below_constant(16'(excess), 12, STOP, 1'b1);
 
   assign span_distance = sample - last_inject;
   assign in_span       = last_inject_valid && !below_constant(16'(span_distance), 11, SPAN_START, 1'b0) &&
@@ -214,15 +213,15 @@ module matcher
         // calibration output is free, whether or not it goes there, which
         // keeps the span arithmetic off the path that restarts the reads.
         READ_AGE: begin
-          consume  = !pending_valid && aged_horizon && forward_free;
+          consume  = !pending_valid && aged && forward_free;
           age_word = consume;
         end
 
         // Words that age at the head lie below every window from this one on,
         // so they raise no flag.
         READ_SCAN: begin
-          consume  = !(at_head && aged_window) || forward_free;
-          age_word = at_head && aged_window && forward_free;
+          consume  = !(at_head && aged) || forward_free;
+          age_word = at_head && aged && forward_free;
         end
 
         READ_COPY: begin
@@ -276,18 +275,11 @@ module matcher
 
   // Reads go out back to back from the word being judged, so the next address
   // is that word's address plus the reads still in flight.
-  //
-  // The reads choose their base on the mode alone, which keeps the state
-  // decode off the path to the buffer's clock enable. No read goes out in
-  // START, whose mode is always READ_NONE, so only an aging round reads from
-  // old_end.
-  logic [2:0]            reads_ahead;
-  logic [ADDRESS_BITS:0] read_base;
   logic [ADDRESS_BITS:0] read_pointer;
 
-  assign reads_ahead  = 3'(word_valid) + 3'(in_flight[0]) + 3'(in_flight[1]) + 3'(in_flight[2]);
-  assign read_base    = mode == READ_AGE ? old_end : pointer;
-  assign read_pointer = read_base + (ADDRESS_BITS + 1)'(reads_ahead);
+  assign read_pointer = base +
+                        (ADDRESS_BITS + 1)'(word_valid) + (ADDRESS_BITS + 1)'(in_flight[0]) +
+                        (ADDRESS_BITS + 1)'(in_flight[1]) + (ADDRESS_BITS + 1)'(in_flight[2]);
   assign read_enable  = mode != READ_NONE && read_pointer != write_pointer && !buffer_reset;
   assign read_address = read_pointer[ADDRESS_BITS-1:0];
 
@@ -380,20 +372,9 @@ module matcher
       if (calibration_valid && calibration_ready) calibration_valid <= 1'b0;
 
       if (read_valid) begin
-        word             <= read_data;
-        word_error       <= read_error;
-        difference       <= distance;
-        horizon_distance <= read_data[28:18] - horizon;
-        is_marker        <= read_code[7:6] == 2'b11;
-        is_inject        <= read_code == MARKER_INJECT;
-        is_overflow      <= read_code == MARKER_OVERFLOW && read_data[9:0] != '0;
-        below_window     <= widened[10];
-        below_inject     <= below_constant(16'(widened), 11, INJECT_EARLY, 1'b1);
-        below_end        <= excess[11];
-        below_inject_end <= below_constant(16'(excess), 12, INJECT_LATE, 1'b1);
-        below_stop       <= below_constant(16'(excess), 12, STOP, 1'b1);
-        aged_window      <= read_code == MARKER_INJECT ? below_constant(16'(distance), 11, AGED_INJECT, 1'b1) :
-                                                         below_constant(16'(distance), 11, AGED_HIT, 1'b1);
+        word       <= read_data;
+        word_error <= read_error;
+        difference <= read_data[28:18] - (mode == READ_AGE ? horizon : reference);
       end
       if (consume && mode != READ_AGE) pointer <= next_address;
       if (age_word) old_end <= next_address;
@@ -428,7 +409,7 @@ module matcher
             reference     <= pending_start;
             retire        <= pending_retire;
             bank          <= active_bank;
-            window_low    <= pending_start - 11'(early_margin);
+            early         <= early_margin;
             window_end    <= 10'(window_width) + 10'(late_margin);
             pending_valid <= 1'b0;
             state         <= START;
@@ -454,7 +435,7 @@ module matcher
             if (word_error) overflow_flag <= 1'b1;
             if (is_overflow && !below_window && previous_below_end) overflow_flag <= 1'b1;
             if (is_inject && !below_inject && below_inject_end) inject_flag <= 1'b1;
-            if (!aged_window) at_head <= 1'b0;
+            if (!aged) at_head <= 1'b0;
             if (candidate) copy_any <= 1'b1;
           end
           if (scan_stop) begin

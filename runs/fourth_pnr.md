@@ -97,6 +97,41 @@ The worst paths of seed 1:
 - clk_tx and rgmii_rxc: the reply and receive paths of `runs/third_pnr.md`,
   registered by 00b8baa (out of context 181 to 201 MHz, `runs/net_ooc.md`).
 
+## After the network and dispatch registers (2e9a7c7)
+
+The netlist of 2e9a7c7 (the network paths of 00b8baa and the dispatch of
+2e9a7c7 registered) has 73,253 logic cells (87.6%) and 55,422 flops (66.3%).
+Seeds 1 and 2 placed and routed, in 48 min and 1 h 17 min.
+
+| Clock | Target MHz | Seed 1 | Seed 2 |
+|---|---|---|---|
+| clk_tdc | 120 | 106.10 | 105.00 |
+| clk_evt | 90 | 83.56 | 71.38 |
+| clk_reg | 50 | 79.72 | 78.16 |
+| clk_tx | 125 | 106.28 | 114.52 |
+| rgmii_rxc | 125 | 131.61 | 94.39 |
+
+rgmii_rxc is met on seed 1, and clk_reg has 7 ns of slack. The worst paths:
+
+- clk_tdc (seed 1): the encoder's search for the first and last marked
+  group, nine LUT levels from the group flops to `rise_lowest` (9.4 ns).
+- clk_evt (both seeds): the matcher's combinational ready flag, through
+  the AND of all 32 channels into the dispatch release and the clock enable
+  of the released trigger (12.0 and 14.0 ns). 895419b makes the ready flag a
+  flop.
+- clk_tx (seed 1): the reply source's damage flag, whose set condition
+  synthesis had made its own LSR net, so the flop sat 3.7 ns from its logic.
+  6a0cc67 writes it as gates.
+- rgmii_rxc (seed 2): the receive checks' frame flag through the frame end
+  into the ARP address enable, 7.7 ns of it routing.
+
+6a0cc67 also split the encoder's group search into two registered halves
+(37 flops a channel). With it the design had 56,583 flops (67.6%), and the
+static legaliser did not finish on any of seeds 1 to 4 (stopped after 7 to
+20 minutes); the heap placer was stopped in its analytical phase. The flops
+of the split sit in the front ends between the delay lines, the densest part
+of the device, so the encoder went back to one search stage.
+
 ## Clock crossings
 
 `check_crossings.py bound` on the routed seed 1 finds all 13,207 crossing
