@@ -109,7 +109,7 @@ Encoder and pairing
 ~~~~~~~~~~~~~~~~~~~
 
 The encoder follows doc/interface.rst exactly (majority filter, marks in
-twelve groups of 16, old when ``c >= p + 96``). Its latency is four tdc cycles.
+twelve groups of 16, old when ``c >= p + 96``). Its latency is three tdc cycles.
 The first encoder took the lowest mark of each polarity with two full
 priority encoders over 191 marks. The one-channel prototype
 (runs/encoder_prototype.md) put it at 1,011 LUT4 and the whole channel at
@@ -142,11 +142,8 @@ data, and the next cycle adds the thirds and corrects.
 The matcher of a channel takes triggers in order from a broadcast of the
 trigger FIFO, once the write side has passed ``ws + W + E_late + 16``
 cycles. It issues one buffer read per evt cycle, and each word comes back
-three cycles later. It judges a returned word from flags registered with
-it: the marker decode and the tests against the window start and window end.
-Only an aging round tests the registered distance from the horizon, after
-the register. Its ready flag is a flop, because the ready flags of all
-channels are combined across the chip. Between triggers it ages the words, oldest first,
+three cycles later. Its ready flag is a flop, because the ready flags of
+all channels are combined across the chip. Between triggers it ages the words, oldest first,
 against the horizon, which is the oldest window start that a later trigger
 can have. A word more than 15 cycles below the horizon (25 for an injection
 marker) goes to the calibration stream if it is a marker or lies in an
@@ -244,7 +241,11 @@ cycle. The decoder is split at its syndrome. Each table EBR has its own
 syndrome and parity logic right behind its output, registered with the data
 word, and in the next cycle the word of the channel that was read is
 selected, corrected and written into its destination. A read still takes two
-cycles. Status and end markers read nothing and give their words from stage
+cycles. The entry grant is chosen without decoding a channel number. The
+channels that leave in a cycle (a hit on stage 11, a marker written on stage
+0, a window's last constant) come from one-hot registers set a cycle
+earlier, and the round robin picks the lowest set bit at or above its start,
+or else the lowest one. Status and end markers read nothing and give their words from stage
 0, a cycle later if a hit writes its own word in that cycle.
 
 Only one entry of a channel is inside at a time, so its words leave in the
@@ -684,7 +685,10 @@ would need 74 triggers at the minimum spacing to fill it. A trigger that finds t
 in TDC_STATUS[1] (doc/registers.rst) and as a dropped event in the next
 header. The write side compares against the read pointer registered after
 its Gray conversion, so the FIFO looks full for one tdc cycle longer than it
-is.
+is. Behind its EBR the FIFO forms only the syndrome and parity of the word
+and registers them with it. The next cycle corrects the word and counts its
+errors, so a word still reaches the output register two cycles after it is
+fetched.
 
 Trigger bursts
 ~~~~~~~~~~~~~~

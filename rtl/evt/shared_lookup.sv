@@ -254,9 +254,15 @@ module shared_lookup
     );
   end
 
+  // One-hot copy of the channel whose last window constant lands in this cycle
+  logic [CHANNELS-1:0] window_done;
+
   always_ff @(posedge clk) begin
     read_stage_channel <= {read_stage_channel[0], access_issue ? access_channel : read_channel};
     read_stage_tag     <= {read_stage_tag[0], read_tag};
+    for (int c = 0; c < CHANNELS; c++)
+      window_done[c] <= rst_n && read_pending[0] && read_stage_tag[0] == 4'd8 &&
+                        read_stage_channel[0] == index_t'(c);
     for (int c = 0; c < CHANNELS; c++) checked_data[c] <= ram_data[c][TABLE_BITS-1:0];
     syndrome     <= syndrome_next;
     parity_error <= parity_error_next;
@@ -357,9 +363,19 @@ module shared_lookup
   // entry_ready before it offers an entry still gets its turn. A channel
   // taken in this cycle may hold the grant for one more cycle, in which its
   // in_flight keeps entry_ready low.
+  //
+  // The channels that leave in this cycle come from one-hot registers set a
+  // cycle ahead, and the round robin works on fixed bit positions. No channel
+  // number is decoded or indexed on the way into the grant, which was the
+  // longest evt path at 32 channels.
   logic [CHANNELS-1:0] in_flight;
   logic [CHANNELS-1:0] still_in_flight;
   logic [CHANNELS-1:0] free_next;
+  logic [CHANNELS-1:0] front_select;
+  logic [CHANNELS-1:0] last_select;
+  logic [CHANNELS-1:0] offered;
+  logic [CHANNELS-1:0] from_first;
+  logic [CHANNELS-1:0] after_grant;
   logic                front_free;
   logic                entry_taken;
   logic                grant_valid;
@@ -376,34 +392,29 @@ module shared_lookup
 
   always_comb begin
     for (int c = 0; c < CHANNELS; c++) begin
-      still_in_flight[c] = in_flight[c] &&
-                           !(stage_valid[LAST] && stage_channel[LAST] == index_t'(c)) &&
-                           !(marker_write && stage_channel[0] == index_t'(c)) &&
-                           !(constant_read && constant_index == 4'd8 && decoded_channel == index_t'(c));
+      still_in_flight[c] = in_flight[c] && !last_select[c] && !(marker_write && front_select[c]) &&
+                           !window_done[c];
       free_next[c]       = !(result_valid[c] && !result_ready[c]) && !still_in_flight[c];
+      from_first[c]      = index_t'(c) >= first_channel;
+      after_grant[c]     = index_t'(c) > grant_channel;
     end
   end
 
+  function automatic index_t lowest(logic [CHANNELS-1:0] bits);
+    lowest = '0;
+    for (int c = CHANNELS - 1; c >= 0; c--) if (bits[c]) lowest = index_t'(c);
+  endfunction
+
+  // Round robin, first from the start, then wrapped around
+  assign offered    = free_next & entry_valid;
+  assign next_valid = |free_next;
+
   always_comb begin
-    int c;
-    next_valid   = 1'b0;
-    next_channel = grant_channel;
-    for (int offset = 0; offset < CHANNELS; offset++) begin
-      c = int'(first_channel) + offset;
-      if (c >= CHANNELS) c -= CHANNELS;
-      if (!next_valid && free_next[c] && entry_valid[c]) begin
-        next_valid   = 1'b1;
-        next_channel = index_t'(c);
-      end
-    end
-    for (int offset = 1; offset <= CHANNELS; offset++) begin
-      c = int'(grant_channel) + offset;
-      if (c >= CHANNELS) c -= CHANNELS;
-      if (!next_valid && free_next[c]) begin
-        next_valid   = 1'b1;
-        next_channel = index_t'(c);
-      end
-    end
+    if      (|(offered & from_first))    next_channel = lowest(offered & from_first);
+    else if (|offered)                   next_channel = lowest(offered);
+    else if (|(free_next & after_grant)) next_channel = lowest(free_next & after_grant);
+    else if (|free_next)                 next_channel = lowest(free_next);
+    else                                 next_channel = grant_channel;
   end
 
   // Hit arithmetic. Each resource is used on at most two stages, one cycle
@@ -522,11 +533,14 @@ module shared_lookup
     if (!marker_wait) begin
       kind                <= entry_kind[grant_channel];
       stage_channel[0]    <= grant_channel;
+      front_select        <= CHANNELS'(1) << grant_channel;
       stage_tot_coarse[0] <= entry_word[grant_channel][1:0];
       lead_code           <= entry_word[grant_channel][17:10];
       trail_code[0]       <= entry_word[grant_channel][9:2];
     end
     stage_channel[LAST:1]    <= stage_channel[LAST-1:0];
+    for (int c = 0; c < CHANNELS; c++)
+      last_select[c] <= rst_n && stage_valid[LAST-1] && stage_channel[LAST-1] == index_t'(c);
     stage_tot_coarse[4:1]    <= stage_tot_coarse[3:0];
     trail_code[1]            <= trail_code[0];
     stage_no_trail           <= {stage_no_trail[LAST-1:1], trail_code[0] == CODE_NO_TRAIL};
@@ -556,17 +570,10 @@ module shared_lookup
         if (window_step == 4'd8) window_active <= 1'b0;
       end
 
-      if (constant_read && constant_index == 4'd8) in_flight[decoded_channel] <= 1'b0;
+      in_flight <= still_in_flight;
 
-      if (stage_valid[LAST]) begin
-        in_flight[stage_channel[LAST]] <= 1'b0;
-        if (keep) result_valid[stage_channel[LAST]] <= 1'b1;
-      end
-
-      if (marker_write) begin
-        in_flight[stage_channel[0]]    <= 1'b0;
-        result_valid[stage_channel[0]] <= 1'b1;
-      end
+      if (stage_valid[LAST] && keep) result_valid[stage_channel[LAST]] <= 1'b1;
+      if (marker_write)              result_valid[stage_channel[0]]    <= 1'b1;
 
       grant_valid   <= next_valid;
       grant_channel <= next_channel;

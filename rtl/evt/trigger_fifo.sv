@@ -88,7 +88,11 @@ module trigger_fifo #(
   logic                 fetch;
   logic [1:0]           fetch_pending;
   logic [WORD_BITS-1:0] memory_data;
-  logic [WORD_BITS-1:0] memory_word;
+  logic [WIDTH-1:0]     memory_word;
+  logic [ECC_BITS-2:0]  syndrome_next;
+  logic [ECC_BITS-2:0]  syndrome;
+  logic                 parity_error_next;
+  logic                 parity_error;
   logic [WIDTH-1:0]     corrected_data;
   logic                 corrected;
   logic                 detected;
@@ -98,11 +102,24 @@ module trigger_fifo #(
 
   always_ff @(posedge clk_evt) begin
     if (fetch) memory_data <= memory[read_binary[ADDRESS_BITS-1:0]];
-    memory_word <= memory_data;
   end
 
-  secded_decoder #(.DATA_BITS(WIDTH), .ECC_BITS(ECC_BITS)) decoder (
-    .data_in(memory_word[WIDTH-1:0]), .ecc_in(memory_word[WORD_BITS-1:WIDTH]),
+  // The syndrome is formed behind the EBR and registered with the word, so
+  // the correction and the error counters' enables start from registers.
+  // The read keeps its two cycles.
+  secded_syndrome #(.DATA_BITS(WIDTH), .ECC_BITS(ECC_BITS), .FLAT_PARITY(1)) check (
+    .data_in(memory_data[WIDTH-1:0]), .ecc_in(memory_data[WORD_BITS-1:WIDTH]),
+    .syndrome(syndrome_next), .parity_error(parity_error_next)
+  );
+
+  always_ff @(posedge clk_evt) begin
+    memory_word  <= memory_data[WIDTH-1:0];
+    syndrome     <= syndrome_next;
+    parity_error <= parity_error_next;
+  end
+
+  secded_correct #(.DATA_BITS(WIDTH), .ECC_BITS(ECC_BITS)) correct (
+    .data_in(memory_word), .syndrome, .parity_error,
     .data_out(corrected_data), .corrected, .detected
   );
 
