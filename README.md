@@ -32,8 +32,8 @@ with a line `N passed, N failed`. A step listed in `tests/known_failures.txt`
 is reported with its reason, but only an unexpected failure, or a known
 failure that starts to pass, fails the command. CI (`.ci/run`) installs what
 it needs and calls `make test`. Synthesis of the whole design takes about
-14 minutes on its own (803 s at a668395). `.ci/run` from a fresh clone passed
-at a668395 in 14 min 13 s, with all 22 steps passing and no known failure.
+12 minutes within it (729 s at 215adaa). `.ci/run` from a fresh clone passed
+at 215adaa in 13 min 14 s, with all 22 steps passing and no known failure.
 
 | Target | What it does |
 |---|---|
@@ -88,11 +88,12 @@ whose detector runs below it or whose VCO leaves 400 to 800 MHz.
 
 The whole function is written and connected at full size (32 channels) except
 the pulser, the code-density engines and the table scrubber. The 32-channel
-design places and routes on three seeds out of three (`runs/fourth_pnr.md`),
-with clk_reg met and the other clocks not yet. Figures name the run record or
-check that made them. The whole-design figures come from `runs/fourth_pnr.md`
-(014f9a3 with the encoder of 09f6e6c), the unit figures from the records in
-`runs/`, DR38 and the matcher from `runs/dr38_rate.md`.
+design places and routes (`runs/fourth_pnr.md`). clk_reg is met on every
+routed run, and the other clocks are not met yet. Figures name the run record
+or check that made them. The whole-design figures come from
+`runs/fourth_pnr.md`, the unit figures from the records in `runs/`, DR38 and
+the matcher from `runs/dr38_rate.md`. `.ci/run` from a fresh clone passed at
+215adaa in 13 min 14 s, with all 22 steps passing and no known failure.
 
 Met, as far as it was run:
 
@@ -105,31 +106,32 @@ Met, as far as it was run:
 | Walk-corrected leading time within two bins (model) | worst mean 0.088 bin over 24 amplitudes, Cq 30559 | model check `walk_residual` |
 | Link and sender pipeline model-checked | three link configurations and the sender pipeline pass in 4 min 51 s, 14 planted faults caught in 3 min 20 s | `make model`, `make -C formal model-bugs` |
 | SDRAM load at 300,000 triggers/s | 36.1 MB/s written, 133.7 MB/s read with reads unlimited, no drops (simulation) | `runs/event_ooc.md` |
-| Design places and routes on the device | 72,612 of 83,640 logic cells (86.8%), 54,759 flops (65.5%), 74 of 208 EBR, 24 of 156 multipliers; seeds 1, 2 and 3 placed and routed, bitstream packed; all 13,207 crossing paths within their bounds (seed 1) | `runs/fourth_pnr.md` |
-| Units timed alone, a third above their clocks | front channel 171.1 MHz (aim 160), channel back end 137.3 MHz evt (aim 120), lookup group 131.0 MHz, event builder 127.8 MHz, ring pointers 124.3 MHz, readout sender 141.5 MHz, MAC 189.9 and 197.6 MHz (aim 166) | `runs/*.md`, one or two seeds each |
+| Design places and routes on the device | 215adaa: 73,568 of 83,640 logic cells (88.0%), 56,302 flops (67.3%), 74 of 208 EBR, 24 of 156 multipliers, placed on seeds 1 to 4; earlier netlists placed, routed and packed into a bitstream, all 13,207 crossing paths within their bounds (f9d2336 record, seed 1) | `runs/fourth_pnr.md` |
+| Units timed alone, a third above their clocks | front channel 171.1 MHz (aim 160), back end of 8 channels 129.4 MHz evt (aim 120), lookup group 143.8 MHz, event builder 127.8 MHz, ring pointers 124.3 MHz, whole `net_top` 182 to 201 MHz rx, 181 to 190 tx (aim 166) and 90 to 92 reg (aim 67) | `runs/*.md`, one to four seeds each; the 32-channel back end reaches only 95.5 to 108.0 MHz evt (`runs/evt_arbitration_ooc.md`) |
 
 Known issues (missed targets, failing tests and parts not yet built):
 
-1. The design is at 72,612 of 83,640 logic cells (86.8%) and 54,759 flops
-   (65.5%). It placed only after the carry map (57e207f) and the encoder
-   without mark flops (09f6e6c): at 60,944 flops the static legaliser did
-   not finish (`runs/fourth_pnr.md`). The customer's estimate is about 53,000
-   LUTs; the design has 48,487 LUT4 and 10,288 CCU2C besides 572 distributed
-   RAMs. Adding SECDED to the front-end queues or the 35-channel release will
-   take it back towards the fill at which placement stopped.
-2. Only clk_reg is met on the whole design. The three routed seeds reach
-   90.2 to 103.2 MHz on clk_tdc (120), 66.3 to 70.0 on clk_evt (90), 72.6 to
-   84.4 on clk_tx (125) and 96.1 to 101.1 on rgmii_rxc (125), with no hold
-   violation (`runs/fourth_pnr.md`). Their worst paths (trigger FIFO full
-   test, packet FIFO free space, reply path into the CRC, receive checks) and
-   the dispatch path are registered by 00b8baa and 2e9a7c7, which reach 181 to
-   201 MHz on the network clocks and 107.8 MHz on clk_evt out of context
-   (`runs/net_ooc.md`, 32-channel back end), but have not been placed on the
-   whole design yet. The next evt limits are the SECDED decoders of the lookup
-   and the latency buffer and the matcher's word decode (about 9 ns out of
-   context). The release runs on four seeds have not run.
-   `scripts/line_clock_spread.py` cannot measure the line clock spread,
-   because nextpnr 0.11 returns 0 ns on the global clock network.
+1. The design is at 73,568 of 83,640 logic cells (88.0%) and 56,302 flops
+   (67.3%) at 215adaa, and it places only close to the limit of nextpnr's
+   static legaliser: at 56,583 flops (the two-stage encoder search) and at
+   57,070 flops with 89.4% of the logic cells (the registered matcher) the
+   legaliser did not finish on any seed, so both timing fixes were taken back
+   (`runs/fourth_pnr.md`). The customer's estimate is about 53,000 LUTs; the
+   design has 49,251 LUT4 and 10,384 CCU2C besides 572 distributed RAMs. The
+   front-end queue SECDED, the pulser, the engines, the scrubber and the
+   35-channel release all still have to fit.
+2. Only clk_reg is met on the whole design. The last fully routed netlists
+   reach 105.0 to 106.1 MHz on clk_tdc (120), 71.4 to 83.6 on clk_evt (90),
+   106.3 to 122.4 on clk_tx (125) and 94.4 to 131.6 on rgmii_rxc (125), with no
+   hold violation reported (2e9a7c7 on seeds 1 and 2, and 215adaa less the
+   ready flop and the lookup grant on seed 1, `runs/fourth_pnr.md`). clk_tdc is
+   limited by the encoder's group search (nine LUT levels), whose two-stage
+   form did not place; clk_evt by the matchers' ready flags into the dispatch
+   release, which 19ce75b registers; clk_tx and rgmii_rxc by a few network
+   paths spread across the device. The release runs on four seeds have not
+   run to completion. `scripts/line_clock_spread.py` cannot measure the line
+   clock spread, because nextpnr 0.11 returns 0 ns on the global clock
+   network.
 3. The pulser, the four code-density engines and the table scrubber are not
    built in RTL. Every pulser gate and injection toggle is tied inactive, the
    back ends' calibration streams are drained, and tables and period scales

@@ -130,7 +130,25 @@ rgmii_rxc is met on seed 1, and clk_reg has 7 ns of slack. The worst paths:
 static legaliser did not finish on any of seeds 1 to 4 (stopped after 7 to
 20 minutes); the heap placer was stopped in its analytical phase. The flops
 of the split sit in the front ends between the delay lines, the densest part
-of the device, so the encoder went back to one search stage.
+of the device, so the encoder went back to one search stage (19ce75b).
+
+The matcher's registered word verdicts of 895419b cost 28 flops and 29 LUT
+positions a channel. With them and the one-stage encoder the design had
+57,070 flops and 74,734 logic cells (89.4%), and the legaliser did not finish
+on seeds 1 to 3 either. Without them (56,174 flops, 73,564 cells, 88.0%) it
+placed on seeds 1 and 2; seed 1 routed in 50 min:
+
+| Clock | Target MHz | 56,174 flops, seed 1 |
+|---|---|---|
+| clk_tdc | 120 | 105.09 |
+| clk_evt | 90 | 72.80 |
+| clk_reg | 50 | 79.87 |
+| clk_tx | 125 | 122.41 |
+| rgmii_rxc | 125 | 123.24 |
+
+Its clk_evt limit was again the matchers' combinational ready flag into the
+dispatch release (13.7 ns), so 19ce75b keeps only that part of the matcher
+change: the ready flag is a flop, the rest is the matcher of 2e9a7c7.
 
 ## Clock crossings
 
