@@ -150,6 +150,35 @@ Its clk_evt limit was again the matchers' combinational ready flag into the
 dispatch release (13.7 ns), so 19ce75b keeps only that part of the matcher
 change: the ready flag is a flop, the rest is the matcher of 2e9a7c7.
 
+## 215adaa
+
+The netlist of 215adaa (one-stage encoder, the matcher of 2e9a7c7 with its
+ready flag as a flop, the split decoders and the one-hot lookup grant) has
+73,568 logic cells (88.0%) and 56,302 flops (67.3%). All four seeds left the
+legaliser; seeds 3 and 4 routed in 1 h 11 min each, with four runs side by
+side. Seeds 1 and 2 were still routing when this record was written.
+
+| Clock | Target MHz | Seed 3 | Seed 4 |
+|---|---|---|---|
+| clk_tdc | 120 | 110.07 | 107.08 |
+| clk_evt | 90 | 81.28 | 68.55 |
+| clk_reg | 50 | 87.45 | 83.34 |
+| clk_tx | 125 | 128.52 | 106.76 |
+| rgmii_rxc | 125 | 116.63 | 115.65 |
+
+clk_tx is met on seed 3, clk_reg on both; no hold violation is reported. The
+worst paths:
+
+- clk_tdc: the encoder's group search into `fall_lowest` (9.1 ns, seed 3).
+- clk_evt: the evt unit reset into the builder's buffer flag (12.3 ns,
+  seed 3), and on seed 4 a matcher's window compare into the clock enable
+  and LSR of its entry register (14.6 ns, 3.1 and 3.5 ns of it single nets).
+  The registered verdicts of 895419b cut the second, but did not place.
+- clk_tx (seed 4): the readout source's damage flag driving the LSR of its
+  shifting word (4.1 ns on that net), the pattern that 6a0cc67 removed from
+  the flag itself.
+- rgmii_rxc: the receive checks' frame flag into the ARP address enable.
+
 ## Clock crossings
 
 `check_crossings.py bound` on the routed seed 1 finds all 13,207 crossing
@@ -169,5 +198,6 @@ the I/O.
 
 The line sampling-clock spread was not measured, because nextpnr 0.11 gives
 the global clock network no delay (`scripts/line_clock_spread.py` refuses
-such a result). Seed 4 and the release report were not run on this netlist,
-and the network and dispatch changes have not been placed yet.
+such a result). `make release` and its side-by-side report were not run; the
+four seeds of 215adaa were run by hand with the same nextpnr command. The
+crossing bounds were checked on the f9d2336 run only.
