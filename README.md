@@ -89,7 +89,8 @@ whose detector runs below it or whose VCO leaves 400 to 800 MHz.
 The whole function is written and connected at full size (32 channels) except
 the pulser, the code-density engines and the table scrubber. The 32-channel
 design places and routes (`runs/fourth_pnr.md`). clk_reg is met on every
-routed run and clk_tx on one seed, and the other clocks are not met yet. Figures name the run record
+routed run, clk_tx and rgmii_rxc on one seed each, and no seed meets every
+clock yet. Figures name the run record
 or check that made them. The whole-design figures come from
 `runs/fourth_pnr.md`, the unit figures from the records in `runs/`, DR38 and
 the matcher from `runs/dr38_rate.md`. `.ci/run` from a fresh clone passed at
@@ -106,7 +107,7 @@ Met, as far as it was run:
 | Walk-corrected leading time within two bins (model) | worst mean 0.088 bin over 24 amplitudes, Cq 30559 | model check `walk_residual` |
 | Link and sender pipeline model-checked | three link configurations and the sender pipeline pass in 4 min 51 s, 14 planted faults caught in 3 min 20 s | `make model`, `make -C formal model-bugs` |
 | SDRAM load at 300,000 triggers/s | 36.1 MB/s written, 133.7 MB/s read with reads unlimited, no drops (simulation) | `runs/event_ooc.md` |
-| Design places and routes on the device | 215adaa: 73,568 of 83,640 logic cells (88.0%), 56,302 flops (67.3%), 74 of 208 EBR, 24 of 156 multipliers, placed on seeds 1 to 4 and routed on seeds 3 and 4; an earlier netlist packed into a bitstream with all 13,207 crossing paths within their bounds (f9d2336 record, seed 1) | `runs/fourth_pnr.md` |
+| Design places and routes on the device | 215adaa: 73,568 of 83,640 logic cells (88.0%), 56,302 flops (67.3%), 74 of 208 EBR, 24 of 156 multipliers, placed and routed on seeds 1 to 4; an earlier netlist packed into a bitstream with all 13,207 crossing paths within their bounds (f9d2336 record, seed 1) | `runs/fourth_pnr.md` |
 | Units timed alone, a third above their clocks | front channel 171.1 MHz (aim 160), back end of 8 channels 129.4 MHz evt (aim 120), lookup group 143.8 MHz, event builder 127.8 MHz, ring pointers 124.3 MHz, whole `net_top` 182 to 201 MHz rx, 181 to 190 tx (aim 166) and 90 to 92 reg (aim 67) | `runs/*.md`, one to four seeds each; the 32-channel back end reaches only 95.5 to 108.0 MHz evt (`runs/evt_arbitration_ooc.md`) |
 
 Known issues (missed targets, failing tests and parts not yet built):
@@ -120,19 +121,20 @@ Known issues (missed targets, failing tests and parts not yet built):
    design has 49,251 LUT4 and 10,384 CCU2C besides 572 distributed RAMs. The
    front-end queue SECDED, the pulser, the engines, the scrubber and the
    35-channel release all still have to fit.
-2. clk_reg is met on every routed run and clk_tx on one seed; the other
-   clocks are not met. At 215adaa seeds 3 and 4 reach 107.1 to 110.1 MHz on
-   clk_tdc (120), 68.6 to 81.3 on clk_evt (90), 106.8 to 128.5 on clk_tx
-   (125) and 115.7 to 116.6 on rgmii_rxc (125), with no hold violation
-   reported (`runs/fourth_pnr.md`; seeds 1 and 2 had not finished routing).
-   clk_tdc is limited by the encoder's group search (nine LUT levels), whose
-   two-stage form did not place. clk_evt is limited by the evt unit reset into
-   the builder and by the matcher's window compare into its entry register,
-   which the registered verdicts of 895419b cut but which did not place either.
-   clk_tx and rgmii_rxc are limited by a damage flag driving an LSR net and by
-   the receive frame flag into the ARP enable. `make release` has not run.
-   `scripts/line_clock_spread.py` cannot measure the line clock spread,
-   because nextpnr 0.11 returns 0 ns on the global clock network.
+2. clk_reg is met on every routed run, clk_tx on one seed and rgmii_rxc on
+   another; no seed meets every clock. At 215adaa seeds 1 to 4 reach 107.1 to
+   110.1 MHz on clk_tdc (120), 68.6 to 81.3 on clk_evt (90), 106.8 to 128.5
+   on clk_tx (125) and 115.7 to 136.9 on rgmii_rxc (125), with no hold
+   violation reported (`runs/fourth_pnr.md`). clk_tdc is limited by the
+   encoder's group search (nine LUT levels), whose two-stage form did not
+   place. clk_evt is limited by the evt unit reset into the builder, the
+   matcher's window compare into its entry register (cut by the registered
+   verdicts of 895419b, which did not place either) and a sender flag driving
+   its own LSR net. clk_tx is limited by a damage flag driving an LSR net.
+   `make release` has not run; the four seeds were run by hand with its
+   nextpnr command. `scripts/line_clock_spread.py` cannot measure the line
+   clock spread, because nextpnr 0.11 returns 0 ns on the global clock
+   network.
 3. The pulser, the four code-density engines and the table scrubber are not
    built in RTL. Every pulser gate and injection toggle is tied inactive, the
    back ends' calibration streams are drained, and tables and period scales

@@ -154,26 +154,27 @@ change: the ready flag is a flop, the rest is the matcher of 2e9a7c7.
 
 The netlist of 215adaa (one-stage encoder, the matcher of 2e9a7c7 with its
 ready flag as a flop, the split decoders and the one-hot lookup grant) has
-73,568 logic cells (88.0%) and 56,302 flops (67.3%). All four seeds left the
-legaliser; seeds 3 and 4 routed in 1 h 11 min each, with four runs side by
-side. Seeds 1 and 2 were still routing when this record was written.
+73,568 logic cells (88.0%) and 56,302 flops (67.3%). All four seeds placed
+and routed, in 1 h 11 min to 1 h 15 min each with four runs side by side.
 
-| Clock | Target MHz | Seed 3 | Seed 4 |
-|---|---|---|---|
-| clk_tdc | 120 | 110.07 | 107.08 |
-| clk_evt | 90 | 81.28 | 68.55 |
-| clk_reg | 50 | 87.45 | 83.34 |
-| clk_tx | 125 | 128.52 | 106.76 |
-| rgmii_rxc | 125 | 116.63 | 115.65 |
+| Clock | Target MHz | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| clk_tdc | 120 | 109.93 | 108.23 | 110.07 | 107.08 |
+| clk_evt | 90 | 74.23 | 70.83 | 81.28 | 68.55 |
+| clk_reg | 50 | 81.55 | 81.73 | 87.45 | 83.34 |
+| clk_tx | 125 | 119.89 | 119.33 | 128.52 | 106.76 |
+| rgmii_rxc | 125 | 123.66 | 136.91 | 116.63 | 115.65 |
 
-clk_tx is met on seed 3, clk_reg on both; no hold violation is reported. The
-worst paths:
+clk_reg is met on every seed, clk_tx on seed 3 and rgmii_rxc on seed 2; no
+hold violation is reported. No seed meets every clock. The worst paths:
 
 - clk_tdc: the encoder's group search into `fall_lowest` (9.1 ns, seed 3).
 - clk_evt: the evt unit reset into the builder's buffer flag (12.3 ns,
-  seed 3), and on seed 4 a matcher's window compare into the clock enable
-  and LSR of its entry register (14.6 ns, 3.1 and 3.5 ns of it single nets).
-  The registered verdicts of 895419b cut the second, but did not place.
+  seed 3), on seeds 1 and 4 a matcher's window compare into the clock
+  enable and LSR of its entry register (13.5 and 14.6 ns, 3.1 and 3.5 ns of
+  it single nets), and on seed 2 the sender's replay flag into its own LSR
+  (14.1 ns). The registered verdicts of 895419b cut the matcher path, but
+  did not place.
 - clk_tx (seed 4): the readout source's damage flag driving the LSR of its
   shifting word (4.1 ns on that net), the pattern that 6a0cc67 removed from
   the flag itself.
