@@ -90,10 +90,10 @@ The whole function is written and connected at full size (32 channels) except
 the pulser, the code-density engines and the table scrubber. The 32-channel
 design places and routes (`runs/fourth_pnr.md`). clk_reg is met on every
 routed run, clk_tx and rgmii_rxc on one seed each, and no seed meets every
-clock yet. Figures name the run record
-or check that made them. The whole-design figures come from
-`runs/fourth_pnr.md`, the unit figures from the records in `runs/`, DR38 and
-the matcher from `runs/dr38_rate.md`. `.ci/run` from a fresh clone passed at
+clock yet. Figures name the run record or check that made them. The
+whole-design figures come from `runs/fourth_pnr.md` (215adaa unless another
+commit is named), the unit figures from the records in `runs/`, DR38 and the
+matcher from `runs/dr38_rate.md`. `.ci/run` from a fresh clone passed at
 215adaa in 13 min 14 s, with all 22 steps passing and no known failure.
 
 Met, as far as it was run:
