@@ -124,6 +124,11 @@ module net_receive
     udp_limit       <= ip_total - 16'd20;
   end
 
+  // The request pulse comes a cycle after the frame end, long before the next
+  // frame can reach the sender fields, so the FIFO takes them as they stand
+  assign arp_mac = sender_mac;
+  assign arp_ip  = sender_ip;
+
   always_ff @(posedge clk) begin
     payload_valid <= 1'b0;
     accept        <= 1'b0;
@@ -194,8 +199,6 @@ module net_receive
         in_frame <= 1'b0;
         if (in_frame && frame_good && is_arp && past_header) begin
           arp_request <= 1'b1;
-          arp_mac     <= sender_mac;
-          arp_ip      <= sender_ip;
         end else if (in_frame && frame_good && is_udp && index != '1 && past_header && payload_left == '0) begin
           accept <= 1'b1;
         end else begin

@@ -259,6 +259,15 @@ module readout_sender
   assign control_ready = state == IDLE && settled;
   assign ack_offset    = offsets.acknowledged;
 
+  // The replay command is a gate, not a default cleared under a condition,
+  // so that synthesis does not turn its condition into the flop's LSR net
+  logic replay_command;
+
+  assign replay_command = rst_n && state == IDLE && settled && !control_valid && !answer_pending &&
+                          !probe_pending && timer_pending && !offsets.announce && replay_due;
+
+  always_ff @(posedge clk) command_replay <= replay_command;
+
   // packet being formed
   kind_t      packet_kind;
   logic [1:0] header_index;
@@ -365,7 +374,6 @@ module readout_sender
     fifo_commit    <= 1'b0;
     fifo_abort     <= 1'b0;
     command_resync <= 1'b0;
-    command_replay <= 1'b0;
     command_ack    <= 1'b0;
     command_sent   <= 1'b0;
     epoch_step     <= 1'b0;
@@ -432,8 +440,7 @@ module readout_sender
             end
           end else if (timer_pending) begin
             if (offsets.announce)  answer_pending <= destination.valid;
-            else if (replay_due)   command_replay <= 1'b1;
-            else if (probe_due)    probe_pending  <= destination.valid;
+            else if (!replay_due && probe_due) probe_pending <= destination.valid;
           end else if (send_enabled && replaying) begin
             if (replay_fits && room_replay) begin
               packet_kind   <= KIND_DATA;

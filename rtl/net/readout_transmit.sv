@@ -36,7 +36,9 @@ module readout_transmit (
   // One word is held ahead of the FIFO and shifts up a byte, with the
   // parity bits still to be checked, for every payload byte taken. The parity checks of the
   // whole word and of the top byte are registered with it, so the byte out
-  // and its bad flag come straight from flops.
+  // and its bad flag come straight from flops. The shift rotates rather than
+  // filling with zeros, because a constant fill became a reset net driven by
+  // the damage flag through payload_ready; the rotated bits are never sent.
   logic        held;
   logic [70:0] word;
   logic        parity_ok;
@@ -67,7 +69,7 @@ module readout_transmit (
       parity_ok <= fifo_parity == fifo_data[71:64];
       byte_bad  <= fifo_parity[7] != fifo_data[71];
     end else if (state == STREAM && payload_ready) begin
-      word      <= {word[69:64], 1'b0, word[55:0], 8'd0};
+      word      <= {word[69:64], word[70], word[55:0], word[63:56]};
       byte_bad  <= word[70] != ^word[55:48];
     end
   end
