@@ -104,9 +104,10 @@ crossings: $(FLOW)/pnr.done
 planted:
 	$(PYTHON) scripts/plant_faults.py run
 
-# Full-size runs outside CI: the committed seed and three others side by side
+# Full-size runs outside CI: the committed seed and three others side by side.
+# nextpnr places and routes on one core, so the four seeds run together.
 release: $(FLOW)/bergamot.json
-	$(MAKE) -j 2 $(addprefix $(FLOW)/release/seed_,$(addsuffix /done,$(RELEASE_SEEDS)))
+	$(MAKE) -j 4 $(addprefix $(FLOW)/release/seed_,$(addsuffix /done,$(RELEASE_SEEDS)))
 	$(PYTHON) scripts/release_report.py $(FLOW)/release $(RELEASE_SEEDS)
 
 $(FLOW)/release/seed_%/done: $(FLOW)/bergamot.json

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Checks of the flow scripts on good and planted-bad inputs from tests/cases."""
 
+import json
 import os
 import shutil
 import subprocess
@@ -47,6 +48,25 @@ def main():
     with open(wrong_map, "w") as target:
         target.write(text.replace("PASS_INIT  = 16'h0000", "PASS_INIT  = 16'h0100"))
 
+    # Release runs: four seeds that meet every clock, and a copy with one
+    # report whose utilization section is gone
+    with open(case("timing_pass.json")) as source:
+        passing = json.load(source)
+    passing["utilization"] = {name: {"used": 10, "available": 100} for name in
+                              ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD", "MULT18X18D")}
+    releases = {}
+    for name, broken in (("release_good", None), ("release_broken", "3")):
+        releases[name] = os.path.join(scratch, name)
+        for seed in ("1", "2", "3", "4"):
+            folder = os.path.join(releases[name], f"seed_{seed}")
+            os.makedirs(folder)
+            report = dict(passing)
+            if seed == broken:
+                del report["utilization"]
+            with open(os.path.join(folder, "report.json"), "w") as target:
+                json.dump(report, target)
+            shutil.copy(case("timing_pass.log"), os.path.join(folder, "pnr.log"))
+
     pin_plan = "scripts/pin_plan.py"
     timing = "scripts/check_timing.py"
     checks = [
@@ -80,6 +100,10 @@ def main():
         ("flops with their own set/reset nets", ["scripts/control_sets.py", case("control_sets_small.json"),
                                                  "--max-small-tiles", "8"], 1, "16 tiles hold small"),
         ("netlist missing", ["scripts/control_sets.py", case("no_such_netlist.json")], 1, "cannot read"),
+        ("release seeds all met", ["scripts/release_report.py", releases["release_good"], "1", "2", "3", "4"],
+         0, "committed seed 1 met, 3 of 3"),
+        ("release report without utilization", ["scripts/release_report.py", releases["release_broken"],
+                                                "1", "2", "3", "4"], 1, "report unreadable"),
         ("carry ends opened only where unused", ["scripts/open_carry_ends.py", case("carry/open_ends.json"),
                                                  os.path.join(scratch, "open_ends.json")], 0,
          "3 CCU2C, 1 carry-ins and 1 carry-outs opened"),
