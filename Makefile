@@ -84,7 +84,8 @@ $(FLOW)/pnr.done: $(FLOW)/pnr.inputs
 	  --textcfg $(FLOW)/bergamot.config -q -l $(FLOW)/pnr.log; echo $$? > $(FLOW)/pnr.rc
 	ecppack $(FLOW)/bergamot.config $(FLOW)/bergamot.bit
 	$(PYTHON) scripts/check_timing.py $(FLOW)/report.json $(FLOW)/pnr.log \
-	  --expect clk_tdc --expect clk_evt --expect clk_reg --expect clk_tx --expect rgmii_rxc
+	  --expect clk_tdc --expect clk_evt --expect clk_reg --expect clk_tx --expect rgmii_rxc \
+	  --clocks doc/specification.rst
 	test "$$(cat $(FLOW)/pnr.rc)" = 0
 	touch $@
 
@@ -132,6 +133,7 @@ pins-check:
 	$(PYTHON) scripts/pin_plan.py --output $(FLOW)/pins
 	cmp constraints/pins.lpf $(FLOW)/pins/pins.lpf
 	cmp constraints/top.lpf $(FLOW)/pins/top.lpf
+	$(PYTHON) scripts/check_timing.py --constraints constraints/top.lpf --clocks doc/specification.rst
 
 regmap-check:
 	$(PYTHON) scripts/regmap.py --check

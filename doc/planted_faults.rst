@@ -78,7 +78,8 @@ N rows in the RTL and M in constraints and flow settings, and prints the seed.
 It picks a unit without repeating one until all have been used, then a line
 of that unit that is unique in its file and has at least one applicable
 operator, then an operator, then one of its sites in the line. Rows already in
-the table are not drawn again.
+the table are not drawn again. ``--unit NAME`` limits the draw to one entry of
+the pools, whose line, operator and site are still drawn at random.
 
 .. list-table:: Operators
    :header-rows: 1
@@ -177,7 +178,12 @@ packing does not notice, so ``scripts/check_device.py`` now holds every
 nextpnr call to the LFE5U-85F-8BG554 and row 5 names it as its check. Row 7
 (seed 20261221) deletes an assignment in the register engine, and the copy
 no longer builds under ``-Wall``, so it is recorded as removed and row 9 was
-drawn (seed 20261222).
+drawn (seed 20261222). Row 10 (seed 20261222, drawn with ``--unit "clock
+table"``) halves the machine clock in ``constraints/top.lpf``. Its check is the
+comparison of every constrained clock with the Clocks table of
+doc/specification.rst, which ``scripts/check_timing.py`` also makes on every
+routed run, so a loosened clock is caught by the check that judges timing and
+not only by the regenerated constraint file.
 
 The latest run, ``python3 scripts/plant_faults.py run``, tried the seven
 active rows in 301 s and caught every one (``7 passed, 0 failed``).
@@ -218,6 +224,11 @@ active rows in 301 s and caught every one (``7 passed, 0 failed``).
      - ``rtl/common/secded.sv``
      - stuck_at_one
      - ``ERROR 29 bits: clean word 00000000 flagged``
+   * - 10
+     - ``constraints/top.lpf``
+     - halve_frequency
+     - ``port 'machine_clock_p' is constrained to 20.00 MHz, the clock table
+       gives 40.00``
 
 The harness was also run on bad tables kept under ``build/planted/`` and not
 committed. Planting the inverted hold test of ``scripts/check_timing.py``

@@ -4,9 +4,12 @@
 Reads the --report JSON for the setup result of every clock and the log for
 hold violations. Fails on any clock below its constraint, any hold
 violation, a clock without a constraint, a missing expected clock, and any
-missing or unreadable section. With --utilization it reads only a packing
-log and fails when any resource is used beyond what the device has, because
-nextpnr finishes packing normally even then.
+missing or unreadable section. With --clocks it also fails on any clock
+whose constraint differs from the clock table of the specification. With
+--utilization it reads only a packing log and fails when any resource is
+used beyond what the device has, because nextpnr finishes packing normally
+even then. With --constraints it checks only the FREQUENCY lines of a
+constraint file against the clock table.
 """
 
 import argparse
@@ -17,6 +20,63 @@ import sys
 HOLD = re.compile(r"(\d+) Hold/min time violations|Hold/min time violation for")
 USAGE_LINE = re.compile(r"^Info:\s+(\w+):\s+(\d+)/\s*(\d+)\s+\d+%$", re.M)
 FMAX_LINE = re.compile(r"Max frequency for clock\s+'([^']+)': ([0-9.]+) MHz \((PASS|FAIL) at ([0-9.]+) MHz\)")
+TABLE_ROW = re.compile(r"^\s+\* - (\w+) ([0-9.]+) MHz\s*$", re.M)
+LPF_FREQUENCY = re.compile(r'^FREQUENCY\s+PORT\s+"([^"]+)"\s+([0-9.]+)\s*MHZ\s*;', re.M | re.I)
+
+# Clock and port names of the netlist, and their rows in the clock table
+CLOCK_ROWS = {"clk_tdc": "tdc", "clk_bunch": "bunch", "clk_evt": "evt", "clk_reg": "reg", "clk_tx": "tx",
+              "clk_tx90": "tx90", "clk_pulser": "pulser", "rgmii_rxc": "rx", "machine_clock_p": "machine",
+              "oscillator": "oscillator"}
+
+
+def clock_table(path):
+    with open(path) as handle:
+        text = handle.read()
+    start = re.search(r"^Clocks\n-+\n", text, re.M)
+    if not start:
+        raise ValueError(f"{path}: no Clocks section")
+    section = text[start.end():]
+    following = re.search(r"^\S.*\n[-=~]+\n", section, re.M)
+    rows = {name: float(frequency) for name, frequency in
+            TABLE_ROW.findall(section[:following.start()] if following else section)}
+    if not rows:
+        raise ValueError(f"{path}: no clock rows in the Clocks section")
+    return rows
+
+
+def table_row(name):
+    base = name.replace("$glbnet$", "").replace("$TRELLIS_IO_IN", "")
+    return CLOCK_ROWS.get(base)
+
+
+def compare_clocks(constraints, table, kind):
+    """Failures for constraints that are not the frequencies of the clock table."""
+    failures = []
+    for name, frequency in sorted(constraints.items()):
+        row = table_row(name)
+        if row is None or row not in table:
+            failures.append(f"{kind} '{name}' has no row in the clock table")
+        elif abs(frequency - table[row]) > 0.01:
+            failures.append(f"{kind} '{name}' is constrained to {frequency:.2f} MHz, "
+                            f"the clock table gives {table[row]:.2f} MHz")
+    return failures
+
+
+def check_constraints(lpf, specification):
+    try:
+        table = clock_table(specification)
+        with open(lpf) as handle:
+            ports = {port: float(frequency) for port, frequency in LPF_FREQUENCY.findall(handle.read())}
+    except (OSError, ValueError) as error:
+        print(f"check_timing: FAIL: {error}", file=sys.stderr)
+        return 1
+    failures = compare_clocks(ports, table, "port") if ports else [f"{lpf}: no FREQUENCY lines"]
+    for failure in failures:
+        print(f"check_timing: FAIL: {failure}", file=sys.stderr)
+    if failures:
+        return 1
+    print(f"check_timing: {len(ports)} constrained ports match the clock table")
+    return 0
 
 
 def load_report(path):
@@ -84,17 +144,22 @@ def check_utilization(path):
 def main():
     if len(sys.argv) == 3 and sys.argv[1] == "--utilization":
         return check_utilization(sys.argv[2])
+    if len(sys.argv) == 5 and sys.argv[1] == "--constraints" and sys.argv[3] == "--clocks":
+        return check_constraints(sys.argv[2], sys.argv[4])
 
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("report", help="nextpnr --report JSON")
     parser.add_argument("log", help="nextpnr log of the same run")
     parser.add_argument("--expect", action="append", default=[], metavar="PATTERN",
                         help="regular expression that some clock name must match (repeatable)")
+    parser.add_argument("--clocks", metavar="SPECIFICATION",
+                        help="document whose Clocks table every constraint must match")
     args = parser.parse_args()
 
     try:
         clocks = load_report(args.report)
         final, hold_lines = scan_log(args.log)
+        table = clock_table(args.clocks) if args.clocks else None
     except (OSError, ValueError) as error:
         print(f"check_timing: FAIL: {error}", file=sys.stderr)
         return 1
@@ -120,6 +185,10 @@ def main():
 
     if hold_lines:
         failures.append(f"{hold_lines} hold/min-time violation line(s) in the log")
+
+    if table is not None:
+        failures += compare_clocks({name: constraint for name, (_, constraint) in clocks.items()},
+                                   table, "clock")
 
     for pattern in args.expect:
         if not any(re.search(pattern, name) for name in clocks):

@@ -40,6 +40,9 @@ RTL_POOL = [
 # Constraints and flow settings, with the lines that hold a setting
 FLOW_POOL = [
     ("clock constraints", ["constraints/top.lpf"], r"^FREQUENCY", "make pins-check", r"differ: "),
+    ("clock table", ["constraints/top.lpf"], r"^FREQUENCY",
+     "python3 scripts/check_timing.py --constraints constraints/top.lpf --clocks doc/specification.rst",
+     r"the clock table gives"),
     ("pin constraints", ["constraints/pins.lpf"], r"^(LOCATE|IOBUF)", "make pins-check", r"differ: "),
     ("pin plan", ["scripts/pin_plan.py"], r"^\(|^[A-Z_]+ = |plan\.append|^\s+\(\"", "make pins-check",
      r"differ: |nothing written"),
@@ -536,7 +539,7 @@ def draw(args):
 
     added = []
     for group, count in (("rtl", args.rtl), ("flow", args.flow)):
-        choices = [unit for unit in units if unit[0] == group and unit[2]]
+        choices = [unit for unit in units if unit[0] == group and unit[2] and args.unit in (None, unit[1])]
         used_units = set()
         while count > 0 and choices:
             fresh = [unit for unit in choices if unit[1] not in used_units] or choices
@@ -718,6 +721,7 @@ def main():
     drawing.add_argument("--rtl", type=int, default=0, help="faults to draw in the RTL")
     drawing.add_argument("--flow", type=int, default=0, help="faults to draw in constraints and flow settings")
     drawing.add_argument("--table", default=TABLE)
+    drawing.add_argument("--unit", help="draw only from the pool entry of this name")
 
     running = commands.add_parser("run", help="plant every open or caught row in a copy and run its check")
     running.add_argument("--table", default=TABLE)

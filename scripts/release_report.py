@@ -13,6 +13,8 @@ import os
 import subprocess
 import sys
 
+SPECIFICATION = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "doc",
+                             "specification.rst")
 RESOURCES = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD", "MULT18X18D")
 
 
@@ -74,7 +76,8 @@ def main():
             print(f"  report unreadable: {error}")
             failed = True
         result = subprocess.run([sys.executable, script, os.path.join(run, "report.json"),
-                                 os.path.join(run, "pnr.log")], capture_output=True, text=True)
+                                 os.path.join(run, "pnr.log"), "--clocks", SPECIFICATION],
+                                capture_output=True, text=True)
         met[seed] = result.returncode == 0
         print("  " + (result.stdout.rstrip() or result.stderr.rstrip()).replace("\n", "\n  "))
     committed, others = seeds[0], seeds[1:]

@@ -67,6 +67,20 @@ def main():
                 json.dump(report, target)
             shutil.copy(case("timing_pass.log"), os.path.join(folder, "pnr.log"))
 
+    # A clock loosened in the constraints and in a report
+    loose_lpf = os.path.join(scratch, "loose.lpf")
+    with open(os.path.join(ROOT, "constraints", "top.lpf")) as source:
+        text = source.read()
+    if '"rgmii_rxc" 125 MHZ' not in text:
+        sys.exit("selftest: constraints/top.lpf no longer constrains rgmii_rxc to 125 MHz")
+    with open(loose_lpf, "w") as target:
+        target.write(text.replace('"rgmii_rxc" 125 MHZ', '"rgmii_rxc" 100 MHZ'))
+    loose_report = os.path.join(scratch, "loose_report.json")
+    loose = json.loads(json.dumps(passing))
+    loose["fmax"]["$glbnet$clk_evt"] = {"achieved": 85.0, "constraint": 80.0}
+    with open(loose_report, "w") as target:
+        json.dump(loose, target)
+
     pin_plan = "scripts/pin_plan.py"
     timing = "scripts/check_timing.py"
     checks = [
@@ -92,6 +106,12 @@ def main():
         ("expected clock missing", [timing, case("timing_pass.json"), case("timing_pass.log"),
                                     "--expect", "clk_tx"], 1, "no clock matches"),
         ("missing report file", [timing, case("no_such_report.json"), case("timing_pass.log")], 1, "FAIL"),
+        ("clock constraints match the clock table", [timing, "--constraints", "constraints/top.lpf",
+                                                     "--clocks", "doc/specification.rst"], 0, "match the clock table"),
+        ("clock loosened in the constraints", [timing, "--constraints", loose_lpf, "--clocks",
+                                               "doc/specification.rst"], 1, "the clock table gives 125.00 MHz"),
+        ("clock loosened in a report", [timing, loose_report, case("timing_pass.log"), "--clocks",
+                                        "doc/specification.rst"], 1, "the clock table gives 90.00 MHz"),
         ("packed design fits", [timing, "--utilization", packed], 0, "within the device"),
         ("packed design over the device", [timing, "--utilization", overfull], 1, "TRELLIS_COMB 91938 of 83640"),
         ("packing log without a table", [timing, "--utilization", case("timing_unrouted.log")], 1, "no device"),
