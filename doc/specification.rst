@@ -878,6 +878,14 @@ Clocks
      - PHY RXC on A12 (PCLKT0_0)
      -
      -
+   * - machine 40 MHz
+     - LVDS input on W2/W3
+     -
+     -
+   * - oscillator 25 MHz
+     - single-ended input on A2
+     -
+     -
 
 Every phase detector runs at or above 10 MHz, which we take as the data
 sheet's minimum (assumed). The raw machine clock also clocks a
