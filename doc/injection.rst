@@ -127,11 +127,22 @@ marker list of doc/interface.rst.
 When several words fall due in one sample they are written in this order:
 the timeout hit, the hits in time order, the period markers (rising before
 falling), the unpaired-edge marker and the injection marker. The words of one
-sample are kept or dropped together. When the channel's queue has no room for
-them, they are all lost and counted, and the overflow marker is written in the
-first sample that finds room, whether or not that sample has words of its own,
-ahead of every other word. Its payload is the number of words lost, saturating
-at 1023.
+sample form a bundle and are kept or lost together. The channel's bundle
+register takes a sample's bundle when it is empty or gives its last word in
+that cycle, and gives one word a cycle while the latency buffer has room. A
+bundle that finds the register busy is lost and its words are counted. The
+overflow marker is then written with the first bundle that the register
+takes, whether or not that sample has words of its own, ahead of every other
+word. Its payload is the number of words lost, saturating at 1023.
+
+With the buffer ready, a bundle is therefore lost only behind a bundle of two
+or more words, and while pulses keep the 25 ns resolution only inside an
+injection span. For example, a physics hit that ends in sample ``k_t + 4``
+shares that sample with the injection marker. If its trailing edge is seen
+again in ``k_t + 5``, the period marker of that sample is lost, and the
+overflow marker (payload 1) is written with sample ``k_t + 6``. The engine refuses such an injection in any case, because the
+trailing edge is still in the line at ``k_t + 4`` and clears the marker's
+line-low bit.
 
 Injection span
 --------------

@@ -240,10 +240,17 @@ written and leaves pipeline latency to the RTL. Markers, the order of words
 within a sample and the injection marker four samples after the toggle are
 defined in doc/injection.rst.
 
-The model does not know the latency buffer's occupancy. ``OverflowWriter``
-takes the free room for each word from its caller, loses a word that finds
-no room, and writes the overflow marker together with the next word once
-there is room for both.
+``BundleRegister`` decides which words reach the latency buffer, cycle for
+cycle as the RTL's bundle register does (doc/injection.rst). It is stepped
+once a tdc cycle with the bundle of one sample, possibly empty, and with the
+buffer's ready flag, and it returns the word written at that edge. A bundle
+that finds the register busy is lost whole, and the overflow marker that
+counts its words leads the next bundle taken. The model does not know the
+buffer's occupancy, so the caller supplies the ready flag. The testbench
+takes it from the RTL at every edge and hands the register each sample's
+bundle six cycles after the sample, the RTL's latency from the line to the
+register. ``run_samples`` and ``simulate_channel`` keep the buffer ready and
+step the register until it is empty after the last sample.
 
 Calibration run
 ---------------

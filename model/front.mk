@@ -35,7 +35,7 @@ front-selftest: $(FRONT_SELFTEST)
 	$(FRONT_SELFTEST)
 
 # Each plant is a one-line fault in a copy of the sources, and the self-test must fail on it.
-FRONT_PLANTS := old_edge pairing_order table_centre short_span
+FRONT_PLANTS := old_edge pairing_order table_centre short_span take_busy
 
 front-planted:
 	@set -e; for plant in $(FRONT_PLANTS); do \
@@ -47,6 +47,7 @@ front-planted:
 	    pairing_order) file=frontend.cpp; sed -i 's/edges.rise_code > edges.fall_code/edges.rise_code < edges.fall_code/' $$dir/src/$$file ;; \
 	    table_centre) file=engine.cpp; sed -i 's/2ull \* below + histogram\[c\]/2ull * below + 2 * histogram[c]/' $$dir/src/$$file ;; \
 	    short_span) file=../include/bergamot/frontend.h; sed -i 's/kSpanLast = 10;/kSpanLast = 7;/' $$dir/src/$$file ;; \
+	    take_busy) file=frontend.cpp; sed -i 's/(head_.empty() || last)/(head_.empty() || load)/' $$dir/src/$$file ;; \
 	  esac; \
 	  if cmp -s $(FRONT_DIR)/src/$$file $$dir/src/$$file; then echo "plant $$plant did not apply"; exit 1; fi; \
 	  $(FRONT_CXX) $(FRONT_CXXFLAGS) -I$$dir/include $$dir/src/*.cpp $$dir/selftest/selftest.cpp -o $$dir/front_selftest; \

@@ -118,15 +118,57 @@ void front_end_checks()
     for (int64_t k = 200; k < 204; ++k) front.step(k, SampleVector{}, k == 200, words);
     front.step(204, ones(0, 49), false, words);
     check(words.size() == 1 && word_payload(words[0].raw) == 1, "line not low clears bit 9, count 1");
+}
 
-    OverflowWriter writer;
+void bundle_register_checks()
+{
+    auto hit = [](int64_t k, int lead) { return Word{k, make_hit(k, lead, 2, 0)}; };
     std::vector<Word> written;
-    writer.offer({300, make_hit(300, 1, 2, 0)}, 0, written);
-    writer.offer({301, make_hit(301, 1, 2, 0)}, 1, written);
-    writer.offer({302, make_hit(302, 1, 2, 0)}, 2, written);
-    check(written.size() == 2 && written[0].raw == make_marker(302, kMarkerOverflow, 2)
-              && written[1].raw == make_hit(302, 1, 2, 0),
-          "overflow marker goes ahead of the first word after a loss");
+
+    // ready low: the output register and the register hold one bundle each, the rest is lost
+    BundleRegister stalled;
+    for (int64_t k = 300; k < 306; ++k) stalled.step(k, {hit(k, 10)}, false, written);
+    check(written.empty() && stalled.pending_loss() == 4, "a stalled buffer loses every bundle after the first two");
+    for (int64_t k = 306; k < 310; ++k) stalled.step(k, {}, true, written);
+    check(written.size() == 3 && written[0].raw == hit(300, 10).raw && written[1].raw == hit(301, 10).raw
+              && written[2].raw == make_marker(306, kMarkerOverflow, 4),
+          "overflow marker alone in the first sample that finds room");
+
+    // ready high: a bundle behind a two-word bundle is lost whole and counted in words
+    BundleRegister busy;
+    written.clear();
+    busy.step(400, {hit(400, 10), hit(400, 20)}, true, written);
+    busy.step(401, {hit(401, 30), hit(401, 40)}, true, written);
+    busy.step(402, {}, true, written);
+    busy.step(403, {hit(403, 50)}, true, written);
+    for (int64_t k = 404; k < 408; ++k) busy.step(k, {}, true, written);
+    check(written.size() == 4 && written[0].raw == hit(400, 10).raw && written[1].raw == hit(400, 20).raw
+              && written[2].raw == make_marker(402, kMarkerOverflow, 2) && written[3].raw == hit(403, 50).raw,
+          "bundle behind a two-word bundle lost whole, two words counted");
+
+    // the register takes the next bundle in the cycle that it gives its last word
+    BundleRegister steady;
+    written.clear();
+    for (int64_t k = 500; k < 510; ++k) steady.step(k, {hit(k, 60)}, true, written);
+    check(written.size() == 8 && written[7].raw == hit(507, 60).raw && steady.pending_loss() == 0,
+          "one-word bundles in every sample are all kept");
+
+    // the marker leads the words of the bundle that takes it
+    BundleRegister leading;
+    written.clear();
+    leading.step(600, {hit(600, 10)}, false, written);
+    leading.step(601, {hit(601, 10)}, false, written);
+    leading.step(602, {hit(602, 10), hit(602, 20)}, false, written);
+    leading.step(603, {hit(603, 30)}, true, written);
+    for (int64_t k = 604; k < 610; ++k) leading.step(k, {}, true, written);
+    check(written.size() == 4 && written[2].raw == make_marker(603, kMarkerOverflow, 2)
+              && written[3].raw == hit(603, 30).raw,
+          "overflow marker goes ahead of the first bundle after a loss");
+
+    BundleRegister saturated;
+    written.clear();
+    for (int64_t k = 0; k < 700; ++k) saturated.step(k, {hit(k, 10), hit(k, 20)}, false, written);
+    check(saturated.pending_loss() == 1023, "lost count saturates at 1023");
 }
 
 void line_checks()
@@ -335,6 +377,7 @@ int main()
     encoder_checks();
     pairing_checks();
     front_end_checks();
+    bundle_register_checks();
     line_checks();
     seen_twice_checks();
     double_pulse_checks();

@@ -200,19 +200,35 @@ void FrontEndChannel::step(int64_t k, const SampleVector& sample, bool toggle_se
     }
 }
 
-void OverflowWriter::offer(const Word& word, int room, std::vector<Word>& out)
+void BundleRegister::reset()
 {
-    if (lost_ == 0) {
-        if (room >= 1) out.push_back(word);
-        else lost_ = 1;
-        return;
+    head_.clear();
+    output_valid_ = false;
+    lost_ = 0;
+}
+
+void BundleRegister::step(int64_t sample, const std::vector<Word>& bundle, bool ready, std::vector<Word>& written)
+{
+    if (output_valid_ && ready) written.push_back(output_);
+
+    const bool load = !head_.empty() && (!output_valid_ || ready);
+    const bool last = load && head_.size() == 1;
+    const bool take = (!bundle.empty() || lost_ != 0) && (head_.empty() || last);
+
+    if (load) {
+        output_ = head_.front();
+        output_valid_ = true;
+        head_.erase(head_.begin());
+    } else if (ready) {
+        output_valid_ = false;
     }
-    if (room >= 2) {
-        out.push_back({word.sample, make_marker(word.sample, kMarkerOverflow, std::min<uint32_t>(lost_, 1023))});
-        out.push_back(word);
+
+    if (take) {
+        if (lost_ != 0) head_.push_back({sample, make_marker(sample, kMarkerOverflow, lost_)});
+        head_.insert(head_.end(), bundle.begin(), bundle.end());
         lost_ = 0;
     } else {
-        ++lost_;
+        lost_ = std::min<uint32_t>(lost_ + static_cast<uint32_t>(bundle.size()), 1023);
     }
 }
 

@@ -18,6 +18,14 @@ uint16_t lfsr_seed(int channel)
     return seed ? seed : 0xACE1;
 }
 
+// The samples after the last one bring no words, so the register empties, with an
+// overflow marker of its own if a bundle was lost at the end.
+void drain(BundleRegister& bundles, int64_t k, std::vector<Word>& out)
+{
+    const std::vector<Word> none;
+    for (; !bundles.empty() || bundles.pending_loss() != 0; ++k) bundles.step(k, none, true, out);
+}
+
 int64_t lead_sample_of(const Word& word)
 {
     return word.sample - ((word.sample - word_sample(word.raw)) & 0x7FF);
@@ -125,11 +133,16 @@ double CalibrationResult::max_abs_inl() const
 void run_samples(LineChannel& line, FrontEndChannel& front, const TdcClock& clock, int64_t k_first,
                  int64_t k_last, int64_t toggle_sample, std::vector<Word>& out)
 {
+    BundleRegister bundles;
+    std::vector<Word> bundle;
     SampleVector vector{};
     for (int64_t k = k_first; k <= k_last; ++k) {
         line.sample(clock.sample_time(k), vector.data());
-        front.step(k, vector, k == toggle_sample, out);
+        bundle.clear();
+        front.step(k, vector, k == toggle_sample, bundle);
+        bundles.step(k, bundle, true, out);
     }
+    drain(bundles, k_last + 1, out);
 }
 
 std::vector<Word> simulate_channel(const TapSet& taps, const ClockConfig& clocks,
@@ -140,13 +153,17 @@ std::vector<Word> simulate_channel(const TapSet& taps, const ClockConfig& clocks
     for (const auto& interval : input) line.add_pulse(interval.rise_ps, interval.fall_ps);
     const TdcClock clock(clocks);
     FrontEndChannel front;
+    BundleRegister bundles;
     const std::set<int64_t> toggles(toggle_samples.begin(), toggle_samples.end());
-    std::vector<Word> out;
+    std::vector<Word> out, bundle;
     SampleVector vector{};
     for (int64_t k = k_first; k <= k_last; ++k) {
         line.sample(clock.sample_time(k), vector.data());
-        front.step(k, vector, toggles.count(k) != 0, out);
+        bundle.clear();
+        front.step(k, vector, toggles.count(k) != 0, bundle);
+        bundles.step(k, bundle, true, out);
     }
+    drain(bundles, k_last + 1, out);
     return out;
 }
 

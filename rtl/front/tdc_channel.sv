@@ -1,11 +1,11 @@
-// One tdc channel: delay line, encoder, pairing, markers and output queue.
+// One tdc channel: delay line, encoder, pairing, markers and the bundle register.
 //
 // Every sample that yields words becomes one bundle: an optional overflow marker, up to
 // two hits, the period markers, the unpaired-edge marker and the injection marker, in
-// that order. A bundle is accepted whole when the queue has room for it and dropped whole
-// otherwise, adding its word count to the lost count, and the next accepted bundle leads
-// with the overflow marker. One more bundle waits in a head register, and the drain hands
-// out one word per cycle on a valid/ready port.
+// that order. The bundle register takes a bundle when it is empty or gives its last word
+// in that cycle, and hands out one word per cycle on a valid/ready port. A bundle that
+// finds it busy is lost whole, its words are added to the lost count, and the next bundle
+// taken leads with the overflow marker.
 module tdc_channel
   import bergamot_pkg::*;
   import tdc_front_pkg::*;
@@ -68,6 +68,8 @@ module tdc_channel
   // pairing
   logic [1:0] hit_valid;
   raw_hit_t   hit_word [2];
+  raw_hit_t   first_hit;
+  raw_hit_t   second_hit;
   logic [2:0] first_back;
   logic       first_no_trail;
   logic       hit_open;
@@ -88,6 +90,10 @@ module tdc_channel
     .open          (hit_open),
     .unpaired      (unpaired)
   );
+
+  // Icarus cannot select a member of an unpacked array element, so the words are copied out.
+  assign first_hit  = hit_word[0];
+  assign second_hit = hit_word[1];
 
   // injection toggle
   // The previous-value flop follows the synchronizer in reset too, so a toggle left
@@ -167,13 +173,11 @@ module tdc_channel
     end
   end
 
-  // bundle queue
-  // The overflow slot is not stored, because it is due exactly when the lost count is
-  // not zero. A first hit with no trailing edge is never from the bundle's own sample,
-  // so a timeout, four samples back, is kept as no trailing edge and distance 0.
+  // bundle register
+  // A first hit with no trailing edge is never from the bundle's own sample, so a
+  // timeout, four samples back, is kept as no trailing edge and distance 0.
   typedef struct packed {
     logic [COARSE_BITS-1:0] sample;
-    logic [SLOTS-1:1]       slots;
     logic [LOST_BITS-1:0]   lost;
     logic                   first_no_trail;
     logic [1:0]             first_back;
@@ -183,21 +187,14 @@ module tdc_channel
     logic [9:0]             inject;
   } bundle_t;
 
-  localparam int POINTER_BITS = $clog2(BUNDLE_DEPTH);
+  logic [LOST_BITS-1:0] lost;
+  logic [SLOTS-1:0]     due;
+  logic [2:0]           due_count;
+  logic [LOST_BITS:0]   lost_sum;
+  logic                 take;
+  bundle_t              incoming;
 
-  bundle_t                 queue [BUNDLE_DEPTH];
-  logic [POINTER_BITS-1:0] write_pointer;
-  logic [POINTER_BITS-1:0] read_pointer;
-  logic [POINTER_BITS:0]   held;
-  logic [LOST_BITS-1:0]    lost;
-  logic [SLOTS-1:0]        due;
-  logic [2:0]              due_count;
-  logic [LOST_BITS:0]      lost_sum;
-  logic                    push;
-  logic                    pop;
-  bundle_t                 incoming;
-
-  assign due[SLOT_OVERFLOW]    = 1'b0;
+  assign due[SLOT_OVERFLOW]    = lost != '0;
   assign due[SLOT_FIRST_HIT]   = hit_valid[0];
   assign due[SLOT_SECOND_HIT]  = hit_valid[1];
   assign due[SLOT_RISE_PERIOD] = rise_old && in_span;
@@ -205,8 +202,8 @@ module tdc_channel
   assign due[SLOT_UNPAIRED]    = unpaired && in_span;
   assign due[SLOT_INJECT]      = inject_marker;
 
-  // Word count of a dropped bundle, written out as two full adders so that synthesis
-  // does not build carry chains for it. The overflow slot is never due.
+  // Word count of a lost bundle, written out as two full adders so that synthesis
+  // does not build carry chains for it. The overflow slot is not counted.
   logic [1:0] low_count;
   logic [1:0] high_count;
 
@@ -217,56 +214,45 @@ module tdc_channel
                        low_count[1] ^ high_count[1] ^ (low_count[0] & high_count[0]),
                        low_count[0] ^ high_count[0]};
 
-  // A bundle may take the place that the head fetch frees in the same cycle.
-  assign push = (|due || lost != '0) && (held < (POINTER_BITS+1)'(BUNDLE_DEPTH) || pop);
-
-  // The first hit's leading sample is at most four samples back, so the queue keeps
-  // only the distance. Its trailing code is either none or the sample's falling code.
-  assign incoming = '{
-    sample:         sample,
-    slots:          due[SLOTS-1:1],
-    lost:           lost,
-    first_no_trail: first_no_trail,
-    first_back:     first_back[1:0],
-    first_lead:     hit_word[0].lead_code,
-    rise:           rise_field,
-    fall:           fall_field,
-    inject:         inject_payload
-  };
-
   assign lost_sum = {1'b0, lost} + (LOST_BITS+1)'(due_count);
 
-  always_ff @(posedge clk) begin
-    if (push) queue[write_pointer] <= incoming;
+  // The first hit's leading sample is at most four samples back, so the register keeps
+  // only the distance. Its trailing code is either none or the sample's falling code.
+  always_comb begin
+    incoming.sample         = sample;
+    incoming.lost           = lost;
+    incoming.first_no_trail = first_no_trail;
+    incoming.first_back     = first_back[1:0];
+    incoming.first_lead     = first_hit.lead_code;
+    incoming.rise           = rise_field;
+    incoming.fall           = fall_field;
+    incoming.inject         = inject_payload;
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      write_pointer <= '0;
-      held          <= '0;
-      lost          <= '0;
-    end else begin
-      if (push) write_pointer <= write_pointer + 1'b1;
-      held <= held + (POINTER_BITS+1)'(push) - (POINTER_BITS+1)'(pop);
-      if (push)
-        lost <= '0;
-      else if (|due)
-        lost <= lost_sum[LOST_BITS] ? '1 : lost_sum[LOST_BITS-1:0];
-    end
-  end
-
-  // head bundle
-  // The head is copied out of the queue memory first, so that the memory read and
-  // the slot selection do not share a cycle. Its slot mask is tracked in head_left.
+  // held bundle
+  // head_left keeps the slots still to give, and the lowest of them is the next word.
   /* verilator lint_off UNUSEDSIGNAL */
   bundle_t          head;
   /* verilator lint_on UNUSEDSIGNAL */
   logic             head_valid;
   logic [SLOTS-1:0] head_left;
+  logic             head_single;
   logic [SLOTS-1:0] next_slot;
+  logic [SLOTS-1:0] left_after;
   logic             load;
   logic             head_done;
-  logic             fetch;
+
+  function automatic logic single_slot(input logic [SLOTS-1:0] slots);
+    logic seen;
+    logic several;
+    seen    = 1'b0;
+    several = 1'b0;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      several = several | (seen & slots[slot]);
+      seen    = seen | slots[slot];
+    end
+    return seen && !several;
+  endfunction
 
   always_comb begin
     next_slot = '0;
@@ -274,25 +260,35 @@ module tdc_channel
       if (head_left[slot]) next_slot = SLOTS'(1) << slot;
   end
 
-  assign load      = head_valid && (!raw_valid || raw_ready);
-  assign head_done = load && (head_left & ~next_slot) == '0;
-  assign fetch     = held != '0 && (!head_valid || head_done);
-  assign pop       = fetch;
+  // The last-word flag is a flop, so that take and the lost count do not wait for the
+  // slot pick.
+  assign left_after = head_left & ~next_slot;
+  assign load       = head_valid && (!raw_valid || raw_ready);
+  assign head_done  = load && head_single;
+  assign take       = |due && (!head_valid || head_done);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      read_pointer <= '0;
-      head_valid   <= 1'b0;
-      head_left    <= '0;
-    end else if (fetch) begin
-      read_pointer <= read_pointer + 1'b1;
-      head_valid   <= 1'b1;
-      head_left    <= {queue[read_pointer].slots, queue[read_pointer].lost != '0};
-    end else if (load) begin
-      head_valid   <= !head_done;
-      head_left    <= head_left & ~next_slot;
+      head_valid  <= 1'b0;
+      head_left   <= '0;
+      head_single <= 1'b0;
+      lost        <= '0;
+    end else begin
+      if (take) begin
+        head_valid  <= 1'b1;
+        head_left   <= due;
+        head_single <= single_slot(due);
+      end else if (load) begin
+        head_valid  <= !head_done;
+        head_left   <= left_after;
+        head_single <= single_slot(left_after);
+      end
+      if (take)
+        lost <= '0;
+      else if (|due[SLOTS-1:1])
+        lost <= lost_sum[LOST_BITS] ? '1 : lost_sum[LOST_BITS-1:0];
     end
-    if (fetch) head <= queue[read_pointer];
+    if (take) head <= incoming;
   end
 
   // drain
@@ -348,21 +344,24 @@ module tdc_channel
   end
 
 `ifndef SYNTHESIS
-  // The queue rebuilds both hits from fields that these assertions show to be
+  // The register rebuilds both hits from fields that these assertions show to be
   // sufficient: the second hit opened and closed in its own sample, and the first
   // hit's ToT coarse follows from its distance to the sample.
   always_ff @(posedge clk) begin
+    if (rst_n && head_valid)
+      assert (head_single == ($countones(head_left) == 1))
+      else $error("tdc_channel %0d: last-word flag %b with slots %b", CHANNEL, head_single, head_left);
     if (rst_n && hit_valid[1])
-      assert (hit_word[1].sample == sample && hit_word[1].tot_coarse == 2'd0 &&
-              hit_word[1].lead_code == rise_field && hit_word[1].trail_code == fall_field)
+      assert (second_hit.sample == sample && second_hit.tot_coarse == 2'd0 &&
+              second_hit.lead_code == rise_field && second_hit.trail_code == fall_field)
       else $error("tdc_channel %0d: second hit not from its own sample", CHANNEL);
     if (rst_n && hit_valid[0])
-      assert (first_back == 3'(sample - hit_word[0].sample) && first_back <= 3'd4 &&
+      assert (first_back == 3'(sample - first_hit.sample) && first_back <= 3'd4 &&
               (first_back == 3'd4) == (first_no_trail && first_back[1:0] == 2'd0) &&
-              hit_word[0].tot_coarse == (first_back[2] ? 2'd3 : first_back[1:0]) &&
-              hit_word[0].trail_code == (first_no_trail ? CODE_NO_TRAIL : fall_field))
+              first_hit.tot_coarse == (first_back[2] ? 2'd3 : first_back[1:0]) &&
+              first_hit.trail_code == (first_no_trail ? CODE_NO_TRAIL : fall_field))
       else $error("tdc_channel %0d: first hit %0d samples back with ToT coarse %0d", CHANNEL,
-                  first_back, hit_word[0].tot_coarse);
+                  first_back, first_hit.tot_coarse);
   end
 `endif
 

@@ -79,8 +79,59 @@ module tdc_encoder
     end
   end
 
-  // first and last marked group
+  // first and last marked group of each half
+  // The twelve-group priority search did not fit one tdc cycle on the full chip, so each
+  // half of six groups is searched and registered first, and the halves are joined next.
+  localparam int HALF = GROUPS / 2;
+
   logic [GROUPS-1:0]    flag;
+  logic [1:0]           any_next;
+  logic [1:0]           several_next;
+  logic [CODE_BITS-1:0] first_next [2];
+  logic [CODE_BITS-1:0] last_next  [2];
+
+  always_comb begin
+    for (int g = 0; g < GROUPS; g++) flag[g] = low_mark[g] || offset[g][LOCAL_BITS-1:1] != '0;
+
+    for (int h = 0; h < 2; h++) begin
+      logic higher;
+
+      first_next[h] = '0;
+      for (int g = h * HALF + HALF - 1; g >= h * HALF; g--)
+        if (flag[g]) first_next[h] = {GROUP_BITS'(g), offset[g]};
+
+      last_next[h] = '0;
+      for (int g = h * HALF; g < h * HALF + HALF; g++)
+        if (flag[g]) last_next[h] = {GROUP_BITS'(g), offset[g]};
+
+      higher          = 1'b0;
+      several_next[h] = 1'b0;
+      for (int g = h * HALF + HALF - 1; g >= h * HALF; g--) begin
+        several_next[h] |= flag[g] && higher;
+        higher          |= flag[g];
+      end
+      any_next[h] = higher;
+    end
+  end
+
+  logic [1:0]           half_any;
+  logic [1:0]           half_several;
+  logic [CODE_BITS-1:0] half_first [2];
+  logic [CODE_BITS-1:0] half_last  [2];
+  logic                 newest_late;
+  logic                 oldest_late;
+
+  always_ff @(posedge clk) begin
+    half_any     <= any_next;
+    half_several <= several_next;
+    half_first   <= first_next;
+    half_last    <= last_next;
+    newest_late  <= newest_high;
+    oldest_late  <= oldest_high;
+  end
+
+  // halves joined
+  logic                 any_flag;
   logic [CODE_BITS-1:0] first_code;
   logic [CODE_BITS-1:0] last_code;
   logic                 several;
@@ -90,33 +141,17 @@ module tdc_encoder
   logic [CODE_BITS-1:0] fall_lowest;
   logic                 nothing_found;
 
-  always_comb begin
-    logic higher;
-
-    for (int g = 0; g < GROUPS; g++) flag[g] = low_mark[g] || offset[g][LOCAL_BITS-1:1] != '0;
-
-    first_code = '0;
-    for (int g = GROUPS - 1; g >= 0; g--)
-      if (flag[g]) first_code = {GROUP_BITS'(g), offset[g]};
-
-    last_code = '0;
-    for (int g = 0; g < GROUPS; g++)
-      if (flag[g]) last_code = {GROUP_BITS'(g), offset[g]};
-
-    higher  = 1'b0;
-    several = 1'b0;
-    for (int g = GROUPS - 1; g >= 0; g--) begin
-      several |= flag[g] && higher;
-      higher  |= flag[g];
-    end
-  end
+  assign any_flag   = |half_any;
+  assign first_code = half_any[0] ? half_first[0] : half_first[1];
+  assign last_code  = half_any[1] ? half_last[1] : half_last[0];
+  assign several    = |half_several || &half_any;
 
   always_ff @(posedge clk) begin
-    rise_found    <= |flag && (newest_high || (several && !oldest_high));
-    fall_found    <= |flag && (!newest_high || (several && oldest_high));
-    rise_lowest   <= newest_high ? first_code : last_code;
-    fall_lowest   <= newest_high ? last_code : first_code;
-    nothing_found <= !(|flag) && !newest_high;
+    rise_found    <= any_flag && (newest_late || (several && !oldest_late));
+    fall_found    <= any_flag && (!newest_late || (several && oldest_late));
+    rise_lowest   <= newest_late ? first_code : last_code;
+    fall_lowest   <= newest_late ? last_code : first_code;
+    nothing_found <= !any_flag && !newest_late;
   end
 
   // A sample captured by the line while rst_n was low is dropped at the output, so

@@ -2,15 +2,12 @@
 package tdc_front_pkg;
 
   // cycles from the line vector at the encoder input to the encoder outputs
-  localparam int ENCODER_LATENCY = 3;
+  localparam int ENCODER_LATENCY = 4;
 
   // The channel feeds the pairing stage with sample_count = C - SAMPLE_OFFSET,
   // the index of the sample whose encoder outputs arrive in that cycle. One
   // cycle is the second flop rank.
   localparam int SAMPLE_OFFSET = 1 + ENCODER_LATENCY;
-
-  // bundles held in the channel output queue, besides the head register
-  localparam int BUNDLE_DEPTH = 4;
 
   // injection span and injection marker, in samples after the toggle sample
   localparam int SPAN_FIRST   = 2;

@@ -30,5 +30,6 @@ plant highest_offset tdc_encoder.sv "bits |= LOCAL_BITS'(i);" "bits = LOCAL_BITS
 plant marker_delay tdc_front_pkg.sv "MARKER_DELAY = 4;" "MARKER_DELAY = 3;"
 plant unpaired_span tdc_channel.sv "= unpaired \&\& in_span;" "= unpaired \&\& !in_span;"
 plant lost_bits tdc_channel.sv "LOST_BITS = 10;" "LOST_BITS = 11;"
+plant take_busy tdc_channel.sv "(!head_valid || head_done);" "(!head_valid || load);"
 
 exit $failed

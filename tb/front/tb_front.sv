@@ -1,4 +1,4 @@
-// Directed testbench for the tdc front end: encoder, pairing and output queue
+// Directed testbench for the tdc front end: encoder, pairing and bundle register
 module tb_front;
   import bergamot_pkg::*;
   import tdc_front_pkg::*;
@@ -372,8 +372,20 @@ module tb_front;
     expect_word(hit_word(k, 40, 20, 3));
     check("injection with hit open");
 
-    // overflow: ready low, one narrow pulse per sample fills the queue and the rest
-    // are counted, then the marker leads the first word after space returns
+    // a bundle behind a two-word bundle is lost whole: the replaced open hit and the
+    // narrow pulse of sample k + 1 fill the register for two cycles, so the pulse of
+    // k + 2 is counted and the marker comes alone with the quiet sample k + 3
+    drive(step(1, 70)); k = int'(current_sample());
+    drive(band(1, 40, 80));
+    drive(band(1, 50, 90));
+    hold(0, 8);
+    expect_word(hit_word(k, 70, 255, 1));
+    expect_word(hit_word(k + 1, 80, 40, 0));
+    expect_word(marker(k + 3, MARKER_OVERFLOW, 1));
+    check("bundle lost behind a two-word bundle");
+
+    // overflow: ready low, one narrow pulse per sample, and every bundle after the first
+    // two is counted, then the marker leads the first word after space returns
     raw_ready = 1'b0;
     for (int pulse = 0; pulse < 12; pulse++) begin
       drive(band(1, 20 + pulse, 120 + pulse));
@@ -383,10 +395,9 @@ module tb_front;
     raw_ready = 1'b1;
     hold(0, 20);
     begin
-      // the queue memory, the head register and the output register each hold one
-      // of the first bundles when ready falls
+      // the bundle register and the output register each hold one of the first bundles
       int kept;
-      kept = BUNDLE_DEPTH + 2;
+      kept = 2;
       if (received.size() != kept + 1) begin
         $display("FAIL overflow: %0d words, expected %0d", received.size(), kept + 1);
         foreach (received[i]) $display("  got %s", show(received[i]));
@@ -421,7 +432,7 @@ module tb_front;
     hold(0, 20);
     begin
       int kept;
-      kept = BUNDLE_DEPTH + 2;
+      kept = 2;
       if (received.size() != kept + 1 || received[kept][17:10] !== MARKER_OVERFLOW ||
           received[kept][9:0] !== 10'd1023) begin
         $display("FAIL overflow saturation: %0d words", received.size());

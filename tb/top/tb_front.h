@@ -13,7 +13,9 @@
 #include "tb_words.h"
 
 #include <algorithm>
+#include <bitset>
 #include <cmath>
+#include <deque>
 #include <map>
 #include <memory>
 #include <queue>
@@ -24,6 +26,10 @@ namespace tb {
 using namespace bergamot::front;
 
 constexpr int kChannels = 32;
+
+// A sample's bundle reaches the channel's bundle register seven tdc edges after the edge that
+// sampled it: two flop ranks, four encoder stages and the pairing register.
+constexpr int kBundleLatency = 7;
 
 // asynchronous input changes between clock edges
 struct Event {
@@ -164,6 +170,8 @@ int run_tdc_bench(const tb::CaseFile& file, const std::string& name, EvtSide& ev
                 s.pulses.insert(s.pulses.end(), one.begin(), one.end());
                 t += 60000.0 + 37.0;
             }
+        } else if (pattern == "before_injection") {
+            // Placed below, once the injections are known.
         } else if (pattern != "none") {
             std::printf("FAIL %s: unknown pattern %s\n", name.c_str(), pattern.c_str());
             return 1;
@@ -176,6 +184,16 @@ int run_tdc_bench(const tb::CaseFile& file, const std::string& name, EvtSide& ev
                 if (injection.fall_ps > stop_ps) break;
                 if (near_reset(injection.toggle_ps - 20000.0, injection.fall_ps)) continue;
                 s.injections.push_back(injection);
+            }
+        }
+        if (pattern == "before_injection") {
+            // A pulse whose trailing edge falls about 1.5 ns before the edge of k_t + 4 shares
+            // that sample with the injection marker and is usually seen again at k_t + 5, so
+            // the next sample brings a period marker or the pulser's hit.
+            for (size_t n = 0; n < s.injections.size(); ++n) {
+                const double fall = tdc.sample_time(s.injections[n].toggle_sample + kMarkerDelay)
+                    - 1200.0 - 150.0 * static_cast<double>((n + static_cast<size_t>(channel)) % 5);
+                s.pulses.push_back({fall - 5000.0 - 700.0 * static_cast<double>(n % 4), fall});
             }
         }
         std::vector<Interval> kept;
@@ -253,9 +271,20 @@ int run_tdc_bench(const tb::CaseFile& file, const std::string& name, EvtSide& ev
     evt.start(*dut);
     dut->eval();
 
+    // The reference feeds every sample's bundle through a copy of the channel's bundle
+    // register, which sees the RTL's raw_ready at every edge.
+    struct Bundles {
+        int64_t label;
+        std::vector<std::vector<Word>> words;
+    };
     std::vector<FrontEndChannel> reference(kChannels);
+    std::vector<BundleRegister> bundle_register(kChannels);
+    std::deque<Bundles> in_flight;
     std::vector<std::vector<uint32_t>> rtl_words(kChannels), model_words(kChannels);
     std::vector<Word> out;
+    uint32_t ready_now = 0;
+    long refused_cycles = 0;
+    std::vector<std::vector<int64_t>> toggle_labels(kChannels), stall_labels(kChannels);
     bool reference_live = false;
     bool reset_pending_release = true;      // reference restarts at the next live edge
     long old_edges = 0, new_edges = 0;
@@ -296,6 +325,8 @@ int run_tdc_bench(const tb::CaseFile& file, const std::string& name, EvtSide& ev
         evt.advance(*dut, *context, t_edge);
 
         // writes into the latency buffers happen at this edge
+        ready_now = static_cast<uint32_t>(dut->raw_ready);
+        if (reference_live) refused_cycles += kChannels - static_cast<long>(std::bitset<32>(ready_now).count());
         if (dut->rst_tdc_n) {
             for (int channel = 0; channel < kChannels; ++channel) {
                 if (((dut->raw_valid >> channel) & 1u) && ((dut->raw_ready >> channel) & 1u)) {
@@ -315,6 +346,8 @@ int run_tdc_bench(const tb::CaseFile& file, const std::string& name, EvtSide& ev
         const bool live = dut->rst_tdc_n != 0;
         if (live && reset_pending_release) {
             for (auto& channel : reference) channel.reset();
+            for (auto& channel : bundle_register) channel.reset();
+            in_flight.clear();
             reset_pending_release = false;
             reference_live = true;
             align_k = -1;
@@ -340,18 +373,30 @@ int run_tdc_bench(const tb::CaseFile& file, const std::string& name, EvtSide& ev
         if (reference_live) {
             const int64_t label = live && align_k >= 0 ? static_cast<int64_t>(dut->count) : 0;
             SampleVector vector{};
+            in_flight.push_back({label, std::vector<std::vector<Word>>(kChannels)});
             for (int channel = 0; channel < kChannels; ++channel) {
                 reference_line[channel].sample(static_cast<double>(t_edge), vector.data());
                 bool toggle = false;
                 auto range = toggle_samples.equal_range(k);
                 for (auto it = range.first; it != range.second; ++it)
                     if (it->second == channel) toggle = true;
-                out.clear();
-                reference[channel].step(label, vector, toggle, out);
-                for (const auto& word : out) model_words[channel].push_back(word.raw);
+                if (toggle) toggle_labels[channel].push_back(label);
+                reference[channel].step(label, vector, toggle, in_flight.back().words[channel]);
                 const EncoderOutput& edges = reference[channel].last_encoder_output();
                 old_edges += edges.rise_period_valid + edges.fall_period_valid;
                 new_edges += edges.rise_new + edges.fall_new;
+            }
+
+            if (in_flight.size() > kBundleLatency) {
+                const Bundles& due = in_flight.front();
+                for (int channel = 0; channel < kChannels; ++channel) {
+                    const bool ready = (ready_now >> channel) & 1u;
+                    if (!ready && !bundle_register[channel].empty()) stall_labels[channel].push_back(due.label);
+                    out.clear();
+                    bundle_register[channel].step(due.label, due.words[channel], ready, out);
+                    for (const auto& word : out) model_words[channel].push_back(word.raw);
+                }
+                in_flight.pop_front();
             }
         }
 
@@ -367,12 +412,39 @@ int run_tdc_bench(const tb::CaseFile& file, const std::string& name, EvtSide& ev
     dut->final();
 
     // checks
-    // The front-end reference knows no backpressure, so a case whose latency buffers
-    // refuse words (an evt reset) says so and is compared on its events only.
+    // The reference follows raw_ready but not the latency buffer itself, so a case whose
+    // buffers are reset under it (an evt reset) says so and is compared on its events only.
     if (file.number("raw_compare", 1) != 0)
         tb::compare_channels(checks, rtl_words, model_words, "raw words of every channel");
     else
         checks.note("raw words not compared: the case expects the latency buffers to refuse words");
+
+    // Losses, from the overflow markers that the RTL wrote. A marker follows its loss
+    // within three samples. Unless a full buffer stalled the register just before, the
+    // loss lies in an injection span.
+    long overflow_markers = 0, lost_words = 0, behind_stall = 0, unexplained = 0;
+    for (int channel = 0; channel < kChannels; ++channel)
+        for (uint32_t raw : rtl_words[channel]) {
+            if (((raw >> 10) & 0xFF) != kMarkerOverflow) continue;
+            ++overflow_markers;
+            lost_words += raw & 0x3FF;
+            const int64_t marker = raw >> 18;
+            auto near = [&](const std::vector<int64_t>& labels, int64_t low, int64_t high) {
+                return std::any_of(labels.begin(), labels.end(), [&](int64_t label) {
+                    const int64_t age = (marker - label) & 0x7FF;
+                    return age >= low && age <= high;
+                });
+            };
+            if (near(stall_labels[channel], 0, 3)) ++behind_stall;
+            else if (!near(toggle_labels[channel], kSpanFirst + 1, kSpanLast + 3)) ++unexplained;
+        }
+    checks.note("losses: %ld overflow markers (%ld behind a full buffer), %ld words lost, raw_ready low on %ld "
+                "channel cycles", overflow_markers, behind_stall, lost_words, refused_cycles);
+    checks.check(unexplained == 0, "every loss is behind a full buffer or in an injection span: %ld elsewhere",
+                 unexplained);
+    const long min_lost = static_cast<long>(file.number("min_lost_words", 0));
+    if (min_lost > 0)
+        checks.check(lost_words >= min_lost, "at least %ld words lost and counted: %ld", min_lost, lost_words);
 
     checks.note("edges: %ld new, %ld seen a second time (%.1f%%)", new_edges, old_edges,
                 new_edges ? 100.0 * old_edges / new_edges : 0.0);

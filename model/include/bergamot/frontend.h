@@ -108,14 +108,24 @@ private:
     uint32_t injection_count_ = 0;
 };
 
-// Loss at the latency buffer. A word offered with no room is lost. After a loss, the next
-// word is written only together with an overflow marker ahead of it, and both need room.
-class OverflowWriter {
+// The channel's bundle register in front of the latency buffer, stepped once a tdc cycle.
+// A cycle's bundle is taken when the register is empty or gives its last word in that
+// cycle, and is otherwise lost whole. Words pass through an output register and are
+// written when the buffer is ready. The next bundle taken after a loss, with words or
+// without, leads with an overflow marker that counts the lost words.
+class BundleRegister {
 public:
-    void offer(const Word& word, int room, std::vector<Word>& out);
+    // bundle: words of sample `sample` reaching the register in this cycle, possibly none.
+    // ready: the buffer takes a word at this edge. Appends the word written at this edge.
+    void step(int64_t sample, const std::vector<Word>& bundle, bool ready, std::vector<Word>& written);
+    void reset();
     uint32_t pending_loss() const { return lost_; }
+    bool empty() const { return head_.empty() && !output_valid_; }
 
 private:
+    std::vector<Word> head_;        // words left in the register, next word first
+    bool output_valid_ = false;
+    Word output_{0, 0};
     uint32_t lost_ = 0;
 };
 

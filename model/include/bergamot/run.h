@@ -14,12 +14,14 @@
 
 namespace bergamot::front {
 
-// Runs samples k_first to k_last of one line through the front end. toggle_sample is the
-// sample at which an injection toggle is seen, or -1.
+// Runs samples k_first to k_last of one line through the front end and its bundle
+// register, with the latency buffer always ready. toggle_sample is the sample at which
+// an injection toggle is seen, or -1.
 void run_samples(LineChannel& line, FrontEndChannel& front, const TdcClock& clock, int64_t k_first,
                  int64_t k_last, int64_t toggle_sample, std::vector<Word>& out);
 
-// Words of one channel for a given input, samples k_first to k_last, from reset.
+// Words of one channel for a given input, samples k_first to k_last, from reset, with
+// the latency buffer always ready.
 std::vector<Word> simulate_channel(const TapSet& taps, const ClockConfig& clocks,
                                    const std::vector<Interval>& input, int64_t k_first, int64_t k_last,
                                    const std::vector<int64_t>& toggle_samples = {});
