@@ -1,5 +1,6 @@
 rtl/common/bergamot_pkg.sv
 rtl/common/secded.sv
+rtl/common/block_ram.sv
 rtl/front/tdc_front_pkg.sv
 rtl/net/net_pkg.sv
 rtl/top/top_pkg.sv
@@ -21,6 +22,7 @@ rtl/evt/trigger_dispatch.sv
 rtl/evt/latency_buffer.sv
 rtl/evt/matcher.sv
 rtl/evt/shared_lookup.sv
+rtl/evt/output_buffer.sv
 rtl/evt/channel_backend.sv
 rtl/evt/backend_array.sv
 rtl/event/event_crc.sv

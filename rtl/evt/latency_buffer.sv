@@ -6,11 +6,12 @@
 // and releases entries one at a time by advancing the free pointer. Both
 // pointers cross in Gray code. The crossing is reset as a unit: a reset on
 // either side clears both pointers and both ports refuse transfers until it ends.
+// A read goes through the EBR's own output register and is corrected in the
+// cycle after it, so read_valid follows read_enable by three evt cycles.
 module latency_buffer
   import bergamot_pkg::*;
 #(
-  parameter int ADDRESS_BITS     = 9,
-  parameter int ERROR_COUNT_BITS = 16
+  parameter int ADDRESS_BITS = 9
 ) (
   // write side, tdc
   input  logic                  clk_tdc,
@@ -18,6 +19,7 @@ module latency_buffer
   input  logic                  raw_valid,
   input  logic [RAW_BITS-1:0]   raw_word,
   output logic                  raw_ready,
+  output logic                  write_in_reset,
 
   // read side, evt
   input  logic                  clk_evt,
@@ -31,12 +33,11 @@ module latency_buffer
   output logic [ADDRESS_BITS:0] write_pointer,
   output logic [ADDRESS_BITS:0] free_pointer,
   input  logic                  free_advance,
-  output logic [15:0]           single_errors,
-  output logic [15:0]           double_errors
+  output logic                  single_error,
+  output logic                  double_error
 );
 
-  localparam int DEPTH      = 1 << ADDRESS_BITS;
-  localparam int WORD_BITS  = RAW_BITS + RAW_ECC_BITS;
+  localparam int WORD_BITS = RAW_BITS + RAW_ECC_BITS;
 
   // Unit reset. Either domain reset asserts both sides at once, and each side
   // leaves reset three of its own cycles after both have ended, which also
@@ -52,8 +53,6 @@ module latency_buffer
 
   assign read_reset = !read_rst_n;
 
-  (* ram_style = "block" *) logic [WORD_BITS-1:0] memory [DEPTH];
-
   // Every bit is its own XOR reduction. Written as a ripple from the top bit,
   // the conversion was mapped as a chain of nine LUTs.
   function automatic logic [ADDRESS_BITS:0] gray_to_binary(logic [ADDRESS_BITS:0] gray);
@@ -67,17 +66,19 @@ module latency_buffer
   logic [ADDRESS_BITS:0]   free_binary_sync;
   logic [RAW_ECC_BITS-1:0] write_ecc;
   logic                    write_full;
+  logic                    write_enable;
 
   // Read side
-  logic [ADDRESS_BITS:0]  free_binary;
-  logic [ADDRESS_BITS:0]  free_gray;
-  logic [ADDRESS_BITS:0]  write_gray_sync;
-  logic [WORD_BITS-1:0]   memory_data;
-  logic [RAW_BITS-1:0]    memory_word;
-  logic [1:0]             memory_valid;
-  logic [RAW_BITS-1:0]    corrected_data;
-  logic                   corrected;
-  logic                   detected;
+  logic [ADDRESS_BITS:0]   free_binary;
+  logic [ADDRESS_BITS:0]   free_gray;
+  logic [ADDRESS_BITS:0]   write_gray_sync;
+  logic [WORD_BITS-1:0]    memory_data;
+  logic [1:0]              memory_valid;
+  logic [RAW_ECC_BITS-2:0] syndrome;
+  logic                    parity_error;
+  logic [RAW_BITS-1:0]     corrected_data;
+  logic                    corrected;
+  logic                    detected;
 
   secded_encoder #(.DATA_BITS(RAW_BITS), .ECC_BITS(RAW_ECC_BITS)) encoder (
     .data(raw_word), .ecc(write_ecc)
@@ -101,11 +102,9 @@ module latency_buffer
 
   assign write_full = write_binary[ADDRESS_BITS] != free_binary_write[ADDRESS_BITS] &&
                       write_binary[ADDRESS_BITS-1:0] == free_binary_write[ADDRESS_BITS-1:0];
-  assign raw_ready  = write_rst_n && !write_full;
-
-  always_ff @(posedge clk_tdc) begin
-    if (raw_valid && raw_ready) memory[write_binary[ADDRESS_BITS-1:0]] <= {write_ecc, raw_word};
-  end
+  assign raw_ready    = write_rst_n && !write_full;
+  assign write_in_reset = !write_rst_n;
+  assign write_enable = raw_valid && raw_ready;
 
   always_ff @(posedge clk_tdc or negedge write_rst_n) begin
     if (!write_rst_n) begin
@@ -146,52 +145,21 @@ module latency_buffer
 
   assign free_pointer = free_binary;
 
-  // Read decoder over two cycles. The EBR clock-to-out takes half a cycle,
-  // so behind it we only form the syndrome and parity of each third of the
-  // word and register them with the data. Both are linear in the word, so
-  // the next cycle adds the thirds and corrects, and the read latency stays
-  // at three cycles.
-  localparam int PARTS     = 3;
-  localparam int PART_BITS = (WORD_BITS + PARTS - 1) / PARTS;
+  // EBR, read through its output register
+  block_ram #(.WIDTH(WORD_BITS), .ADDRESS_BITS(ADDRESS_BITS)) ram (
+    .clk_write(clk_tdc), .write_enable, .write_address(write_binary[ADDRESS_BITS-1:0]),
+    .write_data({write_ecc, raw_word}),
+    .clk_read(clk_evt), .read_enable, .read_address, .read_data(memory_data)
+  );
 
-  logic [PARTS-1:0][RAW_ECC_BITS-2:0] part_syndrome_next;
-  logic [PARTS-1:0]                   part_parity_next;
-  logic [PARTS-1:0][RAW_ECC_BITS-2:0] part_syndrome;
-  logic [PARTS-1:0]                   part_parity;
-  logic [RAW_ECC_BITS-2:0]            syndrome;
-  logic                               parity_error;
-
-  for (genvar p = 0; p < PARTS; p++) begin : g_part
-    localparam logic [WORD_BITS-1:0] PART_MASK = WORD_BITS'(((64'd1 << PART_BITS) - 1) << (p * PART_BITS));
-
-    logic [WORD_BITS-1:0] piece;
-
-    assign piece = memory_data & PART_MASK;
-
-    secded_syndrome #(.DATA_BITS(RAW_BITS), .ECC_BITS(RAW_ECC_BITS), .FLAT_PARITY(1)) check (
-      .data_in(piece[RAW_BITS-1:0]), .ecc_in(piece[WORD_BITS-1:RAW_BITS]),
-      .syndrome(part_syndrome_next[p]), .parity_error(part_parity_next[p])
-    );
-  end
-
-  always_ff @(posedge clk_evt) begin
-    if (read_enable) memory_data <= memory[read_address];
-    memory_word   <= memory_data[RAW_BITS-1:0];
-    part_syndrome <= part_syndrome_next;
-    part_parity   <= part_parity_next;
-  end
-
-  always_comb begin
-    syndrome     = '0;
-    parity_error = 1'b0;
-    for (int p = 0; p < PARTS; p++) begin
-      syndrome     ^= part_syndrome[p];
-      parity_error ^= part_parity[p];
-    end
-  end
+  // Decoder, one cycle behind the output register
+  secded_syndrome #(.DATA_BITS(RAW_BITS), .ECC_BITS(RAW_ECC_BITS), .FLAT_PARITY(1)) check (
+    .data_in(memory_data[RAW_BITS-1:0]), .ecc_in(memory_data[WORD_BITS-1:RAW_BITS]),
+    .syndrome, .parity_error
+  );
 
   secded_correct #(.DATA_BITS(RAW_BITS), .ECC_BITS(RAW_ECC_BITS)) correct (
-    .data_in(memory_word), .syndrome, .parity_error,
+    .data_in(memory_data[RAW_BITS-1:0]), .syndrome, .parity_error,
     .data_out(corrected_data), .corrected, .detected
   );
 
@@ -199,9 +167,13 @@ module latency_buffer
     if (!read_rst_n) begin
       memory_valid <= '0;
       read_valid   <= 1'b0;
+      single_error <= 1'b0;
+      double_error <= 1'b0;
     end else begin
       memory_valid <= {memory_valid[0], read_enable};
       read_valid   <= memory_valid[1];
+      single_error <= memory_valid[1] && corrected;
+      double_error <= memory_valid[1] && detected;
     end
   end
 
@@ -209,22 +181,5 @@ module latency_buffer
     read_data  <= corrected_data;
     read_error <= detected;
   end
-
-  // Error counts survive a tdc reset
-  logic [ERROR_COUNT_BITS-1:0] single_count;
-  logic [ERROR_COUNT_BITS-1:0] double_count;
-
-  always_ff @(posedge clk_evt or negedge rst_evt_n) begin
-    if (!rst_evt_n) begin
-      single_count <= '0;
-      double_count <= '0;
-    end else begin
-      if (memory_valid[1] && corrected && single_count != '1) single_count <= single_count + 1'b1;
-      if (memory_valid[1] && detected && double_count != '1) double_count <= double_count + 1'b1;
-    end
-  end
-
-  assign single_errors = 16'(single_count);
-  assign double_errors = 16'(double_count);
 
 endmodule

@@ -11,6 +11,7 @@ module latency_buffer_tb;
   logic        raw_valid;
   logic [28:0] raw_word;
   logic        raw_ready;
+  logic        write_in_reset;
   logic        read_reset;
   logic        read_enable;
   logic [8:0]  read_address;
@@ -20,8 +21,8 @@ module latency_buffer_tb;
   logic [9:0]  write_pointer;
   logic [9:0]  free_pointer;
   logic        free_advance;
-  logic [15:0] single_errors;
-  logic [15:0] double_errors;
+  logic        single_error;
+  logic        double_error;
 
   latency_buffer dut (.*);
 
@@ -65,6 +66,7 @@ module latency_buffer_tb;
     end
     if (!rst_tdc_n || !rst_evt_n) begin
       if (raw_ready) fail("raw_ready while a side is in reset");
+      if (!write_in_reset) fail("write side not shown in reset while a side is in reset");
     end else if (!raw_ready && dut.write_rst_n) begin
       full_cycles++;
     end
@@ -72,28 +74,30 @@ module latency_buffer_tb;
   end
 
   // Read side: read the oldest entry, check it, free it. Before some reads
-  // one or two bits of the stored word are flipped, over all 36 positions.
-  // A read that a reset cuts off may or may not have been counted, so the
-  // counts are checked against a lowest and a highest tally.
+  // one or two bits of the stored word are flipped, over all 36 positions,
+  // and the word must come back with the matching error pulse.
   typedef enum {READ_IDLE, READ_WAIT} read_state_t;
   read_state_t read_state;
   logic        watch_read;
   int          upset_bits;
-  int          single_least = 0;
-  int          single_most = 0;
-  int          double_least = 0;
-  int          double_most = 0;
   int          singles_planted = 0;
   int          doubles_planted = 0;
+  int          single_pulses = 0;
+  int          double_pulses = 0;
+  longint      evt_cycle = 0;
+  longint      read_issued;
 
+  // The bench drives read_enable and samples read_valid at the same edge, so
+  // the DUT's three cycles of read latency show here as four.
   always @(posedge clk_evt) begin
+    evt_cycle++;
     read_enable  <= 1'b0;
     free_advance <= 1'b0;
+    if (single_error) single_pulses++;
+    if (double_error) double_pulses++;
+    if ((single_error || double_error) && !read_valid)
+      fail($sformatf("error pulse single %b double %b without read_valid", single_error, double_error));
     if (read_reset) begin
-      if (read_state == READ_WAIT) begin
-        if (upset_bits == 1) single_most++;
-        if (upset_bits == 2) double_most++;
-      end
       read_state <= READ_IDLE;
       if (write_pointer != free_pointer) fail("read side shows words in reset");
     end else begin
@@ -104,46 +108,35 @@ module latency_buffer_tb;
           upset_bits = $urandom_range(0, 7) == 0 ? $urandom_range(1, 2) : 0;
           first      = $urandom_range(0, 35);
           second     = (first + $urandom_range(1, 35)) % 36;
-          if (upset_bits >= 1) dut.memory[free_pointer[8:0]][first] ^= 1'b1;
-          if (upset_bits == 2) dut.memory[free_pointer[8:0]][second] ^= 1'b1;
+          if (upset_bits >= 1) dut.ram.memory[free_pointer[8:0]][first] ^= 1'b1;
+          if (upset_bits == 2) dut.ram.memory[free_pointer[8:0]][second] ^= 1'b1;
           read_enable  <= 1'b1;
           read_address <= free_pointer[8:0];
+          read_issued  = evt_cycle;
           read_state   <= READ_WAIT;
         end
         READ_WAIT: if (read_valid) begin
+          if (evt_cycle - read_issued != 4)
+            fail($sformatf("read_valid %0d cycles after read_enable", evt_cycle - read_issued - 1));
           if (expected.size() == 0) fail("read with empty scoreboard");
           else begin
             if (upset_bits < 2 && read_data !== expected[0])
               fail($sformatf("read %h expected %h with %0d upsets", read_data, expected[0], upset_bits));
             if (read_error !== (upset_bits == 2))
               fail($sformatf("read_error %b with %0d upsets", read_error, upset_bits));
+            if (single_error !== (upset_bits == 1) || double_error !== (upset_bits == 2))
+              fail($sformatf("single_error %b double_error %b with %0d upsets", single_error, double_error, upset_bits));
             void'(expected.pop_front());
             checked++;
             if (watch_read) watch_read <= 1'b0;
           end
-          if (upset_bits == 1) begin
-            single_least++;
-            single_most++;
-            singles_planted++;
-          end
-          if (upset_bits == 2) begin
-            double_least++;
-            double_most++;
-            doubles_planted++;
-          end
+          if (upset_bits == 1) singles_planted++;
+          if (upset_bits == 2) doubles_planted++;
           free_advance <= 1'b1;
           read_state   <= READ_IDLE;
         end
       endcase
     end
-  end
-
-  // The error counts clear with the evt reset only
-  always @(negedge rst_evt_n) begin
-    single_least = 0;
-    single_most  = 0;
-    double_least = 0;
-    double_most  = 0;
   end
 
   // Reset of one side in mid-traffic. The scoreboard is cleared at the
@@ -214,15 +207,14 @@ module latency_buffer_tb;
 
     if (first_after_reset != 12) fail($sformatf("%0d first transfers after reset", first_after_reset));
     if (full_cycles == 0) fail("buffer never ran full");
-    if (int'(single_errors) < single_least || int'(single_errors) > single_most)
-      fail($sformatf("%0d single errors counted, %0d to %0d expected", single_errors, single_least, single_most));
-    if (int'(double_errors) < double_least || int'(double_errors) > double_most)
-      fail($sformatf("%0d double errors counted, %0d to %0d expected", double_errors, double_least, double_most));
+    if (single_pulses != singles_planted || double_pulses != doubles_planted)
+      fail($sformatf("%0d single and %0d double pulses for %0d and %0d upsets read",
+                     single_pulses, double_pulses, singles_planted, doubles_planted));
     if (singles_planted < 100 || doubles_planted < 100) fail("too few upsets planted");
     $display("latency_buffer_tb: %0d written, %0d checked, %0d resets, %0d full cycles, %0d errors",
              written, checked, first_after_reset, full_cycles, errors);
-    $display("latency_buffer_tb: %0d single and %0d double upsets read, counted %0d and %0d since the last evt reset",
-             singles_planted, doubles_planted, single_errors, double_errors);
+    $display("latency_buffer_tb: %0d single and %0d double upsets read, %0d and %0d pulses",
+             singles_planted, doubles_planted, single_pulses, double_pulses);
     if (errors != 0) begin
       $display("FAIL latency_buffer_tb");
       $fatal(1);
