@@ -24,10 +24,11 @@ module matcher
   input  logic                    clk,
   input  logic                    rst_n,
 
-  // registers
-  input  logic [8:0]              window_width,
+  // Window settings from the group copy, with window_end = W + E_late. They
+  // and the trigger's window start and retire flag change only at a release,
+  // which waits for this matcher's ready, so they are used without a copy.
   input  logic [3:0]              early_margin,
-  input  logic [3:0]              late_margin,
+  input  logic [9:0]              window_end,
   input  logic                    active_bank,
 
   // triggers
@@ -88,17 +89,7 @@ module matcher
 
   // pending and current trigger
   logic        pending_valid;
-  logic [10:0] pending_start;
-  logic        pending_retire;
-  logic        retire;
   logic        bank;
-  logic [3:0]  early;
-  logic [9:0]  window_end;
-
-  // Window start of the current trigger. Words age against the horizon
-  // alone, never against a window start, which can lie more than the 11-bit
-  // reach behind the newest words once its trigger has taken long.
-  logic [10:0] reference;
 
   // window and end entries still owed to the lookup
   logic window_due;
@@ -171,7 +162,7 @@ module matcher
   logic               candidate;
   logic               forwarded;
 
-  assign widened          = difference + 11'(early);
+  assign widened          = difference + 11'(early_margin);
   assign excess           = {difference[10], difference} - {2'b00, window_end};
   assign aged_hit         = below_constant(16'(difference), 11, AGED_HIT, 1'b1);
   assign aged_inject      = below_constant(16'(difference), 11, AGED_INJECT, 1'b1);
@@ -363,18 +354,17 @@ module matcher
       trigger_ready <= !trigger_valid && !pending_valid &&
                        (state == IDLE || (state == CLOSE && !end_due && !window_due));
 
-      if (trigger_valid && !pending_valid) begin
-        pending_valid  <= 1'b1;
-        pending_start  <= trigger_window_start;
-        pending_retire <= trigger_retire;
-      end
+      if (trigger_valid) pending_valid <= 1'b1;
 
       if (calibration_valid && calibration_ready) calibration_valid <= 1'b0;
 
+      // Words age against the horizon alone, never against a window start,
+      // which can lie more than the 11-bit reach behind the newest words once
+      // its trigger has taken long.
       if (read_valid) begin
         word       <= read_data;
         word_error <= read_error;
-        difference <= read_data[28:18] - (mode == READ_AGE ? horizon : reference);
+        difference <= read_data[28:18] - (mode == READ_AGE ? horizon : trigger_window_start);
       end
       if (consume && mode != READ_AGE) pointer <= next_address;
       if (age_word) old_end <= next_address;
@@ -406,11 +396,7 @@ module matcher
       case (state)
         IDLE: begin
           if (pending_valid) begin
-            reference     <= pending_start;
-            retire        <= pending_retire;
             bank          <= active_bank;
-            early         <= early_margin;
-            window_end    <= 10'(window_width) + 10'(late_margin);
             pending_valid <= 1'b0;
             state         <= START;
           end
@@ -423,8 +409,8 @@ module matcher
           inject_flag   <= 1'b0;
           at_head       <= 1'b1;
           copy_any      <= 1'b0;
-          window_due    <= !retire;
-          state         <= retire ? CLOSE : SCAN;
+          window_due    <= !trigger_retire;
+          state         <= trigger_retire ? CLOSE : SCAN;
         end
 
         SCAN: begin
@@ -488,7 +474,7 @@ module matcher
         last_inject_valid <= 1'b0;
         case (state)
           START, SCAN: begin
-            if (!retire) begin
+            if (!trigger_retire) begin
               overflow_flag <= 1'b1;
               copy_any      <= 1'b0;
               state         <= STATUS;

@@ -7,7 +7,7 @@ SEEDS   ?= 1 2 3
 TRIGGERS ?= 1000
 
 SOURCES := $(ROOT)/rtl/common/bergamot_pkg.sv $(ROOT)/rtl/common/secded.sv \
-           $(ROOT)/rtl/common/sync_bits.sv $(ROOT)/rtl/common/reset_sync.sv \
+           $(ROOT)/rtl/common/sync_bits.sv $(ROOT)/rtl/common/reset_sync.sv $(ROOT)/rtl/common/block_ram.sv \
            $(ROOT)/rtl/evt/latency_buffer.sv $(MATCHER) $(ROOT)/tb/evt/matcher_tb.sv
 
 # The lockstep run adds the reference matcher and compares every output every cycle

@@ -93,13 +93,20 @@ extern "C" int model_forwarded(int index) {
   logic [9:0]          write_pointer;
   logic [9:0]          free_pointer;
   logic                free_advance;
-  logic [15:0]         single_errors;
-  logic [15:0]         double_errors;
+  logic                single_error;
+  logic                double_error;
+  int                  double_errors = 0;
 
   logic [8:0]          window_width = 9'd12;
   logic [3:0]          early_margin = 4'd3;
   logic [3:0]          late_margin = 4'd4;
   logic                active_bank = 0;
+
+  // Group copy of the settings, loaded at a release and held to the next one
+  logic [8:0]          held_width = 9'd12;
+  logic [3:0]          held_early = 4'd3;
+  logic [3:0]          held_late = 4'd4;
+  logic [9:0]          held_end = 10'd16;
   logic                trigger_valid = 0;
   logic [10:0]         trigger_window_start = '0;
   logic                trigger_retire = 0;
@@ -118,12 +125,14 @@ extern "C" int model_forwarded(int index) {
     .clk_tdc, .rst_tdc_n, .raw_valid, .raw_word, .raw_ready,
     .clk_evt, .rst_evt_n, .read_reset(buffer_reset), .read_enable, .read_address,
     .read_valid, .read_data, .read_error, .write_pointer, .free_pointer, .free_advance,
-    .single_errors, .double_errors
+    .write_in_reset(), .single_error, .double_error
   );
+
+  always_ff @(posedge clk_evt) if (double_error) double_errors <= double_errors + 1;
 
   matcher dut (
     .clk(clk_evt), .rst_n(rst_evt_n),
-    .window_width, .early_margin, .late_margin, .active_bank,
+    .early_margin(held_early), .window_end(held_end), .active_bank,
     .trigger_valid, .trigger_window_start, .trigger_retire, .trigger_ready, .horizon,
     .buffer_reset, .read_enable, .read_address, .read_valid, .read_data, .read_error,
     .write_pointer, .free_pointer, .free_advance,
@@ -157,7 +166,7 @@ extern "C" int model_forwarded(int index) {
 
   matcher_reference reference_matcher (
     .clk(clk_evt), .rst_n(rst_evt_n),
-    .window_width, .early_margin, .late_margin, .active_bank,
+    .window_width(held_width), .early_margin(held_early), .late_margin(held_late), .active_bank,
     .trigger_valid, .trigger_window_start, .trigger_retire, .trigger_ready(ref_trigger_ready), .horizon,
     .buffer_reset, .read_enable(ref_read_enable), .read_address(ref_read_address), .read_valid,
     .read_data, .read_error, .write_pointer, .free_pointer, .free_advance(ref_free_advance),
@@ -325,10 +334,17 @@ extern "C" int model_forwarded(int index) {
   // trigger not yet released, no older than the reach, or the tdc time less L
   // and the write pipeline. It is driven before a release takes its trigger
   // away, so the matcher sees the released window in the horizon until the
-  // trigger reaches it.
+  // trigger reaches it. The window start and the retire flag are loaded with
+  // the trigger pulse and held. The group copy is loaded with the pulse or a
+  // cycle after it, at random, because either wiring keeps it fixed while the
+  // matcher needs it. With random settings the registers are also written
+  // while a trigger is in the matcher, though not while a copy is deferred,
+  // which would then take settings other than those recorded for its trigger.
   int  release_gap = 0;
   bit  settle = 0;
+  bit  copy_due = 0;
   int  settings_changes = 0;
+  int  busy_writes = 0;
 
   function automatic longint oldest_start();
     longint value;
@@ -350,10 +366,20 @@ extern "C" int model_forwarded(int index) {
     settings_changes++;
   endtask
 
+  task automatic load_copy();
+    held_width <= window_width;
+    held_early <= early_margin;
+    held_late  <= late_margin;
+    held_end   <= 10'(window_width) + 10'(late_margin);
+    copy_due = 0;
+  endtask
+
   always @(posedge clk_evt) begin
     horizon <= 11'(oldest_start() & 2047);
     trigger_valid <= 1'b0;
     if (bank_swaps && $urandom_range(0, 60) == 0) active_bank <= !active_bank;
+
+    if (copy_due) load_copy();
 
     if (settle && released.size() == 0 && trigger_ready) begin
       new_settings();
@@ -378,9 +404,16 @@ extern "C" int model_forwarded(int index) {
         trigger_valid        <= 1'b1;
         trigger_window_start <= 11'(t.window_start & 2047);
         trigger_retire       <= t.retire;
+        if ($urandom_range(0, 1) == 0) load_copy();
+        else copy_due = 1;
         release_gap = 2;
         if (random_settings && $urandom_range(0, 9) == 0) settle = 1;
       end
+    end
+
+    if (random_settings && released.size() > 0 && !copy_due && $urandom_range(0, 199) == 0) begin
+      new_settings();
+      busy_writes++;
     end
   end
 
@@ -581,7 +614,7 @@ extern "C" int model_forwarded(int index) {
   bit [8:0] poison_address;
 
   always @(posedge clk_evt) begin
-    if (poison_due) buffer.memory[poison_address] = buffer.memory[poison_address] ^ 36'h3;
+    if (poison_due) buffer.ram.memory[poison_address] = buffer.ram.memory[poison_address] ^ 36'h3;
     poison_due = free_advance && free_pointer != write_pointer && !buffer_reset;
     poison_address = free_pointer[8:0];
   end
@@ -778,8 +811,8 @@ extern "C" int model_forwarded(int index) {
 `endif
     if (double_errors != 0) fail("uncorrectable buffer words");
     if (free_rate < 0.5) fail($sformatf("free rate %.3f words a cycle, below 0.5", free_rate));
-    $display("matcher_tb: %0d settings changes, %0d calibration words, %0d errors", settings_changes,
-             forwarded, errors);
+    $display("matcher_tb: %0d settings changes (%0d while a trigger was in the matcher), %0d calibration words, %0d errors",
+             settings_changes, busy_writes, forwarded, errors);
     if (errors != 0) begin
       $display("FAIL matcher_tb");
       $fatal(1);
