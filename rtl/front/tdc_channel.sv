@@ -5,7 +5,10 @@
 // that order. The bundle register takes a bundle when it is empty or gives its last word
 // in that cycle, and hands out one word per cycle on a valid/ready port. A bundle that
 // finds it busy is lost whole, its words are added to the lost count, and the next bundle
-// taken leads with the overflow marker.
+// taken leads with the overflow marker. While the latency buffer's write side is in
+// reset no bundle is taken and the held words are dropped, so no word waits through a
+// reset with a stale sample. Dropped words are not counted, so the lost count saturates
+// instead.
 module tdc_channel
   import bergamot_pkg::*;
   import tdc_front_pkg::*;
@@ -20,7 +23,8 @@ module tdc_channel
   input  logic [COARSE_BITS-1:0] sample_count,
   output logic                   raw_valid,
   output logic [RAW_BITS-1:0]    raw_word,
-  input  logic                   raw_ready
+  input  logic                   raw_ready,
+  input  logic                   buffer_reset
 );
 
   localparam int LOST_BITS = 10;
@@ -265,7 +269,14 @@ module tdc_channel
   assign left_after = head_left & ~next_slot;
   assign load       = head_valid && (!raw_valid || raw_ready);
   assign head_done  = load && head_single;
-  assign take       = |due && (!head_valid || head_done);
+  assign take       = |due && (!head_valid || head_done) && !buffer_reset;
+
+  // A buffer reset clears the valid flags and saturates the lost count through
+  // their logic. As a second reset term it would give each channel's flags a
+  // set/reset net, and so a logic tile, of their own.
+  logic drop;
+
+  assign drop = buffer_reset && (head_valid || raw_valid);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -274,19 +285,18 @@ module tdc_channel
       head_single <= 1'b0;
       lost        <= '0;
     end else begin
+      head_valid <= take || (head_valid && !head_done && !buffer_reset);
       if (take) begin
-        head_valid  <= 1'b1;
         head_left   <= due;
         head_single <= single_slot(due);
       end else if (load) begin
-        head_valid  <= !head_done;
         head_left   <= left_after;
         head_single <= single_slot(left_after);
       end
       if (take)
         lost <= '0;
-      else if (|due[SLOTS-1:1])
-        lost <= lost_sum[LOST_BITS] ? '1 : lost_sum[LOST_BITS-1:0];
+      else if (drop || |due[SLOTS-1:1])
+        lost <= lost_sum[LOST_BITS-1:0] | {LOST_BITS{lost_sum[LOST_BITS] || drop}};
     end
     if (take) head <= incoming;
   end
@@ -337,9 +347,8 @@ module tdc_channel
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n)         raw_valid <= 1'b0;
-    else if (load)      raw_valid <= 1'b1;
-    else if (raw_ready) raw_valid <= 1'b0;
+    if (!rst_n) raw_valid <= 1'b0;
+    else        raw_valid <= (load || (raw_valid && !raw_ready)) && !buffer_reset;
     if (load) raw_word <= word;
   end
 

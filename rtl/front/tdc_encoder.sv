@@ -90,27 +90,40 @@ module tdc_encoder
   logic [CODE_BITS-1:0] first_next [2];
   logic [CODE_BITS-1:0] last_next  [2];
 
+  // The codes are ORed from one-hot picks rather than chosen by an if chain,
+  // because a chain ending in constants lets synthesis turn group flags into
+  // set/reset nets, each holding a logic tile's flop control.
+  logic [GROUPS-1:0] first_pick;
+  logic [GROUPS-1:0] last_pick;
+
   always_comb begin
     for (int g = 0; g < GROUPS; g++) flag[g] = low_mark[g] || offset[g][LOCAL_BITS-1:1] != '0;
 
     for (int h = 0; h < 2; h++) begin
+      logic lower;
       logic higher;
 
-      first_next[h] = '0;
-      for (int g = h * HALF + HALF - 1; g >= h * HALF; g--)
-        if (flag[g]) first_next[h] = {GROUP_BITS'(g), offset[g]};
-
-      last_next[h] = '0;
-      for (int g = h * HALF; g < h * HALF + HALF; g++)
-        if (flag[g]) last_next[h] = {GROUP_BITS'(g), offset[g]};
+      lower = 1'b0;
+      for (int g = h * HALF; g < h * HALF + HALF; g++) begin
+        first_pick[g] = flag[g] && !lower;
+        lower         |= flag[g];
+      end
 
       higher          = 1'b0;
       several_next[h] = 1'b0;
       for (int g = h * HALF + HALF - 1; g >= h * HALF; g--) begin
+        last_pick[g]    = flag[g] && !higher;
         several_next[h] |= flag[g] && higher;
         higher          |= flag[g];
       end
       any_next[h] = higher;
+
+      first_next[h] = '0;
+      last_next[h]  = '0;
+      for (int g = h * HALF; g < h * HALF + HALF; g++) begin
+        first_next[h] |= {CODE_BITS{first_pick[g]}} & {GROUP_BITS'(g), offset[g]};
+        last_next[h]  |= {CODE_BITS{last_pick[g]}} & {GROUP_BITS'(g), offset[g]};
+      end
     end
   end
 

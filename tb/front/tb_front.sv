@@ -15,6 +15,7 @@ module tb_front;
   logic                   raw_valid;
   logic [RAW_BITS-1:0]    raw_word;
   logic                   raw_ready = 1'b1;
+  logic                   buffer_reset = 1'b0;
 
   always #4167 clk = ~clk;
 
@@ -31,7 +32,8 @@ module tb_front;
     .sample_count (sample_count),
     .raw_valid    (raw_valid),
     .raw_word     (raw_word),
-    .raw_ready    (raw_ready)
+    .raw_ready    (raw_ready),
+    .buffer_reset (buffer_reset)
   );
 
   // coarse counter against a 40 MHz reference skewed by REFERENCE_SKEW_PS
@@ -443,6 +445,32 @@ module tb_front;
       end
       received.delete();
     end
+
+    // a latency-buffer reset drops the words held in both registers, and the marker
+    // with a saturated count comes alone after the release, never a stale hit
+    raw_ready = 1'b0;
+    drive(band(1, 21, 121)); k = int'(current_sample());
+    drive(band(1, 22, 122));
+    hold(0, 12);
+    buffer_reset = 1'b1;
+    hold(0, 6);
+    buffer_reset = 1'b0;
+    raw_ready    = 1'b1;
+    hold(0, 10);
+    if (received.size() != 1 || received[0][17:10] !== MARKER_OVERFLOW ||
+        received[0][9:0] !== 10'd1023 || int'(COARSE_BITS'(received[0][28:18] - COARSE_BITS'(k))) < 13) begin
+      $display("FAIL buffer reset: %0d words, first pulse at sample %0d", received.size(), k);
+      foreach (received[i]) $display("  got %s", show(received[i]));
+      errors++;
+    end else if (errors == 0) begin
+      $display("pass buffer reset");
+    end
+    received.delete();
+
+    drive(band(1, 33, 77)); k = int'(current_sample());
+    hold(0, 6);
+    expect_word(hit_word(k, 77, 33, 0));
+    check("after buffer reset");
 
     // reset in mid-hit clears the pairing, then a hit in the first sample after release
     drive(step(1, 40));

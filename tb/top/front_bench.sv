@@ -40,7 +40,8 @@ module front_bench
       .sample_count (sample_count[channel * SAMPLE_COPIES / CHANNELS]),
       .raw_valid    (raw_valid[channel]),
       .raw_word     (channel_word[channel]),
-      .raw_ready    (raw_ready[channel])
+      .raw_ready    (raw_ready[channel]),
+      .buffer_reset (1'b0)
     );
 
 `ifdef TB_PLANT_FLIP
