@@ -5,9 +5,11 @@ This table keeps every fault found in the plan, each with the case that
 shows it, the fix now in the design and the test or run that covers it.
 DR1 to DR23 come from the review of the first architecture, DR24 to DR29
 from a second reading of the revised plan, DR30 and DR31 from writing the
-specification, DR32 to DR39 from building the units, and DR40 to DR44 from
+specification, DR32 to DR39 from building the units, DR40 to DR44 from
 the review of the shared lookup and of the period scales' move into the
-table RAMs. Rows are never
+table RAMs, and DR45 to DR54 from the review of the reworked channel logic
+(bundle register, output buffers, shared trigger settings, shared error
+counters). Rows are never
 removed. A cover marked planned is not written yet. Model checks are those
 of ``make -f tests/model/tests.mk model-tests`` (tests/model/, results in
 doc/model_tests.rst), and formal/link.m is the Murphi model of the link
@@ -425,3 +427,109 @@ named without a remark passed when it was last run.
        (comment at the flags in rtl/top/bergamot_top.sv).
      - tb/top ``top_bench`` (flags clear after reset and traffic, one
        single and one double upset in table words, the single one met twice)
+   * - DR45
+     - With the group copies of W loaded at a trigger release, the last hits
+       of trigger n are cut in the lookup with trigger n+1's W. A write of W
+       from 12 to 6 between the two triggers drops a hit at t_rel = 9 cycles
+       from event n without a flag.
+     - serious
+     - The lookup takes W from the group copy when it takes the window
+       entry and keeps it with the channel's other window constants. A
+       window's hits follow its entry through the matcher's one entry
+       register, so the entry is taken before the next release, and every
+       hit of a window is cut with the W that its matcher used.
+     - tb/evt ``settings`` (W written while a trigger is matched, failed
+       before the fix)
+   * - DR46
+     - The group copies of E_early and W + E_late hold from one release to
+       the next, so an upset in one changes the windows of four channels
+       for a whole trigger, where the per-cycle copies before exposed one
+       cycle in about 300.
+     - serious
+     - Three copies of each group's settings (W, E_early and W + E_late,
+       69 flops a group in place of 152 in the four matchers), voted where
+       they are read. Synthesis keeps the copies apart (flow/synth.ys).
+     - planned: fault-injection campaign on the protected register list
+   * - DR47
+     - A word held in the bundle register through an evt reset is written
+       after the release with a stale sample index. It then lies about 611
+       cycles above the horizon, is not aged for about 626 cycles, and every
+       trigger in that time finds its scan stopped there and gets neither
+       hits nor a flag for the channel.
+     - serious
+     - While the latency buffer's write side is in reset, the channel takes
+       no bundle and drops the words held in its bundle and output
+       registers. Dropped words set the lost count to its saturated value,
+       so the overflow marker follows the release.
+     - tb/front ``buffer reset`` (directed, fails with the drop removed);
+       a system case with an evt reset in mid-traffic is planned
+   * - DR48
+     - After an evt reset, a trigger whose widened window starts before the
+       crossing's release (for example C_t = R + 100 at L = 600) finds no
+       word of the channel from before R. The overflow span reaches back
+       only 255 cycles from the first marker, so the window is empty and
+       not flagged.
+     - serious
+     - Not fixed yet. Every trigger whose widened window starts before the
+       release of the latency buffers' crossing is to be flagged with bit
+       59, as a window before the clock epoch is.
+     - open, listed in the README
+   * - DR49
+     - The specification said that the overflow marker leads the next
+       bundle taken, while doc/injection.rst writes it in the first sample
+       that finds room, even without words. Waiting for the next word would
+       stretch the lost span to that word (k_t + 49 in the worked case) and
+       let the engine accept an injection whose span lost a word.
+     - moderate
+     - The specification now states the rule of doc/injection.rst: the
+       marker is written in the first sample that finds the register free,
+       alone if that sample has no words.
+     - tb/front directed loss case, model and RTL compared word for word
+   * - DR50
+     - The fill side was quoted at 32 + 3 x 13 = 71 evt cycles for 13 hits,
+       but a holding register that is refilled only once empty gives a word
+       every four cycles, so the figure is 32 + 4 x 13 = 84.
+     - moderate
+     - The specification quotes 84 cycles. The rate bench measures the
+       effect on late triggers.
+     - tb/evt ``rate``
+   * - DR51
+     - The reach budget mixed clocks: 296 cycles at L = 600 are tdc cycles,
+       2.47 us or 222 evt cycles, not 3.3 us. At L = 768 the 128 tdc cycles
+       leave about 90 evt cycles, less than the matcher's worst 107, and
+       three more triggers within 2.47 us come one time in 25, not twelve.
+     - moderate
+     - The text gives the budget in both clocks. L = 768 has not been run
+       and stays listed.
+     - open for L = 768, README known issues
+   * - DR52
+     - The budget rows did not add up (724 less 125 is 599, not 640) and
+       left out the (63,56) coders of the output buffers, about 50 cells a
+       channel, so the back end comes to about 650 cells and the design
+       stays well above 63,000 cells once the engines are built.
+     - moderate
+     - The budget section now counts the coders and gives the measured
+       figures of the synthesized netlist.
+     - ``make synth`` figures in the budget section
+   * - DR53
+     - Output-buffer words carry no event number. A double error that turns
+       a hit into an end word, or an upset in one of a channel's pointer
+       flops, shifts that channel's words into the wrong events from then
+       on, with good CRCs. The valid flags of the earlier result registers
+       had the same exposure.
+     - serious
+     - Not fixed yet. The low bits of the trigger number are to be stored
+       in each word, with a (72,64) code, and checked by the builder, which
+       flags the channel and skips or holds words until they match.
+     - open, listed in the README
+   * - DR54
+     - With deep output buffers the matchers could run ahead of the builder,
+       but the dispatcher still releases a trigger only once the builder
+       has taken the one before, so the buffers do not let the matchers run
+       ahead and the slower fill side adds to the trigger delay.
+     - moderate
+     - Not fixed yet. A broadcast read pointer in the trigger FIFO, freed by
+       the builder, would hold the triggers that are dispatched but not
+       built. Until then the rate bench decides whether the fill time costs
+       late triggers.
+     - tb/evt ``rate``; the queue is open, listed in the README

@@ -283,8 +283,8 @@ Shared lookup
 The lookups of four channels form one unit, ``shared_lookup``, with one
 table RAM per channel as laid out above. Its parameter CHANNELS is 4, and
 ``backend_array`` builds one unit for every four channels (and a smaller
-one for a remainder). Channel c of the unit uses element c of every port
-vector below.
+one for a remainder), each with its own output buffer (Output buffer
+below). Channel c of the unit uses element c of every port vector below.
 
 .. list-table:: Ports of shared_lookup, per channel where the width is per channel
    :header-rows: 1
@@ -300,7 +300,8 @@ vector below.
    * - ``window_width``
      - 9
      - in
-     - W, used for the window cut when a hit finishes
+     - W, used for the window cut when a hit finishes, from the group copy
+       that loads at each trigger release
    * - ``entry_valid``, ``entry_kind``, ``entry_bank``, ``entry_word``
      - 1, 2, 1, 29
      - in
@@ -309,14 +310,15 @@ vector below.
      - 1
      - out
      - the entry is taken in a cycle with ``entry_valid`` and ``entry_ready``
-   * - ``result_valid``, ``result_kind``, ``result_word``
-     - 1, 2, 54
-     - out
-     - finished word, bits 53:0 of the event word, and the kind of its entry
-   * - ``result_ready``
+   * - ``room``
      - 1
      - in
-     - the word is taken in a cycle with ``result_valid`` and ``result_ready``
+     - the channel's segment of the output buffer can take another word
+   * - ``write_valid``, ``write_channel``, ``write_kind``, ``write_word``
+     - 1, 2, 2, 54
+     - out
+     - one finished word a cycle for the whole unit: its channel, the kind
+       of its entry and bits 53:0 of the event word
    * - ``table_request``, ``table_write``, ``table_address``,
        ``table_write_data``
      - 1, 1, 10, 12
@@ -326,10 +328,11 @@ vector below.
      - 12, 2, 1
      - out
      - result of the access, ``table_error`` is {uncorrectable, corrected}
-   * - ``single_errors``, ``double_errors``
-     - 16, 16
+   * - ``single_error``, ``double_error``
+     - 1, 1
      - out
-     - corrected and uncorrectable words among the lookup's reads
+     - one-cycle pulse for a corrected or an uncorrectable word among the
+       lookup's reads
 
 .. list-table:: Entry kinds
    :header-rows: 1
@@ -371,20 +374,20 @@ uncorrectable. Corrected words are used as corrected.
 
 The rules at the ports are:
 
-* An entry of a channel is taken only while its result register is empty
-  and no earlier entry of the channel is still inside, so a channel whose
-  word waits for the builder never holds up another. ``entry_ready`` of a
-  channel does not depend on its own ``entry_valid`` of the same cycle, but
-  it can stay low while other channels are served. A requester therefore holds
+* An entry of a channel is taken only while its ``room`` is high and no
+  earlier entry of the channel is still inside, so a channel whose words
+  wait for the builder never holds up another. ``entry_ready`` of a channel
+  does not depend on its own ``entry_valid`` of the same cycle, but it can
+  stay low while other channels are served. A requester therefore holds
   ``entry_valid`` and the entry until they are taken. At most one entry is
   taken per cycle.
-* A hit taken in cycle T gives its word in cycle T + 13, and a status or
-  end entry in cycle T + 2 or T + 3. The channel can hand over its next
-  entry once that word has been taken, from T + 13 after a hit that is cut,
-  and from T + 12 after a window.
-* The words of each channel come out in the order of its entries, and the
-  order between channels is free. A word stays valid and unchanged until
-  ``result_ready``.
+* A hit taken in cycle T is written with ``write_valid`` in cycle T + 12
+  when it is kept, so its word is in the output buffer from T + 13. A
+  status or end entry is written in cycle T + 1 or T + 2. A cut hit writes
+  nothing. The channel can hand over its next entry from T + 13
+  after a hit and from T + 12 after a window.
+* The words of each channel are written in the order of its entries, and
+  the order between channels is free.
 * A table access is held, with its other inputs, until ``table_done``, a
   one-cycle pulse that comes with ``table_read_data`` and ``table_error``.
   Those keep their values until the channel's next access. A request that
@@ -395,13 +398,86 @@ The rules at the ports are:
   access therefore ends with ``table_done`` 4 to 12 cycles after its
   request, one cycle later for every access of a lower channel that waits
   with it.
-* The counters count the lookup's reads only, nine for each window and two
-  for each hit (the leading and the trailing entry, also for trailing code
-  0xFF), and stop at 65535. Table accesses are not counted.
-* While ``rst_n`` is low no entry and no access is taken, and the reset
-  clears the words and the counters. An access in progress when the reset
-  starts gets no ``table_done`` and may or may not have been written. The
-  table contents are kept.
+* ``single_error`` and ``double_error`` pulse for the lookup's reads only,
+  nine for each window and two for each hit (the leading and the trailing
+  entry, also for trailing code 0xFF), three cycles after the read. Table
+  accesses give no pulse, and their errors are in ``table_error``.
+* While ``rst_n`` is low no entry and no access is taken, and no word is
+  written after the first cycle of the reset. An access in progress when
+  the reset starts gets no ``table_done`` and may or may not have been
+  written. The table contents are kept.
+
+Output buffer
+-------------
+
+Each lookup unit writes its finished words into one ``output_buffer``, a
+512 x 63 block RAM read through the EBR's output register. Channel c of the
+group owns the 128 words at addresses ``{c, pointer[6:0]}``, and the buffer
+keeps an 8-bit write and read pointer for each channel. A stored word is
+``{ecc[6:0], kind[1:0], word[53:0]}``, with the same extended Hamming
+construction as the raw word over the 56 bits of ``{kind, word}``. The reader hands the words to the event
+builder's holding registers, one channel a cycle. The parameter
+FIRST_CHANNEL is the number of the group's first channel.
+
+.. list-table:: Ports of output_buffer, per channel where the width is per channel
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Direction
+     - Meaning
+   * - ``clk``, ``rst_n``
+     - 1
+     - in
+     - evt clock, synchronous reset (low)
+   * - ``write_valid``, ``write_channel``, ``write_kind``, ``write_word``
+     - 1, 2, 2, 54
+     - in
+     - word from the lookup, stored at the end of the cycle
+   * - ``room``
+     - 1
+     - out
+     - the segment holds 126 words or fewer
+   * - ``hit_valid``, ``hit_word``, ``hit_end``, ``hit_error``
+     - 1, 64, 1, 1
+     - out
+     - one-cycle pulse with a word for the builder: tag 0x5 for a status
+       word and 0x1 otherwise, channel FIRST_CHANNEL + c, bits 53:0 as
+       stored, end mark for kind 3, uncorrectable error
+   * - ``hit_ready``
+     - 1
+     - in
+     - the channel's holding register is free, or is emptied in this cycle
+   * - ``single_error``, ``double_error``
+     - 1, 1
+     - out
+     - with ``hit_valid``, the word was corrected or is uncorrectable
+
+The rules are:
+
+* ``room`` is a register. It is low in exactly the cycles in which the
+  segment holds 127 words, a word counting as gone once its read is
+  issued. With the lookup's entry rule a segment never holds more than 127
+  words, so a word is never written over one that has not been read.
+* In every cycle the reader reads the lowest channel that has
+  ``hit_ready``, holds at least one word and has no read in flight. The
+  word goes out with ``hit_valid`` three cycles after the read, and the read
+  stays in flight until then. A word written in cycle t can be read from
+  t + 1.
+* ``hit_ready`` high in the cycle of the read promises that the holding
+  register takes the word three cycles later. The builder's holding
+  registers keep that promise, because only the reader fills them, so
+  ``hit_valid`` has no ready of its own. A channel with words waiting and a
+  builder that empties its register at once gives one word every four
+  cycles.
+* A single error is corrected. A word with an uncorrectable error is handed
+  over as stored, with ``hit_error``, and the builder inverts bit 0 of its
+  event's CRC (Event format below). The errors of all output buffers are
+  counted in EVT_STATUS[12] and in the channel's flags in EVT_STATUS[16 + n]
+  (doc/registers.rst).
+* While ``rst_n`` is low nothing is written or read, and ``hit_valid`` stays
+  low from the second cycle of the reset. The reset empties every segment,
+  so the words waiting there are lost, and ``room`` is high after it.
 
 Event format
 ------------
@@ -504,7 +580,9 @@ copies it to the ring. A single error there is corrected and counted. When a
 word of the event has an uncorrectable error, the event is still written,
 with the word as read, and bit 0 of the CRC field is inverted, so the event
 fails its CRC at the DAQ instead of passing as good. Both counts are in
-EVT_STATUS[4] (doc/registers.rst).
+EVT_STATUS[4] (doc/registers.rst). A word or end mark that a back end
+hands over with ``hit_error`` inverts bit 0 of the CRC of its event in the
+same way, also when the word itself is beyond the 255th and dropped.
 
 Event ring
 ----------
@@ -645,6 +723,15 @@ fixed below, or the order is stated to be free.
    * - Table accesses of a shared lookup
      - requests of several channels in one cycle
      - One is served a cycle, the lowest channel first.
+   * - Output buffer of a group
+     - reads due for several channels in one cycle
+     - One is read a cycle, the lowest channel first. A read keeps its
+       channel out for the next three cycles, so a channel waits at most
+       three cycles for its read.
+   * - Segment of a channel in an output buffer
+     - lookup write, read of the same channel in one cycle
+     - Both take place. The read takes an older word, because a word can be
+       read only from the cycle after its write.
    * - Configuration register
      - register write, periodic refresh of the working copies
      - The working copies end with the master's last value.

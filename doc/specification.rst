@@ -43,11 +43,12 @@ Data path
      - 32
      - tdc
      - pairs edges into raw hits, writes injection, overflow and period
-       markers
+       markers, holds one sample's words in its bundle register
    * - Latency buffer
      - 32
      - tdc write, evt read
-     - 512 x 36 EBR, dual-clock FIFO with Gray pointers and (36,29) SECDED
+     - 512 x 36 EBR with its output register, dual-clock FIFO with Gray
+       pointers and (36,29) SECDED
    * - Trigger input and FIFO
      - 1
      - tdc write, evt read
@@ -63,6 +64,11 @@ Data path
      - evt
      - one pipeline for four channels, each with its own table EBR: table
        lookup, period scale, walk quadratic, exact window cut
+   * - Output buffer
+     - 8
+     - evt
+     - one 512 x 72 EBR pair for the finished words of four channels, 128
+       words a channel, (63,56) SECDED
    * - Code-density engine
      - 4
      - evt
@@ -71,7 +77,8 @@ Data path
    * - Event builder
      - 1
      - evt
-     - header, status and hit words in channel order, trailer with CRC-32
+     - holding register a channel filled from the output buffers, header,
+       status and hit words in channel order, trailer with CRC-32
    * - SDRAM controller
      - 1
      - evt
@@ -109,7 +116,11 @@ Encoder and pairing
 ~~~~~~~~~~~~~~~~~~~
 
 The encoder follows doc/interface.rst exactly (majority filter, marks in
-twelve groups of 16, old when ``c >= p + 96``). Its latency is three tdc cycles.
+twelve groups of 16, old when ``c >= p + 96``). Its latency is four tdc
+cycles, because the search for the first and last marked group is split
+over two cycles (each half of six groups is searched and registered, then
+the halves are joined) to keep the tdc clock's worst path inside one
+cycle.
 The first encoder took the lowest mark of each polarity with two full
 priority encoders over 191 marks. The one-channel prototype
 (runs/encoder_prototype.md) put it at 1,011 LUT4 and the whole channel at
@@ -129,15 +140,65 @@ edges seen twice, two edges a hit). At the burst limit the 779 cycles that a
 hit must be kept would then take 452 of the 512 words and leave 0.9 us for
 a matcher backlog instead of 6.3 us.
 
+The words of one sample form a bundle (doc/injection.rst gives their order).
+The channel keeps one bundle register in front of the latency buffer and no
+queue. The register takes a new bundle when it is empty or gives its last
+word in that cycle, and it gives one word a cycle while the buffer has room.
+A bundle that finds the register busy is lost whole and counted, and the
+overflow marker is written in the first sample that finds the register
+free, ahead of that sample's words or alone (doc/injection.rst). While the
+latency buffer's write side is in reset the channel takes no bundle and
+drops the words in its bundle and output registers, so no word from before
+a reset is written after it with a stale sample index. The dropped words
+are not counted one by one. They set the lost count to its saturated value
+(1023), and the overflow marker comes in the first sample after the
+release. An earlier version kept four
+bundles in 16 distributed RAMs a channel. They were the one RAM without
+SECDED, and a (72,64) code on them would have cost about 272 LUT positions
+a channel, more than the queue itself.
+
+Without the queue a bundle is lost only when the one before it still has
+words to give, so it needs two or more words and a bundle of its own in the
+next sample. Outside an injection span a sample holds at most one word when
+pulses keep the 25 ns resolution, because trailing edges then lie at least
+18.8 ns apart (Pulse model) and a hit is written in the sample of its
+trailing edge. Inside a span the pulser's pulse gives one hit word, and the
+sample that sees its edges again gives period markers. A pulse split across
+two samples gives its hit and its rising period marker in the same sample.
+A bundle behind such a two-word bundle holds words only if a physics hit
+ends in the next sample, and every such sample lies inside the span
+(samples ``k_t + 5`` to ``k_t + 9``). Its
+loss is counted, and the overflow marker flags the same windows that the
+injection span already flags. The acceptance rule of doc/injection.rst
+rejects such an injection in any case, because the physics hit also has its
+leading sample in the span. A full latency buffer loses words as before.
+
 Latency buffer and matcher
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The latency buffer is a dual-clock FIFO in one 512 x 36 EBR per channel.
-The write side never stops. When the buffer is full the word is lost, the
-loss is counted, and an overflow marker is written as soon as there is room
-(doc/interface.rst, Markers). Behind the EBR the buffer forms only the
-syndrome and parity of each third of a read word and registers them with the
-data, and the next cycle adds the thirds and corrects.
+The write side never stops. When the buffer is full the bundle register
+stops giving words, and the bundles behind it are lost and counted as
+above. A read goes through the EBR's own output register, whose
+clock-to-out is 0.70 ns against 4.25 ns without it (speed 8, Trellis
+timing database, cell ``DP16KD``), so the whole SECDED decoder fits in the
+next cycle and a read still takes three cycles. This saves the 50 flops a
+channel that held the word and its partial syndromes behind the EBR.
+
+The matcher takes the window start, the retire flag and the window
+settings of the current trigger from the dispatcher and the group copies
+instead of registers of its own. The dispatcher starts every matcher on
+the same trigger and releases the next one only when all are ready, so
+these values stay fixed while any matcher works on the trigger. Each group
+of four channels keeps three copies of W, of E_early and of W + E_late,
+loaded when a trigger is released and voted where they are read, 69 flops
+a group in place of 152 in its four matchers. A register write therefore
+takes effect from the next trigger, and one upset is outvoted. The lookup
+takes W when it takes a window entry and keeps it with the channel's other
+window constants, because the last hits of a trigger can still be in the
+lookup when the next trigger is released. The hits of a window pass the
+matcher's one entry register after the window entry, so that entry is
+always taken before the next release.
 
 The matcher of a channel takes triggers in order from a broadcast of the
 trigger FIFO, once the write side has passed ``ws + W + E_late + 16``
@@ -204,12 +265,10 @@ was run on the matcher of commit 447a44e for comparison.
 The aging rates are the free rates of ``make -C tb/evt model``. A matcher
 is ready for the next trigger as soon as its last hit is in its entry
 register, because the end entry is owed and goes out when the register is
-free, always ahead of the next window entry. Each channel can then keep four
-words between its matcher and the builder's fill side (the entry register,
-the lookup's result register, the slot in the channel back end and the
-holding register in the builder), so a matcher waits for the builder only
-when more than four of its channel's words are still waiting there. Trigger
-bursts below gives the resulting delays.
+free, always ahead of the next window entry. The lookup writes the finished
+words into the group's output buffer, which keeps 128 words a channel, so a
+matcher waits for the builder only when its channel has 127 words waiting
+there. Trigger bursts below gives the resulting delays.
 
 Lookup and walk correction
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -249,13 +308,11 @@ or else the lowest one. Status and end markers read nothing and give their words
 0, a cycle later if a hit writes its own word in that cycle.
 
 Only one entry of a channel is inside at a time, so its words leave in the
-order its matcher sent them, and a channel whose result register is still
-full sends no new entry. The channel back end moves a finished word into a
-slot of its own whenever the slot is empty, and the builder's holding
-register takes it from there, so the result register is normally free a
-cycle after the word is finished. A channel therefore gets a hit through
-every 13 cycles, as with a lookup of its own, and a slow builder on one
-channel never stops the other three. The
+order its matcher sent them. A finished word is written into the channel's
+segment of the group's output buffer in the cycle it is finished, and a
+channel whose segment holds 127 words sends no new entry. A channel
+therefore gets a hit through every 13 cycles, as with a lookup of its own,
+and a slow builder on one channel never stops the other three. The
 group is shared in two places. The nine window reads of the channels go
 through the one decoder one after another, 36 cycles when all four windows
 start together, and the last channel's constants then arrive up to 27 cycles
@@ -286,14 +343,32 @@ period bursts described under Period scale.
 Event builder, SDRAM and readout
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
+Each group of four channels has an output buffer, one 512 x 72 EBR pair
+with 128 words for each channel. A word is the 54 bits of the lookup's
+result and its 2-bit kind, with 7 check bits. The lookup writes at most one
+word a cycle, and the buffer keeps a write and a read pointer of 8 bits for
+each channel, 16 flops, where the lookup's result register and the slot of
+the earlier design took 114. A reader per group fills the builder's holding
+registers. It issues one read a cycle, for the lowest channel of the group
+whose holding register is empty, whose segment is not empty and which has
+no read in flight. The read goes through the EBR's output register and the
+decoder, and the word reaches the holding register three cycles after the
+read. A single error is corrected and counted. A word with an uncorrectable
+error is passed on as read with its error flag, and the builder inverts bit
+0 of the event's CRC as for an error in its own buffer.
+
 The builder collects each event in a local 512 x 72 buffer with (72,64)
 SECDED, writes the header once the word count is known, and then copies the
 event into the ring through the SDRAM controller. It drains the channels in
-order, but every channel has a holding register in the builder that takes
-the channel's next word or end mark as soon as it is empty, so the channels
-hand over words before the fill side reaches them. The fill side takes one
-word or end mark a cycle from the current channel's register through a
-32-way AND-OR multiplexer. When the ring lacks room
+order, and every channel has a holding register in the builder, so the next
+channels' first words are in place before the fill side reaches them. The
+fill side takes one word or end mark a cycle from the current channel's
+register through a 32-way AND-OR multiplexer. A channel with several words
+gives one every four cycles, because its holding register is refilled
+only once it is empty, through the three-cycle read. An event of 13 hits
+therefore takes the fill side about 32 + 4 x 13 = 84 cycles when no two of
+its hits share a channel's register, against 45 with words handed over
+every cycle. When the ring lacks room
 for a whole event it drops the event and counts it. An event becomes visible
 to the readout only after the SDRAM has taken its last word. The readout reads the ring from the send offset into
 data packets, keeps the packet table and runs the retransmission timer, all
@@ -693,22 +768,26 @@ fetched.
 Trigger bursts
 ~~~~~~~~~~~~~~
 
-The matchers must start a trigger before its window start lies 896 cycles
-behind the tdc time, so at the default L = 600 a trigger may wait at most
-296 cycles (3.3 us) for the one ahead of it, and at L = 768 only 128. The
+The matchers must start a trigger before its window start lies 896 tdc
+cycles behind the tdc time, so at the default L = 600 a trigger may wait at
+most 296 tdc cycles (2.47 us, 222 evt cycles) for the ones ahead of it, and
+at L = 768 only 128 (about 90 evt cycles after the trigger path). The
 dispatcher hands a trigger to every matcher at once and only when all of
 them are ready, so each trigger waits for the slowest channel of the
-trigger before. Triggers arrive at random, and at 300 kHz a trigger is
-followed by three more within 300 cycles about one time in twelve, so a
-trigger must normally take well under 100 cycles.
+trigger before. Triggers arrive at random, and at 300 kHz three more
+triggers follow one within 2.47 us about one time in 25, so a trigger must
+normally take well under 74 evt cycles.
 
-Each channel therefore keeps up to four words between its matcher and the
-builder's fill side, and the fill side takes them at one a cycle. Before
-this, a channel's only place for a finished word was the lookup's result
-register, and the matcher could not close a trigger until the builder had
-taken all but its last word. Every further word of a channel then cost the
-builder 13 to 15 cycles when it reached that channel, and the next trigger
-waited for it. The figures below come from ``make -C tb/evt rate``
+Each channel therefore keeps its finished words in its segment of the
+output buffer, 128 words, and the matcher no longer waits for the builder.
+In the first design a channel's only place for a finished word was the
+lookup's result register, and the matcher could not close a trigger until
+the builder had taken all but its last word. Every further word of a
+channel then cost the builder 13 to 15 cycles when it reached that channel,
+and the next trigger waited for it. A second design kept up to four words
+a channel in flops (the entry register, the lookup's result register, a
+slot in the channel back end and the builder's holding register), which
+removed the late triggers at 300 kHz but cost 171 flops a channel. The figures below come from ``make -C tb/evt rate``
 (``tb/evt/rate_runs.sh``), which runs the system testbench with pulser
 injections, 4 MHz of hits a channel and the default window, 40 runs of
 400 us at 300 kHz (seeds 101 to 140) and 10 runs of 200 us at 600 kHz
@@ -741,7 +820,8 @@ is retired.
 Two of the 4,722 triggers at 300 kHz came within 100 cycles of the limit.
 Much of the builder's remaining busy time is its wait for the first words
 after a trigger that finds it idle, which holds up no later trigger. A
-larger L leaves less room, and L = 768 has not been run.
+larger L leaves less room, and L = 768 has not been run. The output
+buffers have not been run through this bench yet.
 
 Event storage and readout
 -------------------------
@@ -1207,7 +1287,13 @@ Memories and events
 
 Every EBR and distributed-RAM word carries the extended Hamming code of
 doc/interface.rst. Single errors are corrected on read and counted, double
-errors are flagged and counted. The scrubber walks the table EBRs through
+errors are flagged and counted. The latency buffers, the table RAMs and the
+output buffers each have one pair of 16-bit counters for all channels
+(EVT_STATUS[10] to [12], doc/registers.rst), fed by the sum of the errors
+that the channels' decoders see in a cycle, and every channel keeps one
+flag for a single and one for a double error seen in any of its RAMs. The
+earlier design kept a pair of counters for each RAM of each channel, 64
+flops a channel, and showed only bit 0 of each. The scrubber walks the table EBRs through
 port B, holds the port for its whole read-modify-write and skips a shadow
 bank that its engine is writing. It starts one read-modify-write per table
 every 64 evt cycles, so a pass over a table's 1024 words takes 0.73 ms. The
@@ -1602,6 +1688,95 @@ tied or unused ends (2,231 logic cells in all, runs/fourth_pnr.md). The
 front end and the back end are multiplied by 32, so each LUT saved per
 channel counts 32 times. We use fewer EBRs than the requirements estimate
 because one EBR holds both tables of a channel and a raw hit fits 29 bits.
+
+Budget
+~~~~~~
+
+The whole design has to hold the units still to be built and leave room to
+close timing, so we budget each part in logic cells and flops after packing
+as nextpnr reports them. The front end and the back end are multiplied by
+32, so their budgets are the ones that decide.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Logic cells
+     - Flops
+     - 2e9a7c7 netlist
+   * - Front end of one channel, line included
+     - 1,000
+     - 650
+     - 1,177, 681
+   * - Back end of one channel, with its share of lookup and walk correction
+     - 450
+     - 350
+     - 724, 665
+   * - Pulser and four code-density engines
+     - 3,000
+     -
+     - not built
+   * - Voted control, supervisors, scrubber
+     - 4,500
+     -
+     - 2,132 (no scrubber or supervisors)
+   * - Trigger input and FIFO, dispatch, event builder, SDRAM controller
+     - 4,000
+     -
+     - 4,331
+   * - MAC, UDP readout, register engine
+     - 5,000
+     -
+     - 5,815
+   * - Whole design, 32 channels
+     - 63,000 (75%)
+     - 47,000 (56%)
+     - 73,253, 55,422
+   * - Projection for 35 channels
+     - 67,500
+     - 50,000
+     -
+
+The line alone takes 384 cells and 384 flops of the front end's budget, and
+the encoder's grouped search about 490 cells and 122 flops, which leaves
+about 130 cells and 140 flops for pairing, markers and the bundle register.
+In the back end the SECDED coders of the latency buffer took about 200
+cells a channel, of which the split decoder behind an EBR without its
+output register was a third, and the words between the lookup and the
+builder took 171 flops a channel in registers. The changes of this
+version, with their expected savings per channel, are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Cells
+     - Flops
+   * - Bundle register in place of the 4-bundle queue
+     - -110
+     - -7
+   * - Latency buffer read through the EBR output register, one decoder
+     - -35
+     - -50
+   * - Output buffers in place of the result registers and slots, with
+       their (63,56) encoder and decoder
+     - +50
+     - -98
+   * - One counter pair per kind of RAM in place of 16-bit counters a channel
+     - -45
+     - -62
+   * - Matcher takes the trigger's settings from three voted group copies,
+       lookup keeps W per window
+     - -5
+     - -18
+
+That brings the front end to about 1,070 cells and 674 flops and the back
+end to about 690 cells and 437 flops, both still above their budgets, and
+the whole design to about 68,000 cells and 48,000 flops before the units
+still to be built. The matcher (about 300 cells and 170 flops a channel)
+and the SECDED coders are the next candidates. One reader and decoder for
+all output buffers in place of one a group would save about 20 cells a
+channel's share, because the builder drains one channel at a time.
 
 The design uses 3 of 4 PLLs and 9 of 16 primary clocks (tdc, bunch, evt,
 reg, tx, tx90, pulser, rx and the machine clock that drives the

@@ -23,7 +23,8 @@ shared.
      - RTL inside
      - Compared with the model
    * - ``front_bench``
-     - coarse counter and 32 ``tdc_channel`` (line, encoder, pairing, queue)
+     - coarse counter and 32 ``tdc_channel`` (line, encoder, pairing, bundle
+       register)
      - every raw word written into each latency buffer
    * - ``system_bench``
      - the above, ``backend_array`` (trigger sampler and FIFO, latency
@@ -68,12 +69,23 @@ tables are loaded, 40 ns high.
 The reference side keeps its own copy of each line, made from the same
 seed, steps the model's ``FrontEndChannel`` at every tdc edge and labels the
 sample with the RTL's count (sample k is the edge that loads k into the
-count). The back-end model gets the raw words that the RTL wrote, with their
+count). Each sample's bundle goes through the model's ``BundleRegister`` six
+edges later, together with the channel's ``raw_ready`` at that edge, so the
+reference loses the same bundles as the RTL. Only the word sequences are
+compared, but a latency of five or seven edges already fails
+``front_buffer_full``. The back-end model gets the raw words that the RTL wrote, with their
 full sample index, the triggers stamped from the input times (the count of
 the edge at which the first synchronizer flop takes the trigger), the same
 table contents with the period scales, and each channel's bank at the moment
 its matcher started the trigger. It then builds every event with
 ``build_event``, which reads the bank's scale from the model's table.
+
+Every overflow marker must come within three samples of a cycle in which a
+full buffer stalled the register, or lie in an injection span, because with
+the buffer ready only a bundle in a span can be lost (doc/injection.rst). The
+front-end stage can put a small latency buffer in place of the evt side
+(``buffer_words``, read once every ``buffer_read_every`` cycles), so that the
+buffers fill and ``raw_ready`` falls.
 
 A few values are cut down so that a case runs in seconds: the
 retransmission timer is 4000 evt cycles (44 us) and the register port's
@@ -123,6 +135,15 @@ Cases
    * - ``front_reset_tdc`` (DR8)
      - tdc reset in traffic, toggles flipped while it is held give no
        injection marker, a pulse in the first timed sample after it
+   * - ``front_bundle_loss``
+     - a pulse that ends about 1.5 ns before the edge of ``k_t + 4`` on every
+       injection, so its hit and the injection marker form a two-word bundle
+       and the next sample's bundle is lost, at least 100 words lost and
+       counted (715 in the last run)
+   * - ``front_buffer_full``
+     - physics and injections into latency buffers of 16 words read every 40
+       cycles, raw words equal while ``raw_ready`` falls, at least 100 words
+       lost and counted (1,672 in the last run)
    * - ``front_plant_flip``
      - planted fault (``TB_PLANT_FLIP`` inverts bit 10 of channel 5's raw
        word in the wrapper), which must fail the comparison on a case that
@@ -593,6 +614,12 @@ unchanged.
        index
      - failed assertion in netmisc.cc:1860, the compiler aborts
 
+``rtl/front/tdc_channel.sv`` has since lost both of its rows. The bundle
+register took the place of the queue, and the pairing's words are copied
+into plain variables before a member is taken. With simple stand-ins for the
+line and the pairing, outside the repository, Icarus 13 now elaborates the
+channel without an error. The full run has not been repeated.
+
 With these rewrites the copy builds and runs. Its results stand for the RTL
 only as far as the rewrites keep the logic, which we checked by reading
 them, not by a proof. No control output was unknown in any run.
@@ -883,6 +910,207 @@ with a read. A change that is meant to move a matcher cycle must replace the
 reference in the same commit. The matcher with registered word verdicts of
 895419b ran 1,848,898 to 1,936,519 evt cycles on three seeds with no
 difference, and a planted mutant of it (no read while a word is in flight)
-differed in 337,254 of 408,439 cycles. The present matcher, which is that of
-2e9a7c7 with its ready flag as a flop, ran 1,935,159 cycles with no
-difference.
+differed in 337,254 of 408,439 cycles. The matcher of 2e9a7c7 with its ready
+flag as a flop ran 1,935,159 cycles with no difference.
+
+The present matcher takes the window start, the retire flag, E_early and
+W + E_late from held inputs instead of its own registers. The bench drives
+them as the design does: the window start and the retire flag load with the
+trigger pulse, the settings copies load at the release, with the pulse or one
+cycle later at random, and the bench also writes the settings while a trigger
+is in the matcher (about 640 times a seed). The reference gets the same
+copies. Seeds 1 to 6 ran 1,811,896 to 1,923,775 evt cycles each with no
+difference. Planted, the window end plus one differed in 1,460,761 of
+1,861,554 cycles, an aging round after every second hit in 1,840,382 of
+1,901,887, and feeding the matcher the registers instead of the copies in
+1,384,248 of 1,866,175.
+
+Output buffer, window settings and upsets in evt
+------------------------------------------------
+
+Three more Verilator testbenches in ``tb/evt`` check the output buffers and
+the units around them. They are written from doc/interface.rst (Output
+buffer, Shared lookup, Registers, Event format) and from Latency buffer and
+matcher in the specification, and every expected value comes from a
+reference inside the testbench. Each has its own make fragment, which builds
+under ``build/`` (``BUILD=`` moves it) and takes the RTL from ``DESIGN=`` when
+given. Every seed runs with random initial values, and a run passes only
+with a PASS line, no ERROR or FAIL line and exit status 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 26 48
+
+   * - Command
+     - Design under test
+     - Checks
+   * - ``make -f tb/evt/output_buffer.mk``
+     - one ``output_buffer`` of four channels (seeds 1 to 4) and one of
+       three, as for a remainder group (seed 1)
+     - the reader's read in every cycle and its word three cycles later,
+       ``room``, word order, upsets, resets in traffic
+   * - ``make -f tb/evt/settings.mk``
+     - ``backend_array`` of eight channels and ``event_builder``
+     - W, E_early and E_late written while a trigger is matched, every
+       event word
+   * - ``make -f tb/evt/upsets.mk``
+     - the same
+     - upsets in latency-buffer and output-buffer words, seen in the
+       events, the error counters and the channels' flags
+
+Output buffer
+~~~~~~~~~~~~~
+
+The lookup stand-in takes an entry for a channel only in a cycle with
+``room`` high and none of the channel's entries inside, and writes the word
+1 to 12 cycles later. The builder stand-in has a holding register for each
+channel and drains one channel up to its end mark before it moves to the
+next. It empties the register with a probability that changes between
+phases (100%, 40% and 3%), and not at all while the segments fill. From the
+words written before a cycle, the holding registers and the reads of the
+three cycles before it, the testbench works out which channel the reader must
+read in that cycle, and it expects exactly that channel's oldest word with
+``hit_valid`` three cycles later. This one reference covers the priority,
+the latency, the single read in flight and the rule that a word only goes to
+a free holding register. ``room`` is compared in every cycle with the words
+the segment holds, a word counting as gone at its read, and every segment
+must hold exactly 127 words once the builder has stopped for 2,000 cycles.
+
+Upsets are flipped in words that wait behind the head of their segment. The
+word is found in the RAM by its data bits through the macro ``OUTPUT_WORD``,
+which ``OUTPUT_WORD=`` replaces for a design that keeps its RAM elsewhere. A
+single upset must come out corrected with ``single_error``, and a double
+upset as stored with ``hit_error`` and ``double_error``. Double upsets leave
+the kind bits alone, so the end marks keep their places. Three resets of 1 to
+6 cycles fall in traffic, one of them with writes offered while it is held,
+and a word is written in the first cycle after each reset.
+
+Window settings
+~~~~~~~~~~~~~~~
+
+The tables are zero apart from walk A (+5120 u on even channels and -5120 u
+on odd ones) and the calibrated flag, so a hit's ``t_rel`` is ``d x 2048 -
+A``. Each hit then shows whether the widening copied it and whether the exact
+cut kept it, at both ends of the window. Each of 60 rounds sets W (16 to 40),
+E_early and E_late, writes a hit in every sample near the edges of the first
+trigger's window, and changes W, E_early, E_late or all three as soon as that
+trigger's first word reaches the builder's port of channel 1. The testbench
+checks that the write came at least 40 evt cycles before channel 0's end mark
+of the same trigger. A second trigger follows 56 to 300 cycles after the
+first, so it is stamped before or after the write. The first event must
+follow the old settings and the second the new ones, and the events are
+checked at the builder's ring port with their header, trailer and CRC.
+
+Upsets
+~~~~~~
+
+The system and top benches have no way to plant an upset in a latency-buffer
+or output-buffer word, so this check runs on ``backend_array`` and
+``event_builder``. Each of 80 rounds sends one trigger (W = 12) with a hit in
+every sample of the widened window on all eight channels. The rounds take
+turns with no upset, a single upset in a latency-buffer word, a single upset
+in an output-buffer word and a double upset in an output-buffer word, always
+in a kept hit of a random channel. The word is found by its data bits
+(``LATENCY_WORD``, ``OUTPUT_WORD``) at the first edge after it is written,
+before it can be read. After each event the testbench checks that
+
+* every event word is as expected, except the doubly damaged word, which
+  comes as stored, and that bit 0 of the CRC is inverted after an
+  output-buffer double upset and only then,
+* ``buffer_single_errors`` moved after a latency-buffer upset and only then
+  (a buffer word is read more than once, so the step is not fixed),
+  ``output_single_errors`` or ``output_double_errors`` moved by exactly one
+  after an output-buffer upset, and no other count moved,
+* ``single_seen`` and ``double_seen`` hold exactly the channels upset so far.
+
+``bergamot_top`` shows these ports as EVT_STATUS[10], EVT_STATUS[12] and bits
+16 and 17 of EVT_STATUS[16 + n]. The register window itself is not read here.
+
+Planted faults
+~~~~~~~~~~~~~~
+
+Each fault was planted in a copy of the working tree's RTL outside the
+repository and run with seed 1. Every one made its testbench fail.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 36
+
+   * - Fault
+     - Testbench
+     - First failing check
+   * - ``room`` high up to 127 words held
+     - output_buffer
+     - room with 127 words held
+   * - the highest waiting channel read first
+     - output_buffer
+     - reads against the reference
+   * - ``single_error`` never raised
+     - output_buffer
+     - error pulses of a word with a single upset
+   * - reads in flight not cleared by the reset
+     - output_buffer
+     - a word out with no read, right after power-up
+   * - group copies of the settings loaded in every cycle
+     - settings
+     - first and second events, in rounds that change E_late only too
+   * - CRC bit 0 not inverted for a back end's uncorrectable word
+     - upsets
+     - CRC of every output-buffer double upset
+   * - latency-buffer errors left out of ``single_seen``
+     - upsets
+     - flags after the first latency-buffer upset
+
+A reader that ignores ``hit_ready`` was stopped first by the assertion inside
+``output_buffer.sv``, before the testbench's own check.
+
+Last run
+~~~~~~~~
+
+The first runs were on the reworked evt units before the lookup kept W
+(not a commit), the second on the tree of the commit that adds these
+testbenches. Each fragment takes about 30 s with the build.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 14 66
+
+   * - Testbench
+     - Result
+     - Note
+   * - output_buffer
+     - pass
+     - five runs, 6,246 to 6,672 words and 123,573 to 169,028 room checks a
+       run
+   * - settings, first run
+     - fail
+     - seeds 1 to 3 each, 15 of 120 events wrong, all first triggers
+   * - settings, second run
+     - pass
+     - seeds 1 to 3, 120 events, 9,616 to 9,976 hit words and 60 writes
+       inside a trigger a seed
+   * - upsets
+     - pass
+     - seeds 1 to 3, 7,680 hit words and 20 rounds of each kind a seed, 176
+       to 191 latency-buffer corrections counted for 20 upsets
+
+In every failing event of the first run, the first trigger gained or lost,
+on some channels, the last hit that its matcher copied, as if that hit had
+been cut with the new W. Only rounds that change W failed, and every second
+trigger passed. The lookup took W for the exact cut when a hit finished, up
+to 13 cycles after its entry, from the group copy. A matcher is ready as
+soon as its last hit is in its entry register, so the next trigger could be
+released and the copy reloaded while that hit was still in the lookup. The
+lookup now takes W with the window entry and keeps it with the window's
+other constants (DR45 in doc/design_review.rst).
+
+Not covered yet
+~~~~~~~~~~~~~~~
+
+A double upset in a latency-buffer word is not planted, because the
+interface flags the window as overflowed but leaves open whether the damaged
+hit is copied. The testbenches do not read the EVT_STATUS window, change L,
+drive counters to saturation or check the lookup's side of ``room``, and
+``settings_tb`` is not compared with the C++ model, because the model bench
+connects ``channel_backend`` without the group copies. ``make test`` runs
+the three fragments as the step ``unit-evt-buffers``.

@@ -571,8 +571,10 @@ def classify(design, paths, errors):
     for path in paths:
         if path["class"] in (EBR, DISTRIBUTED):
             unit = ram_unit(register_name(path["launch"][1]))
+            # a RAM wrapper such as block_ram sits one level below the unit with the pointer
+            units = [unit, unit.rsplit(".", 1)[0]] if "." in unit else [unit]
             if not any(g["source"] == path["source"] and g["destination"] == path["destination"]
-                       and g["sync"].startswith(unit + ".") for g in gray_units):
+                       and any(g["sync"].startswith(u + ".") for u in units) for g in gray_units):
                 path["problem"] = f"no Gray write pointer from {path['source']} to {path['destination']} in {unit}"
 
     for path in paths:
@@ -1058,8 +1060,8 @@ insertion delay is left out, because the two clocks have no fixed phase.
      - destination period
    * - EBR dual-clock FIFO, distributed-RAM FIFO
      - a RAM written in one clock and read in another, whose read side is
-       steered by a synchronizer and whose unit has a Gray write pointer in
-       the same direction
+       steered by a synchronizer and whose unit, or the unit one level
+       above the RAM's wrapper, has a Gray write pointer in the same direction
      - that write pointer's bound
    * - PLL dynamic phase port
      - a register driving PHASESTEP, PHASEDIR or PHASESEL

@@ -29,6 +29,9 @@ STEPS = [
     ("unit-evt-backend",    "make --no-print-directory -C tb/evt backend", ["unit-evt"]),
     ("unit-evt-shared",     "make --no-print-directory -f tb/evt/shared_lookup.mk"
                             " && make --no-print-directory -f tb/evt/matcher.mk", ["model-selftest"]),
+    ("unit-evt-buffers",    "make --no-print-directory -f tb/evt/output_buffer.mk"
+                            " && make --no-print-directory -f tb/evt/settings.mk"
+                            " && make --no-print-directory -f tb/evt/upsets.mk", []),
     ("unit-event",          "make --no-print-directory -C tb/event test", []),
     ("unit-net",            "make --no-print-directory -C tb/net test"
                             " && make --no-print-directory -C tb/net fault", []),

@@ -31,6 +31,7 @@ module event_builder #(
   input  logic [NUM_CHANNELS-1:0]      hit_valid,
   input  logic [NUM_CHANNELS-1:0][63:0] hit_word,
   input  logic [NUM_CHANNELS-1:0]      hit_end,
+  input  logic [NUM_CHANNELS-1:0]      hit_error,
   output logic [NUM_CHANNELS-1:0]      hit_ready,
 
   output logic                         ring_write_valid,
@@ -91,6 +92,7 @@ module event_builder #(
   logic [7:0]              fill_count;
   logic                    fill_truncated;
   logic                    fill_status_seen;
+  logic                    fill_error;
   logic [31:0]             fill_stamp;
   logic [7:0]              fill_epoch;
   logic [2:0]              fill_flags;
@@ -99,6 +101,7 @@ module event_builder #(
   logic        trigger_take;
   logic        beat_valid;
   logic        beat_end;
+  logic        beat_error;
   logic        beat_take;
   logic [63:0] beat_word;
   logic        last_channel;
@@ -113,17 +116,20 @@ module event_builder #(
 
   // Holding registers. A register takes the channel's next beat in the cycle
   // in which the fill side takes the one it holds, so a channel can give a
-  // beat a cycle. It keeps only the status bit of the tag and bits 53:0. The
-  // tag is rebuilt on the way out and the channel field is taken from the
-  // channel count, so the back ends' own channel fields are not used.
+  // beat a cycle. It keeps only the status bit of the tag, bits 53:0 and the
+  // error flag. The tag is rebuilt on the way out and the channel field is
+  // taken from the channel count, so the back ends' own channel fields are
+  // not used.
   logic [NUM_CHANNELS-1:0][54:0] held_word;
   logic [NUM_CHANNELS-1:0]       held_valid;
   logic [NUM_CHANNELS-1:0]       held_end;
+  logic [NUM_CHANNELS-1:0]       held_error;
   logic [NUM_CHANNELS-1:0]       held_free;
   logic [54:0]                   beat_held;
 
   assign beat_valid = |(held_valid & channel_select);
   assign beat_end   = |(held_end & channel_select);
+  assign beat_error = |(held_error & channel_select);
 
   // Words past the limit are taken and thrown away, so a full buffer never
   // blocks a truncated event.
@@ -135,8 +141,9 @@ module event_builder #(
   always_ff @(posedge clk) begin
     for (int c = 0; c < NUM_CHANNELS; c++) begin
       if (held_free[c]) begin
-        held_word[c] <= {hit_word[c][63:60] == TAG_STATUS, hit_word[c][53:0]};
-        held_end[c]  <= hit_end[c];
+        held_word[c]  <= {hit_word[c][63:60] == TAG_STATUS, hit_word[c][53:0]};
+        held_end[c]   <= hit_end[c];
+        held_error[c] <= hit_error[c];
       end
     end
     if (!rst_n) held_valid <= '0;
@@ -156,8 +163,11 @@ module event_builder #(
 
   // Bit 56 of the slot carries the lost-trigger flag to the commit side, which
   // counts it as a dropped event and clears it before the header goes out.
+  // Bit 40 carries an uncorrectable word from a back end. The commit side
+  // puts the dropped count over bits 47:40, so it never leaves the builder.
   assign header_flags = {fill_flags[0] | fill_flags[1], fill_status_seen, fill_truncated, fill_flags[2]};
-  assign slot_word    = {TAG_HEADER, header_flags, fill_count, 8'h00, fill_epoch, fill_stamp};
+  assign slot_word    = {TAG_HEADER, header_flags, fill_count, 7'h00, fill_error | beat_error, fill_epoch,
+                         fill_stamp};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -169,6 +179,7 @@ module event_builder #(
       fill_count       <= '0;
       fill_truncated   <= 1'b0;
       fill_status_seen <= 1'b0;
+      fill_error       <= 1'b0;
       fill_stamp       <= '0;
       fill_epoch       <= '0;
       fill_flags       <= '0;
@@ -182,12 +193,14 @@ module event_builder #(
         fill_count       <= '0;
         fill_truncated   <= 1'b0;
         fill_status_seen <= 1'b0;
+        fill_error       <= 1'b0;
         fill_stamp       <= trigger_stamp;
         fill_epoch       <= trigger_epoch;
         fill_flags       <= trigger_flags[2:0];
       end
 
       if (beat_take) begin
+        if (beat_error) fill_error <= 1'b1;
         if (beat_end) begin
           channel_select <= channel_select << 1;
           if (last_channel) fill_state <= FILL_IDLE;
@@ -374,7 +387,7 @@ module event_builder #(
             event_count    <= read_word[55:48];
             event_words    <= {1'b0, read_word[55:48]} + 9'd1;
             required_bytes <= {1'b0, read_word[55:48], 3'b000} + 12'd16;
-            event_error    <= read_detected;
+            event_error    <= read_detected || read_word[40];
             commit_state   <= COMMIT_CHECK;
           end
 

@@ -2,9 +2,7 @@
 module backend_array
   import bergamot_pkg::*;
 #(
-  parameter int CHANNELS         = NUM_CHANNELS,
-  // width of the per-channel buffer and table error counters, 1 for a sticky flag
-  parameter int ERROR_COUNT_BITS = 16
+  parameter int CHANNELS = NUM_CHANNELS
 ) (
   // tdc domain
   input  logic                              clk_tdc,
@@ -15,6 +13,7 @@ module backend_array
   input  logic [CHANNELS-1:0]               raw_valid,
   input  logic [CHANNELS-1:0][RAW_BITS-1:0] raw_word,
   output logic [CHANNELS-1:0]               raw_ready,
+  output logic [CHANNELS-1:0]               buffer_reset,
   output logic [15:0]                       lost_triggers,
 
   // evt domain
@@ -40,6 +39,7 @@ module backend_array
   output logic [CHANNELS-1:0]               hit_valid,
   output logic [CHANNELS-1:0][63:0]         hit_word,
   output logic [CHANNELS-1:0]               hit_end,
+  output logic [CHANNELS-1:0]               hit_error,
   input  logic [CHANNELS-1:0]               hit_ready,
 
   // table access
@@ -60,12 +60,14 @@ module backend_array
   output logic [15:0]                       retired_triggers,
   output logic [15:0]                       trigger_single_errors,
   output logic [15:0]                       trigger_double_errors,
-  output logic [CHANNELS-1:0][15:0]         buffer_single_errors,
-  output logic [CHANNELS-1:0][15:0]         buffer_double_errors,
-  output logic [CHANNELS-1:0][15:0]         table_single_errors,
-  output logic [CHANNELS-1:0][15:0]         table_double_errors,
-  output logic [CHANNELS-1:0][15:0]         queue_single_errors,
-  output logic [CHANNELS-1:0][15:0]         queue_double_errors,
+  output logic [15:0]                       buffer_single_errors,
+  output logic [15:0]                       buffer_double_errors,
+  output logic [15:0]                       table_single_errors,
+  output logic [15:0]                       table_double_errors,
+  output logic [15:0]                       output_single_errors,
+  output logic [15:0]                       output_double_errors,
+  output logic [CHANNELS-1:0]               single_seen,
+  output logic [CHANNELS-1:0]               double_seen,
   output logic [CHANNELS-1:0][15:0]         dropped_windows
 );
 
@@ -118,22 +120,41 @@ module backend_array
     .retired_triggers
   );
 
-  // Window settings, one registered copy for each group of four channels and
-  // its lookup. The copies are kept apart so that each is placed with its
-  // group rather than merged into one net across the device.
+  // Window settings of each group of four channels, its lookup and its
+  // matchers: W, E_early and W + E_late. They load at every trigger release
+  // and hold until the next, so a register write takes effect from the next
+  // trigger. We keep three copies of each and vote where they are read,
+  // because one upset would otherwise change four channels' windows for a
+  // whole trigger. Synthesis keeps copies whose names end in _copies apart.
   localparam int GROUP  = 4;
   localparam int GROUPS = (CHANNELS + GROUP - 1) / GROUP;
 
+  typedef struct packed {
+    logic [8:0] width;
+    logic [3:0] early;
+    logic [9:0] window_end;
+  } settings_t;
+
   logic [GROUPS-1:0][8:0] group_width;
   logic [GROUPS-1:0][3:0] group_early;
-  logic [GROUPS-1:0][3:0] group_late;
+  logic [GROUPS-1:0][9:0] group_end;
 
   for (genvar group = 0; group < GROUPS; group++) begin : g_settings
-    (* keep *) always_ff @(posedge clk_evt) begin
-      group_width[group] <= window_width;
-      group_early[group] <= early_margin;
-      group_late[group]  <= late_margin;
+    settings_t [2:0] settings_copies;
+    settings_t       voted;
+
+    always_ff @(posedge clk_evt) begin
+      if (!rst_evt_n || match_valid)
+        for (int copy = 0; copy < 3; copy++)
+          settings_copies[copy] <= '{width: window_width, early: early_margin,
+                                     window_end: 10'(window_width) + 10'(late_margin)};
     end
+
+    assign voted = (settings_copies[0] & settings_copies[1]) | (settings_copies[0] & settings_copies[2]) |
+                   (settings_copies[1] & settings_copies[2]);
+    assign group_width[group] = voted.width;
+    assign group_early[group] = voted.early;
+    assign group_end[group]   = voted.window_end;
   end
 
   // Channels
@@ -142,58 +163,110 @@ module backend_array
   logic [CHANNELS-1:0]               entry_bank;
   logic [CHANNELS-1:0][RAW_BITS-1:0] entry_word;
   logic [CHANNELS-1:0]               entry_ready;
-  logic [CHANNELS-1:0]               result_valid;
-  logic [CHANNELS-1:0][1:0]          result_kind;
-  logic [CHANNELS-1:0][53:0]         result_word;
-  logic [CHANNELS-1:0]               result_ready;
+  logic [CHANNELS-1:0]               buffer_single;
+  logic [CHANNELS-1:0]               buffer_double;
 
   for (genvar channel = 0; channel < CHANNELS; channel++) begin : g_channel
-    channel_backend #(.CHANNEL(channel), .ERROR_COUNT_BITS(ERROR_COUNT_BITS)) backend (
+    channel_backend backend (
       .clk_tdc, .rst_tdc_n,
       .raw_valid(raw_valid[channel]), .raw_word(raw_word[channel]), .raw_ready(raw_ready[channel]),
+      .write_in_reset(buffer_reset[channel]),
       .clk_evt, .rst_evt_n,
-      .window_width(group_width[channel / GROUP]), .early_margin(group_early[channel / GROUP]),
-      .late_margin(group_late[channel / GROUP]), .active_bank(active_bank[channel]),
+      .early_margin(group_early[channel / GROUP]), .window_end(group_end[channel / GROUP]),
+      .active_bank(active_bank[channel]),
       .trigger_valid(match_valid), .trigger_window_start(match_window_start),
       .trigger_retire(match_retire), .trigger_ready(match_ready[channel]), .horizon,
-      .hit_valid(hit_valid[channel]), .hit_word(hit_word[channel]), .hit_end(hit_end[channel]),
-      .hit_ready(hit_ready[channel]),
       .entry_valid(entry_valid[channel]), .entry_kind(entry_kind[channel]),
       .entry_bank(entry_bank[channel]), .entry_word(entry_word[channel]),
       .entry_ready(entry_ready[channel]),
-      .result_valid(result_valid[channel]), .result_kind(result_kind[channel]),
-      .result_word(result_word[channel]), .result_ready(result_ready[channel]),
       .calibration_valid(calibration_valid[channel]), .calibration_word(calibration_word[channel]),
       .calibration_ready(calibration_ready[channel]),
-      .buffer_single_errors(buffer_single_errors[channel]),
-      .buffer_double_errors(buffer_double_errors[channel]),
-      .queue_single_errors(queue_single_errors[channel]),
-      .queue_double_errors(queue_double_errors[channel]),
+      .buffer_single_error(buffer_single[channel]), .buffer_double_error(buffer_double[channel]),
       .dropped_windows(dropped_windows[channel])
     );
   end
 
-  // Lookups, one for every four channels. A count that is not a multiple of
-  // four leaves a smaller last group.
+  // Lookups and output buffers, one of each for every four channels. A count
+  // that is not a multiple of four leaves a smaller last group.
+  logic [CHANNELS-1:0] table_single;
+  logic [CHANNELS-1:0] table_double;
+  logic [CHANNELS-1:0] output_single;
+  logic [CHANNELS-1:0] output_double;
+
   for (genvar group = 0; group < GROUPS; group++) begin : g_group
     localparam int FIRST = group * GROUP;
     localparam int SIZE  = CHANNELS - FIRST < GROUP ? CHANNELS - FIRST : GROUP;
 
-    shared_lookup #(.CHANNELS(SIZE), .ERROR_COUNT_BITS(ERROR_COUNT_BITS)) lookup (
+    logic [SIZE-1:0] room;
+    logic            write_valid;
+    logic [1:0]      write_channel;
+    logic [1:0]      write_kind;
+    logic [53:0]     write_word;
+
+    shared_lookup #(.CHANNELS(SIZE)) lookup (
       .clk(clk_evt), .rst_n(rst_evt_n), .window_width(group_width[group]),
       .entry_valid(entry_valid[FIRST +: SIZE]), .entry_kind(entry_kind[FIRST +: SIZE]),
       .entry_bank(entry_bank[FIRST +: SIZE]), .entry_word(entry_word[FIRST +: SIZE]),
       .entry_ready(entry_ready[FIRST +: SIZE]),
-      .result_valid(result_valid[FIRST +: SIZE]), .result_kind(result_kind[FIRST +: SIZE]),
-      .result_word(result_word[FIRST +: SIZE]), .result_ready(result_ready[FIRST +: SIZE]),
+      .room, .write_valid, .write_channel, .write_kind, .write_word,
       .table_request(table_request[FIRST +: SIZE]), .table_write(table_write[FIRST +: SIZE]),
       .table_address(table_address[FIRST +: SIZE]),
       .table_write_data(table_write_data[FIRST +: SIZE]),
       .table_read_data(table_read_data[FIRST +: SIZE]), .table_error(table_error[FIRST +: SIZE]),
       .table_done(table_done[FIRST +: SIZE]),
-      .single_errors(table_single_errors[FIRST +: SIZE]),
-      .double_errors(table_double_errors[FIRST +: SIZE])
+      .single_error(table_single[FIRST +: SIZE]), .double_error(table_double[FIRST +: SIZE])
     );
+
+    output_buffer #(.CHANNELS(SIZE), .FIRST_CHANNEL(FIRST)) buffer (
+      .clk(clk_evt), .rst_n(rst_evt_n),
+      .write_valid, .write_channel, .write_kind, .write_word, .room,
+      .hit_valid(hit_valid[FIRST +: SIZE]), .hit_word(hit_word[FIRST +: SIZE]),
+      .hit_end(hit_end[FIRST +: SIZE]), .hit_error(hit_error[FIRST +: SIZE]),
+      .hit_ready(hit_ready[FIRST +: SIZE]),
+      .single_error(output_single[FIRST +: SIZE]), .double_error(output_double[FIRST +: SIZE])
+    );
+  end
+
+  // Error counts. Each kind of RAM has one pair of counters for all channels,
+  // which adds the number of errors seen in a cycle. The sums are registered
+  // first, so the adder trees and the counters get a cycle each.
+  localparam int SUM_BITS = $clog2(CHANNELS + 1);
+
+  function automatic logic [SUM_BITS-1:0] ones(logic [CHANNELS-1:0] bits);
+    ones = '0;
+    for (int c = 0; c < CHANNELS; c++) ones += SUM_BITS'(bits[c]);
+  endfunction
+
+  function automatic logic [15:0] saturated(logic [15:0] count, logic [SUM_BITS-1:0] sum);
+    logic [16:0] total = 17'(count) + 17'(sum);
+    return total[16] ? 16'hFFFF : total[15:0];
+  endfunction
+
+  logic [5:0][SUM_BITS-1:0] error_sum;
+
+  always_ff @(posedge clk_evt) begin
+    if (!rst_evt_n) begin
+      error_sum             <= '0;
+      buffer_single_errors  <= '0;
+      buffer_double_errors  <= '0;
+      table_single_errors   <= '0;
+      table_double_errors   <= '0;
+      output_single_errors  <= '0;
+      output_double_errors  <= '0;
+      single_seen           <= '0;
+      double_seen           <= '0;
+    end else begin
+      error_sum <= {ones(output_double), ones(output_single), ones(table_double), ones(table_single),
+                    ones(buffer_double), ones(buffer_single)};
+      buffer_single_errors <= saturated(buffer_single_errors, error_sum[0]);
+      buffer_double_errors <= saturated(buffer_double_errors, error_sum[1]);
+      table_single_errors  <= saturated(table_single_errors, error_sum[2]);
+      table_double_errors  <= saturated(table_double_errors, error_sum[3]);
+      output_single_errors <= saturated(output_single_errors, error_sum[4]);
+      output_double_errors <= saturated(output_double_errors, error_sum[5]);
+      single_seen          <= single_seen | buffer_single | table_single | output_single;
+      double_seen          <= double_seen | buffer_double | table_double | output_double;
+    end
   end
 
 endmodule

@@ -7,13 +7,12 @@
 // pipeline that can take a new hit every second cycle, and status and end
 // markers give their words a cycle or two after they are taken. At most one
 // entry of each channel is inside at a time, so one channel sees the same
-// rate as from a lookup of its own. The finished word waits in the channel's
-// result register until the event builder takes it.
+// rate as from a lookup of its own. Finished words go straight into the
+// group's output buffer, one a cycle.
 module shared_lookup
   import bergamot_pkg::*;
 #(
-  parameter int CHANNELS         = 4,
-  parameter int ERROR_COUNT_BITS = 16
+  parameter int CHANNELS = 4
 ) (
   input  logic                              clk,
   input  logic                              rst_n,
@@ -26,11 +25,12 @@ module shared_lookup
   input  logic [CHANNELS-1:0][RAW_BITS-1:0] entry_word,
   output logic [CHANNELS-1:0]               entry_ready,
 
-  // finished words, bits 53:0 of the event word
-  output logic [CHANNELS-1:0]               result_valid,
-  output logic [CHANNELS-1:0][1:0]          result_kind,
-  output logic [CHANNELS-1:0][53:0]         result_word,
-  input  logic [CHANNELS-1:0]               result_ready,
+  // finished words into the output buffer, bits 53:0 of the event word
+  input  logic [CHANNELS-1:0]               room,
+  output logic                              write_valid,
+  output logic [1:0]                        write_channel,
+  output logic [1:0]                        write_kind,
+  output logic [53:0]                       write_word,
 
   // table access
   input  logic [CHANNELS-1:0]               table_request,
@@ -41,8 +41,9 @@ module shared_lookup
   output logic [CHANNELS-1:0][1:0]          table_error,
   output logic [CHANNELS-1:0]               table_done,
 
-  output logic [CHANNELS-1:0][15:0]         single_errors,
-  output logic [CHANNELS-1:0][15:0]         double_errors
+  // lookup reads with a corrected or an uncorrectable word
+  output logic [CHANNELS-1:0]               single_error,
+  output logic [CHANNELS-1:0]               double_error
 );
 
   localparam logic [1:0] KIND_WINDOW = 2'd0;
@@ -54,6 +55,10 @@ module shared_lookup
   localparam logic [3:0] READ_HIT    = 4'd15;
 
   typedef logic [INDEX_BITS-1:0] index_t;
+
+  if (CHANNELS > 4) begin : g_bad_channels
+    $error("shared_lookup: an output buffer takes at most four channels");
+  end
 
   // Power-up contents
   localparam logic [7:0][127:0] MASKS = secded_pkg::check_masks(TABLE_BITS);
@@ -100,6 +105,7 @@ module shared_lookup
 
   // Constants of each channel's open window
   logic [CHANNELS-1:0]       window_bank;
+  logic [CHANNELS-1:0][8:0]  window_span;
   logic [CHANNELS-1:0][17:0] coefficient_a;
   logic [CHANNELS-1:0][17:0] coefficient_b;
   logic [CHANNELS-1:0][17:0] coefficient_c;
@@ -288,39 +294,20 @@ module shared_lookup
     .data_out(corrected_data), .corrected, .detected
   );
 
-  // Counters saturate on the carry out of their incrementers
-  logic [CHANNELS-1:0][ERROR_COUNT_BITS-1:0] single_count;
-  logic [CHANNELS-1:0][ERROR_COUNT_BITS-1:0] double_count;
-  logic [CHANNELS-1:0][ERROR_COUNT_BITS:0]   single_next;
-  logic [CHANNELS-1:0][ERROR_COUNT_BITS:0]   double_next;
-
-  always_comb begin
-    for (int c = 0; c < CHANNELS; c++) begin
-      single_next[c]   = (ERROR_COUNT_BITS+1)'(single_count[c]) + 1'b1;
-      double_next[c]   = (ERROR_COUNT_BITS+1)'(double_count[c]) + 1'b1;
-      single_errors[c] = 16'(single_count[c]);
-      double_errors[c] = 16'(double_count[c]);
-    end
-  end
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_pending   <= '0;
       access_pending <= '0;
       table_done     <= '0;
-      single_count   <= '0;
-      double_count   <= '0;
+      single_error   <= '0;
+      double_error   <= '0;
     end else begin
       read_pending   <= {read_pending[0], read_enable};
       access_pending <= {access_pending[0], access_issue};
       for (int c = 0; c < CHANNELS; c++) begin
-        table_done[c] <= access_pending[1] && decoded_channel == index_t'(c);
-        if (read_pending[1] && decoded_channel == index_t'(c)) begin
-          if (corrected && !single_next[c][ERROR_COUNT_BITS])
-            single_count[c] <= single_next[c][ERROR_COUNT_BITS-1:0];
-          if (detected && !double_next[c][ERROR_COUNT_BITS])
-            double_count[c] <= double_next[c][ERROR_COUNT_BITS-1:0];
-        end
+        table_done[c]   <= access_pending[1] && decoded_channel == index_t'(c);
+        single_error[c] <= read_pending[1] && decoded_channel == index_t'(c) && corrected;
+        double_error[c] <= read_pending[1] && decoded_channel == index_t'(c) && detected;
       end
     end
     if (access_pending[1]) begin
@@ -352,17 +339,17 @@ module shared_lookup
     end
   end
 
-  // Entry arbitration. A channel may hand over an entry only while its result
-  // register is free and none of its entries is in flight, so a channel that
-  // waits for the builder never holds up the others and each channel's words
-  // stay in order. An entry is taken only when its reads can start on the
-  // next cycle. One channel at a time holds the grant, which is chosen a
-  // cycle ahead from registered state to keep the choice off the entry
-  // paths: the first channel from the round-robin start that offers an
-  // entry, or else the next one free, so that a channel which waits for
-  // entry_ready before it offers an entry still gets its turn. A channel
-  // taken in this cycle may hold the grant for one more cycle, in which its
-  // in_flight keeps entry_ready low.
+  // Entry arbitration. A channel may hand over an entry only while its
+  // segment of the output buffer has room and none of its entries is in
+  // flight, so a channel that waits for the builder never holds up the
+  // others and each channel's words stay in order. An entry is taken only
+  // when its reads can start on the next cycle. One channel at a time holds
+  // the grant, which is chosen a cycle ahead from registered state to keep
+  // the choice off the entry paths: the first channel from the round-robin
+  // start that offers an entry, or else the next one free, so that a channel
+  // which waits for entry_ready before it offers an entry still gets its
+  // turn. A channel taken in this cycle may hold the grant for one more
+  // cycle, in which its in_flight keeps entry_ready low.
   //
   // The channels that leave in this cycle come from one-hot registers set a
   // cycle ahead, and the round robin works on fixed bit positions. No channel
@@ -387,14 +374,14 @@ module shared_lookup
   assign front_free    = !hit_at(0) && !marker_wait && !(window_active && window_step < 4'd8) &&
                          !(|table_candidates);
   assign entry_ready   = rst_n && front_free && grant_valid ?
-                         CHANNELS'(1) << grant_channel & ~result_valid & ~in_flight : '0;
+                         CHANNELS'(1) << grant_channel & room & ~in_flight : '0;
   assign entry_taken   = |(entry_ready & entry_valid);
 
   always_comb begin
     for (int c = 0; c < CHANNELS; c++) begin
       still_in_flight[c] = in_flight[c] && !last_select[c] && !(marker_write && front_select[c]) &&
                            !window_done[c];
-      free_next[c]       = !(result_valid[c] && !result_ready[c]) && !still_in_flight[c];
+      free_next[c]       = room[c] && !still_in_flight[c];
       from_first[c]      = index_t'(c) >= first_channel;
       after_grant[c]     = index_t'(c) > grant_channel;
     end
@@ -495,35 +482,41 @@ module shared_lookup
     if (hit_at(10)) final_sum <= final_sum - 22'(square_term >>> 4);
   end
 
-  assign keep = final_sum[21:20] == 2'b00 && final_sum[19:11] < window_width;
-
-  // Result words are written in two parts: the codes from stage 0, and the
-  // rest from stage 11 for a hit or from stage 0 for a marker, over one bus.
-  // Markers carry zeros in the ToT and time fields.
-  logic        finished_valid;
-  index_t      finished_channel;
-  logic [1:0]  finished_kind;
-  logic [37:0] finished_high;
-
-  always_comb begin
-    finished_valid   = stage_valid[LAST] || marker_write;
-    finished_channel = stage_channel[LAST];
-    finished_kind    = KIND_HIT;
-    finished_high    = {stage_error[LAST] | uncalibrated[stage_channel[LAST]], stage_no_trail[LAST],
-                        final_sum[19:0], 2'b00, tot_delay[1]};
-    if (marker_write) begin
-      finished_channel = stage_channel[0];
-      finished_kind    = kind;
-      finished_high    = {kind == KIND_STATUS ? {stage_tot_coarse[0], uncalibrated[stage_channel[0]]} : 3'b000,
-                          35'd0};
-    end
-  end
+  // W is taken with the window entry, so a write of W between two triggers
+  // never cuts the last hits of the earlier one
+  logic [8:0] hit_span;
 
   always_ff @(posedge clk) begin
-    if (stage_valid[0]) result_word[stage_channel[0]][15:0] <= {lead_code, trail_code[0]};
-    if (finished_valid) begin
-      result_word[finished_channel][53:16] <= finished_high;
-      result_kind[finished_channel]        <= finished_kind;
+    if (hit_at(10)) hit_span <= window_span[stage_channel[10]];
+  end
+
+  assign keep = final_sum[21:20] == 2'b00 && final_sum[19:11] < hit_span;
+
+  // Finished words. A marker gives its word from stage 0 and a kept hit from
+  // stage 11, over one write port. Markers carry zeros in the ToT and time
+  // fields.
+  //
+  // A hit's codes are parked on stage 0 in a register of its channel and
+  // picked up again on stage 11. One register a channel is enough, because
+  // only one entry of a channel is inside at a time, and four of them take 64
+  // flops where a shift through the stages would take 176.
+  logic [CHANNELS-1:0][15:0] hit_codes;
+
+  always_ff @(posedge clk) begin
+    if (stage_valid[0]) hit_codes[stage_channel[0]] <= {lead_code, trail_code[0]};
+  end
+
+  always_comb begin
+    write_valid   = stage_valid[LAST] && keep || marker_write;
+    write_channel = 2'(stage_channel[LAST]);
+    write_kind    = KIND_HIT;
+    write_word    = {stage_error[LAST] | uncalibrated[stage_channel[LAST]], stage_no_trail[LAST],
+                     final_sum[19:0], 2'b00, tot_delay[1], hit_codes[stage_channel[LAST]]};
+    if (marker_write) begin
+      write_channel = 2'(stage_channel[0]);
+      write_kind    = kind;
+      write_word    = {kind == KIND_STATUS ? {stage_tot_coarse[0], uncalibrated[stage_channel[0]]} : 3'b000,
+                       35'd0, lead_code, trail_code[0]};
     end
   end
 
@@ -557,13 +550,9 @@ module shared_lookup
       first_channel  <= '0;
       grant_valid    <= 1'b0;
       grant_channel  <= '0;
-      result_valid   <= '0;
     end else begin
       stage_valid <= {stage_valid[LAST-1:1], hit_at(0),
                       marker_wait || (entry_taken && entry_kind[grant_channel] != KIND_WINDOW)};
-
-      for (int c = 0; c < CHANNELS; c++)
-        if (result_valid[c] && result_ready[c]) result_valid[c] <= 1'b0;
 
       if (window_active) begin
         window_step <= window_step + 1'b1;
@@ -571,9 +560,6 @@ module shared_lookup
       end
 
       in_flight <= still_in_flight;
-
-      if (stage_valid[LAST] && keep) result_valid[stage_channel[LAST]] <= 1'b1;
-      if (marker_write)              result_valid[stage_channel[0]]    <= 1'b1;
 
       grant_valid   <= next_valid;
       grant_channel <= next_channel;
@@ -583,6 +569,7 @@ module shared_lookup
         first_channel            <= 32'(grant_channel) == CHANNELS - 1 ? '0 : grant_channel + 1'b1;
         if (entry_kind[grant_channel] == KIND_WINDOW) begin
           window_bank[grant_channel] <= entry_bank[grant_channel];
+          window_span[grant_channel] <= window_width;
           window_active              <= 1'b1;
           window_step                <= '0;
           window_channel             <= grant_channel;

@@ -199,6 +199,7 @@ module bergamot_top #(
   logic [CHANNELS-1:0]                            raw_valid;
   logic [CHANNELS-1:0][bergamot_pkg::RAW_BITS-1:0] raw_word;
   logic [CHANNELS-1:0]                            raw_ready;
+  logic [CHANNELS-1:0]                            buffer_reset;
 
   for (genvar channel = 0; channel < CHANNELS; channel++) begin : g_channel
     tdc_channel #(.CHANNEL(channel)) front (
@@ -210,7 +211,8 @@ module bergamot_top #(
       .sample_count  (sample_count[channel / 4]),
       .raw_valid     (raw_valid[channel]),
       .raw_word      (raw_word[channel]),
-      .raw_ready     (raw_ready[channel])
+      .raw_ready     (raw_ready[channel]),
+      .buffer_reset  (buffer_reset[channel])
     );
   end
 
@@ -257,30 +259,29 @@ module bergamot_top #(
   logic [31:0] trigger_stamp;
   logic [7:0]  trigger_epoch;
   logic [3:0]  trigger_flags;
-  logic [CHANNELS-1:0]       hit_valid, hit_end, hit_ready;
+  logic [CHANNELS-1:0]       hit_valid, hit_end, hit_error, hit_ready;
   logic [CHANNELS-1:0][63:0] hit_word;
   logic [CHANNELS-1:0]       calibration_valid;
   logic [CHANNELS-1:0][bergamot_pkg::RAW_BITS-1:0] calibration_word;
   logic [15:0] tdc_lost_triggers;
   logic [15:0] retired_triggers, trigger_single_errors, trigger_double_errors;
-  logic [CHANNELS-1:0][15:0] buffer_single_errors, buffer_double_errors;
-  logic [CHANNELS-1:0][15:0] table_single_errors, table_double_errors;
-  logic [CHANNELS-1:0][15:0] queue_single_errors, queue_double_errors;
+  logic [15:0] buffer_single_errors, buffer_double_errors;
+  logic [15:0] table_single_errors, table_double_errors;
+  logic [15:0] output_single_errors, output_double_errors;
+  logic [CHANNELS-1:0] single_seen, double_seen;
   logic [CHANNELS-1:0][15:0] dropped_windows;
 
-  // EVT_STATUS shows only whether a channel has seen an error, so the channel
-  // counters are one bit wide here and each is a sticky flag
-  backend_array #(.CHANNELS(CHANNELS), .ERROR_COUNT_BITS(1)) backend (
+  backend_array #(.CHANNELS(CHANNELS)) backend (
     .clk_tdc, .rst_tdc_n (tdc_unit_rst_n),
     .trigger_in (trigger_p), .coarse (coarse_count), .epoch (tdc_epoch),
-    .raw_valid, .raw_word, .raw_ready,
+    .raw_valid, .raw_word, .raw_ready, .buffer_reset,
     .lost_triggers (tdc_lost_triggers),
     .clk_evt, .rst_evt_n (evt_unit_rst_n),
     .window_offset (match_offset), .window_width (match_width),
     .early_margin (match_early), .late_margin (match_late),
     .active_bank,
     .trigger_valid, .trigger_stamp, .trigger_epoch, .trigger_flags, .trigger_ready,
-    .hit_valid, .hit_word, .hit_end, .hit_ready,
+    .hit_valid, .hit_word, .hit_end, .hit_error, .hit_ready,
     .table_request (channel_table_request),
     .table_write ({CHANNELS{table_write}}),
     .table_address ({CHANNELS{table_address}}),
@@ -293,7 +294,8 @@ module bergamot_top #(
     .retired_triggers, .trigger_single_errors, .trigger_double_errors,
     .buffer_single_errors, .buffer_double_errors,
     .table_single_errors, .table_double_errors,
-    .queue_single_errors, .queue_double_errors,
+    .output_single_errors, .output_double_errors,
+    .single_seen, .double_seen,
     .dropped_windows
   );
 
@@ -307,7 +309,7 @@ module bergamot_top #(
   event_builder #(.NUM_CHANNELS(CHANNELS)) builder (
     .clk (clk_evt), .rst_n (evt_unit_rst_n),
     .trigger_valid, .trigger_stamp, .trigger_epoch, .trigger_flags, .trigger_ready,
-    .hit_valid, .hit_word, .hit_end, .hit_ready,
+    .hit_valid, .hit_word, .hit_end, .hit_error, .hit_ready,
     .ring_write_valid, .ring_write_ready, .ring_write_word, .ring_write_idle, .ring_commit,
     .ring_free_bytes,
     .dropped_events,
@@ -380,32 +382,6 @@ module bergamot_top #(
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
-  // Error flags of EVT_STATUS. Every back-end error counter steps by one from
-  // zero, saturates and is cleared only by evt_unit_rst_n, so a sticky flag on
-  // bit 0 equals the OR of all its bits, whatever the counter width. A counter
-  // that could skip 1 or clear on its own would break this.
-  logic [CHANNELS-1:0] single_seen, double_seen;
-  logic [CHANNELS-1:0] single_held, double_held;
-
-  always_comb begin
-    for (int channel = 0; channel < CHANNELS; channel++) begin
-      single_seen[channel] = single_held[channel] || buffer_single_errors[channel][0]
-                             || table_single_errors[channel][0] || queue_single_errors[channel][0];
-      double_seen[channel] = double_held[channel] || buffer_double_errors[channel][0]
-                             || table_double_errors[channel][0] || queue_double_errors[channel][0];
-    end
-  end
-
-  always_ff @(posedge clk_evt or negedge evt_unit_rst_n) begin
-    if (!evt_unit_rst_n) begin
-      single_held <= '0;
-      double_held <= '0;
-    end else begin
-      single_held <= single_seen;
-      double_held <= double_seen;
-    end
-  end
-
   // Status windows
   always_comb begin
     tdc_status = '0;
@@ -427,6 +403,9 @@ module bergamot_top #(
     evt_status[7]    = write_offset;
     evt_status[8]    = acked_offset;
     evt_status[9]    = send_offset;
+    evt_status[10]   = {buffer_double_errors, buffer_single_errors};
+    evt_status[11]   = {table_double_errors, table_single_errors};
+    evt_status[12]   = {output_double_errors, output_single_errors};
     for (int channel = 0; channel < CHANNELS && channel < 48; channel++) begin
       evt_status[16 + channel][15:0] = dropped_windows[channel];
       evt_status[16 + channel][16]   = single_seen[channel];
@@ -459,14 +438,11 @@ module bergamot_top #(
   // Signals without a user yet. The calibration streams wait for the code-density
   // engines, the pulser reset for the pulser, and the register block's tx
   // and rx working copies duplicate the link's own configuration crossings.
-  // The error flags use bit 0 of each counter only.
   /* verilator lint_off UNUSEDSIGNAL */
   logic unused_signals;
   assign unused_signals = ^{calibration_valid, calibration_word, pulser_rst_n,
                             tx_mac, tx_ip, rx_mac, rx_ip, tx_config_valid, rx_config_valid,
-                            table_channel[5:$clog2(CHANNELS)],
-                            buffer_single_errors, buffer_double_errors, table_single_errors,
-                            table_double_errors, queue_single_errors, queue_double_errors};
+                            table_channel[5:$clog2(CHANNELS)]};
   /* verilator lint_on UNUSEDSIGNAL */
 
 endmodule

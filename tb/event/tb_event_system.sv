@@ -39,6 +39,7 @@ module tb_event_system #(
   logic [CHANNELS-1:0]           hit_valid = '0;
   logic [CHANNELS-1:0][63:0]     hit_word = '0;
   logic [CHANNELS-1:0]           hit_end = '0;
+  logic [CHANNELS-1:0]           hit_error = '0;
   logic [CHANNELS-1:0]           hit_ready;
 
   logic        ring_write_valid, ring_write_ready, ring_write_idle, ring_commit;
@@ -68,7 +69,7 @@ module tb_event_system #(
   event_builder #(.NUM_CHANNELS(CHANNELS)) builder (
     .clk, .rst_n,
     .trigger_valid, .trigger_stamp, .trigger_epoch, .trigger_flags, .trigger_ready,
-    .hit_valid, .hit_word, .hit_end, .hit_ready,
+    .hit_valid, .hit_word, .hit_end, .hit_error, .hit_ready,
     .ring_write_valid, .ring_write_ready, .ring_write_word, .ring_write_idle, .ring_commit, .ring_free_bytes,
     .dropped_events, .buffer_corrected, .buffer_uncorrectable
   );
@@ -135,6 +136,7 @@ module tb_event_system #(
   // Back end: expected events and the streams that carry them
   typedef struct packed {
     logic        last;
+    logic        error;
     logic [63:0] word;
   } beat_t;
 
@@ -150,9 +152,13 @@ module tb_event_system #(
   int          expected_start [$];
   logic [63:0] expected_words [$];
   int          generated = 0;
+  int          spoiled = 0;
+  bit          bad_crc_expected [int];
   int          gap_percent = 0;
 
-  task automatic make_event(int hits, int status_percent);
+  // A spoiled event has one beat, a word or an end mark, that a back end
+  // hands over with its uncorrectable flag set
+  task automatic make_event(int hits, int status_percent, bit spoil = 1'b0);
     int          per_channel [CHANNELS];
     bit          flagged [CHANNELS];
     trigger_t    trigger;
@@ -178,18 +184,27 @@ module tb_event_system #(
     for (int c = 0; c < CHANNELS; c++) begin
       if (flagged[c]) begin
         logic [63:0] status = {4'h5, 6'(c), 3'($urandom), 51'h0};
-        lanes[c].push_back({1'b0, status});
+        lanes[c].push_back({2'b00, status});
         if (total < 255) expected_words.push_back(status);
         total++;
         any_status = 1'b1;
       end
       for (int h = 0; h < per_channel[c]; h++) begin
         logic [63:0] hit = {4'h1, 6'(c), 22'($urandom), $urandom};
-        lanes[c].push_back({1'b0, hit});
+        lanes[c].push_back({2'b00, hit});
         if (total < 255) expected_words.push_back(hit);
         total++;
       end
-      lanes[c].push_back({1'b1, 64'($urandom)});
+      lanes[c].push_back({2'b10, 64'($urandom)});
+    end
+
+    if (spoil) begin
+      logic [4:0] channel = 5'($urandom_range(CHANNELS - 1));
+      int         beat = lanes[channel].size() - 1 - (flagged[channel] ? 1 : 0) - per_channel[channel];
+      beat += $urandom_range(per_channel[channel] + (flagged[channel] ? 1 : 0));
+      lanes[channel][beat].error = 1'b1;
+      bad_crc_expected[generated] = 1'b1;
+      spoiled++;
     end
 
     flags = {trigger.flags[0] | trigger.flags[1], any_status, total > 255, 1'b0};
@@ -230,6 +245,7 @@ module tb_event_system #(
         hit_valid[c] <= 1'b1;
         hit_word[c]  <= lanes[c][0].word;
         hit_end[c]   <= lanes[c][0].last;
+        hit_error[c] <= lanes[c][0].error;
       end else begin
         hit_valid[c] <= 1'b0;
       end
@@ -490,7 +506,6 @@ module tb_event_system #(
   logic [8:0]  flip_address;
   logic [71:0] flip_mask;
   int          accepted_triggers = 0;
-  bit          bad_crc_expected [int];
   int          corrected_expected = 0;
   int          uncorrectable_expected = 0;
 
@@ -714,7 +729,8 @@ module tb_event_system #(
 
       "upsets": begin
         // Single flips in body words and header slots are corrected, double
-        // flips are passed on as a CRC error in their own event only.
+        // flips are passed on as a CRC error in their own event only, and so
+        // is a word that a back end flags as uncorrectable.
         for (int n = 0; n < 200; n++) begin
           wait (upset_bits == 0 && !flip_pending);
           if (n % 10 == 3) begin
@@ -724,7 +740,7 @@ module tb_event_system #(
             upset_slot = 1'b0;
             upset_bits = 2;
           end
-          make_event(13, 5);
+          make_event(13, 5, n % 25 == 16);
           wait_cycles(200);
         end
         wait_drained(2000000);
@@ -732,7 +748,9 @@ module tb_event_system #(
           fail($sformatf("%0d corrected, expected %0d", buffer_corrected, corrected_expected));
         if (int'(buffer_uncorrectable) != uncorrectable_expected)
           fail($sformatf("%0d uncorrectable, expected %0d", buffer_uncorrectable, uncorrectable_expected));
-        $display("  %0d single and %0d double upsets", corrected_expected, uncorrectable_expected);
+        if (spoiled == 0) fail("no word flagged by a back end");
+        $display("  %0d single and %0d double upsets, %0d words flagged by a back end", corrected_expected,
+                 uncorrectable_expected, spoiled);
       end
 
       "reset": begin

@@ -2,10 +2,11 @@
 ROOT  := $(abspath ../..)
 BUILD := $(ROOT)/build/evt
 COMMON := $(ROOT)/rtl/common/bergamot_pkg.sv $(ROOT)/rtl/common/secded.sv \
-          $(ROOT)/rtl/common/sync_bits.sv $(ROOT)/rtl/common/reset_sync.sv
+          $(ROOT)/rtl/common/block_ram.sv $(ROOT)/rtl/common/sync_bits.sv \
+          $(ROOT)/rtl/common/reset_sync.sv
 EVT := $(addprefix $(ROOT)/rtl/evt/,trigger_sampler.sv trigger_fifo.sv coarse_crossing.sv \
          trigger_dispatch.sv latency_buffer.sv matcher.sv shared_lookup.sv \
-         channel_backend.sv backend_array.sv)
+         output_buffer.sv channel_backend.sv backend_array.sv)
 RTL ?= $(COMMON) $(EVT)
 
 VERILATOR_FLAGS := --binary --timing --timescale 1ns/1ps -Wall -Wno-fatal -Wno-UNUSEDPARAM --assert -O2 -j 2

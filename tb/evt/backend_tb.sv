@@ -25,6 +25,7 @@ module backend_tb #(
   logic [CHANNELS-1:0]      raw_valid;
   logic [CHANNELS-1:0][28:0] raw_word;
   logic [CHANNELS-1:0]      raw_ready;
+  logic [CHANNELS-1:0]      buffer_reset;
   logic [15:0]              lost_triggers;
   logic [10:0]              window_offset = 11'd40;
   logic [8:0]               window_width = 9'd12;
@@ -39,7 +40,8 @@ module backend_tb #(
   logic [CHANNELS-1:0]      hit_valid;
   logic [CHANNELS-1:0][63:0] hit_word;
   logic [CHANNELS-1:0]      hit_end;
-  logic [CHANNELS-1:0]      hit_ready = '0;
+  logic [CHANNELS-1:0]      hit_error;
+  logic [CHANNELS-1:0]      hit_ready;
   logic [CHANNELS-1:0]      table_request = '0;
   logic [CHANNELS-1:0]      table_write = '0;
   logic [CHANNELS-1:0][9:0] table_address;
@@ -53,12 +55,14 @@ module backend_tb #(
   logic [15:0]              retired_triggers;
   logic [15:0]              trigger_single_errors;
   logic [15:0]              trigger_double_errors;
-  logic [CHANNELS-1:0][15:0] buffer_single_errors;
-  logic [CHANNELS-1:0][15:0] buffer_double_errors;
-  logic [CHANNELS-1:0][15:0] table_single_errors;
-  logic [CHANNELS-1:0][15:0] table_double_errors;
-  logic [CHANNELS-1:0][15:0] queue_single_errors;
-  logic [CHANNELS-1:0][15:0] queue_double_errors;
+  logic [15:0]              buffer_single_errors;
+  logic [15:0]              buffer_double_errors;
+  logic [15:0]              table_single_errors;
+  logic [15:0]              table_double_errors;
+  logic [15:0]              output_single_errors;
+  logic [15:0]              output_double_errors;
+  logic [CHANNELS-1:0]      single_seen;
+  logic [CHANNELS-1:0]      double_seen;
   logic [CHANNELS-1:0][15:0] dropped_windows;
 
   logic [7:0] epoch = 8'd0;
@@ -172,7 +176,8 @@ module backend_tb #(
     // Latency assertion. When the matcher starts a window, the write pointer
     // it sees must already cover every accepted hit of the widened window.
     // This holds only while both Gray crossings stay within their routed bound.
-    // The matcher's START state (value 1) is entered once per trigger.
+    // The matcher's START state (value 1) is entered once per trigger, while
+    // the dispatcher holds the trigger's window start and retire flag.
     logic active_previous = 0;
     logic active;
     assign active = dut.g_channel[channel].backend.channel_matcher.state == 4'd1;
@@ -181,8 +186,8 @@ module backend_tb #(
       int write_pointer;
       int d;
       active_previous <= active;
-      if (active && !active_previous && !dut.g_channel[channel].backend.channel_matcher.retire) begin
-        start = int'(dut.g_channel[channel].backend.channel_matcher.reference);
+      if (active && !active_previous && !dut.match_retire) begin
+        start = int'(dut.match_window_start);
         write_pointer = int'(dut.g_channel[channel].backend.write_pointer);
         bank_at_start[channel].push_back(dut.g_channel[channel].backend.channel_matcher.bank);
         if (((int'(coarse) - start) & 2047) > max_lag) max_lag = (int'(coarse) - start) & 2047;
@@ -282,19 +287,57 @@ module backend_tb #(
   endtask
 
   // The builder stand-in samples and drives on the clock edge like the RTL,
-  // so its view of each handshake matches the DUT's.
+  // so its view of each handshake matches the DUT's. Every channel has a
+  // holding register, which a word may reach only while it is free or being
+  // taken, and the stand-in drains the registers in channel order.
   int          builder_channel = -1;
   bit          builder_retired;
   int          retired_seen = 0;
   int          builder_stamp;
   int          builder_start;
   logic [63:0] got [$];
+  logic [CHANNELS-1:0] held_valid = '0;
+  logic [CHANNELS-1:0] take_now = '0;
+  logic [63:0]         held_word [CHANNELS];
+  logic                held_end [CHANNELS];
+  int                  words_held = 0;
+
+  assign hit_ready = ~held_valid | take_now;
 
   always @(posedge clk_evt) begin
-    bit stall;
-    stall = $urandom_range(0, 99) < stall_percent;
+    bit                  stall;
+    logic [CHANNELS-1:0] held_next;
+    stall     = $urandom_range(0, 99) < stall_percent;
+    held_next = held_valid;
 
-    if (builder_channel < 0) begin
+    if (builder_channel >= 0 && take_now[builder_channel] && held_valid[builder_channel]) begin
+      held_next[builder_channel] = 1'b0;
+      if (!held_end[builder_channel]) begin
+        got.push_back(held_word[builder_channel]);
+      end else begin
+        check_window(builder_channel);
+        got.delete();
+        builder_channel++;
+      end
+    end
+
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (hit_valid[c]) begin
+        if (!hit_ready[c]) fail($sformatf("ch %0d: word handed to a full holding register", c));
+        if (hit_error[c]) fail($sformatf("ch %0d: word flagged uncorrectable", c));
+        held_word[c] = hit_word[c];
+        held_end[c]  = hit_end[c];
+        held_next[c] = 1'b1;
+        words_held++;
+      end
+    end
+    held_valid <= held_next;
+
+    if (builder_channel == CHANNELS) begin
+      builder_channel = -1;
+      events++;
+      trigger_ready <= !stall;
+    end else if (builder_channel < 0) begin
       if (trigger_valid && trigger_ready) begin
         builder_stamp = int'(trigger_stamp);
         if (expected_stamps.size() == 0) fail("trigger with no pulse");
@@ -309,29 +352,11 @@ module backend_tb #(
         builder_channel = 0;
         got.delete();
         trigger_ready <= 1'b0;
-        hit_ready     <= CHANNELS'(!stall);
       end else begin
         trigger_ready <= !stall;
-      end
-    end else begin
-      if (hit_valid[builder_channel] && hit_ready[builder_channel]) begin
-        if (!hit_end[builder_channel]) begin
-          got.push_back(hit_word[builder_channel]);
-        end else begin
-          check_window(builder_channel);
-          got.delete();
-          builder_channel++;
-        end
-      end
-      hit_ready <= '0;
-      if (builder_channel == CHANNELS) begin
-        builder_channel = -1;
-        events++;
-        trigger_ready <= !stall;
-      end else begin
-        hit_ready[builder_channel] <= !stall;
       end
     end
+    take_now <= builder_channel >= 0 && !stall ? CHANNELS'(1) << builder_channel : '0;
   end
 
   task automatic check_window(int channel);
@@ -379,6 +404,58 @@ module backend_tb #(
     #1;
     table_request[channel] = 1'b0;
     while (!table_done[channel]) @(posedge clk_evt);
+  endtask
+
+  // Error counters and flags, fed with forced pulses once the traffic is over
+  task automatic expect_counts(string step, int buffer_single, int buffer_double, int table_single,
+                               int table_double, int output_single, int output_double,
+                               logic [CHANNELS-1:0] single, logic [CHANNELS-1:0] double);
+    if (buffer_single_errors != 16'(buffer_single) || buffer_double_errors != 16'(buffer_double) ||
+        table_single_errors != 16'(table_single) || table_double_errors != 16'(table_double) ||
+        output_single_errors != 16'(output_single) || output_double_errors != 16'(output_double) ||
+        single_seen != single || double_seen != double)
+      fail($sformatf("%s: counts %0d %0d %0d %0d %0d %0d flags %b %b, expected %0d %0d %0d %0d %0d %0d %b %b",
+                     step, buffer_single_errors, buffer_double_errors, table_single_errors,
+                     table_double_errors, output_single_errors, output_double_errors, single_seen,
+                     double_seen, buffer_single, buffer_double, table_single, table_double,
+                     output_single, output_double, single, double));
+  endtask
+
+  // A forced pulse ends with zero forced until the end, because a released
+  // net keeps the forced value until its driver changes.
+  task automatic error_counters;
+    int most = 65535 / CHANNELS + 4;
+    @(posedge clk_evt);
+    #1;
+    force dut.buffer_single = CHANNELS'(1);
+    force dut.table_double  = '1;
+    force dut.output_single = CHANNELS'(2);
+    repeat (5) @(posedge clk_evt);
+    #1;
+    force dut.buffer_single = '0;
+    force dut.table_double  = '0;
+    force dut.output_single = '0;
+    force dut.buffer_double = CHANNELS'(2);
+    force dut.table_single  = CHANNELS'(1);
+    @(posedge clk_evt);
+    #1;
+    force dut.buffer_double = '0;
+    force dut.table_single  = '0;
+    repeat (4) @(posedge clk_evt);
+    expect_counts("forced pulses", 5, 1, 1, 5 * CHANNELS, 5, 0, CHANNELS'(3), '1);
+
+    force dut.output_double = '1;
+    repeat (most) @(posedge clk_evt);
+    #1;
+    force dut.output_double = '0;
+    repeat (4) @(posedge clk_evt);
+    expect_counts("saturation", 5, 1, 1, 5 * CHANNELS, 5, 65535, CHANNELS'(3), '1);
+
+    rst_evt_n = 0;
+    repeat (3) @(posedge clk_evt);
+    #1;
+    rst_evt_n = 1;
+    expect_counts("evt reset", 0, 0, 0, 0, 0, 0, '0, '0);
   endtask
 
   initial begin
@@ -457,8 +534,14 @@ module backend_tb #(
                        forwarded_periods[channel], generated_periods[channel]));
     end
     if (drained != '1) fail("buffers not drained without triggers");
+    if (held_valid != '0) fail("words left in the holding registers");
     if (dropped_windows != '0) fail("windows dropped");
+    if ({buffer_single_errors, buffer_double_errors, table_single_errors, table_double_errors,
+         output_single_errors, output_double_errors} != '0 || single_seen != '0 || double_seen != '0)
+      fail("errors counted without an upset");
     if (lost_triggers != 0) fail("triggers lost");
+
+    error_counters();
 
     $display("backend_tb: %0d events, %0d hits checked, %0d flagged windows, %0d dropped, %0d retired, %0d errors",
              events, hits_checked, flagged_windows, dropped_seen, retired_seen, errors);

@@ -16,10 +16,11 @@ module lookup_tb;
   logic [CHANNELS-1:0]       entry_bank = '0;
   logic [CHANNELS-1:0][28:0] entry_word = '0;
   logic [CHANNELS-1:0]       entry_ready;
-  logic [CHANNELS-1:0]       result_valid;
-  logic [CHANNELS-1:0][1:0]  result_kind;
-  logic [CHANNELS-1:0][53:0] result_word;
-  logic [CHANNELS-1:0]       result_ready = '1;
+  logic [CHANNELS-1:0]       room = '1;
+  logic                      write_valid;
+  logic [1:0]                write_channel;
+  logic [1:0]                write_kind;
+  logic [53:0]               write_word;
   logic [CHANNELS-1:0]       table_request = '0;
   logic [CHANNELS-1:0]       table_write = '0;
   logic [CHANNELS-1:0][9:0]  table_address = '0;
@@ -27,10 +28,28 @@ module lookup_tb;
   logic [CHANNELS-1:0][11:0] table_read_data;
   logic [CHANNELS-1:0][1:0]  table_error;
   logic [CHANNELS-1:0]       table_done;
-  logic [CHANNELS-1:0][15:0] single_errors;
-  logic [CHANNELS-1:0][15:0] double_errors;
+  logic [CHANNELS-1:0]       single_error;
+  logic [CHANNELS-1:0]       double_error;
 
   shared_lookup #(.CHANNELS(CHANNELS)) dut (.*);
+
+  // Error pulses of the lookup reads
+  int single_errors [CHANNELS];
+  int double_errors [CHANNELS];
+
+  initial begin
+    for (int c = 0; c < CHANNELS; c++) begin
+      single_errors[c] = 0;
+      double_errors[c] = 0;
+    end
+  end
+
+  always @(posedge clk) begin
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (single_error[c]) single_errors[c]++;
+      if (double_error[c]) double_errors[c]++;
+    end
+  end
 
   always #5 clk = ~clk;
 
@@ -140,20 +159,20 @@ module lookup_tb;
     send_entry(kind, 1'b0, 29'(flags));
   endtask
 
-  // Result checker, with the builder stalling now and then
+  // Result checker on the output buffer's write port, with the channel's
+  // segment full now and then
   always @(posedge clk) begin
-    if (result_valid[CH] && result_ready[CH]) begin
+    if (write_valid && write_channel == 2'(CH)) begin
       if (expected.size() == 0) fail("result with nothing expected");
       else begin
         expect_t e;
         e = expected.pop_front();
         compared++;
-        if (result_kind[CH] != e.kind || result_word[CH] !== e.word)
-          fail($sformatf("result %0d/%h expected %0d/%h", result_kind[CH], result_word[CH], e.kind,
-                         e.word));
+        if (write_kind != e.kind || write_word !== e.word)
+          fail($sformatf("result %0d/%h expected %0d/%h", write_kind, write_word, e.kind, e.word));
       end
     end
-    result_ready[CH] <= $urandom_range(0, 3) != 0;
+    room[CH] <= $urandom_range(0, 3) != 0;
   end
 
   // Load on the other channels: windows and end markers, whose end words must
@@ -173,9 +192,9 @@ module lookup_tb;
           entry_bank[c]  <= 1'($urandom);
           entry_word[c]  <= '0;
         end
-        if (result_valid[c] && result_ready[c] && (result_kind[c] != 2'd3 || result_word[c] != '0))
-          fail($sformatf("channel %0d gave %0d/%h", c, result_kind[c], result_word[c]));
-        result_ready[c] <= $urandom_range(0, 1) != 0;
+        if (write_valid && write_channel == 2'(c) && (write_kind != 2'd3 || write_word != '0))
+          fail($sformatf("channel %0d gave %0d/%h", c, write_kind, write_word));
+        room[c] <= $urandom_range(0, 1) != 0;
 
         if (table_done[c]) begin
           table_request[c] <= 1'b0;

@@ -59,10 +59,10 @@ module model_bench
   logic [CHANNELS-1:0]               entry_bank;
   logic [CHANNELS-1:0][RAW_BITS-1:0] entry_word;
   logic [CHANNELS-1:0]               entry_ready;
-  logic [CHANNELS-1:0]               result_valid;
-  logic [CHANNELS-1:0][1:0]          result_kind;
-  logic [CHANNELS-1:0][53:0]         result_word;
-  logic [CHANNELS-1:0]               result_ready;
+  logic [CHANNELS-1:0]               buffer_single;
+  logic [CHANNELS-1:0]               buffer_double;
+  logic [CHANNELS-1:0]               table_single;
+  logic [CHANNELS-1:0]               table_double;
   logic [CHANNELS-1:0]               lookup_request;
   logic [CHANNELS-1:0]               lookup_write;
   logic [CHANNELS-1:0][9:0]          lookup_address;
@@ -70,65 +70,115 @@ module model_bench
   logic [CHANNELS-1:0][11:0]         lookup_read_data;
   logic [CHANNELS-1:0][1:0]          lookup_error;
   logic [CHANNELS-1:0]               lookup_done;
-  logic [CHANNELS-1:0][15:0]         lookup_single_errors;
-  logic [CHANNELS-1:0][15:0]         lookup_double_errors;
+  logic [CHANNELS-1:0]               word_valid;
+  logic [CHANNELS-1:0][63:0]         word;
+  logic [CHANNELS-1:0]               word_end;
+  logic [CHANNELS-1:0]               word_ready;
 
   assign raw_ready         = &raw_ready_each;
   assign raw_ready_differs = raw_valid && |raw_ready_each && !raw_ready;
   assign trigger_ready     = &trigger_ready_each;
 
-  /* verilator lint_off PINCONNECTEMPTY */
+  // Window settings, loaded at each trigger release as the group copies are
+  logic [8:0] held_width;
+  logic [3:0] held_early;
+  logic [9:0] held_end;
+
+  always_ff @(posedge clk_evt) begin
+    if (!rst_evt_n || trigger_valid) begin
+      held_width <= window_width;
+      held_early <= early_margin;
+      held_end   <= 10'(window_width) + 10'(late_margin);
+    end
+  end
+
+  // Holding registers as in the event builder, which turn each output
+  // buffer's words into a stream that the C++ bench drains at random
+  logic [CHANNELS-1:0] held_valid;
+  logic [CHANNELS-1:0] held_end_mark;
+  logic [63:0]         held_word [CHANNELS];
+
   for (genvar channel = 0; channel < CHANNELS; channel++) begin : g_channel
-    channel_backend #(.CHANNEL(channel)) backend (
+    channel_backend backend (
       .clk_tdc, .rst_tdc_n, .raw_valid, .raw_word, .raw_ready(raw_ready_each[channel]),
       .clk_evt, .rst_evt_n,
-      .window_width, .early_margin, .late_margin, .active_bank,
+      .early_margin(held_early), .window_end(held_end), .active_bank,
       .trigger_valid, .trigger_window_start, .trigger_retire,
       .trigger_ready(trigger_ready_each[channel]), .horizon,
-      .hit_valid(hit_valid[channel]), .hit_word(hit_word[channel]), .hit_end(hit_end[channel]),
-      .hit_ready(hit_ready[channel]),
       .entry_valid(entry_valid[channel]), .entry_kind(entry_kind[channel]),
       .entry_bank(entry_bank[channel]), .entry_word(entry_word[channel]),
       .entry_ready(entry_ready[channel]),
-      .result_valid(result_valid[channel]), .result_kind(result_kind[channel]),
-      .result_word(result_word[channel]), .result_ready(result_ready[channel]),
       .calibration_valid(calibration_valid[channel]),
       .calibration_word(calibration_word[channel]),
       .calibration_ready(calibration_ready[channel]),
-      .buffer_single_errors(buffer_single_errors[channel]),
-      .buffer_double_errors(buffer_double_errors[channel]),
-      .queue_single_errors(), .queue_double_errors(), .dropped_windows()
+      .buffer_single_error(buffer_single[channel]), .buffer_double_error(buffer_double[channel]),
+      /* verilator lint_off PINCONNECTEMPTY */
+      .dropped_windows()
+      /* verilator lint_on PINCONNECTEMPTY */
     );
 
-    assign lookup_request[channel]       = table_request[channel];
-    assign lookup_write[channel]         = table_write[channel];
-    assign lookup_address[channel]       = table_address[channel];
-    assign lookup_write_data[channel]    = table_write_data[channel];
-    assign table_read_data[channel]      = lookup_read_data[channel];
-    assign table_error[channel]          = lookup_error[channel];
-    assign table_done[channel]           = lookup_done[channel];
-    assign table_single_errors[channel]  = lookup_single_errors[channel];
-    assign table_double_errors[channel]  = lookup_double_errors[channel];
-    assign write_pointer[channel]        = g_channel[channel].backend.write_pointer;
-    assign free_pointer[channel]         = g_channel[channel].backend.free_pointer;
-    assign entry_waiting[channel]        = entry_valid[channel] && !entry_ready[channel];
+    assign lookup_request[channel]    = table_request[channel];
+    assign lookup_write[channel]      = table_write[channel];
+    assign lookup_address[channel]    = table_address[channel];
+    assign lookup_write_data[channel] = table_write_data[channel];
+    assign table_read_data[channel]   = lookup_read_data[channel];
+    assign table_error[channel]       = lookup_error[channel];
+    assign table_done[channel]        = lookup_done[channel];
+    assign write_pointer[channel]     = g_channel[channel].backend.write_pointer;
+    assign free_pointer[channel]      = g_channel[channel].backend.free_pointer;
+    assign entry_waiting[channel]     = entry_valid[channel] && !entry_ready[channel];
+
+    assign word_ready[channel] = !held_valid[channel] || hit_ready[channel];
+    assign hit_valid[channel]  = held_valid[channel];
+    assign hit_word[channel]   = held_word[channel];
+    assign hit_end[channel]    = held_end_mark[channel];
+
+    always_ff @(posedge clk_evt) begin
+      if (word_ready[channel]) begin
+        held_word[channel]     <= word[channel];
+        held_end_mark[channel] <= word_end[channel];
+      end
+      if (!rst_evt_n) held_valid[channel] <= 1'b0;
+      else            held_valid[channel] <= word_valid[channel] || !word_ready[channel];
+    end
+
+    // Error counts of the bench, which saturate like the registers
+    always_ff @(posedge clk_evt) begin
+      if (!rst_evt_n) begin
+        buffer_single_errors[channel] <= '0;
+        buffer_double_errors[channel] <= '0;
+        table_single_errors[channel]  <= '0;
+        table_double_errors[channel]  <= '0;
+      end else begin
+        if (buffer_single[channel] && buffer_single_errors[channel] != '1)
+          buffer_single_errors[channel] <= buffer_single_errors[channel] + 1'b1;
+        if (buffer_double[channel] && buffer_double_errors[channel] != '1)
+          buffer_double_errors[channel] <= buffer_double_errors[channel] + 1'b1;
+        if (table_single[channel] && table_single_errors[channel] != '1)
+          table_single_errors[channel] <= table_single_errors[channel] + 1'b1;
+        if (table_double[channel] && table_double_errors[channel] != '1)
+          table_double_errors[channel] <= table_double_errors[channel] + 1'b1;
+      end
+    end
   end
-  /* verilator lint_on PINCONNECTEMPTY */
 
   for (genvar group = 0; group < CHANNELS / LOOKUP_CHANNELS; group++) begin : g_group
     localparam int FIRST = group * LOOKUP_CHANNELS;
 
+    logic [LOOKUP_CHANNELS-1:0] room;
+    logic                       write_valid;
+    logic [1:0]                 write_channel;
+    logic [1:0]                 write_kind;
+    logic [53:0]                write_word;
+
     shared_lookup #(.CHANNELS(LOOKUP_CHANNELS)) lookup (
-      .clk(clk_evt), .rst_n(rst_evt_n), .window_width,
+      .clk(clk_evt), .rst_n(rst_evt_n), .window_width(held_width),
       .entry_valid(entry_valid[FIRST +: LOOKUP_CHANNELS]),
       .entry_kind(entry_kind[FIRST +: LOOKUP_CHANNELS]),
       .entry_bank(entry_bank[FIRST +: LOOKUP_CHANNELS]),
       .entry_word(entry_word[FIRST +: LOOKUP_CHANNELS]),
       .entry_ready(entry_ready[FIRST +: LOOKUP_CHANNELS]),
-      .result_valid(result_valid[FIRST +: LOOKUP_CHANNELS]),
-      .result_kind(result_kind[FIRST +: LOOKUP_CHANNELS]),
-      .result_word(result_word[FIRST +: LOOKUP_CHANNELS]),
-      .result_ready(result_ready[FIRST +: LOOKUP_CHANNELS]),
+      .room, .write_valid, .write_channel, .write_kind, .write_word,
       .table_request(lookup_request[FIRST +: LOOKUP_CHANNELS]),
       .table_write(lookup_write[FIRST +: LOOKUP_CHANNELS]),
       .table_address(lookup_address[FIRST +: LOOKUP_CHANNELS]),
@@ -136,9 +186,20 @@ module model_bench
       .table_read_data(lookup_read_data[FIRST +: LOOKUP_CHANNELS]),
       .table_error(lookup_error[FIRST +: LOOKUP_CHANNELS]),
       .table_done(lookup_done[FIRST +: LOOKUP_CHANNELS]),
-      .single_errors(lookup_single_errors[FIRST +: LOOKUP_CHANNELS]),
-      .double_errors(lookup_double_errors[FIRST +: LOOKUP_CHANNELS])
+      .single_error(table_single[FIRST +: LOOKUP_CHANNELS]),
+      .double_error(table_double[FIRST +: LOOKUP_CHANNELS])
     );
+
+    /* verilator lint_off PINCONNECTEMPTY */
+    output_buffer #(.CHANNELS(LOOKUP_CHANNELS), .FIRST_CHANNEL(FIRST)) buffer (
+      .clk(clk_evt), .rst_n(rst_evt_n),
+      .write_valid, .write_channel, .write_kind, .write_word, .room,
+      .hit_valid(word_valid[FIRST +: LOOKUP_CHANNELS]), .hit_word(word[FIRST +: LOOKUP_CHANNELS]),
+      .hit_end(word_end[FIRST +: LOOKUP_CHANNELS]), .hit_error(),
+      .hit_ready(word_ready[FIRST +: LOOKUP_CHANNELS]),
+      .single_error(), .double_error()
+    );
+    /* verilator lint_on PINCONNECTEMPTY */
   end
 
 endmodule

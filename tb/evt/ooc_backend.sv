@@ -2,8 +2,7 @@
 module ooc_backend
   import bergamot_pkg::*;
 #(
-  parameter int CHANNELS         = 8,
-  parameter int ERROR_COUNT_BITS = 16
+  parameter int CHANNELS = 8
 ) (
   input  logic                              clk_tdc,
   input  logic                              rst_tdc_n,
@@ -30,6 +29,7 @@ module ooc_backend
   output logic [CHANNELS-1:0]               hit_valid,
   output logic [CHANNELS-1:0][63:0]         hit_word,
   output logic [CHANNELS-1:0]               hit_end,
+  output logic [CHANNELS-1:0]               hit_error,
   input  logic [CHANNELS-1:0]               hit_ready,
 
   input  logic [CHANNELS-1:0]               table_request,
@@ -47,12 +47,14 @@ module ooc_backend
   output logic [15:0]                       retired_triggers,
   output logic [15:0]                       trigger_single_errors,
   output logic [15:0]                       trigger_double_errors,
-  output logic [CHANNELS-1:0][15:0]         buffer_single_errors,
-  output logic [CHANNELS-1:0][15:0]         buffer_double_errors,
-  output logic [CHANNELS-1:0][15:0]         table_single_errors,
-  output logic [CHANNELS-1:0][15:0]         table_double_errors,
-  output logic [CHANNELS-1:0][15:0]         queue_single_errors,
-  output logic [CHANNELS-1:0][15:0]         queue_double_errors,
+  output logic [15:0]                       buffer_single_errors,
+  output logic [15:0]                       buffer_double_errors,
+  output logic [15:0]                       table_single_errors,
+  output logic [15:0]                       table_double_errors,
+  output logic [15:0]                       output_single_errors,
+  output logic [15:0]                       output_double_errors,
+  output logic [CHANNELS-1:0]               single_seen,
+  output logic [CHANNELS-1:0]               double_seen,
   output logic [CHANNELS-1:0][15:0]         dropped_windows
 );
 
@@ -67,19 +69,19 @@ module ooc_backend
     (* keep *) always_ff @(posedge clk_evt) copy[c] <= config_load ? config_value : working;
   end
 
-  backend_array #(.CHANNELS(CHANNELS), .ERROR_COUNT_BITS(ERROR_COUNT_BITS)) backend (
+  backend_array #(.CHANNELS(CHANNELS)) backend (
     .clk_tdc, .rst_tdc_n, .trigger_in, .coarse, .epoch, .raw_valid, .raw_word, .raw_ready,
     .lost_triggers, .clk_evt, .rst_evt_n,
     .window_offset(working[27:17]), .window_width(working[16:8]),
     .early_margin(working[7:4]), .late_margin(working[3:0]), .active_bank,
     .trigger_valid, .trigger_stamp, .trigger_epoch, .trigger_flags, .trigger_ready,
-    .hit_valid, .hit_word, .hit_end, .hit_ready,
+    .hit_valid, .hit_word, .hit_end, .hit_error, .hit_ready,
     .table_request, .table_write, .table_address, .table_write_data, .table_read_data,
     .table_error, .table_done,
     .calibration_valid, .calibration_word, .calibration_ready,
     .retired_triggers, .trigger_single_errors, .trigger_double_errors,
     .buffer_single_errors, .buffer_double_errors, .table_single_errors, .table_double_errors,
-    .queue_single_errors, .queue_double_errors, .dropped_windows
+    .output_single_errors, .output_double_errors, .single_seen, .double_seen, .dropped_windows
   );
 
 endmodule

@@ -1,6 +1,6 @@
 #!/bin/sh
 # Out-of-context synthesis, placement and routing of a back-end unit: channel_backend
-# (default), shared_lookup (one group), backend_array (four channels), ooc_backend
+# (default), latency_buffer, shared_lookup (one group), backend_array (four channels), ooc_backend
 # (backend_array behind a voted settings copy, CHANNELS channels, 8 unless set, and
 # ERROR_COUNT_BITS, 16 unless set, 1 as in bergamot_top) or
 # ooc_trigger (the trigger path alone, for 32 channels)
@@ -13,14 +13,15 @@ mkdir -p "$out"
 cd "$root"
 export TMPDIR=${TMPDIR:-/tmp}
 
-sources="rtl/common/bergamot_pkg.sv rtl/common/secded.sv rtl/common/sync_bits.sv
+sources="rtl/front/ecp5_cells.sv rtl/common/bergamot_pkg.sv rtl/common/secded.sv rtl/common/block_ram.sv rtl/common/sync_bits.sv
   rtl/common/reset_sync.sv rtl/evt/trigger_sampler.sv rtl/evt/trigger_fifo.sv
   rtl/evt/coarse_crossing.sv rtl/evt/trigger_dispatch.sv rtl/evt/latency_buffer.sv
-  rtl/evt/matcher.sv rtl/evt/shared_lookup.sv rtl/evt/channel_backend.sv
+  rtl/evt/matcher.sv rtl/evt/shared_lookup.sv rtl/evt/output_buffer.sv rtl/evt/channel_backend.sv
   rtl/evt/backend_array.sv"
 
 case $top in
   channel_backend) parameters="";            sdc=tb/evt/ooc_channel.sdc ;;
+  latency_buffer)  parameters="";            sdc=tb/evt/ooc_channel.sdc ;;
   shared_lookup)   parameters="-G CHANNELS=4"; sdc=tb/evt/ooc_lookup.sdc ;;
   backend_array)   parameters="-G CHANNELS=4"; sdc=tb/evt/ooc_channel.sdc ;;
   ooc_backend)     parameters="-G CHANNELS=${CHANNELS:-8} -G ERROR_COUNT_BITS=${ERROR_COUNT_BITS:-16}"

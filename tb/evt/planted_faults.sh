@@ -17,12 +17,16 @@ plant() {
     status=1
     return
   fi
-  rtl="$(cd "$out/$name/rtl" && ls bergamot_pkg.sv secded.sv sync_bits.sv reset_sync.sv \
+  rtl="$(cd "$out/$name/rtl" && ls bergamot_pkg.sv secded.sv block_ram.sv sync_bits.sv reset_sync.sv \
         trigger_sampler.sv trigger_fifo.sv coarse_crossing.sv trigger_dispatch.sv \
-        latency_buffer.sv matcher.sv shared_lookup.sv channel_backend.sv \
+        latency_buffer.sv matcher.sv shared_lookup.sv output_buffer.sv channel_backend.sv \
         backend_array.sv | sed "s|^|$out/$name/rtl/|" | tr '\n' ' ')"
+  # A copy that does not build catches nothing
   if make -C "$root/tb/evt" "$test" RTL="$rtl" BUILD="$out/$name/build" > "$out/$name/make.log" 2>&1; then
     echo "planted $name: NOT caught by $test"
+    status=1
+  elif grep -q "%Error" "$out/$name/build"/*/build.log 2>/dev/null; then
+    echo "planted $name: does not build"
     status=1
   else
     echo "planted $name: caught by $test"

@@ -16,11 +16,11 @@ make --no-print-directory -f model/backend.mk BACKEND_BUILD="$out/model" "$out/m
   >> "$out/model.log" 2>&1 || { tail -20 "$out/model.log"; echo "FAIL rate_runs: model"; exit 1; }
 
 sources="rtl/common/bergamot_pkg.sv rtl/front/tdc_front_pkg.sv rtl/common/sync_bits.sv
-  rtl/common/reset_sync.sv rtl/common/secded.sv rtl/front/tdc_line.sv rtl/front/tdc_encoder.sv
+  rtl/common/reset_sync.sv rtl/common/secded.sv rtl/common/block_ram.sv rtl/front/tdc_line.sv rtl/front/tdc_encoder.sv
   rtl/front/edge_pairing.sv rtl/front/coarse_counter.sv rtl/front/tdc_channel.sv
   rtl/evt/trigger_sampler.sv rtl/evt/trigger_fifo.sv rtl/evt/coarse_crossing.sv
   rtl/evt/trigger_dispatch.sv rtl/evt/latency_buffer.sv rtl/evt/matcher.sv
-  rtl/evt/shared_lookup.sv rtl/evt/channel_backend.sv rtl/evt/backend_array.sv
+  rtl/evt/shared_lookup.sv rtl/evt/output_buffer.sv rtl/evt/channel_backend.sv rtl/evt/backend_array.sv
   rtl/event/event_crc.sv rtl/event/event_builder.sv
   tb/top/system_bench.sv tb/top/system.vlt tb/evt/rate_monitor.sv
   tb/top/bergamot_tb.cpp tb/top/system_stage.cpp"

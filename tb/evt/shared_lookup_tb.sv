@@ -1,9 +1,14 @@
-// Four channels of shared_lookup against a reference written from the interface formulas
+// Four channels of shared_lookup and their output buffer against a reference
+// written from the interface formulas
 
-// Upsets are planted straight into the table EBR of one channel. The make
-// file replaces this path for a design that keeps its RAM elsewhere.
+// Upsets are planted straight into the table EBR of one channel and into the
+// output buffer. The make file replaces these paths for a design that keeps
+// its RAMs elsewhere.
 `ifndef TABLE_WORD
 `define TABLE_WORD(channel, address) dut.g_table[channel].table_ram[address]
+`endif
+`ifndef OUTPUT_WORD
+`define OUTPUT_WORD(address) buffer.ram.memory[address]
 `endif
 
 module shared_lookup_tb;
@@ -21,9 +26,11 @@ module shared_lookup_tb;
   localparam int TABLE_TIMEOUT  = 2000;
   localparam int DRAIN_TIMEOUT  = 20000;
   localparam int STALL_CYCLES   = 4000;
+  localparam int FILL_TIMEOUT   = 60000;
   localparam int STALL_MINIMUM  = 4;
-  localparam int HIT_LATENCY    = 13;
+  localparam int HIT_LATENCY    = 12;
   localparam int WINDOW_BUSY    = 12;
+  localparam int SEGMENT_MOST   = 127;
 
   logic                              clk = 1'b0;
   logic                              rst_n = 1'b0;
@@ -33,10 +40,16 @@ module shared_lookup_tb;
   logic [CHANNELS-1:0]               entry_bank = '0;
   logic [CHANNELS-1:0][RAW_BITS-1:0] entry_word = '0;
   logic [CHANNELS-1:0]               entry_ready;
-  logic [CHANNELS-1:0]               result_valid;
-  logic [CHANNELS-1:0][1:0]          result_kind;
-  logic [CHANNELS-1:0][53:0]         result_word;
-  logic [CHANNELS-1:0]               result_ready = '0;
+  logic [CHANNELS-1:0]               room;
+  logic                              write_valid;
+  logic [1:0]                        write_channel;
+  logic [1:0]                        write_kind;
+  logic [53:0]                       write_word;
+  logic [CHANNELS-1:0]               hit_valid;
+  logic [CHANNELS-1:0][63:0]         hit_word;
+  logic [CHANNELS-1:0]               hit_end;
+  logic [CHANNELS-1:0]               hit_error;
+  logic [CHANNELS-1:0]               hit_ready;
   logic [CHANNELS-1:0]               table_request = '0;
   logic [CHANNELS-1:0]               table_write = '0;
   logic [CHANNELS-1:0][9:0]          table_address = '0;
@@ -44,10 +57,23 @@ module shared_lookup_tb;
   logic [CHANNELS-1:0][11:0]         table_read_data;
   logic [CHANNELS-1:0][1:0]          table_error;
   logic [CHANNELS-1:0]               table_done;
-  logic [CHANNELS-1:0][15:0]         single_errors;
-  logic [CHANNELS-1:0][15:0]         double_errors;
+  logic [CHANNELS-1:0]               single_error;
+  logic [CHANNELS-1:0]               double_error;
+  logic [CHANNELS-1:0]               output_single;
+  logic [CHANNELS-1:0]               output_double;
 
-  shared_lookup #(.CHANNELS(CHANNELS)) dut (.*);
+  shared_lookup #(.CHANNELS(CHANNELS)) dut (
+    .clk, .rst_n, .window_width, .entry_valid, .entry_kind, .entry_bank, .entry_word, .entry_ready,
+    .room, .write_valid, .write_channel, .write_kind, .write_word,
+    .table_request, .table_write, .table_address, .table_write_data, .table_read_data, .table_error,
+    .table_done, .single_error, .double_error
+  );
+
+  output_buffer #(.CHANNELS(CHANNELS)) buffer (
+    .clk, .rst_n, .write_valid, .write_channel, .write_kind, .write_word, .room,
+    .hit_valid, .hit_word, .hit_end, .hit_error, .hit_ready,
+    .single_error(output_single), .double_error(output_double)
+  );
 
   always #5 clk = ~clk;
 
@@ -170,6 +196,7 @@ module shared_lookup_tb;
   typedef struct packed {
     logic [1:0]  kind;
     logic [53:0] word;
+    logic        error;
     logic [31:0] number;
   } expected_t;
 
@@ -186,6 +213,19 @@ module shared_lookup_tb;
   int          result_count [CHANNELS];
   int          expect_single[CHANNELS];
   int          expect_double[CHANNELS];
+  int          seen_single  [CHANNELS];
+  int          seen_double  [CHANNELS];
+
+  // Output buffer: words written and handed over since the last reset, and
+  // the upsets planted in it
+  int          written      [CHANNELS];
+  int          delivered    [CHANNELS];
+  int          most_waiting [CHANNELS];
+  int          output_expect_single [CHANNELS];
+  int          output_expect_double [CHANNELS];
+  int          output_seen_single   [CHANNELS];
+  int          output_seen_double   [CHANNELS];
+  int          flagged_words = 0;
 
   int          hits_kept = 0;
   int          hits_cut = 0;
@@ -205,8 +245,8 @@ module shared_lookup_tb;
 
   function automatic void count_read(int channel, int address);
     int weight = $countones(upset[channel][address]);
-    if (weight == 1 && expect_single[channel] < 65535) expect_single[channel]++;
-    if (weight == 2 && expect_double[channel] < 65535) expect_double[channel]++;
+    if (weight == 1) expect_single[channel]++;
+    if (weight == 2) expect_double[channel]++;
   endfunction
 
   function automatic void take_window(int channel, logic bank);
@@ -262,6 +302,7 @@ module shared_lookup_tb;
       if (r.word[51:43] == 9'(window_width - 1'b1)) kept_last_cycle++;
       e.kind   = KIND_HIT;
       e.word   = r.word;
+      e.error  = 1'b0;
       e.number = 32'(entry_count[channel]);
       expected[channel].push_back(e);
     end else begin
@@ -274,6 +315,7 @@ module shared_lookup_tb;
   function automatic void take_entry(int channel);
     expected_t e;
     e.number = 32'(entry_count[channel]);
+    e.error  = 1'b0;
     case (entry_kind[channel])
       KIND_WINDOW: take_window(channel, entry_bank[channel]);
       KIND_HIT:    take_hit(channel, entry_word[channel]);
@@ -298,58 +340,77 @@ module shared_lookup_tb;
     return $sformatf("kind %0d word %h", kind, word);
   endfunction
 
-  function automatic void check_result(int channel);
-    expected_t e;
+  function automatic void check_result(int channel, logic [63:0] word, logic last, logic error);
+    expected_t  e;
+    logic [1:0] kind = last ? KIND_END : word[63:60] == TAG_STATUS ? KIND_STATUS : KIND_HIT;
     if (expected[channel].size() == 0) begin
-      fail("result", $sformatf("channel %0d gave %s with nothing expected", channel,
-                               describe(result_kind[channel], result_word[channel])));
+      fail("result", $sformatf("channel %0d gave %s with nothing expected", channel, describe(kind, word[53:0])));
       return;
     end
     e = expected[channel].pop_front();
     result_count[channel]++;
-    if (result_kind[channel] !== e.kind || result_word[channel] !== e.word)
-      fail("result", $sformatf("channel %0d entry %0d gave %s, expected %s", channel, e.number,
-                               describe(result_kind[channel], result_word[channel]), describe(e.kind, e.word)));
+    if (kind !== e.kind || word[53:0] !== e.word || error !== e.error || word[59:54] !== 6'(channel))
+      fail("result", $sformatf("channel %0d entry %0d gave %s error %0d channel field %0d, expected %s error %0d",
+                               channel, e.number, describe(kind, word[53:0]), error, word[59:54],
+                               describe(e.kind, e.word), e.error));
     if (e.kind == KIND_HIT && e.word[53]) flagged_hits++;
     if (e.kind == KIND_STATUS) status_words++;
     if (e.kind == KIND_END) end_words++;
+    if (e.error) flagged_words++;
   endfunction
 
-  // Port monitor. Everything is sampled at the falling edge, where the inputs
-  // of the coming rising edge have settled.
-  logic [CHANNELS-1:0]       held_valid = '0;
-  logic [CHANNELS-1:0][1:0]  held_kind;
-  logic [CHANNELS-1:0][53:0] held_word;
+  // Port monitor and builder stand-in. Everything is sampled at the falling
+  // edge, where the inputs of the coming rising edge have settled. Each
+  // channel has a holding register like the builder's, which takes a word
+  // only while it is free or being emptied and is emptied at random. Its
+  // valid flag moves at the rising edge, as the builder's does.
   int                        reset_edges = 0;
+  int                        ready_percent [CHANNELS];
+  logic [CHANNELS-1:0]       stall = '0;
+  logic [CHANNELS-1:0]       take = '0;
+  logic [CHANNELS-1:0]       held_valid = '0;
+  logic [CHANNELS-1:0]       held_next = '0;
+  logic [CHANNELS-1:0][63:0] held_word;
+  logic [CHANNELS-1:0]       held_last;
+  logic [CHANNELS-1:0]       held_error;
+
+  assign hit_ready = ~held_valid | take;
+
+  always @(posedge clk) held_valid <= held_next;
 
   // Word latency and hit spacing
   int                        cycle = 0;
   int                        taken_cycle [CHANNELS];
   logic [CHANNELS-1:0][1:0]  taken_kind;
   logic [CHANNELS-1:0]       taken_waiting = '0;
-  logic [CHANNELS-1:0]       was_valid = '0;
   int                        last_hit_cycle = -100;
   int                        hits_two_apart = 0;
   int                        taken_after_window = 0;
+
+  // Words in a segment: written, less handed over, less the read on its way.
+  // A read in its last cycle is counted as handed over once its word is.
+  function automatic int waiting_words(int channel, bit counted);
+    logic [2:0] reads = buffer.in_flight[channel] & (counted ? 3'b011 : 3'b111);
+    return written[channel] - delivered[channel] - (reads != '0 ? 1 : 0);
+  endfunction
 
   always @(negedge clk) begin
     cycle++;
     if ($countones(table_request) > 1) table_overlaps++;
     for (int channel = 0; channel < CHANNELS; channel++) begin
       if (rst_n) begin
-        if (held_valid[channel] && (!result_valid[channel] || result_kind[channel] !== held_kind[channel] ||
-                                    result_word[channel] !== held_word[channel]))
-          fail("stability", $sformatf("channel %0d changed a waiting result", channel));
-        if (result_valid[channel] && !was_valid[channel] && taken_waiting[channel]) begin
+        bit free;
+        if (write_valid && write_channel == 2'(channel) && taken_waiting[channel]) begin
           if (taken_kind[channel] == KIND_HIT ? cycle - taken_cycle[channel] != HIT_LATENCY :
-                                                !(cycle - taken_cycle[channel] inside {2, 3}))
-            fail("latency", $sformatf("channel %0d word of kind %0d after %0d cycles", channel,
+                                                !(cycle - taken_cycle[channel] inside {1, 2}))
+            fail("latency", $sformatf("channel %0d word of kind %0d written after %0d cycles", channel,
                                       taken_kind[channel], cycle - taken_cycle[channel]));
           taken_waiting[channel] = 1'b0;
         end
         if (entry_valid[channel] && entry_ready[channel]) begin
-          if (result_valid[channel] && !result_ready[channel])
-            fail("entry rule", $sformatf("channel %0d took an entry while its result waits", channel));
+          if (waiting_words(channel, 1'b0) >= SEGMENT_MOST)
+            fail("entry rule", $sformatf("channel %0d took an entry with %0d words in its segment", channel,
+                                         waiting_words(channel, 1'b0)));
           if (taken_kind[channel] == KIND_WINDOW && cycle - taken_cycle[channel] <= WINDOW_BUSY) begin
             if (cycle - taken_cycle[channel] < WINDOW_BUSY)
               fail("entry rule", $sformatf("channel %0d took an entry %0d cycles after a window", channel,
@@ -366,25 +427,50 @@ module shared_lookup_tb;
           taken_waiting[channel] = entry_kind[channel] != KIND_WINDOW;
           take_entry(channel);
         end
-        if (result_valid[channel] && result_ready[channel]) check_result(channel);
+
+        // Holding register
+        free = !held_valid[channel] || take[channel];
+        held_next[channel] = held_valid[channel];
+        if (held_valid[channel] && take[channel]) begin
+          check_result(channel, held_word[channel], held_last[channel], held_error[channel]);
+          held_next[channel] = 1'b0;
+        end
+        if (hit_valid[channel]) begin
+          if (!free) fail("holding", $sformatf("channel %0d word handed to a full holding register", channel));
+          held_next[channel]  = 1'b1;
+          held_word[channel]  = hit_word[channel];
+          held_last[channel]  = hit_end[channel];
+          held_error[channel] = hit_error[channel];
+          delivered[channel]++;
+        end
+
+        // Segment
+        if (write_valid && write_channel == 2'(channel)) written[channel]++;
+        if (waiting_words(channel, 1'b1) > most_waiting[channel]) most_waiting[channel] = waiting_words(channel, 1'b1);
+        if (waiting_words(channel, 1'b1) > SEGMENT_MOST)
+          fail("segment", $sformatf("channel %0d segment holds %0d words", channel, waiting_words(channel, 1'b1)));
+
+        if (single_error[channel]) seen_single[channel]++;
+        if (double_error[channel]) seen_double[channel]++;
+        if (output_single[channel]) output_seen_single[channel]++;
+        if (output_double[channel]) output_seen_double[channel]++;
         if (table_done[channel] && !table_request[channel])
           fail("table", $sformatf("channel %0d table_done without a request", channel));
-        held_valid[channel] = result_valid[channel] && !result_ready[channel];
-        held_kind[channel]  = result_kind[channel];
-        held_word[channel]  = result_word[channel];
-        was_valid[channel] = result_valid[channel];
       end else begin
-        held_valid[channel]    = 1'b0;
         taken_waiting[channel] = 1'b0;
         taken_kind[channel]    = KIND_END;
-        was_valid[channel]     = 1'b0;
+        held_next[channel]     = 1'b0;
+        written[channel]       = 0;
+        delivered[channel]     = 0;
         if (reset_edges > 0) begin
           if (entry_valid[channel] && entry_ready[channel])
             fail("reset", $sformatf("channel %0d takes an entry in reset", channel));
-          if (result_valid[channel])
-            fail("reset", $sformatf("channel %0d result valid in reset", channel));
+          if (hit_valid[channel] || (write_valid && write_channel == 2'(channel)))
+            fail("reset", $sformatf("channel %0d word written or handed over in reset", channel));
           if (table_done[channel])
             fail("reset", $sformatf("channel %0d table_done in reset", channel));
+          if (single_error[channel] || double_error[channel] || output_single[channel] || output_double[channel])
+            fail("reset", $sformatf("channel %0d error pulse in reset", channel));
         end
       end
     end
@@ -392,13 +478,10 @@ module shared_lookup_tb;
   end
 
   // Back-pressure
-  int                  ready_percent [CHANNELS];
-  logic [CHANNELS-1:0] stall = '0;
-
   always @(posedge clk) begin
     #1;
     for (int channel = 0; channel < CHANNELS; channel++)
-      result_ready[channel] = !stall[channel] && $urandom_range(0, 99) < ready_percent[channel];
+      take[channel] = !stall[channel] && $urandom_range(0, 99) < ready_percent[channel];
   end
 
   // Table port. A request is held until table_done and one access runs per
@@ -651,17 +734,22 @@ module shared_lookup_tb;
     for (int channel = 0; channel < CHANNELS; channel++) wait_drained(channel);
     wait_cycles(30);
     for (int channel = 0; channel < CHANNELS; channel++)
-      if (result_valid[channel])
-        fail("result", $sformatf("channel %0d result valid with nothing expected", channel));
+      if (held_valid[channel] || written[channel] != delivered[channel])
+        fail("result", $sformatf("channel %0d holds words with nothing expected", channel));
   endtask
 
   task automatic check_counts;
-    for (int channel = 0; channel < CHANNELS; channel++)
-      if (single_errors[channel] != 16'(expect_single[channel]) ||
-          double_errors[channel] != 16'(expect_double[channel]))
-        fail("secded", $sformatf("channel %0d counts %0d single %0d double, expected %0d and %0d", channel,
-                                 single_errors[channel], double_errors[channel], expect_single[channel],
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      if (seen_single[channel] != expect_single[channel] || seen_double[channel] != expect_double[channel])
+        fail("secded", $sformatf("channel %0d lookup pulses %0d single %0d double, expected %0d and %0d",
+                                 channel, seen_single[channel], seen_double[channel], expect_single[channel],
                                  expect_double[channel]));
+      if (output_seen_single[channel] != output_expect_single[channel] ||
+          output_seen_double[channel] != output_expect_double[channel])
+        fail("output secded", $sformatf("channel %0d output buffer pulses %0d single %0d double, expected %0d and %0d",
+                                        channel, output_seen_single[channel], output_seen_double[channel],
+                                        output_expect_single[channel], output_expect_double[channel]));
+    end
   endtask
 
   task automatic traffic(string name, int width, int windows, bit tables);
@@ -798,9 +886,41 @@ module shared_lookup_tb;
     for (int channel = 0; channel < CHANNELS; channel++) rewrite_channel(channel);
   endtask
 
+  // Upsets in words that wait in a stalled channel's segment: two single
+  // flips anywhere and two double flips outside the kind bits, which the
+  // builder gets as read and flagged
+  task automatic plant_output(int channel);
+    int first = delivered[channel] + 2;
+    int count = written[channel] - first;
+    if (count < 4) begin
+      fail("coverage", $sformatf("channel %0d has %0d words to plant upsets in", channel, count));
+      return;
+    end
+    for (int i = 0; i < 4; i++) begin
+      int          number = first + (i * count) / 4;
+      int          position = number - (delivered[channel] - int'(held_valid[channel]));
+      logic [8:0]  address = {2'(channel), 7'(number)};
+      logic [62:0] mask;
+      if (i < 2) begin
+        mask = 63'(1) << $urandom_range(0, 62);
+        output_expect_single[channel]++;
+      end else begin
+        int low  = $urandom_range(0, 52);
+        int high = $urandom_range(low + 1, 60);
+        if (high >= 54) high += 2;
+        mask = (63'(1) << low) | (63'(1) << high);
+        expected[channel][position].word ^= mask[53:0];
+        expected[channel][position].error = 1'b1;
+        output_expect_double[channel]++;
+      end
+      `OUTPUT_WORD(address) = `OUTPUT_WORD(address) ^ mask;
+    end
+  endtask
+
   // One channel's results wait while the others keep going. The others are
   // measured first over the same time without the stall, because the shared
-  // datapath sets their rate.
+  // datapath sets their rate. The stalled channel fills its segment and then
+  // sends no more entries.
   function automatic string counts(int first [CHANNELS], int last [CHANNELS]);
     return $sformatf("%0d %0d %0d %0d", last[0] - first[0], last[1] - first[1], last[2] - first[2],
                      last[3] - first[3]);
@@ -808,6 +928,7 @@ module shared_lookup_tb;
 
   task automatic stall_one(int stalled);
     int start_count [CHANNELS];
+    int before_count [CHANNELS];
     int middle_count [CHANNELS];
     int end_count [CHANNELS];
     phase = $sformatf("stall %0d", stalled);
@@ -819,25 +940,34 @@ module shared_lookup_tb;
 
     start_count = result_count;
     repeat (STALL_CYCLES) @(negedge clk);
-    while (!result_valid[stalled]) @(negedge clk);
+    before_count = result_count;
+    while (!held_valid[stalled]) @(negedge clk);
     @(posedge clk);
     #1;
     stall[stalled] = 1'b1;
-    result_ready[stalled] = 1'b0;
+    take[stalled]  = 1'b0;
+    most_waiting[stalled] = 0;
+    for (int cycles = 0; cycles < FILL_TIMEOUT && most_waiting[stalled] < SEGMENT_MOST; cycles++)
+      @(negedge clk);
+    if (most_waiting[stalled] != SEGMENT_MOST)
+      fail("blocking", $sformatf("stalled channel filled its segment to %0d words", most_waiting[stalled]));
     middle_count = result_count;
     repeat (STALL_CYCLES) @(negedge clk);
     end_count = result_count;
 
-    if (!result_valid[stalled]) fail("blocking", "stalled result dropped");
+    if (!held_valid[stalled]) fail("blocking", "stalled word dropped");
     if (end_count[stalled] != middle_count[stalled]) fail("blocking", "stalled channel gave results");
+    if (most_waiting[stalled] != SEGMENT_MOST)
+      fail("blocking", $sformatf("stalled channel went to %0d words", most_waiting[stalled]));
+    plant_output(stalled);
     for (int channel = 0; channel < CHANNELS; channel++)
       if (channel != stalled && (end_count[channel] - middle_count[channel] < STALL_MINIMUM ||
-          2 * (end_count[channel] - middle_count[channel]) < middle_count[channel] - start_count[channel]))
+          2 * (end_count[channel] - middle_count[channel]) < before_count[channel] - start_count[channel]))
         fail("blocking", $sformatf("channel %0d gave %0d results while channel %0d waited, %0d before",
                                    channel, end_count[channel] - middle_count[channel], stalled,
-                                   middle_count[channel] - start_count[channel]));
-    $display("stall %0d: results in %0d cycles before %s, during %s", stalled, STALL_CYCLES,
-             counts(start_count, middle_count), counts(middle_count, end_count));
+                                   before_count[channel] - start_count[channel]));
+    $display("stall %0d: results in %0d cycles before %s, during %s, %0d words waiting", stalled, STALL_CYCLES,
+             counts(start_count, before_count), counts(middle_count, end_count), most_waiting[stalled]);
 
     @(posedge clk);
     #1;
@@ -846,6 +976,7 @@ module shared_lookup_tb;
     table_traffic = 1'b0;
     allow_rewrite = 1'b1;
     drain_all();
+    check_counts();
   endtask
 
   task automatic collide_channel(int c);
@@ -1031,8 +1162,14 @@ module shared_lookup_tb;
     run_traffic = 1'b0;
     for (int channel = 0; channel < CHANNELS; channel++) begin
       expected[channel].delete();
-      expect_single[channel] = 0;
-      expect_double[channel] = 0;
+      expect_single[channel]        = 0;
+      expect_double[channel]        = 0;
+      seen_single[channel]          = 0;
+      seen_double[channel]          = 0;
+      output_expect_single[channel] = 0;
+      output_expect_double[channel] = 0;
+      output_seen_single[channel]   = 0;
+      output_seen_double[channel]   = 0;
     end
     while (driver_busy != '0) @(negedge clk);
     @(posedge clk);
@@ -1046,7 +1183,6 @@ module shared_lookup_tb;
       entry_word[channel]  = '0;
     end
     wait_cycles(6);
-    if (single_errors != '0 || double_errors != '0) fail("reset", "error counts kept in reset");
     rst_n = 1'b1;
     abort = 1'b0;
 
@@ -1101,6 +1237,15 @@ module shared_lookup_tb;
       result_count[channel]  = 0;
       expect_single[channel] = 0;
       expect_double[channel] = 0;
+      seen_single[channel]   = 0;
+      seen_double[channel]   = 0;
+      written[channel]       = 0;
+      delivered[channel]     = 0;
+      most_waiting[channel]  = 0;
+      output_expect_single[channel] = 0;
+      output_expect_double[channel] = 0;
+      output_seen_single[channel]   = 0;
+      output_seen_double[channel]   = 0;
       ready_percent[channel] = 100;
       window_flag[channel]   = 1'b1;
     end
@@ -1129,8 +1274,10 @@ module shared_lookup_tb;
       fail("coverage", "table overlaps, zero ToT, missing trailing edges or cut hits not seen");
     if (hits_two_apart == 0) fail("coverage", "no two hits taken two cycles apart");
     if (taken_after_window == 0) fail("coverage", "no entry taken as soon as a window allows");
+    if (flagged_words == 0) fail("coverage", "no uncorrectable output buffer word reached the builder");
     $display("shared_lookup_tb: %0d hits kept, %0d cut (%0d one cycle early, %0d at W), %0d flagged, %0d status, %0d end",
              hits_kept, hits_cut, cut_early, cut_late, flagged_hits, status_words, end_words);
+    $display("shared_lookup_tb: %0d words handed over with an uncorrectable output buffer error", flagged_words);
     $display("shared_lookup_tb: %0d table reads, %0d writes, %0d cycles with overlapping requests, longest access %0d cycles",
              table_reads, table_writes, table_overlaps, longest_table);
     $display("shared_lookup_tb: %0d hits taken two cycles after the one before, %0d entries %0d cycles after a window",

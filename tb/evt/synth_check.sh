@@ -7,7 +7,8 @@ mkdir -p "$out"
 cd "$root"
 export TMPDIR=${TMPDIR:-/tmp}
 
-common="rtl/common/bergamot_pkg.sv rtl/common/secded.sv rtl/common/sync_bits.sv rtl/common/reset_sync.sv"
+common="rtl/front/ecp5_cells.sv rtl/common/bergamot_pkg.sv rtl/common/secded.sv rtl/common/block_ram.sv"
+common="$common rtl/common/sync_bits.sv rtl/common/reset_sync.sv"
 
 # check STAT EBR MULT: the counts a stat must show
 check() {

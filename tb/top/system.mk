@@ -20,12 +20,12 @@ FRONT_RTL := $(addprefix $(DESIGN_ROOT)/, \
 
 EVT_RTL := $(addprefix $(DESIGN_ROOT)/, \
   rtl/common/bergamot_pkg.sv rtl/front/tdc_front_pkg.sv rtl/common/sync_bits.sv \
-  rtl/common/reset_sync.sv rtl/common/secded.sv \
+  rtl/common/reset_sync.sv rtl/common/secded.sv rtl/common/block_ram.sv \
   rtl/front/tdc_line.sv rtl/front/tdc_encoder.sv rtl/front/edge_pairing.sv \
   rtl/front/coarse_counter.sv rtl/front/tdc_channel.sv \
   rtl/evt/trigger_sampler.sv rtl/evt/trigger_fifo.sv rtl/evt/coarse_crossing.sv \
   rtl/evt/trigger_dispatch.sv rtl/evt/latency_buffer.sv rtl/evt/matcher.sv \
-  rtl/evt/shared_lookup.sv rtl/evt/channel_backend.sv \
+  rtl/evt/shared_lookup.sv rtl/evt/output_buffer.sv rtl/evt/channel_backend.sv \
   rtl/evt/backend_array.sv rtl/event/event_crc.sv rtl/event/event_builder.sv) \
   $(SYSTEM_ROOT)/tb/top/system_bench.sv $(SYSTEM_ROOT)/tb/top/system.vlt
 

@@ -17,6 +17,7 @@ module system_bench
   output logic                              phase_error,
   output logic [CHANNELS-1:0]               raw_valid,
   output logic [CHANNELS-1:0]               raw_ready,
+  output logic [CHANNELS-1:0]               buffer_reset,
   output logic [CHANNELS-1:0][RAW_BITS-1:0] raw_word,
   output logic [15:0]                       lost_triggers,
 
@@ -71,7 +72,8 @@ module system_bench
       .sample_count (sample_count[channel * SAMPLE_COPIES / CHANNELS]),
       .raw_valid    (raw_valid[channel]),
       .raw_word     (channel_word[channel]),
-      .raw_ready    (raw_ready[channel])
+      .raw_ready    (raw_ready[channel]),
+      .buffer_reset (buffer_reset[channel])
     );
 
 `ifdef TB_PLANT_FLIP
@@ -94,29 +96,32 @@ module system_bench
   logic [CHANNELS-1:0]               hit_valid;
   logic [CHANNELS-1:0][63:0]         hit_word;
   logic [CHANNELS-1:0]               hit_end;
+  logic [CHANNELS-1:0]               hit_error;
   logic [CHANNELS-1:0]               hit_ready;
   logic [CHANNELS-1:0][11:0]         table_read_data;
   logic [CHANNELS-1:0]               calibration_valid;
   logic [CHANNELS-1:0][RAW_BITS-1:0] calibration_word;
-  logic [15:0]                       counters [6];
-  logic [CHANNELS-1:0][15:0]         channel_counters [7];
+  logic [15:0]                       counters [8];
+  logic [CHANNELS-1:0]               single_seen;
+  logic [CHANNELS-1:0]               double_seen;
+  logic [CHANNELS-1:0][15:0]         dropped_windows;
 
   backend_array #(.CHANNELS(CHANNELS)) backends (
     .clk_tdc, .rst_tdc_n, .trigger_in, .coarse(count), .epoch,
-    .raw_valid, .raw_word, .raw_ready, .lost_triggers,
+    .raw_valid, .raw_word, .raw_ready, .buffer_reset, .lost_triggers,
     .clk_evt, .rst_evt_n,
     .window_offset, .window_width, .early_margin, .late_margin, .active_bank,
     .trigger_valid, .trigger_stamp, .trigger_epoch, .trigger_flags, .trigger_ready,
-    .hit_valid, .hit_word, .hit_end, .hit_ready,
+    .hit_valid, .hit_word, .hit_end, .hit_error, .hit_ready,
     .table_request, .table_write, .table_address, .table_write_data,
     .table_read_data, .table_error, .table_done,
     .calibration_valid, .calibration_word, .calibration_ready('1),
     .retired_triggers,
     .trigger_single_errors(counters[0]), .trigger_double_errors(counters[1]),
-    .buffer_single_errors(channel_counters[0]), .buffer_double_errors(channel_counters[1]),
-    .table_single_errors(channel_counters[2]), .table_double_errors(channel_counters[3]),
-    .queue_single_errors(channel_counters[4]), .queue_double_errors(channel_counters[5]),
-    .dropped_windows(channel_counters[6])
+    .buffer_single_errors(counters[2]), .buffer_double_errors(counters[3]),
+    .table_single_errors(counters[4]), .table_double_errors(counters[5]),
+    .output_single_errors(counters[6]), .output_double_errors(counters[7]),
+    .single_seen, .double_seen, .dropped_windows
   );
 
   assign dispatch_valid = trigger_valid && trigger_ready;
@@ -137,7 +142,7 @@ module system_bench
   event_builder #(.NUM_CHANNELS(CHANNELS)) builder (
     .clk(clk_evt), .rst_n(rst_evt_n),
     .trigger_valid, .trigger_stamp, .trigger_epoch, .trigger_flags, .trigger_ready,
-    .hit_valid, .hit_word, .hit_end, .hit_ready,
+    .hit_valid, .hit_word, .hit_end, .hit_error, .hit_ready,
     .ring_write_valid, .ring_write_ready, .ring_write_word(builder_word), .ring_write_idle, .ring_commit,
     .ring_free_bytes, .dropped_events, .buffer_corrected, .buffer_uncorrectable
   );
