@@ -32,8 +32,7 @@ with a line `N passed, N failed`. A step listed in `tests/known_failures.txt`
 is reported with its reason, but only an unexpected failure, or a known
 failure that starts to pass, fails the command. CI (`.ci/run`) installs what
 it needs and calls `make test`. Synthesis of the whole design takes about
-12 minutes within it (729 s at 215adaa). `.ci/run` from a fresh clone passed
-at 215adaa in 13 min 14 s, with all 22 steps passing and no known failure.
+7 to 12 minutes within it (384 s on the tree of 1fe2c33, 729 s at 215adaa).
 
 | Target | What it does |
 |---|---|
@@ -44,7 +43,7 @@ at 215adaa in 13 min 14 s, with all 22 steps passing and no known failure.
 | `control-sets` | flop clock and set/reset sets of the netlist and the logic tiles they need, failing when sets of fewer than eight flops take more than 209 tiles (2%) |
 | `pack` | nextpnr-ecp5 `--pack-only` with both constraint files, failing when any resource is over the device |
 | `pnr` | place and route on the seed in `flow/seed` (static placer, delay lines bound by `constraints/lines_place.py`), bitstream, `scripts/check_timing.py` |
-| `release` | P&R on the committed seed and three others, two at a time, with a side-by-side timing report |
+| `release` | P&R on the committed seed and three others, four side by side, with a side-by-side timing report |
 | `model` | Murphi models in `formal/` (outside CI) |
 | `crossings-list` | every clock crossing from the netlist, checked against `doc/crossings.rst` |
 | `crossings` | routed delay of every crossing against its bound (after `pnr`) |
@@ -87,106 +86,116 @@ whose detector runs below it or whose VCO leaves 400 to 800 MHz.
 ## Status
 
 The whole function is written and connected at full size (32 channels) except
-the pulser, the code-density engines and the table scrubber. The 32-channel
-design places and routes (`runs/fourth_pnr.md`). clk_reg is met on every
-routed run, clk_tx and rgmii_rxc on one seed each, and no seed meets every
-clock yet. Figures name the run record or check that made them. The
-whole-design figures come from `runs/fourth_pnr.md` (215adaa unless another
-commit is named), the unit figures from the records in `runs/`, DR38 and the
-matcher from `runs/dr38_rate.md`. `.ci/run` from a fresh clone passed at
-215adaa in 13 min 14 s, with all 22 steps passing and no known failure.
+the pulser, the code-density engines and the table scrubber. At 1fe2c33 the
+channel logic is reworked (`doc/specification.rst`, Budget): one bundle
+register in place of the front-end queue, the latency buffer read through the
+EBR output register, held matcher settings voted in three copies a group, and
+group output buffers with SECDED behind the lookups. Its netlist packs into
+75,646 of 83,640 logic cells (90.4%) and 53,444 flops (63.9%), with 90 of 208
+EBR (`make pack` at 1fe2c33), and passes the control-set check with 99 small
+sets. It has not been placed and routed yet: the routed figures below are
+from 215adaa (`runs/fourth_pnr.md`), where clk_reg was met on every seed,
+clk_tx and rgmii_rxc on one seed each, and no seed met every clock. Figures
+name the run record or check that made them, unit figures come from the
+records in `runs/` (`runs/rework_ooc.md` for the reworked units), DR38 and the
+matcher from `runs/dr38_rate.md`. `.ci/run` from a fresh clone of 1fe2c33 passed all 23 steps in 9 min 16 s. `make release` at 1fe2c33 placed and routed all four seeds (`runs/fifth_pnr.md`): clk_tdc 109.9 to 114.7 MHz, clk_evt 74.1 to 86.7 MHz, both missed; the rate bench then retired 4 of 4,722 triggers late.
 
 Met, as far as it was run:
 
 | Target | Result | Source |
 |---|---|---|
-| RTL raw words equal the model's | 0 differences on 800,072 samples (encoder and pairing, seeds 1 to 4), every raw word of 32 channels in the system testbench | `tb/front/run.sh`, `tb/top` front cases |
-| RTL event words equal the model's | 0 differences over four channels sharing one lookup, five runs; every event word in all 35 system cases and in the `bergamot_top` bench | `make -C tb/evt model`, `tb/top` system cases, `make -C tb/top top-bench` |
-| 300,000 triggers/s without late triggers | 0 of 4,722 triggers retired late over 40 rated runs, worst start 828 of 896 cycles | `make -C tb/evt rate`, `runs/dr38_rate.md` |
+| RTL raw words equal the model's | 0 differences on 800,072 samples (encoder and pairing, seeds 1 to 4), every raw word of 32 channels in the system testbench, with bundle losses compared word for word (`front_bundle_loss`, `front_buffer_full`) | `tb/front/run.sh`, `tb/top` front cases |
+| RTL event words equal the model's | 0 differences over four channels sharing one lookup, five runs; every event word in all 37 system cases and in the `bergamot_top` bench | `make -C tb/evt model`, `tb/top` system cases, `make -C tb/top top-bench` |
+| 300,000 triggers/s without late triggers | 0 of 4,722 triggers retired late over 40 rated runs, worst start 828 of 896 cycles (before the rework; not rerun since) | `make -C tb/evt rate`, `runs/dr38_rate.md` |
 | Calibrated INL within one bin (model) | 0.20, 0.33, 0.40 bin at fast, typical, slow; at most 0.44 bin from 10 to 40 C | model checks `calibrated_inl`, `inl_temperature_band` |
 | Walk-corrected leading time within two bins (model) | worst mean 0.088 bin over 24 amplitudes, Cq 30559 | model check `walk_residual` |
 | Link and sender pipeline model-checked | three link configurations and the sender pipeline pass in 4 min 51 s, 14 planted faults caught in 3 min 20 s | `make model`, `make -C formal model-bugs` |
 | SDRAM load at 300,000 triggers/s | 36.1 MB/s written, 133.7 MB/s read with reads unlimited, no drops (simulation) | `runs/event_ooc.md` |
 | Design places and routes on the device | 215adaa: 73,568 of 83,640 logic cells (88.0%), 56,302 flops (67.3%), 74 of 208 EBR, 24 of 156 multipliers, placed and routed on seeds 1 to 4; an earlier netlist packed into a bitstream with all 13,207 crossing paths within their bounds (f9d2336 record, seed 1) | `runs/fourth_pnr.md` |
-| Units timed alone, a third above their clocks | front channel 171.1 MHz (aim 160), back end of 8 channels 129.4 MHz evt (aim 120), lookup group 143.8 MHz, event builder 127.8 MHz, ring pointers 124.3 MHz, whole `net_top` 182 to 201 MHz rx, 181 to 190 tx (aim 166) and 90 to 92 reg (aim 67) | `runs/*.md`, one to four seeds each; the 32-channel back end reaches only 95.5 to 108.0 MHz evt (`runs/evt_arbitration_ooc.md`) |
+| Units timed alone, a third above their clocks | front channel with the bundle register 174.4 to 180.3 MHz (aim 160), latency buffer 154.9 to 159.6 MHz evt (aim 120), lookup group 143.8 MHz, event builder 127.8 MHz, ring pointers 124.3 MHz, whole `net_top` 182 to 201 MHz rx, 181 to 190 tx (aim 166) and 90 to 92 reg (aim 67) | `runs/*.md`, one to four seeds each; the matcher at 32 channels reaches only 119.0 MHz evt (`runs/rework_ooc.md`) |
 
 Known issues (missed targets, failing tests and parts not yet built):
 
-1. The design is at 73,568 of 83,640 logic cells (88.0%) and 56,302 flops
-   (67.3%) at 215adaa, and it places only close to the limit of nextpnr's
-   static legaliser: at 56,583 flops (the two-stage encoder search) and at
-   57,070 flops with 89.4% of the logic cells (the registered matcher) the
-   legaliser did not finish on any seed, so both timing fixes were taken back
-   (`runs/fourth_pnr.md`). The customer's estimate is about 53,000 LUTs; the
-   design has 49,251 LUT4 and 10,384 CCU2C besides 572 distributed RAMs. The
-   front-end queue SECDED, the pulser, the engines, the scrubber and the
-   35-channel release all still have to fit.
-2. clk_reg is met on every routed run, clk_tx on one seed and rgmii_rxc on
-   another; no seed meets every clock. At 215adaa seeds 1 to 4 reach 107.1 to
-   110.1 MHz on clk_tdc (120), 68.6 to 81.3 on clk_evt (90), 106.8 to 128.5
-   on clk_tx (125) and 115.7 to 136.9 on rgmii_rxc (125), with no hold
-   violation reported (`runs/fourth_pnr.md`). clk_tdc is limited by the
-   encoder's group search (nine LUT levels), whose two-stage form did not
-   place. clk_evt is limited by the evt unit reset into the builder, the
-   matcher's window compare into its entry register (cut by the registered
-   verdicts of 895419b, which did not place either) and a sender flag driving
-   its own LSR net. clk_tx is limited by a damage flag driving an LSR net.
-   `make release` has not run; the four seeds were run by hand with its
-   nextpnr command. `scripts/line_clock_spread.py` cannot measure the line
-   clock spread, because nextpnr 0.11 returns 0 ns on the global clock
-   network.
+1. The resource bar of the rework (63,000 logic cells and 47,000 flops at 32
+   channels with every unit) is not met. At 1fe2c33 the design packs into
+   75,646 logic cells and 53,444 flops without the pulser, the engines, the
+   scrubber and the supervisors, whose budgets (3,000 and 4,500 cells) are
+   still to come. The rework saved about 2,900 flops, but the cells rose by
+   about 2,100 from 215adaa: the output buffers' (63,56) coders, pointers and
+   reader cost about 150 LUT positions a channel against the result
+   registers they replace, and the encoder's one-hot half search, written so
+   that no group flag becomes a set/reset net, costs about 20 a channel.
+   A front channel is about 1,100 logic cells (bar 1,000) and the back end
+   about 650 (bar 450). The 35-channel projection is therefore not met
+   either. The customer's estimate is about 53,000 LUTs; the design has
+   53,367 LUT4 and 10,894 CCU2C besides 60 distributed RAMs.
+2. Timing has not been placed and routed at 1fe2c33, and no seed met every
+   clock at 215adaa: seeds 1 to 4 reached 107.1 to 110.1 MHz on clk_tdc
+   (120), 68.6 to 81.3 on clk_evt (90), 106.8 to 128.5 on clk_tx (125) and
+   115.7 to 136.9 on rgmii_rxc (125), with no hold violation reported
+   (`runs/fourth_pnr.md`). The two-stage encoder search is back in, which
+   timed at 186.9 MHz alone. The registered matcher verdicts are not, because
+   at 32 channels they gave 112.5 MHz evt alone, their worst path crossing
+   the chip from the dispatcher's window start (`runs/rework_ooc.md`); a
+   per-group copy of the window start has to come with them. The evt unit
+   reset into the builder is not pipelined yet. `make release` has not
+   completed on any commit. `scripts/line_clock_spread.py` cannot measure
+   the line clock spread, because nextpnr 0.11 returns 0 ns on the global
+   clock network.
 3. The pulser, the four code-density engines and the table scrubber are not
    built in RTL. Every pulser gate and injection toggle is tied inactive, the
    back ends' calibration streams are drained, and tables and period scales
    are loaded only through the register port. The injection, period and
    unpaired-edge markers are built and tested in the front end.
-4. Protection is partial. The ring pointers and the configuration working
-   copies are triplicated, but the readout offsets, epoch and destination and
-   the register session state are single copies, synthesis merged the
-   identical acknowledge flops of the three configuration crossings, and no
-   fault-injection campaign has run. A single upset in the holding register of
+4. Protection is partial. The ring pointers, the configuration working
+   copies and the group window settings are triplicated, but the readout
+   offsets, epoch and destination and the register session state are single
+   copies, and no fault-injection campaign has run. Synthesis keeps only the
+   copies behind names ending in `_copies` (`flow/synth.ys`); the acknowledge
+   flops of the three configuration crossings are still merged, the ring
+   pointer copies are not so named, and no netlist check lists the protected
+   registers. A single upset in the holding register of
    `rtl/common/cdc_config.sv` can load a mixed word until the next refresh.
-   The window settings registered again beside each group of four channels
-   and in the trigger dispatch (2e9a7c7) are single copies reloaded every
-   cycle, so an upset there changes a window if a trigger starts in that
-   cycle. The front-end bundle queues (16 distributed RAMs a channel) carry no SECDED,
-   which the specification requires of every RAM; a (72,64) code would cost
-   about 272 LUT positions a channel.
-5. At the rated 300,000 triggers/s no trigger is retired late any more (0 of
-   4,722 in `make -C tb/evt rate`, DR38), and every system case passes, but
-   at twice the rate 2 of 1,128 triggers still start beyond the 896-cycle
-   reach, and the worst rated start delay, 828 cycles, leaves 68 cycles. A
-   window offset L of 768 would leave less and has not been run.
-6. DR39 (hits waiting in the front-end queues during an evt reset are written
-   after the release without a flag) has no test that shows it any more:
-   `system_reset_evt` passes since the dispatch stopped holding the horizon
-   for triggers beyond the reach, so its failure may have had that cause. The
-   flush of the front-end queues at an evt reset is not built.
-7. The 1 ms recovery after a machine-clock loss is missed on paper: the
+   The window settings of the trigger dispatch are single copies reloaded
+   every cycle, and the W that the lookup keeps for each channel's open
+   window is a single copy for that window.
+5. At the rated 300,000 triggers/s no trigger was retired late before the
+   rework (0 of 4,722 in `make -C tb/evt rate`, DR38), but the rate bench has
+   not been rerun on the reworked back end, where the builder's fill side
+   takes 84 cycles for 13 hits (DR50) and the dispatcher still waits for the
+   builder before it releases a trigger (DR54, the trigger queue is not
+   built). At twice the rate 2 of 1,128 triggers started beyond the 896-cycle
+   reach. A window offset L of 768 has not been run (DR51).
+6. After an evt reset, a trigger whose widened window starts before the
+   release of the latency buffers' crossing finds no word from before it
+   and is not flagged (DR48). The front end now drops its held words during
+   the reset (DR47, directed case in tb/front), but no system case resets
+   the evt domain in mid-traffic with the bundle registers full.
+7. Output-buffer words carry no event number, so a double error that turns
+   a hit into an end word, or an upset in a pointer flop, shifts a channel's
+   words into the wrong events with good CRCs (DR53).
+8. The 1 ms recovery after a machine-clock loss is missed on paper: the
    assumed data-sheet PLL lock time (15 ms) alone exceeds it
    (`doc/specification.rst`, Clock loss and recovery). Clock loss is tested
-   only on the register frame (`tb/top/registers_tb.sv`), not on the data path.
-8. Triggers are counted in the reg domain only while the machine clock is
-   lost, not at all times, so triggers queued in the trigger FIFO at a loss are
-   not yet reconciled as flagged events.
+   only on the register frame (`tb/top/registers_tb.sv`), not on the data
+   path. Triggers are counted in the reg domain only while the machine clock
+   is lost, so triggers queued in the trigger FIFO at a loss are not yet
+   reconciled as flagged events.
 9. A hit with no trailing edge is walk-corrected at a ToT of 16383 u, far
    outside the fitted range, and can land outside its window
    (`doc/design_review.rst`, DR31).
-10. The model drops single words at a full latency buffer, while the RTL keeps
-    or drops a sample's words together, so losses are not compared bit for bit.
-11. The network block is 5,756 LUT positions against its 5,000 aim, and the
-    default MAC and IPv4 addresses of `rtl/net/net_pkg.sv` differ from those in
-    `doc/link_protocol.rst`.
-12. The commensurate-pulser refusal relies on clock jitter below about 17 ps
+10. The network block is 5,756 LUT positions against its 5,000 aim.
+11. The commensurate-pulser refusal relies on clock jitter below about 17 ps
     rms. Above that the histogram passes, with INL close to a genuine one.
-13. The testbench of `bergamot_top` (`make -C tb/top top-bench`) covers
+12. The testbench of `bergamot_top` (`make -C tb/top top-bench`) covers
     power-up, register and table access over UDP, 100 us of traffic at 2 MHz
     a channel and the EVT_STATUS flags, but no reset after power-up, clock
     loss, DAQ stall or pulser, and it has not been run again at the full
     4 MHz since DR38 was fixed. It starts every flop at zero: with random
     initial values a crossing assertion fires before the power-on reset
-    reaches it.
-14. Not yet done for a release: full-length Verilator runs at the stated rates,
+    reaches it. The evt testbenches `settings_tb` and `upsets_tb` share much
+    of their stimulus code, which is written out twice.
+13. Not yet done for a release: full-length Verilator runs at the stated rates,
     line coverage of the testbench, the gate-level smoke test, a packed
     bitstream of the whole design and the 35-channel release. The four-state
     Icarus run (`make -C tb/top xcheck`) is written but fails: Icarus 13
@@ -195,5 +204,5 @@ Known issues (missed targets, failing tests and parts not yet built):
     those constructs rewritten, no control output was unknown after reset
     with 2 and with 32 channels, but a 2-channel run takes about 150 s
     against the two minutes aimed at.
-15. Planted fault 2 (a longer SDRAM write recovery) is recorded as equivalent,
+14. Planted fault 2 (a longer SDRAM write recovery) is recorded as equivalent,
     and fault 7 does not build; both stay in the table with their reasons.
