@@ -16,7 +16,8 @@ PRE_PLACE       := constraints/lines_place.py
 SEED            := $(shell cat flow/seed)
 RELEASE_SEEDS   := $(SEED) 2 3 4
 
-.PHONY: all test lint synth synth-units control-sets carry-check pack pnr release model crossings crossings-list planted scripts-check pins-check \
+.PHONY: all test lint synth synth-units control-sets carry-check pack budget pnr release model crossings crossings-list planted scripts-check pins-check \
+        protection protection-placed \
         regmap-check unit-tests top-tests model-tests clean FORCE
 
 all: test
@@ -71,6 +72,13 @@ $(FLOW)/pack.done: $(FLOW)/pack.inputs
 	$(PYTHON) scripts/check_timing.py --utilization $(FLOW)/pack.log
 	touch $@
 
+# Resource budget of doc/specification.rst, per part and for the whole design.
+# Parts still to be built keep the rest of their budget aside.
+UNBUILT_PARTS := --unbuilt "engines and pulser" --unbuilt "control, registers, supervisors"
+
+budget: $(FLOW)/pack.done
+	$(PYTHON) scripts/unit_split.py $(FLOW)/bergamot.json --check --pack-log $(FLOW)/pack.log $(UNBUILT_PARTS)
+
 $(FLOW)/pack.inputs $(FLOW)/pnr.inputs: $(FLOW)/bergamot.json
 
 # Place and route on the committed seed, bitstream and timing check
@@ -100,6 +108,17 @@ crossings-list: $(FLOW)/bergamot.json
 crossings: $(FLOW)/pnr.done
 	$(PYTHON) scripts/check_crossings.py bound $(FLOW)/routed.json --sdf $(FLOW)/routed.sdf \
 	  --report $(FLOW)/report.json $(CROSSING_INPUTS)
+
+# Protected registers: three flops for every bit in the netlist, and after
+# make pnr three copies at least PROTECTION_DISTANCE tiles apart
+PROTECTION_DISTANCE := 2
+
+protection: $(FLOW)/bergamot.json
+	$(PYTHON) scripts/check_protection.py netlist $(FLOW)/synth.json --listing $(FLOW)/protected_flops.txt
+
+protection-placed:
+	$(PYTHON) scripts/check_protection.py placed $(FLOW)/routed.json --netlist $(FLOW)/bergamot.json \
+	  --min-distance $(PROTECTION_DISTANCE)
 
 # Planted faults in copies of the tree
 planted:

@@ -7,9 +7,11 @@ DR1 to DR23 come from the review of the first architecture, DR24 to DR29
 from a second reading of the revised plan, DR30 and DR31 from writing the
 specification, DR32 to DR39 from building the units, DR40 to DR44 from
 the review of the shared lookup and of the period scales' move into the
-table RAMs, and DR45 to DR54 from the review of the reworked channel logic
+table RAMs, DR45 to DR54 from the review of the reworked channel logic
 (bundle register, output buffers, shared trigger settings, shared error
-counters). Rows are never
+counters), DR60 to DR62 from the front-end rework, and DR63 to DR69 from
+the review of the trigger queue, the output reader with its tags, the
+lookup's distributed RAMs and the triplicated crossings. Rows are never
 removed. A cover marked planned is not written yet. Model checks are those
 of ``make -f tests/model/tests.mk model-tests`` (tests/model/, results in
 doc/model_tests.rst), and formal/link.m is the Murphi model of the link
@@ -287,9 +289,14 @@ named without a remark passed when it was last run.
        most -6.6 ns for a real pulse, so the hit lands 2.5 cycles late and
        can fall out of its window.
      - moderate
-     - Open. Proposed: evaluate the walk at a clamped ToT (register, default
-       ToT_max of the fit) whenever the trailing code is 0xFF.
-     - model check of a hit without a trailing edge (planned)
+     - A hit with trailing code 0xFF takes no walk term (``t_corr =
+       t_lead``) and keeps its flag and tot 16383, in the model and in
+       ``shared_lookup`` alike (doc/interface.rst, Lookup and walk
+       correction).
+     - model check ``no_trail_window``, no-trailing-edge cases of
+       ``lookup_tb`` and of ``shared_lookup_tb`` (window edges), every
+       event word in ``make -C tb/evt model`` and the ``tb/top`` system
+       cases
    * - DR32
      - The one-channel prototype put the first encoder at 1,011 LUT4 and the
        whole channel at 1,857 LUT positions, 59,400 for 32 channels against
@@ -446,9 +453,12 @@ named without a remark passed when it was last run.
        for a whole trigger, where the per-cycle copies before exposed one
        cycle in about 300.
      - serious
-     - Three copies of each group's settings (W, E_early and W + E_late,
-       69 flops a group in place of 152 in the four matchers), voted where
-       they are read. Synthesis keeps the copies apart (flow/synth.ys).
+     - Three copies of each group's trigger window (W, ``ws``,
+       ``ws - E_early``, ``ws + W + E_late`` and the retire flag, 129 flops
+       a group), loaded in the cycle after a release and voted where they
+       are read. The dispatcher's window settings are three copies too,
+       reloaded every cycle. Keep attributes and flow/synth.ys keep the
+       copies apart.
      - planned: fault-injection campaign on the protected register list
    * - DR47
      - A word held in the bundle register through an evt reset is written
@@ -490,18 +500,25 @@ named without a remark passed when it was last run.
        but a holding register that is refilled only once empty gives a word
        every four cycles, so the figure is 32 + 4 x 13 = 84.
      - moderate
-     - The specification quotes 84 cycles. The rate bench measures the
-       effect on late triggers.
-     - tb/evt ``rate``
+     - One reader for all output buffers reads the builder's channel ahead
+       through the EBR output register and the decoder and guesses each
+       channel's end mark, so the fill side takes a word or end mark a
+       cycle while the guesses hold: 47 to 49 cycles for 13 hits with the
+       words in place, 73 to 75 with the next event's words behind them.
+     - ``make -f tb/evt/output_buffer.mk`` (fill times printed); tb/evt
+       ``rate`` not rerun
    * - DR51
      - The reach budget mixed clocks: 296 cycles at L = 600 are tdc cycles,
        2.47 us or 222 evt cycles, not 3.3 us. At L = 768 the 128 tdc cycles
        leave about 90 evt cycles, less than the matcher's worst 107, and
        three more triggers within 2.47 us come one time in 25, not twelve.
      - moderate
-     - The text gives the budget in both clocks. L = 768 has not been run
-       and stays listed.
-     - open for L = 768, README known issues
+     - The text gives the budget in both clocks. At L = 768 the rate bench
+       (``RATE_OFFSET=768``) retired 145 of 4,701 triggers late at 300 kHz
+       on 4e8a720 and 42 with the trigger queue, so the reach is not met
+       at the largest L.
+     - tb/evt ``rate`` with ``RATE_OFFSET=768``, fails; open, README known
+       issues
    * - DR52
      - The budget rows did not add up (724 less 125 is 599, not 640) and
        left out the (63,56) coders of the output buffers, about 50 cells a
@@ -518,18 +535,140 @@ named without a remark passed when it was last run.
        on, with good CRCs. The valid flags of the earlier result registers
        had the same exposure.
      - serious
-     - Not fixed yet. The low bits of the trigger number are to be stored
-       in each word, with a (72,64) code, and checked by the builder, which
-       flags the channel and skips or holds words until they match.
-     - open, listed in the README
+     - Each word carries the low 8 bits of its trigger number under a
+       (72,64) code. The reader checks them against the event that the
+       builder fills, skips a word of an earlier event and closes the
+       channel with the error flag when the next word belongs to a later
+       one. Both are counted as uncorrectable output-buffer errors. An
+       upset that moves a pointer forward within one event still loses
+       those words without a flag.
+     - ``make -f tb/evt/output_buffer.mk``: a double error that turns a hit
+       into an end mark and read-pointer upsets in both directions, with
+       the flagged channel shown
    * - DR54
      - With deep output buffers the matchers could run ahead of the builder,
        but the dispatcher still releases a trigger only once the builder
        has taken the one before, so the buffers do not let the matchers run
        ahead and the slower fill side adds to the trigger delay.
      - moderate
-     - Not fixed yet. A broadcast read pointer in the trigger FIFO, freed by
-       the builder, would hold the triggers that are dispatched but not
-       built. Until then the rate bench decides whether the fill time costs
-       late triggers.
-     - tb/evt ``rate``; the queue is open, listed in the README
+     - Fixed. Released triggers wait for the builder in a queue of four
+       records in the dispatch (doc/specification.rst, Trigger queue), and
+       the dispatcher releases the next trigger while the queue has room.
+       At 300 kHz 4 of 4,722 triggers were retired late before and none
+       after.
+     - tb/evt ``rate``, ``settings`` (three triggers released while the
+       builder holds the first, fails on 4e8a720)
+   * - DR60
+     - In the routed whole design at 1fe2c33 the latency buffer's full flag
+       and write-side reset reach the front end's take decision, bundle
+       register and lost count without a flop, from the EBR column to the
+       line. clk_tdc reaches 109.9 to 114.7 MHz against 120
+       (``write_binary`` to ``front.lost``, 9.10 ns on seed 1).
+     - serious
+     - ``raw_ready`` is a flop set from the pointers of the cycle before and
+       falls while one entry is still free, so the word that the stale
+       ready lets through takes that entry. The channel registers the
+       write-side reset before it uses it.
+     - tb/evt ``latency_buffer`` (no write into a full buffer, checked
+       against the read side's free pointer, and an assertion in the RTL;
+       both fail with the free entry removed). Whole-design place and route
+       (planned)
+   * - DR61
+     - The front end with the two-stage search kept has 1,128 logic cells
+       and 730 flops placed alone, against 1,000 and 650.
+     - serious
+     - The pairing gives its words in the cycle of the encoder outputs, the
+       channel's copies of the encoder outputs are gone, each polarity's
+       code and period share one register, the halves are joined in the
+       old-edge stage, the live token is a counter, ``several`` is rebuilt
+       from the half codes and the span flags are decoded from the age:
+       648 flops. The cells stay at 1,130, open, because the line and the
+       marks with their group stage alone take 702.
+     - runs/front_rework.md, seeds 1 to 3
+   * - DR62
+     - With the pairing register gone and the encoder a stage shorter, a
+       sample's bundle reaches the bundle register five tdc edges after
+       its sample instead of seven. The system testbench's reference
+       feeds its copy of the bundle register seven edges late, so
+       ``front_buffer_full`` compares the losses against the wrong ready
+       cycles and 32 of 32 channels differ.
+     - moderate
+     - ``kBundleLatency`` in tb/top/tb_front.h becomes 5. The words and
+       their sample indices are unchanged.
+     - tb/top ``front_*`` cases, all nine passed with the constant at 5
+   * - DR63
+     - Triggers that reg retires at a clock loss or a tdc reset reach the
+       builder without a release, so the reader's event count moves and
+       the release tags do not. After one such event every word tagged
+       E+1 is skipped as old, and the hits of the next trigger are built
+       into the event whose header names the trigger before, with a good
+       CRC. After a beam dump (about 4,530 retired events, 78 ahead
+       modulo 256) every channel is closed with an error and the segments
+       fill.
+     - serious
+     - Open. Every retired event is to go through the dispatch queue as a
+       released record with the retire flag, and every matcher is to give
+       it an end mark, so that both counts agree.
+     - planned: system case with a tdc reset and 1, 2 and 300 triggers
+       pending, tag errors 0
+   * - DR64
+     - The requirements allow the trigger 6 us after its hits, so L is at
+       least 720 cycles, but the queue and the rate bench were sized at
+       L = 600. The worst wait with the queue (229 tdc cycles) puts a
+       trigger beyond the 896-cycle reach for any L above 667, and
+       L = 768 retired 42 of 4,701 triggers at 300 kHz.
+     - serious
+     - Open. The rated case is to be L = 720 to 768, and the lock-step
+       release of all 32 matchers, which sets the wait, is to go: groups
+       taking records from the queue on their own, or a longer reach.
+     - tb/evt ``rate`` with ``RATE_OFFSET=768`` (fails, README)
+   * - DR65
+     - The lookup keeps A, B, Cq, S, W and the parked codes of each
+       channel in distributed RAM without a check code. One upset in bit
+       12 of A moves every hit of that channel's window by 4096 u, and a
+       flipped bit of W cuts hits, with a good CRC.
+     - serious
+     - Open. Each field that is read alone is to get its own extended
+       Hamming code (about 31 to 34 RAM cells a group in place of 26).
+     - planned: tb/evt ``shared_lookup`` with a planted upset in each row
+   * - DR66
+     - The trigger count in reg is kept across an evt reset, but the
+       events issued restart at 0. At the next clock loss reg asks for
+       (trigger count - events issued) retired events, 3,000,000 after
+       10 s at 300 kHz, more than the ring holds.
+     - serious
+     - Open. Reg is to take the difference as its new base when an evt
+       reset asserts, and the specification is to say how the triggers
+       lost during that reset are settled.
+     - planned: system case with an evt reset followed by a clock loss
+   * - DR67
+     - The one-bit update tag of a configuration crossing resets in the
+       receiving domain but not in reg. After an even number of updates
+       the reload that follows a reset of that domain alone carries the
+       tag the working copies already hold, so it is not taken, and the
+       domain runs on its reset values while the registers read back the
+       written ones.
+     - moderate
+     - Open. Each receiving domain is to take the first agreeing transfer
+       after its own reset whatever the tag.
+     - planned: registers_tb, domain reset after an even and an odd
+       number of writes
+   * - DR68
+     - The 35-channel projection of the Budget table (67,500 cells) does
+       not follow from the measured parts: about 1,760 cells a channel
+       and about 18,400 for the rest give about 80,000 cells at 35
+       channels, 95.6% of the device.
+     - moderate
+     - The README and the Budget section give the measured figures, and
+       the projection stays a missed target until the channel cost falls.
+     - ``make budget``
+   * - DR69
+     - The dispatch queue holds four trigger records (stamp, epoch, flags)
+       in flops without a check code for up to about 400 cycles, and the
+       groups load all three copies of the trigger's window from one
+       register of the dispatcher, so one upset there changes every
+       channel's window for a trigger.
+     - minor
+     - Open. The FIFO's check bits are to travel with the record, and
+       group copy i is to load from its own dispatcher copy.
+     - planned: fault-injection campaign with these registers listed

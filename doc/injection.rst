@@ -60,6 +60,16 @@ A burst pauses the histogram channel and sends 256 injections to each of the
 engine's eight channels in turn, 8.4 ms a channel and 67 ms a burst. The
 histogram loses 0.8% of its pulser time to bursts.
 
+The engine keeps burst injections out of the histogram with the pulser's
+``burst_active`` flag. The pulser raises it, waits ``2^15`` pulser cycles
+(262 us), sends the burst, waits ``2^15`` cycles again and lowers it. An
+injection counts only when the flag is low as its marker reaches the engine,
+and no marker takes that long through the latency buffer and the matcher.
+A histogram injection fired just before the flag rises is therefore lost to
+the histogram, which costs nothing but a few pulses. The LFSR steps at every
+reload of the interval counter, which is once a pulse and once at each of the
+four changes of schedule in a burst.
+
 Toggle and injection sample
 ---------------------------
 
@@ -159,7 +169,12 @@ Acceptance
 ----------
 
 The engine judges an injection once the write side has passed ``k_t + 10``.
-The injection is accepted when all of these hold:
+The engine sees only the calibration stream, so it takes the first word of
+the channel whose sample lies 16 to 1023 samples after ``k_t``, or the
+channel's next injection marker, as the sign that the write side has passed.
+Every word of the span comes before such a word in buffer order. The exact
+rule is given under Code-density engine ports in doc/interface.rst. The
+injection is accepted when all of these hold:
 
 * the line-low bit of the injection marker is set,
 * exactly one hit read after the marker has its leading sample in the span,
@@ -249,7 +264,8 @@ comparators and a counter of low codes.
 
 A histogram that passes both polarities must also pass the phase check
 below. A histogram that fails is discarded and counted, and the old table
-stays. The engine reports the polarity, the number of low codes and the
+stays. The engine then goes on to its next channel as after a table, so a
+channel that keeps failing does not hold up the other seven. The engine reports the polarity, the number of low codes and the
 reason with its code. The reason is ``empty_bin`` or ``full_bin`` at the
 first code that is empty or too full, ``lattice`` at the first low code, and
 otherwise ``phase_bias``. The rising polarity is judged first.

@@ -70,7 +70,9 @@ produces at most one new rising and one new falling edge per sample.
 The encoder output per sample is ``{rise_new, rise_code, fall_new,
 fall_code, rise_period_valid, fall_period_valid, rise_period, fall_period}``
 with 8-bit codes. Its latency is fixed and equal in the RTL and the model's
-cycle-level view.
+cycle-level view. A polarity is never new and old in one sample, so the RTL
+gives its code and its period in one 8-bit field (``rise_code`` holds
+``rise_period`` when ``rise_period_valid`` is set).
 
 Edge pairing
 ------------
@@ -234,11 +236,21 @@ For a copied hit with bank ``b``:
    tot     = t_trail - t_lead, as signed 22-bit, then clamped to [0, 16383]
              (16383 when the trailing code is 0xFF)
    walk    = A + ((B * tot) >>> 16) + ((Cq * ((tot * tot) >> 10)) >>> 22)
+             (0 when the trailing code is 0xFF)
    t_corr  = (t_lead - walk) mod 2^22
    t_rel   = (t_corr - (ws << 11)) mod 2^22, as signed 22-bit
 
 The hit is kept when ``0 <= t_rel < W << 11``. ``S[b]`` is the ratio of the
 period in taps at the calibration of bank b to the period now.
+
+A hit without a trailing edge has no ToT to correct with, so no walk term is
+taken off and ``t_corr = t_lead``. Its word carries the no-trailing-edge
+flag and tot 16383, and it is kept exactly when its leading time lies in the
+window. The walk quadratic is fitted over ToT of about 5 to 18 ns and would
+give about -26 ns at 16383 u with the model's coefficients, enough to move a
+hit three cycles and out of its window. For example, with ``ws`` = 100 and W =
+12, a hit at ``k`` = 112 with ``fine_lead`` = 251 gives ``t_rel`` = 24325 and
+is kept in the window's last cycle.
 
 A, B and Cq are signed 18-bit numbers, held in bank 0, polarity 0 of the
 table RAM, low 12 bits first.
@@ -411,13 +423,15 @@ Output buffer
 -------------
 
 Each lookup unit writes its finished words into one ``output_buffer``, a
-512 x 63 block RAM read through the EBR's output register. Channel c of the
+512 x 72 block RAM read through the EBR's output register. Channel c of the
 group owns the 128 words at addresses ``{c, pointer[6:0]}``, and the buffer
 keeps an 8-bit write and read pointer for each channel. A stored word is
-``{ecc[6:0], kind[1:0], word[53:0]}``, with the same extended Hamming
-construction as the raw word over the 56 bits of ``{kind, word}``. The reader hands the words to the event
-builder's holding registers, one channel a cycle. The parameter
-FIRST_CHANNEL is the number of the group's first channel.
+``{ecc[7:0], tag[7:0], kind[1:0], word[53:0]}``, with the extended Hamming
+construction of the raw word over the 64 bits of ``{tag, kind, word}``. The
+tag is the low 8 bits of the number of the word's trigger, counted from 1
+after an evt reset in the order of release to the matchers. One
+``output_reader`` reads every buffer of ``backend_array`` and hands the
+words to the event builder. Both modules are in rtl/evt/output_buffer.sv.
 
 .. list-table:: Ports of output_buffer, per channel where the width is per channel
    :header-rows: 1
@@ -429,7 +443,11 @@ FIRST_CHANNEL is the number of the group's first channel.
    * - ``clk``, ``rst_n``
      - 1
      - in
-     - evt clock, synchronous reset (low)
+     - evt clock, synchronous unit reset (low), registered once inside
+   * - ``release_valid``, ``release_tag``
+     - 1, 8
+     - in
+     - a trigger released to the matchers, and the reader's count of them
    * - ``write_valid``, ``write_channel``, ``write_kind``, ``write_word``
      - 1, 2, 2, 54
      - in
@@ -438,46 +456,82 @@ FIRST_CHANNEL is the number of the group's first channel.
      - 1
      - out
      - the segment holds 126 words or fewer
-   * - ``hit_valid``, ``hit_word``, ``hit_end``, ``hit_error``
-     - 1, 64, 1, 1
+   * - ``waiting``, ``single_word``, ``write_pointer``, ``read_pointer``
+     - 1, 1, 8, 8
      - out
-     - one-cycle pulse with a word for the builder: tag 0x5 for a status
-       word and 0x1 otherwise, channel FIRST_CHANNEL + c, bits 53:0 as
-       stored, end mark for kind 3, uncorrectable error
+     - to the reader: the segment holds words, holds exactly one, and its
+       pointers
+   * - ``read_enable``, ``read_address``, ``read_data``
+     - 1, 9, 72
+     - in, in, out
+     - RAM read, data two cycles later
+   * - ``read_advance``
+     - 1
+     - in
+     - the word at the read pointer is taken or skipped
+
+.. list-table:: Ports of output_reader towards the builder, per channel where the width is per channel
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Direction
+     - Meaning
+   * - ``trigger_take``, ``trigger_pending``
+     - 1, 1
+     - in
+     - the builder takes a trigger, and a released trigger waits for it
    * - ``hit_ready``
      - 1
      - in
-     - the channel's holding register is free, or is emptied in this cycle
-   * - ``single_error``, ``double_error``
-     - 1, 1
+     - the builder asks for this channel and takes a beat in this cycle if
+       one comes. At most one channel asks at a time.
+   * - ``hit_valid``
+     - 1
      - out
-     - with ``hit_valid``, the word was corrected or is uncorrectable
+     - a beat of this channel is taken in this cycle, only with
+       ``hit_ready``
+   * - ``hit_word``, ``hit_end``, ``hit_error``
+     - 64, 1, 1
+     - out
+     - the beat: tag 0x5 for a status word and 0x1 otherwise, channel c,
+       bits 53:0 as stored, end mark, error flag. Every element carries the
+       same beat apart from the channel field.
+   * - ``single_error``, ``double_error``, ``tag_error``
+     - 1, 1, 1
+     - out
+     - a word taken or skipped was corrected or uncorrectable, or its tag
+       was not the event's
 
 The rules are:
 
-* ``room`` is a register. It is low in exactly the cycles in which the
-  segment holds 127 words, a word counting as gone once its read is
-  issued. With the lookup's entry rule a segment never holds more than 127
-  words, so a word is never written over one that has not been read.
-* In every cycle the reader reads the lowest channel that has
-  ``hit_ready``, holds at least one word and has no read in flight. The
-  word goes out with ``hit_valid`` three cycles after the read, and the read
-  stays in flight until then. A word written in cycle t can be read from
-  t + 1.
-* ``hit_ready`` high in the cycle of the read promises that the holding
-  register takes the word three cycles later. The builder's holding
-  registers keep that promise, because only the reader fills them, so
-  ``hit_valid`` has no ready of its own. A channel with words waiting and a
-  builder that empties its register at once gives one word every four
-  cycles.
+* ``room`` is low in exactly the cycles in which the segment holds 127
+  words, and while the buffer or its unit is in reset. A word counts as gone
+  once it is taken or skipped. With the lookup's entry rule a segment never
+  holds more than 127 words, so a word is never written over one that has
+  not been read.
+* The builder takes triggers in release order and asks for channels 0 to
+  N-1 in turn for each. The reader follows that order. A word written in
+  cycle t can be read from t + 1 and reaches the builder four cycles after
+  its read at the earliest.
+* The event being filled is the number of triggers taken. A word whose tag
+  is behind it is skipped and counted with ``tag_error``. A word whose tag
+  is ahead of it is left in place, and the channel is closed with an end
+  mark carrying ``hit_error``, also counted with ``tag_error``. Tags are
+  compared as 8-bit differences, so a word up to 127 events behind or ahead
+  is told apart.
 * A single error is corrected. A word with an uncorrectable error is handed
-  over as stored, with ``hit_error``, and the builder inverts bit 0 of its
-  event's CRC (Event format below). The errors of all output buffers are
-  counted in EVT_STATUS[12] and in the channel's flags in EVT_STATUS[16 + n]
+  over as stored, tag unchecked, with ``hit_error``, and the builder
+  inverts bit 0 of its event's CRC (Event format below). The errors of all
+  output buffers, and the words out of step, are counted in EVT_STATUS[12]
+  as uncorrectable and in the channel's flags in EVT_STATUS[16 + n]
   (doc/registers.rst).
-* While ``rst_n`` is low nothing is written or read, and ``hit_valid`` stays
-  low from the second cycle of the reset. The reset empties every segment,
-  so the words waiting there are lost, and ``room`` is high after it.
+* At most three triggers of a channel may be released with their end marks
+  unwritten. The simulation asserts this.
+* While the unit reset or a buffer's registered copy of it is low, nothing
+  is written, ``room`` is low and no beat is handed over. The reset empties
+  every segment, so the words waiting there are lost, and the ports open
+  one cycle after the unit reset ends.
 
 Event format
 ------------
@@ -516,11 +570,11 @@ wire and in SDRAM.
    * - 53
      - table not calibrated
    * - 52
-     - no trailing edge
+     - no trailing edge, ``t_rel`` then without walk correction
    * - 51:32
      - ``t_rel``, the corrected leading time from the window start, in u
    * - 31:16
-     - ``tot`` in u
+     - ``tot`` in u, 16383 without a trailing edge
    * - 15:8
      - leading code
    * - 7:0
@@ -595,6 +649,269 @@ The readout's acknowledgement is applied to the ring only when
 refused, leaves A unchanged and is counted in EVT_STATUS[5] bits 15:0. A
 read that reaches outside [A, W] is served but counted in EVT_STATUS[5] bits
 31:16. Neither count can move with a correct readout.
+
+Code-density engine ports
+-------------------------
+
+The pulser (``pulser``) serves all four engines. Each code-density engine
+(``density_engine``) serves eight channels and sees them as channels 0 to 7,
+so element ``i`` of its vectors belongs to channel ``8e + i`` of engine
+``e``. The engine keeps its per-channel state and its histogram in one
+512 x 36 EBR with SECDED, so it handles one word at a time and tells the
+rest of the design what it decided through the pulses below.
+
+``density_engine`` has a parameter ENGINES, 1 by default, and the table
+below gives its ports for one engine. With ENGINES = 4 one instance serves
+all four engines on one sequencer, which takes a quarter of the logic. Its
+per-channel vectors then cover 32 channels (channel ``8e + i`` on element
+``8e + i``), ``burst_active``, ``gate_channel`` and ``gate_enable`` have one
+element per engine, and ``table_channel``, ``swap_channel``,
+``judged_channel`` and ``finished_channel`` have 5 bits, ``{e, i}``. Each
+engine keeps its own EBR, histogram, channel sweep and m, and every rule
+below holds for each engine on its own. Only the flatness walk, the build
+and the clear of complete histograms run for one engine at a time. When one
+ends, the lowest engine whose histogram is complete goes next, and an
+engine waits with its histogram frozen until then.
+
+.. list-table:: Ports of pulser
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Clock domain
+     - Meaning
+   * - ``clk_pulser``, ``pulser_rst_n``
+     - in
+     - 1, 1
+     - pulser
+     - pulser clock, reset (low, asserted asynchronously)
+   * - ``clk_evt``, ``evt_rst_n``
+     - in
+     - 1, 1
+     - evt
+     - evt clock and reset of the gate crossing and the burst synchronizer
+   * - ``gate_channel``
+     - in
+     - 4 x 3
+     - evt
+     - channel of engine ``e`` that takes the histogram injections
+   * - ``gate_enable``
+     - in
+     - 4
+     - evt
+     - engine ``e`` wants histogram injections
+   * - ``burst_active``
+     - out
+     - 4
+     - evt
+     - engine ``e``'s burst is in progress, through two evt flops
+   * - ``phase_enable``, ``phase_direction``
+     - in
+     - 1, 1
+     - reg, static
+     - PULSER_PHASE.ENABLE and DIRECTION, taken through two pulser flops
+   * - ``pulse``
+     - out
+     - 32
+     - pulser, asynchronous to tdc
+     - to ``tdc_channel.pulse`` of each channel, one high phase of the
+       pulser clock per injection
+   * - ``inject_toggle``
+     - out
+     - 32
+     - pulser
+     - to ``tdc_channel.inject_toggle``, flipped 8 pulser cycles before
+       the channel's pulse
+   * - ``phase_select``
+     - out
+     - 2
+     - pulser
+     - PHASESEL1:0 of the transmit PLL, always 00 (CLKOS)
+   * - ``phase_step_direction``, ``phase_step``, ``phase_load``
+     - out
+     - 1, 1, 1
+     - pulser
+     - PHASEDIR, PHASESTEP and PHASELOADREG of the transmit PLL
+
+The pulser fires histogram injections of engine ``e`` into its
+``gate_channel`` while ``gate_enable`` is high, and the channel is taken
+when the toggle flips, so a toggle and its pulse always go to the same
+channel. Every ``2^30`` pulser cycles each engine raises ``burst_active``,
+waits ``2^15`` pulser cycles, sends 256 injections to each of its channels
+0 to 7 in turn, waits ``2^15`` cycles again and lowers ``burst_active``.
+No histogram injection is fired during that time. The wait is longer than
+any delay of an injection marker through the latency buffer and the
+matcher, so every marker of a burst injection reaches the engine while the
+engine sees ``burst_active`` high. Every 1024 pulser cycles, while
+``phase_enable`` is high, ``phase_step`` is high for 5 pulser cycles (40 ns)
+with ``phase_step_direction`` held from before the step to after it.
+
+.. list-table:: Ports of density_engine
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Clock domain
+     - Meaning
+   * - ``clk``, ``rst_n``
+     - in
+     - 1, 1
+     - evt
+     - evt clock, synchronous reset (low)
+   * - ``m_log2``
+     - in
+     - 5
+     - evt
+     - m of M = 2^m, 12 to 20, taken when a histogram starts
+   * - ``calibration_valid``, ``calibration_word``
+     - in
+     - 8, 8 x 29
+     - evt
+     - raw words from ``backend_array``'s calibration streams, in buffer order
+   * - ``calibration_ready``
+     - out
+     - 8
+     - evt
+     - a word is taken in a cycle with valid and ready, at most one a cycle
+   * - ``active_bank``
+     - in
+     - 8
+     - evt
+     - working bank bits of the eight channels
+   * - ``burst_active``
+     - in
+     - 1
+     - evt
+     - ``pulser.burst_active`` of this engine
+   * - ``gate_channel``, ``gate_enable``
+     - out
+     - 3, 1
+     - evt
+     - channel being calibrated, and high while its histogram collects
+       (``gate_enable`` is also the status ``collecting``)
+   * - ``table_request``, ``table_channel``, ``table_address``,
+       ``table_write_data``
+     - out
+     - 1, 3, 10, 12
+     - evt
+     - one write to a channel's table RAM, held until ``table_done``
+   * - ``table_done``
+     - in
+     - 1
+     - evt
+     - ``table_done`` of the addressed channel's table port
+   * - ``swap_valid``, ``swap_channel``, ``swap_bank``
+     - out
+     - 1, 3, 1
+     - evt
+     - request to make ``swap_bank`` the channel's active bank, held until
+       ``swap_ready``
+   * - ``swap_ready``
+     - in
+     - 1
+     - evt
+     - the swap request is taken in a cycle with valid and ready
+   * - ``judged``, ``judged_channel``, ``judged_verdict``
+     - out
+     - 1, 3, 3
+     - evt
+     - one-cycle pulse for each injection judged, with its verdict
+   * - ``finished``, ``finished_channel``, ``finished_status``,
+       ``finished_falling``, ``finished_code``, ``finished_low_codes``
+     - out
+     - 1, 3, 3, 1, 8, 8
+     - evt
+     - one-cycle pulse for each complete histogram, with its result
+   * - ``single_error``, ``double_error``
+     - out
+     - 1, 1
+     - evt
+     - one-cycle pulse for a corrected or an uncorrectable word of the
+       engine's RAM
+
+Verdicts and statuses use the numbering of the model.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Value
+     - ``judged_verdict``
+     - ``finished_status``
+   * - 0
+     - accepted
+     - (not used)
+   * - 1
+     - line_high
+     - built
+   * - 2
+     - no_hit
+     - empty_bin
+   * - 3
+     - extra_hits
+     - full_bin
+   * - 4
+     - no_trail
+     - lattice
+   * - 5
+     - width
+     - phase_bias
+   * - 6
+     - overflow
+     - (not used)
+
+``finished_falling``, ``finished_code`` and ``finished_low_codes`` give the
+flatness result of the rising polarity when that polarity failed, and of the
+falling polarity otherwise, so they describe the falling polarity for
+``built`` and ``phase_bias``.
+
+The engine takes words as follows, which fixes when it judges. The age of a
+word is its sample index minus the toggle sample of the channel's pending
+injection, modulo 2048.
+
+* An injection marker judges the channel's pending injection, if any, and
+  then becomes the pending injection.
+* Any other word of a channel with a pending injection whose age is 16 to
+  1023 first judges the pending injection and is then dropped.
+* A pending injection is otherwise judged by nothing, so the last injection
+  into a channel waits for that channel's next word.
+* Between its marker and its judgement, an injection is spoiled by every
+  overflow marker, whatever its age, and takes hits, period markers and
+  unpaired-edge markers with ages 2 to 10, as ``ChannelEngine::consume``.
+* An injection counts into the histogram when, at the cycle its marker is
+  taken, its channel is ``gate_channel``, ``gate_enable`` is high and
+  ``burst_active`` is low, and, at its judgement, both period blocks of the
+  channel have completed since reset and the histogram still collects. A
+  model that follows the engine calls ``set_histogram_enabled`` with the
+  first part before each judgement, and ``clear_histograms`` for a channel
+  when ``gate_enable`` rises with that ``gate_channel``.
+
+When the histogram holds M accepted injections the engine raises
+``finished`` and, for ``built``, writes the table into the shadow bank ``b``,
+which is the complement of ``active_bank`` of the channel at that time. The
+writes are all ``table_write`` accesses, in this order:
+
+#. ``{b, 0, c}`` with ``E(c)`` of the rising histogram for codes 0 to 191
+   (0 for code 0),
+#. ``{b, 1, c}`` with ``E(c)`` of the falling histogram for codes 0 to 191,
+#. ``{b, 0, 198}`` with 1, ``{b, 0, 199}`` with ``S[11:0]`` and
+   ``{b, 0, 200}`` with ``S[15:12]`` in bits 3:0 and zero above.
+
+It then raises ``swap_valid`` with the channel and ``b``. Whether built or
+refused, the engine clears the histogram and starts the next channel
+(``gate_channel + 1`` modulo 8). Whenever a rising or a falling period
+block of a channel completes, the engine writes ``{0, 0, 199}``, ``{0, 0, 200}``, ``{1, 0, 199}`` and ``{1, 0, 200}``
+with both banks' ``S``. ``S`` is computed from the ``P_cal`` of the bank and
+the current ``P``, as in ``period_scale``. Words of the streams keep being
+taken while the table is written, and scale writes may fall between the
+table writes.
+
+After ``rst_n`` the engine first initializes its RAM (512 cycles), with
+``calibration_ready`` low, and then starts channel 0. The running widths,
+period blocks and histogram start again as after power-up, but each bank's
+``P_cal`` is kept through an evt reset, as the tables are. A ``P_cal`` that
+was never written reads as ``128 x 157``.
 
 Registers
 ---------
@@ -723,11 +1040,10 @@ fixed below, or the order is stated to be free.
    * - Table accesses of a shared lookup
      - requests of several channels in one cycle
      - One is served a cycle, the lowest channel first.
-   * - Output buffer of a group
-     - reads due for several channels in one cycle
-     - One is read a cycle, the lowest channel first. A read keeps its
-       channel out for the next three cycles, so a channel waits at most
-       three cycles for its read.
+   * - Output buffers
+     - words of several channels waiting
+     - The reader serves the channel that the builder asks for, in channel
+       order for each trigger. The order between channels is fixed.
    * - Segment of a channel in an output buffer
      - lookup write, read of the same channel in one cycle
      - Both take place. The read takes an older word, because a word can be

@@ -302,9 +302,11 @@ the lookup arithmetic of doc/interface.rst with a calibrated table. It fits
 is the peak time in u of the tdc clock, and rounds to the fixed point of
 doc/interface.rst (``B = round(b 2^16)``, ``Cq = round(c 2^32)``). ``A``
 then takes the mean residual of the integer terms. The error of a hit is
-``t_corr - t_true`` in bins. The requirement of two bins applies to the mean
-error at each amplitude, because a single hit also carries the quantization
-of both edges.
+``t_corr - t_true`` in bins. The model check ``walk_residual`` holds both the
+mean error at each amplitude and every single hit to the requirement's two
+bins, although a single hit also carries the quantization of both edges.
+A hit without a trailing edge is left out of the fit and takes no walk term
+(doc/interface.rst), because its ToT is unknown.
 
 Results
 -------

@@ -79,9 +79,12 @@ Checks
        from 0.6 to 5 V through the line and the calibrated typical table,
        fits A, B and Cq by least squares and applies them in the interface's
        integer arithmetic. It also refits with c = 0 and checks that the
-       model's lookup and walk terms equal the interface's.
-     - mean error at most 2 bins at every amplitude, Cq not zero, the c = 0
-       fit worse by at least 5 standard errors
+       model's lookup and walk terms equal the interface's. Beside the mean
+       error at each amplitude it reports the worst single hit and the RMS
+       error over all hits.
+     - mean error at every amplitude and the error of every single hit at
+       most 2 bins, Cq not zero, the c = 0 fit worse by at least 5 standard
+       errors
      - the c = 0 fit used as the walk
    * - ``commensurate_refused``
      - Runs the engine at each corner with the pulser on the tdc reference.
@@ -124,6 +127,16 @@ Checks
      - The back end's uniform table against doc/injection.rst for N = 157.
      - every entry equal
      - expected table shifted by one code
+   * - ``no_trail_window``
+     - Builds one event for each hit without a trailing edge from two
+       cycles before the default window to the end of its widening, at
+       every odd leading code of a uniform table, with the walk of
+       ``walk_residual`` (A 1005, B -36963, Cq 30559, which give -6327 u at
+       tot 16383).
+     - every hit word equal to the interface's (``t_rel = t_lead - ws``,
+       no-trailing-edge flag, tot 16383), kept exactly when inside the
+       window, and at least one hit kept in the window's last cycle
+     - the hit expected with the walk taken at tot 16383
    * - ``late_pulse``
      - The discriminator at 100 s of simulated time against 1 s. An earlier
        model version never returned beyond about 70 s.
@@ -134,17 +147,19 @@ The hand-made event has the trigger at stamp 1000 with the default window
 (start at sample 400). Channel 3 holds a hit at sample 300, which lies outside
 the widened window, a hit at 405 with codes 100 and 50, which gives t_lead
 828140 u, tot 2698 u, walk -427 u and t_rel 9367 u with A = 200, B = -16384
-and Cq = 28500, and a hit at 410 without a trailing edge (tot 16383 u, walk
--2115 u, t_rel 22335 u). Channel 7 has an injection marker at 402, so its
-status word comes after the hits of channel 3.
+and Cq = 28500, and a hit at 410 without a trailing edge, which keeps its
+t_lead of 839420 u (t_rel 20220 u, tot field 16383 u, no walk term). Channel
+7 has an injection marker at 402, so its status word comes after the hits of
+channel 3.
 
 Results
 -------
 
 The figures below are from ``make -f tests/model/tests.mk model-tests`` on
-the model sources of this checkout (11 passed, 0 failed). The run took
-2 min 29 s on one core from a clean build folder, of which the checks took
-118 s and ``inl_temperature_band`` 49 s.
+the model sources of 4e8a720 with the lookup change of DR31 and the walk
+figures per hit (12 passed, 0 failed). The run took 1 min 29 s on one core
+with the model libraries already built, of which ``inl_temperature_band``
+took 40 s. An earlier run from a clean build folder took 2 min 29 s.
 
 .. list-table::
    :header-rows: 1
@@ -164,8 +179,10 @@ the model sources of this checkout (11 passed, 0 failed). The run took
      - worst 0.845 bin with S over 316 bursts, 11.24 bin at 10 C without S
    * - ``walk_residual``
      - pass
-     - worst mean 0.088 bin, A 1005, B -36963, Cq 30559 (c = 0.00175 per ns,
-       b = -0.564), the c = 0 fit 1.178 bin, standard error 0.018 bin
+     - worst mean 0.088 bin, worst single hit 0.773 bin (at 1.14 V), RMS
+       0.240 bin over 4,800 hits, against 2 bins. A 1005, B -36963, Cq 30559
+       (c = 0.00175 per ns, b = -0.564), the c = 0 fit 1.178 bin, standard
+       error 0.018 bin
    * - ``commensurate_refused``
      - pass
      - refused at every corner, fast and typical as ``lattice``, slow as
@@ -187,13 +204,20 @@ the model sources of this checkout (11 passed, 0 failed). The run took
    * - ``backend_uniform_table``
      - pass
      - all 191 entries equal to the specification
+   * - ``no_trail_window``
+     - pass
+     - 1,728 hits, 1,152 kept, 96 of them in the window's last cycle, none
+       differing. Before the change the same check failed with 1,447 of
+       1,728 hits differing, the hits two cycles early pulled into the
+       window and those of its last cycle cut.
    * - ``late_pulse``
      - pass
      - ToT 18226.153 and 18226.156 ps
 
-``make -f tests/model/tests.mk model-tests-full`` also passes all eleven
-checks. Its ``inl_temperature_band`` builds nine tables in 74 s, and its
-25 C tables give the same INL as those of ``calibrated_inl``. Every table was
+``make -f tests/model/tests.mk model-tests-full`` also passes all twelve
+checks on the same sources, in 2 min 13 s. Its ``inl_temperature_band``
+builds nine tables in 69 s (74 s in an earlier run), and its 25 C tables
+give the same INL as those of ``calibrated_inl``. Every table was
 built, with 73.6 to 74.0% of the injections accepted.
 
 .. list-table:: Calibrated INL over the band, leading and trailing (bin, seed 1, channel 0)
@@ -216,7 +240,7 @@ built, with 73.6 to 74.0% of the injections accepted.
      - -0.10 to +0.10, -0.08 to +0.40
      - -0.10 to +0.35, -0.05 to +0.43
 
-``make -f tests/model/tests.mk model-tests-planted`` caught all eleven
+``make -f tests/model/tests.mk model-tests-planted`` caught all twelve
 planted inputs. The planted ``inl_temperature_band`` reaches 23.0 bin at
 the fast corner, where the 40 C table meets the 10 C line, and at least
 15.4 bin at every other point of the default run.

@@ -68,7 +68,8 @@ Data path
      - 8
      - evt
      - one 512 x 72 EBR pair for the finished words of four channels, 128
-       words a channel, (63,56) SECDED
+       words a channel, each with the low 8 bits of its trigger number,
+       (72,64) SECDED, read by one reader for all groups
    * - Code-density engine
      - 4
      - evt
@@ -77,7 +78,7 @@ Data path
    * - Event builder
      - 1
      - evt
-     - holding register a channel filled from the output buffers, header,
+     - takes the current channel's words from the output reader, header,
        status and hit words in channel order, trailer with CRC-32
    * - SDRAM controller
      - 1
@@ -116,11 +117,16 @@ Encoder and pairing
 ~~~~~~~~~~~~~~~~~~~
 
 The encoder follows doc/interface.rst exactly (majority filter, marks in
-twelve groups of 16, old when ``c >= p + 96``). Its latency is four tdc
-cycles, because the search for the first and last marked group is split
-over two cycles (each half of six groups is searched and registered, then
-the halves are joined) to keep the tdc clock's worst path inside one
-cycle.
+twelve groups of 16, old when ``c >= p + 96``). Its latency is three tdc
+cycles. The first stage reduces each group to its flag and offsets, the
+second searches each half of six groups for its first and last marked
+group, and the third joins the halves and applies the old-edge rule with
+one 9-bit subtraction per polarity. The search is split over two cycles
+because the twelve-group search did not fit one tdc cycle on the full chip.
+A polarity is either new or old in one sample, so its code register holds
+the code of a new edge or the period of an old one. The last stage also
+registers whether the rising code's group lies above the falling code's,
+which is the time order of two new edges in one sample.
 The first encoder took the lowest mark of each polarity with two full
 priority encoders over 191 marks. The one-channel prototype
 (runs/encoder_prototype.md) put it at 1,011 LUT4 and the whole channel at
@@ -129,9 +135,10 @@ device beside the rest of the design. The grouped form reduces each group to
 a flag and the OR of its offsets and gives the same codes whenever no group
 holds two marks. The marks feed the group stage without a register, because
 a rank of 191 flops a channel took more flop sites than the OR trees need
-time. Synthesized alone the encoder takes 478 LUT4, 10 CCU2C and 122 flops
+time. Synthesized alone the encoder takes 504 LUT4, 10 CCU2C and 121 flops
 (``synth_ecp5 -nowidelut`` on ``rtl/front/tdc_encoder.sv``, then ``stat``,
-not placed). The pairing unit turns the encoder outputs into raw words and markers. It writes
+not placed), of which the marks and the group stage are 318 LUT4 and 60
+flops. The pairing unit turns the encoder outputs into raw words and markers. It writes
 a period marker only for an old edge that lies inside an injection span
 (doc/injection.rst), because physics edges are bunch-locked and would give
 the same biased period sample every time. Without that rule the markers of
@@ -140,16 +147,28 @@ edges seen twice, two edges a hit). At the burst limit the 779 cycles that a
 hit must be kept would then take 452 of the 512 words and leave 0.9 us for
 a matcher backlog instead of 6.3 us.
 
-The words of one sample form a bundle (doc/injection.rst gives their order).
+The pairing keeps only the open hit in flops (``open``, its age and its
+leading code) and gives its words in the cycle of the encoder outputs, so a
+sample's bundle reaches the bundle register five tdc edges after the edge
+that sampled it: two line ranks, three encoder stages. The words of one
+sample form a bundle (doc/injection.rst gives their order).
 The channel keeps one bundle register in front of the latency buffer and no
 queue. The register takes a new bundle when it is empty or gives its last
 word in that cycle, and it gives one word a cycle while the buffer has room.
+The words of a lost bundle are added to the lost count one cycle later, so
+that the adder is not on the path from the pairing through the take
+decision. The overflow slot is due while the count or the words still to be
+added are non-zero, and a bundle taken in that cycle copies their sum.
 A bundle that finds the register busy is lost whole and counted, and the
 overflow marker is written in the first sample that finds the register
 free, ahead of that sample's words or alone (doc/injection.rst). While the
 latency buffer's write side is in reset the channel takes no bundle and
 drops the words in its bundle and output registers, so no word from before
-a reset is written after it with a stale sample index. The dropped words
+a reset is written after it with a stale sample index. The channel
+registers the buffer's reset flag before it uses it, because the flag comes
+from the EBR column. It sees the reset one cycle late at both ends, which
+is safe because the buffer refuses words itself from the first cycle of
+its reset until one cycle after the release. The dropped words
 are not counted one by one. They set the lost count to its saturated value
 (1023), and the overflow marker comes in the first sample after the
 release. An earlier version kept four
@@ -179,32 +198,98 @@ Latency buffer and matcher
 The latency buffer is a dual-clock FIFO in one 512 x 36 EBR per channel.
 The write side never stops. When the buffer is full the bundle register
 stops giving words, and the bundles behind it are lost and counted as
-above. A read goes through the EBR's own output register, whose
+above. The write side's ready output is a flop, because the channel's take
+and lost-count logic behind it sits at the line, far from the EBR column.
+In the whole design at 1fe2c33 the combinational full flag on that path
+held clk_tdc to 109.9 to 114.7 MHz (runs/fifth_pnr.md). The flop is set
+from the pointers of the cycle before, so it must fall while one entry is
+still free: with ``u`` words held in cycle ``t - 1``, ready in cycle ``t``
+requires ``u <= 510``, at most one word is written in each of the two
+cycles, and the buffer holds at most 512. The free pointer seen by the
+write side lags the read side, which only makes the buffer look fuller. An
+assertion in ``rtl/evt/latency_buffer.sv`` and a check against the read
+side's own free pointer in ``tb/evt/latency_buffer_tb.sv`` fail on any
+write into a full buffer. A read goes through the EBR's own output register, whose
 clock-to-out is 0.70 ns against 4.25 ns without it (speed 8, Trellis
 timing database, cell ``DP16KD``), so the whole SECDED decoder fits in the
 next cycle and a read still takes three cycles. This saves the 50 flops a
 channel that held the word and its partial syndromes behind the EBR.
 
-The matcher takes the window start, the retire flag and the window
-settings of the current trigger from the dispatcher and the group copies
-instead of registers of its own. The dispatcher starts every matcher on
-the same trigger and releases the next one only when all are ready, so
-these values stay fixed while any matcher works on the trigger. Each group
-of four channels keeps three copies of W, of E_early and of W + E_late,
-loaded when a trigger is released and voted where they are read, 69 flops
-a group in place of 152 in its four matchers. A register write therefore
-takes effect from the next trigger, and one upset is outvoted. The lookup
-takes W when it takes a window entry and keeps it with the channel's other
-window constants, because the last hits of a trigger can still be in the
-lookup when the next trigger is released. The hits of a window pass the
-matcher's one entry register after the window entry, so that entry is
-always taken before the next release.
+The matcher takes the window and the retire flag of the current trigger
+from its group instead of registers of its own. At a release the
+dispatcher registers the window start ``ws``, the first sample of the
+widened window and the sample just past its end, and each group of four
+channels loads them in the next cycle together with W and the retire flag.
+The dispatcher's values therefore cross the chip in a cycle of their own,
+and a matcher compares its words only with registers of its own group.
+The group keeps three copies and votes them where they are read, because
+one upset in a single copy would change four channels' windows for a whole
+trigger.
+
+.. list-table:: Window of the current trigger, three copies in each group
+   :header-rows: 1
+
+   * - Field
+     - Bits
+     - Read by
+   * - W
+     - 9
+     - lookup, when it takes a window entry
+   * - ``ws``
+     - 11
+     - matchers, distance ``d`` of a copied hit and the aging test of the
+       flag scan
+   * - ``ws - E_early``
+     - 11
+     - matchers, window start test
+   * - ``ws + W + E_late``
+     - 11
+     - matchers, window end, scan stop and injection span tests
+   * - retire flag
+     - 1
+     - matchers
+
+That is 129 flops a group, against 69 for W, E_early and W + E_late when
+the window start came from a single register in the dispatcher. The
+dispatcher starts every matcher on the same trigger and releases the next
+one only when all are ready, so these values stay fixed while any matcher
+works on the trigger. A register write therefore takes effect from the
+next trigger. The lookup takes W when it takes a window entry and keeps it
+with the channel's other window constants, because the last hits of a
+trigger can still be in the lookup when the next trigger is released. The
+hits of a window pass the matcher's one entry register after the window
+entry, so that entry is always taken before the next release.
+
+Each group also registers the evt reset for its four matchers, the horizon,
+and the AND of its matchers' ready flags. The dispatcher registers the evt
+reset once more for itself, so the dispatcher and the matchers leave reset
+in the same cycle, one cycle after the unit reset, and they take the unit
+reset through nine flops in all. At the assertion the lookups and the
+latency buffers' read sides enter reset a cycle before the matchers. They
+refuse entries and reads from their first reset cycle (``entry_ready``
+falls with ``rst_n``, and the matcher stops reading on the buffer's reset
+flag), so an entry offered in that cycle is dropped with the rest of the
+matcher's state. After the release a matcher offers nothing until its own
+reset has ended, and the dispatcher neither pops nor releases a trigger
+until then. The horizon copy lags the dispatcher's by a cycle. That is
+safe, because every value of the horizon lies at or below the window start
+of each trigger still to come, so the value of the cycle before does too. A
+release reaches the group ready flags three cycles late (match registers,
+group copies, the matchers' ready flops), so the dispatcher releases no
+trigger in the three cycles after one.
 
 The matcher of a channel takes triggers in order from a broadcast of the
 trigger FIFO, once the write side has passed ``ws + W + E_late + 16``
 cycles. It issues one buffer read per evt cycle, and each word comes back
 three cycles later. Its ready flag is a flop, because the ready flags of
-all channels are combined across the chip. Between triggers it ages the words, oldest first,
+all channels are combined across the chip. The matcher decodes each word
+and makes its window tests when the word comes back from the buffer, and
+registers the verdicts with the word, so its decisions on the word in hand
+start from flops. The tests take the word's sample minus ``ws``, minus the
+widened window's first sample and minus the sample past its end, each in
+11 bits. The distance past the end is exact only for a word at or above
+``ws``, which is enough, because a word below ``ws`` is below the window
+end and the scan stop anyway. Between triggers it ages the words, oldest first,
 against the horizon, which is the oldest window start that a later trigger
 can have. A word more than 15 cycles below the horizon (25 for an injection
 marker) goes to the calibration stream if it is a marker or lies in an
@@ -270,6 +355,23 @@ words into the group's output buffer, which keeps 128 words a channel, so a
 matcher waits for the builder only when its channel has 127 words waiting
 there. Trigger bursts below gives the resulting delays.
 
+Synthesized alone (``synth_ecp5 -nowidelut``), the matcher takes 222 LUT4,
+34 CCU2C and 179 flops, against 207, 39 and 170 at 4e8a720. The registered
+verdicts cost nine flops and about five LUT positions, after the read
+address took the same base multiplexer as the pointer update (14 LUT4
+less). We weighed the other places where the matcher could shrink. The two
+read passes stay, because a channel's status word goes ahead of its hits
+(doc/interface.rst) and the matcher has no room to hold a window's hits
+while it scans. The aging rounds during a trigger cost 15 LUT4 and 3
+flops and keep the oldest word within the 11-bit reach, and the injection
+span test 11 LUT4, 6 CCU2C and 12 flops. Testing the buffer for full by
+comparing the pointers takes as many LUT positions as the subtraction it
+replaces. A matcher shared by the four channels of a group would need
+about 4 x 20 = 80 busy cycles a trigger on average and up to 4 x 107,
+against the 74 that a trigger may normally take (Trigger bursts), unless
+it served the channels cycle by cycle with their state in distributed RAM,
+which we have not tried.
+
 Lookup and walk correction
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -279,29 +381,47 @@ gives 300 cycles per trigger, and a channel needs 12 of them for its window
 constants and 13 for each of its roughly 0.6 copied hits (4 MHz over the
 19-cycle widened default window). Each channel keeps its own 1024 x 18
 table EBR, and the group shares one sequencer, one SECDED decoder, three
-MULT18X18D blocks and three adders. The ports and rules are given under
-Shared lookup in doc/interface.rst.
+MULT18X18D blocks and the adders of the hit pipeline. The ports and rules
+are given under Shared lookup in doc/interface.rst.
 
 When the matcher starts a window, the lookup reads the nine constant words
 of the channel (A, B and Cq from bank 0, then the calibrated flag and both
-halves of ``S`` from the window's bank) into registers of that channel, so
-every hit of one trigger sees one set of constants, even when the host
-rewrites them in the middle of the window. These registers take 72 flops a
-channel, and the window's bank one more.
+halves of ``S`` from the window's bank) into the channel's row of small LUT
+RAMs, one row a channel, so every hit of one trigger sees one set of
+constants, even when the host rewrites them in the middle of the window.
+The asynchronous read of such a RAM, addressed with the channel of the stage
+that uses the constant, does the channel select that flops would need a
+four-way multiplexer for. A, B, Cq, ``S``, the window's W and the parked
+codes of a hit take 26 TRELLIS_DPR16X4 a group. The window's bank, the
+calibrated flag and the constant error flag stay in flops, because they are
+read for two channels in one cycle.
 
 A hit then runs through a twelve-stage pipeline. It reads its leading entry
 on stage 0 and its trailing entry on stage 1, forms the two ``E * S``
 products on stages 3 and 4, the ToT on stages 4 to 6, ``tot * tot`` and
 ``B * tot`` on stages 7 and 8 with ``Cq * (tot^2 >> 10)`` on stage 8, and
-takes the walk terms off the time on stages 5, 9 and 10. Each adder,
-multiplier and the decoder are used on at most two neighbouring stages, so
-hits two cycles apart never meet, and a new hit can start every second
-cycle. The decoder is split at its syndrome. Each table EBR has its own
-syndrome and parity logic right behind its output, registered with the data
-word, and in the next cycle the word of the channel that was read is
-selected, corrected and written into its destination. A read still takes two
-cycles. The entry grant is chosen without decoding a channel number. The
-channels that leave in a cycle (a hit on stage 11, a marker written on stage
+takes the walk terms off the time on stages 5, 9 and 10. Each multiplier
+and the decoder are used on at most two neighbouring stages, and no pipeline
+register holds a value for more than two cycles, so hits two cycles apart
+never meet, and a new hit can start every second cycle. Every adder serves
+one stage. An adder shared by two stages needs a select on both operands,
+which costs more LUTs than a second carry chain. The ToT is formed in 16
+bits, because before the clamp it lies between -8189 and 14333 u. A hit
+without a trailing edge enters the walk with tot 0 and without A, so it
+keeps its leading time (DR31).
+
+Each EBR output is registered on its own, because the EBR clock-to-out
+alone is half the cycle. An EBR that is not read in a cycle clears its
+output latch through the DP16KD's synchronous reset, so in the next cycle
+the OR of the four registered words is the word that was read. Its syndrome
+is formed, the word corrected and written into its destination in that same
+cycle, with one decoder for the group, and a read still takes two cycles.
+The four registers are not merged into one behind the OR, because the nets
+that then joined all four EBRs held two of them on one site and the static
+placer did not finish (runs/lookup_rework.md).
+
+The entry grant is chosen without decoding a channel number. The channels
+that leave in a cycle (a hit on stage 11, a marker written on stage
 0, a window's last constant) come from one-hot registers set a cycle
 earlier, and the round robin picks the lowest set bit at or above its start,
 or else the lowest one. Status and end markers read nothing and give their words from stage
@@ -326,6 +446,17 @@ cycles for the windows and 48 for the hits, 84 of the 300, while each
 channel is busy for 12 + 6 x 13 = 90 cycles plus its wait for the windows
 ahead of it.
 
+The evt reset reaches the lookup through one flop of its own. The pipeline,
+the sequencer and the read stages follow that local reset one cycle later,
+so the reset net of the evt domain ends at a few loads in each group instead
+of at the enables of the window constants. ``rst_n`` itself still gates
+``entry_ready`` and clears the table port's request flags and the pulse
+outputs, so no entry or access is taken while it is low and nothing is
+written after the first cycle of the reset. In the first cycle after the
+release the local reset still holds, so an entry offered then is taken a
+cycle later, and a table request is kept and served once the local reset
+ends.
+
 Code-density engine
 ~~~~~~~~~~~~~~~~~~~
 
@@ -334,47 +465,118 @@ Each engine serves 8 channels (engine ``e`` serves channels ``8e`` to
 injection markers and pulser hits that the matcher passes to it, applies the
 acceptance rule of doc/injection.rst and counts the codes of accepted edges
 in its 512 x 36 histogram EBR (192 leading and 192 trailing counters of 21
-bits with 6 SECDED bits). First and second sightings are both counted, so the
-histogram reaches code 191. When the table is complete and passes the
-flatness check, the engine writes the cumulative bin-centre times into the
-shadow bank and requests the swap. Between histogram pulses it runs the
-period bursts described under Period scale.
+bits). First and second sightings are both counted, so the histogram
+reaches code 191. When the table is complete and passes the flatness check,
+the engine writes the cumulative bin-centre times into the shadow bank and
+requests the swap. Between histogram pulses it runs the period bursts
+described under Period scale.
+
+The engines (``density_engine`` with ENGINES = 4) share one sequencer that
+handles one word at a time. Everything an engine keeps per channel lives in
+the free rows of its histogram EBR, next to the counters, with the same
+(36,29) SECDED code: the pending injection, its first hit, the period
+markers of its span, both running widths, both period blocks and sums, and
+``P_cal`` of both banks. The counters use codes 1 to 191 of each polarity,
+the counts of accepted and of split injections sit at code 0, and the 16
+words of channel ``c`` sit at rows ``{i[3], 2'b11, c, i[2:0]}`` for word
+``i``, so an engine needs no other RAM. A word costs a few tens of cycles,
+up to about 150 when it completes a histogram, and the four engines see
+about 20,000 words a second, so the sequencer idles nearly always. The
+flatness and phase checks, the table build, the histogram clear and the
+scale writes run as single steps between words, one step after each word
+when words keep coming. The longest step, the scale writes of one channel
+with two 30-cycle divisions and four table writes, takes under 200 cycles,
+so a calibration stream waits a few microseconds at most and the matcher's
+aging, which must not stall for the 17 us of its 11-bit reach, is safe. The
+ports, the order of the table writes and the moment at which an injection
+is judged are given under Code-density engine ports in doc/interface.rst.
+The out-of-context figures are in ``runs/calib_ooc.md``. The shared unit
+and the pulser take 3,722 logic cells there, over their budget of 3,000.
 
 Event builder, SDRAM and readout
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Each group of four channels has an output buffer, one 512 x 72 EBR pair
 with 128 words for each channel. A word is the 54 bits of the lookup's
-result and its 2-bit kind, with 7 check bits. The lookup writes at most one
-word a cycle, and the buffer keeps a write and a read pointer of 8 bits for
-each channel, 16 flops, where the lookup's result register and the slot of
-the earlier design took 114. A reader per group fills the builder's holding
-registers. It issues one read a cycle, for the lowest channel of the group
-whose holding register is empty, whose segment is not empty and which has
-no read in flight. The read goes through the EBR's output register and the
-decoder, and the word reaches the holding register three cycles after the
-read. A single error is corrected and counted. A word with an uncorrectable
-error is passed on as read with its error flag, and the builder inverts bit
-0 of the event's CRC as for an error in its own buffer.
+result, its 2-bit kind and the low 8 bits of its trigger number (the tag),
+with the 8 check bits of the (72,64) code. The buffer keeps a write and a
+read pointer of 8 bits for each channel. One reader serves all eight
+buffers and hands the builder the words of one channel at a time, in the
+builder's order, so the builder keeps no holding register of its own.
+
+The reader issues one read a cycle. A read passes the EBR, its output
+register, the group multiplexer and the decoder, and its word reaches the
+builder four cycles later, so up to four reads are in flight. The reader
+guesses whether each word it issues is its channel's end mark, and issues
+the next channel's first word right behind a guessed end mark. A word is
+guessed to be an end mark when it is the last one written to its segment,
+or whenever a released trigger waits for the builder, because the segments
+may then hold the next event's words behind the end marks. The stored kind
+is checked against the guess at the EBR output register, two cycles after
+the read, and a wrong guess drops the one younger read and costs two read
+slots. The decoded kind is checked again at the end of the pipeline, which
+catches a kind bit that the decoder corrected. A read pointer moves only
+when the builder takes the word, so a dropped read is simply issued again.
+
+As an example, take an event of 13 hits over 32 channels with its words in
+place. Every guess is right, and the fill side takes the 32 end marks and
+13 hits in 45 cycles plus the four-cycle latency at the start. When the
+next event's words already sit behind the end marks, each of the 13 hits
+is guessed wrong and costs two cycles more. The unit testbench measured 47
+to 49 cycles and 73 to 75 cycles for the two cases, against 84 with the
+holding registers of the earlier design (``make -f tb/evt/output_buffer.mk``,
+tree of 4e8a720 with this change, 20 events each). An event of end marks
+only takes 33 to 36 cycles.
+
+The tag of a word is counted from the triggers released to the matchers.
+Each buffer counts for each channel the released triggers whose end mark is
+not yet written. A channel writes the words of the oldest of them, and a
+matcher can take the next trigger while its last end mark still waits for
+the lookup and another is owed, so the count goes up to three. The reader
+counts the triggers that the builder takes, which gives the event that the
+builder fills, and compares the tag of every word with it. Both trigger
+counts and the open counts are kept in three copies and voted.
+
+* A word whose tag is behind the event belongs to an event that is already
+  closed. It is skipped, its read pointer moves on, and it is counted.
+* A word whose tag is ahead means that the channel's words for this event
+  are gone. The reader closes the channel with an end mark that carries the
+  error flag and leaves the word for its own event.
+* A word with an uncorrectable error is handed over as read with its error
+  flag, because its tag cannot be trusted.
+
+For example, a double error that turns a hit of event 40 into an end mark
+closes the channel in event 40 with the error flag, so the builder inverts
+bit 0 of the event's CRC. The rest of the channel's words of event 40 are
+then skipped when the builder fills event 41, which is complete. An upset
+that moves a read pointer back makes the reader skip the old words again,
+and one that moves it into the next event's words closes the channel early
+with the error flag. An upset that moves a pointer forward within one
+event's words drops those words without a flag, which the tag cannot show.
+A single error is corrected and counted, and a skipped word and a flagged
+end mark count with the uncorrectable errors of the output buffers.
 
 The builder collects each event in a local 512 x 72 buffer with (72,64)
 SECDED, writes the header once the word count is known, and then copies the
 event into the ring through the SDRAM controller. It drains the channels in
-order, and every channel has a holding register in the builder, so the next
-channels' first words are in place before the fill side reaches them. The
-fill side takes one word or end mark a cycle from the current channel's
-register through a 32-way AND-OR multiplexer. A channel with several words
-gives one every four cycles, because its holding register is refilled
-only once it is empty, through the three-cycle read. An event of 13 hits
-therefore takes the fill side about 32 + 4 x 13 = 84 cycles when no two of
-its hits share a channel's register, against 45 with words handed over
-every cycle. When the ring lacks room
-for a whole event it drops the event and counts it. An event becomes visible
-to the readout only after the SDRAM has taken its last word. The readout reads the ring from the send offset into
-data packets, keeps the packet table and runs the retransmission timer, all
-as described in doc/link_protocol.rst. Register requests from the receive
-side go to the register bus in the reg domain, and replies return to the
-transmit side through their own FIFO.
+order and asks the reader for one channel at a time. When the ring lacks
+room for a whole event it drops the event and counts it. An event becomes
+visible to the readout only after the SDRAM has taken its last word. The
+readout reads the ring from the send offset into data packets, keeps the
+packet table and runs the retransmission timer, all as described in
+doc/link_protocol.rst. Register requests from the receive side go to the
+register bus in the reg domain, and replies return to the transmit side
+through their own FIFO.
+
+The unit reset of the evt domain reached every flop of the builder and the
+lookups and was among the worst paths. Each output buffer, the reader, the
+builder and the error counters now register the reset once and reset from
+that copy, which starts low after configuration. The unit reset drives only
+these flops and the gates that close the ports. The buffers' room flags
+and the builder's trigger and channel requests are low while either the
+unit reset or the local copy is low, so no transfer is accepted while the
+logic behind it is in reset, and the ports open one cycle after the unit
+reset ends.
 
 Delay line and fine time
 ------------------------
@@ -604,15 +806,29 @@ Pulser and acceptance
 ~~~~~~~~~~~~~~~~~~~~~
 
 The pulser is clocked by the transmit PLL's pulser output at 125 MHz, whose
-phase the reg domain steps continuously through the PLL's dynamic phase
-port, so its edges are uncorrelated with the 120 MHz sampling clock. A pulse
-is one high phase of that clock, 4 ns (about 75 taps). Pulses are fired at
+phase is stepped continuously through the PLL's dynamic phase port, so its
+edges are uncorrelated with the 120 MHz sampling clock. A pulse is one
+high phase of that clock, 4 ns (about 75 taps). Pulses are fired at
 pseudo-random intervals with a mean rate of 1 kHz per engine. The acceptance
 rule is in doc/injection.rst. An injection is lost when a physics hit has its
 leading sample in the nine-sample injection span, so the accepted share at a
 physics rate R is about ``exp(-R x 9T)``, which is exp(-0.3) = 74% at 4 MHz.
 The model check ``calibrated_inl`` measures the same 74% (doc/model_tests.rst),
 and the figures below use it.
+
+The pulser (``pulser``) runs one schedule for all four engines. Every
+engine's LFSR starts from 0xACE1 and steps at the same reloads, so one LFSR
+and one interval counter give each engine its own sequence, and the engines
+differ only in the channel they gate. A pulse leaves a rising-edge flop and
+is cut by a falling-edge flop, ``pulse = rise & !fall``. Each flop changes
+on its own clock edge, so the AND never sees two inputs move at once and
+cannot glitch, and no clock net is routed into a LUT. The high time is half
+a pulser period plus the difference of the two flops' clock-to-out and
+routing, which is the same for every pulse of a channel, and the running
+widths absorb it. The engine learns of a burst from ``burst_active``, which
+the pulser raises ``2^15`` pulser cycles (262 us) before the first burst
+pulse and lowers as long after the last, longer than any marker's way
+through the latency buffer and the matcher.
 
 Table statistics and times
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -760,10 +976,11 @@ would need 74 triggers at the minimum spacing to fill it. A trigger that finds t
 in TDC_STATUS[1] (doc/registers.rst) and as a dropped event in the next
 header. The write side compares against the read pointer registered after
 its Gray conversion, so the FIFO looks full for one tdc cycle longer than it
-is. Behind its EBR the FIFO forms only the syndrome and parity of the word
-and registers them with it. The next cycle corrects the word and counts its
-errors, so a word still reaches the output register two cycles after it is
-fetched.
+is. The FIFO reads its EBR through the EBR's own output register, as the
+latency buffer does, so the whole decoder has the next cycle to itself and
+a word still reaches the output register two cycles after it is fetched.
+Without the output register the EBR's 4.26 ns clock-to-out and the
+syndrome were the worst evt path of eight back ends out of context.
 
 Trigger bursts
 ~~~~~~~~~~~~~~
@@ -789,7 +1006,8 @@ a channel in flops (the entry register, the lookup's result register, a
 slot in the channel back end and the builder's holding register), which
 removed the late triggers at 300 kHz but cost 171 flops a channel. The figures below come from ``make -C tb/evt rate``
 (``tb/evt/rate_runs.sh``), which runs the system testbench with pulser
-injections, 4 MHz of hits a channel and the default window, 40 runs of
+injections, 4 MHz of hits a channel and the default window (L from
+``RATE_OFFSET``, 600 unless set), 40 runs of
 400 us at 300 kHz (seeds 101 to 140) and 10 runs of 200 us at 600 kHz
 (seeds 201 to 210). The delay is how far the window start lay behind the
 tdc time when the matchers took the trigger, and a trigger at 896 or more
@@ -816,12 +1034,90 @@ is retired.
      - 828 cycles
      - 107 cycles
      - 2 of 1,128
+   * - commit 4e8a720, output buffers, release waits for the builder
+     - 4,722
+     - 4
+     - 918 cycles
+     - 136 cycles
+     - 35 of 1,128
+   * - trigger queue of four records
+     - 4,722
+     - 0
+     - 829 cycles
+     - 136 cycles
+     - 4 of 1,128
 
-Two of the 4,722 triggers at 300 kHz came within 100 cycles of the limit.
-Much of the builder's remaining busy time is its wait for the first words
-after a trigger that finds it idle, which holds up no later trigger. A
-larger L leaves less room, and L = 768 has not been run. The output
-buffers have not been run through this bench yet.
+The last two rows were run on the tree of 4e8a720, the second with the
+trigger queue, the group copies and the registered matcher verdicts in
+place (runs/matcher_rework.md). Much of the builder's busy
+time is its wait for the first words after a trigger that finds it idle,
+which holds up no later trigger. With the queue one of the 4,722 triggers
+at 300 kHz came within 100 cycles of the limit. At L = 768 the same bench
+(``RATE_OFFSET=768``) retired 42 of 4,701 triggers late at 300 kHz with
+the queue and 145 on 4e8a720, so the largest L does not yet keep every
+trigger within the reach (DR51). There a trigger has about 90 evt cycles,
+and the matchers of the trigger before take up to about 100.
+
+Trigger queue
+~~~~~~~~~~~~~
+
+The dispatcher releases a trigger to the matchers without waiting for the
+event builder. The record of each released trigger (stamp, epoch and three
+flags, 43 bits) waits in a queue of four records in the dispatch, and the
+builder takes the records in order through its trigger port, as it took
+the one output register before. A trigger is released only while the
+queue has room, so the matchers run at most four triggers ahead of the
+builder. The output buffers hold 128 words a channel, and an average event
+leaves about two words in a channel (13 hits over 32 channels and the end
+word), so the queue, not the buffers, sets how far the matchers run ahead.
+
+We sized the queue from the builder's time per event ``S`` and the wait
+``R`` that a trigger may spend behind the ones ahead of it, 222 evt cycles
+at L = 600 (we leave out the matchers' own time). With a queue of ``Q`` records, trigger ``k`` is released once
+the builder has taken trigger ``k - Q``, that is once it has filled
+trigger ``k - Q - 1``. If the builder has been busy since trigger ``k - m``
+arrived, that is ``(m - Q) S`` cycles after that arrival, so trigger ``k``
+is late when the ``m`` gaps before it add up to less than
+``(m - Q) S - R``. Triggers arrive at random, 300 evt cycles apart on
+average at 300 kHz, so ``m`` gaps add up to less than ``x`` with the
+probability that a Poisson count of mean ``x / 300`` reaches ``m``. The sum
+over ``m`` bounds the share of late triggers. ``S`` lies between the fill
+time of 84 cycles for 13 hits (DR50), which is what the builder needs when
+the words are waiting, and the 107 cycles that the builder was busy per
+event in the DR38 runs.
+
+.. list-table:: Bound on late triggers at 300 kHz, L = 600
+   :header-rows: 1
+
+   * - Records
+     - Share, S = 84
+     - Share, S = 107
+     - Of the bench's 4,722 triggers, S = 107
+   * - 1 (the output register before)
+     - 2.9e-4
+     - 4.1e-3
+     - 19
+   * - 2
+     - 3.3e-5
+     - 6.8e-4
+     - 3.2
+   * - 3
+     - 3.8e-6
+     - 1.1e-4
+     - 0.5
+   * - 4
+     - 4.3e-7
+     - 1.9e-5
+     - 0.09
+
+The bench retired 4 triggers late with one record. Four records are the
+fewest for which even the longer builder time leaves well under one late
+trigger in the bench, and they cost 172 flops in place of the 44 of the
+output register. At 600 kHz the builder is busy 56 to 71% of the time and
+the bound stays at 2e-3 to 0.1 with four records, so twice the rate
+remains a measured figure and not a target. Eight records gave 1 late
+trigger of 1,128 at 600 kHz against 4 with four, and the same figures at
+300 kHz (``make -C tb/evt rate`` with ``QUEUE_DEPTH`` set to 8).
 
 Event storage and readout
 -------------------------
@@ -1253,14 +1549,20 @@ Protection
      -
      - 956, 2868 flops
 
-The copies carry keep attributes, a netlist check counts them against this
-table, and placement puts each copy in its own region. Each copy has its own
-majority voter and loads the voted value every cycle unless it is written.
-The window settings are registered again from the voted evt working copy,
-once for each group of four channels and once in the trigger dispatch, so
-that no net carries them across the device. These flops reload every cycle
-and are single copies. An upset in one lasts one cycle and changes a window
-only if a matcher starts a trigger in that cycle.
+Synthesis keeps every copy as its own flop, ``scripts/check_protection.py``
+finds three flops for every bit of the registers listed in
+``flow/protected.txt`` (``make protection``), and after placement it checks
+that the three copies of each bit lie at least two tiles apart
+(``make protection-placed``). doc/protection.rst lists the registers, the
+state that is still a single copy and the results. Each copy loads the
+value computed from the vote of all three every cycle, and the vote is what
+the logic reads.
+The window settings are registered again from the voted evt working copy
+in the trigger dispatch, in three voted copies that reload every cycle, and
+each group of four channels keeps three voted copies of the window of the
+trigger it is matching, held from one release to the next. An upset in one
+of these copies is outvoted, so no net carries a single copy of a window
+across the device.
 The bit counts follow the fields of doc/registers.rst and are updated with
 it. The period scales are not in this table. They are words of the channels'
 table RAMs (doc/interface.rst), which carry SECDED and are walked by the
@@ -1270,17 +1572,26 @@ under neither configuration nor table selection.
 Configuration updates
 ~~~~~~~~~~~~~~~~~~~~~
 
-Each working copy is fed through its own crossing from its own master copy.
-Voting every cycle would erase an update, because the three transfers land in
+Each working copy is fed through its own crossing from the master. Voting
+every cycle would erase an update, because the three transfers land in
 different cycles and the two copies still holding the old value outvote the
 first new one. Each transfer therefore lands in its own holding register
-with an update tag (one bit that the master flips for every update). When
-two holding registers carry a tag that differs from the working tag, all
-three working copies load together from the majority of the three holding
-registers, and the working tag takes the new value. The third transfer
-arrives later with the same tag and changes nothing. An upset in one holding
-register or its tag is outvoted, and the working copies return to voting
-every cycle between updates.
+(the crossing's request register) with an update tag, one bit that the
+source flips for every update and keeps in three voted copies. A holding
+register is fresh while its tag differs from the working tag. The three
+working copies load together, and take the new tag, when two fresh holding
+registers hold the same word or when all three are fresh, and they load
+the bitwise majority of the three. The third transfer arrives later with the
+tag the working copies already have and changes nothing.
+
+Two fresh registers that disagree must wait for the third. The third may
+still hold the previous word, so a vote over one new word, one upset new word
+and the old word mixes the two in every bit where the upset word and the old
+word agree. This mixed word was loaded and kept until the next refresh
+before the rule was added (``tb/top/registers_tb.sv``, upset with the third
+transfer late). A single upset in a holding register, a tag or a working
+copy is outvoted, and the working copies vote every cycle between
+updates.
 
 Memories and events
 ~~~~~~~~~~~~~~~~~~~
@@ -1737,9 +2048,22 @@ as nextpnr reports them. The front end and the back end are multiplied by
      - 50,000
      -
 
-The line alone takes 384 cells and 384 flops of the front end's budget, and
-the encoder's grouped search about 490 cells and 122 flops, which leaves
-about 130 cells and 140 flops for pairing, markers and the bundle register.
+The line alone takes 384 cells and 384 flops of the front end's budget. The
+marks and the group stage of the encoder take another 318 cells and 60
+flops, and we found no way to shrink them without changing the encoding of
+doc/interface.rst, which the model shares (without the kept mark nets the
+encoder grows by about 110 LUT4). That leaves 298 cells and 206
+flops for the two-stage search, the old-edge rule, pairing, markers and
+the bundle register. A front end placed alone (runs/front_rework.md) has
+648 flops, inside the budget, after the pairing's output register and the
+channel's copies of the encoder outputs were removed, the code and period
+registers of each polarity were merged and the join of the two half
+searches moved into the old-edge stage. It still has 1,130 logic cells
+against 1,000, so the rest takes about 430 cells: about 210 for the
+search, the join and the old-edge rule, and about 220 for the pairing,
+the markers, the lost count and the bundle register with its output word.
+The cell budget of the front end is not met.
+
 In the back end the SECDED coders of the latency buffer took about 200
 cells a channel, of which the split decoder behind an EBR without its
 output register was a third, and the words between the lookup and the
@@ -1774,9 +2098,22 @@ That brings the front end to about 1,070 cells and 674 flops and the back
 end to about 690 cells and 437 flops, both still above their budgets, and
 the whole design to about 68,000 cells and 48,000 flops before the units
 still to be built. The matcher (about 300 cells and 170 flops a channel)
-and the SECDED coders are the next candidates. One reader and decoder for
-all output buffers in place of one a group would save about 20 cells a
-channel's share, because the builder drains one channel at a time.
+and the SECDED coders are the next candidates.
+
+One reader and decoder now serve all output buffers, and the builder keeps
+no holding registers, because it drains one channel at a time. The words
+widen to (72,64) with an 8-bit tag, which still fits the two EBR of a
+group. Synthesized alone (``synth_ecp5 -nowidelut``, not placed), the
+builder at 32 channels went from 2,473 LUT4, 103 CCU2C and 2,606 flops to
+1,138 LUT4, 103 CCU2C and 751 flops, a group's buffer from 330 LUT4, 62
+CCU2C and 138 flops to 200 LUT4, 68 CCU2C and 101 flops, and the reader
+takes 1,403 LUT4, 33 CCU2C and 261 flops for 32 channels. Together that is
+about 30 LUT4 and 59 flops a channel less, with 2.5 CCU2C more. The back
+end alone at 8 channels (``tb/evt/ooc_channel.sh`` with ``ooc_backend``)
+grows from 6,511 LUT4, 894 CCU2C and 5,745 flops to 6,774 LUT4, 922 CCU2C
+and 5,860 flops, because the reader's fixed part moved into it while the
+holding registers it replaces sat in the builder. The run record is
+runs/output_reader_ooc.md.
 
 The design uses 3 of 4 PLLs and 9 of 16 primary clocks (tdc, bunch, evt,
 reg, tx, tx90, pulser, rx and the machine clock that drives the
@@ -1793,8 +2130,8 @@ divide-by-four flop).
    * - Front-end channel, line placed
      - tdc 120 MHz
      - 160 MHz
-     - 176.5 MHz
-     - runs/encoder_prototype.md
+     - 177.2 MHz
+     - runs/front_rework.md
    * - Channel back end
      - evt 90 MHz
      - 120 MHz

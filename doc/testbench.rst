@@ -69,11 +69,11 @@ tables are loaded, 40 ns high.
 The reference side keeps its own copy of each line, made from the same
 seed, steps the model's ``FrontEndChannel`` at every tdc edge and labels the
 sample with the RTL's count (sample k is the edge that loads k into the
-count). Each sample's bundle goes through the model's ``BundleRegister`` six
+count). Each sample's bundle goes through the model's ``BundleRegister`` four
 edges later, together with the channel's ``raw_ready`` at that edge, so the
 reference loses the same bundles as the RTL. Only the word sequences are
-compared, but a latency of five or seven edges already fails
-``front_buffer_full``. The back-end model gets the raw words that the RTL wrote, with their
+compared, but a latency two edges longer (that of the four-stage encoder)
+already fails ``front_buffer_full``. The back-end model gets the raw words that the RTL wrote, with their
 full sample index, the triggers stamped from the input times (the count of
 the edge at which the first synchronizer flop takes the trigger), the same
 table contents with the period scales, and each channel's bank at the moment
@@ -677,7 +677,7 @@ Shared lookup unit testbench
 ----------------------------
 
 ``tb/evt/shared_lookup_tb.sv`` drives the four channels of one
-``shared_lookup`` at once and checks every word that comes out against a
+``shared_lookup`` at once and checks every word that it writes against a
 reference inside the testbench. The reference is written from the formulas
 and word layouts of doc/interface.rst (Lookup and walk correction, Event
 format), not from the RTL, and it is checked against hand-worked hits before
@@ -687,16 +687,41 @@ image and the constants of the channel's open window, and queue it for the
 channel. Results are compared in order per channel, and the order among
 channels is left free.
 
+The lookup writes into a model of its output buffer in the testbench. The
+model keeps a queue of words for each channel and gives the lookup the same
+``room`` as ``output_buffer`` does. ``room`` is registered from the count
+that the segment will hold in the next cycle, so it is high while the
+segment holds at most 126 words. It is low while ``rst_n`` or the buffer's
+copy of it, one cycle later, is low, and that copy empties every segment. A
+builder stand-in takes the oldest word of a channel with a probability drawn
+for each phase, and the word taken is compared with the channel's next
+expected result. Each channel is drained on its own, not in the builder's
+order. An ``output_buffer`` of four channels runs beside the model on the
+same writes and the same words taken (``read_advance``), with no trigger
+released and no RAM read, and its ``room`` and word count must equal the
+model's in every cycle. The block RAM contents, the SECDED code, the trigger
+tags and ``output_reader`` are tested by ``output_buffer_tb`` (Output
+buffer, window settings and upsets in evt, below), so no upset is planted in
+an output buffer word here.
+
 Every port is sampled at the falling clock edge, and the testbench changes
 its inputs 1 ns after the rising edge. Besides the words, the monitor checks
 the port rules in every cycle:
 
-* a waiting result stays valid and unchanged until ``result_ready``,
-* no entry is taken while the channel's own result waits,
-* ``table_done`` comes only while the channel's request is held, so a held
-  request is served exactly once,
-* from the second clock edge of a reset on, no entry is taken, no result is
-  valid and no ``table_done`` pulses.
+* an entry is taken only while the channel's segment holds at most 126
+  words, and not earlier than 12 cycles after the channel's window entry,
+* the lookup never writes a word for a channel whose ``room`` is low, and no
+  segment ever holds more than 127 words,
+* ``room`` and the word count of every segment agree between the model and
+  ``output_buffer``,
+* a kept hit is written 12 cycles after its entry is taken, and a status or
+  end word 1 or 2 cycles after,
+* no two hits are taken in consecutive cycles,
+* ``table_done`` comes only while the channel's request is held, or in the
+  access of a request held for one cycle, so a request is served exactly
+  once,
+* from the second clock edge of a reset on, no entry is taken, no word is
+  written, and neither ``table_done`` nor an error pulse comes.
 
 Expected results
 ~~~~~~~~~~~~~~~~
@@ -727,11 +752,12 @@ Expected results
 A window's flag is set when bit 0 of code 198 is clear or when any of its
 nine reads has a double error. Bit 53 of a hit word is the window's flag, a
 double error in the leading entry, or a double error in the trailing entry
-of a hit that has a trailing edge. A single error is corrected and counted
-in ``single_errors``. A double error is counted in ``double_errors`` and
+of a hit that has a trailing edge. A single error is corrected and pulses
+``single_error`` of the channel. A double error pulses ``double_error`` and
 passes the stored data bits on uncorrected. Reads through the table port
-report ``{detected, corrected}`` in ``table_error`` and are not counted. The
-counts are compared at every point where no entry is in flight.
+report ``{detected, corrected}`` in ``table_error`` and give no pulse. The
+testbench counts the pulses and compares the counts at every point where no
+entry is in flight.
 
 Stimulus
 ~~~~~~~~
@@ -753,9 +779,11 @@ Stimulus
    * - random
      - 100 to 150 windows a channel with W = 12, 1, 511 and a random width
    * - stall
-     - each channel in turn gets no ``result_ready`` for 4000 cycles. Every
-       other channel must give at least 4 results in that time, and at least
-       half of what it gave in the 4000 cycles before.
+     - nothing is taken from one channel's segment until it holds 127
+       words, and then for 4000 more cycles, each channel in turn. The
+       segment must still hold 127 words at the end. Every other channel
+       must give at least 4 results in those 4000 cycles, and at least half
+       of what it gave in the 4000 cycles before the stall.
    * - table collisions
      - 40 rounds of table writes and reads started in one cycle on all four
        channels or on two, while entries flow
@@ -765,8 +793,9 @@ Stimulus
        channel under random traffic with table requests
    * - reset
      - a reset of about 8 cycles in random traffic, a window entry held on
-       every channel through it, table reads raised on channels 1 and 3 in
-       the first cycle after the release, and 64 words a channel read back
+       every channel through it, table reads raised on channels 0, 1 and 3
+       in the first cycle after the release (for one cycle only on channel
+       0), and 64 words a channel read back
    * - after reset
      - 100 random windows a channel
 
@@ -775,7 +804,7 @@ status entry with flags 1 to 3 one time in four, and always an end entry. A
 hit has codes from 1 to 191, no trailing edge one time in five, a random ToT
 coarse value, and a distance within three cycles of the window three times
 in four and anywhere in its 11 bits otherwise. Half of the entries follow the
-one before back to back. Each channel's ``result_ready`` is high with a
+one before back to back. The builder stand-in takes a channel's word with a
 probability drawn for each phase. Before one window in six a channel waits
 until its results are out and then gets new A, B and Cq over their full 18
 bits, new calibrated words, new scales for both banks and eight new entries.
@@ -787,8 +816,8 @@ random words, writes new values to words that no lookup reads (polarity 0
 codes 0 and 201 to 255, codes 192 to 197 of bank 1, polarity 1 codes 0 and
 192 to 254) and rewrites every other word with the value it holds. A hit may
 read either the old or the new entry of a word being written, so the words
-in use never change value under traffic. Every request is held until
-``table_done``.
+in use never change value under traffic. Every request in traffic is held
+until ``table_done``.
 
 Upsets are planted by flipping bits of the stored word through the
 hierarchical path ``dut.g_table[c].table_ram``. The path is the macro
@@ -809,19 +838,44 @@ The command ::
 builds the testbench with Verilator under ``build/evt_shared_tb/`` and runs
 it with seeds 1 to 8 and random initial values (``+verilator+rand+reset+2``),
 then once with seed 1 and every undeclared initial value at all ones. The
-build takes about a minute and each run a few seconds, because the C++ is
-compiled at ``-O0``. The target fails unless every run prints ``PASS
+build takes about a minute and a half and each run a few seconds, because
+the C++ is compiled at ``-O0``. The target fails unless every run prints ``PASS
 shared_lookup_tb``, prints no ``FAIL`` line and exits with status 0.
-``LOOKUP=`` builds another copy of the RTL and ``SEEDS=`` sets the seeds. The
-logs are ``build.log`` and ``run_<seed>_<values>.log``.
+``LOOKUP=`` and ``BUFFER=`` build other copies of the lookup and the output
+buffer, ``SEEDS=`` sets the seeds and ``BUILD=`` the folder. The logs are ``build.log`` and
+``run_<seed>_<values>.log``.
 
 Planted faults
 ~~~~~~~~~~~~~~
 
-Each check was seen to fail on one fault planted in a private copy of
-``rtl/evt/shared_lookup.sv``, taken from the working tree before the last
-rework of its table port scheduling (not a commit). Every fault failed the
-run with seed 1.
+The current version was seen to fail on the three bad inputs below. The
+copies of the RTL were made under ``build/`` and passed with ``LOOKUP=`` or
+``BUFFER=``, and each run used ``SEEDS=1``, so seed 1 ran with both kinds of
+initial values.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Bad input
+     - Failing checks
+   * - ``room`` left out of ``entry_open`` in ``rtl/evt/shared_lookup.sv``
+     - entry rule, ``room`` and segment bound in the stall of channel 2 (an
+       entry taken with 127 words waiting, a write without ``room``, 128
+       words in the segment), then the stall's own checks
+   * - ``ROOM_MOST`` of ``rtl/evt/output_buffer.sv`` set to 125
+     - ``room`` of the model and of ``output_buffer`` differ in the stall
+       of channel 0, once the segment holds 126 words
+   * - every planted table upset sent to channel 0
+       (``TABLE_WORD='dut.g_table[0].table_ram[address]'``)
+     - result words, error counts and table port reads from the first
+       planted upsets on
+
+The faults below were seen to fail an earlier version of the testbench,
+whose lookup still had a result port for each channel, with seed 1. They
+were planted in a private copy of ``rtl/evt/shared_lookup.sv`` from the
+working tree of that time (not a commit) and have not been run again on the
+current version.
 
 .. list-table::
    :header-rows: 1
@@ -873,16 +927,26 @@ run with seed 1.
 Last run
 ~~~~~~~~
 
-The last run was ``make -f tb/evt/shared_lookup.mk`` on the files of
-6e00d90. All nine runs pass, and the longest table access was 16 cycles.
+The last run was ``make -f tb/evt/shared_lookup.mk`` on the working tree
+after the rework of the output buffer into ``output_buffer`` and
+``output_reader`` (not a commit). All nine runs pass, and the longest table
+access was 16 cycles.
 
-The access registers of the table port (``access_issue``, ``access_write``,
-``access_address``, ``ram_write_word``) have no initial value and take the
-reset only at a clock edge, so the first edge writes a random word into one
-table when they start as a write. The device clears every flop at
-configuration, so this shows in simulation only, but the RTL relies on an
-undeclared power-up value. An initial value of 0 on ``access_issue``, or a
-write enable gated by the reset, removes it.
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Run
+     - Results per channel
+   * - seed 1
+     - 3860, 5022, 5078, 3899
+   * - seeds 2 to 8
+     - from 3715 to 5340
+   * - seed 1, initial values all ones
+     - 3860, 5022, 5078, 3899
+
+The run with every undeclared initial value at all ones gives the same
+results per channel as seed 1 with random initial values.
 
 No entry is taken in the first cycle after the reset in this version. The
 entry offered there is held and taken a few cycles later, and its results
@@ -891,13 +955,12 @@ are right.
 Not covered yet
 ~~~~~~~~~~~~~~~
 
-The testbench does not cover table requests of a single cycle (the RTL
-accepts them), a table request held across a reset, counter saturation at
-65535, ``window_width`` changed while entries are in flight, the hit rates of
-the specification, or any other value of ``CHANNELS`` than 4. Whether a hit
-without a trailing edge reads and counts polarity 1 code 255 is not checked,
-and the bank input of hit, status and end entries is always the window's
-bank, as the matcher drives it.
+The testbench does not cover the RTL output buffer or its reader, which
+``output_buffer_tb`` tests, a table request held across a reset,
+``window_width`` changed while entries are in flight, the hit rates of the
+specification, or any other value of ``CHANNELS`` than 4. Whether a hit without a trailing edge reads and counts polarity 1 code
+255 is not checked, and the bank input of hit, status and end entries is
+always the window's bank, as the matcher drives it.
 
 Matcher in lockstep
 ~~~~~~~~~~~~~~~~~~~
@@ -925,6 +988,18 @@ difference. Planted, the window end plus one differed in 1,460,761 of
 1,901,887, and feeding the matcher the registers instead of the copies in
 1,384,248 of 1,866,175.
 
+The matcher now takes the widened window's first sample and the sample past
+its end from the group copy in place of E_early and W + E_late, and
+registers its word verdicts. The bench forms both from its held copies and
+the window start, so the reference still sees E_early, W and E_late. Seeds
+1 to 3 ran 1,833,895, 1,857,999 and 1,881,352 evt cycles with no
+difference. Planted, a window start test against ``ws`` instead of the
+widened start differed in 1,842,934 of 1,866,250 cycles (seed 1), besides
+767 errors against the model. A stop test without its
+guard for words below ``ws`` gave no difference in 1,833,895 cycles,
+because no flag scan in the bench reaches a word some 500 cycles or more
+below its window start.
+
 Output buffer, window settings and upsets in evt
 ------------------------------------------------
 
@@ -951,8 +1026,8 @@ with a PASS line, no ERROR or FAIL line and exit status 0.
        ``room``, word order, upsets, resets in traffic
    * - ``make -f tb/evt/settings.mk``
      - ``backend_array`` of eight channels and ``event_builder``
-     - W, E_early and E_late written while a trigger is matched, every
-       event word
+     - W, E_early and E_late written while a trigger is matched, triggers
+       released while the builder holds an earlier one, every event word
    * - ``make -f tb/evt/upsets.mk``
      - the same
      - upsets in latency-buffer and output-buffer words, seen in the
@@ -1000,6 +1075,16 @@ of the same trigger. A second trigger follows 56 to 300 cycles after the
 first, so it is stamped before or after the write. The first event must
 follow the old settings and the second the new ones, and the events are
 checked at the builder's ring port with their header, trailer and CRC.
+
+A last round holds the builder's trigger port closed (the testbench drops
+``trigger_valid`` and ``trigger_ready`` between the two) and sends three
+triggers 80 tdc cycles apart with W = 24. All three must reach the
+matchers (``match_valid`` in ``backend_array``) before the builder takes
+the first, and their events must come out whole and in order once the
+port opens (DR54). On the tree of 4e8a720, where the dispatcher waited
+for the builder, only the first trigger was released, and the other two
+were retired for lying beyond the reach after the 2,000-cycle wait and
+came out without hits.
 
 Upsets
 ~~~~~~
@@ -1114,3 +1199,235 @@ drive counters to saturation or check the lookup's side of ``room``, and
 ``settings_tb`` is not compared with the C++ model, because the model bench
 connects ``channel_backend`` without the group copies. ``make test`` runs
 the three fragments as the step ``unit-evt-buffers``.
+
+Code-density engine unit testbench
+----------------------------------
+
+``tb/calib/density_engine_tb.sv`` drives one ``density_engine`` with the
+calibration words that the model's calibration bench produces, and compares
+every verdict, every finished histogram and every table write with the
+model's ``ChannelEngine``. The pulser is not in the bench. The words and the
+expected results are written by ``tb/calib/engine_case.cpp``, which is
+linked with the model library and run at test time, so no case file is
+committed.
+
+Streams and expected results
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The generator rebuilds the calibration bench of ``model/src/run.cpp`` from
+the model's public classes, because that bench is private to its file. Each
+channel has its own line with uneven taps, 4 MHz of physics, its own pulser
+and front end, and every injection runs samples ``k_t - 8`` to ``k_t + 12``
+through the front end and the bundle register. We keep the words that the
+matcher passes on, that is the markers and the hits whose leading sample lies
+in the injection span, and write them in buffer order.
+
+The engine has no port for the write side's sample, so it judges an
+injection when the channel's next marker comes, or a word aged 16 to 1023
+(doc/interface.rst, Code-density engine ports). The model's calibration bench
+judges by time instead. The generator therefore feeds a ``ChannelEngine`` per
+channel word by word with the port's rule, calls ``set_histogram_enabled``
+before each judgement and ``clear_histograms`` when a channel's histogram
+starts, and records what comes out. For channels 0 and 3 at the typical
+corner, seed 1 and m = 12, the verdict counts are those that
+``bergamot_model calibrate --m 12 --channel N`` prints.
+
+The model keeps only the latest period scales, while the engine writes both
+banks' scales at every completed period block. The generator follows the
+period blocks itself and checks its sums against the model's at every
+block. It also keeps each bank's ``P_cal`` and the active bank, because both
+outlive an evt reset and a fresh ``ChannelEngine`` does not.
+
+A stream line holds the channel within the engine, the raw word, its sample
+and flags for a burst word, for a word that waits until its channel is
+``gate_channel`` with ``gate_enable`` high, and for a word that follows an evt
+reset. The expected file holds the verdicts, the scale writes, the finished
+results and the table writes of each channel in order, for M = 2^12.
+
+Cases
+~~~~~
+
+An engine calibrates its channels in order from its channel 0, so every
+case starts there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 58
+
+   * - Case
+     - Channels, corner, seed
+     - What happens
+   * - ``typical_engine0``
+     - 0 to 3, typical, 1
+     - four tables built into bank 1
+   * - ``fast_engine1_reset``
+     - 8 to 10, fast, 3
+     - channel 8 has a commensurate pulser and is refused (``empty_bin``),
+       channel 9 is built, the engine is reset while channel 10 collects,
+       then channel 8 is refused again and channel 9 gets its second table
+       in bank 0, with the ``P_cal`` of bank 1 kept through the reset
+   * - ``slow_engine2``
+     - 16 to 21, slow, 2
+     - six tables built into bank 1
+   * - ``typical_engine3_sweep``
+     - 24 to 31, typical, 4
+     - all eight tables, then a commensurate histogram on channel 24
+       refused while its first table stays, and a second table for channel
+       25. A burst of 128 injections a channel comes after every 1000
+       histogram injections.
+
+Checks
+~~~~~~
+
+The bench answers every table access after 4 to 12 cycles and every swap
+after 0 to 3 cycles, leaves a gap of 1 to 4 cycles after one word in eight,
+and puts random data on the words of the channels that are not offered. It
+raises ``burst_active`` 4 cycles before it offers the first word of a
+burst, and drops it 4 cycles before the next word that is not. Before a reset it waits until the table and swap
+ports have been quiet for 200 cycles, holds ``rst_n`` low for 8 to 16
+cycles and offers the next word from the reset on.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Check
+     - Rule
+   * - verdicts
+     - every ``judged`` pulse equals the model's next verdict of its channel,
+       and no channel is judged more often than in the model
+   * - finished
+     - status, polarity, code and low codes equal the model's, histogram by
+       histogram
+   * - table writes
+     - the writes of a channel are an interleaving of its build writes (387
+       a table, in the order of doc/interface.rst) and its scale writes (4 a
+       period block), word for word, and none is missing at the end
+   * - table port
+     - address and data held until ``table_done``
+   * - swaps
+     - only after the table's last write, to the bank the model built, never
+       to the active bank, once for each built table
+   * - table image
+     - codes 0 to 198 of both banks equal the uniform table they start with,
+       changed only by the model's builds, so a refused histogram leaves the
+       old table
+   * - reset
+     - no word taken in reset or within 512 cycles after it, no
+       ``table_request`` or ``swap_valid`` from the second cycle of a reset
+   * - RAM errors
+     - no ``double_error`` pulse, and no ``single_error`` pulse unless
+       upsets are planted
+
+Running
+~~~~~~~
+
+The commands ::
+
+    make -f tb/calib/calib.mk calib
+    make -f tb/calib/calib.mk calib-planted
+
+build the model library, the generator and the bench under ``build/calib/``
+(``CALIB_BUILD=`` moves it), write the cases into ``build/calib/cases/`` and
+run each case with seeds 1 and 2 (``SEEDS=``). One more run of
+``typical_engine0`` (seed 3, ``+upsets=2000``) flips one bit of a random word
+of the engine's RAM about every 2000 cycles, through the macro
+``ENGINE_WORD`` (``dut.ram.memory``). A word stays upset until the engine
+writes it and is not upset again before, so every upset stays single, and
+every result must be the same as without upsets. A run passes only with a
+``PASS density_engine_tb`` line, no ``FAIL`` line and exit status 0.
+``ENGINE=`` names another engine source. A run takes ``+trace=FILE`` to list
+every word taken, verdict, finish, write and swap with its cycle.
+
+``calib-planted`` passes only when the bench fails on every planted input
+with the error expected for it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Plant
+     - Error seen
+   * - ``table_word``: code 100 of the falling table of channel 3 changed to
+       0xFFF in the expected file of ``typical_engine0``
+     - ``channel 3 write 364 <= 529 unexpected at build 292 of 387``
+   * - ``m_plus_one``: ``typical_engine0`` with ``m_log2`` = 13
+     - ``channel 0 finished 0 histograms, model 1``
+   * - ``double_upsets``: ``typical_engine0`` with two neighbouring bits
+       flipped in each upset
+     - ``RAM error pulse (single 0, double 1) after 13 upsets of 2 bits``
+
+Last run
+~~~~~~~~
+
+Both targets were run in one ``make`` with ``CALIB_BUILD`` in a private
+folder and ``ENGINE`` pointing at a copy of ``rtl/calib/density_engine.sv``
+taken from the working tree of 4e8a720, where the engine is not yet
+committed (SHA-256 872849a9...). All nine runs passed and all three plants
+were caught, in 1 min 45 s with the Verilator build. Both seeds gave the
+same counts. The run with upsets planted 882 single upsets and saw 891
+``single_error`` pulses, so some upset words were read more than once
+before the engine wrote them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Words
+     - Judgements
+     - Histograms (built)
+     - Table writes
+     - Swaps
+     - evt cycles, seed 1
+   * - ``typical_engine0``
+     - 64,709
+     - 23,962
+     - 4 (4)
+     - 2,020
+     - 4
+     - 2,048,117
+   * - ``fast_engine1_reset``
+     - 68,237
+     - 26,638
+     - 4 (2)
+     - 1,146
+     - 2
+     - 2,155,518
+   * - ``slow_engine2``
+     - 101,959
+     - 35,119
+     - 6 (6)
+     - 3,282
+     - 6
+     - 3,176,297
+   * - ``typical_engine3_sweep``
+     - 305,228
+     - 112,212
+     - 10 (9)
+     - 5,807
+     - 9
+     - 8,763,447
+
+After the reset the first word was taken 512 cycles after ``rst_n`` rose.
+An earlier working copy of the engine wrote one scale group per histogram,
+just before its finish, instead of one per completed period block, and the
+bench failed it on every channel (``scale 0 of 120`` on channel 0 of
+``typical_engine0``). Two more inputs were tried by hand and failed as
+expected: ``burst_active`` held low in the sweep case (a table written from
+a histogram that counted burst injections), and expected scales computed
+with ``P_cal`` forgotten at the reset in ``fast_engine1_reset``.
+
+Not covered yet
+~~~~~~~~~~~~~~~
+
+The bench does not plant upsets in the engine's flops, change ``m_log2``
+between histograms, use any M but 2^12, or produce a ``full_bin``,
+``lattice`` or ``phase_bias`` status. Counter saturation, swaps held off
+for long, a reset during table writes and an engine fed by the real
+matcher, with its aging delays and the words of all eight channels
+interleaved in time, are not run. Each channel's burst injections come
+from their own pulser that starts after the channel's latest injection, so
+a channel's sample indices go back when its histogram injections resume
+after a burst. The engine uses only ages modulo 2048, so this changes
+nothing it sees, but the stream is not one continuous time line. ``make
+test`` does not run the fragment yet.

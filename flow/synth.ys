@@ -5,7 +5,17 @@ read_slang --unroll-limit=200000 -f flow/primitives.f -f flow/rtl.f --top bergam
 # a name ending in _copies are kept so that they are not merged into one
 hierarchy -top bergamot_top
 proc
-setattr -set keep 1 w:*_copies %ci1:+$dff,$adff[Q] w:*_copies %d
+setattr -set keep 1 w:*_copies %ci1:+$dff,$adff,$aldff,$dffsr[Q] w:*_copies %d
+
+# The names are kept as well, because the flops of an asynchronous reset are
+# mapped to cells named after other nets, and the protection check
+# (scripts/check_protection.py) finds the copies by name
+setattr -set keep 1 w:*_copies
+
+# The crossings of the configuration copies (gen_crossing in cdc_config) are
+# alike too, and their ready and acknowledge flops would be shared by all
+# three. Their unused response flops are left to be removed.
+setattr -set keep 1 w:*gen_crossing*crossing.* w:*gen_crossing*crossing.response* w:*gen_crossing*crossing.done %u %d %ci1:+$dff,$adff,$aldff,$dffsr[Q] t:$dff t:$adff t:$aldff t:$dffsr %u %u %u %i
 synth_ecp5 -nowidelut -cmp2softlogic -top bergamot_top -run :map_gates
 
 # our carry chains in place of the default $alu mapping

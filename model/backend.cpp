@@ -233,9 +233,12 @@ Correction correct_hit(uint32_t raw, int bank, TableRam& table, uint16_t period_
         out.tot = std::clamp(tot, 0, kTotMax);
     }
 
+    // Without a trailing edge the ToT is unknown, so the hit keeps its leading time
     const int64_t tot = out.tot;
-    out.walk = walk.a + shift_down(int64_t{walk.b} * tot, 16)
-             + shift_down(int64_t{walk.cq} * ((tot * tot) >> 10), 22);
+    if (trail_code != kNoTrail) {
+        out.walk = walk.a + shift_down(int64_t{walk.b} * tot, 16)
+                 + shift_down(int64_t{walk.cq} * ((tot * tot) >> 10), 22);
+    }
     out.t_corr = static_cast<uint32_t>(int64_t{out.t_lead} - out.walk) & kTimeMask;
 
     const uint32_t start = (static_cast<uint32_t>(window_start) & 0x7FF) << 11;

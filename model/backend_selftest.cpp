@@ -92,9 +92,11 @@ void test_lookup() {
     check(c.t_corr == 2047221, "t_corr");
     check(c.t_rel == 9461 && c.kept, "t_rel and cut");
 
-    // no trailing edge gives the largest ToT
+    // no trailing edge gives the largest ToT and no walk term
     Correction open = correct_hit(raw_hit(1000, 80, 0xFF, 3), 0, table, 0x8800, walk, 995, 12);
     check(open.tot == kTotMax, "ToT without trailing edge");
+    check(open.walk == 0 && open.t_corr == open.t_lead && open.t_lead == 2046832, "no walk without trailing edge");
+    check(open.t_rel == 9072 && open.kept, "t_rel without trailing edge");
 
     // same hit one cycle before the window start is cut
     Correction early = correct_hit(raw_hit(1000, 80, 60, 2), 0, table, 0x8800, walk, 1001, 12);

@@ -10,12 +10,19 @@ every clock.
 
 import json
 import os
+import re
 import subprocess
 import sys
 
 SPECIFICATION = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "doc",
                              "specification.rst")
 RESOURCES = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD", "MULT18X18D")
+
+# nextpnr 0.11 prints hold results only when it finds a violation, so the
+# report counts those lines per clock after the router has finished
+HOLD = re.compile(r"Hold(?:/min)? time violation for clock '([^']+)'")
+HOLD_SUMMARY = re.compile(r"(\d+) Hold(?:/min)? time violations")
+ROUTED = "Routing complete"
 
 
 def clock_name(edge):
@@ -48,13 +55,27 @@ def seed_summary(run):
             raise ValueError(f"{run}: no utilization of {name}")
         lines.append(f"  {name:13s} {entry['used']:6d} of {entry['available']:6d}"
                      f" ({100.0 * entry['used'] / entry['available']:.1f}%)")
+    with open(os.path.join(run, "pnr.log")) as handle:
+        log = handle.read()
+    routed = log.rfind(ROUTED)
+    if routed < 0:
+        raise ValueError(f"{run}: log has no '{ROUTED}' line")
+    hold = {}
+    for clock in HOLD.findall(log[routed:]):
+        hold[clock_name(clock)] = hold.get(clock_name(clock), 0) + 1
+    summary = sum(int(count) for count in HOLD_SUMMARY.findall(log[routed:]))
+    if summary and not hold:
+        hold["(clock not named)"] = summary
     paths = worst_paths(report)
     for name, entry in sorted(report["fmax"].items()):
         achieved, constraint = float(entry["achieved"]), float(entry["constraint"])
         worst = paths.get(name)
         where = f", worst path {worst[0]:.2f} ns {worst[1]} -> {worst[2]}" if worst else ""
+        held = f"hold {hold.pop(name)} violation(s)" if name in hold else "hold met"
         lines.append(f"  {name:12s} {achieved:8.2f} MHz of {constraint:6.2f}"
-                     f" {'met' if achieved >= constraint else 'MISSED'}{where}")
+                     f" {'met' if achieved >= constraint else 'MISSED'}, {held}{where}")
+    for name, count in sorted(hold.items()):
+        lines.append(f"  {name:12s} hold {count} violation(s), clock not in the Fmax section")
     return lines
 
 

@@ -32,17 +32,21 @@ STEPS = [
     ("unit-evt-buffers",    "make --no-print-directory -f tb/evt/output_buffer.mk"
                             " && make --no-print-directory -f tb/evt/settings.mk"
                             " && make --no-print-directory -f tb/evt/upsets.mk", []),
+    ("unit-calib",          "make --no-print-directory -f tb/calib/calib.mk calib calib-planted", []),
     ("unit-event",          "make --no-print-directory -C tb/event test", []),
     ("unit-net",            "make --no-print-directory -C tb/net test"
                             " && make --no-print-directory -C tb/net fault", []),
     ("top-tests",           "make --no-print-directory -C tb/top test", ["model-selftest"]),
     ("top-bench",           "make --no-print-directory -C tb/top top-bench", ["model-selftest"]),
+    ("top-faults",          "make --no-print-directory -C tb/top faults-short faults-planted", ["model-selftest"]),
     ("planted",             "python3 scripts/plant_faults.py run",
                             ["unit-front", "unit-evt", "unit-event", "unit-net", "pins-check", "device-check"]),
     ("synth",               "make --no-print-directory synth", []),
     ("crossings-list",      "make --no-print-directory crossings-list", ["synth"]),
+    ("protection",          "make --no-print-directory protection", ["synth"]),
     ("control-sets",        "make --no-print-directory control-sets", ["synth"]),
     ("pack",                "make --no-print-directory pack", ["synth"]),
+    ("budget",              "make --no-print-directory budget", ["pack"]),
 ]
 
 

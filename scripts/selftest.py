@@ -39,6 +39,9 @@ def main():
         target.write(table.format(comb=80000, percent=95))
     with open(overfull, "w") as target:
         target.write(table.format(comb=91938, percent=109))
+    packed_small = os.path.join(scratch, "pack_small.log")
+    with open(packed_small, "w") as target:
+        target.write(table.replace("62985", "3000").format(comb=5000, percent=6))
 
     wrong_map = os.path.join(scratch, "carry_map_wrong.v")
     with open(os.path.join(ROOT, "flow", "carry_map.v")) as source:
@@ -55,17 +58,38 @@ def main():
     passing["utilization"] = {name: {"used": 10, "available": 100} for name in
                               ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD", "MULT18X18D")}
     releases = {}
-    for name, broken in (("release_good", None), ("release_broken", "3")):
+    for name, broken in (("release_good", None), ("release_broken", "3"), ("release_hold", "1")):
         releases[name] = os.path.join(scratch, name)
         for seed in ("1", "2", "3", "4"):
             folder = os.path.join(releases[name], f"seed_{seed}")
             os.makedirs(folder)
             report = dict(passing)
-            if seed == broken:
+            log = "timing_pass.log"
+            if seed == broken and name == "release_hold":
+                log = "timing_hold_named.log"
+            elif seed == broken:
                 del report["utilization"]
             with open(os.path.join(folder, "report.json"), "w") as target:
                 json.dump(report, target)
-            shutil.copy(case("timing_pass.log"), os.path.join(folder, "pnr.log"))
+            shutil.copy(case(log), os.path.join(folder, "pnr.log"))
+
+    # Budget split: a netlist whose front end is over its budget, and one
+    # with a cell outside every part
+    def netlist(cells):
+        return {"modules": {"bergamot_top": {"attributes": {"top": 1}, "cells": cells}}}
+
+    within, over, stray = {}, {}, {}
+    for channel in range(2):
+        for index in range(900):
+            within[f"g_channel[{channel}].front.encoder.n{index}"] = {"type": "LUT4"}
+            over[f"g_channel[{channel}].front.encoder.n{index}"] = {"type": "CCU2C"}
+    stray.update(within)
+    stray["unknown.unit.n0"] = {"type": "LUT4"}
+    budgets = {}
+    for name, cells in (("within", within), ("over", over), ("stray", stray)):
+        budgets[name] = os.path.join(scratch, f"budget_{name}.json")
+        with open(budgets[name], "w") as target:
+            json.dump(netlist(cells), target)
 
     # A clock loosened in the constraints and in a report
     loose_lpf = os.path.join(scratch, "loose.lpf")
@@ -124,11 +148,21 @@ def main():
          0, "committed seed 1 met, 3 of 3"),
         ("release report without utilization", ["scripts/release_report.py", releases["release_broken"],
                                                 "1", "2", "3", "4"], 1, "report unreadable"),
+        ("release with a hold violation", ["scripts/release_report.py", releases["release_hold"],
+                                           "1", "2", "3", "4"], 1, "101.50 MHz of  90.00 met, hold 1 violation(s)"),
+        ("budget within", ["scripts/unit_split.py", budgets["within"], "--channels", "2", "--check",
+                           "--pack-log", packed_small], 0, "0 part(s) over budget"),
+        ("front end over budget", ["scripts/unit_split.py", budgets["over"], "--channels", "2", "--check",
+                                   "--pack-log", packed], 1, "1,800 of 1,000 cells, 0 of 650 flops OVER"),
+        ("cell outside every part", ["scripts/unit_split.py", budgets["stray"]], 1, "match no part"),
         ("carry ends opened only where unused", ["scripts/open_carry_ends.py", case("carry/open_ends.json"),
                                                  os.path.join(scratch, "open_ends.json")], 0,
          "3 CCU2C, 1 carry-ins and 1 carry-outs opened"),
         ("carry map equals the RTL", ["scripts/check_carry_map.py", "--work", os.path.join(scratch, "carry")],
          0, "check_carry_map: pass"),
+        ("protected registers on good and planted netlists",
+         ["scripts/check_protection.py", "selftest", "--work", os.path.join(scratch, "protection")], 0,
+         "check_protection selftest: pass"),
         ("carry map with a wrong top half", ["scripts/check_carry_map.py", "--map", wrong_map,
                                              "--work", os.path.join(scratch, "carry_wrong")], 1, "differs from the RTL"),
     ]

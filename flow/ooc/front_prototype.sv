@@ -9,17 +9,16 @@ module front_prototype
   output logic [1:0]           word_valid,
   output raw_hit_t             word [2],
   output logic                 rise_period_valid,
-  output logic [CODE_BITS-1:0] rise_period,
+  output logic [CODE_BITS-1:0] rise_code,
   output logic                 fall_period_valid,
-  output logic [CODE_BITS-1:0] fall_period,
+  output logic [CODE_BITS-1:0] fall_code,
   output logic                 unpaired
 );
 
   logic [TAPS-1:0]        taps;
   logic                   rise_new;
-  logic [CODE_BITS-1:0]   rise_code;
   logic                   fall_new;
-  logic [CODE_BITS-1:0]   fall_code;
+  logic                   rise_earlier;
   logic [COARSE_BITS-1:0] sample;
 
   always_ff @(posedge clk) begin
@@ -43,9 +42,8 @@ module front_prototype
     .fall_new         (fall_new),
     .fall_code        (fall_code),
     .rise_period_valid(rise_period_valid),
-    .rise_period      (rise_period),
     .fall_period_valid(fall_period_valid),
-    .fall_period      (fall_period),
+    .rise_earlier     (rise_earlier),
     .line_low         ()
   );
 
@@ -57,6 +55,7 @@ module front_prototype
     .rise_code (rise_code),
     .fall_new  (fall_new),
     .fall_code (fall_code),
+    .rise_earlier(rise_earlier),
     .word_valid(word_valid),
     .word      (word),
     .open      (),

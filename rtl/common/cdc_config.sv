@@ -1,10 +1,13 @@
 // Configuration working copies refreshed from a reg-domain master
 //
-// The master is ENTRIES words of WIDTH bits. An entry is sent whenever it is
-// written, after every reset of the crossing and on each refresh pulse. Each
-// of the COPIES working copies in the destination has its own transaction
-// crossing and its own staging register, so one upset in a transfer is
-// outvoted. Entries are sent one at a time, to all copies together.
+// An entry is sent whenever it is written, after every reset of the crossing
+// and on each refresh pulse, to all copies together. Each copy has its own
+// transaction crossing, whose destination register holds the word until the
+// next transfer, and every word carries an update tag that flips with each
+// send. The working copies load together once two holding registers hold the
+// new tag and the same word, or all three hold the new tag, so one upset
+// anywhere in a transfer is outvoted and never loads a mixed word. Between
+// updates each working copy loads the vote of all copies every cycle.
 module cdc_config #(
   parameter int              WIDTH       = 8,
   parameter int              ENTRIES     = 1,
@@ -25,10 +28,58 @@ module cdc_config #(
 );
 
   localparam int INDEX_BITS = ENTRIES > 1 ? $clog2(ENTRIES) : 1;
-  localparam int WORD_BITS  = INDEX_BITS + WIDTH;
+  localparam int WORD_BITS  = 1 + INDEX_BITS + WIDTH;
 
-  // Source: pick the lowest dirty entry and start every copy's crossing
-  logic [ENTRIES-1:0]    dirty;
+  if (COPIES != 1 && COPIES != 3) begin : g_bad_copies
+    $error("cdc_config: COPIES must be 1 or 3");
+  end
+
+  // Bitwise majority of three copies, which reduces to the copy itself when
+  // there is only one
+  localparam int MIDDLE = COPIES / 2;
+  localparam int LAST   = COPIES - 1;
+
+  function automatic logic [ENTRIES-1:0] vote_flags(input logic [COPIES-1:0][ENTRIES-1:0] flags);
+    return (flags[0] & flags[MIDDLE]) | (flags[MIDDLE] & flags[LAST]) | (flags[0] & flags[LAST]);
+  endfunction
+
+  function automatic logic vote_bit(input logic [COPIES-1:0] flags);
+    return (flags[0] && flags[MIDDLE]) || (flags[MIDDLE] && flags[LAST]) || (flags[0] && flags[LAST]);
+  endfunction
+
+  function automatic logic [WORD_BITS-1:0] vote_word(input logic [COPIES-1:0][WORD_BITS-1:0] word);
+    return (word[0] & word[MIDDLE]) | (word[MIDDLE] & word[LAST]) | (word[0] & word[LAST]);
+  endfunction
+
+  function automatic logic [ENTRIES-1:0][WIDTH-1:0] vote_entries(input logic [COPIES-1:0][ENTRIES-1:0][WIDTH-1:0] word);
+    return (word[0] & word[MIDDLE]) | (word[MIDDLE] & word[LAST]) | (word[0] & word[LAST]);
+  endfunction
+
+  // Source flags, voted. The dirty flags and the tag share one word per copy
+  // because synthesis (wreduce) would fold a vector of three one-bit copies
+  // with the same input into one flop, keep or not.
+  typedef struct packed {
+    logic               tag;
+    logic [ENTRIES-1:0] dirty;
+  } source_t;
+
+  source_t [COPIES-1:0]           source_copies;
+  logic [COPIES-1:0][ENTRIES-1:0] dirty_votes;
+  logic [COPIES-1:0]              tag_votes;
+  logic [ENTRIES-1:0]             dirty;
+  logic                           tag;
+
+  always_comb begin
+    for (int c = 0; c < COPIES; c++) begin
+      dirty_votes[c] = source_copies[c].dirty;
+      tag_votes[c]   = source_copies[c].tag;
+    end
+  end
+
+  assign dirty = vote_flags(dirty_votes);
+  assign tag   = vote_bit(tag_votes);
+
+  // Lowest dirty entry first
   logic [COPIES-1:0]     copy_ready;
   logic [INDEX_BITS-1:0] next_index;
   logic                  any_dirty;
@@ -47,22 +98,22 @@ module cdc_config #(
   logic send;
   assign send = any_dirty && &copy_ready;
 
-  always_ff @(posedge clk_src or negedge rst_src_n) begin
-    if (!rst_src_n) begin
-      dirty <= '1;
-    end else begin
-      for (int e = 0; e < ENTRIES; e++) begin
-        if (written[e] || refresh)                   dirty[e] <= 1'b1;
-        else if (send && next_index == INDEX_BITS'(e)) dirty[e] <= 1'b0;
-      end
-    end
+  source_t source_next;
+
+  always_comb begin
+    source_next.tag = tag ^ send;
+    for (int e = 0; e < ENTRIES; e++)
+      source_next.dirty[e] = written[e] || refresh || (dirty[e] && !(send && next_index == INDEX_BITS'(e)));
   end
 
-  // One crossing and one staging register per copy
+  always_ff @(posedge clk_src or negedge rst_src_n) begin
+    if (!rst_src_n) source_copies <= {COPIES{source_t'{tag: 1'b0, dirty: '1}}};
+    else            source_copies <= {COPIES{source_next}};
+  end
+
+  // One crossing per copy, its request register being the holding register
   logic [COPIES-1:0]                arrived;
-  logic [COPIES-1:0][WORD_BITS-1:0] arrived_word;
-  logic [COPIES-1:0][WORD_BITS-1:0] stage;
-  logic [COPIES-1:0]                pending;
+  logic [COPIES-1:0][WORD_BITS-1:0] holding_copies;
 
   for (genvar c = 0; c < COPIES; c++) begin : gen_crossing
     logic unused_done;
@@ -75,95 +126,97 @@ module cdc_config #(
       .clk_src       (clk_src),
       .rst_src_n     (rst_src_n),
       .start         (send),
-      .request       ({next_index, master[next_index]}),
+      .request       ({!tag, next_index, master[next_index]}),
       .ready         (copy_ready[c]),
       .done          (unused_done),
       .response      (unused_response),
       .clk_dst       (clk_dst),
       .rst_dst_n     (rst_dst_n),
       .request_valid (arrived[c]),
-      .request_data  (arrived_word[c]),
+      .request_data  (holding_copies[c]),
       .respond       (arrived[c]),
       .response_data (1'b1)
     );
   end
 
-  // Bitwise majority of three copies, which reduces to the copy itself when
-  // there is only one
-  localparam int MIDDLE = COPIES / 2;
-  localparam int LAST   = COPIES - 1;
+  // Working state of each copy: the entries, the valid flag and the tag of
+  // the last update
+  typedef struct packed {
+    logic [ENTRIES-1:0][WIDTH-1:0] entries;
+    logic                          valid;
+    logic                          tag;
+  } working_t;
 
-  function automatic logic [WORD_BITS-1:0] vote_word(input logic [COPIES-1:0][WORD_BITS-1:0] word);
-    return (word[0] & word[MIDDLE]) | (word[MIDDLE] & word[LAST]) | (word[0] & word[LAST]);
-  endfunction
+  working_t [COPIES-1:0] working_copies;
+  working_t              voted;
 
-  // The copies arrive in different cycles, so they are staged and all
-  // working copies load together when a majority has arrived. Loading each
-  // copy on its own arrival would let the next vote undo the update.
-  logic [WORD_BITS-1:0] staged;
-  logic                 majority;
+  always_comb begin
+    logic [COPIES-1:0][ENTRIES-1:0][WIDTH-1:0] entries;
+    logic [COPIES-1:0]                         valids;
+    logic [COPIES-1:0]                         tags;
+    for (int c = 0; c < COPIES; c++) begin
+      entries[c] = working_copies[c].entries;
+      valids[c]  = working_copies[c].valid;
+      tags[c]    = working_copies[c].tag;
+    end
+    voted.entries = vote_entries(entries);
+    voted.valid   = vote_bit(valids);
+    voted.tag     = vote_bit(tags);
+  end
 
-  assign staged   = vote_word(stage);
-  assign majority = (pending[0] && pending[MIDDLE]) || (pending[MIDDLE] && pending[LAST])
-                    || (pending[0] && pending[LAST]);
+  // A holding register is fresh while its tag differs from the working tag.
+  // Two fresh registers load only if they agree, because the third may still
+  // hold the previous word and a vote with it would mix the two words.
+  logic [COPIES-1:0] fresh;
+  logic              agreed;
+  logic              load;
+  logic [WORD_BITS-1:0] loaded;
 
+  always_comb begin
+    for (int c = 0; c < COPIES; c++) fresh[c] = holding_copies[c][WORD_BITS-1] != voted.tag;
+
+    if (COPIES == 1)
+      agreed = fresh[0];
+    else
+      agreed = (fresh[0] && fresh[MIDDLE] && holding_copies[0] == holding_copies[MIDDLE])
+            || (fresh[MIDDLE] && fresh[LAST] && holding_copies[MIDDLE] == holding_copies[LAST])
+            || (fresh[0] && fresh[LAST] && holding_copies[0] == holding_copies[LAST]);
+  end
+
+  assign load   = agreed || &fresh;
+  assign loaded = vote_word(holding_copies);
+
+  logic                  loaded_tag;
+  logic [INDEX_BITS-1:0] loaded_index;
+  logic [WIDTH-1:0]      loaded_value;
+  assign {loaded_tag, loaded_index, loaded_value} = loaded;
+
+  working_t working_next;
+
+  always_comb begin
+    working_next = voted;
+    if (load) begin
+      working_next.tag = loaded_tag;
+      for (int e = 0; e < ENTRIES; e++)
+        if (ENTRIES == 1 || loaded_index == INDEX_BITS'(e)) working_next.entries[e] = loaded_value;
+      if (loaded_index == INDEX_BITS'(ENTRIES - 1)) working_next.valid = 1'b1;
+    end
+  end
+
+  // The valid flag is read through a synchronizer in reg, which must see a
+  // flop, so the vote is registered once more
   always_ff @(posedge clk_dst or negedge rst_dst_n) begin
     if (!rst_dst_n) begin
-      stage   <= '0;
-      pending <= '0;
-      update  <= 1'b0;
+      working_copies <= {COPIES{working_t'{entries: {ENTRIES{RESET_VALUE}}, valid: 1'b0, tag: 1'b0}}};
+      update         <= 1'b0;
+      valid          <= 1'b0;
     end else begin
-      update <= majority;
-      for (int c = 0; c < COPIES; c++) begin
-        if (arrived[c]) begin
-          stage[c]   <= arrived_word[c];
-          pending[c] <= 1'b1;
-        end else if (majority) begin
-          pending[c] <= 1'b0;
-        end
-      end
+      working_copies <= {COPIES{working_next}};
+      update         <= load;
+      valid          <= voted.valid;
     end
   end
 
-  // Working copies, each loading the vote of all copies every cycle
-  (* keep *) logic [COPIES-1:0][ENTRIES-1:0][WIDTH-1:0] copy;
-  (* keep *) logic [COPIES-1:0]                         copy_valid;
-
-  logic [INDEX_BITS-1:0] staged_index;
-  logic [WIDTH-1:0]      staged_value;
-  assign {staged_index, staged_value} = staged;
-
-  function automatic logic [WIDTH-1:0] vote_value(input logic [COPIES-1:0][ENTRIES-1:0][WIDTH-1:0] word,
-                                                  input int entry);
-    return (word[0][entry] & word[MIDDLE][entry]) | (word[MIDDLE][entry] & word[LAST][entry])
-         | (word[0][entry] & word[LAST][entry]);
-  endfunction
-
-  logic voted_valid;
-  assign voted_valid = (copy_valid[0] && copy_valid[MIDDLE]) || (copy_valid[MIDDLE] && copy_valid[LAST])
-                       || (copy_valid[0] && copy_valid[LAST]);
-
-  for (genvar c = 0; c < COPIES; c++) begin : gen_copy
-    always_ff @(posedge clk_dst or negedge rst_dst_n) begin
-      if (!rst_dst_n) begin
-        copy[c]       <= {ENTRIES{RESET_VALUE}};
-        copy_valid[c] <= 1'b0;
-      end else begin
-        for (int e = 0; e < ENTRIES; e++) begin
-          if (majority && (ENTRIES == 1 || staged_index == INDEX_BITS'(e)))
-            copy[c][e] <= staged_value;
-          else
-            copy[c][e] <= vote_value(copy, e);
-        end
-        copy_valid[c] <= voted_valid || (majority && staged_index == INDEX_BITS'(ENTRIES - 1));
-      end
-    end
-  end
-
-  for (genvar e = 0; e < ENTRIES; e++) begin : gen_working
-    assign working[e] = vote_value(copy, e);
-  end
-
-  assign valid = voted_valid;
+  assign working = voted.entries;
 
 endmodule

@@ -3,13 +3,12 @@
 // The fill side takes one trigger, then drains channels 0 to NUM_CHANNELS-1
 // in order, writing status and hit words into a local SECDED-protected buffer
 // behind a reserved header slot that it writes once the word count is known.
-// Every channel has a holding register that takes its next beat whenever it
-// is empty, so channels hand over words before the fill side reaches them.
-// The commit side reads finished events back in order and either streams
-// header, words and trailer into the ring with the CRC taken 32 bits a
-// cycle, or, if the ring has no room, drops the whole event and counts it
-// for the next header. Both sides run concurrently, so the back end is never
-// held up by a dropped event.
+// It asks the output reader for one channel at a time and takes a word or end
+// mark a cycle. The commit side reads finished events back in order and
+// either streams header, words and trailer into the ring with the CRC taken
+// 32 bits a cycle, or, if the ring has no room, drops the whole event and
+// counts it for the next header. Both sides run concurrently, so the back
+// end is never held up by a dropped event.
 
 module event_builder #(
   parameter int NUM_CHANNELS = bergamot_pkg::NUM_CHANNELS,
@@ -28,10 +27,14 @@ module event_builder #(
   /* verilator lint_on UNUSEDSIGNAL */
   output logic                         trigger_ready,
 
+  // Every element of hit_word, hit_end and hit_error carries the same beat,
+  // so only element 0 is read, and the channel field is rebuilt here
   input  logic [NUM_CHANNELS-1:0]      hit_valid,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [NUM_CHANNELS-1:0][63:0] hit_word,
   input  logic [NUM_CHANNELS-1:0]      hit_end,
   input  logic [NUM_CHANNELS-1:0]      hit_error,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic [NUM_CHANNELS-1:0]      hit_ready,
 
   output logic                         ring_write_valid,
@@ -58,6 +61,17 @@ module event_builder #(
   if (BUFFER_DEPTH < 2 * 256) begin : g_bad_depth
     $error("event_builder: the buffer must hold two largest events");
   end
+
+  // Local reset, one cycle behind the unit reset and low from configuration
+  // on. The input ports stay closed while either is low.
+  /* verilator lint_off PROCASSINIT */
+  logic local_rst_n = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+  logic open_ports;
+
+  always_ff @(posedge clk) local_rst_n <= rst_n;
+
+  assign open_ports = rst_n && local_rst_n;
 
   // Event buffer
   logic [71:0]             buffer [BUFFER_DEPTH];
@@ -111,51 +125,19 @@ module event_builder #(
   logic [63:0] slot_word;
 
   assign buffer_room   = buffer_used != (ADDRESS_BITS + 1)'(BUFFER_DEPTH);
-  assign trigger_ready = rst_n && fill_state == FILL_IDLE && buffer_room;
+  assign trigger_ready = open_ports && fill_state == FILL_IDLE && buffer_room;
   assign trigger_take  = trigger_valid && trigger_ready;
 
-  // Holding registers. A register takes the channel's next beat in the cycle
-  // in which the fill side takes the one it holds, so a channel can give a
-  // beat a cycle. It keeps only the status bit of the tag, bits 53:0 and the
-  // error flag. The tag is rebuilt on the way out and the channel field is
-  // taken from the channel count, so the back ends' own channel fields are
-  // not used.
-  logic [NUM_CHANNELS-1:0][54:0] held_word;
-  logic [NUM_CHANNELS-1:0]       held_valid;
-  logic [NUM_CHANNELS-1:0]       held_end;
-  logic [NUM_CHANNELS-1:0]       held_error;
-  logic [NUM_CHANNELS-1:0]       held_free;
-  logic [54:0]                   beat_held;
-
-  assign beat_valid = |(held_valid & channel_select);
-  assign beat_end   = |(held_end & channel_select);
-  assign beat_error = |(held_error & channel_select);
-
   // Words past the limit are taken and thrown away, so a full buffer never
-  // blocks a truncated event.
-  assign beat_take = rst_n && fill_state == FILL_CHANNELS && beat_valid &&
-                     (beat_end || buffer_room || fill_count == MAX_WORDS);
-  assign held_free = ~held_valid | (channel_select & {NUM_CHANNELS{beat_take}});
-  assign hit_ready = rst_n ? held_free : '0;
-
-  always_ff @(posedge clk) begin
-    for (int c = 0; c < NUM_CHANNELS; c++) begin
-      if (held_free[c]) begin
-        held_word[c]  <= {hit_word[c][63:60] == TAG_STATUS, hit_word[c][53:0]};
-        held_end[c]   <= hit_end[c];
-        held_error[c] <= hit_error[c];
-      end
-    end
-    if (!rst_n) held_valid <= '0;
-    else        held_valid <= hit_valid | ~held_free;
-  end
-
-  // Drain multiplexer
-  always_comb begin
-    beat_held = '0;
-    for (int c = 0; c < NUM_CHANNELS; c++) if (channel_select[c]) beat_held |= held_word[c];
-    beat_word = {beat_held[54] ? TAG_STATUS : TAG_HIT, 6'(channel), beat_held[53:0]};
-  end
+  // blocks a truncated event. Ready does not look at the beat, which keeps
+  // the reader's decision off a loop through this side.
+  assign hit_ready  = open_ports && fill_state == FILL_CHANNELS && (buffer_room || fill_count == MAX_WORDS) ?
+                      channel_select : '0;
+  assign beat_valid = |(hit_valid & channel_select);
+  assign beat_end   = hit_end[0];
+  assign beat_error = hit_error[0];
+  assign beat_take  = beat_valid && hit_ready != '0;
+  assign beat_word  = {hit_word[0][63:60] == TAG_STATUS ? TAG_STATUS : TAG_HIT, 6'(channel), hit_word[0][53:0]};
 
   assign last_channel = 32'(channel) == NUM_CHANNELS - 1;
   assign keep_word    = beat_take && !beat_end && fill_count != MAX_WORDS;
@@ -170,7 +152,7 @@ module event_builder #(
                          fill_stamp};
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       fill_state       <= FILL_IDLE;
       channel          <= '0;
       channel_select   <= NUM_CHANNELS'(1);
@@ -221,8 +203,8 @@ module event_builder #(
   // One register stage in front of the encoder and the EBR keeps the channel
   // mux and the SECDED tree in separate cycles.
   always_ff @(posedge clk) begin
-    stage_write   <= rst_n && (keep_word || close_event);
-    stage_slot    <= rst_n && close_event;
+    stage_write   <= local_rst_n && (keep_word || close_event);
+    stage_slot    <= local_rst_n && close_event;
     stage_address <= close_event ? slot_address : fill_address;
     stage_data    <= close_event ? slot_word : beat_word;
   end
@@ -337,7 +319,7 @@ module event_builder #(
                        || (commit_state == COMMIT_DECIDE && !room_ok);
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       commit_state         <= COMMIT_IDLE;
       read_address         <= '0;
       fetch_wait           <= 2'd3;
@@ -442,7 +424,7 @@ module event_builder #(
 
   // Buffer occupancy
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       buffer_used  <= '0;
       events_ready <= '0;
     end else begin

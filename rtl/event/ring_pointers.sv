@@ -35,14 +35,15 @@ module ring_pointers #(
     $error("ring_pointers: COPIES must be 1 or 3");
   end
 
-  pointers_t copy [COPIES];
-  pointers_t voted;
-  pointers_t next;
+  pointers_t [COPIES-1:0] pointer_copies;
+  pointers_t              voted;
+  pointers_t              next;
 
   if (COPIES == 3) begin : g_vote
-    assign voted = (copy[0] & copy[1]) | (copy[0] & copy[2]) | (copy[1] & copy[2]);
+    assign voted = (pointer_copies[0] & pointer_copies[1]) | (pointer_copies[0] & pointer_copies[2])
+                 | (pointer_copies[1] & pointer_copies[2]);
   end else begin : g_single
-    assign voted = copy[0];
+    assign voted = pointer_copies[0];
   end
 
   // An acknowledge is taken only inside [ack_offset, write_offset]
@@ -63,17 +64,11 @@ module ring_pointers #(
     if (send_valid)    next.send_offset   = send_request;
   end
 
-  // Keep sits on the process as well, because keep on the variable alone
-  // does not stop synthesis from merging the identical copies.
-  for (genvar i = 0; i < COPIES; i++) begin : g_copy
-    (* keep *) pointers_t state;
-
-    (* keep *) always_ff @(posedge clk) begin
-      if (!rst_n) state <= '0;
-      else        state <= next;
-    end
-
-    assign copy[i] = state;
+  // The copies have the same input, so synthesis would merge them. The flow
+  // keeps every flop behind a name ending in _copies.
+  always_ff @(posedge clk) begin
+    if (!rst_n) pointer_copies <= '0;
+    else        pointer_copies <= {COPIES{next}};
   end
 
   assign write_pointer = voted.write_pointer;

@@ -104,57 +104,94 @@ module backend_array
   );
 
   // Dispatch
+  localparam int GROUP  = 4;
+  localparam int GROUPS = (CHANNELS + GROUP - 1) / GROUP;
+
   logic                match_valid;
   logic [10:0]         match_window_start;
+  logic [10:0]         match_window_low;
+  logic [10:0]         match_window_high;
+  logic [8:0]          match_width;
   logic                match_retire;
   logic [CHANNELS-1:0] match_ready;
+  logic [GROUPS-1:0]   group_ready;
   logic [10:0]         horizon;
 
-  trigger_dispatch #(.NUM_CHANNELS(CHANNELS)) dispatch (
+  trigger_dispatch #(.GROUPS(GROUPS)) dispatch (
     .clk(clk_evt), .rst_n(rst_evt_n),
     .fifo_valid(fifo_valid && !fifo_reset), .fifo_data, .fifo_pop, .fifo_empty,
     .time_valid, .time_sync,
     .window_offset, .window_width, .early_margin, .late_margin,
-    .match_valid, .match_window_start, .match_retire, .match_ready, .horizon,
+    .match_valid, .match_window_start, .match_window_low, .match_window_high, .match_width,
+    .match_retire, .group_ready, .horizon,
     .trigger_valid, .trigger_stamp, .trigger_epoch, .trigger_flags, .trigger_ready,
     .retired_triggers
   );
 
-  // Window settings of each group of four channels, its lookup and its
-  // matchers: W, E_early and W + E_late. They load at every trigger release
-  // and hold until the next, so a register write takes effect from the next
-  // trigger. We keep three copies of each and vote where they are read,
-  // because one upset would otherwise change four channels' windows for a
-  // whole trigger. Synthesis keeps copies whose names end in _copies apart.
-  localparam int GROUP  = 4;
-  localparam int GROUPS = (CHANNELS + GROUP - 1) / GROUP;
-
+  // Window of the current trigger for each group of four channels, its lookup
+  // and its matchers: W, the window start, the widened window's first sample,
+  // the sample past its end and the retire flag. They load in the cycle after
+  // a release and hold until the next, so the dispatcher's values cross the
+  // chip in a cycle of their own. We keep three copies and vote where they
+  // are read, because one upset would otherwise change four channels' windows
+  // for a whole trigger.
+  //
+  // Each group also registers the unit reset for its matchers, in step with
+  // the dispatcher's own, the horizon and the AND of its matchers' ready
+  // flags. The horizon copy lags by a cycle, which is safe: every value of the
+  // horizon lies at or below the window start of each trigger still to come,
+  // so the value of the cycle before does too.
   typedef struct packed {
-    logic [8:0] width;
-    logic [3:0] early;
-    logic [9:0] window_end;
+    logic [8:0]  width;
+    logic [10:0] start;
+    logic [10:0] low;
+    logic [10:0] high;
+    logic        retire;
   } settings_t;
 
-  logic [GROUPS-1:0][8:0] group_width;
-  logic [GROUPS-1:0][3:0] group_early;
-  logic [GROUPS-1:0][9:0] group_end;
+  logic [GROUPS-1:0]       group_rst_n;
+  logic [GROUPS-1:0]       group_valid;
+  logic [GROUPS-1:0][8:0]  group_width;
+  logic [GROUPS-1:0][10:0] group_start;
+  logic [GROUPS-1:0][10:0] group_low;
+  logic [GROUPS-1:0][10:0] group_high;
+  logic [GROUPS-1:0]       group_retire;
+  logic [GROUPS-1:0][10:0] group_horizon;
 
   for (genvar group = 0; group < GROUPS; group++) begin : g_settings
+    localparam int FIRST = group * GROUP;
+    localparam int SIZE  = CHANNELS - FIRST < GROUP ? CHANNELS - FIRST : GROUP;
+
     settings_t [2:0] settings_copies;
     settings_t       voted;
 
-    always_ff @(posedge clk_evt) begin
-      if (!rst_evt_n || match_valid)
+    // Kept, or synthesis would merge the copies of all groups into one set
+    // and the dispatcher's values would cross the chip again
+    (* keep *) always_ff @(posedge clk_evt) begin
+      if (match_valid)
         for (int copy = 0; copy < 3; copy++)
-          settings_copies[copy] <= '{width: window_width, early: early_margin,
-                                     window_end: 10'(window_width) + 10'(late_margin)};
+          settings_copies[copy] <= '{width: match_width, start: match_window_start, low: match_window_low,
+                                     high: match_window_high, retire: match_retire};
+    end
+
+    // Reset and horizon, kept apart for the same reason
+    (* keep *) always_ff @(posedge clk_evt) begin
+      group_rst_n[group]   <= rst_evt_n;
+      group_horizon[group] <= horizon;
+    end
+
+    always_ff @(posedge clk_evt) begin
+      group_valid[group] <= group_rst_n[group] && match_valid;
+      group_ready[group] <= &match_ready[FIRST +: SIZE];
     end
 
     assign voted = (settings_copies[0] & settings_copies[1]) | (settings_copies[0] & settings_copies[2]) |
                    (settings_copies[1] & settings_copies[2]);
-    assign group_width[group] = voted.width;
-    assign group_early[group] = voted.early;
-    assign group_end[group]   = voted.window_end;
+    assign group_width[group]  = voted.width;
+    assign group_start[group]  = voted.start;
+    assign group_low[group]    = voted.low;
+    assign group_high[group]   = voted.high;
+    assign group_retire[group] = voted.retire;
   end
 
   // Channels
@@ -171,11 +208,12 @@ module backend_array
       .clk_tdc, .rst_tdc_n,
       .raw_valid(raw_valid[channel]), .raw_word(raw_word[channel]), .raw_ready(raw_ready[channel]),
       .write_in_reset(buffer_reset[channel]),
-      .clk_evt, .rst_evt_n,
-      .early_margin(group_early[channel / GROUP]), .window_end(group_end[channel / GROUP]),
+      .clk_evt, .rst_evt_n, .matcher_rst_n(group_rst_n[channel / GROUP]),
+      .window_low(group_low[channel / GROUP]), .window_high(group_high[channel / GROUP]),
       .active_bank(active_bank[channel]),
-      .trigger_valid(match_valid), .trigger_window_start(match_window_start),
-      .trigger_retire(match_retire), .trigger_ready(match_ready[channel]), .horizon,
+      .trigger_valid(group_valid[channel / GROUP]), .trigger_window_start(group_start[channel / GROUP]),
+      .trigger_retire(group_retire[channel / GROUP]), .trigger_ready(match_ready[channel]),
+      .horizon(group_horizon[channel / GROUP]),
       .entry_valid(entry_valid[channel]), .entry_kind(entry_kind[channel]),
       .entry_bank(entry_bank[channel]), .entry_word(entry_word[channel]),
       .entry_ready(entry_ready[channel]),
@@ -186,12 +224,24 @@ module backend_array
     );
   end
 
-  // Lookups and output buffers, one of each for every four channels. A count
-  // that is not a multiple of four leaves a smaller last group.
+  // Lookups and output buffers, one of each for every four channels, and one
+  // reader for all buffers. A count that is not a multiple of four leaves a
+  // smaller last group.
   logic [CHANNELS-1:0] table_single;
   logic [CHANNELS-1:0] table_double;
   logic [CHANNELS-1:0] output_single;
   logic [CHANNELS-1:0] output_double;
+  logic [CHANNELS-1:0] output_tag;
+
+  logic [7:0]                release_tag;
+  logic [CHANNELS-1:0]       output_waiting;
+  logic [CHANNELS-1:0]       output_single_word;
+  logic [CHANNELS-1:0][7:0]  output_write_pointer;
+  logic [CHANNELS-1:0][7:0]  output_read_pointer;
+  logic [GROUPS-1:0]         output_read_enable;
+  logic [8:0]                output_read_address;
+  logic [GROUPS-1:0][71:0]   output_read_data;
+  logic [CHANNELS-1:0]       output_read_advance;
 
   for (genvar group = 0; group < GROUPS; group++) begin : g_group
     localparam int FIRST = group * GROUP;
@@ -217,19 +267,33 @@ module backend_array
       .single_error(table_single[FIRST +: SIZE]), .double_error(table_double[FIRST +: SIZE])
     );
 
-    output_buffer #(.CHANNELS(SIZE), .FIRST_CHANNEL(FIRST)) buffer (
+    output_buffer #(.CHANNELS(SIZE)) buffer (
       .clk(clk_evt), .rst_n(rst_evt_n),
+      .release_valid(match_valid), .release_tag,
       .write_valid, .write_channel, .write_kind, .write_word, .room,
-      .hit_valid(hit_valid[FIRST +: SIZE]), .hit_word(hit_word[FIRST +: SIZE]),
-      .hit_end(hit_end[FIRST +: SIZE]), .hit_error(hit_error[FIRST +: SIZE]),
-      .hit_ready(hit_ready[FIRST +: SIZE]),
-      .single_error(output_single[FIRST +: SIZE]), .double_error(output_double[FIRST +: SIZE])
+      .waiting(output_waiting[FIRST +: SIZE]), .single_word(output_single_word[FIRST +: SIZE]),
+      .write_pointer(output_write_pointer[FIRST +: SIZE]), .read_pointer(output_read_pointer[FIRST +: SIZE]),
+      .read_enable(output_read_enable[group]), .read_address(output_read_address),
+      .read_data(output_read_data[group]), .read_advance(output_read_advance[FIRST +: SIZE])
     );
   end
 
+  output_reader #(.CHANNELS(CHANNELS)) reader (
+    .clk(clk_evt), .rst_n(rst_evt_n),
+    .release_valid(match_valid), .trigger_take(trigger_valid && trigger_ready), .trigger_pending(trigger_valid),
+    .release_tag,
+    .waiting(output_waiting), .single_word(output_single_word),
+    .write_pointer(output_write_pointer), .read_pointer(output_read_pointer),
+    .read_enable(output_read_enable), .read_address(output_read_address), .read_data(output_read_data),
+    .read_advance(output_read_advance),
+    .hit_valid, .hit_word, .hit_end, .hit_error, .hit_ready,
+    .single_error(output_single), .double_error(output_double), .tag_error(output_tag)
+  );
+
   // Error counts. Each kind of RAM has one pair of counters for all channels,
   // which adds the number of errors seen in a cycle. The sums are registered
-  // first, so the adder trees and the counters get a cycle each.
+  // first, so the adder trees and the counters get a cycle each. An output
+  // word out of step with its event counts as uncorrectable.
   localparam int SUM_BITS = $clog2(CHANNELS + 1);
 
   function automatic logic [SUM_BITS-1:0] ones(logic [CHANNELS-1:0] bits);
@@ -242,10 +306,15 @@ module backend_array
     return total[16] ? 16'hFFFF : total[15:0];
   endfunction
 
+  /* verilator lint_off PROCASSINIT */
+  logic                     counter_rst_n = 1'b0;
+  /* verilator lint_on PROCASSINIT */
   logic [5:0][SUM_BITS-1:0] error_sum;
 
+  always_ff @(posedge clk_evt) counter_rst_n <= rst_evt_n;
+
   always_ff @(posedge clk_evt) begin
-    if (!rst_evt_n) begin
+    if (!counter_rst_n) begin
       error_sum             <= '0;
       buffer_single_errors  <= '0;
       buffer_double_errors  <= '0;
@@ -256,7 +325,7 @@ module backend_array
       single_seen           <= '0;
       double_seen           <= '0;
     end else begin
-      error_sum <= {ones(output_double), ones(output_single), ones(table_double), ones(table_single),
+      error_sum <= {ones(output_double | output_tag), ones(output_single), ones(table_double), ones(table_single),
                     ones(buffer_double), ones(buffer_single)};
       buffer_single_errors <= saturated(buffer_single_errors, error_sum[0]);
       buffer_double_errors <= saturated(buffer_double_errors, error_sum[1]);
@@ -265,7 +334,7 @@ module backend_array
       output_single_errors <= saturated(output_single_errors, error_sum[4]);
       output_double_errors <= saturated(output_double_errors, error_sum[5]);
       single_seen          <= single_seen | buffer_single | table_single | output_single;
-      double_seen          <= double_seen | buffer_double | table_double | output_double;
+      double_seen          <= double_seen | buffer_double | table_double | output_double | output_tag;
     end
   end
 

@@ -17,10 +17,11 @@ module channel_backend
   /* verilator lint_off SYNCASYNCNET */
   input  logic                rst_evt_n,
   /* verilator lint_on SYNCASYNCNET */
+  input  logic                matcher_rst_n,
 
-  // window settings of the current trigger, W + E_late as the end
-  input  logic [3:0]          early_margin,
-  input  logic [9:0]          window_end,
+  // widened window of the current trigger, first sample and the one past its end
+  input  logic [10:0]         window_low,
+  input  logic [10:0]         window_high,
   input  logic                active_bank,
 
   // triggers
@@ -69,8 +70,8 @@ module channel_backend
 
   // Matcher
   matcher channel_matcher (
-    .clk(clk_evt), .rst_n(rst_evt_n),
-    .early_margin, .window_end, .active_bank,
+    .clk(clk_evt), .rst_n(matcher_rst_n),
+    .window_low, .window_high, .active_bank,
     .trigger_valid, .trigger_window_start, .trigger_retire, .trigger_ready, .horizon,
     .buffer_reset, .read_enable, .read_address, .read_valid, .read_data, .read_error,
     .write_pointer, .free_pointer, .free_advance,

@@ -1,7 +1,9 @@
 // Dual-clock latency buffer of raw words with SECDED
 //
 // The tdc side appends raw words with their check bits into one 512 x 36 EBR.
-// The evt side reads any entry between its free pointer and the synchronized
+// Its ready output is a flop that falls while one entry is still free, so the
+// channel's logic behind it starts at a flop and the buffer still fills. The evt side reads any entry
+// between its free pointer and the synchronized
 // write pointer, so the matcher can re-read entries for overlapping windows,
 // and releases entries one at a time by advancing the free pointer. Both
 // pointers cross in Gray code. The crossing is reset as a unit: a reset on
@@ -100,21 +102,44 @@ module latency_buffer
     else              free_binary_write <= free_binary_sync;
   end
 
-  assign write_full = write_binary[ADDRESS_BITS] != free_binary_write[ADDRESS_BITS] &&
-                      write_binary[ADDRESS_BITS-1:0] == free_binary_write[ADDRESS_BITS-1:0];
-  assign raw_ready    = write_rst_n && !write_full;
+  // Ready is a flop, because it drives the front end's bundle logic across the
+  // chip. It is set from the pointers of the cycle before, so it falls while one
+  // entry is still free, and the one word that this stale ready can let through
+  // takes that entry.
+  logic [ADDRESS_BITS:0] write_next;
+  logic                  write_almost_full;
+
+  assign write_next        = write_binary + 1'b1;
+  assign write_full        = (write_binary ^ free_binary_write) == {1'b1, {ADDRESS_BITS{1'b0}}};
+  assign write_almost_full = (write_next ^ free_binary_write) == {1'b1, {ADDRESS_BITS{1'b0}}};
+
+  always_ff @(posedge clk_tdc or negedge write_rst_n) begin
+    if (!write_rst_n) raw_ready <= 1'b0;
+    else              raw_ready <= !write_full && !write_almost_full;
+  end
+
   assign write_in_reset = !write_rst_n;
-  assign write_enable = raw_valid && raw_ready;
+  assign write_enable   = raw_valid && raw_ready;
 
   always_ff @(posedge clk_tdc or negedge write_rst_n) begin
     if (!write_rst_n) begin
       write_binary <= '0;
       write_gray   <= '0;
-    end else if (raw_valid && raw_ready) begin
-      write_binary <= write_binary + 1'b1;
-      write_gray   <= (write_binary + 1'b1) ^ ((write_binary + 1'b1) >> 1);
+    end else if (write_enable) begin
+      write_binary <= write_next;
+      write_gray   <= write_next ^ (write_next >> 1);
     end
   end
+
+`ifndef SYNTHESIS
+  // No word is written while the write side sees the buffer full. The free pointer
+  // seen here lags the read side, so the buffer is never fuller than this.
+  always_ff @(posedge clk_tdc)
+    if (write_enable)
+      assert (!write_full)
+      else $error("latency_buffer: word written into a full buffer, write %0d free %0d",
+                  write_binary, free_binary_write);
+`endif
 
   // Read pointers
   logic [ADDRESS_BITS:0] write_binary_sync;

@@ -24,11 +24,12 @@ module matcher
   input  logic                    clk,
   input  logic                    rst_n,
 
-  // Window settings from the group copy, with window_end = W + E_late. They
-  // and the trigger's window start and retire flag change only at a release,
-  // which waits for this matcher's ready, so they are used without a copy.
-  input  logic [3:0]              early_margin,
-  input  logic [9:0]              window_end,
+  // Widened window from the group copy, its first sample (ws - E_early) and
+  // the sample past its end (ws + W + E_late). They and the trigger's window
+  // start and retire flag change only at a release, which waits for this
+  // matcher's ready, so they are used without a copy.
+  input  logic [10:0]             window_low,
+  input  logic [10:0]             window_high,
   input  logic                    active_bank,
 
   // triggers
@@ -129,49 +130,57 @@ module matcher
   logic                  last_inject_valid;
   logic [10:0]           last_inject;
 
-  // Word decode
+  // Word decode and window tests, made on the returned word and registered
+  // with it. A word ages below the largest early margin, so a margin raised
+  // between two triggers still finds its words, and an injection marker only
+  // once its whole span lies below that. Distances are read as signed 11-bit
+  // numbers. The distance past the window end is exact only for a word that
+  // is not below the window start, so a word below the start counts as below
+  // the end and the stop.
+  logic [10:0] read_sample;
+  logic [7:0]  read_code;
+  logic [10:0] distance;
+  logic [10:0] above_low;
+  logic [10:0] above_high;
+
+  assign read_sample = read_data[28:18];
+  assign read_code   = read_data[17:10];
+  assign distance    = read_sample - (mode == READ_AGE ? horizon : trigger_window_start);
+  assign above_low   = read_sample - window_low;
+  assign above_high  = read_sample - window_high;
+
   logic [10:0] sample;
-  logic [7:0]  code;
   logic        is_marker;
   logic        is_inject;
   logic        is_overflow;
+  logic        aged;
+  logic        below_window;
+  logic        below_inject;
+  logic        below_end;
+  logic        below_inject_end;
+  logic        below_stop;
 
-  assign sample      = word[28:18];
-  assign code        = word[17:10];
-  assign is_marker   = code[7:6] == 2'b11;
-  assign is_inject   = code == MARKER_INJECT;
-  assign is_overflow = code == MARKER_OVERFLOW && word[9:0] != '0;
+  assign sample = word[28:18];
 
-  // Window tests on the distance from the horizon or the window start. A word
-  // ages below the largest early margin, so a margin raised between two
-  // triggers still finds its words, and an injection marker only once its
-  // whole span lies below that. The excess over the window end is taken in 12
-  // bits, so a distance far below the window cannot wrap into it.
-  logic        [10:0] widened;
-  logic        [11:0] excess;
-  logic        [10:0] span_distance;
-  logic               aged_hit;
-  logic               aged_inject;
-  logic               aged;
-  logic               below_window;
-  logic               below_inject;
-  logic               below_end;
-  logic               below_inject_end;
-  logic               below_stop;
-  logic               in_span;
-  logic               candidate;
-  logic               forwarded;
+  always_ff @(posedge clk) begin
+    if (read_valid) begin
+      is_marker        <= read_code[7:6] == 2'b11;
+      is_inject        <= read_code == MARKER_INJECT;
+      is_overflow      <= read_code == MARKER_OVERFLOW && read_data[9:0] != '0;
+      aged             <= read_code == MARKER_INJECT ? below_constant(16'(distance), 11, AGED_INJECT, 1'b1) :
+                                                       below_constant(16'(distance), 11, AGED_HIT, 1'b1);
+      below_window     <= above_low[10];
+      below_inject     <= below_constant(16'(above_low), 11, INJECT_EARLY, 1'b1);
+      below_end        <= distance[10] || above_high[10];
+      below_inject_end <= below_constant(16'(above_high), 11, INJECT_LATE, 1'b1);
+      below_stop       <= distance[10] || below_constant(16'(above_high), 11, STOP, 1'b1);
+    end
+  end
 
-  assign widened          = difference + 11'(early_margin);
-  assign excess           = {difference[10], difference} - {2'b00, window_end};
-  assign aged_hit         = below_constant(16'(difference), 11, AGED_HIT, 1'b1);
-  assign aged_inject      = below_constant(16'(difference), 11, AGED_INJECT, 1'b1);
-  assign aged             = is_inject ? aged_inject : aged_hit;
-  assign below_window     = widened[10];
-  assign below_inject     = below_constant(16'(widened), 11, INJECT_EARLY, 1'b1);
-  assign below_end        = excess[11];
-  assign below_inject_end = below_constant(16'(excess), 12, INJECT_LATE, 1'b1);
-  assign below_stop       = below_constant(16'(excess), 12, STOP, 1'b1);
+  logic [10:0] span_distance;
+  logic        in_span;
+  logic        candidate;
+  logic        forwarded;
 
   assign span_distance = sample - last_inject;
   assign in_span       = last_inject_valid && !below_constant(16'(span_distance), 11, SPAN_START, 1'b0) &&
@@ -238,11 +247,12 @@ module matcher
   assign next_address = base + (ADDRESS_BITS + 1)'(state != START);
   assign at_write     = base == write_pointer;
 
-  logic [ADDRESS_BITS:0] occupancy;
+  // The buffer is full when the pointers differ in their top bit alone
+  logic                  buffer_full;
   logic                  caught_up;
   logic                  scan_stop;
 
-  assign occupancy = write_pointer - free_pointer;
+  assign buffer_full = (write_pointer ^ free_pointer) == (ADDRESS_BITS + 1)'(1 << ADDRESS_BITS);
   assign caught_up = at_write && !word_valid;
   assign scan_stop = (mode == READ_SCAN || mode == READ_COPY) && word_valid && !below_stop;
 
@@ -266,11 +276,11 @@ module matcher
 
   // Reads go out back to back from the word being judged, so the next address
   // is that word's address plus the reads still in flight.
+  logic [2:0]            reads_ahead;
   logic [ADDRESS_BITS:0] read_pointer;
 
-  assign read_pointer = base +
-                        (ADDRESS_BITS + 1)'(word_valid) + (ADDRESS_BITS + 1)'(in_flight[0]) +
-                        (ADDRESS_BITS + 1)'(in_flight[1]) + (ADDRESS_BITS + 1)'(in_flight[2]);
+  assign reads_ahead  = 3'(word_valid) + 3'(in_flight[0]) + 3'(in_flight[1]) + 3'(in_flight[2]);
+  assign read_pointer = base + (ADDRESS_BITS + 1)'(reads_ahead);
   assign read_enable  = mode != READ_NONE && read_pointer != write_pointer && !buffer_reset;
   assign read_address = read_pointer[ADDRESS_BITS-1:0];
 
@@ -364,7 +374,7 @@ module matcher
       if (read_valid) begin
         word       <= read_data;
         word_error <= read_error;
-        difference <= read_data[28:18] - (mode == READ_AGE ? horizon : trigger_window_start);
+        difference <= distance;
       end
       if (consume && mode != READ_AGE) pointer <= next_address;
       if (age_word) old_end <= next_address;
@@ -428,7 +438,7 @@ module matcher
             state <= STATUS;
           end else if (mode == READ_SCAN && caught_up) begin
             // A full buffer at the scan end may still be losing window hits
-            if (occupancy[ADDRESS_BITS]) overflow_flag <= 1'b1;
+            if (buffer_full) overflow_flag <= 1'b1;
             state <= STATUS;
           end
         end

@@ -3,7 +3,7 @@
 // Every channel keeps its own 1024 x 18 table EBR, while one sequencer, three
 // multipliers and one SECDED decoder serve them all. A window entry reads A,
 // B, Cq, the calibrated flag and the period scale of the window's bank into
-// the channel's own constant registers. Hits then run through a twelve-stage
+// the channel's row of small LUT RAMs. Hits then run through a twelve-stage
 // pipeline that can take a new hit every second cycle, and status and end
 // markers give their words a cycle or two after they are taken. At most one
 // entry of each channel is inside at a time, so one channel sees the same
@@ -56,6 +56,16 @@ module shared_lookup
 
   typedef logic [INDEX_BITS-1:0] index_t;
 
+  // Local reset. The evt reset reaches only this flop, the table request
+  // flags and the pulse outputs, so its net ends here instead of in the
+  // enables of the whole lookup. It starts low so that no RAM is written
+  // before the first edge.
+  /* verilator lint_off PROCASSINIT */
+  logic running = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk) running <= rst_n;
+
   if (CHANNELS > 4) begin : g_bad_channels
     $error("shared_lookup: an output buffer takes at most four channels");
   end
@@ -103,16 +113,18 @@ module shared_lookup
   logic [3:0] window_step;
   index_t     window_channel;
 
-  // Constants of each channel's open window
-  logic [CHANNELS-1:0]       window_bank;
-  logic [CHANNELS-1:0][8:0]  window_span;
-  logic [CHANNELS-1:0][17:0] coefficient_a;
-  logic [CHANNELS-1:0][17:0] coefficient_b;
-  logic [CHANNELS-1:0][17:0] coefficient_c;
-  logic [CHANNELS-1:0][15:0] scale;
-  logic [CHANNELS-1:0]       calibrated;
-  logic [CHANNELS-1:0]       constant_error;
-  logic [CHANNELS-1:0]       uncalibrated;
+  // Constants of each channel's open window. The wide ones sit in LUT RAMs
+  // with one row a channel, whose asynchronous read does the channel select.
+  // The bits that are read for two channels in one cycle stay in flops.
+  logic [CHANNELS-1:0]                                 window_bank;
+  (* ram_style = "distributed" *) logic [8:0]  window_span   [CHANNELS];
+  (* ram_style = "distributed" *) logic [17:0] coefficient_a [CHANNELS];
+  (* ram_style = "distributed" *) logic [17:0] coefficient_b [CHANNELS];
+  (* ram_style = "distributed" *) logic [17:0] coefficient_c [CHANNELS];
+  (* ram_style = "distributed" *) logic [15:0] scale         [CHANNELS];
+  logic [CHANNELS-1:0]                                 calibrated;
+  logic [CHANNELS-1:0]                                 constant_error;
+  logic [CHANNELS-1:0]                                 uncalibrated;
 
   assign uncalibrated = constant_error | ~calibrated;
 
@@ -166,12 +178,14 @@ module shared_lookup
   logic                access_write;
   logic [9:0]          access_address;
 
-  assign table_candidates = rst_n ? table_waiting | (table_request & ~table_busy) : '0;
+  assign table_candidates = table_waiting | (table_request & ~table_busy);
 
+  // The request flags follow rst_n itself, so a request in the first cycle
+  // after a reset is kept while the local reset still holds the schedule.
   always_comb begin
     access_schedule = 1'b0;
     access_next     = '0;
-    if (!hit_at(0) && !(window_active && window_step < 4'd8)) begin
+    if (running && !hit_at(0) && !(window_active && window_step < 4'd8)) begin
       for (int c = CHANNELS - 1; c >= 0; c--) begin
         if (table_candidates[c]) begin
           access_schedule = 1'b1;
@@ -190,12 +204,11 @@ module shared_lookup
     access_write   <= table_write[access_next];
     access_address <= table_address[access_next];
     ram_write_word <= {write_ecc, table_write_data[access_next]};
+    access_issue   <= access_schedule;
     if (!rst_n) begin
-      access_issue  <= 1'b0;
       table_busy    <= '0;
       table_waiting <= '0;
     end else begin
-      access_issue <= access_schedule;
       for (int c = 0; c < CHANNELS; c++) begin
         table_busy[c]    <= (table_busy[c] && !table_done[c]) || (table_request[c] && !table_busy[c]);
         table_waiting[c] <= table_candidates[c] && !(access_schedule && access_next == index_t'(c));
@@ -205,12 +218,12 @@ module shared_lookup
 
   assign ram_address = access_issue ? access_address : read_address;
 
-  // Nothing reaches the RAMs during a reset. The access registers are not
-  // yet cleared in its first cycle, and a write there would change a table.
+  // Nothing reaches the RAMs during the local reset, in whose first cycle the
+  // access registers still hold what was scheduled before it
   always_comb begin
     ram_enable = '0;
     ram_write  = '0;
-    if (rst_n) begin
+    if (running) begin
       if (access_issue) begin
         ram_enable[access_channel] = 1'b1;
         ram_write[access_channel]  = access_write;
@@ -229,36 +242,47 @@ module shared_lookup
       table_ram[{1'b1, 1'b0, 8'd200}] = SCALE_HIGH_WORD;
     end
 
-    // A write returns the old word, as the table port reports its errors
+    // A write returns the old word, as the table port reports its errors. An
+    // EBR that is not read clears its output latch, which the synchronous
+    // reset of the DP16KD does for free.
     always_ff @(posedge clk) begin
       if (ram_enable[c]) begin
         if (ram_write[c]) table_ram[ram_address] <= ram_write_word;
         ram_data[c] <= table_ram[ram_address];
+      end else begin
+        ram_data[c] <= '0;
       end
     end
   end
 
-  // Read pipeline. The EBR clock-to-out alone is half the cycle, so behind
-  // each EBR we only form the syndrome of its word and register it with the
-  // data. The next cycle selects the channel read and corrects its word, so
-  // that step and the fan-out into the constant registers get a cycle of
-  // their own and a read still takes two cycles.
-  logic [1:0]                              read_pending;
-  logic [1:0]                              access_pending;
-  index_t [1:0]                            read_stage_channel;
-  logic [1:0][3:0]                         read_stage_tag;
-  logic [CHANNELS-1:0][TABLE_ECC_BITS-2:0] syndrome_next;
-  logic [CHANNELS-1:0]                     parity_error_next;
-  logic [CHANNELS-1:0][TABLE_BITS-1:0]     checked_data;
-  logic [CHANNELS-1:0][TABLE_ECC_BITS-2:0] syndrome;
-  logic [CHANNELS-1:0]                     parity_error;
+  // Read pipeline. Each EBR output is registered on its own, because the EBR
+  // clock-to-out alone is half the cycle. At most one EBR is read in a cycle
+  // and the others give zero, so in the next cycle an OR of the four copies
+  // selects the word, and the syndrome, the correction and the write into
+  // the destination follow in the same cycle. A read still takes two cycles.
+  //
+  // The copies are kept apart on purpose. With the OR taken straight behind
+  // the EBRs and one register after it, the 18 nets that joined all four
+  // EBRs held two of them on one site, and the static placer of nextpnr 0.11
+  // never finished out of context.
+  logic [1:0]                         read_pending;
+  logic [1:0]                         access_pending;
+  index_t [1:0]                       read_stage_channel;
+  logic [1:0][3:0]                    read_stage_tag;
+  logic [CHANNELS-1:0][WORD_BITS-1:0] read_copy;
+  logic [WORD_BITS-1:0]               read_word;
+  logic [TABLE_ECC_BITS-2:0]          syndrome;
+  logic                               parity_error;
 
-  for (genvar c = 0; c < CHANNELS; c++) begin : g_syndrome
-    secded_syndrome #(.DATA_BITS(TABLE_BITS), .ECC_BITS(TABLE_ECC_BITS), .FLAT_PARITY(1)) check (
-      .data_in(ram_data[c][TABLE_BITS-1:0]), .ecc_in(ram_data[c][WORD_BITS-1:TABLE_BITS]),
-      .syndrome(syndrome_next[c]), .parity_error(parity_error_next[c])
-    );
+  always_comb begin
+    read_word = '0;
+    for (int c = 0; c < CHANNELS; c++) read_word |= read_copy[c];
   end
+
+  secded_syndrome #(.DATA_BITS(TABLE_BITS), .ECC_BITS(TABLE_ECC_BITS), .FLAT_PARITY(1)) table_check (
+    .data_in(read_word[TABLE_BITS-1:0]), .ecc_in(read_word[WORD_BITS-1:TABLE_BITS]),
+    .syndrome, .parity_error
+  );
 
   // One-hot copy of the channel whose last window constant lands in this cycle
   logic [CHANNELS-1:0] window_done;
@@ -267,11 +291,9 @@ module shared_lookup
     read_stage_channel <= {read_stage_channel[0], access_issue ? access_channel : read_channel};
     read_stage_tag     <= {read_stage_tag[0], read_tag};
     for (int c = 0; c < CHANNELS; c++)
-      window_done[c] <= rst_n && read_pending[0] && read_stage_tag[0] == 4'd8 &&
+      window_done[c] <= running && read_pending[0] && read_stage_tag[0] == 4'd8 &&
                         read_stage_channel[0] == index_t'(c);
-    for (int c = 0; c < CHANNELS; c++) checked_data[c] <= ram_data[c][TABLE_BITS-1:0];
-    syndrome     <= syndrome_next;
-    parity_error <= parity_error_next;
+    read_copy <= ram_data;
   end
 
   // Shared correction
@@ -289,21 +311,25 @@ module shared_lookup
   assign constant_read   = read_pending[1] && constant_index != READ_HIT;
 
   secded_correct #(.DATA_BITS(TABLE_BITS), .ECC_BITS(TABLE_ECC_BITS)) table_correct (
-    .data_in(checked_data[decoded_channel]), .syndrome(syndrome[decoded_channel]),
-    .parity_error(parity_error[decoded_channel]),
+    .data_in(read_word[TABLE_BITS-1:0]), .syndrome, .parity_error,
     .data_out(corrected_data), .corrected, .detected
   );
 
+  // The pulse outputs are cleared by rst_n itself, so none leaves from the
+  // second cycle of a reset on
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!running) begin
       read_pending   <= '0;
       access_pending <= '0;
-      table_done     <= '0;
-      single_error   <= '0;
-      double_error   <= '0;
     end else begin
       read_pending   <= {read_pending[0], read_enable};
       access_pending <= {access_pending[0], access_issue};
+    end
+    if (!rst_n) begin
+      table_done   <= '0;
+      single_error <= '0;
+      double_error <= '0;
+    end else begin
       for (int c = 0; c < CHANNELS; c++) begin
         table_done[c]   <= access_pending[1] && decoded_channel == index_t'(c);
         single_error[c] <= read_pending[1] && decoded_channel == index_t'(c) && corrected;
@@ -371,11 +397,18 @@ module shared_lookup
   logic                next_valid;
   index_t              next_channel;
 
+  logic [CHANNELS-1:0] entry_open;
+
+  // entry_ready also drops with rst_n, so no entry is taken in the first
+  // cycle of a reset. The lookup itself may start on an entry offered in
+  // that cycle, which the local reset then clears, and this keeps rst_n out
+  // of the enables behind entry_taken.
   assign front_free    = !hit_at(0) && !marker_wait && !(window_active && window_step < 4'd8) &&
                          !(|table_candidates);
-  assign entry_ready   = rst_n && front_free && grant_valid ?
+  assign entry_open    = running && front_free && grant_valid ?
                          CHANNELS'(1) << grant_channel & room & ~in_flight : '0;
-  assign entry_taken   = |(entry_ready & entry_valid);
+  assign entry_ready   = rst_n ? entry_open : '0;
+  assign entry_taken   = |(entry_open & entry_valid);
 
   always_comb begin
     for (int c = 0; c < CHANNELS; c++) begin
@@ -404,11 +437,15 @@ module shared_lookup
     else                                 next_channel = grant_channel;
   end
 
-  // Hit arithmetic. Each resource is used on at most two stages, one cycle
-  // apart, so hits two cycles apart never meet. The table values arrive on
-  // stages 3 and 4 and their scaled values one stage later. The ToT sum and
-  // the time sum take the leading fine time on stage 4, and the walk terms
-  // are taken off the time on stage 5 (A) and stages 9 and 10.
+  // Hit arithmetic. The decoder and each multiplier are used on at most two
+  // stages, one cycle apart, and no register holds a value for more than two
+  // cycles, so hits two cycles apart never meet. Every adder has a stage of
+  // its own, because an adder shared by two stages costs more in operand
+  // selects than a second carry chain. The table values arrive on stages 3
+  // and 4 and their scaled values one stage later. The ToT and time sums take
+  // the leading fine time on stage 4, the ToT takes the trailing one on stage
+  // 5, and the walk terms are taken off the time on stage 5 (A) and stages 9
+  // and 10.
   logic        [15:0] hit_scale;
   logic signed [17:0] hit_a;
   logic signed [17:0] hit_b;
@@ -420,9 +457,11 @@ module shared_lookup
   logic        [35:0] square_product;
   /* verilator lint_on UNUSEDSIGNAL */
   logic        [21:0] fine_time;
-  logic        [21:0] tot_sum;
+  logic        [15:0] lead_sum;
+  logic        [15:0] tot_sum;
   logic        [21:0] time_sum;
   logic [1:0]  [21:0] time_delay;
+  logic        [21:0] linear_sum;
   logic        [21:0] final_sum;
   logic        [13:0] tot_next;
   logic        [13:0] tot;
@@ -435,10 +474,16 @@ module shared_lookup
   assign fine_time  = 22'(scale_product >> 15);
   assign walk_right = hit_at(8) ? hit_b : 18'(tot);
 
+  // The ToT before the clamp lies between -8189 and 14333 u (fine times
+  // below 2^13, ToT coarse at most 3), so 16 bits hold it exactly.
+  //
+  // A hit without a trailing edge has no ToT and keeps its leading time. It
+  // enters the walk with tot 0, which zeroes the B and Cq terms, A is
+  // dropped when it is copied, and the word still shows 16383.
   always_comb begin
-    if (stage_no_trail[6] || (!tot_sum[21] && tot_sum[20:14] != '0)) tot_next = 14'd16383;
-    else if (tot_sum[21])                                            tot_next = '0;
-    else                                                             tot_next = tot_sum[13:0];
+    if (stage_no_trail[6] || tot_sum[15]) tot_next = '0;
+    else if (tot_sum[14])                 tot_next = 14'd16383;
+    else                                  tot_next = tot_sum[13:0];
   end
 
   always_ff @(posedge clk) begin
@@ -455,31 +500,29 @@ module shared_lookup
     // Constants are copied from the channel as late as each use allows
     if (hit_at(2)) hit_scale <= scale[stage_channel[2]];
     if (hit_at(4)) hit_a <= coefficient_a[stage_channel[4]];
+    if (hit_at(4) && stage_no_trail[4]) hit_a <= '0;
     if (hit_at(7)) begin
       hit_b <= coefficient_b[stage_channel[7]];
       hit_c <= coefficient_c[stage_channel[7]];
     end
 
     if (hit_at(4)) begin
-      tot_sum  <= {9'd0, stage_tot_coarse[4], 11'd0} + fine_time;
+      lead_sum <= {3'd0, stage_tot_coarse[4], 11'd0} + fine_time[15:0];
       time_sum <= {stage_distance[4], 11'd0} - fine_time;
     end
     if (hit_at(5)) begin
-      tot_sum  <= tot_sum - fine_time;
-      time_sum <= time_sum - 22'(hit_a);
+      tot_sum       <= lead_sum - fine_time[15:0];
+      time_delay[0] <= time_sum - 22'(hit_a);
     end
-    if (hit_at(6)) begin
-      tot           <= tot_next;
-      time_delay[0] <= time_sum;
-    end
+    if (hit_at(6)) tot <= tot_next;
+    if (hit_at(7)) time_delay[1] <= time_delay[0];
     if (hit_at(8)) begin
-      square        <= walk_product[27:10];
-      time_delay[1] <= time_delay[0];
-      tot_delay[0]  <= tot;
+      square       <= walk_product[27:10];
+      tot_delay[0] <= stage_no_trail[8] ? 14'd16383 : tot;
     end
     if (hit_at(10)) tot_delay[1] <= tot_delay[0];
-    if (hit_at(9))  final_sum <= time_delay[1] - 22'(walk_product >>> 16);
-    if (hit_at(10)) final_sum <= final_sum - 22'(square_term >>> 4);
+    if (hit_at(9))  linear_sum <= time_delay[1] - 22'(walk_product >>> 16);
+    if (hit_at(10)) final_sum <= linear_sum - 22'(square_term >>> 4);
   end
 
   // W is taken with the window entry, so a write of W between two triggers
@@ -496,18 +539,17 @@ module shared_lookup
   // stage 11, over one write port. Markers carry zeros in the ToT and time
   // fields.
   //
-  // A hit's codes are parked on stage 0 in a register of its channel and
-  // picked up again on stage 11. One register a channel is enough, because
-  // only one entry of a channel is inside at a time, and four of them take 64
-  // flops where a shift through the stages would take 176.
-  logic [CHANNELS-1:0][15:0] hit_codes;
+  // A hit's codes are parked on stage 0 in its channel's row of a LUT RAM and
+  // picked up again on stage 11. One row a channel is enough, because only
+  // one entry of a channel is inside at a time.
+  (* ram_style = "distributed" *) logic [15:0] hit_codes [CHANNELS];
 
   always_ff @(posedge clk) begin
     if (stage_valid[0]) hit_codes[stage_channel[0]] <= {lead_code, trail_code[0]};
   end
 
   always_comb begin
-    write_valid   = stage_valid[LAST] && keep || marker_write;
+    write_valid   = running && (stage_valid[LAST] && keep || marker_write);
     write_channel = 2'(stage_channel[LAST]);
     write_kind    = KIND_HIT;
     write_word    = {stage_error[LAST] | uncalibrated[stage_channel[LAST]], stage_no_trail[LAST],
@@ -533,7 +575,7 @@ module shared_lookup
     end
     stage_channel[LAST:1]    <= stage_channel[LAST-1:0];
     for (int c = 0; c < CHANNELS; c++)
-      last_select[c] <= rst_n && stage_valid[LAST-1] && stage_channel[LAST-1] == index_t'(c);
+      last_select[c] <= running && stage_valid[LAST-1] && stage_channel[LAST-1] == index_t'(c);
     stage_tot_coarse[4:1]    <= stage_tot_coarse[3:0];
     trail_code[1]            <= trail_code[0];
     stage_no_trail           <= {stage_no_trail[LAST-1:1], trail_code[0] == CODE_NO_TRAIL};
@@ -541,7 +583,7 @@ module shared_lookup
     stage_error              <= {stage_error[LAST-1:5],
                                  stage_error[4] || (table_value_error && !stage_no_trail[4]), table_value_error};
 
-    if (!rst_n) begin
+    if (!running) begin
       stage_valid    <= '0;
       window_active  <= 1'b0;
       window_step    <= '0;

@@ -21,7 +21,6 @@ module trigger_fifo #(
   output logic [15:0]      double_errors
 );
 
-  localparam int DEPTH     = 1 << ADDRESS_BITS;
   localparam int WORD_BITS = WIDTH + ECC_BITS;
 
   logic unit_arst_n;
@@ -34,8 +33,6 @@ module trigger_fifo #(
   reset_sync read_reset_sync (.clk(clk_evt), .arst_n(unit_arst_n), .rst_n(read_rst_n));
 
   assign read_reset = !read_rst_n;
-
-  (* ram_style = "block" *) logic [WORD_BITS-1:0] memory [DEPTH];
 
   logic [ADDRESS_BITS:0] write_binary, write_gray, write_gray_sync, write_binary_sync;
   logic [ADDRESS_BITS:0] read_binary, read_gray, read_gray_sync, read_binary_sync;
@@ -70,10 +67,6 @@ module trigger_fifo #(
                        !(write_binary[ADDRESS_BITS] != read_binary_write[ADDRESS_BITS] &&
                          write_binary[ADDRESS_BITS-1:0] == read_binary_write[ADDRESS_BITS-1:0]);
 
-  always_ff @(posedge clk_tdc) begin
-    if (write_valid && write_ready) memory[write_binary[ADDRESS_BITS-1:0]] <= {write_ecc, write_data};
-  end
-
   always_ff @(posedge clk_tdc or negedge write_rst_n) begin
     if (!write_rst_n) begin
       write_binary <= '0;
@@ -88,10 +81,7 @@ module trigger_fifo #(
   logic                 fetch;
   logic [1:0]           fetch_pending;
   logic [WORD_BITS-1:0] memory_data;
-  logic [WIDTH-1:0]     memory_word;
-  logic [ECC_BITS-2:0]  syndrome_next;
   logic [ECC_BITS-2:0]  syndrome;
-  logic                 parity_error_next;
   logic                 parity_error;
   logic [WIDTH-1:0]     corrected_data;
   logic                 corrected;
@@ -100,26 +90,23 @@ module trigger_fifo #(
   assign fetch = read_rst_n && fetch_pending == '0 && (!read_valid || read_pop) &&
                  read_binary != write_binary_sync;
 
-  always_ff @(posedge clk_evt) begin
-    if (fetch) memory_data <= memory[read_binary[ADDRESS_BITS-1:0]];
-  end
-
-  // The syndrome is formed behind the EBR and registered with the word, so
-  // the correction and the error counters' enables start from registers.
-  // The read keeps its two cycles.
-  secded_syndrome #(.DATA_BITS(WIDTH), .ECC_BITS(ECC_BITS), .FLAT_PARITY(1)) check (
-    .data_in(memory_data[WIDTH-1:0]), .ecc_in(memory_data[WORD_BITS-1:WIDTH]),
-    .syndrome(syndrome_next), .parity_error(parity_error_next)
+  // The EBR is read through its own output register, whose short
+  // clock-to-out leaves the whole decoder a cycle. A word still reaches
+  // read_data two cycles after it is fetched.
+  block_ram #(.WIDTH(WORD_BITS), .ADDRESS_BITS(ADDRESS_BITS)) ram (
+    .clk_write(clk_tdc), .write_enable(write_valid && write_ready),
+    .write_address(write_binary[ADDRESS_BITS-1:0]), .write_data({write_ecc, write_data}),
+    .clk_read(clk_evt), .read_enable(fetch), .read_address(read_binary[ADDRESS_BITS-1:0]),
+    .read_data(memory_data)
   );
 
-  always_ff @(posedge clk_evt) begin
-    memory_word  <= memory_data[WIDTH-1:0];
-    syndrome     <= syndrome_next;
-    parity_error <= parity_error_next;
-  end
+  secded_syndrome #(.DATA_BITS(WIDTH), .ECC_BITS(ECC_BITS), .FLAT_PARITY(1)) check (
+    .data_in(memory_data[WIDTH-1:0]), .ecc_in(memory_data[WORD_BITS-1:WIDTH]),
+    .syndrome, .parity_error
+  );
 
   secded_correct #(.DATA_BITS(WIDTH), .ECC_BITS(ECC_BITS)) correct (
-    .data_in(memory_word), .syndrome, .parity_error,
+    .data_in(memory_data[WIDTH-1:0]), .syndrome, .parity_error,
     .data_out(corrected_data), .corrected, .detected
   );
 

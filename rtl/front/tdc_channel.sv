@@ -36,16 +36,17 @@ module tdc_channel
   } slot_e;
 
   // line and encoder
+  // A polarity is either new or old in one sample, so its code output holds the
+  // period on an old edge, and the second hit's codes are this sample's codes.
   logic [TAPS-1:0]      taps;
   logic                 rise_new;
-  logic [CODE_BITS-1:0] rise_code;
+  logic [CODE_BITS-1:0] rise_field;
   logic                 fall_new;
-  logic [CODE_BITS-1:0] fall_code;
-  logic                 rise_period_valid;
-  logic [CODE_BITS-1:0] rise_period;
-  logic                 fall_period_valid;
-  logic [CODE_BITS-1:0] fall_period;
-  logic                 line_low;
+  logic [CODE_BITS-1:0] fall_field;
+  logic                 rise_old;
+  logic                 fall_old;
+  logic                 rise_earlier;
+  logic                 sample_low;
 
   tdc_line #(.CHANNEL(CHANNEL)) line (
     .clk  (clk),
@@ -59,17 +60,16 @@ module tdc_channel
     .rst_n            (rst_n),
     .taps             (taps),
     .rise_new         (rise_new),
-    .rise_code        (rise_code),
+    .rise_code        (rise_field),
     .fall_new         (fall_new),
-    .fall_code        (fall_code),
-    .rise_period_valid(rise_period_valid),
-    .rise_period      (rise_period),
-    .fall_period_valid(fall_period_valid),
-    .fall_period      (fall_period),
-    .line_low         (line_low)
+    .fall_code        (fall_field),
+    .rise_period_valid(rise_old),
+    .fall_period_valid(fall_old),
+    .rise_earlier     (rise_earlier),
+    .line_low         (sample_low)
   );
 
-  // pairing
+  // pairing, in the cycle of the encoder outputs
   logic [1:0] hit_valid;
   raw_hit_t   hit_word [2];
   raw_hit_t   first_hit;
@@ -84,9 +84,10 @@ module tdc_channel
     .rst_n         (rst_n),
     .sample        (sample_count),
     .rise_new      (rise_new),
-    .rise_code     (rise_code),
+    .rise_code     (rise_field),
     .fall_new      (fall_new),
-    .fall_code     (fall_code),
+    .fall_code     (fall_field),
+    .rise_earlier  (rise_earlier),
     .word_valid    (hit_valid),
     .word          (hit_word),
     .first_back    (first_back),
@@ -101,10 +102,12 @@ module tdc_channel
 
   // injection toggle
   // The previous-value flop follows the synchronizer in reset too, so a toggle left
-  // high by the pulser side does not look like an injection after release.
+  // high by the pulser side does not look like an injection after release. The delay
+  // brings the toggle to the cycle of its sample's encoder outputs.
   logic                     inject_sync;
   logic                     inject_previous;
   logic [SAMPLE_OFFSET-1:0] inject_delay;
+  logic                     toggle_seen;
 
   sync_bits #(.WIDTH(1), .STAGES(2)) inject_sampler (
     .clk(clk),
@@ -118,32 +121,7 @@ module tdc_channel
     else        inject_delay <= {inject_delay[SAMPLE_OFFSET-2:0], inject_sync != inject_previous};
   end
 
-  // encoder outputs and toggle aligned with the pairing outputs
-  // A polarity is either new or old in one sample, so its code and its period share
-  // one field. The second hit's codes are this sample's codes.
-  logic [COARSE_BITS-1:0] sample;
-  logic                   rise_old;
-  logic                   fall_old;
-  logic [CODE_BITS-1:0]   rise_field;
-  logic [CODE_BITS-1:0]   fall_field;
-  logic                   sample_low;
-  logic                   toggle_seen;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      rise_old    <= 1'b0;
-      fall_old    <= 1'b0;
-      toggle_seen <= 1'b0;
-    end else begin
-      rise_old    <= rise_period_valid;
-      fall_old    <= fall_period_valid;
-      toggle_seen <= inject_delay[SAMPLE_OFFSET-1];
-    end
-    sample     <= sample_count;
-    rise_field <= rise_period_valid ? rise_period : rise_code;
-    fall_field <= fall_period_valid ? fall_period : fall_code;
-    sample_low <= line_low;
-  end
+  assign toggle_seen = inject_delay[SAMPLE_OFFSET-1];
 
   // injection span and marker
   // The age counts samples since the latest toggle and rests at SPAN_LAST + 1. Only a
@@ -158,21 +136,21 @@ module tdc_channel
   logic [8:0]          inject_count;
   logic [9:0]          inject_payload;
 
-  assign next_age       = toggle_seen ? AGE_BITS'(1)
-                        : inject_age + AGE_BITS'(inject_age <= AGE_BITS'(SPAN_LAST));
+  // The restart is written as logic, so that toggle_seen does not become a
+  // set/reset net of the age flops.
+  assign next_age       = ((inject_age + AGE_BITS'(inject_age <= AGE_BITS'(SPAN_LAST))) &
+                           {AGE_BITS{!toggle_seen}}) | AGE_BITS'(toggle_seen);
   assign inject_payload = {sample_low && !hit_open, inject_count};
 
-  // span and marker flags are decoded from the next age to keep them off the lost-count path
+  assign in_span       = inject_age >= AGE_BITS'(SPAN_FIRST) && inject_age <= AGE_BITS'(SPAN_LAST);
+  assign inject_marker = inject_age == AGE_BITS'(MARKER_DELAY);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      inject_age    <= AGE_BITS'(SPAN_LAST + 1);
-      in_span       <= 1'b0;
-      inject_marker <= 1'b0;
-      inject_count  <= '0;
+      inject_age   <= AGE_BITS'(SPAN_LAST + 1);
+      inject_count <= '0;
     end else begin
-      inject_age    <= next_age;
-      in_span       <= next_age >= AGE_BITS'(SPAN_FIRST) && next_age <= AGE_BITS'(SPAN_LAST);
-      inject_marker <= next_age == AGE_BITS'(MARKER_DELAY);
+      inject_age   <= next_age;
       if (inject_marker) inject_count <= inject_count + 1'b1;
     end
   end
@@ -191,14 +169,14 @@ module tdc_channel
     logic [9:0]             inject;
   } bundle_t;
 
-  logic [LOST_BITS-1:0] lost;
   logic [SLOTS-1:0]     due;
   logic [2:0]           due_count;
-  logic [LOST_BITS:0]   lost_sum;
+  logic                 lost_any;
+  logic [LOST_BITS-1:0] lost_total;
   logic                 take;
   bundle_t              incoming;
 
-  assign due[SLOT_OVERFLOW]    = lost != '0;
+  assign due[SLOT_OVERFLOW]    = lost_any;
   assign due[SLOT_FIRST_HIT]   = hit_valid[0];
   assign due[SLOT_SECOND_HIT]  = hit_valid[1];
   assign due[SLOT_RISE_PERIOD] = rise_old && in_span;
@@ -218,13 +196,23 @@ module tdc_channel
                        low_count[1] ^ high_count[1] ^ (low_count[0] & high_count[0]),
                        low_count[0] ^ high_count[0]};
 
-  assign lost_sum = {1'b0, lost} + (LOST_BITS+1)'(due_count);
+  // lost count
+  // The words of a lost bundle wait one cycle in lost_pending before they are added,
+  // which keeps the adder off the path from the pairing through take. lost_total is
+  // the count up to the previous sample.
+  logic [LOST_BITS-1:0] lost;
+  logic [2:0]           lost_pending;
+  logic [LOST_BITS:0]   lost_sum;
+
+  assign lost_sum   = {1'b0, lost} + (LOST_BITS+1)'(lost_pending);
+  assign lost_total = lost_sum[LOST_BITS-1:0] | {LOST_BITS{lost_sum[LOST_BITS]}};
+  assign lost_any   = lost != '0 || lost_pending != '0;
 
   // The first hit's leading sample is at most four samples back, so the register keeps
   // only the distance. Its trailing code is either none or the sample's falling code.
   always_comb begin
-    incoming.sample         = sample;
-    incoming.lost           = lost;
+    incoming.sample         = sample_count;
+    incoming.lost           = lost_total;
     incoming.first_no_trail = first_no_trail;
     incoming.first_back     = first_back[1:0];
     incoming.first_lead     = first_hit.lead_code;
@@ -232,6 +220,17 @@ module tdc_channel
     incoming.fall           = fall_field;
     incoming.inject         = inject_payload;
   end
+
+  // latency buffer reset
+  // The write side's reset comes from the latency buffer, across the chip, so it is
+  // registered here first. The buffer refuses words from the start of its reset and
+  // shows ready only a cycle after its release, so seeing the reset a cycle late at
+  // either end loses no word and writes none. A buffer reset clears the valid flags
+  // and saturates the lost count through their logic. As a second reset term it would
+  // give each channel's flags a set/reset net, and so a logic tile, of their own.
+  logic buffer_held;
+
+  always_ff @(posedge clk) buffer_held <= buffer_reset;
 
   // held bundle
   // head_left keeps the slots still to give, and the lowest of them is the next word.
@@ -245,6 +244,7 @@ module tdc_channel
   logic [SLOTS-1:0] left_after;
   logic             load;
   logic             head_done;
+  logic             drop;
 
   function automatic logic single_slot(input logic [SLOTS-1:0] slots);
     logic seen;
@@ -269,14 +269,8 @@ module tdc_channel
   assign left_after = head_left & ~next_slot;
   assign load       = head_valid && (!raw_valid || raw_ready);
   assign head_done  = load && head_single;
-  assign take       = |due && (!head_valid || head_done) && !buffer_reset;
-
-  // A buffer reset clears the valid flags and saturates the lost count through
-  // their logic. As a second reset term it would give each channel's flags a
-  // set/reset net, and so a logic tile, of their own.
-  logic drop;
-
-  assign drop = buffer_reset && (head_valid || raw_valid);
+  assign take       = |due && (!head_valid || head_done) && !buffer_held;
+  assign drop       = buffer_held && (head_valid || raw_valid);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -284,8 +278,9 @@ module tdc_channel
       head_left   <= '0;
       head_single <= 1'b0;
       lost        <= '0;
+      lost_pending <= '0;
     end else begin
-      head_valid <= take || (head_valid && !head_done && !buffer_reset);
+      head_valid <= take || (head_valid && !head_done && !buffer_held);
       if (take) begin
         head_left   <= due;
         head_single <= single_slot(due);
@@ -293,10 +288,8 @@ module tdc_channel
         head_left   <= left_after;
         head_single <= single_slot(left_after);
       end
-      if (take)
-        lost <= '0;
-      else if (drop || |due[SLOTS-1:1])
-        lost <= lost_sum[LOST_BITS-1:0] | {LOST_BITS{lost_sum[LOST_BITS] || drop}};
+      lost         <= (lost_total | {LOST_BITS{drop}}) & {LOST_BITS{!take}};
+      lost_pending <= due_count & {3{!take}};
     end
     if (take) head <= incoming;
   end
@@ -348,7 +341,7 @@ module tdc_channel
 
   always_ff @(posedge clk) begin
     if (!rst_n) raw_valid <= 1'b0;
-    else        raw_valid <= (load || (raw_valid && !raw_ready)) && !buffer_reset;
+    else        raw_valid <= (load || (raw_valid && !raw_ready)) && !buffer_held;
     if (load) raw_word <= word;
   end
 
@@ -361,11 +354,11 @@ module tdc_channel
       assert (head_single == ($countones(head_left) == 1))
       else $error("tdc_channel %0d: last-word flag %b with slots %b", CHANNEL, head_single, head_left);
     if (rst_n && hit_valid[1])
-      assert (second_hit.sample == sample && second_hit.tot_coarse == 2'd0 &&
+      assert (second_hit.sample == sample_count && second_hit.tot_coarse == 2'd0 &&
               second_hit.lead_code == rise_field && second_hit.trail_code == fall_field)
       else $error("tdc_channel %0d: second hit not from its own sample", CHANNEL);
     if (rst_n && hit_valid[0])
-      assert (first_back == 3'(sample - first_hit.sample) && first_back <= 3'd4 &&
+      assert (first_back == 3'(sample_count - first_hit.sample) && first_back <= 3'd4 &&
               (first_back == 3'd4) == (first_no_trail && first_back[1:0] == 2'd0) &&
               first_hit.tot_coarse == (first_back[2] ? 2'd3 : first_back[1:0]) &&
               first_hit.trail_code == (first_no_trail ? CODE_NO_TRAIL : fall_field))

@@ -3,9 +3,11 @@
 // We mark every transition of the majority-filtered vector and reduce each group of 16
 // marks to a flag and the OR of its offsets. The lowest marked group gives the first
 // code, rising when tap 0 is high, and the highest marked group gives a second code of
-// the other polarity when it differs and tap 0 and tap 191 agree. The last stage compares
-// each code with the new edge reported one sample earlier, and an edge that has travelled
-// at least OLD_EDGE_TAPS further is the same edge seen again and becomes a period sample.
+// the other polarity when it differs and tap 0 and tap 191 agree. The last stage joins
+// the two half searches and compares each code with the new edge reported one sample
+// earlier, and an edge that has travelled at least OLD_EDGE_TAPS further is the same
+// edge seen again and becomes a period sample. A polarity is either new or old in one
+// sample, so its code output carries the period on an old edge.
 module tdc_encoder
   import bergamot_pkg::*;
   import tdc_front_pkg::*;
@@ -18,9 +20,8 @@ module tdc_encoder
   output logic                 fall_new,
   output logic [CODE_BITS-1:0] fall_code,
   output logic                 rise_period_valid,
-  output logic [CODE_BITS-1:0] rise_period,
   output logic                 fall_period_valid,
-  output logic [CODE_BITS-1:0] fall_period,
+  output logic                 rise_earlier,
   output logic                 line_low
 );
 
@@ -82,65 +83,59 @@ module tdc_encoder
   // first and last marked group of each half
   // The twelve-group priority search did not fit one tdc cycle on the full chip, so each
   // half of six groups is searched and registered first, and the halves are joined next.
+  // Each half is searched as a tree of pairs, which is shallower and smaller than
+  // one-hot picks.
   localparam int HALF = GROUPS / 2;
 
-  logic [GROUPS-1:0]    flag;
-  logic [1:0]           any_next;
-  logic [1:0]           several_next;
-  logic [CODE_BITS-1:0] first_next [2];
-  logic [CODE_BITS-1:0] last_next  [2];
+  typedef struct packed {
+    logic                 marked;
+    logic [CODE_BITS-1:0] code;
+  } entry_t;
 
-  // The codes are ORed from one-hot picks rather than chosen by an if chain,
-  // because a chain ending in constants lets synthesis turn group flags into
-  // set/reset nets, each holding a logic tile's flop control.
-  logic [GROUPS-1:0] first_pick;
-  logic [GROUPS-1:0] last_pick;
+  // The choice is written as AND and OR terms. As a multiplexer with a constant
+  // group number on one side, synthesis turned a group flag into a set/reset net.
+  function automatic entry_t lower_entry(input entry_t low, input entry_t high);
+    return '{low.marked || high.marked,
+             (low.code & {CODE_BITS{low.marked}}) | (high.code & {CODE_BITS{!low.marked}})};
+  endfunction
+
+  function automatic entry_t upper_entry(input entry_t low, input entry_t high);
+    return '{low.marked || high.marked,
+             (high.code & {CODE_BITS{high.marked}}) | (low.code & {CODE_BITS{!high.marked}})};
+  endfunction
+
+  entry_t               group_entry [GROUPS];
+  entry_t               first_next  [2];
+  entry_t               last_next   [2];
 
   always_comb begin
-    for (int g = 0; g < GROUPS; g++) flag[g] = low_mark[g] || offset[g][LOCAL_BITS-1:1] != '0;
+    for (int g = 0; g < GROUPS; g++)
+      group_entry[g] = '{low_mark[g] || offset[g][LOCAL_BITS-1:1] != '0, {GROUP_BITS'(g), offset[g]}};
 
     for (int h = 0; h < 2; h++) begin
-      logic lower;
-      logic higher;
-
-      lower = 1'b0;
-      for (int g = h * HALF; g < h * HALF + HALF; g++) begin
-        first_pick[g] = flag[g] && !lower;
-        lower         |= flag[g];
-      end
-
-      higher          = 1'b0;
-      several_next[h] = 1'b0;
-      for (int g = h * HALF + HALF - 1; g >= h * HALF; g--) begin
-        last_pick[g]    = flag[g] && !higher;
-        several_next[h] |= flag[g] && higher;
-        higher          |= flag[g];
-      end
-      any_next[h] = higher;
-
-      first_next[h] = '0;
-      last_next[h]  = '0;
-      for (int g = h * HALF; g < h * HALF + HALF; g++) begin
-        first_next[h] |= {CODE_BITS{first_pick[g]}} & {GROUP_BITS'(g), offset[g]};
-        last_next[h]  |= {CODE_BITS{last_pick[g]}} & {GROUP_BITS'(g), offset[g]};
-      end
+      first_next[h] = lower_entry(lower_entry(lower_entry(group_entry[h*HALF], group_entry[h*HALF+1]),
+                                              lower_entry(group_entry[h*HALF+2], group_entry[h*HALF+3])),
+                                  lower_entry(group_entry[h*HALF+4], group_entry[h*HALF+5]));
+      last_next[h]  = upper_entry(upper_entry(upper_entry(group_entry[h*HALF], group_entry[h*HALF+1]),
+                                              upper_entry(group_entry[h*HALF+2], group_entry[h*HALF+3])),
+                                  upper_entry(group_entry[h*HALF+4], group_entry[h*HALF+5]));
     end
   end
 
   logic [1:0]           half_any;
-  logic [1:0]           half_several;
   logic [CODE_BITS-1:0] half_first [2];
   logic [CODE_BITS-1:0] half_last  [2];
   logic                 newest_late;
   logic                 oldest_late;
 
   always_ff @(posedge clk) begin
-    half_any     <= any_next;
-    half_several <= several_next;
-    half_first   <= first_next;
-    half_last    <= last_next;
-    newest_late  <= newest_high;
-    oldest_late  <= oldest_high;
+    for (int h = 0; h < 2; h++) begin
+      half_any[h]   <= first_next[h].marked;
+      half_first[h] <= first_next[h].code;
+      half_last[h]  <= last_next[h].code;
+    end
+    newest_late <= newest_high;
+    oldest_late <= oldest_high;
   end
 
   // halves joined
@@ -152,50 +147,60 @@ module tdc_encoder
   logic                 fall_found;
   logic [CODE_BITS-1:0] rise_lowest;
   logic [CODE_BITS-1:0] fall_lowest;
-  logic                 nothing_found;
 
-  assign any_flag   = |half_any;
-  assign first_code = half_any[0] ? half_first[0] : half_first[1];
-  assign last_code  = half_any[1] ? half_last[1] : half_last[0];
-  assign several    = |half_several || &half_any;
+  assign any_flag    = |half_any;
+  assign first_code  = half_any[0] ? half_first[0] : half_first[1];
+  assign last_code   = half_any[1] ? half_last[1] : half_last[0];
+  // A marked half holds several marked groups exactly when its first and last groups
+  // differ. An unmarked half gives arbitrary codes.
+  logic [1:0] half_several;
 
-  always_ff @(posedge clk) begin
-    rise_found    <= any_flag && (newest_late || (several && !oldest_late));
-    fall_found    <= any_flag && (!newest_late || (several && oldest_late));
-    rise_lowest   <= newest_late ? first_code : last_code;
-    fall_lowest   <= newest_late ? last_code : first_code;
-    nothing_found <= !any_flag && !newest_late;
+  for (genvar h = 0; h < 2; h++) begin : half_check
+    assign half_several[h] = half_any[h] && half_first[h][CODE_BITS-1 -: GROUP_BITS] !=
+                                            half_last[h][CODE_BITS-1 -: GROUP_BITS];
   end
+
+  assign several     = &half_any || |half_several;
+  assign rise_found  = any_flag && (newest_late || (several && !oldest_late));
+  assign fall_found  = any_flag && (!newest_late || (several && oldest_late));
+  assign rise_lowest = newest_late ? first_code : last_code;
+  assign fall_lowest = newest_late ? last_code : first_code;
 
   // A sample captured by the line while rst_n was low is dropped at the output, so
-  // nothing from before a reset is reported after it. The token runs alongside the
+  // nothing from before a reset is reported after it. The count runs alongside the
   // second line rank and the encoder stages.
-  logic [SAMPLE_OFFSET-1:0] live;
+  localparam int LIVE_BITS = $clog2(SAMPLE_OFFSET + 1);
+
+  logic [LIVE_BITS-1:0] live_count;
+  logic                 live;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) live <= '0;
-    else        live <= {live[SAMPLE_OFFSET-2:0], 1'b1};
+    if (!rst_n)      live_count <= '0;
+    else if (!live)  live_count <= live_count + 1'b1;
   end
+
+  assign live = live_count == LIVE_BITS'(SAMPLE_OFFSET);
 
   // old-edge rule
   // One subtraction per polarity gives both the period and the old-edge test, since
   // c >= p + OLD_EDGE_TAPS exactly when c - p does not borrow and is at least
-  // OLD_EDGE_TAPS.
-  logic                 rise_previous_valid;
-  logic                 fall_previous_valid;
-  logic [CODE_BITS-1:0] rise_previous;
-  logic [CODE_BITS-1:0] fall_previous;
-  logic [CODE_BITS:0]   rise_distance;
-  logic [CODE_BITS:0]   fall_distance;
-  logic                 rise_old;
-  logic                 fall_old;
+  // OLD_EDGE_TAPS. The output registers still hold the previous sample's report, and
+  // a new edge leaves its code in them.
+  // The far flags are kept as nets, so that each is one LUT4 behind the subtraction
+  // and the flags and codes need only one more.
+  logic [CODE_BITS:0] rise_distance;
+  logic [CODE_BITS:0] fall_distance;
+  (* keep *) logic    rise_far;
+  (* keep *) logic    fall_far;
+  logic               rise_old;
+  logic               fall_old;
 
-  assign rise_distance = {1'b0, rise_lowest} - {1'b0, rise_previous};
-  assign fall_distance = {1'b0, fall_lowest} - {1'b0, fall_previous};
-  assign rise_old      = rise_previous_valid && !rise_distance[CODE_BITS] &&
-                         rise_distance[CODE_BITS-1:0] >= CODE_BITS'(OLD_EDGE_TAPS);
-  assign fall_old      = fall_previous_valid && !fall_distance[CODE_BITS] &&
-                         fall_distance[CODE_BITS-1:0] >= CODE_BITS'(OLD_EDGE_TAPS);
+  assign rise_distance = {1'b0, rise_lowest} - {1'b0, rise_code};
+  assign fall_distance = {1'b0, fall_lowest} - {1'b0, fall_code};
+  assign rise_far      = !rise_distance[CODE_BITS] && rise_distance[CODE_BITS-1:0] >= CODE_BITS'(OLD_EDGE_TAPS);
+  assign fall_far      = !fall_distance[CODE_BITS] && fall_distance[CODE_BITS-1:0] >= CODE_BITS'(OLD_EDGE_TAPS);
+  assign rise_old      = rise_new && rise_far;
+  assign fall_old      = fall_new && fall_far;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -204,22 +209,18 @@ module tdc_encoder
       rise_period_valid <= 1'b0;
       fall_period_valid <= 1'b0;
     end else begin
-      rise_new          <= live[SAMPLE_OFFSET-1] && rise_found && !rise_old;
-      fall_new          <= live[SAMPLE_OFFSET-1] && fall_found && !fall_old;
-      rise_period_valid <= live[SAMPLE_OFFSET-1] && rise_found && rise_old;
-      fall_period_valid <= live[SAMPLE_OFFSET-1] && fall_found && fall_old;
+      rise_new          <= live && rise_found && !rise_old;
+      fall_new          <= live && fall_found && !fall_old;
+      rise_period_valid <= live && rise_found && rise_old;
+      fall_period_valid <= live && fall_found && fall_old;
     end
-    line_low    <= nothing_found;
-    rise_code   <= rise_lowest;
-    fall_code   <= fall_lowest;
-    rise_period <= rise_distance[CODE_BITS-1:0];
-    fall_period <= fall_distance[CODE_BITS-1:0];
+    // Two new edges of one sample lie in different groups, and the rising one came
+    // first when its group is the higher. The pairing takes this flag instead of
+    // comparing the codes, which is one stage less on its path into take.
+    rise_earlier <= rise_lowest[CODE_BITS-1 -: GROUP_BITS] > fall_lowest[CODE_BITS-1 -: GROUP_BITS];
+    line_low     <= !any_flag && !newest_late;
+    rise_code <= rise_old ? rise_distance[CODE_BITS-1:0] : rise_lowest;
+    fall_code <= fall_old ? fall_distance[CODE_BITS-1:0] : fall_lowest;
   end
-
-  // the output registers still hold the previous sample's report
-  assign rise_previous_valid = rise_new;
-  assign fall_previous_valid = fall_new;
-  assign rise_previous       = rise_code;
-  assign fall_previous       = fall_code;
 
 endmodule

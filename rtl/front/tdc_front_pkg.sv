@@ -2,7 +2,7 @@
 package tdc_front_pkg;
 
   // cycles from the line vector at the encoder input to the encoder outputs
-  localparam int ENCODER_LATENCY = 4;
+  localparam int ENCODER_LATENCY = 3;
 
   // The channel feeds the pairing stage with sample_count = C - SAMPLE_OFFSET,
   // the index of the sample whose encoder outputs arrive in that cycle. One

@@ -1,4 +1,8 @@
 // Readout offsets, epoch and stream destination, updated by the sender's commands
+//
+// We keep three copies of each and vote where they are read. Every copy loads
+// the next value computed from the vote, so an upset in one copy is repaired
+// on the next edge.
 module readout_pointers
   import net_pkg::*;
 (
@@ -23,70 +27,100 @@ module readout_pointers
   input  logic            epoch_step,
 
   output stream_offsets_t offsets,
+  output logic [7:0]      epoch,
+  output destination_t    destination
+);
+
+  typedef struct packed {
+    logic [7:0]   epoch;
+    destination_t destination;
+  } stream_t;
+
+  stream_offsets_t [2:0] offset_copies;
+  stream_offsets_t       next;
 
   // Epoch and destination have no reset and start from their initial values
   // at configuration, because they must outlive a readout reset.
   /* verilator lint_off PROCASSINIT */
-  output logic [7:0]      epoch = 8'd0,
-  output destination_t    destination = '0
+  stream_t [2:0] stream_copies = '0;
   /* verilator lint_on PROCASSINIT */
-);
+  stream_t       stream;
+  stream_t       stream_next;
+
+  assign offsets = (offset_copies[0] & offset_copies[1]) | (offset_copies[0] & offset_copies[2])
+                 | (offset_copies[1] & offset_copies[2]);
+  assign stream  = (stream_copies[0] & stream_copies[1]) | (stream_copies[0] & stream_copies[2])
+                 | (stream_copies[1] & stream_copies[2]);
+
+  assign epoch       = stream.epoch;
+  assign destination = stream.destination;
 
   logic [31:0] sent_end;
   assign sent_end = offsets.send + {21'd0, sent_words, 3'b000};
 
+  always_comb begin
+    next = offsets;
+
+    // send offset and its table index
+    if (resync || replay) begin
+      next.send       = offsets.acknowledged;
+      next.send_index = offsets.head;
+    end else if (acknowledge && ack_moves_send) begin
+      next.send       = ack_position;
+      next.send_index = ack_index;
+    end else if (sent) begin
+      next.send       = sent_end;
+      next.send_index = sent_new ? offsets.tail + 1'b1 : offsets.send_index + 1'b1;
+    end
+
+    // new packets extend the table
+    if (sent && sent_new) begin
+      next.high        = sent_end;
+      next.tail        = offsets.tail + 1'b1;
+      next.next_header = sent_end + {20'd0, sent_header_words, 3'b000};
+    end
+
+    if (acknowledge) begin
+      next.acknowledged = ack_position;
+      next.head         = ack_index;
+      next.announce     = 1'b0;
+    end
+
+    if (resync) begin
+      next.limit    = offsets.acknowledged;
+      next.token    = resync_token;
+      next.announce = 1'b0;
+    end else if (acknowledge && ack_raises_limit) begin
+      next.limit = ack_limit;
+    end
+
+    // These offsets only ever move by whole words, because an
+    // acknowledgement that is not a whole number of words above A is
+    // refused. Their low bits are tied to zero so that synthesis drops them
+    // from every difference and compare.
+    next.send[2:0]         = '0;
+    next.high[2:0]         = '0;
+    next.acknowledged[2:0] = '0;
+    next.next_header[2:0]  = '0;
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      offsets          <= '0;
-      offsets.announce <= 1'b1;
+      for (int c = 0; c < 3; c++) begin
+        offset_copies[c]          <= '0;
+        offset_copies[c].announce <= 1'b1;
+      end
     end else begin
-      // send offset and its table index
-      if (resync || replay) begin
-        offsets.send       <= offsets.acknowledged;
-        offsets.send_index <= offsets.head;
-      end else if (acknowledge && ack_moves_send) begin
-        offsets.send       <= ack_position;
-        offsets.send_index <= ack_index;
-      end else if (sent) begin
-        offsets.send       <= sent_end;
-        offsets.send_index <= sent_new ? offsets.tail + 1'b1 : offsets.send_index + 1'b1;
-      end
-
-      // new packets extend the table
-      if (sent && sent_new) begin
-        offsets.high        <= sent_end;
-        offsets.tail        <= offsets.tail + 1'b1;
-        offsets.next_header <= sent_end + {20'd0, sent_header_words, 3'b000};
-      end
-
-      if (acknowledge) begin
-        offsets.acknowledged <= ack_position;
-        offsets.head         <= ack_index;
-        offsets.announce     <= 1'b0;
-      end
-
-      if (resync) begin
-        offsets.limit    <= offsets.acknowledged;
-        offsets.token    <= resync_token;
-        offsets.announce <= 1'b0;
-      end else if (acknowledge && ack_raises_limit) begin
-        offsets.limit <= ack_limit;
-      end
-
-      // These offsets only ever move by whole words, because an
-      // acknowledgement that is not a whole number of words above A is
-      // refused. Their low bits are tied to zero so that synthesis drops them
-      // from every difference and compare.
-      offsets.send[2:0]         <= '0;
-      offsets.high[2:0]         <= '0;
-      offsets.acknowledged[2:0] <= '0;
-      offsets.next_header[2:0]  <= '0;
+      offset_copies <= {3{next}};
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (epoch_step) epoch <= epoch + 1'b1;
-    if (resync) destination <= resync_destination;
+  always_comb begin
+    stream_next = stream;
+    if (epoch_step) stream_next.epoch       = stream.epoch + 1'b1;
+    if (resync)     stream_next.destination = resync_destination;
   end
+
+  always_ff @(posedge clk) stream_copies <= {3{stream_next}};
 
 endmodule

@@ -1,4 +1,5 @@
-// Register session, next sequence number and cached-reply flag
+// Register session, next sequence number and cached-reply flag, in three
+// voted copies that each load the next value computed from the vote
 module register_sequence (
   input  logic        clk,
   input  logic        rst_n,
@@ -14,21 +15,41 @@ module register_sequence (
   output logic        have_reply
 );
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      have_session  <= 1'b0;
-      session       <= '0;
-      next_sequence <= '0;
-      have_reply    <= 1'b0;
-    end else if (open) begin
-      have_session  <= 1'b1;
-      session       <= open_session;
-      next_sequence <= open_sequence;
-      have_reply    <= 1'b0;
+  typedef struct packed {
+    logic        have_session;
+    logic [31:0] session;
+    logic [15:0] next_sequence;
+    logic        have_reply;
+  } session_t;
+
+  session_t [2:0] session_copies;
+  session_t       voted;
+  session_t       next;
+
+  assign voted = (session_copies[0] & session_copies[1]) | (session_copies[0] & session_copies[2])
+               | (session_copies[1] & session_copies[2]);
+
+  always_comb begin
+    next = voted;
+    if (open) begin
+      next.have_session  = 1'b1;
+      next.session       = open_session;
+      next.next_sequence = open_sequence;
+      next.have_reply    = 1'b0;
     end else if (advance) begin
-      next_sequence <= next_sequence + 1'b1;
-      have_reply    <= 1'b1;
+      next.next_sequence = voted.next_sequence + 1'b1;
+      next.have_reply    = 1'b1;
     end
   end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) session_copies <= '0;
+    else        session_copies <= {3{next}};
+  end
+
+  assign have_session  = voted.have_session;
+  assign session       = voted.session;
+  assign next_sequence = voted.next_sequence;
+  assign have_reply    = voted.have_reply;
 
 endmodule

@@ -241,13 +241,19 @@ module tb_event_system #(
         void'(lanes[c].pop_front());
         shown = 1'b0;
       end
-      if (lanes[c].size() != 0 && (shown || $urandom_range(99) >= gap_percent)) begin
-        hit_valid[c] <= 1'b1;
-        hit_word[c]  <= lanes[c][0].word;
-        hit_end[c]   <= lanes[c][0].last;
-        hit_error[c] <= lanes[c][0].error;
-      end else begin
-        hit_valid[c] <= 1'b0;
+      if (lanes[c].size() != 0 && (shown || $urandom_range(99) >= gap_percent)) hit_valid[c] <= 1'b1;
+      else                                                                        hit_valid[c] <= 1'b0;
+    end
+  end
+
+  // The builder reads the beat from element 0 of the word and flags, so every
+  // element carries the head of the lane that it asks for
+  always @(negedge clk) begin
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (hit_ready[c] && lanes[c].size() != 0) begin
+        hit_word  <= {CHANNELS{lanes[c][0].word}};
+        hit_end   <= {CHANNELS{lanes[c][0].last}};
+        hit_error <= {CHANNELS{lanes[c][0].error}};
       end
     end
   end
@@ -579,18 +585,22 @@ module tb_event_system #(
     rst_n <= 1'b1;
   endtask
 
-  // The trigger queued during reset must be taken on the first edge after it
+  // The builder's registered reset ends one cycle after the unit reset, and
+  // the trigger queued during reset must be taken in that first cycle
   bit first_trigger_check = 1'b0;
-  bit released = 1'b0;
+  int released = 0;
 
   always @(posedge clk) begin
     if (!rst_n) begin
-      released = 1'b0;
-    end else if (!released) begin
-      released = 1'b1;
-      if (first_trigger_check && !(trigger_valid && trigger_ready))
-        fail("trigger not taken in the first cycle after reset");
-      first_trigger_check = 1'b0;
+      released = 0;
+    end else if (released < 2) begin
+      released++;
+      if (released == 1 && trigger_ready) fail("trigger taken before the builder's reset ends");
+      if (released == 2) begin
+        if (first_trigger_check && !(trigger_valid && trigger_ready))
+          fail("trigger not taken in the first cycle after reset");
+        first_trigger_check = 1'b0;
+      end
     end
   end
 

@@ -287,51 +287,38 @@ module backend_tb #(
   endtask
 
   // The builder stand-in samples and drives on the clock edge like the RTL,
-  // so its view of each handshake matches the DUT's. Every channel has a
-  // holding register, which a word may reach only while it is free or being
-  // taken, and the stand-in drains the registers in channel order.
+  // so its view of each handshake matches the DUT's. It asks the output
+  // reader for one channel at a time, in channel order, and takes a word in
+  // every cycle in which it asks and hit_valid comes.
   int          builder_channel = -1;
   bit          builder_retired;
   int          retired_seen = 0;
   int          builder_stamp;
   int          builder_start;
   logic [63:0] got [$];
-  logic [CHANNELS-1:0] held_valid = '0;
   logic [CHANNELS-1:0] take_now = '0;
-  logic [63:0]         held_word [CHANNELS];
-  logic                held_end [CHANNELS];
   int                  words_held = 0;
 
-  assign hit_ready = ~held_valid | take_now;
+  assign hit_ready = take_now;
 
   always @(posedge clk_evt) begin
-    bit                  stall;
-    logic [CHANNELS-1:0] held_next;
-    stall     = $urandom_range(0, 99) < stall_percent;
-    held_next = held_valid;
-
-    if (builder_channel >= 0 && take_now[builder_channel] && held_valid[builder_channel]) begin
-      held_next[builder_channel] = 1'b0;
-      if (!held_end[builder_channel]) begin
-        got.push_back(held_word[builder_channel]);
-      end else begin
-        check_window(builder_channel);
-        got.delete();
-        builder_channel++;
-      end
-    end
+    bit stall;
+    stall = $urandom_range(0, 99) < stall_percent;
 
     for (int c = 0; c < CHANNELS; c++) begin
       if (hit_valid[c]) begin
-        if (!hit_ready[c]) fail($sformatf("ch %0d: word handed to a full holding register", c));
+        if (!hit_ready[c] || c != builder_channel) fail($sformatf("ch %0d: word the builder did not ask for", c));
         if (hit_error[c]) fail($sformatf("ch %0d: word flagged uncorrectable", c));
-        held_word[c] = hit_word[c];
-        held_end[c]  = hit_end[c];
-        held_next[c] = 1'b1;
         words_held++;
+        if (!hit_end[c]) begin
+          got.push_back({hit_word[c][63:60], 6'(c), hit_word[c][53:0]});
+        end else begin
+          check_window(builder_channel);
+          got.delete();
+          builder_channel++;
+        end
       end
     end
-    held_valid <= held_next;
 
     if (builder_channel == CHANNELS) begin
       builder_channel = -1;
@@ -534,7 +521,7 @@ module backend_tb #(
                        forwarded_periods[channel], generated_periods[channel]));
     end
     if (drained != '1) fail("buffers not drained without triggers");
-    if (held_valid != '0) fail("words left in the holding registers");
+    if (dut.output_waiting != '0) fail("words left in the output buffers");
     if (dropped_windows != '0) fail("windows dropped");
     if ({buffer_single_errors, buffer_double_errors, table_single_errors, table_double_errors,
          output_single_errors, output_double_errors} != '0 || single_seen != '0 || double_seen != '0)

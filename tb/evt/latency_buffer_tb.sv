@@ -39,6 +39,8 @@ module latency_buffer_tb;
   int checked = 0;
   int first_after_reset = 0;
   int full_cycles = 0;
+  int full_writes = 0;
+  int most_held = 0;
 
   // Scoreboard of accepted words, cleared when a reset empties the unit
   logic [28:0] expected [$];
@@ -63,6 +65,18 @@ module latency_buffer_tb;
       end
       next_value <= next_value + 1;
       raw_word   <= next_value + 1;
+    end
+    // raw_ready is a flop set from the pointers of the cycle before. Every write
+    // must still find a free entry behind the read side's own free pointer.
+    if (raw_valid && raw_ready) begin
+      int held;
+      held = int'(10'(dut.write_binary - dut.free_binary));
+      if (held > most_held) most_held = held;
+      if (held >= 512) begin
+        fail($sformatf("word written into a full buffer, write %0d free %0d", dut.write_binary,
+                       dut.free_binary));
+        full_writes++;
+      end
     end
     if (!rst_tdc_n || !rst_evt_n) begin
       if (raw_ready) fail("raw_ready while a side is in reset");
@@ -213,6 +227,8 @@ module latency_buffer_tb;
     if (singles_planted < 100 || doubles_planted < 100) fail("too few upsets planted");
     $display("latency_buffer_tb: %0d written, %0d checked, %0d resets, %0d full cycles, %0d errors",
              written, checked, first_after_reset, full_cycles, errors);
+    $display("latency_buffer_tb: at most %0d words held before a write, %0d writes into a full buffer",
+             most_held, full_writes);
     $display("latency_buffer_tb: %0d single and %0d double upsets read, %0d and %0d pulses",
              singles_planted, doubles_planted, single_pulses, double_pulses);
     if (errors != 0) begin

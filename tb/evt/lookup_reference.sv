@@ -45,7 +45,9 @@ package lookup_reference;
     else if (difference < 0)    tot = 0;
     else if (difference > 16383) tot = 16383;
     else                        tot = difference;
-    walk = a + shift_floor(longint'(b) * tot, 16) + shift_floor(longint'(c) * ((tot * tot) >> 10), 22);
+    // no walk term without a trailing edge
+    if (trail_code == 255) walk = 0;
+    else walk = a + shift_floor(longint'(b) * tot, 16) + shift_floor(longint'(c) * ((tot * tot) >> 10), 22);
     t_corr  = wrap(t_lead - walk, 22);
     r.t_rel = as_signed(wrap(t_corr - (longint'(window_start) << 11), 22), 22);
     r.tot   = tot;

@@ -260,15 +260,27 @@ module lookup_tb;
     drain();
 
     // Window across the wrap of the 11-bit count, bank 1 uncalibrated, no trailing edge.
-    // tot = 16383, walk = 1500 - 17499 + 5624 = -10375, t_lead = 2047*2048 - 251,
-    // t_rel = (4192005 + 10375 - 2040*2048) mod 2^22 = 24460
+    // tot reads 16383 but no walk is taken off, t_lead = 2047*2048 - 251,
+    // t_rel = 4192005 - 2040*2048 = 14085
     set_constants(1500, -70000, 90000, 1, 0);
     set_scale(0, 16'h9000);
     set_scale(1, 16'h7C00);
     send_window(1'b1, 2040);
     send_hit(1, 2047, 2, 20, 255, 1500, -70000, 90000, 2040, 1, 1,
-             {1'b1, 1'b1, 20'd24460, 16'd16383, 8'd20, 8'd255}, 1);
+             {1'b1, 1'b1, 20'd14085, 16'd16383, 8'd20, 8'd255}, 1);
     send_marker(2'd2, 2'b01, 1);
+    drain();
+
+    // No trailing edge at both ends of the window with the model's fitted walk,
+    // which at tot 16383 is -6327 u and would cut the first hit and keep the
+    // second. t_lead = 112*2048 - 251 gives t_rel 24325 in the last cycle, and
+    // 98*2048 - 251 gives -4347.
+    set_constants(1005, -36963, 30559, 1, 1);
+    send_window(1'b1, 100);
+    send_hit(1, 112, 3, 20, 255, 1005, -36963, 30559, 100, 0, 1,
+             {1'b0, 1'b1, 20'd24325, 16'd16383, 8'd20, 8'd255}, 1);
+    send_hit(1, 98, 3, 20, 255, 1005, -36963, 30559, 100, 0, 1, '0, 0);
+    send_marker(2'd3, 2'b00, 0);
     drain();
 
     // Random tables, coefficients, scales and hits

@@ -132,7 +132,8 @@ extern "C" int model_forwarded(int index) {
 
   matcher dut (
     .clk(clk_evt), .rst_n(rst_evt_n),
-    .early_margin(held_early), .window_end(held_end), .active_bank,
+    .window_low(trigger_window_start - 11'(held_early)), .window_high(trigger_window_start + 11'(held_end)),
+    .active_bank,
     .trigger_valid, .trigger_window_start, .trigger_retire, .trigger_ready, .horizon,
     .buffer_reset, .read_enable, .read_address, .read_valid, .read_data, .read_error,
     .write_pointer, .free_pointer, .free_advance,

@@ -1,5 +1,6 @@
 // Four channel back ends on one shared lookup, all fed the same words and triggers.
-// LOOKUP_CHANNELS = 1 gives every channel a lookup of its own, for comparison.
+// The output reader takes the lookup groups four channels at a time, so
+// LOOKUP_CHANNELS must be 4.
 module model_bench
   import bergamot_pkg::*;
 #(
@@ -75,9 +76,30 @@ module model_bench
   logic [CHANNELS-1:0]               word_end;
   logic [CHANNELS-1:0]               word_ready;
 
+  localparam int GROUPS = CHANNELS / 4;
+
+  if (LOOKUP_CHANNELS != 4) begin : g_bad_lookup
+    $error("model_bench: the output reader needs groups of four channels");
+  end
+
+  logic [7:0]                release_tag;
+  logic [CHANNELS-1:0]       output_waiting;
+  logic [CHANNELS-1:0]       output_single_word;
+  logic [CHANNELS-1:0][7:0]  output_write_pointer;
+  logic [CHANNELS-1:0][7:0]  output_read_pointer;
+  logic [GROUPS-1:0]         output_read_enable;
+  logic [8:0]                output_read_address;
+  logic [GROUPS-1:0][71:0]   output_read_data;
+  logic [CHANNELS-1:0]       output_read_advance;
+
   assign raw_ready         = &raw_ready_each;
   assign raw_ready_differs = raw_valid && |raw_ready_each && !raw_ready;
-  assign trigger_ready     = &trigger_ready_each;
+  // Releases stay fewer than 100 ahead of the events drained, so the
+  // output reader's 8-bit tags never wrap between them
+  int released = 0;
+  int taken = 0;
+
+  assign trigger_ready     = &trigger_ready_each && released - taken < 100;
 
   // Window settings, loaded at each trigger release as the group copies are
   logic [8:0] held_width;
@@ -101,8 +123,9 @@ module model_bench
   for (genvar channel = 0; channel < CHANNELS; channel++) begin : g_channel
     channel_backend backend (
       .clk_tdc, .rst_tdc_n, .raw_valid, .raw_word, .raw_ready(raw_ready_each[channel]),
-      .clk_evt, .rst_evt_n,
-      .early_margin(held_early), .window_end(held_end), .active_bank,
+      .clk_evt, .rst_evt_n, .matcher_rst_n(rst_evt_n),
+      .window_low(trigger_window_start - 11'(held_early)), .window_high(trigger_window_start + 11'(held_end)),
+      .active_bank,
       .trigger_valid, .trigger_window_start, .trigger_retire,
       .trigger_ready(trigger_ready_each[channel]), .horizon,
       .entry_valid(entry_valid[channel]), .entry_kind(entry_kind[channel]),
@@ -190,16 +213,60 @@ module model_bench
       .double_error(table_double[FIRST +: LOOKUP_CHANNELS])
     );
 
-    /* verilator lint_off PINCONNECTEMPTY */
-    output_buffer #(.CHANNELS(LOOKUP_CHANNELS), .FIRST_CHANNEL(FIRST)) buffer (
-      .clk(clk_evt), .rst_n(rst_evt_n),
+    output_buffer #(.CHANNELS(LOOKUP_CHANNELS)) buffer (
+      .clk(clk_evt), .rst_n(rst_evt_n), .release_valid(trigger_valid), .release_tag,
       .write_valid, .write_channel, .write_kind, .write_word, .room,
-      .hit_valid(word_valid[FIRST +: LOOKUP_CHANNELS]), .hit_word(word[FIRST +: LOOKUP_CHANNELS]),
-      .hit_end(word_end[FIRST +: LOOKUP_CHANNELS]), .hit_error(),
-      .hit_ready(word_ready[FIRST +: LOOKUP_CHANNELS]),
-      .single_error(), .double_error()
+      .waiting(output_waiting[FIRST +: LOOKUP_CHANNELS]),
+      .single_word(output_single_word[FIRST +: LOOKUP_CHANNELS]),
+      .write_pointer(output_write_pointer[FIRST +: LOOKUP_CHANNELS]),
+      .read_pointer(output_read_pointer[FIRST +: LOOKUP_CHANNELS]),
+      .read_enable(output_read_enable[group]), .read_address(output_read_address),
+      .read_data(output_read_data[group]), .read_advance(output_read_advance[FIRST +: LOOKUP_CHANNELS])
     );
-    /* verilator lint_on PINCONNECTEMPTY */
+  end
+
+  // One reader for the groups, drained in channel order for each trigger
+  // into the holding registers above, as the event builder drains it
+  bit             draining;
+  int             drain_channel;
+  logic           drain_take;
+  logic [CHANNELS-1:0] drain_ready;
+
+  assign drain_take = rst_evt_n && !draining && released != taken;
+
+  always_comb begin
+    drain_ready = '0;
+    if (draining) drain_ready[drain_channel] = word_ready[drain_channel];
+  end
+
+  /* verilator lint_off PINCONNECTEMPTY */
+  output_reader #(.CHANNELS(CHANNELS)) reader (
+    .clk(clk_evt), .rst_n(rst_evt_n), .release_valid(trigger_valid), .trigger_take(drain_take),
+    .trigger_pending(released != taken), .release_tag,
+    .waiting(output_waiting), .single_word(output_single_word), .write_pointer(output_write_pointer),
+    .read_pointer(output_read_pointer), .read_enable(output_read_enable), .read_address(output_read_address),
+    .read_data(output_read_data), .read_advance(output_read_advance),
+    .hit_valid(word_valid), .hit_word(word), .hit_end(word_end), .hit_error(), .hit_ready(drain_ready),
+    .single_error(), .double_error(), .tag_error()
+  );
+  /* verilator lint_on PINCONNECTEMPTY */
+
+  always_ff @(posedge clk_evt) begin
+    if (!rst_evt_n) begin
+      released <= 0;
+      taken    <= 0;
+      draining <= 0;
+    end else begin
+      if (trigger_valid) released <= released + 1;
+      if (drain_take) begin
+        taken         <= taken + 1;
+        draining      <= 1;
+        drain_channel <= 0;
+      end else if (draining && word_valid[drain_channel] && word_end[drain_channel]) begin
+        if (drain_channel == CHANNELS - 1) draining <= 0;
+        else                               drain_channel <= drain_channel + 1;
+      end
+    end
   end
 
 endmodule

@@ -19,6 +19,9 @@ module ooc_trigger #(
 
   output logic                match_valid,
   output logic [10:0]         match_window_start,
+  output logic [10:0]         match_window_low,
+  output logic [10:0]         match_window_high,
+  output logic [8:0]          match_width,
   output logic                match_retire,
   output logic [10:0]         horizon,
   output logic                trigger_valid,
@@ -31,7 +34,7 @@ module ooc_trigger #(
   output logic [15:0]         trigger_double_errors
 );
 
-  // Working copies, as in ooc_backend, and the matchers' ready flags from flops
+  // Working copies, as in ooc_backend, and the group ready flags from flops
   logic [2:0][27:0] copy;
   logic [27:0]      working;
 
@@ -41,9 +44,15 @@ module ooc_trigger #(
     (* keep *) always_ff @(posedge clk_evt) copy[c] <= config_load ? config_value : working;
   end
 
-  logic [CHANNELS-1:0] match_ready;
+  localparam int GROUPS = (CHANNELS + 3) / 4;
 
-  always_ff @(posedge clk_evt) match_ready <= match_ready_in;
+  logic [GROUPS-1:0] group_ready;
+
+  for (genvar g = 0; g < GROUPS; g++) begin : g_ready
+    localparam int SIZE = CHANNELS - 4 * g < 4 ? CHANNELS - 4 * g : 4;
+
+    always_ff @(posedge clk_evt) group_ready[g] <= &match_ready_in[4 * g +: SIZE];
+  end
 
   // Trigger path as in backend_array
   logic        stamp_valid;
@@ -75,13 +84,14 @@ module ooc_trigger #(
     .clk_evt, .rst_evt_n, .time_valid, .time_sync
   );
 
-  trigger_dispatch #(.NUM_CHANNELS(CHANNELS)) dispatch (
+  trigger_dispatch #(.GROUPS(GROUPS)) dispatch (
     .clk(clk_evt), .rst_n(rst_evt_n),
     .fifo_valid(fifo_valid && !fifo_reset), .fifo_data, .fifo_pop, .fifo_empty,
     .time_valid, .time_sync,
     .window_offset(working[27:17]), .window_width(working[16:8]),
     .early_margin(working[7:4]), .late_margin(working[3:0]),
-    .match_valid, .match_window_start, .match_retire, .match_ready, .horizon,
+    .match_valid, .match_window_start, .match_window_low, .match_window_high, .match_width,
+    .match_retire, .group_ready, .horizon,
     .trigger_valid, .trigger_stamp, .trigger_epoch, .trigger_flags, .trigger_ready,
     .retired_triggers
   );

@@ -1,11 +1,13 @@
 #!/bin/sh
-# Trigger start delays of the system testbench at 300 kHz and 600 kHz of triggers
+# Trigger start delays of the system testbench at 300 kHz and 600 kHz of triggers,
+# window offset L from RATE_OFFSET (600 unless set)
 set -eu
 root=$(cd "$(dirname "$0")/../.." && pwd)
 out=${1:-$root/build/evt/rate}
 runs=${RATE_RUNS:-40}
 double_runs=${RATE_DOUBLE_RUNS:-10}
 jobs=${RATE_JOBS:-2}
+offset=${RATE_OFFSET:-600}
 mkdir -p "$out/cases" "$out/logs"
 cd "$root"
 
@@ -34,8 +36,8 @@ verilator --cc --exe --build -j "$jobs" -Wno-fatal -Wno-lint -Wno-style --assert
 
 # case NAME SEED RATE MICROSECONDS
 case_file() {
-  printf 'stage system\ncorner typical\nseed %s\nduration_us %s\nrate_hz 4e6\npulser 1\ntrigger_rate_hz %s\n' \
-    "$2" "$4" "$3" > "$out/cases/$1.case"
+  printf 'stage system\ncorner typical\nseed %s\nduration_us %s\nrate_hz 4e6\npulser 1\ntrigger_rate_hz %s\nmatch_offset %s\n' \
+    "$2" "$4" "$3" "$offset" > "$out/cases/$1.case"
   echo "$1"
 }
 

@@ -1,7 +1,9 @@
-// Window settings written while a trigger is matched, checked on the events
+// Window settings written while a trigger is matched, and triggers released
+// while the builder holds an earlier one, checked on the events
 module settings_tb #(
   parameter int CHANNELS = 8,
-  parameter int ROUNDS   = 60
+  parameter int ROUNDS   = 60,
+  parameter int QUEUED   = 3
 );
   import bergamot_pkg::*;
 
@@ -37,6 +39,8 @@ module settings_tb #(
   logic [7:0]                        trigger_epoch;
   logic [3:0]                        trigger_flags;
   logic                              trigger_ready;
+  logic                              builder_ready;
+  logic                              builder_hold = 0;
   logic [CHANNELS-1:0]               hit_valid;
   logic [CHANNELS-1:0][63:0]         hit_word;
   logic [CHANNELS-1:0]               hit_end;
@@ -72,9 +76,13 @@ module settings_tb #(
     .calibration_ready('1)
   );
 
+  // A held builder takes no trigger, as while it fills a long event
+  assign trigger_ready = builder_ready && !builder_hold;
+
   event_builder #(.NUM_CHANNELS(CHANNELS)) builder (
     .clk(clk_evt), .rst_n(rst_evt_n),
-    .trigger_valid, .trigger_stamp, .trigger_epoch, .trigger_flags, .trigger_ready,
+    .trigger_valid(trigger_valid && !builder_hold), .trigger_stamp, .trigger_epoch, .trigger_flags,
+    .trigger_ready(builder_ready),
     .hit_valid, .hit_word, .hit_end, .hit_error, .hit_ready,
     .ring_write_valid, .ring_write_ready, .ring_write_word, .ring_write_idle(1'b1), .ring_commit,
     .ring_free_bytes(26'h3FF_FFFF), .dropped_events,
@@ -159,7 +167,7 @@ module settings_tb #(
       w = accepted[channel][i].word;
       d = signed_distance(int'(w[28:18]), start & 2047);
       if (d < -s.early || d >= s.width + s.late) continue;
-      t_rel = d * 2048 - walk_of(channel);
+      t_rel = d * 2048 - (w[9:2] == CODE_NO_TRAIL ? 0 : walk_of(channel));
       if (t_rel < 0 || t_rel >= s.width * 2048) continue;
       tot = w[9:2] == CODE_NO_TRAIL ? TOT_MAX : int'(w[1:0]) * 2048;
       words.push_back({TAG_HIT, 6'(channel), 1'b0, w[9:2] == CODE_NO_TRAIL, 20'(t_rel), 16'(tot),
@@ -198,7 +206,7 @@ module settings_tb #(
     string line = "";
     foreach (words[i]) begin
       automatic int channel = int'(words[i][59:54]);
-      automatic int d = (int'(words[i][51:32]) + walk_of(channel)) / 2048;
+      automatic int d = (int'(words[i][51:32]) + (words[i][52] ? 0 : walk_of(channel))) / 2048;
       line = {line, $sformatf(" %0d:%0d", channel, d)};
     end
     $display("  %s%s", label, line);
@@ -252,8 +260,9 @@ module settings_tb #(
     ring_write_ready <= $urandom_range(0, 4) != 0;
   end
 
-  // First word of a trigger at the builder's port of channel 1, and the end
-  // mark of channel 0, which the builder drains first
+  // First word of a trigger that the lookup writes for channel 1, and the end
+  // mark of channel 0. The builder sees them only in channel order, so they
+  // are taken where the first group's lookup writes its output buffer.
   bit armed = 0;
   int word_seen_cycle = -1;
   int end_seen_cycle = -1;
@@ -261,8 +270,12 @@ module settings_tb #(
 
   always @(posedge clk_evt) begin
     evt_cycle++;
-    if (armed && word_seen_cycle < 0 && hit_valid[1] && !hit_end[1]) word_seen_cycle = evt_cycle;
-    if (armed && end_seen_cycle < 0 && hit_valid[0] && hit_end[0]) end_seen_cycle = evt_cycle;
+    if (armed && word_seen_cycle < 0 && array.g_group[0].write_valid && array.g_group[0].write_channel == 2'd1 &&
+        array.g_group[0].write_kind != 2'd3)
+      word_seen_cycle = evt_cycle;
+    if (armed && end_seen_cycle < 0 && array.g_group[0].write_valid && array.g_group[0].write_channel == 2'd0 &&
+        array.g_group[0].write_kind == 2'd3)
+      end_seen_cycle = evt_cycle;
   end
 
   // Table port
@@ -312,6 +325,17 @@ module settings_tb #(
 
   int mid_trigger_writes = 0;
   int late_ends = 0;
+
+  // Releases to the matchers, and those while the builder takes nothing
+  int releases = 0;
+  int releases_held = 0;
+
+  always @(posedge clk_evt) begin
+    if (array.match_valid) begin
+      releases++;
+      if (builder_hold) releases_held++;
+    end
+  end
 
   initial begin
     settings_t first;
@@ -373,14 +397,41 @@ module settings_tb #(
       armed = 0;
     end
 
+    // Triggers released while the builder holds the first of them. Every
+    // trigger after the first must reach the matchers before the builder
+    // takes any, and the events must still come out whole and in order.
+    wait (expected_events.size() == 0);
+    repeat (20) @(posedge clk_evt);
+    first.width = 24;
+    first.early = 3;
+    first.late  = 4;
+    apply(first);
+    repeat (20) @(posedge clk_evt);
+    builder_hold = 1;
+    start = int'(coarse) + 40;
+    for (int trigger = 0; trigger < QUEUED; trigger++) begin
+      plan_window(start + 80 * trigger, first.width, 4, 3);
+      expected_events.push_back('{stamp: start + 80 * trigger + OFFSET, settings: first, round: ROUNDS,
+                                  order: trigger + 1});
+    end
+    begin
+      automatic int released_before = releases;
+      for (int trigger = 0; trigger < QUEUED; trigger++) pulse_at(start + 80 * trigger + OFFSET);
+      for (int cycle = 0; cycle < 2000 && releases - released_before < QUEUED; cycle++) @(posedge clk_evt);
+    end
+    #1;
+    builder_hold = 0;
+    if (releases_held != QUEUED)
+      fail($sformatf("%0d of %0d triggers released while the builder held the first", releases_held, QUEUED));
+
     wait (expected_events.size() == 0);
     repeat (200) @(posedge clk_evt);
     if (event_words.size() != 0) fail("words after the last trailer");
     if (mid_trigger_writes < ROUNDS) fail($sformatf("%0d writes landed late in the first trigger", late_ends));
 
-    $display("settings_tb: %0d events, %0d hit words checked, %0d writes inside a trigger, %0d errors",
-             events_checked, hits_checked, mid_trigger_writes, errors);
-    if (errors != 0 || events_checked != 2 * ROUNDS) begin
+    $display("settings_tb: %0d events, %0d hit words checked, %0d writes inside a trigger, %0d of %0d triggers released while the builder held the first, %0d errors",
+             events_checked, hits_checked, mid_trigger_writes, releases_held, QUEUED, errors);
+    if (errors != 0 || events_checked != 2 * ROUNDS + QUEUED) begin
       $display("FAIL settings_tb");
       $fatal(1);
     end

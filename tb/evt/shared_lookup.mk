@@ -1,18 +1,18 @@
-# Unit testbench of the shared lookup and its output buffer: make -f tb/evt/shared_lookup.mk
+# Unit testbench of the shared lookup: make -f tb/evt/shared_lookup.mk
 ROOT   := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 BUILD  ?= $(ROOT)/build/evt_shared_tb
-LOOKUP ?= $(ROOT)/rtl/evt/shared_lookup.sv $(ROOT)/rtl/evt/output_buffer.sv
+LOOKUP ?= $(ROOT)/rtl/evt/shared_lookup.sv
+BUFFER ?= $(ROOT)/rtl/evt/output_buffer.sv
 # Seeds run with random initial values, and one more run with every
 # undeclared initial value at all ones
 SEEDS  ?= 1 2 3 4 5 6 7 8
 SOURCES := $(ROOT)/rtl/common/bergamot_pkg.sv $(ROOT)/rtl/common/secded.sv \
-           $(ROOT)/rtl/common/block_ram.sv $(LOOKUP) $(ROOT)/tb/evt/shared_lookup_tb.sv
+           $(ROOT)/rtl/common/block_ram.sv $(LOOKUP) $(BUFFER) $(ROOT)/tb/evt/shared_lookup_tb.sv
 
-# Paths of one table word and one output buffer word inside the design, for
-# planted upsets, when they differ from the testbench's defaults
-TABLE_WORD  ?=
-OUTPUT_WORD ?=
-DEFINES := $(if $(TABLE_WORD)$(OUTPUT_WORD),$(BUILD)/planted_words.svh)
+# Path of one table word inside the design, for planted upsets, when it
+# differs from the testbench's default
+TABLE_WORD ?=
+DEFINES := $(if $(TABLE_WORD),$(BUILD)/planted_words.svh)
 
 # The testbench's coroutines take minutes to compile with optimization and
 # the run takes seconds without it, so the C++ is built at -O0
@@ -23,11 +23,9 @@ VERILATOR_FLAGS := --binary --timing --timescale 1ns/1ps -Wall -Wno-fatal -Wno-U
 
 # A seed passes only with a PASS line, no FAIL line and a zero exit status
 run:
-	@$(foreach file,$(LOOKUP),test -f $(file) || { echo "FAIL shared_lookup_tb: $(file) is missing"; exit 1; };)
+	@$(foreach file,$(LOOKUP) $(BUFFER),test -f $(file) || { echo "FAIL shared_lookup_tb: $(file) is missing"; exit 1; };)
 	@mkdir -p $(BUILD)/obj
-	@$(if $(TABLE_WORD)$(OUTPUT_WORD),: > $(BUILD)/planted_words.svh)
-	@$(if $(TABLE_WORD),echo '`define TABLE_WORD(channel, address) $(TABLE_WORD)' >> $(BUILD)/planted_words.svh)
-	@$(if $(OUTPUT_WORD),echo '`define OUTPUT_WORD(address) $(OUTPUT_WORD)' >> $(BUILD)/planted_words.svh)
+	@$(if $(TABLE_WORD),echo '`define TABLE_WORD(channel, address) $(TABLE_WORD)' > $(BUILD)/planted_words.svh)
 	verilator $(VERILATOR_FLAGS) --top-module shared_lookup_tb -Mdir $(BUILD)/obj \
 	  -o shared_lookup_tb $(DEFINES) $(SOURCES) > $(BUILD)/build.log 2>&1 || \
 	  { tail -30 $(BUILD)/build.log; echo "FAIL shared_lookup_tb: build"; exit 1; }

@@ -1,14 +1,10 @@
-// Four channels of shared_lookup and their output buffer against a reference
-// written from the interface formulas
+// Four channels of shared_lookup against a reference written from the
+// interface formulas, writing into a model of their output buffer
 
-// Upsets are planted straight into the table EBR of one channel and into the
-// output buffer. The make file replaces these paths for a design that keeps
-// its RAMs elsewhere.
+// Upsets are planted straight into the table EBR of one channel. The make
+// file replaces the path for a design that keeps its RAM elsewhere.
 `ifndef TABLE_WORD
 `define TABLE_WORD(channel, address) dut.g_table[channel].table_ram[address]
-`endif
-`ifndef OUTPUT_WORD
-`define OUTPUT_WORD(address) buffer.ram.memory[address]
 `endif
 
 module shared_lookup_tb;
@@ -31,6 +27,7 @@ module shared_lookup_tb;
   localparam int HIT_LATENCY    = 12;
   localparam int WINDOW_BUSY    = 12;
   localparam int SEGMENT_MOST   = 127;
+  localparam int ROOM_MOST      = 126;
 
   logic                              clk = 1'b0;
   logic                              rst_n = 1'b0;
@@ -45,11 +42,6 @@ module shared_lookup_tb;
   logic [1:0]                        write_channel;
   logic [1:0]                        write_kind;
   logic [53:0]                       write_word;
-  logic [CHANNELS-1:0]               hit_valid;
-  logic [CHANNELS-1:0][63:0]         hit_word;
-  logic [CHANNELS-1:0]               hit_end;
-  logic [CHANNELS-1:0]               hit_error;
-  logic [CHANNELS-1:0]               hit_ready;
   logic [CHANNELS-1:0]               table_request = '0;
   logic [CHANNELS-1:0]               table_write = '0;
   logic [CHANNELS-1:0][9:0]          table_address = '0;
@@ -59,20 +51,12 @@ module shared_lookup_tb;
   logic [CHANNELS-1:0]               table_done;
   logic [CHANNELS-1:0]               single_error;
   logic [CHANNELS-1:0]               double_error;
-  logic [CHANNELS-1:0]               output_single;
-  logic [CHANNELS-1:0]               output_double;
 
   shared_lookup #(.CHANNELS(CHANNELS)) dut (
     .clk, .rst_n, .window_width, .entry_valid, .entry_kind, .entry_bank, .entry_word, .entry_ready,
     .room, .write_valid, .write_channel, .write_kind, .write_word,
     .table_request, .table_write, .table_address, .table_write_data, .table_read_data, .table_error,
     .table_done, .single_error, .double_error
-  );
-
-  output_buffer #(.CHANNELS(CHANNELS)) buffer (
-    .clk, .rst_n, .write_valid, .write_channel, .write_kind, .write_word, .room,
-    .hit_valid, .hit_word, .hit_end, .hit_error, .hit_ready,
-    .single_error(output_single), .double_error(output_double)
   );
 
   always #5 clk = ~clk;
@@ -129,7 +113,9 @@ module shared_lookup_tb;
       if (tot > TOT_MAX) tot = TOT_MAX;
     end
 
-    walk  = longint'(a) + ((longint'(b) * tot) >>> 16) + ((longint'(cq) * ((tot * tot) >> 10)) >>> 22);
+    // A hit without a trailing edge keeps its leading time
+    if (no_trail) walk = 0;
+    else walk = longint'(a) + ((longint'(b) * tot) >>> 16) + ((longint'(cq) * ((tot * tot) >> 10)) >>> 22);
     t_rel = signed22(t_lead - walk);
 
     result.keep = t_rel >= 0 && t_rel < (longint'(width) << 11);
@@ -151,20 +137,29 @@ module shared_lookup_tb;
     if (!r.keep || r.word !== {1'b0, 1'b0, 20'd10785, 16'd2718, 8'd100, 8'd50})
       fail("reference", $sformatf("hand hit 2 gives %0d/%h", r.keep, r.word));
 
-    // No trailing edge, fine 251, walk 1500 - 17499 + 5624
+    // No trailing edge, fine 251 and no walk, although tot 16383 would give
+    // 1500 - 17499 + 5624
     r = reference_hit(11'd7, 2'd2, 8'd20, 8'd255, 12'd260, 12'd0, 16'h7C00, 1500, -70000, 90000, 12, 1'b1);
-    if (!r.keep || r.word !== {1'b1, 1'b1, 20'd24460, 16'd16383, 8'd20, 8'd255})
+    if (!r.keep || r.word !== {1'b1, 1'b1, 20'd14085, 16'd16383, 8'd20, 8'd255})
       fail("reference", $sformatf("hand hit 3 gives %0d/%h", r.keep, r.word));
 
     // Both window edges with walk = A = -100
-    r = reference_hit(11'd0, 2'd0, 8'd1, 8'd255, 12'd101, 12'd0, 16'h8000, -100, 0, 0, 12, 1'b0);
+    r = reference_hit(11'd0, 2'd0, 8'd1, 8'd32, 12'd101, 12'd0, 16'h8000, -100, 0, 0, 12, 1'b0);
     if (r.keep) fail("reference", "t_rel -1 kept");
-    r = reference_hit(11'd0, 2'd0, 8'd1, 8'd255, 12'd100, 12'd0, 16'h8000, -100, 0, 0, 12, 1'b0);
+    r = reference_hit(11'd0, 2'd0, 8'd1, 8'd32, 12'd100, 12'd0, 16'h8000, -100, 0, 0, 12, 1'b0);
     if (!r.keep || r.word[51:32] != 20'd0) fail("reference", "t_rel 0 not kept");
-    r = reference_hit(11'd12, 2'd0, 8'd1, 8'd255, 12'd101, 12'd0, 16'h8000, -100, 0, 0, 12, 1'b0);
+    r = reference_hit(11'd12, 2'd0, 8'd1, 8'd32, 12'd101, 12'd0, 16'h8000, -100, 0, 0, 12, 1'b0);
     if (!r.keep || r.word[51:32] != 20'd24575) fail("reference", "t_rel 24575 not kept");
-    r = reference_hit(11'd12, 2'd0, 8'd1, 8'd255, 12'd100, 12'd0, 16'h8000, -100, 0, 0, 12, 1'b0);
+    r = reference_hit(11'd12, 2'd0, 8'd1, 8'd32, 12'd100, 12'd0, 16'h8000, -100, 0, 0, 12, 1'b0);
     if (r.keep) fail("reference", "t_rel 24576 kept");
+
+    // No trailing edge in the window's last cycle and two cycles before it,
+    // with the model's fitted walk, which is -6327 u at tot 16383
+    r = reference_hit(11'd12, 2'd3, 8'd30, 8'd255, 12'd100, 12'd0, 16'h8000, 1005, -36963, 30559, 12, 1'b0);
+    if (!r.keep || r.word !== {1'b0, 1'b1, 20'd24476, 16'd16383, 8'd30, 8'd255})
+      fail("reference", $sformatf("hand hit 4 gives %0d/%h", r.keep, r.word));
+    r = reference_hit(11'h7FE, 2'd3, 8'd30, 8'd255, 12'd100, 12'd0, 16'h8000, 1005, -36963, 30559, 12, 1'b0);
+    if (r.keep) fail("reference", "hit without trailing edge before the window kept");
   endtask
 
   // Table contents as the testbench wrote them, and the bits flipped since
@@ -196,7 +191,6 @@ module shared_lookup_tb;
   typedef struct packed {
     logic [1:0]  kind;
     logic [53:0] word;
-    logic        error;
     logic [31:0] number;
   } expected_t;
 
@@ -216,16 +210,7 @@ module shared_lookup_tb;
   int          seen_single  [CHANNELS];
   int          seen_double  [CHANNELS];
 
-  // Output buffer: words written and handed over since the last reset, and
-  // the upsets planted in it
-  int          written      [CHANNELS];
-  int          delivered    [CHANNELS];
   int          most_waiting [CHANNELS];
-  int          output_expect_single [CHANNELS];
-  int          output_expect_double [CHANNELS];
-  int          output_seen_single   [CHANNELS];
-  int          output_seen_double   [CHANNELS];
-  int          flagged_words = 0;
 
   int          hits_kept = 0;
   int          hits_cut = 0;
@@ -235,6 +220,7 @@ module shared_lookup_tb;
   int          cut_late = 0;
   int          kept_first_cycle = 0;
   int          kept_last_cycle = 0;
+  int          no_trail_last_cycle = 0;
   int          flagged_hits = 0;
   int          status_words = 0;
   int          end_words = 0;
@@ -300,9 +286,9 @@ module shared_lookup_tb;
       hits_kept++;
       if (r.word[51:43] == 9'd0) kept_first_cycle++;
       if (r.word[51:43] == 9'(window_width - 1'b1)) kept_last_cycle++;
+      if (r.word[51:43] == 9'(window_width - 1'b1) && no_trail) no_trail_last_cycle++;
       e.kind   = KIND_HIT;
       e.word   = r.word;
-      e.error  = 1'b0;
       e.number = 32'(entry_count[channel]);
       expected[channel].push_back(e);
     end else begin
@@ -315,7 +301,6 @@ module shared_lookup_tb;
   function automatic void take_entry(int channel);
     expected_t e;
     e.number = 32'(entry_count[channel]);
-    e.error  = 1'b0;
     case (entry_kind[channel])
       KIND_WINDOW: take_window(channel, entry_bank[channel]);
       KIND_HIT:    take_hit(channel, entry_word[channel]);
@@ -340,45 +325,95 @@ module shared_lookup_tb;
     return $sformatf("kind %0d word %h", kind, word);
   endfunction
 
-  function automatic void check_result(int channel, logic [63:0] word, logic last, logic error);
-    expected_t  e;
-    logic [1:0] kind = last ? KIND_END : word[63:60] == TAG_STATUS ? KIND_STATUS : KIND_HIT;
+  function automatic void check_result(int channel, logic [1:0] kind, logic [53:0] word);
+    expected_t e;
     if (expected[channel].size() == 0) begin
-      fail("result", $sformatf("channel %0d gave %s with nothing expected", channel, describe(kind, word[53:0])));
+      fail("result", $sformatf("channel %0d gave %s with nothing expected", channel, describe(kind, word)));
       return;
     end
     e = expected[channel].pop_front();
     result_count[channel]++;
-    if (kind !== e.kind || word[53:0] !== e.word || error !== e.error || word[59:54] !== 6'(channel))
-      fail("result", $sformatf("channel %0d entry %0d gave %s error %0d channel field %0d, expected %s error %0d",
-                               channel, e.number, describe(kind, word[53:0]), error, word[59:54],
-                               describe(e.kind, e.word), e.error));
+    if (kind !== e.kind || word !== e.word)
+      fail("result", $sformatf("channel %0d entry %0d gave %s, expected %s", channel, e.number,
+                               describe(kind, word), describe(e.kind, e.word)));
     if (e.kind == KIND_HIT && e.word[53]) flagged_hits++;
     if (e.kind == KIND_STATUS) status_words++;
     if (e.kind == KIND_END) end_words++;
-    if (e.error) flagged_words++;
   endfunction
 
-  // Port monitor and builder stand-in. Everything is sampled at the falling
-  // edge, where the inputs of the coming rising edge have settled. Each
-  // channel has a holding register like the builder's, which takes a word
-  // only while it is free or being emptied and is emptied at random. Its
-  // valid flag moves at the rising edge, as the builder's does.
+  // Output buffer model and builder stand-in. Each channel's segment is a
+  // queue of the words written into it, and a word leaves it when the
+  // stand-in takes it, at random per channel. room is registered from the
+  // count of the next cycle, as in output_buffer, so it is high while the
+  // segment holds at most 126 words. It is low while rst_n or the buffer's
+  // copy of it one cycle later is low, and that copy clears every segment.
+  // The words taken are decided at the falling edge, so the model and the
+  // RTL buffer beside it see the same reads.
+  typedef struct packed {
+    logic [1:0]  kind;
+    logic [53:0] word;
+  } stored_t;
+
+  stored_t             segment [CHANNELS][$];
+  logic                buffer_rst_n = 1'b0;
+  logic [CHANNELS-1:0] room_held = '1;
+  int                  ready_percent [CHANNELS];
+  logic [CHANNELS-1:0] stall = '0;
+  logic [CHANNELS-1:0] take = '0;
+  logic [CHANNELS-1:0] advance = '0;
+
+  assign room = rst_n && buffer_rst_n ? room_held : '0;
+
+  always @(negedge clk)
+    for (int channel = 0; channel < CHANNELS; channel++)
+      advance[channel] = buffer_rst_n && rst_n && take[channel] && segment[channel].size() != 0;
+
+  always @(posedge clk) begin
+    buffer_rst_n <= rst_n;
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      automatic int count = segment[channel].size();
+      automatic bit write = buffer_rst_n && write_valid && write_channel == 2'(channel);
+      if (!buffer_rst_n) begin
+        segment[channel].delete();
+        room_held[channel] <= 1'b1;
+      end else begin
+        room_held[channel] <= count + int'(write) - int'(advance[channel]) <= ROOM_MOST;
+        if (advance[channel]) begin
+          check_result(channel, segment[channel][0].kind, segment[channel][0].word);
+          void'(segment[channel].pop_front());
+        end
+        if (write) segment[channel].push_back({write_kind, write_word});
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    #1;
+    for (int channel = 0; channel < CHANNELS; channel++)
+      take[channel] = !stall[channel] && $urandom_range(0, 99) < ready_percent[channel];
+  end
+
+  // RTL buffer on the same writes and reads, with no trigger released and
+  // nothing read from its RAM. Its room and word count must equal the
+  // model's in every cycle.
+  logic [CHANNELS-1:0]      buffer_room;
+  logic [CHANNELS-1:0]      buffer_waiting;
+  logic [CHANNELS-1:0]      buffer_single_word;
+  logic [CHANNELS-1:0][7:0] buffer_write_pointer;
+  logic [CHANNELS-1:0][7:0] buffer_read_pointer;
+  logic [71:0]              buffer_read_data;
+
+  output_buffer #(.CHANNELS(CHANNELS)) buffer (
+    .clk, .rst_n, .release_valid(1'b0), .release_tag(8'd0),
+    .write_valid, .write_channel, .write_kind, .write_word, .room(buffer_room),
+    .waiting(buffer_waiting), .single_word(buffer_single_word), .write_pointer(buffer_write_pointer),
+    .read_pointer(buffer_read_pointer), .read_enable(1'b0), .read_address(9'd0), .read_data(buffer_read_data),
+    .read_advance(advance)
+  );
+
+  // Port monitor. Everything is sampled at the falling edge, where the inputs
+  // of the coming rising edge have settled.
   int                        reset_edges = 0;
-  int                        ready_percent [CHANNELS];
-  logic [CHANNELS-1:0]       stall = '0;
-  logic [CHANNELS-1:0]       take = '0;
-  logic [CHANNELS-1:0]       held_valid = '0;
-  logic [CHANNELS-1:0]       held_next = '0;
-  logic [CHANNELS-1:0][63:0] held_word;
-  logic [CHANNELS-1:0]       held_last;
-  logic [CHANNELS-1:0]       held_error;
-
-  assign hit_ready = ~held_valid | take;
-
-  always @(posedge clk) held_valid <= held_next;
-
-  // Word latency and hit spacing
   int                        cycle = 0;
   int                        taken_cycle [CHANNELS];
   logic [CHANNELS-1:0][1:0]  taken_kind;
@@ -387,30 +422,27 @@ module shared_lookup_tb;
   int                        hits_two_apart = 0;
   int                        taken_after_window = 0;
 
-  // Words in a segment: written, less handed over, less the read on its way.
-  // A read in its last cycle is counted as handed over once its word is.
-  function automatic int waiting_words(int channel, bit counted);
-    logic [2:0] reads = buffer.in_flight[channel] & (counted ? 3'b011 : 3'b111);
-    return written[channel] - delivered[channel] - (reads != '0 ? 1 : 0);
-  endfunction
-
   always @(negedge clk) begin
     cycle++;
     if ($countones(table_request) > 1) table_overlaps++;
     for (int channel = 0; channel < CHANNELS; channel++) begin
       if (rst_n) begin
-        bit free;
-        if (write_valid && write_channel == 2'(channel) && taken_waiting[channel]) begin
-          if (taken_kind[channel] == KIND_HIT ? cycle - taken_cycle[channel] != HIT_LATENCY :
-                                                !(cycle - taken_cycle[channel] inside {1, 2}))
-            fail("latency", $sformatf("channel %0d word of kind %0d written after %0d cycles", channel,
-                                      taken_kind[channel], cycle - taken_cycle[channel]));
-          taken_waiting[channel] = 1'b0;
+        if (write_valid && write_channel == 2'(channel)) begin
+          if (!room[channel])
+            fail("room", $sformatf("channel %0d written without room, %0d words in its segment", channel,
+                                   segment[channel].size()));
+          if (taken_waiting[channel]) begin
+            if (taken_kind[channel] == KIND_HIT ? cycle - taken_cycle[channel] != HIT_LATENCY :
+                                                  !(cycle - taken_cycle[channel] inside {1, 2}))
+              fail("latency", $sformatf("channel %0d word of kind %0d written after %0d cycles", channel,
+                                        taken_kind[channel], cycle - taken_cycle[channel]));
+            taken_waiting[channel] = 1'b0;
+          end
         end
         if (entry_valid[channel] && entry_ready[channel]) begin
-          if (waiting_words(channel, 1'b0) >= SEGMENT_MOST)
+          if (segment[channel].size() >= SEGMENT_MOST)
             fail("entry rule", $sformatf("channel %0d took an entry with %0d words in its segment", channel,
-                                         waiting_words(channel, 1'b0)));
+                                         segment[channel].size()));
           if (taken_kind[channel] == KIND_WINDOW && cycle - taken_cycle[channel] <= WINDOW_BUSY) begin
             if (cycle - taken_cycle[channel] < WINDOW_BUSY)
               fail("entry rule", $sformatf("channel %0d took an entry %0d cycles after a window", channel,
@@ -428,48 +460,30 @@ module shared_lookup_tb;
           take_entry(channel);
         end
 
-        // Holding register
-        free = !held_valid[channel] || take[channel];
-        held_next[channel] = held_valid[channel];
-        if (held_valid[channel] && take[channel]) begin
-          check_result(channel, held_word[channel], held_last[channel], held_error[channel]);
-          held_next[channel] = 1'b0;
-        end
-        if (hit_valid[channel]) begin
-          if (!free) fail("holding", $sformatf("channel %0d word handed to a full holding register", channel));
-          held_next[channel]  = 1'b1;
-          held_word[channel]  = hit_word[channel];
-          held_last[channel]  = hit_end[channel];
-          held_error[channel] = hit_error[channel];
-          delivered[channel]++;
-        end
-
-        // Segment
-        if (write_valid && write_channel == 2'(channel)) written[channel]++;
-        if (waiting_words(channel, 1'b1) > most_waiting[channel]) most_waiting[channel] = waiting_words(channel, 1'b1);
-        if (waiting_words(channel, 1'b1) > SEGMENT_MOST)
-          fail("segment", $sformatf("channel %0d segment holds %0d words", channel, waiting_words(channel, 1'b1)));
+        if (room[channel] !== buffer_room[channel] ||
+            buffer_rst_n && 8'(segment[channel].size()) != buffer_write_pointer[channel] - buffer_read_pointer[channel])
+          fail("room", $sformatf("channel %0d model room %b with %0d words, output_buffer room %b with %0d", channel,
+                                 room[channel], segment[channel].size(), buffer_room[channel],
+                                 buffer_write_pointer[channel] - buffer_read_pointer[channel]));
+        if (segment[channel].size() > most_waiting[channel]) most_waiting[channel] = segment[channel].size();
+        if (segment[channel].size() > SEGMENT_MOST)
+          fail("segment", $sformatf("channel %0d segment holds %0d words", channel, segment[channel].size()));
 
         if (single_error[channel]) seen_single[channel]++;
         if (double_error[channel]) seen_double[channel]++;
-        if (output_single[channel]) output_seen_single[channel]++;
-        if (output_double[channel]) output_seen_double[channel]++;
-        if (table_done[channel] && !table_request[channel])
+        if (table_done[channel] && !table_request[channel] && !table_pulsed[channel])
           fail("table", $sformatf("channel %0d table_done without a request", channel));
       end else begin
         taken_waiting[channel] = 1'b0;
         taken_kind[channel]    = KIND_END;
-        held_next[channel]     = 1'b0;
-        written[channel]       = 0;
-        delivered[channel]     = 0;
+        if (entry_valid[channel] && entry_ready[channel])
+          fail("reset", $sformatf("channel %0d takes an entry in reset", channel));
         if (reset_edges > 0) begin
-          if (entry_valid[channel] && entry_ready[channel])
-            fail("reset", $sformatf("channel %0d takes an entry in reset", channel));
-          if (hit_valid[channel] || (write_valid && write_channel == 2'(channel)))
-            fail("reset", $sformatf("channel %0d word written or handed over in reset", channel));
+          if (write_valid && write_channel == 2'(channel))
+            fail("reset", $sformatf("channel %0d word written in reset", channel));
           if (table_done[channel])
             fail("reset", $sformatf("channel %0d table_done in reset", channel));
-          if (single_error[channel] || double_error[channel] || output_single[channel] || output_double[channel])
+          if (single_error[channel] || double_error[channel])
             fail("reset", $sformatf("channel %0d error pulse in reset", channel));
         end
       end
@@ -477,20 +491,16 @@ module shared_lookup_tb;
     reset_edges = rst_n ? 0 : reset_edges + 1;
   end
 
-  // Back-pressure
-  always @(posedge clk) begin
-    #1;
-    for (int channel = 0; channel < CHANNELS; channel++)
-      take[channel] = !stall[channel] && $urandom_range(0, 99) < ready_percent[channel];
-  end
-
-  // Table port. A request is held until table_done and one access runs per
-  // channel at a time.
+  // Table port. A request is held until table_done, or with pulse for one
+  // cycle only while the other inputs stay, and one access runs per channel
+  // at a time.
   logic [CHANNELS-1:0] table_lock = '0;
+  logic [CHANNELS-1:0] table_pulsed = '0;
 
   task automatic table_access(int channel, logic write, int address, logic [11:0] data,
                               output logic [11:0] read_data, output logic [1:0] error,
-                              input bit same_value = 1'b0, input bit now = 1'b0);
+                              input bit same_value = 1'b0, input bit now = 1'b0,
+                              input bit pulse = 1'b0);
     int cycles = 0;
     while (table_lock[channel]) @(negedge clk);
     table_lock[channel] = 1'b1;
@@ -504,6 +514,12 @@ module shared_lookup_tb;
     table_write[channel]      = write;
     table_address[channel]    = 10'(address);
     table_write_data[channel] = data;
+    if (pulse) begin
+      table_pulsed[channel] = 1'b1;
+      @(posedge clk);
+      #1;
+      table_request[channel] = 1'b0;
+    end
     do begin
       @(negedge clk);
       cycles++;
@@ -526,6 +542,7 @@ module shared_lookup_tb;
     table_write[channel]      = 1'($urandom);
     table_address[channel]    = 10'($urandom);
     table_write_data[channel] = 12'($urandom);
+    table_pulsed[channel]     = 1'b0;
     table_lock[channel]       = 1'b0;
   endtask
 
@@ -542,13 +559,13 @@ module shared_lookup_tb;
     table_access(channel, 1'b1, address, '0, read_data, error, 1'b1);
   endtask
 
-  task automatic table_check(int channel, int address, bit now = 1'b0);
+  task automatic table_check(int channel, int address, bit now = 1'b0, bit pulse = 1'b0);
     logic [11:0] read_data;
     logic [1:0]  error;
     logic [11:0] want;
     int          weight;
     logic [1:0]  want_error;
-    table_access(channel, 1'b0, address, 'x, read_data, error, 1'b0, now);
+    table_access(channel, 1'b0, address, 'x, read_data, error, 1'b0, now, pulse);
     want       = stored_value(channel, address);
     weight     = $countones(upset[channel][address]);
     want_error = weight == 2 ? 2'b10 : weight == 1 ? 2'b01 : 2'b00;
@@ -734,7 +751,7 @@ module shared_lookup_tb;
     for (int channel = 0; channel < CHANNELS; channel++) wait_drained(channel);
     wait_cycles(30);
     for (int channel = 0; channel < CHANNELS; channel++)
-      if (held_valid[channel] || written[channel] != delivered[channel])
+      if (segment[channel].size() != 0)
         fail("result", $sformatf("channel %0d holds words with nothing expected", channel));
   endtask
 
@@ -744,11 +761,6 @@ module shared_lookup_tb;
         fail("secded", $sformatf("channel %0d lookup pulses %0d single %0d double, expected %0d and %0d",
                                  channel, seen_single[channel], seen_double[channel], expect_single[channel],
                                  expect_double[channel]));
-      if (output_seen_single[channel] != output_expect_single[channel] ||
-          output_seen_double[channel] != output_expect_double[channel])
-        fail("output secded", $sformatf("channel %0d output buffer pulses %0d single %0d double, expected %0d and %0d",
-                                        channel, output_seen_single[channel], output_seen_double[channel],
-                                        output_expect_single[channel], output_expect_double[channel]));
     end
   endtask
 
@@ -862,14 +874,25 @@ module shared_lookup_tb;
     table_put(c, {bank, 1'b0, 8'd31}, 12'd101);
     offer(c, KIND_WINDOW, bank, '0, taken);
     offer(c, KIND_STATUS, bank, 29'd2, taken);
-    offer(c, KIND_HIT, bank, {11'd0, 8'd31, 8'hFF, 2'd1}, taken);
-    offer(c, KIND_HIT, bank, {11'd0, 8'd30, 8'hFF, 2'd3}, taken);
-    offer(c, KIND_HIT, bank, {11'd12, 8'd31, 8'hFF, 2'd0}, taken);
-    offer(c, KIND_HIT, bank, {11'd12, 8'd30, 8'hFF, 2'd2}, taken);
+    offer(c, KIND_HIT, bank, {11'd0, 8'd31, 8'd32, 2'd1}, taken);
+    offer(c, KIND_HIT, bank, {11'd0, 8'd30, 8'd32, 2'd3}, taken);
+    offer(c, KIND_HIT, bank, {11'd12, 8'd31, 8'd32, 2'd0}, taken);
+    offer(c, KIND_HIT, bank, {11'd12, 8'd30, 8'd32, 2'd2}, taken);
     offer(c, KIND_END, bank, '0, taken);
     offer(c, KIND_WINDOW, !bank, '0, taken);
     offer(c, KIND_STATUS, !bank, 29'd1, taken);
     offer(c, KIND_END, !bank, '0, taken);
+
+    // Without a trailing edge a hit keeps its leading time. With these
+    // constants tot 16383 would give a walk of -6327 u, which would push the
+    // hits of the last cycle out and pull the one two cycles early in.
+    put_constants(c, 1005, -36963, 30559);
+    offer(c, KIND_WINDOW, bank, '0, taken);
+    offer(c, KIND_HIT, bank, {11'd12, 8'd30, 8'hFF, 2'd3}, taken);
+    offer(c, KIND_HIT, bank, {11'd12, 8'd31, 8'hFF, 2'd3}, taken);
+    offer(c, KIND_HIT, bank, {11'd13, 8'd30, 8'hFF, 2'd3}, taken);
+    offer(c, KIND_HIT, bank, {11'h7FE, 8'd30, 8'hFF, 2'd3}, taken);
+    offer(c, KIND_END, bank, '0, taken);
     @(posedge clk);
     #1;
     entry_valid[c] = 1'b0;
@@ -883,38 +906,9 @@ module shared_lookup_tb;
     drain_all();
     if (kept_first_cycle == 0 || kept_last_cycle == 0 || cut_early == 0 || cut_late == 0)
       fail("coverage", "window edges not reached");
+    if (no_trail_last_cycle < 2 * CHANNELS)
+      fail("coverage", $sformatf("%0d hits without a trailing edge kept in the last cycle", no_trail_last_cycle));
     for (int channel = 0; channel < CHANNELS; channel++) rewrite_channel(channel);
-  endtask
-
-  // Upsets in words that wait in a stalled channel's segment: two single
-  // flips anywhere and two double flips outside the kind bits, which the
-  // builder gets as read and flagged
-  task automatic plant_output(int channel);
-    int first = delivered[channel] + 2;
-    int count = written[channel] - first;
-    if (count < 4) begin
-      fail("coverage", $sformatf("channel %0d has %0d words to plant upsets in", channel, count));
-      return;
-    end
-    for (int i = 0; i < 4; i++) begin
-      int          number = first + (i * count) / 4;
-      int          position = number - (delivered[channel] - int'(held_valid[channel]));
-      logic [8:0]  address = {2'(channel), 7'(number)};
-      logic [62:0] mask;
-      if (i < 2) begin
-        mask = 63'(1) << $urandom_range(0, 62);
-        output_expect_single[channel]++;
-      end else begin
-        int low  = $urandom_range(0, 52);
-        int high = $urandom_range(low + 1, 60);
-        if (high >= 54) high += 2;
-        mask = (63'(1) << low) | (63'(1) << high);
-        expected[channel][position].word ^= mask[53:0];
-        expected[channel][position].error = 1'b1;
-        output_expect_double[channel]++;
-      end
-      `OUTPUT_WORD(address) = `OUTPUT_WORD(address) ^ mask;
-    end
   endtask
 
   // One channel's results wait while the others keep going. The others are
@@ -941,7 +935,7 @@ module shared_lookup_tb;
     start_count = result_count;
     repeat (STALL_CYCLES) @(negedge clk);
     before_count = result_count;
-    while (!held_valid[stalled]) @(negedge clk);
+    while (segment[stalled].size() == 0) @(negedge clk);
     @(posedge clk);
     #1;
     stall[stalled] = 1'b1;
@@ -955,11 +949,11 @@ module shared_lookup_tb;
     repeat (STALL_CYCLES) @(negedge clk);
     end_count = result_count;
 
-    if (!held_valid[stalled]) fail("blocking", "stalled word dropped");
+    if (segment[stalled].size() != SEGMENT_MOST)
+      fail("blocking", $sformatf("stalled channel holds %0d words at the end", segment[stalled].size()));
     if (end_count[stalled] != middle_count[stalled]) fail("blocking", "stalled channel gave results");
     if (most_waiting[stalled] != SEGMENT_MOST)
       fail("blocking", $sformatf("stalled channel went to %0d words", most_waiting[stalled]));
-    plant_output(stalled);
     for (int channel = 0; channel < CHANNELS; channel++)
       if (channel != stalled && (end_count[channel] - middle_count[channel] < STALL_MINIMUM ||
           2 * (end_count[channel] - middle_count[channel]) < before_count[channel] - start_count[channel]))
@@ -1166,10 +1160,6 @@ module shared_lookup_tb;
       expect_double[channel]        = 0;
       seen_single[channel]          = 0;
       seen_double[channel]          = 0;
-      output_expect_single[channel] = 0;
-      output_expect_double[channel] = 0;
-      output_seen_single[channel]   = 0;
-      output_seen_double[channel]   = 0;
     end
     while (driver_busy != '0) @(negedge clk);
     @(posedge clk);
@@ -1186,16 +1176,19 @@ module shared_lookup_tb;
     rst_n = 1'b1;
     abort = 1'b0;
 
-    // Table reads on two channels from the first cycle after the release
-    for (int channel = 1; channel < CHANNELS; channel += 2) begin
-      forks_running++;
-      fork
-        automatic int c = channel;
-        begin
-          table_check(c, $urandom_range(0, 1023), 1'b1);
-          forks_running--;
-        end
-      join_none
+    // Table reads from the first cycle after the release, held on two
+    // channels and for one cycle only on channel 0
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      if (channel % 2 == 1 || channel == 0) begin
+        forks_running++;
+        fork
+          automatic int c = channel;
+          begin
+            table_check(c, $urandom_range(0, 1023), 1'b1, c == 0);
+            forks_running--;
+          end
+        join_none
+      end
     end
 
     @(negedge clk);
@@ -1209,6 +1202,37 @@ module shared_lookup_tb;
     phase = "after reset";
     every_channel(JOB_READ_BACK);
     allow_rewrite = 1'b1;
+  endtask
+
+  // End entries offered on every channel in the same cycle as the reset
+  // starts must not be taken then, and are taken after the release
+  task automatic reset_first_cycle;
+    logic [CHANNELS-1:0] taken;
+    int                  cycles = 0;
+    phase = "reset first cycle";
+    drain_all();
+    @(posedge clk);
+    #1;
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      entry_valid[channel] = 1'b1;
+      entry_kind[channel]  = KIND_END;
+      entry_bank[channel]  = window_bank[channel];
+      entry_word[channel]  = '0;
+    end
+    rst_n = 1'b0;
+    wait_cycles(3);
+    rst_n = 1'b1;
+    while (entry_valid != '0 && cycles < ENTRY_TIMEOUT) begin
+      @(negedge clk);
+      taken = entry_valid & entry_ready;
+      cycles++;
+      @(posedge clk);
+      #1;
+      entry_valid &= ~taken;
+    end
+    if (entry_valid != '0) fail("entry", $sformatf("entries %b offered through the reset never taken", entry_valid));
+    drain_all();
+    check_counts();
   endtask
 
   // Drivers and table requesters, one of each a channel
@@ -1239,13 +1263,7 @@ module shared_lookup_tb;
       expect_double[channel] = 0;
       seen_single[channel]   = 0;
       seen_double[channel]   = 0;
-      written[channel]       = 0;
-      delivered[channel]     = 0;
       most_waiting[channel]  = 0;
-      output_expect_single[channel] = 0;
-      output_expect_double[channel] = 0;
-      output_seen_single[channel]   = 0;
-      output_seen_double[channel]   = 0;
       ready_percent[channel] = 100;
       window_flag[channel]   = 1'b1;
     end
@@ -1267,6 +1285,7 @@ module shared_lookup_tb;
     secded();
     secded_with_tables();
     reset_in_traffic();
+    reset_first_cycle();
     clear_upsets();
     traffic("random after reset", 12, 100, 1'b1);
 
@@ -1274,10 +1293,8 @@ module shared_lookup_tb;
       fail("coverage", "table overlaps, zero ToT, missing trailing edges or cut hits not seen");
     if (hits_two_apart == 0) fail("coverage", "no two hits taken two cycles apart");
     if (taken_after_window == 0) fail("coverage", "no entry taken as soon as a window allows");
-    if (flagged_words == 0) fail("coverage", "no uncorrectable output buffer word reached the builder");
     $display("shared_lookup_tb: %0d hits kept, %0d cut (%0d one cycle early, %0d at W), %0d flagged, %0d status, %0d end",
              hits_kept, hits_cut, cut_early, cut_late, flagged_hits, status_words, end_words);
-    $display("shared_lookup_tb: %0d words handed over with an uncorrectable output buffer error", flagged_words);
     $display("shared_lookup_tb: %0d table reads, %0d writes, %0d cycles with overlapping requests, longest access %0d cycles",
              table_reads, table_writes, table_overlaps, longest_table);
     $display("shared_lookup_tb: %0d hits taken two cycles after the one before, %0d entries %0d cycles after a window",

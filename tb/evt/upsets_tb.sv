@@ -115,7 +115,7 @@ module upsets_tb #(
   // Hit word of a raw word in a window, or zero when it is not kept
   function automatic logic [63:0] hit_of(int channel, logic [28:0] w, int start);
     int d = signed_distance(int'(w[28:18]), start & 2047);
-    int t_rel = d * 2048 - walk_of(channel);
+    int t_rel = d * 2048 - (w[9:2] == CODE_NO_TRAIL ? 0 : walk_of(channel));
     int tot = w[9:2] == CODE_NO_TRAIL ? TOT_MAX : int'(w[1:0]) * 2048;
     if (d < -EARLY || d >= WIDTH + LATE || t_rel < 0 || t_rel >= WIDTH * 2048) return '0;
     return {TAG_HIT, 6'(channel), 1'b0, w[9:2] == CODE_NO_TRAIL, 20'(t_rel), 16'(tot), w[17:10], w[9:2]};
@@ -157,7 +157,7 @@ module upsets_tb #(
   bit          output_request [GROUPS];
   bit          output_known [GROUPS];
   logic [55:0] output_data [GROUPS];
-  logic [62:0] output_flip [GROUPS];
+  logic [71:0] output_flip [GROUPS];
 
   for (genvar channel = 0; channel < CHANNELS; channel++) begin : g_latency_plant
     initial forever begin
@@ -190,7 +190,7 @@ module upsets_tb #(
         automatic bit first = !output_known[group];
         output_known[group] = 1;
         for (int row = 0; row < 512; row++) begin
-          automatic logic [62:0] stored = `OUTPUT_WORD(group, row);
+          automatic logic [71:0] stored = `OUTPUT_WORD(group, row);
           if (first) known[row] = stored[55:0] == output_data[group];
           else if (stored[55:0] == output_data[group] && !known[row]) begin
             `OUTPUT_WORD(group, row) = stored ^ output_flip[group];
@@ -363,10 +363,10 @@ module upsets_tb #(
           single_want[target] = 1;
         end
         OUTPUT_SINGLE, OUTPUT_DOUBLE: begin
-          automatic logic [62:0] flip = 63'(1) << $urandom_range(0, 62);
+          automatic logic [71:0] flip = 72'(1) << $urandom_range(0, 71);
           if (upset == OUTPUT_DOUBLE) begin
             automatic int first = $urandom_range(0, 53);
-            flip = (63'(1) << first) | (63'(1) << ((first + $urandom_range(1, 53)) % 54));
+            flip = (72'(1) << first) | (72'(1) << ((first + $urandom_range(1, 53)) % 54));
             e.flip = 64'(flip[53:0]);
             double_want[target] = 1;
           end else begin

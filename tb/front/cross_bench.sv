@@ -1,4 +1,5 @@
-// Encoder and pairing of one channel without the line, for the cross-check against the model
+// Encoder and pairing of one channel without the line, for the cross-check against the model.
+// The pairing's outputs are registered here, one cycle behind the encoder's.
 module cross_bench
   import bergamot_pkg::*;
 (
@@ -24,7 +25,13 @@ module cross_bench
   output logic                   unpaired
 );
 
-  raw_hit_t word [2];
+  raw_hit_t               word [2];
+  logic                   rise_earlier;
+  logic [1:0]             pairing_valid;
+  logic [2:0]             pairing_back;
+  logic                   pairing_no_trail;
+  logic                   pairing_open;
+  logic                   pairing_unpaired;
 
   tdc_encoder encoder (
     .clk              (clk),
@@ -35,11 +42,14 @@ module cross_bench
     .fall_new         (fall_new),
     .fall_code        (fall_code),
     .rise_period_valid(rise_period_valid),
-    .rise_period      (rise_period),
     .fall_period_valid(fall_period_valid),
-    .fall_period      (fall_period),
+    .rise_earlier     (rise_earlier),
     .line_low         (line_low)
   );
+
+  // an old edge's code output holds its period
+  assign rise_period = rise_code;
+  assign fall_period = fall_code;
 
   edge_pairing pairing (
     .clk           (clk),
@@ -49,15 +59,23 @@ module cross_bench
     .rise_code     (rise_code),
     .fall_new      (fall_new),
     .fall_code     (fall_code),
-    .word_valid    (word_valid),
+    .rise_earlier  (rise_earlier),
+    .word_valid    (pairing_valid),
     .word          (word),
-    .first_back    (first_back),
-    .first_no_trail(first_no_trail),
-    .open          (open),
-    .unpaired      (unpaired)
+    .first_back    (pairing_back),
+    .first_no_trail(pairing_no_trail),
+    .open          (pairing_open),
+    .unpaired      (pairing_unpaired)
   );
 
-  assign first_word  = word[0];
-  assign second_word = word[1];
+  always_ff @(posedge clk) begin
+    word_valid     <= rst_n ? pairing_valid : 2'b00;
+    unpaired       <= rst_n && pairing_unpaired;
+    open           <= rst_n && pairing_open;
+    first_word     <= word[0];
+    second_word    <= word[1];
+    first_back     <= pairing_back;
+    first_no_trail <= pairing_no_trail;
+  end
 
 endmodule

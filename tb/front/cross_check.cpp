@@ -18,7 +18,7 @@ using namespace bergamot::front;
 namespace {
 
 // tdc_front_pkg::ENCODER_LATENCY
-constexpr int kLatency = 4;
+constexpr int kLatency = 3;
 constexpr uint32_t kSampleMask = 0x7FF;
 
 struct Expected {

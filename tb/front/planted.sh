@@ -3,7 +3,7 @@
 set -e
 
 ROOT=$(cd "$(dirname "$0")/../.." && pwd)
-WORK=$ROOT/build/front/planted
+WORK=${WORK:-$ROOT/build/front/planted}
 failed=0
 
 plant() {
@@ -26,10 +26,11 @@ plant() {
   fi
 }
 
-plant highest_offset tdc_encoder.sv "bits |= LOCAL_BITS'(i);" "bits = LOCAL_BITS'(i);"
+plant two_halves tdc_encoder.sv "several     = \&half_any || |half_several;" "several     = |half_several;"
 plant marker_delay tdc_front_pkg.sv "MARKER_DELAY = 4;" "MARKER_DELAY = 3;"
 plant unpaired_span tdc_channel.sv "= unpaired \&\& in_span;" "= unpaired \&\& !in_span;"
 plant lost_bits tdc_channel.sv "LOST_BITS = 10;" "LOST_BITS = 11;"
-plant take_busy tdc_channel.sv "(!head_valid || head_done);" "(!head_valid || load);"
+plant take_busy tdc_channel.sv "(!head_valid || head_done) \&\&" "(!head_valid || load) \&\&"
+plant lost_forgotten tdc_channel.sv "lost != '0 || lost_pending" "lost_pending"
 
 exit $failed

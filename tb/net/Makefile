@@ -72,6 +72,6 @@ define planted
 endef
 
 fault:
-	$(call planted,sequence,register_sequence.sv,s/next_sequence <= next_sequence + 1'b1;/next_sequence <= next_sequence + 16'd2;/,tb_net_top,)
+	$(call planted,sequence,register_sequence.sv,s/next.next_sequence = voted.next_sequence + 1'b1;/next.next_sequence = voted.next_sequence + 16'd2;/,tb_net_top,)
 	$(call planted,probe,readout_sender.sv,s/replaying ? !replay_fits :/replaying ? 1'b0 :/,tb_link_cases,$(CASES))
 	$(call planted,settle,readout_sender.sv,s/if (commanding || state != IDLE) settle <= 2'd3;/if (commanding || state != IDLE) settle <= 2'd1;/,tb_net_top,)

@@ -41,3 +41,4 @@ include top.mk
 
 # Four-state power-up run in Icarus, make xcheck
 include xcheck.mk
+include fault.mk

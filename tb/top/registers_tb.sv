@@ -176,6 +176,7 @@ module registers_tb;
 
   logic [31:0] data;
   logic [1:0]  status;
+  logic [29:0] stale_word;
 
   task automatic write_register(input logic [23:0] address, input logic [31:0] value);
     access(1'b1, address, value, data, status);
@@ -195,7 +196,7 @@ module registers_tb;
   // Copies of a working value must agree with each other and with the output
   task automatic expect_copies_agree(input string what);
     for (int c = 0; c < 3; c++)
-      expect_equal($sformatf("%s copy %0d", what, c), 32'(registers.match_config.copy[c][0]),
+      expect_equal($sformatf("%s copy %0d", what, c), 32'(registers.match_config.working_copies[c].entries[0]),
                    32'({match_offset, match_width, match_early, match_late}));
   endtask
 
@@ -296,12 +297,41 @@ module registers_tb;
 
     // An upset in one working copy is outvoted and repaired on the next edge
     @(negedge clk_evt);
-    registers.match_config.copy[1][0][20] = !registers.match_config.copy[1][0][20];
+    registers.match_config.working_copies[1].entries[0][20] = !registers.match_config.working_copies[1].entries[0][20];
     #0.1;
     expect_equal("match offset with one copy upset", 32'(match_offset), 700);
     @(posedge clk_evt);
     #0.1;
     expect_copies_agree("match after repair");
+
+    // An upset in one holding register as an update lands is outvoted by the
+    // other two
+    write_register(ADDR_MATCH_OFFSET, 32'd650);
+    wait (registers.match_config.arrived[0]);
+    @(negedge clk_evt);
+    registers.match_config.gen_crossing[0].crossing.request_data[20] = !registers.match_config.gen_crossing[0].crossing.request_data[20];
+    wait_cycles(10);
+    expect_equal("match offset with one holding register upset", 32'(match_offset), 650);
+    expect_copies_agree("match after a holding upset");
+
+    // The third transfer late and an upset in one of the first two, in a bit
+    // (offset bit 1) where 650 and 700 differ: the two disagree, so the
+    // working copies keep the old word until the third lands and never load
+    // a mix of the old and the new word
+    stale_word = registers.match_config.gen_crossing[2].crossing.request_data;
+    write_register(ADDR_MATCH_OFFSET, 32'd700);
+    wait (registers.match_config.arrived[0]);
+    @(negedge clk_evt);
+    registers.match_config.gen_crossing[2].crossing.request_data = stale_word;
+    registers.match_config.gen_crossing[0].crossing.request_data[18] = !registers.match_config.gen_crossing[0].crossing.request_data[18];
+    wait_cycles(10);
+    expect_equal("old match offset while the third transfer is late", 32'(match_offset), 650);
+    expect_copies_agree("match while the third transfer is late");
+    @(negedge clk_evt);
+    registers.match_config.gen_crossing[2].crossing.request_data = registers.match_config.gen_crossing[1].crossing.request_data;
+    wait_cycles(4);
+    expect_equal("match offset once the third transfer lands", 32'(match_offset), 700);
+    expect_copies_agree("match after the late transfer");
 
     // Table port
     write_register(ADDR_TABLE_SELECT, 32'h00C5_0007);

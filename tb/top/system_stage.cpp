@@ -913,6 +913,12 @@ private:
             dut.rst_evt_n = 1;
             evt_release_cycle_ = evt_cycle_;
             reset_counts_.push_back(count_);
+
+            // Words written before the write side saw the reset are erased with the buffer
+            for (int channel = 0; channel < tb::kChannels; ++channel) {
+                gone_[channel].insert(gone_[channel].end(), words_[channel].begin(), words_[channel].end());
+                words_[channel].clear();
+            }
         }
         if (dut.rst_evt_n && !evt_live_ && evt_cycle_ >= evt_release_cycle_ + 40) evt_live_ = true;
 

@@ -27,9 +27,9 @@ using namespace bergamot::front;
 
 constexpr int kChannels = 32;
 
-// A sample's bundle reaches the channel's bundle register seven tdc edges after the edge that
-// sampled it: two flop ranks, four encoder stages and the pairing register.
-constexpr int kBundleLatency = 7;
+// A sample's bundle reaches the channel's bundle register five tdc edges after the edge that
+// sampled it: two flop ranks and three encoder stages, with the pairing in the last.
+constexpr int kBundleLatency = 5;
 
 // asynchronous input changes between clock edges
 struct Event {

@@ -21,6 +21,7 @@ Outcome missing(const Options&)
 
 const Register known_check({80, "backend_known_answers", 10.0, missing});
 const Register uniform_check({85, "backend_uniform_table", 10.0, missing});
+const Register no_trail_check({87, "no_trail_window", 10.0, missing});
 
 #else
 
@@ -61,7 +62,7 @@ Secded secded(int data_bits, const Options& options)
 // The event of this case was computed by hand from doc/interface.rst. Window start
 // 1000 - 600 = 400. Channel 3: a hit at sample 300 lies outside the widened window, the hit
 // at 405 gives t_lead 828140, tot 2698, walk -427 and t_rel 9367, and the hit at 410
-// without a trailing edge gives tot 16383, walk -2115 and t_rel 22335. Channel 7 has
+// without a trailing edge keeps t_lead 839420 (no walk term), so t_rel 20220. Channel 7 has
 // an injection at 402 (span 404 to 412) and no hits.
 std::vector<uint64_t> event_case()
 {
@@ -90,9 +91,9 @@ std::vector<uint64_t> event_case()
 const std::vector<uint64_t> kEvent = {
     0xA4030002000003E8ull,   // flag 58, 3 words, epoch 2, stamp 1000
     0x10C024970A8A6432ull,   // channel 3, t_rel 9367, tot 2698, codes 100 and 50
-    0x10D0573F3FFF14FFull,   // channel 3, no trailing edge, t_rel 22335, tot 16383, code 20
+    0x10D04EFC3FFF14FFull,   // channel 3, no trailing edge, t_rel 20220, tot 16383, code 20
     0x51D0000000000000ull,   // channel 7, injection
-    0xE000500054A82FE0ull,   // trigger 5, CRC-32
+    0xE000500036589E8Dull,   // trigger 5, CRC-32
 };
 
 Outcome known_answers(const Options& options)
@@ -157,8 +158,72 @@ Outcome uniform_table(const Options& options)
     return outcome;
 }
 
+// Hits without a trailing edge from two cycles before the window to four after it,
+// at every leading code, with the walk fitted by walk_residual (doc/model_tests.rst).
+// A hit must keep its leading time, carry its flag and be kept exactly when that
+// time lies in the window. The planted input expects the walk at tot 16383 instead.
+Outcome no_trail_window(const Options& options)
+{
+    Outcome outcome;
+    outcome.limit = "t_rel = t_lead - ws, no_trail set, kept exactly inside the window, last cycle included";
+    const MatchConfig config;
+    const int32_t a = 1005, b = -36963, cq = 30559;
+    const int64_t walk_at_max = spec::walk(kTotMax, a, b, cq);
+    const int64_t window_start = 1000 - config.offset;
+    const uint32_t start_u = static_cast<uint32_t>(window_start & 0x7FF) << 11;
+
+    int hits = 0, kept = 0, wrong = 0, last_cycle_kept = 0;
+    for (int distance = -2; distance < config.width + config.late; ++distance) {
+        for (int code = 1; code < 192; code += 2) {
+            std::array<ChannelState, kChannels> channels;
+            ChannelState& state = channels[5];
+            state.table.set_uniform(0, 157);
+            state.table.set_walk(a, b, cq);
+            state.table.set_calibrated(0, true);
+            const int64_t k = window_start + distance;
+            const uint32_t raw = (static_cast<uint32_t>(k & 0x7FF) << 18) | (static_cast<uint32_t>(code) << 10)
+                               | (uint32_t{kNoTrail} << 2) | 3u;
+            state.words = {RawWord{k, raw}};
+            Trigger trigger;
+            trigger.stamp = 1000;
+            const std::vector<uint64_t> event = build_event(trigger, channels, config, 0);
+
+            // expected words from doc/interface.rst
+            const uint32_t entry = static_cast<uint32_t>(((2 * code - 1) * 1024 + 157 / 2) / 157);
+            const uint32_t t_lead = ((static_cast<uint32_t>(k & 0x7FF) << 11) - ((entry * 0x8000u) >> 15)) & 0x3FFFFF;
+            const int64_t walk = options.planted ? walk_at_max : 0;
+            const int32_t t_rel = spec::signed22(static_cast<uint32_t>(int64_t{t_lead} - walk) - start_u);
+            const bool inside = t_rel >= 0 && t_rel < (config.width << 11);
+            const uint64_t word = make_hit(5, false, true, t_rel, kTotMax, code, kNoTrail);
+
+            ++hits;
+            const bool found = event.size() == 3 && event[1] == word;
+            const bool empty = event.size() == 2;
+            if (inside ? !found : !empty) {
+                if (wrong < 3)
+                    note("sample %+d, code %d: expected %s, got %zu words%s", distance, code,
+                         inside ? format("t_rel %d", t_rel).c_str() : "no hit", event.size() - 2,
+                         event.size() == 3 ? format(" (t_rel %lld)", static_cast<long long>((event[1] >> 32) & 0xFFFFF))
+                                                 .c_str()
+                                           : "");
+                ++wrong;
+            }
+            if (found) {
+                ++kept;
+                if (distance == config.width - 1) ++last_cycle_kept;
+            }
+        }
+    }
+    note("walk at tot 16383 with these coefficients: %lld u", static_cast<long long>(walk_at_max));
+    outcome.pass = wrong == 0 && last_cycle_kept > 0;
+    outcome.figure = format("%d hits, %d kept, %d in the window's last cycle, %d differing", hits, kept,
+                            last_cycle_kept, wrong);
+    return outcome;
+}
+
 const Register known_check({80, "backend_known_answers", 60.0, known_answers});
 const Register uniform_check({85, "backend_uniform_table", 10.0, uniform_table});
+const Register no_trail_check({87, "no_trail_window", 30.0, no_trail_window});
 
 #endif
 

@@ -73,14 +73,19 @@ struct Errors {
     double worst_mean = 0.0;      // bins
     double worst_amplitude = 0.0;
     double standard_error = 0.0;  // largest over amplitudes, bins
+    double worst_hit = 0.0;       // largest single |error| over every hit, bins
+    double worst_hit_amplitude = 0.0;
+    double rms = 0.0;             // over every hit, about zero, bins
 };
 
 Errors errors(const std::vector<Shot>& shots, const Fit& walk, const std::vector<double>& amplitudes, double bin_u,
               bool print)
 {
     Errors result;
+    double all_square = 0.0;
+    int all_count = 0;
     for (size_t a = 0; a < amplitudes.size(); ++a) {
-        double sum = 0.0, square = 0.0, tot = 0.0;
+        double sum = 0.0, square = 0.0, tot = 0.0, worst = 0.0;
         int count = 0;
         for (const auto& shot : shots) {
             if (shot.amplitude != static_cast<int>(a)) continue;
@@ -88,10 +93,17 @@ Errors errors(const std::vector<Shot>& shots, const Fit& walk, const std::vector
                 / bin_u;
             sum += error;
             square += error * error;
+            worst = std::max(worst, std::fabs(error));
             tot += shot.tot;
             ++count;
         }
         if (!count) continue;
+        all_square += square;
+        all_count += count;
+        if (worst > result.worst_hit) {
+            result.worst_hit = worst;
+            result.worst_hit_amplitude = amplitudes[a];
+        }
         const double mean = sum / count;
         const double rms = std::sqrt(std::max(0.0, square / count - mean * mean));
         if (std::fabs(mean) > result.worst_mean) {
@@ -100,16 +112,17 @@ Errors errors(const std::vector<Shot>& shots, const Fit& walk, const std::vector
         }
         result.standard_error = std::max(result.standard_error, rms / std::sqrt(static_cast<double>(count)));
         if (print && a % 4 == 0)
-            note("%.2f V  ToT %6.2f ns  mean error %+.3f bin  spread %.3f bin  (%d pulses)", amplitudes[a],
-                 tot / count * kUnitPs / 1000.0, mean, rms, count);
+            note("%.2f V  ToT %6.2f ns  mean error %+.3f bin  spread %.3f bin  worst %.3f bin  (%d pulses)",
+                 amplitudes[a], tot / count * kUnitPs / 1000.0, mean, rms, worst, count);
     }
+    if (all_count) result.rms = std::sqrt(all_square / all_count);
     return result;
 }
 
 Outcome walk_residual(const Options& options)
 {
     Outcome outcome;
-    outcome.limit = "|mean| <= 2 bins at every amplitude, Cq != 0, linear fit worse by >= 5 standard errors";
+    outcome.limit = "|mean| and every single hit within 2 bins, Cq != 0, linear fit worse by >= 5 standard errors";
 
     BenchConfig config;
     config.engine.m_log2 = options.m_log2;
@@ -193,11 +206,14 @@ Outcome walk_residual(const Options& options)
     const bool in_range = std::abs(quadratic.a_q) <= range && std::abs(quadratic.b_q) <= range
         && std::abs(quadratic.cq) <= range;
     const bool meaningful = without_c.worst_mean - with_c.worst_mean >= 5.0 * with_c.standard_error;
-    outcome.pass = with_c.worst_mean <= 2.0 && quadratic.cq != 0 && meaningful && in_range && odd == 0
+    outcome.pass = with_c.worst_mean <= 2.0 && with_c.worst_hit <= 2.0 && quadratic.cq != 0 && meaningful && in_range && odd == 0
         && mismatches == 0 && !shots.empty();
-    outcome.figure = format("worst mean %.3f bin at %.2f V, Cq %d, linear fit %.3f bin, standard error %.3f bin",
-                            with_c.worst_mean, with_c.worst_amplitude, quadratic.cq, without_c.worst_mean,
-                            with_c.standard_error);
+    note("per hit: worst %.3f bin at %.2f V, RMS %.3f bin over %zu hits, against the 2-bin limit",
+         with_c.worst_hit, with_c.worst_hit_amplitude, with_c.rms, shots.size());
+    outcome.figure = format("worst mean %.3f bin at %.2f V, per hit worst %.3f bin and RMS %.3f bin, Cq %d, "
+                            "linear fit %.3f bin, standard error %.3f bin",
+                            with_c.worst_mean, with_c.worst_amplitude, with_c.worst_hit, with_c.rms, quadratic.cq,
+                            without_c.worst_mean, with_c.standard_error);
     return outcome;
 }
 

@@ -1,0 +1,289 @@
+Protection
+==========
+
+The board runs where it cannot be reached while beam is on, so the state that
+decides what every later event looks like is kept in three copies. Each copy
+is a flop of its own, the logic reads the bitwise majority of the three, and
+each copy loads the value computed from that majority on every edge. An upset
+in one copy is therefore never seen by the logic and is gone one cycle later.
+Registers that hold a value for a whole trigger (the window settings of each
+channel group) load their three copies together and vote where they are read.
+
+The bit budget per kind of state is in doc/specification.rst (Protection).
+
+Protected registers
+-------------------
+
+``flow/protected.txt`` is the list that the checks read. Every line names a
+register in the flat netlist and gives its width per copy.
+
+.. list-table:: Triplicated registers
+   :header-rows: 1
+
+   * - Register
+     - Domain
+     - Bits per copy
+     - Contents
+   * - ``registers.{tdc,match,bank,tx,rx}_config.working_copies``
+     - tdc, evt, evt, tx, rx
+     - 10, 30, 34, 82, 82
+     - configuration working copies with their valid flag and update tag
+   * - ``registers.*_config.holding_copies``
+     - as above
+     - 10, 30, 34, 82, 82
+     - the word of the last transfer through each copy's crossing
+   * - ``registers.*_config.source_copies``
+     - reg
+     - 2
+     - update tag and dirty flag of each configuration crossing
+   * - ``backend.g_settings[*].settings_copies``
+     - evt
+     - 43, eight groups
+     - window settings of each group of four channels
+   * - ``ring.pointers.pointer_copies``
+     - evt
+     - 128
+     - SDRAM write pointer, write offset, acknowledged and sent offsets
+   * - ``network.sender.pointers.offset_copies``
+     - evt
+     - 214
+     - readout offsets, packet table indices, token and announce flag
+   * - ``network.sender.pointers.stream_copies``
+     - evt
+     - 105
+     - stream epoch and destination
+   * - ``network.registers.sequencer.session_copies``
+     - reg
+     - 50
+     - register session, next sequence number and cached-reply flag
+
+The holding word carries a table index that has a single value when a
+crossing has one entry, and the readout offsets move by whole words, so
+synthesis ties those bits off. The list names them as constant bits.
+
+Some protected state is still a single copy. It is listed in
+``flow/protected.txt`` as ``single`` and reported as not protected, so that
+the list stays true, and it is known issue 4 of the README.
+
+.. list-table:: Protected state that is still a single copy
+   :header-rows: 1
+
+   * - State
+     - Where
+   * - configuration masters (MATCH_*, ACTIVE_BANK, MAC, IP, CLOCK_*,
+       PULSER_PHASE)
+     - ``rtl/top/registers.sv``
+   * - link addresses and ports in rx and tx, refreshed continuously
+     - ``network.rx_config``, ``network.tx_config`` (``net_cdc_word``)
+   * - clock supervisor: lost flag, window and edge counters, settle counter,
+       loss count, reg-domain epoch, lost-trigger count
+     - ``rtl/top/reset_control.sv``
+   * - trigger number
+     - ``rtl/event/event_builder.sv``
+   * - SDRAM refresh counter
+     - ``rtl/event/sdram_controller.sv``
+
+The swap requests of the code-density engines, the run state and trigger
+enable, and the reg-domain trigger and issued-event counts are not built.
+The link does not use the triplicated tx and rx working copies yet. It takes
+its addresses through its own single crossings, so ``registers.tx_config``
+and ``registers.rx_config`` only occupy flops today.
+
+Keeping the copies in synthesis
+-------------------------------
+
+The three copies of a register have the same input, so Yosys would merge them
+into one flop. ``flow/synth.ys`` therefore sets ``keep`` on every flop whose
+output is a wire named ``*_copies``, and on the wire itself. The wire needs it
+because the flops of an asynchronous reset come out of the ECP5 mapping named
+after other nets, and the check finds the copies by name. A second rule keeps
+the flops of the crossings inside ``cdc_config`` (``gen_crossing``), whose
+ready and acknowledge flops would otherwise be shared by all three copies.
+
+Two things break the protection without any error from synthesis. A vector of
+three one-bit copies with the same input is folded into one flop by
+``wreduce``, which reads the top bits as a sign extension and ignores
+``keep``, so one-bit flags share a word with other fields (``source_copies``
+holds the tag with the dirty flags). A name that does not end in ``_copies``
+gets no ``keep``: before this change the working copies in ``cdc_config``
+were named ``copy`` and all three copies of every configuration word were one
+flop in the netlist.
+
+Configuration updates
+---------------------
+
+doc/specification.rst (Configuration updates) gives the rule. The three
+working copies load together when two fresh holding registers hold the same
+word, or when all three are fresh. The example that made the rule necessary
+is an update of MATCH_OFFSET from 650 to 700 whose third transfer is late,
+while an upset flips offset bit 1 in the first holding register. The vote of
+the two new words and the old word gives 702, because 650 and the upset word
+agree in bit 1. With the earlier rule (load on any two arrivals) 702 was
+loaded and held until the next refresh. Now the first two disagree, the
+working copies keep 650, and they load 700 when the third transfer lands.
+
+Netlist check
+-------------
+
+``scripts/check_protection.py netlist`` reads the synthesized netlist and,
+for every triplicated register, finds the flop behind each bit of each copy.
+It fails unless the three flops of every bit are three different cells, and
+when a copy's flop loads another copy directly, a bit is a constant that is
+not listed as one, a register is missing or has another width, a line of the
+list cannot be read or the netlist holds a cell that is not mapped to the
+device. A flop that synthesis inverted to reach its reset value is followed
+through its inverter. ``--listing`` writes the three flops of every bit.
+
+Most copies share the logic in front of their D inputs, because every copy
+loads the same voted value. One upset in a flop still reaches one copy only.
+The check counts these bits but accepts them. A transient in the shared logic
+would reach all three copies, which the requirement on flop upsets does not
+cover.
+
+``make protection`` runs the check on ``build/flow/synth.json`` after
+``make synth``, and ``scripts/run_tests.py`` runs it as the step
+``protection`` after synthesis.
+
+Placement check
+---------------
+
+``scripts/check_protection.py placed`` reads nextpnr's placed design
+(``--write``) with the netlist that nextpnr read, finds each flop's tile from
+its bel, and fails unless the three copies of every bit lie at least N tiles
+apart, taken as the larger of the column and row distance. We use N = 2
+(``PROTECTION_DISTANCE`` in the Makefile). Copies in one tile share its slice
+configuration, its clock, clock-enable and set/reset selection and its local
+routing, and a multiple-cell upset can span two neighbouring tiles. With at
+least one tile between any two copies, neither a tile nor a pair of
+neighbouring tiles holds two copies of a bit. The longer routing wires still pass several tiles, so this
+does not cover every upset in the configuration memory. N is kept small
+because every copy reads all three copies through its voter, and each tile of
+distance adds routing delay to voted pointers that have to close at 90 MHz.
+
+``make protection-placed`` runs the check on ``build/flow/routed.json`` after
+``make pnr``. nextpnr places the copies next to each other unless it is told
+otherwise, so the check will fail until the floorplan puts each copy in a
+region of its own. ``tests/cases/protection/voted_place.py`` shows the
+constraint for a small design.
+
+Tests
+-----
+
+``scripts/check_protection.py selftest`` synthesizes and places
+``tests/cases/protection/voted.sv``, a voted four-bit counter, and runs both
+modes on it and on planted faults in copies of its netlist.
+
+.. list-table:: Self-test cases
+   :header-rows: 1
+
+   * - Case
+     - Input
+     - Expected
+   * - three copies kept
+     - the netlist as synthesized
+     - pass
+   * - copies merged
+     - copy 1 of the counter renamed onto copy 0's flops
+     - fail, merged
+   * - one copy removed
+     - one flop of copy 2 deleted
+     - fail, not a flop output
+   * - register not in the netlist
+     - the list names ``total_copies``
+     - fail, 0 instances found
+   * - unmapped cell
+     - a ``$dff`` cell added
+     - fail, not mapped
+   * - netlist missing
+     - no file
+     - fail
+   * - copies placed apart
+     - placed with ``voted_place.py``, three regions 8 tiles apart
+     - pass
+   * - copies placed together
+     - copy 2 of bit 0 moved to the tile next to copy 0
+     - fail, 1 tiles apart
+
+``scripts/selftest.py`` runs the self-test with the other flow-script checks.
+``tb/top/registers_tb.sv`` flips one bit of a working copy, one bit of a
+holding register as an update lands, and the late-transfer case above, and
+checks that MATCH_OFFSET never shows a wrong or mixed value.
+
+Results
+-------
+
+The runs below were made on a working tree at commit 4e8a720 with this
+change and with other work in progress in ``rtl/evt``, ``rtl/front`` and
+``rtl/event/event_builder.sv``. The before and after netlists of the first
+table come from ``yosys -s flow/synth.ys`` on clean exports of 4e8a720, once
+as committed and once with this change's five RTL and flow files
+(``cdc_config.sv``, ``ring_pointers.sv``, ``readout_pointers.sv``,
+``register_sequence.sv``, ``synth.ys``).
+
+.. list-table:: Netlist check, before and after
+   :header-rows: 1
+
+   * - Register
+     - 4e8a720
+     - With this change
+   * - configuration working copies (five crossings, 238 bits)
+     - 3 copies in 1 flop for every bit
+     - 3 flops for every bit
+   * - their valid flags
+     - 3 copies in 1 flop
+     - inside the working copies, 3 flops
+   * - ready and acknowledge flops of the configuration crossings
+     - shared by the three copies
+     - one per copy
+   * - readout offsets, epoch, destination (319 bits)
+     - single
+     - 3 flops for every bit
+   * - register session (50 bits)
+     - single
+     - 3 flops for every bit
+   * - group window settings, ring pointers
+     - 3 flops for every bit
+     - 3 flops for every bit
+
+``make protection`` on the working tree (``make synth`` first) reports::
+
+  check_protection: 27 triplicated registers in 3930 flops, 12 protected registers still single in 310 flops
+  check_protection: pass
+
+.. list-table:: Whole design after ``make synth`` (``build/flow/stat.txt``)
+   :header-rows: 1
+
+   * - Cell
+     - 4e8a720
+     - 4e8a720 with this change
+     - Working tree
+   * - LUT4
+     - 53,367
+     - 55,213
+     - 50,946
+   * - TRELLIS_FF
+     - 53,444
+     - 54,052
+     - 48,323
+   * - CCU2C
+     - 10,895
+     - 10,904
+     - 10,691
+
+The change costs 1,846 LUTs and 608 flops over 4e8a720. The flops are the
+second and third copies less the holding registers that the old
+``cdc_config`` kept beside the crossings' own request registers.
+Synthesized alone with the same rules, a ``cdc_config`` takes 90, 208, 219
+and 508 LUTs at 8, 28, 32 and 80 bits, against 44, 64, 68 and 116 before,
+so the five configuration crossings account for 1,125 of the LUTs, 784 of
+them in the tx and rx crossings that nothing reads yet. The other 721 come
+with the readout and session copies and their voters. The working tree column includes the other work
+in progress and says nothing about this change alone.
+
+``tb/top/registers_tb.sv`` passes with 182 checks. With the ``cdc_config.sv``
+of 4e8a720 it fails two of them, because MATCH_OFFSET becomes 702 (0x2BE)
+when the third transfer is late and stays 702 after it lands.
+
+Not run: ``make pnr`` and therefore ``make protection-placed`` on the whole
+design, and any fault injection into the synthesized netlist. The placement
+mode has been run only in its self-test.

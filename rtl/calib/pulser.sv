@@ -1,0 +1,284 @@
+// Pulser of the four code-density engines
+//
+// Histogram pulses of each engine go to the channel that the engine gates,
+// and every 2^30 cycles each engine sends a burst of 256 pulses to each of
+// its eight channels in turn, with a quiet guard before and after it that is
+// raised to the engines as burst_active. A
+// channel's injection toggle flips 8 cycles before its pulse, and the pulse
+// is one high phase of the pulser clock, cut from a rising-edge and a
+// falling-edge flop so that no clock reaches a LUT.
+module pulser #(
+  parameter int          ENGINES             = 4,
+  parameter int          CHANNELS            = 8,
+  parameter int          HISTOGRAM_BASE      = 92232,
+  parameter logic [15:0] HISTOGRAM_MASK      = 16'hFFFF,
+  parameter int          BURST_BASE          = 2048,
+  parameter logic [15:0] BURST_MASK          = 16'h0FFF,
+  parameter int          BURST_LENGTH        = 256,
+  parameter int          BURST_INTERVAL_BITS = 30,
+  parameter int          GUARD_CYCLES        = 1 << 15,
+  parameter int          TOGGLE_LEAD         = 8,
+  parameter int          PHASE_INTERVAL_BITS = 10,
+  parameter int          PHASE_STEP_CYCLES   = 5,
+  parameter logic [15:0] LFSR_SEED           = 16'hACE1
+) (
+  input  logic                                   clk_pulser,
+  input  logic                                   pulser_rst_n,
+
+  // gate settings of the engines
+  input  logic                                   clk_evt,
+  /* verilator lint_off SYNCASYNCNET */
+  input  logic                                   evt_rst_n,
+  /* verilator lint_on SYNCASYNCNET */
+  input  logic [ENGINES-1:0][2:0]                gate_channel,
+  input  logic [ENGINES-1:0]                     gate_enable,
+  output logic [ENGINES-1:0]                     burst_active,
+
+  // PULSER_PHASE, static
+  input  logic                                   phase_enable,
+  input  logic                                   phase_direction,
+
+  // to the channels
+  output logic [ENGINES*CHANNELS-1:0]            pulse,
+  output logic [ENGINES*CHANNELS-1:0]            inject_toggle,
+
+  // transmit PLL dynamic phase port
+  output logic [1:0]                             phase_select,
+  output logic                                   phase_step_direction,
+  output logic                                   phase_step,
+  output logic                                   phase_load
+);
+
+  localparam int COUNT_BITS   = 18;
+  localparam int BURST_BITS   = $clog2(BURST_LENGTH);
+  localparam int LINES        = ENGINES * CHANNELS;
+
+  logic [ENGINES-1:0] burst_active_pulser;
+
+  if (CHANNELS != 8) begin : g_bad_channels
+    $error("pulser: an engine serves 8 channels");
+  end
+  if ((1 << BURST_BITS) != BURST_LENGTH) begin : g_bad_burst
+    $error("pulser: the burst length must be a power of two");
+  end
+  if (HISTOGRAM_BASE + 65535 >= (1 << COUNT_BITS) || GUARD_CYCLES >= (1 << COUNT_BITS)) begin : g_bad_count
+    $error("pulser: intervals exceed the interval counter");
+  end
+
+  // Gate settings from evt. The source resends every 1024 evt cycles, so the
+  // pulser side recovers its copy after a reset of its own.
+  localparam int GATE_BITS = ENGINES * 4;
+
+  logic [GATE_BITS-1:0] gate_master;
+  logic [GATE_BITS-1:0] gate_previous;
+  logic [9:0]           refresh_count;
+  logic [GATE_BITS-1:0] gate_working;
+  logic                 gate_valid;
+  logic                 unused_gate_update;
+
+  for (genvar e = 0; e < ENGINES; e++) begin : g_master
+    assign gate_master[e*4 +: 4] = {gate_enable[e], gate_channel[e]};
+  end
+
+  always_ff @(posedge clk_evt or negedge evt_rst_n) begin
+    if (!evt_rst_n) begin
+      gate_previous <= '0;
+      refresh_count <= '0;
+    end else begin
+      gate_previous <= gate_master;
+      refresh_count <= refresh_count + 10'd1;
+    end
+  end
+
+  cdc_config #(
+    .WIDTH   (GATE_BITS),
+    .ENTRIES (1),
+    .COPIES  (1)
+  ) gate_crossing (
+    .clk_src   (clk_evt),
+    .rst_src_n (evt_rst_n),
+    .master    (gate_master),
+    .written   (gate_master != gate_previous),
+    .refresh   (refresh_count == '1),
+    .clk_dst   (clk_pulser),
+    .rst_dst_n (pulser_rst_n),
+    .working   (gate_working),
+    .valid     (gate_valid),
+    .update    (unused_gate_update)
+  );
+
+  // Burst interval, shared by the engines
+  logic [BURST_INTERVAL_BITS-1:0] burst_timer;
+  logic                           burst_start;
+
+  always_ff @(posedge clk_pulser or negedge pulser_rst_n) begin
+    if (!pulser_rst_n) burst_timer <= '0;
+    else               burst_timer <= burst_timer + 1'b1;
+  end
+
+  assign burst_start = burst_timer == '1;
+
+  // One schedule for all engines. Every engine's LFSR starts from the same
+  // seed and steps at the same reloads, so one LFSR and one interval counter
+  // give each engine exactly its own sequence, and only the gate differs.
+  typedef enum logic [1:0] {HISTOGRAM, GUARD_IN, BURST, GUARD_OUT} mode_t;
+
+  mode_t                 mode;
+  logic [15:0]           lfsr;
+  logic [15:0]           lfsr_next;
+  logic [COUNT_BITS-1:0] count;
+  logic                  burst_due;
+  logic [2:0]            burst_channel;
+  logic [BURST_BITS-1:0] burst_count;
+  logic                  burst_flag;
+  logic                  expire;
+  logic                  lead;
+
+  assign lfsr_next = lfsr[0] ? (lfsr >> 1) ^ 16'hB400 : lfsr >> 1;
+  assign expire    = count == '0;
+  assign lead      = count == COUNT_BITS'(TOGGLE_LEAD);
+
+  always_ff @(posedge clk_pulser or negedge pulser_rst_n) begin
+    if (!pulser_rst_n) begin
+      mode          <= HISTOGRAM;
+      lfsr          <= LFSR_SEED;
+      count         <= COUNT_BITS'(HISTOGRAM_BASE);
+      burst_due     <= 1'b0;
+      burst_channel <= '0;
+      burst_count   <= '0;
+      burst_flag    <= 1'b0;
+    end else begin
+      count <= count - 1'b1;
+      if (burst_start) burst_due <= 1'b1;
+
+      // The LFSR steps at every reload, which is once a pulse and once at
+      // each change of schedule.
+      if (expire) begin
+        lfsr <= lfsr_next;
+        case (mode)
+          HISTOGRAM: begin
+            if (burst_due) begin
+              mode       <= GUARD_IN;
+              burst_due  <= 1'b0;
+              burst_flag <= 1'b1;
+              count      <= COUNT_BITS'(GUARD_CYCLES - 1);
+            end else begin
+              count <= COUNT_BITS'(HISTOGRAM_BASE - 1) + COUNT_BITS'(lfsr_next & HISTOGRAM_MASK);
+            end
+          end
+
+          GUARD_IN: begin
+            mode  <= BURST;
+            count <= COUNT_BITS'(BURST_BASE - 1) + COUNT_BITS'(lfsr_next & BURST_MASK);
+          end
+
+          BURST: begin
+            {burst_channel, burst_count} <= {burst_channel, burst_count} + 1'b1;
+            if ({burst_channel, burst_count} == '1) begin
+              mode  <= GUARD_OUT;
+              count <= COUNT_BITS'(GUARD_CYCLES - 1);
+            end else begin
+              count <= COUNT_BITS'(BURST_BASE - 1) + COUNT_BITS'(lfsr_next & BURST_MASK);
+            end
+          end
+
+          GUARD_OUT: begin
+            mode       <= HISTOGRAM;
+            burst_flag <= 1'b0;
+            count      <= COUNT_BITS'(HISTOGRAM_BASE - 1) + COUNT_BITS'(lfsr_next & HISTOGRAM_MASK);
+          end
+        endcase
+      end
+    end
+  end
+
+  // Gates of the engines. The channel is taken with the toggle, and a burst
+  // that falls due between toggle and pulse still gets its pulse.
+  logic [LINES-1:0] toggle_any;
+  logic [LINES-1:0] fire_any;
+
+  for (genvar e = 0; e < ENGINES; e++) begin : g_engine
+    logic       armed;
+    logic [2:0] target;
+    logic       wanted;
+    logic [2:0] channel;
+
+    assign wanted  = mode == BURST || (mode == HISTOGRAM && gate_valid && gate_working[e*4 + 3] && !burst_due);
+    assign channel = mode == BURST ? burst_channel : gate_working[e*4 +: 3];
+
+    always_ff @(posedge clk_pulser or negedge pulser_rst_n) begin
+      if (!pulser_rst_n) begin
+        armed  <= 1'b0;
+        target <= '0;
+      end else if (lead) begin
+        armed  <= wanted;
+        target <= channel;
+      end else if (expire) begin
+        armed <= 1'b0;
+      end
+    end
+
+    for (genvar c = 0; c < CHANNELS; c++) begin : g_line
+      assign toggle_any[e*CHANNELS + c] = lead && wanted && channel == 3'(c);
+      assign fire_any[e*CHANNELS + c]   = expire && armed && target == 3'(c);
+    end
+  end
+
+  assign burst_active_pulser = {ENGINES{burst_flag}};
+
+  // Toggles and pulses. The pulse is high from the rising edge that sets
+  // rise_flop to the falling edge that sets fall_flop, and each of the two
+  // flops changes on its own edge, so the AND never sees two inputs move at
+  // once and cannot glitch.
+  logic [LINES-1:0] toggle_flop;
+  logic [LINES-1:0] rise_flop;
+  logic [LINES-1:0] fall_flop;
+
+  always_ff @(posedge clk_pulser or negedge pulser_rst_n) begin
+    if (!pulser_rst_n) begin
+      toggle_flop <= '0;
+      rise_flop   <= '0;
+    end else begin
+      toggle_flop <= toggle_flop ^ toggle_any;
+      rise_flop   <= fire_any;
+    end
+  end
+
+  always_ff @(negedge clk_pulser or negedge pulser_rst_n) begin
+    if (!pulser_rst_n) fall_flop <= '0;
+    else               fall_flop <= rise_flop;
+  end
+
+  assign pulse         = rise_flop & ~fall_flop;
+  assign inject_toggle = toggle_flop;
+
+  // Burst flags to evt
+  sync_bits #(.WIDTH(ENGINES)) burst_sync (.clk(clk_evt), .d(burst_active_pulser), .q(burst_active));
+
+  // Phase stepping of the pulser clock. Enable and direction are taken in
+  // the middle of the interval, well away from the step, so PHASEDIR never
+  // changes around a falling edge of PHASESTEP.
+  logic [1:0]                     phase_settings;
+  logic [PHASE_INTERVAL_BITS-1:0] phase_count;
+  logic                           step_enable;
+
+  sync_bits #(.WIDTH(2)) phase_sync (.clk(clk_pulser), .d({phase_enable, phase_direction}), .q(phase_settings));
+
+  always_ff @(posedge clk_pulser or negedge pulser_rst_n) begin
+    if (!pulser_rst_n) begin
+      phase_count          <= '0;
+      step_enable          <= 1'b0;
+      phase_step_direction <= 1'b0;
+      phase_step           <= 1'b0;
+    end else begin
+      phase_count <= phase_count + 1'b1;
+      if (phase_count == PHASE_INTERVAL_BITS'(1 << (PHASE_INTERVAL_BITS - 1)))
+        {step_enable, phase_step_direction} <= phase_settings;
+      phase_step <= step_enable && phase_count < PHASE_INTERVAL_BITS'(PHASE_STEP_CYCLES);
+    end
+  end
+
+  assign phase_select = 2'b00;
+  assign phase_load   = 1'b0;
+
+endmodule

@@ -1,0 +1,95 @@
+# Code-density engine against the calibration model: make -f tb/calib/calib.mk calib
+# ENGINE names another engine source to run it on the same bench.
+ROOT        := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+CALIB_BUILD ?= $(ROOT)/build/calib
+ENGINE      ?= $(ROOT)/rtl/calib/density_engine.sv
+SEEDS       ?= 1 2
+
+SOURCES := $(ROOT)/rtl/common/bergamot_pkg.sv $(ROOT)/rtl/common/secded.sv $(ROOT)/rtl/common/block_ram.sv \
+           $(ENGINE) $(ROOT)/tb/calib/density_engine_tb.sv
+
+MODEL_LIBRARY := $(CALIB_BUILD)/model/libbergamot_front.a
+GENERATOR     := $(CALIB_BUILD)/engine_case
+BENCH         := $(CALIB_BUILD)/obj/density_engine_tb
+CASES         := $(CALIB_BUILD)/cases
+
+# Each case is one engine fed from its channel 0 on, because the engine calibrates its
+# channels in that order. Channel 8 has a commensurate pulser, so its histograms are
+# refused. The engine is reset while channel 10 collects, and then builds the second
+# table of channel 9 with the P_cal kept from the first. The sweep case builds all eight
+# tables with period bursts in between, refuses a ninth histogram from a commensurate
+# pulser on channel 24 and builds a second table for channel 25 into bank 0.
+CASE_NAMES := typical_engine0 fast_engine1_reset slow_engine2 typical_engine3_sweep
+case_typical_engine0           := --engine 0 --channels 0-3 --corner typical --seed 1 --m 12
+case_fast_engine1_reset        := --engine 1 --channels 8-10 --corner fast --seed 3 --m 12 --commensurate 8 \
+                                  --tables 5 --reset-in-table 2 --reset-after 2000 --burst-length 32
+case_slow_engine2              := --engine 2 --channels 16-21 --corner slow --seed 2 --m 12
+case_typical_engine3_sweep     := --engine 3 --channels 24-31 --corner typical --seed 4 --m 12 --tables 10 \
+                                  --commensurate-table 8 --burst-every 1000 --burst-length 128
+
+CXXFLAGS_CALIB := -std=c++17 -O2 -Wall -Wextra -Wshadow -Wconversion -Wno-sign-conversion
+
+VERILATOR_FLAGS := --binary --timing --timescale 1ns/1ps -Wall -Wno-fatal -Wno-UNUSEDPARAM --assert -O2 -j 2
+
+.PHONY: calib calib-planted calib-cases calib-bench FORCE_CALIB
+
+$(MODEL_LIBRARY): FORCE_CALIB
+	$(MAKE) --no-print-directory -C $(ROOT) -f model/front.mk FRONT_BUILD=$(CALIB_BUILD)/model $(MODEL_LIBRARY)
+
+$(GENERATOR): $(ROOT)/tb/calib/engine_case.cpp $(MODEL_LIBRARY)
+	g++ $(CXXFLAGS_CALIB) -I$(ROOT)/model/include $< $(MODEL_LIBRARY) -o $@
+
+calib-cases: $(GENERATOR)
+	@mkdir -p $(CASES)
+	@$(foreach name,$(CASE_NAMES),$(GENERATOR) $(case_$(name)) --out $(CASES)/$(name) > $(CASES)/$(name).txt || \
+	  { cat $(CASES)/$(name).txt; echo "FAIL calib: case $(name) not generated"; exit 1; };)
+
+calib-bench:
+	@$(foreach file,$(SOURCES),test -f $(file) || { echo "FAIL calib: $(file) is missing"; exit 1; };)
+	@mkdir -p $(CALIB_BUILD)/obj
+	verilator $(VERILATOR_FLAGS) --top-module density_engine_tb -Mdir $(CALIB_BUILD)/obj -o density_engine_tb \
+	  $(SOURCES) > $(CALIB_BUILD)/build.log 2>&1 || \
+	  { tail -30 $(CALIB_BUILD)/build.log; echo "FAIL calib: build"; exit 1; }
+
+# Case, seed and further arguments of each run. The last run upsets one bit of the
+# engine's RAM about every 2000 cycles, and every result must stay the same.
+RUNS := $(foreach name,$(CASE_NAMES),$(foreach seed,$(SEEDS),$(name):$(seed):)) typical_engine0:3:+upsets=2000
+
+# A run passes only with a PASS line, no FAIL line and a zero exit status
+calib: calib-cases calib-bench
+	@status=0; for run in $(RUNS); do \
+	  name=$${run%%:*}; rest=$${run#*:}; seed=$${rest%%:*}; extra=$${rest#*:}; \
+	  log=$(CALIB_BUILD)/run_$${name}_$$seed.log; \
+	  $(BENCH) +stream=$(CASES)/$$name.stream +expect=$(CASES)/$$name.expect +verilator+seed+$$seed $$extra \
+	    > $$log 2>&1; \
+	  code=$$?; \
+	  echo "$$name, seed $$seed$${extra:+, $$extra}:"; grep -E "^(PASS|FAIL|ERROR|channel|density_engine_tb)" $$log | head -24; \
+	  if [ $$code -ne 0 ] || grep -q "^FAIL" $$log || ! grep -q "^PASS density_engine_tb" $$log; then status=1; fi; \
+	done; exit $$status
+
+# Each plant must make the bench fail with its own error. table_word changes one
+# expected table word of channel 3 (code 100 of the falling table, bank 1), m_plus_one
+# runs the engine with M twice the model's, and double_upsets flips two bits of a RAM
+# word at a time.
+calib-planted: calib-cases calib-bench
+	@status=0; \
+	planted=$(CALIB_BUILD)/planted; mkdir -p $$planted; \
+	sed 's/^build 3 364 .*/build 3 364 fff/' $(CASES)/typical_engine0.expect > $$planted/table_word.expect; \
+	if cmp -s $(CASES)/typical_engine0.expect $$planted/table_word.expect; then \
+	  echo "FAIL calib-planted: table_word did not apply"; status=1; fi; \
+	$(BENCH) +stream=$(CASES)/typical_engine0.stream +expect=$$planted/table_word.expect +verilator+seed+1 \
+	  > $$planted/table_word.log 2>&1; code=$$?; \
+	if [ $$code -ne 0 ] && grep -q "^FAIL" $$planted/table_word.log && grep -q "channel 3 write 364" $$planted/table_word.log; then \
+	  echo "plant table_word caught: $$(grep -m1 'channel 3 write 364' $$planted/table_word.log)"; \
+	else echo "FAIL calib-planted: table_word not caught"; status=1; fi; \
+	$(BENCH) +stream=$(CASES)/typical_engine0.stream +expect=$(CASES)/typical_engine0.expect +m_log2=13 \
+	  +verilator+seed+1 > $$planted/m_plus_one.log 2>&1; code=$$?; \
+	if [ $$code -ne 0 ] && grep -q "^FAIL" $$planted/m_plus_one.log && grep -q "channel 0 finished 0 histograms" $$planted/m_plus_one.log; then \
+	  echo "plant m_plus_one caught: $$(grep -m1 'channel 0 finished 0 histograms' $$planted/m_plus_one.log)"; \
+	else echo "FAIL calib-planted: m_plus_one not caught"; status=1; fi; \
+	$(BENCH) +stream=$(CASES)/typical_engine0.stream +expect=$(CASES)/typical_engine0.expect +upsets=2000 \
+	  +upset_bits=2 +verilator+seed+1 > $$planted/double_upsets.log 2>&1; code=$$?; \
+	if [ $$code -ne 0 ] && grep -q "^FAIL" $$planted/double_upsets.log && grep -q "double 1" $$planted/double_upsets.log; then \
+	  echo "plant double_upsets caught: $$(grep -m1 'double 1' $$planted/double_upsets.log)"; \
+	else echo "FAIL calib-planted: double_upsets not caught"; status=1; fi; \
+	exit $$status

@@ -23,10 +23,12 @@ The test command is
 `scripts/run_tests.py` runs the steps side by side in dependency order: the
 flow-script, pin-plan, device and register-map checks, Verilator lint of the
 top, the reference model's self-tests, planted faults and model tests, the
-unit testbenches, the top-level testbenches (frame, system and `bergamot_top`
-itself), the planted
+unit testbenches (the code-density engine among them), the top-level
+testbenches (frame, system and `bergamot_top` itself) with a short
+fault-injection campaign, the planted
 faults of `tests/planted_faults.tsv` in copies of the tree, synthesis, the
-clock-crossing list and packing. Logs go to `build/test/`. The summary ends
+clock-crossing list, the protected-register check, packing and the
+resource budget. Logs go to `build/test/`. The summary ends
 with a line `N passed, N failed`. A step listed in `tests/known_failures.txt`
 (and a system case listed in `tb/top/cases/known_failures.txt`) still runs and
 is reported with its reason, but only an unexpected failure, or a known
@@ -42,12 +44,17 @@ it needs and calls `make test`. Synthesis of the whole design takes about
 | `synth-units` | the same synthesis with the hierarchy kept, for the resource split per unit (outside CI) |
 | `control-sets` | flop clock and set/reset sets of the netlist and the logic tiles they need, failing when sets of fewer than eight flops take more than 209 tiles (2%) |
 | `pack` | nextpnr-ecp5 `--pack-only` with both constraint files, failing when any resource is over the device |
+| `budget` | `scripts/unit_split.py`: logic cells and flops of each part of the resource budget (`doc/specification.rst`, Budget) from the whole-design netlist, and the packed whole design, failing when any part is over its budget; parts still to be built keep the rest of their budget aside |
+| `protection` | `scripts/check_protection.py`: three distinct flops for every bit of every register in `flow/protected.txt`, and a list of the protected state that is still a single copy |
+| `protection-placed` | the same check on a placed design, failing when two copies of a bit lie less than two tiles apart (after `pnr`) |
 | `pnr` | place and route on the seed in `flow/seed` (static placer, delay lines bound by `constraints/lines_place.py`), bitstream, `scripts/check_timing.py` |
 | `release` | P&R on the committed seed and three others, four side by side, with a side-by-side timing report |
 | `model` | Murphi models in `formal/` (outside CI) |
 | `crossings-list` | every clock crossing from the netlist, checked against `doc/crossings.rst` |
 | `crossings` | routed delay of every crossing against its bound (after `pnr`) |
 | `planted` | the planted-fault table, each fault in a copy of the tree |
+| `-C tb/top faults` | fault-injection campaign: one upset at a time in every copy of every protected register and one bit in a word of every RAM, compared with the fault-free run (outside CI; `faults-short` and `faults-planted` run in CI, `doc/fault_injection.rst`) |
+| `-f tb/calib/calib.mk calib` | the code-density engine against the model's tables (in CI) |
 | `test` | the CI test command above |
 
 Stages are redone when the content of their inputs or the tool version
