@@ -409,10 +409,13 @@ The rules at the ports are:
 * Lookup reads go first, and no entry is taken while an access waits. An
   access therefore ends with ``table_done`` 4 to 12 cycles after its
   request, one cycle later for every access of a lower channel that waits
-  with it.
-* ``single_error`` and ``double_error`` pulse for the lookup's reads only,
+  with it, and up to 3 cycles later while the scrubber holds the channel.
+  An access that meets the scrubber's write-back of a corrected word waits
+  until it is written.
+* ``single_error`` and ``double_error`` pulse for the lookup's reads,
   nine for each window and two for each hit (the leading and the trailing
-  entry, also for trailing code 0xFF), three cycles after the read. Table
+  entry, also for trailing code 0xFF), three cycles after the read, and for
+  every scrub read that finds a corrected or an uncorrectable word. Table
   accesses give no pulse, and their errors are in ``table_error``.
 * While ``rst_n`` is low no entry and no access is taken, and no word is
   written after the first cycle of the reset. An access in progress when
@@ -998,12 +1001,16 @@ fixed below, or the order is stated to be free.
    * - Resource
      - Requests
      - Outcome
-   * - Table RAM port B of a channel
+   * - Table RAM port of a channel
      - engine writing the shadow bank, scrubber read-modify-write, register
        table access
-     - One at a time. A read-modify-write is never split, so a register
-       write to the word being scrubbed is applied after the scrub and
-       wins. The scrubber skips the bank that the engine is building.
+     - One at a time. A read-modify-write is never split. Every table
+       access of the channel waits from the scrubber's read until the word
+       has been checked and, if it was corrected, written back. A register
+       write to the word being scrubbed is therefore applied after the
+       scrub and wins, and it returns the corrected word with
+       ``table_error`` 00. The scrubber skips the bank that the engine is
+       building.
    * - Shadow bank being built
      - engine write, register write to an entry of codes 1 to 191 or 198 to 200
      - Order free. The engine rewrites every entry before the swap, so a

@@ -446,6 +446,27 @@ cycles for the windows and 48 for the hits, 84 of the 300, while each
 channel is busy for 12 + 6 x 13 = 90 cycles plus its wait for the windows
 ahead of it.
 
+The group's scrubber uses the same EBR port. A slot falls due every 16
+cycles, for channels 0 to 3 in turn, and its word is read in a cycle that
+no lookup read, no table access and no new entry claims, so the scrubber
+never delays a hit. The shared decoder checks the word two cycles later,
+a corrected or uncorrectable word pulses ``single_error`` or
+``double_error`` as a lookup read does, and a corrected word is written
+back with new check bits ahead of any waiting access. From the read until
+the write-back the table port of that channel waits, so that a register
+write to the same word lands after the scrub. A slot that found no free
+cycle stays owed. Once two are owed, and while a write-back waits, no new
+entry is taken, as for a waiting access, so the scrubber falls behind by
+at most one slot. In the burst example above the port is busy in 84 of
+300 cycles, and while all four channels are in flight the port is free in
+5 of every 13 cycles, so the scrub reads fit between the hits. A table
+access of the scrubbed channel waits up to 3 cycles more, which stays
+within the 12 cycles above, but one that meets a write-back waits until
+the write-back has gone, up to 15 cycles by our count (not measured). The bank that an engine is
+building will be skipped through two flags a channel (``building`` and
+``building_bank`` in ``shared_lookup``), tied to zero until the engines
+are connected.
+
 The evt reset reaches the lookup through one flop of its own. The pipeline,
 the sequencer and the read stages follow that local reset one cycle later,
 so the reset net of the evt domain ends at a few loads in each group instead
@@ -1604,10 +1625,13 @@ output buffers each have one pair of 16-bit counters for all channels
 that the channels' decoders see in a cycle, and every channel keeps one
 flag for a single and one for a double error seen in any of its RAMs. The
 earlier design kept a pair of counters for each RAM of each channel, 64
-flops a channel, and showed only bit 0 of each. The scrubber walks the table EBRs through
-port B, holds the port for its whole read-modify-write and skips a shadow
-bank that its engine is writing. It starts one read-modify-write per table
-every 64 evt cycles, so a pass over a table's 1024 words takes 0.73 ms. The
+flops a channel, and showed only bit 0 of each. The scrubber of each lookup group walks
+the table EBRs through the port that the lookup reads and the table port
+use (Lookup and walk correction), holds the table port of the channel for
+its whole read-modify-write and skips a shadow bank that its engine is
+writing. It starts one read-modify-write per table every 64 evt cycles, so
+a pass over a table's 1024 words takes 65,536 cycles, or 0.73 ms. A double
+error stays in place and is counted again on every pass. The
 event CRC covers everything from the builder to the DAQ, including SDRAM and
 the MAC buffers, so an upset there is flagged and never silent.
 
@@ -2006,7 +2030,10 @@ Budget
 The whole design has to hold the units still to be built and leave room to
 close timing, so we budget each part in logic cells and flops after packing
 as nextpnr reports them. The front end and the back end are multiplied by
-32, so their budgets are the ones that decide.
+32, so their budgets are the ones that decide. ``make budget``
+(scripts/unit_split.py) charges every cell of the whole-design netlist to
+its part by hierarchy, shares the group units out over their channels and
+takes the whole design from the packed netlist.
 
 .. list-table::
    :header-rows: 1
@@ -2015,38 +2042,47 @@ as nextpnr reports them. The front end and the back end are multiplied by
      - Logic cells
      - Flops
      - 2e9a7c7 netlist
+     - f77e21d netlist
    * - Front end of one channel, line included
      - 1,000
      - 650
      - 1,177, 681
+     - 1,114, 652
    * - Back end of one channel, with its share of lookup and walk correction
      - 450
      - 350
      - 724, 665
+     - 708, 459
    * - Pulser and four code-density engines
      - 3,000
      -
      - not built
+     - 3,722 alone, not connected
    * - Voted control, supervisors, scrubber
      - 4,500
      -
      - 2,132 (no scrubber or supervisors)
+     - 3,348 (no scrubber or supervisors)
    * - Trigger input and FIFO, dispatch, event builder, SDRAM controller
      - 4,000
      -
      - 4,331
+     - 5,227
    * - MAC, UDP readout, register engine
      - 5,000
      -
      - 5,815
+     - 5,967
    * - Whole design, 32 channels
      - 63,000 (75%)
      - 47,000 (56%)
      - 73,253, 55,422
+     - 74,065, 48,323 (78,217 cells with the unbuilt parts' budgets)
    * - Projection for 35 channels
      - 67,500
      - 50,000
      -
+     - about 80,000 (DR68)
 
 The line alone takes 384 cells and 384 flops of the front end's budget. The
 marks and the group stage of the encoder take another 318 cells and 60

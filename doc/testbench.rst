@@ -962,6 +962,22 @@ specification, or any other value of ``CHANNELS`` than 4. Whether a hit without 
 255 is not checked, and the bank input of hit, status and end entries is
 always the window's bank, as the matcher drives it.
 
+Table scrubber
+~~~~~~~~~~~~~~
+
+``tb/evt/scrub_tb.sv`` (``make -f tb/evt/scrub.mk``, seeds 1 to 3 in CI)
+plants 6 single and 3 double errors in each channel's table, in words that
+no lookup reads, and runs hits and table accesses on all four channels for
+one scrub period and 2,000 cycles. It checks every written word and the
+12-cycle hit latency against ``tb/evt/lookup_reference.sv``, every word of
+the four tables at the end (single errors corrected, double errors left in
+place), exactly one error pulse per planted word, and a register write
+made in the cycle of the scrub read of a word with a single error, which
+must return the corrected word with error 00 and stay in the RAM. With
+the write-back turned into a read, or without the hold on the table port,
+seed 1 fails (runs/lookup_rework.md). ``shared_lookup_tb`` follows the
+scrubber's reads and writes in the DUT, so its pulse counts include them.
+
 Matcher in lockstep
 ~~~~~~~~~~~~~~~~~~~
 

@@ -32,6 +32,7 @@ STEPS = [
     ("unit-evt-buffers",    "make --no-print-directory -f tb/evt/output_buffer.mk"
                             " && make --no-print-directory -f tb/evt/settings.mk"
                             " && make --no-print-directory -f tb/evt/upsets.mk", []),
+    ("unit-evt-scrub",      "make --no-print-directory -f tb/evt/scrub.mk", []),
     ("unit-calib",          "make --no-print-directory -f tb/calib/calib.mk calib calib-planted", []),
     ("unit-event",          "make --no-print-directory -C tb/event test", []),
     ("unit-net",            "make --no-print-directory -C tb/net test"

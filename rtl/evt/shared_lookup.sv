@@ -8,7 +8,9 @@
 // markers give their words a cycle or two after they are taken. At most one
 // entry of each channel is inside at a time, so one channel sees the same
 // rate as from a lookup of its own. Finished words go straight into the
-// group's output buffer, one a cycle.
+// group's output buffer, one a cycle. A scrubber reads one table word every
+// 16 cycles in port cycles that the lookup leaves free, channel by channel,
+// and writes a corrected word back.
 module shared_lookup
   import bergamot_pkg::*;
 #(
@@ -129,8 +131,8 @@ module shared_lookup
   assign uncalibrated = constant_error | ~calibrated;
 
   // Table RAMs. Each channel has one EBR with a single port, shared in time
-  // between the lookup reads and the table port, so every read goes through
-  // the one decoder and a lookup read never meets a write.
+  // between the lookup reads, the table port and the scrubber, so every read
+  // goes through the one decoder and a lookup read never meets a write.
   logic                               read_enable;
   logic [9:0]                         read_address;
   index_t                             read_channel;
@@ -173,21 +175,49 @@ module shared_lookup
   logic [CHANNELS-1:0] table_busy;
   logic [CHANNELS-1:0] table_waiting;
   logic [CHANNELS-1:0] table_candidates;
+  logic [CHANNELS-1:0] table_allowed;
+  logic                port_free;
   logic                access_schedule;
   index_t              access_next;
   logic                access_write;
   logic [9:0]          access_address;
+  logic [11:0]         access_data;
+
+  // Scrubber state, declared here for the port schedule
+  logic [3:0]          scrub_phase;
+  logic [11:0]         scrub_position;
+  logic [1:0]          scrub_owed;
+  logic                scrub_finish;
+  logic [9:0]          scrub_address;
+  logic [1:0]          scrub_slot;
+  index_t              scrub_channel;
+  logic                scrub_due;
+  logic                scrub_skip;
+  logic                scrub_urgent;
+  logic                scrub_schedule;
+  logic                scrub_issue;
+  logic [1:0]          scrub_pending;
+  logic                scrub_clean;
+  logic                scrub_busy;
+  logic                scrub_open;
+  logic                scrub_fixing;
+  logic                fix_schedule;
+  logic [11:0]         fix_data;
+  logic [CHANNELS-1:0] scrub_hold;
+  logic                entry_taken;
 
   assign table_candidates = table_waiting | (table_request & ~table_busy);
+  assign table_allowed    = table_candidates & ~scrub_hold;
+  assign port_free        = running && !hit_at(0) && !(window_active && window_step < 4'd8);
 
   // The request flags follow rst_n itself, so a request in the first cycle
   // after a reset is kept while the local reset still holds the schedule.
   always_comb begin
     access_schedule = 1'b0;
     access_next     = '0;
-    if (running && !hit_at(0) && !(window_active && window_step < 4'd8)) begin
+    if (port_free && !scrub_fixing) begin
       for (int c = CHANNELS - 1; c >= 0; c--) begin
-        if (table_candidates[c]) begin
+        if (table_allowed[c]) begin
           access_schedule = 1'b1;
           access_next     = index_t'(c);
         end
@@ -195,16 +225,27 @@ module shared_lookup
     end
   end
 
+  // A scrub write-back goes ahead of the table port. A scrub read takes only
+  // a cycle that nothing else wants, with no access waiting and no entry
+  // taken, so it never delays a lookup.
+  assign fix_schedule   = port_free && scrub_fixing;
+  assign scrub_schedule = port_free && scrub_due && !scrub_skip && !(|table_candidates) && !entry_taken;
+
+  assign access_data = scrub_fixing ? fix_data : table_write_data[access_next];
+
   secded_encoder #(.DATA_BITS(TABLE_BITS), .ECC_BITS(TABLE_ECC_BITS)) table_encoder (
-    .data(table_write_data[access_next]), .ecc(write_ecc)
+    .data(access_data), .ecc(write_ecc)
   );
 
+  // The scrub address is loaded whenever no table access is scheduled, so
+  // the entry grant stays off the address registers
   always_ff @(posedge clk) begin
-    access_channel <= access_next;
-    access_write   <= table_write[access_next];
-    access_address <= table_address[access_next];
-    ram_write_word <= {write_ecc, table_write_data[access_next]};
-    access_issue   <= access_schedule;
+    access_channel <= access_schedule ? access_next : scrub_channel;
+    access_write   <= access_schedule ? table_write[access_next] : scrub_fixing;
+    access_address <= access_schedule ? table_address[access_next] : scrub_address;
+    ram_write_word <= {write_ecc, access_data};
+    access_issue   <= access_schedule || scrub_schedule || fix_schedule;
+    scrub_issue    <= scrub_schedule || fix_schedule;
     if (!rst_n) begin
       table_busy    <= '0;
       table_waiting <= '0;
@@ -321,9 +362,11 @@ module shared_lookup
     if (!running) begin
       read_pending   <= '0;
       access_pending <= '0;
+      scrub_pending  <= '0;
     end else begin
       read_pending   <= {read_pending[0], read_enable};
-      access_pending <= {access_pending[0], access_issue};
+      access_pending <= {access_pending[0], access_issue && !scrub_issue};
+      scrub_pending  <= {scrub_pending[0], scrub_issue && !access_write};
     end
     if (!rst_n) begin
       table_done   <= '0;
@@ -332,8 +375,8 @@ module shared_lookup
     end else begin
       for (int c = 0; c < CHANNELS; c++) begin
         table_done[c]   <= access_pending[1] && decoded_channel == index_t'(c);
-        single_error[c] <= read_pending[1] && decoded_channel == index_t'(c) && corrected;
-        double_error[c] <= read_pending[1] && decoded_channel == index_t'(c) && detected;
+        single_error[c] <= (read_pending[1] || scrub_pending[1]) && decoded_channel == index_t'(c) && corrected;
+        double_error[c] <= (read_pending[1] || scrub_pending[1]) && decoded_channel == index_t'(c) && detected;
       end
     end
     if (access_pending[1]) begin
@@ -344,6 +387,61 @@ module shared_lookup
       table_value       <= corrected_data;
       table_value_error <= detected;
     end
+  end
+
+  // Scrubber. A slot is owed every 16 cycles and the channels take turns,
+  // so each table gets one read-modify-write every 64 cycles and a pass
+  // over its 1024 words takes 65,536 cycles. The word is read like a table
+  // access, counted on single_error or double_error, and written back only
+  // when its error was corrected. A double error stays and is counted again
+  // on the next pass.
+  //
+  // While a read-modify-write is open, from the read until the write-back
+  // has gone, the table port of that channel waits, so a register write to
+  // the word lands after the write-back and wins. Slots that the port had
+  // no free cycle for are owed and run as soon as it has. Once two are owed,
+  // and while a write-back waits, new entries are held back like a waiting
+  // access, so the scrubber never falls behind by more than a slot.
+  //
+  // A word that needs no write-back ends its slot one cycle after the check,
+  // from scrub_clean, which keeps the syndrome off the slot counters. The
+  // hold on the table port already ends with the check.
+  assign scrub_slot    = scrub_position[1:0];
+  assign scrub_address = scrub_position[11:2];
+  assign scrub_channel = index_t'(scrub_slot);
+  assign scrub_busy    = scrub_issue || scrub_pending != '0 || scrub_fixing;
+  assign scrub_open    = scrub_busy || scrub_clean;
+  assign scrub_due     = scrub_owed != '0 && !scrub_open;
+  assign scrub_urgent  = scrub_owed[1];
+  assign scrub_hold    = scrub_busy ? CHANNELS'(1) << scrub_channel : '0;
+  assign scrub_finish  = (scrub_due && scrub_skip) || scrub_clean || fix_schedule;
+
+  // Bank that a channel's code-density engine is building, which the
+  // scrubber leaves alone. Tied off until the engines are connected.
+  logic [CHANNELS-1:0] building;
+  logic [CHANNELS-1:0] building_bank;
+
+  assign building      = '0;
+  assign building_bank = '0;
+  assign scrub_skip    = 32'(scrub_slot) >= CHANNELS ||
+                         (building[scrub_channel] && building_bank[scrub_channel] == scrub_address[9]);
+
+  always_ff @(posedge clk) begin
+    if (!running) begin
+      scrub_phase    <= '0;
+      scrub_position <= '0;
+      scrub_owed     <= '0;
+      scrub_clean    <= 1'b0;
+      scrub_fixing   <= 1'b0;
+    end else begin
+      scrub_phase <= scrub_phase + 1'b1;
+      if (scrub_finish) scrub_position <= scrub_position + 1'b1;
+      if (scrub_phase == 4'hF && !scrub_finish && scrub_owed != 2'd3) scrub_owed <= scrub_owed + 1'b1;
+      else if (scrub_phase != 4'hF && scrub_finish)                   scrub_owed <= scrub_owed - 1'b1;
+      scrub_clean  <= scrub_pending[1] && !corrected;
+      scrub_fixing <= scrub_fixing ? !fix_schedule : scrub_pending[1] && corrected;
+    end
+    if (!scrub_fixing) fix_data <= corrected_data;
   end
 
   // Window constants land from the decoder into the channel's registers
@@ -390,7 +488,6 @@ module shared_lookup
   logic [CHANNELS-1:0] from_first;
   logic [CHANNELS-1:0] after_grant;
   logic                front_free;
-  logic                entry_taken;
   logic                grant_valid;
   index_t              grant_channel;
   index_t              first_channel;
@@ -404,7 +501,7 @@ module shared_lookup
   // that cycle, which the local reset then clears, and this keeps rst_n out
   // of the enables behind entry_taken.
   assign front_free    = !hit_at(0) && !marker_wait && !(window_active && window_step < 4'd8) &&
-                         !(|table_candidates);
+                         !(|table_candidates) && !scrub_fixing && !scrub_urgent;
   assign entry_open    = running && front_free && grant_valid ?
                          CHANNELS'(1) << grant_channel & room & ~in_flight : '0;
   assign entry_ready   = rst_n ? entry_open : '0;

@@ -228,6 +228,7 @@ module shared_lookup_tb;
   int          table_writes = 0;
   int          table_overlaps = 0;
   int          longest_table = 0;
+  int          scrub_reads = 0;
 
   function automatic void count_read(int channel, int address);
     int weight = $countones(upset[channel][address]);
@@ -425,6 +426,17 @@ module shared_lookup_tb;
   always @(negedge clk) begin
     cycle++;
     if ($countones(table_request) > 1) table_overlaps++;
+
+    // Scrubber. Its reads are expected to pulse like the lookup's, and every
+    // write into a table RAM, a write-back too, leaves a clean word. This
+    // runs ahead of the entries, because an entry taken in the cycle of a
+    // write-back reads the written word.
+    for (int channel = 0; channel < CHANNELS; channel++)
+      if (dut.ram_write[channel]) upset[channel][dut.ram_address] = '0;
+    if (rst_n && dut.scrub_issue && !dut.access_write) begin
+      count_read(int'(dut.access_channel), int'(dut.access_address));
+      scrub_reads++;
+    end
     for (int channel = 0; channel < CHANNELS; channel++) begin
       if (rst_n) begin
         if (write_valid && write_channel == 2'(channel)) begin
@@ -1299,6 +1311,7 @@ module shared_lookup_tb;
              table_reads, table_writes, table_overlaps, longest_table);
     $display("shared_lookup_tb: %0d hits taken two cycles after the one before, %0d entries %0d cycles after a window",
              hits_two_apart, taken_after_window, WINDOW_BUSY);
+    $display("shared_lookup_tb: %0d scrub reads", scrub_reads);
     $display("shared_lookup_tb: results per channel %0d %0d %0d %0d, %0d errors", result_count[0],
              result_count[1], result_count[2], result_count[3], errors);
     if (errors != 0) begin

@@ -845,12 +845,24 @@ private:
                     kept.push_back(trigger_changes_[i]);
                     kept.push_back(trigger_changes_[i + 1]);
                 }
-            trigger_changes_ = kept;
+
+            // One trigger 2 us after the release, so that a window before the epoch is always there
+            const int64_t early = static_cast<int64_t>(tdc_reset_end_ps_) + 2000000;
+            trigger_changes_.clear();
+            for (size_t i = 0; i + 1 < kept.size(); i += 2)
+                if (std::llabs(kept[i].first - early) > 200000) {
+                    trigger_changes_.push_back(kept[i]);
+                    trigger_changes_.push_back(kept[i + 1]);
+                }
+            trigger_changes_.push_back({early, true});
+            trigger_changes_.push_back({early + 40000, false});
+            std::sort(trigger_changes_.begin(), trigger_changes_.end());
         }
         if (evt_reset_ps_ >= 0.0) {
             // no trigger is in flight when the evt domain is reset or released
             evt_reset_at_ = now + static_cast<int64_t>(evt_reset_ps_);
-            const int64_t from = evt_reset_at_ - 2000000;
+            // a trigger can take the whole 7.47 us reach before its event is built
+            const int64_t from = evt_reset_at_ - 8000000;
             const int64_t to = evt_reset_at_ + static_cast<int64_t>((evt_reset_cycles_ + 200) * kEvtPeriodPs);
             std::vector<std::pair<int64_t, bool>> kept;
             for (size_t i = 0; i + 1 < trigger_changes_.size(); i += 2)

@@ -93,3 +93,110 @@ flags on the local reset, `entry_ready` without `rst_n`).
 Not run: the whole-design synthesis, pack and release P&R, the rate bench
 (`make -C tb/evt rate`), `make test` as a whole, and the four-state Icarus
 run.
+
+# Table scrubber in the shared lookup
+
+The table scrubber was not built (README, known issue 3). It now sits in
+`shared_lookup`, one for each group of four channels, and uses the single
+EBR port that the lookup reads and the table port already share. A slot
+falls due every 16 cycles, for the channels in turn, so each table gets one
+read-modify-write every 64 cycles and a pass over its 1024 words takes
+65,536 cycles (0.73 ms at 90 MHz). The read takes a cycle that no lookup
+read, table access or new entry claims, the shared decoder checks the word
+and pulses `single_error` or `double_error`, and a corrected word is
+written back with new check bits. The table port of the scrubbed channel
+waits from the read until the write-back, so a register write to the word
+lands after the scrub and wins. The bank that an engine is building is
+skipped through two flags a channel, tied to zero until the engines are in.
+
+Our first version stopped the slot counter while a slot waited for a free
+port. Under the heavy table traffic of the new testbench it fell about 6,000
+cycles behind in one pass and left two single errors uncorrected at the end
+of the period. Slots are now owed instead, up to three, and once two are
+owed no new entry is taken until the scrubber has caught up. The same run
+then ended exactly 4,220 slots (67,520 cycles) after the release.
+
+## Resources and timing, out of context
+
+`tb/evt/ooc_channel.sh OUT SEED shared_lookup` (static placer, evt at
+120 MHz), on an export of 4e8a720 with the working-tree `shared_lookup.sv`
+of the rework above (before) and with the scrubber (after).
+
+| Lookup group | LUT4 | CCU2C | FF | Logic cells | RAMW | EBR | MULT18 | Fmax seed 1 | Fmax seed 2 |
+|---|---|---|---|---|---|---|---|---|---|
+| before | 590 | 68 | 743 | 916 | 26 | 4 | 3 | 145.05 | not rerun |
+| with scrubber | 628 | 74 | 777 | 970 | 26 | 4 | 3 | 134.66 | 126.58 |
+
+The scrubber costs 54 logic cells and 34 flops a group, about 14 cells a
+channel. Worst paths:
+
+    before seed 1  6.89 ns  read_copy -> coefficient_c LUT RAM write data
+    after  seed 1  7.43 ns  tot -> walk_right -> MULT18X18D -> walk_product
+    after  seed 2  7.90 ns  read_copy -> syndrome -> detected -> scrub_finish -> scrub_owed CE
+
+The seed 2 path runs through the decoder into the slot bookkeeping, because
+a word without a correctable error ends its slot in the cycle it is
+checked. Ending the slot a cycle later from a registered flag would take
+it off that path and keep table accesses within 12 cycles, but we have not
+made or run that change.
+
+## Tests
+
+`make -f tb/evt/scrub.mk` (new, `tb/evt/scrub_tb.sv`) loads random tables
+straight into the EBR arrays, plants 6 single and 3 double errors a channel
+in words that no lookup reads, and runs hits and table accesses on all four
+channels for one scrub period and 2,000 cycles. It checks every written
+word and the 12-cycle hit latency against `tb/evt/lookup_reference.sv`,
+every word of all four tables at the end (singles corrected, doubles left),
+the pulse counts (exactly one per planted word), and a register write
+requested in the cycle of the scrub read of a word with a single error,
+which must return the corrected word with error 00 and remain in the RAM.
+Seeds 1 to 6 pass. Two planted copies fail it on seed 1: with the
+write-back turned into a read, 11 RAM words, the counts and the collision
+case fail; without the hold on the table port, the collision case returns
+error 01 and the RAM keeps the scrubbed word instead of the register
+write.
+
+`tb/evt/shared_lookup_tb.sv` now follows the scrubber's reads and writes in
+the DUT, expects a pulse for each scrub read of a planted word and clears a
+planted upset when any write reaches the word.
+
+On an export of 4e8a720 with the owned files and the working-tree
+`model/backend.cpp` and `model/backend_selftest.cpp` (the model side of
+DR31): `make -f tb/evt/shared_lookup.mk` passes all nine runs, `make -C
+tb/evt lint lookup backend` passes, and `make -C tb/evt model` fails with
+12 word-count errors. It fails in the same way without the scrubber, on
+the same export with the lookup of the rework above, so the failure comes
+from the export and not from this change. We have not found which
+working-tree file it needs. `make -C tb/evt synth` passes (synth_check:
+LUT4 628, CCU2C 74, TRELLIS_FF 777 for the group).
+
+The system cases first failed with the scrubber: `system_reset_evt` built
+or dropped only 7 of 8 triggers and `system_reset_tdc` found no trigger
+with a window before the epoch. The RTL was not the cause. The table load
+takes 209 evt cycles longer with the scrubber (4,944 against 4,735, 3,520
+of 25,008 writes held for 1 to 3 cycles), the bench draws its trigger
+times from the same generator as its ring back-pressure, and the new draw
+broke two assumptions of the bench. Replayed with the scrubber run's
+schedule, the lookup without the scrubber fails both cases in the same
+way, and over 40 seeded schedules with the same start both designs fail on
+exactly the same seeds. The bench now keeps triggers 8 us away from an
+evt reset (the 896-cycle reach is 7.47 us; a trigger took up to 4.31 us
+from stamp to last word) and places one trigger 2 us after a tdc release,
+so a window before the epoch is always there. With that, on f77e21d with
+the scrubber, every system case, the `bergamot_top` bench and the short
+fault campaign pass.
+
+The seed-2 worst path ran from the decoder's error flags into the slot
+counters. A clean word now ends its slot one cycle after the check, from
+a registered flag, while the hold on the table port still ends with the
+check, so access timing is unchanged.
+
+| Lookup group | LUT4 | FF | Fmax seed 1 | Fmax seed 2 |
+|---|---|---|---|---|
+| scrubber, slot ended from the decoder | 628 | 777 | 134.66 MHz | 126.58 MHz |
+| slot ended from a registered flag | 642 | 778 | 136.07 MHz | 137.40 MHz |
+
+Not run with the scrubber: seed 2 before the change, the release place
+and route (`make release` ran on f77e21d, without it), the rate bench and
+the four-state Icarus run.
