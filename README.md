@@ -92,20 +92,31 @@ whose detector runs below it or whose VCO leaves 400 to 800 MHz.
 
 ## Status
 
-The whole function is written and connected at full size (32 channels) except
-the pulser, the code-density engines and the table scrubber. At 1fe2c33 the
-channel logic is reworked (`doc/specification.rst`, Budget): one bundle
-register in place of the front-end queue, the latency buffer read through the
-EBR output register, held matcher settings voted in three copies a group, and
-group output buffers with SECDED behind the lookups. Its netlist packs into
-75,646 of 83,640 logic cells (90.4%) and 53,444 flops (63.9%), with 90 of 208
-EBR (`make pack` at 1fe2c33), and passes the control-set check with 99 small
-sets. It has not been placed and routed yet: the routed figures below are
-from 215adaa (`runs/fourth_pnr.md`), where clk_reg was met on every seed,
-clk_tx and rgmii_rxc on one seed each, and no seed met every clock. Figures
-name the run record or check that made them, unit figures come from the
-records in `runs/` (`runs/rework_ooc.md` for the reworked units), DR38 and the
-matcher from `runs/dr38_rate.md`. `.ci/run` from a fresh clone of 1fe2c33 passed all 23 steps in 9 min 16 s. `make release` at 1fe2c33 placed and routed all four seeds (`runs/fifth_pnr.md`): clk_tdc 109.9 to 114.7 MHz, clk_evt 74.1 to 86.7 MHz, both missed; the rate bench then retired 4 of 4,722 triggers late.
+The whole data path is written and connected at full size (32 channels).
+The pulser and the four code-density engines are built and tested as units
+against the model (`tb/calib`, `runs/calib_ooc.md`) but are not yet
+connected in `bergamot_top`, and the clock supervisor's handling of queued
+triggers is not built. Each lookup group scrubs its table RAMs since
+36b2437 (`runs/lookup_rework.md`). At f77e21d the channel
+logic has its second rework (`doc/specification.rst`, Budget): a three-stage
+encoder and a pairing without its own register in the front end, a
+registered ready from the latency buffer, a trigger queue in the dispatch
+with registered matcher verdicts and voted group copies of each trigger's
+window, the lookup's window constants in distributed RAM, and one reader for
+all output buffers with a trigger tag in every word in place of the
+builder's holding registers. The configuration crossings, the readout
+offsets and the register session state are triplicated, and
+`make protection` finds three flops for every bit of the 28 registers it
+lists. Figures name the run record or check that made them.
+
+At f77e21d the netlist packs into 74,065 of 83,640 logic cells (88.6%) and
+48,323 flops (57.8%), with 90 of 208 EBR, 24 multipliers and 268
+distributed RAMs (`make pack`). `make release` on f77e21d placed and routed all four seeds
+(`runs/sixth_pnr.md`): clk_tdc is met on every seed (122.4 to 129.4 MHz),
+clk_reg too, and no hold violation was reported, but clk_evt (70.4 to 73.3
+MHz), clk_tx (104.9 to 122.1) and rgmii_rxc (102.6 to 115.5) are missed. `.ci/run` from a fresh clone of
+f77e21d passed in 25 min 23 s on a shared machine (26 steps pass, the
+budget step fails as listed). {CI_C}
 
 Met, as far as it was run:
 
@@ -113,103 +124,106 @@ Met, as far as it was run:
 |---|---|---|
 | RTL raw words equal the model's | 0 differences on 800,072 samples (encoder and pairing, seeds 1 to 4), every raw word of 32 channels in the system testbench, with bundle losses compared word for word (`front_bundle_loss`, `front_buffer_full`) | `tb/front/run.sh`, `tb/top` front cases |
 | RTL event words equal the model's | 0 differences over four channels sharing one lookup, five runs; every event word in all 37 system cases and in the `bergamot_top` bench | `make -C tb/evt model`, `tb/top` system cases, `make -C tb/top top-bench` |
-| 300,000 triggers/s without late triggers | 0 of 4,722 triggers retired late over 40 rated runs, worst start 828 of 896 cycles (before the rework; not rerun since) | `make -C tb/evt rate`, `runs/dr38_rate.md` |
+| 300,000 triggers/s without late triggers, at L = 600 | 0 of 4,722 triggers retired late over 40 rated runs, worst start 829 of 896 cycles; at twice the rate 1 of 1,128 | `make -C tb/evt rate` at f77e21d (`runs/matcher_rework.md` for the queue) |
 | Calibrated INL within one bin (model) | 0.20, 0.33, 0.40 bin at fast, typical, slow; at most 0.44 bin from 10 to 40 C | model checks `calibrated_inl`, `inl_temperature_band` |
-| Walk-corrected leading time within two bins (model) | worst mean 0.088 bin over 24 amplitudes, Cq 30559 | model check `walk_residual` |
+| Walk-corrected leading time within two bins (model) | worst mean 0.088 bin over 24 amplitudes, worst single hit 0.773 bin, RMS 0.240 bin over 4,800 hits | model check `walk_residual` |
+| Code-density engine equals the model | tables, scales and verdicts word for word at m = 12 on channels of all four engines, a commensurate pulser refused with the old table kept, an evt reset mid-histogram, 2,000 RAM upsets; 3 planted faults caught | `make -f tb/calib/calib.mk calib calib-planted` |
+| A single upset in triplicated state or a RAM word leaves the output unchanged | 13,050 upsets in triplicated registers and 381 in RAM words, idle, in traffic, in a bank swap and during a configuration transfer, none changed an event word or a reply | `make -C tb/top faults`, `doc/fault_injection.rst` (single-copy misses under known issues) |
 | Link and sender pipeline model-checked | three link configurations and the sender pipeline pass in 4 min 51 s, 14 planted faults caught in 3 min 20 s | `make model`, `make -C formal model-bugs` |
 | SDRAM load at 300,000 triggers/s | 36.1 MB/s written, 133.7 MB/s read with reads unlimited, no drops (simulation) | `runs/event_ooc.md` |
-| Design places and routes on the device | 215adaa: 73,568 of 83,640 logic cells (88.0%), 56,302 flops (67.3%), 74 of 208 EBR, 24 of 156 multipliers, placed and routed on seeds 1 to 4; an earlier netlist packed into a bitstream with all 13,207 crossing paths within their bounds (f9d2336 record, seed 1) | `runs/fourth_pnr.md` |
-| Units timed alone, a third above their clocks | front channel with the bundle register 174.4 to 180.3 MHz (aim 160), latency buffer 154.9 to 159.6 MHz evt (aim 120), lookup group 143.8 MHz, event builder 127.8 MHz, ring pointers 124.3 MHz, whole `net_top` 182 to 201 MHz rx, 181 to 190 tx (aim 166) and 90 to 92 reg (aim 67) | `runs/*.md`, one to four seeds each; the matcher at 32 channels reaches only 119.0 MHz evt (`runs/rework_ooc.md`) |
+| Units timed alone, a third above their clocks | front channel 176.8 to 179.6 MHz (aim 160), lookup group 145.1 and 142.8 MHz evt (aim 120), back end of 8 channels with the new matcher and dispatch 129.2 and 128.7 MHz, event builder 144.7 MHz, pulser 211 MHz (aim 166), engines 122.6 and 123.0 MHz, whole `net_top` 182 to 201 MHz rx, 181 to 190 tx and 90 to 92 reg | `runs/front_rework.md`, `runs/lookup_rework.md`, `runs/matcher_rework.md`, `runs/output_reader_ooc.md`, `runs/calib_ooc.md`, `runs/net_ooc.md`; the back end with the new reader alone gave 120.6 and 110.7 MHz (`runs/output_reader_ooc.md`) |
 
 Known issues (missed targets, failing tests and parts not yet built):
 
-1. The resource bar of the rework (63,000 logic cells and 47,000 flops at 32
-   channels with every unit) is not met. At 1fe2c33 the design packs into
-   75,646 logic cells and 53,444 flops without the pulser, the engines, the
-   scrubber and the supervisors, whose budgets (3,000 and 4,500 cells) are
-   still to come. The rework saved about 2,900 flops, but the cells rose by
-   about 2,100 from 215adaa: the output buffers' (63,56) coders, pointers and
-   reader cost about 150 LUT positions a channel against the result
-   registers they replace, and the encoder's one-hot half search, written so
-   that no group flag becomes a set/reset net, costs about 20 a channel.
-   A front channel is about 1,100 logic cells (bar 1,000) and the back end
-   about 650 (bar 450). The 35-channel projection is therefore not met
-   either. The customer's estimate is about 53,000 LUTs; the design has
-   53,367 LUT4 and 10,894 CCU2C besides 60 distributed RAMs.
-2. Timing has not been placed and routed at 1fe2c33, and no seed met every
-   clock at 215adaa: seeds 1 to 4 reached 107.1 to 110.1 MHz on clk_tdc
-   (120), 68.6 to 81.3 on clk_evt (90), 106.8 to 128.5 on clk_tx (125) and
-   115.7 to 136.9 on rgmii_rxc (125), with no hold violation reported
-   (`runs/fourth_pnr.md`). The two-stage encoder search is back in, which
-   timed at 186.9 MHz alone. The registered matcher verdicts are not, because
-   at 32 channels they gave 112.5 MHz evt alone, their worst path crossing
-   the chip from the dispatcher's window start (`runs/rework_ooc.md`); a
-   per-group copy of the window start has to come with them. The evt unit
-   reset into the builder is not pipelined yet. `make release` has not
-   completed on any commit. `scripts/line_clock_spread.py` cannot measure
-   the line clock spread, because nextpnr 0.11 returns 0 ns on the global
-   clock network.
-3. The pulser, the four code-density engines and the table scrubber are not
-   built in RTL. Every pulser gate and injection toggle is tied inactive, the
-   back ends' calibration streams are drained, and tables and period scales
-   are loaded only through the register port. The injection, period and
-   unpaired-edge markers are built and tested in the front end.
-4. Protection is partial. The ring pointers, the configuration working
-   copies and the group window settings are triplicated, but the readout
-   offsets, epoch and destination and the register session state are single
-   copies, and no fault-injection campaign has run. Synthesis keeps only the
-   copies behind names ending in `_copies` (`flow/synth.ys`); the acknowledge
-   flops of the three configuration crossings are still merged, the ring
-   pointer copies are not so named, and no netlist check lists the protected
-   registers. A single upset in the holding register of
-   `rtl/common/cdc_config.sv` can load a mixed word until the next refresh.
-   The window settings of the trigger dispatch are single copies reloaded
-   every cycle, and the W that the lookup keeps for each channel's open
-   window is a single copy for that window.
-5. At the rated 300,000 triggers/s no trigger was retired late before the
-   rework (0 of 4,722 in `make -C tb/evt rate`, DR38), but the rate bench has
-   not been rerun on the reworked back end, where the builder's fill side
-   takes 84 cycles for 13 hits (DR50) and the dispatcher still waits for the
-   builder before it releases a trigger (DR54, the trigger queue is not
-   built). At twice the rate 2 of 1,128 triggers started beyond the 896-cycle
-   reach. A window offset L of 768 has not been run (DR51).
-6. After an evt reset, a trigger whose widened window starts before the
+1. The resource budget is not met (`make budget`, a known failure in CI).
+   At f77e21d the packed design is 74,065 logic cells and 48,323 flops, and
+   with the 4,152 cells still set aside for the engines and the rest of the
+   voted control it comes to 78,217 against 63,000; the flops are 48,323
+   against 47,000. A front channel is 1,114 logic cells and 652 flops
+   (1,000 and 650), because the line and the encoder's marks and group
+   stage alone take about 700 cells. A back end with its share of the
+   lookup and output buffer is 708 cells and 459 flops (450 and 350). The
+   trigger path, builder and SDRAM take 5,227 cells (4,000), the network
+   5,967 (5,000). Triplicating the configuration crossings, the readout
+   offsets and the session state cost about 1,850 LUT4 and 600 flops, of
+   which about 780 LUT4 are the register block's tx and rx working copies,
+   which nothing reads because the link keeps its own single-copy
+   crossings. The pulser and engines measure 3,722 cells alone against
+   3,000. The 35-channel projection is not met (DR68). The customer's
+   estimate is about 53,000 LUTs; the design has 50,946 LUT4 and 10,691
+   CCU2C.
+2. Timing is not met (`runs/sixth_pnr.md`, f77e21d, seeds 1 to 4).
+   clk_evt reaches 70.4 to 73.3 MHz against 90: the registered unit
+   resets of the output reader and the builder reach the EBR enables of all
+   eight output buffers and the shared error counters across the chip.
+   clk_tx (104.9 to 122.1 MHz) and rgmii_rxc (102.6 to 115.5) are limited
+   by the agreement of the three holding words in the tx and rx
+   configuration crossings, whose working copies nothing reads, and
+   rgmii_rxc also by the receive header check. clk_tdc and clk_reg are met
+   on every seed. No bitstream was packed, because nextpnr stops on the
+   timing errors. The table scrubber of 36b2437 was not in the routed
+   netlist. `make crossings` and `make protection-placed` were not run on
+   these routes.
+3. The pulser and the engines are not connected in `bergamot_top`: every
+   channel's pulse and injection toggle are tied inactive, the calibration
+   streams are drained, and tables are written only through the register
+   port. The engines were simulated with the model's streams at m = 12
+   only, with `ENGINES=1`; `ENGINES=4` and the pulser only by their
+   bring-up benches. The model and the specification differ on four points
+   listed in `runs/calib_ooc.md` (overflow markers after the span, when an
+   injection is judged, the phase-step interval, the LFSR seeds). The
+   scrubber does not yet skip the bank an engine is building (its flags
+   are tied inactive until the engines are connected).
+4. Protection is partial. `flow/protected.txt` marks as single copies the
+   configuration masters, the link's own rx and tx address crossings, the
+   clock supervisor's counters and epoch, the builder's trigger number and
+   the SDRAM refresh timer; the dispatch queue's records and the horizon
+   copies are single flops too (DR69). The full campaign of
+   `make -C tb/top faults` (14,361 upsets, run before the reader and
+   matcher changes were merged) missed 330, every one in a register of that
+   list. The copies are not placed apart (`make protection-placed` has not
+   been run and is expected to fail until the floorplan gives each copy a
+   region). The lookup keeps each channel's window constants in
+   distributed RAM without a check code (DR65).
+5. Review faults still open: retired events at a clock loss or tdc reset
+   put the reader's event count and the tags out of step (DR63), an evt
+   reset followed by a clock loss asks for millions of retired events
+   (DR66), and a configuration reload after a reset of its domain alone can
+   be ignored (DR67).
+6. The trigger latency of the requirements (hits up to 6 us before the
+   trigger) needs L of at least 720 cycles, and at L = 768 the rate bench
+   retires 42 of 4,701 triggers at 300 kHz (DR51, DR64). At L = 600 and
+   twice the rated rate 1 of 1,128 triggers is retired.
+7. After an evt reset, a trigger whose widened window starts before the
    release of the latency buffers' crossing finds no word from before it
-   and is not flagged (DR48). The front end now drops its held words during
-   the reset (DR47, directed case in tb/front), but no system case resets
-   the evt domain in mid-traffic with the bundle registers full.
-7. Output-buffer words carry no event number, so a double error that turns
-   a hit into an end word, or an upset in a pointer flop, shifts a channel's
-   words into the wrong events with good CRCs (DR53).
+   and is not flagged (DR48).
 8. The 1 ms recovery after a machine-clock loss is missed on paper: the
    assumed data-sheet PLL lock time (15 ms) alone exceeds it
    (`doc/specification.rst`, Clock loss and recovery). Clock loss is tested
-   only on the register frame (`tb/top/registers_tb.sv`), not on the data
-   path. Triggers are counted in the reg domain only while the machine clock
-   is lost, so triggers queued in the trigger FIFO at a loss are not yet
-   reconciled as flagged events.
-9. A hit with no trailing edge is walk-corrected at a ToT of 16383 u, far
-   outside the fitted range, and can land outside its window
-   (`doc/design_review.rst`, DR31).
-10. The network block is 5,756 LUT positions against its 5,000 aim.
-11. The commensurate-pulser refusal relies on clock jitter below about 17 ps
-    rms. Above that the histogram passes, with INL close to a genuine one.
-12. The testbench of `bergamot_top` (`make -C tb/top top-bench`) covers
-    power-up, register and table access over UDP, 100 us of traffic at 2 MHz
-    a channel and the EVT_STATUS flags, but no reset after power-up, clock
-    loss, DAQ stall or pulser, and it has not been run again at the full
-    4 MHz since DR38 was fixed. It starts every flop at zero: with random
-    initial values a crossing assertion fires before the power-on reset
-    reaches it. The evt testbenches `settings_tb` and `upsets_tb` share much
-    of their stimulus code, which is written out twice.
-13. Not yet done for a release: full-length Verilator runs at the stated rates,
-    line coverage of the testbench, the gate-level smoke test, a packed
-    bitstream of the whole design and the 35-channel release. The four-state
-    Icarus run (`make -C tb/top xcheck`) is written but fails: Icarus 13
-    cannot compile constructs in eleven RTL files and in
-    `tb/models/pll_sim.sv` (listed in `doc/testbench.rst`). On a copy with
-    those constructs rewritten, no control output was unknown after reset
-    with 2 and with 32 channels, but a 2-channel run takes about 150 s
-    against the two minutes aimed at.
-14. Planted fault 2 (a longer SDRAM write recovery) is recorded as equivalent,
-    and fault 7 does not build; both stay in the table with their reasons.
+   only on the register frame, and triggers queued in the trigger FIFO at a
+   loss are not yet reconciled as flagged events. The last recovery time is
+   not in a status register.
+9. The output reader's tags cannot show an upset that moves a read pointer
+   forward within one event's words, which drops them unflagged; tags are 8
+   bits, and at most three open triggers a channel are assumed (asserted in
+   simulation).
+10. The commensurate-pulser refusal relies on clock jitter below about 17
+    ps rms. Above that the histogram passes, with INL close to a genuine
+    one.
+11. The testbench of `bergamot_top` covers power-up, register and table
+    access over UDP, 100 us of traffic at 2 MHz a channel and the
+    EVT_STATUS flags, but no reset after power-up, clock loss, DAQ stall or
+    pulser, and not the full 4 MHz. It starts every flop at zero. The
+    fault campaign injects no flop of the tdc front end and no upset during
+    a domain reset. The evt testbenches `settings_tb` and `upsets_tb` share
+    much of their stimulus code.
+12. Not yet done for a release: full-length Verilator runs at the stated
+    rates, line coverage of the testbench, the gate-level smoke test and the
+    35-channel release. The four-state Icarus run (`make -C tb/top xcheck`)
+    is written but fails: Icarus 13 cannot compile constructs in eleven RTL
+    files and in `tb/models/pll_sim.sv`. `scripts/line_clock_spread.py`
+    cannot measure the line clock spread, because nextpnr 0.11 returns 0 ns
+    on the global clock network.
+13. Planted fault 2 (a longer SDRAM write recovery) is recorded as
+    equivalent, and fault 7 does not build; both stay in the table with
+    their reasons.
