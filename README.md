@@ -116,7 +116,9 @@ distributed RAMs (`make pack`). `make release` on f77e21d placed and routed all 
 clk_reg too, and no hold violation was reported, but clk_evt (70.4 to 73.3
 MHz), clk_tx (104.9 to 122.1) and rgmii_rxc (102.6 to 115.5) are missed. `.ci/run` from a fresh clone of
 f77e21d passed in 25 min 23 s on a shared machine (26 steps pass, the
-budget step fails as listed). {CI_C}
+budget step fails as listed), and from a fresh clone of ad8e349, with the
+table scrubber, in 21 min 40 s (27 steps pass, the budget step fails as
+listed).
 
 Met, as far as it was run:
 
@@ -216,7 +218,10 @@ Known issues (missed targets, failing tests and parts not yet built):
     pulser, and not the full 4 MHz. It starts every flop at zero. The
     fault campaign injects no flop of the tdc front end and no upset during
     a domain reset. The evt testbenches `settings_tb` and `upsets_tb` share
-    much of their stimulus code.
+    much of their stimulus code, `scrub_tb` repeats the set-up of
+    `shared_lookup_tb` and `lookup_tb`, and `tb/calib/engine_case.cpp`
+    rebuilds the calibration bench that `model/src/run.cpp` keeps private
+    (`duplicates --change --base 4e8a720`).
 12. Not yet done for a release: full-length Verilator runs at the stated
     rates, line coverage of the testbench, the gate-level smoke test and the
     35-channel release. The four-state Icarus run (`make -C tb/top xcheck`)
