@@ -74,7 +74,7 @@ $(FLOW)/pack.done: $(FLOW)/pack.inputs
 
 # Resource budget of doc/specification.rst, per part and for the whole design.
 # Parts still to be built keep the rest of their budget aside.
-UNBUILT_PARTS := --unbuilt "engines and pulser" --unbuilt "control, registers, supervisors"
+UNBUILT_PARTS := --unbuilt "control, registers, supervisors"
 
 budget: $(FLOW)/pack.done
 	$(PYTHON) scripts/unit_split.py $(FLOW)/bergamot.json --check --pack-log $(FLOW)/pack.log $(UNBUILT_PARTS)

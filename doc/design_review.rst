@@ -165,7 +165,8 @@ named without a remark passed when it was last run.
      - moderate
      - The scrubber holds port B for its whole read-modify-write and skips a
        shadow bank under construction.
-     - scrubber testbench (planned), the scrubber is not built
+     - ``make -f tb/evt/scrub.mk``, a register write meeting the scrub of
+       its word, and a bank flagged as being built for one scrub period
    * - DR16
      - A pulser on the same reference as the TDC clock reaches about 100
        phases and most bins stay empty.
@@ -217,8 +218,8 @@ named without a remark passed when it was last run.
      - moderate
      - 384 counters of 21 bits with 6 SECDED bits in one 512 x 36 EBR per
        engine.
-     - synthesis utilization of the engines (planned), the engines are not
-       built
+     - ``make pack`` with the engines connected, 94 EBR against 90 without
+       them (runs/calib_top.md)
    * - DR23
      - SDRAM holds up to 18 MB during a pause without SECDED.
      - noted
@@ -505,8 +506,13 @@ named without a remark passed when it was last run.
        channel's end mark, so the fill side takes a word or end mark a
        cycle while the guesses hold: 47 to 49 cycles for 13 hits with the
        words in place, 73 to 75 with the next event's words behind them.
+       With the read request registered for the 90 MHz clock a wrong guess
+       costs three slots, and the second figure is 85 to 86 (worst 89). A
+       per-segment hint from the write side brought it to 51 to 54 for
+       about 349 LUT4 and 201 flops, but left the rate bench unchanged, so
+       it is not in the design.
      - ``make -f tb/evt/output_buffer.mk`` (fill times printed); tb/evt
-       ``rate`` not rerun
+       ``rate`` gives the same retired triggers with and without the hint
    * - DR51
      - The reach budget mixed clocks: 296 cycles at L = 600 are tdc cycles,
        2.47 us or 222 evt cycles, not 3.3 us. At L = 768 the 128 tdc cycles
@@ -606,11 +612,16 @@ named without a remark passed when it was last run.
        modulo 256) every channel is closed with an error and the segments
        fill.
      - serious
-     - Open. Every retired event is to go through the dispatch queue as a
-       released record with the retire flag, and every matcher is to give
-       it an end mark, so that both counts agree.
-     - planned: system case with a tdc reset and 1, 2 and 300 triggers
-       pending, tag errors 0
+     - Fixed. Reg asks the dispatcher for its retired events, which take
+       the hold ahead of the FIFO and are released to every matcher with
+       the retire flag, so each channel writes an end mark and the reader's
+       counts move together (doc/specification.rst, Triggers at a clock
+       loss).
+     - tb/evt ``settle``: a tdc reset with four records queued, one held,
+       five in the FIFO, three during the reset and one at the release,
+       then triggers with hits. Every event equals the expected one and no
+       word is out of step. It fails with reg's records not released to
+       the matchers. System case with 300 triggers pending (planned)
    * - DR64
      - The requirements allow the trigger 6 us after its hits, so L is at
        least 720 cycles, but the queue and the rate bench were sized at
@@ -637,10 +648,15 @@ named without a remark passed when it was last run.
        (trigger count - events issued) retired events, 3,000,000 after
        10 s at 300 kHz, more than the ring holds.
      - serious
-     - Open. Reg is to take the difference as its new base when an evt
-       reset asserts, and the specification is to say how the triggers
-       lost during that reset are settled.
-     - planned: system case with an evt reset followed by a clock loss
+     - Fixed. Reg adds the steps of the issued count, never its value, and
+       writes off every trigger counted while the evt reset is requested,
+       because the stream restarts then. The first quiet point after the
+       release settles the triggers before the arming (doc/specification.rst,
+       Triggers at a clock loss).
+     - tb/evt ``settle``: an evt reset after 22 triggers, then a tdc reset
+       that asks for exactly its own 3 triggers. Without the write-off the
+       same bench asks for 25 retired events too many. System case with an
+       evt reset followed by a clock loss (planned)
    * - DR67
      - The one-bit update tag of a configuration crossing resets in the
        receiving domain but not in reg. After an even number of updates
@@ -649,10 +665,13 @@ named without a remark passed when it was last run.
        domain runs on its reset values while the registers read back the
        written ones.
      - moderate
-     - Open. Each receiving domain is to take the first agreeing transfer
-       after its own reset whatever the tag.
-     - planned: registers_tb, domain reset after an even and an odd
-       number of writes
+     - Not present in the RTL. The reg half of every configuration crossing
+       is reset by crossing_reset, which takes the request of either
+       domain, so its tag restarts at 0 together with the receiving
+       domain's.
+     - tb/top ``registers_tb``: an evt reset after two and after three
+       updates, the copy valid again and equal to the master. With the reg
+       half reset by reg alone all three reloads are lost
    * - DR68
      - The 35-channel projection of the Budget table (67,500 cells) does
        not follow from the measured parts: about 1,760 cells a channel

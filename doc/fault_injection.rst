@@ -183,11 +183,14 @@ protected list is still a single copy (README, known issue 4), and the
 campaign fails on every one of them.
 
 The planted check flips bit 2 of the builder's ``read_address``, an
-unprotected pointer, and bit 9 of one window start in copies 0 and 1 of
-``g_settings[0].settings_copies`` together, both 25 ns after the middle
-trigger's release. Both must be misses and the control must pass. The second
-shows that a flip reaches the logic through the voter, which a flip of one copy
-alone never shows.
+unprotected pointer, and bit 3 of the output reader's count of taken triggers
+in copies 0 and 1 of ``reader.taken_copies`` together, both 25 ns after the
+middle trigger's release. Both must be misses and the control must pass. The
+second shows that a flip reaches the logic through the voter, which a flip of
+one copy alone never shows. The count is used because its copies reload the
+vote every cycle and keep a double flip. A double flip in a window setting,
+used before, is overwritten at the next release and was missed or not
+depending on where the release fell.
 
 Results
 -------

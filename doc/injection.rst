@@ -20,10 +20,12 @@ is stepped continuously through the PLL's dynamic phase port (one step of
 oscillator keep pulser edges uncorrelated with the tdc clock. A pulse is one
 high phase of the pulser clock, 4 ns.
 
-Each engine has its own 16-bit Galois LFSR (polynomial
+Each engine follows a 16-bit Galois LFSR (polynomial
 x^16 + x^14 + x^13 + x^11 + 1, shifted right, feedback mask 0xB400), which
 starts from 0xACE1 after reset. The LFSR steps once per pulse, and the next
-pulse follows ``base + (lfsr & mask)`` pulser cycles later.
+pulse follows ``base + (lfsr & mask)`` pulser cycles later. All four engines
+start from the same seed and step together, so the pulser keeps one LFSR
+for all of them.
 
 .. list-table:: Pulser settings
    :header-rows: 1
@@ -179,10 +181,15 @@ injection is accepted when all of these hold:
 * the line-low bit of the injection marker is set,
 * exactly one hit read after the marker has its leading sample in the span,
 * that hit has a trailing code,
-* no unpaired-edge marker and no overflow marker was read after the marker
-  with a sample in the span,
+* no unpaired-edge marker was read after the marker with a sample in the
+  span, and no overflow marker was read between the marker and the
+  judgement, whatever its sample,
 * the hit's ToT coarse is 0 or 1, and its raw width is within 12 bins of the
   running width of that ToT coarse.
+
+An overflow marker spoils the injection whatever its sample, because it is
+written with the first bundle after the loss, so its sample lies after the
+lost words and says nothing about whether they were in the span.
 
 The span is a whole number of cycles fixed against the toggle, and physics
 pulses are independent of the pulser, so the chance that a physics pulse
@@ -455,3 +462,38 @@ At 4 MHz of physics the model accepts 74% of injections (doc/model.rst).
 
 The flag rate counts every window of 19 widened cycles that overlaps a span
 of 9 cycles.
+
+Model and engine
+----------------
+
+Where a test compares the engine with the model (``tb/calib``), the model
+follows the engine word for word. The model's own calibration runs
+(``bergamot_model calibrate`` and the model checks) differ from the product
+in two places, which we keep as they are. The overflow rule and the phase
+steps (one of 250 ps every 1024 pulser cycles) are the same in both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point
+     - Product
+     - Model's calibration runs
+     - Why the difference does not matter
+   * - Moment of judgement
+     - the first word aged 16 to 1023, or the next injection marker
+       (doc/interface.rst)
+     - the end of the simulated window, sample ``k_t + 12``
+     - the two differ only for an overflow marker aged 13 to 15, which the
+       engine counts and the model's window never sees. Such a marker
+       follows a loss in the bundle register, which the span makes rare,
+       and the engine's choice only refuses more
+   * - LFSR seed
+     - 0xACE1 for every engine, one shared sequence
+     - ``0xACE1 ^ (channel x 0x9E37)``, one sequence a channel
+     - the seed sets only the intervals between pulses. The phase of a
+       pulse against the tdc clock comes from the free-running oscillator
+       and the phase steps, so a table's statistics do not depend on it.
+       The system testbench drives ``inject_toggle`` from the model with
+       the model's seeds, and ``tb/calib`` feeds the engine the model's
+       words, so no test compares pulse times of the RTL pulser with the
+       model

@@ -340,6 +340,11 @@ below). Channel c of the unit uses element c of every port vector below.
      - 12, 2, 1
      - out
      - result of the access, ``table_error`` is {uncorrectable, corrected}
+   * - ``building``, ``building_bank``
+     - 1, 1
+     - in
+     - the code-density engine is writing bank ``building_bank`` of the
+       channel, which the scrubber skips while ``building`` is high
    * - ``single_error``, ``double_error``
      - 1, 1
      - out
@@ -471,7 +476,8 @@ words to the event builder. Both modules are in rtl/evt/output_buffer.sv.
    * - ``read_advance``
      - 1
      - in
-     - the word at the read pointer is taken or skipped
+     - the word at the read pointer was taken or skipped in the cycle
+       before
 
 .. list-table:: Ports of output_reader towards the builder, per channel where the width is per channel
    :header-rows: 1
@@ -509,14 +515,15 @@ words to the event builder. Both modules are in rtl/evt/output_buffer.sv.
 The rules are:
 
 * ``room`` is low in exactly the cycles in which the segment holds 127
-  words, and while the buffer or its unit is in reset. A word counts as gone
-  once it is taken or skipped. With the lookup's entry rule a segment never
-  holds more than 127 words, so a word is never written over one that has
-  not been read.
+  words, and while the buffer is in reset, which is from the second cycle of
+  the unit reset to the first cycle after it. A word counts as gone in the
+  cycle after ``read_advance``, which itself follows the take or skip by a
+  cycle. With the lookup's entry rule a segment never holds more than 127
+  words, so a word is never written over one that has not been read.
 * The builder takes triggers in release order and asks for channels 0 to
   N-1 in turn for each. The reader follows that order. A word written in
-  cycle t can be read from t + 1 and reaches the builder four cycles after
-  its read at the earliest.
+  cycle t can be read from t + 1 and reaches the builder five cycles after
+  the reader issues its read at the earliest.
 * The event being filled is the number of triggers taken. A word whose tag
   is behind it is skipped and counted with ``tag_error``. A word whose tag
   is ahead of it is left in place, and the channel is closed with an end
@@ -709,6 +716,12 @@ engine waits with its histogram frozen until then.
      - 4
      - evt
      - engine ``e``'s burst is in progress, through two evt flops
+   * - ``enable``
+     - in
+     - 1
+     - reg, static
+     - CALIBRATION.PULSER, taken through two pulser flops. While it is low
+       the schedule runs on, but no toggle flips and no pulse is fired
    * - ``phase_enable``, ``phase_direction``
      - in
      - 1, 1
@@ -1004,13 +1017,19 @@ fixed below, or the order is stated to be free.
    * - Table RAM port of a channel
      - engine writing the shadow bank, scrubber read-modify-write, register
        table access
-     - One at a time. A read-modify-write is never split. Every table
+     - One at a time. The register port and the engine each hold their
+       access until its ``table_done``, and whichever asks first keeps the
+       port of every channel until then. When both ask in the same evt
+       cycle the register access goes first. Two writes to one address
+       therefore land in the order they were served, and the later wins.
+       A read-modify-write is never split. Every table
        access of the channel waits from the scrubber's read until the word
        has been checked and, if it was corrected, written back. A register
        write to the word being scrubbed is therefore applied after the
        scrub and wins, and it returns the corrected word with
        ``table_error`` 00. The scrubber skips the bank that the engine is
-       building.
+       building, from the engine's ``finished`` of a built table until the
+       channel's swap.
    * - Shadow bank being built
      - engine write, register write to an entry of codes 1 to 191 or 198 to 200
      - Order free. The engine rewrites every entry before the swap, so a
@@ -1026,8 +1045,10 @@ fixed below, or the order is stated to be free.
        write's reply.
    * - Bank selection of a channel
      - engine swap, write to ACTIVE_BANK
-     - The later in the reg domain's order wins. Either takes effect at the
-       next trigger that the matcher starts, and every hit carries its bank.
+     - The later in the reg domain's order wins, and a swap that arrives in
+       the cycle of a host write is applied after it. Either takes effect at
+       the next trigger that the matcher starts, and every hit carries its
+       bank.
    * - Period scale of a bank
      - engine update after a burst, register write to code 199 or 200
      - The later at the table RAM wins, and the engine's next update

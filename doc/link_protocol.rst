@@ -421,8 +421,9 @@ after three retransmissions without a reply it opens a new session and gives
 up the outstanding request, reporting its outcome as unknown. It never sends
 that request again, because the board may have executed it.
 
-After a reg reset the register port drops every packet for a quiet time of
-100 ms before it accepts a session-open. The quiet time must exceed the
+After a reg reset the register port drops every request for a quiet time of
+100 ms before it accepts a session-open, and counts each one in the dropped
+requests of LINK_STATUS. The quiet time must exceed the
 packet lifetime on the DAQ network, so no request sent before the reset can
 reach the board after it.
 

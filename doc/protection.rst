@@ -24,14 +24,18 @@ register in the flat netlist and gives its width per copy.
      - Domain
      - Bits per copy
      - Contents
-   * - ``registers.{tdc,match,bank,tx,rx}_config.working_copies``
-     - tdc, evt, evt, tx, rx
-     - 10, 30, 34, 82, 82
+   * - ``registers.{tdc,match,bank,calibration,tx,rx}_config.working_copies``
+     - tdc, evt, evt, evt, tx, rx
+     - 10, 30, 34, 7, 82, 82
      - configuration working copies with their valid flag and update tag
    * - ``registers.*_config.holding_copies``
      - as above
-     - 10, 30, 34, 82, 82
+     - 10, 30, 34, 7, 82, 82
      - the word of the last transfer through each copy's crossing
+   * - ``registers.*_config.decision_copies``
+     - as above
+     - 11, 31, 35, 83, 83
+     - registered load decision and voted holding word of each working copy
    * - ``registers.*_config.source_copies``
      - reg
      - 2
@@ -44,6 +48,10 @@ register in the flat netlist and gives its width per copy.
      - evt
      - 128
      - SDRAM write pointer, write offset, acknowledged and sent offsets
+   * - ``ring.controller.refresh_timer_copies``
+     - evt
+     - 10
+     - SDRAM refresh timer
    * - ``network.sender.pointers.offset_copies``
      - evt
      - 214
@@ -70,24 +78,20 @@ the list stays true, and it is known issue 4 of the README.
 
    * - State
      - Where
-   * - configuration masters (MATCH_*, ACTIVE_BANK, MAC, IP, CLOCK_*,
-       PULSER_PHASE)
+   * - configuration masters (MATCH_*, ACTIVE_BANK, CALIBRATION, PULSER_INTERVAL, MAC, IP,
+       CLOCK_*, PULSER_PHASE)
      - ``rtl/top/registers.sv``
-   * - link addresses and ports in rx and tx, refreshed continuously
-     - ``network.rx_config``, ``network.tx_config`` (``net_cdc_word``)
    * - clock supervisor: lost flag, window and edge counters, settle counter,
        loss count, reg-domain epoch, lost-trigger count
      - ``rtl/top/reset_control.sv``
    * - trigger number
      - ``rtl/event/event_builder.sv``
-   * - SDRAM refresh counter
-     - ``rtl/event/sdram_controller.sv``
 
 The swap requests of the code-density engines, the run state and trigger
 enable, and the reg-domain trigger and issued-event counts are not built.
-The link does not use the triplicated tx and rx working copies yet. It takes
-its addresses through its own single crossings, so ``registers.tx_config``
-and ``registers.rx_config`` only occupy flops today.
+The link reads its MAC and IPv4 addresses from ``registers.tx_config`` and
+``registers.rx_config``. Its UDP ports are parameters of ``net_top``, because
+no register holds them.
 
 Keeping the copies in synthesis
 -------------------------------
@@ -121,6 +125,13 @@ the two new words and the old word gives 702, because 650 and the upset word
 agree in bit 1. With the earlier rule (load on any two arrivals) 702 was
 loaded and held until the next refresh. Now the first two disagree, the
 working copies keep 650, and they load 700 when the third transfer lands.
+
+The decision is registered (``decision_copies``) to keep the comparison off
+the working copies' enables, and the voted holding word is registered with
+it. Voting the holding words again at the load would reopen the case above
+for one cycle. With the third transfer late, an upset in the first holding
+register between the decision and the load would give 648 for an update from
+700 to 650.
 
 Netlist check
 -------------

@@ -206,14 +206,23 @@ from the pointers of the cycle before, so it must fall while one entry is
 still free: with ``u`` words held in cycle ``t - 1``, ready in cycle ``t``
 requires ``u <= 510``, at most one word is written in each of the two
 cycles, and the buffer holds at most 512. The free pointer seen by the
-write side lags the read side, which only makes the buffer look fuller. An
-assertion in ``rtl/evt/latency_buffer.sv`` and a check against the read
-side's own free pointer in ``tb/evt/latency_buffer_tb.sv`` fail on any
-write into a full buffer. A read goes through the EBR's own output register, whose
-clock-to-out is 0.70 ns against 4.25 ns without it (speed 8, Trellis
-timing database, cell ``DP16KD``), so the whole SECDED decoder fits in the
-next cycle and a read still takes three cycles. This saves the 50 flops a
-channel that held the word and its partial syndromes behind the EBR.
+write side lags the read side, which only makes the buffer look fuller. The
+write side compares the synchronized free pointer in Gray code with its own
+Gray pointer and with the Gray code of the next write address, because two
+pointers 512 apart differ in their two top Gray bits alone. The free
+pointer thus needs no conversion to binary in tdc and no register to keep
+that conversion off the path into the ready flop. An assertion in
+``rtl/evt/latency_buffer.sv`` and a check against the read side's own free
+pointer in ``tb/evt/latency_buffer_tb.sv`` fail on any write into a full
+buffer. The read side advances its free pointer whenever the matcher asks.
+The matcher frees only words below ``old_end``, which it has read, so the
+free pointer never reaches the write pointer, and a second assertion checks
+this in place of a compare in the logic. A read goes through the EBR's own
+output register, whose clock-to-out is 0.70 ns against 4.25 ns without it
+(speed 8, Trellis timing database, cell ``DP16KD``), so the whole SECDED
+decoder fits in the next cycle and a read still takes three cycles. This
+saves the 50 flops a channel that held the word and its partial syndromes
+behind the EBR.
 
 The matcher takes the window and the retire flag of the current trigger
 from its group instead of registers of its own. At a release the
@@ -286,18 +295,23 @@ all channels are combined across the chip. The matcher decodes each word
 and makes its window tests when the word comes back from the buffer, and
 registers the verdicts with the word, so its decisions on the word in hand
 start from flops. The tests take the word's sample minus ``ws``, minus the
-widened window's first sample and minus the sample past its end, each in
-11 bits. The distance past the end is exact only for a word at or above
+widened window's first sample and minus the sample past its end, each in 11
+bits. The distance past the end is exact only for a word at or above
 ``ws``, which is enough, because a word below ``ws`` is below the window
-end and the scan stop anyway. Between triggers it ages the words, oldest first,
-against the horizon, which is the oldest window start that a later trigger
-can have. A word more than 15 cycles below the horizon (25 for an injection
-marker) goes to the calibration stream if it is a marker or lies in an
-injection span, and is then freed. For a trigger the matcher scans from the
-oldest word that has not aged up to the first word with ``d >= W + E_late +
-8`` and collects the overflow and injection flags. It then reads again from
-the first scanned word that did not age and copies every hit with
-``-E_early <= d < W + E_late``, so the status entry goes ahead of the hits. Reads that are in
+end and the scan stop anyway. The entry register to the lookup takes every
+returned word, with ``d`` in place of its sample, whenever it will be empty
+in the next cycle. A hit that passes its tests is then already in the
+register and goes out when its valid flag is set, so ``d`` needs no
+register of its own and the word's low 18 bits no second copy. Between
+triggers it ages the words, oldest first, against the horizon, which is the
+oldest window start that a later trigger can have. A word more than 15
+cycles below the horizon (25 for an injection marker) goes to the
+calibration stream if it is a marker or lies in an injection span, and is
+then freed. For a trigger the matcher scans from the oldest word that has
+not aged up to the first word with ``d >= W + E_late + 8`` and collects the
+overflow and injection flags. It then reads again from the first scanned
+word that did not age and copies every hit with ``-E_early <= d < W +
+E_late``, so the status entry goes ahead of the hits. Reads that are in
 flight behind the stop word, or behind a word that has to wait for a busy
 lookup or calibration port, are dropped and issued again. A window that
 overlaps an overflow or an injection span is flagged for the channel, and
@@ -355,22 +369,33 @@ words into the group's output buffer, which keeps 128 words a channel, so a
 matcher waits for the builder only when its channel has 127 words waiting
 there. Trigger bursts below gives the resulting delays.
 
-Synthesized alone (``synth_ecp5 -nowidelut``), the matcher takes 222 LUT4,
-34 CCU2C and 179 flops, against 207, 39 and 170 at 4e8a720. The registered
+Synthesized alone (``synth_ecp5 -nowidelut``), the matcher takes 214 LUT4,
+34 CCU2C and 168 flops. It took 222, 34 and 179 before its entry register
+followed the returned words, and 207, 39 and 170 at 4e8a720. The registered
 verdicts cost nine flops and about five LUT positions, after the read
 address took the same base multiplexer as the pointer update (14 LUT4
 less). We weighed the other places where the matcher could shrink. The two
 read passes stay, because a channel's status word goes ahead of its hits
 (doc/interface.rst) and the matcher has no room to hold a window's hits
-while it scans. The aging rounds during a trigger cost 15 LUT4 and 3
-flops and keep the oldest word within the 11-bit reach, and the injection
-span test 11 LUT4, 6 CCU2C and 12 flops. Testing the buffer for full by
+while it scans. The aging rounds during a trigger cost 15 LUT4 and 3 flops
+and keep the oldest word within the 11-bit reach, and the injection span
+test 11 LUT4, 6 CCU2C and 12 flops. Testing the buffer for full by
 comparing the pointers takes as many LUT positions as the subtraction it
-replaces. A matcher shared by the four channels of a group would need
-about 4 x 20 = 80 busy cycles a trigger on average and up to 4 x 107,
-against the 74 that a trigger may normally take (Trigger bursts), unless
-it served the channels cycle by cycle with their state in distributed RAM,
-which we have not tried.
+replaces. A matcher shared by the four channels of a group would need about
+4 x 20 = 80 busy cycles a trigger on average and up to 4 x 107, against the
+74 that a trigger may normally take (Trigger bursts), unless it served the
+channels cycle by cycle with their state in distributed RAM, which we have
+not tried.
+
+The calibration register could follow the returned words as the entry
+register does, which saves the matcher's own copy of the word (29 flops a
+channel) once the calibration streams are connected. A word could then age
+only while that register is empty, because the word in hand would exist in
+no other place, so every forwarded word would cost the word behind it a
+restart of the reads. While the streams end unconnected in
+``bergamot_top``, synthesis removes the copy, the span test and the
+calibration flag, and that rule would keep the flag and the span test. We
+leave it for the design with the engines connected.
 
 Lookup and walk correction
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -462,10 +487,12 @@ at most one slot. In the burst example above the port is busy in 84 of
 5 of every 13 cycles, so the scrub reads fit between the hits. A table
 access of the scrubbed channel waits up to 3 cycles more, which stays
 within the 12 cycles above, but one that meets a write-back waits until
-the write-back has gone, up to 15 cycles by our count (not measured). The bank that an engine is
-building will be skipped through two flags a channel (``building`` and
-``building_bank`` in ``shared_lookup``), tied to zero until the engines
-are connected.
+the write-back has gone, up to 15 cycles by our count (not measured). The
+scrubber skips the bank that an engine is building, through two flags a
+channel (``building`` and ``building_bank`` in ``shared_lookup``). The top
+level sets them when the engine reports a built histogram of the channel,
+with the shadow bank that the engine chose, and clears them at the
+channel's swap.
 
 The evt reset reaches the lookup through one flop of its own. The pipeline,
 the sequencer and the read stages follow that local reset one cycle later,
@@ -514,6 +541,21 @@ is judged are given under Code-density engine ports in doc/interface.rst.
 The out-of-context figures are in ``runs/calib_ooc.md``. The shared unit
 and the pulser take 3,722 logic cells there, over their budget of 3,000.
 
+In ``bergamot_top`` one ``density_engine`` with ENGINES = 4 takes the 32
+calibration streams of ``backend_array`` and gates the one ``pulser``,
+whose line ``8e + i`` drives ``pulse`` and ``inject_toggle`` of channel
+``8e + i``. The engine shares each channel's table port with the register
+port. Whichever asks first holds the port until its ``table_done``, and
+the register port goes first when both ask in one cycle, so a host access
+waits for at most one engine write and the reverse. A swap crosses into
+reg through a ``cdc_transaction`` and sets the channel's bit of the
+ACTIVE_BANK master there, as a host write would. The bank configuration
+crossing then carries it back to evt, and the matcher takes the new bank
+with the next trigger that it starts, so every hit of a window keeps the
+bank of its window. The engine's RAM counters, its
+verdict and table counts and a calibrated flag a channel are read in
+EVT_STATUS (doc/registers.rst).
+
 Event builder, SDRAM and readout
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -525,29 +567,40 @@ read pointer of 8 bits for each channel. One reader serves all eight
 buffers and hands the builder the words of one channel at a time, in the
 builder's order, so the builder keeps no holding register of its own.
 
-The reader issues one read a cycle. A read passes the EBR, its output
-register, the group multiplexer and the decoder, and its word reaches the
-builder four cycles later, so up to four reads are in flight. The reader
-guesses whether each word it issues is its channel's end mark, and issues
-the next channel's first word right behind a guessed end mark. A word is
-guessed to be an end mark when it is the last one written to its segment,
-or whenever a released trigger waits for the builder, because the segments
-may then hold the next event's words behind the end marks. The stored kind
-is checked against the guess at the EBR output register, two cycles after
-the read, and a wrong guess drops the one younger read and costs two read
-slots. The decoded kind is checked again at the end of the pipeline, which
-catches a kind bit that the decoder corrected. A read pointer moves only
-when the builder takes the word, so a dropped read is simply issued again.
+The reader issues one read a cycle. A read waits a cycle in the reader's
+request register, then passes the EBR, its output register, the group
+multiplexer and the decoder, and its word reaches the builder five cycles
+after the issue, so up to five reads are in flight. The request register
+drives the enables and the address of all eight buffers, because they sit
+across the chip and the issue decision comes from the builder's ready. The
+reader guesses whether each word it issues is its channel's end mark, and
+issues the next channel's first word right behind a guessed end mark. A
+word is guessed to be an end mark when it is the last one written to its
+segment, or whenever a released trigger waits for the builder, because the
+segments may then hold the next event's words behind the end marks. The
+stored kind is checked against the guess at the EBR output register, three
+cycles after the issue, and a wrong guess drops the two younger reads and
+costs three read slots. The decoded kind is checked again at the end of the
+pipeline, which catches a kind bit that the decoder corrected. A flush at
+the end of the pipeline drops every younger read, the one in the request
+register included. A read pointer moves only when the builder takes or the
+reader skips the word, so a dropped read is simply issued again. The
+advance is registered in the reader before it goes to the buffers, so a
+pointer moves one cycle after its word leaves the pipeline, and a fresh
+start on that channel waits for it.
 
 As an example, take an event of 13 hits over 32 channels with its words in
 place. Every guess is right, and the fill side takes the 32 end marks and
-13 hits in 45 cycles plus the four-cycle latency at the start. When the
+13 hits in 45 cycles plus the five-cycle latency at the start. When the
 next event's words already sit behind the end marks, each of the 13 hits
-is guessed wrong and costs two cycles more. The unit testbench measured 47
-to 49 cycles and 73 to 75 cycles for the two cases, against 84 with the
-holding registers of the earlier design (``make -f tb/evt/output_buffer.mk``,
-tree of 4e8a720 with this change, 20 events each). An event of end marks
-only takes 33 to 36 cycles.
+is guessed wrong and costs three cycles more. The unit testbench measured
+means of 48 cycles (worst 51) and 85 to 86 cycles (worst 89) for the two
+cases, against 84 with the holding registers of the earlier design
+(``make -f tb/evt/output_buffer.mk``, four seeds at 32 channels, tree of
+e868414 with the registered read request and advance, 20 events each).
+Before the read request and the advance were registered the figures were
+47 to 49 and 73 to 75 cycles. An event of end marks only takes a mean of 33
+to 34 cycles (worst 37).
 
 The tag of a word is counted from the triggers released to the matchers.
 Each buffer counts for each channel the released triggers whose end mark is
@@ -592,12 +645,24 @@ through their own FIFO.
 The unit reset of the evt domain reached every flop of the builder and the
 lookups and was among the worst paths. Each output buffer, the reader, the
 builder and the error counters now register the reset once and reset from
-that copy, which starts low after configuration. The unit reset drives only
-these flops and the gates that close the ports. The buffers' room flags
-and the builder's trigger and channel requests are low while either the
-unit reset or the local copy is low, so no transfer is accepted while the
-logic behind it is in reset, and the ports open one cycle after the unit
-reset ends.
+that copy, which starts low after configuration. These flops are kept in
+synthesis, because identical flops would otherwise be merged into one whose
+net crosses the chip to every group. Within these units the unit reset
+drives only them. The buffers' room flags and the builder's trigger and
+channel requests are gated with the local copy alone and are low while it
+is low. The units on
+the other side of these ports (the lookups, the dispatcher and the reader)
+also take the unit reset through exactly one flop, so both sides of every
+port enter reset in the same cycle and leave it together, one cycle after
+the unit reset ends. A transfer in the first cycle of the unit reset is
+taken by logic that still runs and is cleared with it a cycle later, so no
+port accepts a transfer while the logic behind it is in reset. The reset
+stays out of the buffers' RAM enables, since a word written while the
+pointers are held is never read.
+
+The reader's per-channel error flags come from the builder's ready in the
+same cycle, so they are registered next to the counters before the adder
+trees. A counter therefore moves three cycles after the word is taken.
 
 Delay line and fine time
 ------------------------
@@ -827,10 +892,17 @@ Pulser and acceptance
 ~~~~~~~~~~~~~~~~~~~~~
 
 The pulser is clocked by the transmit PLL's pulser output at 125 MHz, whose
-phase is stepped continuously through the PLL's dynamic phase port, so its
-edges are uncorrelated with the 120 MHz sampling clock. A pulse is one
+phase the pulser steps continuously through the PLL's dynamic phase port
+(one 250 ps step every 1024 pulser cycles), so its edges are uncorrelated
+with the 120 MHz sampling clock. A pulse is one
 high phase of that clock, 4 ns (about 75 taps). Pulses are fired at
-pseudo-random intervals with a mean rate of 1 kHz per engine. The acceptance
+pseudo-random intervals with a mean rate of 1 kHz per engine. The interval
+is PULSER_INTERVAL: BASE pulser cycles plus RANDOM bits of the LFSR, 92,232
+plus up to 65,535 cycles at reset. BASE is at least 1024 cycles (8.2 us),
+because at 1.8 us a pulse the engines' shared sequencer falls behind and the
+latency buffers lose words (``top_pulser_traffic``, doc/testbench.rst). A
+shorter interval is for simulation and for building a table quickly. The
+acceptance
 rule is in doc/injection.rst. An injection is lost when a physics hit has its
 leading sample in the nine-sample injection span, so the accepted share at a
 physics rate R is about ``exp(-R x 9T)``, which is exp(-0.3) = 74% at 4 MHz.
@@ -1338,7 +1410,7 @@ reads the routed delays and fails on any path over its bound or missing.
    * - evt
      - reg
      - table swaps into their masters, events issued
-       (Gray count)
+       (Gray count) with the dispatcher's idle and armed flags
      - request toggle, Gray count, two flops
      - 11.1 ns
    * - evt
@@ -1372,15 +1444,30 @@ reads the routed delays and fails on any path over its bound or missing.
      - request toggle, two flops, held mask
      - 8.0 ns
    * - pulser
+     - evt
+     - burst flags
+     - two flops
+     - 11.1 ns
+   * - reg
+     - pulser
+     - CALIBRATION.PULSER, PULSER_PHASE, static
+     - two flops
+     - 8.0 ns
+   * - pulser
      - tdc
      - injection toggle
      - two flops, toggle receiver
      - 8.3 ns
-   * - reg
-     - pulser PLL
+   * - pulser
+     - tdc
+     - pulse into tap 0 of each line
+     - none, the line samples it as it samples a hit
+     - none, asynchronous by design
+   * - pulser
+     - transmit PLL
      - phase steps
-     - PLL dynamic phase port, pulse stretched to three reg cycles
-     - 20 ns
+     - PLL dynamic phase port, PHASESTEP held for five pulser cycles
+     - 8.0 ns
    * - machine clock
      - reg
      - divide-by-four square wave
@@ -1448,10 +1535,11 @@ never changes the configuration.
        buffers are emptied with their crossings
      - SDRAM is initialized again (about 200 us, assumed), working copies and
        the table selection reload from reg, tables in EBR are kept, trigger
-       numbers restart at 0
+       numbers restart at 0 and reg writes off the triggers counted until
+       the release (Triggers at a clock loss)
    * - reg
      - register bus, session, supervisor windows, transfers in flight
-     - the register port drops packets for 100 ms, the other domains keep
+     - the register port drops and counts requests for 100 ms, the other domains keep
        running on their working copies
      - a session-open is needed before any request, the supervisor restarts
        its windows without touching the tdc reset request
@@ -1501,31 +1589,73 @@ reloads the tdc working copies and releases the tdc reset.
 The assumed lock time alone is fifteen times the 1 ms budget. The image
 releases the tdc domain as soon as lock is reported, so the 1 ms requirement
 is met whenever the PLL relocks within 0.89 ms, but it cannot be shown
-against the assumed maximum. It is a known issue. The last recovery time
-should be readable in a status word, which doc/registers.rst does not list
-yet.
+against the assumed maximum. It is a known issue.
+
+The image times its own recovery in RECOVERY_TIME (doc/registers.rst).
+CYCLES counts reg cycles from the end of the window that sees the clock
+back, where CLOCK_LOST clears, to the first cycle in which the tdc hold is
+released and the tdc working copy is valid again (STATUS.CONFIG_VALID bit 0,
+seen through its synchronizer). That is when the trigger sampler and the
+channels leave reset, to within a few tdc cycles. The clock came back at
+most two windows (512 reg cycles, 10.24 us) before the count starts, so the
+time from its return to timestamping is below CYCLES times 20 ns plus
+10.24 us. RUNNING is set while a recovery is timed, and CYCLES keeps the
+previous result until the new one is complete. The start after power-up is
+timed in the same way, because CLOCK_LOST is set from reset, and both
+fields are kept across a reg reset. With the PLL already locked and the
+default settle time of 5,000 cycles, ``make -C tb/top registers_tb`` reads
+5,010 cycles (100.2 us).
 
 Triggers at a clock loss
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 Triggers queued in the trigger FIFO vanish with its crossing reset, and a
-trigger can arrive between the loss and its detection. The reg domain
-therefore counts every trigger at all times, through its own two-flop
-synchronizer, and the evt domain counts every event it issues (built,
-dropped or retired) and passes that count to reg in Gray code. Because the
-input is at least 25 ns high and 25 ns low, the reg count and the tdc stamps
-agree on every trigger.
+trigger can arrive between the loss and its detection or while the tdc
+domain is held. The reg domain therefore counts every trigger edge at all
+times, through its own two-flop synchronizer (TRIGGER_COUNT). The
+dispatcher counts every record that the builder takes, and one more for a
+record with the lost flag, which the builder counts as a dropped event. It
+passes this count of issued events to reg in Gray code. Because the input is
+at least 25 ns high and 25 ns low, reg sees every edge that the tdc sampler
+sees. Reg keeps the difference as owed triggers and settles it with retired
+events (``rtl/top/trigger_settle.sv``). A quiet point is 16 reg cycles with
+no trigger edge, no request in flight and the dispatcher idle (FIFO empty,
+nothing held, queue empty, nothing owed).
 
-* At a loss, once the tdc domain is in reset and the evt side is idle, reg
-  asks the builder for (trigger count - events issued) retired events, and
-  keeps doing so for every trigger counted during the loss.
-* After the release, the first quiet point (no trigger edge for 16 reg
-  cycles and the evt side idle) settles the triggers that fell between the
-  release and the arming of the tdc trigger input in the same way.
+* While the tdc reset is requested, after a loss or through SOFT_RESET,
+  every quiet point asks the dispatcher for the owed triggers as retired
+  events, so triggers counted during the loss are settled as they come.
+* After a tdc or evt reset request ends, the first quiet point at which the
+  dispatcher has valid tdc time again, so the trigger sampler is armed,
+  settles the triggers that fell between the release and the arming.
+* While the evt reset is requested, reg writes off every trigger counted so
+  far, because the stream restarts with trigger number 0, and the triggers
+  of the evt reset belong to no event. An issued count that runs ahead of
+  the trigger count is taken as a new base in the same way.
 
-A retired event has header flag 59 set, no hits, the last clock epoch and a
-zero stamp. The event count then follows the experiment's trigger count
-across any loss.
+The dispatcher puts each retired event into its hold ahead of the FIFO and
+releases it to the matchers like a trigger beyond the reach, so every
+channel writes an end mark and the output reader's release and taken counts
+move together. A retired event has header flag 59 set, no hits, a zero stamp
+and the clock epoch that reg held when it asked. That is the epoch before
+the loss for triggers counted during it, and the new epoch for triggers
+settled after the release. The dispatcher answers a request once the
+builder has taken every record of it, and reg looks again only after
+another quiet point, when the issued count includes them. No trigger is
+therefore asked for twice, and the event count follows the experiment's
+trigger count across any loss. SETTLED_TRIGGERS counts the retired events
+that reg has asked for.
+
+The retired events of a loss follow the events of the triggers that were
+released before it. A retired event for a trigger between the release and
+the arming comes after the events of triggers stamped before the first
+quiet point, so its place in the stream can differ from the trigger order,
+though the count does not. A trigger that meets the FIFO in reset is left
+to reg, while one that finds it full is counted in TDC_STATUS[1] and as a
+dropped event in the next header. A run of triggers
+lost at a full FIFO gives one dropped event, so the rest of the run stays
+owed and is retired at the next settlement. A full FIFO needs trigger
+rates beyond the specified ones (Trigger FIFO depth).
 
 Protection
 ----------
@@ -1614,6 +1744,29 @@ transfer late). A single upset in a holding register, a tag or a working
 copy is outvoted, and the working copies vote every cycle between
 updates.
 
+The comparison of three holding words of up to 82 bits is too deep to sit in
+front of the working copies' enables at 125 MHz, so the decision to load is
+registered. In the cycle of the comparison, each working copy gets its own
+decision flop and its own register of the voted holding word, and it loads
+from these in the next cycle. No new decision is taken while one is pending,
+so an update loads once and ``update`` pulses once, in the cycle after the
+working copies change. An upset in one decision or word register reaches one
+working copy only, and the vote of the next cycle repairs it. The word is
+registered with the decision and not voted again at the load, because a
+holding register can be upset between the two. For example, with an update
+from 700 to 650 whose third transfer is late, an upset of offset bit 1 in the
+first holding register one cycle after the decision would make the vote at
+the load 648 (``tb/top/registers_tb.sv`` checks this case). Loading each
+working copy from its own holding word instead is not enough either: the
+copy whose transfer is late keeps the old word, and with the upset word in
+another copy the three working copies would differ and vote a mixed word.
+
+The link takes its MAC and IPv4 addresses from the tx and rx working copies,
+so they cross once, in three copies. Each side of the link is held in reset
+after a reset of its own domain until its working copy is valid again, so no
+frame is checked or built with the reset values. A reg reset reloads the
+copies without stopping the link.
+
 Memories and events
 ~~~~~~~~~~~~~~~~~~~
 
@@ -1659,8 +1812,11 @@ use them, and status windows read counters that stay in their own domain.
      - reg (supervisor)
      - lost below 64, back at 96 edges, 5000 cycles
    * - PULSER_PHASE
-     - reg (phase stepping)
-     - a step every 100 cycles, enabled
+     - pulser (phase stepping)
+     - a step every 1024 pulser cycles, enabled
+   * - CALIBRATION
+     - evt (M), pulser (on or off)
+     - m = 18, pulser on
    * - MAC_HIGH, MAC_LOW, IP_ADDRESS
      - tx, rx
      - 02:00:00:00:00:10, 192.168.100.10
@@ -1681,10 +1837,10 @@ use them, and status windows read counters that stay in their own domain.
      - zero after configuration
 
 Configuration registers are retained state, so a reg reset leaves them and
-their working copies alone. The calibration settings (M, pulser rate, burst
-length and interval) and the readout settings (rate limit 76 MB/s, flush
-time 20 us, timer 2 ms) are fixed parameters in this version and have no
-registers yet.
+their working copies alone. M and the pulser's on/off bit have a register
+(CALIBRATION). The pulser rate, the burst length and interval and the
+readout settings (rate limit 76 MB/s, flush time 20 us, timer 2 ms) are
+fixed parameters in this version and have no registers yet.
 
 Register sessions follow doc/link_protocol.rst. A session-open request is
 accepted in any state, carries a host-chosen session identifier, sets the
@@ -2043,46 +2199,55 @@ takes the whole design from the packed netlist.
      - Flops
      - 2e9a7c7 netlist
      - f77e21d netlist
+     - engines connected (runs/calib_top.md)
    * - Front end of one channel, line included
      - 1,000
      - 650
      - 1,177, 681
      - 1,114, 652
+     - 1,121, 661
    * - Back end of one channel, with its share of lookup and walk correction
      - 450
      - 350
      - 724, 665
      - 708, 459
+     - 758, 529
    * - Pulser and four code-density engines
      - 3,000
      -
      - not built
      - 3,722 alone, not connected
+     - 3,479, 1,202
    * - Voted control, supervisors, scrubber
      - 4,500
      -
      - 2,132 (no scrubber or supervisors)
      - 3,348 (no scrubber or supervisors)
+     - 3,465 (no scrubber or supervisors)
    * - Trigger input and FIFO, dispatch, event builder, SDRAM controller
      - 4,000
      -
      - 4,331
      - 5,227
+     - 5,428
    * - MAC, UDP readout, register engine
      - 5,000
      -
      - 5,815
+     - 5,967
      - 5,967
    * - Whole design, 32 channels
      - 63,000 (75%)
      - 47,000 (56%)
      - 73,253, 55,422
      - 74,065, 48,323 (78,217 cells with the unbuilt parts' budgets)
+     - 79,709, 52,177 (80,744 cells with the supervisors' budget)
    * - Projection for 35 channels
      - 67,500
      - 50,000
      -
      - about 80,000 (DR68)
+     -
 
 The line alone takes 384 cells and 384 flops of the front end's budget. The
 marks and the group stage of the encoder take another 318 cells and 60
@@ -2150,6 +2315,61 @@ grows from 6,511 LUT4, 894 CCU2C and 5,745 flops to 6,774 LUT4, 922 CCU2C
 and 5,860 flops, because the reader's fixed part moved into it while the
 holding registers it replaces sat in the builder. The run record is
 runs/output_reader_ooc.md.
+
+The channel's own part then lost state that it kept twice. The matcher's
+entry register follows the returned words, so ``d`` needs no register and
+the word's low 18 bits no second copy. The latency buffer's write side
+compares Gray pointers, so the binary copy of the free pointer in tdc goes,
+and the read side drops the compare that repeated the matcher's guard on
+the free pointer. The figures below come from ``make synth`` with
+``scripts/unit_split.py`` and from the back end at 8 channels out of
+context (``tb/evt/ooc_channel.sh`` with ``ooc_backend``, seed 1), on the
+tree of e868414 and on the same tree with these changes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - e868414
+     - With the changes
+   * - Back end per channel, 32 channels, logic cells and flops
+     - 14,635, 8,175
+     - 14,155, 7,247
+   * - Back end of one channel with its share
+     - 728, 474
+     - 700, 445
+   * - Front end, 32 channels
+     - 35,684, 20,872
+     - 35,779, 20,552
+   * - Whole design before packing
+     - 73,458, 48,799
+     - 73,193, 47,551
+   * - Whole design packed (``make budget``)
+     - 74,659, 48,799
+     - 74,394, 47,551
+   * - Back end at 8 channels, LUT4, CCU2C, flops and logic cells
+     - 6,280, 889, 5,816, 9,008
+     - 6,165, 889, 5,648, 8,893
+
+The split charges a cell to the hierarchy of the net that it drives, so
+cells move between parts from one synthesis to the next. The buffer's 320
+flops of the binary free pointer had been charged to the front end, whose
+take logic they fed through the ready flop. The flops are a firm saving of
+39 a channel, 29 in the matcher and 10 in the buffer. Out of context the
+calibration streams are ports, so the matcher keeps its copy of the word
+for them and saves only the 11 flops of ``d``. The logic cells are not a
+firm saving, because the whole design lost 265 of them while the
+per-channel part lost 480, and out of context the saving is 14 cells a
+channel. The back end of one channel stays well above its budget of 450
+cells and 350 flops. Out of context at 8 channels the evt clock reaches
+116.7 and 111.2 MHz on seeds 1 and 2 against 115.3 and 116.7 MHz before,
+and the worst path of all four runs goes from a lookup into its group's
+output-buffer EBR. The channel back end alone reaches 139.1 and 144.5 MHz
+against 141.9 and 155.8 MHz, with its worst path from the matcher's state
+into the EBR's read port. The tdc side of the 8 channels reaches 183.2 and
+189.4 MHz against 222.6 and 220.5 MHz, because the path into the ready flop
+now runs through the Gray code of the next write address (5.5 ns against
+4.5 ns). That is still above the 160 MHz aim.
 
 The design uses 3 of 4 PLLs and 9 of 16 primary clocks (tdc, bunch, evt,
 reg, tx, tx90, pulser, rx and the machine clock that drives the

@@ -111,6 +111,11 @@ same benches around another tree, for example an exported commit. A bench
 build fails when a unit's port no longer has the width that the bench
 connects, instead of being padded.
 
+The longer forms of the reset, stall and pause cases sit in
+``tb/top/cases/long/`` and are run outside CI with ::
+
+    make -C tb/top system-tests-long
+
 Cases
 -----
 
@@ -191,22 +196,297 @@ Cases
        stale request of the old one, each write executed once
    * - ``link_reset_rx``, ``link_reset_tx``, ``link_reset_reg`` (DR8)
      - each domain reset alone in traffic, the stream complete and identical
+   * - ``system_first_access_tdc``, ``system_first_access_evt``,
+       ``link_first_access_rx``, ``link_first_access_tx``,
+       ``link_first_access_reg``
+     - a reset of one domain alone in traffic with a transfer offered in the
+       first cycle after the release (Resets and DAQ stalls below)
+   * - ``link_ring_stall``, ``link_ring_pause``
+     - a DAQ stall and a DAQ pause that fill a 4 KB ring, then recovery
    * - ``link_case_<name>``
      - the message sequence ``tests/cases/link/<name>.txt`` played against
        the board as doc/link_protocol.rst describes, with every data payload
        checked against the builder's events. An event of n bytes is a
        trigger with L = 2 whose window holds (n - 16) / 8 pulses
 
+Resets and DAQ stalls
+---------------------
+
+Every domain of the specification's table "Reset of one domain alone" is
+reset alone after power-up, in traffic, and a transfer is offered in the
+first cycle after the release. The benches drive each reset themselves and
+change it between two rising edges of the domain's clock, so the first
+cycle after the release is the next rising edge, the first that reads the
+reset high. The pulser is in none of these benches.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 30 30
+
+   * - Domain
+     - Case
+     - Offered in the first cycle after the release
+     - Port
+   * - tdc
+     - ``front_reset_tdc``, ``system_reset_tdc``
+     - nothing, a pulse comes in the first timed sample (up to three cycles
+       later, once the count has seen the bunch reference)
+     - hit inputs
+   * - tdc
+     - ``system_first_access_tdc``
+     - a trigger that the sampler's first flop takes at the first tdc edge
+     - trigger input, and the raw-word port with 4 MHz of hits a channel
+   * - evt
+     - ``system_reset_evt``, ``link_case_readout_reset``
+     - nothing
+     -
+   * - evt
+     - ``system_first_access_evt``
+     - a write of channel 9's table word 0x264 (bank 1, leading, code 100),
+       read back once it is done
+     - table port, and the raw-word port with 4 MHz of hits a channel
+   * - rx
+     - ``link_reset_rx``
+     - nothing
+     -
+   * - rx
+     - ``link_first_access_rx``
+     - a session-open whose preamble is sampled at the first rx edge, and a
+       register write right behind it
+     - RGMII receive
+   * - tx
+     - ``link_reset_tx``
+     - nothing
+     -
+   * - tx
+     - ``link_first_access_tx``
+     - the same session-open and write from the first rx edge after the tx
+       release, whose replies cross into tx
+     - reply crossing into tx
+   * - reg
+     - ``link_reset_reg``
+     - nothing
+     -
+   * - reg
+     - ``link_first_access_reg``
+     - the same session-open and write from the first rx edge after the reg
+       release
+     - request crossing into reg
+   * - pulser
+     - none
+     -
+     -
+
+Only tdc, evt and rx have a port that the bench drives in their own clock.
+For tx and reg the request leaves the receive pins at the release and
+reaches the domain through its crossing, so it arrives as early as a frame
+can. In the three link cases the reset lasts 400 rx or tx cycles or 160 reg
+cycles (3.2 us), the bench stops passing the DAQ's frames to the PHY 1.6 us
+before the release so that the pins are idle, and a session-open sent at
+the assertion reaches the board while the domain is in reset.
+
+The new cases check what the specification gives for the domain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Case
+     - Checked besides the usual event and stream comparison
+   * - ``system_first_access_tdc``
+     - the trigger gives exactly one event, stamped or retired (doc/interface.rst,
+       Where requests meet). While the count still holds at zero the
+       trigger has no stamp, so a stamped event must carry flag 59 and a
+       stamp below 3.
+   * - ``system_first_access_evt``
+     - ``table_done`` 4 to 16 cycles after the request (12 of the table port,
+       one for the local reset, three for the scrubber), the replaced word
+       equal to the loaded one with ``table_error`` 00, and the read-back
+       equal to the written word
+   * - ``link_first_access_rx``
+     - the session-open sent during the reset gets no reply, the one at the
+       release is answered and its write is executed once
+   * - ``link_first_access_tx``
+     - the session-open at the release is answered and its write is executed
+       once. The fate of the one sent during the reset is only printed,
+       because its reply may meet the reset or not.
+   * - ``link_first_access_reg``
+     - neither session-open is answered and the write is not executed, both
+       requests of the quiet time are counted in LINK_STATUS[9], and a new
+       session 45 us after the release (the quiet time is cut to 40 us) is
+       answered and its write executed once
+
+Bench assertions in ``tb/top/reset_checks.sv`` and
+``tb/top/link_reset_checks.sv`` stop the run when a port takes a transfer
+while the logic behind it is in reset. They are bound into every system and
+link bench, so every case runs them. Each waits for four edges of its clock
+after power-up, because every flop starts random and a reset held from time
+zero acts only at the first edge. The bench may change a reset without
+evaluating the design until the next edge of another clock, so an
+asynchronous check starts at the second edge that sees the reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Port
+     - Rule
+   * - every ``net_async_fifo`` and ``net_flop_fifo`` (arp, control, request,
+       reply and packet crossings), ``trigger_fifo``
+     - while either side's reset is low, ``write_ready`` and ``read_valid``
+       are low
+   * - ``raw_ready`` of every latency buffer
+     - low while the tdc or the evt reset is low
+   * - ``table_done``, trigger dispatch, ring write
+     - no transfer from the second evt edge of the reset
+   * - register bus (``bus_request``)
+     - low from the second reg edge of the reset
+   * - RGMII transmit (``rgmii_tx_ctl``)
+     - low from the third tx edge of the reset, because the pin leaves
+       through the DDR output register
+
+The stall and pause cases run the link bench with a 4 KB ring
+(``RING_BITS`` = 12, stage ``link_ring``) and 300 kHz of triggers, so the
+ring fills in about 150 us instead of the 0.93 s of the full ring. In
+``link_ring_stall`` the DAQ reads nothing from the board from 10 us to
+170 us after traffic starts, so it neither takes data nor acknowledges, and
+the board recovers through its timer's replay from A. In
+``link_ring_pause`` the DAQ grants one packet of credit and pauses from
+10 us to 230 us, acknowledging without moving the limit. Both must drop
+whole events only while the ring lacks room for the largest (2,056 bytes),
+report the gap in the next header, deliver every built event to the DAQ
+once and in order, and build events again after the last drop.
+
+The cases use these keys on top of those of the existing cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Key
+     - Meaning
+   * - ``first_access 1``
+     - with ``reset_at_us``, ``evt_reset_at_us`` or ``reset_domain``, offer
+       the transfer of the table above in the first cycle after the release
+   * - ``reset_domain_cycles``
+     - length of the rx, tx or reg reset in cycles of that domain (50)
+   * - ``daq_stall_us``, ``daq_stall_end_us``
+     - the DAQ reads no frame from the board between these times
+   * - ``stage link_ring``
+     - the link bench built with the 4 KB ring
+
+Three faults were planted in copies of the RTL outside the repository, and
+the benches were built around them with ``DESIGN_ROOT``. Each made a new
+check fail. The third passes every case that existed before, so only the
+access in the first cycle catches it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 24 36
+
+   * - Fault
+     - Cases
+     - First failure
+   * - ``latency_buffer`` resets its write side from the tdc reset only
+       (``unit_arst_n = rst_tdc_n``)
+     - ``system_reset_evt``, ``system_first_access_evt``
+     - latency buffer ready while tdc or evt is in reset, at the evt reset
+       (69.96 us). ``system_reset_tdc`` passes.
+   * - ``net_flop_fifo`` with ``write_ready`` not gated by its reset
+     - ``link_stream``, ``link_first_access_rx``
+     - write side ready while the crossing is in reset (``arp_fifo``, 42 ns
+       into power-up)
+   * - ``rgmii_rx`` ignores RX_CTL for 16 cycles after its reset
+     - ``link_first_access_rx``
+     - session-open and write taken: executed 0 times, replies missing.
+       ``link_reset_rx`` and ``link_stream`` pass.
+
+Last run of the reset and stall cases
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make -C tb/top test`` and ``make -C tb/top system-tests-long`` were run on
+the working tree of e868414 with these cases added (not a commit), with
+``SYSTEM_JOBS=1``. The CI target ended with 42 passed and 2 failed, both
+listed in ``tb/top/cases/known_failures.txt``, in 3 min 44 s with the bench
+rebuild. The long target took 1 min 19 s. Times are wall-clock on a shared
+machine. The new cases add about 1 min of run time to CI, and the
+``link_ring`` bench adds one more build of the link bench, which took
+2 min 20 s on two cores.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 8 50
+
+   * - Case
+     - Result
+     - Time
+     - Note
+   * - ``system_first_access_tdc``
+     - fail
+     - 4 s
+     - the trigger is lost and counted (below), every other event equal
+   * - ``system_first_access_evt``
+     - pass
+     - 3 s
+     - ``table_done`` 4 cycles after the request, replaced word 0x4C4,
+       read-back 0x161
+   * - ``link_first_access_rx``
+     - pass
+     - 7 s
+     -
+   * - ``link_first_access_tx``
+     - pass
+     - 6 s
+     - the reply to the session-open sent during the reset was lost
+   * - ``link_first_access_reg``
+     - fail
+     - 6 s
+     - LINK_STATUS[9] did not move (below)
+   * - ``link_ring_stall``
+     - pass
+     - 16 s
+     - 72 triggers, 15 events dropped, 21 built after the last drop
+   * - ``link_ring_pause``
+     - pass
+     - 16 s
+     - 95 triggers, 15 dropped, 31 built after the last drop
+   * - the long forms
+     - same as above
+     - 4 to 21 s
+     - the stall dropped 57 of 150 events and the pause 45 of 152
+
+A trigger whose first synchronizer flop takes it at the first tdc edge after
+the release is neither stamped nor retired. At that edge the count still
+holds at zero (it starts on the bunch reference up to three cycles later),
+``lost_triggers`` steps by one, and the next event's header reports one
+dropped event. doc/interface.rst (Where requests meet) says that such a
+trigger is stamped or retired, never neither. Either the RTL or that row
+must change.
+
+After a reg reset the session-open and the write that arrive in the quiet
+time are neither executed nor answered, as doc/link_protocol.rst requires,
+but LINK_STATUS[9] (register requests dropped, ``status_register_dropped``)
+stays at 0. The new session 45 us after the release is served. Whether the
+quiet time counts as dropping is not written in doc/registers.rst, so the
+check follows the register's name.
+
+The pulser domain is not run, because the pulser is not yet connected in
+``bergamot_top`` and no bench here holds it. A reset through SOFT_RESET in
+``top_bench`` is not run either, since the benches above drive each domain's
+reset directly, without ``reset_control``.
+
 Not covered yet
 ---------------
 
 The cases do not yet cover a reset of the pulser domain, an evt reset in
 ``link_bench`` under traffic (only ``link_case_readout_reset`` resets evt
-there), register accesses refused during the quiet time or with status 3,
-an access placed in the first cycle after an evt, reg, tx or rx reset ends,
-the engines and the scrubber, and the clock loss of DR6, DR7 and DR19.
-Triggers are kept away from the evt and tdc resets, so which pending
-trigger is retired at a reset is not checked. ``bergamot_top`` itself, its
+there), register accesses refused with status 3, the engines and the
+scrubber, and the clock loss of DR6, DR7 and DR19. Triggers are kept away
+from the evt and tdc resets, apart from the one of
+``system_first_access_tdc``, so which pending trigger is retired at a reset
+is not checked. A hit in the cycles between the tdc release and the
+first timed sample has no time that the specification gives, so the
+benches place none there. ``bergamot_top`` itself, its
 PLLs and its register block are not simulated here.
 
 Last run
@@ -425,19 +705,380 @@ random initial values, or the rated hit rate. At 4 MHz a channel, 5 of the
 35 triggers of this run were retired for lying beyond the reach before DR38
 was fixed, and the bench has not been run at 4 MHz since.
 
+Cases on bergamot_top
+---------------------
+
+``case_bench`` runs case files against ``bergamot_top`` on its pins, with
+the board, clocks, DAQ model and register host of ``top_bench``. The
+wrapper ``tb/top/case_bench.sv`` taps the tdc edges and raw words as
+``top_bench.sv`` does, and also the synchronized injection toggle and the
+``pulse`` input of every ``tdc_channel``, the supervisor's flags and the
+domain resets, every write into a table RAM, and the moments at which a
+trigger is released to the matchers and taken by the builder. The C++ side
+is ``tb/top/case_bench.cpp``, and the cases are in ``tb/top/cases/top/``.
+
+Two things differ from ``top_bench``. Triggers are placed halfway between
+two tdc edges of the clock that the PLL model actually makes, so that they
+stay clear of the edges after the clock has come back at another phase.
+The reference's raw words pass through the model's ``BundleRegister``
+five tdc edges after their sample, as in ``front_bench``, so that words
+still inside the channel when a tdc reset comes are lost on both sides.
+
+Machine-clock loss
+~~~~~~~~~~~~~~~~~~
+
+After power-up, configuration and 74 table words (walk coefficients,
+calibrated flag and period scale of one channel in every lookup group),
+physics runs on all channels at 300 kHz of triggers. The machine clock then
+stops. For 1.5 us before the stop and 12 us after it the triggers come
+every 150 ns, so the trigger FIFO and the matchers hold several when the
+supervisor takes the tdc domain. Triggers keep coming at 300 kHz while the
+clock is away. The clock returns 9.7 ns (17.1 ns in the long case) later in
+phase than it would have been, which is no whole number of tdc cycles, so
+the PLL model must find a new phase. While the clock is away STATUS is
+polled, and after the release the registers and the table words are read
+back while the traffic goes on.
+
+A trigger's expected event depends on when it came.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Trigger
+     - Expected event
+   * - more than 10 us before the stop
+     - built, equal to the model's
+   * - from 10 us before the stop to the tdc reset
+     - built and equal to the model's, or retired
+   * - while tdc is in reset or held
+     - retired: flag 59, no hit words, stamp 0 and the epoch before the loss
+   * - within 10 us after the units run again
+     - built and equal to the model's, or retired with either epoch
+   * - later
+     - built, equal to the model's, in the new epoch
+
+Events are matched to triggers by their order, because the event count must
+follow the trigger count. The events after the recovery are also found by
+their epoch and stamp and compared under the number that the design gave
+them, so that a miscount around the loss does not hide whether timestamping
+resumed correctly.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Check
+     - Rule
+   * - loss flagged
+     - STATUS.CLOCK_LOST and TDC_HELD set during the loss, CLOCK_STATUS.LOSSES
+       up by one, TDC_STATUS refused with status 3, the loss detected
+       within two supervisor windows (10.24 us) of the stop
+   * - registers and tables kept
+     - L, W, widening, ACTIVE_BANK, CLOCK_SETTLE, CLOCK_THRESHOLDS and the
+       74 table words read back unchanged after the release
+   * - epoch and phase
+     - CLOCK_STATUS.EPOCH up by one, ``C mod 3 = 0`` on every tdc edge that
+       meets a rising machine-clock edge, before and after the loss
+   * - accounting
+     - one event per trigger, each one of the forms above, at least 8
+       triggers in the 3 us before the tdc reset, the trigger FIFO not empty
+       and a released trigger waiting for the builder at the reset
+   * - LOST_TRIGGERS
+     - the triggers sent while the supervisor held tdc, within one
+   * - TRIGGER_COUNT
+     - read after the drain, equal to the triggers sent
+   * - raw words
+     - every channel's raw words equal to the reference's, across the loss
+   * - recovery time
+     - from the clock's return to the first tdc edge at which the channels
+       run, below 1 ms, with the tdc held for at least CLOCK_SETTLE after the
+       return was detected and the PLL locked
+   * - RECOVERY_TIME
+     - CYCLES x 20 ns within 1 us of the bench's own time from the clear of
+       CLOCK_LOST to the first timed sample, RUNNING clear
+   * - link
+     - the DAQ stream equal to the builder's ring writes, no bad frame
+
+RECOVERY_TIME (CYCLES in bits 23:0, RUNNING in bit 31) and TRIGGER_COUNT
+are not in doc/registers.rst yet, so the case files give the addresses
+assumed for them, 0x0015 and 0x0016. The pulser cases below assume
+0x0015 for another register, so one of the two will move when the map
+names both.
+
+RECOVERY_TIME counts up to the tdc copy seen valid in reg, while the bench
+stops at the first sample taken by the channels, a few synchronizer and
+group-reset cycles later. The 1 us allowance covers that.
+
+The PLL model locks after 64 detector cycles (1.6 us), while the data sheet
+is assumed to allow 15 ms (Clock loss and recovery in doc/specification.rst).
+The bench therefore prints the recovery time without the model's lock time,
+which is the design's own share, and adds the assumed 15 ms beside it.
+
+Pulser and engines in traffic
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At the specification's rate of 1 kHz an engine needs minutes for a table,
+so the case raises the pulser rate and sets m = 12. The register map does
+not have these registers yet, and the case files name the ones assumed.
+The rate is bounded by the engines' shared sequencer, which takes a word
+in a few tens of evt cycles, about 3 million words a second at 30 cycles.
+An injection gives its marker, its hit, a period marker one time in five
+and now and then a physics hit in its span, about 2.5 words, so four
+engines at one injection every 9 us send about 1.1 million words a second.
+A much faster rate overloads the sequencer, and the gated channels'
+latency buffers then fill behind the calibration streams and lose words,
+which the reference does not model.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 66
+
+   * - Register
+     - Address
+     - Value in the cases
+   * - CALIBRATION
+     - 0x0015
+     - 0x10C: PULSER (bit 8) set, M (bits 4:0) = 12
+   * - PULSER_INTERVAL
+     - 0x0019
+     - 0x00800400: BASE 1024 pulser cycles and RANDOM 8 bits, about 9.2 us
+       between injections of an engine
+
+An engine takes m when a histogram starts, and every engine starts its
+first histogram at power-up with the reset value. After the writes the
+case therefore resets the evt domain through SOFT_RESET, which restarts the
+engines at their channel 0 and keeps the tables, and waits for
+STATUS.CONFIG_VALID and the SDRAM before the traffic starts.
+
+Pulser pulses reach the line model through the testbench, as hits do. When
+``pulse`` of a channel rises, the bench adds a pulse to the RTL's line and
+to the reference line that enters 1.5 ns later, the model's routing
+assumption, and lasts as long as the pulse before. The true width is
+checked when the pulse falls. A difference over 2 ps, the most that
+rounding both edges to 1 ps can give, fails the run, except for a phase
+step of the pulser clock (250 ps) that fell inside the pulse, which may
+happen to at most one pulse in a hundred.
+The reference steps its front end with the toggle seen at the edge where
+the RTL's synchronizer output changes.
+
+The model's tables are a copy of the RTL's table RAMs, kept by the writes
+tapped at each lookup. The period scales change whenever a period block
+completes, so the model builds each trigger's event twice, with the tables
+and ACTIVE_BANK as they stand when the trigger is released to the matchers
+and when the builder takes it, and the event at the DAQ must equal one of
+the two.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Check
+     - Rule
+   * - registers
+     - CALIBRATION and PULSER_INTERVAL written and read back with status 0
+   * - event words
+     - one event per trigger, each equal to the model's
+   * - injections
+     - injection toggles seen, and every pulse as wide as the one before
+       within 2 ps, or one phase step off in at most 1% of the pulses
+   * - pulser hits flagged
+     - every channel whose widened window overlaps one of its injection
+       spans (``k_t + 2`` to ``k_t + 10``) carries the injection status word,
+       so a pulser hit never appears as a plain physics hit
+   * - swaps (long case)
+     - at least one ACTIVE_BANK bit of every engine's eight channels changed
+       between two releases
+   * - calibrated hits (long case)
+     - every hit of a swapped channel after its swap has bit 53 clear
+   * - built tables (long case)
+     - the swapped-in bank has its calibrated flag and entries that never
+       fall from code 1 to 191 in either polarity
+
+The tables themselves are compared with the model's engine in the unit
+testbench of the engine (Code-density engine unit testbench), not here.
+
+Running
+~~~~~~~
+
+::
+
+    make -C tb/top top-cases
+    make -C tb/top top-cases-long
+
+build ``case_bench`` under ``build/case_bench/`` and run the short cases
+(``top-cases``, the step ``top-cases`` of ``make test``) or the long ones
+through ``tb/top/run_cases.sh``, with a limit of 300 s a short case and 7,200 s a
+long one (``CASE_TIMEOUT``). ``CASE_DESIGN`` builds the bench around
+another tree and ``CASE_BUILD`` moves the build. These cases start from all
+flops at zero, as ``top_bench`` does, through the case keyword
+``initial zero``, which makes the runner leave out the random initial
+values.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Case
+     - Settings
+   * - ``top_clock_loss``
+     - 2 MHz of hits, 40 us of traffic, a 30 us loss, back 9.7 ns later in
+       phase, 80 us after the release. CLOCK_SETTLE is cut from 5,000 to 250
+       reg cycles so that the case takes about 30 s.
+   * - ``top_clock_loss_long``
+     - 4 MHz of hits, 150 us of traffic, a 300 us loss, back 17.1 ns later,
+       200 us after the release, with the supervisor's reset settings
+   * - ``top_pulser_traffic``
+     - 4 MHz of hits on all channels, 300 kHz of triggers and the pulser for
+       100 us. No table can be built in that time, so the swap checks are
+       left out and the run says so.
+   * - ``top_pulser_traffic_long``
+     - the same for 60 ms, enough for the period blocks and M = 4096
+       accepted injections on the first channel of each engine (about 5,900
+       injections at 74%). ``top_clock_loss_long`` simulates 1.7 ms a
+       minute, and the pulser and engines slow the bench further, so we
+       expect well over half an hour, and ``top-cases-long`` allows 7,200 s
+       a case.
+
+Last run
+~~~~~~~~
+
+``make -C tb/top top-cases`` (37 s with the bench built) and ``make -C
+tb/top top-cases-long`` (53 s) were run on the working tree of e868414 with
+these cases added (not a commit). Every case fails, for the reasons below,
+and all four are listed in ``tb/top/cases/known_failures.txt``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 10 66
+
+   * - Case
+     - Time
+     - Result
+   * - ``top_clock_loss``
+     - 27 s
+     - 24 of 29 checks pass. Raw words (21,062) equal on every channel
+       across the loss, all 16 events after the recovery equal to the
+       model's, 12,114 machine-clock edges after the return on ``C mod 3 =
+       0``, epoch 1 to 2, registers and tables kept, LOST_TRIGGERS 95 for
+       95 triggers. Fails: 32 events for 134 triggers, the events around
+       the loss, and RECOVERY_TIME and TRIGGER_COUNT refused with status 1
+       (three checks).
+   * - ``top_clock_loss_long``
+     - 46 s
+     - the same five checks fail. 120 events for 328 triggers, 68,410 raw
+       words and all 58 events after the recovery equal to the model's at
+       4 MHz of hits, LOST_TRIGGERS 200 for 200 triggers.
+   * - ``top_pulser_traffic``, ``top_pulser_traffic_long``
+     - 9 s, 7 s
+     - stop at the write of CALIBRATION and PULSER_INTERVAL, which end with
+       status 1 (no such register)
+
+In both loss cases the trigger FIFO held triggers and a released trigger
+waited for the builder when the tdc reset came. The triggers queued in the
+FIFO and every trigger that came while tdc was held leave no event, so from
+there on every event carries a number about 100 below that of its trigger,
+and the event count no longer follows the experiment's trigger count. One
+trigger that the matchers had taken before the reset came out with its
+stamp and an overflow status word on every channel and no hits, where the
+specification asks for a retired event. One event near the loss came out
+retired, as the specification asks.
+
+.. list-table:: Supervisor times in the last run
+   :header-rows: 1
+   :widths: 44 28 28
+
+   * - Interval
+     - ``top_clock_loss``
+     - ``top_clock_loss_long``
+   * - stop to CLOCK_LOST
+     - 6.705 us
+     - 2.069 us
+   * - stop to the tdc reset (the PLL model drops lock after four missing
+       input periods)
+     - 0.188 us
+     - 0.169 us
+   * - return to the PLL model's lock
+     - 1.661 us
+     - 1.653 us
+   * - return to the clear of CLOCK_LOST
+     - 7.423 us
+     - 9.262 us
+   * - return to the first timed sample
+     - 12.623 us
+     - 109.453 us
+   * - the same less the model's lock (the design's own share)
+     - 10.963 us
+     - 107.800 us
+   * - with the assumed data-sheet lock of 15 ms
+     - 15.011 ms
+     - 15.108 ms
+
+With the reset value of CLOCK_SETTLE the design's own share is 108 us, a
+ninth of the 1 ms limit, and the assumed lock time alone is fifteen times
+the limit, as Clock loss and recovery in doc/specification.rst says.
+
+A fault planted in a copy of the tree outside the repository, the clock
+epoch advanced only at the first release in ``rtl/top/reset_control.sv``,
+made ``top_clock_loss`` fail two more checks that pass on the tree itself:
+the epoch after the recovery (1, with 1 before) and the events after the
+recovery, none of which was found with the model's epoch and stamp (0 of
+16). It was run with ``CASE_DESIGN`` pointing at the copy.
+
+Not covered yet
+~~~~~~~~~~~~~~~
+
+The loss cases stop the clock once, at one phase of the supervisor's
+window, and do not lose the clock during a recovery, during an evt reset
+(DR66) or for less than one window. The time from the clock's return to the
+PLL's lock is that of the PLL model, not of the device. The pulser cases
+have not run on a design with the pulser and engines, so their swap, table
+and injection checks are unexercised in this tree. They do not reset the
+pulser domain, do not compare the built tables with the model's engine,
+and do not cover a host write to ACTIVE_BANK that meets an engine swap.
+
 Four-state run of bergamot_top
 ------------------------------
 
 ``tb/top/xcheck_tb.sv`` powers up ``bergamot_top`` in Icarus Verilog 13
 (``iverilog -g2012``), where every flop without a declared initial value
-starts at X, and fails if a control output is unknown after reset. It
-compiles the files of ``flow/rtl.f`` except the blackboxes listed in
-``flow/primitives.f``. These are replaced by ``pll_sim.sv`` (EHXPLLL),
-``ecp5_ddr_sim.sv`` (ODDRX1F, IDDRX1F) and ``tb/top/xcheck_cells.sv``, which
-holds four-state models of CCU2C and TRELLIS_FF written for this run. The
-delay lines are therefore the carry-chain branch of ``tdc_line.sv`` as it is
-written for synthesis, not the DPI line model of the Verilator benches. The
-line flops start at X too, although the device clears them at configuration.
+starts at X, and fails if a control output is unknown after reset.
+
+Icarus 13 cannot compile the RTL itself. It rejects constructs in eleven RTL
+files, among them localparams of two-dimensional packed types, assignment
+patterns with member names, ``?:`` between enum literals and selects of
+two-dimensional packed variables with a variable first index. We therefore
+run the design as Yosys elaborates it. ``read_slang`` reads
+``flow/primitives.f`` and ``flow/rtl.f`` as ``flow/synth.ys`` does, with
+``SYNTHESIS`` defined and ``CHANNELS`` and ``PHY_RESET_CYCLES`` set on the
+top, ``bwmuxmap`` turns the bitwise multiplexers into gates (Icarus has no
+model of that Yosys cell), and ``write_verilog`` writes the result as one
+flat module (``build/xcheck/bergamot_elaborated.v``). Processes are lowered
+to flops, multiplexers and operators, and nothing is mapped to the device.
+The blackboxes stay instances and are taken by ``pll_sim.sv`` (EHXPLLL),
+``ecp5_ddr_sim.sv`` (ODDRX1F, IDDRX1F), ``tb/top/ecp5_ram_sim.sv`` (DP16KD)
+and ``tb/top/xcheck_cells.sv``, which holds four-state models of CCU2C and
+TRELLIS_FF written for this run. The delay lines are therefore the
+carry-chain branch of ``tdc_line.sv`` as it is written for synthesis, not
+the DPI line model of the Verilator benches.
+
+The run on the elaborated design differs from a four-state run of the RTL
+in these ways:
+
+* An ``if`` or ``?:`` becomes a multiplexer, so an unknown condition gives
+  an unknown result wherever the two branches differ, also for a flop's
+  enable. Icarus on the RTL takes the else branch of ``if`` with an unknown
+  condition, so the elaborated run is the more pessimistic one. The
+  exception is a ``case`` that Yosys writes as a parallel ``casez``
+  function, where an unknown select falls to the default.
+* Initial values are those that Yosys keeps as ``init`` on flops. An
+  initializer of a variable that does not become a flop is lost.
+* With ``SYNTHESIS`` defined, ``block_ram`` is built from DP16KD cells and
+  the assertions under ``ifndef SYNTHESIS`` are not in the run. The RAM
+  model starts with its contents, output latches and output registers at
+  zero, as the device does after configuration.
+* The line flops start at X, although the device clears them at
+  configuration.
 
 The testbench drives the 25 MHz oscillator, the 40 MHz machine clock and the
 PHY's 125 MHz receive clock from the start, at unrelated phases. The hit and
@@ -528,150 +1169,359 @@ The command ::
 
     make -C tb/top xcheck
 
-builds and runs the testbench under ``build/xcheck/`` (``build.log`` and
-``run.log``). It fails on an Icarus build error, on a broken rule, on a
-domain that is not released or is reset again, on a model's ``$fatal`` (the
-SDRAM and PLL models check their own timing), when ``PASS xcheck_tb`` is
-missing, and when build and run together take longer than
-``XCHECK_TIMEOUT`` (120 s). ``XCHECK_CHANNELS`` (2) sets the channel count
-of the top, ``XCHECK_TIME`` (20) the check time in microseconds after the
-last release, and ``XCHECK_DESIGN`` builds the run around another tree.
+elaborates the design (``xcheck-elaborate``, log in
+``build/xcheck/elaborate.log``) and then builds and runs the testbench under
+``build/xcheck/`` (``build.log`` and ``run.log``). It fails on a Yosys
+error, an Icarus build error, a broken rule, a domain that is not released
+or is reset again, a model's ``$fatal`` (the SDRAM and PLL models check
+their own timing), when ``PASS xcheck_tb`` is missing, and when the Icarus
+build and run together take longer than ``XCHECK_TIMEOUT`` (120 s). The
+elaboration has its own limit (``XCHECK_ELABORATION_TIMEOUT``, 600 s) and
+takes about 6 s. ``XCHECK_CHANNELS`` (2) sets the channel count of the top
+and of the testbench, ``XCHECK_TIME`` (20) the check time in microseconds
+after the last release, and ``XCHECK_DESIGN`` elaborates another tree.
 
 Two channels is the smallest count that the top elaborates, and we use it
-because of the simulation speed. Icarus spends about 0.4 s of CPU per
-simulated microsecond on every channel, because the line flops and the
-encoder's loops are evaluated at every tdc edge, in reset as well. As tdc is
-released only at 108 us, the default run of 128 us took 148 s and 177 s in
-the two runs that were allowed to finish, and four other runs were stopped
-by the 120 s limit on this shared machine. The two-minute limit is therefore not met. The full 32
-channels took 35 min.
+because of the simulation speed. Icarus evaluates the line flops and the
+encoder at every tdc edge, in reset as well, and tdc is released only at
+108 us, so the default run simulates 128 us. The two-minute limit is not
+met (163 s in the last run).
 
 Last run
 ~~~~~~~~
 
-``make -C tb/top xcheck`` on the working tree (not a commit) fails in the
-build, because Icarus 13 rejects the constructs below. Its first pass stops
-at the first three rows. We found the others by rewriting each construct in
-a copy of the tree outside the repository and building again. The RTL is
-unchanged.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 34 36 30
-
-   * - File and lines
-     - Construct
-     - Icarus 13 reports
-   * - ``rtl/common/secded.sv`` 73, 105, 107, ``rtl/evt/shared_lookup.sv``
-       59, ``rtl/net/net_transmit.sv`` 118, 120
-     - localparam of a two-dimensional packed type
-     - sorry: packed array parameters are not supported yet
-   * - ``rtl/front/tdc_channel.sv`` 225
-     - assignment pattern with member names (``'{sample: ...}``)
-     - syntax error in continuous assignment
-   * - ``tb/models/pll_sim.sv`` 77, 78, 80
-     - localparam arrays ``DIVIDER``, ``PHASE`` and ``ENABLED``
-     - sorry: unpacked array parameters are not supported yet
-   * - ``tb/models/pll_sim.sv`` 82
-     - string parameter compared with a literal of another length
-       (``FEEDBK_PATH == "CLKOS2"``)
-     - failed assertion in eval_tree.cc:570, the compiler aborts
-   * - ``rtl/common/secded.sv`` 25, ``rtl/net/net_transmit.sv`` 91 to 109
-     - bit select of a two-dimensional packed variable with a loop index,
-       in a constant function
-     - A reference to a net or variable is not allowed in a constant
-       expression
-   * - ``rtl/front/tdc_line.sv`` 76 to 79
-     - genvar in a port expression (``.A0 (i == 0 ? hit : 1'b0)``), after
-       which every output connected to ``[i]`` is refused
-     - errors at lines 82, 83, 95 and 107, such as Variable 'sum' cannot
-       have multiple drivers
-   * - ``rtl/front/edge_pairing.sv`` 62, 88
-     - assignment pattern as an operand of ``?:``, and a whole unpacked
-       array of structs assigned at once
-     - failed assertion in elab_expr.cc:461, and the type of the variable
-       'emit' doesn't match the context type
-   * - ``rtl/front/tdc_channel.sv`` 231, 290
-     - member of an element of an unpacked array of structs
-       (``queue[read_pointer].slots``)
-     - failed assertion in elab_expr.cc:2677, the compiler aborts
-   * - ``rtl/evt/matcher.sv`` 268 to 270, 404, 446, 471,
-       ``rtl/event/event_builder.sv`` 403, ``rtl/event/sdram_controller.sv``
-       352, 354, 365, ``rtl/net/readout_sender.sv`` 429, 499,
-       ``rtl/net/register_engine.sv`` 223, 256, ``rtl/net/mac_tx.sv`` 85,
-       ``rtl/net/net_transmit.sv`` 206
-     - ``?:`` between two enum literals assigned to an enum variable
-     - This assignment requires an explicit cast
-   * - ``rtl/evt/shared_lookup.sv`` 296, 298, 317 to 325, 495, 497, 508 to
-       516, ``rtl/top/bergamot_top.sv`` 392 to 395, 431 to 433,
-       ``rtl/event/event_builder.sv`` 138
-     - bit or part select of a two-dimensional packed variable whose first
-       index is a variable (``entry_word[grant_channel][1:0]``)
-     - Array index expressions must be constant here, and as an assignment
-       target a failed assertion in elab_lval.cc:757
-   * - ``rtl/net/net_transmit.sv`` 143
-     - element of a two-dimensional packed localparam taken with a loop
-       index
-     - failed assertion in netmisc.cc:1860, the compiler aborts
-
-``rtl/front/tdc_channel.sv`` has since lost both of its rows. The bundle
-register took the place of the queue, and the pairing's words are copied
-into plain variables before a member is taken. With simple stand-ins for the
-line and the pairing, outside the repository, Icarus 13 now elaborates the
-channel without an error. The full run has not been repeated.
-
-With these rewrites the copy builds and runs. Its results stand for the RTL
-only as far as the rewrites keep the logic, which we checked by reading
-them, not by a proof. No control output was unknown in any run.
+``make -C tb/top xcheck`` was run on the working tree of e868414 with the
+elaborated flow and the Icarus-compatible ``pll_sim.sv`` (not a commit).
+It fails. The elaboration took 6 s, the nine resets were released at the
+times in the table above, and one port was unknown after its release.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 12 12 36
 
-   * - Run on the rewritten copy
+   * - Run
      - Channels
      - Wall time
      - Result
    * - defaults
      - 2
      - 120 s
-     - time-out in four runs, one of them after the tdc release
-   * - ``XCHECK_TIMEOUT=900``, twice
+     - time-out, after ``XCHECK sdram_dqm = xx at 2.934 us``
+   * - ``XCHECK_TIMEOUT=900``
      - 2
-     - 148 s, 177 s
-     - pass, no command other than NOP, no write, no TX_CTL high
-   * - ``XCHECK_TIME=110``, so that the SDRAM power-up sequence falls in
-       the run
+     - 163 s
+     - fail, ``sdram_dqm`` unknown from 2.934 us to the end, every other
+       rule kept, no command other than NOP, no write, no TX_CTL high
+   * - ``XCHECK_TIMEOUT=900``, planted fault below
      - 2
-     - 168 s
-     - pass, 11 commands other than NOP (PRECHARGE ALL, 8 REFRESH, LOAD
-       MODE and one periodic REFRESH), no write, no TX_CTL high
-   * - ``XCHECK_CHANNELS=32``, ``XCHECK_TIMEOUT=3600``
-     - 32
-     - 2,102 s
-     - pass
+     - 163 s
+     - fail, ``XCHECK phy_reset_n = x at 2.743 us`` (the reg release) and
+       the ``sdram_dqm`` offence
 
-Two faults were planted, each in a further copy, and the target was run on
-it with ``XCHECK_TIMEOUT=900``.
+The planted fault is in a copy of the tree outside the repository, in which
+``phy_reset_count`` of ``rtl/top/registers.sv`` has lost its asynchronous
+reset and has no initial value.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 50 50
+The ``sdram_dqm`` offence comes from ``powered_up`` in
+``rtl/event/sdram_controller.sv``. It has an initial value but no reset and
+is set at every evt edge at which ``state == INIT_PRECHARGE``. At the first
+evt edge (67.5 ns) ``state`` is still unknown, because its reset is
+synchronous and the evt unit reset (``evt_unit_rst_n``) is itself a flop
+that its asynchronous reset reaches only at that edge. ``powered_up``
+therefore loads X and keeps it. ``delay`` is loaded from it in reset, the
+power-up wait never ends, ``ready`` turns unknown and ``sdram_dqm`` with it.
+In the device every flop is cleared at configuration, so ``state`` starts as
+``INIT_WAIT`` and the wait runs. Icarus on the RTL hides the case, because
+it treats ``if (state == INIT_PRECHARGE)`` with an unknown ``state`` as
+false. With a random start in Verilator (``+verilator+rand+reset+2``) the
+4-bit ``state`` starts as ``INIT_PRECHARGE`` in about one start in sixteen,
+and the controller would then skip the 200 us wait. We have not run that
+case. In a further copy we qualified the set with ``rst_n`` and gave the
+flops of ``reset_sync`` an initial value of zero, and ``powered_up`` still
+loaded X at 67.5 ns. The cure has to give ``powered_up`` a reset of its own
+or make ``state`` known before the first evt edge. The RTL is unchanged.
 
-   * - Fault
-     - Result
-   * - asynchronous reset of ``phy_reset_count`` removed in
-       ``rtl/top/registers.sv``
-     - fail with ``XCHECK phy_reset_n = x at 2.743 us`` (the reg release),
-       4 channels, 185 s
-   * - ``tdc_held`` never cleared in ``rtl/top/reset_control.sv``
-     - fail with ``tdc_rst_n`` and ``tdc_unit_rst_n`` still low at 200 us,
-       2 channels, 190 s
+Earlier, without the elaboration, the RTL was run in a copy rewritten by
+hand for Icarus and passed with 2 and 32 channels (148 s to 2,102 s),
+because of the optimistic ``if``.
 
 The run does not cover a frame from the PHY or a DAQ, so no SDRAM write and
 no transmit cycle takes place and the DQ and TXD rules are not exercised.
 Hits, triggers, resets after power-up, clock loss and register values other
 than the reset values are not covered either.
+
+Line coverage
+-------------
+
+The sign-off asks that the testbench covers 90% of the RTL's lines. We
+measure it over the top-level benches, that is every case of
+``tb/top/cases/`` and ``top_bench``, with Verilator's line coverage
+(``--coverage-line``), and count the files of ``flow/rtl.f``. The unit
+benches are not included.
+
+The front, system and link benches and ``top_bench`` are built again under
+``build/coverage/`` with the flags of ``system.mk`` and ``top.mk`` plus
+``--coverage-line``. ``tb/top/coverage_final.sv`` is bound into each bench
+and writes the run's data from a ``final`` block through
+``tb/top/coverage_final.cpp``, to the file named by ``COVERAGE_FILE``, so the
+C++ sides of the benches are unchanged. Every case runs on the binary of its
+stage with the seeds of ``run_cases.sh``. A case with a planted fault runs
+only on the clean binary, because the planted builds differ only in the
+testbench. ``verilator_coverage`` merges the data files and writes them as
+an lcov file, and ``scripts/line_coverage.py`` counts the lines of each file.
+A line counts as covered when any instance ran it in any run.
+
+Run it with ::
+
+    make -C tb/top coverage
+
+which takes ``COVERAGE_PARALLEL`` (2) cases side by side and
+``COVERAGE_TIMEOUT`` (900 s) per run. The verdict of each case is listed but
+does not fail the target, which fails when the total is below 90%
+(``COVERAGE_LIMIT``), when a run leaves no data file (a crash or a
+time-out), when the lcov file has a line it does not parse, when a file of
+``flow/rtl.f`` is in no bench, and when a file with a procedural block has
+no data. Verilator gives no line points to continuous assignments,
+instances and package declarations, so a file without a procedural block is
+listed apart and left out of the total.
+
+We checked that the target fails on three bad inputs made from the data of
+the last run: without the data file of ``top_bench`` (eight files without
+data, among them ``registers.sv``), with the front cases only (files such as
+``secded.sv`` without data), and with one line of the lcov file changed to
+text that it does not parse.
+
+The last run was ``make -C tb/top coverage COVERAGE_PARALLEL=1`` on the
+working tree of e868414 with the coverage files added (not a commit). It
+took 264 s with the benches already built, every one of the 37 cases and
+``top_bench`` passed, and the target passed with 2,563 of 2,752 lines, or
+93.1%. Seven files have no line points (the five packages,
+``channel_backend.sv`` and ``rgmii_tx.sv``). These files miss the most
+lines.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 52
+
+   * - File
+     - Lines run
+     - Lines missed
+   * - ``rtl/top/registers.sv``
+     - 170 of 217
+     - soft reset, clock thresholds, pulser phase, network and MDIO
+       registers, refused and read-only accesses
+   * - ``rtl/net/mdio_master.sv``
+     - 15 of 36
+     - every transfer, as no bench starts one
+   * - ``rtl/net/net_transmit.sv``
+     - 64 of 83
+     - 91 to 109 lie in functions that run only at elaboration
+   * - ``rtl/event/event_crc.sv``
+     - 0 of 14
+     - all lie in functions that run only at elaboration
+   * - ``rtl/net/register_engine.sv``
+     - 126 of 139
+     - dropped requests (damaged, wrong session, no room for the reply)
+   * - ``rtl/evt/matcher.sv``
+     - 140 of 152
+     - the overflow paths of START, SCAN, STATUS and COPY
+   * - ``rtl/top/reset_control.sv``
+     - 55 of 63
+     - soft reset of reg, machine-clock loss, lost triggers
+
+The lines of functions that Verilator evaluates at elaboration count as
+missed, which makes the figure slightly low. The measure says nothing about
+toggles, branches or expressions.
+
+Gate-level smoke test
+---------------------
+
+The sign-off asks that the testbench's smoke test passes on the synthesized
+netlist. We run one short stimulus on the RTL and on the netlist of
+``make synth`` (``build/flow/bergamot.json``, all 32 channels), record what
+each does at the pins and require the two records to be identical. The
+``top_bench`` C++ side cannot drive the netlist, because it reads and loads
+internal signals (the tdc edges, the raw words, the ring writes, the
+register port's quiet counter and the table RAMs), which synthesis renames
+or removes.
+
+``tb/top/gate_bench.sv`` holds ``bergamot_top`` with the SDRAM behind the
+board delays of ``top_bench``. Its only look inside the top is
+``sdram_dq_oe``, which ``sdram_model`` needs to check for contention and
+which the netlist keeps as a net. Both sides take the parameters of the
+netlist, which are the defaults.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Input
+     - Stimulus
+   * - clocks
+     - 25 MHz oscillator, 40 MHz machine clock and 125 MHz PHY receive
+       clock from the start, at unrelated phases
+   * - hits
+     - every channel from 112 us to 250 us, 300 to 2,000 ns apart and 6 to
+       36 ns wide, from a generator per channel (``SEED`` 1)
+   * - trigger
+     - 40 ns pulses 1.5 to 4.5 us apart over the same span
+   * - RGMII receive
+     - idle, so no register is written and every setting keeps its reset
+       value
+   * - run
+     - 330 us, so that the SDRAM power-up wait (200 us) ends and the events
+       of the span are written
+
+The register port cannot be used, because it ignores requests for 100 ms
+after a reg reset, and the netlist keeps the release value of
+``PHY_RESET_CYCLES`` (2^19 reg cycles), so ``phy_reset_n`` stays low.
+
+The hits reach the line model of the model library through
+``bergamot_line_add_pulse``, and the RTL side samples it with
+``BERGAMOT_SIM_LINE`` as in the other benches. In the netlist,
+``scripts/gate_netlist.py`` replaces the 192 first-rank flops of every line
+(``g_channel[c].front.line.tap[t].first``) by one ``gate_line_rank`` cell of
+``tb/top/gate_cells.sv``, which makes the same DPI call at the same clock
+edge. The script fails unless it finds exactly 192 such flops on one clock
+for each of the 32 channels. The carry chains stay in the netlist but drive
+nothing. Yosys writes the result as Verilog (``build/gate/gate.v``).
+
+The netlist is simulated with these models.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Cells
+     - Model
+   * - LUT4, TRELLIS_FF, CCU2C, TRELLIS_DPR16X4
+     - the Yosys ECP5 library (``cells_sim.v`` under ``yosys-config
+       --datdir``, read from there as a library)
+   * - EHXPLLL, ODDRX1F, IDDRX1F
+     - ``pll_sim.sv`` and ``ecp5_ddr_sim.sv``, as in the RTL benches
+   * - DP16KD
+     - ``tb/top/ecp5_ram_sim.sv``, written from the Yosys RAM mapping
+       (``brams_map_16kd.v``). It covers the two modes that the netlist uses:
+       18 bits wide with byte enables and read-before-write, and 36 bits
+       wide with port A writing and port B reading, with or without the
+       output register. It stops the run on other settings.
+   * - MULT18X18D
+     - ``tb/top/gate_cells.sv``, combinational only, which is how the
+       netlist uses all 24
+   * - ``$_TBUF_``
+     - ``tb/top/gate_cells.sv``, the tristate drivers of the inout pins
+
+Each run writes a transcript: every SDRAM command other than NOP at the
+rising ``sdram_clk`` with bank, address and DQM, and the write data of a
+WRITE, every change of CKE, ``rgmii_tx_ctl`` and ``rgmii_txd`` at both TXC
+edges while TX_CTL is high, and every change of MDC, MDIO and
+``phy_reset_n``. Every line carries its time in picoseconds, and the
+transcripts are sorted before they are compared, because the order of
+processes within one time step is free.
+
+Run it after ``make synth`` with ::
+
+    make -C tb/top gate-smoke
+
+which builds both sides under ``build/gate/`` and runs them with a limit of
+``GATE_TIMEOUT`` (3,600 s) each. It fails when the netlist is missing, on a
+build error, a crash, a time-out or a model's ``$fatal``, when a
+transcript lacks its last line, when the RTL run writes nothing to the
+SDRAM, and on any difference between the transcripts. The first lines of
+the difference are printed. The first microsecond of both transcripts is
+left out of the comparison, because the RTL's flops start at zero in
+Verilator and the netlist's at their configuration values (``sdram_cke``
+starts low in the RTL and high in the netlist), so the pins may differ until
+the resets are asserted.
+
+The last run was ``make -C tb/top gate-smoke`` on the netlist of ``make
+synth`` from the working tree of e868414 (not a commit), after the build
+steps below. It fails.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Step
+     - Wall time
+     - Peak memory
+     - Note
+   * - ``make synth``
+     - 19 min 36 s
+     - 1.9 GB
+     - one core
+   * - ``gate_netlist.py`` and ``write_verilog``
+     - 29 s
+     -
+     - 62 MB of Verilog
+   * - Verilator, netlist side
+     - 12 to 15 min
+     - 4.9 GB
+     - one core
+   * - C++ compile, netlist side
+     - 25 to 27 min
+     - 3.0 GB
+     - two cores, 224 to 227 files, 240 MB
+   * - run, netlist side
+     - 100 to 116 s
+     - 57 MB
+     - 330 us simulated
+   * - build, RTL side
+     - 141 s
+     - 0.7 GB
+     - one core
+   * - run, RTL side
+     - 8 s
+     - 41 MB
+     -
+
+Both sides ran to the end without an assertion or a model error. The SDRAM
+power-up sequence (PRECHARGE ALL, eight REFRESH, LOAD MODE at 203.451 us) and
+every later REFRESH come at the same picosecond on both. The RTL wrote 15
+events (272 words of 16 bits), the netlist 14 (260 words). Both drop the
+events of the first 30 triggers, which come before the SDRAM is ready. The
+netlist also drops the event of the 31st trigger, the first whose room check
+falls after the end of the power-up wait in the RTL, so its first header
+counts 31 dropped events where the RTL's counts 30. Every event after it has
+the same words on both sides, its trigger stamp and hit words included, but
+reaches the SDRAM between 111 ns earlier and 67 ns later than in the RTL,
+and from an address 12 words lower.
+
+.. code-block:: text
+
+    RTL      203562000 sdram 100 ba 0 a 0000 dqm 00 dq a001
+    RTL      203573000 sdram 100 ba 0 a 0001 dqm 00 dq 1e01
+    netlist  207462000 sdram 100 ba 0 a 0000 dqm 00 dq a001
+    netlist  207473000 sdram 100 ba 0 a 0001 dqm 00 dq 1f01
+
+A second build of both sides with a probe on nets that the netlist keeps
+(``builder.trigger_valid``, ``builder.room_ok``, ``sdram_ready``,
+``ring_free_bytes``, printed whenever one of the first three changes) shows
+where they part. The builder takes that trigger at 202.312 us and sees
+``sdram_ready`` at the evt edge of 203.456 us on both sides, with no free
+space yet. In the RTL the room check at 203.490 us finds 32 MB and
+``room_ok`` rises at 203.501 us. In the netlist ``room_ok`` stays low, so
+the event is dropped, and the free space reads 32 MB when the next trigger
+arrives at 206.201 us. Either the netlist's room check comes before the
+free-space register (``event_ring.sv``) is loaded, or the register is loaded
+later, and the probe does not tell which. The register's clear term in the
+netlist (a LUT of ``evt_unit_rst_n`` and the controller's ``ready``) is as
+in the RTL. We cannot yet say whether the netlist or one of our cell models
+is at fault. The next step is a probe on the builder's commit state, the
+free-space register and the voted pointers, which costs another netlist
+build of about 40 minutes.
+
+The comparison itself was checked on a planted fault. With bit 7 of every
+CRC word inverted in a copy of ``rtl/event/event_crc.sv`` outside the
+repository, the transcript of that RTL differs from the clean RTL's in 60
+lines, and two runs of the clean RTL give identical transcripts.
+
+The test does not show timing, since every cell has zero delay, nor the
+delay lines before their first flop rank, which the line model replaces. It
+does not use the register port or RGMII receive, and covers no reset after
+power-up and no clock loss. The DP16KD and MULT18X18D models are our own,
+written from the Yosys mapping files, and only the modes that the netlist
+uses are modelled.
 
 Shared lookup unit testbench
 ----------------------------
@@ -1015,6 +1865,17 @@ widened start differed in 1,842,934 of 1,866,250 cycles (seed 1), besides
 guard for words below ``ws`` gave no difference in 1,833,895 cycles,
 because no flag scan in the bench reaches a word some 500 cycles or more
 below its window start.
+
+The entry register now follows the returned words while it is to be empty,
+and the matcher keeps no register for ``d``. No cycle moves, but the entry
+word differs from the old one while ``entry_valid`` is low. The reference
+lets its entry register follow the returned words in the same way, so the
+compare still covers every bit in every cycle, and it still loads a pushed
+hit from its own word and distance. Seeds 1 to 3 ran 1,833,895, 1,857,999
+and 1,881,352 evt cycles with no difference. Planted, an entry register
+that does not follow the words in the cycle in which the lookup takes an
+entry differed in 21,009 of 1,833,895 cycles (seed 1), besides 76 errors
+against the model.
 
 Output buffer, window settings and upsets in evt
 ------------------------------------------------

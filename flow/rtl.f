@@ -25,6 +25,8 @@ rtl/evt/shared_lookup.sv
 rtl/evt/output_buffer.sv
 rtl/evt/channel_backend.sv
 rtl/evt/backend_array.sv
+rtl/calib/pulser.sv
+rtl/calib/density_engine.sv
 rtl/event/event_crc.sv
 rtl/event/event_builder.sv
 rtl/event/ring_pointers.sv
@@ -52,6 +54,7 @@ rtl/net/mac_tx.sv
 rtl/net/rgmii_tx.sv
 rtl/net/net_top.sv
 rtl/top/clocks.sv
+rtl/top/trigger_settle.sv
 rtl/top/reset_control.sv
 rtl/top/registers.sv
 rtl/top/bergamot_top.sv

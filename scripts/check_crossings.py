@@ -24,6 +24,7 @@ EBR = "EBR dual-clock FIFO"
 DISTRIBUTED = "distributed-RAM FIFO"
 PHASE = "PLL dynamic phase port"
 LINE = "delay line sampling"
+PULSE = "pulser into tap 0"
 NONE = "none"
 ASYNC = "async"
 
@@ -542,6 +543,10 @@ def classify(design, paths, errors):
                 path["problem"] = f"reset synchronizer entered on {pin}"
         elif origin == "tdc_line.sv" and path["source"] == ASYNC:
             path["class"] = LINE
+        elif origin == "tdc_line.sv" and launch_kind == "cell" and pulse_flop(netlist, path["launch"][1]):
+            # The pulser's edges are meant to be uncorrelated with the sampling clock, so the
+            # line measures them as it measures a hit. Only the pulse flops may take this way in.
+            path["class"] = PULSE
         elif cell_name in design.first_stages:
             path["sync"] = synchronizer_name(capture)
             sources = entering[(path["sync"], path["source"])]
@@ -581,6 +586,22 @@ def classify(design, paths, errors):
         if path["problem"]:
             errors.append(f"{path['source']} -> {path['destination']}: {path['group']} into "
                           f"{netlist.register(path['capture'][0])} {path['capture'][1]}: {path['problem']}")
+
+
+def pulse_flop(netlist, cell_name):
+    """A flop of pulser.sv that feeds, through one LUT, the pulse input of a delay line. Synthesis
+    renames the falling-edge flop, so the structure decides and not the name."""
+    cell = netlist.cells[cell_name]
+    if cell["type"] != "TRELLIS_FF" or source_file(cell) != "pulser.sv":
+        return False
+    for bit in netlist.bits(cell_name, "Q"):
+        for sink, _ in netlist.sinks.get(bit, []):
+            if netlist.cells[sink]["type"] != "LUT4":
+                continue
+            for out in netlist.bits(sink, "Z"):
+                if any(re.search(r"(^|\.)line\.pulse$", name) for name in netlist.names.get(out, [])):
+                    return True
+    return False
 
 
 def ram_unit(name):
@@ -649,7 +670,7 @@ def bound(design, path):
     source = design.period(path["source"]) if path["source"] != ASYNC else None
     destination = design.period(path["destination"])
     kind = path["class"]
-    if kind in (EBR, DISTRIBUTED, LINE):
+    if kind in (EBR, DISTRIBUTED, LINE, PULSE):
         return None
     if kind == PHASE:
         return source
@@ -666,14 +687,14 @@ def group_rows(design, paths):
                path["class"] or NONE)
         row = rows.setdefault(key, {"paths": 0, "bound": bound(design, path)})
         row["paths"] += 1
-    order = [TWO_FLOPS, GRAY, HELD, RESET, EBR, DISTRIBUTED, PHASE, LINE, NONE]
+    order = [TWO_FLOPS, GRAY, HELD, RESET, EBR, DISTRIBUTED, PHASE, LINE, PULSE, NONE]
     return sorted(rows.items(), key=lambda item: (item[0][0], item[0][1], order.index(item[0][4]), item[0][2], item[0][3]))
 
 
 def bound_text(kind, value):
     if kind in (EBR, DISTRIBUTED):
         return "write pointer"
-    if kind == LINE:
+    if kind in (LINE, PULSE):
         return "none, asynchronous by design"
     if kind == NONE:
         return "unsynchronized"
@@ -952,7 +973,7 @@ def command_bound(args):
         row = rows[key]
         row["paths"] += 1
         row["bound"] = bound(design, path)
-        if path["class"] in (EBR, DISTRIBUTED, LINE):
+        if path["class"] in (EBR, DISTRIBUTED, LINE, PULSE):
             continue
         try:
             low, high = delays.path_delay(design, path["launch"], path["capture"])
@@ -1069,6 +1090,11 @@ insertion delay is left out, because the two clocks have no fixed phase.
    * - delay line sampling
      - a hit pin captured by the first rank of ``tdc_line``
      - none, the line measures the asynchronous edge
+   * - pulser into tap 0
+     - the ``rise_flop`` or ``fall_flop`` of ``pulser`` captured through the
+       carry chain by the first rank of ``tdc_line``
+     - none, the pulser is uncorrelated with the sampling clock on purpose,
+       and the line measures its edges as it measures a hit
 
 A single-bit synchronizer needs no bound for metastability, since its first
 stage may go metastable anyway. We bound it by the destination period so that

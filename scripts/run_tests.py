@@ -26,7 +26,7 @@ STEPS = [
     ("unit-front",          "sh tb/front/run.sh", ["model-selftest"]),
     ("unit-evt",            "make --no-print-directory -C tb/evt lint secded compare latency_buffer lookup model synth planted",
                             ["model-selftest"]),
-    ("unit-evt-backend",    "make --no-print-directory -C tb/evt backend", ["unit-evt"]),
+    ("unit-evt-backend",    "make --no-print-directory -C tb/evt backend settle", ["unit-evt"]),
     ("unit-evt-shared",     "make --no-print-directory -f tb/evt/shared_lookup.mk"
                             " && make --no-print-directory -f tb/evt/matcher.mk", ["model-selftest"]),
     ("unit-evt-buffers",    "make --no-print-directory -f tb/evt/output_buffer.mk"
@@ -39,6 +39,7 @@ STEPS = [
                             " && make --no-print-directory -C tb/net fault", []),
     ("top-tests",           "make --no-print-directory -C tb/top test", ["model-selftest"]),
     ("top-bench",           "make --no-print-directory -C tb/top top-bench", ["model-selftest"]),
+    ("top-cases",           "make --no-print-directory -C tb/top top-cases", ["model-selftest"]),
     ("top-faults",          "make --no-print-directory -C tb/top faults-short faults-planted", ["model-selftest"]),
     ("planted",             "python3 scripts/plant_faults.py run",
                             ["unit-front", "unit-evt", "unit-event", "unit-net", "pins-check", "device-check"]),

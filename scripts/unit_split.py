@@ -52,6 +52,11 @@ PARTS = [
     ("top level", r"^[^.]*$"),
 ]
 
+# Top-level cells that serve only the engines: the table port owner, the building and
+# calibrated flags and the engine counters. Their scope is empty, so the cell name decides.
+ENGINE_GLUE = re.compile(r"^\\?(register_owner|engine_\w+|port_\w+|building\w*|bank_before|calibrated"
+                         r"|(judged|accepted|finished|built)_count)(?=_|\[|$)")
+
 
 def scope(name):
     name = name.lstrip("\\")
@@ -87,6 +92,8 @@ def main():
             continue
         where = scope(name)
         part = next((label for label, pattern in PARTS if re.search(pattern, where)), None)
+        if part == "top level" and ENGINE_GLUE.match(name):
+            part = "engines and pulser"
         if part is None:
             unmatched[where.split(".")[0]] += 1
             continue

@@ -11,7 +11,6 @@ module pulser #(
   parameter int          ENGINES             = 4,
   parameter int          CHANNELS            = 8,
   parameter int          HISTOGRAM_BASE      = 92232,
-  parameter logic [15:0] HISTOGRAM_MASK      = 16'hFFFF,
   parameter int          BURST_BASE          = 2048,
   parameter logic [15:0] BURST_MASK          = 16'h0FFF,
   parameter int          BURST_LENGTH        = 256,
@@ -34,7 +33,14 @@ module pulser #(
   input  logic [ENGINES-1:0]                     gate_enable,
   output logic [ENGINES-1:0]                     burst_active,
 
-  // PULSER_PHASE, static
+  // PULSER_INTERVAL, reg domain
+  input  logic                                   clk_reg,
+  input  logic                                   reg_rst_n,
+  input  logic [17:0]                            histogram_base,
+  input  logic [4:0]                             histogram_random,
+
+  // CALIBRATION.PULSER and PULSER_PHASE, static
+  input  logic                                   enable,
   input  logic                                   phase_enable,
   input  logic                                   phase_direction,
 
@@ -49,7 +55,7 @@ module pulser #(
   output logic                                   phase_load
 );
 
-  localparam int COUNT_BITS   = 18;
+  localparam int COUNT_BITS   = 19;
   localparam int BURST_BITS   = $clog2(BURST_LENGTH);
   localparam int LINES        = ENGINES * CHANNELS;
 
@@ -107,6 +113,13 @@ module pulser #(
     .update    (unused_gate_update)
   );
 
+  // While CALIBRATION.PULSER is clear the schedule keeps running and only the
+  // toggles and pulses stop.
+  logic pulses_enabled;
+
+  sync_bits #(.WIDTH(1)) enable_sync (.clk(clk_pulser), .d(enable), .q(pulses_enabled));
+
+
   // Burst interval, shared by the engines
   logic [BURST_INTERVAL_BITS-1:0] burst_timer;
   logic                           burst_start;
@@ -138,6 +151,53 @@ module pulser #(
   assign expire    = count == '0;
   assign lead      = count == COUNT_BITS'(TOGGLE_LEAD);
 
+  // The interval crosses from reg in a configuration crossing and is taken
+  // at each reload
+  logic [17:0]           base_sync;
+  logic [4:0]            random_sync;
+  logic [15:0]           histogram_mask;
+  logic [COUNT_BITS-1:0] histogram_reload;
+  logic [22:0]           interval_previous;
+  logic [9:0]            interval_refresh;
+  logic                  unused_interval_valid;
+  logic                  unused_interval_update;
+
+  always_ff @(posedge clk_reg or negedge reg_rst_n) begin
+    if (!reg_rst_n) begin
+      interval_previous <= '0;
+      interval_refresh  <= '0;
+    end else begin
+      interval_previous <= {histogram_random, histogram_base};
+      interval_refresh  <= interval_refresh + 10'd1;
+    end
+  end
+
+  cdc_config #(
+    .WIDTH       (23),
+    .COPIES      (3),
+    .RESET_VALUE ({5'd16, 18'(HISTOGRAM_BASE)})
+  ) interval_crossing (
+    .clk_src   (clk_reg),
+    .rst_src_n (reg_rst_n),
+    .master    ({histogram_random, histogram_base}),
+    .written   ({histogram_random, histogram_base} != interval_previous),
+    .refresh   (interval_refresh == '1),
+    .clk_dst   (clk_pulser),
+    .rst_dst_n (pulser_rst_n),
+    .working   ({random_sync, base_sync}),
+    .valid     (unused_interval_valid),
+    .update    (unused_interval_update)
+  );
+
+  assign histogram_mask   = 16'((17'd1 << random_sync) - 17'd1);
+  assign histogram_reload = COUNT_BITS'(base_sync) - 1'b1 + COUNT_BITS'(lfsr_next & histogram_mask);
+
+  // Longest interval of the present setting, so that a shorter one written
+  // takes effect at once and not after the interval in progress
+  logic [COUNT_BITS-1:0] histogram_limit;
+
+  always_ff @(posedge clk_pulser) histogram_limit <= COUNT_BITS'(base_sync) + COUNT_BITS'(histogram_mask);
+
   always_ff @(posedge clk_pulser or negedge pulser_rst_n) begin
     if (!pulser_rst_n) begin
       mode          <= HISTOGRAM;
@@ -150,6 +210,7 @@ module pulser #(
     end else begin
       count <= count - 1'b1;
       if (burst_start) burst_due <= 1'b1;
+      if (mode == HISTOGRAM && count > histogram_limit) count <= COUNT_BITS'(base_sync) - 1'b1;
 
       // The LFSR steps at every reload, which is once a pulse and once at
       // each change of schedule.
@@ -163,7 +224,7 @@ module pulser #(
               burst_flag <= 1'b1;
               count      <= COUNT_BITS'(GUARD_CYCLES - 1);
             end else begin
-              count <= COUNT_BITS'(HISTOGRAM_BASE - 1) + COUNT_BITS'(lfsr_next & HISTOGRAM_MASK);
+              count <= histogram_reload;
             end
           end
 
@@ -185,7 +246,7 @@ module pulser #(
           GUARD_OUT: begin
             mode       <= HISTOGRAM;
             burst_flag <= 1'b0;
-            count      <= COUNT_BITS'(HISTOGRAM_BASE - 1) + COUNT_BITS'(lfsr_next & HISTOGRAM_MASK);
+            count      <= histogram_reload;
           end
         endcase
       end
@@ -203,7 +264,8 @@ module pulser #(
     logic       wanted;
     logic [2:0] channel;
 
-    assign wanted  = mode == BURST || (mode == HISTOGRAM && gate_valid && gate_working[e*4 + 3] && !burst_due);
+    assign wanted  = pulses_enabled &&
+                     (mode == BURST || (mode == HISTOGRAM && gate_valid && gate_working[e*4 + 3] && !burst_due));
     assign channel = mode == BURST ? burst_channel : gate_working[e*4 +: 3];
 
     always_ff @(posedge clk_pulser or negedge pulser_rst_n) begin

@@ -4,10 +4,11 @@
 // and on each refresh pulse, to all copies together. Each copy has its own
 // transaction crossing, whose destination register holds the word until the
 // next transfer, and every word carries an update tag that flips with each
-// send. The working copies load together once two holding registers hold the
-// new tag and the same word, or all three hold the new tag, so one upset
-// anywhere in a transfer is outvoted and never loads a mixed word. Between
-// updates each working copy loads the vote of all copies every cycle.
+// send. Once two holding registers hold the new tag and the same word, or all
+// three hold the new tag, the decision and the vote of the holding words are
+// registered, one of each per working copy, and the working copies load from
+// them in the next cycle. Between updates each working copy loads the vote of
+// all copies every cycle.
 module cdc_config #(
   parameter int              WIDTH       = 8,
   parameter int              ENTRIES     = 1,
@@ -170,7 +171,7 @@ module cdc_config #(
   logic [COPIES-1:0] fresh;
   logic              agreed;
   logic              load;
-  logic [WORD_BITS-1:0] loaded;
+  logic              pending;
 
   always_comb begin
     for (int c = 0; c < COPIES; c++) fresh[c] = holding_copies[c][WORD_BITS-1] != voted.tag;
@@ -183,23 +184,50 @@ module cdc_config #(
             || (fresh[0] && fresh[LAST] && holding_copies[0] == holding_copies[LAST]);
   end
 
-  assign load   = agreed || &fresh;
-  assign loaded = vote_word(holding_copies);
+  assign load = (agreed || &fresh) && !pending;
 
-  logic                  loaded_tag;
-  logic [INDEX_BITS-1:0] loaded_index;
-  logic [WIDTH-1:0]      loaded_value;
-  assign {loaded_tag, loaded_index, loaded_value} = loaded;
+  // Registered decision and word, one of each per working copy. The word is
+  // the vote taken in the cycle of the decision, so an upset that reaches a
+  // holding register after the comparison cannot mix the new word with the
+  // old one that a late third holding register still has. An upset in one
+  // decision or word flop changes one working copy only, which the vote of
+  // the next cycle restores. The decision is not taken again while one is
+  // pending, so every update loads once.
+  typedef struct packed {
+    logic                 load;
+    logic [WORD_BITS-1:0] word;
+  } decision_t;
 
-  working_t working_next;
+  decision_t [COPIES-1:0] decision_copies;
+  logic [COPIES-1:0]      load_votes;
+
+  always_comb
+    for (int c = 0; c < COPIES; c++) load_votes[c] = decision_copies[c].load;
+
+  assign pending = vote_bit(load_votes);
+
+  always_ff @(posedge clk_dst or negedge rst_dst_n) begin
+    if (!rst_dst_n) decision_copies <= '0;
+    else            decision_copies <= {COPIES{decision_t'{load: load, word: vote_word(holding_copies)}}};
+  end
+
+  // Each copy loads its own registered word
+  working_t [COPIES-1:0] working_next;
 
   always_comb begin
-    working_next = voted;
-    if (load) begin
-      working_next.tag = loaded_tag;
-      for (int e = 0; e < ENTRIES; e++)
-        if (ENTRIES == 1 || loaded_index == INDEX_BITS'(e)) working_next.entries[e] = loaded_value;
-      if (loaded_index == INDEX_BITS'(ENTRIES - 1)) working_next.valid = 1'b1;
+    for (int c = 0; c < COPIES; c++) begin
+      logic                  loaded_tag;
+      logic [INDEX_BITS-1:0] loaded_index;
+      logic [WIDTH-1:0]      loaded_value;
+
+      {loaded_tag, loaded_index, loaded_value} = decision_copies[c].word;
+      working_next[c] = voted;
+      if (decision_copies[c].load) begin
+        working_next[c].tag = loaded_tag;
+        for (int e = 0; e < ENTRIES; e++)
+          if (ENTRIES == 1 || loaded_index == INDEX_BITS'(e)) working_next[c].entries[e] = loaded_value;
+        if (loaded_index == INDEX_BITS'(ENTRIES - 1)) working_next[c].valid = 1'b1;
+      end
     end
   end
 
@@ -211,8 +239,8 @@ module cdc_config #(
       update         <= 1'b0;
       valid          <= 1'b0;
     end else begin
-      working_copies <= {COPIES{working_next}};
-      update         <= load;
+      working_copies <= working_next;
+      update         <= pending;
       valid          <= voted.valid;
     end
   end

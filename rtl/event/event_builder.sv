@@ -63,15 +63,21 @@ module event_builder #(
   end
 
   // Local reset, one cycle behind the unit reset and low from configuration
-  // on. The input ports stay closed while either is low.
+  // on. The input ports are gated with this copy only, which keeps the unit
+  // reset net off hit_ready and so off the reader's RAM requests. The
+  // dispatcher and the output reader on the other side of the ports each
+  // register the same unit reset once, so both ends enter and leave reset in
+  // the same cycle. A beat or trigger handed over in the first cycle of the
+  // unit reset is taken by logic that is still running, and it is cleared
+  // with the rest a cycle later.
   /* verilator lint_off PROCASSINIT */
   logic local_rst_n = 1'b0;
   /* verilator lint_on PROCASSINIT */
   logic open_ports;
 
-  always_ff @(posedge clk) local_rst_n <= rst_n;
+  (* keep *) always_ff @(posedge clk) local_rst_n <= rst_n;
 
-  assign open_ports = rst_n && local_rst_n;
+  assign open_ports = local_rst_n;
 
   // Event buffer
   logic [71:0]             buffer [BUFFER_DEPTH];

@@ -118,6 +118,14 @@ module sdram_controller #(
   logic [TIMER_BITS-1:0] refresh_timer;
   logic                  refresh_pending;
 
+  // The refresh timer is voted from three copies, because one upset could
+  // hold back a refresh for a whole turn of the counter
+  logic [2:0][TIMER_BITS-1:0] refresh_timer_copies;
+
+  assign refresh_timer = (refresh_timer_copies[0] & refresh_timer_copies[1])
+                       | (refresh_timer_copies[0] & refresh_timer_copies[2])
+                       | (refresh_timer_copies[1] & refresh_timer_copies[2]);
+
   logic                  hold_valid;
   logic [WORD_BITS-1:0]  hold_address;
   logic [63:0]           hold_data;
@@ -289,7 +297,7 @@ module sdram_controller #(
       since_activate  <= '1;
       since_write     <= '1;
       since_read      <= '1;
-      refresh_timer   <= '0;
+      refresh_timer_copies <= '0;
       refresh_pending <= 1'b0;
       hold_valid      <= 1'b0;
       read_active     <= 1'b0;
@@ -302,10 +310,10 @@ module sdram_controller #(
 
       if (ready) begin
         if (32'(refresh_timer) == REFRESH_CYCLES - 1) begin
-          refresh_timer   <= '0;
-          refresh_pending <= 1'b1;
+          refresh_timer_copies <= '0;
+          refresh_pending      <= 1'b1;
         end else begin
-          refresh_timer <= refresh_timer + 1'b1;
+          refresh_timer_copies <= {3{refresh_timer + 1'b1}};
         end
       end
 

@@ -36,6 +36,16 @@ module backend_array
   output logic [7:0]                        trigger_epoch,
   output logic [3:0]                        trigger_flags,
   input  logic                              trigger_ready,
+
+  // retired events asked for by reg
+  input  logic                              retire_valid,
+  input  logic [15:0]                       retire_count,
+  input  logic [7:0]                        retire_epoch,
+  output logic                              retire_done,
+  output logic [15:0]                       issued_gray,
+  output logic                              dispatch_idle,
+  output logic                              dispatch_armed,
+
   output logic [CHANNELS-1:0]               hit_valid,
   output logic [CHANNELS-1:0][63:0]         hit_word,
   output logic [CHANNELS-1:0]               hit_end,
@@ -50,6 +60,8 @@ module backend_array
   output logic [CHANNELS-1:0][11:0]         table_read_data,
   output logic [CHANNELS-1:0][1:0]          table_error,
   output logic [CHANNELS-1:0]               table_done,
+  input  logic [CHANNELS-1:0]               building,
+  input  logic [CHANNELS-1:0]               building_bank,
 
   // calibration streams
   output logic [CHANNELS-1:0]               calibration_valid,
@@ -75,6 +87,7 @@ module backend_array
   logic        stamp_valid;
   logic [40:0] stamp_data;
   logic        stamp_ready;
+  logic        stamp_open;
   logic        fifo_valid;
   logic [40:0] fifo_data;
   logic        fifo_pop;
@@ -83,12 +96,12 @@ module backend_array
 
   trigger_sampler sampler (
     .clk_tdc, .rst_tdc_n, .trigger_in, .coarse, .epoch,
-    .stamp_valid, .stamp_data, .stamp_ready, .lost_triggers
+    .stamp_valid, .stamp_data, .stamp_ready, .stamp_open, .lost_triggers
   );
 
   trigger_fifo fifo (
     .clk_tdc, .rst_tdc_n, .write_valid(stamp_valid), .write_data(stamp_data),
-    .write_ready(stamp_ready),
+    .write_ready(stamp_ready), .write_open(stamp_open),
     .clk_evt, .rst_evt_n, .read_reset(fifo_reset), .read_valid(fifo_valid),
     .read_data(fifo_data), .read_pop(fifo_pop), .read_empty(fifo_empty),
     .single_errors(trigger_single_errors), .double_errors(trigger_double_errors)
@@ -125,6 +138,8 @@ module backend_array
     .match_valid, .match_window_start, .match_window_low, .match_window_high, .match_width,
     .match_retire, .group_ready, .horizon,
     .trigger_valid, .trigger_stamp, .trigger_epoch, .trigger_flags, .trigger_ready,
+    .retire_valid, .retire_count, .retire_epoch, .retire_done, .issued_gray,
+    .idle(dispatch_idle), .armed(dispatch_armed),
     .retired_triggers
   );
 
@@ -264,6 +279,7 @@ module backend_array
       .table_write_data(table_write_data[FIRST +: SIZE]),
       .table_read_data(table_read_data[FIRST +: SIZE]), .table_error(table_error[FIRST +: SIZE]),
       .table_done(table_done[FIRST +: SIZE]),
+      .building(building[FIRST +: SIZE]), .building_bank(building_bank[FIRST +: SIZE]),
       .single_error(table_single[FIRST +: SIZE]), .double_error(table_double[FIRST +: SIZE])
     );
 
@@ -291,8 +307,9 @@ module backend_array
   );
 
   // Error counts. Each kind of RAM has one pair of counters for all channels,
-  // which adds the number of errors seen in a cycle. The sums are registered
-  // first, so the adder trees and the counters get a cycle each. An output
+  // which adds the number of errors seen in a cycle. The reader's flags come
+  // straight from the builder's decision, so they are registered before the
+  // adder trees, and the sums are registered before the counters. An output
   // word out of step with its event counts as uncorrectable.
   localparam int SUM_BITS = $clog2(CHANNELS + 1);
 
@@ -309,12 +326,16 @@ module backend_array
   /* verilator lint_off PROCASSINIT */
   logic                     counter_rst_n = 1'b0;
   /* verilator lint_on PROCASSINIT */
+  logic [CHANNELS-1:0]      output_single_stage;
+  logic [CHANNELS-1:0]      output_double_stage;
   logic [5:0][SUM_BITS-1:0] error_sum;
 
-  always_ff @(posedge clk_evt) counter_rst_n <= rst_evt_n;
+  (* keep *) always_ff @(posedge clk_evt) counter_rst_n <= rst_evt_n;
 
   always_ff @(posedge clk_evt) begin
     if (!counter_rst_n) begin
+      output_single_stage   <= '0;
+      output_double_stage   <= '0;
       error_sum             <= '0;
       buffer_single_errors  <= '0;
       buffer_double_errors  <= '0;
@@ -325,7 +346,9 @@ module backend_array
       single_seen           <= '0;
       double_seen           <= '0;
     end else begin
-      error_sum <= {ones(output_double | output_tag), ones(output_single), ones(table_double), ones(table_single),
+      output_single_stage <= output_single;
+      output_double_stage <= output_double | output_tag;
+      error_sum <= {ones(output_double_stage), ones(output_single_stage), ones(table_double), ones(table_single),
                     ones(buffer_double), ones(buffer_single)};
       buffer_single_errors <= saturated(buffer_single_errors, error_sum[0]);
       buffer_double_errors <= saturated(buffer_double_errors, error_sum[1]);
@@ -333,8 +356,8 @@ module backend_array
       table_double_errors  <= saturated(table_double_errors, error_sum[3]);
       output_single_errors <= saturated(output_single_errors, error_sum[4]);
       output_double_errors <= saturated(output_double_errors, error_sum[5]);
-      single_seen          <= single_seen | buffer_single | table_single | output_single;
-      double_seen          <= double_seen | buffer_double | table_double | output_double | output_tag;
+      single_seen          <= single_seen | buffer_single | table_single | output_single_stage;
+      double_seen          <= double_seen | buffer_double | table_double | output_double_stage;
     end
   end
 

@@ -55,17 +55,16 @@ module latency_buffer
 
   assign read_reset = !read_rst_n;
 
-  // Every bit is its own XOR reduction. Written as a ripple from the top bit,
-  // the conversion was mapped as a chain of nine LUTs.
+  // Gray to binary
   function automatic logic [ADDRESS_BITS:0] gray_to_binary(logic [ADDRESS_BITS:0] gray);
-    for (int i = 0; i <= ADDRESS_BITS; i++) gray_to_binary[i] = ^(gray >> i);
+    gray_to_binary[ADDRESS_BITS] = gray[ADDRESS_BITS];
+    for (int i = ADDRESS_BITS - 1; i >= 0; i--) gray_to_binary[i] = gray_to_binary[i+1] ^ gray[i];
   endfunction
 
   // Write side
   logic [ADDRESS_BITS:0]   write_binary;
   logic [ADDRESS_BITS:0]   write_gray;
   logic [ADDRESS_BITS:0]   free_gray_sync;
-  logic [ADDRESS_BITS:0]   free_binary_sync;
   logic [RAW_ECC_BITS-1:0] write_ecc;
   logic                    write_full;
   logic                    write_enable;
@@ -90,28 +89,22 @@ module latency_buffer
     .clk(clk_tdc), .d(free_gray), .q(free_gray_sync)
   );
 
-  assign free_binary_sync = gray_to_binary(free_gray_sync);
-
-  // The free pointer is converted from Gray code one cycle ahead, which keeps
-  // the conversion off the 160 MHz path into the write enable. The buffer then
-  // looks full for one cycle longer, never emptier than it is.
-  logic [ADDRESS_BITS:0] free_binary_write;
-
-  always_ff @(posedge clk_tdc or negedge write_rst_n) begin
-    if (!write_rst_n) free_binary_write <= '0;
-    else              free_binary_write <= free_binary_sync;
-  end
-
   // Ready is a flop, because it drives the front end's bundle logic across the
   // chip. It is set from the pointers of the cycle before, so it falls while one
   // entry is still free, and the one word that this stale ready can let through
-  // takes that entry.
+  // takes that entry. The pointers are compared in Gray code, where two
+  // pointers 512 apart differ in their top two bits alone, so the free pointer
+  // needs no conversion on the 160 MHz path.
+  localparam logic [ADDRESS_BITS:0] GRAY_FULL = {2'b11, {(ADDRESS_BITS - 1){1'b0}}};
+
   logic [ADDRESS_BITS:0] write_next;
+  logic [ADDRESS_BITS:0] write_next_gray;
   logic                  write_almost_full;
 
   assign write_next        = write_binary + 1'b1;
-  assign write_full        = (write_binary ^ free_binary_write) == {1'b1, {ADDRESS_BITS{1'b0}}};
-  assign write_almost_full = (write_next ^ free_binary_write) == {1'b1, {ADDRESS_BITS{1'b0}}};
+  assign write_next_gray   = write_next ^ (write_next >> 1);
+  assign write_full        = (write_gray ^ free_gray_sync) == GRAY_FULL;
+  assign write_almost_full = (write_next_gray ^ free_gray_sync) == GRAY_FULL;
 
   always_ff @(posedge clk_tdc or negedge write_rst_n) begin
     if (!write_rst_n) raw_ready <= 1'b0;
@@ -127,7 +120,7 @@ module latency_buffer
       write_gray   <= '0;
     end else if (write_enable) begin
       write_binary <= write_next;
-      write_gray   <= write_next ^ (write_next >> 1);
+      write_gray   <= write_next_gray;
     end
   end
 
@@ -138,7 +131,7 @@ module latency_buffer
     if (write_enable)
       assert (!write_full)
       else $error("latency_buffer: word written into a full buffer, write %0d free %0d",
-                  write_binary, free_binary_write);
+                  write_binary, gray_to_binary(free_gray_sync));
 `endif
 
   // Read pointers
@@ -162,11 +155,20 @@ module latency_buffer
     if (!read_rst_n) begin
       free_binary <= '0;
       free_gray   <= '0;
-    end else if (free_advance && free_binary != write_pointer) begin
+    end else if (free_advance) begin
       free_binary <= free_binary + 1'b1;
       free_gray   <= (free_binary + 1'b1) ^ ((free_binary + 1'b1) >> 1);
     end
   end
+
+`ifndef SYNTHESIS
+  // The matcher frees only words that it has read, so the free pointer never
+  // passes the write pointer and the buffer needs no guard of its own.
+  always_ff @(posedge clk_evt)
+    if (free_advance && !read_reset)
+      assert (free_binary != write_pointer)
+      else $error("latency_buffer: entry %0d freed before it was written", free_binary);
+`endif
 
   assign free_pointer = free_binary;
 

@@ -111,7 +111,6 @@ module matcher
   logic                  word_valid;
   logic [RAW_BITS-1:0]   word;
   logic                  word_error;
-  logic [10:0]           difference;
   logic                  copy_hold;
 
   // flag scan
@@ -136,13 +135,17 @@ module matcher
   // once its whole span lies below that. Distances are read as signed 11-bit
   // numbers. The distance past the window end is exact only for a word that
   // is not below the window start, so a word below the start counts as below
-  // the end and the stop.
+  // the end and the stop. The word and its verdicts load in every cycle
+  // without an enable, because they are read only with word_valid.
   logic [10:0] read_sample;
   logic [7:0]  read_code;
   logic [10:0] distance;
   logic [10:0] above_low;
   logic [10:0] above_high;
 
+  // Words age against the horizon alone, never against a window start, which
+  // can lie more than the 11-bit reach behind the newest words once its
+  // trigger has taken long.
   assign read_sample = read_data[28:18];
   assign read_code   = read_data[17:10];
   assign distance    = read_sample - (mode == READ_AGE ? horizon : trigger_window_start);
@@ -163,18 +166,18 @@ module matcher
   assign sample = word[28:18];
 
   always_ff @(posedge clk) begin
-    if (read_valid) begin
-      is_marker        <= read_code[7:6] == 2'b11;
-      is_inject        <= read_code == MARKER_INJECT;
-      is_overflow      <= read_code == MARKER_OVERFLOW && read_data[9:0] != '0;
-      aged             <= read_code == MARKER_INJECT ? below_constant(16'(distance), 11, AGED_INJECT, 1'b1) :
-                                                       below_constant(16'(distance), 11, AGED_HIT, 1'b1);
-      below_window     <= above_low[10];
-      below_inject     <= below_constant(16'(above_low), 11, INJECT_EARLY, 1'b1);
-      below_end        <= distance[10] || above_high[10];
-      below_inject_end <= below_constant(16'(above_high), 11, INJECT_LATE, 1'b1);
-      below_stop       <= distance[10] || below_constant(16'(above_high), 11, STOP, 1'b1);
-    end
+    word             <= read_data;
+    word_error       <= read_error;
+    is_marker        <= read_code[7:6] == 2'b11;
+    is_inject        <= read_code == MARKER_INJECT;
+    is_overflow      <= read_code == MARKER_OVERFLOW && read_data[9:0] != '0;
+    aged             <= read_code == MARKER_INJECT ? below_constant(16'(distance), 11, AGED_INJECT, 1'b1) :
+                                                     below_constant(16'(distance), 11, AGED_HIT, 1'b1);
+    below_window     <= above_low[10];
+    below_inject     <= below_constant(16'(above_low), 11, INJECT_EARLY, 1'b1);
+    below_end        <= distance[10] || above_high[10];
+    below_inject_end <= below_constant(16'(above_high), 11, INJECT_LATE, 1'b1);
+    below_stop       <= distance[10] || below_constant(16'(above_high), 11, STOP, 1'b1);
   end
 
   logic [10:0] span_distance;
@@ -289,9 +292,9 @@ module matcher
   assign free_advance = !buffer_reset && free_pointer != old_end &&
                         !(state != IDLE && free_pointer == keep);
 
-  // Entries to the lookup, with one load enable. Owed entries go out in
-  // order, the previous trigger's end before this trigger's window, and the
-  // window while the flag scan runs.
+  // Entries to the lookup. Owed entries go out in order, the previous
+  // trigger's end before this trigger's window, and the window while the
+  // flag scan runs.
   logic load_window;
   logic load_status;
   logic load_end;
@@ -300,16 +303,27 @@ module matcher
   assign load_window = !entry_valid && !end_due && window_due;
   assign load_status = state == STATUS && (overflow_flag || inject_flag) && entry_free;
 
+  logic entry_load;
+  logic entry_next;
+
+  assign entry_load = load_window || load_status || load_end;
+  assign entry_next = entry_load || push_hit || (entry_valid && !entry_ready);
+
   always_ff @(posedge clk) begin
     if (!rst_n) entry_valid <= 1'b0;
-    else        entry_valid <= load_window || push_hit || load_status || load_end || (entry_valid && !entry_ready);
+    else        entry_valid <= entry_next;
 
-    if (rst_n && (load_window || push_hit || load_status || load_end)) begin
+    if (rst_n && (entry_load || push_hit))
       entry_kind <= KIND_WINDOW | ({2{push_hit}} & KIND_HIT) | ({2{load_status}} & KIND_STATUS) |
                     ({2{load_end}} & KIND_END);
-      entry_word <= push_hit ? {difference, word[17:0]} : RAW_BITS'({2{load_status}} & {overflow_flag, inject_flag});
-    end
     if (rst_n && load_window) entry_bank <= bank;
+
+    // The entry register takes every returned word, with its distance from
+    // the window start in place of its sample, whenever it will be empty in
+    // the next cycle. A hit in hand is thus already in it, and push_hit only
+    // sets entry_valid. The distance then needs no register of its own.
+    if (entry_load)      entry_word <= RAW_BITS'({2{load_status}} & {overflow_flag, inject_flag});
+    else if (!entry_next) entry_word <= {distance, read_data[17:0]};
   end
 
   // Read pipeline and its flags. The reads in flight are dropped behind a
@@ -368,14 +382,6 @@ module matcher
 
       if (calibration_valid && calibration_ready) calibration_valid <= 1'b0;
 
-      // Words age against the horizon alone, never against a window start,
-      // which can lie more than the 11-bit reach behind the newest words once
-      // its trigger has taken long.
-      if (read_valid) begin
-        word       <= read_data;
-        word_error <= read_error;
-        difference <= distance;
-      end
       if (consume && mode != READ_AGE) pointer <= next_address;
       if (age_word) old_end <= next_address;
       if (push_hit) hits_pushed <= hits_pushed + 1'b1;

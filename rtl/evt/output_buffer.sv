@@ -3,10 +3,10 @@
 // Every lookup group writes into its own output_buffer, a 512 x 72 block RAM
 // with 128 words and a write and a read pointer for each of its channels. One
 // output_reader serves every buffer. It follows the builder's order, one
-// channel after another, and reads ahead through the RAM's output register and
-// its SECDED decoder with up to four reads in flight. Each word carries the low
-// eight bits of its trigger number, which the reader checks against the event
-// that the builder is filling.
+// channel after another, and reads ahead through a request register, the
+// RAM's output register and its SECDED decoder with up to five reads in
+// flight. Each word carries the low eight bits of its trigger number, which
+// the reader checks against the event that the builder is filling.
 
 // The group buffers and their reader share this file, so every file list that
 // names the output buffer pulls in both.
@@ -51,13 +51,16 @@ module output_buffer
   end
 
   // Local reset, one cycle behind the unit reset and low from configuration
-  // on. The room flags are low while either is low, so the lookup hands over
-  // nothing until the buffer is out.
+  // on. It is kept so that every group has its own copy next to its EBR,
+  // instead of one flop merged with the others that reaches across the chip.
+  // Room is gated with this copy alone. The lookup gates its writes with its
+  // own flop of the same unit reset, so both ends of the port enter and leave
+  // reset in the same cycle and no word is taken while the pointers are held.
   /* verilator lint_off PROCASSINIT */
   logic local_rst_n = 1'b0;
   /* verilator lint_on PROCASSINIT */
 
-  always_ff @(posedge clk) local_rst_n <= rst_n;
+  (* keep *) always_ff @(posedge clk) local_rst_n <= rst_n;
 
   // Open triggers of each channel: released, with the end mark not yet
   // written. A channel's words belong to the oldest. A matcher can take the
@@ -74,7 +77,7 @@ module output_buffer
 
   always_comb begin
     for (int c = 0; c < CHANNELS; c++) begin
-      write_select[c] = local_rst_n && write_valid && write_channel == 2'(c);
+      write_select[c] = write_valid && write_channel == 2'(c);
       end_written[c]  = write_select[c] && write_kind == 2'd3;
       open[c]         = (open_copies[0][c] & open_copies[1][c]) | (open_copies[0][c] & open_copies[2][c]) |
                         (open_copies[1][c] & open_copies[2][c]);
@@ -89,11 +92,12 @@ module output_buffer
     for (int copy = 0; copy < 3; copy++) open_copies[copy] <= local_rst_n ? open_next : '0;
   end
 
-  // Write side. A word carries the newest tag less the channel's open
-  // triggers after the first. The code is linear, so the check bits of the
-  // three possible tags are formed from registers and added to those of the
-  // word once the channel is known, which keeps the late write channel off
-  // the encoder.
+  // Write side. The reset stays out of the RAM's write enable, because a word
+  // written while the pointers are held is never read. A word carries the
+  // newest tag less the channel's open triggers after the first. The code is
+  // linear, so the check bits of the three possible tags are formed from
+  // registers and added to those of the word once the channel is known, which
+  // keeps the late write channel off the encoder.
   logic [2:0][7:0]          tags;
   logic [2:0][ECC_BITS-1:0] tag_ecc;
   logic [ECC_BITS-1:0]      body_ecc;
@@ -151,7 +155,7 @@ module output_buffer
     end
   end
 
-  assign room = rst_n && local_rst_n ? room_held : '0;
+  assign room = local_rst_n ? room_held : '0;
 
   always_ff @(posedge clk) begin
     if (!local_rst_n) begin
@@ -174,7 +178,7 @@ module output_buffer
   // tags would run one ahead from then on
   always_ff @(posedge clk)
     for (int c = 0; c < CHANNELS; c++)
-      if (rst_n && local_rst_n && release_seen && !end_written[c])
+      if (local_rst_n && release_seen && !end_written[c])
         assert (open[c] != 2'd3) else $error("output_buffer: channel %0d has a fourth trigger open", c);
 `endif
 
@@ -220,13 +224,15 @@ module output_reader
 );
 
   localparam int INDEX_BITS = CHANNELS > 1 ? $clog2(CHANNELS) : 1;
-  localparam int DEPTH        = 4;
+  localparam int DEPTH        = 5;
 
+  // Local reset, kept apart from the builder's and the buffers' copies of the
+  // same unit reset, which switch in the same cycle
   /* verilator lint_off PROCASSINIT */
   logic local_rst_n = 1'b0;
   /* verilator lint_on PROCASSINIT */
 
-  always_ff @(posedge clk) local_rst_n <= rst_n;
+  (* keep *) always_ff @(posedge clk) local_rst_n <= rst_n;
 
   // Trigger numbers. The releases give the tags that the buffers write, and
   // the triggers taken give the event that the builder fills. Both counts
@@ -274,13 +280,13 @@ module output_reader
   logic                  issue;
   logic [INDEX_BITS-1:0] following;
 
-  // Reads in flight: 1 in the RAM, 2 at its output register, 3 past the
-  // group multiplexer, 4 decoded
+  // Reads in flight: 1 in the request register, 2 in the RAM, 3 at its
+  // output register, 4 past the group multiplexer, 5 decoded
   logic [DEPTH:1]                 stage_valid;
   logic [DEPTH:1][INDEX_BITS-1:0] stage_channel;
   logic [DEPTH:1]                 stage_last;
-  logic [2:1][7:0]                stage_pointer;
-  logic [2:1][GROUPS-1:0]         stage_group;
+  logic [3:1][7:0]                stage_pointer;
+  logic [3:2][GROUPS-1:0]         stage_group;
 
   function automatic logic [INDEX_BITS-1:0] next_channel(logic [INDEX_BITS-1:0] channel);
     return 32'(channel) == CHANNELS - 1 ? '0 : channel + 1'b1;
@@ -309,24 +315,26 @@ module output_reader
     issue_blocked = 1'b0;
     for (int s = 1; s <= DEPTH; s++)
       if (stage_valid[s] && stage_channel[s] == issue_channel) issue_blocked = !issue_stream;
+    if ((read_advance & issue_select) != '0) issue_blocked = !issue_stream;
 
     following = next_channel(issue_channel);
   end
 
   // Early check of the guess on the stored kind at the RAM's output register.
-  // A wrong guess costs one read slot. The decoded kind is checked again at
-  // the end of the pipeline, which catches a kind bit corrected there.
+  // A wrong guess drops the two younger reads and costs three read slots.
+  // The decoded kind is checked again at the end of the pipeline, which
+  // catches a kind bit corrected there.
   logic [1:0] stored_kind;
   logic       stored_end;
   logic       early_redirect;
 
   always_comb begin
     stored_kind = '0;
-    for (int g = 0; g < GROUPS; g++) stored_kind |= read_data[g][55:54] & {2{stage_group[2][g]}};
+    for (int g = 0; g < GROUPS; g++) stored_kind |= read_data[g][55:54] & {2{stage_group[3][g]}};
   end
 
   assign stored_end     = stored_kind == 2'd3;
-  assign early_redirect = stage_valid[2] && stored_end != stage_last[2];
+  assign early_redirect = stage_valid[3] && stored_end != stage_last[3];
 
   // Decoder behind the group multiplexer
   logic [71:0] selected;
@@ -415,10 +423,10 @@ module output_reader
       end else if (early_redirect) begin
         // The older words of the channel are still in flight, so a channel
         // that goes on counts from the word at the output register
-        issue_channel <= stored_end ? next_channel(stage_channel[2]) : stage_channel[2];
-        issue_select  <= CHANNELS'(1) << (stored_end ? next_channel(stage_channel[2]) : stage_channel[2]);
+        issue_channel <= stored_end ? next_channel(stage_channel[3]) : stage_channel[3];
+        issue_select  <= CHANNELS'(1) << (stored_end ? next_channel(stage_channel[3]) : stage_channel[3]);
         issue_stream  <= !stored_end;
-        issue_next    <= stage_pointer[2] + 8'd1;
+        issue_next    <= stage_pointer[3] + 8'd1;
       end else if (issue) begin
         issue_next   <= issue_pointer + 8'd1;
         issue_stream <= !issue_last;
@@ -428,20 +436,23 @@ module output_reader
         end
       end
 
-      stage_valid <= {stage_valid[DEPTH-1:3] & {(DEPTH - 3){!flush}}, stage_valid[2] && !flush,
-                      stage_valid[1] && !flush && !early_redirect, issue};
+      stage_valid <= {stage_valid[DEPTH-1:3] & {(DEPTH - 3){!flush}},
+                      stage_valid[2:1] & {2{!flush && !early_redirect}}, issue};
     end
 
     stage_channel <= {stage_channel[DEPTH-1:1], issue_channel};
-    stage_last    <= {stage_last[DEPTH-1:3], early_redirect ? stored_end : stage_last[2], stage_last[1], issue_last};
-    stage_pointer <= {stage_pointer[1], issue_pointer};
-    stage_group   <= {stage_group[1], read_enable};
+    stage_last    <= {stage_last[DEPTH-1:4], early_redirect ? stored_end : stage_last[3], stage_last[2:1], issue_last};
+    stage_pointer <= {stage_pointer[2:1], issue_pointer};
+    stage_group   <= {stage_group[2], read_enable};
   end
 
-  // RAM reads, one address for every buffer
-  always_comb begin
-    for (int g = 0; g < GROUPS; g++) read_enable[g] = issue && 32'(issue_channel) / 4 == g;
-    read_address = {2'(issue_channel), issue_pointer[6:0]};
+  // RAM reads, one address for every buffer. The request is registered, so
+  // the enables and the address leave a flop on their way across the chip.
+  // A request killed by a flush or a redirect still reads, which is
+  // harmless, and its word is dropped with its stage.
+  always_ff @(posedge clk) begin
+    for (int g = 0; g < GROUPS; g++) read_enable[g] <= issue && 32'(issue_channel) / 4 == g;
+    read_address <= {2'(issue_channel), issue_pointer[6:0]};
   end
 
   // Group multiplexer and decoder, a cycle each
@@ -449,7 +460,7 @@ module output_reader
 
   always_comb begin
     group_word = '0;
-    for (int g = 0; g < GROUPS; g++) group_word |= read_data[g] & {72{stage_group[2][g]}};
+    for (int g = 0; g < GROUPS; g++) group_word |= read_data[g] & {72{stage_group[3][g]}};
   end
 
   always_ff @(posedge clk) begin
@@ -468,11 +479,18 @@ module output_reader
                          ahead ? 54'd0 : out_word[53:0]};
       hit_end[c]      = out_end;
       hit_error[c]    = out_detected || ahead;
-      read_advance[c] = (skip || take && !ahead) && out_select[c];
       single_error[c] = (skip || take && !ahead) && out_select[c] && out_corrected;
       double_error[c] = (skip || take && !ahead) && out_select[c] && out_detected;
       tag_error[c]    = (skip || take && ahead) && out_select[c];
     end
+  end
+
+  // Read pointers. The advance is registered, because it comes from the
+  // builder's ready and goes to every buffer. A pointer therefore moves a
+  // cycle after its word is taken, and a fresh read of that channel waits for
+  // it in issue_blocked.
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < CHANNELS; c++) read_advance[c] <= local_rst_n && (skip || take && !ahead) && out_select[c];
   end
 
 `ifndef SYNTHESIS

@@ -43,6 +43,10 @@ module shared_lookup
   output logic [CHANNELS-1:0][1:0]          table_error,
   output logic [CHANNELS-1:0]               table_done,
 
+  // shadow bank that the code-density engine is writing, left to it by the scrubber
+  input  logic [CHANNELS-1:0]               building,
+  input  logic [CHANNELS-1:0]               building_bank,
+
   // lookup reads with a corrected or an uncorrectable word
   output logic [CHANNELS-1:0]               single_error,
   output logic [CHANNELS-1:0]               double_error
@@ -416,13 +420,6 @@ module shared_lookup
   assign scrub_hold    = scrub_busy ? CHANNELS'(1) << scrub_channel : '0;
   assign scrub_finish  = (scrub_due && scrub_skip) || scrub_clean || fix_schedule;
 
-  // Bank that a channel's code-density engine is building, which the
-  // scrubber leaves alone. Tied off until the engines are connected.
-  logic [CHANNELS-1:0] building;
-  logic [CHANNELS-1:0] building_bank;
-
-  assign building      = '0;
-  assign building_bank = '0;
   assign scrub_skip    = 32'(scrub_slot) >= CHANNELS ||
                          (building[scrub_channel] && building_bank[scrub_channel] == scrub_address[9]);
 

@@ -7,7 +7,8 @@
 // held while the tdc side is in reset, or one so late that its window is
 // outside the 11-bit reach of the matchers, is retired: it still reaches the
 // builder, flagged and with a zero stamp, and every channel closes it without
-// hits.
+// hits. Reg can ask for retired events for triggers that never reached the
+// FIFO, and they take the hold ahead of the FIFO in the same way.
 module trigger_dispatch #(
   parameter int GROUPS          = 8,
   parameter int PIPELINE_CYCLES = 16,
@@ -50,6 +51,15 @@ module trigger_dispatch #(
   output logic [7:0]              trigger_epoch,
   output logic [3:0]              trigger_flags,
   input  logic                    trigger_ready,
+
+  // retired events asked for by reg, and what reg needs to ask
+  input  logic                    retire_valid,
+  input  logic [15:0]             retire_count,
+  input  logic [7:0]              retire_epoch,
+  output logic                    retire_done,
+  output logic [15:0]             issued_gray,
+  output logic                    idle,
+  output logic                    armed,
 
   output logic [15:0]             retired_triggers
 );
@@ -94,11 +104,15 @@ module trigger_dispatch #(
 
   // Held trigger
   logic        hold_valid;
+  logic        hold_forced;
   logic        hold_lost;
   logic [7:0]  hold_epoch;
   logic [31:0] hold_stamp;
   logic [10:0] hold_start;
   logic [10:0] head_start;
+  logic [15:0] owed;
+  logic [7:0]  owed_epoch;
+  logic        retire_take;
 
   assign hold_start = hold_stamp[10:0] - settings.offset;
   assign head_start = fifo_data[10:0] - settings.offset;
@@ -111,7 +125,7 @@ module trigger_dispatch #(
   logic [10:0] hold_high;
   logic [15:0] hold_late;
 
-  assign next_stamp = fifo_pop ? fifo_data[15:0] : hold_stamp[15:0];
+  assign next_stamp = fifo_pop ? fifo_data[15:0] : retire_take ? '0 : hold_stamp[15:0];
 
   always_ff @(posedge clk) begin
     hold_high <= next_stamp[10:0] + settings.high_shift;
@@ -152,7 +166,7 @@ module trigger_dispatch #(
   assign late_past     = time_sync - hold_late;
   assign hold_too_late = $signed(hold_age) >= 0 && (settings.beyond_reach || $signed(late_past) >= 0);
   assign before_epoch  = hold_stamp < 32'(settings.epoch_limit);
-  assign retire        = !time_valid || hold_too_late;
+  assign retire        = !time_valid || hold_too_late || hold_forced;
 
   // After a release the group ready flags are stale for three cycles, while
   // the trigger passes the match registers, the group copies and the
@@ -166,12 +180,15 @@ module trigger_dispatch #(
   // The next trigger is taken into the hold only once it is empty, which
   // keeps the release off the FIFO's read side and the hold's enables. This
   // costs no release slot, because the group flags block the cycles after a
-  // release anyway.
-  assign fifo_pop = local_rst_n && fifo_valid && !hold_valid;
+  // release anyway. Retired events owed to reg go first, because their
+  // triggers came before any trigger now in the FIFO.
+  assign retire_take = local_rst_n && owed != '0 && !hold_valid;
+  assign fifo_pop    = local_rst_n && fifo_valid && !hold_valid && owed == '0;
 
   always_ff @(posedge clk) begin
     if (!local_rst_n) begin
       hold_valid       <= 1'b0;
+      hold_forced      <= 1'b0;
       match_valid      <= 1'b0;
       recent           <= '0;
       retired_triggers <= '0;
@@ -180,8 +197,13 @@ module trigger_dispatch #(
       recent      <= {recent[1:0], release_trigger};
 
       if (fifo_pop) begin
-        hold_valid <= 1'b1;
+        hold_valid  <= 1'b1;
+        hold_forced <= 1'b0;
         {hold_lost, hold_epoch, hold_stamp} <= fifo_data;
+      end else if (retire_take) begin
+        hold_valid  <= 1'b1;
+        hold_forced <= 1'b1;
+        {hold_lost, hold_epoch, hold_stamp} <= {1'b0, owed_epoch, 32'd0};
       end else if (release_trigger) begin
         hold_valid <= 1'b0;
       end
@@ -258,6 +280,35 @@ module trigger_dispatch #(
   assign trigger_epoch = head.epoch;
   assign trigger_flags = {1'b0, head.flags};
 
+  // Retired events for reg, the events issued and the idle flag. Reg asks
+  // only while idle, and its answer waits until every retired record it
+  // asked for has been taken by the builder, so the issued count that
+  // reg reads after the answer includes them. A record with the lost flag
+  // is one more event, which the builder counts as dropped.
+  logic [15:0] issued;
+  logic [15:0] issued_next;
+
+  assign issued_next = issued + 16'(queue_pop) + 16'(queue_pop && head.flags[2]);
+  assign retire_done = !retire_valid && owed == '0 && !(hold_valid && hold_forced) && queue_used == '0;
+
+  always_ff @(posedge clk) begin
+    if (!local_rst_n) begin
+      owed        <= '0;
+      owed_epoch  <= '0;
+      issued      <= '0;
+      issued_gray <= '0;
+      idle        <= 1'b0;
+      armed       <= 1'b0;
+    end else begin
+      owed        <= owed + (retire_valid ? retire_count : 16'd0) - 16'(retire_take);
+      if (retire_valid) owed_epoch <= retire_epoch;
+      issued      <= issued_next;
+      issued_gray <= issued_next ^ (issued_next >> 1);
+      idle        <= !fifo_valid && fifo_empty && !hold_valid && queue_used == '0 && owed == '0 && !retire_valid;
+      armed       <= time_valid;
+    end
+  end
+
   // Reach test of the FIFO head for the horizon, while nothing is held
   logic [15:0] head_age;
   logic        head_too_late;
@@ -274,8 +325,11 @@ module trigger_dispatch #(
   // A trigger beyond the reach will be retired and needs no words, so the
   // horizon never lies more than the reach behind the tdc time. Newer words
   // then stay within the 11-bit distance of it after a burst of triggers.
+  // A retired record for reg has no window and leaves the horizon alone.
   always_ff @(posedge clk) begin
-    if ((hold_valid || fifo_valid) && too_late)
+    if (hold_valid && hold_forced)
+      horizon <= horizon;
+    else if ((hold_valid || fifo_valid) && too_late)
       horizon <= time_sync[10:0] - 11'(REACH_CYCLES);
     else if (hold_valid)
       horizon <= hold_start;

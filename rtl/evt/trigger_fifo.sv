@@ -9,6 +9,7 @@ module trigger_fifo #(
   input  logic             write_valid,
   input  logic [WIDTH-1:0] write_data,
   output logic             write_ready,
+  output logic             write_open,
 
   input  logic             clk_evt,
   input  logic             rst_evt_n,
@@ -61,6 +62,13 @@ module trigger_fifo #(
   always_ff @(posedge clk_tdc or negedge write_rst_n) begin
     if (!write_rst_n) read_binary_write <= '0;
     else              read_binary_write <= read_binary_sync;
+  end
+
+  // The write reset as a flop, for the sampler to tell a full FIFO from one
+  // in reset
+  always_ff @(posedge clk_tdc or negedge write_rst_n) begin
+    if (!write_rst_n) write_open <= 1'b0;
+    else              write_open <= 1'b1;
   end
 
   assign write_ready = write_rst_n &&

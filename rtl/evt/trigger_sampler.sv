@@ -11,6 +11,7 @@ module trigger_sampler #(
   output logic        stamp_valid,
   output logic [40:0] stamp_data,
   input  logic        stamp_ready,
+  input  logic        stamp_open,
   output logic [15:0] lost_triggers
 );
 
@@ -44,11 +45,13 @@ module trigger_sampler #(
 
       if (rising) begin
         holdoff <= 3'(MERGE_CYCLES - 1);
+        // A trigger that meets the FIFO in reset is left to reg, which
+        // counts it and settles it as a retired event.
         if (stamp_ready) begin
           stamp_valid  <= 1'b1;
           stamp_data   <= {lost_pending, epoch, coarse_previous};
           lost_pending <= 1'b0;
-        end else begin
+        end else if (stamp_open) begin
           lost_pending <= 1'b1;
           if (lost_triggers != '1) lost_triggers <= lost_triggers + 1'b1;
         end

@@ -1,9 +1,12 @@
 // Ethernet, IPv4 and UDP constants and the CRC-32 step
 package net_pkg;
 
-  // register defaults, taken by the register block
+  // Register defaults. scripts/regmap.py copies the MAC and IP into the
+  // register reset values, so no RTL of the design reads them here.
+  /* verilator lint_off UNUSEDPARAM */
   localparam logic [47:0] DEFAULT_MAC           = 48'h02_00_00_00_00_10;
   localparam logic [31:0] DEFAULT_IP            = 32'hC0_A8_64_0A;
+  /* verilator lint_on UNUSEDPARAM */
   localparam logic [15:0] DEFAULT_STREAM_PORT   = 16'd50000;
   localparam logic [15:0] DEFAULT_REGISTER_PORT = 16'd50001;
   localparam logic [7:0]  DEFAULT_PACKET_WORDS  = 8'd182;

@@ -42,13 +42,15 @@ module net_receive
   logic [10:0] index;
   logic        mac_match;
   logic        broadcast;
-  logic [15:0] ethertype;
+  logic        ipv4_type;
+  logic        arp_type;
   logic        arp_ok;
   logic        ip_ok;
   logic [16:0] ip_sum;
   logic [15:0] ip_total;
   logic [15:0] udp_length;
   logic [15:0] payload_left;
+  logic        payload_done;
   logic        past_header;
   logic [15:0] word;
   logic [39:0] window;
@@ -64,8 +66,8 @@ module net_receive
 
   logic is_arp;
   logic is_udp;
-  assign is_arp = ethertype == ETHERTYPE_ARP && arp_ok && (mac_match || broadcast);
-  assign is_udp = ethertype == ETHERTYPE_IPV4 && ip_ok && mac_match;
+  assign is_arp = arp_type && arp_ok && (mac_match || broadcast);
+  assign is_udp = ipv4_type && ip_ok && mac_match;
 
   // Header bytes are found from a one-hot copy of the index that shifts with
   // every byte and runs out after byte 63, so a field's enable is one flop
@@ -79,24 +81,23 @@ module net_receive
   endfunction
 
   localparam logic [63:0] DESTINATION_BYTES = span(0, 5);
-  localparam logic [63:0] TARGET_IP_BYTES   = span(38, 41);
-  localparam logic [63:0] OUR_IP_BYTES      = span(30, 33);
   // IPv4 header words after the first end at the odd bytes 17 to 33
   localparam logic [63:0] SUM_BYTES         = 64'h0000_0002_AAAA_0000;
 
   logic at_header;
   assign at_header = byte_valid && in_frame && !frame_start;
 
-  // expected byte of our MAC and IP addresses at this byte (the IP
-  // address ends at byte 33 of an IPv4 frame and at byte 41 of an ARP one)
-  logic [2:0] mac_lane;
-  logic [1:0] ip_lane;
-  logic [7:0] mac_byte;
-  logic [7:0] ip_byte;
-  assign mac_lane = 3'd5 - index[2:0];
-  assign ip_lane  = 2'd1 - index[1:0];
-  assign mac_byte = board_mac[8*mac_lane +: 8];
-  assign ip_byte  = board_ip[8*ip_lane +: 8];
+  // Each byte against every byte of our MAC and IP addresses, selected by
+  // the one-hot index and not by a lane mux on the index, because the
+  // addresses arrive through a vote. The IP address ends at byte 33 of an
+  // IPv4 frame and at byte 41 of an ARP one.
+  logic [5:0] mac_differs;
+  logic [3:0] ip_differs;
+
+  always_comb begin
+    for (int i = 0; i < 6; i++) mac_differs[i] = byte_data != board_mac[8*(5 - i) +: 8];
+    for (int i = 0; i < 4; i++) ip_differs[i]  = byte_data != board_ip[8*(3 - i) +: 8];
+  end
 
   // Header checks are taken in one cycle and applied in the next, so no
   // check sits on the path from the index to the verdict flags. Every
@@ -108,17 +109,17 @@ module net_receive
   logic [15:0] udp_limit;
 
   always_ff @(posedge clk) begin
-    mac_fault       <= at_header && |(at_byte & DESTINATION_BYTES) && byte_data != mac_byte;
+    mac_fault       <= at_header && |(at_byte[5:0] & mac_differs);
     broadcast_fault <= at_header && |(at_byte & DESTINATION_BYTES) && byte_data != 8'hFF;
     arp_fault       <= at_header && ((at_byte[15] && word != 16'h0001)
                                      || (at_byte[17] && word != ETHERTYPE_IPV4)
                                      || (at_byte[19] && word != 16'h0604)
                                      || (at_byte[21] && word != 16'h0001)
-                                     || (|(at_byte & TARGET_IP_BYTES) && byte_data != ip_byte));
+                                     || |(at_byte[41:38] & ip_differs));
     ip_fault        <= at_header && ((at_byte[14] && byte_data != 8'h45)
                                      || (at_byte[21] && word[13:0] != 14'd0)
                                      || (at_byte[23] && byte_data != IP_PROTOCOL_UDP)
-                                     || (|(at_byte & OUR_IP_BYTES) && byte_data != ip_byte)
+                                     || |(at_byte[33:30] & ip_differs)
                                      || (at_byte[34] && checksum_add(ip_sum, 16'd0) != 17'h0FFFF)
                                      || (at_byte[40] && (udp_length < 16'd8 || udp_length > udp_limit)));
     udp_limit       <= ip_total - 16'd20;
@@ -164,7 +165,10 @@ module net_receive
       if (at_header) begin
         // Ethernet header
         if (at_byte[11]) source_mac <= {window[39:0], byte_data};
-        if (at_byte[13]) ethertype  <= word;
+        if (at_byte[13]) begin
+          ipv4_type <= word == ETHERTYPE_IPV4;
+          arp_type  <= word == ETHERTYPE_ARP;
+        end
 
         // ARP request for our address
         if (at_byte[27]) sender_mac <= {window[39:0], byte_data};
@@ -182,24 +186,28 @@ module net_receive
         if (at_byte[39]) udp_length   <= word;
         if (at_byte[40]) begin
           payload_left   <= udp_length - 16'd8;
+          payload_done   <= udp_length == 16'd8;
           payload_length <= udp_length - 16'd8;
         end
         if (at_byte[41]) past_header  <= 1'b1;
       end
 
-      // payload, counted down so that no compare on the index is needed
-      if (byte_valid && in_frame && !frame_start && past_header && is_udp && payload_left != '0) begin
+      // Payload, counted down so that no compare on the index is needed. The
+      // flag payload_done is payload_left == 0 kept in a flop, to keep the
+      // compare off the enable of the count.
+      if (byte_valid && in_frame && !frame_start && past_header && is_udp && !payload_done) begin
         payload_valid <= 1'b1;
         payload_data  <= byte_data;
         payload_index <= index - 11'd42;
         payload_left  <= payload_left - 1'b1;
+        payload_done  <= payload_left == 16'd1;
       end
 
       if (frame_end) begin
         in_frame <= 1'b0;
         if (in_frame && frame_good && is_arp && past_header) begin
           arp_request <= 1'b1;
-        end else if (in_frame && frame_good && is_udp && index != '1 && past_header && payload_left == '0) begin
+        end else if (in_frame && frame_good && is_udp && index != '1 && past_header && payload_done) begin
           accept <= 1'b1;
         end else begin
           reject <= 1'b1;

@@ -6,6 +6,8 @@ module net_top
   import net_pkg::*;
 #(
   parameter bit TXC_SHIFTED  = 1'b1,
+  parameter logic [15:0] STREAM_PORT   = DEFAULT_STREAM_PORT,
+  parameter logic [15:0] REGISTER_PORT = DEFAULT_REGISTER_PORT,
   parameter int TIMER_CYCLES = 180_000,
   parameter int FLUSH_CYCLES = 1_800,
   parameter int QUIET_CYCLES = 5_000_000
@@ -32,11 +34,15 @@ module net_top
   input  logic        mdio_in,
   output logic        phy_reset_n,
 
+  // addresses, working copies in rx and tx
+  input  logic [47:0] rx_mac,
+  input  logic [31:0] rx_ip,
+  input  logic        rx_config_valid,
+  input  logic [47:0] tx_mac,
+  input  logic [31:0] tx_ip,
+  input  logic        tx_config_valid,
+
   // configuration, reg domain
-  input  logic [47:0] config_mac,
-  input  logic [31:0] config_ip,
-  input  logic [15:0] config_stream_port,
-  input  logic [15:0] config_register_port,
   input  logic [15:0] config_rate,
   input  logic [7:0]  config_packet_words,
   input  logic        config_phy_reset,
@@ -86,33 +92,26 @@ module net_top
   output logic [15:0] status_register_executed
 );
 
-  // configuration into each domain
-  logic [47:0] rx_mac;
-  logic [31:0] rx_ip;
-  logic [15:0] rx_stream_port;
-  logic [15:0] rx_register_port;
-  logic [47:0] tx_mac;
-  logic [31:0] tx_ip;
-  logic [15:0] tx_stream_port;
-  logic [15:0] tx_register_port;
+  // Each side is held in reset until its addresses have arrived after a
+  // reset of its own, so no frame is checked or built with the reset values.
+  // Only the release waits, because the addresses also reload after a reg
+  // reset, which must not stop the link.
+  logic rx_link_rst_n;
+  logic tx_link_rst_n;
+
+  always_ff @(posedge rx_clk or negedge rx_rst_n) begin
+    if (!rx_rst_n)            rx_link_rst_n <= 1'b0;
+    else if (rx_config_valid) rx_link_rst_n <= 1'b1;
+  end
+
+  always_ff @(posedge tx_clk or negedge tx_rst_n) begin
+    if (!tx_rst_n)            tx_link_rst_n <= 1'b0;
+    else if (tx_config_valid) tx_link_rst_n <= 1'b1;
+  end
+
+  // readout settings into evt
   logic [15:0] evt_rate;
   logic [7:0]  evt_packet_words;
-
-  localparam logic [111:0] ADDRESS_DEFAULTS = {DEFAULT_MAC, DEFAULT_IP, DEFAULT_STREAM_PORT, DEFAULT_REGISTER_PORT};
-
-  net_cdc_word #(.WIDTH(112), .INIT(ADDRESS_DEFAULTS)) rx_config (
-    .source_clk(reg_clk), .source_rst_n(reg_rst_n),
-    .source_data({config_mac, config_ip, config_stream_port, config_register_port}),
-    .destination_clk(rx_clk), .destination_rst_n(rx_rst_n),
-    .destination_data({rx_mac, rx_ip, rx_stream_port, rx_register_port})
-  );
-
-  net_cdc_word #(.WIDTH(112), .INIT(ADDRESS_DEFAULTS)) tx_config (
-    .source_clk(reg_clk), .source_rst_n(reg_rst_n),
-    .source_data({config_mac, config_ip, config_stream_port, config_register_port}),
-    .destination_clk(tx_clk), .destination_rst_n(tx_rst_n),
-    .destination_data({tx_mac, tx_ip, tx_stream_port, tx_register_port})
-  );
 
   net_cdc_word #(.WIDTH(24), .INIT({DEFAULT_RATE, DEFAULT_PACKET_WORDS})) evt_config (
     .source_clk(reg_clk), .source_rst_n(reg_rst_n),
@@ -131,7 +130,7 @@ module net_top
   logic [15:0] rx_bad;
 
   rgmii_rx receiver (
-    .rx_clk, .rx_rst_n, .rgmii_rxd, .rgmii_rx_ctl,
+    .rx_clk, .rx_rst_n(rx_link_rst_n), .rgmii_rxd, .rgmii_rx_ctl,
     .byte_valid, .byte_data, .frame_start, .frame_end, .frame_good,
     .good_count(rx_good), .bad_count(rx_bad)
   );
@@ -152,7 +151,7 @@ module net_top
   logic [15:0] rx_ignored;
 
   net_receive checks (
-    .clk(rx_clk), .rst_n(rx_rst_n), .board_mac(rx_mac), .board_ip(rx_ip),
+    .clk(rx_clk), .rst_n(rx_link_rst_n), .board_mac(rx_mac), .board_ip(rx_ip),
     .byte_valid, .byte_data, .frame_start, .frame_end, .frame_good,
     .payload_valid, .payload_data, .payload_index, .payload_port,
     .accept, .reject, .source_mac, .source_ip, .source_port, .payload_length,
@@ -172,8 +171,8 @@ module net_top
   logic [15:0]  rx_overflows;
 
   link_receive link (
-    .clk(rx_clk), .rst_n(rx_rst_n),
-    .stream_port(rx_stream_port), .register_port(rx_register_port),
+    .clk(rx_clk), .rst_n(rx_link_rst_n),
+    .stream_port(STREAM_PORT), .register_port(REGISTER_PORT),
     .payload_valid, .payload_data, .payload_index, .payload_port,
     .accept, .reject, .source_mac, .source_ip, .source_port, .payload_length,
     .request_valid(request_write), .request_data(request_entry),
@@ -191,9 +190,9 @@ module net_top
   // A request that finds the slot full is dropped, and the host asks again
   /* verilator lint_off PINCONNECTEMPTY */
   net_flop_fifo #(.WIDTH(80), .SLOTS(1)) arp_fifo (
-    .write_clk(rx_clk), .write_rst_n(rx_rst_n),
+    .write_clk(rx_clk), .write_rst_n(rx_link_rst_n),
     .write_valid(arp_request), .write_data({arp_mac, arp_ip}), .write_ready(),
-    .read_clk(tx_clk), .read_rst_n(tx_rst_n),
+    .read_clk(tx_clk), .read_rst_n(tx_link_rst_n),
     .read_valid(arp_valid), .read_data(arp_entry), .read_ready(arp_ready)
   );
   /* verilator lint_on PINCONNECTEMPTY */
@@ -205,7 +204,7 @@ module net_top
   // One slot is enough, because an acknowledgement or resync request that
   // finds it full is counted and dropped, and the protocol recovers both.
   net_flop_fifo #(.WIDTH(169), .SLOTS(1)) control_fifo (
-    .write_clk(rx_clk), .write_rst_n(rx_rst_n),
+    .write_clk(rx_clk), .write_rst_n(rx_link_rst_n),
     .write_valid(control_write), .write_data(control_entry), .write_ready(control_space),
     .read_clk(evt_clk), .read_rst_n(evt_rst_n),
     .read_valid(control_valid), .read_data(control_data), .read_ready(control_ready)
@@ -224,7 +223,7 @@ module net_top
 
   /* verilator lint_off PINCONNECTEMPTY */
   net_async_fifo #(.WIDTH(72), .DEPTH_BITS(5), .BLOCK_RAM(1'b1)) request_fifo (
-    .write_clk(rx_clk), .write_rst_n(rx_rst_n),
+    .write_clk(rx_clk), .write_rst_n(rx_link_rst_n),
     .write_valid(request_write), .write_data({request_check, request_entry}),
     .write_commit(request_commit), .write_abort(request_abort),
     .write_ready(), .write_free(request_free), .write_resetting(request_write_resetting),
@@ -261,7 +260,7 @@ module net_top
     .write_valid(reply_write), .write_data(reply_entry),
     .write_commit(reply_commit), .write_abort(reply_abort),
     .write_ready(), .write_free(reply_free), .write_resetting(reply_write_resetting),
-    .read_clk(tx_clk), .read_rst_n(tx_rst_n),
+    .read_clk(tx_clk), .read_rst_n(tx_link_rst_n),
     .read_valid(reply_valid), .read_data(reply_word),
     .read_resetting(reply_read_resetting), .read_ready(reply_ready)
   );
@@ -300,7 +299,7 @@ module net_top
     .write_valid(packet_write), .write_data(packet_entry),
     .write_commit(packet_commit), .write_abort(packet_abort),
     .write_ready(packet_space), .write_free(packet_free), .write_resetting(packet_write_resetting),
-    .read_clk(tx_clk), .read_rst_n(tx_rst_n),
+    .read_clk(tx_clk), .read_rst_n(tx_link_rst_n),
     .read_valid(packet_valid), .read_data(packet_data),
     .read_resetting(packet_read_resetting), .read_ready(packet_ready)
   );
@@ -320,7 +319,7 @@ module net_top
   logic             udp_last;
 
   register_transmit reply_source (
-    .clk(tx_clk), .rst_n(tx_rst_n), .register_port(tx_register_port),
+    .clk(tx_clk), .rst_n(tx_link_rst_n), .register_port(REGISTER_PORT),
     .fifo_valid(reply_valid), .fifo_data(reply_word),
     .fifo_resetting(reply_read_resetting), .fifo_ready(reply_ready),
     .udp_valid(udp_valid[0]), .udp_mac(udp_mac[0]), .udp_ip(udp_ip[0]),
@@ -331,7 +330,7 @@ module net_top
   );
 
   readout_transmit stream_source (
-    .clk(tx_clk), .rst_n(tx_rst_n), .stream_port(tx_stream_port),
+    .clk(tx_clk), .rst_n(tx_link_rst_n), .stream_port(STREAM_PORT),
     .fifo_valid(packet_valid), .fifo_data(packet_data),
     .fifo_resetting(packet_read_resetting), .fifo_ready(packet_ready),
     .udp_valid(udp_valid[1]), .udp_mac(udp_mac[1]), .udp_ip(udp_ip[1]),
@@ -348,7 +347,7 @@ module net_top
   logic       mac_ready;
 
   net_transmit builder (
-    .clk(tx_clk), .rst_n(tx_rst_n), .board_mac(tx_mac), .board_ip(tx_ip),
+    .clk(tx_clk), .rst_n(tx_link_rst_n), .board_mac(tx_mac), .board_ip(tx_ip),
     .arp_valid, .arp_mac(arp_entry[79:32]), .arp_ip(arp_entry[31:0]), .arp_ready,
     .udp_valid, .udp_mac, .udp_ip, .udp_source_port, .udp_destination_port, .udp_length, .udp_start,
     .payload_data(udp_payload), .payload_bad(udp_bad), .payload_ready(udp_ready),
@@ -359,7 +358,7 @@ module net_top
   logic [15:0] tx_aborts;
 
   rgmii_tx #(.TXC_SHIFTED(TXC_SHIFTED)) transmitter (
-    .tx_clk, .tx_clk_shifted, .tx_rst_n,
+    .tx_clk, .tx_clk_shifted, .tx_rst_n(tx_link_rst_n),
     .in_valid(mac_valid), .in_data(mac_data), .in_last(mac_last), .in_bad(mac_bad),
     .in_ready(mac_ready),
     .rgmii_txd, .rgmii_tx_ctl, .rgmii_txc,
@@ -388,7 +387,7 @@ module net_top
 
   // counters into reg
   net_cdc_word #(.WIDTH(80)) rx_status (
-    .source_clk(rx_clk), .source_rst_n(rx_rst_n),
+    .source_clk(rx_clk), .source_rst_n(rx_link_rst_n),
     .source_data({rx_good, rx_bad, rx_ignored, link_errors, rx_overflows}),
     .destination_clk(reg_clk), .destination_rst_n(reg_rst_n),
     .destination_data({status_rx_good, status_rx_bad, status_rx_ignored, status_link_errors,
@@ -396,7 +395,7 @@ module net_top
   );
 
   net_cdc_word #(.WIDTH(32)) tx_status (
-    .source_clk(tx_clk), .source_rst_n(tx_rst_n),
+    .source_clk(tx_clk), .source_rst_n(tx_link_rst_n),
     .source_data({tx_frames, tx_aborts}),
     .destination_clk(reg_clk), .destination_rst_n(reg_rst_n),
     .destination_data({status_tx_frames, status_tx_aborts})

@@ -41,7 +41,7 @@ module register_engine
 
   localparam int QUIET_BITS = $clog2(QUIET_CYCLES + 1);
 
-  typedef enum logic [3:0] {QUIET, ADDRESS, HEADER, SKIP, LOAD, EXECUTE, WAIT, REPLY} state_t;
+  typedef enum logic [2:0] {ADDRESS, HEADER, SKIP, LOAD, EXECUTE, WAIT, REPLY} state_t;
   state_t state;
 
   // session state
@@ -186,7 +186,18 @@ module register_engine
     endcase
   end
 
-  assign request_wanted = state == QUIET || state == ADDRESS || state == HEADER
+  // Requests sent before a reset may still be on the network, so every
+  // request that arrives in the quiet time after it is read, dropped and
+  // counted
+  logic quiet_done;
+  assign quiet_done = quiet == QUIET_BITS'(QUIET_CYCLES);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)           quiet <= '0;
+    else if (!quiet_done) quiet <= quiet + 1'b1;
+  end
+
+  assign request_wanted = state == ADDRESS || state == HEADER
                           || ((state == LOAD || state == SKIP) && count != '0);
   assign command_valid = state == EXECUTE && !buffer_stale && !damaged;
 
@@ -199,24 +210,17 @@ module register_engine
     reply_abort  <= 1'b0;
 
     if (!rst_n) begin
-      state          <= QUIET;
-      quiet          <= '0;
+      state          <= ADDRESS;
       address_index  <= 1'b0;
       dropped_count  <= '0;
       executed_count <= '0;
       buffer_index   <= '0;
-    end else if (request_resetting && request_wanted && state != QUIET) begin
+    end else if (request_resetting && request_wanted) begin
       // the FIFO was cleared under a request that has not started to run
       state         <= ADDRESS;
       address_index <= 1'b0;
     end else begin
       unique case (state)
-        // requests sent before the reset may still be on the network
-        QUIET: begin
-          if (quiet == QUIET_BITS'(QUIET_CYCLES)) state <= ADDRESS;
-          else                                    quiet <= quiet + 1'b1;
-        end
-
         ADDRESS: begin
           if (request_held) begin
             address_index <= !address_index;
@@ -242,7 +246,7 @@ module register_engine
             then_reply      <= 1'b0;
             state           <= header_session ? ADDRESS : SKIP;
 
-            if (damaged || request_error) begin
+            if (damaged || request_error || !quiet_done) begin
               dropped_count <= dropped_count + 1'b1;
             end else if (header_session && header_newer) begin
               open             <= 1'b1;

@@ -2,9 +2,9 @@
 //
 // The top holds the pads, the PLLs, the domain resets and the register block, and
 // connects the units: the tdc channels with their coarse counter, the back ends, the
-// event builder with the SDRAM ring, and the link. Every LVDS pair is one port on its
-// positive pin, and the pin plan gives it IO_TYPE=LVDS so the tools place the
-// complement.
+// pulser and the code-density engines, the event builder with the SDRAM ring, and the
+// link. Every LVDS pair is one port on its positive pin, and the pin plan gives it
+// IO_TYPE=LVDS so the tools place the complement.
 module bergamot_top #(
   parameter int CHANNELS         = bergamot_pkg::NUM_CHANNELS,
   parameter int COPIES           = 3,
@@ -54,8 +54,11 @@ module bergamot_top #(
   logic evt_rst_n, reg_rst_n, tx_rst_n, rx_rst_n, pulser_rst_n;
   logic clk_tdc, clk_bunch, clk_evt, clk_reg, clk_tx, clk_tx90, clk_pulser, clk_rx;
   logic tdc_lock, system_lock, transmit_lock, machine_toggle;
-  logic phase_step_enable, phase_step_direction;
-  logic [15:0] phase_step_interval;
+  logic phase_step_enable, phase_step_direction, pulser_enable;
+  logic [17:0] pulser_base;
+  logic [4:0]  pulser_random;
+  logic [1:0] pll_phase_select;
+  logic pll_phase_direction, pll_phase_step, pll_phase_load;
 
   clocks clocks (
     .machine_clock (machine_clock_p),
@@ -63,8 +66,8 @@ module bergamot_top #(
     .rgmii_rxc,
     .clk_tdc, .clk_bunch, .clk_evt, .clk_reg, .clk_tx, .clk_tx90, .clk_pulser, .clk_rx,
     .tdc_lock, .system_lock, .transmit_lock, .machine_toggle,
-    .reg_rst_n (reg_rst_n),
-    .phase_step_enable, .phase_step_direction, .phase_step_interval
+    .phase_select (pll_phase_select), .phase_step_direction (pll_phase_direction),
+    .phase_step (pll_phase_step), .phase_load (pll_phase_load)
   );
 
   // Resets
@@ -77,6 +80,11 @@ module bergamot_top #(
   logic machine_clock_lost, tdc_held;
   logic [7:0] clock_epoch, window_edges;
   logic [15:0] loss_count, lost_triggers;
+  logic [31:0] trigger_count;
+  logic [15:0] settled_triggers;
+  logic        retire_valid, retire_done, dispatch_idle, dispatch_armed;
+  logic [15:0] retire_count, issued_gray;
+  logic [7:0]  retire_epoch;
 
   reset_control reset_control (
     .clk_reg, .system_lock, .tdc_lock, .transmit_lock, .machine_toggle,
@@ -84,6 +92,8 @@ module bergamot_top #(
     .soft_write, .soft_data, .soft_hold,
     .loss_threshold, .return_threshold, .settle_cycles,
     .machine_clock_lost, .tdc_held, .clock_epoch, .loss_count, .lost_triggers, .window_edges,
+    .trigger_count, .settled_triggers,
+    .retire_valid, .retire_count, .retire_epoch, .retire_done, .issued_gray, .dispatch_idle, .dispatch_armed,
     .reg_por_rst_n, .reset_request,
     .clk_tdc, .clk_evt, .clk_tx, .clk_rx, .clk_pulser,
     .tdc_rst_n, .evt_rst_n, .reg_rst_n, .tx_rst_n, .rx_rst_n, .pulser_rst_n
@@ -122,6 +132,9 @@ module bergamot_top #(
   logic [11:0] table_read_data;
   logic [1:0]  table_error;
   logic        table_done;
+  logic [4:0]  m_log2;
+  logic        swap_valid, swap_bank, swap_ready;
+  logic [4:0]  swap_channel;
 
   logic        mdio_out, mdio_enable;
   logic [47:0] net_mac;
@@ -136,15 +149,16 @@ module bergamot_top #(
     .clk_reg, .reg_rst_n, .reg_por_rst_n, .reset_request,
     .bus_request, .bus_write, .bus_address, .bus_write_data, .bus_read_data, .bus_done, .bus_status,
     .system_lock, .tdc_lock, .transmit_lock, .machine_clock_lost, .tdc_held, .clock_epoch,
-    .loss_count, .lost_triggers, .window_edges,
+    .loss_count, .lost_triggers, .window_edges, .trigger_count, .settled_triggers,
     .soft_hold, .soft_write, .soft_data, .loss_threshold, .return_threshold, .settle_cycles,
-    .phase_step_enable, .phase_step_direction, .phase_step_interval,
+    .phase_step_enable, .phase_step_direction, .pulser_enable, .pulser_base, .pulser_random,
     .phy_reset_n, .mdc (phy_mdc), .mdio_out, .mdio_enable, .mdio_in (phy_mdio),
     .clk_tdc, .tdc_epoch, .tdc_config_valid, .tdc_status,
     .clk_evt, .match_offset, .match_width, .match_early, .match_late, .active_bank,
     .evt_config_valid, .evt_status,
     .table_request, .table_write, .table_channel, .table_address, .table_write_data,
     .table_read_data, .table_error, .table_done,
+    .m_log2, .swap_valid, .swap_channel ({1'b0, swap_channel}), .swap_bank, .swap_ready,
     .clk_tx, .tx_mac, .tx_ip, .tx_config_valid, .tx_status,
     .clk_rx, .rx_mac, .rx_ip, .rx_config_valid, .rx_status,
     .net_mac, .net_ip, .link_status
@@ -194,8 +208,43 @@ module bergamot_top #(
     (* keep *) always_ff @(posedge clk_tdc) group_rst_n[group] <= tdc_unit_rst_n;
   end
 
-  // Channels. The pulser gate and the injection toggle are held inactive until the
-  // pulser and the code-density engines exist.
+  // Pulser, one line and one injection toggle for each of the 32 lanes of the
+  // engines. Lane 8e + i is line i of engine e and serves channel 8e + i. A channel
+  // beyond the lanes gets no pulse, and a lane without a channel stays idle.
+  localparam int ENGINES = 4;
+  localparam int LANES   = 8 * ENGINES;
+
+  logic [LANES-1:0]          lane_pulse;
+  logic [LANES-1:0]          lane_toggle;
+  logic [CHANNELS-1:0]       pulse;
+  logic [CHANNELS-1:0]       inject_toggle;
+  logic [ENGINES-1:0][2:0]   gate_channel;
+  logic [ENGINES-1:0]        gate_enable;
+  logic [ENGINES-1:0]        burst_active;
+
+  pulser #(.ENGINES(ENGINES)) pulser (
+    .clk_pulser, .pulser_rst_n,
+    .clk_evt, .evt_rst_n (evt_unit_rst_n),
+    .gate_channel, .gate_enable, .burst_active,
+    .clk_reg, .reg_rst_n, .histogram_base (pulser_base), .histogram_random (pulser_random),
+    .enable (pulser_enable),
+    .phase_enable (phase_step_enable), .phase_direction (phase_step_direction),
+    .pulse (lane_pulse), .inject_toggle (lane_toggle),
+    .phase_select (pll_phase_select), .phase_step_direction (pll_phase_direction),
+    .phase_step (pll_phase_step), .phase_load (pll_phase_load)
+  );
+
+  for (genvar channel = 0; channel < CHANNELS; channel++) begin : g_pulse
+    if (channel < LANES) begin : g_lane
+      assign pulse[channel]         = lane_pulse[channel];
+      assign inject_toggle[channel] = lane_toggle[channel];
+    end else begin : g_none
+      assign pulse[channel]         = 1'b0;
+      assign inject_toggle[channel] = 1'b0;
+    end
+  end
+
+  // Channels
   logic [CHANNELS-1:0]                            raw_valid;
   logic [CHANNELS-1:0][bergamot_pkg::RAW_BITS-1:0] raw_word;
   logic [CHANNELS-1:0]                            raw_ready;
@@ -206,8 +255,8 @@ module bergamot_top #(
       .clk           (clk_tdc),
       .rst_n         (group_rst_n[channel / 4]),
       .hit           (hit_p[channel]),
-      .pulse         (1'b0),
-      .inject_toggle (1'b0),
+      .pulse         (pulse[channel]),
+      .inject_toggle (inject_toggle[channel]),
       .sample_count  (sample_count[channel / 4]),
       .raw_valid     (raw_valid[channel]),
       .raw_word      (raw_word[channel]),
@@ -216,9 +265,48 @@ module bergamot_top #(
     );
   end
 
-  // Table port, one channel at a time. The request is held for the addressed
-  // channel until its lookup answers, but only once the back ends are out of
-  // reset, because the table RAM would take a write even while they are held.
+  // Table port owner. The register port and the engines each hold one access until
+  // its table_done. When both ask in the same cycle the register port goes first,
+  // and an access keeps the port until it ends, so the other waits for at most one
+  // access.
+  logic        engine_table_request;
+  logic [4:0]  engine_table_channel;
+  logic [9:0]  engine_table_address;
+  logic [11:0] engine_table_write_data;
+  logic        engine_table_done;
+  logic        register_owner, engine_owner;
+  logic        register_granted, engine_granted;
+  logic        port_request, port_write;
+  logic [5:0]  port_channel;
+  logic [9:0]  port_address;
+  logic [11:0] port_write_data;
+  logic        port_done;
+
+  assign register_granted = register_owner || (!engine_owner && table_request);
+  assign engine_granted   = engine_owner || (!register_owner && !table_request && engine_table_request);
+
+  assign port_request    = register_granted ? table_request : engine_granted;
+  assign port_write      = register_granted ? table_write : 1'b1;
+  assign port_channel    = register_granted ? table_channel : {1'b0, engine_table_channel};
+  assign port_address    = register_granted ? table_address : engine_table_address;
+  assign port_write_data = register_granted ? table_write_data : engine_table_write_data;
+
+  always_ff @(posedge clk_evt or negedge evt_unit_rst_n) begin
+    if (!evt_unit_rst_n) begin
+      register_owner <= 1'b0;
+      engine_owner   <= 1'b0;
+    end else begin
+      register_owner <= register_granted && !port_done;
+      engine_owner   <= engine_granted && !port_done;
+    end
+  end
+
+  assign table_done        = port_done && register_granted;
+  assign engine_table_done = port_done && engine_granted;
+
+  // The request is held for the addressed channel until its lookup answers, but
+  // only once the back ends are out of reset, because the table RAM would take a
+  // write even while they are held.
   logic                      table_previous;
   logic                      table_outside;
   logic [CHANNELS-1:0]       channel_table_request;
@@ -227,30 +315,63 @@ module bergamot_top #(
   logic [CHANNELS-1:0]       channel_table_done;
   logic [$clog2(CHANNELS)-1:0] table_index;
 
-  assign table_outside = 32'(table_channel) >= CHANNELS;
-  assign table_index   = table_channel[$clog2(CHANNELS)-1:0];
+  assign table_outside = 32'(port_channel) >= CHANNELS;
+  assign table_index   = port_channel[$clog2(CHANNELS)-1:0];
 
   always_comb begin
     channel_table_request = '0;
-    if (!table_outside) channel_table_request[table_index] = table_request && evt_unit_rst_n;
+    if (!table_outside) channel_table_request[table_index] = port_request && evt_unit_rst_n;
   end
 
   always_ff @(posedge clk_evt or negedge evt_unit_rst_n) begin
     if (!evt_unit_rst_n) table_previous <= 1'b0;
-    else                 table_previous <= table_request && !table_done;
+    else                 table_previous <= port_request && !port_done;
   end
 
   // Only the addressed channel answers, so its table_done selects its data
   // instead of a mux on the channel number. A channel that does not exist
   // answers at once and reads zero.
   always_comb begin
-    table_done      = table_outside && table_request && !table_previous && evt_unit_rst_n;
+    port_done       = table_outside && port_request && !table_previous && evt_unit_rst_n;
     table_read_data = '0;
     table_error     = '0;
     for (int channel = 0; channel < CHANNELS; channel++) begin
-      table_done      |= channel_table_done[channel];
+      port_done       |= channel_table_done[channel];
       table_read_data |= channel_table_read_data[channel] & {12{channel_table_done[channel]}};
       table_error     |= channel_table_error[channel] & {2{channel_table_done[channel]}};
+    end
+  end
+
+  // Shadow banks being built, which the scrubbers leave alone. The engine picks
+  // the bank from active_bank in the cycle before it raises finished, and a
+  // built table ends with its swap.
+  localparam logic [2:0] STATUS_BUILT = 3'd1;
+
+  logic [CHANNELS-1:0] building;
+  logic [CHANNELS-1:0] building_bank;
+  logic [CHANNELS-1:0] bank_before;
+  logic [CHANNELS-1:0] calibrated;
+  logic                engine_finished;
+  logic [4:0]          finished_channel;
+  logic [2:0]          finished_status;
+
+  always_ff @(posedge clk_evt) bank_before <= active_bank;
+
+  always_ff @(posedge clk_evt or negedge evt_unit_rst_n) begin
+    if (!evt_unit_rst_n) begin
+      building      <= '0;
+      building_bank <= '0;
+      calibrated    <= '0;
+    end else begin
+      for (int channel = 0; channel < CHANNELS && channel < LANES; channel++) begin
+        if (engine_finished && finished_status == STATUS_BUILT && finished_channel == 5'(channel)) begin
+          building[channel]      <= 1'b1;
+          building_bank[channel] <= !bank_before[channel];
+        end else if (swap_valid && swap_ready && swap_channel == 5'(channel)) begin
+          building[channel]   <= 1'b0;
+          calibrated[channel] <= 1'b1;
+        end
+      end
     end
   end
 
@@ -263,6 +384,7 @@ module bergamot_top #(
   logic [CHANNELS-1:0][63:0] hit_word;
   logic [CHANNELS-1:0]       calibration_valid;
   logic [CHANNELS-1:0][bergamot_pkg::RAW_BITS-1:0] calibration_word;
+  logic [CHANNELS-1:0]       calibration_ready;
   logic [15:0] tdc_lost_triggers;
   logic [15:0] retired_triggers, trigger_single_errors, trigger_double_errors;
   logic [15:0] buffer_single_errors, buffer_double_errors;
@@ -281,16 +403,17 @@ module bergamot_top #(
     .early_margin (match_early), .late_margin (match_late),
     .active_bank,
     .trigger_valid, .trigger_stamp, .trigger_epoch, .trigger_flags, .trigger_ready,
+    .retire_valid, .retire_count, .retire_epoch, .retire_done, .issued_gray, .dispatch_idle, .dispatch_armed,
     .hit_valid, .hit_word, .hit_end, .hit_error, .hit_ready,
     .table_request (channel_table_request),
-    .table_write ({CHANNELS{table_write}}),
-    .table_address ({CHANNELS{table_address}}),
-    .table_write_data ({CHANNELS{table_write_data}}),
+    .table_write ({CHANNELS{port_write}}),
+    .table_address ({CHANNELS{port_address}}),
+    .table_write_data ({CHANNELS{port_write_data}}),
     .table_read_data (channel_table_read_data),
     .table_error (channel_table_error),
     .table_done (channel_table_done),
-    .calibration_valid, .calibration_word,
-    .calibration_ready ('1),
+    .building, .building_bank,
+    .calibration_valid, .calibration_word, .calibration_ready,
     .retired_triggers, .trigger_single_errors, .trigger_double_errors,
     .buffer_single_errors, .buffer_double_errors,
     .table_single_errors, .table_double_errors,
@@ -298,6 +421,79 @@ module bergamot_top #(
     .single_seen, .double_seen,
     .dropped_windows
   );
+
+  // Code-density engines, four on one sequencer
+  logic [LANES-1:0]                               lane_valid;
+  logic [LANES-1:0][bergamot_pkg::RAW_BITS-1:0]   lane_word;
+  logic [LANES-1:0]                               lane_ready;
+  logic [LANES-1:0]                               lane_bank;
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_stream
+    if (lane < CHANNELS) begin : g_channel
+      assign lane_valid[lane]        = calibration_valid[lane];
+      assign lane_word[lane]         = calibration_word[lane];
+      assign lane_bank[lane]         = active_bank[lane];
+      assign calibration_ready[lane] = lane_ready[lane];
+    end else begin : g_none
+      assign lane_valid[lane] = 1'b0;
+      assign lane_word[lane]  = '0;
+      assign lane_bank[lane]  = 1'b0;
+    end
+  end
+
+  for (genvar channel = LANES; channel < CHANNELS; channel++) begin : g_drained
+    assign calibration_ready[channel] = 1'b1;
+  end
+
+  logic       judged;
+  logic [2:0] judged_verdict;
+  logic       engine_single_error, engine_double_error;
+  logic [4:0] unused_judged_channel;
+  logic       unused_finished_falling;
+  logic [7:0] unused_finished_code, unused_finished_low_codes;
+
+  density_engine #(.ENGINES(ENGINES)) engines (
+    .clk (clk_evt), .rst_n (evt_unit_rst_n),
+    .m_log2,
+    .calibration_valid (lane_valid), .calibration_word (lane_word), .calibration_ready (lane_ready),
+    .active_bank (lane_bank), .burst_active,
+    .gate_channel, .gate_enable,
+    .table_request (engine_table_request), .table_channel (engine_table_channel),
+    .table_address (engine_table_address), .table_write_data (engine_table_write_data),
+    .table_done (engine_table_done),
+    .swap_valid, .swap_channel, .swap_bank, .swap_ready,
+    .judged, .judged_channel (unused_judged_channel), .judged_verdict,
+    .finished (engine_finished), .finished_channel, .finished_status,
+    .finished_falling (unused_finished_falling), .finished_code (unused_finished_code),
+    .finished_low_codes (unused_finished_low_codes),
+    .single_error (engine_single_error), .double_error (engine_double_error)
+  );
+
+  // Engine counters
+  logic [15:0] judged_count, accepted_count, finished_count, built_count;
+  logic [15:0] engine_single_count, engine_double_count;
+
+  function automatic logic [15:0] counted(logic [15:0] count, logic event_seen);
+    return count + 16'(event_seen && count != 16'hFFFF);
+  endfunction
+
+  always_ff @(posedge clk_evt or negedge evt_unit_rst_n) begin
+    if (!evt_unit_rst_n) begin
+      judged_count        <= '0;
+      accepted_count      <= '0;
+      finished_count      <= '0;
+      built_count         <= '0;
+      engine_single_count <= '0;
+      engine_double_count <= '0;
+    end else begin
+      judged_count        <= counted(judged_count, judged);
+      accepted_count      <= counted(accepted_count, judged && judged_verdict == 3'd0);
+      finished_count      <= counted(finished_count, engine_finished);
+      built_count         <= counted(built_count, engine_finished && finished_status == STATUS_BUILT);
+      engine_single_count <= counted(engine_single_count, engine_single_error);
+      engine_double_count <= counted(engine_double_count, engine_double_error);
+    end
+  end
 
   // Event builder
   logic        ring_write_valid, ring_write_ready, ring_write_idle, ring_commit;
@@ -360,9 +556,7 @@ module bergamot_top #(
     .evt_clk (clk_evt), .evt_rst_n (evt_unit_rst_n),
     .rgmii_rxd, .rgmii_rx_ctl, .rgmii_txd, .rgmii_tx_ctl, .rgmii_txc,
     .mdc (), .mdio_out (), .mdio_enable (), .mdio_in (1'b1), .phy_reset_n (),
-    .config_mac (net_mac), .config_ip (net_ip),
-    .config_stream_port (net_pkg::DEFAULT_STREAM_PORT),
-    .config_register_port (net_pkg::DEFAULT_REGISTER_PORT),
+    .rx_mac, .rx_ip, .rx_config_valid, .tx_mac, .tx_ip, .tx_config_valid,
     .config_rate (net_pkg::DEFAULT_RATE),
     .config_packet_words (net_pkg::DEFAULT_PACKET_WORDS),
     .config_phy_reset (1'b0),
@@ -406,10 +600,14 @@ module bergamot_top #(
     evt_status[10]   = {buffer_double_errors, buffer_single_errors};
     evt_status[11]   = {table_double_errors, table_single_errors};
     evt_status[12]   = {output_double_errors, output_single_errors};
+    evt_status[13]   = {accepted_count, judged_count};
+    evt_status[14]   = {built_count, finished_count};
+    evt_status[15]   = {engine_double_count, engine_single_count};
     for (int channel = 0; channel < CHANNELS && channel < 48; channel++) begin
       evt_status[16 + channel][15:0] = dropped_windows[channel];
       evt_status[16 + channel][16]   = single_seen[channel];
       evt_status[16 + channel][17]   = double_seen[channel];
+      evt_status[16 + channel][18]   = calibrated[channel];
     end
   end
 
@@ -435,14 +633,14 @@ module bergamot_top #(
     link_status[10] = 32'(register_executed);
   end
 
-  // Signals without a user yet. The calibration streams wait for the code-density
-  // engines, the pulser reset for the pulser, and the register block's tx
-  // and rx working copies duplicate the link's own configuration crossings.
+  // Signals without a user. The link takes its addresses from the tx and rx
+  // working copies, not from the reg-domain masters, and the engines' verdict
+  // details are for the testbenches.
   /* verilator lint_off UNUSEDSIGNAL */
   logic unused_signals;
-  assign unused_signals = ^{calibration_valid, calibration_word, pulser_rst_n,
-                            tx_mac, tx_ip, rx_mac, rx_ip, tx_config_valid, rx_config_valid,
-                            table_channel[5:$clog2(CHANNELS)]};
+  assign unused_signals = ^{net_mac, net_ip, port_channel[5:$clog2(CHANNELS)],
+                            unused_judged_channel, unused_finished_falling, unused_finished_code,
+                            unused_finished_low_codes};
   /* verilator lint_on UNUSEDSIGNAL */
 
 endmodule

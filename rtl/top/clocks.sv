@@ -4,7 +4,7 @@
 // machine clock by three and also returns it at 40 MHz as the bunch-phase
 // reference. The system PLL makes evt and reg from the 25 MHz oscillator, and
 // the transmit PLL makes tx, its 90 degree copy and the pulser clock, whose
-// phase the reg domain steps through the PLL's dynamic phase port.
+// phase the pulser itself steps through the PLL's dynamic phase port.
 module clocks (
   input  logic        machine_clock,
   input  logic        oscillator,
@@ -24,11 +24,11 @@ module clocks (
   output logic        transmit_lock,
   output logic        machine_toggle,
 
-  // pulser phase stepping, reg domain
-  input  logic        reg_rst_n,
-  input  logic        phase_step_enable,
+  // dynamic phase port of the transmit PLL, pulser domain
+  input  logic [1:0]  phase_select,
   input  logic        phase_step_direction,
-  input  logic [15:0] phase_step_interval
+  input  logic        phase_step,
+  input  logic        phase_load
 );
 
   // Unused PLL outputs are left open
@@ -151,9 +151,10 @@ module clocks (
   );
 
   // Transmit PLL: PFD 25 MHz, VCO 500 MHz, tx on CLKOP, pulser on CLKOS and
-  // the 90 degree tx copy on CLKOS2 (one VCO cycle later, 2 ns).
-  logic phase_step;
-
+  // the 90 degree tx copy on CLKOS2 (one VCO cycle later, 2 ns). The pulser
+  // drives the dynamic phase port from its own clock, CLKOS. PHASESEL 00
+  // selects CLKOS, and each step moves it by 1/8 of a VCO cycle (250 ps) on
+  // the falling edge of PHASESTEP.
   (* ICP_CURRENT = "12", LPF_RESISTOR = "8", MFG_ENABLE_FILTEROPAMP = "1", MFG_GMCREF_SEL = "2" *)
   EHXPLLL #(
     .CLKI_DIV        (1),
@@ -186,11 +187,11 @@ module clocks (
   ) transmit_pll (
     .CLKI         (oscillator),
     .CLKFB        (clk_tx),
-    .PHASESEL1    (1'b0),
-    .PHASESEL0    (1'b0),
+    .PHASESEL1    (phase_select[1]),
+    .PHASESEL0    (phase_select[0]),
     .PHASEDIR     (phase_step_direction),
     .PHASESTEP    (phase_step),
-    .PHASELOADREG (1'b0),
+    .PHASELOADREG (phase_load),
     .STDBY        (1'b0),
     .PLLWAKESYNC  (1'b0),
     .RST          (1'b0),
@@ -209,25 +210,6 @@ module clocks (
   );
 
   /* verilator lint_on PINCONNECTEMPTY */
-
-  // Pulser phase stepping. PHASESEL 00 selects CLKOS. Each step moves the
-  // pulser by 1/8 of a VCO cycle (250 ps) and is applied on the falling edge
-  // of PHASESTEP, which is held high for two reg cycles (40 ns). Intervals
-  // below four cycles are taken as four, so the low time is never shorter.
-  logic [15:0] step_count;
-
-  always_ff @(posedge clk_reg or negedge reg_rst_n) begin
-    if (!reg_rst_n) begin
-      step_count <= '0;
-      phase_step <= 1'b0;
-    end else begin
-      if (!phase_step_enable || (step_count >= phase_step_interval && step_count >= 16'd3))
-        step_count <= '0;
-      else
-        step_count <= step_count + 16'd1;
-      phase_step <= phase_step_enable && step_count < 16'd2;
-    end
-  end
 
   // RGMII receive clock from PCLKT0_0
   assign clk_rx = rgmii_rxc;

@@ -4,7 +4,9 @@
 // the table port of other domains go through request/acknowledge crossings,
 // and an access whose domain is in reset ends at once with status 3. The
 // configuration masters live here, and every domain that uses them gets its
-// own working copies through cdc_config.
+// own working copies through cdc_config. The code-density engines' bank swaps
+// come back from evt through a transaction crossing of their own and land in
+// the ACTIVE_BANK master like a host write.
 module registers #(
   parameter int CHANNELS         = 32,
   parameter int COPIES           = 3,
@@ -38,6 +40,8 @@ module registers #(
   input  logic [15:0] loss_count,
   input  logic [15:0] lost_triggers,
   input  logic [7:0]  window_edges,
+  input  logic [31:0] trigger_count,
+  input  logic [15:0] settled_triggers,
   input  logic [top_pkg::DOMAINS-1:0] soft_hold,
   output logic        soft_write,
   output logic [top_pkg::DOMAINS-1:0] soft_data,
@@ -46,7 +50,9 @@ module registers #(
   output logic [19:0] settle_cycles,
   output logic        phase_step_enable,
   output logic        phase_step_direction,
-  output logic [15:0] phase_step_interval,
+  output logic        pulser_enable,
+  output logic [17:0] pulser_base,
+  output logic [4:0]  pulser_random,
 
   // PHY management
   output logic        phy_reset_n,
@@ -79,6 +85,13 @@ module registers #(
   input  logic [11:0] table_read_data,
   input  logic [1:0]  table_error,
   input  logic        table_done,
+  output logic [4:0]  m_log2,
+
+  // bank swaps of the code-density engines, evt
+  input  logic        swap_valid,
+  input  logic [5:0]  swap_channel,
+  input  logic        swap_bank,
+  output logic        swap_ready,
 
   // tx and rx domains
   input  logic        clk_tx,
@@ -155,6 +168,8 @@ module registers #(
   logic [31:0] clock_thresholds;
   logic [31:0] clock_settle;
   logic [31:0] pulser_phase;
+  logic [31:0] calibration;
+  logic [31:0] pulser_interval;
   logic [31:0] match_offset_master;
   logic [31:0] match_width_master;
   logic [31:0] match_widen_master;
@@ -169,6 +184,7 @@ module registers #(
 
   logic        match_written;
   logic        bank_written;
+  logic        calibration_written;
   logic        net_written;
 
   assign loss_threshold       = clock_thresholds[CLOCK_THRESHOLDS_LOSS_LSB +: CLOCK_THRESHOLDS_LOSS_BITS];
@@ -176,7 +192,10 @@ module registers #(
   assign settle_cycles        = clock_settle[CLOCK_SETTLE_CYCLES_LSB +: CLOCK_SETTLE_CYCLES_BITS];
   assign phase_step_enable    = pulser_phase[PULSER_PHASE_ENABLE_LSB];
   assign phase_step_direction = pulser_phase[PULSER_PHASE_DIRECTION_LSB];
-  assign phase_step_interval  = pulser_phase[PULSER_PHASE_INTERVAL_LSB +: PULSER_PHASE_INTERVAL_BITS];
+  assign pulser_enable        = calibration[CALIBRATION_PULSER_LSB];
+  assign pulser_base          = pulser_interval[PULSER_INTERVAL_BASE_LSB +: PULSER_INTERVAL_BASE_BITS];
+  assign pulser_random        = pulser_interval[PULSER_INTERVAL_RANDOM_LSB +: PULSER_INTERVAL_RANDOM_BITS] > 5'd16
+                                ? 5'd16 : pulser_interval[PULSER_INTERVAL_RANDOM_LSB +: PULSER_INTERVAL_RANDOM_BITS];
 
   // Status crossings, one per domain
   logic        status_window;
@@ -315,6 +334,34 @@ module registers #(
     .q   (config_valid)
   );
 
+  // Recovery time, from the window that sees the clock back until the tdc
+  // working copy is valid again after the release, which is when the trigger
+  // sampler and the channels leave reset. It is kept across a reg reset.
+  logic        recovery_running;
+  logic        recovery_counting;
+  logic [23:0] recovery_count;
+  logic [23:0] recovery_cycles;
+
+  always_ff @(posedge clk_reg or negedge reg_por_rst_n) begin
+    if (!reg_por_rst_n) begin
+      recovery_running  <= 1'b0;
+      recovery_counting <= 1'b0;
+      recovery_count    <= '0;
+      recovery_cycles   <= '0;
+    end else if (machine_clock_lost) begin
+      recovery_running  <= 1'b1;
+      recovery_counting <= 1'b0;
+      recovery_count    <= '0;
+    end else if (recovery_running) begin
+      recovery_counting <= 1'b1;
+      if (recovery_count != '1) recovery_count <= recovery_count + 24'd1;
+      if (recovery_counting && !tdc_held && config_valid[0]) begin
+        recovery_running <= 1'b0;
+        recovery_cycles  <= recovery_count;
+      end
+    end
+  end
+
   // Periodic refresh of every working copy, every 2^16 reg cycles
   logic [15:0] refresh_count;
   logic        refresh;
@@ -380,7 +427,16 @@ module registers #(
         read_only  = 1'b1;
       end
       ADDR_LOST_TRIGGERS:    begin local_data = 32'(lost_triggers); read_only = 1'b1; end
+      ADDR_RECOVERY_TIME:    begin
+        local_data[RECOVERY_TIME_RUNNING_LSB] = recovery_running;
+        local_data[RECOVERY_TIME_CYCLES_LSB +: RECOVERY_TIME_CYCLES_BITS] = recovery_cycles;
+        read_only = 1'b1;
+      end
+      ADDR_TRIGGER_COUNT:    begin local_data = trigger_count; read_only = 1'b1; end
+      ADDR_SETTLED_TRIGGERS: begin local_data = 32'(settled_triggers); read_only = 1'b1; end
       ADDR_PULSER_PHASE:     local_data = pulser_phase;
+      ADDR_CALIBRATION:      local_data = calibration;
+      ADDR_PULSER_INTERVAL:  local_data = pulser_interval;
       ADDR_MATCH_OFFSET:     local_data = match_offset_master;
       ADDR_MATCH_WIDTH:      local_data = match_width_master;
       ADDR_MATCH_WIDEN:      local_data = match_widen_master;
@@ -409,6 +465,28 @@ module registers #(
     endcase
   end
 
+  // M outside 12 to 20 is taken as the nearest end
+  logic [4:0] written_m;
+  logic [4:0] clamped_m;
+
+  assign written_m = bus_write_data[CALIBRATION_M_LSB +: CALIBRATION_M_BITS];
+  assign clamped_m = written_m < 5'd12 ? 5'd12 : written_m > 5'd20 ? 5'd20 : written_m;
+
+  // Engine swaps from evt into the bank master
+  logic       swap_arrived;
+  logic [6:0] swap_word;
+  logic       unused_swap_done;
+  logic       unused_swap_response;
+
+  cdc_transaction #(.REQUEST_BITS(7), .RESPONSE_BITS(1)) swap_crossing (
+    .clk_src (clk_evt), .rst_src_n (evt_dst_rst_n),
+    .start (swap_valid), .request ({swap_channel, swap_bank}),
+    .ready (swap_ready), .done (unused_swap_done), .response (unused_swap_response),
+    .clk_dst (clk_reg), .rst_dst_n (evt_src_rst_n),
+    .request_valid (swap_arrived), .request_data (swap_word),
+    .respond (1'b1), .response_data (1'b0)
+  );
+
   // Bus sequencing
   typedef enum logic [1:0] {IDLE, STATUS_WAIT} bus_state_t;
   bus_state_t state;
@@ -427,6 +505,8 @@ module registers #(
       clock_thresholds    <= RESET_CLOCK_THRESHOLDS;
       clock_settle        <= RESET_CLOCK_SETTLE;
       pulser_phase        <= RESET_PULSER_PHASE;
+      calibration         <= RESET_CALIBRATION;
+      pulser_interval     <= RESET_PULSER_INTERVAL;
       match_offset_master <= RESET_MATCH_OFFSET;
       match_width_master  <= RESET_MATCH_WIDTH;
       match_widen_master  <= RESET_MATCH_WIDEN;
@@ -442,6 +522,7 @@ module registers #(
       soft_data           <= '0;
       match_written       <= 1'b0;
       bank_written        <= 1'b0;
+      calibration_written <= 1'b0;
       net_written         <= 1'b0;
       table_start         <= 1'b0;
       table_refuse        <= 1'b0;
@@ -451,6 +532,7 @@ module registers #(
       soft_write    <= 1'b0;
       match_written <= 1'b0;
       bank_written  <= 1'b0;
+      calibration_written <= 1'b0;
       net_written   <= 1'b0;
       table_start   <= 1'b0;
       table_refuse  <= 1'b0;
@@ -499,6 +581,16 @@ module registers #(
             ADDR_CLOCK_THRESHOLDS: clock_thresholds <= bus_write_data & MASK_CLOCK_THRESHOLDS;
             ADDR_CLOCK_SETTLE:     clock_settle     <= bus_write_data & MASK_CLOCK_SETTLE;
             ADDR_PULSER_PHASE:     pulser_phase     <= bus_write_data & MASK_PULSER_PHASE;
+            ADDR_PULSER_INTERVAL:  begin
+              pulser_interval <= bus_write_data & MASK_PULSER_INTERVAL;
+              if (bus_write_data[PULSER_INTERVAL_BASE_LSB +: PULSER_INTERVAL_BASE_BITS] < 18'd1024)
+                pulser_interval[PULSER_INTERVAL_BASE_LSB +: PULSER_INTERVAL_BASE_BITS] <= 18'd1024;
+            end
+            ADDR_CALIBRATION:      begin
+              calibration         <= bus_write_data & MASK_CALIBRATION;
+              calibration[CALIBRATION_M_LSB +: CALIBRATION_M_BITS] <= clamped_m;
+              calibration_written <= 1'b1;
+            end
             ADDR_MATCH_OFFSET:     begin
               match_offset_master <= bus_write_data & MASK_MATCH_OFFSET;
               match_written       <= 1'b1;
@@ -549,6 +641,12 @@ module registers #(
       end
 
       if (table_finished) table_data <= 32'(table_response[11:0]) & MASK_TABLE_DATA;
+
+      // An engine swap lands after a host write of the same cycle
+      if (swap_arrived) begin
+        bank_master[swap_word[6:1]] <= swap_word[0];
+        bank_written                <= 1'b1;
+      end
     end
   end
 
@@ -579,7 +677,8 @@ module registers #(
   // Working copies
   logic unused_tdc_update, unused_evt_update, unused_tx_update, unused_rx_update;
   logic unused_bank_update;
-  logic match_valid, bank_valid;
+  logic unused_calibration_update;
+  logic match_valid, bank_valid, calibration_valid;
 
   cdc_config #(.WIDTH(8), .COPIES(COPIES)) tdc_config (
     .clk_src (clk_reg), .rst_src_n (tdc_src_rst_n),
@@ -607,9 +706,17 @@ module registers #(
     .working (active_bank), .valid (bank_valid), .update (unused_bank_update)
   );
 
-  // Both flags are voted in logic, so they are registered once in evt before
+  cdc_config #(.WIDTH(5), .COPIES(COPIES), .RESET_VALUE(RESET_CALIBRATION[4:0])) calibration_config (
+    .clk_src (clk_reg), .rst_src_n (evt_src_rst_n),
+    .master (calibration[CALIBRATION_M_LSB +: CALIBRATION_M_BITS]),
+    .written (calibration_written), .refresh (refresh),
+    .clk_dst (clk_evt), .rst_dst_n (evt_dst_rst_n),
+    .working (m_log2), .valid (calibration_valid), .update (unused_calibration_update)
+  );
+
+  // The flags are voted in logic, so they are registered once in evt before
   // they reach the reg synchronizer, which must see a flop.
-  always_ff @(posedge clk_evt) evt_config_valid <= match_valid && bank_valid;
+  always_ff @(posedge clk_evt) evt_config_valid <= match_valid && bank_valid && calibration_valid;
 
   assign net_mac = {mac_high, mac_low};
   assign net_ip  = ip_address;

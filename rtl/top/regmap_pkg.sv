@@ -98,16 +98,49 @@ package regmap_pkg;
   localparam int LOST_TRIGGERS_COUNT_LSB = 0;
   localparam int LOST_TRIGGERS_COUNT_BITS = 16;
 
+  // RECOVERY_TIME, RO
+  localparam logic [23:0] ADDR_RECOVERY_TIME = 24'h000016;
+  localparam int RECOVERY_TIME_RUNNING_LSB = 31;
+  localparam int RECOVERY_TIME_RUNNING_BITS = 1;
+  localparam int RECOVERY_TIME_CYCLES_LSB = 0;
+  localparam int RECOVERY_TIME_CYCLES_BITS = 24;
+
+  // TRIGGER_COUNT, RO
+  localparam logic [23:0] ADDR_TRIGGER_COUNT = 24'h000017;
+  localparam int TRIGGER_COUNT_COUNT_LSB = 0;
+  localparam int TRIGGER_COUNT_COUNT_BITS = 32;
+
+  // SETTLED_TRIGGERS, RO
+  localparam logic [23:0] ADDR_SETTLED_TRIGGERS = 24'h000018;
+  localparam int SETTLED_TRIGGERS_COUNT_LSB = 0;
+  localparam int SETTLED_TRIGGERS_COUNT_BITS = 16;
+
   // PULSER_PHASE, RW
   localparam logic [23:0] ADDR_PULSER_PHASE = 24'h000014;
-  localparam logic [31:0] RESET_PULSER_PHASE = 32'h00640001;
-  localparam logic [31:0] MASK_PULSER_PHASE = 32'hFFFF0003;
-  localparam int PULSER_PHASE_INTERVAL_LSB = 16;
-  localparam int PULSER_PHASE_INTERVAL_BITS = 16;
+  localparam logic [31:0] RESET_PULSER_PHASE = 32'h00000001;
+  localparam logic [31:0] MASK_PULSER_PHASE = 32'h00000003;
   localparam int PULSER_PHASE_DIRECTION_LSB = 1;
   localparam int PULSER_PHASE_DIRECTION_BITS = 1;
   localparam int PULSER_PHASE_ENABLE_LSB = 0;
   localparam int PULSER_PHASE_ENABLE_BITS = 1;
+
+  // CALIBRATION, RW
+  localparam logic [23:0] ADDR_CALIBRATION = 24'h000015;
+  localparam logic [31:0] RESET_CALIBRATION = 32'h00000112;
+  localparam logic [31:0] MASK_CALIBRATION = 32'h0000011F;
+  localparam int CALIBRATION_PULSER_LSB = 8;
+  localparam int CALIBRATION_PULSER_BITS = 1;
+  localparam int CALIBRATION_M_LSB = 0;
+  localparam int CALIBRATION_M_BITS = 5;
+
+  // PULSER_INTERVAL, RW
+  localparam logic [23:0] ADDR_PULSER_INTERVAL = 24'h000019;
+  localparam logic [31:0] RESET_PULSER_INTERVAL = 32'h01016848;
+  localparam logic [31:0] MASK_PULSER_INTERVAL = 32'h01F3FFFF;
+  localparam int PULSER_INTERVAL_RANDOM_LSB = 20;
+  localparam int PULSER_INTERVAL_RANDOM_BITS = 5;
+  localparam int PULSER_INTERVAL_BASE_LSB = 0;
+  localparam int PULSER_INTERVAL_BASE_BITS = 18;
 
   // MATCH_OFFSET, RW
   localparam logic [23:0] ADDR_MATCH_OFFSET = 24'h000020;

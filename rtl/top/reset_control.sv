@@ -6,7 +6,8 @@
 // reset synchronizer and to every crossing. The supervisor counts edges of
 // the divided machine clock in fixed windows, flags a loss below one
 // threshold and a return above another, and releases tdc only after the tdc
-// PLL has locked and a settle time has passed.
+// PLL has locked and a settle time has passed. Every trigger is counted here
+// and settled against the events that evt issues (trigger_settle).
 module reset_control (
   input  logic        clk_reg,
   input  logic        system_lock,
@@ -32,6 +33,17 @@ module reset_control (
   output logic [15:0] loss_count,
   output logic [15:0] lost_triggers,
   output logic [7:0]  window_edges,
+  output logic [31:0] trigger_count,
+  output logic [15:0] settled_triggers,
+
+  // retired events for the dispatcher, evt domain
+  output logic        retire_valid,
+  output logic [15:0] retire_count,
+  output logic [7:0]  retire_epoch,
+  input  logic        retire_done,
+  input  logic [15:0] issued_gray,
+  input  logic        dispatch_idle,
+  input  logic        dispatch_armed,
 
   // requests, reg-domain flops, for the domain synchronizers and crossings
   output logic        reg_por_rst_n,
@@ -157,6 +169,18 @@ module reset_control (
         lost_triggers <= lost_triggers + 16'd1;
     end
   end
+
+  // Trigger count and retired events. The raw pad goes to a synchronizer of
+  // its own there, like the one above.
+  trigger_settle settle (
+    .clk_reg, .reg_por_rst_n, .trigger_raw,
+    .tdc_request (reset_request[DOMAIN_TDC]),
+    .evt_request (reset_request[DOMAIN_EVT]),
+    .reg_request (reset_request[DOMAIN_REG]),
+    .clock_epoch, .trigger_count, .retired_count (settled_triggers),
+    .clk_evt, .retire_valid, .retire_count, .retire_epoch, .retire_done,
+    .issued_gray, .evt_idle (dispatch_idle), .evt_armed (dispatch_armed)
+  );
 
   // Request flops, all asserted during power-on
   always_ff @(posedge clk_reg or negedge reg_por_rst_n) begin

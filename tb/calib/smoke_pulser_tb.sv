@@ -3,8 +3,9 @@
 // Each pulse must follow its toggle by exactly 8 pulser cycles, last one high
 // phase, come at the LFSR's interval and reach only the gated channel, and a
 // burst must give every channel of every engine its pulses while burst_active
-// is high in evt. +plant expects a toggle lead of 7 cycles, so the check must
-// fail.
+// is high in evt. With enable low no toggle and no pulse may follow. +plant
+// expects a toggle lead of 7 cycles and +stuck_enable keeps enable high, so
+// the checks must fail.
 `timescale 1ns / 1ps
 
 module smoke_pulser_tb;
@@ -36,7 +37,6 @@ module smoke_pulser_tb;
 
   pulser #(
     .HISTOGRAM_BASE      (BASE),
-    .HISTOGRAM_MASK      (16'(MASK)),
     .BURST_BASE          (BURST_BASE),
     .BURST_MASK          (16'(BURST_MASK)),
     .BURST_LENGTH        (LENGTH),
@@ -45,6 +45,8 @@ module smoke_pulser_tb;
   ) dut (
     .clk_pulser, .pulser_rst_n, .clk_evt, .evt_rst_n,
     .gate_channel, .gate_enable, .burst_active,
+    .clk_reg (clk_evt), .reg_rst_n (evt_rst_n), .histogram_base (18'(BASE)), .histogram_random (5'd6),
+    .enable (pulser_on),
     .phase_enable (1'b1), .phase_direction (1'b1),
     .pulse, .inject_toggle,
     .phase_select, .phase_step_direction, .phase_step, .phase_load
@@ -59,6 +61,9 @@ module smoke_pulser_tb;
   int     burst_pulses = 0;
   logic [15:0] lfsr = 16'hACE1;
   logic   plant;
+  logic   pulser_on = 1'b1;
+  logic   quiet = 1'b0;
+  int     quiet_events = 0;
 
   always @(posedge clk_pulser) cycle <= cycle + 1;
 
@@ -71,6 +76,7 @@ module smoke_pulser_tb;
     #1;
     for (int line = 0; line < 32; line++) begin
       if (inject_toggle[line] != toggle_seen[line]) toggle_cycle[line] = cycle;
+      if (quiet && (inject_toggle[line] != toggle_seen[line] || (pulse[line] && !pulse_seen[line]))) quiet_events++;
       if (pulse[line] && !pulse_seen[line]) begin
         rise_time[line] = $realtime;
         pulses[line]++;
@@ -153,6 +159,17 @@ module smoke_pulser_tb;
     end
     $display("pulses on line 1: %0d (%0d intervals), burst pulses %0d, phase steps %0d", pulses[1], intervals,
              burst_pulses, steps);
+
+    // Enable low: two flops to take it, and a line armed before then may still fire
+    pulser_on = $test$plusargs("stuck_enable");
+    repeat (16) @(posedge clk_pulser);
+    quiet = 1'b1;
+    #200us;
+    quiet = 1'b0;
+    if (quiet_events != 0) begin
+      $display("FAIL %0d toggles or pulses with enable low", quiet_events);
+      failures++;
+    end
     if (failures == 0) $display("PASS");
     else               $display("FAIL %0d checks", failures);
     $finish;

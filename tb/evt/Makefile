@@ -11,7 +11,7 @@ RTL ?= $(COMMON) $(EVT)
 
 VERILATOR_FLAGS := --binary --timing --timescale 1ns/1ps -Wall -Wno-fatal -Wno-UNUSEDPARAM --assert -O2 -j 2
 
-TESTS := secded compare latency_buffer lookup backend model
+TESTS := secded compare latency_buffer lookup backend settle model
 
 .PHONY: all test lint synth planted rate clean $(TESTS)
 
@@ -38,6 +38,11 @@ $(eval $(call testbench,compare,))
 $(eval $(call testbench,latency_buffer,))
 $(eval $(call testbench,lookup,$(ROOT)/tb/evt/lookup_reference.sv))
 $(eval $(call testbench,backend,$(ROOT)/tb/evt/lookup_reference.sv))
+
+# Triggers at a tdc reset and after an evt reset, with the reg-side books
+SETTLE_RTL := $(addprefix $(ROOT)/rtl/,common/crossing_reset.sv common/cdc_transaction.sv top/trigger_settle.sv \
+  event/event_crc.sv event/event_builder.sv)
+$(eval $(call testbench,settle,$(SETTLE_RTL)))
 
 # Four channels on one shared lookup against the C++ back-end model, word for word
 MODEL_LIBRARY := $(BUILD)/model/libbergamot_backend.a

@@ -49,6 +49,8 @@ module backend_tb #(
   logic [CHANNELS-1:0][11:0] table_read_data;
   logic [CHANNELS-1:0][1:0] table_error;
   logic [CHANNELS-1:0]      table_done;
+  logic [CHANNELS-1:0]      building      = '0;
+  logic [CHANNELS-1:0]      building_bank = '0;
   logic [CHANNELS-1:0]      calibration_valid;
   logic [CHANNELS-1:0][28:0] calibration_word;
   logic [CHANNELS-1:0]      calibration_ready = '1;
@@ -66,6 +68,15 @@ module backend_tb #(
   logic [CHANNELS-1:0][15:0] dropped_windows;
 
   logic [7:0] epoch = 8'd0;
+
+  // no retired events asked for by reg here
+  logic        retire_valid = 1'b0;
+  logic [15:0] retire_count = '0;
+  logic [7:0]  retire_epoch = '0;
+  logic        retire_done;
+  logic [15:0] issued_gray;
+  logic        dispatch_idle;
+  logic        dispatch_armed;
 
   backend_array #(.CHANNELS(CHANNELS)) dut (.*);
 

@@ -28,6 +28,8 @@ module lookup_tb;
   logic [CHANNELS-1:0][11:0] table_read_data;
   logic [CHANNELS-1:0][1:0]  table_error;
   logic [CHANNELS-1:0]       table_done;
+  logic [CHANNELS-1:0]       building      = '0;
+  logic [CHANNELS-1:0]       building_bank = '0;
   logic [CHANNELS-1:0]       single_error;
   logic [CHANNELS-1:0]       double_error;
 

@@ -297,6 +297,12 @@ module matcher_reference
       entry_word <= push_hit ? {difference, word[17:0]} : RAW_BITS'({2{load_status}} & {overflow_flag, inject_flag});
     end
     if (rst_n && load_window) entry_bank <= bank;
+
+    // While no entry is held the matcher's entry register follows the
+    // returned words, so the lockstep compare sees the same bits. A pushed
+    // hit still comes from this matcher's own word and difference.
+    if (!(load_window || push_hit || load_status || load_end || (entry_valid && !entry_ready)))
+      entry_word <= {read_data[28:18] - (mode == READ_AGE ? horizon : trigger_window_start), read_data[17:0]};
   end
 
   // Read pipeline and its flags. The reads in flight are dropped behind a

@@ -209,6 +209,7 @@ module model_bench
       .table_read_data(lookup_read_data[FIRST +: LOOKUP_CHANNELS]),
       .table_error(lookup_error[FIRST +: LOOKUP_CHANNELS]),
       .table_done(lookup_done[FIRST +: LOOKUP_CHANNELS]),
+      .building ('0), .building_bank ('0),
       .single_error(table_single[FIRST +: LOOKUP_CHANNELS]),
       .double_error(table_double[FIRST +: LOOKUP_CHANNELS])
     );

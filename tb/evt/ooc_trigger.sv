@@ -58,6 +58,7 @@ module ooc_trigger #(
   logic        stamp_valid;
   logic [40:0] stamp_data;
   logic        stamp_ready;
+  logic        stamp_open;
   logic        fifo_valid;
   logic [40:0] fifo_data;
   logic        fifo_pop;
@@ -68,12 +69,12 @@ module ooc_trigger #(
 
   trigger_sampler sampler (
     .clk_tdc, .rst_tdc_n, .trigger_in, .coarse, .epoch,
-    .stamp_valid, .stamp_data, .stamp_ready, .lost_triggers
+    .stamp_valid, .stamp_data, .stamp_ready, .stamp_open, .lost_triggers
   );
 
   trigger_fifo fifo (
     .clk_tdc, .rst_tdc_n, .write_valid(stamp_valid), .write_data(stamp_data),
-    .write_ready(stamp_ready),
+    .write_ready(stamp_ready), .write_open(stamp_open),
     .clk_evt, .rst_evt_n, .read_reset(fifo_reset), .read_valid(fifo_valid),
     .read_data(fifo_data), .read_pop(fifo_pop), .read_empty(fifo_empty),
     .single_errors(trigger_single_errors), .double_errors(trigger_double_errors)
@@ -93,6 +94,8 @@ module ooc_trigger #(
     .match_valid, .match_window_start, .match_window_low, .match_window_high, .match_width,
     .match_retire, .group_ready, .horizon,
     .trigger_valid, .trigger_stamp, .trigger_epoch, .trigger_flags, .trigger_ready,
+    .retire_valid(1'b0), .retire_count('0), .retire_epoch('0), .retire_done(), .issued_gray(),
+    .idle(), .armed(),
     .retired_triggers
   );
 

@@ -467,7 +467,17 @@ module output_buffer_tb #(
   // over words already read, which are skipped as out of step.
   task automatic plant_pointer(int target, bit forward);
     int number;
+    bit even_seen = 0;
     wait_settled(20000);
+
+    // An event without hits adds one word to every channel, so it turns the
+    // read pointers even when the forward upset would find no candidate
+    for (int c = 4; c < CHANNELS; c++) if (!read_pointer[c][0]) even_seen = 1;
+    if (forward && !even_seen) begin
+      run_events(1, 0);
+      wait_settled(20000);
+    end
+
     hold_builder = 1;
     number = released + 1;
     run_events(2, 0);

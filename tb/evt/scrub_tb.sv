@@ -44,12 +44,14 @@ module scrub_tb;
   logic [CHANNELS-1:0]               table_done;
   logic [CHANNELS-1:0]               single_error;
   logic [CHANNELS-1:0]               double_error;
+  logic [CHANNELS-1:0]               building = '0;
+  logic [CHANNELS-1:0]               building_bank = '0;
 
   shared_lookup #(.CHANNELS(CHANNELS)) dut (
     .clk, .rst_n, .window_width, .entry_valid, .entry_kind, .entry_bank, .entry_word, .entry_ready,
     .room, .write_valid, .write_channel, .write_kind, .write_word,
     .table_request, .table_write, .table_address, .table_write_data, .table_read_data, .table_error,
-    .table_done, .single_error, .double_error
+    .table_done, .building, .building_bank, .single_error, .double_error
   );
 
   always #5 clk = ~clk;
@@ -363,6 +365,53 @@ module scrub_tb;
     port_lock[COLLIDE_CHANNEL]     = 1'b0;
   endtask
 
+  // Bank 1 of channel 1 is flagged as being built for one scrub period. A
+  // single upset there must stay, one in bank 0 must be corrected, and no
+  // scrub read may reach the flagged bank. Once the flag drops the next
+  // period corrects the word.
+  localparam int BUILD_CHANNEL = 1;
+
+  int flagged_reads = 0;
+
+  always @(negedge clk)
+    if (building[BUILD_CHANNEL] && dut.scrub_schedule && int'(dut.scrub_channel) == BUILD_CHANNEL &&
+        dut.scrub_address[9] == building_bank[BUILD_CHANNEL])
+      flagged_reads++;
+
+  function automatic int unread_in_bank(int bank);
+    int address;
+    do address = free_unread(); while (address / 512 != bank);
+    return address;
+  endfunction
+
+  task automatic check_building;
+    int          shadow_address = unread_in_bank(1);
+    int          active_address = unread_in_bank(0);
+    logic [17:0] shadow_word;
+    int          start;
+
+    store(BUILD_CHANNEL, shadow_address, encoded(image[BUILD_CHANNEL][shadow_address]) ^ 18'h00004);
+    store(BUILD_CHANNEL, active_address, encoded(image[BUILD_CHANNEL][active_address]) ^ 18'h00100);
+    shadow_word = stored(BUILD_CHANNEL, shadow_address);
+    building[BUILD_CHANNEL]      = 1'b1;
+    building_bank[BUILD_CHANNEL] = 1'b1;
+    start = cycle;
+    while (cycle - start < PERIOD + MARGIN) @(negedge clk);
+    if (flagged_reads != 0)
+      fail("building", $sformatf("%0d scrub reads in the bank being built", flagged_reads));
+    if (stored(BUILD_CHANNEL, shadow_address) !== shadow_word)
+      fail("building", $sformatf("word %03h of the bank being built was rewritten", shadow_address));
+    if (stored(BUILD_CHANNEL, active_address) !== encoded(image[BUILD_CHANNEL][active_address]))
+      fail("building", $sformatf("word %03h of the other bank was not corrected", active_address));
+
+    building[BUILD_CHANNEL] = 1'b0;
+    start = cycle;
+    while (cycle - start < PERIOD + MARGIN) @(negedge clk);
+    if (stored(BUILD_CHANNEL, shadow_address) !== encoded(image[BUILD_CHANNEL][shadow_address]))
+      fail("building", $sformatf("word %03h not corrected after the flag dropped", shadow_address));
+    $display("scrub_tb: bank being built left alone for a period, %0d reads there", flagged_reads);
+  endtask
+
   initial begin
     #1;
     for (int c = 0; c < CHANNELS; c++) begin
@@ -418,6 +467,8 @@ module scrub_tb;
     end
     if (collide_cycles < 0) fail("collision", "the scrubbed word was never written");
     if (hits_kept < 1000 || table_accesses < 1000) fail("coverage", "too little traffic");
+
+    check_building();
 
     $display("scrub_tb: %0d single and %0d double upsets planted, %0d words checked, %0d hits kept, %0d cut",
              SINGLES * CHANNELS, DOUBLES * CHANNELS, words_checked, hits_kept, hits_cut);

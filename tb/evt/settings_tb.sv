@@ -70,9 +70,11 @@ module settings_tb #(
     .clk_evt, .rst_evt_n,
     .window_offset, .window_width, .early_margin, .late_margin, .active_bank,
     .trigger_valid, .trigger_stamp, .trigger_epoch, .trigger_flags, .trigger_ready,
+    .retire_valid(1'b0), .retire_count('0), .retire_epoch('0),
     .hit_valid, .hit_word, .hit_end, .hit_error, .hit_ready,
     .table_request, .table_write, .table_address, .table_write_data,
     .table_read_data, .table_error, .table_done,
+    .building ('0), .building_bank ('0),
     .calibration_ready('1)
   );
 

@@ -56,7 +56,7 @@ module shared_lookup_tb;
     .clk, .rst_n, .window_width, .entry_valid, .entry_kind, .entry_bank, .entry_word, .entry_ready,
     .room, .write_valid, .write_channel, .write_kind, .write_word,
     .table_request, .table_write, .table_address, .table_write_data, .table_read_data, .table_error,
-    .table_done, .single_error, .double_error
+    .table_done, .building ('0), .building_bank ('0), .single_error, .double_error
   );
 
   always #5 clk = ~clk;

@@ -77,8 +77,10 @@ module upsets_tb #(
     .window_offset(11'(OFFSET)), .window_width(9'(WIDTH)), .early_margin(4'(EARLY)), .late_margin(4'(LATE)),
     .active_bank,
     .trigger_valid, .trigger_stamp, .trigger_epoch, .trigger_flags, .trigger_ready,
+    .retire_valid(1'b0), .retire_count('0), .retire_epoch('0),
     .hit_valid, .hit_word, .hit_end, .hit_error, .hit_ready,
     .table_request, .table_write, .table_address, .table_write_data, .table_done,
+    .building ('0), .building_bank ('0),
     .calibration_ready('1),
     .buffer_single_errors, .buffer_double_errors, .table_single_errors, .table_double_errors,
     .output_single_errors, .output_double_errors, .single_seen, .double_seen

@@ -14,10 +14,12 @@ module EHXPLLL #(
   parameter int    CLKOS_DIV       = 8,
   parameter int    CLKOS2_DIV      = 8,
   parameter int    CLKOS3_DIV      = 8,
-  parameter string CLKOP_ENABLE    = "ENABLED",
-  parameter string CLKOS_ENABLE    = "DISABLED",
-  parameter string CLKOS2_ENABLE   = "DISABLED",
-  parameter string CLKOS3_ENABLE   = "DISABLED",
+  // The string parameters are left untyped because Icarus 13 aborts when it
+  // compares a string parameter with a literal of another length.
+  parameter        CLKOP_ENABLE    = "ENABLED",
+  parameter        CLKOS_ENABLE    = "DISABLED",
+  parameter        CLKOS2_ENABLE   = "DISABLED",
+  parameter        CLKOS3_ENABLE   = "DISABLED",
   parameter int    CLKOP_CPHASE    = 0,
   parameter int    CLKOS_CPHASE    = 0,
   parameter int    CLKOS2_CPHASE   = 0,
@@ -26,15 +28,15 @@ module EHXPLLL #(
   parameter int    CLKOS_FPHASE    = 0,
   parameter int    CLKOS2_FPHASE   = 0,
   parameter int    CLKOS3_FPHASE   = 0,
-  parameter string FEEDBK_PATH     = "CLKOP",
-  parameter string DPHASE_SOURCE   = "DISABLED",
-  parameter string PLLRST_ENA      = "DISABLED",
-  parameter string INTFB_WAKE      = "DISABLED",
-  parameter string STDBY_ENABLE    = "DISABLED",
-  parameter string OUTDIVIDER_MUXA = "DIVA",
-  parameter string OUTDIVIDER_MUXB = "DIVB",
-  parameter string OUTDIVIDER_MUXC = "DIVC",
-  parameter string OUTDIVIDER_MUXD = "DIVD",
+  parameter        FEEDBK_PATH     = "CLKOP",
+  parameter        DPHASE_SOURCE   = "DISABLED",
+  parameter        PLLRST_ENA      = "DISABLED",
+  parameter        INTFB_WAKE      = "DISABLED",
+  parameter        STDBY_ENABLE    = "DISABLED",
+  parameter        OUTDIVIDER_MUXA = "DIVA",
+  parameter        OUTDIVIDER_MUXB = "DIVB",
+  parameter        OUTDIVIDER_MUXC = "DIVC",
+  parameter        OUTDIVIDER_MUXD = "DIVD",
 
   // model only
   parameter int    LOCK_CYCLES     = 64,
@@ -74,15 +76,27 @@ module EHXPLLL #(
                          ENCLKOP, ENCLKOS, ENCLKOS2, ENCLKOS3};
   /* verilator lint_on UNUSEDSIGNAL */
 
-  localparam int DIVIDER [4] = '{CLKOP_DIV, CLKOS_DIV, CLKOS2_DIV, CLKOS3_DIV};
-  localparam int PHASE [4] = '{8 * CLKOP_CPHASE + CLKOP_FPHASE, 8 * CLKOS_CPHASE + CLKOS_FPHASE,
-                               8 * CLKOS2_CPHASE + CLKOS2_FPHASE, 8 * CLKOS3_CPHASE + CLKOS3_FPHASE};
-  localparam bit ENABLED [4] = '{CLKOP_ENABLE == "ENABLED", CLKOS_ENABLE == "ENABLED",
-                                 CLKOS2_ENABLE == "ENABLED", CLKOS3_ENABLE == "ENABLED"};
+  // Per-output settings by index. Functions stand in for localparam arrays,
+  // which Icarus 13 does not support.
+  function automatic int divider(input int k);
+    return k == 0 ? CLKOP_DIV : k == 1 ? CLKOS_DIV : k == 2 ? CLKOS2_DIV : CLKOS3_DIV;
+  endfunction
+
+  function automatic int phase(input int k);
+    return k == 0 ? 8 * CLKOP_CPHASE + CLKOP_FPHASE :
+           k == 1 ? 8 * CLKOS_CPHASE + CLKOS_FPHASE :
+           k == 2 ? 8 * CLKOS2_CPHASE + CLKOS2_FPHASE : 8 * CLKOS3_CPHASE + CLKOS3_FPHASE;
+  endfunction
+
+  function automatic bit enabled(input int k);
+    return k == 0 ? CLKOP_ENABLE == "ENABLED" : k == 1 ? CLKOS_ENABLE == "ENABLED" :
+           k == 2 ? CLKOS2_ENABLE == "ENABLED" : CLKOS3_ENABLE == "ENABLED";
+  endfunction
+
   localparam int FEEDBACK = FEEDBK_PATH == "CLKOS"  ? 1 :
                             FEEDBK_PATH == "CLKOS2" ? 2 :
                             FEEDBK_PATH == "CLKOS3" ? 3 : 0;
-  localparam longint EIGHTHS_PER_PFD = 64'(8 * CLKFB_DIV * DIVIDER[FEEDBACK]);
+  localparam longint EIGHTHS_PER_PFD = 64'(8 * CLKFB_DIV * divider(FEEDBACK));
 
   // Phase detector and VCO time base
   realtime last_input   = 0.0;
@@ -103,18 +117,18 @@ module EHXPLLL #(
     real pfd_mhz;
     real vco_mhz;
     pfd_mhz = 1000.0 / period;
-    vco_mhz = pfd_mhz * CLKFB_DIV * DIVIDER[FEEDBACK];
+    vco_mhz = pfd_mhz * CLKFB_DIV * divider(FEEDBACK);
     if (pfd_mhz < MIN_PFD_MHZ)
       $fatal(1, "%m: phase detector at %0.3f MHz, below %0.1f MHz", pfd_mhz, MIN_PFD_MHZ);
     if (vco_mhz < 400.0 || vco_mhz > 800.0)
       $fatal(1, "%m: VCO at %0.3f MHz, outside 400 to 800 MHz", vco_mhz);
     for (int k = 0; k < 4; k++) begin
-      if (ENABLED[k] && vco_mhz / DIVIDER[k] > 400.0)
-        $fatal(1, "%m: output %0d at %0.3f MHz, above 400 MHz", k, vco_mhz / DIVIDER[k]);
-      if (ENABLED[k] && (PHASE[k] < 0 || PHASE[k] > 8 * 127 + 7))
+      if (enabled(k) && vco_mhz / divider(k) > 400.0)
+        $fatal(1, "%m: output %0d at %0.3f MHz, above 400 MHz", k, vco_mhz / divider(k));
+      if (enabled(k) && (phase(k) < 0 || phase(k) > 8 * 127 + 7))
         $fatal(1, "%m: output %0d phase out of range", k);
     end
-    if (!ENABLED[FEEDBACK])
+    if (!enabled(FEEDBACK))
       $fatal(1, "%m: feedback output %s is disabled", FEEDBK_PATH);
   endtask
 
@@ -189,16 +203,16 @@ module EHXPLLL #(
     realtime edge_time;
 
     always begin
-      if (!running || !ENABLED[k]) begin
+      if (!running || !enabled(k)) begin
         #1.0;
       end else begin
         if (!started) begin
           longint now_count;
           longint offset;
           now_count = anchor_count + longint'(($realtime - anchor_time) / eighth);
-          offset    = longint'(PHASE[k] - PHASE[FEEDBACK]);
-          next_count = now_count - ((now_count - offset) % longint'(8 * DIVIDER[k]))
-                       + longint'(8 * DIVIDER[k]);
+          offset    = longint'(phase(k) - phase(FEEDBACK));
+          next_count = now_count - ((now_count - offset) % longint'(8 * divider(k)))
+                       + longint'(8 * divider(k));
           started    = 1'b1;
         end
         next_count = next_count + longint'(dynamic_phase[k] - applied);
@@ -206,9 +220,9 @@ module EHXPLLL #(
 
         edge_time = anchor_time + real'(next_count - anchor_count) * eighth;
         if (edge_time > $realtime) #(edge_time - $realtime);
-        level      = ((next_count - longint'(PHASE[k] - PHASE[FEEDBACK]) - longint'(applied))
-                      % longint'(8 * DIVIDER[k])) == 0;
-        next_count = next_count + longint'(4 * DIVIDER[k]);
+        level      = ((next_count - longint'(phase(k) - phase(FEEDBACK)) - longint'(applied))
+                      % longint'(8 * divider(k))) == 0;
+        next_count = next_count + longint'(4 * divider(k));
       end
     end
   end

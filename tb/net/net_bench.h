@@ -138,10 +138,12 @@ struct Bench {
     reg = clocks.add(20000, 300);
     evt = clocks.add(11111, 900);
     daq.resync_interval_ps = 200'000'000;  // 200 us in simulation
-    dut.config_mac = 0x020000000010ull;
-    dut.config_ip = 0xC0A8640A;
-    dut.config_stream_port = 50000;
-    dut.config_register_port = 50001;
+    dut.rx_mac = 0x020000000010ull;
+    dut.rx_ip = 0xC0A8640A;
+    dut.rx_config_valid = 1;
+    dut.tx_mac = 0x020000000010ull;
+    dut.tx_ip = 0xC0A8640A;
+    dut.tx_config_valid = 1;
     dut.config_rate = 55342;
     dut.config_packet_words = 182;
   }

@@ -166,6 +166,31 @@ int main(int argc, char** argv) {
   CHECK(bench.run_until(1000, [&] { return bench.caught_up() && daq.data_accepted > accepted_before + 10; }));
   check_stream(bench, "rx reset");
 
+  // Each side stays in reset after its own reset until its addresses are
+  // valid again: an ARP request in that time is dropped, and nothing is sent
+  bench.run_us(20);
+  unsigned replies_before_valid = bench.arp_replies;
+  dut.rx_config_valid = 0;
+  bench.reset_domain(dut.rx_rst_n, bench.rx, 10);
+  bench.phy.send_frame(daq::build_arp_request(bench.host, bench.board.ip));
+  bench.run_us(20);
+  CHECK(bench.arp_replies == replies_before_valid);
+  dut.rx_config_valid = 1;
+  bench.run_us(1);
+  bench.phy.send_frame(daq::build_arp_request(bench.host, bench.board.ip));
+  CHECK(bench.run_until(20, [&] { return bench.arp_replies == replies_before_valid + 1; }));
+
+  accepted_before = daq.data_accepted;
+  dut.tx_config_valid = 0;
+  bench.reset_domain(dut.tx_rst_n, bench.tx, 10);
+  bench.run_us(1);
+  unsigned accepted_held = daq.data_accepted;
+  bench.run_us(50);
+  CHECK(daq.data_accepted == accepted_held);
+  dut.tx_config_valid = 1;
+  CHECK(bench.run_until(1000, [&] { return bench.caught_up() && daq.data_accepted > accepted_before + 10; }));
+  check_stream(bench, "addresses valid after reset");
+
   bench.run_us(50);
   accepted_before = daq.data_accepted;
   daq.send_register(9, 6000, {{1, 0, 0x0006, 0}});

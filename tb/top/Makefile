@@ -7,7 +7,7 @@ MODELS := $(ROOT)/tb/models/pll_sim.sv
 FRAME_RTL := $(addprefix $(ROOT)/,rtl/top/top_pkg.sv rtl/top/regmap_pkg.sv \
   rtl/common/sync_bits.sv rtl/common/reset_sync.sv rtl/common/crossing_reset.sv \
   rtl/common/cdc_transaction.sv rtl/common/cdc_config.sv rtl/net/mdio_master.sv \
-  rtl/top/clocks.sv rtl/top/reset_control.sv rtl/top/registers.sv)
+  rtl/top/clocks.sv rtl/top/trigger_settle.sv rtl/top/reset_control.sv rtl/top/registers.sv)
 
 VERILATOR_FLAGS := --binary --timing -j 2 --timescale 1ns/1ps -Wall -Wno-fatal \
                    --x-assign unique --x-initial unique
@@ -39,6 +39,13 @@ endif
 # Testbench of bergamot_top itself, make top-bench
 include top.mk
 
+# Cases on bergamot_top (clock loss, pulser and engines in traffic), make top-cases
+include case_bench.mk
+
 # Four-state power-up run in Icarus, make xcheck
 include xcheck.mk
 include fault.mk
+
+# Line coverage, gate-level smoke test (outside CI)
+include coverage.mk
+include gate.mk

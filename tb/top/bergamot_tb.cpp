@@ -37,7 +37,7 @@ int main(int argc, char** argv)
     const std::string stage = file.text("stage", "");
     file.text("plant", "");
 #if defined(TB_LINK)
-    if (stage == "link") return run_link(file, name);
+    if (stage == "link" || stage == "link_ring") return run_link(file, name);
 #elif defined(TB_SYSTEM)
     if (stage == "system") return run_system(file, name);
 #else

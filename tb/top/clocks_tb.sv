@@ -15,10 +15,10 @@ module clocks_tb;
 
   logic clk_tdc, clk_bunch, clk_evt, clk_reg, clk_tx, clk_tx90, clk_pulser, clk_rx;
   logic tdc_lock, system_lock, transmit_lock, machine_toggle;
-  logic reg_rst_n = 1'b0;
-  logic phase_step_enable = 1'b0;
+  logic [1:0] phase_select = 2'b00;
   logic phase_step_direction = 1'b0;
-  logic [15:0] phase_step_interval = 16'd10;
+  logic phase_step = 1'b0;
+  logic phase_load = 1'b0;
 
   clocks dut (.*);
 
@@ -93,7 +93,6 @@ module clocks_tb;
 
   initial begin
     #100;
-    reg_rst_n = 1'b1;
 
     wait (tdc_lock && system_lock && transmit_lock);
     $display("locked at %0.1f ns", $realtime);
@@ -130,10 +129,13 @@ module clocks_tb;
 
     // dynamic phase steps move the pulser by 250 ps each
     edge_offset(clk_tx, clk_pulser, phase_before);
-    phase_step_enable = 1'b1;
-    repeat (4) @(posedge dut.phase_step);
-    @(negedge dut.phase_step);
-    phase_step_enable = 1'b0;
+    repeat (4) begin
+      @(posedge clk_pulser);
+      phase_step = 1'b1;
+      repeat (5) @(posedge clk_pulser);
+      phase_step = 1'b0;
+      repeat (20) @(posedge clk_pulser);
+    end
     #100;
     edge_offset(clk_tx, clk_pulser, phase_after);
     if (phase_after < phase_before) phase_after += 8.0;

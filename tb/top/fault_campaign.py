@@ -188,13 +188,14 @@ def main():
     total = sum(1 for bench in benches for site in bench.sites if site["kind"] != "planted")
     print(f"fault: {total} sites in all")
 
-    # planted: the builder's read pointer, and one bit of a voted setting in two copies at once
+    # planted: the builder's read pointer, and one bit of the reader's voted
+    # trigger count in two copies at once, which the copies keep because each
+    # reloads the vote every cycle
     def planted(bench):
         pointer = [s for s in bench.sites if s["kind"] == "planted" and s["name"] == "read_address"]
-        settings = [s for s in bench.sites if s["name"] == "settings_copies" and s["scope"].endswith("g_settings[0]")]
-        width = settings[0]["width"] // 3 if settings else 0
-        # bit 9 of the window start, which lies above low, high and retire (23 bits)
-        start = [s for s in settings if s["bit"] in (23 + 9, width + 23 + 9)]
+        counts = [s for s in bench.sites if s["name"] == "taken_copies" and s["scope"].endswith(".reader")]
+        width = counts[0]["width"] // 3 if counts else 0
+        start = [s for s in counts if s["bit"] in (3, width + 3)]
         if len(pointer) < 3 or len(start) != 2:
             sys.exit("fault: the planted sites are not in the site list")
         return {"traffic": [[pointer[2]["id"]], [s["id"] for s in start]]}

@@ -6,6 +6,7 @@ module link_bench
   parameter int  TIMER_CYCLES = 180_000,
   parameter int  FLUSH_CYCLES = 1_800,
   parameter int  QUIET_CYCLES = 5_000_000,
+  parameter int  RING_BITS    = 25,
   parameter real BOARD_OUT    = 4.0,
   parameter real BOARD_IN     = 1.5
 ) (
@@ -37,6 +38,7 @@ module link_bench
   input  logic [CHANNELS-1:0][9:0]          table_address,
   input  logic [CHANNELS-1:0][11:0]         table_write_data,
   output logic [CHANNELS-1:0]               table_done,
+  output logic [CHANNELS-1:0][11:0]         table_read_data,
   output logic [CHANNELS-1:0][1:0]          table_error,
 
   // builder to ring, watched by the testbench
@@ -84,9 +86,11 @@ module link_bench
     .count, .aligned, .phase_error, .raw_valid, .raw_ready, .raw_word, .lost_triggers,
     .clk_evt, .rst_evt_n, .window_offset, .window_width, .early_margin, .late_margin,
     .active_bank, .table_request, .table_write, .table_address, .table_write_data,
-    .table_done, .table_error,
+    .table_done, .table_read_data, .table_error,
     .ring_write_valid, .ring_write_ready, .ring_write_word, .ring_write_idle, .ring_commit,
-    .ring_free_bytes, .dropped_events, .retired_triggers, .dispatch_valid, .dispatch_stamp
+    .ring_free_bytes, .dropped_events, .retired_triggers, .dispatch_valid, .dispatch_stamp,
+    // the trigger books are held in reset here, the system cases run them
+    .clk_reg, .rst_reg_por_n (1'b0), .reg_epoch ('0), .trigger_count (), .settled_triggers ()
   );
 
   // ring in SDRAM
@@ -108,7 +112,7 @@ module link_bench
   logic [12:0] sdram_a;
   logic [15:0] sdram_dq_out, sdram_dq_in;
 
-  event_ring ring (
+  event_ring #(.RING_BITS(RING_BITS)) ring (
     .clk(clk_evt), .rst_n(rst_evt_n),
     .write_valid(ring_write_valid), .write_ready(ring_write_ready), .write_word(ring_write_word),
     .write_idle(ring_write_idle), .commit(ring_commit), .free_bytes(ring_free_bytes),
@@ -160,8 +164,9 @@ module link_bench
     .reg_clk(clk_reg), .reg_rst_n(rst_reg_n), .evt_clk(clk_evt), .evt_rst_n(rst_evt_n),
     .rgmii_rxd, .rgmii_rx_ctl, .rgmii_txd, .rgmii_tx_ctl, .rgmii_txc,
     .mdc, .mdio_out, .mdio_enable, .mdio_in(1'b1), .phy_reset_n,
-    .config_mac(48'h02_00_00_00_00_10), .config_ip(32'hC0A8640A), .config_stream_port(16'd50000),
-    .config_register_port(16'd50001), .config_rate(16'd55342), .config_packet_words(8'd182),
+    .rx_mac(48'h02_00_00_00_00_10), .rx_ip(32'hC0A8640A), .rx_config_valid(1'b1),
+    .tx_mac(48'h02_00_00_00_00_10), .tx_ip(32'hC0A8640A), .tx_config_valid(1'b1),
+    .config_rate(16'd55342), .config_packet_words(8'd182),
     .config_phy_reset(1'b0),
     .mdio_command_valid(1'b0), .mdio_command_read(1'b0), .mdio_command_phy('0),
     .mdio_command_register('0), .mdio_command_data('0), .mdio_busy, .mdio_done, .mdio_read_data,

@@ -24,8 +24,12 @@ module registers_tb;
   // Frame: the same wiring as bergamot_top, with the bus driven from here
   logic clk_tdc, clk_bunch, clk_evt, clk_reg, clk_tx, clk_tx90, clk_pulser, clk_rx;
   logic tdc_lock, system_lock, transmit_lock, machine_toggle;
-  logic phase_step_enable, phase_step_direction;
-  logic [15:0] phase_step_interval;
+  logic phase_step_enable, phase_step_direction, pulser_enable;
+  logic [4:0] m_log2;
+  logic swap_ready;
+  logic swap_valid = 1'b0;
+  logic [5:0] swap_channel = '0;
+  logic swap_bank = 1'b0;
   logic tdc_rst_n, evt_rst_n, reg_rst_n, tx_rst_n, rx_rst_n, pulser_rst_n, reg_por_rst_n;
   logic [DOMAINS-1:0] reset_request, soft_hold, soft_data;
   logic soft_write;
@@ -33,18 +37,25 @@ module registers_tb;
   logic [19:0] settle_cycles;
   logic machine_clock_lost, tdc_held;
   logic [15:0] loss_count, lost_triggers;
+  logic [31:0] trigger_count;
+  logic [15:0] settled_triggers;
+  logic        retire_valid, retire_done, dispatch_idle, dispatch_armed;
+  logic [15:0] retire_count, issued_gray;
+  logic [7:0]  retire_epoch;
 
   clocks clocks (
     .machine_clock, .oscillator, .rgmii_rxc,
     .clk_tdc, .clk_bunch, .clk_evt, .clk_reg, .clk_tx, .clk_tx90, .clk_pulser, .clk_rx,
     .tdc_lock, .system_lock, .transmit_lock, .machine_toggle,
-    .reg_rst_n, .phase_step_enable, .phase_step_direction, .phase_step_interval
+    .phase_select (2'b00), .phase_step_direction (1'b0), .phase_step (1'b0), .phase_load (1'b0)
   );
 
   reset_control reset_control (
     .clk_reg, .system_lock, .tdc_lock, .transmit_lock, .machine_toggle, .trigger_raw (trigger),
     .soft_write, .soft_data, .soft_hold, .loss_threshold, .return_threshold, .settle_cycles,
     .machine_clock_lost, .tdc_held, .clock_epoch, .loss_count, .lost_triggers, .window_edges,
+    .trigger_count, .settled_triggers,
+    .retire_valid, .retire_count, .retire_epoch, .retire_done, .issued_gray, .dispatch_idle, .dispatch_armed,
     .reg_por_rst_n, .reset_request,
     .clk_tdc, .clk_evt, .clk_tx, .clk_rx, .clk_pulser,
     .tdc_rst_n, .evt_rst_n, .reg_rst_n, .tx_rst_n, .rx_rst_n, .pulser_rst_n
@@ -89,15 +100,16 @@ module registers_tb;
     .clk_reg, .reg_rst_n, .reg_por_rst_n, .reset_request,
     .bus_request, .bus_write, .bus_address, .bus_write_data, .bus_read_data, .bus_done, .bus_status,
     .system_lock, .tdc_lock, .transmit_lock, .machine_clock_lost, .tdc_held, .clock_epoch,
-    .loss_count, .lost_triggers, .window_edges,
+    .loss_count, .lost_triggers, .window_edges, .trigger_count, .settled_triggers,
     .soft_hold, .soft_write, .soft_data, .loss_threshold, .return_threshold, .settle_cycles,
-    .phase_step_enable, .phase_step_direction, .phase_step_interval,
+    .phase_step_enable, .phase_step_direction, .pulser_enable,
     .phy_reset_n, .mdc, .mdio_out, .mdio_enable, .mdio_in (1'b1),
     .clk_tdc, .tdc_epoch, .tdc_config_valid, .tdc_status,
     .clk_evt, .match_offset, .match_width, .match_early, .match_late, .active_bank,
     .evt_config_valid, .evt_status,
     .table_request, .table_write, .table_channel, .table_address, .table_write_data,
     .table_read_data, .table_error, .table_done,
+    .m_log2, .swap_valid, .swap_channel, .swap_bank, .swap_ready,
     .clk_tx, .tx_mac, .tx_ip, .tx_config_valid, .tx_status,
     .clk_rx, .rx_mac, .rx_ip, .rx_config_valid, .rx_status,
     .net_mac, .net_ip, .link_status
@@ -127,6 +139,19 @@ module registers_tb;
     rx_status[1]  = rx_cycles;
   end
 
+  // Dispatcher stand-in: every retired event asked for is issued at once
+  logic [15:0] issued;
+
+  always_ff @(posedge clk_evt or negedge evt_rst_n) begin
+    if (!evt_rst_n) issued <= '0;
+    else if (retire_valid) issued <= issued + retire_count;
+  end
+
+  assign issued_gray    = issued ^ (issued >> 1);
+  assign retire_done    = !retire_valid;
+  assign dispatch_idle  = evt_rst_n && !retire_valid;
+  assign dispatch_armed = tdc_rst_n;
+
   // Table RAM stand-in in the evt domain, answering three cycles after a request
   logic [11:0] table_memory [64][1024];
   logic [1:0]  table_delay;
@@ -143,6 +168,30 @@ module registers_tb;
         table_error <= table_address == 10'h3FF ? 2'd2 : 2'd0;
         if (table_write) table_memory[table_channel][table_address] <= table_write_data;
         else             table_read_data <= table_memory[table_channel][table_address];
+      end
+    end
+  end
+
+  // Recovery time as the bench sees it: reg cycles from the cycle after the
+  // loss flag clears until the tdc hold is released and the tdc copy is
+  // valid again
+  logic [23:0] recovery_timer = '0;
+  logic [23:0] recovery_seen = '0;
+  logic [23:0] startup_recovery = '0;
+  logic        recovery_open = 1'b0;
+  logic        startup_done = 1'b0;
+
+  always @(posedge clk_reg) begin
+    if (machine_clock_lost) begin
+      recovery_open  <= 1'b1;
+      recovery_timer <= '0;
+    end else if (recovery_open) begin
+      recovery_timer <= recovery_timer + 24'd1;
+      if (recovery_timer != 0 && !tdc_held && registers.config_valid[0]) begin
+        recovery_open <= 1'b0;
+        recovery_seen <= recovery_timer;
+        if (!startup_done) startup_recovery <= recovery_timer;
+        startup_done <= 1'b1;
       end
     end
   end
@@ -187,6 +236,19 @@ module registers_tb;
     access(1'b0, address, '0, data, status);
     expect_equal({what, " status"}, 32'(status), 0);
     expect_equal(what, data, value);
+  endtask
+
+  // An engine swap, held in evt until the crossing takes it
+  task automatic swap(input int channel, input logic bank);
+    @(posedge clk_evt);
+    #1;
+    swap_valid   = 1'b1;
+    swap_channel = 6'(channel);
+    swap_bank    = bank;
+    do @(negedge clk_evt); while (!swap_ready);
+    @(posedge clk_evt);
+    #1;
+    swap_valid = 1'b0;
   endtask
 
   task automatic wait_cycles(input int count);
@@ -295,6 +357,24 @@ module registers_tb;
     expect_equal("link MAC default", net_mac[31:0], RESET_MAC_LOW);
     expect_copies_agree("match");
 
+    // Calibration settings, and engine swaps landing in ACTIVE_BANK
+    expect_equal("m default", 32'(m_log2), 18);
+    write_register(ADDR_CALIBRATION, 32'h0000_0003);
+    read_expect("M below 12 taken as 12", ADDR_CALIBRATION, 32'h0000_000C);
+    wait_cycles(40);
+    expect_equal("m written", 32'(m_log2), 12);
+    write_register(ADDR_CALIBRATION, RESET_CALIBRATION);
+    swap(5, 1'b1);
+    wait_cycles(40);
+    read_expect("swap sets the channel's bank bit", ADDR_ACTIVE_BANK_LOW, 32'h8000_0021);
+    expect_equal("swap reaches the evt copy", active_bank, 32'h8000_0021);
+    swap(31, 1'b0);
+    wait_cycles(40);
+    read_expect("swap clears the channel's bank bit", ADDR_ACTIVE_BANK_LOW, 32'h0000_0021);
+    expect_equal("second swap reaches the evt copy", active_bank, 32'h0000_0021);
+    write_register(ADDR_ACTIVE_BANK_LOW, 32'h8000_0001);
+    wait_cycles(40);
+
     // An upset in one working copy is outvoted and repaired on the next edge
     @(negedge clk_evt);
     registers.match_config.working_copies[1].entries[0][20] = !registers.match_config.working_copies[1].entries[0][20];
@@ -333,6 +413,31 @@ module registers_tb;
     expect_equal("match offset once the third transfer lands", 32'(match_offset), 700);
     expect_copies_agree("match after the late transfer");
 
+    // The third transfer late, the first two agreeing, and an upset in the
+    // first holding register after the load was decided but before it is
+    // taken. Offset bit 1 is 1 in 650 and 0 in 700, so a vote of the holding
+    // words at the load would give 648.
+    stale_word = registers.match_config.gen_crossing[2].crossing.request_data;
+    write_register(ADDR_MATCH_OFFSET, 32'd650);
+    wait (registers.match_config.arrived[0]);
+    @(negedge clk_evt);
+    registers.match_config.gen_crossing[2].crossing.request_data = stale_word;
+    @(negedge clk_evt);
+    expect_equal("load decided with the third transfer late", 32'(registers.match_config.pending), 1);
+    registers.match_config.gen_crossing[0].crossing.request_data[18] = !registers.match_config.gen_crossing[0].crossing.request_data[18];
+    wait_cycles(10);
+    expect_equal("match offset with an upset between decision and load", 32'(match_offset), 650);
+    expect_copies_agree("match after an upset between decision and load");
+    @(negedge clk_evt);
+    registers.match_config.gen_crossing[2].crossing.request_data = registers.match_config.gen_crossing[1].crossing.request_data;
+    registers.match_config.gen_crossing[0].crossing.request_data = registers.match_config.gen_crossing[1].crossing.request_data;
+    wait_cycles(4);
+    expect_equal("match offset after the decided load", 32'(match_offset), 650);
+    expect_copies_agree("match after the decided load");
+    write_register(ADDR_MATCH_OFFSET, 32'd700);
+    wait_cycles(40);
+    expect_equal("match offset restored", 32'(match_offset), 700);
+
     // Table port
     write_register(ADDR_TABLE_SELECT, 32'h00C5_0007);
     write_register(ADDR_TABLE_DATA, 32'h123);
@@ -351,8 +456,9 @@ module registers_tb;
 
     // Each domain reset alone
     domain_reset(DOMAIN_EVT, ADDR_EVT_STATUS, "evt");
-    wait (evt_config_valid);
+    for (int cycle = 0; cycle < 2000 && !evt_config_valid; cycle++) @(posedge clk_reg);
     wait_cycles(4);
+    expect_equal("evt copy valid after an evt reset", 32'(evt_config_valid), 1);
     expect_equal("evt copy reloaded from the master", 32'(match_offset), 700);
     domain_reset(DOMAIN_TDC, ADDR_TDC_STATUS, "tdc");
     domain_reset(DOMAIN_TX, ADDR_TX_STATUS, "tx");
@@ -368,13 +474,39 @@ module registers_tb;
     read_expect("table refused flag", ADDR_TABLE_COMMAND, 32'h4);
     write_register(ADDR_SOFT_RESET, 32'h0);
 
+    // Reload after an evt reset alone, following an even and an odd number
+    // of updates, so that the update tag has both values at the reset
+    for (int writes = 2; writes <= 3; writes++) begin
+      for (int w = 0; w < writes; w++) write_register(ADDR_MATCH_OFFSET, 32'(500 + 10 * writes + w));
+      wait_cycles(40);
+      expect_equal($sformatf("match offset after %0d updates", writes), 32'(match_offset),
+                   32'(500 + 11 * writes - 1));
+      write_register(ADDR_SOFT_RESET, 32'(1 << DOMAIN_EVT));
+      wait_cycles(8);
+      write_register(ADDR_SOFT_RESET, 32'h0);
+      wait (!evt_config_valid);
+      for (int cycle = 0; cycle < 2000 && !evt_config_valid; cycle++) @(posedge clk_reg);
+      wait_cycles(4);
+      expect_equal($sformatf("evt copy valid after %0d updates and an evt reset", writes),
+                   32'(evt_config_valid), 1);
+      expect_equal($sformatf("evt copy reloaded after %0d updates and an evt reset", writes),
+                   32'(match_offset), 32'(500 + 11 * writes - 1));
+    end
+    write_register(ADDR_MATCH_OFFSET, 32'd700);
+    wait_cycles(40);
+
     // Machine clock lost and back
     expect_equal("epoch before loss", 32'(clock_epoch), 1);
+    read_expect("no trigger counted before the loss", ADDR_TRIGGER_COUNT, 32'h0);
+    read_expect("recovery time of the start-up", ADDR_RECOVERY_TIME, 32'(startup_recovery));
     machine_run = 1'b0;
     wait_cycles(600);
     trigger = 1'b1;
     wait_cycles(10);
     trigger = 1'b0;
+    access(1'b0, ADDR_RECOVERY_TIME, '0, data, status);
+    expect_equal("recovery timed during the loss", 32'(data[RECOVERY_TIME_RUNNING_LSB]), 1);
+    expect_equal("last recovery kept during the loss", 32'(data[23:0]), 32'(startup_recovery));
     access(1'b0, ADDR_STATUS, '0, data, status);
     expect_equal("clock lost flagged", 32'(data[STATUS_CLOCK_LOST_LSB]), 1);
     expect_equal("tdc held", 32'(data[STATUS_TDC_HELD_LSB]), 1);
@@ -391,12 +523,23 @@ module registers_tb;
     expect_equal("tdc working epoch", 32'(tdc_epoch), 2);
     access(1'b0, ADDR_CLOCK_STATUS, '0, data, status);
     expect_equal("one loss counted", data[31:16], 1);
+    read_expect("recovery time of the loss", ADDR_RECOVERY_TIME, 32'(recovery_seen));
+    checks++;
+    if (recovery_seen < 24'(settle_cycles) || recovery_seen > 24'(settle_cycles) + 24'd100) begin
+      failures++;
+      $display("FAIL recovery time %0d cycles against a settle time of %0d", recovery_seen, settle_cycles);
+    end
+    read_expect("trigger of the loss counted", ADDR_TRIGGER_COUNT, 32'h1);
+    read_expect("trigger of the loss settled", ADDR_SETTLED_TRIGGERS, 32'h1);
+    expect_equal("retired event issued", 32'(issued), 1);
 
     // reg soft reset: registers back to their reset values
     write_register(ADDR_SOFT_RESET, 32'(1 << DOMAIN_REG));
     wait (!reg_rst_n);
     wait (reg_rst_n);
     read_expect("SCRATCH after reg reset", ADDR_SCRATCH, RESET_SCRATCH);
+    read_expect("recovery time kept through a reg reset", ADDR_RECOVERY_TIME, 32'(recovery_seen));
+    read_expect("trigger count kept through a reg reset", ADDR_TRIGGER_COUNT, 32'h1);
     read_expect("MATCH_OFFSET after reg reset", ADDR_MATCH_OFFSET, RESET_MATCH_OFFSET);
     wait_cycles(60);
     expect_equal("evt copy follows the reset master", 32'(match_offset), 600);

@@ -23,13 +23,16 @@ if [ -f "$known_file" ]; then
   done < "$known_file"
 fi
 
-# run_binary BINARY CASE LOG: exit code of the testbench, 124 on time-out
+# run_binary BINARY CASE LOG: exit code of the testbench, 124 on time-out. A case
+# with "initial zero" starts from all flops at zero, as the device leaves them.
 run_binary() {
   if [ ! -x "$1" ]; then
     echo "testbench $1 not built" > "$3"
     return 127
   fi
-  timeout "$limit" "$1" "$2" +verilator+rand+reset+2 +verilator+seed+7 > "$3" 2>&1
+  local values=(+verilator+rand+reset+2 +verilator+seed+7)
+  [ "$(awk '$1 == "initial" { print $2 }' "$2")" = zero ] && values=()
+  timeout "$limit" "$1" "$2" "${values[@]}" > "$3" 2>&1
 }
 
 for case in "$@"; do

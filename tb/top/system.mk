@@ -21,13 +21,14 @@ FRONT_RTL := $(addprefix $(DESIGN_ROOT)/, \
 EVT_RTL := $(addprefix $(DESIGN_ROOT)/, \
   rtl/common/bergamot_pkg.sv rtl/front/tdc_front_pkg.sv rtl/common/sync_bits.sv \
   rtl/common/reset_sync.sv rtl/common/secded.sv rtl/common/block_ram.sv \
+  rtl/common/crossing_reset.sv rtl/common/cdc_transaction.sv rtl/top/trigger_settle.sv \
   rtl/front/tdc_line.sv rtl/front/tdc_encoder.sv rtl/front/edge_pairing.sv \
   rtl/front/coarse_counter.sv rtl/front/tdc_channel.sv \
   rtl/evt/trigger_sampler.sv rtl/evt/trigger_fifo.sv rtl/evt/coarse_crossing.sv \
   rtl/evt/trigger_dispatch.sv rtl/evt/latency_buffer.sv rtl/evt/matcher.sv \
   rtl/evt/shared_lookup.sv rtl/evt/output_buffer.sv rtl/evt/channel_backend.sv \
   rtl/evt/backend_array.sv rtl/event/event_crc.sv rtl/event/event_builder.sv) \
-  $(SYSTEM_ROOT)/tb/top/system_bench.sv $(SYSTEM_ROOT)/tb/top/system.vlt
+  $(SYSTEM_ROOT)/tb/top/system_bench.sv $(SYSTEM_ROOT)/tb/top/reset_checks.sv $(SYSTEM_ROOT)/tb/top/system.vlt
 
 TB_SOURCES := $(addprefix $(SYSTEM_ROOT)/tb/top/,bergamot_tb.cpp front_stage.cpp)
 SYSTEM_SOURCES := $(addprefix $(SYSTEM_ROOT)/tb/top/,bergamot_tb.cpp system_stage.cpp)
@@ -43,12 +44,14 @@ BENCH_PORTS_CHECK = @if grep -A3 "Warning-WIDTH" $(dir $@)build.log | grep -q "t
 	  grep -A3 "Warning-WIDTH" $(dir $@)build.log; rm -f $@; exit 1; fi
 
 SYSTEM_CASES := $(sort $(wildcard $(SYSTEM_ROOT)/tb/top/cases/*.case))
+# longer forms of the reset, stall and pause cases, outside CI
+LONG_CASES   := $(sort $(wildcard $(SYSTEM_ROOT)/tb/top/cases/long/*.case))
 
-.PHONY: system-tests system-build
+.PHONY: system-tests system-tests-long system-build
 
 system-build: $(SYSTEM_BUILD)/front/bergamot_tb $(SYSTEM_BUILD)/front_flip/bergamot_tb \
               $(SYSTEM_BUILD)/system/bergamot_tb $(SYSTEM_BUILD)/system_event/bergamot_tb \
-              $(SYSTEM_BUILD)/link/bergamot_tb
+              $(SYSTEM_BUILD)/link/bergamot_tb $(SYSTEM_BUILD)/link_ring/bergamot_tb
 
 $(MODEL_LIBRARY): FORCE_MODEL
 	$(MAKE) --no-print-directory -C $(DESIGN_ROOT) -f model/front.mk FRONT_BUILD=$(SYSTEM_BUILD)/model $@
@@ -93,7 +96,7 @@ $(SYSTEM_BUILD)/system_event/bergamot_tb: $(EVT_RTL) $(SYSTEM_SOURCES) $(TB_HEAD
 LINK_RTL := $(EVT_RTL) $(addprefix $(DESIGN_ROOT)/, \
   rtl/event/ring_pointers.sv rtl/event/sdram_controller.sv rtl/event/event_ring.sv \
   tb/models/ecp5_ddr_sim.sv tb/models/sdram_model.sv) \
-  $(NET_RTL) $(SYSTEM_ROOT)/tb/top/link_bench.sv
+  $(NET_RTL) $(SYSTEM_ROOT)/tb/top/link_bench.sv $(SYSTEM_ROOT)/tb/top/link_reset_checks.sv
 LINK_SOURCES := $(addprefix $(SYSTEM_ROOT)/tb/top/,bergamot_tb.cpp system_stage.cpp) \
   $(addprefix $(DESIGN_ROOT)/tb/models/,daq_model.cpp daq_packet.cpp rgmii_phy.cpp)
 
@@ -108,6 +111,19 @@ $(SYSTEM_BUILD)/link/bergamot_tb: $(LINK_RTL) $(LINK_SOURCES) $(TB_HEADERS) $(MO
 	  $(LINK_RTL) $(LINK_SOURCES) > $(dir $@)build.log 2>&1 || (tail -40 $(dir $@)build.log; exit 1)
 	$(BENCH_PORTS_CHECK)
 
+# the link bench with a 4 KB ring, which a DAQ stall or pause fills in tens of microseconds
+$(SYSTEM_BUILD)/link_ring/bergamot_tb: $(LINK_RTL) $(LINK_SOURCES) $(TB_HEADERS) $(MODEL_LIBRARY) $(BACKEND_LIBRARY)
+	@mkdir -p $(dir $@)
+	$(subst --timescale 1ps/1ps,--timescale 1ns/1ps --timing,$(SYSTEM_VERILATOR)) \
+	  -CFLAGS "-DTB_LINK -I$(DESIGN_ROOT)/tb/models" -LDFLAGS "$(BACKEND_LIBRARY)" \
+	  --top-module link_bench -GTIMER_CYCLES=4000 -GQUIET_CYCLES=2000 -GRING_BITS=12 -Mdir $(dir $@) -o bergamot_tb \
+	  $(LINK_RTL) $(LINK_SOURCES) > $(dir $@)build.log 2>&1 || (tail -40 $(dir $@)build.log; exit 1)
+	$(BENCH_PORTS_CHECK)
+
 system-tests:
 	$(MAKE) --no-print-directory -f $(SYSTEM_MK) -j 2 system-build
 	$(SYSTEM_ROOT)/tb/top/run_cases.sh $(SYSTEM_BUILD) $(SYSTEM_CASES)
+
+system-tests-long:
+	$(MAKE) --no-print-directory -f $(SYSTEM_MK) -j 2 system-build
+	$(SYSTEM_ROOT)/tb/top/run_cases.sh $(SYSTEM_BUILD) $(LONG_CASES)

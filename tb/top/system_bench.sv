@@ -34,6 +34,7 @@ module system_bench
   input  logic [CHANNELS-1:0][9:0]          table_address,
   input  logic [CHANNELS-1:0][11:0]         table_write_data,
   output logic [CHANNELS-1:0]               table_done,
+  output logic [CHANNELS-1:0][11:0]         table_read_data,
   output logic [CHANNELS-1:0][1:0]          table_error,
 
   output logic                              ring_write_valid,
@@ -45,7 +46,15 @@ module system_bench
   output logic [31:0]                       dropped_events,
   output logic [15:0]                       retired_triggers,
   output logic                              dispatch_valid,
-  output logic [31:0]                       dispatch_stamp
+  output logic [31:0]                       dispatch_stamp,
+
+  // reg domain: trigger count and retired events. With clk_reg left still
+  // the count never runs and nothing is retired for unstamped triggers.
+  input  logic                              clk_reg,
+  input  logic                              rst_reg_por_n,
+  input  logic [7:0]                        reg_epoch,
+  output logic [31:0]                       trigger_count,
+  output logic [15:0]                       settled_triggers
 );
 
   // front end
@@ -98,7 +107,6 @@ module system_bench
   logic [CHANNELS-1:0]               hit_end;
   logic [CHANNELS-1:0]               hit_error;
   logic [CHANNELS-1:0]               hit_ready;
-  logic [CHANNELS-1:0][11:0]         table_read_data;
   logic [CHANNELS-1:0]               calibration_valid;
   logic [CHANNELS-1:0][RAW_BITS-1:0] calibration_word;
   logic [15:0]                       counters [8];
@@ -106,15 +114,33 @@ module system_bench
   logic [CHANNELS-1:0]               double_seen;
   logic [CHANNELS-1:0][15:0]         dropped_windows;
 
+  logic        retire_valid;
+  logic [15:0] retire_count;
+  logic [7:0]  retire_epoch;
+  logic        retire_done;
+  logic [15:0] issued_gray;
+  logic        dispatch_idle;
+  logic        dispatch_armed;
+
+  trigger_settle settle (
+    .clk_reg, .reg_por_rst_n (rst_reg_por_n), .trigger_raw (trigger_in),
+    .tdc_request (!rst_tdc_n), .evt_request (!rst_evt_n), .reg_request (1'b0),
+    .clock_epoch (reg_epoch), .trigger_count, .retired_count (settled_triggers),
+    .clk_evt, .retire_valid, .retire_count, .retire_epoch, .retire_done,
+    .issued_gray, .evt_idle (dispatch_idle), .evt_armed (dispatch_armed)
+  );
+
   backend_array #(.CHANNELS(CHANNELS)) backends (
     .clk_tdc, .rst_tdc_n, .trigger_in, .coarse(count), .epoch,
     .raw_valid, .raw_word, .raw_ready, .buffer_reset, .lost_triggers,
     .clk_evt, .rst_evt_n,
     .window_offset, .window_width, .early_margin, .late_margin, .active_bank,
     .trigger_valid, .trigger_stamp, .trigger_epoch, .trigger_flags, .trigger_ready,
+    .retire_valid, .retire_count, .retire_epoch, .retire_done, .issued_gray, .dispatch_idle, .dispatch_armed,
     .hit_valid, .hit_word, .hit_end, .hit_error, .hit_ready,
     .table_request, .table_write, .table_address, .table_write_data,
     .table_read_data, .table_error, .table_done,
+    .building ('0), .building_bank ('0),
     .calibration_valid, .calibration_word, .calibration_ready('1),
     .retired_triggers,
     .trigger_single_errors(counters[0]), .trigger_double_errors(counters[1]),

@@ -56,6 +56,7 @@ struct ModelTrigger {
     uint8_t epoch = 0;
     bool retired = false;
     bool epoch_flag = false;
+    bool stamped_or_retired = false;   // rose in the first tdc cycle after a release
     int64_t session = 0;          // evt resets before it
     int64_t words = 0;            // buffer contents it was matched against
     int64_t stamp_time = 0;       // ps
@@ -93,9 +94,10 @@ public:
         evt_reset_ps_ = file.number("evt_reset_at_us", -1.0) * 1e6;
         evt_reset_cycles_ = static_cast<int>(file.number("evt_reset_cycles", 60));
         tdc_reset_ps_ = file.number("reset_at_us", -1.0) * 1e6;
+        first_access_ = file.number("first_access", 0) != 0;
 #ifdef TB_LINK
         for (const char* kind : {"drop_data", "duplicate_data", "pause", "drop_ack", "resume", "restart", "bad_fcs",
-                                 "registers"}) {
+                                 "registers", "stall", "stall_end"}) {
             const std::string key = std::string("daq_") + kind + "_us";
             if (!file.has(key)) continue;
             faults_.push_back({kind, static_cast<int64_t>(file.number(key, 0.0) * 1e6),
@@ -104,6 +106,7 @@ public:
         const std::string domain = file.text("reset_domain", "");
         reset_domain_ = domain == "rx" ? kRx : domain == "tx" ? kTx : domain == "reg" ? kReg : -1;
         reset_domain_at_ = static_cast<int64_t>(file.number("reset_domain_at_us", -1.0) * 1e6);
+        reset_domain_cycles_ = static_cast<int64_t>(file.number("reset_domain_cycles", 50));
         expect_probes_ = file.number("expect_probes", 0) != 0;
         if (file.has("script")) load_script(file.repository_file("tests/cases/link/" + file.text("script", "") + ".txt"));
         trace_link_ = file.number("trace_link", 0) != 0;
@@ -164,6 +167,9 @@ public:
         dut.ring_write_ready = 1;
         dut.ring_write_idle = 1;
         dut.ring_free_bytes = static_cast<uint32_t>(std::min<uint64_t>(ring_bytes_, (1u << 26) - 1));
+        dut.clk_reg = 0;
+        dut.rst_reg_por_n = 0;
+        dut.reg_epoch = 0;
 #endif
     }
 
@@ -173,8 +179,10 @@ public:
             const int64_t t_rise = edge(evt_cycle_);
             const int64_t t_fall = (t_rise + edge(evt_cycle_ + 1)) / 2;
             const int64_t next = evt_high_ ? t_fall : t_rise;
-            const int64_t trigger_next = trigger_index_ < trigger_changes_.size()
+            const int64_t scheduled_next = trigger_index_ < trigger_changes_.size()
                 ? trigger_changes_[trigger_index_].first : INT64_MAX;
+            const bool extra = !extra_changes_.empty() && extra_changes_.front().first < scheduled_next;
+            const int64_t trigger_next = extra ? extra_changes_.front().first : scheduled_next;
 #ifdef TB_LINK
             const int64_t link_next = next_link_edge();
             if (link_next < std::min(next, trigger_next) && link_next < until) {
@@ -182,15 +190,33 @@ public:
                 continue;
             }
 #endif
+#ifndef TB_LINK
+            // reg clock for the trigger count and the retired events, from the oscillator
+            const int64_t reg_next = reg_edge_time(reg_half_ + 1);
+            if (reg_next < std::min(next, trigger_next) && reg_next < until) {
+                tb::set_time(dut, context, reg_next);
+                ++reg_half_;
+                dut.clk_reg = reg_half_ % 2;
+                if (reg_half_ == 40) dut.rst_reg_por_n = 1;
+                dut.reg_epoch = epoch_;
+                dut.eval();
+                continue;
+            }
+#endif
             if (std::min(next, trigger_next) >= until) return;
 
             if (trigger_next < next) {
                 tb::set_time(dut, context, trigger_next);
-                const bool level = trigger_changes_[trigger_index_].second;
-                if (level && !dut.trigger_in) trigger_rose_ = true;
+                const bool level = extra ? extra_changes_.front().second : trigger_changes_[trigger_index_].second;
+                if (level && !dut.trigger_in) {
+                    trigger_rose_ = true;
+                    trigger_rise_time_ = trigger_next;
+                    ++trigger_rises_;
+                }
                 dut.trigger_in = level;
                 dut.eval();
-                ++trigger_index_;
+                if (extra) extra_changes_.pop_front();
+                else ++trigger_index_;
                 continue;
             }
 
@@ -222,8 +248,11 @@ public:
         timed_ = timed;
         if (trigger_rose_) {
             trigger_rose_ = false;
+            const bool first_cycle = first_trigger_at_ >= 0 && trigger_rise_time_ == first_trigger_at_;
+            if (first_cycle) first_trigger_count_ = timed && dut.rst_tdc_n ? count_ : kNotAligned;
             if (timed && dut.rst_tdc_n && evt_live_) {
                 ModelTrigger trigger;
+                trigger.stamped_or_retired = first_cycle;
                 trigger.stamp = count_;
                 trigger.epoch = epoch_;
                 trigger.session = evt_resets_;
@@ -231,6 +260,18 @@ public:
                 trigger.stamp_time = t_edge;
                 // a window that starts before the count restarted lies before the epoch
                 trigger.epoch_flag = count_ < config_.offset + config_.early;
+                triggers_.push_back(trigger);
+            } else if (first_cycle && dut.rst_tdc_n && evt_live_) {
+                // The count holds until the bunch reference is seen, so this trigger
+                // has no valid stamp. It must come out retired, or flagged.
+                ModelTrigger trigger;
+                trigger.retired = true;
+                trigger.stamped_or_retired = true;
+                trigger.epoch = epoch_;
+                trigger.epoch_flag = true;
+                trigger.session = evt_resets_;
+                trigger.words = word_session_;
+                trigger.stamp_time = t_edge;
                 triggers_.push_back(trigger);
             } else {
                 ++unstamped_triggers_;
@@ -266,6 +307,12 @@ public:
             ++word_session_;
         } else {
             dut.epoch = ++epoch_;
+            if (first_access_ && tdc_reset_ps_ >= 0.0 && tdc_time_ > tdc_reset_ps_) {
+                first_trigger_at_ = tdc_time_ + static_cast<int64_t>(tb::kTdcPeriodPs) - 2000;
+                lost_at_release_ = lost_triggers_;
+                extra_changes_.push_back({first_trigger_at_, true});
+                extra_changes_.push_back({first_trigger_at_ + 40000, false});
+            }
         }
     }
 
@@ -363,6 +410,7 @@ private:
             }
             if (trace_link_) trace(t, "board", frame.data);
             if (scripted_) script_frames_.push_back(frame);
+            else if (stalled_) ++frames_unread_;
             else daq_.receive(frame.data);
         }
         if (scripted_) {
@@ -370,10 +418,20 @@ private:
             return;
         }
         daq_faults(t);
+        if (second_session_at_ >= 0 && t >= second_session_at_) {
+            second_session_at_ = -1;
+            dropped_before_second_ = dut.status_register_dropped;
+            daq_.send_session_open(1, kSessionB);
+            daq_.send_register(1, kSessionB, {{2, 0, 0x0003, kValueB}});
+        }
         daq_.tick(static_cast<uint64_t>(t));
         while (daq_.has_frame()) {
             const auto frame = daq_.pop_frame();
             if (trace_link_) trace(t, "daq", frame);
+            if (holding_) {
+                held_frames_.push_back(frame);
+                continue;
+            }
             const bool spoil = bad_fcs_left_ > 0 && t >= bad_fcs_at_;
             if (spoil) --bad_fcs_left_;
             phy_.send_frame(frame, spoil ? rgmii::Fault::bad_fcs : rgmii::Fault::none);
@@ -391,11 +449,46 @@ private:
             && tdc_time_ >= traffic_start_ + reset_domain_at_ && reset_domain_cycle_ < 0) {
             *reset = 0;
             reset_domain_cycle_ = cycle;
+            // a session-open that reaches the board while the domain is in reset
+            if (first_access_) daq_.send_session_open(1, kSessionInReset);
         }
-        if (index == reset_domain_ && reset_domain_cycle_ >= 0 && cycle == reset_domain_cycle_ + 50) {
+        // the receive pins go quiet before the release, so that a frame can start right after it
+        if (first_access_ && index == reset_domain_ && reset_domain_cycle_ >= 0
+            && cycle == reset_domain_cycle_ + reset_domain_cycles_ - (index == kReg ? 80 : 200))
+            holding_ = true;
+        if (index == reset_domain_ && reset_domain_cycle_ >= 0 && cycle == reset_domain_cycle_ + reset_domain_cycles_) {
             *reset = 1;
             ++domain_resets_done_;
+            if (first_access_) first_access(dut);
         }
+    }
+
+    // A session-open whose preamble the receiver samples at the first rx edge after the
+    // release, and a write right behind it. After a reg reset both fall in the quiet time,
+    // so a second session follows it.
+    static constexpr uint32_t kSessionInReset = 0x6FFFFFFF, kSessionA = 0x70000001, kSessionB = 0x70000002;
+    static constexpr uint32_t kValueA = 0xC0DE0001, kValueB = 0xC0DE0002;
+
+    template <typename Dut> void first_access(Dut& dut)
+    {
+        access_placed_ = holding_ && phy_.rx_idle();
+        while (daq_.has_frame()) held_frames_.push_back(daq_.pop_frame());
+        daq_.send_session_open(1, kSessionA);
+        phy_.send_frame(daq_.pop_frame());
+        daq_.send_register(1, kSessionA, {{2, 0, 0x0003, kValueA}});
+        phy_.send_frame(daq_.pop_frame());
+        holding_ = false;
+        for (const auto& frame : held_frames_) phy_.send_frame(frame);
+        held_frames_.clear();
+        dropped_at_release_ = dut.status_register_dropped;
+        if (reset_domain_ == kReg) second_session_at_ = tdc_time_ + 45'000'000;
+    }
+
+    bool session_replied(uint32_t session, uint8_t type) const
+    {
+        return std::any_of(daq_.replies.begin(), daq_.replies.end(), [&](const daq::RegisterReply& reply) {
+            return reply.session == session && reply.type == type;
+        });
     }
 
     // register bus slave in reg, 256 words, a few cycles per access
@@ -436,6 +529,8 @@ private:
             else if (fault.kind == "drop_ack") daq_.drop_next_acknowledge(fault.count);
             else if (fault.kind == "pause") daq_.pause(true);
             else if (fault.kind == "resume") daq_.pause(false);
+            else if (fault.kind == "stall") stalled_ = true;
+            else if (fault.kind == "stall_end") stalled_ = false;
             else if (fault.kind == "restart") {
                 epoch_before_restart_ = daq_.epoch();
                 daq_.restart(0x5151);
@@ -768,7 +863,14 @@ private:
     std::map<uint32_t, int> register_writes_;
     bool register_script_sent_ = false;
     int reset_domain_ = -1;
-    int64_t reset_domain_at_ = -1, reset_domain_cycle_ = -1;
+    int64_t reset_domain_at_ = -1, reset_domain_cycle_ = -1, reset_domain_cycles_ = 50;
+    bool holding_ = false, access_placed_ = false;
+    bool stalled_ = false;
+    long frames_unread_ = 0;
+    size_t events_before_last_drop_ = 0;
+    std::vector<std::vector<uint8_t>> held_frames_;
+    int64_t second_session_at_ = -1;
+    uint32_t dropped_at_release_ = 0, dropped_before_second_ = 0;
     int domain_resets_done_ = 0;
     bool expect_probes_ = false, expect_restart_ = false, trace_link_ = false;
     std::vector<ScriptStep> script_;
@@ -805,6 +907,12 @@ private:
         for (const auto& change : bank_changes_)
             if (i >= starts.size() || change.first < starts[i]) bank = change.second[channel];
         return bank;
+    }
+
+    int64_t reg_edge_time(int64_t half) const
+    {
+        const double nominal = static_cast<double>(half) * 10000.0 / (1.0 + ppm_ * 1e-6);
+        return 1700 + static_cast<int64_t>(std::llround(nominal));
     }
 
     int64_t edge(int64_t n) const
@@ -931,8 +1039,14 @@ private:
                 gone_[channel].insert(gone_[channel].end(), words_[channel].begin(), words_[channel].end());
                 words_[channel].clear();
             }
+
+            // a table write offered from the first cycle after the release
+            if (first_access_ && tables_loaded_) start_table_access(dut, true);
         }
+        if (table_step_ > 0) table_access(dut);
         if (dut.rst_evt_n && !evt_live_ && evt_cycle_ >= evt_release_cycle_ + 40) evt_live_ = true;
+
+        lost_triggers_ = dut.lost_triggers;
 
         // table loading through the port, one access until its done
         if (dut.rst_evt_n && !tables_loaded_ && evt_cycle_ > 40) {
@@ -985,10 +1099,67 @@ private:
             if (used + 255 * 8 + 16 < ring_bytes_) ++drops_with_room_;
             last_dropped_ = dut.dropped_events;
         }
+        reg_trigger_count_ = dut.trigger_count;
+        reg_settled_ = dut.settled_triggers;
 #else
-        last_dropped_ = dut.dropped_events;
+        if (dut.dropped_events != last_dropped_) {
+            if (dut.ring_free_bytes > 255 * 8 + 16) ++drops_with_room_;
+            last_dropped_ = dut.dropped_events;
+            events_before_last_drop_ = events_.size();
+        }
 #endif
     }
+
+    // Table access of the first evt cycle after a release: a write of a bank 1 word,
+    // which no event reads here, then a read of the same word.
+    static constexpr int kTableChannel = 9;
+    static constexpr int kTableCode = 100;
+
+    template <typename Dut> void start_table_access(Dut& dut, bool write)
+    {
+        const int address = be::TableRam::address(1, 0, kTableCode);
+        const uint32_t bit = 1u << kTableChannel;
+        if (write) {
+            table_old_ = tables_[kTableChannel].read(address) & 0xFFF;
+            table_new_ = table_old_ ^ 0x5A5;
+        }
+        set_field(dut.table_address, kTableChannel, 10, static_cast<uint32_t>(address));
+        set_field(dut.table_write_data, kTableChannel, 12, table_new_);
+        dut.table_write = write ? (dut.table_write | bit) : (dut.table_write & ~bit);
+        dut.table_request |= bit;
+        table_step_ = write ? 1 : 2;
+        table_offered_ = evt_cycle_ + 1;
+    }
+
+    template <typename Dut> void table_access(Dut& dut)
+    {
+        const uint32_t bit = 1u << kTableChannel;
+        if (!(dut.table_done & bit)) {
+            if (evt_cycle_ - table_offered_ > 200) table_step_ = 0;
+            return;
+        }
+        dut.table_request &= ~bit;
+        const uint32_t data = tb::packed_field(dut.table_read_data, 12 * kTableChannel, 12);
+        const int error = static_cast<int>((dut.table_error >> (2 * kTableChannel)) & 3u);
+        table_results_.push_back({evt_cycle_ - table_offered_, data, error});
+        if (table_step_ == 1) start_table_access(dut, false);
+        else table_step_ = 0;
+    }
+
+    struct TableResult {
+        int64_t cycles;
+        uint32_t data;
+        int error;
+    };
+    bool first_access_ = false;
+    int table_step_ = 0;
+    int64_t table_offered_ = 0;
+    uint32_t table_old_ = 0, table_new_ = 0;
+    std::vector<TableResult> table_results_;
+    static constexpr int64_t kNotAligned = -2;
+    int64_t trigger_rise_time_ = -1, first_trigger_at_ = -1, first_trigger_count_ = -1;
+    std::deque<std::pair<int64_t, bool>> extra_changes_;
+    uint32_t lost_triggers_ = 0, lost_at_release_ = 0;
 
     // settings
     std::mt19937_64 random_;
@@ -1029,6 +1200,10 @@ private:
     std::array<std::vector<int64_t>, tb::kChannels> starts_;
     int64_t bank_swap_at_ = -1, traffic_end_ = 0;
 
+    int64_t reg_half_ = 0;
+    long trigger_rises_ = 0;
+    long reg_trigger_count_ = -1, reg_settled_ = -1;
+
     // evt reset
     int64_t evt_reset_at_ = -1, evt_reset_release_ = 0, evt_release_cycle_ = 0;
     bool evt_live_ = true;
@@ -1063,6 +1238,18 @@ void EvtSide::finish(tb::Checks& checks)
         listed += load_[channel].size();
     }
     checks.check(tables_loaded_, "tables loaded through the table port: %zu of %zu words", loaded, listed);
+
+    // A trigger of the first tdc cycle that the sampler counts as lost keeps its number,
+    // and the next header reports the gap.
+    const char* first_cycle_outcome = "missing";
+    if (first_trigger_count_ == kNotAligned && lost_triggers_ - lost_at_release_ == 1) {
+        first_cycle_outcome = "lost and counted at the sampler";
+        // no matcher starts it, so the starts of the later triggers move up by one
+        for (size_t i = 0; i < triggers_.size(); ++i)
+            if (triggers_[i].stamped_or_retired)
+                for (auto& starts : starts_)
+                    if (i <= starts.size()) starts.insert(starts.begin() + static_cast<long>(i), triggers_[i].stamp_time);
+    }
 
     // the model's events, one per trigger, numbered from 0 after each evt reset
     std::array<be::ChannelState, tb::kChannels> channels;
@@ -1125,7 +1312,24 @@ void EvtSide::finish(tb::Checks& checks)
                         static_cast<long>(entry.first));
             continue;
         }
-        const std::vector<uint64_t> expected = model_event(found->second, number, dropped);
+        std::vector<uint64_t> expected = model_event(found->second, number, dropped);
+        if (event != expected && triggers_[found->second].stamped_or_retired) {
+            ModelTrigger& trigger = triggers_[found->second];
+            const bool was_retired = trigger.retired;
+            trigger.retired = !was_retired;
+            std::vector<uint64_t> other = model_event(found->second, number, dropped);
+            trigger.retired = was_retired;
+            if (event == other) {
+                expected = other;
+                first_cycle_outcome = was_retired ? "stamped" : "retired";
+            } else if (was_retired && ((event.front() >> 59) & 1) && (event.front() & 0xFFFFFFFFull) < 3) {
+                // stamped while the count still held at zero, so only its flag can be checked
+                expected = event;
+                first_cycle_outcome = "stamped with the window flagged";
+            }
+        } else if (triggers_[found->second].stamped_or_retired) {
+            first_cycle_outcome = triggers_[found->second].retired ? "retired" : "stamped";
+        }
         ++compared;
         hits += static_cast<long>(expected.size()) - 2;
         if (event != expected) {
@@ -1219,6 +1423,30 @@ void EvtSide::finish(tb::Checks& checks)
     checks.check((compared > 0 || (scripted_ && triggers_.empty())) && differ == 0,
                  "event words: %ld events with %ld hit and status words, %ld differ",
                  compared, hits, differ);
+    if (first_access_ && tdc_reset_ps_ >= 0.0) {
+        long first_cycle = 0;
+        for (const auto& trigger : triggers_) first_cycle += trigger.stamped_or_retired;
+        checks.check(first_trigger_at_ >= 0 && first_trigger_count_ != -1 && first_cycle == 1
+                         && (std::string(first_cycle_outcome) == "stamped" || std::string(first_cycle_outcome) == "retired"
+                             || std::string(first_cycle_outcome) == "stamped with the window flagged"),
+                     "trigger at the first tdc edge after the release (count %s): one event, %s",
+                     first_trigger_count_ == kNotAligned ? "not yet aligned"
+                                                         : std::to_string(first_trigger_count_).c_str(),
+                     first_cycle_outcome);
+    }
+    if (first_access_ && evt_reset_ps_ >= 0.0) {
+        const bool both = table_results_.size() == 2;
+        checks.check(both && table_results_[0].cycles >= 4 && table_results_[0].cycles <= 16
+                         && table_results_[0].data == table_old_ && table_results_[0].error == 0,
+                     "table write offered in the first evt cycle after the release: done after %ld cycles (4 to 16), "
+                     "replaced word %03x (expected %03x), error %d",
+                     table_results_.empty() ? -1L : static_cast<long>(table_results_[0].cycles),
+                     table_results_.empty() ? 0u : table_results_[0].data, table_old_,
+                     table_results_.empty() ? -1 : table_results_[0].error);
+        checks.check(both && table_results_[1].data == table_new_ && table_results_[1].error == 0,
+                     "table word read back after it: %03x (written %03x)", both ? table_results_[1].data : 0u,
+                     table_new_);
+    }
     long late = 0, undecided = 0;
     for (size_t i = 0; i < triggers_.size(); ++i) {
         const double behind = behind_at_start(i);
@@ -1230,6 +1458,10 @@ void EvtSide::finish(tb::Checks& checks)
     checks.check(events_.size() + total_dropped == triggers_.size(),
                  "every trigger built or dropped: %zu + %u of %zu", events_.size(), total_dropped, triggers_.size());
     checks.check(broken_events_ == 0, "no event cut short in the ring: %ld", broken_events_);
+#ifndef TB_LINK
+    checks.check(reg_trigger_count_ == trigger_rises_, "reg counted %ld of %ld trigger edges, %ld settled as retired events",
+                 reg_trigger_count_, trigger_rises_, reg_settled_);
+#endif
     checks.check(drops_with_room_ == 0, "no event dropped while the ring had room for the largest: %ld",
                  drops_with_room_);
     if (tdc_reset_ps_ >= 0.0) {
@@ -1239,6 +1471,8 @@ void EvtSide::finish(tb::Checks& checks)
                 ++after;
                 flagged += trigger.epoch_flag;
             }
+        if (first_access_)
+            checks.note("traffic from %.1f us, %u triggers lost at the sampler", traffic_start_ * 1e-6, lost_triggers_);
         // the first release after power-up advances the epoch too
         checks.check(epoch_ == 2 && after > 0 && flagged > 0,
                      "triggers after the tdc reset: %ld in epoch %d, %ld with windows before the epoch", after, epoch_,
@@ -1323,11 +1557,43 @@ void EvtSide::finish(tb::Checks& checks)
             checks.check(registers_[0x0003] == 0xB007, "read after write in the new session: SCRATCH %08x",
                          registers_[0x0003]);
         }
+        if (reset_domain_ >= 0 && first_access_) {
+            checks.check(access_placed_, "session-open sampled from the first rx edge after the release");
+            if (reset_domain_ == kTx)
+                checks.note("session-open sent at the tx reset: %s", session_replied(kSessionInReset, 0x13)
+                            ? "replied" : "reply lost");
+            else
+                checks.check(!session_replied(kSessionInReset, 0x13), "session-open sent at the %s reset dropped",
+                             reset_domain_ == kRx ? "rx" : "reg");
+            if (reset_domain_ == kReg) {
+                checks.check(register_writes_[kValueA] == 0 && !session_replied(kSessionA, 0x13)
+                                 && !session_replied(kSessionA, 0x11),
+                             "requests in the quiet time dropped: write executed %d times, session replied %s",
+                             register_writes_[kValueA], session_replied(kSessionA, 0x13) ? "yes" : "no");
+                checks.check(dropped_before_second_ - dropped_at_release_ == 2,
+                             "both counted in LINK_STATUS[9]: %u", dropped_before_second_ - dropped_at_release_);
+                checks.check(register_writes_[kValueB] == 1 && session_replied(kSessionB, 0x13)
+                                 && session_replied(kSessionB, 0x11),
+                             "new session after the quiet time: write executed %d times, replies %s",
+                             register_writes_[kValueB],
+                             session_replied(kSessionB, 0x11) ? "received" : "missing");
+            } else {
+                checks.check(register_writes_[kValueA] == 1 && session_replied(kSessionA, 0x13)
+                                 && session_replied(kSessionA, 0x11),
+                             "session-open and write taken: write executed %d times, replies %s",
+                             register_writes_[kValueA],
+                             session_replied(kSessionA, 0x11) ? "received" : "missing");
+            }
+        }
         if (reset_domain_ >= 0)
             checks.check(domain_resets_done_ == 1, "%s reset alone in traffic: %d", reset_domain_ == kRx ? "rx" :
                          reset_domain_ == kTx ? "tx" : "reg", domain_resets_done_);
         for (const auto& fault : faults_)
             checks.check(fault.done, "DAQ fault %s applied", fault.kind.c_str());
+        if (frames_unread_ > 0) checks.note("frames the stalled DAQ did not read: %ld", frames_unread_);
+        if (expect_drops_)
+            checks.check(events_.size() > events_before_last_drop_, "events built after the last drop: %zu",
+                         events_.size() - events_before_last_drop_);
     }
 #endif
 

@@ -40,7 +40,7 @@ constexpr double kTwoPi = 6.283185307179586;
 // register map of doc/registers.rst
 enum Address : uint16_t {
     kId = 0x0000, kVersion = 0x0001, kStatus = 0x0002, kScratch = 0x0003, kRefused = 0x0005,
-    kClockSettle = 0x0011, kClockStatus = 0x0012, kLostTriggers = 0x0013,
+    kClockSettle = 0x0011, kClockStatus = 0x0012, kLostTriggers = 0x0013, kCalibration = 0x0015,
     kMatchOffset = 0x0020, kMatchWidth = 0x0021, kMatchWiden = 0x0022, kActiveBankLow = 0x0030,
     kTableSelect = 0x0038, kTableData = 0x0039, kTableCommand = 0x003A,
     kEvtStatus = 0x0080, kTdcStatus = 0x00C0, kTxStatus = 0x00D0, kRxStatus = 0x00E0, kLinkStatus = 0x00F0,
@@ -536,18 +536,21 @@ void Bench::build_script()
         if (!first) return pending_ == 0;
         pending_ = 1;
         const uint32_t widen = static_cast<uint32_t>(s.match.late << 8 | s.match.early);
+        // The pulser is stopped here, because this bench's model has no injections. The
+        // cases with the pulser running are in the system bench.
         request({write_op(kClockSettle, s.settle_cycles), write_op(kMatchOffset, s.match.offset),
                  write_op(kMatchWidth, s.match.width), write_op(kMatchWiden, widen),
-                 write_op(kActiveBankLow, s.active_bank), read_op(kClockSettle), read_op(kMatchOffset),
+                 write_op(kActiveBankLow, s.active_bank), write_op(kCalibration, 18),
+                 read_op(kClockSettle), read_op(kMatchOffset),
                  read_op(kMatchWidth), read_op(kMatchWiden), read_op(kActiveBankLow)},
                 [this, &s, widen](const Reply& r) {
                     bool ok = true;
                     for (const auto& operation : r) ok = ok && operation.status == 0;
-                    ok = ok && r[5].data == s.settle_cycles && r[6].data == static_cast<uint32_t>(s.match.offset)
-                        && r[7].data == static_cast<uint32_t>(s.match.width) && r[8].data == widen
-                        && r[9].data == s.active_bank;
+                    ok = ok && r[6].data == s.settle_cycles && r[7].data == static_cast<uint32_t>(s.match.offset)
+                        && r[8].data == static_cast<uint32_t>(s.match.width) && r[9].data == widen
+                        && r[10].data == s.active_bank;
                     checks_.check(ok, "configuration written and read back: settle %u, L %u, W %u, widen %03x, "
-                                  "bank %08x", r[5].data, r[6].data, r[7].data, r[8].data, r[9].data);
+                                  "bank %08x", r[6].data, r[7].data, r[8].data, r[9].data, r[10].data);
                     pending_ = 0;
                 });
         return false;

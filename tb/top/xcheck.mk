@@ -9,28 +9,42 @@ XCHECK_DESIGN ?= $(XCHECK_ROOT)
 # Icarus takes about 0.4 s per simulated microsecond and channel, so the run
 # uses the smallest channel count that the top elaborates
 XCHECK_CHANNELS ?= 2
+XCHECK_PHY_RESET_CYCLES ?= 2000
 # check time after the last domain release, microseconds
 XCHECK_TIME ?= 20
-# wall-clock limit of build and run together, seconds
+# wall-clock limit of the Icarus build and run together, seconds
 XCHECK_TIMEOUT ?= 120
+# wall-clock limit of the Yosys elaboration, seconds
+XCHECK_ELABORATION_TIMEOUT ?= 600
 
-# The blackbox primitives of the synthesis flow are replaced by the PLL and DDR
-# models and by the four-state cells of the delay line.
-XCHECK_PRIMITIVES := $(shell cat $(XCHECK_DESIGN)/flow/primitives.f)
-XCHECK_SOURCES := \
-  $(addprefix $(XCHECK_DESIGN)/,$(filter-out $(XCHECK_PRIMITIVES),$(shell cat $(XCHECK_DESIGN)/flow/rtl.f)) \
-    tb/models/pll_sim.sv tb/models/ecp5_ddr_sim.sv tb/models/sdram_model.sv) \
-  $(XCHECK_TB)/xcheck_cells.sv $(XCHECK_TB)/xcheck_tb.sv
+# Icarus 13 cannot compile several SystemVerilog constructs of the RTL, so Yosys
+# reads the design with read_slang as synthesis does and writes it as plain
+# Verilog, processes lowered to flops and multiplexers but nothing mapped to the
+# device. Bitwise multiplexers become gates, because Icarus has no model of that
+# Yosys cell. The blackbox primitives stay instances and are replaced by the
+# PLL, DDR and block RAM models and by the four-state cells of the delay line.
+XCHECK_NETLIST := $(XCHECK_BUILD)/bergamot_elaborated.v
+XCHECK_SOURCES := $(XCHECK_NETLIST) \
+  $(addprefix $(XCHECK_DESIGN)/,tb/models/pll_sim.sv tb/models/ecp5_ddr_sim.sv tb/models/sdram_model.sv) \
+  $(XCHECK_TB)/ecp5_ram_sim.sv $(XCHECK_TB)/xcheck_cells.sv $(XCHECK_TB)/xcheck_tb.sv
 
 # Icarus notes that it ignores unique and that some always_comb processes wake on
 # every bit of a vector. Neither changes the result, so both are left out of the
 # listing.
 XCHECK_NOTES := -e "unique0 qualities" -e "constant selects in always_" -e "warning:" -e "^\s*:"
 
-.PHONY: xcheck
+.PHONY: xcheck xcheck-elaborate
 
-xcheck:
+xcheck-elaborate:
 	@mkdir -p $(XCHECK_BUILD)
+	rm -f $(XCHECK_NETLIST)
+	cd $(XCHECK_DESIGN) && timeout $(XCHECK_ELABORATION_TIMEOUT) yosys -q -l $(XCHECK_BUILD)/elaborate.log \
+	  -p "read_slang -f flow/primitives.f -f flow/rtl.f --top bergamot_top \
+	      -G CHANNELS=$(XCHECK_CHANNELS) -G PHY_RESET_CYCLES=$(XCHECK_PHY_RESET_CYCLES)" \
+	  -p "bwmuxmap" -p "write_verilog -noattr $(XCHECK_NETLIST)" \
+	  || { echo "FAIL xcheck: Yosys elaboration failed, log in $(XCHECK_BUILD)/elaborate.log"; exit 1; }
+
+xcheck: xcheck-elaborate
 	@echo "xcheck: $(XCHECK_CHANNELS) channels, logs in $(XCHECK_BUILD)"
 	@start=$$(date +%s); status=0; \
 	timeout $(XCHECK_TIMEOUT) iverilog -g2012 -s xcheck_tb -o $(XCHECK_BUILD)/xcheck.vvp \

@@ -4,8 +4,8 @@ module xcheck_tb;
   timeunit 1ns;
   timeprecision 1ps;
 
-  parameter int  CHANNELS         = bergamot_pkg::NUM_CHANNELS;
-  parameter int  PHY_RESET_CYCLES = 2_000;
+  // must equal the channel count of the elaborated top
+  parameter int  CHANNELS         = 2;
 
   // Run times in microseconds
   parameter real RELEASE_LIMIT    = 200.0;
@@ -26,7 +26,8 @@ module xcheck_tb;
   logic        phy_mdc, phy_reset_n;
   wire         phy_mdio;
 
-  bergamot_top #(.CHANNELS(CHANNELS), .PHY_RESET_CYCLES(PHY_RESET_CYCLES)) dut (
+  // The top comes elaborated, its parameters already set
+  bergamot_top dut (
     .hit_p, .machine_clock_p, .trigger_p, .oscillator,
     .sdram_clk, .sdram_cke, .sdram_cs_n, .sdram_ras_n, .sdram_cas_n, .sdram_we_n,
     .sdram_ba, .sdram_a, .sdram_dqm, .sdram_dq,

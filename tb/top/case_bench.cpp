@@ -1,0 +1,1455 @@
+// Top-level cases on bergamot_top: machine-clock loss in traffic, pulser and engines in traffic
+#include "Vcase_bench.h"
+#include "Vcase_bench__Dpi.h"
+#include "Vcase_bench___024root.h"
+#include "verilated.h"
+
+#include "bergamot/backend.h"
+#include "bergamot/clocks.h"
+#include "bergamot/frontend.h"
+#include "bergamot/line.h"
+#include "bergamot/pulse.h"
+#include "bergamot/taps.h"
+
+#include "daq_model.h"
+#include "daq_packet.h"
+#include "rgmii_phy.h"
+#include "tb_case.h"
+#include "tb_words.h"
+
+#include <algorithm>
+#include <array>
+#include <cmath>
+#include <cstdio>
+#include <deque>
+#include <functional>
+#include <memory>
+#include <random>
+#include <string>
+#include <vector>
+
+namespace be = bergamot::backend;
+namespace fe = bergamot::front;
+
+namespace {
+
+constexpr int kChannels = 32;
+constexpr int kEngines = 4;
+constexpr double kTwoPi = 6.283185307179586;
+constexpr double kRegPs = 20000.0;
+
+// A sample's bundle reaches the channel's bundle register five tdc edges after its
+// sample, as in tb_front.h. Words still on the way are lost at a tdc reset.
+constexpr size_t kBundleLatency = 5;
+
+// register map of doc/registers.rst
+enum Address : uint16_t {
+    kScratch = 0x0003, kStatus = 0x0002, kSoftReset = 0x0004,
+    kClockThresholds = 0x0010, kClockSettle = 0x0011, kClockStatus = 0x0012, kLostTriggers = 0x0013,
+    kMatchOffset = 0x0020, kMatchWidth = 0x0021, kMatchWiden = 0x0022, kActiveBankLow = 0x0030,
+    kTableSelect = 0x0038, kTableData = 0x0039, kTableCommand = 0x003A,
+    kEvtStatus = 0x0080, kTdcStatus = 0x00C0,
+};
+constexpr uint32_t kBusy = 1u << 31;
+constexpr uint32_t kRefusedBit = 1u << 2;
+constexpr uint32_t kQuietCycles = 5'000'000;
+
+// STATUS bits
+constexpr uint32_t kClockLost = 1u << 3;
+constexpr uint32_t kTdcHeld = 1u << 4;
+constexpr uint32_t kTdcConfigValid = 1u << 20;
+constexpr uint32_t kEvtConfigValid = 1u << 21;
+
+// bits of the state tap in case_bench.sv
+enum State : uint32_t {
+    kEvtUnit = 1u << 1, kLost = 1u << 2, kHeld = 1u << 3, kLock = 1u << 4, kTdcCopy = 1u << 5,
+    kTdcReset = 1u << 6, kTdcUnit = 1u << 7, kFifo = 1u << 0, kBuilderWaits = 1u << 8,
+};
+
+struct Settings {
+    std::string kind;
+    uint64_t seed = 5;
+    double hit_rate_hz = 2e6;
+    double trigger_rate_hz = 300e3;
+    be::MatchConfig match{520, 14, 2, 5};
+    uint32_t active_bank = 0x0000'1008;
+    int64_t tdc_start_ps = 195'000'000;
+    int64_t limit_ps = 1'500'000'000;
+    // supervisor, -1 keeps the reset value
+    int64_t settle_cycles = -1;
+    int64_t thresholds = -1;
+    // clock loss
+    double before_ps = 40e6;
+    double loss_ps = 30e6;
+    double after_ps = 40e6;
+    double return_shift_ps = 9700.0;
+    double burst_spacing_ps = 150000.0;
+    uint16_t recovery_register = 0;
+    uint16_t trigger_count_register = 0;
+    double lock_assumed_us = 15000.0;
+    // calibration, registers assumed until the register map names them
+    double traffic_ps = 100e6;
+    uint16_t calibration_register = 0;
+    uint32_t calibration_value = 0;
+    uint16_t pulser_rate_register = 0;
+    uint32_t pulser_rate_value = 0;
+    bool need_tables = false;
+    bool expect_tables = true;
+};
+
+struct ModelTrigger {
+    int64_t rise_ps = 0;
+    int64_t stamp = -1;
+    int session = -1;
+    uint8_t epoch = 0;
+};
+
+struct TableWord {
+    int channel;
+    int address;
+    uint32_t data;
+};
+
+daq::Operation read_op(uint16_t address) { return {1, 0, address, 0}; }
+daq::Operation write_op(uint16_t address, uint32_t data) { return {2, 0, address, data}; }
+
+class Bench {
+public:
+    explicit Bench(const Settings& settings);
+    int run();
+
+    void tdc_edge(double t_ps, uint32_t count, bool aligned, bool live, uint32_t toggles);
+    void raw_word(int channel, uint32_t raw);
+    void ring_write(uint64_t word);
+    void state(double t_ps, uint32_t bits);
+    void pulse(double t_ps, int channel, bool level);
+    void table_write(int channel, int address, uint32_t word) { tables_[channel].set_word(address, word); }
+    void release(double t_ps, uint32_t bank);
+    void take(double t_ps, uint32_t bank);
+
+private:
+    using Reply = std::vector<daq::Operation>;
+    struct Request {
+        std::vector<daq::Operation> operations;
+        std::function<void(const Reply&)> done;
+    };
+    struct TableAccess {
+        TableWord word;
+        bool write;
+        std::function<void(uint32_t, uint32_t)> done;
+    };
+    struct Step {
+        const char* name;
+        int64_t budget_ps;
+        std::function<bool(int64_t, bool)> run;
+    };
+
+    int64_t oscillator_edge(int64_t n) const
+    {
+        const double nominal = static_cast<double>(n) * 20000.0 / (1.0 + 23e-6);
+        return 2000 + std::llround(nominal + 400.0 * std::sin(kTwoPi * nominal / 65e6 + wander_phase_));
+    }
+    int64_t rxc_edge(int64_t n) const { return 1700 + std::llround(static_cast<double>(n) * 4000.0 / (1.0 - 41e-6)); }
+
+    // The machine clock follows the clock model, stops for the loss and comes back
+    // shifted, so the PLL has to find a new phase.
+    int64_t machine_base(int64_t n) const
+    {
+        const int64_t m = n / 2;
+        if (n % 2 == 0) return std::llround(tdc_->sample_time(3 * m));
+        return std::llround((tdc_->sample_time(3 * m + 1) + tdc_->sample_time(3 * m + 2)) / 2.0);
+    }
+    int64_t machine_edge(int64_t n) const
+    {
+        const int64_t t = machine_base(n);
+        return t >= return_ps_ ? t + std::llround(settings_.return_shift_ps) : t;
+    }
+    void skip_machine_gap()
+    {
+        while (machine_n_ >= 0 && machine_base(machine_n_) >= stop_ps_ && machine_base(machine_n_) < return_ps_)
+            machine_n_ += 2;
+    }
+
+    void plan_tables();
+    void start_hits(int64_t now, double duration_ps);
+    void add_trigger(int64_t rise);
+    void drive(int64_t now);
+    void poll_link(int64_t now);
+
+    void request(std::vector<daq::Operation> operations, std::function<void(const Reply&)> done)
+    {
+        requests_.push_back({std::move(operations), std::move(done)});
+    }
+    bool host_idle() const { return requests_.empty() && !outstanding_; }
+    void poll_host(int64_t now);
+    void table_access(const TableWord& word, bool write, std::function<void(uint32_t, uint32_t)> done)
+    {
+        table_queue_.push_back({word, write, std::move(done)});
+    }
+    void pump_tables();
+
+    void common_steps();
+    void loss_steps();
+    void calibration_steps();
+    void poll_script(int64_t now);
+    void fail_step(const char* what)
+    {
+        checks_.check(false, "%s", what);
+        aborted_ = true;
+    }
+
+    std::array<be::ChannelState, kChannels> window_channels(const ModelTrigger& trigger, uint32_t bank);
+    std::vector<uint64_t> model_event(size_t index, uint32_t bank, bool retired, uint8_t retired_epoch);
+    void finish();
+    void finish_loss(const std::vector<std::vector<uint64_t>>& received);
+    void finish_calibration(const std::vector<std::vector<uint64_t>>& received);
+
+    Settings settings_;
+    tb::Checks checks_;
+    fe::ClockConfig clocks_;
+    std::unique_ptr<fe::TdcClock> tdc_;
+    std::mt19937_64 random_;
+    double wander_phase_ = 0.0;
+
+    std::unique_ptr<VerilatedContext> context_;
+    std::unique_ptr<Vcase_bench> dut_;
+
+    // pins
+    int64_t oscillator_n_ = 1, rxc_n_ = 1, machine_n_ = -1;
+    int64_t stop_ps_ = INT64_MAX, return_ps_ = INT64_MAX;
+    std::vector<std::pair<int64_t, int>> pin_changes_;
+    size_t pin_index_ = 0;
+    uint32_t hit_levels_ = 0;
+    bool txc_level_ = false;
+
+    // link and register host
+    rgmii::RgmiiPhy phy_;
+    daq::Endpoint host_{{0x02, 0x00, 0x00, 0x00, 0x00, 0x20}, 0xC0A86401, 40000};
+    daq::Endpoint board_{{0x02, 0x00, 0x00, 0x00, 0x00, 0x10}, 0xC0A8640A, 50000};
+    daq::DaqModel daq_{host_, board_, 0x7A11};
+    long board_bad_frames_ = 0, stray_replies_ = 0;
+    std::deque<Request> requests_;
+    bool outstanding_ = false, session_open_ = false;
+    int64_t sent_at_ = 0, opened_at_ = -1;
+    uint32_t session_ = 0x5E550001;
+    uint16_t sequence_ = 1;
+
+    // script
+    std::vector<Step> steps_;
+    size_t step_index_ = 0;
+    int64_t step_started_ = -1;
+    bool aborted_ = false, done_ = false;
+    int pending_ = 0;
+
+    // reference front end, one raw-word list per tdc session
+    std::vector<fe::LineChannel> reference_line_;
+    std::vector<fe::FrontEndChannel> reference_;
+    std::vector<std::vector<uint32_t>> rtl_words_, model_words_;
+    std::vector<std::array<std::vector<be::RawWord>, kChannels>> model_raw_;
+    std::array<std::vector<int64_t>, kChannels> toggle_samples_;
+    struct Bundles {
+        int64_t count;
+        std::array<std::vector<fe::Word>, kChannels> words;
+    };
+    std::deque<Bundles> in_flight_;
+    std::array<fe::BundleRegister, kChannels> bundle_register_;
+    bool reference_live_ = false;
+    uint32_t toggles_previous_ = 0, last_count_ = 0;
+    double previous_edge_ps_ = 0.0, tdc_period_ps_ = 8333.0;
+    long tdc_edges_ = 0, machine_edges_checked_ = 0, phase_errors_ = 0, early_words_ = 0;
+    long phase_checked_after_loss_ = 0;
+
+    // triggers
+    std::vector<ModelTrigger> triggers_;
+    size_t trigger_index_ = 0;
+    int64_t traffic_end_ps_ = -1, next_trigger_ps_ = INT64_MAX, last_trigger_ps_ = 0;
+    int64_t burst_from_ps_ = -1, burst_to_ps_ = -1;
+    std::exponential_distribution<double> gap_{1.0};
+    long pulses_ = 0;
+    uint8_t clock_epoch_ = 0;
+
+    // tables as the RTL holds them, and the words the run writes
+    std::array<be::TableRam, kChannels> tables_;
+    std::vector<TableWord> table_writes_;
+    std::deque<TableAccess> table_queue_;
+    bool table_batch_ = false;
+    long table_bus_errors_ = 0, table_repeats_ = 0;
+
+    // supervisor timeline, ps
+    uint32_t state_ = 0;
+    int64_t lost_at_ = -1, held_at_ = -1, tdc_reset_at_ = -1, back_at_ = -1, locked_at_ = -1, released_at_ = -1;
+    int64_t unit_at_ = -1, live_at_ = -1;
+    long unlocks_ = 0;
+    uint32_t recovery_word_ = 0, clock_before_ = 0, clock_after_ = 0, lost_triggers_ = 0;
+    int64_t trigger_count_ = -1;
+    bool loss_seen_ = false;
+    int64_t fifo_fell_at_ = -1, waits_fell_at_ = -1;
+    bool fifo_at_reset_ = false, waits_at_reset_ = false;
+
+    // pulser
+    std::array<double, kChannels> pulse_rise_{};
+    double pulse_width_ps_ = 4000.0 / (1.0 + 23e-6);
+    long pulser_pulses_ = 0, pulse_misses_ = 0, pulse_steps_ = 0;
+
+    // releases and takes of the calibration case, with the model's event at both
+    std::vector<std::vector<uint64_t>> at_release_, at_take_;
+    std::vector<uint32_t> bank_at_release_;
+    uint32_t first_bank_ = 0;
+    bool first_bank_seen_ = false;
+
+    std::vector<uint64_t> ring_current_;
+    std::vector<std::vector<uint64_t>> ring_events_;
+    long broken_ring_events_ = 0;
+};
+
+Bench* bench = nullptr;
+
+Bench::Bench(const Settings& settings) : settings_(settings), checks_("case_bench")
+{
+    clocks_.seed = settings.seed;
+    clocks_.machine_drift_period_s = 40e-6;
+    tdc_ = std::make_unique<fe::TdcClock>(clocks_);
+    random_.seed(settings.seed * 7919u + 17u);
+    wander_phase_ = std::uniform_real_distribution<double>(0.0, kTwoPi)(random_);
+    gap_ = std::exponential_distribution<double>(settings.trigger_rate_hz * 1e-12);
+
+    bergamot_line_setup(settings.seed, 1, kChannels);
+    bergamot_line_set_temperature(fe::kReferenceTemperatureC);
+    for (int channel = 0; channel < kChannels; ++channel) {
+        reference_line_.emplace_back(fe::make_taps(settings.seed, channel, fe::Corner::typical));
+        reference_line_.back().set_temperature(fe::kReferenceTemperatureC);
+    }
+    reference_.resize(kChannels);
+    rtl_words_.resize(kChannels);
+    model_words_.resize(kChannels);
+    plan_tables();
+}
+
+// ---------------------------------------------------------------------------
+// Taps
+
+void Bench::tdc_edge(double t_ps, uint32_t count, bool aligned, bool live, uint32_t toggles)
+{
+    ++tdc_edges_;
+    if (previous_edge_ps_ > 0.0 && t_ps - previous_edge_ps_ < 9000.0) tdc_period_ps_ = t_ps - previous_edge_ps_;
+    const uint32_t toggled = toggles ^ toggles_previous_;
+    toggles_previous_ = toggles;
+
+    // Each release of the channels starts a new session of raw words, because the
+    // count restarts.
+    if (live && !reference_live_) {
+        for (auto& channel : reference_) channel.reset();
+        for (auto& channel : bundle_register_) channel.reset();
+        in_flight_.clear();
+        model_raw_.emplace_back();
+        if (live_at_ < 0 || back_at_ >= 0) live_at_ = std::llround(t_ps);
+    }
+    reference_live_ = live;
+    if (live) {
+        last_count_ = count;
+        fe::SampleVector vector{};
+        in_flight_.push_back({count, {}});
+        for (int channel = 0; channel < kChannels; ++channel) {
+            reference_line_[channel].sample(t_ps, vector.data());
+            const bool toggle = (toggled >> channel & 1) != 0;
+            if (toggle) toggle_samples_[channel].push_back(count);
+            reference_[channel].step(count, vector, toggle, in_flight_.back().words[channel]);
+        }
+        if (in_flight_.size() > kBundleLatency) {
+            auto& session = model_raw_.back();
+            const Bundles& due = in_flight_.front();
+            std::vector<fe::Word> out;
+            for (int channel = 0; channel < kChannels; ++channel) {
+                out.clear();
+                bundle_register_[channel].step(due.count, due.words[channel], true, out);
+                for (const auto& word : out) {
+                    const int64_t now = count;
+                    model_words_[channel].push_back(word.raw);
+                    session[channel].push_back({now - ((now - static_cast<int64_t>(word.raw >> 18)) & 0x7FF), word.raw});
+                }
+            }
+            in_flight_.pop_front();
+        }
+    }
+
+    // the tdc edge that meets a rising machine-clock edge leaves C mod 3 = 0
+    if (aligned && live && machine_n_ >= 0) {
+        const bool after = t_ps >= static_cast<double>(return_ps_);
+        const double shift = after ? settings_.return_shift_ps : 0.0;
+        const int64_t m = std::llround((t_ps - shift) / fe::kBunchPs);
+        if (std::fabs(tdc_->sample_time(3 * m) + shift - t_ps) < 1000.0) {
+            ++machine_edges_checked_;
+            if (after) ++phase_checked_after_loss_;
+            if (count % 3 != 0) ++phase_errors_;
+        }
+    }
+
+    // A trigger is stamped with the count after the first tdc edge that follows it.
+    while (trigger_index_ < triggers_.size() && triggers_[trigger_index_].rise_ps < t_ps) {
+        ModelTrigger& trigger = triggers_[trigger_index_++];
+        if (trigger.rise_ps >= previous_edge_ps_ && live) {
+            trigger.stamp = count;
+            trigger.session = static_cast<int>(model_raw_.size()) - 1;
+            trigger.epoch = static_cast<uint8_t>(clock_epoch_ + trigger.session);
+        }
+    }
+    previous_edge_ps_ = t_ps;
+
+    // New triggers are put halfway between two edges of the clock as the PLL makes it,
+    // so that the stamp does not hang on the order of events in one time step.
+    const int64_t rise = std::llround(t_ps + 1.5 * tdc_period_ps_);
+    if (traffic_end_ps_ > 0 && rise < traffic_end_ps_) {
+        const bool burst = rise >= burst_from_ps_ && rise < burst_to_ps_;
+        if (burst && rise >= last_trigger_ps_ + static_cast<int64_t>(settings_.burst_spacing_ps)) add_trigger(rise);
+        else if (rise >= next_trigger_ps_) add_trigger(rise);
+    }
+}
+
+void Bench::add_trigger(int64_t rise)
+{
+    triggers_.push_back({rise, -1, -1, 0});
+    auto at = std::upper_bound(pin_changes_.begin() + static_cast<long>(pin_index_), pin_changes_.end(),
+                               std::make_pair(rise, 0));
+    at = pin_changes_.insert(at, {rise, 32 | 0x100});
+    auto fall = std::upper_bound(at, pin_changes_.end(), std::make_pair(rise + 40000, 0));
+    pin_changes_.insert(fall, {rise + 40000, 32});
+    last_trigger_ps_ = rise;
+    next_trigger_ps_ = rise + 100000 + std::llround(gap_(random_));
+}
+
+void Bench::raw_word(int channel, uint32_t raw)
+{
+    rtl_words_[channel].push_back(raw);
+    if (!reference_live_) ++early_words_;
+}
+
+void Bench::ring_write(uint64_t word)
+{
+    const int tag = static_cast<int>(word >> 60);
+    if (tag == 0xA) {
+        if (!ring_current_.empty()) ++broken_ring_events_;
+        ring_current_.clear();
+    }
+    ring_current_.push_back(word);
+    if (tag == 0xE) {
+        ring_events_.push_back(ring_current_);
+        ring_current_.clear();
+    }
+}
+
+// Supervisor times of the first loss after the tdc domain first ran
+void Bench::state(double t_ps, uint32_t bits)
+{
+    const uint32_t rose = bits & ~state_, fell = state_ & ~bits, before = state_;
+    state_ = bits;
+    const int64_t t = std::llround(t_ps);
+    if (fell & kFifo) fifo_fell_at_ = t;
+    if (fell & kBuilderWaits) waits_fell_at_ = t;
+    if (stop_ps_ == INT64_MAX || t < stop_ps_) return;
+    if ((rose & kLost) && lost_at_ < 0) lost_at_ = t;
+    if ((rose & kHeld) && held_at_ < 0) held_at_ = t;
+
+    // The reset is seen a reg or tdc edge late, so a FIFO or builder port that
+    // emptied in the 50 ns before still counts as holding a trigger at the reset.
+    if ((fell & kTdcReset) && tdc_reset_at_ < 0) {
+        tdc_reset_at_ = t;
+        fifo_at_reset_ = (before & kFifo) || (fifo_fell_at_ >= 0 && t - fifo_fell_at_ < 50'000);
+        waits_at_reset_ = (before & kBuilderWaits) || (waits_fell_at_ >= 0 && t - waits_fell_at_ < 50'000);
+    }
+    if (fell & kLock) ++unlocks_;
+    if (return_ps_ == INT64_MAX || t < return_ps_) return;
+    if ((fell & kLost) && back_at_ < 0) back_at_ = t;
+    if ((rose & kLock) && locked_at_ < 0) locked_at_ = t;
+    if ((fell & kHeld) && released_at_ < 0) released_at_ = t;
+    if ((rose & kTdcUnit) && unit_at_ < 0) {
+        unit_at_ = t;
+        traffic_end_ps_ = t + static_cast<int64_t>(settings_.after_ps);
+    }
+}
+
+// A pulser pulse enters the line 1.5 ns after it leaves its flops, as the model
+// assumes. Its end is needed before a tdc edge can sample it, so the width is taken
+// from the pulse before and checked when the pulse ends, to within the 2 ps that
+// rounding both edges to 1 ps can give. A phase step of the pulser
+// clock (250 ps) that lands inside a pulse cannot be foreseen, so such a pulse
+// enters the line up to one step too wide or too narrow, on both sides alike.
+void Bench::pulse(double t_ps, int channel, bool level)
+{
+    constexpr double kEntryPs = 1500.0;
+    if (level) {
+        pulse_rise_[channel] = t_ps;
+        const double rise = t_ps + kEntryPs;
+        bergamot_line_add_pulse(channel, rise, rise + pulse_width_ps_);
+        reference_line_[channel].add_pulse(rise, rise + pulse_width_ps_);
+        ++pulser_pulses_;
+    } else if (pulse_rise_[channel] > 0.0) {
+        const double miss = std::fabs(t_ps - pulse_rise_[channel] - pulse_width_ps_);
+        if (miss > 2.5 && std::fabs(miss - 250.0) <= 2.5) ++pulse_steps_;
+        else if (miss > 2.5) ++pulse_misses_;
+        else pulse_width_ps_ = t_ps - pulse_rise_[channel];
+    }
+}
+
+// ---------------------------------------------------------------------------
+// Model events
+
+std::array<be::ChannelState, kChannels> Bench::window_channels(const ModelTrigger& trigger, uint32_t bank)
+{
+    std::array<be::ChannelState, kChannels> channels;
+    const int64_t first = trigger.stamp - settings_.match.offset - 1100;
+    const int64_t last = trigger.stamp - settings_.match.offset + settings_.match.width + 1100;
+    for (int channel = 0; channel < kChannels; ++channel) {
+        // words stay in sample order within a few samples, so a search finds the start
+        if (trigger.session >= 0) {
+            const auto& words = model_raw_[static_cast<size_t>(trigger.session)][channel];
+            auto it = std::partition_point(words.begin(), words.end(),
+                                           [first](const be::RawWord& word) { return word.sample < first - 64; });
+            for (; it != words.end() && it->sample <= last + 64; ++it)
+                if (it->sample >= first && it->sample <= last) channels[channel].words.push_back(*it);
+        }
+        channels[channel].bank = bank >> channel & 1;
+        channels[channel].table = tables_[channel];
+    }
+    return channels;
+}
+
+std::vector<uint64_t> Bench::model_event(size_t index, uint32_t bank, bool retired, uint8_t retired_epoch)
+{
+    const ModelTrigger& trigger = triggers_[index];
+    auto channels = window_channels(trigger, bank);
+    be::Trigger t;
+    t.number = static_cast<uint32_t>(index);
+    if (retired) {
+        t.retired = true;
+        t.clock_epoch = retired_epoch;
+    } else {
+        t.stamp = static_cast<uint32_t>(trigger.stamp);
+        t.clock_epoch = trigger.epoch;
+        t.epoch_flag = trigger.stamp < settings_.match.offset + settings_.match.early;
+    }
+    return be::build_event(t, channels, settings_.match, 0);
+}
+
+void Bench::release(double, uint32_t bank)
+{
+    if (settings_.kind != "calibration") return;
+    const size_t index = at_release_.size();
+    if (!first_bank_seen_) {
+        first_bank_ = bank;
+        first_bank_seen_ = true;
+    }
+    bank_at_release_.push_back(bank);
+    at_release_.push_back(index < triggers_.size() && triggers_[index].stamp >= 0 ? model_event(index, bank, false, 0)
+                                                                                   : std::vector<uint64_t>{});
+}
+
+void Bench::take(double, uint32_t bank)
+{
+    if (settings_.kind != "calibration") return;
+    const size_t index = at_take_.size();
+    at_take_.push_back(index < triggers_.size() && triggers_[index].stamp >= 0 ? model_event(index, bank, false, 0)
+                                                                                : std::vector<uint64_t>{});
+}
+
+// ---------------------------------------------------------------------------
+// Tables
+
+// Walk coefficients, calibrated flag and period scale of bank 0 on one channel of every
+// lookup group, so that hits depend on the tables, and the bank 1 scale of channel 12.
+void Bench::plan_tables()
+{
+    for (int channel : {0, 5, 10, 15, 16, 21, 26, 31}) {
+        be::TableRam table;
+        table.set_walk(900 + 23 * channel, -36700 + 157 * channel, 28500 - 91 * channel);
+        table.set_calibrated(0, true);
+        table.set_period_scale(0, static_cast<uint16_t>(0x8000 - 96 * 16 + 96 * channel));
+        for (int code = 192; code <= 200; ++code) {
+            const int address = be::TableRam::address(0, 0, code);
+            table_writes_.push_back({channel, address, table.read(address)});
+        }
+    }
+    table_writes_.push_back({12, be::TableRam::address(1, 0, 199), 0xA5C});
+    table_writes_.push_back({12, be::TableRam::address(1, 0, 200), 0x7});
+}
+
+// Three accesses a request, each checked by a read of TABLE_COMMAND between its
+// TABLE_SELECT and TABLE_DATA, as top_bench does. A batch that finds BUSY is repeated.
+void Bench::pump_tables()
+{
+    if (table_batch_ || table_queue_.empty()) return;
+    const bool write = table_queue_.front().write;
+    auto batch = std::make_shared<std::vector<TableAccess>>();
+    while (!table_queue_.empty() && table_queue_.front().write == write && batch->size() < 3) {
+        batch->push_back(std::move(table_queue_.front()));
+        table_queue_.pop_front();
+    }
+
+    std::vector<daq::Operation> operations;
+    for (const auto& access : *batch) {
+        const uint32_t select =
+            static_cast<uint32_t>(access.word.address) << 16 | static_cast<uint32_t>(access.word.channel);
+        operations.push_back(write_op(kTableSelect, select));
+        operations.push_back(read_op(kTableCommand));
+        operations.push_back(write ? write_op(kTableData, access.word.data) : read_op(kTableData));
+        operations.push_back(write_op(kTableCommand, write ? 1 : 0));
+    }
+    operations.push_back(read_op(kScratch));
+    operations.push_back(read_op(kTableCommand));
+    operations.push_back(read_op(kTableData));
+
+    table_batch_ = true;
+    request(operations, [this, batch](const Reply& r) {
+        table_batch_ = false;
+        bool idle = true;
+        for (size_t i = 0; i <= batch->size(); ++i) idle = idle && !(r[4 * i + 1].data & kBusy);
+        for (const auto& operation : r)
+            if (operation.status != 0) ++table_bus_errors_;
+        if (!idle) {
+            ++table_repeats_;
+            for (auto it = batch->rbegin(); it != batch->rend(); ++it) table_queue_.push_front(std::move(*it));
+            return;
+        }
+        for (size_t i = 0; i < batch->size(); ++i) (*batch)[i].done(r[4 * i + 5].data, r[4 * i + 6].data);
+    });
+}
+
+// ---------------------------------------------------------------------------
+// Register host, one request in flight
+
+void Bench::poll_host(int64_t now)
+{
+    while (!daq_.replies.empty()) {
+        const daq::RegisterReply reply = daq_.replies.front();
+        daq_.replies.pop_front();
+        if (reply.type == 0x13 && reply.session == session_) {
+            session_open_ = true;
+            continue;
+        }
+        if (reply.type != 0x11 || !outstanding_ || reply.session != session_
+            || reply.sequence != static_cast<uint16_t>(sequence_ - 1)) {
+            ++stray_replies_;
+            continue;
+        }
+        outstanding_ = false;
+        Request done = std::move(requests_.front());
+        requests_.pop_front();
+        if (reply.operations.size() != done.operations.size()) {
+            fail_step("register reply with another number of operations");
+            return;
+        }
+        done.done(reply.operations);
+    }
+    if (outstanding_ && now - sent_at_ > 200'000'000) {
+        fail_step("no register reply within 200 us");
+        return;
+    }
+    if (session_open_ && !outstanding_ && !requests_.empty()) {
+        daq_.send_register(sequence_++, session_, requests_.front().operations);
+        outstanding_ = true;
+        sent_at_ = now;
+    }
+}
+
+// ---------------------------------------------------------------------------
+// Script
+
+void Bench::common_steps()
+{
+    const Settings& s = settings_;
+
+    steps_.push_back({"power-up and session", 300'000'000, [this](int64_t now, bool first) {
+        if (first) daq_.resync_interval_ps = 20'000'000;
+        auto& quiet = dut_->rootp->case_bench__DOT__dut__DOT__network__DOT__registers__DOT__quiet;
+        if (quiet > 0 && quiet < kQuietCycles - 64) quiet = kQuietCycles - 64;
+        if (!dut_->phy_reset_n) return false;
+        if (!session_open_ && (opened_at_ < 0 || now - opened_at_ > 20'000'000)) {
+            if (opened_at_ < 0) daq_.start();
+            opened_at_ = now;
+            daq_.send_session_open(sequence_, session_);
+        }
+        return session_open_;
+    }});
+
+    steps_.push_back({"configuration", 100'000'000, [this, &s](int64_t, bool first) {
+        if (!first) return pending_ == 0;
+        pending_ = 1;
+        const uint32_t widen = static_cast<uint32_t>(s.match.late << 8 | s.match.early);
+        std::vector<daq::Operation> operations{write_op(kMatchOffset, s.match.offset),
+            write_op(kMatchWidth, s.match.width), write_op(kMatchWiden, widen), write_op(kActiveBankLow, s.active_bank)};
+        if (s.settle_cycles >= 0) operations.push_back(write_op(kClockSettle, static_cast<uint32_t>(s.settle_cycles)));
+        if (s.thresholds >= 0) operations.push_back(write_op(kClockThresholds, static_cast<uint32_t>(s.thresholds)));
+        request(operations, [this](const Reply& r) {
+            bool ok = true;
+            for (const auto& operation : r) ok = ok && operation.status == 0;
+            checks_.check(ok, "configuration written");
+            pending_ = 0;
+        });
+        return false;
+    }});
+
+    if (s.need_tables)
+        steps_.push_back({"table writes", 600'000'000, [this](int64_t, bool first) {
+            if (!first) return pending_ == 0;
+            pending_ = static_cast<int>(table_writes_.size());
+            auto failed = std::make_shared<long>(0);
+            for (const auto& word : table_writes_) {
+                table_access(word, true, [this, failed](uint32_t command, uint32_t) {
+                    if (command & (kRefusedBit | 3u)) ++*failed;
+                    if (--pending_ > 0) return;
+                    checks_.check(*failed == 0 && table_bus_errors_ == 0, "%zu table words written: %ld refused or in "
+                                  "error, %ld bus errors", table_writes_.size(), *failed, table_bus_errors_);
+                });
+            }
+            return false;
+        }});
+
+    steps_.push_back({"tdc domain", 400'000'000, [this, &s](int64_t now, bool first) {
+        if (first) pending_ = 0;
+        if (machine_n_ < 0) {
+            if (now < s.tdc_start_ps) return false;
+            machine_n_ = 2 * (static_cast<int64_t>(static_cast<double>(now) / fe::kBunchPs) + 2);
+        }
+        if (pending_ < 0) return true;
+        if (pending_ > 0 || !host_idle()) return false;
+        pending_ = 1;
+        request({read_op(kStatus), read_op(kClockStatus), read_op(kEvtStatus + 6)}, [this](const Reply& r) {
+            if ((r[0].data & (kTdcHeld | kTdcConfigValid | kClockLost)) != kTdcConfigValid || r[2].data != 1) {
+                pending_ = 0;
+                return;
+            }
+            clock_epoch_ = static_cast<uint8_t>(r[1].data >> 8);
+            clock_before_ = r[1].data;
+            checks_.check(clock_epoch_ == 1, "CLOCK_STATUS after the first tdc release: epoch %u", clock_epoch_);
+            pending_ = -1;
+        });
+        return false;
+    }});
+}
+
+// Traffic runs through the loss. The machine clock stops, a dense run of triggers
+// fills the trigger FIFO and the matchers until the supervisor holds tdc, triggers
+// keep coming while the clock is away, and the clock comes back at another phase.
+void Bench::loss_steps()
+{
+    const Settings& s = settings_;
+
+    steps_.push_back({"traffic before the loss", 400'000'000, [this, &s](int64_t now, bool first) {
+        if (first) {
+            const double span = s.before_ps + s.loss_ps + s.after_ps + 400e6;
+            start_hits(now, span);
+            stop_ps_ = now + 1'000'000 + static_cast<int64_t>(s.before_ps);
+            return_ps_ = stop_ps_ + static_cast<int64_t>(s.loss_ps);
+            burst_from_ps_ = stop_ps_ - 1'500'000;
+            burst_to_ps_ = stop_ps_ + 12'000'000;
+            next_trigger_ps_ = now + 1'000'000 + static_cast<int64_t>((s.match.offset + 40) * 8333.0);
+            traffic_end_ps_ = INT64_MAX;
+        }
+        return now >= stop_ps_;
+    }});
+
+    // STATUS is polled while the clock is away, so that the flag is seen from outside.
+    steps_.push_back({"loss flagged", static_cast<int64_t>(s.loss_ps) + 50'000'000, [this](int64_t now, bool first) {
+        if (first) pending_ = 0;
+        if (now >= return_ps_ && pending_ == 0) return true;
+        if (pending_ > 0 || !host_idle()) return false;
+        pending_ = 1;
+        request({read_op(kStatus), read_op(kClockStatus), read_op(kTdcStatus)}, [this](const Reply& r) {
+            const bool flagged = (r[0].data & kClockLost) && (r[0].data & kTdcHeld);
+            if (flagged && !loss_seen_) {
+                loss_seen_ = true;
+                checks_.check(r[1].data >> 16 == (clock_before_ >> 16) + 1,
+                              "CLOCK_STATUS counts the loss: losses %u, before %u", r[1].data >> 16, clock_before_ >> 16);
+                checks_.check(r[2].status == 3, "TDC_STATUS refused while tdc is held: status %u", r[2].status);
+            }
+            pending_ = 0;
+        });
+        return false;
+    }});
+
+    steps_.push_back({"recovery", 400'000'000, [this, &s](int64_t now, bool first) {
+        if (first) {
+            pending_ = 0;
+            checks_.check(loss_seen_, "STATUS showed CLOCK_LOST and TDC_HELD during the loss");
+        }
+        if (pending_ < 0) return true;
+        if (pending_ > 0 || !host_idle() || unit_at_ < 0 || now < unit_at_ + 2'000'000) return false;
+        pending_ = 1;
+        std::vector<daq::Operation> operations{read_op(kStatus), read_op(kClockStatus), read_op(kLostTriggers),
+            read_op(kMatchOffset), read_op(kMatchWidth), read_op(kMatchWiden), read_op(kActiveBankLow),
+            read_op(kClockSettle), read_op(kClockThresholds), read_op(kTdcStatus + 2)};
+        if (s.recovery_register) operations.push_back(read_op(s.recovery_register));
+        request(operations, [this, &s](const Reply& r) {
+            clock_after_ = r[1].data;
+            lost_triggers_ = r[2].data;
+            checks_.check((r[0].data & (kClockLost | kTdcHeld)) == 0, "STATUS after the return: %08x", r[0].data);
+            checks_.check((clock_after_ >> 8 & 0xFF) == static_cast<uint32_t>(clock_epoch_ + 1),
+                          "epoch advanced by the recovery: %u, %u before", clock_after_ >> 8 & 0xFF, clock_epoch_);
+            const uint32_t widen = static_cast<uint32_t>(s.match.late << 8 | s.match.early);
+            const uint32_t settle = s.settle_cycles >= 0 ? static_cast<uint32_t>(s.settle_cycles) : 0x1388;
+            const uint32_t thresholds = s.thresholds >= 0 ? static_cast<uint32_t>(s.thresholds) : 0x6040;
+            checks_.check(r[3].data == static_cast<uint32_t>(s.match.offset) && r[4].data == static_cast<uint32_t>(s.match.width)
+                          && r[5].data == widen && r[6].data == s.active_bank && r[7].data == settle
+                          && r[8].data == thresholds, "registers kept through the loss: L %u, W %u, widen %03x, bank "
+                          "%08x, settle %u, thresholds %04x", r[3].data, r[4].data, r[5].data, r[6].data, r[7].data,
+                          r[8].data);
+            checks_.check(r[9].status == 0 && r[9].data == 1, "TDC_STATUS[2] after the return: aligned, no phase "
+                          "error: %u", r[9].data);
+            if (s.recovery_register) {
+                recovery_word_ = r[10].status == 0 ? r[10].data : 0xFFFFFFFF;
+                checks_.check(r[10].status == 0, "RECOVERY_TIME (0x%04x) read: status %u", s.recovery_register,
+                              r[10].status);
+            }
+            pending_ = -1;
+        });
+        return false;
+    }});
+
+    steps_.push_back({"tables after the recovery", 400'000'000, [this](int64_t, bool first) {
+        if (!first) return pending_ == 0;
+        pending_ = static_cast<int>(table_writes_.size());
+        auto differ = std::make_shared<long>(0);
+        for (const auto& word : table_writes_) {
+            table_access(word, false, [this, differ, word](uint32_t command, uint32_t data) {
+                if ((command & (kRefusedBit | 3u)) != 0 || data != word.data) ++*differ;
+                if (--pending_ > 0) return;
+                checks_.check(*differ == 0, "table words kept through the loss: %zu read, %ld differ",
+                              table_writes_.size(), *differ);
+            });
+        }
+        return false;
+    }});
+
+    steps_.push_back({"traffic after the return", static_cast<int64_t>(s.after_ps) + 100'000'000,
+                      [this](int64_t now, bool) {
+        return unit_at_ >= 0 && now > traffic_end_ps_ && now > last_trigger_ps_ + 1'000'000;
+    }});
+}
+
+// Pulser at a raised rate and a small m through registers that the register map does
+// not name yet, so the case file gives their addresses and values.
+void Bench::calibration_steps()
+{
+    const Settings& s = settings_;
+
+    steps_.push_back({"calibration registers", 100'000'000, [this, &s](int64_t, bool first) {
+        if (!first) return pending_ == 0;
+        pending_ = 1;
+        std::vector<daq::Operation> operations;
+        if (s.calibration_register) operations.push_back(write_op(s.calibration_register, s.calibration_value));
+        if (s.pulser_rate_register) operations.push_back(write_op(s.pulser_rate_register, s.pulser_rate_value));
+        if (s.calibration_register) operations.push_back(read_op(s.calibration_register));
+        if (s.pulser_rate_register) operations.push_back(read_op(s.pulser_rate_register));
+        if (operations.empty()) {
+            fail_step("no calibration register named in the case");
+            return false;
+        }
+        request(operations, [this, &s](const Reply& r) {
+            std::string text;
+            bool ok = true;
+            for (const auto& operation : r) {
+                char item[48];
+                std::snprintf(item, sizeof item, " %04x:%u:%08x", operation.address, operation.status, operation.data);
+                text += item;
+                ok = ok && operation.status == 0;
+            }
+            const size_t half = r.size() / 2;
+            for (size_t i = 0; ok && i < half; ++i) ok = r[half + i].data == r[i].data;
+            checks_.check(ok, "calibration registers written and read back (address:status:data)%s", text.c_str());
+            if (!ok) aborted_ = true;
+            pending_ = 0;
+        });
+        return false;
+    }});
+
+    // m is taken when a histogram starts, and every engine started its first one at
+    // power-up with the reset value. An evt reset starts the engines again at their
+    // channel 0 with the new m, and keeps the tables. The SDRAM is initialized again.
+    steps_.push_back({"evt reset for the new m", 400'000'000, [this](int64_t, bool first) {
+        if (first) {
+            pending_ = 1;
+            request({write_op(kSoftReset, 2), write_op(kSoftReset, 0)}, [this](const Reply& r) {
+                checks_.check(r[0].status == 0 && r[1].status == 0, "SOFT_RESET.EVT set and cleared: status %u, %u",
+                              r[0].status, r[1].status);
+                pending_ = 0;
+            });
+            return false;
+        }
+        if (pending_ < 0) return true;
+        if (pending_ > 0 || !host_idle()) return false;
+        pending_ = 1;
+        request({read_op(kStatus), read_op(kEvtStatus + 6)}, [this](const Reply& r) {
+            pending_ = (r[0].data & kEvtConfigValid) && r[1].status == 0 && r[1].data == 1 ? -1 : 0;
+        });
+        return false;
+    }});
+
+    steps_.push_back({"traffic with the pulser", static_cast<int64_t>(s.traffic_ps) + 400'000'000,
+                      [this, &s](int64_t now, bool first) {
+        if (first) {
+            start_hits(now, s.traffic_ps + 1e6);
+            next_trigger_ps_ = now + 1'000'000 + static_cast<int64_t>((s.match.offset + 40) * 8333.0);
+            traffic_end_ps_ = now + 1'000'000 + static_cast<int64_t>(s.traffic_ps);
+            pending_ = 0;
+        }
+        return now > traffic_end_ps_ && now > last_trigger_ps_ + 1'000'000;
+    }});
+}
+
+void Bench::poll_script(int64_t now)
+{
+    if (done_ || aborted_) return;
+    if (step_index_ == steps_.size()) {
+        done_ = true;
+        return;
+    }
+    Step& step = steps_[step_index_];
+    const bool first = step_started_ < 0;
+    if (first) step_started_ = now;
+    if (step.run(now, first)) {
+        ++step_index_;
+        step_started_ = -1;
+    } else if (now - step_started_ > step.budget_ps) {
+        char text[160];
+        std::snprintf(text, sizeof text, "step '%s' did not finish within %.0f us", step.name, step.budget_ps * 1e-6);
+        fail_step(text);
+    }
+}
+
+// ---------------------------------------------------------------------------
+// Pins
+
+void Bench::start_hits(int64_t now, double duration_ps)
+{
+    const int64_t start = now + 1'000'000;
+    const double end = static_cast<double>(start) + duration_ps;
+    std::vector<std::pair<int64_t, int>> changes;
+    fe::PulseShape shape;
+    fe::PhysicsConfig physics;
+    physics.rate_hz = settings_.hit_rate_hz;
+    for (int channel = 0; channel < kChannels && settings_.hit_rate_hz > 0; ++channel) {
+        fe::PhysicsSource source(clocks_, physics, shape, channel);
+        for (const auto& interval : source.intervals(static_cast<double>(start), end)) {
+            if (interval.rise_ps < static_cast<double>(start)) continue;
+            bergamot_line_add_pulse(channel, interval.rise_ps, interval.fall_ps);
+            reference_line_[channel].add_pulse(interval.rise_ps, interval.fall_ps);
+            changes.push_back({std::llround(interval.rise_ps), channel | 0x100});
+            changes.push_back({std::llround(interval.fall_ps), channel});
+            ++pulses_;
+        }
+    }
+    pin_changes_.erase(pin_changes_.begin(), pin_changes_.begin() + static_cast<long>(pin_index_));
+    pin_index_ = 0;
+    pin_changes_.insert(pin_changes_.end(), changes.begin(), changes.end());
+    std::sort(pin_changes_.begin(), pin_changes_.end());
+}
+
+void Bench::drive(int64_t now)
+{
+    if (oscillator_edge(oscillator_n_) == now) {
+        dut_->oscillator = oscillator_n_ % 2;
+        ++oscillator_n_;
+    }
+    skip_machine_gap();
+    if (machine_n_ >= 0 && machine_edge(machine_n_) == now) {
+        dut_->machine_clock_p = machine_n_ % 2 == 0;
+        ++machine_n_;
+    }
+    while (pin_index_ < pin_changes_.size() && pin_changes_[pin_index_].first == now) {
+        const int channel = pin_changes_[pin_index_].second & 0xFF;
+        const bool level = (pin_changes_[pin_index_].second & 0x100) != 0;
+        if (channel == 32) dut_->trigger_p = level;
+        else hit_levels_ = level ? hit_levels_ | 1u << channel : hit_levels_ & ~(1u << channel);
+        dut_->hit_p = hit_levels_;
+        ++pin_index_;
+    }
+}
+
+void Bench::poll_link(int64_t now)
+{
+    while (phy_.has_received()) {
+        const auto frame = phy_.pop_received();
+        if (!frame.fcs_good || frame.error) {
+            ++board_bad_frames_;
+            continue;
+        }
+        daq_.receive(frame.data);
+    }
+    daq_.tick(static_cast<uint64_t>(now));
+    pump_tables();
+    poll_host(now);
+    while (daq_.has_frame()) phy_.send_frame(daq_.pop_frame());
+}
+
+// ---------------------------------------------------------------------------
+// Run
+
+int Bench::run()
+{
+    context_ = std::make_unique<VerilatedContext>();
+    context_->commandArgs(tb::argument_count, tb::arguments);
+    dut_ = std::make_unique<Vcase_bench>(context_.get());
+    dut_->oscillator = 0;
+    dut_->machine_clock_p = 0;
+    dut_->trigger_p = 0;
+    dut_->hit_p = 0;
+    dut_->rgmii_rxc = 0;
+    dut_->rgmii_rx_ctl = 0;
+    dut_->rgmii_rxd = 0;
+    context_->time(0);
+    dut_->eval();
+    common_steps();
+    if (settings_.kind == "loss") loss_steps();
+    else calibration_steps();
+
+    // Drain: every trigger sent and its event at the DAQ, or no new event for 100 us
+    auto events_seen = std::make_shared<size_t>(0);
+    auto quiet_since = std::make_shared<int64_t>(0);
+    steps_.push_back({"drain", 400'000'000, [this, events_seen, quiet_since](int64_t now, bool) {
+        size_t events = 0;
+        for (uint64_t word : daq_.stream_words())
+            if (word >> 60 == 0xE) ++events;
+        if (events != *events_seen) {
+            *events_seen = events;
+            *quiet_since = now;
+        }
+        if (events >= triggers_.size() && trigger_index_ == triggers_.size()) return true;
+        return now - *quiet_since > 100'000'000;
+    }});
+
+    if (settings_.trigger_count_register)
+        steps_.push_back({"trigger count", 100'000'000, [this](int64_t, bool first) {
+            if (!first) return pending_ == 0;
+            pending_ = 1;
+            request({read_op(settings_.trigger_count_register)}, [this](const Reply& r) {
+                trigger_count_ = r[0].status == 0 ? static_cast<int64_t>(r[0].data) : -1;
+                pending_ = 0;
+            });
+            return false;
+        }});
+
+    int64_t now = 0;
+    while (!done_ && !aborted_ && !context_->gotFinish()) {
+        skip_machine_gap();
+        int64_t next = std::min(oscillator_edge(oscillator_n_), rxc_edge(rxc_n_));
+        if (machine_n_ >= 0) next = std::min(next, machine_edge(machine_n_));
+        if (pin_index_ < pin_changes_.size()) next = std::min(next, pin_changes_[pin_index_].first);
+        if (dut_->eventsPending()) next = std::min(next, static_cast<int64_t>(dut_->nextTimeSlot()));
+        if (next > settings_.limit_ps) {
+            fail_step("simulation time limit reached");
+            break;
+        }
+        now = next;
+        context_->time(static_cast<uint64_t>(now));
+        drive(now);
+        const bool rx_edge = rxc_edge(rxc_n_) == now;
+        if (rx_edge) {
+            dut_->rgmii_rxc = rxc_n_ % 2;
+            ++rxc_n_;
+        }
+        dut_->eval();
+        if (rx_edge) {
+            const auto pins = phy_.rx_pins(!dut_->rgmii_rxc);
+            dut_->rgmii_rxd = pins.rxd;
+            dut_->rgmii_rx_ctl = pins.ctl;
+            dut_->eval();
+        }
+        if (dut_->rgmii_txc != txc_level_) {
+            txc_level_ = dut_->rgmii_txc;
+            phy_.sample_tx(txc_level_, dut_->rgmii_txd, dut_->rgmii_tx_ctl);
+        }
+        if (rx_edge) {
+            poll_link(now);
+            poll_script(now);
+        }
+    }
+    dut_->final();
+    checks_.note("simulated %.1f us, %ld tdc edges, %ld pulses, %zu triggers", now * 1e-6, tdc_edges_, pulses_,
+                 triggers_.size());
+    finish();
+    return checks_.finish();
+}
+
+void Bench::finish()
+{
+    if (aborted_) checks_.note("run stopped in step %zu of %zu", step_index_ + 1, steps_.size());
+    checks_.check(step_index_ == steps_.size(), "every step of the run finished: %zu of %zu", step_index_,
+                  steps_.size());
+
+    // Words of the last 32 samples may still be on their way on either side.
+    for (auto* words : {&rtl_words_, &model_words_})
+        for (auto& channel : *words)
+            while (!channel.empty() && ((last_count_ - (channel.back() >> 18)) & 0x7FF) < 32) channel.pop_back();
+    tb::compare_channels(checks_, rtl_words_, model_words_, "raw words of every channel");
+    checks_.check(machine_edges_checked_ > 0 && phase_errors_ == 0,
+                  "C mod 3 = 0 on every machine-clock edge: %ld edges (%ld after the return), %ld off phase",
+                  machine_edges_checked_, phase_checked_after_loss_, phase_errors_);
+    checks_.check(early_words_ == 0, "no raw word while the channels are held: %ld", early_words_);
+
+    std::vector<std::vector<uint64_t>> received;
+    std::vector<uint64_t> event;
+    long cut = 0;
+    for (uint64_t word : daq_.stream_words()) {
+        if (word >> 60 == 0xA && !event.empty()) {
+            ++cut;
+            event.clear();
+        }
+        event.push_back(word);
+        if (word >> 60 == 0xE) {
+            received.push_back(event);
+            event.clear();
+        }
+    }
+    checks_.check(cut == 0 && event.empty(), "no event cut at the DAQ: %ld cut, %zu words pending", cut, event.size());
+    checks_.check(ring_events_ == received && broken_ring_events_ == 0,
+                  "DAQ stream equals the builder's ring writes: %zu events written, %zu at the DAQ, %ld cut",
+                  ring_events_.size(), received.size(), broken_ring_events_);
+
+    if (settings_.kind == "loss") finish_loss(received);
+    else finish_calibration(received);
+
+    checks_.check(daq_.header_errors == 0 && board_bad_frames_ == 0 && stray_replies_ == 0,
+                  "link clean: %u header errors, %ld bad frames from the board, %ld stray replies", daq_.header_errors,
+                  board_bad_frames_, stray_replies_);
+}
+
+// Each trigger must come out as exactly one event, numbered in trigger order. A trigger
+// stamped by a running tdc domain is built as the model builds it, one that came while
+// tdc was held is retired (flag 59, no hits, stamp 0, the last epoch), and one near
+// either end of the hold may be either. Retired events before the release carry the
+// old epoch and those after it may carry the new one.
+void Bench::finish_loss(const std::vector<std::vector<uint64_t>>& received)
+{
+    const int64_t settle_ps = static_cast<int64_t>(kRegPs) * (settings_.settle_cycles >= 0 ? settings_.settle_cycles : 5000);
+    const int64_t either_from = stop_ps_ - 10'000'000;
+    const int64_t held_from = tdc_reset_at_ >= 0 ? tdc_reset_at_ + 100'000 : INT64_MAX;
+    const int64_t held_to = unit_at_ >= 0 ? unit_at_ - 100'000 : INT64_MAX;
+    const int64_t either_to = unit_at_ >= 0 ? unit_at_ + 10'000'000 : INT64_MAX;
+
+    long built = 0, retired = 0, must_retire = 0, during = 0, differ = 0, after_release = 0, after_compared = 0;
+    long after_differ = 0;
+    for (size_t i = 0; i < triggers_.size(); ++i) {
+        const ModelTrigger& trigger = triggers_[i];
+        const bool in_hold = trigger.rise_ps >= held_from && trigger.rise_ps < held_to;
+        const bool either = trigger.rise_ps >= either_from && trigger.rise_ps < either_to;
+        if (in_hold) ++during;
+
+        // Triggers after the recovery are also found by their epoch and stamp and
+        // compared under the number that the design gave them, so that a miscount
+        // around the loss does not hide the state of the events after it.
+        if (unit_at_ >= 0 && trigger.rise_ps >= either_to && trigger.stamp >= 0) {
+            ++after_release;
+            const uint64_t key = uint64_t{trigger.epoch} << 32 | static_cast<uint32_t>(trigger.stamp);
+            for (const auto& event : received) {
+                if (event.size() < 2 || (event.front() & 0xFFFF'FFFF'FF) != key) continue;
+                const auto number = static_cast<uint32_t>(event.back() >> 44 & 0xFFFF);
+                auto channels = window_channels(trigger, settings_.active_bank);
+                be::Trigger t;
+                t.number = number;
+                t.stamp = static_cast<uint32_t>(trigger.stamp);
+                t.clock_epoch = trigger.epoch;
+                t.epoch_flag = trigger.stamp < settings_.match.offset + settings_.match.early;
+                if (be::build_event(t, channels, settings_.match, 0) == event) ++after_compared;
+                else ++after_differ;
+                break;
+            }
+        }
+
+        if (i >= received.size()) continue;
+        std::vector<std::vector<uint64_t>> allowed;
+        if (trigger.stamp >= 0 && !in_hold)
+            allowed.push_back(model_event(i, settings_.active_bank, false, 0));
+        if (in_hold || either || trigger.stamp < 0) {
+            allowed.push_back(model_event(i, settings_.active_bank, true, clock_epoch_));
+            if (trigger.rise_ps >= (released_at_ >= 0 ? released_at_ : held_to) - 1'000'000)
+                allowed.push_back(model_event(i, settings_.active_bank, true, static_cast<uint8_t>(clock_epoch_ + 1)));
+        }
+        if (in_hold) ++must_retire;
+        const bool match = std::find(allowed.begin(), allowed.end(), received[i]) != allowed.end();
+        if (match) {
+            if (received[i].size() == 2 && (received[i][0] >> 59 & 1) && (received[i][0] & 0xFFFFFFFF) == 0) ++retired;
+            else ++built;
+            continue;
+        }
+        if (++differ > 4) continue;
+        checks_.note("event %zu (trigger at %.3f us, stamp %lld, %s): %zu words at the DAQ", i, trigger.rise_ps * 1e-6,
+                     static_cast<long long>(trigger.stamp), in_hold ? "tdc held" : either ? "near the loss" : "running",
+                     received[i].size());
+        const auto& model = allowed.front();
+        for (size_t w = 0; w < std::max(received[i].size(), model.size()) && w < 8; ++w) {
+            char daq[24] = "-", expected[24] = "-";
+            if (w < received[i].size())
+                std::snprintf(daq, sizeof daq, "%016llx", static_cast<unsigned long long>(received[i][w]));
+            if (w < model.size())
+                std::snprintf(expected, sizeof expected, "%016llx", static_cast<unsigned long long>(model[w]));
+            checks_.note("  %2zu daq %s model %s%s", w, daq, expected, std::string(daq) == expected ? "" : "  <");
+        }
+    }
+
+    checks_.check(received.size() == triggers_.size(), "one event per trigger: %zu events at the DAQ for %zu triggers, "
+                  "%ld triggers while tdc was held", received.size(), triggers_.size(), during);
+    checks_.check(differ == 0 && must_retire > 0, "every event as the model builds or retires it: %ld built, %ld "
+                  "retired, %ld differ, %ld of the compared triggers came while tdc was held", built, retired, differ,
+                  must_retire);
+    checks_.check(after_release > 0 && after_compared == after_release && after_differ == 0,
+                  "events after the recovery equal the model's, found by epoch and stamp: %ld of %ld, %ld differ, "
+                  "%ld not found", after_compared, after_release, after_differ,
+                  after_release - after_compared - after_differ);
+
+    // the trigger FIFO and the matchers had work when the supervisor took tdc
+    long queued = 0;
+    for (const auto& trigger : triggers_)
+        if (trigger.rise_ps < tdc_reset_at_ && trigger.rise_ps >= tdc_reset_at_ - 3'000'000) ++queued;
+    checks_.check(tdc_reset_at_ > 0 && queued >= 8 && fifo_at_reset_ && waits_at_reset_,
+                  "triggers in the 3 us before the tdc reset: %ld, trigger FIFO %s and a released trigger %s at the "
+                  "reset", queued, fifo_at_reset_ ? "holding" : "empty", waits_at_reset_ ? "waiting" : "not waiting");
+
+    // Supervisor timeline and the design's own share of the recovery
+    auto us = [](int64_t from, int64_t to) { return from < 0 || to < 0 ? -1.0 : (to - from) * 1e-6; };
+    checks_.note("clock stopped at %.3f us, back at %.3f us shifted by %.0f ps", stop_ps_ * 1e-6, return_ps_ * 1e-6,
+                 settings_.return_shift_ps);
+    checks_.note("after the stop: CLOCK_LOST %.3f us, tdc held %.3f us, tdc reset %.3f us", us(stop_ps_, lost_at_),
+                 us(stop_ps_, held_at_), us(stop_ps_, tdc_reset_at_));
+    checks_.note("after the return: tdc PLL lock %.3f us, CLOCK_LOST clear %.3f us, hold released %.3f us, units "
+                 "running %.3f us, first timed sample %.3f us", us(return_ps_, locked_at_), us(return_ps_, back_at_),
+                 us(return_ps_, released_at_), us(return_ps_, unit_at_), us(return_ps_, live_at_));
+    checks_.check(lost_at_ >= 0 && lost_at_ - stop_ps_ <= 10'300'000, "loss detected within two windows: %.3f us",
+                  us(stop_ps_, lost_at_));
+    const double total_us = us(return_ps_, live_at_);
+    const double lock_us = us(return_ps_, locked_at_);
+    checks_.check(live_at_ > return_ps_ && total_us < 1000.0,
+                  "timestamping resumed %.3f us after the clock's return (limit 1000 us), of which %.3f us until the "
+                  "PLL model locked, against an assumed data-sheet lock time of %.0f us", total_us, lock_us,
+                  settings_.lock_assumed_us);
+    checks_.note("design's own share %.3f us (less the model's lock), %.3f us with the assumed lock time, against "
+                 "the 1000 us limit", total_us - std::max(0.0, lock_us),
+                 total_us - std::max(0.0, lock_us) + settings_.lock_assumed_us);
+    const double expected_settle_us = static_cast<double>(settle_ps) * 1e-6;
+    checks_.check(released_at_ > 0 && us(std::max(back_at_, locked_at_), released_at_) >= expected_settle_us - 0.1,
+                  "tdc held for the settle time after the return and the lock: %.3f us, settle %.3f us",
+                  us(std::max(back_at_, locked_at_), released_at_), expected_settle_us);
+
+    // The recovery-time register counts reg cycles from the clear of CLOCK_LOST to the
+    // tdc copy seen valid in reg. The bench ends at the first timed sample, which lies a
+    // few synchronizer and group-reset cycles from that, so 1 us is allowed.
+    if (settings_.recovery_register) {
+        const double register_us = (recovery_word_ & 0xFFFFFF) * kRegPs * 1e-6;
+        const double bench_us = us(back_at_, live_at_);
+        if (recovery_word_ == 0xFFFFFFFF)
+            checks_.check(false, "RECOVERY_TIME not readable, bench from CLOCK_LOST clear to the first timed sample "
+                          "%.3f us", bench_us);
+        else
+            checks_.check((recovery_word_ >> 31) == 0 && back_at_ >= 0 && std::fabs(register_us - bench_us) <= 1.0,
+                          "RECOVERY_TIME %08x = %.3f us, bench from CLOCK_LOST clear to the first timed sample %.3f "
+                          "us", recovery_word_, register_us, bench_us);
+    } else {
+        checks_.check(false, "no recovery-time register named in the case");
+    }
+
+    // trigger counting while tdc was held
+    long held_triggers = 0;
+    for (const auto& trigger : triggers_)
+        if (held_at_ >= 0 && trigger.rise_ps >= held_at_ && (released_at_ < 0 || trigger.rise_ps < released_at_))
+            ++held_triggers;
+    if (settings_.trigger_count_register)
+        checks_.check(trigger_count_ == static_cast<int64_t>(triggers_.size()),
+                      "TRIGGER_COUNT (0x%04x) %lld for %zu triggers sent (-1: not readable)", settings_.trigger_count_register,
+                      static_cast<long long>(trigger_count_), triggers_.size());
+    checks_.check(std::labs(static_cast<long>(lost_triggers_) - held_triggers) <= 1,
+                  "LOST_TRIGGERS %u, triggers sent while tdc was held %ld", lost_triggers_, held_triggers);
+    checks_.note("%ld triggers while tdc was held or in reset, %ld after the recovery", during, after_release);
+}
+
+// Events against the model built at the release to the matchers, or at the builder's
+// take for a period-scale write that fell between the two. A window that overlaps an
+// injection span of its channel must carry the injection flag. Every engine must have
+// swapped at least one table in, and a swapped channel's hits must be calibrated.
+void Bench::finish_calibration(const std::vector<std::vector<uint64_t>>& received)
+{
+    long compared = 0, differ = 0, late_scale = 0;
+    for (size_t i = 0; i < received.size(); ++i) {
+        const bool early = i < at_release_.size() && received[i] == at_release_[i];
+        const bool late = i < at_take_.size() && received[i] == at_take_[i];
+        if (early || late) {
+            ++compared;
+            if (!early) ++late_scale;
+            continue;
+        }
+        if (++differ > 3) continue;
+        checks_.note("event %zu: %zu words at the DAQ", i, received[i].size());
+        if (i < at_release_.size()) {
+            for (size_t w = 0; w < std::max(received[i].size(), at_release_[i].size()) && w < 12; ++w) {
+                char daq[24] = "-", expected[24] = "-";
+                if (w < received[i].size())
+                    std::snprintf(daq, sizeof daq, "%016llx", static_cast<unsigned long long>(received[i][w]));
+                if (w < at_release_[i].size())
+                    std::snprintf(expected, sizeof expected, "%016llx",
+                                  static_cast<unsigned long long>(at_release_[i][w]));
+                checks_.note("  %2zu daq %s model %s%s", w, daq, expected, std::string(daq) == expected ? "" : "  <");
+            }
+        }
+    }
+    checks_.check(received.size() == triggers_.size(), "one event per trigger: %zu of %zu", received.size(),
+                  triggers_.size());
+    checks_.check(compared > 0 && differ == 0, "event words equal the model's: %ld events (%ld with the scale at the "
+                  "builder's take), %ld differ", compared, late_scale, differ);
+
+    long injections = 0, spans_hit = 0, unflagged = 0;
+    for (const auto& samples : toggle_samples_) injections += static_cast<long>(samples.size());
+    for (size_t i = 0; i < received.size() && i < triggers_.size(); ++i) {
+        const ModelTrigger& trigger = triggers_[i];
+        if (trigger.stamp < 0) continue;
+        const int64_t first = trigger.stamp - settings_.match.offset - settings_.match.early;
+        const int64_t last = trigger.stamp - settings_.match.offset + settings_.match.width + settings_.match.late - 1;
+        std::array<bool, kChannels> hits{}, flagged{};
+        for (uint64_t word : received[i]) {
+            const int channel = static_cast<int>(word >> 54 & 0x3F);
+            if (word >> 60 == 0x1) hits[channel] = true;
+            if (word >> 60 == 0x5 && (word >> 52 & 1)) flagged[channel] = true;
+        }
+        for (int channel = 0; channel < kChannels; ++channel) {
+            const auto& toggles = toggle_samples_[channel];
+            auto it = std::lower_bound(toggles.begin(), toggles.end(), first - settings_.match.span_last);
+            const bool overlap = it != toggles.end() && *it + settings_.match.span_first <= last;
+            if (!overlap) continue;
+            if (hits[channel]) ++spans_hit;
+            if (!flagged[channel]) ++unflagged;
+        }
+    }
+    checks_.check(injections > 0 && pulse_misses_ == 0 && pulse_steps_ * 100 <= pulser_pulses_,
+                  "pulser injections seen on the channels: %ld toggles, %ld pulses, %ld as wide as the one before but "
+                  "for a phase step, %ld otherwise off", injections, pulser_pulses_, pulse_steps_, pulse_misses_);
+    checks_.check(unflagged == 0, "every window that overlaps an injection span is flagged: %ld unflagged, %ld such "
+                  "windows with hit words", unflagged, spans_hit);
+
+    if (!settings_.expect_tables) {
+        checks_.note("tables built and swapped are not checked in this case, which is too short for M accepted "
+                     "injections");
+        return;
+    }
+
+    // swaps seen at the releases, and the hits of swapped channels
+    std::array<int, kEngines> swaps{};
+    uint32_t previous = first_bank_;
+    std::array<size_t, kChannels> swapped_at;
+    swapped_at.fill(SIZE_MAX);
+    for (size_t r = 0; r < bank_at_release_.size(); ++r) {
+        const uint32_t changed = bank_at_release_[r] ^ previous;
+        for (int channel = 0; channel < kChannels; ++channel)
+            if (changed >> channel & 1) {
+                ++swaps[channel / 8];
+                swapped_at[channel] = r;
+            }
+        previous = bank_at_release_[r];
+    }
+    long calibrated = 0, uncalibrated = 0;
+    for (size_t i = 0; i < received.size(); ++i)
+        for (uint64_t word : received[i]) {
+            const int channel = static_cast<int>(word >> 54 & 0x3F);
+            if (word >> 60 != 0x1 || swapped_at[channel] == SIZE_MAX || i < swapped_at[channel]) continue;
+            if (word >> 53 & 1) ++uncalibrated;
+            else ++calibrated;
+        }
+    checks_.check(swaps[0] > 0 && swaps[1] > 0 && swaps[2] > 0 && swaps[3] > 0,
+                  "a table swapped in by every engine: %d, %d, %d, %d", swaps[0], swaps[1], swaps[2], swaps[3]);
+    checks_.check(calibrated > 0 && uncalibrated == 0, "hits after a swap calibrated with the new table: %ld, %ld "
+                  "flagged uncalibrated", calibrated, uncalibrated);
+
+    // A built table rises with the code over one period and carries its calibrated flag.
+    long bad_tables = 0, tables = 0;
+    for (int channel = 0; channel < kChannels; ++channel) {
+        if (swapped_at[channel] == SIZE_MAX) continue;
+        ++tables;
+        const int bank = previous >> channel & 1;
+        be::TableRam table = tables_[channel];
+        bool ok = (table.read(be::TableRam::address(bank, 0, 198)) & 1) == 1;
+        for (int polarity = 0; polarity < 2; ++polarity)
+            for (int code = 2; code <= 191; ++code)
+                ok = ok && table.read(be::TableRam::address(bank, polarity, code))
+                               >= table.read(be::TableRam::address(bank, polarity, code - 1));
+        if (!ok) ++bad_tables;
+    }
+    checks_.check(bad_tables == 0, "swapped-in tables rise with the code and are flagged calibrated: %ld of %ld not",
+                  bad_tables, tables);
+}
+
+} // namespace
+
+// ---------------------------------------------------------------------------
+// DPI
+
+extern "C" void case_tdc_edge(double t_ps, unsigned int count, svBit aligned, svBit live, unsigned int toggles)
+{
+    bench->tdc_edge(t_ps, count, aligned != 0, live != 0, toggles);
+}
+extern "C" void case_raw_word(int channel, unsigned int raw) { bench->raw_word(channel, raw); }
+extern "C" void case_ring_write(unsigned long long word) { bench->ring_write(word); }
+extern "C" void case_state(double t_ps, unsigned int bits) { bench->state(t_ps, bits); }
+extern "C" void case_pulse(double t_ps, int channel, svBit level) { bench->pulse(t_ps, channel, level != 0); }
+extern "C" void case_table_write(int channel, int address, unsigned int word)
+{
+    bench->table_write(channel, address, word);
+}
+extern "C" void case_release(double t_ps, unsigned int bank) { bench->release(t_ps, bank); }
+extern "C" void case_take(double t_ps, unsigned int bank) { bench->take(t_ps, bank); }
+
+int main(int argc, char** argv)
+{
+    tb::argument_count = argc;
+    tb::arguments = argv;
+    if (argc < 2) {
+        std::fprintf(stderr, "usage: %s CASE [verilator options]\n", argv[0]);
+        return 2;
+    }
+    tb::CaseFile file;
+    std::string error;
+    if (!file.load(argv[1], error)) {
+        std::fprintf(stderr, "%s\n", error.c_str());
+        return 2;
+    }
+    std::string name = argv[1];
+    name = name.substr(name.find_last_of('/') + 1);
+    name = name.substr(0, name.rfind(".case"));
+
+    Settings s;
+    auto address = [&file](const char* key) {
+        return static_cast<uint16_t>(std::stoul(file.text(key, "0"), nullptr, 0));
+    };
+    auto value = [&file](const char* key) { return static_cast<uint32_t>(std::stoul(file.text(key, "0"), nullptr, 0)); };
+    file.text("stage", "");
+    file.text("initial", "");
+    s.kind = file.text("kind", "");
+    s.seed = static_cast<uint64_t>(file.number("seed", 5));
+    s.hit_rate_hz = file.number("rate_hz", s.hit_rate_hz);
+    s.trigger_rate_hz = file.number("trigger_rate_hz", s.trigger_rate_hz);
+    s.settle_cycles = static_cast<int64_t>(file.number("clock_settle", -1));
+    s.thresholds = file.has("clock_thresholds") ? static_cast<int64_t>(value("clock_thresholds")) : -1;
+    s.before_ps = file.number("before_loss_us", 40) * 1e6;
+    s.loss_ps = file.number("loss_us", 30) * 1e6;
+    s.after_ps = file.number("after_return_us", 40) * 1e6;
+    s.return_shift_ps = file.number("return_shift_ps", s.return_shift_ps);
+    s.recovery_register = address("recovery_register");
+    s.trigger_count_register = address("trigger_count_register");
+    s.lock_assumed_us = file.number("lock_assumed_us", s.lock_assumed_us);
+    s.traffic_ps = file.number("traffic_us", 100) * 1e6;
+    s.calibration_register = address("calibration_register");
+    s.calibration_value = value("calibration_value");
+    s.pulser_rate_register = address("pulser_rate_register");
+    s.pulser_rate_value = value("pulser_rate_value");
+    s.expect_tables = file.number("expect_tables", 1) != 0;
+    s.limit_ps = static_cast<int64_t>(file.number("limit_us", 1500) * 1e6);
+    s.need_tables = s.kind == "loss";
+    for (const auto& key : file.unused()) {
+        std::fprintf(stderr, "%s: unknown key %s\n", argv[1], key.c_str());
+        return 2;
+    }
+    if (s.kind != "loss" && s.kind != "calibration") {
+        std::fprintf(stderr, "%s: kind must be loss or calibration\n", argv[1]);
+        return 2;
+    }
+
+    Bench top(s);
+    bench = &top;
+    const int status = top.run();
+    std::printf("%s %s (case_bench)\n", status == 0 ? "PASS" : "FAIL", name.c_str());
+    return status;
+}
