@@ -54,6 +54,10 @@ it needs and calls `make test`. Synthesis of the whole design takes about
 | `crossings` | routed delay of every crossing against its bound (after `pnr`) |
 | `planted` | the planted-fault table, each fault in a copy of the tree |
 | `-C tb/top faults` | fault-injection campaign: one upset at a time in every copy of every protected register and one bit in a word of every RAM, compared with the fault-free run (outside CI; `faults-short` and `faults-planted` run in CI, `doc/fault_injection.rst`) |
+| `-C tb/top coverage` | the system cases and `top_bench` rebuilt with Verilator line coverage and run, the data merged with `verilator_coverage` and counted per file of `flow/rtl.f` by `scripts/line_coverage.py`, failing below 90%, when a run leaves no data or a file with a procedural block has none (`doc/testbench.rst`, Line coverage) |
+| `-C tb/top gate-smoke` | after `make synth`: the synthesized netlist and the RTL in Verilator on the pins (`tb/top/gate_bench.sv`), the netlist with the Yosys ECP5 cell library from its installed location and the line model in place of each delay line's first flop rank, failing on any difference between the two pin transcripts or when the netlist is missing (`doc/testbench.rst`, Gate-level smoke test) |
+| `-C tb/top xcheck` | four-state power-up run in Icarus of the design as Yosys `read_slang` elaborates it, failing on an unknown control output after reset (`doc/testbench.rst`, Four-state run of bergamot_top) |
+| `-C tb/top top-cases` | the cases of `tb/top/cases/top` on `bergamot_top` against the model, machine-clock loss and pulser in traffic (in CI; `top-cases-long` and `system-tests-long` outside CI) |
 | `-f tb/calib/calib.mk calib` | the code-density engine against the model's tables (in CI) |
 | `test` | the CI test command above |
 
@@ -92,41 +96,46 @@ whose detector runs below it or whose VCO leaves 400 to 800 MHz.
 
 ## Status
 
-The whole data path is written and connected at full size (32 channels).
-The pulser and the four code-density engines are built and tested as units
-against the model (`tb/calib`, `runs/calib_ooc.md`) but are not yet
-connected in `bergamot_top`, and the clock supervisor's handling of queued
-triggers is not built. Each lookup group scrubs its table RAMs since
-36b2437 (`runs/lookup_rework.md`). At f77e21d the channel
-logic has its second rework (`doc/specification.rst`, Budget): a three-stage
-encoder and a pairing without its own register in the front end, a
-registered ready from the latency buffer, a trigger queue in the dispatch
-with registered matcher verdicts and voted group copies of each trigger's
-window, the lookup's window constants in distributed RAM, and one reader for
-all output buffers with a trigger tag in every word in place of the
-builder's holding registers. The configuration crossings, the readout
-offsets and the register session state are triplicated, and
-`make protection` finds three flops for every bit of the 28 registers it
-lists. Figures name the run record or check that made them.
+The whole function is written and connected at full size (32 channels):
+the pulser and the four code-density engines now sit in `bergamot_top`
+with a table-port owner rule and engine swaps into the ACTIVE_BANK master
+(`runs/calib_top.md`), and their rate is the new PULSER_INTERVAL register.
+At a machine-clock loss every trigger now ends as exactly one event, the
+triggers of the trigger FIFO among them, settled from a reg-domain trigger
+count (`rtl/top/trigger_settle.sv`), and the last recovery time is in
+RECOVERY_TIME (DR63, DR66, DR67 in `doc/design_review.rst`). For 90 MHz
+across the chip the output reader registers its RAM requests and read
+pointer advances and every unit keeps its own registered reset copy. The
+link takes its addresses from the register block's triplicated tx and rx
+working copies, whose load decision is registered, in place of its own
+single-copy crossings. The SDRAM refresh timer is triplicated, and register
+requests dropped in the quiet time after a reg reset are counted. The
+top-level benches gained a reset of every domain with an access in the
+first cycle after it, a DAQ stall and a pause with the ring filling, a
+machine-clock loss in traffic and the pulser running in traffic
+(`bergamot_top` cases, `doc/testbench.rst`), and there are targets for line
+coverage, a gate-level smoke test and a four-state run. Figures name the
+run record or check that made them.
 
-At f77e21d the netlist packs into 74,065 of 83,640 logic cells (88.6%) and
-48,323 flops (57.8%), with 90 of 208 EBR, 24 multipliers and 268
-distributed RAMs (`make pack`). `make release` on f77e21d placed and routed all four seeds
-(`runs/sixth_pnr.md`): clk_tdc is met on every seed (122.4 to 129.4 MHz),
-clk_reg too, and no hold violation was reported, but clk_evt (70.4 to 73.3
-MHz), clk_tx (104.9 to 122.1) and rgmii_rxc (102.6 to 115.5) are missed. `.ci/run` from a fresh clone of
-f77e21d passed in 25 min 23 s on a shared machine (26 steps pass, the
-budget step fails as listed), and from a fresh clone of ad8e349, with the
-table scrubber, in 21 min 40 s (27 steps pass, the budget step fails as
-listed).
+At 27e1d3c the netlist packs into 81,069 of 83,640 logic cells
+(96.9%) and 52,798 flops, with 94 of 208 EBR, 24 multipliers and 268
+distributed RAMs (`make pack`). `make release` was not run on 27e1d3c. Its last run (`runs/seventh_pnr.md`), on a netlist of this change
+before the clock-loss settlement, the back-end trimming, the refresh-timer
+copies and PULSER_INTERVAL, routed all four seeds at 95.9% fill: clk_tdc
+(123.4 to 131.1 MHz), clk_tx (130.3 to 140.4) and clk_reg are met on every
+seed for the first time with clk_tx, hold is met everywhere, and clk_evt
+(67.4 to 70.0), rgmii_rxc (110.3 to 116.5) and the pulser clock (78.3 to
+84.0) are missed.
+
+`.ci/run` from a fresh clone of 27e1d3c passed in 25 min 19 s on a shared
+machine (28 steps pass, the budget step fails as listed).
 
 Met, as far as it was run:
 
 | Target | Result | Source |
 |---|---|---|
 | RTL raw words equal the model's | 0 differences on 800,072 samples (encoder and pairing, seeds 1 to 4), every raw word of 32 channels in the system testbench, with bundle losses compared word for word (`front_bundle_loss`, `front_buffer_full`) | `tb/front/run.sh`, `tb/top` front cases |
-| RTL event words equal the model's | 0 differences over four channels sharing one lookup, five runs; every event word in all 37 system cases and in the `bergamot_top` bench | `make -C tb/evt model`, `tb/top` system cases, `make -C tb/top top-bench` |
-| 300,000 triggers/s without late triggers, at L = 600 | 0 of 4,722 triggers retired late over 40 rated runs, worst start 829 of 896 cycles; at twice the rate 1 of 1,128 | `make -C tb/evt rate` at f77e21d (`runs/matcher_rework.md` for the queue) |
+| RTL event words equal the model's | 0 differences over four channels sharing one lookup, five runs; every event word in all 44 system cases, the `bergamot_top` bench and the `top_pulser_traffic` case with the pulser firing into all four engines | `make -C tb/evt model`, `tb/top` system cases, `make -C tb/top top-bench top-cases` |
 | Calibrated INL within one bin (model) | 0.20, 0.33, 0.40 bin at fast, typical, slow; at most 0.44 bin from 10 to 40 C | model checks `calibrated_inl`, `inl_temperature_band` |
 | Walk-corrected leading time within two bins (model) | worst mean 0.088 bin over 24 amplitudes, worst single hit 0.773 bin, RMS 0.240 bin over 4,800 hits | model check `walk_residual` |
 | Code-density engine equals the model | tables, scales and verdicts word for word at m = 12 on channels of all four engines, a commensurate pulser refused with the old table kept, an evt reset mid-histogram, 2,000 RAM upsets; 3 planted faults caught | `make -f tb/calib/calib.mk calib calib-planted` |
@@ -134,101 +143,109 @@ Met, as far as it was run:
 | Link and sender pipeline model-checked | three link configurations and the sender pipeline pass in 4 min 51 s, 14 planted faults caught in 3 min 20 s | `make model`, `make -C formal model-bugs` |
 | SDRAM load at 300,000 triggers/s | 36.1 MB/s written, 133.7 MB/s read with reads unlimited, no drops (simulation) | `runs/event_ooc.md` |
 | Units timed alone, a third above their clocks | front channel 176.8 to 179.6 MHz (aim 160), lookup group 145.1 and 142.8 MHz evt (aim 120), back end of 8 channels with the new matcher and dispatch 129.2 and 128.7 MHz, event builder 144.7 MHz, pulser 211 MHz (aim 166), engines 122.6 and 123.0 MHz, whole `net_top` 182 to 201 MHz rx, 181 to 190 tx and 90 to 92 reg | `runs/front_rework.md`, `runs/lookup_rework.md`, `runs/matcher_rework.md`, `runs/output_reader_ooc.md`, `runs/calib_ooc.md`, `runs/net_ooc.md`; the back end with the new reader alone gave 120.6 and 110.7 MHz (`runs/output_reader_ooc.md`) |
+| Design's own share of the recovery after a machine-clock loss | 11.7 us from the clock's return to timestamping with CLOCK_SETTLE at 250 cycles, RECOVERY_TIME equal to the bench's own measure within 12 ns, TRIGGER_COUNT equal to the triggers sent | `top_clock_loss` (`make -C tb/top top-cases`); the PLL's assumed lock time is under known issues |
+| Testbench line coverage of the RTL at least 90% | 93.1% (2,563 of 2,752 lines) over the system cases and the `bergamot_top` bench | `make -C tb/top coverage` on e868414 with the coverage scripts of this change, not rerun on 27e1d3c |
 
 Known issues (missed targets, failing tests and parts not yet built):
 
 1. The resource budget is not met (`make budget`, a known failure in CI).
-   At f77e21d the packed design is 74,065 logic cells and 48,323 flops, and
-   with the 4,152 cells still set aside for the engines and the rest of the
-   voted control it comes to 78,217 against 63,000; the flops are 48,323
-   against 47,000. A front channel is 1,114 logic cells and 652 flops
-   (1,000 and 650), because the line and the encoder's marks and group
-   stage alone take about 700 cells. A back end with its share of the
-   lookup and output buffer is 708 cells and 459 flops (450 and 350). The
-   trigger path, builder and SDRAM take 5,227 cells (4,000), the network
-   5,967 (5,000). Triplicating the configuration crossings, the readout
-   offsets and the session state cost about 1,850 LUT4 and 600 flops, of
-   which about 780 LUT4 are the register block's tx and rx working copies,
-   which nothing reads because the link keeps its own single-copy
-   crossings. The pulser and engines measure 3,722 cells alone against
-   3,000. The 35-channel projection is not met (DR68). The customer's
-   estimate is about 53,000 LUTs; the design has 50,946 LUT4 and 10,691
-   CCU2C.
-2. Timing is not met (`runs/sixth_pnr.md`, f77e21d, seeds 1 to 4).
-   clk_evt reaches 70.4 to 73.3 MHz against 90: the registered unit
-   resets of the output reader and the builder reach the EBR enables of all
-   eight output buffers and the shared error counters across the chip.
-   clk_tx (104.9 to 122.1 MHz) and rgmii_rxc (102.6 to 115.5) are limited
-   by the agreement of the three holding words in the tx and rx
-   configuration crossings, whose working copies nothing reads, and
-   rgmii_rxc also by the receive header check. clk_tdc and clk_reg are met
-   on every seed. No bitstream was packed, because nextpnr stops on the
-   timing errors. The table scrubber of 36b2437 was not in the routed
-   netlist. `make crossings` and `make protection-placed` were not run on
-   these routes.
-3. The pulser and the engines are not connected in `bergamot_top`: every
-   channel's pulse and injection toggle are tied inactive, the calibration
-   streams are drained, and tables are written only through the register
-   port. The engines were simulated with the model's streams at m = 12
-   only, with `ENGINES=1`; `ENGINES=4` and the pulser only by their
-   bring-up benches. The model and the specification differ on four points
-   listed in `runs/calib_ooc.md` (overflow markers after the span, when an
-   injection is judged, the phase-step interval, the LFSR seeds). The
-   scrubber does not yet skip the bank an engine is building (its flags
-   are tied inactive until the engines are connected).
-4. Protection is partial. `flow/protected.txt` marks as single copies the
-   configuration masters, the link's own rx and tx address crossings, the
-   clock supervisor's counters and epoch, the builder's trigger number and
-   the SDRAM refresh timer; the dispatch queue's records and the horizon
-   copies are single flops too (DR69). The full campaign of
-   `make -C tb/top faults` (14,361 upsets, run before the reader and
-   matcher changes were merged) missed 330, every one in a register of that
-   list. The copies are not placed apart (`make protection-placed` has not
-   been run and is expected to fail until the floorplan gives each copy a
-   region). The lookup keeps each channel's window constants in
-   distributed RAM without a check code (DR65).
-5. Review faults still open: retired events at a clock loss or tdc reset
-   put the reader's event count and the tags out of step (DR63), an evt
-   reset followed by a clock loss asks for millions of retired events
-   (DR66), and a configuration reload after a reset of its domain alone can
-   be ignored (DR67).
-6. The trigger latency of the requirements (hits up to 6 us before the
-   trigger) needs L of at least 720 cycles, and at L = 768 the rate bench
-   retires 42 of 4,701 triggers at 300 kHz (DR51, DR64). At L = 600 and
-   twice the rated rate 1 of 1,128 triggers is retired.
+   With every unit built the netlist of 27e1d3c packs into 81,069 logic cells
+   and 52,798 flops, 81,445 cells with the rest of the supervisors' budget,
+   against 63,000 and 47,000. A front channel is 1,125 logic cells and 652 flops
+   (1,000 and 650), a back end with its share of the lookup and output
+   buffer 751 cells and 520 flops (450 and 350), the pulser and engines 4,297 cells (3,000),
+   the trigger path, builder and SDRAM 5,530 (4,000) and the network
+   5,733 (5,000). The back end lost 39 flops a channel to a matcher entry
+   register that follows the returned words and Gray compares in the latency
+   buffer, but 450 cells a channel needs another architecture (a matcher
+   shared by four channels with its state in distributed RAM is the
+   candidate in `doc/specification.rst`, Budget). The 35-channel projection
+   is not met (DR68). The customer's estimate is about 53,000 LUTs.
+2. Timing is not met (`runs/seventh_pnr.md`, seeds 1 to 4, on a netlist
+   before the last changes of this landing). clk_evt reaches 67.4 to 70.0
+   MHz against 90: its worst path is now the builder's count of buffer words
+   in use, which feeds the room decision and the staging of the next word in
+   one cycle. The pulser clock reaches 78.3 to 84.0 MHz against 125, because
+   the reset of the pulser's gate crossing reaches the pulse gate of every
+   line within half a period. rgmii_rxc reaches 110.3 to 116.5 MHz, limited
+   by the receive checks. clk_tdc, clk_tx and clk_reg are met and hold is
+   met on every seed. No bitstream was packed, because nextpnr stops on the
+   timing errors. 27e1d3c was not placed and routed, and
+   `make crossings` was not run on these routes.
+3. The rated trigger rate is missed by one trigger. Since the trigger
+   schedule of the rate bench changed in 36b2437, `make -C tb/evt rate`
+   retires 1 of 4,674 triggers late at 300 kHz (worst starts 833, 841 and
+   892 of 896 cycles) and 7 of 1,134 at twice the rate, on e868414 and on
+   this change alike. The late trigger ends a run of triggers each waiting
+   for the matchers of the one before. In the same run the RTL builds hits
+   for a trigger whose matchers started 902 cycles behind, where the model
+   has none. The trigger latency of the requirements (hits up to 6 us
+   before the trigger) needs L of at least 720 cycles, and at L = 768 the
+   bench retired 42 of 4,701 triggers on f77e21d (DR51, DR64).
+4. Calibration in traffic is tested only in short form. `top_pulser_traffic`
+   passes with the pulser at 9.2 us an injection: raw words equal the
+   model's and every window over an injection span is flagged, but it is
+   too short to build a table. Its long form was not rerun after the pulser
+   and the engines were connected, and a 60 ms run on an earlier tree had
+   7,382 of 17,116 events differing and 234 injection windows unflagged.
+   Faster than about 2 us an injection the engines' shared sequencer falls
+   behind and the latency buffers lose words, so PULSER_INTERVAL.BASE is at
+   least 1024 cycles. The model's own calibration runs judge an injection at
+   the end of its window and seed one LFSR a channel, where the product
+   judges on the next word and shares one sequence (doc/injection.rst).
+   Burst length and interval have no register, and a host write to
+   ACTIVE_BANK can undo a swap that landed after the host read it. The
+   `bergamot_top` bench runs with the pulser stopped, because its model has
+   no injections.
+5. Protection is partial. `flow/protected.txt` marks as single copies the
+   configuration masters (CALIBRATION and PULSER_INTERVAL among them), the
+   clock supervisor's counters and epoch, the new reg-domain trigger and
+   settlement counts, and the builder's trigger number; the dispatch queue's
+   records and the horizon copies are single flops too (DR69). The full
+   campaign of `make -C tb/top faults` was last run before the reader and
+   matcher changes of f77e21d (14,361 upsets, 330 misses, every one in a
+   register of that list). The copies are not placed apart: on the routed
+   seed 1 of f77e21d, 17 of 28 triplicated registers have copies of a bit in
+   one tile, and two attempts with placement regions did not legalise
+   (`runs/copies_apart.md`). The lookup keeps each channel's window
+   constants in distributed RAM without a check code (DR65).
+6. Clock loss. `top_clock_loss` fails one check: triggers counted late in
+   the hold are retired only after the release, with the new epoch and
+   behind events built since, where the model retires every trigger of the
+   hold in order with the last epoch (16 of 134 events differ). Every
+   trigger still ends as exactly one event. The 1 ms recovery is missed on
+   paper, because the assumed data-sheet PLL lock time (15 ms) alone exceeds
+   it (`doc/specification.rst`, Clock loss and recovery).
 7. After an evt reset, a trigger whose widened window starts before the
    release of the latency buffers' crossing finds no word from before it
    and is not flagged (DR48).
-8. The 1 ms recovery after a machine-clock loss is missed on paper: the
-   assumed data-sheet PLL lock time (15 ms) alone exceeds it
-   (`doc/specification.rst`, Clock loss and recovery). Clock loss is tested
-   only on the register frame, and triggers queued in the trigger FIFO at a
-   loss are not yet reconciled as flagged events. The last recovery time is
-   not in a status register.
-9. The output reader's tags cannot show an upset that moves a read pointer
+8. The output reader's tags cannot show an upset that moves a read pointer
    forward within one event's words, which drops them unflagged; tags are 8
    bits, and at most three open triggers a channel are assumed (asserted in
    simulation).
-10. The commensurate-pulser refusal relies on clock jitter below about 17
-    ps rms. Above that the histogram passes, with INL close to a genuine
-    one.
-11. The testbench of `bergamot_top` covers power-up, register and table
-    access over UDP, 100 us of traffic at 2 MHz a channel and the
-    EVT_STATUS flags, but no reset after power-up, clock loss, DAQ stall or
-    pulser, and not the full 4 MHz. It starts every flop at zero. The
-    fault campaign injects no flop of the tdc front end and no upset during
-    a domain reset. The evt testbenches `settings_tb` and `upsets_tb` share
-    much of their stimulus code, `scrub_tb` repeats the set-up of
-    `shared_lookup_tb` and `lookup_tb`, and `tb/calib/engine_case.cpp`
-    rebuilds the calibration bench that `model/src/run.cpp` keeps private
-    (`duplicates --change --base 4e8a720`).
-12. Not yet done for a release: full-length Verilator runs at the stated
-    rates, line coverage of the testbench, the gate-level smoke test and the
-    35-channel release. The four-state Icarus run (`make -C tb/top xcheck`)
-    is written but fails: Icarus 13 cannot compile constructs in eleven RTL
-    files and in `tb/models/pll_sim.sv`. `scripts/line_clock_spread.py`
-    cannot measure the line clock spread, because nextpnr 0.11 returns 0 ns
-    on the global clock network.
-13. Planted fault 2 (a longer SDRAM write recovery) is recorded as
+9. The commensurate-pulser refusal relies on clock jitter below about 17
+   ps rms. Above that the histogram passes, with INL close to a genuine
+   one.
+10. Testbench gaps. The pulser domain's reset alone is not run, nor a reset
+    through SOFT_RESET in traffic, and the reset assertions start at the
+    second edge of a reset. The fault campaign injects no flop of the tdc
+    front end and no upset during a domain reset. `tb/top/case_bench.cpp`
+    repeats about 300 lines of `top_bench.cpp` and reads internal signal
+    names, `tb/evt/settle_tb.sv` repeats set-up of `settings_tb` and
+    `upsets_tb`, the benches of `bergamot_top` repeat its board, and
+    `tb/calib/engine_case.cpp` rebuilds the calibration bench of
+    `model/src/run.cpp` (`duplicates --change`).
+11. Release checks that fail or were not done. The gate-level smoke test
+    (`make -C tb/top gate-smoke`) fails: the netlist drops the event of the
+    first trigger after the SDRAM power-up wait, which the RTL keeps, and
+    the cause is not yet known. The four-state run (`make -C tb/top xcheck`)
+    fails: `sdram_dqm` is unknown after the evt release, because
+    `powered_up` in `rtl/event/sdram_controller.sv` has no reset and loads
+    the unknown state at the first evt edge, and the run takes 163 s, over
+    its two-minute limit. Neither was rerun on 27e1d3c. Full-length
+    Verilator runs at the stated rates and the 35-channel release are not
+    done, and `scripts/line_clock_spread.py` cannot measure the line clock
+    spread, because nextpnr 0.11 returns 0 ns on the global clock network.
+12. Planted fault 2 (a longer SDRAM write recovery) is recorded as
     equivalent, and fault 7 does not build; both stay in the table with
     their reasons.
