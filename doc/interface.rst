@@ -494,12 +494,14 @@ words to the event builder. Both modules are in rtl/evt/output_buffer.sv.
      - 1
      - in
      - the builder asks for this channel and takes a beat in this cycle if
-       one comes. At most one channel asks at a time.
+       one is offered. At most one channel asks at a time. It comes from the
+       builder's flops through one gate.
    * - ``hit_valid``
      - 1
      - out
-     - a beat of this channel is taken in this cycle, only with
-       ``hit_ready``
+     - a beat of this channel is offered in this cycle, whether or not
+       ``hit_ready`` is high; it is taken in a cycle with both. It comes from
+       the reader's flops and does not look at ``hit_ready``.
    * - ``hit_word``, ``hit_end``, ``hit_error``
      - 64, 1, 1
      - out

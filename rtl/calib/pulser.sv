@@ -292,9 +292,18 @@ module pulser #(
   // rise_flop to the falling edge that sets fall_flop, and each of the two
   // flops changes on its own edge, so the AND never sees two inputs move at
   // once and cannot glitch.
+  //
+  // fall_flop has no reset. It sits next to its line across the chip and is
+  // clocked on the falling edge, so a reset net would have half a pulser
+  // period to reach it. It needs none: it follows rise_flop, which is held
+  // low by the reset, at every falling edge, so the pulse is low during a
+  // reset and fall_flop is low from the first falling edge of it, and it
+  // starts low from configuration.
   logic [LINES-1:0] toggle_flop;
   logic [LINES-1:0] rise_flop;
-  logic [LINES-1:0] fall_flop;
+  /* verilator lint_off PROCASSINIT */
+  logic [LINES-1:0] fall_flop = '0;
+  /* verilator lint_on PROCASSINIT */
 
   always_ff @(posedge clk_pulser or negedge pulser_rst_n) begin
     if (!pulser_rst_n) begin
@@ -306,10 +315,7 @@ module pulser #(
     end
   end
 
-  always_ff @(negedge clk_pulser or negedge pulser_rst_n) begin
-    if (!pulser_rst_n) fall_flop <= '0;
-    else               fall_flop <= rise_flop;
-  end
+  always_ff @(negedge clk_pulser) fall_flop <= rise_flop;
 
   assign pulse         = rise_flop & ~fall_flop;
   assign inject_toggle = toggle_flop;

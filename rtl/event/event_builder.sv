@@ -118,6 +118,8 @@ module event_builder #(
   logic [2:0]              fill_flags;
 
   logic        buffer_room;
+  logic        fill_full;
+  logic        fill_ready;
   logic        trigger_take;
   logic        beat_valid;
   logic        beat_end;
@@ -130,23 +132,26 @@ module event_builder #(
   logic [3:0]  header_flags;
   logic [63:0] slot_word;
 
-  assign buffer_room   = buffer_used != (ADDRESS_BITS + 1)'(BUFFER_DEPTH);
+  // buffer_room (buffer_used below BUFFER_DEPTH) and fill_full (fill_count
+  // at MAX_WORDS) are flops, set from the next values of the count and the
+  // occupancy, so that hit_ready leaves flops through one gate. The reader's
+  // beat and the builder's take then meet in this unit only.
+  assign fill_ready    = open_ports && fill_state == FILL_CHANNELS && (buffer_room || fill_full);
   assign trigger_ready = open_ports && fill_state == FILL_IDLE && buffer_room;
   assign trigger_take  = trigger_valid && trigger_ready;
 
   // Words past the limit are taken and thrown away, so a full buffer never
   // blocks a truncated event. Ready does not look at the beat, which keeps
   // the reader's decision off a loop through this side.
-  assign hit_ready  = open_ports && fill_state == FILL_CHANNELS && (buffer_room || fill_count == MAX_WORDS) ?
-                      channel_select : '0;
+  assign hit_ready  = fill_ready ? channel_select : '0;
   assign beat_valid = |(hit_valid & channel_select);
   assign beat_end   = hit_end[0];
   assign beat_error = hit_error[0];
-  assign beat_take  = beat_valid && hit_ready != '0;
+  assign beat_take  = beat_valid && fill_ready;
   assign beat_word  = {hit_word[0][63:60] == TAG_STATUS ? TAG_STATUS : TAG_HIT, 6'(channel), hit_word[0][53:0]};
 
   assign last_channel = 32'(channel) == NUM_CHANNELS - 1;
-  assign keep_word    = beat_take && !beat_end && fill_count != MAX_WORDS;
+  assign keep_word    = beat_take && !beat_end && !fill_full;
   assign close_event  = beat_take && beat_end && last_channel;
 
   // Bit 56 of the slot carries the lost-trigger flag to the commit side, which
@@ -165,6 +170,7 @@ module event_builder #(
       fill_address     <= '0;
       slot_address     <= '0;
       fill_count       <= '0;
+      fill_full        <= 1'b0;
       fill_truncated   <= 1'b0;
       fill_status_seen <= 1'b0;
       fill_error       <= 1'b0;
@@ -179,6 +185,7 @@ module event_builder #(
         slot_address     <= fill_address;
         fill_address     <= fill_address + 1'b1;
         fill_count       <= '0;
+        fill_full        <= 1'b0;
         fill_truncated   <= 1'b0;
         fill_status_seen <= 1'b0;
         fill_error       <= 1'b0;
@@ -194,11 +201,12 @@ module event_builder #(
           if (last_channel) fill_state <= FILL_IDLE;
           else              channel    <= channel + 1'b1;
         end else begin
-          if (fill_count == MAX_WORDS) begin
+          if (fill_full) begin
             fill_truncated <= 1'b1;
           end else begin
             fill_address <= fill_address + 1'b1;
             fill_count   <= fill_count + 1'b1;
+            fill_full    <= fill_count == MAX_WORDS - 1;
           end
           if (beat_word[63:60] == TAG_STATUS) fill_status_seen <= 1'b1;
         end
@@ -207,12 +215,18 @@ module event_builder #(
   end
 
   // One register stage in front of the encoder and the EBR keeps the channel
-  // mux and the SECDED tree in separate cycles.
+  // mux and the SECDED tree in separate cycles. Address and data are chosen
+  // by the beat's end mark on the last channel and not by the take, which
+  // keeps the handshake off the 64-bit select; they are written only with
+  // stage_write, which does look at the take.
+  logic stage_closing;
+  assign stage_closing = beat_end && last_channel;
+
   always_ff @(posedge clk) begin
     stage_write   <= local_rst_n && (keep_word || close_event);
     stage_slot    <= local_rst_n && close_event;
-    stage_address <= close_event ? slot_address : fill_address;
-    stage_data    <= close_event ? slot_word : beat_word;
+    stage_address <= stage_closing ? slot_address : fill_address;
+    stage_data    <= stage_closing ? slot_word : beat_word;
   end
 
   // Commit side
@@ -428,15 +442,24 @@ module event_builder #(
     end
   end
 
-  // Buffer occupancy
+  // Buffer occupancy. The release is taken off first and the word the fill
+  // side takes, which comes late in the cycle, only chooses between two
+  // prepared sums, and the room flag between two prepared compares.
+  logic [ADDRESS_BITS:0] used_released;
+  logic                  fill_adds;
+
+  assign used_released = buffer_used - (release_event ? (ADDRESS_BITS + 1)'(event_words) : '0);
+  assign fill_adds     = trigger_take || keep_word;
+
   always_ff @(posedge clk) begin
     if (!local_rst_n) begin
       buffer_used  <= '0;
+      buffer_room  <= 1'b1;
       events_ready <= '0;
     end else begin
-      buffer_used <= buffer_used
-                   + (ADDRESS_BITS + 1)'(trigger_take || keep_word)
-                   - (release_event ? (ADDRESS_BITS + 1)'(event_words) : '0);
+      buffer_used  <= fill_adds ? used_released + 1'b1 : used_released;
+      buffer_room  <= fill_adds ? used_released != (ADDRESS_BITS + 1)'(BUFFER_DEPTH - 1)
+                                : used_released != (ADDRESS_BITS + 1)'(BUFFER_DEPTH);
       events_ready <= events_ready + (ADDRESS_BITS + 1)'(stage_slot) - (ADDRESS_BITS + 1)'(release_event);
     end
   end

@@ -471,10 +471,17 @@ module output_reader
   end
 
   // Builder port. Every element carries the same word and flags, with its
-  // own channel number, so the builder reads them from element 0.
+  // own channel number, so the builder reads them from element 0. hit_valid
+  // offers the word at the end of the pipeline whether or not the builder
+  // asks for its channel, and the word is taken where hit_ready meets it, so
+  // the builder's ready and this valid each leave flops of their own side
+  // and the take is formed on each side from both.
+  logic offer;
+  assign offer = stage_valid[DEPTH] && !behind;
+
   always_comb begin
     for (int c = 0; c < CHANNELS; c++) begin
-      hit_valid[c]    = take && out_select[c];
+      hit_valid[c]    = offer && out_select[c];
       hit_word[c]     = {out_word[55:54] == 2'd2 && !ahead ? TAG_STATUS : TAG_HIT, 6'(c),
                          ahead ? 54'd0 : out_word[53:0]};
       hit_end[c]      = out_end;

@@ -100,28 +100,49 @@ module net_receive
   end
 
   // Header checks are taken in one cycle and applied in the next, so no
-  // check sits on the path from the index to the verdict flags. Every
-  // verdict is final well before the payload starts at byte 42.
+  // check sits on the path from the index to the verdict flags. The compares
+  // with our addresses take one more cycle: the addresses come from the
+  // register block's vote across the chip, so each byte's result against
+  // every address byte is registered before it meets the index. Every verdict
+  // is final well before the payload starts at byte 42, and before the frame
+  // end, which follows the last header byte by the four FCS bytes at least.
   logic        mac_fault;
   logic        broadcast_fault;
   logic        arp_fault;
   logic        ip_fault;
   logic [15:0] udp_limit;
+  logic [5:0]  mac_differs_q;
+  logic [3:0]  ip_differs_q;
+  logic        at_header_q;
+  logic        at_first_q;
+  logic [5:0]  at_mac_q;
+  logic [3:0]  at_ipv4_ip_q;
+  logic [3:0]  at_arp_ip_q;
 
   always_ff @(posedge clk) begin
-    mac_fault       <= at_header && |(at_byte[5:0] & mac_differs);
+    mac_differs_q <= mac_differs;
+    ip_differs_q  <= ip_differs;
+    at_header_q   <= at_header;
+    at_first_q    <= byte_valid && frame_start;
+    at_mac_q      <= at_byte[5:0];
+    at_ipv4_ip_q  <= at_byte[33:30];
+    at_arp_ip_q   <= at_byte[41:38];
+  end
+
+  always_ff @(posedge clk) begin
+    mac_fault       <= at_header_q && |(at_mac_q & mac_differs_q) || at_first_q && mac_differs_q[0];
     broadcast_fault <= at_header && |(at_byte & DESTINATION_BYTES) && byte_data != 8'hFF;
     arp_fault       <= at_header && ((at_byte[15] && word != 16'h0001)
                                      || (at_byte[17] && word != ETHERTYPE_IPV4)
                                      || (at_byte[19] && word != 16'h0604)
-                                     || (at_byte[21] && word != 16'h0001)
-                                     || |(at_byte[41:38] & ip_differs));
+                                     || (at_byte[21] && word != 16'h0001))
+                       || at_header_q && |(at_arp_ip_q & ip_differs_q);
     ip_fault        <= at_header && ((at_byte[14] && byte_data != 8'h45)
                                      || (at_byte[21] && word[13:0] != 14'd0)
                                      || (at_byte[23] && byte_data != IP_PROTOCOL_UDP)
-                                     || |(at_byte[33:30] & ip_differs)
                                      || (at_byte[34] && checksum_add(ip_sum, 16'd0) != 17'h0FFFF)
-                                     || (at_byte[40] && (udp_length < 16'd8 || udp_length > udp_limit)));
+                                     || (at_byte[40] && (udp_length < 16'd8 || udp_length > udp_limit)))
+                       || at_header_q && |(at_ipv4_ip_q & ip_differs_q);
     udp_limit       <= ip_total - 16'd20;
   end
 
@@ -151,7 +172,7 @@ module net_receive
       if (byte_valid && frame_start) begin
         in_frame    <= 1'b1;
         past_header <= 1'b0;
-        mac_match   <= byte_data == board_mac[47:40];
+        mac_match   <= 1'b1;
         broadcast   <= byte_data == 8'hFF;
         arp_ok      <= 1'b1;
         ip_ok       <= 1'b1;
@@ -162,7 +183,11 @@ module net_receive
         if (ip_fault)        ip_ok     <= 1'b0;
       end
 
-      if (at_header) begin
+      // Fields are taken without in_frame, which keeps that flop off the
+      // wide enables. The one-hot index starts again at every frame start, so
+      // each field of a frame that is accepted or answered was taken from
+      // that frame, whatever bytes came outside one.
+      if (byte_valid && !frame_start) begin
         // Ethernet header
         if (at_byte[11]) source_mac <= {window[39:0], byte_data};
         if (at_byte[13]) begin

@@ -317,8 +317,8 @@ module backend_tb #(
     stall = $urandom_range(0, 99) < stall_percent;
 
     for (int c = 0; c < CHANNELS; c++) begin
-      if (hit_valid[c]) begin
-        if (!hit_ready[c] || c != builder_channel) fail($sformatf("ch %0d: word the builder did not ask for", c));
+      if (hit_valid[c] && hit_ready[c]) begin
+        if (c != builder_channel) fail($sformatf("ch %0d: word the builder did not ask for", c));
         if (hit_error[c]) fail($sformatf("ch %0d: word flagged uncorrectable", c));
         words_held++;
         if (!hit_end[c]) begin

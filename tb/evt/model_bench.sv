@@ -72,6 +72,7 @@ module model_bench
   logic [CHANNELS-1:0][1:0]          lookup_error;
   logic [CHANNELS-1:0]               lookup_done;
   logic [CHANNELS-1:0]               word_valid;
+  logic [CHANNELS-1:0]               drain_ready;
   logic [CHANNELS-1:0][63:0]         word;
   logic [CHANNELS-1:0]               word_end;
   logic [CHANNELS-1:0]               word_ready;
@@ -162,7 +163,7 @@ module model_bench
         held_end_mark[channel] <= word_end[channel];
       end
       if (!rst_evt_n) held_valid[channel] <= 1'b0;
-      else            held_valid[channel] <= word_valid[channel] || !word_ready[channel];
+      else            held_valid[channel] <= word_valid[channel] && drain_ready[channel] || !word_ready[channel];
     end
 
     // Error counts of the bench, which saturate like the registers
@@ -231,7 +232,6 @@ module model_bench
   bit             draining;
   int             drain_channel;
   logic           drain_take;
-  logic [CHANNELS-1:0] drain_ready;
 
   assign drain_take = rst_evt_n && !draining && released != taken;
 
@@ -263,7 +263,7 @@ module model_bench
         taken         <= taken + 1;
         draining      <= 1;
         drain_channel <= 0;
-      end else if (draining && word_valid[drain_channel] && word_end[drain_channel]) begin
+      end else if (draining && word_valid[drain_channel] && drain_ready[drain_channel] && word_end[drain_channel]) begin
         if (drain_channel == CHANNELS - 1) draining <= 0;
         else                               drain_channel <= drain_channel + 1;
       end

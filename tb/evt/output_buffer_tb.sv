@@ -299,11 +299,11 @@ module output_buffer_tb #(
         doubles_seen += int'(double_error[c]);
         tags_seen    += int'(tag_error[c]);
         if (double_error[c] || tag_error[c]) flagged_seen[c]++;
-        if (hit_valid[c] && !(filling && c == channel && hit_ready[c]))
-          fail($sformatf("channel %0d: beat while the builder asks for channel %0d", c, channel));
+        if (hit_valid[c] && hit_ready[c] && !(filling && c == channel))
+          fail($sformatf("channel %0d: beat taken while the builder asks for channel %0d", c, channel));
       end
 
-      if (filling && hit_valid[channel]) begin
+      if (filling && hit_valid[channel] && hit_ready[channel]) begin
         automatic beat_t got;
         got.event_number = taken;
         got.last   = hit_end[0];
