@@ -7,7 +7,10 @@ is a flop of its own, the logic reads the bitwise majority of the three, and
 each copy loads the value computed from that majority on every edge. An upset
 in one copy is therefore never seen by the logic and is gone one cycle later.
 Registers that hold a value for a whole trigger (the window settings of each
-channel group) load their three copies together and vote where they are read.
+channel group) and the configuration masters, which change only on a host
+write, load their three copies together and vote where they are read. An
+upset in one copy of those stays until the next load and is outvoted
+meanwhile.
 
 The bit budget per kind of state is in doc/specification.rst (Protection).
 
@@ -64,6 +67,16 @@ register in the flat netlist and gives its width per copy.
      - reg
      - 50
      - register session, next sequence number and cached-reply flag
+   * - ``registers.*_copies`` of CLOCK_THRESHOLDS, CLOCK_SETTLE,
+       PULSER_PHASE, CALIBRATION, PULSER_INTERVAL, MATCH_OFFSET, MATCH_WIDTH,
+       MATCH_WIDEN, ACTIVE_BANK, MAC_HIGH, MAC_LOW, IP_ADDRESS
+     - reg
+     - 32 each, 64 for ACTIVE_BANK, 16 for MAC_HIGH
+     - configuration masters, bits outside each register's mask tied off
+   * - ``builder.trigger_number_copies``
+     - evt
+     - 16
+     - trigger number of the event trailers
 
 The holding word carries a table index that has a single value when a
 crossing has one entry, and the readout offsets move by whole words, so
@@ -78,14 +91,11 @@ the list stays true, and it is known issue 4 of the README.
 
    * - State
      - Where
-   * - configuration masters (MATCH_*, ACTIVE_BANK, CALIBRATION, PULSER_INTERVAL, MAC, IP,
-       CLOCK_*, PULSER_PHASE)
-     - ``rtl/top/registers.sv``
    * - clock supervisor: lost flag, window and edge counters, settle counter,
        loss count, reg-domain epoch, lost-trigger count
      - ``rtl/top/reset_control.sv``
-   * - trigger number
-     - ``rtl/event/event_builder.sv``
+   * - PHY_CONTROL (the PHY reset bit)
+     - ``rtl/top/registers.sv``
 
 The swap requests of the code-density engines, the run state and trigger
 enable, and the reg-domain trigger and issued-event counts are not built.

@@ -5,8 +5,9 @@ Usage: unit_split.py NETLIST.json [--channels N] [--check --pack-log LOG [--unbu
 
 Every cell is charged to the hierarchy in front of the last dot of its name
 (synthesis names each cell after the net it drives). Logic cells are counted
-as nextpnr packs them: one for a LUT4, two for a CCU2C and two for each
-distributed RAM. Group units (lookup, output buffer, settings) are shared out
+as nextpnr packs them: one for a LUT4, two for a CCU2C and six for each
+distributed RAM (four RAM LUTs and the two LUTs of the slice that holds its
+write port, which nextpnr reports as RAMW LUTs). Group units (lookup, output buffer, settings) are shared out
 over their four channels. Fails on a cell that matches no part.
 
 With --check it compares the parts with the budget of doc/specification.rst
@@ -21,7 +22,7 @@ import json
 import re
 import sys
 
-LOGIC = {"LUT4": 1, "CCU2C": 2, "TRELLIS_DPR16X4": 2}
+LOGIC = {"LUT4": 1, "CCU2C": 2, "TRELLIS_DPR16X4": 6}
 FLOPS = {"TRELLIS_FF"}
 IGNORED = {"DP16KD", "MULT18X18D", "EHXPLLL", "IDDRX1F", "ODDRX1F", "TRELLIS_IO", "DCCA",
            "$scopeinfo", "$_TBUF_", "ALU54B", "EXTREFB", "DCUA", "USRMCLK", "DELAYF", "DELAYG", "OSCG"}

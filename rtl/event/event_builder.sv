@@ -276,6 +276,14 @@ module event_builder #(
   logic [7:0]  dropped_since_header;
   logic [15:0] trigger_number;
 
+  // The trigger number goes into every trailer, so it is kept in three
+  // copies, each loaded with the voted count plus one
+  logic [2:0][15:0] trigger_number_copies;
+
+  assign trigger_number = (trigger_number_copies[0] & trigger_number_copies[1])
+                        | (trigger_number_copies[0] & trigger_number_copies[2])
+                        | (trigger_number_copies[1] & trigger_number_copies[2]);
+
   // Observed by the testbench, which checks the registered free space here
   /* verilator lint_off UNUSEDSIGNAL */
   logic        room_check;
@@ -355,7 +363,7 @@ module event_builder #(
       event_error          <= 1'b0;
       dropped_since_header <= '0;
       dropped_events       <= '0;
-      trigger_number       <= '0;
+      trigger_number_copies <= '0;
       buffer_corrected     <= '0;
       buffer_uncorrectable <= '0;
     end else begin
@@ -382,7 +390,7 @@ module event_builder #(
           if (word_ready) begin
             header_high  <= {read_word[63:57], 1'b0, read_word[55:48]};
             if (read_word[56]) begin
-              trigger_number <= trigger_number + 1'b1;
+              trigger_number_copies <= {3{trigger_number + 1'b1}};
               if (dropped_since_header != '1) dropped_since_header <= dropped_since_header + 1'b1;
             end
             header_low   <= read_word[39:0];
@@ -406,7 +414,7 @@ module event_builder #(
           end else begin
             read_address   <= read_address + ADDRESS_BITS'(event_count);
             dropped_events <= dropped_events + 1'b1;
-            trigger_number <= trigger_number + 1'b1;
+            trigger_number_copies <= {3{trigger_number + 1'b1}};
             if (dropped_since_header != '1) dropped_since_header <= dropped_since_header + 1'b1;
             commit_state   <= COMMIT_IDLE;
           end
@@ -430,7 +438,7 @@ module event_builder #(
 
         COMMIT_TRAILER:
           if (write_take) begin
-            trigger_number <= trigger_number + 1'b1;
+            trigger_number_copies <= {3{trigger_number + 1'b1}};
             commit_state   <= COMMIT_FLUSH;
           end
 

@@ -164,7 +164,26 @@ module registers #(
   );
 
   // Masters
+  //
+  // Every configuration master is kept in three copies that are written
+  // together and read through a bitwise vote, because the crossings refresh
+  // the working copies from it. An upset in one copy stays until the next
+  // write of that register and is outvoted meanwhile.
   logic [31:0] scratch;
+  logic [31:0] table_select;
+  logic [31:0] table_data;
+  logic [2:0][31:0] clock_thresholds_copies;
+  logic [2:0][31:0] clock_settle_copies;
+  logic [2:0][31:0] pulser_phase_copies;
+  logic [2:0][31:0] calibration_copies;
+  logic [2:0][31:0] pulser_interval_copies;
+  logic [2:0][31:0] match_offset_master_copies;
+  logic [2:0][31:0] match_width_master_copies;
+  logic [2:0][31:0] match_widen_master_copies;
+  logic [2:0][63:0] bank_master_copies;
+  logic [2:0][15:0] mac_high_copies;
+  logic [2:0][31:0] mac_low_copies;
+  logic [2:0][31:0] ip_address_copies;
   logic [31:0] clock_thresholds;
   logic [31:0] clock_settle;
   logic [31:0] pulser_phase;
@@ -174,11 +193,27 @@ module registers #(
   logic [31:0] match_width_master;
   logic [31:0] match_widen_master;
   logic [63:0] bank_master;
-  logic [31:0] table_select;
-  logic [31:0] table_data;
   logic [15:0] mac_high;
   logic [31:0] mac_low;
   logic [31:0] ip_address;
+
+  function automatic logic [63:0] majority(input logic [63:0] a, input logic [63:0] b, input logic [63:0] c);
+    return (a & b) | (a & c) | (b & c);
+  endfunction
+
+  assign clock_thresholds = 32'(majority(clock_thresholds_copies[0], clock_thresholds_copies[1], clock_thresholds_copies[2]));
+  assign clock_settle = 32'(majority(clock_settle_copies[0], clock_settle_copies[1], clock_settle_copies[2]));
+  assign pulser_phase = 32'(majority(pulser_phase_copies[0], pulser_phase_copies[1], pulser_phase_copies[2]));
+  assign calibration = 32'(majority(calibration_copies[0], calibration_copies[1], calibration_copies[2]));
+  assign pulser_interval = 32'(majority(pulser_interval_copies[0], pulser_interval_copies[1], pulser_interval_copies[2]));
+  assign match_offset_master = 32'(majority(match_offset_master_copies[0], match_offset_master_copies[1], match_offset_master_copies[2]));
+  assign match_width_master = 32'(majority(match_width_master_copies[0], match_width_master_copies[1], match_width_master_copies[2]));
+  assign match_widen_master = 32'(majority(match_widen_master_copies[0], match_widen_master_copies[1], match_widen_master_copies[2]));
+  assign bank_master = 64'(majority(bank_master_copies[0], bank_master_copies[1], bank_master_copies[2]));
+  assign mac_high = 16'(majority(mac_high_copies[0], mac_high_copies[1], mac_high_copies[2]));
+  assign mac_low = 32'(majority(mac_low_copies[0], mac_low_copies[1], mac_low_copies[2]));
+  assign ip_address = 32'(majority(ip_address_copies[0], ip_address_copies[1], ip_address_copies[2]));
+
   logic        phy_reset_bit;
   logic [15:0] refused;
 
@@ -502,20 +537,20 @@ module registers #(
       bus_status          <= STATUS_DONE;
       bus_read_data       <= '0;
       scratch             <= RESET_SCRATCH;
-      clock_thresholds    <= RESET_CLOCK_THRESHOLDS;
-      clock_settle        <= RESET_CLOCK_SETTLE;
-      pulser_phase        <= RESET_PULSER_PHASE;
-      calibration         <= RESET_CALIBRATION;
-      pulser_interval     <= RESET_PULSER_INTERVAL;
-      match_offset_master <= RESET_MATCH_OFFSET;
-      match_width_master  <= RESET_MATCH_WIDTH;
-      match_widen_master  <= RESET_MATCH_WIDEN;
-      bank_master         <= {RESET_ACTIVE_BANK_HIGH, RESET_ACTIVE_BANK_LOW};
+      clock_thresholds_copies    <= {3{RESET_CLOCK_THRESHOLDS}};
+      clock_settle_copies        <= {3{RESET_CLOCK_SETTLE}};
+      pulser_phase_copies        <= {3{RESET_PULSER_PHASE}};
+      calibration_copies         <= {3{RESET_CALIBRATION}};
+      pulser_interval_copies     <= {3{RESET_PULSER_INTERVAL}};
+      match_offset_master_copies <= {3{RESET_MATCH_OFFSET}};
+      match_width_master_copies  <= {3{RESET_MATCH_WIDTH}};
+      match_widen_master_copies  <= {3{RESET_MATCH_WIDEN}};
+      bank_master_copies         <= {3{{RESET_ACTIVE_BANK_HIGH, RESET_ACTIVE_BANK_LOW}}};
       table_select        <= RESET_TABLE_SELECT;
       table_data          <= RESET_TABLE_DATA;
-      mac_high            <= RESET_MAC_HIGH[15:0];
-      mac_low             <= RESET_MAC_LOW;
-      ip_address          <= RESET_IP_ADDRESS;
+      mac_high_copies            <= {3{RESET_MAC_HIGH[15:0]}};
+      mac_low_copies             <= {3{RESET_MAC_LOW}};
+      ip_address_copies          <= {3{RESET_IP_ADDRESS}};
       phy_reset_bit       <= RESET_PHY_CONTROL[0];
       refused             <= '0;
       soft_write          <= 1'b0;
@@ -578,37 +613,37 @@ module registers #(
               soft_write <= 1'b1;
               soft_data  <= bus_write_data[DOMAINS-1:0];
             end
-            ADDR_CLOCK_THRESHOLDS: clock_thresholds <= bus_write_data & MASK_CLOCK_THRESHOLDS;
-            ADDR_CLOCK_SETTLE:     clock_settle     <= bus_write_data & MASK_CLOCK_SETTLE;
-            ADDR_PULSER_PHASE:     pulser_phase     <= bus_write_data & MASK_PULSER_PHASE;
+            ADDR_CLOCK_THRESHOLDS: clock_thresholds_copies <= {3{bus_write_data & MASK_CLOCK_THRESHOLDS}};
+            ADDR_CLOCK_SETTLE:     clock_settle_copies     <= {3{bus_write_data & MASK_CLOCK_SETTLE}};
+            ADDR_PULSER_PHASE:     pulser_phase_copies     <= {3{bus_write_data & MASK_PULSER_PHASE}};
             ADDR_PULSER_INTERVAL:  begin
-              pulser_interval <= bus_write_data & MASK_PULSER_INTERVAL;
+              pulser_interval_copies <= {3{bus_write_data & MASK_PULSER_INTERVAL}};
               if (bus_write_data[PULSER_INTERVAL_BASE_LSB +: PULSER_INTERVAL_BASE_BITS] < 18'd1024)
-                pulser_interval[PULSER_INTERVAL_BASE_LSB +: PULSER_INTERVAL_BASE_BITS] <= 18'd1024;
+                for (int copy = 0; copy < 3; copy++) pulser_interval_copies[copy][PULSER_INTERVAL_BASE_LSB +: PULSER_INTERVAL_BASE_BITS] <= 18'd1024;
             end
             ADDR_CALIBRATION:      begin
-              calibration         <= bus_write_data & MASK_CALIBRATION;
-              calibration[CALIBRATION_M_LSB +: CALIBRATION_M_BITS] <= clamped_m;
+              calibration_copies         <= {3{bus_write_data & MASK_CALIBRATION}};
+              for (int copy = 0; copy < 3; copy++) calibration_copies[copy][CALIBRATION_M_LSB +: CALIBRATION_M_BITS] <= clamped_m;
               calibration_written <= 1'b1;
             end
             ADDR_MATCH_OFFSET:     begin
-              match_offset_master <= bus_write_data & MASK_MATCH_OFFSET;
+              match_offset_master_copies <= {3{bus_write_data & MASK_MATCH_OFFSET}};
               match_written       <= 1'b1;
             end
             ADDR_MATCH_WIDTH:      begin
-              match_width_master <= bus_write_data & MASK_MATCH_WIDTH;
+              match_width_master_copies <= {3{bus_write_data & MASK_MATCH_WIDTH}};
               match_written      <= 1'b1;
             end
             ADDR_MATCH_WIDEN:      begin
-              match_widen_master <= bus_write_data & MASK_MATCH_WIDEN;
+              match_widen_master_copies <= {3{bus_write_data & MASK_MATCH_WIDEN}};
               match_written      <= 1'b1;
             end
             ADDR_ACTIVE_BANK_LOW:  begin
-              bank_master[31:0] <= bus_write_data;
+              for (int copy = 0; copy < 3; copy++) bank_master_copies[copy][31:0] <= bus_write_data;
               bank_written      <= 1'b1;
             end
             ADDR_ACTIVE_BANK_HIGH: begin
-              bank_master[63:32] <= bus_write_data;
+              for (int copy = 0; copy < 3; copy++) bank_master_copies[copy][63:32] <= bus_write_data;
               bank_written       <= 1'b1;
             end
             ADDR_TABLE_SELECT:     table_select <= bus_write_data & MASK_TABLE_SELECT;
@@ -622,15 +657,15 @@ module registers #(
               table_refuse <= !table_busy && !table_ready;
             end
             ADDR_MAC_HIGH:         begin
-              mac_high    <= bus_write_data[15:0];
+              mac_high_copies    <= {3{bus_write_data[15:0]}};
               net_written <= 1'b1;
             end
             ADDR_MAC_LOW:          begin
-              mac_low     <= bus_write_data;
+              mac_low_copies     <= {3{bus_write_data}};
               net_written <= 1'b1;
             end
             ADDR_IP_ADDRESS:       begin
-              ip_address  <= bus_write_data;
+              ip_address_copies  <= {3{bus_write_data}};
               net_written <= 1'b1;
             end
             ADDR_MDIO_COMMAND:     mdio_start    <= !mdio_busy;
@@ -644,7 +679,7 @@ module registers #(
 
       // An engine swap lands after a host write of the same cycle
       if (swap_arrived) begin
-        bank_master[swap_word[6:1]] <= swap_word[0];
+        for (int copy = 0; copy < 3; copy++) bank_master_copies[copy][swap_word[6:1]] <= swap_word[0];
         bank_written                <= 1'b1;
       end
     end
