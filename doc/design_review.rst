@@ -9,12 +9,13 @@ specification, DR32 to DR39 from building the units, DR40 to DR44 from
 the review of the shared lookup and of the period scales' move into the
 table RAMs, DR45 to DR54 from the review of the reworked channel logic
 (bundle register, output buffers, shared trigger settings, shared error
-counters), DR60 to DR62 from the front-end rework, and DR63 to DR69 from
+counters), DR60 to DR62 from the front-end rework, DR63 to DR69 from
 the review of the trigger queue, the output reader with its tags, the
-lookup's distributed RAMs and the triplicated crossings. Rows are never
-removed. A cover marked planned is not written yet. Model checks are those
-of ``make -f tests/model/tests.mk model-tests`` (tests/model/, results in
-doc/model_tests.rst), and formal/link.m is the Murphi model of the link
+lookup's distributed RAMs and the triplicated crossings, and DR80 to DR89
+from the review of the channel-logic rework (doc/channel_rework.rst). Rows
+are never removed. A cover marked planned is not written yet. Model checks
+are those of ``make -f tests/model/tests.mk model-tests`` (tests/model/,
+results in doc/model_tests.rst), and formal/link.m is the Murphi model of the link
 protocol, run by ``make -C formal model``. Unit testbenches are named by
 file and, where the make target runs several, by test. A cover that is
 named without a remark passed when it was last run.
@@ -691,3 +692,134 @@ named without a remark passed when it was last run.
      - Open. The FIFO's check bits are to travel with the record, and
        group copy i is to load from its own dispatcher copy.
      - planned: fault-injection campaign with these registers listed
+   * - DR80
+     - The interface and the model take ``d = (k - ws) mod 2^11`` while the
+       group matcher compares in 13 bits. At L = 600 the 13th trigger of a
+       burst at 50 ns spacing waits 2,035 tdc cycles, its ``ws`` lies 2,643
+       cycles behind the tdc time and it is matched. A quiet channel's hit
+       at ``ws + 2,050`` gives ``d = 2,050`` in the RTL and ``d = 2`` in
+       the model, which copies it. At 4 MHz the alias range holds a hit
+       with probability 47%.
+     - serious
+     - Fixed in doc/channel_rework.rst. ``d``, the scan stop and the span
+       tests are taken in 13 bits from the row's sample, the model's matcher
+       takes ``sample[12:0]``, and the raw word is described as formed from
+       the row (Passes and windows).
+     - planned: system bench and model case with that burst and the hit
+       at ``ws + 2,050``, no hit copied
+   * - DR81
+     - The group's one raw-word register loads channel 1's row at the end
+       of channel 0's cycle 0, and channel 0 offers its entry or
+       calibration word in cycle 1 from that register, so it sends
+       channel 1's word. ``d`` and the row's error flags are lost the same
+       way.
+     - serious
+     - Fixed in doc/channel_rework.rst. The offer word (``d[10:0]`` or
+       ``sample[10:0]`` with bits 17:0), the error flags and the second-word
+       flag are registered in cycle 0 beside the verdicts, 32 flops a group,
+       counted in the estimate.
+     - planned: ``matcher_group`` bench, hits and calibration words in
+       consecutive slots of all four channels
+   * - DR82
+     - The ready margin counts two rows in flight where three are. At 510
+       rows with no free, a lone overflow marker, a split pulser pulse and
+       its falling period marker in three cycles in a row all see ready,
+       the buffer reaches 513 rows, neither Gray equality matches any more,
+       and the write side overwrites unread rows without an overflow
+       marker.
+     - moderate
+     - Fixed in doc/channel_rework.rst. Ready needs ``wp + write_flag - fp
+       <= 510``, a magnitude compare on a registered binary view of the free
+       pointer, 10 flops and about 10 cells a channel (Latency buffer).
+     - planned: ``latency_buffer`` bench with the three rows at 510, no
+       write into a full buffer
+   * - DR83
+     - The lookup's 26 distributed RAMs a group carry no check code,
+       against the requirements' SECDED on every RAM (as DR65). ``S``
+       flipped from 0x8000 to 0xA000 moves every hit of the window by
+       512 u for ``E = 2,048`` u, with a good CRC.
+     - moderate
+     - Fixed in doc/channel_rework.rst. Every field gets its own extended
+       Hamming code and decoder, 34 RAMs in place of 26, about 370 cells a
+       group (93 a channel), budgeted. Parity in spare bits would save about
+       80 cells a channel but cannot correct, so it is not taken.
+     - planned: ``shared_lookup`` bench with a planted single and double
+       upset in each field RAM
+   * - DR84
+     - With four window entries taken in cycles 1 to 4, 36 decoder reads
+       queue ahead of an access requested in cycle 5, and ``table_done``
+       comes 35 to 38 cycles after the request against the 4 to 12 of the
+       interface. About 12% of accesses at 300 kHz meet this. The built
+       shared lookup queues its window reads in the same way.
+     - moderate
+     - Fixed in doc/channel_rework.rst. A waiting access takes the decoder
+       at the next boundary between two windows' reads, so ``table_done``
+       comes 4 to 15 cycles after the request, 3 more with the scrubber
+       (Table accesses).
+     - planned: ``shared_lookup`` bench, four window entries in four
+       cycles and then an access
+   * - DR85
+     - The context code covers a word only in the RAM, two of its four
+       cycles, and the 2-bit slot counter is a single point of failure. An
+       upset of the counter from 2 to 0 reads channel 0 again before its
+       first write lands, so the second pass overwrites the first and the
+       free pointer advances twice, freeing a row never aged.
+     - moderate
+     - Fixed in doc/channel_rework.rst. The slot counter is kept in three
+       copies that reload from their vote, and every address comes from the
+       voted value. The context registers stay unprotected pipeline state,
+       as the single-channel matcher's flops are. The context in flops would
+       save 64 cells and cost 48 flops a channel, 1,536 at 32 channels
+       against the 745 left below the bar, so the RAM stays.
+     - planned: fault-injection campaign with the slot counter copies
+       listed, ``matcher_group`` bench with a planted counter upset
+   * - DR86
+     - The model's writer takes the RTL's ready flag, so a ready compare
+       that falls at 256 rows instead of 511 loses the same words in the
+       RTL and the model from about 3.2 us into a burst at the limit, the
+       hit records match, and the full-buffer assertion never fires.
+     - moderate
+     - Fixed in doc/channel_rework.rst. The buffer bench requires ready
+       whenever the row count formed with the read side's free pointer of
+       four tdc cycles earlier is 505 or fewer, and the system bench
+       requires that no physics word outside a span is lost while ready is
+       owed.
+     - planned: ``latency_buffer`` bench lower-bound check, shown to fail
+       on the compare mutated to 256 rows
+   * - DR87
+     - The service times leave out that the copy pass runs after the scan
+       and that trigger work grows with the hit rate. The burst trigger
+       takes about 187 cycles, not 140, the mean is 90 cycles with 3.1%
+       above 110, 16 MHz of hits leaves 7% of the slots free, not a fifth,
+       and a burst at the limit loses words after about 15.7 us, not 20.
+     - minor
+     - Fixed in doc/channel_rework.rst. The serial formula ``3 + 4 + max(4
+       (2 + n + 1 + p), 39) + 16 h`` and the figures from it (theta 0.0223,
+       6e-24 at L = 768 and 300 kHz, conclusion unchanged) are under Rates
+       and service times, from ``scripts/service_bound.py``.
+     - planned: ``make -C tb/evt rate`` burst case of 20 us at the 25 ns
+       limit, first loss at 15.7 us
+   * - DR88
+     - The recovery from an uncorrectable context word depends on the
+       corrupt state. A channel that sent its end entry and reads as
+       copying writes a second end mark and closes the next event early,
+       and one that was copying and reads as idle writes none, so the
+       builder waits for it until an evt reset.
+     - minor
+     - Fixed in doc/channel_rework.rst. The recovery reads the voted open
+       count of the channel's output-buffer segment and sends one flagged
+       end entry for each open trigger, so every released trigger gets
+       exactly one end mark (Resets and errors).
+     - planned: ``matcher_group`` bench with a double error planted in an
+       idle and in a copying channel's word
+   * - DR89
+     - A reset source pulse shorter than a cycle holds the synchronized
+       reset low for 3 edges, so the group's copy passes only 3 channels
+       through cycle 2, and the fourth keeps its old context and later
+       writes an end mark that no released trigger owns.
+     - minor
+     - Fixed in doc/channel_rework.rst. The group's reset copy is stretched
+       to at least 8 cycles by a 3-bit counter, so every row is rewritten
+       twice.
+     - planned: ``matcher_group`` bench with a one-cycle evt reset source
+       pulse, every context row idle afterwards

@@ -2423,3 +2423,10 @@ The readout sender misses the evt clock itself. Its worst path runs from the
 replay flag through the asynchronous read of the packet table, its SECDED
 decoder and the space compare into the header registers, and the planned
 fix reads the table entry one cycle ahead into a register.
+
+The next version of the channel logic (typed latency-buffer rows, one
+matcher for four channels and codes on the lookup's field RAMs) is
+specified in doc/channel_rework.rst. Its estimates come to about 81,400
+logic cells and 46,300 flops at 32 channels and 88,900 cells and 49,970
+flops at 35, so it brings the flops inside the bar but leaves the cells
+above it.
