@@ -40,9 +40,9 @@ module pulser #(
   input  logic [4:0]                             histogram_random,
 
   // CALIBRATION.PULSER and PULSER_PHASE, static
-  input  logic                                   enable,
-  input  logic                                   phase_enable,
-  input  logic                                   phase_direction,
+  input  logic [2:0]                             enable,
+  input  logic [2:0]                             phase_enable,
+  input  logic [2:0]                             phase_direction,
 
   // to the channels
   output logic [ENGINES*CHANNELS-1:0]            pulse,
@@ -115,9 +115,15 @@ module pulser #(
 
   // While CALIBRATION.PULSER is clear the schedule keeps running and only the
   // toggles and pulses stop.
-  logic pulses_enabled;
+  logic [2:0] enable_copies;
+  logic       pulses_enabled;
 
-  sync_bits #(.WIDTH(1)) enable_sync (.clk(clk_pulser), .d(enable), .q(pulses_enabled));
+  for (genvar copy = 0; copy < 3; copy++) begin : g_enable
+    sync_bits #(.WIDTH(1)) enable_sync (.clk(clk_pulser), .d(enable[copy]), .q(enable_copies[copy]));
+  end
+
+  assign pulses_enabled = (enable_copies[0] & enable_copies[1]) | (enable_copies[0] & enable_copies[2]) |
+                          (enable_copies[1] & enable_copies[2]);
 
 
   // Burst interval, shared by the engines
@@ -327,10 +333,25 @@ module pulser #(
   // the middle of the interval, well away from the step, so PHASEDIR never
   // changes around a falling edge of PHASESTEP.
   logic [1:0]                     phase_settings;
+  logic [2:0]                     phase_enable_copies;
+  logic [2:0]                     phase_direction_copies;
   logic [PHASE_INTERVAL_BITS-1:0] phase_count;
   logic                           step_enable;
 
-  sync_bits #(.WIDTH(2)) phase_sync (.clk(clk_pulser), .d({phase_enable, phase_direction}), .q(phase_settings));
+  for (genvar copy = 0; copy < 3; copy++) begin : g_phase
+    sync_bits #(.WIDTH(2)) phase_sync (
+      .clk (clk_pulser),
+      .d   ({phase_enable[copy], phase_direction[copy]}),
+      .q   ({phase_enable_copies[copy], phase_direction_copies[copy]})
+    );
+  end
+
+  assign phase_settings[1] = (phase_enable_copies[0] & phase_enable_copies[1]) |
+                             (phase_enable_copies[0] & phase_enable_copies[2]) |
+                             (phase_enable_copies[1] & phase_enable_copies[2]);
+  assign phase_settings[0] = (phase_direction_copies[0] & phase_direction_copies[1]) |
+                             (phase_direction_copies[0] & phase_direction_copies[2]) |
+                             (phase_direction_copies[1] & phase_direction_copies[2]);
 
   always_ff @(posedge clk_pulser or negedge pulser_rst_n) begin
     if (!pulser_rst_n) begin

@@ -54,7 +54,7 @@ module bergamot_top #(
   logic evt_rst_n, reg_rst_n, tx_rst_n, rx_rst_n, pulser_rst_n;
   logic clk_tdc, clk_bunch, clk_evt, clk_reg, clk_tx, clk_tx90, clk_pulser, clk_rx;
   logic tdc_lock, system_lock, transmit_lock, machine_toggle;
-  logic phase_step_enable, phase_step_direction, pulser_enable;
+  logic [2:0] phase_step_enable, phase_step_direction, pulser_enable;
   logic [17:0] pulser_base;
   logic [4:0]  pulser_random;
   logic [1:0] pll_phase_select;

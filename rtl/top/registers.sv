@@ -48,9 +48,9 @@ module registers #(
   output logic [7:0]  loss_threshold,
   output logic [7:0]  return_threshold,
   output logic [19:0] settle_cycles,
-  output logic        phase_step_enable,
-  output logic        phase_step_direction,
-  output logic        pulser_enable,
+  output logic [2:0]  phase_step_enable,
+  output logic [2:0]  phase_step_direction,
+  output logic [2:0]  pulser_enable,
   output logic [17:0] pulser_base,
   output logic [4:0]  pulser_random,
 
@@ -225,9 +225,17 @@ module registers #(
   assign loss_threshold       = clock_thresholds[CLOCK_THRESHOLDS_LOSS_LSB +: CLOCK_THRESHOLDS_LOSS_BITS];
   assign return_threshold     = clock_thresholds[CLOCK_THRESHOLDS_RETURN_LSB +: CLOCK_THRESHOLDS_RETURN_BITS];
   assign settle_cycles        = clock_settle[CLOCK_SETTLE_CYCLES_LSB +: CLOCK_SETTLE_CYCLES_BITS];
-  assign phase_step_enable    = pulser_phase[PULSER_PHASE_ENABLE_LSB];
-  assign phase_step_direction = pulser_phase[PULSER_PHASE_DIRECTION_LSB];
-  assign pulser_enable        = calibration[CALIBRATION_PULSER_LSB];
+
+  // The pulser takes every copy through a synchronizer of its own and votes
+  // behind them, so no logic sits ahead of the first stage.
+  always_comb begin
+    for (int copy = 0; copy < 3; copy++) begin
+      phase_step_enable[copy]    = pulser_phase_copies[copy][PULSER_PHASE_ENABLE_LSB];
+      phase_step_direction[copy] = pulser_phase_copies[copy][PULSER_PHASE_DIRECTION_LSB];
+      pulser_enable[copy]        = calibration_copies[copy][CALIBRATION_PULSER_LSB];
+    end
+  end
+
   assign pulser_base          = pulser_interval[PULSER_INTERVAL_BASE_LSB +: PULSER_INTERVAL_BASE_BITS];
   assign pulser_random        = pulser_interval[PULSER_INTERVAL_RANDOM_LSB +: PULSER_INTERVAL_RANDOM_BITS] > 5'd16
                                 ? 5'd16 : pulser_interval[PULSER_INTERVAL_RANDOM_LSB +: PULSER_INTERVAL_RANDOM_BITS];

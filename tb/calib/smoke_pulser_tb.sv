@@ -46,8 +46,8 @@ module smoke_pulser_tb;
     .clk_pulser, .pulser_rst_n, .clk_evt, .evt_rst_n,
     .gate_channel, .gate_enable, .burst_active,
     .clk_reg (clk_evt), .reg_rst_n (evt_rst_n), .histogram_base (18'(BASE)), .histogram_random (5'd6),
-    .enable (pulser_on),
-    .phase_enable (1'b1), .phase_direction (1'b1),
+    .enable ({3{pulser_on}}),
+    .phase_enable (3'b111), .phase_direction (3'b111),
     .pulse, .inject_toggle,
     .phase_select, .phase_step_direction, .phase_step, .phase_load
   );

@@ -24,7 +24,7 @@ module registers_tb;
   // Frame: the same wiring as bergamot_top, with the bus driven from here
   logic clk_tdc, clk_bunch, clk_evt, clk_reg, clk_tx, clk_tx90, clk_pulser, clk_rx;
   logic tdc_lock, system_lock, transmit_lock, machine_toggle;
-  logic phase_step_enable, phase_step_direction, pulser_enable;
+  logic [2:0] phase_step_enable, phase_step_direction, pulser_enable;
   logic [4:0] m_log2;
   logic swap_ready;
   logic swap_valid = 1'b0;
