@@ -347,7 +347,7 @@ The queue bounds the data in flight to 64 packets. With full packets that is
 acknowledgement round trips up to 1.2 ms. At low event rates packets are
 short, but then the table is not what limits the rate. An entry is 8 bits of
 length (1 to 182) and 8 bits of first-header offset (0 to 181, 0xFF for
-none), 16 bits with 6 SECDED bits, in one 64-word distributed RAM.
+none), 16 bits with 6 SECDED bits, in one block RAM.
 
 Stream epochs and resync
 ------------------------
@@ -467,16 +467,21 @@ candidate new packet (its length, whether it is ready, whether any credit is
 open), and the third its first-header offset, whether the next replayed
 packet fits below L, and the room in the packet FIFO. A new packet is taken
 from the third stage only, where its length and first-header offset come from
-the same candidate. The table is read through two registers, so an entry
-appears two cycles after its index, which is the send index in IDLE and the
-walk index during an acknowledgement.
+the same candidate. The table is block RAM read through its own two
+registers and a third behind the SECDED decoder, and it gets each index one
+cycle ahead: the send index that the pointers load in the cycle, the head in
+ACK_CHECK and the next walk index in WALK. So an entry appears two cycles
+after the index that the controller sees, which is the send index in IDLE and
+the walk index during an acknowledgement.
 
 The stalls are these, and there is no bypass around them.
 
 * After every command, and after every cycle outside IDLE, IDLE waits three
   settle cycles. The offsets change at the end of the command's cycle, and
   the third stage and the table entry show the new values exactly three
-  cycles later, which is when IDLE may act again.
+  cycles later, which is when IDLE may act again. The cycle after ACK_CHECK
+  and after a walk step counts as a command, because the table was read
+  ahead for a walk that may not come.
 * Acknowledgements and resync requests wait in the one-slot crossing from rx
   until IDLE has settled. They come before answers, probes, timer actions and
   packets.
@@ -591,8 +596,9 @@ Sender pipeline
 ~~~~~~~~~~~~~~~
 
 ``formal/sender_pipeline.m`` models ``readout_sender`` cycle by cycle: the
-controller states, the settle counter, the three decision stages, the two
-read registers of the packet table, the registers of the acknowledgement
+controller states, the settle counter, the three decision stages, the three
+read registers of the packet table with its index a cycle ahead, the
+registers of the acknowledgement
 check and walk, and the commands, applied by the pointers one cycle after
 they are issued. In any cycle an acknowledgement or resync request may arrive
 in the crossing slot, the timer may expire, the event builder may finish an
@@ -648,8 +654,8 @@ takes its place.
      - States
      - Time
    * - sender_pipeline
-     - 2,896,496
-     - 76 s
+     - 2,958,352
+     - 107 s (one thread)
 
 It reports no error, and every ``cover`` in the model is reached, among them
 a replayed packet after the first, a probe for a replayed packet that does
@@ -709,6 +715,9 @@ property named in it. A time-out or a stop on anything else fails the target.
      - acknowledgement dropped wrongly
    * - ``table_full_late``: the table counts as full only beyond its depth
      - table entry overwritten while live
+   * - ``table_ahead_ignored``: the cycle after a walk that read the table
+       ahead does not count as a command
+     - packet sent beyond the credit limit
 
 Findings and decisions
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -747,8 +756,9 @@ case in ``tests/cases/link/``.
   quiet time a delayed session-open and request of the old session would be
   executed again.
 
-The pipeline model found no fault in the RTL. Its planted faults show why
-each stall is there.
+The pipeline model found one fault in the RTL, in the first read-ahead of
+the table (the last point below). Its planted faults show why each stall is
+there.
 
 * Three settle cycles are exactly enough. With two, IDLE acts while the third
   stage still holds the candidate formed before the last command. The first
@@ -768,6 +778,13 @@ each stall is there.
 * A new packet must take its length and first-header offset from the same
   stage (``length_from_stage_two``), as ``replay_keeps_boundaries`` showed in
   the RTL.
+* When the table moved to block RAM and was read a cycle ahead, the first
+  version let IDLE act three cycles after a walk that refused an
+  acknowledgement. The walk had read the entry past its last step, and the
+  fit of that entry reached the third stage one cycle after IDLE settled, so
+  a replayed packet went out beyond L. The cycle after ACK_CHECK and after a
+  walk step now restarts the settle cycles (``table_ahead_ignored``, case
+  ``ack_inside_packet_after_resync``).
 
 Test cases
 ----------

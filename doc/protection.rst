@@ -57,7 +57,7 @@ register in the flat netlist and gives its width per copy.
      - SDRAM refresh timer
    * - ``network.sender.pointers.offset_copies``
      - evt
-     - 214
+     - 180
      - readout offsets, packet table indices, token and announce flag
    * - ``network.sender.pointers.stream_copies``
      - evt

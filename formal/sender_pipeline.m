@@ -58,10 +58,13 @@ type
     announce: boolean;
     epoch: epoch_t;
 
-    -- packet table and its two read registers
+    -- packet table and its three read registers: the block RAM's latch and
+    -- output register, then the decoder's
     entries: array [0..DEPTH - 1] of entry_t;
+    fetched: entry_t;
     word: entry_t;
     entry: entry_t;
+    table_ahead: boolean;
 
     -- decision stage 1
     available_words: distance_t;
@@ -91,7 +94,6 @@ type
     ack_epoch_ok: boolean;
     ack_distance: span_t;
     high_distance: span_t;
-    send_span: span_t;
     ack_moves_send: boolean;
     ack_raises_limit: boolean;
     walk_index: index_t;
@@ -263,7 +265,7 @@ end;
 
 function settled_idle(s: sender_t): boolean;
 begin
-  return s.state = IDLE & s.settle = 0 & s.command = NO_COMMAND & !s.rate_spend;
+  return s.state = IDLE & s.settle = 0 & s.command = NO_COMMAND & !s.rate_spend & !s.table_ahead;
 end;
 
 -- Cycles left until IDLE may act on the next event, an upper bound that must
@@ -272,7 +274,7 @@ function cycles_to_settle(s: sender_t): 0..5 + 4 * WORDS + HEADER_WORDS + PACKET
 begin
   switch s.state
   case IDLE:
-    if s.command != NO_COMMAND | s.rate_spend then return SETTLE + 1; else return s.settle; endif;
+    if s.command != NO_COMMAND | s.rate_spend | s.table_ahead then return SETTLE + 1; else return s.settle; endif;
   case FINISH:
     return SETTLE + 2;
   case STREAM:
@@ -299,14 +301,14 @@ var
   action: action_t;
   new_words: length_t;
   position: word_t;
-  read_index: index_t;
+  read_slot: 0..DEPTH - 1;
   expected: action_t;
   expected_length: length_t;
   replay_index: index_t;
   accepted: boolean;
 begin
   old := sender;
-  commanding := old.command != NO_COMMAND | old.rate_spend;
+  commanding := old.command != NO_COMMAND | old.rate_spend | old.table_ahead;
   settled := old.settle = 0 & !commanding;
 
   -- what the single-event controller does in the state before this edge
@@ -366,7 +368,7 @@ begin
       "acknowledgement applied wrongly";
   endif;
 
-  -- packet table, read through two registers
+  -- packet table
   if old.table_write then
     assert old.tail - old.head < DEPTH "table entry overwritten while live";
     sender.entries[old.tail % DEPTH].length := old.packet_length;
@@ -375,13 +377,28 @@ begin
     sent[old.tail].first := old.packet_first;
   endif;
 
-  if old.state = WALK then
-    read_index := old.walk_index;
+  -- The index goes to the table a cycle ahead: the send index that the
+  -- pointers load in this cycle, the head in ACK_CHECK, and in WALK the next
+  -- walk index, which a step that ends the walk reads in vain.
+  if old.state = ACK_CHECK then
+    read_slot := old.head % DEPTH;
+  elsif old.state = WALK & old.walk_wait = 0 then
+    read_slot := (old.walk_index + 1) % DEPTH;
+  elsif old.state = WALK then
+    read_slot := old.walk_index % DEPTH;
   else
-    read_index := old.send_index;
+    read_slot := sender.send_index % DEPTH;
   endif;
-  sender.word := old.entries[read_index % DEPTH];
+  if old.table_write then
+    assert read_slot != old.tail % DEPTH "table read meets its write";
+  endif;
+  sender.fetched := old.entries[read_slot];
+  sender.word := old.fetched;
   sender.entry := old.word;
+
+  -- a walk or check that ends has read ahead for nothing, so the next cycle
+  -- counts as a command and the settle cycles start again
+  sender.table_ahead := old.state = ACK_CHECK | (old.state = WALK & old.walk_wait = 0);
 
   -- stage 1
   if written >= old.send then
@@ -426,18 +443,13 @@ begin
   if old.state = ACK_WAIT | old.state = ACK_CHECK | old.state = WALK then
     sender.ack_distance := old.ack_position - old.acked;
     sender.high_distance := old.high - old.acked;
-    sender.send_span := old.send - old.acked;
+    sender.ack_moves_send := old.ack_position > old.send;
     sender.ack_raises_limit := old.limit < old.ack_limit;
   else
     undefine sender.ack_distance;
     undefine sender.high_distance;
-    undefine sender.send_span;
-    undefine sender.ack_raises_limit;
-  endif;
-  if old.state = ACK_CHECK | old.state = WALK then
-    sender.ack_moves_send := old.ack_distance > old.send_span;
-  else
     undefine sender.ack_moves_send;
+    undefine sender.ack_raises_limit;
   endif;
 
   -- settle after every command and every event
@@ -592,7 +604,7 @@ begin
     if old.walk_wait != 0 then
       sender.walk_wait := old.walk_wait - 1;
     elsif old.remaining = 0 then
-      cover old.ack_distance > old.send_span "acknowledgement beyond S";
+      cover old.ack_position > old.send "acknowledgement beyond S";
       cover old.walk_index = old.tail & old.tail - old.head = DEPTH "acknowledgement empties a full table";
       sender.command := ACKNOWLEDGE;
       sender.timer_restart := old.ack_distance != 0;
@@ -709,8 +721,10 @@ begin
     sender.entries[i].length := 0;
     sender.entries[i].first := 0;
   endfor;
+  sender.fetched := sender.entries[0];
   sender.word := sender.entries[0];
   sender.entry := sender.entries[0];
+  sender.table_ahead := false;
 
   sender.available_words := 0;
   sender.credit_words := 0;

@@ -65,7 +65,7 @@ module link_receive
   assign stream_match     = payload_port == stream_port;
   assign register_form    = frame_type == TYPE_REGISTER && operations != '0
                             && operations <= 8'(MAX_OPERATIONS) && commands_ok
-                            && payload_length == {5'd0, operations, 3'b000} + 16'd8;
+                            && payload_length == {4'd0, 9'(operations) + 9'd1, 3'b000};
   assign session_form     = frame_type == TYPE_SESSION && payload_length == 16'd8 && head[95:64] != '0;
   assign acknowledge_form = frame_type == TYPE_ACKNOWLEDGE && payload_length == 16'd12;
   assign resync_form      = frame_type == TYPE_RESYNC_REQUEST && payload_length == 16'd8

@@ -63,8 +63,7 @@ module net_async_fifo #(
   logic [DEPTH_BITS:0] read_gray_synced;
   logic [DEPTH_BITS:0] read_pointer_seen;
   logic [DEPTH_BITS:0] kept_pointer;
-  logic [DEPTH_BITS:0] free_after_keep;
-  logic [DEPTH_BITS:0] free_after_take;
+  logic [DEPTH_BITS:0] free_next;
   logic [DEPTH_BITS:0] write_next;
   logic                write_take;
 
@@ -79,12 +78,13 @@ module net_async_fifo #(
 
   // Free space is registered, so no Gray decode or subtraction sits in front
   // of the writer's decisions. The read pointer is one cycle older than the
-  // synchronizer, which only ever understates the space. Both outcomes of
-  // this cycle's write are prepared from flops and the write picks one.
-  // DEPTH minus the words in use, where adding DEPTH only flips the top bit.
-  assign kept_pointer    = write_abort ? committed_pointer : write_pointer;
-  assign free_after_keep = (read_pointer_seen - kept_pointer) ^ DEPTH[DEPTH_BITS:0];
-  assign free_after_take = (read_pointer_seen + ~kept_pointer) ^ DEPTH[DEPTH_BITS:0];
+  // synchronizer, which only ever understates the space. The word taken in
+  // this cycle enters as the carry-in, so one adder serves both outcomes
+  // (seen + ~kept + 1 is seen - kept). DEPTH minus the words in use, where
+  // adding DEPTH only flips the top bit.
+  assign kept_pointer = write_abort ? committed_pointer : write_pointer;
+  assign free_next    = (read_pointer_seen + ~kept_pointer + (DEPTH_BITS + 1)'(!write_take || write_abort))
+                        ^ DEPTH[DEPTH_BITS:0];
 
   always_ff @(posedge write_clk or negedge write_side_rst_n) begin
     if (!write_side_rst_n) begin
@@ -92,7 +92,7 @@ module net_async_fifo #(
       write_free        <= DEPTH[DEPTH_BITS:0];
     end else begin
       read_pointer_seen <= from_gray(read_gray_synced);
-      write_free        <= write_take && !write_abort ? free_after_take : free_after_keep;
+      write_free        <= free_next;
     end
   end
 

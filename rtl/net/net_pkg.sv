@@ -32,16 +32,18 @@ package net_pkg;
     return 32'(a - b) >= 32'h8000_0000;
   endfunction
 
-  // readout state
+  // Readout state. H lies at most 64 packets of 1,456 bytes (93,184) above A,
+  // and S between them, so H is kept to its low 17 bits. Only the distance
+  // from S to the next header is ever used, so that offset keeps 13 bits.
   typedef struct packed {
     logic [31:0] send;
-    logic [31:0] high;
+    logic [16:0] high;
     logic [31:0] acknowledged;
     logic [31:0] limit;
     logic [6:0]  head;
     logic [6:0]  send_index;
     logic [6:0]  tail;
-    logic [31:0] next_header;
+    logic [12:0] next_header;
     logic [31:0] token;
     logic        announce;
   } stream_offsets_t;

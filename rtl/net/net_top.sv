@@ -255,7 +255,7 @@ module net_top
   logic        reply_read_resetting;
   logic        reply_ready;
 
-  net_async_fifo #(.WIDTH(72), .DEPTH_BITS(5)) reply_fifo (
+  net_async_fifo #(.WIDTH(72), .DEPTH_BITS(5), .BLOCK_RAM(1'b1), .OUTPUT_REGISTER(1'b1)) reply_fifo (
     .write_clk(reg_clk), .write_rst_n(reg_rst_n),
     .write_valid(reply_write), .write_data(reply_entry),
     .write_commit(reply_commit), .write_abort(reply_abort),

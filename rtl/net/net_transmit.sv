@@ -1,9 +1,9 @@
 // Frame builder in the tx domain: ARP replies, then register replies, then
 // readout packets. The 42 header bytes are picked one at a time from the
 // fields into a byte register, and the payload streams from the source with
-// no gaps. The IPv4 checksum is summed and folded over four cycles and is
-// ready long before byte 24, because the MAC sends the preamble first. The
-// IPv4 identification is zero with DF set.
+// no gaps. The IPv4 checksum is summed one 16-bit word a cycle over seven
+// cycles from SUM on and is ready long before byte 24, because the MAC sends
+// the preamble first. The IPv4 identification is zero with DF set.
 module net_transmit
   import net_pkg::*;
 (
@@ -65,21 +65,42 @@ module net_transmit
   logic [15:0] ip_total;
   logic [15:0] udp_total;
 
-  // lengths and checksum, from the length taken in SELECT
-  logic [17:0] partial_sum [2];
-  logic [18:0] total;
-  logic [16:0] folded;
+  // lengths and checksum, from the length and peer taken in SELECT
+  logic [16:0] checksum_sum;
+  logic [2:0]  checksum_step;
+  logic [15:0] checksum_word;
   logic [15:0] ip_checksum;
 
   always_ff @(posedge clk) begin
-    ip_total       <= 16'(length) + 16'd28;
-    udp_total      <= 16'(length) + 16'd8;
-    // 0x4500 + 0x4000 + 0x4011 + 28 from the IPv4 and UDP headers
-    partial_sum[0] <= 18'h0C52D + 18'(length) + 18'(board_ip[31:16]) + 18'(board_ip[15:0]);
-    partial_sum[1] <= 18'(peer_ip[31:16]) + 18'(peer_ip[15:0]);
-    total          <= 19'(partial_sum[0]) + 19'(partial_sum[1]);
-    folded         <= 17'(total[15:0]) + 17'(total[18:16]);
-    ip_checksum    <= ~(folded[15:0] + 16'(folded[16]));
+    ip_total  <= 16'(length) + 16'd28;
+    udp_total <= 16'(length) + 16'd8;
+  end
+
+  // The last two steps add nothing and only fold the carries back in. The
+  // sum starts from 0x4500 + 0x4000 + 0x4011 + 28 of the IPv4 and UDP headers.
+  always_comb begin
+    unique case (checksum_step)
+      3'd0:    checksum_word = 16'(length);
+      3'd1:    checksum_word = board_ip[31:16];
+      3'd2:    checksum_word = board_ip[15:0];
+      3'd3:    checksum_word = peer_ip[31:16];
+      3'd4:    checksum_word = peer_ip[15:0];
+      default: checksum_word = '0;
+    endcase
+  end
+
+  assign ip_checksum = ~checksum_sum[15:0];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checksum_step <= 3'd7;
+    end else if (state == SELECT) begin
+      checksum_sum  <= 17'h0C52D;
+      checksum_step <= '0;
+    end else if (checksum_step != 3'd7) begin
+      checksum_sum  <= checksum_add(checksum_sum, checksum_word);
+      checksum_step <= checksum_step + 1'b1;
+    end
   end
 
   // The header byte is an AND-OR of the 30 field bytes and a constant byte.

@@ -27,6 +27,7 @@ module readout_pointers
   input  logic            epoch_step,
 
   output stream_offsets_t offsets,
+  output logic [5:0]      next_send_index,
   output logic [7:0]      epoch,
   output destination_t    destination
 );
@@ -52,6 +53,9 @@ module readout_pointers
   assign stream  = (stream_copies[0] & stream_copies[1]) | (stream_copies[0] & stream_copies[2])
                  | (stream_copies[1] & stream_copies[2]);
 
+  // what every copy loads, the send index of the next cycle
+  assign next_send_index = next.send_index[5:0];
+
   assign epoch       = stream.epoch;
   assign destination = stream.destination;
 
@@ -61,13 +65,18 @@ module readout_pointers
   always_comb begin
     next = offsets;
 
-    // send offset and its table index
-    if (resync || replay) begin
-      next.send       = offsets.acknowledged;
-      next.send_index = offsets.head;
-    end else if (acknowledge && ack_moves_send) begin
-      next.send       = ack_position;
-      next.send_index = ack_index;
+    if (acknowledge) begin
+      next.acknowledged = ack_position;
+      next.head         = ack_index;
+      next.announce     = 1'b0;
+    end
+
+    // Send offset and its table index. A resync, a replay and an
+    // acknowledgement beyond S all move S to A as it stands after the
+    // command, so they share one source.
+    if (resync || replay || (acknowledge && ack_moves_send)) begin
+      next.send       = next.acknowledged;
+      next.send_index = next.head;
     end else if (sent) begin
       next.send       = sent_end;
       next.send_index = sent_new ? offsets.tail + 1'b1 : offsets.send_index + 1'b1;
@@ -75,15 +84,9 @@ module readout_pointers
 
     // new packets extend the table
     if (sent && sent_new) begin
-      next.high        = sent_end;
+      next.high        = sent_end[16:0];
       next.tail        = offsets.tail + 1'b1;
-      next.next_header = sent_end + {20'd0, sent_header_words, 3'b000};
-    end
-
-    if (acknowledge) begin
-      next.acknowledged = ack_position;
-      next.head         = ack_index;
-      next.announce     = 1'b0;
+      next.next_header = sent_end[12:0] + {1'b0, sent_header_words, 3'b000};
     end
 
     if (resync) begin

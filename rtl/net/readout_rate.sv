@@ -8,20 +8,26 @@ module readout_rate (
   output logic        allowed
 );
 
-  // two full packets of burst
-  localparam logic signed [31:0] BURST = 32'sd2912 <<< 16;
+  // Two full packets of burst. The bucket never holds more than BURST plus
+  // one refill (under 2^28), and a packet of at most 2,047 bytes is spent
+  // only from a bucket that is not negative, so 29 signed bits hold every
+  // value. A spend changes whole bytes only, so it skips the 16 fraction bits.
+  localparam logic signed [28:0] BURST = 29'sd2912 <<< 16;
 
-  logic signed [31:0] tokens;
-  logic signed [31:0] refilled;
+  logic signed [28:0] tokens;
+  logic signed [28:0] refilled;
+  logic        [12:0] spent;
 
-  assign allowed  = !tokens[31];
-  assign refilled = tokens + $signed({16'd0, rate});
+  assign allowed  = !tokens[28];
+  assign refilled = tokens + $signed({13'd0, rate});
+  assign spent    = refilled[28:16] - {2'd0, spend_bytes};
 
+  // The reset and the cap load the same constant, so they are one condition
+  // and synthesis can take it as the flops' set/reset instead of a mux.
   always_ff @(posedge clk) begin
-    if (!rst_n)           tokens <= BURST;
-    else if (spend)       tokens <= refilled - $signed({5'd0, spend_bytes, 16'd0});
-    else if (refilled > BURST) tokens <= BURST;
-    else                  tokens <= refilled;
+    if (!rst_n || (!spend && refilled > BURST)) tokens <= BURST;
+    else if (spend)                            tokens <= {spent, refilled[15:0]};
+    else                                       tokens <= refilled;
   end
 
 endmodule

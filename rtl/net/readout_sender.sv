@@ -79,6 +79,7 @@ module readout_sender
   /* verilator lint_on PROCASSINIT */
 
   stream_offsets_t offsets;
+  logic [5:0]      next_send_index;
   destination_t    destination;
 
   readout_pointers pointers (
@@ -89,10 +90,17 @@ module readout_sender
     .ack_moves_send, .ack_raises_limit, .ack_limit,
     .sent(command_sent), .sent_new(packet_new), .sent_words(packet_length),
     .sent_header_words(header_countdown),
-    .epoch_step, .offsets, .epoch, .destination
+    .epoch_step, .offsets, .next_send_index, .epoch, .destination
   );
 
-  // packet table
+  // The packet table's read takes three cycles, so it is given each index one
+  // cycle ahead: the send index that the pointers load, the head while the
+  // walk starts, and the walk index as it steps. An entry then follows the
+  // index by two cycles, as the controller expects. A walk or check that ends
+  // has read ahead for a walk that does not come, so the cycle after it
+  // counts as a command and restarts the settle cycles (table_ahead).
+  logic [5:0] table_index;
+  logic       table_ahead;
   logic       table_write;
   logic [7:0] packet_first;
   logic [7:0] entry_length;
@@ -103,7 +111,7 @@ module readout_sender
     .clk,
     .write_enable(table_write), .write_index(offsets.tail[5:0]),
     .write_length(packet_length), .write_first(packet_first),
-    .read_index(state == WALK ? walk_index[5:0] : offsets.send_index[5:0]),
+    .read_index(table_index),
     .read_length(entry_length), .read_first(entry_first), .read_error(entry_error)
   );
 
@@ -131,7 +139,7 @@ module readout_sender
     if (!rst_n || timer_restart || timer_expired) timer <= '0;
     else                                          timer <= timer + 1'b1;
 
-    if (!rst_n || offsets.send != offsets.high || offsets.send == write_offset) flush <= '0;
+    if (!rst_n || offsets.send[16:0] != offsets.high || offsets.send == write_offset) flush <= '0;
     else if (!flush_expired)                                                   flush <= flush + 1'b1;
   end
 
@@ -139,7 +147,7 @@ module readout_sender
   // the candidate packet, then its first-header offset and the room checks.
   // The low three bits of every offset are zero and go unused.
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [31:0] available_bytes;
+  logic [25:0] available_bytes;
   logic [31:0] credit_bytes;
   logic [12:0] header_distance;
   /* verilator lint_on UNUSEDSIGNAL */
@@ -152,19 +160,20 @@ module readout_sender
   logic        table_full;
   logic        replay_due;
 
-  assign available_bytes = write_offset - offsets.send;
+  // W - S is at most 2^25 (W - A <= 2^25), so 26 bits of it are exact
+  assign available_bytes = write_offset[25:0] - offsets.send[25:0];
   assign credit_bytes    = offsets.limit - offsets.send;
   // The next header never lies below H, and a new packet starts at H, so the
   // distance is short whenever it is used and 13 bits of it are enough.
-  assign header_distance = offsets.next_header[12:0] - offsets.send[12:0];
+  assign header_distance = offsets.next_header - offsets.send[12:0];
 
   always_ff @(posedge clk) begin
     maximum_words   <= (packet_words == '0 || packet_words > 8'(MAX_PACKET_WORDS))
                        ? 8'(MAX_PACKET_WORDS) : packet_words;
-    available_words <= |available_bytes[31:11] ? 8'hFF : available_bytes[10:3];
+    available_words <= |available_bytes[25:11] ? 8'hFF : available_bytes[10:3];
     credit_words    <= credit_bytes[31] ? 8'h00 : |credit_bytes[30:11] ? 8'hFF : credit_bytes[10:3];
     distance_words  <= header_distance[12] ? 9'h1FF : header_distance[11:3];
-    replaying       <= offsets.send != offsets.high;
+    replaying       <= offsets.send[16:0] != offsets.high;
     pending         <= offsets.send != write_offset;
     table_full      <= offsets.tail - offsets.head == 7'd64;
     replay_due      <= offsets.acknowledged != offsets.send;
@@ -224,16 +233,33 @@ module readout_sender
   logic        ack_epoch_ok;
   logic [31:0] ack_distance;
   logic [16:0] high_distance;
-  logic [16:0] send_span;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [17:0] send_beyond;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [13:0] remaining;
+  logic [14:0] remaining_after;
   logic [1:0]  walk_wait;
 
-  // S, H and an accepted acknowledgement lie within 2^17 bytes above A
+  always_comb begin
+    unique case (state)
+      ACK_CHECK: table_index = offsets.head[5:0];
+      WALK:      table_index = walk_wait == '0 ? walk_index[5:0] + 1'b1 : walk_index[5:0];
+      default:   table_index = next_send_index;
+    endcase
+  end
+
+  // the borrow of the step also tells whether the entry still fits
+  assign remaining_after = {1'b0, remaining} - 15'(entry_length);
+
+  // S, H and an accepted acknowledgement lie within 2^17 bytes above A, so
+  // an acknowledgement that is applied lies less than 2^17 from S and the
+  // sign of an 18-bit difference orders them
+  assign send_beyond = offsets.send[17:0] - ack_position[17:0];
+
   always_ff @(posedge clk) begin
     ack_distance     <= ack_position - offsets.acknowledged;
-    high_distance    <= 17'(offsets.high - offsets.acknowledged);
-    send_span        <= 17'(offsets.send - offsets.acknowledged);
-    ack_moves_send   <= ack_distance[16:0] > send_span;
+    high_distance    <= offsets.high - offsets.acknowledged[16:0];
+    ack_moves_send   <= send_beyond[17];
     ack_raises_limit <= offset_before(offsets.limit, ack_limit);
   end
 
@@ -242,7 +268,8 @@ module readout_sender
   logic       settled;
   logic       commanding;
 
-  assign commanding = command_resync || command_replay || command_ack || command_sent || rate_spend;
+  assign commanding = command_resync || command_replay || command_ack || command_sent || rate_spend
+                      || table_ahead;
   assign settled    = settle == '0 && !commanding;
 
   logic answer_pending;
@@ -325,11 +352,13 @@ module readout_sender
     return parity;
   endfunction
 
-  // FIFO writes, registered
+  // FIFO writes, registered, with one parity tree behind the word select
+  logic [63:0] fifo_word;
+  assign fifo_word = state == HEADER ? header_entry : read_word;
+
   always_ff @(posedge clk) begin
     fifo_valid <= rst_n && (state == HEADER || (state == STREAM && read_valid));
-    if (state == HEADER) fifo_data <= {byte_parity(header_entry), header_entry};
-    else                 fifo_data <= {byte_parity(read_word), read_word};
+    fifo_data  <= {byte_parity(fifo_word), fifo_word};
   end
 
 `ifdef VERILATOR
@@ -346,14 +375,14 @@ module readout_sender
   logic [31:0] available_now_bytes;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  assign table_now           = packet_table.entries[offsets.send_index[5:0]][15:0];
+  assign table_now           = packet_table.entries.memory[offsets.send_index[5:0]][15:0];
   assign credit_now_bytes    = offsets.limit - offsets.send;
   assign available_now_bytes = write_offset - offsets.send;
   assign credit_now          = credit_now_bytes[31] ? 8'h00 : |credit_now_bytes[30:11] ? 8'hFF : credit_now_bytes[10:3];
 
   always_ff @(posedge clk) begin
     if (rst_n && state == IDLE && settled) begin
-      assert (replaying == (offsets.send != offsets.high)) else $error("stale replaying");
+      assert (replaying == (offsets.send[16:0] != offsets.high)) else $error("stale replaying");
       assert (replay_due == (offsets.acknowledged != offsets.send)) else $error("stale replay_due");
       assert (table_full == (offsets.tail - offsets.head == 7'd64)) else $error("stale table_full");
       assert (credit_open == (credit_now != '0)) else $error("stale credit_open");
@@ -380,6 +409,8 @@ module readout_sender
     table_write    <= 1'b0;
     rate_spend     <= 1'b0;
     timer_restart  <= 1'b0;
+
+    table_ahead <= state == ACK_CHECK || (state == WALK && walk_wait == '0);
 
     if (commanding || state != IDLE) settle <= 2'd3;
     else if (settle != '0)           settle <= settle - 1'b1;
@@ -491,11 +522,11 @@ module readout_sender
             ack_advanced  <= ack_distance != '0;
             timer_restart <= ack_distance != '0;
             state         <= IDLE;
-          end else if (walk_index == offsets.tail || remaining < 14'(entry_length)) begin
+          end else if (walk_index == offsets.tail || remaining_after[14]) begin
             error_count <= error_count + 1'b1;
             state       <= IDLE;
           end else begin
-            remaining  <= remaining - 14'(entry_length);
+            remaining  <= remaining_after[13:0];
             walk_index <= walk_index + 1'b1;
             walk_wait  <= 2'd2;
           end

@@ -1,6 +1,8 @@
 // Packet table: length and first-header offset of each packet in flight.
-// The read is registered before and after the SECDED decoder, so an entry
-// appears two cycles after its index.
+// The entries sit in block RAM read through its output register, and the
+// SECDED decoder is registered behind it, so an entry appears three cycles
+// after its index. The sender presents each index one cycle ahead, so an
+// entry follows the index that the controller sees by two cycles.
 module readout_table (
   input  logic       clk,
 
@@ -15,24 +17,23 @@ module readout_table (
   output logic       read_error
 );
 
-  logic [21:0] entries [64];
   logic [5:0]  check;
+  logic [21:0] word;
 
   secded_encoder #(.DATA_BITS(16)) encoder (.data({write_length, write_first}), .ecc(check));
 
-  always_ff @(posedge clk) begin
-    if (write_enable) entries[write_index] <= {check, write_length, write_first};
-  end
+  block_ram #(.WIDTH(22), .ADDRESS_BITS(6)) entries (
+    .clk_write(clk), .write_enable, .write_address(write_index),
+    .write_data({check, write_length, write_first}),
+    .clk_read(clk), .read_enable(1'b1), .read_address(read_index), .read_data(word)
+  );
 
-  logic [21:0] word;
   logic [15:0] corrected_data;
   logic        uncorrectable;
   // single errors are corrected on the way out and not counted
   /* verilator lint_off UNUSEDSIGNAL */
   logic        corrected;
   /* verilator lint_on UNUSEDSIGNAL */
-
-  always_ff @(posedge clk) word <= entries[read_index];
 
   secded_decoder #(.DATA_BITS(16)) decoder (
     .data_in(word[15:0]), .ecc_in(word[21:16]),

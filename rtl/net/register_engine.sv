@@ -3,10 +3,11 @@
 // can lose a request but never leave one half done. The session and
 // sequence rules decide whether it runs, is answered from the cached reply
 // or is dropped, and every reply goes back to the address it came from.
-// Both FIFOs carry SECDED code words. Request words are decoded into a
-// holding register in front of the engine, the buffer has its own decoder,
-// and one encoder serves the buffer and the reply words that are built here.
-// Buffer words go to the reply FIFO as they are stored, and tx corrects them.
+// The buffer holds the whole reply in order (the two address words, the
+// reply header, then the operations), so a reply is the buffer read out from
+// word 0. Both FIFOs carry SECDED code words. One decoder serves the request
+// words and, while an operation runs, the buffer. One encoder writes the
+// buffer, and its words go to the reply FIFO as stored, where tx corrects them.
 module register_engine
   import net_pkg::*;
 #(
@@ -66,29 +67,19 @@ module register_engine
   // word at the index of the previous cycle. No word is used from a read that
   // met its own write, so that case is left open (no_rw_check), which saves
   // the bypass synthesis would otherwise add.
-  (* ram_style = "block", no_rw_check *) logic [71:0] buffer [16];
-  logic [3:0]  buffer_index;
-  logic [3:0]  buffer_read_index;
+  localparam logic [4:0] FIRST_OPERATION = 5'd3;
+
+  (* ram_style = "block", no_rw_check *) logic [71:0] buffer [32];
+  logic [4:0]  buffer_index;
+  logic [4:0]  buffer_read_index;
   logic        buffer_stale;
-  logic [3:0]  buffer_write_index;
+  logic [4:0]  buffer_write_index;
   logic        buffer_write;
   logic [63:0] buffer_in;
   logic [7:0]  buffer_check;
   logic [71:0] buffer_word;
-  logic [63:0] encoder_in;
-  logic [63:0] built_word;
-  // Single errors are corrected on the way out and not counted. An error in
-  // the buffer is not acted on, because the buffer is written and read back
-  // within one request and tx checks the reply again.
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [63:0] decoded;
-  logic        corrected;
-  logic        decode_error;
-  /* verilator lint_on UNUSEDSIGNAL */
 
-  assign encoder_in = buffer_write ? buffer_in : built_word;
-
-  secded_encoder #(.DATA_BITS(64)) encoder (.data(encoder_in), .ecc(buffer_check));
+  secded_encoder #(.DATA_BITS(64)) encoder (.data(buffer_in), .ecc(buffer_check));
 
   always_ff @(posedge clk) begin
     if (buffer_write) buffer[buffer_write_index] <= {buffer_check, buffer_in};
@@ -102,38 +93,44 @@ module register_engine
   // stale while a write lands or just after the index moved
   assign buffer_stale = buffer_write || buffer_read_index != buffer_index;
 
+  // One decoder for both RAMs. While an operation runs it reads the buffer
+  // and the holding register below stays shut, otherwise it reads the
+  // request FIFO. Single errors are corrected on the way out and not counted.
+  // An error in the buffer is not acted on, because the buffer is written and
+  // read back within one request and tx checks the reply again.
+  logic        executing;
+  logic [71:0] decoder_in;
+  logic [63:0] decoded;
+  logic        detected;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic        corrected;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign executing  = state == EXECUTE || state == WAIT;
+  assign decoder_in = executing ? buffer_word : request_word;
+
   secded_decoder #(.DATA_BITS(64)) decoder (
-    .data_in(buffer_word[63:0]), .ecc_in(buffer_word[71:64]),
-    .data_out(decoded), .corrected(corrected), .detected(decode_error)
+    .data_in(decoder_in[63:0]), .ecc_in(decoder_in[71:64]),
+    .data_out(decoded), .corrected, .detected
   );
 
   // The request word is decoded into a holding register, so the block RAM's
   // clock-to-out and the decoder are not in front of the request checks.
   // The register refills in the cycle its word is taken.
-  logic [63:0] request_decoded;
-  logic        request_detected;
   logic        request_held;
   logic [63:0] request_data;
   logic        request_error;
   logic        request_wanted;
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic        request_corrected;
-  /* verilator lint_on UNUSEDSIGNAL */
 
-  secded_decoder #(.DATA_BITS(64)) request_decoder (
-    .data_in(request_word[63:0]), .ecc_in(request_word[71:64]),
-    .data_out(request_decoded), .corrected(request_corrected), .detected(request_detected)
-  );
-
-  assign request_ready = !request_held || request_wanted;
+  assign request_ready = !executing && (!request_held || request_wanted);
 
   always_ff @(posedge clk) begin
     if (!rst_n || request_resetting) request_held <= 1'b0;
     else if (request_ready)          request_held <= request_valid;
 
     if (request_ready) begin
-      request_data  <= request_decoded;
-      request_error <= request_detected;
+      request_data  <= decoded;
+      request_error <= detected;
     end
   end
 
@@ -153,15 +150,11 @@ module register_engine
     .bus_request, .bus_write, .bus_address, .bus_write_data, .bus_read_data, .bus_status, .bus_done
   );
 
-  // The reply header is built from the request's own sequence number and
-  // session. A cached reply answers a repeat of the previous number in the
-  // current session, so only its operation count needs keeping.
-  logic        reply_session;
+  // The reply header is the request's header with the reply type and the
+  // operation count of the reply, and it is written to the buffer as the
+  // request header arrives. A cached reply answers a repeat of the previous
+  // number in the current session, so only its operation count needs keeping.
   logic [4:0]  cached_operations;
-  logic [63:0] reply_header;
-  logic [47:0] peer_mac;
-  logic [15:0] peer_port;
-  logic [31:0] peer_ip;
   logic        address_index;
   logic        damaged;
   logic        then_reply;
@@ -170,21 +163,26 @@ module register_engine
   logic [4:0]  reply_step;
   logic [QUIET_BITS-1:0] quiet;
 
-  assign reply_header = {reply_session ? TYPE_SESSION_REPLY : TYPE_REGISTER_REPLY, 3'd0, reply_operations,
-                        sequence_number, request_session};
+  logic        header_session;
+  logic        header_newer;
+  logic        header_next;
+  logic [4:0]  header_operations;
+  logic [63:0] reply_header;
 
-  logic header_session;
-  logic header_newer;
-  assign header_session = request_data[63:56] == TYPE_SESSION;
-  assign header_newer   = !have_session || $signed(request_data[31:0] - session) > 0;
+  logic        header_current;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [31:0] session_distance;
+  /* verilator lint_on UNUSEDSIGNAL */
 
-  always_comb begin
-    unique case (reply_step)
-      5'd0:    built_word = {peer_mac, peer_port};
-      5'd1:    built_word = {peer_ip, 32'd0};
-      default: built_word = reply_header;
-    endcase
-  end
+  // a newer session is one above the current by a positive signed distance
+  assign header_current    = request_data[31:0] == session;
+  assign session_distance  = request_data[31:0] - session;
+  assign header_session    = request_data[63:56] == TYPE_SESSION;
+  assign header_newer      = !have_session || (!session_distance[31] && !header_current);
+  assign header_next       = request_data[47:32] == next_sequence;
+  assign header_operations = header_session ? 5'd0 : header_next ? request_data[52:48] : cached_operations;
+  assign reply_header      = {header_session ? TYPE_SESSION_REPLY : TYPE_REGISTER_REPLY, 3'd0,
+                              header_operations, request_data[47:0]};
 
   // Requests sent before a reset may still be on the network, so every
   // request that arrives in the quiet time after it is read, dropped and
@@ -221,24 +219,30 @@ module register_engine
       address_index <= 1'b0;
     end else begin
       unique case (state)
+        // the address words go to buffer words 0 and 1 as they are
         ADDRESS: begin
           if (request_held) begin
-            address_index <= !address_index;
+            address_index      <= !address_index;
+            buffer_write       <= 1'b1;
+            buffer_write_index <= {4'd0, address_index};
+            buffer_in          <= request_data;
             if (!address_index) begin
-              {peer_mac, peer_port} <= request_data;
               damaged <= request_error;
             end else begin
-              peer_ip <= request_data[63:32];
               if (request_error) damaged <= 1'b1;
               state <= HEADER;
             end
           end
         end
 
+        // the reply header goes to buffer word 2, whatever the request's fate
         HEADER: begin
-          buffer_index <= '0;
+          buffer_index <= header_session ? 5'd0 : FIRST_OPERATION;
           reply_step   <= '0;
           if (request_held) begin
+            buffer_write       <= 1'b1;
+            buffer_write_index <= 5'd2;
+            buffer_in          <= reply_header;
             operations      <= request_data[52:48];
             sequence_number <= request_data[47:32];
             request_session <= request_data[31:0];
@@ -250,22 +254,19 @@ module register_engine
               dropped_count <= dropped_count + 1'b1;
             end else if (header_session && header_newer) begin
               open             <= 1'b1;
-              reply_session    <= 1'b1;
               reply_operations <= '0;
               state            <= REPLY;
-            end else if (header_session && request_data[31:0] == session) begin
-              reply_session    <= 1'b1;
+            end else if (header_session && header_current) begin
               reply_operations <= '0;
               state            <= REPLY;
             end else if (header_session) begin
               dropped_count <= dropped_count + 1'b1;
-            end else if (!have_session || request_data[31:0] != session) begin
+            end else if (!have_session || !header_current) begin
               dropped_count <= dropped_count + 1'b1;
-            end else if (request_data[47:32] == next_sequence) begin
+            end else if (header_next) begin
               state <= LOAD;
             end else if (request_data[47:32] == next_sequence - 1'b1 && have_reply) begin
               then_reply       <= 1'b1;
-              reply_session    <= 1'b0;
               reply_operations <= cached_operations;
             end else begin
               dropped_count <= dropped_count + 1'b1;
@@ -277,6 +278,7 @@ module register_engine
         SKIP: begin
           if (count == '0) begin
             address_index <= 1'b0;
+            buffer_index  <= '0;
             state         <= then_reply ? REPLY : ADDRESS;
           end else if (request_held) begin
             count <= count - 1'b1;
@@ -285,7 +287,7 @@ module register_engine
 
         LOAD: begin
           if (count == '0) begin
-            buffer_index <= '0;
+            buffer_index <= FIRST_OPERATION;
             state        <= EXECUTE;
           end else if (request_held) begin
             buffer_write       <= 1'b1;
@@ -314,11 +316,10 @@ module register_engine
             buffer_write       <= 1'b1;
             buffer_write_index <= buffer_index;
             buffer_in          <= {decoded[63:56], 6'd0, result_status, decoded[47:32], result_data};
-            if (buffer_index == 4'(operations - 1'b1)) begin
+            if (buffer_index == 5'(operations) + FIRST_OPERATION - 5'd1) begin
               buffer_index     <= '0;
               advance          <= 1'b1;
               executed_count   <= executed_count + 1'b1;
-              reply_session     <= 1'b0;
               cached_operations <= operations;
               reply_operations  <= operations;
               state            <= REPLY;
@@ -329,11 +330,12 @@ module register_engine
           end
         end
 
-        // addresses, header, then the buffered operations
+        // The buffer from word 0. Step 0 only checks for room and moves the
+        // index, so the index runs a step ahead of the registered read and
+        // step n sends word n - 1. The last result is written in step 0, long
+        // before its word is read.
         REPLY: begin
-          if (buffer_write) begin
-            // the last result is still being written
-          end else if (reply_step == '0 && (reply_resetting || reply_free < 6'(reply_operations) + 6'd3)) begin
+          if (reply_step == '0 && (reply_resetting || reply_free < 6'(reply_operations) + 6'd3)) begin
             // tx cannot take the reply now, and the host will ask again
             dropped_count <= dropped_count + 1'b1;
             state         <= ADDRESS;
@@ -341,12 +343,11 @@ module register_engine
             reply_abort <= 1'b1;
             state       <= ADDRESS;
           end else begin
-            reply_valid <= 1'b1;
-            reply_step  <= reply_step + 1'b1;
-            reply_data  <= reply_step < 5'd3 ? {buffer_check, built_word} : buffer_word;
-            // the index runs a step ahead of the registered read
-            if (reply_step >= 5'd2) buffer_index <= buffer_index + 1'b1;
-            if (reply_step == reply_operations + 5'd2) begin
+            reply_valid  <= reply_step != '0;
+            reply_step   <= reply_step + 1'b1;
+            reply_data   <= buffer_word;
+            buffer_index <= buffer_index + 1'b1;
+            if (reply_step == reply_operations + 5'd3) begin
               reply_commit <= 1'b1;
               state        <= ADDRESS;
             end

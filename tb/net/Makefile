@@ -4,7 +4,7 @@ BUILD := $(ROOT)/build/net
 RTL   := $(ROOT)/rtl
 MODELS := $(ROOT)/tb/models
 
-COMMON_RTL := $(RTL)/common/reset_sync.sv $(RTL)/common/sync_bits.sv $(RTL)/common/secded.sv $(MODELS)/ecp5_ddr_sim.sv \
+COMMON_RTL := $(RTL)/common/reset_sync.sv $(RTL)/common/sync_bits.sv $(RTL)/common/secded.sv $(RTL)/common/block_ram.sv $(MODELS)/ecp5_ddr_sim.sv \
               $(RTL)/net/net_pkg.sv $(filter-out $(RTL)/net/net_pkg.sv,$(wildcard $(RTL)/net/*.sv))
 MODEL_CPP := $(MODELS)/rgmii_phy.cpp $(MODELS)/daq_packet.cpp $(MODELS)/daq_model.cpp
 VERILATOR_FLAGS := --cc --exe --build -j 2 -Wall --assert -Wno-PINCONNECTEMPTY -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM \
@@ -55,8 +55,12 @@ lint:
 #             which stalls the link after a resync (tb_link_cases)
 #   settle    IDLE waits one settle cycle instead of three, so it can act on
 #             decisions taken from old offsets (assertions in readout_sender)
+#   ahead     the cycle after a walk that read the table ahead does not
+#             restart the settle cycles, so IDLE can act on the entry read past
+#             the walk (assertions in readout_sender, in the case
+#             ack_inside_packet_after_resync)
 FAULT := $(BUILD)/fault
-FAULT_SOURCES = $(RTL)/common/reset_sync.sv $(RTL)/common/sync_bits.sv $(RTL)/common/secded.sv $(MODELS)/ecp5_ddr_sim.sv \
+FAULT_SOURCES = $(RTL)/common/reset_sync.sv $(RTL)/common/sync_bits.sv $(RTL)/common/secded.sv $(RTL)/common/block_ram.sv $(MODELS)/ecp5_ddr_sim.sv \
   $(FAULT)/$(1)/rtl/net_pkg.sv $(filter-out $(FAULT)/$(1)/rtl/net_pkg.sv,$(patsubst $(RTL)/net/%,$(FAULT)/$(1)/rtl/%,$(wildcard $(RTL)/net/*.sv)))
 
 # name, file, sed expression, testbench, testbench arguments
@@ -75,3 +79,4 @@ fault:
 	$(call planted,sequence,register_sequence.sv,s/next.next_sequence = voted.next_sequence + 1'b1;/next.next_sequence = voted.next_sequence + 16'd2;/,tb_net_top,)
 	$(call planted,probe,readout_sender.sv,s/replaying ? !replay_fits :/replaying ? 1'b0 :/,tb_link_cases,$(CASES))
 	$(call planted,settle,readout_sender.sv,s/if (commanding || state != IDLE) settle <= 2'd3;/if (commanding || state != IDLE) settle <= 2'd1;/,tb_net_top,)
+	$(call planted,ahead,readout_sender.sv,s/^                      || table_ahead;/                      ;/,tb_link_cases,$(CASES))

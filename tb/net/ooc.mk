@@ -1,10 +1,10 @@
 # Out-of-context timing of the MAC and the readout sender, under build/net/ooc,
 # of the whole block (make -f ooc.mk net-top), and its size (make -f ooc.mk
-# area), under build/net/area
+# area and flow-area), under build/net/area
 ROOT  := $(abspath ../..)
 OUT   := $(ROOT)/build/net/ooc
 RTL   := $(ROOT)/rtl
-NET_RTL := $(RTL)/common/reset_sync.sv $(RTL)/common/sync_bits.sv $(RTL)/common/secded.sv \
+NET_RTL := $(RTL)/front/ecp5_cells.sv $(RTL)/common/reset_sync.sv $(RTL)/common/sync_bits.sv $(RTL)/common/secded.sv $(RTL)/common/block_ram.sv \
            $(RTL)/net/net_pkg.sv $(filter-out $(RTL)/net/net_pkg.sv,$(wildcard $(RTL)/net/*.sv))
 
 # both runs report even when the first misses its clock, and make still fails
@@ -68,3 +68,17 @@ $(AREA)/hierarchy.log: $(NET_RTL)
 	  read_slang --keep-hierarchy --unroll-limit=200000 $(NET_RTL) --top net_top; \
 	  hierarchy -top net_top; synth_ecp5 -nowidelut -noflatten -top net_top; stat" > /dev/null
 	mv $@.tmp $@
+
+# Logic cells and flops of net_top by instance, synthesized with the steps of
+# flow/synth.ys (keep on the copies, our carry map, opened carry ends) and
+# counted as scripts/unit_split.py counts the network's budget
+.PHONY: flow-area
+flow-area: $(AREA)/flow.json
+	python3 area_split.py $<
+
+$(AREA)/flow.json: $(NET_RTL) net_flow.ys $(ROOT)/flow/carry_map.v $(ROOT)/scripts/open_carry_ends.py
+	mkdir -p $(AREA)
+	yosys -q -l $(AREA)/flow.log -p "read_verilog -lib -specify +/ecp5/cells_bb.v; \
+	  read_slang --unroll-limit=200000 $(NET_RTL) --top net_top; script net_flow.ys; \
+	  write_json $(AREA)/flow_synth.json"
+	python3 $(ROOT)/scripts/open_carry_ends.py $(AREA)/flow_synth.json $@
