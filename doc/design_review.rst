@@ -12,7 +12,8 @@ table RAMs, DR45 to DR54 from the review of the reworked channel logic
 counters), DR60 to DR62 from the front-end rework, DR63 to DR69 from
 the review of the trigger queue, the output reader with its tags, the
 lookup's distributed RAMs and the triplicated crossings, and DR80 to DR89
-from the review of the channel-logic rework (doc/channel_rework.rst). Rows
+from the review of the channel-logic rework (doc/channel_rework.rst), and
+DR90 and DR91 from moving the network's RAMs into block RAM. Rows
 are never removed. A cover marked planned is not written yet. Model checks
 are those of ``make -f tests/model/tests.mk model-tests`` (tests/model/,
 results in doc/model_tests.rst), and formal/link.m is the Murphi model of the link
@@ -823,3 +824,29 @@ named without a remark passed when it was last run.
        twice.
      - planned: ``matcher_group`` bench with a one-cycle evt reset source
        pulse, every context row idle afterwards
+   * - DR90
+     - With the packet table in block RAM and each index given a cycle
+       ahead, a walk that refuses an acknowledgement has already read the
+       entry after its last step. IDLE acted three cycles later on the fit
+       of that entry and replayed a packet beyond L.
+     - serious
+     - The cycle after ACK_CHECK and after every walk step counts as a
+       command, so the three settle cycles start again
+       (doc/link_protocol.rst, Sender pipeline).
+     - formal/sender_pipeline.m with the planted fault
+       ``table_ahead_ignored``, link case
+       ``ack_inside_packet_after_resync``, planted fault ``ahead`` of
+       ``make -C tb/net fault``
+   * - DR91
+     - A request with the next sequence number is loaded into the reply
+       buffer over the operations of the cached reply and then dropped, for
+       an uncorrectable word or a request-FIFO reset during the load. A
+       duplicate of the previous request that arrives after it is answered
+       with the dropped request's words under the cached operation count.
+     - minor
+     - None yet. The host keeps one request outstanding and sends the
+       previous number again only before it sends the next, so only a
+       datagram duplicated in the network reaches the case. Clearing the
+       cached-reply flag when a load is dropped would close it.
+     - planned: ``tb_net_top`` case with a damaged load followed by a
+       duplicate of the previous request

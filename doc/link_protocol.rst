@@ -633,6 +633,9 @@ that. It also checks the following.
    * - the table is never written at an entry that is still between the head
        and the tail
      - when a new packet is decided and when the entry is written
+   * - the table is never read at the entry that is written in the same
+       cycle, which the block RAM leaves undefined
+     - when the entry is written
    * - the offsets agree with the packets committed so far, and the table
        holds exactly those between the head and the tail
      - invariants
@@ -655,7 +658,7 @@ takes its place.
      - Time
    * - sender_pipeline
      - 2,958,352
-     - 107 s (one thread)
+     - 54 s
 
 It reports no error, and every ``cover`` in the model is reached, among them
 a replayed packet after the first, a probe for a replayed packet that does

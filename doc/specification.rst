@@ -1280,7 +1280,7 @@ Ethernet
 The network block (``rtl/net/net_top.sv``) takes its rules from
 doc/link_protocol.rst. Stream offsets, epoch, token and destination are kept
 by one controller in the evt domain, and the packet table is a 64-word
-distributed RAM with SECDED. The sender forms packets of up to 182 words,
+block RAM with SECDED. The sender forms packets of up to 182 words,
 flushes a partial packet after 20 us, paces reads with a rate limiter set to
 76 MB/s and runs one retransmission timer of 2 ms. TXC comes from the 90
 degree copy of the tx clock by default, and the receive side expects the

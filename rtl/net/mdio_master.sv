@@ -25,8 +25,7 @@ module mdio_master #(
 
   localparam int PHASE_BITS = $clog2(2 * HALF_PERIOD);
 
-  // The 32 preamble ones are counted, not stored. The rest of the frame is
-  // held as loaded and picked by the bit index, so it needs no shift mux.
+  // the 32 preamble ones are counted, not stored
   logic [31:0]           frame;
   logic [6:0]            bit_index;
   logic [PHASE_BITS-1:0] phase;
@@ -60,8 +59,9 @@ module mdio_master #(
       // drive while MDC is low, the PHY samples on the rising edge
       if (phase == '0) begin
         mdc         <= 1'b0;
-        mdio_out    <= bit_index < 7'd32 || frame[~bit_index[4:0]];
+        mdio_out    <= bit_index < 7'd32 || frame[31];
         mdio_enable <= !(reading && bit_index >= 7'd46);
+        if (bit_index >= 7'd32) frame <= {frame[30:0], 1'b0};
       end
 
       // sample just before our own rising edge

@@ -118,6 +118,16 @@ module net_receive
   logic [5:0]  at_mac_q;
   logic [3:0]  at_ipv4_ip_q;
   logic [3:0]  at_arp_ip_q;
+  logic [16:0] udp_payload;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [16:0] udp_room;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  // The UDP length checks take the borrows of two subtractions, which run
+  // on the carry chain. As compares they were mapped to a ripple of LUTs
+  // that was the longest rx path.
+  assign udp_payload = {1'b0, udp_length} - 17'd8;
+  assign udp_room    = {1'b0, udp_limit} - {1'b0, udp_length};
 
   always_ff @(posedge clk) begin
     mac_differs_q <= mac_differs;
@@ -141,7 +151,7 @@ module net_receive
                                      || (at_byte[21] && word[13:0] != 14'd0)
                                      || (at_byte[23] && byte_data != IP_PROTOCOL_UDP)
                                      || (at_byte[34] && checksum_add(ip_sum, 16'd0) != 17'h0FFFF)
-                                     || (at_byte[40] && (udp_length < 16'd8 || udp_length > udp_limit)))
+                                     || (at_byte[40] && (udp_payload[16] || udp_room[16])))
                        || at_header_q && |(at_ipv4_ip_q & ip_differs_q);
     udp_limit       <= ip_total - 16'd20;
   end
@@ -210,9 +220,9 @@ module net_receive
         if (at_byte[37]) payload_port <= word;
         if (at_byte[39]) udp_length   <= word;
         if (at_byte[40]) begin
-          payload_left   <= udp_length - 16'd8;
+          payload_left   <= udp_payload[15:0];
           payload_done   <= udp_length == 16'd8;
-          payload_length <= udp_length - 16'd8;
+          payload_length <= udp_payload[15:0];
         end
         if (at_byte[41]) past_header  <= 1'b1;
       end

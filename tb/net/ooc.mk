@@ -34,13 +34,16 @@ $(OUT)/readout_sender.report: $(OUT)/readout_sender.json
 
 # The whole block with flops in place of the DDR cells, which cannot be placed
 # without their pads out of context. Every clock is timed a third above its own.
+# Synthesis takes the steps of flow/synth.ys, so the triplicated copies stay
+# apart and their votes are timed as in the chip.
 .PHONY: net-top
 net-top: $(OUT)/net_top.report
 
-$(OUT)/net_top.json: ooc_ddr_stub.sv $(NET_RTL)
+$(OUT)/net_top.json: ooc_ddr_stub.sv net_flow.ys $(NET_RTL) $(ROOT)/flow/carry_map.v $(ROOT)/scripts/open_carry_ends.py
 	mkdir -p $(OUT)
 	yosys -l $(OUT)/net_top.synth.log -p "read_slang --unroll-limit=200000 $(NET_RTL) ooc_ddr_stub.sv --top net_top; \
-	  synth_ecp5 -nowidelut -top net_top -json $@" > /dev/null
+	  script net_flow.ys; write_json $(OUT)/net_top_synth.json" > /dev/null
+	python3 $(ROOT)/scripts/open_carry_ends.py $(OUT)/net_top_synth.json $@
 
 $(OUT)/net_top.report: $(OUT)/net_top.json ooc_clocks.py
 	nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --placer static \
