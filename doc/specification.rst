@@ -2371,6 +2371,14 @@ into the EBR's read port. The tdc side of the 8 channels reaches 183.2 and
 now runs through the Gray code of the next write address (5.5 ns against
 4.5 ns). That is still above the 160 MHz aim.
 
+The network came inside its budget at b15b7e2, with 4,915 cells and 4,638
+flops against 5,978 and 4,936 at dca1905, and takes 4,833 cells at
+f3d25d2. Its packet table and reply FIFO moved from distributed RAM into
+block RAM, which costs three more EBR, the register engine shares one
+SECDED decoder between the request FIFO and its reply buffer, and the
+readout offsets keep only the bits that their bounds allow
+(runs/net_resources.md).
+
 The design uses 3 of 4 PLLs and 9 of 16 primary clocks (tdc, bunch, evt,
 reg, tx, tx90, pulser, rx and the machine clock that drives the
 divide-by-four flop).
@@ -2403,26 +2411,31 @@ divide-by-four flop).
      - 120 MHz
      - 124.3 MHz
      - runs/event_ooc.md
-   * - MAC receive side
+   * - Network (``net_top``), copies kept
      - rx 125 MHz
      - 166 MHz
-     - 169.9 MHz
-     - runs/net_ooc.md
-   * - MAC transmit side
+     - 189.4 MHz
+     - runs/net_resources.md
+   * - Network (``net_top``), copies kept
      - tx 125 MHz
      - 166 MHz
-     - 145.1 MHz, aim missed, clock met
-     - runs/net_ooc.md
-   * - Readout sender
+     - 182.1 MHz
+     - runs/net_resources.md
+   * - Network (``net_top``), copies kept
+     - reg 50 MHz
+     - 66.7 MHz
+     - 82.1 MHz
+     - runs/net_resources.md
+   * - Network (``net_top``), copies kept
      - evt 90 MHz
      - 120 MHz
-     - 71.1 MHz, clock missed
-     - runs/net_ooc.md
+     - 128.2 MHz
+     - runs/net_resources.md
 
-The readout sender misses the evt clock itself. Its worst path runs from the
-replay flag through the asynchronous read of the packet table, its SECDED
-decoder and the space compare into the header registers, and the planned
-fix reads the table entry one cycle ahead into a register.
+The readout sender first missed the evt clock on the asynchronous read of
+the packet table (runs/net_ooc.md). The table is now read through
+registers with its index a cycle ahead, and the whole network meets every
+aim on four seeds.
 
 The next version of the channel logic (typed latency-buffer rows, one
 matcher for four channels and codes on the lookup's field RAMs) is

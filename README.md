@@ -140,9 +140,9 @@ Met, as far as it was run:
 | Walk-corrected leading time within two bins (model) | worst mean 0.088 bin over 24 amplitudes, worst single hit 0.773 bin, RMS 0.240 bin over 4,800 hits | model check `walk_residual` |
 | Code-density engine equals the model | tables, scales and verdicts word for word at m = 12 on channels of all four engines, a commensurate pulser refused with the old table kept, an evt reset mid-histogram, 2,000 RAM upsets; 3 planted faults caught | `make -f tb/calib/calib.mk calib calib-planted` |
 | A single upset in triplicated state or a RAM word leaves the output unchanged | 13,050 upsets in triplicated registers and 381 in RAM words, idle, in traffic, in a bank swap and during a configuration transfer, none changed an event word or a reply | `make -C tb/top faults`, `doc/fault_injection.rst` (single-copy misses under known issues) |
-| Link and sender pipeline model-checked | three link configurations and the sender pipeline pass in 4 min 51 s, 14 planted faults caught in 3 min 20 s | `make model`, `make -C formal model-bugs` |
+| Link and sender pipeline model-checked | three link configurations and the sender pipeline pass in 3 min 11 s, 15 planted faults caught in 4 min 11 s, on b15b7e2 | `make model`, `make -C formal model-bugs` |
 | SDRAM load at 300,000 triggers/s | 36.1 MB/s written, 133.7 MB/s read with reads unlimited, no drops (simulation) | `runs/event_ooc.md` |
-| Units timed alone, a third above their clocks | front channel 176.8 to 179.6 MHz (aim 160), lookup group 145.1 and 142.8 MHz evt (aim 120), back end of 8 channels with the new matcher and dispatch 129.2 and 128.7 MHz, event builder 144.7 MHz, pulser 211 MHz (aim 166), engines 122.6 and 123.0 MHz, whole `net_top` 182 to 201 MHz rx, 181 to 190 tx and 90 to 92 reg | `runs/front_rework.md`, `runs/lookup_rework.md`, `runs/matcher_rework.md`, `runs/output_reader_ooc.md`, `runs/calib_ooc.md`, `runs/net_ooc.md`; the back end with the new reader alone gave 120.6 and 110.7 MHz (`runs/output_reader_ooc.md`) |
+| Units timed alone, a third above their clocks | front channel 176.8 to 179.6 MHz (aim 160), lookup group 145.1 and 142.8 MHz evt (aim 120), back end of 8 channels with the new matcher and dispatch 129.2 and 128.7 MHz, event builder 144.7 MHz, pulser 211 MHz (aim 166), engines 122.6 and 123.0 MHz, whole `net_top` with its copies kept 172.6 to 189.4 MHz rx, 182.1 to 187.3 tx, 81.3 to 85.4 reg (aim 66.7) and 128.2 to 137.3 evt on four seeds | `runs/front_rework.md`, `runs/lookup_rework.md`, `runs/matcher_rework.md`, `runs/output_reader_ooc.md`, `runs/calib_ooc.md`, `runs/net_resources.md`; the back end with the new reader alone gave 120.6 and 110.7 MHz (`runs/output_reader_ooc.md`) |
 | Design's own share of the recovery after a machine-clock loss | 11.7 us from the clock's return to timestamping with CLOCK_SETTLE at 250 cycles, RECOVERY_TIME equal to the bench's own measure within 12 ns, TRIGGER_COUNT equal to the triggers sent | `top_clock_loss` (`make -C tb/top top-cases`); the PLL's assumed lock time is under known issues |
 | Testbench line coverage of the RTL at least 90% | 93.1% (2,563 of 2,752 lines) over the system cases and the `bergamot_top` bench | `make -C tb/top coverage` on e868414 with the coverage scripts of this change, not rerun on 27e1d3c |
 
@@ -153,9 +153,12 @@ Known issues (missed targets, failing tests and parts not yet built):
    and 52,798 flops, 81,445 cells with the rest of the supervisors' budget,
    against 63,000 and 47,000. A front channel is 1,125 logic cells and 652 flops
    (1,000 and 650), a back end with its share of the lookup and output
-   buffer 751 cells and 520 flops (450 and 350), the pulser and engines 4,297 cells (3,000),
-   the trigger path, builder and SDRAM 5,530 (4,000) and the network
-   5,733 (5,000). The back end lost 39 flops a channel to a matcher entry
+   buffer 751 cells and 520 flops (450 and 350), the pulser and engines 4,297 cells (3,000)
+   and the trigger path, builder and SDRAM 5,530 (4,000). The network
+   (MAC, readout and register engine) is within its 5,000 cells since
+   b15b7e2, at 4,833 on f3d25d2, but parts whose RTL did not change moved
+   by up to 362 cells between syntheses, so its 167 spare cells are not a
+   firm margin (`runs/net_resources.md`). The back end lost 39 flops a channel to a matcher entry
    register that follows the returned words and Gray compares in the latency
    buffer, but 450 cells a channel needs another architecture (a matcher
    shared by four channels with its state in distributed RAM is the
@@ -249,3 +252,13 @@ Known issues (missed targets, failing tests and parts not yet built):
 12. Planted fault 2 (a longer SDRAM write recovery) is recorded as
     equivalent, and fault 7 does not build; both stay in the table with
     their reasons.
+13. `make crossings-list` fails since bde5c66. The triplicated CALIBRATION
+    and PULSER_PHASE masters reach the first flop of the pulser's enable
+    and phase synchronizers through their vote, which puts logic in front
+    of a synchronizer, and `doc/crossings.rst` still lists the single
+    sources there. Its network rows match the netlist of f3d25d2.
+14. The network uses 9 of the 208 EBR (packet FIFO, request FIFO, reply
+    buffer and reply FIFO two each, the packet table one), where the
+    customer's estimate gives it 4. The packet table and the reply FIFO
+    moved into block RAM to bring the network inside its logic-cell budget
+    (`runs/net_resources.md`).
