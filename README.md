@@ -149,21 +149,30 @@ Met, as far as it was run:
 Known issues (missed targets, failing tests and parts not yet built):
 
 1. The resource budget is not met (`make budget`, a known failure in CI).
-   With every unit built the netlist of 27e1d3c packs into 81,069 logic cells
-   and 52,798 flops, 81,445 cells with the rest of the supervisors' budget,
-   against 63,000 and 47,000. A front channel is 1,125 logic cells and 652 flops
-   (1,000 and 650), a back end with its share of the lookup and output
-   buffer 751 cells and 520 flops (450 and 350), the pulser and engines 4,297 cells (3,000)
-   and the trigger path, builder and SDRAM 5,530 (4,000). The network
-   (MAC, readout and register engine) is within its 5,000 cells since
-   b15b7e2, at 4,833 on f3d25d2, but parts whose RTL did not change moved
-   by up to 362 cells between syntheses, so its 167 spare cells are not a
-   firm margin (`runs/net_resources.md`). The back end lost 39 flops a channel to a matcher entry
-   register that follows the returned words and Gray compares in the latency
-   buffer, but 450 cells a channel needs another architecture (a matcher
-   shared by four channels with its state in distributed RAM is the
-   candidate in `doc/specification.rst`, Budget). The 35-channel projection
-   is not met (DR68). The customer's estimate is about 53,000 LUTs.
+   With every unit built the netlist of dca1905 packs into 81,397 logic cells
+   and 53,335 flops against 63,000 and 47,000 (CI run of dca1905). A front
+   channel is 1,125 logic cells and 651 flops (1,000 and 650), a back end
+   with its share of the lookup and output buffer 778 cells and 520 flops
+   (450 and 350), the pulser and engines 4,363 cells (3,000), the voted
+   control, registers and supervisors 4,591 (4,500, over since the
+   configuration masters were triplicated), the trigger path, builder and
+   SDRAM 5,418 (4,000) and the network 5,978 (5,000). The network is
+   within its budget since b15b7e2 (4,833 cells on f3d25d2,
+   `runs/net_resources.md`), but parts whose RTL did not change moved by
+   up to 362 cells between syntheses, so its spare cells are not a firm
+   margin. Three different
+   attempts have missed the logic-cell bar: the front-end and matcher rework
+   of f77e21d, the trimming of 27e1d3c, and the channel-logic rework of
+   `doc/channel_rework.rst` (typed latency-buffer rows, one matcher for four
+   channels with its state in a context RAM), whose estimates come to about
+   81,400 cells and 46,300 flops at 32 channels and 88,900 cells and 49,970
+   flops at 35, more than the device's 83,640. The best figure is 81,069
+   cells at 27e1d3c, before the masters were triplicated. The cause is the
+   fixed cost of a channel: its 192-tap line and the encoder's transition
+   marks alone take about 700 cells, and SECDED on every RAM (the lookup's
+   field RAMs would add about 2,960 cells, DR65) and triplication add to
+   what the budget leaves. The rework is specified but not built. The
+   customer's estimate is about 53,000 LUTs.
 2. Timing is not met (`runs/seventh_pnr.md`, seeds 1 to 4, on a netlist
    before the last changes of this landing). clk_evt reaches 67.4 to 70.0
    MHz against 90: its worst path is now the builder's count of buffer words
@@ -200,10 +209,14 @@ Known issues (missed targets, failing tests and parts not yet built):
    ACTIVE_BANK can undo a swap that landed after the host read it. The
    `bergamot_top` bench runs with the pulser stopped, because its model has
    no injections.
-5. Protection is partial. `flow/protected.txt` marks as single copies the
-   configuration masters (CALIBRATION and PULSER_INTERVAL among them), the
-   clock supervisor's counters and epoch, the new reg-domain trigger and
-   settlement counts, and the builder's trigger number; the dispatch queue's
+5. Protection is partial. The configuration masters and the builder's
+   trigger number are triplicated since bde5c66, but the masters are not
+   scrubbed, so an upset copy stays until the host writes the register
+   again and a second upset in the same bit then changes the value.
+   `flow/protected.txt` marks the clock supervisor's edge count and epoch
+   as single copies, and the PHY_CONTROL reset bit and the reg-domain
+   trigger and settlement counts are single flops too, as are the dispatch
+   queue's
    records and the horizon copies are single flops too (DR69). The full
    campaign of `make -C tb/top faults` was last run before the reader and
    matcher changes of f77e21d (14,361 upsets, 330 misses, every one in a
@@ -252,11 +265,11 @@ Known issues (missed targets, failing tests and parts not yet built):
 12. Planted fault 2 (a longer SDRAM write recovery) is recorded as
     equivalent, and fault 7 does not build; both stay in the table with
     their reasons.
-13. `make crossings-list` fails since bde5c66. The triplicated CALIBRATION
-    and PULSER_PHASE masters reach the first flop of the pulser's enable
-    and phase synchronizers through their vote, which puts logic in front
-    of a synchronizer, and `doc/crossings.rst` still lists the single
-    sources there. Its network rows match the netlist of f3d25d2.
+13. The bound of 4 to 12 cycles for a table access in `doc/interface.rst`
+    (Shared lookup) does not hold for the built lookup: when four window
+    entries are taken in four cycles, an access waits behind all 36 queued
+    reads and `table_done` comes 35 to 38 cycles after the request (DR84).
+    The fix is part of the channel-logic rework and is not built.
 14. The network uses 9 of the 208 EBR (packet FIFO, request FIFO, reply
     buffer and reply FIFO two each, the packet table one), where the
     customer's estimate gives it 4. The packet table and the reply FIFO
