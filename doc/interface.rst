@@ -668,8 +668,8 @@ Code-density engine ports
 The pulser (``pulser``) serves all four engines. Each code-density engine
 (``density_engine``) serves eight channels and sees them as channels 0 to 7,
 so element ``i`` of its vectors belongs to channel ``8e + i`` of engine
-``e``. The engine keeps its per-channel state and its histogram in one
-512 x 36 EBR with SECDED, so it handles one word at a time and tells the
+``e``. The engine keeps its per-channel state and its histogram in 512 rows
+of 36 bits with SECDED, so it handles one word at a time and tells the
 rest of the design what it decided through the pulses below.
 
 ``density_engine`` has a parameter ENGINES, 1 by default, and the table
@@ -679,7 +679,7 @@ per-channel vectors then cover 32 channels (channel ``8e + i`` on element
 ``8e + i``), ``burst_active``, ``gate_channel`` and ``gate_enable`` have one
 element per engine, and ``table_channel``, ``swap_channel``,
 ``judged_channel`` and ``finished_channel`` have 5 bits, ``{e, i}``. Each
-engine keeps its own EBR, histogram, channel sweep and m, and every rule
+engine keeps its own 512 rows, histogram, channel sweep and m, and every rule
 below holds for each engine on its own. Only the flatness walk, the build
 and the clear of complete histograms run for one engine at a time. When one
 ends, the lowest engine whose histogram is complete goes next, and an
@@ -925,11 +925,11 @@ the current ``P``, as in ``period_scale``. Words of the streams keep being
 taken while the table is written, and scale writes may fall between the
 table writes.
 
-After ``rst_n`` the engine first initializes its RAM (512 cycles), with
-``calibration_ready`` low, and then starts channel 0. The running widths,
-period blocks and histogram start again as after power-up, but each bank's
-``P_cal`` is kept through an evt reset, as the tables are. A ``P_cal`` that
-was never written reads as ``128 x 157``.
+After ``rst_n`` the engine first initializes its RAM (512 cycles, 1024 with
+ENGINES = 4), with ``calibration_ready`` low, and then starts channel 0. The
+running widths, period blocks and histogram start again as after power-up,
+but each bank's ``P_cal`` is kept through an evt reset, as the tables are.
+A ``P_cal`` that was never written reads as ``128 x 157``.
 
 Registers
 ---------

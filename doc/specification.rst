@@ -512,8 +512,8 @@ Each engine serves 8 channels (engine ``e`` serves channels ``8e`` to
 ``8e + 7``). It gates the pulser into one channel at a time, reads the
 injection markers and pulser hits that the matcher passes to it, applies the
 acceptance rule of doc/injection.rst and counts the codes of accepted edges
-in its 512 x 36 histogram EBR (192 leading and 192 trailing counters of 21
-bits). First and second sightings are both counted, so the histogram
+in its 512 rows of the engines' RAM (192 leading and 192 trailing counters
+of 21 bits). First and second sightings are both counted, so the histogram
 reaches code 191. When the table is complete and passes the flatness check,
 the engine writes the cumulative bin-centre times into the shadow bank and
 requests the swap. Between histogram pulses it runs the period bursts
@@ -521,25 +521,30 @@ described under Period scale.
 
 The engines (``density_engine`` with ENGINES = 4) share one sequencer that
 handles one word at a time. Everything an engine keeps per channel lives in
-the free rows of its histogram EBR, next to the counters, with the same
-(36,29) SECDED code: the pending injection, its first hit, the period
+the free rows of its histogram, next to the counters, with the same (36,29)
+SECDED code: the pending injection, its first hit, the period
 markers of its span, both running widths, both period blocks and sums, and
 ``P_cal`` of both banks. The counters use codes 1 to 191 of each polarity,
 the counts of accepted and of split injections sit at code 0, and the 16
 words of channel ``c`` sit at rows ``{i[3], 2'b11, c, i[2:0]}`` for word
-``i``, so an engine needs no other RAM. A word costs a few tens of cycles,
-up to about 150 when it completes a histogram, and the four engines see
-about 20,000 words a second, so the sequencer idles nearly always. The
-flatness and phase checks, the table build, the histogram clear and the
-scale writes run as single steps between words, one step after each word
-when words keep coming. The longest step, the scale writes of one channel
-with two 30-cycle divisions and four table writes, takes under 200 cycles,
-so a calibration stream waits a few microseconds at most and the matcher's
-aging, which must not stall for the 17 us of its 11-bit reach, is safe. The
-ports, the order of the table writes and the moment at which an injection
-is judged are given under Code-density engine ports in doc/interface.rst.
-The out-of-context figures are in ``runs/calib_ooc.md``. The shared unit
-and the pulser take 3,722 logic cells there, over their budget of 3,000.
+``i``, so an engine needs no other RAM. Word 14 keeps the sums word of the
+moment the histogram completed, from which the flatness walk takes the tap
+counts and the build takes ``P_cal``. The four engines' 2048 rows share
+four EBRs in the 2048 x 9 mode, each EBR holding nine bits of every row, so
+a read needs no multiplexer behind the EBRs. A word costs a few tens of
+cycles, up to about 150 when it completes a histogram, and the four
+engines see about 20,000 words a second, so the sequencer idles nearly
+always. A word that completes a period block ends with the scale writes of
+its channel (two 30-cycle divisions and four table writes, under 200
+cycles). The flatness and phase checks, the table build and the histogram
+clear run as single steps between words, one step after each word when
+words keep coming. A calibration stream therefore waits under 350 cycles
+(3.9 us at 90 MHz), and 1024 cycles (11.4 us) while the RAM is initialized
+after a reset, both inside the 17 us of the matcher's 11-bit reach, for
+which its aging must not stall. The ports, the order of the table writes
+and the moment at which an injection is judged are given under
+Code-density engine ports in doc/interface.rst. The resource figures are
+in ``runs/calib_resources.md``.
 
 In ``bergamot_top`` one ``density_engine`` with ENGINES = 4 takes the 32
 calibration streams of ``backend_array`` and gates the one ``pulser``,
@@ -898,12 +903,13 @@ with the 120 MHz sampling clock. A pulse is one
 high phase of that clock, 4 ns (about 75 taps). Pulses are fired at
 pseudo-random intervals with a mean rate of 1 kHz per engine. The interval
 is PULSER_INTERVAL: BASE pulser cycles plus RANDOM bits of the LFSR, 92,232
-plus up to 65,535 cycles at reset. BASE is at least 1024 cycles (8.2 us),
-because at 1.8 us a pulse the engines' shared sequencer falls behind and the
-latency buffers lose words (``top_pulser_traffic``, doc/testbench.rst). A
-shorter interval is for simulation and for building a table quickly. The
-acceptance
-rule is in doc/injection.rst. An injection is lost when a physics hit has its
+plus up to 65,535 cycles at reset. A changed setting restarts the interval
+in progress with BASE cycles, so a shorter one takes effect at once. BASE
+is at least 1024 cycles (8.2 us), because at 1.8 us a pulse the engines'
+shared sequencer falls behind and the latency buffers lose words
+(``top_pulser_traffic``, doc/testbench.rst). A shorter interval is for
+simulation and for building a table quickly. The acceptance rule is in
+doc/injection.rst. An injection is lost when a physics hit has its
 leading sample in the nine-sample injection span, so the accepted share at a
 physics rate R is about ``exp(-R x 9T)``, which is exp(-0.3) = 74% at 4 MHz.
 The model check ``calibrated_inl`` measures the same 74% (doc/model_tests.rst),

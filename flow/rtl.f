@@ -26,6 +26,8 @@ rtl/evt/output_buffer.sv
 rtl/evt/channel_backend.sv
 rtl/evt/backend_array.sv
 rtl/calib/pulser.sv
+rtl/calib/stream_select.sv
+rtl/calib/engine_ram.sv
 rtl/calib/density_engine.sv
 rtl/event/event_crc.sv
 rtl/event/event_builder.sv

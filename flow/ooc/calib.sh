@@ -14,7 +14,7 @@ mkdir -p "$OUT"
 case "$TOP" in
   density_engine)
     RTL="$ROOT/rtl/front/ecp5_cells.sv $ROOT/rtl/common/secded.sv $ROOT/rtl/common/block_ram.sv
-         $ROOT/rtl/calib/density_engine.sv"
+         $ROOT/rtl/calib/stream_select.sv $ROOT/rtl/calib/engine_ram.sv $ROOT/rtl/calib/density_engine.sv"
     FREQ=120
     ;;
   pulser)

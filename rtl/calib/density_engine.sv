@@ -2,13 +2,14 @@
 //
 // One sequencer takes the calibration words of the engines' channels one at a
 // time. Each engine keeps every channel's pending injection, running widths,
-// period blocks and P_cal in its own 512 x 36 EBR with SECDED, next to the
-// histogram of the channel it calibrates. A judged injection updates that
-// state and, while the histogram collects, bumps up to four counters. The
-// flatness and phase checks, the table build, the histogram clear and the
-// scale writes run as short steps between words, one engine's histogram at a
-// time, so the calibration streams never wait long. ENGINES is 1 for one
-// engine, or 4 for all of them on one sequencer.
+// period blocks and P_cal in its own 512 rows of a shared RAM with SECDED,
+// next to the histogram of the channel it calibrates. A judged injection
+// updates that state and, while the histogram collects, bumps up to four
+// counters, and a word that completes a period block ends with the scale
+// writes of its channel. The flatness and phase checks, the table build and
+// the histogram clear run as short steps between words, one engine's
+// histogram at a time, so the calibration streams never wait long. ENGINES is
+// 1 for one engine, or 4 for all of them on one sequencer.
 module density_engine #(
   parameter int ENGINES         = 1,
   parameter int NOMINAL_PERIOD  = 157,
@@ -102,6 +103,7 @@ module density_engine #(
   localparam logic [3:0] CAL_WORD     = 4'd6;    // P_cal of bank 0, bank 1 at 7
   localparam logic [3:0] RISE_SLOTS   = 4'd8;
   localparam logic [3:0] FALL_SLOTS   = 4'd11;
+  localparam logic [3:0] FIGURES_WORD = 4'd14;   // sums word when the histogram completed
 
   localparam logic [12:0] WIDTH_START_0 = 13'(NOMINAL_WIDTH * 16);
   localparam logic [12:0] WIDTH_START_1 = 13'((NOMINAL_WIDTH - NOMINAL_PERIOD) * 16);
@@ -111,13 +113,17 @@ module density_engine #(
   localparam logic [8:0]  COUNTS_RISE   = 9'd0;       // accepted injections, at rising code 0
   localparam logic [8:0]  COUNTS_FALL   = 9'd256;     // split injections, at falling code 0
 
-  // RAMs and their coder. A read and a write never go out in the same cycle,
-  // so both take one address register, whose top bits pick the engine's RAM.
-  // The address stays put until the read word is taken, so it also steers
-  // the read multiplexer.
+  // RAM and its coder. A read and a write never go out in the same cycle,
+  // so both take one address register. Row {engine, row of the engine}
+  // holds one word, and with several engines each EBR keeps nine bits of
+  // every row, so no multiplexer sits between the EBRs and the decoder.
+  localparam int RAM_ADDRESS_BITS = ENGINES == 1 ? 9 : ROW_BITS;
+  localparam int READ_CYCLES      = 3;
+  localparam int INIT_UNITS       = ENGINES == 1 ? 1 : ENGINES / 2;
+
   logic                 ram_read;
   logic                 ram_write;
-  logic                 ram_every;
+  logic                 ram_twin;
   logic [ROW_BITS-1:0]  ram_address;
   logic [DATA_BITS-1:0] ram_write_data;
   logic [ECC_BITS-1:0]  ram_write_ecc;
@@ -130,47 +136,20 @@ module density_engine #(
     .data(ram_write_data), .ecc(ram_write_ecc)
   );
 
-  logic [ENGINES-1:0][35:0] unit_read_word;
-  logic [ENGINES-1:0]       unit_write;
-
-  for (genvar u = 0; u < ENGINES; u++) begin : g_write
-    assign unit_write[u] = ram_write && (ram_every || ENGINES == 1 || ram_address[ROW_BITS-1:9] == UNIT_BITS'(u));
-  end
-
-  // Engine 0's RAM sits at the top of the unit, as in a single engine, and
-  // the others in g_more.
-  block_ram #(.WIDTH(36), .ADDRESS_BITS(9)) ram (
-    .clk_write     (clk),
-    .write_enable  (unit_write[0]),
-    .write_address (ram_address[8:0]),
+  engine_ram #(.ADDRESS_BITS(RAM_ADDRESS_BITS)) ram (
+    .clk,
+    .write_enable  (ram_write),
+    .write_address (ram_address[RAM_ADDRESS_BITS-1:0]),
     .write_data    ({ram_write_ecc, ram_write_data}),
-    .clk_read      (clk),
+    .write_twin    (ram_twin),
     .read_enable   (ram_read),
-    .read_address  (ram_address[8:0]),
-    .read_data     (unit_read_word[0])
+    .read_address  (ram_address[RAM_ADDRESS_BITS-1:0]),
+    .read_data     (ram_read_word)
   );
 
-  for (genvar u = 1; u < ENGINES; u++) begin : g_more
-    block_ram #(.WIDTH(36), .ADDRESS_BITS(9)) ram (
-      .clk_write     (clk),
-      .write_enable  (unit_write[u]),
-      .write_address (ram_address[8:0]),
-      .write_data    ({ram_write_ecc, ram_write_data}),
-      .clk_read      (clk),
-      .read_enable   (ram_read),
-      .read_address  (ram_address[8:0]),
-      .read_data     (unit_read_word[u])
-    );
-  end
-
-  // With several RAMs the selected word is registered before the decoder,
-  // and the sequencer waits a cycle longer for it.
-  localparam int READ_CYCLES = ENGINES == 1 ? 3 : 4;
-
-  if (ENGINES == 1) begin : g_one_ram
-    assign ram_read_word = unit_read_word[0];
-  end else begin : g_ram_select
-    always_ff @(posedge clk) ram_read_word <= unit_read_word[ram_address[ROW_BITS-1:9]];
+  if (ENGINES == 1) begin : g_one_engine
+    logic unused_row;
+    assign unused_row = ram_address[ROW_BITS-1];
   end
 
   secded_decoder #(.DATA_BITS(DATA_BITS), .ECC_BITS(ECC_BITS)) decoder (
@@ -185,12 +164,12 @@ module density_engine #(
     JUDGE_HIT, JUDGE_WIDTH, JUDGE_DIFFERENCE, JUDGE_VERDICT, JUDGE_BRANCH, JUDGE_SLOT, JUDGE_PERIOD,
     BLOCK_READ, BLOCK_ADD, SUMS_READ, SUMS_WRITE, BLOCK_NEXT,
     BUMP_PREPARE, BUMP, BUMP_WRITE,
-    FINISH_SUMS, FINISH_SPLIT, PHASE_MULTIPLY, PHASE_SHIFT, PHASE_DIFFERENCE, PHASE_COMPARE,
+    FINISH_SUMS, FINISH_SPLIT, FINISH_COUNTS, PHASE_MULTIPLY, PHASE_PRODUCT, PHASE_SHIFT, PHASE_DIFFERENCE, PHASE_COMPARE,
     JUDGE_END, PENDING_END,
-    FLAT_START, FLAT_STEP, FLAT_COMPARE, FLAT_CHECK, FLAT_RESULT, FLAT_END,
+    FLAT_START, FLAT_FIGURES, FLAT_LIMIT, FLAT_STEP, FLAT_COMPARE, FLAT_CHECK, FLAT_RESULT, FLAT_END, FLAT_CAL,
     BUILD_STEP, BUILD_SUM, BUILD_SHIFT, BUILD_FLAG,
     CLEAR_STEP,
-    SCALE_SUMS, SCALE_CAL, SCALE_LOAD, SCALE_DIVIDE, SCALE_LOW, SCALE_HIGH, SCALE_NEXT
+    SCALE_START, SCALE_SUMS, SCALE_CAL, SCALE_LOAD, SCALE_DIVIDE, SCALE_LOW, SCALE_HIGH, SCALE_NEXT
   } state_t;
 
   typedef enum logic [1:0] {TASK_NONE, TASK_FLAT, TASK_BUILD, TASK_CLEAR} task_t;
@@ -234,16 +213,15 @@ module density_engine #(
   logic        calibrating_match;
   logic        count_this;
 
-  // Each engine's histogram and the figures its checks take from the moment
-  // it completes
+  // Each engine's histogram. The figures its checks take from the moment it
+  // completes are kept in FIGURES_WORD of the channel, not in flops.
   logic [ENGINES-1:0][2:0]  calibrating;
   logic [ENGINES-1:0]       collecting;
   logic [ENGINES-1:0][4:0]  m;
-  logic [ENGINES-1:0][7:0]  rise_taps;
-  logic [ENGINES-1:0][7:0]  fall_taps;
-  logic [ENGINES-1:0][14:0] finish_period;
   logic [ENGINES-1:0]       phase_pass;
   logic [ENGINES-1:0]       flat_due;
+  logic [7:0]               phase_taps;
+  logic [28:0]              phase_product;
 
   // flatness, build and clear walk of one engine at a time
   logic [UNIT_BITS-1:0] task_unit;
@@ -271,7 +249,7 @@ module density_engine #(
   logic        round_bit;
 
   // scale writes
-  logic [CHANNELS-1:0] scale_due;
+  logic        scale_due;
   logic        scale_bank;
   logic        scale_single;
 
@@ -363,13 +341,17 @@ module density_engine #(
 
   // Period block of the current side
   logic [7:0]  period;
+  logic [13:0] block_sum;
   assign period = side ? fall_period : rise_period;
 
   // Powers of two of m, for the word's engine and for the walking engine.
   // They are registered every cycle, a cycle behind a change of engine, and
-  // no step uses them that early.
+  // no step uses them that early. CALIBRATION holds m to 12 to 20, so only
+  // the nine bits from 2^(m-12) up are decoded and the rest are zero.
   logic [4:0]  word_m;
   logic [4:0]  task_m;
+  logic [8:0]  complete_power;
+  logic [8:0]  task_power;
   logic [20:0] complete_level;
   logic [20:0] full_level;
   logic [20:0] low_level;
@@ -379,11 +361,14 @@ module density_engine #(
   assign task_m = m[task_unit];
 
   always_ff @(posedge clk) begin
-    complete_level <= 21'd1 << word_m;
-    full_level     <= 21'd1 << (task_m - 5'd5);
-    low_level      <= 21'd1 << (task_m - 5'd9);
-    entry_round    <= 21'd1 << (task_m - 5'd11);
+    complete_power <= 9'd1 << (word_m - 5'd12);
+    task_power     <= 9'd1 << (task_m - 5'd12);
   end
+
+  assign complete_level = {complete_power, 12'd0};
+  assign full_level     = {5'd0, task_power, 7'd0};
+  assign low_level      = {9'd0, task_power, 3'd0};
+  assign entry_round    = {11'd0, task_power, 1'b0};
 
   // Histogram bumps: leading and trailing first sightings, their second
   // sightings, the split count and the count of accepted injections
@@ -441,6 +426,11 @@ module density_engine #(
 
   assign phase_difference = 15'(accumulator[13:0]) - 15'(signed'(width_unsplit)) + 15'(round_bit);
 
+  // A1 of at most 2^21 - 1 times n below 256 fits in 29 bits. The product goes
+  // to two multipliers and is registered behind them, because the multiplier
+  // and the adder that joins its halves take most of a cycle.
+  always_ff @(posedge clk) phase_product <= 29'(data[20:0]) * 29'(phase_taps);
+
   // Table entry from the shifted sum, saturating at 4095
   logic [11:0] entry;
   logic [15:0] scale;
@@ -448,9 +438,15 @@ module density_engine #(
   assign entry = accumulator[29:12] != '0 ? 12'hFFF : accumulator[11:0];
   assign scale = accumulator[29:16] != '0 ? 16'hFFFF : accumulator[15:0];
 
-  // Period P of a sums word, rising plus falling block
+  // Period P of a sums word, rising plus falling block, and the taps of
+  // each polarity, a block sum over 64 rounded
   logic [14:0] period_pair;
+  logic [7:0]  rise_taps;
+  logic [7:0]  fall_taps;
+
   assign period_pair = 15'(data[13:0]) + 15'(data[27:14]);
+  assign rise_taps   = data[13:6] + 8'(data[5]);
+  assign fall_taps   = data[27:20] + 8'(data[19]);
 
   // Divider step
   logic [16:0] trial;
@@ -467,20 +463,15 @@ module density_engine #(
   logic                    pointer_valid;
   logic                    other_work;
   logic                    any_valid;
-  logic                    scale_any;
-  logic [CHANNEL_BITS-1:0] scale_next;
   logic                    flat_any;
   logic [UNIT_BITS-1:0]    flat_next;
   logic                    word_turn;
   logic                    taking;
 
   always_ff @(posedge clk) begin
-    other_work <= scale_due != '0 || background != TASK_NONE || flat_due != '0;
+    other_work <= background != TASK_NONE || flat_due != '0;
     any_valid  <= |calibration_valid;
-    scale_any  <= scale_due != '0;
     flat_any   <= flat_due != '0;
-    scale_next <= '0;
-    for (int c = CHANNELS - 1; c >= 0; c--) if (scale_due[c]) scale_next <= CHANNEL_BITS'(c);
     flat_next <= '0;
     for (int u = ENGINES - 1; u >= 0; u--) if (flat_due[u]) flat_next <= UNIT_BITS'(u);
   end
@@ -488,27 +479,22 @@ module density_engine #(
   assign word_turn = !(owed && other_work);
   assign taking    = state == IDLE && word_turn && pointer_valid;
 
-  always_comb begin
-    calibration_ready = '0;
-    calibration_ready[pointer] = taking;
-  end
-
-  // The word of the channel that holds the token, as an AND-OR of the
-  // one-hot ready
-  // The select is a one-hot copy of the token kept in step with it, so the
-  // AND-OR does not wait for the ready decision.
+  // The word of the channel that holds the token. The token is a one-hot
+  // copy of the pointer kept in step with it, so neither the select nor
+  // ready waits for a decode.
   logic [28:0]         offered;
   logic [CHANNELS-1:0] token;
 
-  always_comb begin
-    offered = '0;
-    for (int c = 0; c < CHANNELS; c++) offered |= calibration_word[c] & {29{token[c]}};
-  end
+  assign calibration_ready = token & {CHANNELS{taking}};
+
+  stream_select #(.INPUTS(CHANNELS), .WIDTH(29)) offered_select (
+    .word (calibration_word), .select (token), .selected (offered)
+  );
 
   always_ff @(posedge clk) begin
     ram_read     <= 1'b0;
     ram_write    <= 1'b0;
-    ram_every    <= 1'b0;
+    ram_twin     <= 1'b0;
     judged       <= 1'b0;
     finished     <= 1'b0;
     single_error <= state == READ_WAIT && wait_count == 2'(READ_CYCLES - 1) && corrected;
@@ -528,19 +514,21 @@ module density_engine #(
       calibrating   <= '0;
       flat_due      <= '0;
       task_unit     <= '0;
-      scale_due     <= '0;
+      channel       <= '0;
+      scale_due     <= 1'b0;
       table_request <= 1'b0;
       swap_valid    <= 1'b0;
     end else begin
       if (swap_valid && swap_ready) swap_valid <= 1'b0;
 
       case (state)
-        // Every word but the P_cal of both banks starts as after power-up, in
-        // every engine's RAM at once.
+        // Every word but the P_cal of both banks starts as after power-up.
+        // The lower half of the engines is walked, and each write goes to the
+        // same row of the upper half as well.
         INIT: begin
           ram_write      <= !(!polarity && code[7:6] == 2'b11 && code[2:1] == 2'b11);
-          ram_every      <= 1'b1;
-          ram_address    <= ROW_BITS'({polarity, code});
+          ram_twin       <= ENGINES > 1;
+          ram_address    <= ROW_BITS'({unit, polarity, code});
           ram_write_data <= '0;
           if (!polarity && code[7:6] == 2'b11 && code[2:0] == WIDTH_WORD[2:0])
             ram_write_data <= 29'({2'b00, WIDTH_START_1, WIDTH_START_0});
@@ -548,9 +536,13 @@ module density_engine #(
             ram_write_data <= 29'({BLOCK_START, BLOCK_START});
           {polarity, code} <= {polarity, code} + 9'd1;
           if ({polarity, code} == 9'h1FF) begin
-            m          <= {ENGINES{m_log2}};
-            collecting <= '1;
-            state      <= IDLE;
+            channel <= CHANNEL_BITS'(channel + 8);
+            if (32'(unit) == INIT_UNITS - 1) begin
+              channel    <= '0;
+              m          <= {ENGINES{m_log2}};
+              collecting <= '1;
+              state      <= IDLE;
+            end
           end
         end
 
@@ -574,24 +566,19 @@ module density_engine #(
               token   <= {token[CHANNELS-2:0], token[CHANNELS-1]};
             end
             if (!(any_valid && word_turn)) begin
-              if (scale_any) begin
-                channel      <= scale_next;
-                scale_single <= 1'b0;
-                scale_bank   <= 1'b0;
-                state        <= SCALE_SUMS;
-              end else begin
-                case (background)
-                  TASK_FLAT:  state <= FLAT_STEP;
-                  TASK_BUILD: state <= BUILD_STEP;
-                  TASK_CLEAR: state <= CLEAR_STEP;
-                  default: begin
-                    if (flat_any) begin
-                      task_unit <= flat_next;
-                      state     <= FLAT_START;
-                    end
+              // a step works on the walking engine's channel in hand
+              channel <= task_channel;
+              case (background)
+                TASK_FLAT:  state <= FLAT_STEP;
+                TASK_BUILD: state <= BUILD_STEP;
+                TASK_CLEAR: state <= CLEAR_STEP;
+                default: begin
+                  if (flat_any) begin
+                    task_unit <= flat_next;
+                    state     <= FLAT_START;
                   end
-                endcase
-              end
+                end
+              endcase
             end
           end
         end
@@ -686,7 +673,7 @@ module density_engine #(
           ram_address    <= channel_address(channel, RISE_SLOTS + 4'(bump_index));
           ram_write_data <= '0;
           bump_index     <= bump_index + 3'd1;
-          if (bump_index == 3'd5) state <= IDLE;
+          if (bump_index == 3'd5) state <= scale_due ? SCALE_START : IDLE;
         end
 
         // Judgement: hit and widths, then the verdict
@@ -765,12 +752,12 @@ module density_engine #(
         BLOCK_ADD: begin
           ram_write      <= 1'b1;
           ram_write_data <= 29'({data[19:14] + 6'd1, data[13:0] + 14'(period)});
-          accumulator    <= 30'(data[13:0] + 14'(period));
+          block_sum      <= data[13:0] + 14'(period);
           state          <= BLOCK_NEXT;
           if (data[19:14] == 6'd63) begin
             ram_write_data     <= '0;
             measured[side]     <= 1'b1;
-            scale_due[channel] <= 1'b1;
+            scale_due          <= 1'b1;
             state              <= SUMS_READ;
           end
         end
@@ -784,7 +771,7 @@ module density_engine #(
 
         SUMS_WRITE: begin
           ram_write      <= 1'b1;
-          ram_write_data <= side ? {1'b0, accumulator[13:0], data[13:0]} : {data[28:14], accumulator[13:0]};
+          ram_write_data <= side ? {1'b0, block_sum, data[13:0]} : {data[28:14], block_sum};
           state          <= BLOCK_NEXT;
         end
 
@@ -836,25 +823,29 @@ module density_engine #(
         end
 
         FINISH_SPLIT: begin
-          rise_taps[unit]     <= data[13:6] + 8'(data[5]);
-          fall_taps[unit]     <= data[27:20] + 8'(data[19]);
-          finish_period[unit] <= period_pair;
-          ram_read            <= 1'b1;
-          ram_address         <= {unit, COUNTS_FALL};
-          resume              <= PHASE_MULTIPLY;
-          state               <= READ_WAIT;
-          steps               <= '0;
-          accumulator         <= '0;
+          phase_taps     <= rise_taps;
+          ram_write      <= 1'b1;
+          ram_address    <= channel_address(channel, FIGURES_WORD);
+          ram_write_data <= data;
+          state          <= FINISH_COUNTS;
         end
 
-        // A1 * n, most significant bit of n first, then shifted by m - 4
+        FINISH_COUNTS: begin
+          ram_read    <= 1'b1;
+          ram_address <= {unit, COUNTS_FALL};
+          resume      <= PHASE_MULTIPLY;
+          state       <= READ_WAIT;
+        end
+
+        // A1 * n from the registered product, then shifted by m - 4
         PHASE_MULTIPLY: begin
-          accumulator <= (accumulator << 1) + (rise_taps[unit][3'd7 - steps[2:0]] ? 30'(data[20:0]) : 30'd0);
-          steps       <= steps + 5'd1;
-          if (steps == 5'd7) begin
-            steps <= word_m - 5'd4;
-            state <= PHASE_SHIFT;
-          end
+          state <= PHASE_PRODUCT;
+        end
+
+        PHASE_PRODUCT: begin
+          accumulator <= 30'(phase_product);
+          steps       <= word_m - 5'd4;
+          state       <= PHASE_SHIFT;
         end
 
         PHASE_SHIFT: begin
@@ -888,21 +879,33 @@ module density_engine #(
           ram_write      <= 1'b1;
           ram_address    <= channel_address(channel, PENDING_WORD);
           ram_write_data <= '0;
-          state          <= IDLE;
+          state          <= scale_due ? SCALE_START : IDLE;
         end
 
         // Flatness, one code a step
         FLAT_START: begin
           flat_due[task_unit] <= 1'b0;
           background          <= TASK_FLAT;
+          channel             <= task_channel;
           polarity            <= 1'b0;
-          last_code           <= last_of(rise_taps[task_unit]);
           code                <= 8'd1;
           low_codes           <= '0;
           fail_status         <= BUILT;
           fail_code           <= '0;
           first_low           <= '0;
-          state               <= IDLE;
+          state               <= FLAT_FIGURES;
+        end
+
+        FLAT_FIGURES: begin
+          ram_read    <= 1'b1;
+          ram_address <= channel_address(channel, FIGURES_WORD);
+          resume      <= FLAT_LIMIT;
+          state       <= READ_WAIT;
+        end
+
+        FLAT_LIMIT: begin
+          last_code <= last_of(polarity ? fall_taps : rise_taps);
+          state     <= IDLE;
         end
 
         FLAT_STEP: begin
@@ -910,7 +913,7 @@ module density_engine #(
             state <= FLAT_RESULT;
           end else begin
             ram_read    <= 1'b1;
-            ram_address <= {task_unit, polarity, code};
+            ram_address <= {unit, polarity, code};
             resume      <= FLAT_COMPARE;
             state       <= READ_WAIT;
           end
@@ -946,15 +949,18 @@ module density_engine #(
           state <= IDLE;
           if (!polarity && result_status == BUILT) begin
             polarity    <= 1'b1;
-            last_code   <= last_of(fall_taps[task_unit]);
             code        <= 8'd1;
             low_codes   <= '0;
             fail_status <= BUILT;
             fail_code   <= '0;
             first_low   <= '0;
+            ram_read    <= 1'b1;
+            ram_address <= channel_address(channel, FIGURES_WORD);
+            resume      <= FLAT_LIMIT;
+            state       <= READ_WAIT;
           end else begin
             finished           <= 1'b1;
-            finished_channel   <= task_channel;
+            finished_channel   <= channel;
             finished_falling   <= polarity;
             finished_low_codes <= low_codes;
             finished_status    <= result_status == BUILT && !phase_pass[task_unit] ? PHASE_BIAS : result_status;
@@ -962,15 +968,24 @@ module density_engine #(
             polarity           <= 1'b0;
             code               <= '0;
             twice_below        <= 30'(entry_round);
-            shadow             <= !active_bank[task_channel];
+            shadow             <= !active_bank[channel];
             background         <= TASK_CLEAR;
             if (result_status == BUILT && phase_pass[task_unit]) begin
-              background     <= TASK_BUILD;
-              ram_write      <= 1'b1;
-              ram_address    <= channel_address(task_channel, CAL_WORD + 4'(!active_bank[task_channel]));
-              ram_write_data <= 29'(finish_period[task_unit]);
+              background  <= TASK_BUILD;
+              ram_read    <= 1'b1;
+              ram_address <= channel_address(channel, FIGURES_WORD);
+              resume      <= FLAT_CAL;
+              state       <= READ_WAIT;
             end
           end
+        end
+
+        // P_cal of the bank being built, from the figures of the completion
+        FLAT_CAL: begin
+          ram_write      <= 1'b1;
+          ram_address    <= channel_address(channel, CAL_WORD + 4'(shadow));
+          ram_write_data <= 29'(period_pair);
+          state          <= IDLE;
         end
 
         // Table build, one entry a step
@@ -981,7 +996,7 @@ module density_engine #(
             state       <= BUILD_SHIFT;
           end else begin
             ram_read    <= 1'b1;
-            ram_address <= {task_unit, polarity, code};
+            ram_address <= {unit, polarity, code};
             resume      <= BUILD_SUM;
             state       <= READ_WAIT;
           end
@@ -1002,7 +1017,7 @@ module density_engine #(
             steps       <= steps - 5'd1;
           end else begin
             table_request    <= 1'b1;
-            table_channel    <= task_channel;
+            table_channel    <= channel;
             table_address    <= {shadow, polarity, code};
             table_write_data <= entry;
             code             <= code == 8'd191 ? 8'd0 : code + 8'd1;
@@ -1019,16 +1034,22 @@ module density_engine #(
           table_request    <= 1'b1;
           table_address    <= {shadow, 1'b0, 8'd198};
           table_write_data <= 12'd1;
-          channel          <= task_channel;
           scale_single     <= 1'b1;
           scale_bank       <= shadow;
           resume           <= SCALE_SUMS;
           state            <= TABLE_WAIT;
         end
 
-        // Scale writes of one channel, both banks or one
+        // Scale writes of one channel, both banks at the end of the word that
+        // completed a period block, or the bank just built
+        SCALE_START: begin
+          scale_due    <= 1'b0;
+          scale_single <= 1'b0;
+          scale_bank   <= 1'b0;
+          state        <= SCALE_SUMS;
+        end
+
         SCALE_SUMS: begin
-          if (!scale_single) scale_due[channel] <= 1'b0;
           ram_read    <= 1'b1;
           ram_address <= channel_address(channel, SUMS_WORD);
           resume      <= SCALE_CAL;
@@ -1089,7 +1110,7 @@ module density_engine #(
             state       <= READ_WAIT;
           end else if (scale_single) begin
             swap_valid   <= 1'b1;
-            swap_channel <= task_channel;
+            swap_channel <= channel;
             swap_bank    <= shadow;
             background   <= TASK_CLEAR;
             polarity     <= 1'b0;
@@ -1100,7 +1121,7 @@ module density_engine #(
         // Histogram clear, then the engine's next channel
         CLEAR_STEP: begin
           ram_write        <= 1'b1;
-          ram_address      <= {task_unit, polarity, code};
+          ram_address      <= {unit, polarity, code};
           ram_write_data   <= '0;
           {polarity, code} <= {polarity, code} + 9'd1;
           if (code == 8'd191) begin

@@ -67,8 +67,17 @@ module pulser #(
   if ((1 << BURST_BITS) != BURST_LENGTH) begin : g_bad_burst
     $error("pulser: the burst length must be a power of two");
   end
-  if (HISTOGRAM_BASE + 65535 >= (1 << COUNT_BITS) || GUARD_CYCLES >= (1 << COUNT_BITS)) begin : g_bad_count
+  if ((1 << 18) - 1 + 65536 >= (1 << COUNT_BITS) || GUARD_CYCLES >= (1 << COUNT_BITS)) begin : g_bad_count
     $error("pulser: intervals exceed the interval counter");
+  end
+  if (BURST_BASE < 2 || GUARD_CYCLES < 2) begin : g_bad_interval
+    $error("pulser: every interval must last two cycles or more");
+  end
+  if (TOGGLE_LEAD < 2) begin : g_bad_lead
+    $error("pulser: the toggle must lead the pulse by two cycles or more");
+  end
+  if (BURST_INTERVAL_BITS <= PHASE_INTERVAL_BITS) begin : g_bad_burst_interval
+    $error("pulser: the burst interval must be longer than the phase interval");
   end
 
   // Gate settings from evt. The source resends every 1024 evt cycles, so the
@@ -125,17 +134,18 @@ module pulser #(
   assign pulses_enabled = (enable_copies[0] & enable_copies[1]) | (enable_copies[0] & enable_copies[2]) |
                           (enable_copies[1] & enable_copies[2]);
 
-
-  // Burst interval, shared by the engines
-  logic [BURST_INTERVAL_BITS-1:0] burst_timer;
-  logic                           burst_start;
+  // Burst interval. Its low bits are the phase counter, which counts every
+  // cycle from the same reset.
+  logic [PHASE_INTERVAL_BITS-1:0]                     phase_count;
+  logic [BURST_INTERVAL_BITS-PHASE_INTERVAL_BITS-1:0] burst_timer;
+  logic                                               burst_start;
 
   always_ff @(posedge clk_pulser or negedge pulser_rst_n) begin
-    if (!pulser_rst_n) burst_timer <= '0;
-    else               burst_timer <= burst_timer + 1'b1;
+    if (!pulser_rst_n)          burst_timer <= '0;
+    else if (phase_count == '1) burst_timer <= burst_timer + 1'b1;
   end
 
-  assign burst_start = burst_timer == '1;
+  assign burst_start = burst_timer == '1 && phase_count == '1;
 
   // One schedule for all engines. Every engine's LFSR starts from the same
   // seed and steps at the same reloads, so one LFSR and one interval counter
@@ -152,10 +162,14 @@ module pulser #(
   logic                  burst_flag;
   logic                  expire;
   logic                  lead;
+  logic                  fire_next;
 
+  // The counter ends an interval at 1 rather than 0, so that a reload is the
+  // interval itself and needs no decrement.
   assign lfsr_next = lfsr[0] ? (lfsr >> 1) ^ 16'hB400 : lfsr >> 1;
-  assign expire    = count == '0;
-  assign lead      = count == COUNT_BITS'(TOGGLE_LEAD);
+  assign expire    = count == COUNT_BITS'(1);
+  assign lead      = count == COUNT_BITS'(TOGGLE_LEAD + 1);
+  assign fire_next = count == COUNT_BITS'(2);
 
   // The interval crosses from reg in a configuration crossing and is taken
   // at each reload
@@ -163,6 +177,7 @@ module pulser #(
   logic [4:0]            random_sync;
   logic [15:0]           histogram_mask;
   logic [COUNT_BITS-1:0] histogram_reload;
+  logic [COUNT_BITS-1:0] burst_reload;
   logic [22:0]           interval_previous;
   logic [9:0]            interval_refresh;
   logic                  unused_interval_valid;
@@ -195,20 +210,29 @@ module pulser #(
     .update    (unused_interval_update)
   );
 
-  assign histogram_mask   = 16'((17'd1 << random_sync) - 17'd1);
-  assign histogram_reload = COUNT_BITS'(base_sync) - 1'b1 + COUNT_BITS'(lfsr_next & histogram_mask);
+  // The mask and the reloads are registered, because the vote of the
+  // interval's working copies, the mask and the adder take a whole cycle.
+  // The LFSR moves only at an expiry and the next one is two cycles or more
+  // away, so each expiry finds the reload of its own LFSR value. A new
+  // setting reaches the reload two cycles late, long before it is used.
+  always_ff @(posedge clk_pulser) begin
+    histogram_mask   <= 16'((17'd1 << random_sync) - 17'd1);
+    histogram_reload <= COUNT_BITS'(base_sync) + COUNT_BITS'(lfsr_next & histogram_mask);
+    burst_reload     <= COUNT_BITS'(BURST_BASE) + COUNT_BITS'(lfsr_next & BURST_MASK);
+  end
 
-  // Longest interval of the present setting, so that a shorter one written
-  // takes effect at once and not after the interval in progress
-  logic [COUNT_BITS-1:0] histogram_limit;
-
-  always_ff @(posedge clk_pulser) histogram_limit <= COUNT_BITS'(base_sync) + COUNT_BITS'(histogram_mask);
+  // A new setting restarts the histogram interval with its BASE, so that a
+  // shorter one takes effect at once and not after the interval in progress.
+  // Comparing the setting with the one in use is cheaper than comparing the
+  // count with the longest interval.
+  logic [22:0] interval_used;
 
   always_ff @(posedge clk_pulser or negedge pulser_rst_n) begin
     if (!pulser_rst_n) begin
       mode          <= HISTOGRAM;
+      interval_used <= {5'd16, 18'(HISTOGRAM_BASE)};
       lfsr          <= LFSR_SEED;
-      count         <= COUNT_BITS'(HISTOGRAM_BASE);
+      count         <= COUNT_BITS'(HISTOGRAM_BASE + 1);
       burst_due     <= 1'b0;
       burst_channel <= '0;
       burst_count   <= '0;
@@ -216,7 +240,8 @@ module pulser #(
     end else begin
       count <= count - 1'b1;
       if (burst_start) burst_due <= 1'b1;
-      if (mode == HISTOGRAM && count > histogram_limit) count <= COUNT_BITS'(base_sync) - 1'b1;
+      interval_used <= {random_sync, base_sync};
+      if (mode == HISTOGRAM && {random_sync, base_sync} != interval_used) count <= COUNT_BITS'(base_sync);
 
       // The LFSR steps at every reload, which is once a pulse and once at
       // each change of schedule.
@@ -228,7 +253,7 @@ module pulser #(
               mode       <= GUARD_IN;
               burst_due  <= 1'b0;
               burst_flag <= 1'b1;
-              count      <= COUNT_BITS'(GUARD_CYCLES - 1);
+              count      <= COUNT_BITS'(GUARD_CYCLES);
             end else begin
               count <= histogram_reload;
             end
@@ -236,16 +261,16 @@ module pulser #(
 
           GUARD_IN: begin
             mode  <= BURST;
-            count <= COUNT_BITS'(BURST_BASE - 1) + COUNT_BITS'(lfsr_next & BURST_MASK);
+            count <= burst_reload;
           end
 
           BURST: begin
             {burst_channel, burst_count} <= {burst_channel, burst_count} + 1'b1;
             if ({burst_channel, burst_count} == '1) begin
               mode  <= GUARD_OUT;
-              count <= COUNT_BITS'(GUARD_CYCLES - 1);
+              count <= COUNT_BITS'(GUARD_CYCLES);
             end else begin
-              count <= COUNT_BITS'(BURST_BASE - 1) + COUNT_BITS'(lfsr_next & BURST_MASK);
+              count <= burst_reload;
             end
           end
 
@@ -266,6 +291,7 @@ module pulser #(
 
   for (genvar e = 0; e < ENGINES; e++) begin : g_engine
     logic       armed;
+    logic       firing;
     logic [2:0] target;
     logic       wanted;
     logic [2:0] channel;
@@ -274,21 +300,27 @@ module pulser #(
                      (mode == BURST || (mode == HISTOGRAM && gate_valid && gate_working[e*4 + 3] && !burst_due));
     assign channel = mode == BURST ? burst_channel : gate_working[e*4 +: 3];
 
+    // firing is armed one cycle ahead, so that the line decode has only
+    // the target to look at. Nothing but an expiry moves the count from 2.
     always_ff @(posedge clk_pulser or negedge pulser_rst_n) begin
       if (!pulser_rst_n) begin
         armed  <= 1'b0;
+        firing <= 1'b0;
         target <= '0;
-      end else if (lead) begin
-        armed  <= wanted;
-        target <= channel;
-      end else if (expire) begin
-        armed <= 1'b0;
+      end else begin
+        firing <= fire_next && armed;
+        if (lead) begin
+          armed  <= wanted;
+          target <= channel;
+        end else if (expire) begin
+          armed <= 1'b0;
+        end
       end
     end
 
     for (genvar c = 0; c < CHANNELS; c++) begin : g_line
       assign toggle_any[e*CHANNELS + c] = lead && wanted && channel == 3'(c);
-      assign fire_any[e*CHANNELS + c]   = expire && armed && target == 3'(c);
+      assign fire_any[e*CHANNELS + c]   = firing && target == 3'(c);
     end
   end
 
@@ -335,7 +367,6 @@ module pulser #(
   logic [1:0]                     phase_settings;
   logic [2:0]                     phase_enable_copies;
   logic [2:0]                     phase_direction_copies;
-  logic [PHASE_INTERVAL_BITS-1:0] phase_count;
   logic                           step_enable;
 
   for (genvar copy = 0; copy < 3; copy++) begin : g_phase

@@ -6,7 +6,7 @@ ENGINE      ?= $(ROOT)/rtl/calib/density_engine.sv
 SEEDS       ?= 1 2
 
 SOURCES := $(ROOT)/rtl/common/bergamot_pkg.sv $(ROOT)/rtl/common/secded.sv $(ROOT)/rtl/common/block_ram.sv \
-           $(ENGINE) $(ROOT)/tb/calib/density_engine_tb.sv
+           $(ROOT)/rtl/calib/stream_select.sv $(ROOT)/rtl/calib/engine_ram.sv $(ENGINE) $(ROOT)/tb/calib/density_engine_tb.sv
 
 MODEL_LIBRARY := $(CALIB_BUILD)/model/libbergamot_front.a
 GENERATOR     := $(CALIB_BUILD)/engine_case
@@ -92,4 +92,38 @@ calib-planted: calib-cases calib-bench
 	if [ $$code -ne 0 ] && grep -q "^FAIL" $$planted/double_upsets.log && grep -q "double 1" $$planted/double_upsets.log; then \
 	  echo "plant double_upsets caught: $$(grep -m1 'double 1' $$planted/double_upsets.log)"; \
 	else echo "FAIL calib-planted: double_upsets not caught"; status=1; fi; \
+	exit $$status
+
+# The carry-chain select and the engines' RAM as synthesized, against their RTL
+.PHONY: calib-netlist calib-netlist-planted
+
+calib-netlist:
+	python3 $(ROOT)/tb/calib/select_check.py --work $(CALIB_BUILD)/select_check
+	OUT=$(CALIB_BUILD)/engine_ram sh $(ROOT)/tb/calib/engine_ram_check.sh > $(CALIB_BUILD)/engine_ram.log 2>&1 || \
+	  { cat $(CALIB_BUILD)/engine_ram.log; echo "FAIL calib-netlist: engine_ram"; exit 1; }
+	@grep "^PASS" $(CALIB_BUILD)/engine_ram.log
+
+# Each plant must make its check fail: first_half gives the first half of every chain
+# the wrong generate, no_twin leaves the twin write off the read port and read_rows
+# swaps two read address bits of every EBR.
+calib-netlist-planted:
+	@status=0; planted=$(CALIB_BUILD)/planted; mkdir -p $$planted; \
+	sed "s/inits\[0\] = 16'h0008;/inits[0] = 16'h0002;/" $(ROOT)/rtl/calib/stream_select.sv > $$planted/first_half.sv; \
+	sed 's/\.CEB(read_enable || twin), \.WEB(twin)/.CEB(read_enable), .WEB(1'"'"'b0)/' \
+	  $(ROOT)/rtl/calib/engine_ram.sv > $$planted/no_twin.sv; \
+	sed 's/\.ADB3(read_row\[0\]), \.ADB4(read_row\[1\])/.ADB3(read_row[1]), .ADB4(read_row[0])/' \
+	  $(ROOT)/rtl/calib/engine_ram.sv > $$planted/read_rows.sv; \
+	cmp -s $$planted/first_half.sv $(ROOT)/rtl/calib/stream_select.sv && { echo "FAIL calib-netlist-planted: first_half did not apply"; status=1; }; \
+	cmp -s $$planted/no_twin.sv $(ROOT)/rtl/calib/engine_ram.sv && { echo "FAIL calib-netlist-planted: no_twin did not apply"; status=1; }; \
+	cmp -s $$planted/read_rows.sv $(ROOT)/rtl/calib/engine_ram.sv && { echo "FAIL calib-netlist-planted: read_rows did not apply"; status=1; }; \
+	if python3 $(ROOT)/tb/calib/select_check.py --work $$planted/first_half --module $$planted/first_half.sv \
+	  > $$planted/first_half.log 2>&1 || ! grep -q "differ from the AND-OR" $$planted/first_half.log; then \
+	  echo "FAIL calib-netlist-planted: first_half not caught"; status=1; \
+	else echo "plant first_half caught: $$(grep -m1 FAIL $$planted/first_half.log)"; fi; \
+	for plant in no_twin read_rows; do \
+	  if RAM=$$planted/$$plant.sv OUT=$$planted/$$plant sh $(ROOT)/tb/calib/engine_ram_check.sh > $$planted/$$plant.log 2>&1 \
+	    || ! grep -q "^FAIL engine_ram_tb" $$planted/$$plant.log; then \
+	    echo "FAIL calib-netlist-planted: $$plant not caught"; status=1; \
+	  else echo "plant $$plant caught: $$(grep -m1 '^FAIL' $$planted/$$plant.log)"; fi; \
+	done; \
 	exit $$status

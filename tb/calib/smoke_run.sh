@@ -15,7 +15,8 @@ verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module smoke_p
 for ENGINES in 1 4; do
   verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module smoke_engine_tb -Mdir "$OUT/engine_$ENGINES" \
     +define+ENGINES=$ENGINES +define+UNIT=$((ENGINES - 1)) \
-    "$ROOT/rtl/common/secded.sv" "$ROOT/rtl/common/block_ram.sv" "$ROOT/rtl/calib/density_engine.sv" \
+    "$ROOT/rtl/common/secded.sv" "$ROOT/rtl/common/block_ram.sv" "$ROOT/rtl/calib/stream_select.sv" "$ROOT/rtl/calib/engine_ram.sv" \
+    "$ROOT/rtl/calib/density_engine.sv" \
     "$ROOT/tb/calib/smoke_engine_tb.sv" -o smoke > "$OUT/engine_$ENGINES.log" 2>&1
 done
 
