@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Logic cells and flops of the calibration units by block.
 
-Usage: calib_split.py NETLIST.json [--top MODULE] [--whole]
+Usage: calib_split.py NETLIST.json [--top MODULE] [--whole | --kept]
 
 Synthesis names a cell after the net it drives, so a cell is charged to the block
 whose registers or wires that net belongs to. With --whole the netlist is the whole
@@ -10,6 +10,11 @@ cells that serve the engines listed apart. It also counts the cells charged to t
 units none of whose inputs is driven by a cell of the units, which are logic of
 another unit that took the name of a unit's input port. A cell that matches no block
 is listed under "other" by name, so the groups can be kept up to date.
+
+With --kept the netlist is the whole design synthesized with density_engine and
+pulser kept as modules of their own (tb/calib/ooc.sh, TOP=bergamot_top). Every
+cell inside them is theirs, whatever its name, and the top-level cells that serve
+the engines are added as with --whole.
 """
 
 import argparse
@@ -18,7 +23,7 @@ import json
 import re
 import sys
 
-LOGIC = {"LUT4": 1, "CCU2C": 2, "TRELLIS_DPR16X4": 2}
+LOGIC = {"LUT4": 1, "CCU2C": 2, "TRELLIS_DPR16X4": 6}
 FLOPS = {"TRELLIS_FF"}
 
 BLOCKS = {
@@ -74,6 +79,7 @@ def main():
     parser.add_argument("netlist")
     parser.add_argument("--top", default="density_engine")
     parser.add_argument("--whole", action="store_true")
+    parser.add_argument("--kept", action="store_true")
     args = parser.parse_args()
 
     with open(args.netlist) as handle:
@@ -82,6 +88,9 @@ def main():
     if len(tops) != 1:
         print("calib_split: netlist has no single top module", file=sys.stderr)
         return 1
+
+    if args.kept:
+        return kept(design, tops[0])
 
     units = [("engines.", "density_engine"), ("pulser.", "pulser")] if args.whole else [("", args.top)]
     logic = collections.Counter()
@@ -121,6 +130,42 @@ def main():
         foreign = foreign_cells(tops[0]["cells"], [prefix for prefix, _ in units])
         print(f"charged to the units with no input from them: {sum(foreign.values()):,d} logic cells, "
               + ", ".join(f"{net} {count}" for net, count in foreign.most_common(8)))
+    return 0
+
+
+def kept(design, top):
+    """Cells of the units kept as modules, each instance counted, and the top-level glue"""
+    instances = collections.Counter(cell["type"] for cell in top["cells"].values())
+    logic = collections.Counter()
+    flops = collections.Counter()
+    for unit in ("density_engine", "pulser"):
+        modules = [name for name in design["modules"] if name == unit or name.startswith(unit + "$")]
+        used = sum(instances[name] for name in modules)
+        if len(modules) != 1 or used != 1:
+            print(f"calib_split: {unit} is not one kept module used once ({modules}, {used} instances)",
+                  file=sys.stderr)
+            return 1
+        for name, cell in design["modules"][modules[0]]["cells"].items():
+            kind = cell["type"]
+            if kind not in LOGIC and kind not in FLOPS:
+                continue
+            local = net_of(name)
+            label = next((f"{unit}: {block}" for block, pattern in BLOCKS[unit] if re.match(pattern, local)),
+                         f"{unit}: other")
+            if kind in FLOPS:
+                flops[label] += 1
+            else:
+                logic[label] += LOGIC[kind]
+    for name, cell in top["cells"].items():
+        if cell["type"] in LOGIC and GLUE.match(net_of(name)):
+            logic["top level, for the engines"] += LOGIC[cell["type"]]
+        elif cell["type"] in FLOPS and GLUE.match(net_of(name)):
+            flops["top level, for the engines"] += 1
+
+    print(f"{'Block':52s} {'Logic cells':>12s} {'Flops':>8s}")
+    for label in sorted(set(logic) | set(flops)):
+        print(f"{label:52s} {logic[label]:12,d} {flops[label]:8,d}")
+    print(f"{'total (before packing)':52s} {sum(logic.values()):12,d} {sum(flops.values()):8,d}")
     return 0
 
 

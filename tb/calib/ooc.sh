@@ -26,22 +26,27 @@ case "$TOP" in
 ctx.addClock("clk_evt", 120)
 ctx.addClock("clk_reg", 66)'
     ;;
+  bergamot_top)
+    # Whole design with the two units kept as modules of their own, so that
+    # no cell of the register block is charged to them by name
+    cd "$ROOT"
+    sed -e 's/^read_slang /read_slang --best-effort-hierarchy /' \
+        -e '/-run :map_gates/i setattr -mod -set keep_hierarchy 1 pulser$* density_engine$*' \
+        -e "s#build/flow/#$OUT/#g" flow/synth.ys > "$OUT/synth.ys"
+    yosys -q -l "$OUT/synth.log" -s "$OUT/synth.ys"
+    python3 tb/calib/calib_split.py "$OUT/synth.json" --kept | tee "$OUT/split.txt"
+    exit 0
+    ;;
   *)
     echo "ooc.sh: unknown TOP $TOP" >&2
     exit 1
     ;;
 esac
 
-# Synthesis
+# Synthesis with the steps and keep attributes of flow/synth.ys
 cd "$ROOT"
-cat > "$OUT/synth.ys" <<YS
-read_slang --unroll-limit=200000 $PARAMETERS $(echo $RTL) --top $TOP
-hierarchy -top $TOP
-synth_ecp5 -nowidelut -cmp2softlogic -top $TOP -run :map_gates
-techmap -map flow/carry_map.v
-synth_ecp5 -nowidelut -cmp2softlogic -top $TOP -run map_gates: -json $OUT/synth.json
-tee -q -o $OUT/stat.txt stat
-YS
+sed -e "s#^read_slang .*#read_slang --unroll-limit=200000 $PARAMETERS $(echo $RTL) --top $TOP#" \
+    -e "s#bergamot_top#$TOP#g" -e "s#build/flow/#$OUT/#g" flow/synth.ys > "$OUT/synth.ys"
 yosys -q -l "$OUT/synth.log" -s "$OUT/synth.ys"
 python3 scripts/open_carry_ends.py "$OUT/synth.json" "$OUT/$TOP.json"
 python3 tb/calib/calib_split.py "$OUT/$TOP.json" --top "$TOP" | tee "$OUT/split.txt"

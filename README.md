@@ -59,6 +59,7 @@ it needs and calls `make test`. Synthesis of the whole design takes about
 | `-C tb/top xcheck` | four-state power-up run in Icarus of the design as Yosys `read_slang` elaborates it, failing on an unknown control output after reset (`doc/testbench.rst`, Four-state run of bergamot_top) |
 | `-C tb/top top-cases` | the cases of `tb/top/cases/top` on `bergamot_top` against the model, machine-clock loss and pulser in traffic (in CI; `top-cases-long` and `system-tests-long` outside CI) |
 | `-f tb/calib/calib.mk calib` | the code-density engine against the model's tables (in CI) |
+| `-f tb/calib/calib.mk calib-netlist` | SAT proof that the synthesized carry chains of `rtl/calib/stream_select.sv` equal its AND-OR (4 bits), and the synthesized `rtl/calib/engine_ram.sv` against its RTL in Icarus (in CI, with `calib-netlist-planted`) |
 | `test` | the CI test command above |
 
 Stages are redone when the content of their inputs or the tool version
