@@ -37,12 +37,17 @@ register in the flat netlist and gives its width per copy.
      - the word of the last transfer through each copy's crossing
    * - ``registers.*_config.decision_copies``
      - as above
-     - 11, 31, 35, 83, 83
+     - 11, 31, 35, 8, 83, 83
      - registered load decision and voted holding word of each working copy
    * - ``registers.*_config.source_copies``
      - reg
      - 2
      - update tag and dirty flag of each configuration crossing
+   * - ``pulser.interval_crossing.{working,holding,decision,source}_copies``
+     - pulser, pulser, pulser, reg
+     - 25, 25, 26, 2
+     - PULSER_INTERVAL in the pulser domain, with the same crossing as the
+       configuration working copies above
    * - ``backend.g_settings[*].settings_copies``
      - evt
      - 43, eight groups
