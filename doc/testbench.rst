@@ -2234,6 +2234,32 @@ with the error expected for it.
        flipped in each upset
      - ``RAM error pulse (single 0, double 1) after 13 upsets of 2 bits``
 
+Four engines
+~~~~~~~~~~~~
+
+``make -f tb/calib/calib.mk calib-four`` builds the same bench around
+``tb/calib/engine_lane.sv``, which puts a ``density_engine`` with ENGINES =
+4 behind the ports of one engine. The bench's eight channels go to the
+engine chosen with ``+engine=``, and the other three engines see no words.
+Each case runs on the engine of its name with seed 1, and
+``typical_engine0`` runs once more on engine 2 with ``+upsets=2000``, so
+the rows of every engine in the shared RAM, its twin initialization and the
+engine number in the row all meet the model's tables. The reset check
+waits 1024 cycles there, and a result whose channel number names another
+engine stops the run. ``calib-four-planted`` leaves the twin write out of
+the initialization, so the rows of engines 2 and 3 start at zero, and
+``slow_engine2`` on engine 2 must fail.
+
+On the working tree of 34073c0 all five runs passed in 1 min 8 s with the
+build. The four engines take more cycles than one (3,807,443 against
+2,253,721 cycles for ``typical_engine0`` with seed 1), because the token passes the 24
+channels that offer nothing. After the evt reset of ``fast_engine1_reset``
+the first word was taken 1033 cycles later, and the upsets run planted
+1,540 single upsets and saw 1,565 ``single_error`` pulses. The plant was
+caught at ``channel 0 judgement 0: verdict 5, model 0``. A change of the
+engine number in ``judged_channel``, tried once by hand, stopped the run
+at the engine-number check.
+
 Last run
 ~~~~~~~~
 

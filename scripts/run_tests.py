@@ -34,7 +34,7 @@ STEPS = [
                             " && make --no-print-directory -f tb/evt/upsets.mk", []),
     ("unit-evt-scrub",      "make --no-print-directory -f tb/evt/scrub.mk", []),
     ("unit-calib",          "make --no-print-directory -f tb/calib/calib.mk calib calib-planted"
-                            " calib-netlist calib-netlist-planted", []),
+                            " calib-four calib-four-planted calib-netlist calib-netlist-planted", []),
     ("unit-event",          "make --no-print-directory -C tb/event test", []),
     ("unit-net",            "make --no-print-directory -C tb/net test"
                             " && make --no-print-directory -C tb/net fault", []),

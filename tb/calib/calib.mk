@@ -127,3 +127,50 @@ calib-netlist-planted:
 	  else echo "plant $$plant caught: $$(grep -m1 '^FAIL' $$planted/$$plant.log)"; fi; \
 	done; \
 	exit $$status
+
+# The same cases on the four-engine build, each on the engine of its name through
+# tb/calib/engine_lane.sv, so that the shared RAM with its twin initialization and the
+# engine number in the row meet the model's tables. The last run upsets the RAM rows
+# of engine 2.
+.PHONY: calib-four calib-four-planted
+
+FOUR_BUILD   := $(CALIB_BUILD)/four
+FOUR_SOURCES  = $(ROOT)/rtl/common/bergamot_pkg.sv $(ROOT)/rtl/common/secded.sv $(ROOT)/rtl/common/block_ram.sv \
+                $(ROOT)/rtl/calib/stream_select.sv $(ROOT)/rtl/calib/engine_ram.sv $(1) \
+                $(ROOT)/tb/calib/engine_lane.sv $(ROOT)/tb/calib/density_engine_tb.sv
+FOUR_RUNS    := $(foreach name,$(CASE_NAMES),$(name):$(word 2,$(case_$(name))):) typical_engine0:2:+upsets=2000
+
+# four_bench OBJECT, ENGINE SOURCE
+define four_bench
+	@mkdir -p $(dir $(1))
+	verilator $(VERILATOR_FLAGS) --top-module density_engine_tb -Mdir $(dir $(1)) -o density_engine_tb \
+	  $(call FOUR_SOURCES,$(2)) > $(dir $(1))build.log 2>&1 || \
+	  { tail -30 $(dir $(1))build.log; echo "FAIL calib-four: build"; exit 1; }
+endef
+
+calib-four: calib-cases
+	$(call four_bench,$(FOUR_BUILD)/obj/density_engine_tb,$(ENGINE))
+	@status=0; for run in $(FOUR_RUNS); do \
+	  name=$${run%%:*}; rest=$${run#*:}; engine=$${rest%%:*}; extra=$${rest#*:}; \
+	  log=$(FOUR_BUILD)/run_$${name}_engine$$engine.log; \
+	  $(FOUR_BUILD)/obj/density_engine_tb +stream=$(CASES)/$$name.stream +expect=$(CASES)/$$name.expect \
+	    +engine=$$engine +verilator+seed+1 $$extra > $$log 2>&1; \
+	  code=$$?; \
+	  echo "$$name on engine $$engine of four$${extra:+, $$extra}:"; \
+	  grep -E "^(PASS|FAIL|ERROR|density_engine_tb)" $$log | head -8; \
+	  if [ $$code -ne 0 ] || grep -q "^FAIL" $$log || ! grep -q "^PASS density_engine_tb" $$log; then status=1; fi; \
+	done; exit $$status
+
+# The plant leaves the twin write out of the initialization, so the rows of engines 2
+# and 3 start at zero, and the case on engine 2 must fail.
+calib-four-planted: calib-cases
+	@mkdir -p $(FOUR_BUILD)/planted
+	sed 's/ram_twin       <= ENGINES > 1;/ram_twin       <= 1'"'"'b0;/' $(ENGINE) > $(FOUR_BUILD)/planted/no_twin.sv
+	@if cmp -s $(ENGINE) $(FOUR_BUILD)/planted/no_twin.sv; then echo "FAIL calib-four-planted: no_twin did not apply"; exit 1; fi
+	$(call four_bench,$(FOUR_BUILD)/planted/obj/density_engine_tb,$(FOUR_BUILD)/planted/no_twin.sv)
+	@log=$(FOUR_BUILD)/planted/no_twin.log; \
+	$(FOUR_BUILD)/planted/obj/density_engine_tb +stream=$(CASES)/slow_engine2.stream +expect=$(CASES)/slow_engine2.expect \
+	  +engine=2 +verilator+seed+1 > $$log 2>&1; code=$$?; \
+	if [ $$code -ne 0 ] && grep -q "^FAIL" $$log; then \
+	  echo "plant no_twin caught: $$(grep -m1 '^ERROR' $$log)"; \
+	else echo "FAIL calib-four-planted: no_twin not caught"; exit 1; fi

@@ -2,6 +2,12 @@
 `ifndef ENGINE_WORD
 `define ENGINE_WORD(address) dut.ram.memory[address]
 `endif
+`ifndef ENGINE_UNDER_TEST
+`define ENGINE_UNDER_TEST density_engine
+`endif
+`ifndef ENGINE_INIT_CYCLES
+`define ENGINE_INIT_CYCLES 512
+`endif
 
 module density_engine_tb;
 
@@ -16,7 +22,7 @@ module density_engine_tb;
   localparam int STREAM_BURST = 1;
   localparam int STREAM_GATE = 2;
   localparam int STREAM_RESET = 4;
-  localparam int INIT_CYCLES = 512;
+  localparam int INIT_CYCLES = `ENGINE_INIT_CYCLES;
   localparam int QUIET_CYCLES = 200;
 
   logic clk = 0;
@@ -53,7 +59,7 @@ module density_engine_tb;
   logic                   single_error;
   logic                   double_error;
 
-  density_engine dut (.*);
+  `ENGINE_UNDER_TEST dut (.*);
 
   longint cycle = 0;
   int     errors = 0;
