@@ -11,9 +11,10 @@ table RAMs, DR45 to DR54 from the review of the reworked channel logic
 (bundle register, output buffers, shared trigger settings, shared error
 counters), DR60 to DR62 from the front-end rework, DR63 to DR69 from
 the review of the trigger queue, the output reader with its tags, the
-lookup's distributed RAMs and the triplicated crossings, and DR80 to DR89
-from the review of the channel-logic rework (doc/channel_rework.rst), and
-DR90 and DR91 from moving the network's RAMs into block RAM. Rows
+lookup's distributed RAMs and the triplicated crossings, DR80 to DR89
+from the review of the channel-logic rework (doc/channel_rework.rst),
+DR90 and DR91 from moving the network's RAMs into block RAM, and DR92 to
+DR94 from the engines' shared RAM and their resource count. Rows
 are never removed. A cover marked planned is not written yet. Model checks
 are those of ``make -f tests/model/tests.mk model-tests`` (tests/model/,
 results in doc/model_tests.rst), and formal/link.m is the Murphi model of the link
@@ -850,3 +851,38 @@ named without a remark passed when it was last run.
        cached-reply flag when a load is dropped would close it.
      - planned: ``tb_net_top`` case with a damaged load followed by a
        duplicate of the previous request
+   * - DR92
+     - With the four engines' rows in one RAM, the initialization after an
+       evt reset walks 2048 rows through one write port, 22.8 us at 90 MHz
+       with ``calibration_ready`` low, longer than the 17 us for which the
+       matcher's aging may stall.
+     - serious
+     - Each write of the lower half also goes through the idle read port
+       into the same row of the upper half, so the initialization takes
+       1024 cycles (11.4 us).
+     - ``make -f tb/calib/calib.mk calib-four`` (tables of every engine of
+       the four-engine build equal the model's, first word taken 1033
+       cycles after an evt reset, twin write left out caught by
+       ``calib-four-planted``), ``calib-netlist`` (the synthesized RAM
+       against its RTL); the stall against the matcher's aging is planned
+   * - DR93
+     - ``make budget`` charges a cell to the unit whose net it drives, and
+       a net joined across a port takes one of its names. On 506b6d7, 486
+       cells of the PULSER_INTERVAL and CALIBRATION masters in the register
+       block are named after the pulser's input ports and charged to the
+       pulser.
+     - minor
+     - None in ``scripts/unit_split.py`` yet. ``tb/calib/ooc.sh`` with
+       TOP=bergamot_top keeps the pulser and the engines as modules and
+       counts every cell inside them.
+     - runs/calib_resources.md
+   * - DR94
+     - The pulser's triplicated PULSER_INTERVAL crossing and the decision
+       copies of the CALIBRATION crossing were missing from
+       ``flow/protected.txt``, so ``make protection`` did not check that
+       synthesis kept their three copies.
+     - minor
+     - Both are listed, with the index bit of each holding word as a
+       constant.
+     - ``make protection`` on the netlist of 506b6d7 (55 triplicated
+       registers)

@@ -2271,6 +2271,14 @@ search, the join and the old-edge rule, and about 220 for the pairing,
 the markers, the lost count and the bundle register with its output word.
 The cell budget of the front end is not met.
 
+The pulser and the four engines take 3,633 cells in ``make budget`` on
+506b6d7 and 3,175 after packing when each is synthesized alone, so their
+budget is not met either (runs/calib_resources.md). The select of the 32
+calibration streams alone takes 519 cells, because each channel's matcher
+offers its own 29-bit word. ``make budget`` names a cell after the net it
+drives, so 486 cells of the PULSER_INTERVAL and CALIBRATION masters in the
+register block are charged to the pulser.
+
 In the back end the SECDED coders of the latency buffer took about 200
 cells a channel, of which the split decoder behind an EBR without its
 output register was a third, and the words between the lookup and the

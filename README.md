@@ -59,6 +59,7 @@ it needs and calls `make test`. Synthesis of the whole design takes about
 | `-C tb/top xcheck` | four-state power-up run in Icarus of the design as Yosys `read_slang` elaborates it, failing on an unknown control output after reset (`doc/testbench.rst`, Four-state run of bergamot_top) |
 | `-C tb/top top-cases` | the cases of `tb/top/cases/top` on `bergamot_top` against the model, machine-clock loss and pulser in traffic (in CI; `top-cases-long` and `system-tests-long` outside CI) |
 | `-f tb/calib/calib.mk calib` | the code-density engine against the model's tables (in CI) |
+| `-f tb/calib/calib.mk calib-four` | the same cases on the four-engine build, each on the engine of its name, and RAM upsets on engine 2 (in CI, with `calib-four-planted`) |
 | `-f tb/calib/calib.mk calib-netlist` | SAT proof that the synthesized carry chains of `rtl/calib/stream_select.sv` equal its AND-OR (4 bits), and the synthesized `rtl/calib/engine_ram.sv` against its RTL in Icarus (in CI, with `calib-netlist-planted`) |
 | `test` | the CI test command above |
 
@@ -139,7 +140,7 @@ Met, as far as it was run:
 | RTL event words equal the model's | 0 differences over four channels sharing one lookup, five runs; every event word in all 44 system cases, the `bergamot_top` bench and the `top_pulser_traffic` case with the pulser firing into all four engines | `make -C tb/evt model`, `tb/top` system cases, `make -C tb/top top-bench top-cases` |
 | Calibrated INL within one bin (model) | 0.20, 0.33, 0.40 bin at fast, typical, slow; at most 0.44 bin from 10 to 40 C | model checks `calibrated_inl`, `inl_temperature_band` |
 | Walk-corrected leading time within two bins (model) | worst mean 0.088 bin over 24 amplitudes, worst single hit 0.773 bin, RMS 0.240 bin over 4,800 hits | model check `walk_residual` |
-| Code-density engine equals the model | tables, scales and verdicts word for word at m = 12 on channels of all four engines, a commensurate pulser refused with the old table kept, an evt reset mid-histogram, 2,000 RAM upsets; 3 planted faults caught | `make -f tb/calib/calib.mk calib calib-planted` |
+| Code-density engine equals the model | tables, scales and verdicts word for word at m = 12 on channels of all four engines, a commensurate pulser refused with the old table kept, an evt reset mid-histogram, 2,000 RAM upsets, on one engine and on each engine of the four-engine build with its shared RAM; 4 planted faults caught | `make -f tb/calib/calib.mk calib calib-planted calib-four calib-four-planted` |
 | A single upset in triplicated state or a RAM word leaves the output unchanged | 13,050 upsets in triplicated registers and 381 in RAM words, idle, in traffic, in a bank swap and during a configuration transfer, none changed an event word or a reply | `make -C tb/top faults`, `doc/fault_injection.rst` (single-copy misses under known issues) |
 | Link and sender pipeline model-checked | three link configurations and the sender pipeline pass in 3 min 11 s, 15 planted faults caught in 4 min 11 s, on b15b7e2 | `make model`, `make -C formal model-bugs` |
 | SDRAM load at 300,000 triggers/s | 36.1 MB/s written, 133.7 MB/s read with reads unlimited, no drops (simulation) | `runs/event_ooc.md` |

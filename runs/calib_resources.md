@@ -1,54 +1,78 @@
 # Pulser and code-density engines against their resource budget
 
 The budget gives the pulser and the four code-density engines 3,000 logic
-cells after packing (`doc/specification.rst`, Budget). In the whole-design
-netlist of 36269fe they took 4,296. All figures below come from the
-working tree on top of 36269fe, with the falling-edge flop of each pulse
-line without its reset (`always_ff @(negedge clk_pulser) fall_flop <=
-rise_flop;`, initial value zero) in both columns. The column before is the
-`rtl/calib/` of 36269fe with only that change.
+cells after packing (`doc/specification.rst`, Budget). `make budget`
+charged them 4,363 on dca1905. After the changes below it charges 3,633
+on 506b6d7, so the budget is still missed. The units
+themselves take 3,173 cells inside the whole design and their top-level
+logic at least another 164. Of the 3,633, 486 are logic of the register
+block that synthesis names after the pulser's input ports.
 
-## Measured first
+## How we measured
 
-`tb/calib/ooc.sh` synthesizes one unit as `flow/synth.ys` does (with the
-carry map and `scripts/open_carry_ends.py`), packs it, splits it by block
-with `tb/calib/calib_split.py` and places and routes it out of context on
-seeds 1 and 2:
+`tb/calib/ooc.sh` synthesizes one unit with the script of `flow/synth.ys`
+(carry map, keep attributes of the triplicated registers and crossings),
+opens the unused carry ends, packs it, splits it by block with
+`tb/calib/calib_split.py` and places and routes it out of context on seeds
+1 and 2, a third above its clocks:
 
-    TOP=density_engine OUT=build/calib_ooc/density_engine sh tb/calib/ooc.sh
+    TOP=density_engine OUT=build/calib_ooc/engines sh tb/calib/ooc.sh
     TOP=pulser OUT=build/calib_ooc/pulser sh tb/calib/ooc.sh
+    TOP=bergamot_top OUT=build/calib_ooc/whole sh tb/calib/ooc.sh
 
-Synthesis names a cell after a net it touches, so the split by block is
-approximate. A cone of logic often takes the name of one register in it,
-which moves cells between blocks from run to run (the pulser's schedule is
-mostly named after `burst_flag` or `lfsr_next`, for example). The totals are
-exact. Logic cells of the split are counted before packing, and packing
-added 12 to the engines and 4 to the pulser.
+With `TOP=bergamot_top` it synthesizes the whole design as the flow does,
+but reads it with `--best-effort-hierarchy` and keeps `density_engine` and
+`pulser` as modules of their own, so every cell inside them is theirs
+whatever its name. The top-level logic that serves only the engines (table
+port owner, building and calibrated flags, engine counters) is counted by
+name, as `scripts/unit_split.py` does, which finds the counters only in
+part. That makes it a lower bound. The before column comes from an export
+of dca1905 with the scripts of 3365b14 (the engine's file list cut to its
+files of that time), the after column from 3365b14, whose RTL is that of
+506b6d7.
 
-| Block (before) | Logic cells | Flops |
+An earlier version of `ooc.sh` did not apply the keep attributes, so
+synthesis merged the three copies of the pulser's PULSER_INTERVAL crossing.
+It gave 700 cells for the pulser before and 616 after, about 100 too few.
+
+Synthesis names a cell after the net it drives, so the split by block is
+approximate and the totals are exact. In the flat netlist a net joined
+across a port takes one of its names, and the PULSER_INTERVAL and
+CALIBRATION masters of `rtl/top/registers.sv` with their write and vote
+logic come out as `pulser.histogram_random`, `pulser.histogram_base` and
+`pulser.enable_sync.d`. `calib_split.py --whole` on the netlist of 506b6d7
+finds 486 logic cells and 137 flops under those names, all charged to the
+pulser by `make budget`. In the kept-module run most of the same logic is
+named after the top-level wire `pulser_random` (302 logic cells). The
+difference between the two counts (3,633 against 3,337) is smaller than
+486, because some cells of the units go the other way, named after nets of
+the back end or merged across the boundary, which we did not separate.
+
+## What the units spent
+
+| Block of the engines (out of context, before packing) | dca1905 | 3365b14 |
 |---|---|---|
-| engines: selection of the 32 calibration words | 729 | 39 |
-| engines: judgement, widths, bumps | 494 | 180 |
-| engines: shared arithmetic (product, sums, divider) | 577 | 120 |
-| engines: flatness walk and build | 378 | 144 |
-| engines: RAM address and write data | 266 | 42 |
-| engines: SECDED coders and the read select of four EBRs | 230 | 38 |
-| engines: sequencer, scale queue | 205 | 61 |
-| engines: per-engine figures (taps, period, m) | 152 | 168 |
-| engines: outputs | 48 | 70 |
-| pulser: schedule (interval counter, LFSR, reloads, clamp) | 334 | 127 |
-| pulser: PULSER_INTERVAL crossing, three copies | 162 | 241 |
-| pulser: 32 lines (toggle, rising and falling flop, gate decode) | 130 | 127 |
-| pulser: gate crossing from evt | 46 | 95 |
-| pulser: phase steps, bursts, resets | 24 | 20 |
+| selection of the 32 calibration words | 729 | 750 |
+| judgement, widths, bumps | 494 | 594 |
+| shared arithmetic (product, sums, divider) | 577 | 237 |
+| flatness walk and build | 378 | 386 |
+| RAM address and write data | 266 | 151 |
+| SECDED coders and the read select of four EBRs | 196 | 125 |
+| sequencer, scale queue | 205 | 146 |
+| per-engine figures (taps, period, m) | 152 | 39 |
+| outputs | 48 | 29 |
+| other | 34 | 0 |
+| total | 3,079 | 2,457 |
 
 Three things stood out. The word select is an AND-OR of 32 words of 29
 bits, which LUT4 alone build as 21 LUTs a bit. Each engine's figures of the
 completed histogram (tap counts and period) sat in flops behind four-way
 selects, and the four EBRs had a 36-bit select behind them. In the pulser
-the clamp that lets a shorter interval take effect at once cost 71 cells
-(an adder for the longest interval and a 19-bit compare with the count, as
-measured by leaving it out).
+the clamp that lets a shorter interval take effect at once cost 114 cells
+on dca1905 (an adder for the longest interval and a 19-bit compare with the
+count, as measured by leaving it out), and the vote of the interval's
+working copies, the mask and the adder of the reload took the whole pulser
+cycle.
 
 ## What changed
 
@@ -89,43 +113,83 @@ measured by leaving it out).
   PULSER_INTERVAL restarts the histogram interval with its BASE, which is
   detected by comparing the setting with the one in use, in place of
   clamping the count against the longest interval. The mask and both
-  reloads are registered, because the vote of the interval's working
-  copies, the mask and the adder took the whole pulser cycle.
+  reloads are registered.
 
 No width of a counter, sum or table entry changed. The new widths are the
 9-bit decodes of m (above) and the 29-bit product.
 
 ## Results
 
-| Figure | Before | After |
+| Figure | dca1905 | 3365b14 |
 |---|---|---|
-| engines alone, logic cells / flops | 3,091 / 863 | 2,465 / 650 |
+| engines alone, logic cells / flops after packing | 3,091 / 863 | 2,465 / 650 |
 | engines alone, EBR / MULT18X18D | 4 / 0 | 4 / 2 |
 | engines, clk at 120 MHz, seeds 1 / 2 | 123.15 / 114.88 MHz | 137.87 / 139.33 MHz |
-| pulser alone, logic cells / flops | 700 / 610 | not measured |
-| pulser, clk_pulser at 166 MHz, seeds 1 / 2 | 130.24 / 141.76 MHz | 203.09 / 190.15 MHz |
-| pulser, clk_evt at 120 MHz, seeds 1 / 2 | 242.54 / 247.34 MHz | 296.56 / 272.03 MHz |
-| pulser, clk_reg at 66 MHz, seeds 1 / 2 | 285.47 / 237.08 MHz | 276.70 / 287.52 MHz |
-| both alone, logic cells | 3,791 | not measured |
-| whole design, engines and pulser (`make budget`) | 4,296 / 1,751 | not measured |
+| pulser alone, logic cells / flops after packing | 806 / 722 | 710 / 768 |
+| pulser, clk_pulser at 166 MHz, seeds 1 / 2 | 117.36 / 124.84 MHz | 182.28 / 176.09 MHz |
+| pulser, clk_evt at 120 MHz, seeds 1 / 2 | 259.67 / 318.57 MHz | 282.09 / 324.78 MHz |
+| pulser, clk_reg at 66 MHz, seeds 1 / 2 | 210.48 / 252.53 MHz | 250.69 / 250.44 MHz |
+| whole design with the units kept, engines / pulser / top-level logic by name, before packing | 3,089 / 799 / 151 | 2,462 / 711 / 164 |
+| the same, total | 4,039 | 3,337 |
+| `make budget`, engines and pulser, logic cells / flops (the flat netlist, before packing) | 4,363 / 1,734 | 3,633 / 1,537 (506b6d7) |
+| `make pack`, whole design, logic cells / flops | 81,397 / 53,335 | 80,609 / 53,168 (506b6d7) |
+
+From the reports:
+
+    dca1905  engines and pulser    4,363 of 3,000 cells OVER
+    506b6d7  engines and pulser    3,633 of 3,000 cells OVER
+    dca1905  ERROR: Max frequency for clock 'clk_pulser': 124.84 MHz (FAIL at 166.00 MHz)
+    3365b14  seed 2: clk_pulser 176.09 MHz (aim 166)
+
+The units in the whole design are within a few cells of the units alone
+(2,462 against 2,457 before packing for the engines, 711 against 708 for the
+pulser), so no logic is lost or gained at their boundary. On dca1905 the
+engines miss 120 MHz on seed 2 and the pulser misses 166 MHz on both seeds.
+After the change both meet their aims on both seeds.
+
+## Why 3,000 is not reached
+
+The units alone take 3,175 logic cells after packing (2,465 and 710), over
+the budget before any top-level logic. The largest single items are the
+word select, 519 cells by leaving it out (the AND-OR of 928 inputs needs
+about 464 cells in any LUT4 form, because a LUT4 or carry half takes two
+words with their selects), and the pulser's triplicated PULSER_INTERVAL
+crossing, 254 cells and 375 flops. Leaving out the flatness compares saves
+101 cells and the phase check 86, but both are functions the model and the
+interface require. Recoding the sequencer's state one-hot changed nothing,
+and two smaller rewrites that we tried (the take's valid through the select
+chain, a shared zero test of the pulser's interval counter) each cost a few
+cells more, so they were dropped.
+
+The engines read 32 streams because each channel's matcher holds its own
+calibration word. A select of a few words would need the words gathered per
+group of channels in the back end, which is outside these units.
 
 ## Tests
+
+All on 506b6d7 unless named.
 
 | Command | Result |
 |---|---|
 | `make lint` | clean |
 | `make -f tb/calib/calib.mk calib calib-planted` | 9 runs pass, 3 planted faults caught |
-| `make -f tb/calib/calib.mk calib-netlist calib-netlist-planted` | chains equal the AND-OR (4 bits), RAM netlist equals its RTL over 19,307 reads, 3 planted faults caught |
+| `make -f tb/calib/calib.mk calib-four calib-four-planted` (working tree of 34073c0) | the four cases, each on the engine of its name in the four-engine build, and 1,540 RAM upsets on engine 2 pass; the twin write left out is caught |
+| `make -f tb/calib/calib.mk calib-netlist calib-netlist-planted` | chains equal the AND-OR (32 inputs, 4 bits), RAM netlist equals its RTL over 19,307 reads, 3 planted faults caught |
 | `OUT=build/calib_smoke sh tb/calib/smoke_run.sh` | 13 cases pass, the 4 planted cases fail |
 | `make -C tb/top top-cases CASE_JOBS=1` | `top_pulser_traffic` passes, `top_clock_loss` fails as listed |
+| `make -C tb/top xcheck` | fails on `sdram_dqm` as listed (README, known issue 11), no calibration output among the offences |
+| `make protection` (list of 34073c0 on the netlist of 506b6d7) | pass, 55 triplicated registers |
 
-The select proof at the full 29 bits passed once in 9 min 20 s. The
-chains of all bits are the same generate, so the target runs it at 4 bits.
+The select proof at the full 29 bits (`python3 tb/calib/select_check.py
+--width 29`) passed on 3365b14 in 252 s. The chains of all bits are the
+same generate, so the target runs it at 4 bits.
 The three planted faults of the netlist checks are a wrong generate in the
 first half of every chain, the twin write left off the read port and two
 read address bits of every EBR swapped.
 
-## Not met or not run
+## Not run
 
-The pulser after the change, both units together and the whole-design
-netlist were not measured in this state.
+The placed and routed whole design, `make -C tb/top faults` and the long
+form of `top_pulser_traffic` were not run on these changes. Before
+b725f14 the calibration bench ran one engine only, so the four-engine RAM
+of 506b6d7 was first compared with the model's tables there.
