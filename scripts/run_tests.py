@@ -34,7 +34,8 @@ STEPS = [
                             " && make --no-print-directory -f tb/evt/upsets.mk", []),
     ("unit-evt-scrub",      "make --no-print-directory -f tb/evt/scrub.mk", []),
     ("unit-calib",          "make --no-print-directory -f tb/calib/calib.mk calib calib-planted"
-                            " calib-four calib-four-planted calib-netlist calib-netlist-planted", []),
+                            " calib-four calib-four-planted calib-netlist calib-netlist-planted"
+                            " && OUT=build/calib/smoke sh tb/calib/smoke_run.sh", []),
     ("unit-event",          "make --no-print-directory -C tb/event test", []),
     ("unit-net",            "make --no-print-directory -C tb/net test"
                             " && make --no-print-directory -C tb/net fault", []),

@@ -224,8 +224,14 @@ module pulser #(
   // A new setting restarts the histogram interval with its BASE, so that a
   // shorter one takes effect at once and not after the interval in progress.
   // Comparing the setting with the one in use is cheaper than comparing the
-  // count with the longest interval.
+  // count with the longest interval. Between a toggle and its pulse the
+  // count is left alone, because a restart there would leave the toggle
+  // without its pulse. The next reload takes the new setting anyway.
   logic [22:0] interval_used;
+  logic        restart;
+
+  assign restart = mode == HISTOGRAM && {random_sync, base_sync} != interval_used &&
+                   count > COUNT_BITS'(TOGGLE_LEAD + 1);
 
   always_ff @(posedge clk_pulser or negedge pulser_rst_n) begin
     if (!pulser_rst_n) begin
@@ -241,7 +247,7 @@ module pulser #(
       count <= count - 1'b1;
       if (burst_start) burst_due <= 1'b1;
       interval_used <= {random_sync, base_sync};
-      if (mode == HISTOGRAM && {random_sync, base_sync} != interval_used) count <= COUNT_BITS'(base_sync);
+      if (restart) count <= COUNT_BITS'(base_sync);
 
       // The LFSR steps at every reload, which is once a pulse and once at
       // each change of schedule.

@@ -1,9 +1,12 @@
 // Bring-up testbench of the pulser with short intervals
 //
 // Each pulse must follow its toggle by exactly 8 pulser cycles, last one high
-// phase, come at the LFSR's interval and reach only the gated channel, and a
-// burst must give every channel of every engine its pulses while burst_active
-// is high in evt. With enable low no toggle and no pulse may follow. +plant
+// phase, come at the LFSR's interval and reach only the gated channel, every
+// toggle must get its pulse, and a burst must give every channel of every
+// engine its pulses while burst_active is high in evt. With enable low no
+// toggle and no pulse may follow. +interval_writes changes PULSER_INTERVAL's
+// BASE every 40 to 150 evt cycles, so that some changes reach the pulser
+// between a toggle and its pulse, and skips the interval check. +plant
 // expects a toggle lead of 7 cycles and +stuck_enable keeps enable high, so
 // the checks must fail.
 `timescale 1ns / 1ps
@@ -26,6 +29,7 @@ module smoke_pulser_tb;
   always #5.555 clk_evt = !clk_evt;
 
   logic [3:0][2:0] gate_channel = {3'd6, 3'd0, 3'd3, 3'd1};
+  logic [17:0]     base_setting = 18'(BASE);
   logic [3:0]      gate_enable = 4'b1011;
   logic [3:0]      burst_active;
   logic [31:0]     pulse;
@@ -45,7 +49,7 @@ module smoke_pulser_tb;
   ) dut (
     .clk_pulser, .pulser_rst_n, .clk_evt, .evt_rst_n,
     .gate_channel, .gate_enable, .burst_active,
-    .clk_reg (clk_evt), .reg_rst_n (evt_rst_n), .histogram_base (18'(BASE)), .histogram_random (5'd6),
+    .clk_reg (clk_evt), .reg_rst_n (evt_rst_n), .histogram_base (base_setting), .histogram_random (5'd6),
     .enable ({3{pulser_on}}),
     .phase_enable (3'b111), .phase_direction (3'b111),
     .pulse, .inject_toggle,
@@ -61,6 +65,7 @@ module smoke_pulser_tb;
   int     burst_pulses = 0;
   logic [15:0] lfsr = 16'hACE1;
   logic   plant;
+  logic   interval_writes;
   logic   pulser_on = 1'b1;
   logic   quiet = 1'b0;
   int     quiet_events = 0;
@@ -71,11 +76,15 @@ module smoke_pulser_tb;
   logic [31:0] toggle_seen = '0;
   logic [31:0] pulse_seen = '0;
   realtime     rise_time [32];
+  longint      pulse_due [32];
 
   always @(posedge clk_pulser) begin
     #1;
     for (int line = 0; line < 32; line++) begin
-      if (inject_toggle[line] != toggle_seen[line]) toggle_cycle[line] = cycle;
+      if (inject_toggle[line] != toggle_seen[line]) begin
+        toggle_cycle[line] = cycle;
+        pulse_due[line] = cycle + longint'(lead);
+      end
       if (quiet && (inject_toggle[line] != toggle_seen[line] || (pulse[line] && !pulse_seen[line]))) quiet_events++;
       if (pulse[line] && !pulse_seen[line]) begin
         rise_time[line] = $realtime;
@@ -89,6 +98,12 @@ module smoke_pulser_tb;
           failures++;
         end
         if (burst_active == 4'b1111) burst_pulses++;
+        pulse_due[line] = -1;
+      end
+      if (pulse_due[line] >= 0 && cycle > pulse_due[line]) begin
+        if (failures < 10) $display("FAIL line %0d toggled at cycle %0d without its pulse", line, toggle_cycle[line]);
+        failures++;
+        pulse_due[line] = -1;
       end
     end
     toggle_seen = inject_toggle;
@@ -113,7 +128,7 @@ module smoke_pulser_tb;
   always @(posedge clk_pulser) begin
     #1;
     if (pulse[1] && !pulse_seen[1] && dut.mode == 2'd0) begin
-      if (expected_pulse >= 0 && cycle != expected_pulse) begin
+      if (expected_pulse >= 0 && cycle != expected_pulse && !interval_writes) begin
         $display("FAIL line 1 pulse at cycle %0d, expected %0d", cycle, expected_pulse);
         failures++;
       end
@@ -124,15 +139,26 @@ module smoke_pulser_tb;
     end
   end
 
+  // BASE and BASE + 1 in turn
+  always @(posedge clk_evt) begin
+    automatic int wait_cycles = $urandom_range(150, 40);
+    if (interval_writes && !quiet) begin
+      repeat (wait_cycles) @(posedge clk_evt);
+      base_setting <= base_setting == 18'(BASE) ? 18'(BASE + 1) : 18'(BASE);
+    end
+  end
+
   int steps = 0;
   always @(posedge clk_pulser) if (phase_step && !$past(phase_step)) steps++;
 
   initial begin
     plant = $test$plusargs("plant");
+    interval_writes = $test$plusargs("interval_writes");
     lead = plant ? 7 : 8;
     for (int line = 0; line < 32; line++) begin
       pulses[line] = 0;
       toggle_cycle[line] = -1000;
+      pulse_due[line] = -1;
     end
     #50;
     evt_rst_n = 1'b1;
@@ -157,8 +183,8 @@ module smoke_pulser_tb;
       $display("FAIL %0d phase steps", steps);
       failures++;
     end
-    $display("pulses on line 1: %0d (%0d intervals), burst pulses %0d, phase steps %0d", pulses[1], intervals,
-             burst_pulses, steps);
+    $display("pulses on line 1: %0d (%0d intervals), burst pulses %0d, phase steps %0d, BASE now %0d", pulses[1],
+             intervals, burst_pulses, steps, base_setting);
 
     // Enable low: two flops to take it, and a line armed before then may still fire
     pulser_on = $test$plusargs("stuck_enable");

@@ -32,6 +32,7 @@ check() {
 check "pulser" PASS "$OUT/pulser/smoke"
 check "pulser +plant" FAIL "$OUT/pulser/smoke" +plant
 check "pulser +stuck_enable" FAIL "$OUT/pulser/smoke" +stuck_enable
+check "pulser +interval_writes" PASS "$OUT/pulser/smoke" +interval_writes
 for ENGINES in 1 4; do
   for CASE in "" +faults +gappy +biased +all "+all +faults"; do
     check "engines $ENGINES $CASE" PASS "$OUT/engine_$ENGINES/smoke" $CASE
