@@ -14,7 +14,8 @@ the review of the trigger queue, the output reader with its tags, the
 lookup's distributed RAMs and the triplicated crossings, DR80 to DR89
 from the review of the channel-logic rework (doc/channel_rework.rst),
 DR90 and DR91 from moving the network's RAMs into block RAM, and DR92 to
-DR94 from the engines' shared RAM and their resource count. Rows
+DR95 from the engines' shared RAM, the pulser's shorter schedule and
+their resource count. Rows
 are never removed. A cover marked planned is not written yet. Model checks
 are those of ``make -f tests/model/tests.mk model-tests`` (tests/model/,
 results in doc/model_tests.rst), and formal/link.m is the Murphi model of the link
@@ -870,7 +871,9 @@ named without a remark passed when it was last run.
        a net joined across a port takes one of its names. On 506b6d7, 486
        cells of the PULSER_INTERVAL and CALIBRATION masters in the register
        block are named after the pulser's input ports and charged to the
-       pulser.
+       pulser. A four-cell change to the pulser (dd61212) moves 278 cells
+       out of the pulser and engines, 172 into the register block and 315
+       into the network.
      - minor
      - None in ``scripts/unit_split.py`` yet. ``tb/calib/ooc.sh`` with
        TOP=bergamot_top keeps the pulser and the engines as modules and
@@ -886,3 +889,14 @@ named without a remark passed when it was last run.
        constant.
      - ``make protection`` on the netlist of 506b6d7 (55 triplicated
        registers)
+   * - DR95
+     - A PULSER_INTERVAL change that reaches the pulser between a toggle and
+       its pulse restarts the interval, so the toggle gets no pulse and the
+       line toggles again before the pulse comes. With BASE changed every 40
+       to 150 evt cycles in the pulser bench, 60 toggles on the three gated
+       lines had no pulse on 506b6d7.
+     - minor
+     - A change restarts the interval only while the count is above the
+       toggle lead (9 cycles), and otherwise takes effect at the next reload.
+     - ``tb/calib/smoke_run.sh`` case ``pulser +interval_writes``, which
+       checks that every toggle gets its pulse 8 cycles later

@@ -904,7 +904,9 @@ high phase of that clock, 4 ns (about 75 taps). Pulses are fired at
 pseudo-random intervals with a mean rate of 1 kHz per engine. The interval
 is PULSER_INTERVAL: BASE pulser cycles plus RANDOM bits of the LFSR, 92,232
 plus up to 65,535 cycles at reset. A changed setting restarts the interval
-in progress with BASE cycles, so a shorter one takes effect at once. BASE
+in progress with BASE cycles, so a shorter one takes effect at once. In the
+last 9 cycles of an interval, which hold the toggle and its pulse, the
+change waits for the next reload instead. BASE
 is at least 1024 cycles (8.2 us), because at 1.8 us a pulse the engines'
 shared sequencer falls behind and the latency buffers lose words
 (``top_pulser_traffic``, doc/testbench.rst). A shorter interval is for
@@ -2271,13 +2273,14 @@ search, the join and the old-edge rule, and about 220 for the pairing,
 the markers, the lost count and the bundle register with its output word.
 The cell budget of the front end is not met.
 
-The pulser and the four engines take 3,633 cells in ``make budget`` on
-506b6d7 and 3,175 after packing when each is synthesized alone, so their
+The pulser and the four engines take 3,355 cells in ``make budget`` on
+dd61212 and 3,174 after packing when each is synthesized alone, so their
 budget is not met either (runs/calib_resources.md). The select of the 32
 calibration streams alone takes 519 cells, because each channel's matcher
-offers its own 29-bit word. ``make budget`` names a cell after the net it
-drives, so 486 cells of the PULSER_INTERVAL and CALIBRATION masters in the
-register block are charged to the pulser.
+offers its own 29-bit word. ``make budget`` charges a cell by the name of
+the net it drives, and these names move cells between parts from one
+synthesis to the next, by 278 cells for the pulser and engines between
+506b6d7 and dd61212 (DR91).
 
 In the back end the SECDED coders of the latency buffer took about 200
 cells a channel, of which the split decoder behind an EBR without its

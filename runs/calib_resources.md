@@ -2,11 +2,12 @@
 
 The budget gives the pulser and the four code-density engines 3,000 logic
 cells after packing (`doc/specification.rst`, Budget). `make budget`
-charged them 4,363 on dca1905. After the changes below it charges 3,633
-on 506b6d7, so the budget is still missed. The units
-themselves take 3,173 cells inside the whole design and their top-level
-logic at least another 164. Of the 3,633, 486 are logic of the register
-block that synthesis names after the pulser's input ports.
+charged them 4,363 on dca1905. After the changes below it charges 3,355
+on dd61212, so the budget is still missed. The units themselves take
+3,196 cells inside the whole design and their top-level logic at least
+another 150. The figure of `make budget` moves by some hundred cells
+with the names that synthesis gives, and on 506b6d7, whose pulser alone
+differs from that of dd61212 by one logic cell, it was 3,633.
 
 ## How we measured
 
@@ -28,8 +29,9 @@ port owner, building and calibrated flags, engine counters) is counted by
 name, as `scripts/unit_split.py` does, which finds the counters only in
 part. That makes it a lower bound. The before column comes from an export
 of dca1905 with the scripts of 3365b14 (the engine's file list cut to its
-files of that time), the after column from 3365b14, whose RTL is that of
-506b6d7.
+files of that time), the after column from dd61212. The engines are the
+same from 506b6d7 on, and their figures alone come from the runs on
+3365b14.
 
 An earlier version of `ooc.sh` did not apply the keep attributes, so
 synthesis merged the three copies of the pulser's PULSER_INTERVAL crossing.
@@ -48,9 +50,16 @@ difference between the two counts (3,633 against 3,337) is smaller than
 486, because some cells of the units go the other way, named after nets of
 the back end or merged across the boundary, which we did not separate.
 
+dd61212 adds a compare of the count to the pulser (DR93) and nothing else.
+With it the names fall differently, and only 49 logic cells are named
+after those ports. Against 506b6d7, `make budget` moves 278 cells out of
+the engines and pulser, 172 into the register block (4,484 to 4,656, now
+over its 4,500), 315 into the network and 184 out of the trigger path,
+while the packed whole design grows by 65.
+
 ## What the units spent
 
-| Block of the engines (out of context, before packing) | dca1905 | 3365b14 |
+| Block of the engines (out of context, before packing) | dca1905 | 3365b14 (engines of dd61212) |
 |---|---|---|
 | selection of the 32 calibration words | 729 | 750 |
 | judgement, widths, bumps | 494 | 594 |
@@ -114,49 +123,60 @@ cycle.
   detected by comparing the setting with the one in use, in place of
   clamping the count against the longest interval. The mask and both
   reloads are registered.
+* The restart first applied at any count, so a change that arrived between
+  a toggle and its pulse left the toggle without its pulse (DR93). With BASE
+  changed every 40 to 150 evt cycles, the pulser bench of
+  `tb/calib/smoke_run.sh` found 60 such toggles on the three gated lines of
+  506b6d7 and none on dca1905. From dd61212 on a change restarts the
+  interval only while the count is above the toggle lead, and the case
+  `pulser +interval_writes` checks that every toggle gets its pulse.
 
 No width of a counter, sum or table entry changed. The new widths are the
 9-bit decodes of m (above) and the 29-bit product.
 
 ## Results
 
-| Figure | dca1905 | 3365b14 |
+| Figure | dca1905 | dd61212 |
 |---|---|---|
 | engines alone, logic cells / flops after packing | 3,091 / 863 | 2,465 / 650 |
 | engines alone, EBR / MULT18X18D | 4 / 0 | 4 / 2 |
 | engines, clk at 120 MHz, seeds 1 / 2 | 123.15 / 114.88 MHz | 137.87 / 139.33 MHz |
-| pulser alone, logic cells / flops after packing | 806 / 722 | 710 / 768 |
-| pulser, clk_pulser at 166 MHz, seeds 1 / 2 | 117.36 / 124.84 MHz | 182.28 / 176.09 MHz |
-| pulser, clk_evt at 120 MHz, seeds 1 / 2 | 259.67 / 318.57 MHz | 282.09 / 324.78 MHz |
-| pulser, clk_reg at 66 MHz, seeds 1 / 2 | 210.48 / 252.53 MHz | 250.69 / 250.44 MHz |
-| whole design with the units kept, engines / pulser / top-level logic by name, before packing | 3,089 / 799 / 151 | 2,462 / 711 / 164 |
-| the same, total | 4,039 | 3,337 |
-| `make budget`, engines and pulser, logic cells / flops (the flat netlist, before packing) | 4,363 / 1,734 | 3,633 / 1,537 (506b6d7) |
-| `make pack`, whole design, logic cells / flops | 81,397 / 53,335 | 80,609 / 53,168 (506b6d7) |
+| pulser alone, logic cells / flops after packing | 806 / 722 | 709 / 768 |
+| pulser, clk_pulser at 166 MHz, seeds 1 / 2 | 117.36 / 124.84 MHz | 186.95 / 198.41 MHz |
+| pulser, clk_evt at 120 MHz, seeds 1 / 2 | 259.67 / 318.57 MHz | 289.77 / 297.62 MHz |
+| pulser, clk_reg at 66 MHz, seeds 1 / 2 | 210.48 / 252.53 MHz | 274.88 / 232.02 MHz |
+| whole design with the units kept, engines / pulser / top-level logic by name, before packing | 3,089 / 799 / 151 | 2,474 / 722 / 150 |
+| the same, total | 4,039 | 3,346 (3,337 on 506b6d7) |
+| `make budget`, engines and pulser, logic cells / flops (the flat netlist, before packing) | 4,363 / 1,734 | 3,355 / 1,473 (3,633 / 1,537 on 506b6d7) |
+| `make pack`, whole design, logic cells / flops | 81,397 / 53,335 | 80,674 / 53,168 (80,609 on 506b6d7) |
 
 From the reports:
 
     dca1905  engines and pulser    4,363 of 3,000 cells OVER
     506b6d7  engines and pulser    3,633 of 3,000 cells OVER
+    dd61212  engines and pulser    3,355 of 3,000 cells OVER
     dca1905  ERROR: Max frequency for clock 'clk_pulser': 124.84 MHz (FAIL at 166.00 MHz)
-    3365b14  seed 2: clk_pulser 176.09 MHz (aim 166)
+    dd61212  seed 1: clk_pulser 186.95 MHz (aim 166)
 
 The units in the whole design are within a few cells of the units alone
-(2,462 against 2,457 before packing for the engines, 711 against 708 for the
-pulser), so no logic is lost or gained at their boundary. On dca1905 the
+(2,474 against 2,457 before packing for the engines, 722 against 707 for
+the pulser), so little logic is lost or gained at their boundary. The
+engines came out at 2,462 in the kept run of 3365b14 with the same RTL,
+which shows the spread of synthesis from run to run. On dca1905 the
 engines miss 120 MHz on seed 2 and the pulser misses 166 MHz on both seeds.
 After the change both meet their aims on both seeds.
 
 ## Why 3,000 is not reached
 
-The units alone take 3,175 logic cells after packing (2,465 and 710), over
+The units alone take 3,174 logic cells after packing (2,465 and 709), over
 the budget before any top-level logic. The largest single items are the
 word select, 519 cells by leaving it out (the AND-OR of 928 inputs needs
 about 464 cells in any LUT4 form, because a LUT4 or carry half takes two
 words with their selects), and the pulser's triplicated PULSER_INTERVAL
-crossing, 254 cells and 375 flops. Leaving out the flatness compares saves
-101 cells and the phase check 86, but both are functions the model and the
-interface require. Recoding the sequencer's state one-hot changed nothing,
+crossing, 254 cells and 375 flops in the split of 3365b14. On the engines
+alone of 506b6d7, leaving out the flatness compares saves 101 cells and the
+phase check 86, but both are functions the model and the interface
+require. Recoding the sequencer's state one-hot changed nothing,
 and two smaller rewrites that we tried (the take's valid through the select
 chain, a shared zero test of the pulser's interval counter) each cost a few
 cells more, so they were dropped.
@@ -167,7 +187,8 @@ group of channels in the back end, which is outside these units.
 
 ## Tests
 
-All on 506b6d7 unless named.
+All on 506b6d7 unless named. The pulser bench and `top_pulser_traffic`
+were run again on dd61212.
 
 | Command | Result |
 |---|---|
@@ -175,10 +196,11 @@ All on 506b6d7 unless named.
 | `make -f tb/calib/calib.mk calib calib-planted` | 9 runs pass, 3 planted faults caught |
 | `make -f tb/calib/calib.mk calib-four calib-four-planted` (working tree of 34073c0) | the four cases, each on the engine of its name in the four-engine build, and 1,540 RAM upsets on engine 2 pass; the twin write left out is caught |
 | `make -f tb/calib/calib.mk calib-netlist calib-netlist-planted` | chains equal the AND-OR (32 inputs, 4 bits), RAM netlist equals its RTL over 19,307 reads, 3 planted faults caught |
-| `OUT=build/calib_smoke sh tb/calib/smoke_run.sh` | 13 cases pass, the 4 planted cases fail |
-| `make -C tb/top top-cases CASE_JOBS=1` | `top_pulser_traffic` passes, `top_clock_loss` fails as listed |
+| `OUT=build/calib_smoke sh tb/calib/smoke_run.sh` (dd61212) | 14 cases pass, among them `pulser +interval_writes`, the 4 planted cases fail |
+| `make -C tb/top top-cases CASE_JOBS=1` (dd61212) | `top_pulser_traffic` passes, `top_clock_loss` fails as listed |
+| `make -C tb/top top-bench` | pass, 34 checks |
 | `make -C tb/top xcheck` | fails on `sdram_dqm` as listed (README, known issue 11), no calibration output among the offences |
-| `make protection` (list of 34073c0 on the netlist of 506b6d7) | pass, 55 triplicated registers |
+| `make protection` (dd61212) | pass, 55 triplicated registers in 5,913 flops |
 
 The select proof at the full 29 bits (`python3 tb/calib/select_check.py
 --width 29`) passed on 3365b14 in 252 s. The chains of all bits are the
