@@ -199,6 +199,7 @@ were run again on dd61212.
 | `OUT=build/calib_smoke sh tb/calib/smoke_run.sh` (dd61212) | 14 cases pass, among them `pulser +interval_writes`, the 4 planted cases fail |
 | `make -C tb/top top-cases CASE_JOBS=1` (dd61212) | `top_pulser_traffic` passes, `top_clock_loss` fails as listed |
 | `make -C tb/top top-bench` | pass, 34 checks |
+| `make -C tb/top faults-short faults-planted FAULT_JOBS=2` (dd61212) | 150 injections over 6,354 sites, 0 missed; the 2 planted upsets caught |
 | `make -C tb/top xcheck` | fails on `sdram_dqm` as listed (README, known issue 11), no calibration output among the offences |
 | `make protection` (dd61212) | pass, 55 triplicated registers in 5,913 flops |
 
@@ -211,7 +212,8 @@ read address bits of every EBR swapped.
 
 ## Not run
 
-The placed and routed whole design, `make -C tb/top faults` and the long
-form of `top_pulser_traffic` were not run on these changes. Before
+The placed and routed whole design, the full campaign of `make -C tb/top
+faults`, `make -C tb/top xcheck` on dd61212 and the long form of
+`top_pulser_traffic` were not run on these changes. Before
 b725f14 the calibration bench ran one engine only, so the four-engine RAM
 of 506b6d7 was first compared with the model's tables there.
