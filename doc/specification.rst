@@ -2280,7 +2280,7 @@ calibration streams alone takes 519 cells, because each channel's matcher
 offers its own 29-bit word. ``make budget`` charges a cell by the name of
 the net it drives, and these names move cells between parts from one
 synthesis to the next, by 278 cells for the pulser and engines between
-506b6d7 and dd61212 (DR91).
+506b6d7 and dd61212 (DR93).
 
 In the back end the SECDED coders of the latency buffer took about 200
 cells a channel, of which the split decoder behind an EBR without its

@@ -50,7 +50,7 @@ difference between the two counts (3,633 against 3,337) is smaller than
 486, because some cells of the units go the other way, named after nets of
 the back end or merged across the boundary, which we did not separate.
 
-dd61212 adds a compare of the count to the pulser (DR93) and nothing else.
+dd61212 adds a compare of the count to the pulser (DR95) and nothing else.
 With it the names fall differently, and only 49 logic cells are named
 after those ports. Against 506b6d7, `make budget` moves 278 cells out of
 the engines and pulser, 172 into the register block (4,484 to 4,656, now
@@ -124,7 +124,7 @@ cycle.
   clamping the count against the longest interval. The mask and both
   reloads are registered.
 * The restart first applied at any count, so a change that arrived between
-  a toggle and its pulse left the toggle without its pulse (DR93). With BASE
+  a toggle and its pulse left the toggle without its pulse (DR95). With BASE
   changed every 40 to 150 evt cycles, the pulser bench of
   `tb/calib/smoke_run.sh` found 60 such toggles on the three gated lines of
   506b6d7 and none on dca1905. From dd61212 on a change restarts the
