@@ -170,6 +170,17 @@ module cdc_config #(
   // hold the previous word and a vote with it would mix the two words.
   logic [COPIES-1:0] fresh;
   logic              agreed;
+
+  // The three compares are kept as nets of their own, so that synthesis
+  // builds each as a tree and does not fold them into one deep chain with
+  // the tags.
+  (* keep *) logic   same_first;
+  (* keep *) logic   same_second;
+  (* keep *) logic   same_third;
+
+  assign same_first  = holding_copies[0] == holding_copies[MIDDLE];
+  assign same_second = holding_copies[MIDDLE] == holding_copies[LAST];
+  assign same_third  = holding_copies[0] == holding_copies[LAST];
   logic              load;
   logic              pending;
 
@@ -179,9 +190,9 @@ module cdc_config #(
     if (COPIES == 1)
       agreed = fresh[0];
     else
-      agreed = (fresh[0] && fresh[MIDDLE] && holding_copies[0] == holding_copies[MIDDLE])
-            || (fresh[MIDDLE] && fresh[LAST] && holding_copies[MIDDLE] == holding_copies[LAST])
-            || (fresh[0] && fresh[LAST] && holding_copies[0] == holding_copies[LAST]);
+      agreed = (fresh[0] && fresh[MIDDLE] && same_first)
+            || (fresh[MIDDLE] && fresh[LAST] && same_second)
+            || (fresh[0] && fresh[LAST] && same_third);
   end
 
   assign load = (agreed || &fresh) && !pending;
