@@ -162,14 +162,12 @@ module pulser #(
   logic                  burst_flag;
   logic                  expire;
   logic                  lead;
-  logic                  fire_next;
 
   // The counter ends an interval at 1 rather than 0, so that a reload is the
   // interval itself and needs no decrement.
   assign lfsr_next = lfsr[0] ? (lfsr >> 1) ^ 16'hB400 : lfsr >> 1;
   assign expire    = count == COUNT_BITS'(1);
   assign lead      = count == COUNT_BITS'(TOGGLE_LEAD + 1);
-  assign fire_next = count == COUNT_BITS'(2);
 
   // The interval crosses from reg in a configuration crossing and is taken
   // at each reload
@@ -295,26 +293,31 @@ module pulser #(
   logic [LINES-1:0] toggle_any;
   logic [LINES-1:0] fire_any;
 
+  // The toggle and the fire of an engine are registered next to the
+  // schedule and decoded next to each line, one cycle after the lead and the
+  // expiry. Both move by the same cycle, and only flops drive the long nets
+  // to the lines across the chip.
   for (genvar e = 0; e < ENGINES; e++) begin : g_engine
     logic       armed;
-    logic       firing;
     logic [2:0] target;
     logic       wanted;
     logic [2:0] channel;
+    logic       toggle_due;
+    logic       fire_due;
 
     assign wanted  = pulses_enabled &&
                      (mode == BURST || (mode == HISTOGRAM && gate_valid && gate_working[e*4 + 3] && !burst_due));
     assign channel = mode == BURST ? burst_channel : gate_working[e*4 +: 3];
 
-    // firing is armed one cycle ahead, so that the line decode has only
-    // the target to look at. Nothing but an expiry moves the count from 2.
     always_ff @(posedge clk_pulser or negedge pulser_rst_n) begin
       if (!pulser_rst_n) begin
-        armed  <= 1'b0;
-        firing <= 1'b0;
-        target <= '0;
+        armed      <= 1'b0;
+        target     <= '0;
+        toggle_due <= 1'b0;
+        fire_due   <= 1'b0;
       end else begin
-        firing <= fire_next && armed;
+        toggle_due <= lead && wanted;
+        fire_due   <= expire && armed;
         if (lead) begin
           armed  <= wanted;
           target <= channel;
@@ -324,9 +327,11 @@ module pulser #(
       end
     end
 
+    // target is loaded at the lead and the next lead comes at least a cycle
+    // after the expiry, so it still names the line in the cycle after either
     for (genvar c = 0; c < CHANNELS; c++) begin : g_line
-      assign toggle_any[e*CHANNELS + c] = lead && wanted && channel == 3'(c);
-      assign fire_any[e*CHANNELS + c]   = firing && target == 3'(c);
+      assign toggle_any[e*CHANNELS + c] = toggle_due && target == 3'(c);
+      assign fire_any[e*CHANNELS + c]   = fire_due && target == 3'(c);
     end
   end
 
