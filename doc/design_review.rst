@@ -11,11 +11,12 @@ table RAMs, DR45 to DR54 from the review of the reworked channel logic
 (bundle register, output buffers, shared trigger settings, shared error
 counters), DR60 to DR62 from the front-end rework, DR63 to DR69 from
 the review of the trigger queue, the output reader with its tags, the
-lookup's distributed RAMs and the triplicated crossings, DR80 to DR89
-from the review of the channel-logic rework (doc/channel_rework.rst),
-DR90 and DR91 from moving the network's RAMs into block RAM, and DR92 to
-DR95 from the engines' shared RAM, the pulser's shorter schedule and
-their resource count. Rows
+lookup's distributed RAMs and the triplicated crossings, DR70 to DR75
+from the settlement of triggers at a clock loss, the triplicated clock
+supervisor and the soft tdc reset, DR80 to DR89 from the review of the
+channel-logic rework (doc/channel_rework.rst), DR90 and DR91 from moving
+the network's RAMs into block RAM, and DR92 to DR95 from the engines'
+shared RAM, the pulser's shorter schedule and their resource count. Rows
 are never removed. A cover marked planned is not written yet. Model checks
 are those of ``make -f tests/model/tests.mk model-tests`` (tests/model/,
 results in doc/model_tests.rst), and formal/link.m is the Murphi model of the link
@@ -695,6 +696,66 @@ named without a remark passed when it was last run.
      - Open. The FIFO's check bits are to travel with the record, and
        group copy i is to load from its own dispatcher copy.
      - planned: fault-injection campaign with these registers listed
+   * - DR70
+     - In ``top_clock_loss`` a burst of 87 triggers at the start of the hold
+       is asked for once and retired at one event every 0.42 us, so the
+       dispatcher is still busy when the settle time ends. The 16 triggers
+       counted meanwhile are asked for only after the release, with the new
+       epoch and behind three triggers stamped after it, and 16 of 134
+       events differ from the model. A single trigger five reg cycles
+       before the end of the settle time is retired after the release in
+       the same way.
+     - serious
+     - Fixed. The supervisor releases a clock-loss hold only at a quiet
+       point with nothing owed (``settled`` of ``trigger_settle``), so the
+       hold's last triggers are retired with its epoch and ahead of the
+       release, and waits for it at most 4096 reg cycles past the settle
+       time. RECOVERY_TIME includes the wait (22.2 us in the case, 5.2 us
+       before). Triggers between the release and the arming keep the
+       exception of doc/specification.rst (Triggers at a clock loss).
+     - ``top_clock_loss`` and ``top_clock_loss_long``
+       (``make -C tb/top top-cases``, ``top-cases-long``) and
+       tb/top ``registers_tb``: a trigger eight cycles before the end of
+       the settle time is retired with epoch 2 before the release, and a
+       trigger every eight cycles ends the hold at the 4096-cycle limit
+       with every trigger settled after it. The first checks fail on the
+       RTL before the fix, the second times out without the limit
+   * - DR71
+     - An upset in either flop of the tdc lock synchronizer in
+       ``reset_control`` drops the synchronized lock for one reg cycle,
+       which resets the settle counter and holds the tdc domain for the
+       whole settle time (100 us). Every trigger in it is retired and the
+       epoch advances, with the supervisor's own state triplicated.
+     - moderate
+     - Fixed. An unlock counts only when the synchronized lock is low in
+       two reg cycles running. The lock of the cycle before is kept with
+       the supervisor's copies.
+     - tb/top ``registers_tb``: the synchronized lock forced low for one
+       cycle leaves tdc running with epoch 3. It fails without the filter
+   * - DR72
+     - The trigger and issued-count synchronizers of ``trigger_settle`` are
+       single flops. An upset in the trigger synchronizer makes one false
+       edge, so reg asks for one retired event that no trigger owes and
+       every later event number is one ahead of the experiment's count. An
+       upset in the issued count in the cycle before a request changes the
+       number asked for.
+     - moderate
+     - Open. Three synchronizers for the trigger and the Gray count, kept
+       and voted, cost about 70 flops. A trigger of at least 25 ns always
+       has a reg edge 2.5 ns inside it, so three synchronizers see the same
+       edges.
+     - planned: fault-injection campaign with the synchronizers listed
+   * - DR73
+     - A tdc reset through SOFT_RESET ends when the host clears the bit,
+       without waiting for a quiet point. Triggers counted in its last
+       quiet period are retired after the release and can follow events of
+       triggers stamped after it, as under DR70. The count and the epoch are
+       right.
+     - minor
+     - Open. The tdc reset request is to end only when the books are
+       settled, with its own bound on the wait.
+     - planned: a top case with a soft tdc reset in traffic (README,
+       testbench gaps)
    * - DR80
      - The interface and the model take ``d = (k - ws) mod 2^11`` while the
        group matcher compares in 13 bits. At L = 600 the 13th trigger of a

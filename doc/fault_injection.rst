@@ -179,7 +179,7 @@ many copies run at once and ``FAULT_BUILD``
 the counts, and one line for every miss with its site, moment and the first
 record that differs. The results of each bench, the survey and the logs of the
 missing copies are kept beside it. Misses are expected while state on the
-protected list is still a single copy (README, known issue 4), and the
+protected list is still a single copy (README, known issue 5), and the
 campaign fails on every one of them.
 
 The planted check flips bit 2 of the builder's ``read_address``, an

@@ -975,10 +975,14 @@ is seen outside the board.
      - Hits and triggers are not timed. Triggers are still counted, and the
        events that their windows would have built are sent as retired
        events (header flag 59, no hit words, stamp 0). Every trigger pending
-       at the assertion is retired in the same way. After the release the
-       clock epoch has advanced by one, every count with ``C mod 3 = 0``
-       again falls on a rising edge of the 40 MHz machine clock, and a
-       window that starts before the release is flagged (flag 59).
+       at the assertion is retired in the same way. A clock-loss hold ends
+       once every trigger counted during it has been retired, or at the
+       latest 4096 reg cycles after the settle time, so these events come in
+       trigger order with the epoch of the hold unless the limit is reached.
+       After the release the clock epoch has advanced by one, every count
+       with ``C mod 3 = 0`` again falls on a rising edge of the 40 MHz
+       machine clock, and a window that starts before the release is flagged
+       (flag 59).
    * - evt
      - No event is built and the ring is emptied. The readout follows the
        readout-reset rules of doc/link_protocol.rst (new epoch, stream

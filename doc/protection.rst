@@ -82,28 +82,54 @@ register in the flat netlist and gives its width per copy.
      - evt
      - 16
      - trigger number of the event trailers
+   * - ``reset_control.supervisor_copies``
+     - reg
+     - 64
+     - clock supervisor: lock and toggle seen in the cycle before, window
+       and edge counters, lost flag, loss count, settle counter, tdc hold
+       and reg-domain epoch
+   * - ``reset_control.settle.books_copies``
+     - reg
+     - 89
+     - trigger count (TRIGGER_COUNT), triggers accounted for, issued count
+       seen in the cycle before, quiet-point counter and the trigger, tdc,
+       evt and release flags of ``trigger_settle``
 
 The holding word carries a table index that has a single value when a
 crossing has one entry, and the readout offsets move by whole words, so
 synthesis ties those bits off. The list names them as constant bits.
 
-Some protected state is still a single copy. It is listed in
-``flow/protected.txt`` as ``single`` and reported as not protected, so that
-the list stays true, and it is known issue 4 of the README.
+Some protected state is still a single copy, and it is known issue 5 of
+the README. Such state is listed in ``flow/protected.txt`` as ``single`` and
+reported as not protected, so that the list stays true. PHY_CONTROL is the
+one such register today. Synthesis names its flop after the PHY reset
+output, so the list names it in a comment and not as a ``single`` line.
 
 .. list-table:: Protected state that is still a single copy
    :header-rows: 1
 
    * - State
      - Where
-   * - clock supervisor: lost flag, window and edge counters, settle counter,
-       loss count, reg-domain epoch, lost-trigger count
-     - ``rtl/top/reset_control.sv``
    * - PHY_CONTROL (the PHY reset bit)
      - ``rtl/top/registers.sv``
 
-The swap requests of the code-density engines, the run state and trigger
-enable, and the reg-domain trigger and issued-event counts are not built.
+The swap requests of the code-density engines and the run state and trigger
+enable are not built.
+
+Three counts of the reg domain are kept as single copies on purpose, because
+they feed nothing but their own register: LOST_TRIGGERS (triggers while tdc
+is held), SETTLED_TRIGGERS (retired events asked for) and the edge count of
+the last window in CLOCK_STATUS. No event word, reset or retire request
+depends on them, so an upset changes only the value the host reads until the
+next count. They are not in ``flow/protected.txt``.
+
+The synchronizers in front of the supervisor and the books are single flops
+like every other synchronizer. The supervisor takes a tdc PLL unlock only when
+the synchronized lock is low in two cycles running, so one upset in the lock
+synchronizer no longer holds the tdc domain. An upset in the trigger or
+issued-count synchronizer of ``trigger_settle`` can still change the books
+(doc/design_review.rst, DR72).
+
 The link reads its MAC and IPv4 addresses from ``registers.tx_config`` and
 ``registers.rx_config``. Its UDP ports are parameters of ``net_top``, because
 no register holds them.
@@ -313,3 +339,54 @@ when the third transfer is late and stays 702 after it lands.
 Not run: ``make pnr`` and therefore ``make protection-placed`` on the whole
 design, and any fault injection into the synthesized netlist. The placement
 mode has been run only in its self-test.
+
+Clock supervisor and trigger books
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The supervisor's state and the books of ``trigger_settle`` became
+triplicated registers later. Each module keeps its state in one packed
+struct of three copies (``supervisor_copies``, ``books_copies``), so that
+the one-bit flags share a word with the counters, and computes the next
+state once from the vote. The figures below come from ``make synth`` and
+``make protection`` on a clean export of dca1905 and on the working tree of
+dca1905 with the change to ``reset_control.sv``, ``trigger_settle.sv`` and
+``flow/protected.txt``.
+
+.. list-table:: Cost of the supervisor and books copies (``build/flow/stat.txt``)
+   :header-rows: 1
+
+   * - Cell
+     - dca1905
+     - With the copies
+     - Difference
+   * - TRELLIS_FF
+     - 53,335
+     - 53,642
+     - +307
+   * - LUT4
+     - 56,738
+     - 56,830
+     - +92
+   * - CCU2C
+     - 11,454
+     - 11,448
+     - -6
+
+306 of the 307 flops are the second and third copies of the 153 bits, which
+include the new lock flag of DR71 in doc/design_review.rst. ``make
+protection`` reports::
+
+  ok   reset_control.supervisor_copies: 64 bits x 1 in 192 flops, 64 bits share one D input
+  ok   reset_control.settle.books_copies: 89 bits x 1 in 267 flops, 89 bits share one D input
+  check_protection: 52 triplicated registers in 6123 flops, 0 protected registers still single in 0 flops
+  check_protection: pass
+
+against 50 registers in 5,664 flops and 2 single registers in 16 flops on
+dca1905. The same list run on the netlist of dca1905 fails both new lines
+with ``0 instances found``.
+
+``make -C tb/top faults-short FAULT_JOBS=2`` passes with 150 injections and
+no miss. It takes every n-th site, which gave six bits of ``books_copies``
+in the system bench and one bit of ``supervisor_copies`` in the top bench,
+each at every moment of its bench. Neither bench loses the machine clock, so
+no upset lands in a hold or a settlement.

@@ -1576,7 +1576,11 @@ edges at 40 MHz. A window with fewer than 64 edges flags the loss
 windows (10.2 us). The supervisor then holds the tdc domain in reset. The
 PLL is not reset. When a window counts 96 edges or more and the tdc PLL
 reports lock, the supervisor waits CLOCK_SETTLE (5000 reg cycles, 100 us),
-reloads the tdc working copies and releases the tdc reset.
+reloads the tdc working copies and releases the tdc reset at the next point
+at which every trigger counted during the hold has been retired (Triggers at
+a clock loss). It waits for such a point at most 4096 reg cycles (81.9 us)
+past the settle time. An unlock of the tdc PLL counts only when the
+synchronized lock is low in two reg cycles running.
 
 .. list-table:: Recovery after the clock returns
    :header-rows: 1
@@ -1589,15 +1593,25 @@ reloads the tdc working copies and releases the tdc reset.
      - 15 ms
    * - Settle time
      - 100 us
+   * - Settlement of the hold's triggers, at most
+     - 81.9 us
    * - Configuration reload and release
      - below 2 us
    * - Total
-     - 15.1 ms
+     - 15.2 ms
 
 The assumed lock time alone is fifteen times the 1 ms budget. The image
-releases the tdc domain as soon as lock is reported, so the 1 ms requirement
-is met whenever the PLL relocks within 0.89 ms, but it cannot be shown
-against the assumed maximum. It is a known issue.
+releases the tdc domain as soon as lock is reported and the settle time has
+passed, so the 1 ms requirement is met whenever the PLL relocks within 0.80
+ms, but it cannot be shown against the assumed maximum. It is a known issue.
+The settlement normally takes no time of its own, because the triggers of
+the hold are settled while the settle time runs. It adds to the recovery
+when triggers come late in the hold or when a burst is still being retired.
+In ``top_clock_loss`` (``make -C tb/top top-cases``, CLOCK_SETTLE cut to 250
+cycles) a burst of 87 triggers at the start of the hold is retired at one
+event every 0.42 us, and the release waits 17 us for the last of them and
+for the 16 triggers counted since. RECOVERY_TIME reads 22.2 us there, 5.2 us
+before the wait was added.
 
 The image times its own recovery in RECOVERY_TIME (doc/registers.rst).
 CYCLES counts reg cycles from the end of the window that sees the clock
@@ -1633,6 +1647,9 @@ nothing held, queue empty, nothing owed).
 * While the tdc reset is requested, after a loss or through SOFT_RESET,
   every quiet point asks the dispatcher for the owed triggers as retired
   events, so triggers counted during the loss are settled as they come.
+* The supervisor ends a clock-loss hold only at a quiet point at which
+  nothing is owed, so every trigger counted during the hold has been issued
+  before the tdc reset is released.
 * After a tdc or evt reset request ends, the first quiet point at which the
   dispatcher has valid tdc time again, so the trigger sampler is armed,
   settles the triggers that fell between the release and the arming.
@@ -1655,15 +1672,24 @@ trigger count across any loss. SETTLED_TRIGGERS counts the retired events
 that reg has asked for.
 
 The retired events of a loss follow the events of the triggers that were
-released before it. A retired event for a trigger between the release and
-the arming comes after the events of triggers stamped before the first
-quiet point, so its place in the stream can differ from the trigger order,
-though the count does not. A trigger that meets the FIFO in reset is left
-to reg, while one that finds it full is counted in TDC_STATUS[1] and as a
-dropped event in the next header. A run of triggers
-lost at a full FIFO gives one dropped event, so the rest of the run stays
-owed and is retired at the next settlement. A full FIFO needs trigger
-rates beyond the specified ones (Trigger FIFO depth).
+released before it, in trigger order and with the epoch of the hold, and
+come before the event of any trigger stamped after the release. For
+example, a trigger counted five reg cycles before the settle time ends
+finds no quiet point before the earliest release, so the release waits for
+the next one, after its retired event (``tb/top/registers_tb.sv``). A
+retired event for a trigger between the release and the arming (about 0.2
+us) comes after the events of triggers stamped before the first quiet point
+after the arming, so its place in the stream can differ from the trigger
+order, though the count does not. The same holds for triggers in the last
+quiet period of a tdc reset through SOFT_RESET, whose end the host decides,
+and for the triggers still owed when the 4096-cycle limit ends a hold.
+
+A trigger that meets the FIFO in reset is left to reg, while one that finds
+it full is counted in TDC_STATUS[1] and as a dropped event in the next
+header. A run of triggers lost at a full FIFO gives one dropped event, so
+the rest of the run stays owed and is retired at the next settlement. A
+full FIFO needs trigger rates beyond the specified ones (Trigger FIFO
+depth).
 
 Protection
 ----------

@@ -943,10 +943,11 @@ values.
 Last run
 ~~~~~~~~
 
-``make -C tb/top top-cases`` (37 s with the bench built) and ``make -C
-tb/top top-cases-long`` (53 s) were run on the working tree of e868414 with
-these cases added (not a commit). Every case fails, for the reasons below,
-and all four are listed in ``tb/top/cases/known_failures.txt``.
+``make -C tb/top top-cases`` and ``top_clock_loss_long`` alone were run on
+the working tree of dca1905 with the settlement of the hold's triggers and
+the triplicated supervisor. Both loss cases pass all 29 checks, and
+``top_pulser_traffic`` passes. ``top_pulser_traffic_long`` was stopped after
+a few seconds and stays in ``tb/top/cases/known_failures.txt``.
 
 .. list-table::
    :header-rows: 1
@@ -956,33 +957,22 @@ and all four are listed in ``tb/top/cases/known_failures.txt``.
      - Time
      - Result
    * - ``top_clock_loss``
-     - 27 s
-     - 24 of 29 checks pass. Raw words (21,062) equal on every channel
-       across the loss, all 16 events after the recovery equal to the
-       model's, 12,114 machine-clock edges after the return on ``C mod 3 =
-       0``, epoch 1 to 2, registers and tables kept, LOST_TRIGGERS 95 for
-       95 triggers. Fails: 32 events for 134 triggers, the events around
-       the loss, and RECOVERY_TIME and TRIGGER_COUNT refused with status 1
-       (three checks).
+     - 11 s
+     - pass. 141 events for 141 triggers, 28 built and 113 retired, each
+       equal to the model's, 103 of the triggers while tdc was held. 18,518
+       raw words equal on every channel, epoch 1 to 2, TRIGGER_COUNT 141.
    * - ``top_clock_loss_long``
-     - 46 s
-     - the same five checks fail. 120 events for 328 triggers, 68,410 raw
-       words and all 58 events after the recovery equal to the model's at
-       4 MHz of hits, LOST_TRIGGERS 200 for 200 triggers.
-   * - ``top_pulser_traffic``, ``top_pulser_traffic_long``
-     - 9 s, 7 s
-     - stop at the write of CALIBRATION and PULSER_INTERVAL, which end with
-       status 1 (no such register)
+     - 24 s
+     - pass. 328 events for 328 triggers, 199 of them while tdc was held,
+       52,531 raw words and all 58 events after the recovery equal to the
+       model's at 4 MHz of hits.
 
-In both loss cases the trigger FIFO held triggers and a released trigger
-waited for the builder when the tdc reset came. The triggers queued in the
-FIFO and every trigger that came while tdc was held leave no event, so from
-there on every event carries a number about 100 below that of its trigger,
-and the event count no longer follows the experiment's trigger count. One
-trigger that the matchers had taken before the reset came out with its
-stamp and an overflow status word on every channel and no hits, where the
-specification asks for a retired event. One event near the loss came out
-retired, as the specification asks.
+On the working tree of e868414 every case failed. The triggers queued in the FIFO and every
+trigger that came while tdc was held left no event, so the event count no
+longer followed the experiment's trigger count. After the settlement was
+added in 27e1d3c, ``top_clock_loss`` still failed one check, because the
+triggers counted late in the hold were retired after the release with the
+new epoch (doc/design_review.rst, DR70).
 
 .. list-table:: Supervisor times in the last run
    :header-rows: 1
@@ -992,35 +982,41 @@ retired, as the specification asks.
      - ``top_clock_loss``
      - ``top_clock_loss_long``
    * - stop to CLOCK_LOST
-     - 6.705 us
+     - 2.347 us
      - 2.069 us
-   * - stop to the tdc reset (the PLL model drops lock after four missing
+   * - stop to the tdc hold (the PLL model drops lock after four missing
        input periods)
-     - 0.188 us
+     - 0.189 us
      - 0.169 us
    * - return to the PLL model's lock
-     - 1.661 us
+     - 1.657 us
      - 1.653 us
    * - return to the clear of CLOCK_LOST
-     - 7.423 us
+     - 8.182 us
      - 9.262 us
+   * - return to the release of the hold
+     - 30.182 us
+     - 109.278 us
    * - return to the first timed sample
-     - 12.623 us
-     - 109.453 us
+     - 30.374 us
+     - 109.462 us
    * - the same less the model's lock (the design's own share)
-     - 10.963 us
-     - 107.800 us
+     - 28.717 us
+     - 107.808 us
    * - with the assumed data-sheet lock of 15 ms
-     - 15.011 ms
+     - 15.029 ms
      - 15.108 ms
 
 With the reset value of CLOCK_SETTLE the design's own share is 108 us, a
 ninth of the 1 ms limit, and the assumed lock time alone is fifteen times
-the limit, as Clock loss and recovery in doc/specification.rst says.
+the limit, as Clock loss and recovery in doc/specification.rst says. In
+``top_clock_loss`` the release waits 17 us past the cut settle time for the
+retired events of a burst of triggers at the start of the hold.
 
-A fault planted in a copy of the tree outside the repository, the clock
-epoch advanced only at the first release in ``rtl/top/reset_control.sv``,
-made ``top_clock_loss`` fail two more checks that pass on the tree itself:
+On the working tree of e868414, a fault planted in a copy of the tree
+outside the repository, the clock epoch advanced only at the first release
+in ``rtl/top/reset_control.sv``, made ``top_clock_loss`` fail two more
+checks that pass on the tree itself:
 the epoch after the recovery (1, with 1 before) and the events after the
 recovery, none of which was found with the model's epoch and stamp (0 of
 16). It was run with ``CASE_DESIGN`` pointing at the copy.

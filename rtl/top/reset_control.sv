@@ -6,8 +6,9 @@
 // reset synchronizer and to every crossing. The supervisor counts edges of
 // the divided machine clock in fixed windows, flags a loss below one
 // threshold and a return above another, and releases tdc only after the tdc
-// PLL has locked and a settle time has passed. Every trigger is counted here
-// and settled against the events that evt issues (trigger_settle).
+// PLL has locked, a settle time has passed and every trigger counted during
+// the hold has been retired. Every trigger is counted here and settled
+// against the events that evt issues (trigger_settle).
 module reset_control (
   input  logic        clk_reg,
   input  logic        system_lock,
@@ -104,61 +105,99 @@ module reset_control (
     end
   end
 
-  // Edge count per window of 256 reg cycles (102.4 edges at 40 MHz)
-  logic       toggle_previous;
-  logic       trigger_previous;
-  logic [7:0] window_count;
-  logic [7:0] edge_count;
+  // Supervisor state, in three voted copies: the edge count per window of
+  // 256 reg cycles (102.4 edges at 40 MHz), the lost flag and loss count,
+  // and the tdc hold with the lock seen before, its settle counter and the
+  // epoch
+  typedef struct packed {
+    logic        locked_previous;
+    logic        toggle_previous;
+    logic [7:0]  window_count;
+    logic [7:0]  edge_count;
+    logic        machine_clock_lost;
+    logic [15:0] loss_count;
+    logic [19:0] settle_count;
+    logic        tdc_held;
+    logic [7:0]  clock_epoch;
+  } supervisor_t;
 
-  always_ff @(posedge clk_reg or negedge reg_por_rst_n) begin
-    if (!reg_por_rst_n) begin
-      toggle_previous    <= 1'b0;
-      window_count       <= '0;
-      edge_count         <= '0;
-      window_edges       <= '0;
-      machine_clock_lost <= 1'b1;
-      loss_count         <= '0;
-    end else begin
-      toggle_previous <= toggle_sync;
-      window_count    <= window_count + 8'd1;
+  localparam supervisor_t SUPERVISOR_RESET = '{machine_clock_lost: 1'b1, tdc_held: 1'b1, default: '0};
 
-      if (window_count == 8'hFF) begin
-        window_edges <= edge_count;
-        edge_count   <= {7'd0, toggle_sync != toggle_previous};
+  // A hold whose triggers are not yet settled is released anyway this many
+  // cycles after its settle time, so a trigger input that never rests cannot
+  // keep the tdc domain in reset
+  localparam int SETTLE_WAIT_CYCLES = 4096;
 
-        if (!machine_clock_lost && edge_count < loss_threshold) begin
-          machine_clock_lost <= 1'b1;
-          if (loss_count != 16'hFFFF) loss_count <= loss_count + 16'd1;
-        end else if (machine_clock_lost && edge_count >= return_threshold) begin
-          machine_clock_lost <= 1'b0;
-        end
-      end else if (toggle_sync != toggle_previous && edge_count != 8'hFF) begin
-        edge_count <= edge_count + 8'd1;
+  supervisor_t [2:0] supervisor_copies;
+  supervisor_t       supervisor;
+  supervisor_t       supervisor_next;
+  logic              settled;
+  logic              settle_passed;
+  logic              wait_over;
+
+  assign supervisor = (supervisor_copies[0] & supervisor_copies[1]) | (supervisor_copies[0] & supervisor_copies[2]) |
+                      (supervisor_copies[1] & supervisor_copies[2]);
+
+  assign machine_clock_lost = supervisor.machine_clock_lost;
+  assign loss_count         = supervisor.loss_count;
+  assign tdc_held           = supervisor.tdc_held;
+  assign clock_epoch        = supervisor.clock_epoch;
+
+  assign settle_passed = supervisor.settle_count >= settle_cycles;
+  assign wait_over     = 21'(supervisor.settle_count) >= 21'(settle_cycles) + 21'(SETTLE_WAIT_CYCLES) ||
+                         &supervisor.settle_count;
+
+  always_comb begin
+    supervisor_next = supervisor;
+
+    // edges per window, loss and return
+    supervisor_next.locked_previous = tdc_locked;
+    supervisor_next.toggle_previous = toggle_sync;
+    supervisor_next.window_count    = supervisor.window_count + 8'd1;
+
+    if (supervisor.window_count == 8'hFF) begin
+      supervisor_next.edge_count = {7'd0, toggle_sync != supervisor.toggle_previous};
+
+      if (!supervisor.machine_clock_lost && supervisor.edge_count < loss_threshold) begin
+        supervisor_next.machine_clock_lost = 1'b1;
+        if (supervisor.loss_count != 16'hFFFF) supervisor_next.loss_count = supervisor.loss_count + 16'd1;
+      end else if (supervisor.machine_clock_lost && supervisor.edge_count >= return_threshold) begin
+        supervisor_next.machine_clock_lost = 1'b0;
       end
+    end else if (toggle_sync != supervisor.toggle_previous && supervisor.edge_count != 8'hFF) begin
+      supervisor_next.edge_count = supervisor.edge_count + 8'd1;
+    end
+
+    // tdc hold: loss, PLL unlocked, settle time not yet passed, or triggers
+    // of the hold not yet settled. The epoch advances at every release, so
+    // stamps from before a loss never repeat. An unlock counts only when the
+    // synchronized lock is low in two cycles running, because one upset in
+    // its synchronizer would otherwise hold tdc for the whole settle time.
+    if (supervisor.machine_clock_lost || (!tdc_locked && !supervisor.locked_previous)) begin
+      supervisor_next.settle_count = '0;
+      supervisor_next.tdc_held     = 1'b1;
+    end else if (!settle_passed || (supervisor.tdc_held && !settled && !wait_over)) begin
+      supervisor_next.settle_count = supervisor.settle_count + 20'd1;
+    end else if (supervisor.tdc_held) begin
+      supervisor_next.tdc_held    = 1'b0;
+      supervisor_next.clock_epoch = supervisor.clock_epoch + 8'd1;
     end
   end
-
-  // tdc hold: loss, PLL unlocked, or settle time not yet passed. The epoch
-  // advances at every release, so stamps from before a loss never repeat.
-  logic [19:0] settle_count;
 
   always_ff @(posedge clk_reg or negedge reg_por_rst_n) begin
-    if (!reg_por_rst_n) begin
-      settle_count <= '0;
-      tdc_held     <= 1'b1;
-      clock_epoch  <= '0;
-    end else if (machine_clock_lost || !tdc_locked) begin
-      settle_count <= '0;
-      tdc_held     <= 1'b1;
-    end else if (settle_count < settle_cycles) begin
-      settle_count <= settle_count + 20'd1;
-    end else begin
-      tdc_held <= 1'b0;
-      if (tdc_held) clock_epoch <= clock_epoch + 8'd1;
-    end
+    if (!reg_por_rst_n) supervisor_copies <= {3{SUPERVISOR_RESET}};
+    else                supervisor_copies <= {3{supervisor_next}};
   end
 
-  // Triggers that arrive while tdc is held
+  // Edges of the last window, read by the host only, a single copy
+  always_ff @(posedge clk_reg or negedge reg_por_rst_n) begin
+    if (!reg_por_rst_n)                     window_edges <= '0;
+    else if (supervisor.window_count == 8'hFF) window_edges <= supervisor.edge_count;
+  end
+
+  // Triggers that arrive while tdc is held, read by the host only, a single copy
+  logic trigger_previous;
+
   always_ff @(posedge clk_reg or negedge reg_por_rst_n) begin
     if (!reg_por_rst_n) begin
       trigger_previous <= 1'b0;
@@ -177,7 +216,7 @@ module reset_control (
     .tdc_request (reset_request[DOMAIN_TDC]),
     .evt_request (reset_request[DOMAIN_EVT]),
     .reg_request (reset_request[DOMAIN_REG]),
-    .clock_epoch, .trigger_count, .retired_count (settled_triggers),
+    .clock_epoch, .trigger_count, .retired_count (settled_triggers), .settled,
     .clk_evt, .retire_valid, .retire_count, .retire_epoch, .retire_done,
     .issued_gray, .evt_idle (dispatch_idle), .evt_armed (dispatch_armed)
   );

@@ -147,6 +147,17 @@ module registers_tb;
     else if (retire_valid) issued <= issued + retire_count;
   end
 
+  // Epoch of the last request and the time it arrived
+  logic [7:0] retire_epoch_seen = '0;
+  realtime    retire_seen_at = 0;
+
+  always @(posedge clk_evt) begin
+    if (retire_valid) begin
+      retire_epoch_seen <= retire_epoch;
+      retire_seen_at    <= $realtime;
+    end
+  end
+
   assign issued_gray    = issued ^ (issued >> 1);
   assign retire_done    = !retire_valid;
   assign dispatch_idle  = evt_rst_n && !retire_valid;
@@ -226,6 +237,20 @@ module registers_tb;
   logic [31:0] data;
   logic [1:0]  status;
   logic [29:0] stale_word;
+  realtime     late_trigger_at;
+  realtime     late_released_at;
+  logic [31:0] storm_triggers;
+
+  // Trigger every eight cycles while storm is set
+  logic storm = 1'b0;
+
+  always begin
+    wait (storm);
+    trigger = 1'b1;
+    wait_cycles(4);
+    trigger = 1'b0;
+    wait_cycles(4);
+  end
 
   task automatic write_register(input logic [23:0] address, input logic [31:0] value);
     access(1'b1, address, value, data, status);
@@ -543,6 +568,74 @@ module registers_tb;
     read_expect("MATCH_OFFSET after reg reset", ADDR_MATCH_OFFSET, RESET_MATCH_OFFSET);
     wait_cycles(60);
     expect_equal("evt copy follows the reset master", 32'(match_offset), 600);
+
+    // Trigger late in the hold. It rises eight cycles before the settle time
+    // ends and is counted about five before, so no quiet point falls between
+    // it and the earliest release. It must be retired with the epoch of the
+    // hold and ahead of the release.
+    machine_run = 1'b0;
+    wait (machine_clock_lost);
+    machine_run = 1'b1;
+    wait (!machine_clock_lost && tdc_lock);
+    wait_cycles(int'(settle_cycles) - 8);
+    late_trigger_at = $realtime;
+    trigger = 1'b1;
+    wait_cycles(10);
+    trigger = 1'b0;
+    wait (tdc_rst_n);
+    late_released_at = $realtime;
+    expect_equal("epoch after the second recovery", 32'(clock_epoch), 3);
+    expect_equal("late trigger retired with the epoch of the hold", 32'(retire_epoch_seen), 2);
+    checks++;
+    if (!(retire_seen_at > late_trigger_at && retire_seen_at < late_released_at)) begin
+      failures++;
+      $display("FAIL late trigger at %0t not retired before the tdc release at %0t (last request %0t)",
+               late_trigger_at, late_released_at, retire_seen_at);
+    end
+    expect_equal("late trigger issued", 32'(issued), 2);
+    wait (tdc_config_valid);
+    wait_cycles(4);
+    checks++;
+    if (recovery_seen < 24'(settle_cycles) || recovery_seen > 24'(settle_cycles) + 24'd100) begin
+      failures++;
+      $display("FAIL recovery time %0d cycles with a late trigger, settle time %0d", recovery_seen, settle_cycles);
+    end
+    read_expect("recovery time with a late trigger", ADDR_RECOVERY_TIME, 32'(recovery_seen));
+    read_expect("late trigger counted", ADDR_TRIGGER_COUNT, 32'h2);
+    read_expect("late trigger settled", ADDR_SETTLED_TRIGGERS, 32'h2);
+
+    // A synchronized lock that drops for one cycle, as one upset in its
+    // synchronizer makes it, must not hold tdc. The forced value stays until
+    // the synchronizer's next edge, so it is seen in exactly one cycle.
+    @(posedge clk_reg);
+    #1 force reset_control.tdc_locked = 1'b0;
+    #1 release reset_control.tdc_locked;
+    wait_cycles(4);
+    expect_equal("tdc kept running through a one-cycle lock drop", 32'(tdc_held), 0);
+    expect_equal("epoch kept through a one-cycle lock drop", 32'(clock_epoch), 3);
+
+    // A trigger every eight cycles leaves no quiet point, so the hold ends at
+    // the wait limit of 4096 cycles past the settle time. The triggers still
+    // owed are settled after the release.
+    machine_run = 1'b0;
+    wait (machine_clock_lost);
+    machine_run = 1'b1;
+    wait (!machine_clock_lost);
+    storm = 1'b1;
+    wait (tdc_rst_n);
+    storm = 1'b0;
+    wait (tdc_config_valid);
+    wait_cycles(4);
+    checks++;
+    if (recovery_seen < 24'(settle_cycles) + 24'd4096 || recovery_seen > 24'(settle_cycles) + 24'd4196) begin
+      failures++;
+      $display("FAIL recovery time %0d cycles in a trigger storm, settle time %0d and a wait of 4096",
+               recovery_seen, settle_cycles);
+    end
+    wait_cycles(100);
+    access(1'b0, ADDR_TRIGGER_COUNT, '0, data, status);
+    storm_triggers = data;
+    read_expect("storm triggers all settled", ADDR_SETTLED_TRIGGERS, storm_triggers);
 
     $display("registers_tb: %0d passed, %0d failed", checks - failures, failures);
     if (failures != 0) $fatal(1, "registers_tb failed");

@@ -105,7 +105,10 @@ with a table-port owner rule and engine swaps into the ACTIVE_BANK master
 At a machine-clock loss every trigger now ends as exactly one event, the
 triggers of the trigger FIFO among them, settled from a reg-domain trigger
 count (`rtl/top/trigger_settle.sv`), and the last recovery time is in
-RECOVERY_TIME (DR63, DR66, DR67 in `doc/design_review.rst`). For 90 MHz
+RECOVERY_TIME (DR63, DR66, DR67 in `doc/design_review.rst`). A clock-loss
+hold ends only when every trigger counted in it has been retired, so those
+events keep the hold's epoch and their place, and the clock supervisor and
+the settlement books are triplicated (DR70 to DR73). For 90 MHz
 across the chip the output reader registers its RAM requests and read
 pointer advances and every unit keeps its own registered reset copy. The
 link takes its addresses from the register block's triplicated tx and rx
@@ -145,7 +148,7 @@ Met, as far as it was run:
 | Link and sender pipeline model-checked | three link configurations and the sender pipeline pass in 3 min 11 s, 15 planted faults caught in 4 min 11 s, on b15b7e2 | `make model`, `make -C formal model-bugs` |
 | SDRAM load at 300,000 triggers/s | 36.1 MB/s written, 133.7 MB/s read with reads unlimited, no drops (simulation) | `runs/event_ooc.md` |
 | Units timed alone, a third above their clocks | front channel 176.8 to 179.6 MHz (aim 160), lookup group 145.1 and 142.8 MHz evt (aim 120), back end of 8 channels with the new matcher and dispatch 129.2 and 128.7 MHz, event builder 144.7 MHz, pulser 211 MHz (aim 166), engines 122.6 and 123.0 MHz, whole `net_top` with its copies kept 172.6 to 189.4 MHz rx, 182.1 to 187.3 tx, 81.3 to 85.4 reg (aim 66.7) and 128.2 to 137.3 evt on four seeds | `runs/front_rework.md`, `runs/lookup_rework.md`, `runs/matcher_rework.md`, `runs/output_reader_ooc.md`, `runs/calib_ooc.md`, `runs/net_resources.md`; the back end with the new reader alone gave 120.6 and 110.7 MHz (`runs/output_reader_ooc.md`) |
-| Design's own share of the recovery after a machine-clock loss | 11.7 us from the clock's return to timestamping with CLOCK_SETTLE at 250 cycles, RECOVERY_TIME equal to the bench's own measure within 12 ns, TRIGGER_COUNT equal to the triggers sent | `top_clock_loss` (`make -C tb/top top-cases`); the PLL's assumed lock time is under known issues |
+| Design's own share of the recovery after a machine-clock loss | 28.7 us from the clock's return to timestamping with CLOCK_SETTLE at 250 cycles, 17 us of it waiting for the retired events of a burst at the start of the hold, RECOVERY_TIME equal to the bench's own measure within 12 ns, TRIGGER_COUNT equal to the triggers sent, every event in trigger order | `top_clock_loss` (`make -C tb/top top-cases`); the PLL's assumed lock time is under known issues |
 | Testbench line coverage of the RTL at least 90% | 93.1% (2,563 of 2,752 lines) over the system cases and the `bergamot_top` bench | `make -C tb/top coverage` on e868414 with the coverage scripts of this change, not rerun on 27e1d3c |
 
 Known issues (missed targets, failing tests and parts not yet built):
@@ -211,15 +214,11 @@ Known issues (missed targets, failing tests and parts not yet built):
    ACTIVE_BANK can undo a swap that landed after the host read it. The
    `bergamot_top` bench runs with the pulser stopped, because its model has
    no injections.
-5. Protection is partial. The configuration masters and the builder's
-   trigger number are triplicated since bde5c66, but the masters are not
-   scrubbed, so an upset copy stays until the host writes the register
-   again and a second upset in the same bit then changes the value.
-   `flow/protected.txt` marks the clock supervisor's edge count and epoch
-   as single copies, and the PHY_CONTROL reset bit and the reg-domain
-   trigger and settlement counts are single flops too, as are the dispatch
-   queue's
-   records and the horizon copies are single flops too (DR69). The full
+5. Protection is partial. The configuration masters are not scrubbed, so
+   an upset copy stays until the host writes the register again. Every register of `flow/protected.txt` except
+   PHY_CONTROL now has three copies, but the synchronizers of the reg-domain
+   trigger and issued counts are single flops (DR72), and so are the
+   dispatch queue's records and the horizon copies (DR69). The full
    campaign of `make -C tb/top faults` was last run before the reader and
    matcher changes of f77e21d (14,361 upsets, 330 misses, every one in a
    register of that list). The copies are not placed apart: on the routed
@@ -227,13 +226,11 @@ Known issues (missed targets, failing tests and parts not yet built):
    one tile, and two attempts with placement regions did not legalise
    (`runs/copies_apart.md`). The lookup keeps each channel's window
    constants in distributed RAM without a check code (DR65).
-6. Clock loss. `top_clock_loss` fails one check: triggers counted late in
-   the hold are retired only after the release, with the new epoch and
-   behind events built since, where the model retires every trigger of the
-   hold in order with the last epoch (16 of 134 events differ). Every
-   trigger still ends as exactly one event. The 1 ms recovery is missed on
-   paper, because the assumed data-sheet PLL lock time (15 ms) alone exceeds
-   it (`doc/specification.rst`, Clock loss and recovery).
+6. Clock loss. The 1 ms recovery is missed on paper, because the assumed
+   data-sheet PLL lock time (15 ms) alone exceeds it (`doc/specification.rst`,
+   Clock loss and recovery). A trigger between the release of the tdc hold
+   and the arming, or in the last quiet period of a tdc reset through
+   SOFT_RESET, can still be retired behind a later trigger's event (DR73).
 7. After an evt reset, a trigger whose widened window starts before the
    release of the latency buffers' crossing finds no word from before it
    and is not flagged (DR48).
