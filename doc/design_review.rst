@@ -719,7 +719,10 @@ named without a remark passed when it was last run.
        the settle time is retired with epoch 2 before the release, and a
        trigger every eight cycles ends the hold at the 4096-cycle limit
        with every trigger settled after it. The first checks fail on the
-       RTL before the fix, the second times out without the limit
+       RTL before the fix, the second times out without the limit.
+       tb/evt ``settle``: ``settled`` is never high while a trigger counted
+       since the last evt reset is not yet issued. It fails three times with
+       ``settled`` planted without the owed-count term
    * - DR71
      - An upset in either flop of the tdc lock synchronizer in
        ``reset_control`` drops the synchronized lock for one reg cycle,

@@ -69,12 +69,13 @@ module settle_tb #(
   logic        dispatch_armed;
   logic [31:0] trigger_count;
   logic [15:0] settled_triggers;
+  logic        settled;
 
   // Reg side as the top wires it, with the domain resets as requests
   trigger_settle settle (
     .clk_reg, .reg_por_rst_n (rst_reg_por_n), .trigger_raw (trigger_in),
     .tdc_request (!rst_tdc_n), .evt_request (!rst_evt_n), .reg_request (1'b0),
-    .clock_epoch (epoch), .trigger_count, .retired_count (settled_triggers),
+    .clock_epoch (epoch), .trigger_count, .retired_count (settled_triggers), .settled,
     .clk_evt, .retire_valid, .retire_count, .retire_epoch, .retire_done,
     .issued_gray, .evt_idle (dispatch_idle), .evt_armed (dispatch_armed)
   );
@@ -261,6 +262,31 @@ module settle_tb #(
     ring_write_ready <= $urandom_range(0, 3) != 0;
   end
 
+  // Settled means that every trigger counted since the last evt reset has
+  // been issued, so the supervisor can end a clock-loss hold. The counts are
+  // still at a quiet point, so the issued count is read here directly.
+  int          trigger_base = 0;
+  int          issued_base = 0;
+  int          settled_checks = 0;
+  int          settled_in_reset = 0;
+  logic [15:0] issued_binary;
+
+  always_comb
+    for (int i = 0; i < 16; i++) issued_binary[i] = ^(issued_gray >> i);
+
+  always @(posedge clk_reg) begin
+    if (!rst_evt_n) begin
+      trigger_base <= int'(trigger_count);
+      issued_base  <= int'(issued_binary);
+    end else if (settled && rst_reg_por_n) begin
+      settled_checks++;
+      if (!rst_tdc_n) settled_in_reset++;
+      if (int'(trigger_count) - trigger_base != int'(16'(int'(issued_binary) - issued_base)))
+        fail($sformatf("settled with %0d triggers counted and %0d issued", int'(trigger_count) - trigger_base,
+                       int'(16'(int'(issued_binary) - issued_base))));
+    end
+  end
+
   // Table port
   task automatic table_write_word(int channel, int address, logic [11:0] data);
     @(posedge clk_evt);
@@ -432,9 +458,11 @@ module settle_tb #(
     if (int'(trigger_count) != triggers_sent)
       fail($sformatf("reg counted %0d triggers, %0d sent", trigger_count, triggers_sent));
     if (hits_checked < 100) fail($sformatf("only %0d hits checked", hits_checked));
+    if (settled_in_reset == 0) fail("never settled during a tdc reset");
 
     $display("settle_tb: %0d triggers, %0d events (%0d built, %0d retired), %0d hits checked, %0d settled by reg",
              triggers_sent, events_seen, built_seen, retired_seen, hits_checked, settled_triggers);
+    $display("settle_tb: settled in %0d reg cycles, %0d of them in a tdc reset", settled_checks, settled_in_reset);
     if (errors == 0) $display("PASS settle_tb");
     else             $display("FAIL settle_tb: %0d errors", errors);
     $finish;
