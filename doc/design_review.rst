@@ -759,6 +759,23 @@ named without a remark passed when it was last run.
        settled, with its own bound on the wait.
      - planned: a top case with a soft tdc reset in traffic (README,
        testbench gaps)
+   * - DR74
+     - The request flops of ``reset_control`` (``reset_request``), the
+       soft-reset bits behind them (``soft_hold`` and the reg pulse counter)
+       and each domain's reset synchronizer are single flops. One upset in
+       the evt request flop resets the evt domain for a cycle, which empties
+       the ring, restarts the trigger numbers and writes off every trigger
+       counted so far. One upset in the evt soft-reset bit holds evt in
+       reset until the host writes SOFT_RESET.
+     - moderate
+     - Open. Three request flops and soft-reset bits a domain, voted in
+       front of each reset synchronizer, cost about 40 flops. The vote then
+       drives an asynchronous reset, so it must be formed in one LUT that
+       does not glitch when one copy changes. They are not in
+       ``flow/protected.txt`` yet, because the short fault campaign would
+       pick them.
+     - planned: fault-injection campaign with the request and soft-reset
+       flops listed
    * - DR80
      - The interface and the model take ``d = (k - ws) mod 2^11`` while the
        group matcher compares in 13 bits. At L = 600 the 13th trigger of a

@@ -100,10 +100,12 @@ crossing has one entry, and the readout offsets move by whole words, so
 synthesis ties those bits off. The list names them as constant bits.
 
 Some protected state is still a single copy, and it is known issue 5 of
-the README. Such state is listed in ``flow/protected.txt`` as ``single`` and
-reported as not protected, so that the list stays true. PHY_CONTROL is the
-one such register today. Synthesis names its flop after the PHY reset
-output, so the list names it in a comment and not as a ``single`` line.
+the README. Such state is normally listed in ``flow/protected.txt`` as
+``single`` and reported as not protected, so that the list stays true. No
+register is listed that way today. Synthesis names the PHY_CONTROL flop
+after the PHY reset output, so the list names it in a comment. The reset
+requests and soft-reset bits are named in a comment too, because the short
+fault campaign would pick them and miss (doc/design_review.rst, DR74).
 
 .. list-table:: Protected state that is still a single copy
    :header-rows: 1
@@ -112,6 +114,8 @@ output, so the list names it in a comment and not as a ``single`` line.
      - Where
    * - PHY_CONTROL (the PHY reset bit)
      - ``rtl/top/registers.sv``
+   * - reset requests, soft-reset bits and the reg pulse counter
+     - ``rtl/top/reset_control.sv``
 
 The swap requests of the code-density engines and the run state and trigger
 enable are not built.

@@ -108,7 +108,7 @@ count (`rtl/top/trigger_settle.sv`), and the last recovery time is in
 RECOVERY_TIME (DR63, DR66, DR67 in `doc/design_review.rst`). A clock-loss
 hold ends only when every trigger counted in it has been retired, so those
 events keep the hold's epoch and their place, and the clock supervisor and
-the settlement books are triplicated (DR70 to DR73). For 90 MHz
+the settlement books are triplicated (DR70 to DR74). For 90 MHz
 across the chip the output reader registers its RAM requests and read
 pointer advances and every unit keeps its own registered reset copy. The
 link takes its addresses from the register block's triplicated tx and rx
@@ -218,7 +218,8 @@ Known issues (missed targets, failing tests and parts not yet built):
    an upset copy stays until the host writes the register again. Every register of `flow/protected.txt` except
    PHY_CONTROL now has three copies, but the synchronizers of the reg-domain
    trigger and issued counts are single flops (DR72), and so are the
-   dispatch queue's records and the horizon copies (DR69). The full
+   dispatch queue's records and the horizon copies (DR69) and the reset
+   requests and soft-reset bits of `reset_control` (DR74). The full
    campaign of `make -C tb/top faults` was last run before the reader and
    matcher changes of f77e21d (14,361 upsets, 330 misses, every one in a
    register of that list). The copies are not placed apart: on the routed
