@@ -755,10 +755,16 @@ named without a remark passed when it was last run.
        triggers stamped after it, as under DR70. The count and the epoch are
        right.
      - minor
-     - Open. The tdc reset request is to end only when the books are
-       settled, with its own bound on the wait.
-     - planned: a top case with a soft tdc reset in traffic (README,
-       testbench gaps)
+     - Fixed. The tdc reset request of SOFT_RESET stays asserted after the
+       host clears the bit until ``settled``, for at most 4095 reg cycles,
+       with its flag and wait counter in the supervisor's copies. The epoch
+       does not advance, as before.
+     - tb/top ``registers_tb``: a trigger raised in the cycle before the
+       write that clears the bit is retired before the release, and a
+       trigger every eight cycles ends the reset at the 4095-cycle limit.
+       The first fails on the RTL before the fix, the second times out
+       without the limit. A top case with a soft tdc reset in traffic is
+       still planned (README, testbench gaps)
    * - DR74
      - The request flops of ``reset_control`` (``reset_request``), the
        soft-reset bits behind them (``soft_hold`` and the reg pulse counter)

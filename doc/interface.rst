@@ -979,6 +979,8 @@ is seen outside the board.
        once every trigger counted during it has been retired, or at the
        latest 4096 reg cycles after the settle time, so these events come in
        trigger order with the epoch of the hold unless the limit is reached.
+       A tdc reset through SOFT_RESET ends in the same way once the host
+       clears the bit, at the latest 4095 reg cycles later.
        After the release the clock epoch has advanced by one, every count
        with ``C mod 3 = 0`` again falls on a rising edge of the 40 MHz
        machine clock, and a window that starts before the release is flagged

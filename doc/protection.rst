@@ -84,10 +84,11 @@ register in the flat netlist and gives its width per copy.
      - trigger number of the event trailers
    * - ``reset_control.supervisor_copies``
      - reg
-     - 64
+     - 77
      - clock supervisor: lock and toggle seen in the cycle before, window
        and edge counters, lost flag, loss count, settle counter, tdc hold
-       and reg-domain epoch
+       and reg-domain epoch, and the end of a soft tdc reset with its wait
+       counter
    * - ``reset_control.settle.books_copies``
      - reg
      - 89
@@ -353,8 +354,8 @@ struct of three copies (``supervisor_copies``, ``books_copies``), so that
 the one-bit flags share a word with the counters, and computes the next
 state once from the vote. The figures below come from ``make synth`` and
 ``make protection`` on a clean export of dca1905 and on the working tree of
-dca1905 with the change to ``reset_control.sv``, ``trigger_settle.sv`` and
-``flow/protected.txt``.
+89bba2b with the end of a soft tdc reset added (DR73 in
+doc/design_review.rst).
 
 .. list-table:: Cost of the supervisor and books copies (``build/flow/stat.txt``)
    :header-rows: 1
@@ -365,24 +366,25 @@ dca1905 with the change to ``reset_control.sv``, ``trigger_settle.sv`` and
      - Difference
    * - TRELLIS_FF
      - 53,335
-     - 53,642
-     - +307
+     - 53,681
+     - +346
    * - LUT4
      - 56,738
-     - 56,830
-     - +92
+     - 56,972
+     - +234
    * - CCU2C
      - 11,454
-     - 11,448
-     - -6
+     - 11,455
+     - +1
 
-306 of the 307 flops are the second and third copies of the 153 bits, which
-include the new lock flag of DR71 in doc/design_review.rst. ``make
-protection`` reports::
+The 346 flops are the second and third copies of the 152 bits that the
+supervisor and the books held before, 304 flops, and three copies of the 14
+new bits, 42 flops. The new bits are the lock flag of DR71 and the flag and
+wait counter of DR73. ``make protection`` reports::
 
-  ok   reset_control.supervisor_copies: 64 bits x 1 in 192 flops, 64 bits share one D input
+  ok   reset_control.supervisor_copies: 77 bits x 1 in 231 flops, 77 bits share one D input
   ok   reset_control.settle.books_copies: 89 bits x 1 in 267 flops, 89 bits share one D input
-  check_protection: 52 triplicated registers in 6123 flops, 0 protected registers still single in 0 flops
+  check_protection: 52 triplicated registers in 6162 flops, 0 protected registers still single in 0 flops
   check_protection: pass
 
 against 50 registers in 5,664 flops and 2 single registers in 16 flops on
@@ -392,5 +394,5 @@ with ``0 instances found``.
 ``make -C tb/top faults-short FAULT_JOBS=2`` passes with 150 injections and
 no miss. It takes every n-th site, which gave six bits of ``books_copies``
 in the system bench and one bit of ``supervisor_copies`` in the top bench,
-each at every moment of its bench. Neither bench loses the machine clock, so
-no upset lands in a hold or a settlement.
+each at every moment of its bench. Neither bench loses the machine clock or
+resets tdc through SOFT_RESET, so no upset lands in a hold or a settlement.

@@ -1649,7 +1649,9 @@ nothing held, queue empty, nothing owed).
   events, so triggers counted during the loss are settled as they come.
 * The supervisor ends a clock-loss hold only at a quiet point at which
   nothing is owed, so every trigger counted during the hold has been issued
-  before the tdc reset is released.
+  before the tdc reset is released. A tdc reset through SOFT_RESET likewise
+  stays asserted after the host clears the bit until such a point, for at
+  most 4095 reg cycles.
 * After a tdc or evt reset request ends, the first quiet point at which the
   dispatcher has valid tdc time again, so the trigger sampler is armed,
   settles the triggers that fell between the release and the arming.
@@ -1680,9 +1682,9 @@ the next one, after its retired event (``tb/top/registers_tb.sv``). A
 retired event for a trigger between the release and the arming (about 0.2
 us) comes after the events of triggers stamped before the first quiet point
 after the arming, so its place in the stream can differ from the trigger
-order, though the count does not. The same holds for triggers in the last
-quiet period of a tdc reset through SOFT_RESET, whose end the host decides,
-and for the triggers still owed when the 4096-cycle limit ends a hold.
+order, though the count does not. The same holds for the triggers still
+owed when the 4096-cycle limit ends a clock-loss hold, or the 4095-cycle
+limit a soft tdc reset.
 
 A trigger that meets the FIFO in reset is left to reg, while one that finds
 it full is counted in TDC_STATUS[1] and as a dropped event in the next

@@ -60,7 +60,7 @@ REGISTERS = [
         ("TX", 3, 3, 0, "tx"),
         ("REG", 2, 2, 0, "reg, a 16-cycle pulse that clears itself"),
         ("EVT", 1, 1, 0, "evt"),
-        ("TDC", 0, 0, 0, "tdc"),
+        ("TDC", 0, 0, 0, "tdc, held after the bit clears until the triggers are settled, at most 4095 cycles"),
     ]),
     ("REFUSED", 0x0005, "RO", "Accesses refused because the target domain was in reset", [
         ("COUNT", 15, 0, None, "saturating count"),

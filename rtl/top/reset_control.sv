@@ -7,8 +7,9 @@
 // the divided machine clock in fixed windows, flags a loss below one
 // threshold and a return above another, and releases tdc only after the tdc
 // PLL has locked, a settle time has passed and every trigger counted during
-// the hold has been retired. Every trigger is counted here and settled
-// against the events that evt issues (trigger_settle).
+// the hold has been retired. A soft tdc reset waits for its triggers in the
+// same way. Every trigger is counted here and settled against the events
+// that evt issues (trigger_settle).
 module reset_control (
   input  logic        clk_reg,
   input  logic        system_lock,
@@ -107,8 +108,8 @@ module reset_control (
 
   // Supervisor state, in three voted copies: the edge count per window of
   // 256 reg cycles (102.4 edges at 40 MHz), the lost flag and loss count,
-  // and the tdc hold with the lock seen before, its settle counter and the
-  // epoch
+  // the tdc hold with the lock seen before, its settle counter and the
+  // epoch, and the end of a soft tdc reset with its wait counter
   typedef struct packed {
     logic        locked_previous;
     logic        toggle_previous;
@@ -119,6 +120,8 @@ module reset_control (
     logic [19:0] settle_count;
     logic        tdc_held;
     logic [7:0]  clock_epoch;
+    logic        soft_settling;
+    logic [11:0] soft_wait_count;
   } supervisor_t;
 
   localparam supervisor_t SUPERVISOR_RESET = '{machine_clock_lost: 1'b1, tdc_held: 1'b1, default: '0};
@@ -182,6 +185,17 @@ module reset_control (
       supervisor_next.tdc_held    = 1'b0;
       supervisor_next.clock_epoch = supervisor.clock_epoch + 8'd1;
     end
+
+    // soft tdc reset: kept after the host clears the bit until the triggers
+    // are settled, for at most 4095 cycles, as a clock-loss hold is
+    if (soft_hold[DOMAIN_TDC]) begin
+      supervisor_next.soft_settling   = 1'b1;
+      supervisor_next.soft_wait_count = '0;
+    end else if (supervisor.soft_settling && !settled && !(&supervisor.soft_wait_count)) begin
+      supervisor_next.soft_wait_count = supervisor.soft_wait_count + 12'd1;
+    end else begin
+      supervisor_next.soft_settling = 1'b0;
+    end
   end
 
   always_ff @(posedge clk_reg or negedge reg_por_rst_n) begin
@@ -226,7 +240,7 @@ module reset_control (
     if (!reg_por_rst_n) begin
       reset_request <= '1;
     end else begin
-      reset_request[DOMAIN_TDC]    <= tdc_held || soft_hold[DOMAIN_TDC];
+      reset_request[DOMAIN_TDC]    <= tdc_held || soft_hold[DOMAIN_TDC] || supervisor.soft_settling;
       reset_request[DOMAIN_EVT]    <= soft_hold[DOMAIN_EVT];
       reset_request[DOMAIN_REG]    <= soft_hold[DOMAIN_REG];
       reset_request[DOMAIN_TX]     <= !transmit_locked || soft_hold[DOMAIN_TX];

@@ -637,6 +637,50 @@ module registers_tb;
     storm_triggers = data;
     read_expect("storm triggers all settled", ADDR_SETTLED_TRIGGERS, storm_triggers);
 
+    // Trigger just before the host ends a soft tdc reset. The write clears
+    // the bit before any quiet point, and the release must still wait for
+    // the trigger's retired event.
+    write_register(ADDR_SOFT_RESET, 32'(1 << DOMAIN_TDC));
+    wait (!tdc_rst_n);
+    wait_cycles(100);
+    late_trigger_at = $realtime;
+    trigger = 1'b1;
+    write_register(ADDR_SOFT_RESET, 32'h0);
+    trigger = 1'b0;
+    wait (tdc_rst_n);
+    late_released_at = $realtime;
+    checks++;
+    if (!(retire_seen_at > late_trigger_at && retire_seen_at < late_released_at)) begin
+      failures++;
+      $display("FAIL trigger at %0t not retired before the soft tdc release at %0t (last request %0t)",
+               late_trigger_at, late_released_at, retire_seen_at);
+    end
+    expect_equal("epoch kept through a soft tdc reset", 32'(clock_epoch), 4);
+    wait_cycles(100);
+    read_expect("trigger of the soft tdc reset counted", ADDR_TRIGGER_COUNT, storm_triggers + 1);
+    read_expect("trigger of the soft tdc reset settled", ADDR_SETTLED_TRIGGERS, storm_triggers + 1);
+
+    // The same in a trigger storm ends at the wait limit of 4095 cycles
+    write_register(ADDR_SOFT_RESET, 32'(1 << DOMAIN_TDC));
+    wait (!tdc_rst_n);
+    storm = 1'b1;
+    wait_cycles(100);
+    write_register(ADDR_SOFT_RESET, 32'h0);
+    late_trigger_at = $realtime;
+    wait (tdc_rst_n);
+    storm = 1'b0;
+    late_released_at = $realtime;
+    checks++;
+    if (late_released_at - late_trigger_at < 4095 * 20ns || late_released_at - late_trigger_at > 4200 * 20ns) begin
+      failures++;
+      $display("FAIL soft tdc reset in a trigger storm released %0t after the write, 4095 cycles expected",
+               late_released_at - late_trigger_at);
+    end
+    wait_cycles(100);
+    access(1'b0, ADDR_TRIGGER_COUNT, '0, data, status);
+    storm_triggers = data;
+    read_expect("storm triggers of the soft tdc reset all settled", ADDR_SETTLED_TRIGGERS, storm_triggers);
+
     $display("registers_tb: %0d passed, %0d failed", checks - failures, failures);
     if (failures != 0) $fatal(1, "registers_tb failed");
     $finish;

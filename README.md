@@ -230,8 +230,9 @@ Known issues (missed targets, failing tests and parts not yet built):
 6. Clock loss. The 1 ms recovery is missed on paper, because the assumed
    data-sheet PLL lock time (15 ms) alone exceeds it (`doc/specification.rst`,
    Clock loss and recovery). A trigger between the release of the tdc hold
-   and the arming, or in the last quiet period of a tdc reset through
-   SOFT_RESET, can still be retired behind a later trigger's event (DR73).
+   and the arming, or one still owed when the 4096-cycle wait for the
+   settlement ends the hold, can still be retired behind a later trigger's
+   event (DR70).
 7. After an evt reset, a trigger whose widened window starts before the
    release of the latency buffers' crossing finds no word from before it
    and is not flagged (DR48).
