@@ -944,8 +944,8 @@ Last run
 ~~~~~~~~
 
 ``make -C tb/top top-cases`` and ``top_clock_loss_long`` alone were run on
-the working tree of dca1905 with the settlement of the hold's triggers and
-the triplicated supervisor. Both loss cases pass all 29 checks, and
+the working trees that became 899ad9f and b701918, with the same results.
+Both loss cases pass all 29 checks, and
 ``top_pulser_traffic`` passes. ``top_pulser_traffic_long`` was stopped after
 a few seconds and stays in ``tb/top/cases/known_failures.txt``.
 

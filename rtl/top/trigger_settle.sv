@@ -6,8 +6,9 @@
 // release, it asks the dispatcher for the difference as retired events. The
 // dispatcher takes them ahead of its FIFO and releases each to the matchers
 // like any other retired trigger, so the output reader's counts stay in step.
-// The supervisor ends a clock-loss hold only at a quiet point with nothing
-// owed, so the retired events of a hold keep its epoch and its place.
+// The supervisor ends a clock-loss hold or a soft tdc reset only at a quiet
+// point with nothing owed, so the retired events of a hold keep its epoch
+// and its place.
 module trigger_settle #(
   parameter int QUIET_CYCLES = 16
 ) (
