@@ -20,6 +20,12 @@ shared RAM, the pulser's shorter schedule and their resource count. Rows
 are never removed. A cover marked planned is not written yet. Model checks
 are those of ``make -f tests/model/tests.mk model-tests`` (tests/model/,
 results in doc/model_tests.rst), and formal/link.m is the Murphi model of the link
+from the settlement of triggers at a clock loss and the triplicated clock
+supervisor, and DR80 to DR89 from the review of the channel-logic rework
+(doc/channel_rework.rst). Rows are never removed. A cover marked planned
+is not written yet. Model checks are those of ``make -f tests/model/tests.mk
+model-tests`` (tests/model/, results in doc/model_tests.rst), and
+formal/link.m is the Murphi model of the link
 protocol, run by ``make -C formal model``. Unit testbenches are named by
 file and, where the make target runs several, by test. A cover that is
 named without a remark passed when it was last run.
@@ -757,8 +763,7 @@ named without a remark passed when it was last run.
      - minor
      - Fixed. The tdc reset request of SOFT_RESET stays asserted after the
        host clears the bit until ``settled``, for at most 4095 reg cycles,
-       with its flag and wait counter in the supervisor's copies. The epoch
-       does not advance, as before.
+       with its flag and wait counter in the supervisor's copies.
      - tb/top ``registers_tb``: a trigger raised in the cycle before the
        write that clears the bit is retired before the release, and a
        trigger every eight cycles ends the reset at the 4095-cycle limit.
@@ -782,6 +787,22 @@ named without a remark passed when it was last run.
        pick them.
      - planned: fault-injection campaign with the request and soft-reset
        flops listed
+   * - DR75
+     - A tdc reset through SOFT_RESET restarts the coarse count but leaves
+       the clock epoch as it was, because the supervisor advanced it only
+       at the release of its own hold. A trigger at C = 5,000 before the
+       reset and one about 5,000 cycles after it can get the same stamp
+       ``{epoch, C}``, against the tdc row of Reset of one domain alone in
+       doc/specification.rst. ``registers_tb`` expected the epoch
+       unchanged.
+     - moderate
+     - Fixed. The epoch advances at every end of the tdc reset request,
+       after a loss or through SOFT_RESET, once even when both overlap. The
+       request of the cycle before is kept in the supervisor's copies.
+     - tb/top ``registers_tb``: the epoch and the tdc working epoch are 2
+       after a soft tdc reset that follows the first release, and every
+       later epoch check counts it. Nine checks fail on the RTL before the
+       fix
    * - DR80
      - The interface and the model take ``d = (k - ws) mod 2^11`` while the
        group matcher compares in 13 bits. At L = 600 the 13th trigger of a

@@ -84,11 +84,11 @@ register in the flat netlist and gives its width per copy.
      - trigger number of the event trailers
    * - ``reset_control.supervisor_copies``
      - reg
-     - 77
+     - 78
      - clock supervisor: lock and toggle seen in the cycle before, window
-       and edge counters, lost flag, loss count, settle counter, tdc hold
-       and reg-domain epoch, and the end of a soft tdc reset with its wait
-       counter
+       and edge counters, lost flag, loss count, settle counter, tdc hold,
+       the end of a soft tdc reset with its wait counter, the tdc request
+       of the cycle before and the reg-domain epoch
    * - ``reset_control.settle.books_copies``
      - reg
      - 89
@@ -354,8 +354,7 @@ struct of three copies (``supervisor_copies``, ``books_copies``), so that
 the one-bit flags share a word with the counters, and computes the next
 state once from the vote. The figures below come from ``make synth`` and
 ``make protection`` on a clean export of dca1905 and on the working tree of
-89bba2b with the end of a soft tdc reset added (DR73 in
-doc/design_review.rst).
+44ffe96 with the epoch change of DR75 in doc/design_review.rst.
 
 .. list-table:: Cost of the supervisor and books copies (``build/flow/stat.txt``)
    :header-rows: 1
@@ -366,25 +365,26 @@ doc/design_review.rst).
      - Difference
    * - TRELLIS_FF
      - 53,335
-     - 53,681
-     - +346
+     - 53,684
+     - +349
    * - LUT4
      - 56,738
-     - 56,972
-     - +234
+     - 56,926
+     - +188
    * - CCU2C
      - 11,454
-     - 11,455
-     - +1
+     - 11,461
+     - +7
 
-The 346 flops are the second and third copies of the 152 bits that the
-supervisor and the books held before, 304 flops, and three copies of the 14
-new bits, 42 flops. The new bits are the lock flag of DR71 and the flag and
-wait counter of DR73. ``make protection`` reports::
+The 349 flops are the second and third copies of the 152 bits that the
+supervisor and the books held before, 304 flops, and three copies of the 15
+new bits, 45 flops. The new bits are the lock flag of DR71, the flag and
+wait counter of DR73 and the request flag of DR75. ``make protection``
+reports::
 
-  ok   reset_control.supervisor_copies: 77 bits x 1 in 231 flops, 77 bits share one D input
+  ok   reset_control.supervisor_copies: 78 bits x 1 in 234 flops, 78 bits share one D input
   ok   reset_control.settle.books_copies: 89 bits x 1 in 267 flops, 89 bits share one D input
-  check_protection: 52 triplicated registers in 6162 flops, 0 protected registers still single in 0 flops
+  check_protection: 52 triplicated registers in 6165 flops, 0 protected registers still single in 0 flops
   check_protection: pass
 
 against 50 registers in 5,664 flops and 2 single registers in 16 flops on

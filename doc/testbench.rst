@@ -944,7 +944,8 @@ Last run
 ~~~~~~~~
 
 ``make -C tb/top top-cases`` and ``top_clock_loss_long`` alone were run on
-the working trees that became 899ad9f and b701918, with the same results.
+the working trees that became 899ad9f, b701918 and the epoch change of
+DR75 in doc/design_review.rst, with the same results.
 Both loss cases pass all 29 checks, and
 ``top_pulser_traffic`` passes. ``top_pulser_traffic_long`` was stopped after
 a few seconds and stays in ``tb/top/cases/known_failures.txt``.

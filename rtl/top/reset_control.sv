@@ -108,8 +108,9 @@ module reset_control (
 
   // Supervisor state, in three voted copies: the edge count per window of
   // 256 reg cycles (102.4 edges at 40 MHz), the lost flag and loss count,
-  // the tdc hold with the lock seen before, its settle counter and the
-  // epoch, and the end of a soft tdc reset with its wait counter
+  // the tdc hold with the lock seen before and its settle counter, the end
+  // of a soft tdc reset with its wait counter, and the tdc request of the
+  // cycle before with the epoch
   typedef struct packed {
     logic        locked_previous;
     logic        toggle_previous;
@@ -122,9 +123,11 @@ module reset_control (
     logic [7:0]  clock_epoch;
     logic        soft_settling;
     logic [11:0] soft_wait_count;
+    logic        tdc_requested;
   } supervisor_t;
 
-  localparam supervisor_t SUPERVISOR_RESET = '{machine_clock_lost: 1'b1, tdc_held: 1'b1, default: '0};
+  localparam supervisor_t SUPERVISOR_RESET = '{machine_clock_lost: 1'b1, tdc_held: 1'b1, tdc_requested: 1'b1,
+                                               default: '0};
 
   // A hold whose triggers are not yet settled is released anyway this many
   // cycles after its settle time, so a trigger input that never rests cannot
@@ -137,6 +140,7 @@ module reset_control (
   logic              settled;
   logic              settle_passed;
   logic              wait_over;
+  logic              tdc_request_next;
 
   assign supervisor = (supervisor_copies[0] & supervisor_copies[1]) | (supervisor_copies[0] & supervisor_copies[2]) |
                       (supervisor_copies[1] & supervisor_copies[2]);
@@ -172,8 +176,7 @@ module reset_control (
     end
 
     // tdc hold: loss, PLL unlocked, settle time not yet passed, or triggers
-    // of the hold not yet settled. The epoch advances at every release, so
-    // stamps from before a loss never repeat. An unlock counts only when the
+    // of the hold not yet settled. An unlock counts only when the
     // synchronized lock is low in two cycles running, because one upset in
     // its synchronizer would otherwise hold tdc for the whole settle time.
     if (supervisor.machine_clock_lost || (!tdc_locked && !supervisor.locked_previous)) begin
@@ -181,9 +184,8 @@ module reset_control (
       supervisor_next.tdc_held     = 1'b1;
     end else if (!settle_passed || (supervisor.tdc_held && !settled && !wait_over)) begin
       supervisor_next.settle_count = supervisor.settle_count + 20'd1;
-    end else if (supervisor.tdc_held) begin
-      supervisor_next.tdc_held    = 1'b0;
-      supervisor_next.clock_epoch = supervisor.clock_epoch + 8'd1;
+    end else begin
+      supervisor_next.tdc_held = 1'b0;
     end
 
     // soft tdc reset: kept after the host clears the bit until the triggers
@@ -196,6 +198,13 @@ module reset_control (
     end else begin
       supervisor_next.soft_settling = 1'b0;
     end
+
+    // The epoch advances at every end of the tdc reset request, after a loss
+    // or through SOFT_RESET, because the coarse count restarts and stamps
+    // from before must never repeat
+    tdc_request_next = supervisor_next.tdc_held || soft_hold[DOMAIN_TDC] || supervisor_next.soft_settling;
+    supervisor_next.tdc_requested = tdc_request_next;
+    if (supervisor.tdc_requested && !tdc_request_next) supervisor_next.clock_epoch = supervisor.clock_epoch + 8'd1;
   end
 
   always_ff @(posedge clk_reg or negedge reg_por_rst_n) begin

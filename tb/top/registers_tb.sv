@@ -486,6 +486,10 @@ module registers_tb;
     expect_equal("evt copy valid after an evt reset", 32'(evt_config_valid), 1);
     expect_equal("evt copy reloaded from the master", 32'(match_offset), 700);
     domain_reset(DOMAIN_TDC, ADDR_TDC_STATUS, "tdc");
+    expect_equal("epoch advanced by a soft tdc reset", 32'(clock_epoch), 2);
+    wait (tdc_config_valid);
+    wait_cycles(4);
+    expect_equal("tdc working epoch after a soft tdc reset", 32'(tdc_epoch), 2);
     domain_reset(DOMAIN_TX, ADDR_TX_STATUS, "tx");
     domain_reset(DOMAIN_RX, ADDR_RX_STATUS, "rx");
     wait (rx_config_valid);
@@ -521,7 +525,7 @@ module registers_tb;
     wait_cycles(40);
 
     // Machine clock lost and back
-    expect_equal("epoch before loss", 32'(clock_epoch), 1);
+    expect_equal("epoch before loss", 32'(clock_epoch), 2);
     read_expect("no trigger counted before the loss", ADDR_TRIGGER_COUNT, 32'h0);
     read_expect("recovery time of the start-up", ADDR_RECOVERY_TIME, 32'(startup_recovery));
     machine_run = 1'b0;
@@ -542,10 +546,10 @@ module registers_tb;
     machine_run = 1'b1;
     wait (tdc_rst_n);
     $display("tdc released %0t after the machine clock returned", $time);
-    expect_equal("epoch after recovery", 32'(clock_epoch), 2);
+    expect_equal("epoch after recovery", 32'(clock_epoch), 3);
     wait (tdc_config_valid);
     wait_cycles(4);
-    expect_equal("tdc working epoch", 32'(tdc_epoch), 2);
+    expect_equal("tdc working epoch", 32'(tdc_epoch), 3);
     access(1'b0, ADDR_CLOCK_STATUS, '0, data, status);
     expect_equal("one loss counted", data[31:16], 1);
     read_expect("recovery time of the loss", ADDR_RECOVERY_TIME, 32'(recovery_seen));
@@ -584,8 +588,8 @@ module registers_tb;
     trigger = 1'b0;
     wait (tdc_rst_n);
     late_released_at = $realtime;
-    expect_equal("epoch after the second recovery", 32'(clock_epoch), 3);
-    expect_equal("late trigger retired with the epoch of the hold", 32'(retire_epoch_seen), 2);
+    expect_equal("epoch after the second recovery", 32'(clock_epoch), 4);
+    expect_equal("late trigger retired with the epoch of the hold", 32'(retire_epoch_seen), 3);
     checks++;
     if (!(retire_seen_at > late_trigger_at && retire_seen_at < late_released_at)) begin
       failures++;
@@ -612,7 +616,7 @@ module registers_tb;
     #1 release reset_control.tdc_locked;
     wait_cycles(4);
     expect_equal("tdc kept running through a one-cycle lock drop", 32'(tdc_held), 0);
-    expect_equal("epoch kept through a one-cycle lock drop", 32'(clock_epoch), 3);
+    expect_equal("epoch kept through a one-cycle lock drop", 32'(clock_epoch), 4);
 
     // A trigger every eight cycles leaves no quiet point, so the hold ends at
     // the wait limit of 4096 cycles past the settle time. The triggers still
@@ -655,7 +659,7 @@ module registers_tb;
       $display("FAIL trigger at %0t not retired before the soft tdc release at %0t (last request %0t)",
                late_trigger_at, late_released_at, retire_seen_at);
     end
-    expect_equal("epoch kept through a soft tdc reset", 32'(clock_epoch), 4);
+    expect_equal("epoch advanced by the soft tdc reset", 32'(clock_epoch), 6);
     wait_cycles(100);
     read_expect("trigger of the soft tdc reset counted", ADDR_TRIGGER_COUNT, storm_triggers + 1);
     read_expect("trigger of the soft tdc reset settled", ADDR_SETTLED_TRIGGERS, storm_triggers + 1);

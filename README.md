@@ -108,7 +108,7 @@ count (`rtl/top/trigger_settle.sv`), and the last recovery time is in
 RECOVERY_TIME (DR63, DR66, DR67 in `doc/design_review.rst`). A clock-loss
 hold ends only when every trigger counted in it has been retired, so those
 events keep the hold's epoch and their place, and the clock supervisor and
-the settlement books are triplicated (DR70 to DR74). For 90 MHz
+the settlement books are triplicated (DR70 to DR75). For 90 MHz
 across the chip the output reader registers its RAM requests and read
 pointer advances and every unit keeps its own registered reset copy. The
 link takes its addresses from the register block's triplicated tx and rx
