@@ -752,7 +752,10 @@ named without a remark passed when it was last run.
      - Open. Three synchronizers for the trigger and the Gray count, kept
        and voted, cost about 70 flops. A trigger of at least 25 ns always
        has a reg edge 2.5 ns inside it, so three synchronizers see the same
-       edges.
+       edges. Three ``sync_bits`` instances alone would be merged by
+       synthesis, as the trigger synchronizers of ``reset_control`` and
+       ``trigger_settle`` already share one flop pair in the netlist, so
+       the copies also need a keep rule in flow/synth.ys.
      - planned: fault-injection campaign with the synchronizers listed
    * - DR73
      - A tdc reset through SOFT_RESET ends when the host clears the bit,
