@@ -728,7 +728,9 @@ named without a remark passed when it was last run.
        RTL before the fix, the second times out without the limit.
        tb/evt ``settle``: ``settled`` is never high while a trigger counted
        since the last evt reset is not yet issued. It fails three times with
-       ``settled`` planted without the owed-count term
+       ``settled`` planted without the owed-count term. With ``settled``
+       planted high, ``top_clock_loss`` fails again with 16 events that
+       differ from the model
    * - DR71
      - An upset in either flop of the tdc lock synchronizer in
        ``reset_control`` drops the synchronized lock for one reg cycle,
