@@ -239,6 +239,7 @@ module registers_tb;
   logic [29:0] stale_word;
   realtime     late_trigger_at;
   realtime     late_released_at;
+  realtime     soft_cleared_at;
   logic [31:0] storm_triggers;
 
   // Trigger every eight cycles while storm is set
@@ -670,16 +671,17 @@ module registers_tb;
     storm = 1'b1;
     wait_cycles(100);
     write_register(ADDR_SOFT_RESET, 32'h0);
-    late_trigger_at = $realtime;
+    soft_cleared_at = $realtime;
     wait (tdc_rst_n);
     storm = 1'b0;
     late_released_at = $realtime;
     checks++;
-    if (late_released_at - late_trigger_at < 4095 * 20ns || late_released_at - late_trigger_at > 4200 * 20ns) begin
+    if (late_released_at - soft_cleared_at < 4095 * 20ns || late_released_at - soft_cleared_at > 4200 * 20ns) begin
       failures++;
       $display("FAIL soft tdc reset in a trigger storm released %0t after the write, 4095 cycles expected",
-               late_released_at - late_trigger_at);
+               late_released_at - soft_cleared_at);
     end
+    expect_equal("epoch advanced by the soft tdc reset in a storm", 32'(clock_epoch), 7);
     wait_cycles(100);
     access(1'b0, ADDR_TRIGGER_COUNT, '0, data, status);
     storm_triggers = data;
