@@ -773,8 +773,10 @@ named without a remark passed when it was last run.
        write that clears the bit is retired before the release, and a
        trigger every eight cycles ends the reset at the 4095-cycle limit.
        The first fails on the RTL before the fix, the second times out
-       without the limit. A top case with a soft tdc reset in traffic is
-       still planned (README, testbench gaps)
+       without the limit. ``top_soft_reset`` (``make -C tb/top
+       top-cases``): a soft tdc reset in traffic cleared during a burst of
+       triggers, every event as the model builds or retires it. It fails
+       with 31 events that differ when the wait is removed
    * - DR74
      - The request flops of ``reset_control`` (``reset_request``), the
        soft-reset bits behind them (``soft_hold`` and the reg pulse counter)
@@ -807,7 +809,9 @@ named without a remark passed when it was last run.
      - tb/top ``registers_tb``: the epoch and the tdc working epoch are 2
        after a soft tdc reset that follows the first release, and every
        later epoch check counts it. Nine checks fail on the RTL before the
-       fix
+       fix. ``top_soft_reset``: the epoch advanced by the reset and the
+       events after it found by epoch and stamp, both failing on the RTL
+       before the fix
    * - DR80
      - The interface and the model take ``d = (k - ws) mod 2^11`` while the
        group matcher compares in 13 bits. At L = 600 the 13th trigger of a

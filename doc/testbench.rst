@@ -815,6 +815,25 @@ is assumed to allow 15 ms (Clock loss and recovery in doc/specification.rst).
 The bench therefore prints the recovery time without the model's lock time,
 which is the design's own share, and adds the assumed 15 ms beside it.
 
+A window that the matchers are scanning when the tdc side of the latency
+buffers is reset is flagged as overflowed on each channel whose scan is cut,
+with no hits from it (doc/interface.rst, Trigger matching). A trigger near
+the reset may therefore also come out as the model's event with such
+channels replaced by their status word.
+
+Soft tdc reset
+~~~~~~~~~~~~~~
+
+``top_soft_reset`` (``kind soft_reset``) runs the same steps and checks with
+a write of SOFT_RESET.TDC in place of the stop and its clear in place of the
+return, while the machine clock keeps running. TDC_STATUS must be refused
+during the reset, and the checks of the supervisor's times, LOST_TRIGGERS
+aside, are left out. A second burst of triggers at 150 ns spacing, from
+2 us before the clear is sent to 4 us after it, leaves triggers owed when
+the bit clears. Their retired events must come with the old epoch and
+ahead of every trigger stamped after the release, and the epoch must be up
+by one after it.
+
 Pulser and engines in traffic
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -928,6 +947,12 @@ values.
    * - ``top_clock_loss_long``
      - 4 MHz of hits, 150 us of traffic, a 300 us loss, back 17.1 ns later,
        200 us after the release, with the supervisor's reset settings
+   * - ``top_soft_reset``
+     - as ``top_clock_loss``, with a 30 us tdc reset through SOFT_RESET in
+       place of the loss and the machine clock running. A second burst of
+       triggers at 150 ns spacing runs from 2 us before the write that
+       clears the bit to 4 us after it, so triggers are owed when the bit
+       clears.
    * - ``top_pulser_traffic``
      - 4 MHz of hits on all channels, 300 kHz of triggers and the pulser for
        100 us. No table can be built in that time, so the swap checks are
@@ -945,9 +970,9 @@ Last run
 
 ``make -C tb/top top-cases`` and ``top_clock_loss_long`` alone were run on
 the working trees that became 899ad9f, b701918 and the epoch change of
-DR75 in doc/design_review.rst, with the same results.
-Both loss cases pass all 29 checks, and
-``top_pulser_traffic`` passes. ``top_pulser_traffic_long`` was stopped after
+DR75 in doc/design_review.rst, with the same results, and again with
+``top_soft_reset`` added. Both loss cases pass all 29 checks, and
+``top_soft_reset`` and ``top_pulser_traffic`` pass. ``top_pulser_traffic_long`` was stopped after
 a few seconds and stays in ``tb/top/cases/known_failures.txt``.
 
 .. list-table::
@@ -967,6 +992,19 @@ a few seconds and stays in ``tb/top/cases/known_failures.txt``.
      - pass. 328 events for 328 triggers, 199 of them while tdc was held,
        52,531 raw words and all 58 events after the recovery equal to the
        model's at 4 MHz of hits.
+   * - ``top_soft_reset``
+     - 13 s
+     - pass (24 checks). 170 events for 170 triggers, 30 built and 140
+       retired, each equal to the model's, epoch 1 to 2. The release comes
+       41.9 us after the write that clears the bit, once the triggers of the
+       burst are settled.
+
+``top_soft_reset`` was run on copies of the tree with the
+``reset_control.sv`` of 899ad9f (no wait and no new epoch at a soft reset),
+of b701918 (no new epoch) and with the wait removed. It fails three, three
+and two checks, among them every event as the model builds or retires it
+(20, 21 and 31 events differ). Each bench was built with ``CASE_DESIGN``
+pointing at the copy.
 
 On the working tree of e868414 every case failed. The triggers queued in the FIFO and every
 trigger that came while tdc was held left no event, so the event count no

@@ -78,7 +78,8 @@ struct Settings {
     // supervisor, -1 keeps the reset value
     int64_t settle_cycles = -1;
     int64_t thresholds = -1;
-    // clock loss
+    // clock loss, or a tdc reset through SOFT_RESET in its place
+    bool soft_reset = false;
     double before_ps = 40e6;
     double loss_ps = 30e6;
     double after_ps = 40e6;
@@ -166,6 +167,7 @@ private:
     }
     void skip_machine_gap()
     {
+        if (settings_.soft_reset) return;
         while (machine_n_ >= 0 && machine_base(machine_n_) >= stop_ps_ && machine_base(machine_n_) < return_ps_)
             machine_n_ += 2;
     }
@@ -264,6 +266,7 @@ private:
     size_t trigger_index_ = 0;
     int64_t traffic_end_ps_ = -1, next_trigger_ps_ = INT64_MAX, last_trigger_ps_ = 0;
     int64_t burst_from_ps_ = -1, burst_to_ps_ = -1;
+    int64_t end_burst_from_ps_ = -1, end_burst_to_ps_ = -1;
     std::exponential_distribution<double> gap_{1.0};
     long pulses_ = 0;
     uint8_t clock_epoch_ = 0;
@@ -342,7 +345,8 @@ void Bench::tdc_edge(double t_ps, uint32_t count, bool aligned, bool live, uint3
         for (auto& channel : bundle_register_) channel.reset();
         in_flight_.clear();
         model_raw_.emplace_back();
-        if (live_at_ < 0 || back_at_ >= 0) live_at_ = std::llround(t_ps);
+        if (live_at_ < 0 || back_at_ >= 0 || (settings_.soft_reset && t_ps >= static_cast<double>(return_ps_)))
+            live_at_ = std::llround(t_ps);
     }
     reference_live_ = live;
     if (live) {
@@ -399,7 +403,8 @@ void Bench::tdc_edge(double t_ps, uint32_t count, bool aligned, bool live, uint3
     // so that the stamp does not hang on the order of events in one time step.
     const int64_t rise = std::llround(t_ps + 1.5 * tdc_period_ps_);
     if (traffic_end_ps_ > 0 && rise < traffic_end_ps_) {
-        const bool burst = rise >= burst_from_ps_ && rise < burst_to_ps_;
+        const bool burst = (rise >= burst_from_ps_ && rise < burst_to_ps_) ||
+                           (rise >= end_burst_from_ps_ && rise < end_burst_to_ps_);
         if (burst && rise >= last_trigger_ps_ + static_cast<int64_t>(settings_.burst_spacing_ps)) add_trigger(rise);
         else if (rise >= next_trigger_ps_) add_trigger(rise);
     }
@@ -511,6 +516,55 @@ std::array<be::ChannelState, kChannels> Bench::window_channels(const ModelTrigge
         channels[channel].table = tables_[channel];
     }
     return channels;
+}
+
+// The model's event with the channels that the received event flags as overflowed
+// and leaves without hits put in that form, for a window that was being scanned when
+// the tdc side of the latency buffers was reset (doc/interface.rst, Trigger
+// matching). Empty when the received event flags no such channel.
+static std::vector<uint64_t> reset_scan_event(const std::vector<uint64_t>& model, const std::vector<uint64_t>& received,
+                                              uint32_t number)
+{
+    if (model.size() < 2 || received.size() < 2) return {};
+    std::array<uint64_t, kChannels> status{};
+    std::array<bool, kChannels> hits{};
+    for (size_t w = 1; w + 1 < received.size(); ++w) {
+        const uint64_t word = received[w];
+        const int channel = static_cast<int>(word >> 54 & 0x3F);
+        if (word >> 60 == 0x1) hits[channel] = true;
+        if (word >> 60 == 0x5 && (word >> 53 & 1) && (word & ((uint64_t{1} << 51) - 1)) == 0) status[channel] = word;
+    }
+    bool any = false;
+    for (int channel = 0; channel < kChannels; ++channel) {
+        if (hits[channel]) status[channel] = 0;
+        any = any || status[channel] != 0;
+    }
+    if (!any) return {};
+
+    std::vector<uint64_t> body;
+    bool flagged = false;
+    size_t w = 1;
+    for (int channel = 0; channel < kChannels; ++channel) {
+        const size_t from = w;
+        while (w + 1 < model.size() && static_cast<int>(model[w] >> 54 & 0x3F) == channel) ++w;
+        if (status[channel]) {
+            body.push_back(status[channel]);
+            flagged = true;
+            continue;
+        }
+        for (size_t k = from; k < w; ++k) {
+            body.push_back(model[k]);
+            if (model[k] >> 60 == 0x5) flagged = true;
+        }
+    }
+    const bool truncated = body.size() > 255;
+    if (truncated) body.resize(255);
+    uint64_t header = model.front() & ~(uint64_t{0x6} << 56) & ~(uint64_t{0xFF} << 48);
+    header |= (flagged ? uint64_t{4} << 56 : 0) | (truncated ? uint64_t{2} << 56 : 0) | uint64_t(body.size()) << 48;
+    std::vector<uint64_t> words{header};
+    words.insert(words.end(), body.begin(), body.end());
+    words.push_back(be::make_trailer(number, be::event_crc(words, number)));
+    return words;
 }
 
 std::vector<uint64_t> Bench::model_event(size_t index, uint32_t bank, bool retired, uint8_t retired_epoch)
@@ -741,35 +795,74 @@ void Bench::loss_steps()
             return_ps_ = stop_ps_ + static_cast<int64_t>(s.loss_ps);
             burst_from_ps_ = stop_ps_ - 1'500'000;
             burst_to_ps_ = stop_ps_ + 12'000'000;
+
+            // A soft reset ends in a second burst, so that triggers are owed
+            // when the write that clears the bit arrives.
+            if (s.soft_reset) {
+                end_burst_from_ps_ = return_ps_ - 2'000'000;
+                end_burst_to_ps_ = return_ps_ + 4'000'000;
+            }
             next_trigger_ps_ = now + 1'000'000 + static_cast<int64_t>((s.match.offset + 40) * 8333.0);
             traffic_end_ps_ = INT64_MAX;
         }
         return now >= stop_ps_;
     }});
 
-    // STATUS is polled while the clock is away, so that the flag is seen from outside.
-    steps_.push_back({"loss flagged", static_cast<int64_t>(s.loss_ps) + 50'000'000, [this](int64_t now, bool first) {
-        if (first) pending_ = 0;
-        if (now >= return_ps_ && pending_ == 0) return true;
-        if (pending_ > 0 || !host_idle()) return false;
-        pending_ = 1;
-        request({read_op(kStatus), read_op(kClockStatus), read_op(kTdcStatus)}, [this](const Reply& r) {
-            const bool flagged = (r[0].data & kClockLost) && (r[0].data & kTdcHeld);
-            if (flagged && !loss_seen_) {
-                loss_seen_ = true;
-                checks_.check(r[1].data >> 16 == (clock_before_ >> 16) + 1,
-                              "CLOCK_STATUS counts the loss: losses %u, before %u", r[1].data >> 16, clock_before_ >> 16);
-                checks_.check(r[2].status == 3, "TDC_STATUS refused while tdc is held: status %u", r[2].status);
+    // A soft reset is set at the stop and cleared at the return. TDC_STATUS is
+    // read in between, and must be refused while tdc is in reset.
+    if (s.soft_reset) {
+        steps_.push_back({"soft tdc reset", static_cast<int64_t>(s.loss_ps) + 50'000'000,
+                          [this](int64_t now, bool first) {
+            if (first) {
+                pending_ = 1;
+                request({write_op(kSoftReset, 1)}, [this](const Reply& r) {
+                    checks_.check(r[0].status == 0, "SOFT_RESET.TDC set: status %u", r[0].status);
+                    pending_ = 0;
+                });
+                return false;
             }
-            pending_ = 0;
-        });
-        return false;
-    }});
+            if (pending_ < 0) return true;
+            if (pending_ > 0 || !host_idle()) return false;
+            pending_ = 1;
+            if (now >= return_ps_) {
+                request({write_op(kSoftReset, 0)}, [this](const Reply& r) {
+                    checks_.check(r[0].status == 0, "SOFT_RESET.TDC cleared: status %u", r[0].status);
+                    pending_ = -1;
+                });
+                return false;
+            }
+            request({read_op(kTdcStatus)}, [this](const Reply& r) {
+                if (r[0].status == 3) loss_seen_ = true;
+                pending_ = 0;
+            });
+            return false;
+        }});
+    } else {
+        // STATUS is polled while the clock is away, so that the flag is seen from outside.
+        steps_.push_back({"loss flagged", static_cast<int64_t>(s.loss_ps) + 50'000'000, [this](int64_t now, bool first) {
+            if (first) pending_ = 0;
+            if (now >= return_ps_ && pending_ == 0) return true;
+            if (pending_ > 0 || !host_idle()) return false;
+            pending_ = 1;
+            request({read_op(kStatus), read_op(kClockStatus), read_op(kTdcStatus)}, [this](const Reply& r) {
+                const bool flagged = (r[0].data & kClockLost) && (r[0].data & kTdcHeld);
+                if (flagged && !loss_seen_) {
+                    loss_seen_ = true;
+                    checks_.check(r[1].data >> 16 == (clock_before_ >> 16) + 1,
+                                  "CLOCK_STATUS counts the loss: losses %u, before %u", r[1].data >> 16, clock_before_ >> 16);
+                    checks_.check(r[2].status == 3, "TDC_STATUS refused while tdc is held: status %u", r[2].status);
+                }
+                pending_ = 0;
+            });
+            return false;
+        }});
+    }
 
     steps_.push_back({"recovery", 400'000'000, [this, &s](int64_t now, bool first) {
         if (first) {
             pending_ = 0;
-            checks_.check(loss_seen_, "STATUS showed CLOCK_LOST and TDC_HELD during the loss");
+            checks_.check(loss_seen_, "%s", s.soft_reset ? "TDC_STATUS refused during the soft tdc reset"
+                                                         : "STATUS showed CLOCK_LOST and TDC_HELD during the loss");
         }
         if (pending_ < 0) return true;
         if (pending_ > 0 || !host_idle() || unit_at_ < 0 || now < unit_at_ + 2'000'000) return false;
@@ -1115,8 +1208,9 @@ void Bench::finish()
 // Each trigger must come out as exactly one event, numbered in trigger order. A trigger
 // stamped by a running tdc domain is built as the model builds it, one that came while
 // tdc was held is retired (flag 59, no hits, stamp 0, the last epoch), and one near
-// either end of the hold may be either. Retired events before the release carry the
-// old epoch and those after it may carry the new one.
+// either end of the hold may be either, or built with the channels that were being
+// scanned at the reset flagged as overflowed. Retired events before the release carry
+// the old epoch and those after it may carry the new one.
 void Bench::finish_loss(const std::vector<std::vector<uint64_t>>& received)
 {
     const int64_t settle_ps = static_cast<int64_t>(kRegPs) * (settings_.settle_cycles >= 0 ? settings_.settle_cycles : 5000);
@@ -1158,6 +1252,10 @@ void Bench::finish_loss(const std::vector<std::vector<uint64_t>>& received)
         std::vector<std::vector<uint64_t>> allowed;
         if (trigger.stamp >= 0 && !in_hold)
             allowed.push_back(model_event(i, settings_.active_bank, false, 0));
+        if (trigger.stamp >= 0 && !in_hold && either) {
+            auto scanned = reset_scan_event(allowed.back(), received[i], static_cast<uint32_t>(i));
+            if (!scanned.empty()) allowed.push_back(scanned);
+        }
         if (in_hold || either || trigger.stamp < 0) {
             allowed.push_back(model_event(i, settings_.active_bank, true, clock_epoch_));
             if (trigger.rise_ps >= (released_at_ >= 0 ? released_at_ : held_to) - 1'000'000)
@@ -1203,46 +1301,54 @@ void Bench::finish_loss(const std::vector<std::vector<uint64_t>>& received)
                   "triggers in the 3 us before the tdc reset: %ld, trigger FIFO %s and a released trigger %s at the "
                   "reset", queued, fifo_at_reset_ ? "holding" : "empty", waits_at_reset_ ? "waiting" : "not waiting");
 
-    // Supervisor timeline and the design's own share of the recovery
+    // A soft reset has no supervisor timeline. Its release must wait for the
+    // triggers of the end burst, which the event checks above cover.
     auto us = [](int64_t from, int64_t to) { return from < 0 || to < 0 ? -1.0 : (to - from) * 1e-6; };
-    checks_.note("clock stopped at %.3f us, back at %.3f us shifted by %.0f ps", stop_ps_ * 1e-6, return_ps_ * 1e-6,
-                 settings_.return_shift_ps);
-    checks_.note("after the stop: CLOCK_LOST %.3f us, tdc held %.3f us, tdc reset %.3f us", us(stop_ps_, lost_at_),
-                 us(stop_ps_, held_at_), us(stop_ps_, tdc_reset_at_));
-    checks_.note("after the return: tdc PLL lock %.3f us, CLOCK_LOST clear %.3f us, hold released %.3f us, units "
-                 "running %.3f us, first timed sample %.3f us", us(return_ps_, locked_at_), us(return_ps_, back_at_),
-                 us(return_ps_, released_at_), us(return_ps_, unit_at_), us(return_ps_, live_at_));
-    checks_.check(lost_at_ >= 0 && lost_at_ - stop_ps_ <= 10'300'000, "loss detected within two windows: %.3f us",
-                  us(stop_ps_, lost_at_));
-    const double total_us = us(return_ps_, live_at_);
-    const double lock_us = us(return_ps_, locked_at_);
-    checks_.check(live_at_ > return_ps_ && total_us < 1000.0,
-                  "timestamping resumed %.3f us after the clock's return (limit 1000 us), of which %.3f us until the "
-                  "PLL model locked, against an assumed data-sheet lock time of %.0f us", total_us, lock_us,
-                  settings_.lock_assumed_us);
-    checks_.note("design's own share %.3f us (less the model's lock), %.3f us with the assumed lock time, against "
-                 "the 1000 us limit", total_us - std::max(0.0, lock_us),
-                 total_us - std::max(0.0, lock_us) + settings_.lock_assumed_us);
-    const double expected_settle_us = static_cast<double>(settle_ps) * 1e-6;
-    checks_.check(released_at_ > 0 && us(std::max(back_at_, locked_at_), released_at_) >= expected_settle_us - 0.1,
-                  "tdc held for the settle time after the return and the lock: %.3f us, settle %.3f us",
-                  us(std::max(back_at_, locked_at_), released_at_), expected_settle_us);
-
-    // The recovery-time register counts reg cycles from the clear of CLOCK_LOST to the
-    // tdc copy seen valid in reg. The bench ends at the first timed sample, which lies a
-    // few synchronizer and group-reset cycles from that, so 1 us is allowed.
-    if (settings_.recovery_register) {
-        const double register_us = (recovery_word_ & 0xFFFFFF) * kRegPs * 1e-6;
-        const double bench_us = us(back_at_, live_at_);
-        if (recovery_word_ == 0xFFFFFFFF)
-            checks_.check(false, "RECOVERY_TIME not readable, bench from CLOCK_LOST clear to the first timed sample "
-                          "%.3f us", bench_us);
-        else
-            checks_.check((recovery_word_ >> 31) == 0 && back_at_ >= 0 && std::fabs(register_us - bench_us) <= 1.0,
-                          "RECOVERY_TIME %08x = %.3f us, bench from CLOCK_LOST clear to the first timed sample %.3f "
-                          "us", recovery_word_, register_us, bench_us);
+    if (settings_.soft_reset) {
+        checks_.note("SOFT_RESET.TDC written at %.3f us and cleared at %.3f us", stop_ps_ * 1e-6, return_ps_ * 1e-6);
+        checks_.note("tdc reset %.3f us after the first write, units running %.3f us and first timed sample %.3f us "
+                     "after the second", us(stop_ps_, tdc_reset_at_), us(return_ps_, unit_at_), us(return_ps_, live_at_));
     } else {
-        checks_.check(false, "no recovery-time register named in the case");
+        // Supervisor timeline and the design's own share of the recovery
+        checks_.note("clock stopped at %.3f us, back at %.3f us shifted by %.0f ps", stop_ps_ * 1e-6, return_ps_ * 1e-6,
+                     settings_.return_shift_ps);
+        checks_.note("after the stop: CLOCK_LOST %.3f us, tdc held %.3f us, tdc reset %.3f us", us(stop_ps_, lost_at_),
+                     us(stop_ps_, held_at_), us(stop_ps_, tdc_reset_at_));
+        checks_.note("after the return: tdc PLL lock %.3f us, CLOCK_LOST clear %.3f us, hold released %.3f us, units "
+                     "running %.3f us, first timed sample %.3f us", us(return_ps_, locked_at_), us(return_ps_, back_at_),
+                     us(return_ps_, released_at_), us(return_ps_, unit_at_), us(return_ps_, live_at_));
+        checks_.check(lost_at_ >= 0 && lost_at_ - stop_ps_ <= 10'300'000, "loss detected within two windows: %.3f us",
+                      us(stop_ps_, lost_at_));
+        const double total_us = us(return_ps_, live_at_);
+        const double lock_us = us(return_ps_, locked_at_);
+        checks_.check(live_at_ > return_ps_ && total_us < 1000.0,
+                      "timestamping resumed %.3f us after the clock's return (limit 1000 us), of which %.3f us until the "
+                      "PLL model locked, against an assumed data-sheet lock time of %.0f us", total_us, lock_us,
+                      settings_.lock_assumed_us);
+        checks_.note("design's own share %.3f us (less the model's lock), %.3f us with the assumed lock time, against "
+                     "the 1000 us limit", total_us - std::max(0.0, lock_us),
+                     total_us - std::max(0.0, lock_us) + settings_.lock_assumed_us);
+        const double expected_settle_us = static_cast<double>(settle_ps) * 1e-6;
+        checks_.check(released_at_ > 0 && us(std::max(back_at_, locked_at_), released_at_) >= expected_settle_us - 0.1,
+                      "tdc held for the settle time after the return and the lock: %.3f us, settle %.3f us",
+                      us(std::max(back_at_, locked_at_), released_at_), expected_settle_us);
+
+        // The recovery-time register counts reg cycles from the clear of CLOCK_LOST to the
+        // tdc copy seen valid in reg. The bench ends at the first timed sample, which lies a
+        // few synchronizer and group-reset cycles from that, so 1 us is allowed.
+        if (settings_.recovery_register) {
+            const double register_us = (recovery_word_ & 0xFFFFFF) * kRegPs * 1e-6;
+            const double bench_us = us(back_at_, live_at_);
+            if (recovery_word_ == 0xFFFFFFFF)
+                checks_.check(false, "RECOVERY_TIME not readable, bench from CLOCK_LOST clear to the first timed sample "
+                              "%.3f us", bench_us);
+            else
+                checks_.check((recovery_word_ >> 31) == 0 && back_at_ >= 0 && std::fabs(register_us - bench_us) <= 1.0,
+                              "RECOVERY_TIME %08x = %.3f us, bench from CLOCK_LOST clear to the first timed sample %.3f "
+                              "us", recovery_word_, register_us, bench_us);
+        } else {
+            checks_.check(false, "no recovery-time register named in the case");
+        }
     }
 
     // trigger counting while tdc was held
@@ -1418,15 +1524,23 @@ int main(int argc, char** argv)
     file.text("stage", "");
     file.text("initial", "");
     s.kind = file.text("kind", "");
+
+    // A soft tdc reset runs the steps and checks of a loss with SOFT_RESET in
+    // place of the stopped clock.
+    s.soft_reset = s.kind == "soft_reset";
+    if (s.soft_reset) {
+        s.kind = "loss";
+        s.return_shift_ps = 0.0;
+    }
     s.seed = static_cast<uint64_t>(file.number("seed", 5));
     s.hit_rate_hz = file.number("rate_hz", s.hit_rate_hz);
     s.trigger_rate_hz = file.number("trigger_rate_hz", s.trigger_rate_hz);
     s.settle_cycles = static_cast<int64_t>(file.number("clock_settle", -1));
     s.thresholds = file.has("clock_thresholds") ? static_cast<int64_t>(value("clock_thresholds")) : -1;
-    s.before_ps = file.number("before_loss_us", 40) * 1e6;
-    s.loss_ps = file.number("loss_us", 30) * 1e6;
-    s.after_ps = file.number("after_return_us", 40) * 1e6;
-    s.return_shift_ps = file.number("return_shift_ps", s.return_shift_ps);
+    s.before_ps = file.number(s.soft_reset ? "before_reset_us" : "before_loss_us", 40) * 1e6;
+    s.loss_ps = file.number(s.soft_reset ? "reset_us" : "loss_us", 30) * 1e6;
+    s.after_ps = file.number(s.soft_reset ? "after_release_us" : "after_return_us", 40) * 1e6;
+    if (!s.soft_reset) s.return_shift_ps = file.number("return_shift_ps", s.return_shift_ps);
     s.recovery_register = address("recovery_register");
     s.trigger_count_register = address("trigger_count_register");
     s.lock_assumed_us = file.number("lock_assumed_us", s.lock_assumed_us);
@@ -1443,7 +1557,7 @@ int main(int argc, char** argv)
         return 2;
     }
     if (s.kind != "loss" && s.kind != "calibration") {
-        std::fprintf(stderr, "%s: kind must be loss or calibration\n", argv[1]);
+        std::fprintf(stderr, "%s: kind must be loss, soft_reset or calibration\n", argv[1]);
         return 2;
     }
 

@@ -57,7 +57,7 @@ it needs and calls `make test`. Synthesis of the whole design takes about
 | `-C tb/top coverage` | the system cases and `top_bench` rebuilt with Verilator line coverage and run, the data merged with `verilator_coverage` and counted per file of `flow/rtl.f` by `scripts/line_coverage.py`, failing below 90%, when a run leaves no data or a file with a procedural block has none (`doc/testbench.rst`, Line coverage) |
 | `-C tb/top gate-smoke` | after `make synth`: the synthesized netlist and the RTL in Verilator on the pins (`tb/top/gate_bench.sv`), the netlist with the Yosys ECP5 cell library from its installed location and the line model in place of each delay line's first flop rank, failing on any difference between the two pin transcripts or when the netlist is missing (`doc/testbench.rst`, Gate-level smoke test) |
 | `-C tb/top xcheck` | four-state power-up run in Icarus of the design as Yosys `read_slang` elaborates it, failing on an unknown control output after reset (`doc/testbench.rst`, Four-state run of bergamot_top) |
-| `-C tb/top top-cases` | the cases of `tb/top/cases/top` on `bergamot_top` against the model, machine-clock loss and pulser in traffic (in CI; `top-cases-long` and `system-tests-long` outside CI) |
+| `-C tb/top top-cases` | the cases of `tb/top/cases/top` on `bergamot_top` against the model, machine-clock loss, soft tdc reset and pulser in traffic (in CI; `top-cases-long` and `system-tests-long` outside CI) |
 | `-f tb/calib/calib.mk calib` | the code-density engine against the model's tables (in CI) |
 | `-f tb/calib/calib.mk calib-four` | the same cases on the four-engine build, each on the engine of its name, and RAM upsets on engine 2 (in CI, with `calib-four-planted`) |
 | `-f tb/calib/calib.mk calib-netlist` | SAT proof that the synthesized carry chains of `rtl/calib/stream_select.sv` equal its AND-OR (4 bits), and the synthesized `rtl/calib/engine_ram.sv` against its RTL in Icarus (in CI, with `calib-netlist-planted`) |
@@ -244,8 +244,8 @@ Known issues (missed targets, failing tests and parts not yet built):
    ps rms. Above that the histogram passes, with INL close to a genuine
    one.
 10. Testbench gaps. The pulser domain's reset alone is not run, nor a reset
-    through SOFT_RESET in traffic, and the reset assertions start at the
-    second edge of a reset. The fault campaign injects no flop of the tdc
+    through SOFT_RESET in traffic of any domain but tdc, and the reset
+    assertions start at the second edge of a reset. The fault campaign injects no flop of the tdc
     front end and no upset during a domain reset. `tb/top/case_bench.cpp`
     repeats about 300 lines of `top_bench.cpp` and reads internal signal
     names, `tb/evt/settle_tb.sv` repeats set-up of `settings_tb` and
