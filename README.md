@@ -117,8 +117,8 @@ single-copy crossings. The SDRAM refresh timer is triplicated, and register
 requests dropped in the quiet time after a reg reset are counted. The
 top-level benches gained a reset of every domain with an access in the
 first cycle after it, a DAQ stall and a pause with the ring filling, a
-machine-clock loss in traffic and the pulser running in traffic
-(`bergamot_top` cases, `doc/testbench.rst`), and there are targets for line
+machine-clock loss and a soft tdc reset in traffic and the pulser running
+in traffic (`bergamot_top` cases, `doc/testbench.rst`), and there are targets for line
 coverage, a gate-level smoke test and a four-state run. Figures name the
 run record or check that made them.
 
