@@ -231,8 +231,8 @@ Known issues (missed targets, failing tests and parts not yet built):
    data-sheet PLL lock time (15 ms) alone exceeds it (`doc/specification.rst`,
    Clock loss and recovery). A trigger between the release of the tdc hold
    and the arming, or one still owed when the 4096-cycle wait for the
-   settlement ends the hold, can still be retired behind a later trigger's
-   event (DR70).
+   settlement ends the hold (4095 cycles after a soft tdc reset), can still
+   be retired behind a later trigger's event (DR70, DR73).
 7. After an evt reset, a trigger whose widened window starts before the
    release of the latency buffers' crossing finds no word from before it
    and is not flagged (DR48).
