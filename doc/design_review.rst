@@ -15,17 +15,12 @@ lookup's distributed RAMs and the triplicated crossings, DR70 to DR75
 from the settlement of triggers at a clock loss, the triplicated clock
 supervisor and the soft tdc reset, DR80 to DR89 from the review of the
 channel-logic rework (doc/channel_rework.rst), DR90 and DR91 from moving
-the network's RAMs into block RAM, and DR92 to DR95 from the engines'
-shared RAM, the pulser's shorter schedule and their resource count. Rows
+the network's RAMs into block RAM, DR92 to DR95 from the engines' shared
+RAM, the pulser's shorter schedule and their resource count, and DR96 to
+DR101 from the work on the rated trigger rate. Rows
 are never removed. A cover marked planned is not written yet. Model checks
 are those of ``make -f tests/model/tests.mk model-tests`` (tests/model/,
 results in doc/model_tests.rst), and formal/link.m is the Murphi model of the link
-from the settlement of triggers at a clock loss and the triplicated clock
-supervisor, and DR80 to DR89 from the review of the channel-logic rework
-(doc/channel_rework.rst). Rows are never removed. A cover marked planned
-is not written yet. Model checks are those of ``make -f tests/model/tests.mk
-model-tests`` (tests/model/, results in doc/model_tests.rst), and
-formal/link.m is the Murphi model of the link
 protocol, run by ``make -C formal model``. Unit testbenches are named by
 file and, where the make target runs several, by test. A cover that is
 named without a remark passed when it was last run.
@@ -1017,3 +1012,99 @@ named without a remark passed when it was last run.
        toggle lead (9 cycles), and otherwise takes effect at the next reload.
      - ``tb/calib/smoke_run.sh`` case ``pulser +interval_writes``, which
        checks that every toggle gets its pulse 8 cycles later
+   * - DR96
+     - At 300 kHz (tb/evt ``rate``, seed 112, dca1905) the 120th trigger
+       was released 892 cycles behind, at the end of four triggers in 1.6 us
+       that waited 41, 70, 77 and 80 evt cycles for the matchers of the
+       trigger before. The slowest matcher of each took 60 to 77 cycles and
+       spent 42 to 48 of them with an entry that the shared lookup had not
+       taken. Every
+       channel sent a window entry for every trigger, and a window entry
+       holds the lookup's port for nine cycles, so the windows of a group
+       took 36 port cycles a trigger although 49% of them had no hit. The copy pass then read on to the stop word after its last hit,
+       often with an aging round on the way.
+     - serious
+     - Fixed. The window entry goes out at the first hit that the scan
+       finds, or at the end of a scan with a flag, and a channel with
+       neither gives its end entry alone. The scan counts its hits up to
+       seven, and the copy pass ends at the last one. At 300 kHz none of
+       4,674 triggers is retired and the largest release delay is 799
+       cycles (892 before), at 600 kHz 1 of 1,134 (7 before). The matcher
+       grows by 29 LUT4 and 3 flops.
+     - tb/evt ``rate`` (runs/rate_late_trigger.md). ``make -f
+       tb/evt/matcher.mk``, whose entry check fails on the matcher of
+       dca1905 (a trigger without hits gives a window entry), and whose
+       lockstep reference follows the same two rules (a copy pass that ends
+       one hit early differs in 1,751,742 of 1,927,408 cycles)
+   * - DR97
+     - In the same run the RTL built 14 hits and 3 status words for that
+       trigger, whose matchers started 902 cycles behind the tdc time, where the
+       model retires it. The dispatcher made its reach test on the
+       synchronized time at the release, but that time lags the tdc time by
+       up to five cycles and the matchers start four evt cycles after the
+       release, 10 to 12 tdc cycles in all.
+     - moderate
+     - Fixed. Every reach test of the dispatcher and the horizon's clamp
+       use 884 cycles (``START_CYCLES`` of 12 below the reach), so a matched
+       trigger starts less than 896 cycles behind. doc/interface.rst gives
+       the band of 894 to 896 cycles in which either outcome is allowed.
+     - tb/evt ``backend``, reach phase: a stalled builder holds a trigger
+       at L = 600 and lets it go 268 to 303 tdc cycles after its stamp, one
+       cycle more each time, and no matcher may start a window 896 or more
+       behind. With ``START_CYCLES`` at 0 it fails with starts up to 906
+       cycles behind
+   * - DR98
+     - At L = 768, the largest L (6 us before the trigger needs at least
+       720), a trigger may wait about 81 evt cycles, but the
+       slowest channel of a trigger with one or two hits takes 60 to 75 evt
+       cycles, 40 to 53 of them with an entry that the lookup has not taken
+       (seed 101 traced). The shared lookup takes one entry of a
+       channel at a time, a window entry is in flight for about 11 cycles
+       and a hit for 12, so a channel's hits reach its entry register no
+       faster. With DR96 and DR97 the rate bench retires 42 of 4,656
+       triggers late (97 on dca1905).
+     - serious
+     - Open. The remaining choices are a
+       lookup that keeps more than one entry of a channel in flight, or a
+       matcher that is ready before its hits have passed the lookup, which
+       needs the window of a second trigger in each channel.
+     - tb/evt ``rate`` with ``RATE_OFFSET=768`` (fails, README)
+   * - DR99
+     - ``make -C tb/evt rate`` did not build at 27e1d3c, because its
+       source list lacked the modules that the system bench had gained. A
+       log cut short, or one that lost lines of the rate monitor, still gave
+       the summary its largest delays without a warning.
+     - minor
+     - Fixed. The script takes the system bench's sources, reports the
+       start of channel 0 from the tdc count next to each release, and
+       fails when a log has fewer releases or starts than stamped
+       triggers.
+     - tb/evt ``rate``. The summary fails on a log with one start line
+       removed
+   * - DR100
+     - The system bench compared an event whose matchers started within 4
+       cycles of the reach with the model's matched event alone, although
+       the bench cannot tell the outcome there and either is allowed. At L
+       = 768 all 25 differing events of 21 runs came from such starts, and
+       a real difference would have gone unseen among them.
+     - minor
+     - Fixed. The bench also takes the retired event for such a start,
+       which still fails the run through its own check (no trigger taken
+       within 4 cycles of the reach).
+     - tb/evt ``rate`` with ``RATE_OFFSET=768``: no differing event in 50
+       runs, 22 runs failing the start check
+   * - DR101
+     - With the window entry on demand (DR96) the planted table upsets of
+       the ``bergamot_top`` bench were never read, because their two
+       windows held no hit, and EVT_STATUS showed neither error. Once hits
+       were put there, channel 10's hits came out uncalibrated in the RTL
+       and calibrated in the model. The model set uncalibrated from the
+       calibrated flag alone, not from an uncorrectable constant or hit
+       entry as doc/interface.rst requires.
+     - moderate
+     - Fixed. The bench puts one hit of channels 10 and 21 in each window
+       after the upsets, and the model marks a window's words uncalibrated
+       after an uncorrectable constant read and a hit after an
+       uncorrectable entry of its own.
+     - ``make -C tb/top top-bench``: both flags set, 0 of 35 events differ
+       (2 differed with the old model)

@@ -185,10 +185,15 @@ when the tdc side of the buffer is reset while the window is being scanned.
 In the last case the window gets no hits from that channel.
 
 A trigger is retired instead of matched when the tdc domain is in reset
-while it waits, or when its window start lies 896 cycles or more behind the
-tdc time (the reach of the 11-bit sample index less a margin). A retired
-trigger still produces an event, with flag 59, a zero stamp and no hit or
-status words.
+while it waits, or when its window start would lie 896 cycles or more
+behind the tdc time when its matchers start it (the reach of the 11-bit
+sample index less a margin). The dispatcher judges this from the tdc time
+as the evt domain sees it at the release, which lies 10 to 12 cycles
+before the start, so it retires every trigger that it finds 884 cycles or
+more behind. A trigger that would start between 894 and 896 cycles behind
+may therefore be retired or matched, and one 896 or more behind is always
+retired. A retired trigger still produces an event, with flag 59, a zero
+stamp and no hit or status words.
 
 .. list-table:: Matching registers
    :header-rows: 1
@@ -373,7 +378,10 @@ below). Channel c of the unit uses element c of every port vector below.
 
 A window entry reads the channel's nine constant words (codes 192 to 197 of
 bank 0, codes 198 to 200 of the window's bank), and every following hit and
-status entry of the channel uses them until the next window. The words are:
+status entry of the channel uses them until the next window. A matcher sends
+a window entry only for a window with a hit in its widened span or a flag,
+so a channel whose windows stay empty reads no constants, and an upset there
+is met only by the scrubber. The words are:
 
 * hit: ``{uncalibrated, no_trail, t_rel[19:0], 2'b00, tot[13:0], lead_code,
   trail_code}``, from the formulas above.
@@ -418,7 +426,7 @@ The rules at the ports are:
   An access that meets the scrubber's write-back of a corrected word waits
   until it is written.
 * ``single_error`` and ``double_error`` pulse for the lookup's reads,
-  nine for each window and two for each hit (the leading and the trailing
+  nine for each window entry and two for each hit (the leading and the trailing
   entry, also for trailing code 0xFF), three cycles after the read, and for
   every scrub read that finds a corrected or an uncorrectable word. Table
   accesses give no pulse, and their errors are in ``table_error``.

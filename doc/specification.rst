@@ -311,12 +311,23 @@ then freed. For a trigger the matcher scans from the oldest word that has
 not aged up to the first word with ``d >= W + E_late + 8`` and collects the
 overflow and injection flags. It then reads again from the first scanned
 word that did not age and copies every hit with ``-E_early <= d < W +
-E_late``, so the status entry goes ahead of the hits. Reads that are in
-flight behind the stop word, or behind a word that has to wait for a busy
+E_late``, so the status entry goes ahead of the hits. The scan counts the
+hits it finds, up to seven, and the copy pass ends at the last of them
+instead of reading on to the stop word. With seven or more it ends at the
+stop word as the scan did. Reads that are in flight behind the stop word, or behind a word that has to wait for a busy
 lookup or calibration port, are dropped and issued again. A window that
 overlaps an overflow or an injection span is flagged for the channel, and
 the copied hit carries the channel's active bank bit as it was when the
 matcher started the trigger.
+
+The window entry costs the group's lookup nine port cycles, in which it
+takes no other entry, and about half of all channel windows hold no hit at
+4 MHz. The matcher therefore sends it only for a trigger that needs the
+channel's constants: at the first hit that the scan finds, or when the
+scan ends with a flag and no hit. A channel with neither gives its end
+entry alone. A window entry is always followed by a hit or status entry,
+unless the buffer's tdc side is reset during the copy pass, so the lookup
+takes it before the matcher is ready and reads W of the right trigger.
 
 Every distance is taken in 11 bits, so a word must never lie 1024 cycles or
 more from the reference it is judged against. New words stay within reach of
@@ -360,8 +371,16 @@ was run on the matcher of commit 447a44e for comparison.
      - 20 (107) cycles
      - 15 (68) cycles
      - 0.99
+   * - window entry on demand, copy pass ending at its last hit
+     - 20 (104) cycles
+     - 16 (68) cycles
+     - 0.99
 
-The aging rates are the free rates of ``make -C tb/evt model``. A matcher
+The aging rates are the free rates of ``make -C tb/evt model``. The unit
+bench stands in for the lookup with holds drawn at random, not with the
+work of three other channels, so the last row shows no gain there. The
+gain is in the shared lookup, where a window entry that no hit needs no
+longer holds up the other three channels (Trigger bursts). A matcher
 is ready for the next trigger as soon as its last hit is in its entry
 register, because the end entry is owed and goes out when the register is
 free, always ahead of the next window entry. The lookup writes the finished
@@ -369,9 +388,17 @@ words into the group's output buffer, which keeps 128 words a channel, so a
 matcher waits for the builder only when its channel has 127 words waiting
 there. Trigger bursts below gives the resulting delays.
 
-Synthesized alone (``synth_ecp5 -nowidelut``), the matcher takes 214 LUT4,
-34 CCU2C and 168 flops. It took 222, 34 and 179 before its entry register
-followed the returned words, and 207, 39 and 170 at 4e8a720. The registered
+Synthesized alone (``synth_ecp5 -nowidelut``), the matcher takes 243 LUT4,
+34 CCU2C and 171 flops. The window entry on demand and the hit count of
+the copy pass cost it 29 LUT4 and three flops (214, 34 and 168 on
+dca1905), and the channel back end of ``make -C tb/evt synth`` grows from
+390 to 412 LUT4 and from 298 to 301 flops. Out of context that back end
+reaches 147.7 and 152.2 MHz on evt (seeds 1 and 2, 139.1 and 144.5 on
+dca1905), and no matcher path is its worst any more. Of eight back ends one
+seed in four ends in the matcher's read enable, with the same logic depth
+as before (runs/rate_late_trigger.md). The matcher took 222, 34 and 179 before its
+entry register followed the returned words, and 207, 39 and 170 at
+4e8a720. The registered
 verdicts cost nine flops and about five LUT positions, after the read
 address took the same base multiplexer as the pointer update (14 LUT4
 less). We weighed the other places where the matcher could shrink. The two
@@ -383,7 +410,7 @@ test 11 LUT4, 6 CCU2C and 12 flops. Testing the buffer for full by
 comparing the pointers takes as many LUT positions as the subtraction it
 replaces. A matcher shared by the four channels of a group would need about
 4 x 20 = 80 busy cycles a trigger on average and up to 4 x 107, against the
-74 that a trigger may normally take (Trigger bursts), unless it served the
+71 that a trigger may normally take (Trigger bursts), unless it served the
 channels cycle by cycle with their state in distributed RAM, which we have
 not tried.
 
@@ -1087,14 +1114,19 @@ Trigger bursts
 ~~~~~~~~~~~~~~
 
 The matchers must start a trigger before its window start lies 896 tdc
-cycles behind the tdc time, so at the default L = 600 a trigger may wait at
-most 296 tdc cycles (2.47 us, 222 evt cycles) for the ones ahead of it, and
-at L = 768 only 128 (about 90 evt cycles after the trigger path). The
-dispatcher hands a trigger to every matcher at once and only when all of
-them are ready, so each trigger waits for the slowest channel of the
-trigger before. Triggers arrive at random, and at 300 kHz three more
-triggers follow one within 2.47 us about one time in 25, so a trigger must
-normally take well under 74 evt cycles.
+cycles behind the tdc time. The dispatcher sees that time through the Gray
+crossing, up to five tdc cycles late, and the matchers start a released
+trigger four evt cycles after the release, 10 to 12 tdc cycles after the
+time that the release saw (11 at most in the rate bench below). The
+dispatcher therefore makes every reach test against 884 cycles
+(``REACH_CYCLES`` less ``START_CYCLES``, 896 - 12). At the default L = 600
+a trigger may wait at most 284 tdc cycles (2.37 us, 213 evt cycles) for the
+ones ahead of it, and at L = 768 only 116, or about 81 evt cycles after the
+trigger path. The dispatcher hands a trigger to every matcher at once and
+only when all of them are ready, so each trigger waits for the slowest
+channel of the trigger before. Triggers arrive at random, and at 300 kHz
+three more triggers follow one within 2.37 us about one time in 28, so a
+trigger must normally take well under 71 evt cycles.
 
 Each channel therefore keeps its finished words in its segment of the
 output buffer, 128 words, and the matcher no longer waits for the builder.
@@ -1111,8 +1143,9 @@ injections, 4 MHz of hits a channel and the default window (L from
 ``RATE_OFFSET``, 600 unless set), 40 runs of
 400 us at 300 kHz (seeds 101 to 140) and 10 runs of 200 us at 600 kHz
 (seeds 201 to 210). The delay is how far the window start lay behind the
-tdc time when the matchers took the trigger, and a trigger at 896 or more
-is retired.
+synchronized tdc time at the release. The matchers start the trigger 10 or
+11 cycles further behind in this bench, so the dispatcher retires a
+trigger at 884 or more.
 
 .. list-table:: Triggers retired for lying beyond the reach
    :header-rows: 1
@@ -1147,17 +1180,37 @@ is retired.
      - 829 cycles
      - 136 cycles
      - 4 of 1,128
+   * - commit dca1905, the same bench schedule as below
+     - 4,674
+     - 1
+     - 892 cycles
+     - 120 cycles
+     - 7 of 1,134
+   * - window entry on demand, copy pass ending at its last hit
+     - 4,674
+     - 0
+     - 799 cycles
+     - 113 cycles
+     - 1 of 1,134
 
-The last two rows were run on the tree of 4e8a720, the second with the
-trigger queue, the group copies and the registered matcher verdicts in
-place (runs/matcher_rework.md). Much of the builder's busy
+The rows of 4e8a720 and of the trigger queue were run on the tree of
+4e8a720, the second with the trigger queue, the group copies and the
+registered matcher verdicts in place (runs/matcher_rework.md). The bench's
+trigger schedule changed after them, so the last two rows, from ``make -C
+tb/evt rate`` on dca1905 and on 4884795, compare with each other only
+(runs/rate_late_trigger.md). On dca1905 the late trigger ended four
+triggers in 1.6 us, each of which waited 41 to 80 evt cycles for the
+slowest matcher of the one before, and that matcher spent most of its time
+with an entry that the lookup had not taken. Much of the builder's busy
 time is its wait for the first words after a trigger that finds it idle,
 which holds up no later trigger. With the queue one of the 4,722 triggers
 at 300 kHz came within 100 cycles of the limit. At L = 768 the same bench
 (``RATE_OFFSET=768``) retired 42 of 4,701 triggers late at 300 kHz with
-the queue and 145 on 4e8a720, so the largest L does not yet keep every
-trigger within the reach (DR51). There a trigger has about 90 evt cycles,
-and the matchers of the trigger before take up to about 100.
+the queue and 145 on 4e8a720, and with the present schedule 97 of 4,656 on
+dca1905 and 42 of 4,656 with the window entry on demand. The largest L
+therefore does not yet keep every trigger within the reach (DR51, DR98).
+There a trigger has about 81 evt cycles, and the slowest matcher of a busy
+trigger before it takes 50 to 100.
 
 Trigger queue
 ~~~~~~~~~~~~~

@@ -160,7 +160,8 @@ Cases
    * - ``system_physics``
      - every event word against the model, physics and injections, 300 kHz
        of triggers, so the injection flags of the status words are exercised,
-       and no trigger retired for lying beyond the 896-cycle reach
+       no trigger retired for lying beyond the 896-cycle reach, and none
+       started within 4 cycles of it, where the bench takes either event
    * - ``system_stalls``
      - the ring takes a word in 35% of evt cycles (SDRAM busy)
    * - ``system_ring_full`` (DR9)
@@ -603,9 +604,12 @@ The run goes through these steps, each with a time budget.
        ring offsets equal to the bytes built, no link error, flags clear
    * - planted upsets
      - a single upset in channel 21's period scale and a double upset in
-       channel 10's walk A, then two triggers. EVT_STATUS[37] must read
-       0x10000, EVT_STATUS[26] 0x20000 and every other channel 0, and the
-       table port must report both words.
+       channel 10's walk A, then two triggers with one hit of both channels
+       in each window, because a channel reads its constants only for a
+       window with a hit or flag. EVT_STATUS[37] must read 0x10000,
+       EVT_STATUS[26] 0x20000 and every other channel 0, channel 10's hits
+       must come out uncalibrated as in the model, and the table port must
+       report both words.
    * - largest request
      - a register request of 16 operations and one more right after it
 
@@ -1911,6 +1915,17 @@ and 1,881,352 evt cycles with no difference. Planted, an entry register
 that does not follow the words in the cycle in which the lookup takes an
 entry differed in 21,009 of 1,833,895 cycles (seed 1), besides 76 errors
 against the model.
+
+The matcher now asks for its window entry only at the first hit that the
+scan finds, or at a flag without a hit, and ends the copy pass at the last
+hit that the scan counted. The reference follows both rules, and the entry
+check of the bench requires that a window entry be followed by a status or
+a hit entry and that a trigger with neither give its end entry alone.
+Seeds 1 to 3 ran 1,882,579, 1,856,920 and 1,896,048 evt cycles with no
+difference. Planted, a copy pass that ends one hit early differed in
+1,751,742 of 1,927,408 cycles (seed 1), besides 976 errors against the
+model. The matcher of dca1905 failed the entry check on seed 1 with 1,830
+errors, and each one printed was a window entry followed by the end entry.
 
 Output buffer, window settings and upsets in evt
 ------------------------------------------------

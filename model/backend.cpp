@@ -293,21 +293,27 @@ std::vector<uint64_t> build_event(const Trigger& trigger, std::array<ChannelStat
         for (int channel = 0; channel < kChannels; ++channel) {
             ChannelState& state = channels[channel];
             ChannelMatch match = match_channel(state.words, window_start, config);
-            bool uncalibrated =
-                (state.table.read(TableRam::address(state.bank, 0, 198)) & 1) == 0;
+
+            // An uncorrectable word among the window's nine constant reads marks every
+            // word of the channel uncalibrated, and one among a hit's entries that hit
+            const uint32_t window_errors = state.table.uncorrectable;
+            const bool calibrated = (state.table.read(TableRam::address(state.bank, 0, 198)) & 1) != 0;
+            WalkCoefficients walk = read_walk(state.table);
+            uint16_t scale = state.table.read_period_scale(state.bank);
+            const bool uncalibrated = !calibrated || state.table.uncorrectable != window_errors;
 
             if (match.overflow || match.injection) {
                 flagged = true;
                 body.push_back(make_status(channel, match.overflow, match.injection, uncalibrated));
             }
 
-            WalkCoefficients walk = read_walk(state.table);
-            uint16_t scale = state.table.read_period_scale(state.bank);
             for (uint32_t raw : match.hits) {
+                const uint32_t hit_errors = state.table.uncorrectable;
                 Correction c = correct_hit(raw, state.bank, state.table, scale, walk,
                                            window_start, config.width);
                 if (!c.kept) continue;
-                body.push_back(make_hit(channel, uncalibrated, raw_trail(raw) == kNoTrail, c.t_rel,
+                const bool hit_uncalibrated = uncalibrated || state.table.uncorrectable != hit_errors;
+                body.push_back(make_hit(channel, hit_uncalibrated, raw_trail(raw) == kNoTrail, c.t_rel,
                                         c.tot, raw_lead(raw), raw_trail(raw)));
             }
         }

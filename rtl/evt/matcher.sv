@@ -96,6 +96,11 @@ module matcher
   logic window_due;
   logic end_due;
 
+  // The window entry is asked for only once the trigger has a hit to copy
+  // or a flag to report. It costs the shared lookup nine port cycles, and
+  // about half of all channels have neither in a window at 4 MHz.
+  logic window_asked;
+
   // Every word below old_end lies below every later window and has gone to
   // the calibration stream, so it can be freed once no copy pass needs it.
   logic [ADDRESS_BITS:0] old_end;
@@ -118,7 +123,15 @@ module matcher
   logic                  inject_flag;
   logic                  at_head;
   logic                  previous_below_end;
+
+  // Hits that the scan found and the copy pass has still to push, where 7
+  // stands for seven or more. The copy pass ends at the last of them
+  // instead of reading on to the stop word, which saves the read latency
+  // and an aging round on the slowest channel of a trigger.
+  logic [2:0]            copies;
   logic                  copy_any;
+
+  assign copy_any = copies != '0;
 
   // First word that may not be freed yet, which is the head during the flag
   // scan, then the scan's first word that did not age, and during the copy
@@ -294,14 +307,14 @@ module matcher
 
   // Entries to the lookup. Owed entries go out in order, the previous
   // trigger's end before this trigger's window, and the window while the
-  // flag scan runs.
+  // flag scan runs on from its first candidate.
   logic load_window;
   logic load_status;
   logic load_end;
 
   assign load_end    = !entry_valid && end_due;
   assign load_window = !entry_valid && !end_due && window_due;
-  assign load_status = state == STATUS && (overflow_flag || inject_flag) && entry_free;
+  assign load_status = state == STATUS && (overflow_flag || inject_flag) && entry_free && window_asked;
 
   logic entry_load;
   logic entry_next;
@@ -366,7 +379,7 @@ module matcher
       pending_valid     <= 1'b0;
       window_due        <= 1'b0;
       end_due           <= 1'b0;
-      copy_any          <= 1'b0;
+      copies            <= '0;
       hits_pushed       <= '0;
       pointer           <= '0;
       old_end           <= '0;
@@ -424,8 +437,8 @@ module matcher
           overflow_flag <= 1'b0;
           inject_flag   <= 1'b0;
           at_head       <= 1'b1;
-          copy_any      <= 1'b0;
-          window_due    <= !trigger_retire;
+          copies        <= '0;
+          window_asked  <= 1'b0;
           state         <= trigger_retire ? CLOSE : SCAN;
         end
 
@@ -438,7 +451,11 @@ module matcher
             if (is_overflow && !below_window && previous_below_end) overflow_flag <= 1'b1;
             if (is_inject && !below_inject && below_inject_end) inject_flag <= 1'b1;
             if (!aged) at_head <= 1'b0;
-            if (candidate) copy_any <= 1'b1;
+            if (candidate && copies != '1) copies <= copies + 1'b1;
+            if (candidate && !window_asked) begin
+              window_due   <= 1'b1;
+              window_asked <= 1'b1;
+            end
           end
           if (scan_stop) begin
             state <= STATUS;
@@ -451,18 +468,25 @@ module matcher
 
         STATUS: begin
           pointer <= keep;
-          if (entry_free || (!overflow_flag && !inject_flag)) state <= copy_any ? COPY : CLOSE;
+          if ((overflow_flag || inject_flag) && !window_asked) begin
+            window_due   <= 1'b1;
+            window_asked <= 1'b1;
+          end
+          if (load_status || (!overflow_flag && !inject_flag)) state <= copy_any ? COPY : CLOSE;
         end
 
-        // The copy pass reads on to the word that stopped the scan, or to
-        // the write pointer as the scan did.
-        // During an aging round base is old_end, and keep already equals
-        // the copy pointer, which does not move.
+        // The copy pass reads on to its last hit, or with seven hits or
+        // more to the word that stopped the scan or to the write pointer as
+        // the scan did. A hit that has turned into an uncorrectable word
+        // since the scan leaves the count above zero, and the pass then ends
+        // at the stop too. During an aging round base is old_end, and keep
+        // already equals the copy pointer, which does not move.
         COPY: begin
           if (mode != READ_AGE) keep <= base;
-          if (scan_stop || (mode == READ_COPY && caught_up)) begin
-            copy_any <= 1'b0;
-            state    <= CLOSE;
+          if (push_hit && copies != '1) copies <= copies - 1'b1;
+          if (scan_stop || (mode == READ_COPY && caught_up) || (push_hit && copies == 3'd1)) begin
+            copies <= '0;
+            state  <= CLOSE;
           end
         end
 
@@ -492,17 +516,17 @@ module matcher
           START, SCAN: begin
             if (!trigger_retire) begin
               overflow_flag <= 1'b1;
-              copy_any      <= 1'b0;
+              copies        <= '0;
               state         <= STATUS;
             end
           end
           STATUS: begin
             overflow_flag <= 1'b1;
-            copy_any      <= 1'b0;
+            copies        <= '0;
           end
           COPY: begin
-            copy_any <= 1'b0;
-            state    <= CLOSE;
+            copies <= '0;
+            state  <= CLOSE;
           end
           default: ;
         endcase

@@ -13,6 +13,7 @@ module trigger_dispatch #(
   parameter int GROUPS          = 8,
   parameter int PIPELINE_CYCLES = 16,
   parameter int REACH_CYCLES    = 896,
+  parameter int START_CYCLES    = 12,
   parameter int QUEUE_DEPTH     = 4
 ) (
   input  logic                    clk,
@@ -67,6 +68,13 @@ module trigger_dispatch #(
   // Local reset, one register behind the unit reset like the groups' own
   logic local_rst_n;
 
+  // The synchronized time lags the tdc time by up to five cycles, and the
+  // matchers start a released trigger four evt cycles later, 10 to 12 tdc
+  // cycles after the time that the release saw. Every reach test is made
+  // against LIMIT in place of the reach, so that no matcher starts a trigger
+  // whose window start lies the full reach behind the tdc time.
+  localparam int LIMIT = REACH_CYCLES - START_CYCLES;
+
   always_ff @(posedge clk) local_rst_n <= rst_n;
 
   // Window settings. Three copies are loaded from the working copy every
@@ -90,8 +98,8 @@ module trigger_dispatch #(
   assign loaded = '{
     offset:       window_offset,
     high_shift:   11'(window_width) + 11'(late_margin) - window_offset,
-    reach_shift:  16'(REACH_CYCLES) - 16'(window_offset),
-    beyond_reach: 12'(window_offset) >= 12'(REACH_CYCLES),
+    reach_shift:  16'(LIMIT) - 16'(window_offset),
+    beyond_reach: 12'(window_offset) >= 12'(LIMIT),
     epoch_limit:  12'(window_offset) + 12'(early_margin),
     width:        window_width
   };
@@ -315,7 +323,7 @@ module trigger_dispatch #(
   logic        too_late;
 
   assign head_age      = time_sync - fifo_data[15:0];
-  assign head_too_late = $signed(head_age) >= 0 && (17'(head_age) + 17'(settings.offset)) >= 17'(REACH_CYCLES);
+  assign head_too_late = $signed(head_age) >= 0 && (17'(head_age) + 17'(settings.offset)) >= 17'(LIMIT);
   assign too_late      = hold_valid ? hold_too_late : head_too_late;
 
   // Oldest window start any later trigger can have. While the FIFO fetches
@@ -330,7 +338,7 @@ module trigger_dispatch #(
     if (hold_valid && hold_forced)
       horizon <= horizon;
     else if ((hold_valid || fifo_valid) && too_late)
-      horizon <= time_sync[10:0] - 11'(REACH_CYCLES);
+      horizon <= time_sync[10:0] - 11'(LIMIT);
     else if (hold_valid)
       horizon <= hold_start;
     else if (fifo_valid)

@@ -113,6 +113,11 @@ module backend_tb #(
   int max_lag = 0;
   int late_starts = 0;
 
+  // Starts near the reach in the reach phase, and the triggers retired there
+  int near_starts = 0;
+  int reach_retired = 0;
+  bit reach_phase = 0;
+
   // Front end stand-in. A hit led at sample k is written between k + 2 and
   // k + 9, in order. Injection markers come with a pulser hit just before
   // them, and overflow and period markers are written now and then.
@@ -202,7 +207,12 @@ module backend_tb #(
         write_pointer = int'(dut.g_channel[channel].backend.write_pointer);
         bank_at_start[channel].push_back(dut.g_channel[channel].backend.channel_matcher.bank);
         if (((int'(coarse) - start) & 2047) > max_lag) max_lag = (int'(coarse) - start) & 2047;
-        if (((int'(coarse) - start) & 2047) >= 896) late_starts++;
+        if (((int'(coarse) - start) & 2047) >= 896) begin
+          late_starts++;
+          fail($sformatf("ch %0d window %0d: matcher started %0d cycles behind", channel, start,
+                         (int'(coarse) - start) & 2047));
+        end
+        if (reach_phase && channel == 0 && ((int'(coarse) - start) & 2047) >= 880) near_starts++;
         foreach (accepted[channel][i]) begin
           if (accepted[channel][i].time_written < int'(coarse) - 1000) continue;
           d = signed_distance(int'(accepted[channel][i].word[28:18]), start);
@@ -344,6 +354,7 @@ module backend_tb #(
         if (expected_stamps.size() != 0) void'(expected_stamps.pop_front());
         builder_retired = trigger_flags[1];
         if (trigger_flags[1]) retired_seen++;
+        if (trigger_flags[1] && reach_phase) reach_retired++;
         if (trigger_flags[3:2] != 2'b00 || trigger_flags[0])
           fail($sformatf("trigger flags %b", trigger_flags));
         builder_start   = (builder_stamp - int'(window_offset)) & 2047;
@@ -519,6 +530,35 @@ module backend_tb #(
     trigger_in = 0;
     wait (expected_stamps.size() == 0);
 
+    // Triggers held at the reach. The stalled builder leaves four records in
+    // the queue and a fifth trigger in the hold, and is let go a stepped time
+    // after the fifth stamp, so the held trigger is released on every cycle
+    // from well inside the reach to well beyond it. A release that the
+    // synchronized time still judges inside can reach the matchers only
+    // beyond it, because the time lags and the start follows four evt
+    // cycles later.
+    repeat (20) @(posedge clk_evt);
+    window_offset = 11'd600;
+    reach_phase   = 1;
+
+    // Words freed under the shorter L are gone, so the windows start after
+    // one new L of traffic
+    repeat (700) @(posedge clk_tdc);
+    for (int hold = 268; hold < 304; hold++) begin
+      stall_percent = 100;
+      repeat (5) pulse_trigger(3, 8);
+      repeat (hold - 11) @(posedge clk_tdc);
+      stall_percent = 0;
+      wait (expected_stamps.size() == 0);
+      wait (builder_channel < 0);
+      repeat (20) @(posedge clk_evt);
+    end
+    reach_phase   = 0;
+    stall_percent = 20;
+    if (near_starts == 0 || reach_retired == 0)
+      fail($sformatf("reach phase: %0d starts 880 or more behind, %0d triggers retired", near_starts,
+                     reach_retired));
+
     // Let the buffers drain with no triggers
     generate_on = 0;
     repeat (20000) @(posedge clk_tdc);
@@ -545,6 +585,8 @@ module backend_tb #(
              events, hits_checked, flagged_windows, dropped_seen, retired_seen, errors);
     $display("backend_tb: largest matcher lag %0d cycles, %0d windows started 896 or more behind", max_lag,
              late_starts);
+    $display("backend_tb: reach phase, %0d starts 880 or more behind, %0d triggers retired", near_starts,
+             reach_retired);
     if (errors != 0 || events < TRIGGERS) begin
       $display("FAIL backend_tb");
       $fatal(1);

@@ -1,4 +1,6 @@
-// The matcher of 2e9a7c7, the cycle reference for the lockstep run of matcher_tb
+// The matcher of 2e9a7c7, the cycle reference for the lockstep run of matcher_tb,
+// with the window entry sent only for a trigger that needs it and the copy pass
+// ended at the last hit that the scan counted
 module matcher_reference
   import bergamot_pkg::*;
 #(
@@ -115,6 +117,8 @@ module matcher_reference
   logic                  at_head;
   logic                  previous_below_end;
   logic                  copy_any;
+  logic                  window_wanted;
+  logic [2:0]            hits_found;
 
   // First word that may not be freed yet, which is the head during the flag
   // scan, then the scan's first word that did not age, and during the copy
@@ -285,7 +289,7 @@ module matcher_reference
 
   assign load_end    = !entry_valid && end_due;
   assign load_window = !entry_valid && !end_due && window_due;
-  assign load_status = state == STATUS && (overflow_flag || inject_flag) && entry_free;
+  assign load_status = state == STATUS && (overflow_flag || inject_flag) && entry_free && window_wanted;
 
   always_ff @(posedge clk) begin
     if (!rst_n) entry_valid <= 1'b0;
@@ -411,7 +415,8 @@ module matcher_reference
           inject_flag   <= 1'b0;
           at_head       <= 1'b1;
           copy_any      <= 1'b0;
-          window_due    <= !retire;
+          window_wanted <= 1'b0;
+          hits_found    <= '0;
           state         <= retire ? CLOSE : SCAN;
         end
 
@@ -425,6 +430,11 @@ module matcher_reference
             if (is_inject && !below_inject && below_inject_end) inject_flag <= 1'b1;
             if (!aged) at_head <= 1'b0;
             if (candidate) copy_any <= 1'b1;
+            if (candidate && hits_found != 3'd7) hits_found <= hits_found + 3'd1;
+            if (candidate && !window_wanted) begin
+              window_wanted <= 1'b1;
+              window_due    <= 1'b1;
+            end
           end
           if (scan_stop) begin
             state <= STATUS;
@@ -437,7 +447,11 @@ module matcher_reference
 
         STATUS: begin
           pointer <= keep;
-          if (entry_free || (!overflow_flag && !inject_flag)) state <= copy_any ? COPY : CLOSE;
+          if ((overflow_flag || inject_flag) && !window_wanted) begin
+            window_wanted <= 1'b1;
+            window_due    <= 1'b1;
+          end
+          if (load_status || (!overflow_flag && !inject_flag)) state <= copy_any ? COPY : CLOSE;
         end
 
         // The copy pass reads on to the word that stopped the scan, or to
@@ -446,7 +460,8 @@ module matcher_reference
         // the copy pointer, which does not move.
         COPY: begin
           if (mode != READ_AGE) keep <= base;
-          if (scan_stop || (mode == READ_COPY && caught_up)) begin
+          if (push_hit && hits_found != 3'd7) hits_found <= hits_found - 3'd1;
+          if (scan_stop || (mode == READ_COPY && caught_up) || (push_hit && hits_found == 3'd1)) begin
             copy_any <= 1'b0;
             state    <= CLOSE;
           end

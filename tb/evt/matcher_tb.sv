@@ -524,7 +524,9 @@ extern "C" int model_forwarded(int index) {
     bit status_got, overflow_got, injection_got;
     string shape;
 
-    // the kinds in order: window, optional status, hits, end
+    // The kinds in order: window, optional status, hits, end. A trigger with
+    // neither hits nor flags gives its end entry alone, and a window entry
+    // is always followed by a status or a hit.
     shape = "";
     foreach (got_kinds[i]) shape = {shape, $sformatf("%0d", got_kinds[i])};
     if (t.retire) begin
@@ -538,11 +540,11 @@ extern "C" int model_forwarded(int index) {
       triggers_spoiled++;
       return;
     end
-    if (got_kinds.size() < 2 || got_kinds[0] != 0 || got_kinds[got_kinds.size()-1] != 3) begin
+    if (shape != "3" && (got_kinds.size() < 3 || got_kinds[0] != 0 || got_kinds[got_kinds.size()-1] != 3)) begin
       fail($sformatf("trigger at %0d gave entries %s", t.stamp, shape));
       return;
     end
-    if (got_bank != t.bank)
+    if (shape != "3" && got_bank != t.bank)
       fail($sformatf("trigger at %0d: window in bank %0d, bank was %0d", t.stamp, got_bank, t.bank));
 
     status_got = 0;

@@ -899,6 +899,9 @@ private:
 
     bool late_retired(size_t i) const { return behind_at_start(i) >= 896.0 + 4.0; }
 
+    // within 4 cycles of the reach, where the bench cannot tell the outcome
+    bool undecided_start(size_t i) const { return behind_at_start(i) > 892.0 && !late_retired(i); }
+
     // the channel's bank when its matcher started trigger i
     int bank_at(size_t i, int channel) const
     {
@@ -1262,7 +1265,7 @@ void EvtSide::finish(tb::Checks& checks)
     for (size_t i = 0; i < triggers_.size(); ++i) numbered[{triggers_[i].session, next_number[triggers_[i].session]++}] = i;
 
     session_words_.push_back(words_);
-    auto model_event = [&](size_t i, uint32_t number, int dropped) {
+    auto model_event = [&](size_t i, uint32_t number, int dropped, bool other_outcome = false) {
         const ModelTrigger& trigger = triggers_[i];
         for (int channel = 0; channel < tb::kChannels; ++channel)
             channels[channel].words = session_words_[static_cast<size_t>(trigger.words)][channel];
@@ -1273,7 +1276,7 @@ void EvtSide::finish(tb::Checks& checks)
         // the matchers take it is retired with its stamp. The bench reads that moment
         // from the matcher start of channel 0, so a start within 4 cycles of the limit is
         // left to the model's default and counted as undecided.
-        const bool late = late_retired(i);
+        const bool late = late_retired(i) != other_outcome;
         be::Trigger t;
         t.stamp = trigger.retired ? 0 : static_cast<uint32_t>(trigger.stamp);
         t.retired = trigger.retired || late;
@@ -1329,6 +1332,13 @@ void EvtSide::finish(tb::Checks& checks)
             }
         } else if (triggers_[found->second].stamped_or_retired) {
             first_cycle_outcome = triggers_[found->second].retired ? "retired" : "stamped";
+        }
+        // The dispatcher retires a trigger that starts 894 or 895 cycles behind, or
+        // matches it, and the bench reads the start only to 4 cycles. Either event is
+        // taken there, and the start still fails the undecided check below.
+        if (event != expected && undecided_start(found->second)) {
+            std::vector<uint64_t> other = model_event(found->second, number, dropped, true);
+            if (event == other) expected = other;
         }
         ++compared;
         hits += static_cast<long>(expected.size()) - 2;
@@ -1449,9 +1459,8 @@ void EvtSide::finish(tb::Checks& checks)
     }
     long late = 0, undecided = 0;
     for (size_t i = 0; i < triggers_.size(); ++i) {
-        const double behind = behind_at_start(i);
-        if (behind >= 900.0) ++late;
-        else if (behind > 892.0) ++undecided;
+        if (late_retired(i)) ++late;
+        else if (undecided_start(i)) ++undecided;
     }
     checks.check(undecided == 0, "no trigger taken within 4 cycles of the 896-cycle reach: %ld", undecided);
     checks.check(late == 0, "no trigger retired for lying beyond the reach while the tdc domain ran: %ld", late);

@@ -129,7 +129,8 @@ private:
     }
 
     void plan_tables();
-    void start_traffic(int64_t now, double duration_ps, bool hits, size_t most_triggers = SIZE_MAX);
+    void start_traffic(int64_t now, double duration_ps, bool hits, size_t most_triggers = SIZE_MAX,
+                       const std::vector<int>& window_channels = {});
     void drive(int64_t now);
     void poll_link(int64_t now);
 
@@ -676,9 +677,10 @@ void Bench::build_script()
     // The table port encodes every word it writes, so the design offers no way to store
     // a bad one. One stored bit of the period scale of channel 21 and two bits of walk A
     // of channel 10 are flipped in the RTL's table RAMs instead, and in the model's
-    // tables. Only the lookup's own reads are counted, nine at every window, so two
-    // triggers follow. Their windows hold no hits, and the events do not depend on the
-    // damaged words.
+    // tables. Only the lookup's own reads are counted, nine at every window entry, and a
+    // channel asks for one only with a hit or a flag in its window. Two triggers follow,
+    // each with one hit of both channels in its window, and the model decodes the
+    // damaged words as the lookup does.
     const int single_address = be::TableRam::address(0, 0, 199);
     const int double_address = be::TableRam::address(0, 0, 192);
     steps_.push_back({"planted upsets", 100'000'000, [this, single_address, double_address](int64_t now, bool) {
@@ -693,7 +695,7 @@ void Bench::build_script()
         table10[double_address] ^= 1u << 1 | 1u << 9;
         tables_[21].set_word(single_address, tables_[21].word(single_address) ^ 1u << 4);
         tables_[10].set_word(double_address, tables_[10].word(double_address) ^ (1u << 1 | 1u << 9));
-        start_traffic(now, 30e6, false, 2);
+        start_traffic(now, 30e6, false, 2, {10, 21});
         return true;
     }});
     steps_.push_back({"drain after the upsets", 300'000'000, drain});
@@ -790,7 +792,8 @@ void Bench::poll_script(int64_t now)
 // ---------------------------------------------------------------------------
 // Pins
 
-void Bench::start_traffic(int64_t now, double duration_ps, bool hits, size_t most_triggers)
+void Bench::start_traffic(int64_t now, double duration_ps, bool hits, size_t most_triggers,
+                          const std::vector<int>& window_channels)
 {
     const int64_t start = now + 1'000'000;
     const double end = static_cast<double>(start) + duration_ps;
@@ -835,6 +838,17 @@ void Bench::start_traffic(int64_t now, double duration_ps, bool hits, size_t mos
         triggers_.push_back({rise, -1});
         changes.push_back({rise, 32 | 0x100});
         changes.push_back({rise + 40000, 32});
+
+        // one hit in the middle of the window on each listed channel
+        for (int channel : window_channels) {
+            const double hit = static_cast<double>(rise)
+                - (settings_.match.offset - settings_.match.width / 2.0) * fe::kTdcPeriodPs;
+            bergamot_line_add_pulse(channel, hit, hit + 20000.0);
+            reference_line_[channel].add_pulse(hit, hit + 20000.0);
+            changes.push_back({std::llround(hit), channel | 0x100});
+            changes.push_back({std::llround(hit + 20000.0), channel});
+            ++pulses_;
+        }
         last_trigger_ps_ = rise;
         t += 100000.0 + gap(random_);
     }

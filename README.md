@@ -147,7 +147,7 @@ Met, as far as it was run:
 | A single upset in triplicated state or a RAM word leaves the output unchanged | 13,050 upsets in triplicated registers and 381 in RAM words, idle, in traffic, in a bank swap and during a configuration transfer, none changed an event word or a reply | `make -C tb/top faults`, `doc/fault_injection.rst` (single-copy misses under known issues) |
 | Link and sender pipeline model-checked | three link configurations and the sender pipeline pass in 3 min 11 s, 15 planted faults caught in 4 min 11 s, on b15b7e2 | `make model`, `make -C formal model-bugs` |
 | SDRAM load at 300,000 triggers/s | 36.1 MB/s written, 133.7 MB/s read with reads unlimited, no drops (simulation) | `runs/event_ooc.md` |
-| Units timed alone, a third above their clocks | front channel 176.8 to 179.6 MHz (aim 160), lookup group 145.1 and 142.8 MHz evt (aim 120), back end of 8 channels with the new matcher and dispatch 129.2 and 128.7 MHz, event builder 144.7 MHz, pulser 211 MHz (aim 166), engines 122.6 and 123.0 MHz, whole `net_top` with its copies kept 172.6 to 189.4 MHz rx, 182.1 to 187.3 tx, 81.3 to 85.4 reg (aim 66.7) and 128.2 to 137.3 evt on four seeds | `runs/front_rework.md`, `runs/lookup_rework.md`, `runs/matcher_rework.md`, `runs/output_reader_ooc.md`, `runs/calib_ooc.md`, `runs/net_resources.md`; the back end with the new reader alone gave 120.6 and 110.7 MHz (`runs/output_reader_ooc.md`) |
+| Units timed alone, a third above their clocks | front channel 176.8 to 179.6 MHz (aim 160), lookup group 145.1 and 142.8 MHz evt (aim 120), back end of 8 channels with the new matcher and dispatch 129.2 and 128.7 MHz, event builder 144.7 MHz, pulser 211 MHz (aim 166), engines 122.6 and 123.0 MHz, whole `net_top` with its copies kept 172.6 to 189.4 MHz rx, 182.1 to 187.3 tx, 81.3 to 85.4 reg (aim 66.7) and 128.2 to 137.3 evt on four seeds | `runs/front_rework.md`, `runs/lookup_rework.md`, `runs/matcher_rework.md`, `runs/output_reader_ooc.md`, `runs/calib_ooc.md`, `runs/net_resources.md`; the back end with the new reader alone gave 120.6 and 110.7 MHz (`runs/output_reader_ooc.md`), and the back end of 8 channels gives 108.5 to 118.5 MHz on seeds 1 to 4 with the window entry on demand and 106.5 to 118.7 on dca1905, below the aim (`runs/rate_late_trigger.md`) |
 | Design's own share of the recovery after a machine-clock loss | 28.7 us from the clock's return to timestamping with CLOCK_SETTLE at 250 cycles, 17 us of it waiting for the retired events of a burst at the start of the hold, RECOVERY_TIME equal to the bench's own measure within 12 ns, TRIGGER_COUNT equal to the triggers sent, every event in trigger order | `top_clock_loss` (`make -C tb/top top-cases`); the PLL's assumed lock time is under known issues |
 | Testbench line coverage of the RTL at least 90% | 93.1% (2,563 of 2,752 lines) over the system cases and the `bergamot_top` bench | `make -C tb/top coverage` on e868414 with the coverage scripts of this change, not rerun on 27e1d3c |
 
@@ -177,7 +177,8 @@ Known issues (missed targets, failing tests and parts not yet built):
    marks alone take about 700 cells, and SECDED on every RAM (the lookup's
    field RAMs would add about 2,960 cells, DR65) and triplication add to
    what the budget leaves. The rework is specified but not built. The
-   customer's estimate is about 53,000 LUTs.
+   customer's estimate is about 53,000 LUTs. The window entry on demand
+   (DR96) adds 22 LUT4 and 3 flops to a channel back end.
 2. Timing is not met (`runs/seventh_pnr.md`, seeds 1 to 4, on a netlist
    before the last changes of this landing). clk_evt reaches 67.4 to 70.0
    MHz against 90: its worst path is now the builder's count of buffer words
@@ -188,17 +189,21 @@ Known issues (missed targets, failing tests and parts not yet built):
    by the receive checks. clk_tdc, clk_tx and clk_reg are met and hold is
    met on every seed. No bitstream was packed, because nextpnr stops on the
    timing errors. 27e1d3c was not placed and routed, and
-   `make crossings` was not run on these routes.
-3. The rated trigger rate is missed by one trigger. Since the trigger
-   schedule of the rate bench changed in 36b2437, `make -C tb/evt rate`
-   retires 1 of 4,674 triggers late at 300 kHz (worst starts 833, 841 and
-   892 of 896 cycles) and 7 of 1,134 at twice the rate, on e868414 and on
-   this change alike. The late trigger ends a run of triggers each waiting
-   for the matchers of the one before. In the same run the RTL builds hits
-   for a trigger whose matchers started 902 cycles behind, where the model
-   has none. The trigger latency of the requirements (hits up to 6 us
-   before the trigger) needs L of at least 720 cycles, and at L = 768 the
-   bench retired 42 of 4,701 triggers on f77e21d (DR51, DR64).
+   `make crossings` was not run on these routes. Out of context the back end
+   of 8 channels reaches 108.5 to 118.5 MHz on evt against the aim of 120
+   (106.5 to 118.7 on dca1905, seeds 1 to 4), mostly on the lookup's paths
+   into the output buffer (`runs/rate_late_trigger.md`).
+3. The rated trigger rate is not met at the trigger latency of the
+   requirements. Since the matcher sends its window entry only for a
+   trigger with a hit or flag and ends the copy pass at its last hit
+   (`runs/rate_late_trigger.md`), `make -C tb/evt rate` retires none of
+   4,674 triggers late at 300 kHz and L = 600 (largest start 809 of 896
+   cycles), against 1 on dca1905, and 1 of 1,134 at twice the rate, where
+   dca1905 retired 7. Raw and event words equal the model's in all 50 runs.
+   Hits up to 6 us before the trigger need L of at least 720 cycles, and at
+   L = 768 the bench retires 42 of 4,656 triggers at 300 kHz (97 on
+   dca1905), because the slowest matcher of a busy trigger takes longer than
+   the 81 evt cycles that the next one may wait (DR51, DR64, DR98).
 4. Calibration in traffic is tested only in short form. `top_pulser_traffic`
    passes with the pulser at 9.2 us an injection: raw words equal the
    model's and every window over an injection span is flagged, but it is
