@@ -16,8 +16,9 @@ from the settlement of triggers at a clock loss, the triplicated clock
 supervisor and the soft tdc reset, DR80 to DR89 from the review of the
 channel-logic rework (doc/channel_rework.rst), DR90 and DR91 from moving
 the network's RAMs into block RAM, DR92 to DR95 from the engines' shared
-RAM, the pulser's shorter schedule and their resource count, and DR96 to
-DR101 from the work on the rated trigger rate. Rows
+RAM, the pulser's shorter schedule and their resource count, DR96 to DR101
+from the work on the rated trigger rate, and DR102 from the table-port
+rule. Rows
 are never removed. A cover marked planned is not written yet. Model checks
 are those of ``make -f tests/model/tests.mk model-tests`` (tests/model/,
 results in doc/model_tests.rst), and formal/link.m is the Murphi model of the link
@@ -1108,3 +1109,21 @@ named without a remark passed when it was last run.
        uncorrectable entry of its own.
      - ``make -C tb/top top-bench``: both flags set, 0 of 35 events differ
        (2 differed with the old model)
+   * - DR102
+     - No lookup entry is taken while a table access waits, so a steady
+       stream of accesses on the channels of one group holds its matchers
+       back. With table accesses made one cycle longer (the lookup's
+       requests registered on the way in), ``system_first_access_tdc``
+       loads 25,008 table words through all 32 ports while its first
+       triggers arrive, and the matchers of those triggers start 655 and
+       1,154 cycles after their stamps. With today's timing the same load
+       ends just before the triggers.
+     - moderate
+     - Open. The engines write a table in bursts of 387 words a channel
+       and their scale writes follow, so a build in traffic meets the
+       same rule. An entry slot between accesses, or a bound on a group's
+       access rate, would close it, and the lookup's registered requests
+       (the clk_evt path of runs/eighth_pnr.md) need it first.
+     - planned: system case with table writes on every channel of one
+       group at the rated trigger rate, every trigger started within the
+       reach
