@@ -521,6 +521,12 @@ words to the event builder. Both modules are in rtl/evt/output_buffer.sv.
      - out
      - a word taken or skipped was corrected or uncorrectable, or its tag
        was not the event's
+   * - ``any_single_error``, ``any_double_error``
+     - 1, 1 (one for all channels)
+     - out
+     - the OR over the channels of ``single_error`` and of ``double_error``
+       with ``tag_error``, for the error counters. A word has one channel,
+       so at most one channel flags in a cycle.
 
 The rules are:
 

@@ -1865,7 +1865,11 @@ errors are flagged and counted. The latency buffers, the table RAMs and the
 output buffers each have one pair of 16-bit counters for all channels
 (EVT_STATUS[10] to [12], doc/registers.rst), fed by the sum of the errors
 that the channels' decoders see in a cycle, and every channel keeps one
-flag for a single and one for a double error seen in any of its RAMs. The
+flag for a single and one for a double error seen in any of its RAMs. A
+lookup decodes one channel's word a cycle and the reader one word, so the
+table counters add one flag for each lookup group and the output counters
+take the reader's flags for the word, which saves the adder trees over 32
+channels. Simulation asserts both rules. The
 earlier design kept a pair of counters for each RAM of each channel, 64
 flops a channel, and showed only bit 0 of each. The scrubber of each lookup group walks
 the table EBRs through the port that the lookup reads and the table port
@@ -2337,6 +2341,13 @@ takes the whole design from the packed netlist.
      -
      - about 80,000 (DR68)
      -
+
+The trigger input, dispatch, builder and SDRAM part also holds the output
+reader, the error counters and the groups' window copies, which sit in
+``backend`` itself. On the netlist of 1abae9e it is 5,141 logic cells and
+4,021 flops, against 5,553 and 4,266 at 6ca4359, and its split by block is
+in runs/trigger_resources.md (``scripts/unit_split.py --detail``). Its
+budget is not met.
 
 The line alone takes 384 cells and 384 flops of the front end's budget. The
 marks and the group stage of the encoder take another 318 cells and 60

@@ -2,6 +2,7 @@
 """Split the whole-design netlist into the parts of the resource budget.
 
 Usage: unit_split.py NETLIST.json [--channels N] [--check --pack-log LOG [--unbuilt PART]...]
+                     [--detail PART [--depth N]]
 
 Every cell is charged to the hierarchy in front of the last dot of its name
 (synthesis names each cell after the net it drives). Logic cells are counted
@@ -14,6 +15,10 @@ With --check it compares the parts with the budget of doc/specification.rst
 and the whole design, as nextpnr packs it, with the whole-design budget. A
 part named with --unbuilt keeps what is left of its budget aside, so it is
 added to the whole design. Fails on any figure above its budget.
+
+With --detail it lists the cells of one part by block, the first N levels of
+the hierarchical name (2 unless set) with the indices of generate loops
+folded into [*].
 """
 
 import argparse
@@ -72,7 +77,12 @@ def main():
     parser.add_argument("--check", action="store_true")
     parser.add_argument("--pack-log")
     parser.add_argument("--unbuilt", action="append", default=[])
+    parser.add_argument("--detail")
+    parser.add_argument("--depth", type=int, default=2)
     args = parser.parse_args()
+    if args.detail is not None and args.detail not in [label for label, _ in PARTS]:
+        print(f"unit_split: unknown part {args.detail!r}", file=sys.stderr)
+        return 1
 
     with open(args.netlist) as handle:
         design = json.load(handle)
@@ -84,6 +94,8 @@ def main():
     logic = collections.Counter()
     flops = collections.Counter()
     unmatched = collections.Counter()
+    block_logic = collections.Counter()
+    block_flops = collections.Counter()
     for name, cell in tops[0]["cells"].items():
         kind = cell["type"]
         if kind in IGNORED:
@@ -98,10 +110,15 @@ def main():
         if part is None:
             unmatched[where.split(".")[0]] += 1
             continue
+        block = re.sub(r"\[\d+\]", "[*]", ".".join(where.split(".")[:args.depth])) or "(top level)"
         if kind in FLOPS:
             flops[part] += 1
+            if part == args.detail:
+                block_flops[block] += 1
         else:
             logic[part] += LOGIC[kind]
+            if part == args.detail:
+                block_logic[block] += LOGIC[kind]
 
     if unmatched:
         for what, count in unmatched.most_common():
@@ -119,6 +136,10 @@ def main():
     print(f"{'back end of one channel, with its share':42s} {back_logic / channels:12,.0f}"
           f" {back_flops / channels:8,.0f}")
     print(f"{'whole design (before packing)':42s} {sum(logic.values()):12,d} {sum(flops.values()):8,d}")
+    if args.detail is not None:
+        print(f"\n{args.detail}, by block")
+        for block in sorted(set(block_logic) | set(block_flops), key=lambda b: -block_logic[b]):
+            print(f"  {block:40s} {block_logic[block]:12,d} {block_flops[block]:8,d}")
     if not args.check:
         return 0
 

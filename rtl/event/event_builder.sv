@@ -79,25 +79,29 @@ module event_builder #(
 
   assign open_ports = local_rst_n;
 
-  // Event buffer
-  logic [71:0]             buffer [BUFFER_DEPTH];
+  // Event buffer. It is read through the EBR output register, two cycles
+  // from address to read_stage. A word read in the cycle that it is written
+  // is undefined, which the commit side never uses, because it refetches
+  // whenever an event finishes. An inferred memory would get collision
+  // logic and a second register instead.
   logic                    stage_write;
   logic                    stage_slot;
   logic [ADDRESS_BITS-1:0] stage_address;
   logic [63:0]             stage_data;
   logic [7:0]              stage_ecc;
   logic [ADDRESS_BITS-1:0] read_address;
-  logic [71:0]             read_raw;
+  logic [71:0]             read_stage;
 
   secded_encoder #(.DATA_BITS(64)) encoder (
     .data (stage_data),
     .ecc  (stage_ecc)
   );
 
-  always_ff @(posedge clk) begin
-    if (stage_write) buffer[stage_address] <= {stage_ecc, stage_data};
-    read_raw <= buffer[read_address];
-  end
+  block_ram #(.WIDTH(72), .ADDRESS_BITS(ADDRESS_BITS)) buffer (
+    .clk_write(clk), .write_enable(stage_write), .write_address(stage_address),
+    .write_data({stage_ecc, stage_data}),
+    .clk_read(clk), .read_enable(1'b1), .read_address, .read_data(read_stage)
+  );
 
   // Fill side
   typedef enum logic {FILL_IDLE, FILL_CHANNELS} fill_state_t;
@@ -237,7 +241,6 @@ module event_builder #(
 
   commit_state_t commit_state;
   logic [1:0]    fetch_wait;
-  logic [71:0]   read_stage;
   logic [63:0]   decoded;
   logic          decoded_corrected;
   logic          decoded_detected;
@@ -254,9 +257,8 @@ module event_builder #(
     .detected  (decoded_detected)
   );
 
-  // EBR output, then decode, each in its own cycle
+  // Decode in a cycle of its own
   always_ff @(posedge clk) begin
-    read_stage     <= read_raw;
     read_word      <= decoded;
     read_corrected <= decoded_corrected;
     read_detected  <= decoded_detected;

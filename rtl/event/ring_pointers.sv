@@ -58,7 +58,7 @@ module ring_pointers #(
 
   always_comb begin
     next = voted;
-    if (write_advance) next.write_pointer = voted.write_pointer + 32'd8;
+    next.write_pointer = voted.write_pointer + {28'd0, write_advance, 3'd0};
     if (commit)        next.write_offset  = voted.write_pointer;
     if (ack_accept)    next.ack_offset    = ack_request;
     if (send_valid)    next.send_offset   = send_request;

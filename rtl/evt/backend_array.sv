@@ -247,6 +247,8 @@ module backend_array
   logic [CHANNELS-1:0] output_single;
   logic [CHANNELS-1:0] output_double;
   logic [CHANNELS-1:0] output_tag;
+  logic                output_any_single;
+  logic                output_any_double;
 
   logic [7:0]                release_tag;
   logic [CHANNELS-1:0]       output_waiting;
@@ -303,19 +305,30 @@ module backend_array
     .read_enable(output_read_enable), .read_address(output_read_address), .read_data(output_read_data),
     .read_advance(output_read_advance),
     .hit_valid, .hit_word, .hit_end, .hit_error, .hit_ready,
-    .single_error(output_single), .double_error(output_double), .tag_error(output_tag)
+    .single_error(output_single), .double_error(output_double), .tag_error(output_tag),
+    .any_single_error(output_any_single), .any_double_error(output_any_double)
   );
 
-  // Error counts. Each kind of RAM has one pair of counters for all channels,
-  // which adds the number of errors seen in a cycle. The reader's flags come
-  // straight from the builder's decision, so they are registered before the
-  // adder trees, and the sums are registered before the counters. An output
-  // word out of step with its event counts as uncorrectable.
-  localparam int SUM_BITS = $clog2(CHANNELS + 1);
+  // Error counts. Each kind of RAM has one pair of counters for all channels.
+  // The latency-buffer counters add the number of errors seen in a cycle. A
+  // lookup flags one channel of its group a cycle, so the table counters add
+  // one flag for each group, and the reader flags one word a cycle, so the
+  // output counters take its word flags. Both rules are asserted in
+  // simulation. The reader's flags come straight from the builder's decision,
+  // so they are registered twice before the counters. An output word out of
+  // step with its event counts as uncorrectable.
+  localparam int SUM_BITS   = $clog2(CHANNELS + 1);
+  localparam int GROUP_BITS = $clog2(GROUPS + 1);
 
   function automatic logic [SUM_BITS-1:0] ones(logic [CHANNELS-1:0] bits);
     ones = '0;
     for (int c = 0; c < CHANNELS; c++) ones += SUM_BITS'(bits[c]);
+  endfunction
+
+  function automatic logic [GROUP_BITS-1:0] groups_flagged(logic [CHANNELS-1:0] bits);
+    logic [GROUPS*GROUP-1:0] padded = (GROUPS * GROUP)'(bits);
+    groups_flagged = '0;
+    for (int g = 0; g < GROUPS; g++) groups_flagged += GROUP_BITS'(|padded[g * GROUP +: GROUP]);
   endfunction
 
   function automatic logic [15:0] saturated(logic [15:0] count, logic [SUM_BITS-1:0] sum);
@@ -323,42 +336,78 @@ module backend_array
     return total[16] ? 16'hFFFF : total[15:0];
   endfunction
 
+  function automatic logic [15:0] counted(logic [15:0] count, logic flag);
+    return flag && count != 16'hFFFF ? count + 16'd1 : count;
+  endfunction
+
   /* verilator lint_off PROCASSINIT */
-  logic                     counter_rst_n = 1'b0;
+  logic                       counter_rst_n = 1'b0;
   /* verilator lint_on PROCASSINIT */
-  logic [CHANNELS-1:0]      output_single_stage;
-  logic [CHANNELS-1:0]      output_double_stage;
-  logic [5:0][SUM_BITS-1:0] error_sum;
+  logic [CHANNELS-1:0]        output_single_stage;
+  logic [CHANNELS-1:0]        output_double_stage;
+  logic                       output_any_single_stage;
+  logic                       output_any_double_stage;
+  logic                       output_single_flag;
+  logic                       output_double_flag;
+  logic [1:0][SUM_BITS-1:0]   buffer_sum;
+  logic [1:0][GROUP_BITS-1:0] table_sum;
 
   (* keep *) always_ff @(posedge clk_evt) counter_rst_n <= rst_evt_n;
 
   always_ff @(posedge clk_evt) begin
     if (!counter_rst_n) begin
-      output_single_stage   <= '0;
-      output_double_stage   <= '0;
-      error_sum             <= '0;
-      buffer_single_errors  <= '0;
-      buffer_double_errors  <= '0;
-      table_single_errors   <= '0;
-      table_double_errors   <= '0;
-      output_single_errors  <= '0;
-      output_double_errors  <= '0;
-      single_seen           <= '0;
-      double_seen           <= '0;
+      output_single_stage     <= '0;
+      output_double_stage     <= '0;
+      output_any_single_stage <= 1'b0;
+      output_any_double_stage <= 1'b0;
+      output_single_flag      <= 1'b0;
+      output_double_flag      <= 1'b0;
+      buffer_sum              <= '0;
+      table_sum               <= '0;
+      buffer_single_errors    <= '0;
+      buffer_double_errors    <= '0;
+      table_single_errors     <= '0;
+      table_double_errors     <= '0;
+      output_single_errors    <= '0;
+      output_double_errors    <= '0;
+      single_seen             <= '0;
+      double_seen             <= '0;
     end else begin
-      output_single_stage <= output_single;
-      output_double_stage <= output_double | output_tag;
-      error_sum <= {ones(output_double_stage), ones(output_single_stage), ones(table_double), ones(table_single),
-                    ones(buffer_double), ones(buffer_single)};
-      buffer_single_errors <= saturated(buffer_single_errors, error_sum[0]);
-      buffer_double_errors <= saturated(buffer_double_errors, error_sum[1]);
-      table_single_errors  <= saturated(table_single_errors, error_sum[2]);
-      table_double_errors  <= saturated(table_double_errors, error_sum[3]);
-      output_single_errors <= saturated(output_single_errors, error_sum[4]);
-      output_double_errors <= saturated(output_double_errors, error_sum[5]);
-      single_seen          <= single_seen | buffer_single | table_single | output_single_stage;
-      double_seen          <= double_seen | buffer_double | table_double | output_double_stage;
+      output_single_stage     <= output_single;
+      output_double_stage     <= output_double | output_tag;
+      output_any_single_stage <= output_any_single;
+      output_any_double_stage <= output_any_double;
+      output_single_flag      <= output_any_single_stage;
+      output_double_flag      <= output_any_double_stage;
+      buffer_sum              <= {ones(buffer_double), ones(buffer_single)};
+      table_sum               <= {groups_flagged(table_double), groups_flagged(table_single)};
+      buffer_single_errors    <= saturated(buffer_single_errors, buffer_sum[0]);
+      buffer_double_errors    <= saturated(buffer_double_errors, buffer_sum[1]);
+      table_single_errors     <= saturated(table_single_errors, SUM_BITS'(table_sum[0]));
+      table_double_errors     <= saturated(table_double_errors, SUM_BITS'(table_sum[1]));
+      output_single_errors    <= counted(output_single_errors, output_single_flag);
+      output_double_errors    <= counted(output_double_errors, output_double_flag);
+      single_seen             <= single_seen | buffer_single | table_single | output_single_stage;
+      double_seen             <= double_seen | buffer_double | table_double | output_double_stage;
     end
   end
+
+`ifndef SYNTHESIS
+  logic [GROUPS*GROUP-1:0] table_single_padded;
+  logic [GROUPS*GROUP-1:0] table_double_padded;
+
+  assign table_single_padded = (GROUPS * GROUP)'(table_single);
+  assign table_double_padded = (GROUPS * GROUP)'(table_double);
+
+  always_ff @(posedge clk_evt) begin
+    if (counter_rst_n) begin
+      assert (output_any_single == |output_single && output_any_double == |(output_double | output_tag))
+        else $error("backend_array: the reader's word flags differ from its channel flags");
+      for (int g = 0; g < GROUPS; g++)
+        assert ($onehot0(table_single_padded[g * GROUP +: GROUP]) && $onehot0(table_double_padded[g * GROUP +: GROUP]))
+          else $error("backend_array: lookup %0d flags two channels in one cycle", g);
+    end
+  end
+`endif
 
 endmodule

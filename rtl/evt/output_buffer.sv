@@ -217,10 +217,12 @@ module output_reader
   input  logic [CHANNELS-1:0]        hit_ready,
 
   // words taken or skipped with a corrected or an uncorrectable error, or
-  // with a tag of another event
+  // with a tag of another event, by channel and for any channel
   output logic [CHANNELS-1:0]        single_error,
   output logic [CHANNELS-1:0]        double_error,
-  output logic [CHANNELS-1:0]        tag_error
+  output logic [CHANNELS-1:0]        tag_error,
+  output logic                       any_single_error,
+  output logic                       any_double_error
 );
 
   localparam int INDEX_BITS = CHANNELS > 1 ? $clog2(CHANNELS) : 1;
@@ -491,6 +493,11 @@ module output_reader
       tag_error[c]    = (skip || take && ahead) && out_select[c];
     end
   end
+
+  // The flags of one word, for the error counters. A word has one channel, so
+  // these equal the OR of the flags by channel.
+  assign any_single_error = (skip || take && !ahead) && out_corrected;
+  assign any_double_error = ((skip || take && !ahead) && out_detected) || skip || (take && ahead);
 
   // Read pointers. The advance is registered, because it comes from the
   // builder's ready and goes to every buffer. A pointer therefore moves a

@@ -6,7 +6,7 @@ RTL    := $(ROOT)/rtl
 MODELS := $(ROOT)/tb/models
 
 PACKAGES   := $(RTL)/common/bergamot_pkg.sv $(RTL)/common/secded.sv
-BUILDER    := $(RTL)/event/event_crc.sv $(RTL)/event/event_builder.sv
+BUILDER    := $(RTL)/common/block_ram.sv $(RTL)/event/event_crc.sv $(RTL)/event/event_builder.sv
 RING       := $(RTL)/event/ring_pointers.sv $(RTL)/event/sdram_controller.sv $(RTL)/event/event_ring.sv
 SIM_MODELS := $(MODELS)/ecp5_ddr_sim.sv $(MODELS)/sdram_model.sv
 SYSTEM     := lint.vlt $(PACKAGES) $(BUILDER) $(RING) $(SIM_MODELS) tb_event_system.sv
@@ -88,7 +88,7 @@ ooc_builder ooc_pointers: ooc_%: $(OOC)/%_pnr.log
 	grep "Max frequency" $< | tail -1 | tee $(OOC)/$*_fmax.txt
 	grep -q "PASS at $(OOC_FREQ)" $(OOC)/$*_fmax.txt
 
-$(OOC)/builder.json: $(PACKAGES) $(BUILDER)
+$(OOC)/builder.json: $(RTL)/front/ecp5_cells.sv $(PACKAGES) $(BUILDER)
 	mkdir -p $(@D)
 	yosys -q -l $(@D)/builder_yosys.log -p "read_slang $(SLANG_FLAGS) $^ --top event_builder; \
 	  synth_ecp5 -top event_builder -json $@"
@@ -109,7 +109,7 @@ AREA := $(BUILD)/area
 area: $(AREA)/builder_stat.txt $(AREA)/ring_stat.txt
 	grep -E "LUT4|CCU2C|DPR16X4|TRELLIS_FF|DP16KD" $^
 
-$(AREA)/builder_stat.txt: $(PACKAGES) $(BUILDER)
+$(AREA)/builder_stat.txt: $(RTL)/front/ecp5_cells.sv $(PACKAGES) $(BUILDER)
 	mkdir -p $(@D)
 	yosys -q -p "read_slang $(SLANG_FLAGS) $^ --top event_builder; \
 	  synth_ecp5 -nowidelut -top event_builder; tee -q -o $@ stat"

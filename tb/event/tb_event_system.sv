@@ -522,7 +522,7 @@ module tb_event_system #(
       accepted_triggers++;
     end
     if (flip_pending) begin
-      builder.buffer[flip_address] = builder.buffer[flip_address] ^ flip_mask;
+      builder.buffer.memory[flip_address] = builder.buffer.memory[flip_address] ^ flip_mask;
       flip_pending = 1'b0;
     end
     if (upset_bits != 0 && rst_n && builder.stage_write && builder.stage_slot == upset_slot) begin

@@ -431,19 +431,26 @@ module backend_tb #(
   endtask
 
   // A forced pulse ends with zero forced until the end, because a released
-  // net keeps the forced value until its driver changes.
+  // net keeps the forced value until its driver changes. A lookup flags one
+  // channel of its group and the reader one word a cycle, so the table flags
+  // are forced on the first channel of each group and the reader's word
+  // flags along with its channel flags.
   task automatic error_counters;
-    int most = 65535 / CHANNELS + 4;
+    int most = 65535 + 4;
+    logic [CHANNELS-1:0] group_first = '0;
+    for (int channel = 0; channel < CHANNELS; channel += 4) group_first[channel] = 1'b1;
     @(posedge clk_evt);
     #1;
-    force dut.buffer_single = CHANNELS'(1);
-    force dut.table_double  = '1;
-    force dut.output_single = CHANNELS'(2);
+    force dut.buffer_single     = CHANNELS'(1);
+    force dut.table_double      = group_first;
+    force dut.output_single     = CHANNELS'(2);
+    force dut.output_any_single = 1'b1;
     repeat (5) @(posedge clk_evt);
     #1;
-    force dut.buffer_single = '0;
-    force dut.table_double  = '0;
-    force dut.output_single = '0;
+    force dut.buffer_single     = '0;
+    force dut.table_double      = '0;
+    force dut.output_single     = '0;
+    force dut.output_any_single = 1'b0;
     force dut.buffer_double = CHANNELS'(2);
     force dut.table_single  = CHANNELS'(1);
     @(posedge clk_evt);
@@ -451,14 +458,16 @@ module backend_tb #(
     force dut.buffer_double = '0;
     force dut.table_single  = '0;
     repeat (4) @(posedge clk_evt);
-    expect_counts("forced pulses", 5, 1, 1, 5 * CHANNELS, 5, 0, CHANNELS'(3), '1);
+    expect_counts("forced pulses", 5, 1, 1, 5 * ((CHANNELS + 3) / 4), 5, 0, CHANNELS'(3), group_first | CHANNELS'(2));
 
-    force dut.output_double = '1;
+    force dut.output_double     = '1;
+    force dut.output_any_double = 1'b1;
     repeat (most) @(posedge clk_evt);
     #1;
-    force dut.output_double = '0;
+    force dut.output_double     = '0;
+    force dut.output_any_double = 1'b0;
     repeat (4) @(posedge clk_evt);
-    expect_counts("saturation", 5, 1, 1, 5 * CHANNELS, 5, 65535, CHANNELS'(3), '1);
+    expect_counts("saturation", 5, 1, 1, 5 * ((CHANNELS + 3) / 4), 5, 65535, CHANNELS'(3), '1);
 
     rst_evt_n = 0;
     repeat (3) @(posedge clk_evt);

@@ -248,7 +248,7 @@ module model_bench
     .read_pointer(output_read_pointer), .read_enable(output_read_enable), .read_address(output_read_address),
     .read_data(output_read_data), .read_advance(output_read_advance),
     .hit_valid(word_valid), .hit_word(word), .hit_end(word_end), .hit_error(), .hit_ready(drain_ready),
-    .single_error(), .double_error(), .tag_error()
+    .single_error(), .double_error(), .tag_error(), .any_single_error(), .any_double_error()
   );
   /* verilator lint_on PINCONNECTEMPTY */
 

@@ -74,7 +74,7 @@ module output_buffer_tb #(
     .clk, .rst_n, .release_valid, .trigger_take, .trigger_pending, .release_tag,
     .waiting, .single_word, .write_pointer, .read_pointer, .read_enable, .read_address, .read_data,
     .read_advance, .hit_valid, .hit_word, .hit_end, .hit_error, .hit_ready,
-    .single_error, .double_error, .tag_error
+    .single_error, .double_error, .tag_error, .any_single_error(), .any_double_error()
   );
 
   int errors = 0;

@@ -178,7 +178,13 @@ Known issues (missed targets, failing tests and parts not yet built):
    field RAMs would add about 2,960 cells, DR65) and triplication add to
    what the budget leaves. The rework is specified but not built. The
    customer's estimate is about 53,000 LUTs. The window entry on demand
-   (DR96) adds 22 LUT4 and 3 flops to a channel back end.
+   (DR96) adds 22 LUT4 and 3 flops to a channel back end. The trigger
+   path, builder and SDRAM lost 412 cells on 1abae9e (5,141 against 5,553
+   at 6ca4359), after the builder's buffer lost its collision logic and the
+   error counters their adder trees over 32 channels. The rest of that
+   part is the output reader, the builder's second (72,64) code and CRC,
+   the voted ring offsets and the dispatch, and 4,000 needs another
+   architecture (`runs/trigger_resources.md`).
 2. Timing is not met (`runs/seventh_pnr.md`, seeds 1 to 4, on a netlist
    before the last changes of this landing). clk_evt reaches 67.4 to 70.0
    MHz against 90: its worst path is now the builder's count of buffer words
@@ -281,3 +287,10 @@ Known issues (missed targets, failing tests and parts not yet built):
     customer's estimate gives it 4. The packet table and the reply FIFO
     moved into block RAM to bring the network inside its logic-cell budget
     (`runs/net_resources.md`).
+15. The crossing list of `make crossings-list` follows the structure that
+    synthesis gives the logic, not only the RTL. The netlist of 6ca4359
+    had a row of 8 paths from `network.control_data` into the sender's
+    packet length (named `read_request_words`), which loads no bit of that
+    word, and the netlist of 1abae9e, with no change in the network, has
+    none. `doc/crossings.rst` was regenerated, so the check can fail again
+    on an unrelated change.
