@@ -58,3 +58,34 @@ routed on the whole design.
 
 Not run: the crossing bounds on these routes (`make crossings`), the placed
 protection check and a bitstream.
+
+## One seed with the fixes
+
+Seed 2 was placed and routed again on a working tree of 6ca4359 with the
+three fixes (the pulser's toggle and fire registered, the rx crossing's
+compares kept, and the lookup change that lets an entry go ahead of an
+access in the cycle of its request), 81,355 logic cells and 53,355 flops.
+The pulser's toggle and fire and the crossing compare are the forms that
+went into 71ddd24 and c2595d9; the lookup change was left out afterwards.
+
+| Clock | dca1905, seed 2 | fixes, seed 2 |
+|---|---|---|
+| clk_tdc (120) | 124.92 | 127.50 |
+| clk_evt (90) | 76.72 | 76.33 |
+| clk_tx (125) | 126.37 | 134.19 |
+| rgmii_rxc (125) | 108.70 | 113.25 |
+| clk_pulser (125) | 107.55 | 106.92 |
+| clk_reg (50) | 79.86 | 76.93 |
+
+Hold is met on every clock. Each of the three paths is gone, and the next
+one is about as long:
+
+    clk_evt    13.10 ns output_buffer read_pointer -> room compare (carry chain) -> reader issue -> reader issue_channel CE, 10.3 ns of it routing
+    clk_pulser  9.35 ns interval_crossing working copies -> vote -> reload sum and limit compare (carry chains) -> lead decode flop
+    rgmii_rxc   8.83 ns network.rx_link_rst_n -> receive framing -> checks.sender_mac CE, 7.9 ns of it routing
+
+clk_evt has several unrelated paths near 13 ns, all of them mostly routing
+across a device that is 97% full, so removing one path at a time does not
+close it. The pulser path is the schedule's own arithmetic, which the
+shorter schedule of 4526081 changes, and the rx path is the link reset
+used as a clock enable of the receive checks.
