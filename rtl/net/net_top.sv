@@ -104,6 +104,25 @@ module net_top
     else if (rx_config_valid) rx_link_rst_n <= 1'b1;
   end
 
+  // The receiver, the checks and the link each take a copy of their own,
+  // which is set in the same cycle, so that one flop does not drive the
+  // receive path across the chip.
+  (* keep *) logic receiver_rst_n;
+  (* keep *) logic checks_rst_n;
+  (* keep *) logic link_rst_n;
+
+  always_ff @(posedge rx_clk or negedge rx_rst_n) begin
+    if (!rx_rst_n) begin
+      receiver_rst_n <= 1'b0;
+      checks_rst_n   <= 1'b0;
+      link_rst_n     <= 1'b0;
+    end else if (rx_config_valid) begin
+      receiver_rst_n <= 1'b1;
+      checks_rst_n   <= 1'b1;
+      link_rst_n     <= 1'b1;
+    end
+  end
+
   always_ff @(posedge tx_clk or negedge tx_rst_n) begin
     if (!tx_rst_n)            tx_link_rst_n <= 1'b0;
     else if (tx_config_valid) tx_link_rst_n <= 1'b1;
@@ -130,7 +149,7 @@ module net_top
   logic [15:0] rx_bad;
 
   rgmii_rx receiver (
-    .rx_clk, .rx_rst_n(rx_link_rst_n), .rgmii_rxd, .rgmii_rx_ctl,
+    .rx_clk, .rx_rst_n(receiver_rst_n), .rgmii_rxd, .rgmii_rx_ctl,
     .byte_valid, .byte_data, .frame_start, .frame_end, .frame_good,
     .good_count(rx_good), .bad_count(rx_bad)
   );
@@ -151,7 +170,7 @@ module net_top
   logic [15:0] rx_ignored;
 
   net_receive checks (
-    .clk(rx_clk), .rst_n(rx_link_rst_n), .board_mac(rx_mac), .board_ip(rx_ip),
+    .clk(rx_clk), .rst_n(checks_rst_n), .board_mac(rx_mac), .board_ip(rx_ip),
     .byte_valid, .byte_data, .frame_start, .frame_end, .frame_good,
     .payload_valid, .payload_data, .payload_index, .payload_port,
     .accept, .reject, .source_mac, .source_ip, .source_port, .payload_length,
@@ -171,7 +190,7 @@ module net_top
   logic [15:0]  rx_overflows;
 
   link_receive link (
-    .clk(rx_clk), .rst_n(rx_link_rst_n),
+    .clk(rx_clk), .rst_n(link_rst_n),
     .stream_port(STREAM_PORT), .register_port(REGISTER_PORT),
     .payload_valid, .payload_data, .payload_index, .payload_port,
     .accept, .reject, .source_mac, .source_ip, .source_port, .payload_length,
