@@ -1091,15 +1091,22 @@ run the design as Yosys elaborates it. ``read_slang`` reads
 ``flow/primitives.f`` and ``flow/rtl.f`` as ``flow/synth.ys`` does, with
 ``SYNTHESIS`` defined and ``CHANNELS`` and ``PHY_RESET_CYCLES`` set on the
 top, ``bwmuxmap`` turns the bitwise multiplexers into gates (Icarus has no
-model of that Yosys cell), and ``write_verilog`` writes the result as one
-flat module (``build/xcheck/bergamot_elaborated.v``). Processes are lowered
-to flops, multiplexers and operators, and nothing is mapped to the device.
-The blackboxes stay instances and are taken by ``pll_sim.sv`` (EHXPLLL),
-``ecp5_ddr_sim.sv`` (ODDRX1F, IDDRX1F), ``tb/top/ecp5_ram_sim.sv`` (DP16KD)
-and ``tb/top/xcheck_cells.sv``, which holds four-state models of CCU2C and
-TRELLIS_FF written for this run. The delay lines are therefore the
+model of that Yosys cell), and ``write_verilog`` writes the result
+(``build/xcheck/bergamot_elaborated.v``). Processes are lowered to flops,
+multiplexers and operators, and nothing is mapped to the device. The
+hierarchy is kept (``--best-effort-hierarchy``), one module for every
+parameter set, because the Icarus code generator takes about 37 s on the
+same design written as one flat module and under a second on the
+hierarchy. The blackboxes stay instances and are taken by ``pll_sim.sv``
+(EHXPLLL), ``ecp5_ddr_sim.sv`` (ODDRX1F, IDDRX1F), ``tb/top/ecp5_ram_sim.sv``
+(DP16KD) and ``tb/top/xcheck_cells.sv``, which holds four-state models of
+CCU2C and TRELLIS_FF written for this run. The delay lines are therefore the
 carry-chain branch of ``tdc_line.sv`` as it is written for synthesis, not
-the DPI line model of the Verilator benches.
+the DPI line model of the Verilator benches. Their 384 flops a channel are
+most of the processes in the run, so the TRELLIS_FF model has a short branch
+for the line's settings (clock not inverted, synchronous LSR, no clock
+enable), which reads the pins directly and behaves as the general branches
+do.
 
 The run on the elaborated design differs from a four-state run of the RTL
 in these ways:
@@ -1109,7 +1116,9 @@ in these ways:
   enable. Icarus on the RTL takes the else branch of ``if`` with an unknown
   condition, so the elaborated run is the more pessimistic one. The
   exception is a ``case`` that Yosys writes as a parallel ``casez``
-  function, where an unknown select falls to the default.
+  function, where an unknown select falls to the default. A synchronous
+  reset is a multiplexer as well, and the branches that Yosys fills with X
+  make every flop behind an unknown reset unknown, whatever its start.
 * Initial values are those that Yosys keeps as ``init`` on flops. An
   initializer of a variable that does not become a flop is lost.
 * With ``SYNTHESIS`` defined, ``block_ram`` is built from DP16KD cells and
@@ -1117,7 +1126,8 @@ in these ways:
   model starts with its contents, output latches and output registers at
   zero, as the device does after configuration.
 * The line flops start at X, although the device clears them at
-  configuration.
+  configuration. The TRELLIS_FF model takes an unknown LSR or clock enable
+  as inactive, so the run is optimistic for the line flops.
 
 The testbench drives the 25 MHz oscillator, the 40 MHz machine clock and the
 PHY's 125 MHz receive clock from the start, at unrelated phases. The hit and
@@ -1127,13 +1137,17 @@ board delays of ``top_bench``. Nobody talks to the board, so every register
 keeps its reset value. ``PHY_RESET_CYCLES`` is 2,000 (40 us) instead of
 2^19, so that ``phy_reset_n`` rises during the run.
 
+The reset network starts as the device leaves it at configuration: the
+request flops of ``reset_control`` set and the chains of ``reset_sync``
+clear, so every domain is in reset from its first clock edge. Without these
+initial values the chains shift in ones while their request flops are still
+X, and the tdc domain was released for a few cycles at 73 ns before the
+power-on request reached it.
+
 A domain counts as released once its reset has been seen low and then high.
-The first half of the rule is needed because the synchronizers of the rx and
-tdc domains shift in ones while their request flops are still X, before the
-first reg edge asserts the power-on reset (at 21 ns and 73 ns). The nine
-resets below must all be released within 200 us and must not be asserted
-again. The times are those of every run listed under Last run, which agree
-to the nanosecond.
+The nine resets below must all be released within 200 us and must not be
+asserted again. The times are those of every run listed under Last run,
+which agree to the nanosecond.
 
 .. list-table::
    :header-rows: 1
@@ -1150,10 +1164,10 @@ to the nanosecond.
      - 2.701 to 2.743 us
      -
    * - ``evt_unit_rst_n``
-     - 2.879 us
+     - 2.890 us
      - the evt working copies have arrived
    * - ``tdc_rst_n``, ``tdc_unit_rst_n``
-     - 107.840 us, 107.965 us
+     - 107.840 us, 107.974 us
      - after the machine-clock supervisor and the default CLOCK_SETTLE of
        5,000 reg cycles
 
@@ -1216,23 +1230,28 @@ or is reset again, a model's ``$fatal`` (the SDRAM and PLL models check
 their own timing), when ``PASS xcheck_tb`` is missing, and when the Icarus
 build and run together take longer than ``XCHECK_TIMEOUT`` (120 s). The
 elaboration has its own limit (``XCHECK_ELABORATION_TIMEOUT``, 600 s) and
-takes about 6 s. ``XCHECK_CHANNELS`` (2) sets the channel count of the top
+takes about 5 s. ``XCHECK_CHANNELS`` (2) sets the channel count of the top
 and of the testbench, ``XCHECK_TIME`` (20) the check time in microseconds
 after the last release, and ``XCHECK_DESIGN`` elaborates another tree.
 
 Two channels is the smallest count that the top elaborates, and we use it
-because of the simulation speed. Icarus evaluates the line flops and the
-encoder at every tdc edge, in reset as well, and tdc is released only at
-108 us, so the default run simulates 128 us. The two-minute limit is not
-met (163 s in the last run).
+because of the simulation speed. Icarus evaluates the line flops at every
+tdc edge, in reset as well, and tdc is released only at 108 us, so the
+default run simulates 128 us. Of the former 163 s, about 37 s went to the
+Icarus code generator on the flat module and about a quarter of the run to
+the general TRELLIS_FF branches of the line flops. The build now takes about
+3 s.
 
 Last run
 ~~~~~~~~
 
-``make -C tb/top xcheck`` was run on the working tree of e868414 with the
-elaborated flow and the Icarus-compatible ``pll_sim.sv`` (not a commit).
-It fails. The elaboration took 6 s, the nine resets were released at the
-times in the table above, and one port was unknown after its release.
+``make -C tb/top xcheck`` was run on the working tree of dca1905 with the
+changes described here (not a commit), on a shared machine with a load of
+11 to 16 on 15 cores, and again on the working tree of c9a0af5 with the
+change to ``shared_lookup.sv`` of the gate-level smoke test below (not a
+commit) at a load of 7 to 9. It passes both times. The elaboration took
+about 5 s, and the nine resets were released at the times in the table
+above. The wall times below are those of the two runs in this order.
 
 .. list-table::
    :header-rows: 1
@@ -1244,50 +1263,61 @@ times in the table above, and one port was unknown after its release.
      - Result
    * - defaults
      - 2
-     - 120 s
-     - time-out, after ``XCHECK sdram_dqm = xx at 2.934 us``
-   * - ``XCHECK_TIMEOUT=900``
+     - 32 s, 16 s
+     - pass, no unknown control output, no command other than NOP, no
+       write, no TX_CTL high
+   * - planted fault 1 below
      - 2
-     - 163 s
-     - fail, ``sdram_dqm`` unknown from 2.934 us to the end, every other
-       rule kept, no command other than NOP, no write, no TX_CTL high
-   * - ``XCHECK_TIMEOUT=900``, planted fault below
+     - 21 s, 16 s
+     - fail, ``XCHECK phy_reset_n = x at 2.743 us`` (the reg release)
+   * - planted fault 2 below
      - 2
-     - 163 s
-     - fail, ``XCHECK phy_reset_n = x at 2.743 us`` (the reg release) and
-       the ``sdram_dqm`` offence
+     - 21 s, 16 s
+     - fail, ``XCHECK sdram_dqm = xx at 2.945 us``
+   * - before the changes (36269fe), ``XCHECK_TIMEOUT=900``
+     - 2
+     - 130 s
+     - fail, ``XCHECK sdram_dqm = xx at 2.945 us``
 
-The planted fault is in a copy of the tree outside the repository, in which
-``phy_reset_count`` of ``rtl/top/registers.sv`` has lost its asynchronous
-reset and has no initial value.
+The planted faults are in copies of the tree outside the repository. In the
+first, ``phy_reset_count`` of ``rtl/top/registers.sv`` has lost its
+asynchronous reset and has no initial value. In the second,
+``powered_up`` of ``rtl/event/sdram_controller.sv`` is set again whenever
+``state`` is ``INIT_PRECHARGE``, without the ``rst_n`` term.
 
-The ``sdram_dqm`` offence comes from ``powered_up`` in
-``rtl/event/sdram_controller.sv``. It has an initial value but no reset and
-is set at every evt edge at which ``state == INIT_PRECHARGE``. At the first
-evt edge (67.5 ns) ``state`` is still unknown, because its reset is
-synchronous and the evt unit reset (``evt_unit_rst_n``) is itself a flop
-that its asynchronous reset reaches only at that edge. ``powered_up``
-therefore loads X and keeps it. ``delay`` is loaded from it in reset, the
-power-up wait never ends, ``ready`` turns unknown and ``sdram_dqm`` with it.
-In the device every flop is cleared at configuration, so ``state`` starts as
-``INIT_WAIT`` and the wait runs. Icarus on the RTL hides the case, because
-it treats ``if (state == INIT_PRECHARGE)`` with an unknown ``state`` as
-false. With a random start in Verilator (``+verilator+rand+reset+2``) the
-4-bit ``state`` starts as ``INIT_PRECHARGE`` in about one start in sixteen,
-and the controller would then skip the 200 us wait. We have not run that
-case. In a further copy we qualified the set with ``rst_n`` and gave the
-flops of ``reset_sync`` an initial value of zero, and ``powered_up`` still
-loaded X at 67.5 ns. The cure has to give ``powered_up`` a reset of its own
-or make ``state`` known before the first evt edge. The RTL is unchanged.
+The ``sdram_dqm`` offence came from ``powered_up`` in
+``rtl/event/sdram_controller.sv``. It has an initial value but no reset,
+because it must survive a reset of the evt domain alone, and it was set at
+every evt edge at which ``state == INIT_PRECHARGE``. The evt unit reset
+(``evt_unit_rst_n``) is itself a flop, and it was unknown at the first two
+evt edges (67.4 ns and 78.6 ns), because its reset synchronizer and the
+request flop behind it started at X. ``state`` has a synchronous reset, so
+it was unknown after the first edge, and ``powered_up`` loaded X at the
+second. ``delay`` is loaded from it in reset, the power-up wait never ended,
+``ready`` turned unknown and ``sdram_dqm`` with it at 2.945 us. In the
+device every flop takes its configuration value, so ``state`` starts as
+``INIT_WAIT`` and the resets start asserted. Icarus on the RTL hid the case,
+because it treats ``if (state == INIT_PRECHARGE)`` with an unknown ``state``
+as false.
+
+Three changes cure it, and each gives the run the start that the device
+has. ``state`` starts as ``INIT_WAIT``, ``powered_up`` is set only while
+``rst_n`` is high, and the reset network starts as described above. With
+``rst_n`` low from the second edge on, and ``state`` known at the first,
+``powered_up`` stays 0 until the power-up wait has run. The ``rst_n`` term
+also keeps a reset that lands on ``INIT_PRECHARGE`` from setting it before
+the PRECHARGE ALL has left the pins. No further unknown control output
+showed after the fix.
 
 Earlier, without the elaboration, the RTL was run in a copy rewritten by
 hand for Icarus and passed with 2 and 32 channels (148 s to 2,102 s),
 because of the optimistic ``if``.
 
-The run does not cover a frame from the PHY or a DAQ, so no SDRAM write and
-no transmit cycle takes place and the DQ and TXD rules are not exercised.
-Hits, triggers, resets after power-up, clock loss and register values other
-than the reset values are not covered either.
+The run does not cover a frame from the PHY or a DAQ, and it ends before
+the SDRAM power-up wait (200 us), so no SDRAM command other than NOP, no
+write and no transmit cycle takes place, and the address, DQ and TXD rules
+are not exercised. Hits, triggers, resets after power-up, clock loss and
+register values other than the reset values are not covered either.
 
 Line coverage
 -------------
@@ -1474,8 +1504,10 @@ starts low in the RTL and high in the netlist), so the pins may differ until
 the resets are asserted.
 
 The last run was ``make -C tb/top gate-smoke`` on the netlist of ``make
-synth`` from the working tree of e868414 (not a commit), after the build
-steps below. It fails.
+synth`` from the working tree of c9a0af5 with the change to
+``rtl/evt/shared_lookup.sv`` described below (not a commit). It passes, with
+all 314 transcript lines identical. Both sides wrote 15 events (272 WRITE
+commands) and took every SDRAM command at the same picosecond.
 
 .. list-table::
    :header-rows: 1
@@ -1486,74 +1518,94 @@ steps below. It fails.
      - Peak memory
      - Note
    * - ``make synth``
-     - 19 min 36 s
-     - 1.9 GB
+     - 6 min 49 s
+     -
      - one core
    * - ``gate_netlist.py`` and ``write_verilog``
-     - 29 s
+     - 13 s
      -
-     - 62 MB of Verilog
-   * - Verilator, netlist side
-     - 12 to 15 min
-     - 4.9 GB
-     - one core
-   * - C++ compile, netlist side
-     - 25 to 27 min
-     - 3.0 GB
-     - two cores, 224 to 227 files, 240 MB
+     - 68 MB of Verilog
+   * - Verilator and C++ compile, netlist side
+     - 15 min 49 s
+     - 5.2 GB
+     - two cores
    * - run, netlist side
-     - 100 to 116 s
-     - 57 MB
+     - 43 s
+     - 59 MB
      - 330 us simulated
    * - build, RTL side
-     - 141 s
-     - 0.7 GB
-     - one core
+     - 36 s
+     -
+     - two cores
    * - run, RTL side
-     - 8 s
-     - 41 MB
+     - 5 s
+     - 39 MB
      -
 
-Both sides ran to the end without an assertion or a model error. The SDRAM
-power-up sequence (PRECHARGE ALL, eight REFRESH, LOAD MODE at 203.451 us) and
-every later REFRESH come at the same picosecond on both. The RTL wrote 15
-events (272 words of 16 bits), the netlist 14 (260 words). Both drop the
-events of the first 30 triggers, which come before the SDRAM is ready. The
-netlist also drops the event of the 31st trigger, the first whose room check
-falls after the end of the power-up wait in the RTL, so its first header
-counts 31 dropped events where the RTL's counts 30. Every event after it has
-the same words on both sides, its trigger stamp and hit words included, but
-reaches the SDRAM between 111 ns earlier and 67 ns later than in the RTL,
-and from an address 12 words lower.
+Before the change the netlist dropped the event of the first trigger after
+the SDRAM power-up wait, which the RTL kept, and every later event reached
+the SDRAM at another time and from another address.
 
-.. code-block:: text
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 14 42
 
-    RTL      203562000 sdram 100 ba 0 a 0000 dqm 00 dq a001
-    RTL      203573000 sdram 100 ba 0 a 0001 dqm 00 dq 1e01
-    netlist  207462000 sdram 100 ba 0 a 0000 dqm 00 dq a001
-    netlist  207473000 sdram 100 ba 0 a 0001 dqm 00 dq 1f01
+   * - Netlist
+     - Events
+     - WRITE commands
+     - Result
+   * - c9a0af5
+     - 14
+     - 260
+     - fail, 546 transcript lines differ, first WRITE at 207.462 us where
+       the RTL's is at 203.551 us
+   * - c9a0af5 with the change
+     - 15
+     - 272
+     - pass, 314 lines identical
 
-A second build of both sides with a probe on nets that the netlist keeps
-(``builder.trigger_valid``, ``builder.room_ok``, ``sdram_ready``,
-``ring_free_bytes``, printed whenever one of the first three changes) shows
-where they part. The builder takes that trigger at 202.312 us and sees
-``sdram_ready`` at the evt edge of 203.456 us on both sides, with no free
-space yet. In the RTL the room check at 203.490 us finds 32 MB and
-``room_ok`` rises at 203.501 us. In the netlist ``room_ok`` stays low, so
-the event is dropped, and the free space reads 32 MB when the next trigger
-arrives at 206.201 us. Either the netlist's room check comes before the
-free-space register (``event_ring.sv``) is loaded, or the register is loaded
-later, and the probe does not tell which. The register's clear term in the
-netlist (a LUT of ``evt_unit_rst_n`` and the controller's ``ready``) is as
-in the RTL. We cannot yet say whether the netlist or one of our cell models
-is at fault. The next step is a probe on the builder's commit state, the
-free-space register and the voted pointers, which costs another netlist
-build of about 40 minutes.
+The cause is a Yosys mapping error, not our bench or the start values. The
+round robin that picks the next window entry in each lookup group compares
+every channel number with the current grant, as ``index_t'(c) >
+grant_channel`` and ``index_t'(c) >= first_channel``. With
+``-cmp2softlogic``, Yosys 0.69 maps a compare whose left operand is a
+constant through ``cmp2softlogic.v``, and in that branch it passes the wrong
+carry-in, so ``>`` becomes ``>=`` and ``>=`` becomes ``>``. In the netlist
+the grant of every group therefore stayed on channel 1 after the reset,
+where the RTL walks 1, 2, 3, 0. Entries were taken in another order, the
+end marks reached the output buffers up to 245 ns earlier or 67 ns later
+in the span we printed,
+and the builder finished the event of the 31st trigger two cycles earlier
+than in the RTL. Its room check then came one cycle before the free space
+was loaded at the end of the power-up wait (``event_ring.sv`` holds it at 0
+while the controller is not ready), and the event was dropped. The words
+themselves were unchanged, because only the order within a group moved.
+The same netlist would go into the device.
 
-The comparison itself was checked on a planted fault. With bit 7 of every
-CRC word inverted in a copy of ``rtl/event/event_crc.sv`` outside the
-repository, the transcript of that RTL differs from the clean RTL's in 60
-lines, and two runs of the clean RTL give identical transcripts.
+We found it with extra prints in copies of the bench outside the
+repository, which write to the log and not to the transcript. They showed
+the same SDRAM ready edge on both sides and the builder's events finishing
+earlier in the netlist, then the output buffers' write pointers moving
+earlier, and finally ``grant_channel`` of group 0 parting from the RTL at
+2.913 us, the second cycle after the evt reset. ``shared_lookup``
+synthesized alone and run beside its RTL in Verilator showed the stuck
+grant within ten cycles. It was gone with ``synth_ecp5`` without
+``-cmp2softlogic``, and ``eval`` on a four-line module with the two
+compares gave the swapped results after ``techmap -map +/cmp2softlogic.v``
+alone. The initial values of the four-state fixes are not involved. The RTL
+transcript is the same with and without them.
+
+The two compares now have the constant on the right, which the map handles
+correctly. A scan of the whole design, elaborated and optimized up to the
+point where the map runs, finds 48 compares with a constant left operand
+before the change, all on these two lines in the eight groups, and none
+after it. No step of the flow repeats that scan.
+
+The comparison was checked on a planted fault. With bit 7 of every CRC word
+inverted in a copy of ``rtl/event/event_crc.sv`` outside the repository, the
+RTL side of that copy against the same netlist fails with 60 lines
+differing. The netlist of c9a0af5 above is a second case that the check
+catches.
 
 The test does not show timing, since every cell has zero delay, nor the
 delay lines before their first flop rank, which the line model replaces. It

@@ -7,7 +7,11 @@ module reset_sync #(
   output logic rst_n
 );
 
-  (* keep *) logic [STAGES-1:0] chain;
+  // The chain starts asserted, as the device clears it at configuration, so a
+  // four-state simulation sees the reset from the first edge on
+  /* verilator lint_off PROCASSINIT */
+  (* keep *) logic [STAGES-1:0] chain = '0;
+  /* verilator lint_on PROCASSINIT */
 
   // The flops themselves are kept too, which keeps them apart from every other
   // synchronizer of the same reset, so each unit drives its own reset net

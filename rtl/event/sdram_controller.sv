@@ -103,7 +103,12 @@ module sdram_controller #(
 
   typedef enum logic {OP_WRITE, OP_READ} op_t;
 
-  state_t                state;
+  // The sequencer starts in INIT_WAIT, as the device leaves it at
+  // configuration, so that powered_up below samples a known state at the
+  // first evt edge, before the reset has reached rst_n
+  /* verilator lint_off PROCASSINIT */
+  state_t                state = INIT_WAIT;
+  /* verilator lint_on PROCASSINIT */
   op_t                   op;
   logic [DELAY_BITS-1:0] delay;
   logic [3:0]            init_refreshes;
@@ -155,13 +160,14 @@ module sdram_controller #(
 
   // Set once the device has had its power-up wait. It has no reset, so after
   // a reset of the evt domain alone the controller skips the 200 us wait and
-  // closes the open row and resumes refresh within a few cycles.
+  // closes the open row and resumes refresh within a few cycles. It learns
+  // nothing while rst_n is low, when state may still be unknown.
   /* verilator lint_off PROCASSINIT */
   logic powered_up = 1'b0;
   /* verilator lint_on PROCASSINIT */
 
   always_ff @(posedge clk) begin
-    if (state == INIT_PRECHARGE) powered_up <= 1'b1;
+    if (rst_n && state == INIT_PRECHARGE) powered_up <= 1'b1;
   end
 
   // Client ports

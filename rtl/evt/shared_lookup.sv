@@ -509,8 +509,11 @@ module shared_lookup
       still_in_flight[c] = in_flight[c] && !last_select[c] && !(marker_write && front_select[c]) &&
                            !window_done[c];
       free_next[c]       = room[c] && !still_in_flight[c];
-      from_first[c]      = index_t'(c) >= first_channel;
-      after_grant[c]     = index_t'(c) > grant_channel;
+
+      // The constant stays on the right. Yosys 0.69 maps a compare with a
+      // constant left operand under -cmp2softlogic with > and >= swapped.
+      from_first[c]      = first_channel <= index_t'(c);
+      after_grant[c]     = grant_channel < index_t'(c);
     end
   end
 

@@ -49,7 +49,10 @@ module reset_control (
 
   // requests, reg-domain flops, for the domain synchronizers and crossings
   output logic        reg_por_rst_n,
-  output logic [top_pkg::DOMAINS-1:0] reset_request,
+  // the device sets the request flops at configuration
+  /* verilator lint_off PROCASSINIT */
+  output logic [top_pkg::DOMAINS-1:0] reset_request = '1,
+  /* verilator lint_on PROCASSINIT */
 
   // synchronized domain resets
   input  logic        clk_tdc,

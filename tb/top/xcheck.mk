@@ -39,7 +39,7 @@ xcheck-elaborate:
 	@mkdir -p $(XCHECK_BUILD)
 	rm -f $(XCHECK_NETLIST)
 	cd $(XCHECK_DESIGN) && timeout $(XCHECK_ELABORATION_TIMEOUT) yosys -q -l $(XCHECK_BUILD)/elaborate.log \
-	  -p "read_slang -f flow/primitives.f -f flow/rtl.f --top bergamot_top \
+	  -p "read_slang -f flow/primitives.f -f flow/rtl.f --top bergamot_top --best-effort-hierarchy \
 	      -G CHANNELS=$(XCHECK_CHANNELS) -G PHY_RESET_CYCLES=$(XCHECK_PHY_RESET_CYCLES)" \
 	  -p "bwmuxmap" -p "write_verilog -noattr $(XCHECK_NETLIST)" \
 	  || { echo "FAIL xcheck: Yosys elaboration failed, log in $(XCHECK_BUILD)/elaborate.log"; exit 1; }

@@ -56,8 +56,15 @@ module TRELLIS_FF #(
                      CEMUX == "INV" ? !CE  : CE;
 
   // The clock pin drives the process directly, because an inverter net per flop
-  // doubles the event count of the 12,288 line flops.
-  if (CLKMUX == "INV") begin : g_inverted
+  // doubles the event count of the 12,288 line flops. The line flops take the
+  // first branch, which reads the pins themselves. It behaves as the general
+  // branches do, but costs Icarus a third of their time per edge.
+  if (CLKMUX == "CLK" && SRMODE != "ASYNC" && LSRMUX == "LSR" && CEMUX == "1") begin : g_plain
+    always @(posedge CLK) begin
+      if (LSR) Q <= REGSET == "SET";
+      else     Q <= DI;
+    end
+  end else if (CLKMUX == "INV") begin : g_inverted
     if (SRMODE == "ASYNC") begin : g_async
       always @(negedge CLK or posedge set_reset) begin
         if (set_reset)   Q <= REGSET == "SET";

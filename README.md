@@ -264,13 +264,12 @@ Known issues (missed targets, failing tests and parts not yet built):
     `tb/calib/engine_case.cpp` rebuilds the calibration bench of
     `model/src/run.cpp` (`duplicates --change`).
 11. Release checks that fail or were not done. The gate-level smoke test
-    (`make -C tb/top gate-smoke`) fails: the netlist drops the event of the
-    first trigger after the SDRAM power-up wait, which the RTL keeps, and
-    the cause is not yet known. The four-state run (`make -C tb/top xcheck`)
-    fails: `sdram_dqm` is unknown after the evt release, because
-    `powered_up` in `rtl/event/sdram_controller.sv` has no reset and loads
-    the unknown state at the first evt edge, and the run takes 163 s, over
-    its two-minute limit. Neither was rerun on 27e1d3c. Full-length
+    (`make -C tb/top gate-smoke`) passes, after the lookup's round robin
+    was rewritten around a Yosys mapping error (item 16), and the four-state
+    run (`make -C tb/top xcheck`) passes in 16 to 32 s, now that the SDRAM
+    sequencer and the reset network start as the device leaves them at
+    configuration and the elaborated design keeps its hierarchy
+    (`doc/testbench.rst`). Full-length
     Verilator runs at the stated rates and the 35-channel release are not
     done, and `scripts/line_clock_spread.py` cannot measure the line clock
     spread, because nextpnr 0.11 returns 0 ns on the global clock network.
@@ -294,3 +293,9 @@ Known issues (missed targets, failing tests and parts not yet built):
     word, and the netlist of 1abae9e, with no change in the network, has
     none. `doc/crossings.rst` was regenerated, so the check can fail again
     on an unrelated change.
+16. Yosys 0.69 maps a compare with a constant left operand wrongly under
+    `-cmp2softlogic` (`>` as `>=` and `>=` as `>`). The two such compares
+    in `shared_lookup.sv` now have the constant on the right, and a scan of
+    the elaborated design found no other, but no step of the flow repeats
+    the scan, so new code can bring the error back unseen by every RTL
+    bench.
