@@ -42,6 +42,7 @@ synth: $(FLOW)/bergamot.json
 
 $(FLOW)/bergamot.json: $(FLOW)/synth.inputs
 	yosys -q -l $(FLOW)/synth.log -s flow/synth.ys
+	$(PYTHON) scripts/check_compares.py $(FLOW)/compares.json
 	$(PYTHON) scripts/open_carry_ends.py $(FLOW)/synth.json $@
 	@grep -A40 "=== bergamot_top ===" $(FLOW)/stat.txt | grep -E "LUT4|TRELLIS_FF|DPR16X4|DP16KD|MULT18|EHXPLLL|CCU2C|cells" || true
 

@@ -1,10 +1,17 @@
 # Synthesis of bergamot_top for the LFE5U-85F
 read_slang --unroll-limit=200000 -f flow/primitives.f -f flow/rtl.f --top bergamot_top
 
-# Copies of triplicated registers have the same inputs, and the flops behind
-# a name ending in _copies are kept so that they are not merged into one
 hierarchy -top bergamot_top
 proc
+
+# Yosys 0.69 maps a compare with a constant left operand wrongly under
+# -cmp2softlogic, and scripts/check_compares.py refuses any
+select t:$lt t:$le t:$gt t:$ge
+write_json -selected build/flow/compares.json
+select -clear
+
+# Copies of triplicated registers have the same inputs, and the flops behind
+# a name ending in _copies are kept so that they are not merged into one
 setattr -set keep 1 w:*_copies %ci1:+$dff,$adff,$aldff,$dffsr[Q] w:*_copies %d
 
 # The names are kept as well, because the flops of an asynchronous reset are

@@ -163,6 +163,10 @@ def main():
         ("protected registers on good and planted netlists",
          ["scripts/check_protection.py", "selftest", "--work", os.path.join(scratch, "protection")], 0,
          "check_protection selftest: pass"),
+        ("compares with the constant on the right",
+         ["scripts/check_compares.py", "--sv", case("compare/constant_right.sv")], 0, "0 with a constant left operand"),
+        ("compare with a constant left operand",
+         ["scripts/check_compares.py", "--sv", case("compare/constant_left.sv")], 1, "constant left operand in"),
         ("carry map with a wrong top half", ["scripts/check_carry_map.py", "--map", wrong_map,
                                              "--work", os.path.join(scratch, "carry_wrong")], 1, "differs from the RTL"),
     ]

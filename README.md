@@ -39,7 +39,7 @@ it needs and calls `make test`. Synthesis of the whole design takes about
 | Target | What it does |
 |---|---|
 | `lint` | `verilator --lint-only -Wall` over `flow/rtl.f` with `bergamot_top` |
-| `synth` | Yosys `read_slang` and `synth_ecp5 -nowidelut -cmp2softlogic` with the project's carry map (`flow/carry_map.v`) in place of the default `$alu` mapping, then `scripts/open_carry_ends.py`, which opens chain ends that nothing uses so that nextpnr adds no feed-in or feed-out cell for them; netlist and `stat.txt` in `build/flow/` |
+| `synth` | Yosys `read_slang` and `synth_ecp5 -nowidelut -cmp2softlogic` with the project's carry map (`flow/carry_map.v`) in place of the default `$alu` mapping, failing when `scripts/check_compares.py` finds a magnitude compare with a constant left operand in the elaborated design (Yosys 0.69 maps those wrongly), then `scripts/open_carry_ends.py`, which opens chain ends that nothing uses so that nextpnr adds no feed-in or feed-out cell for them; netlist and `stat.txt` in `build/flow/` |
 | `carry-check` | SAT proof that the carry map and the opened ends equal the RTL of `tests/cases/carry/arith_shapes.sv` (also run, with a planted wrong map, by `scripts/selftest.py`) |
 | `synth-units` | the same synthesis with the hierarchy kept, for the resource split per unit (outside CI) |
 | `control-sets` | flop clock and set/reset sets of the netlist and the logic tiles they need, failing when sets of fewer than eight flops take more than 209 tiles (2%) |
@@ -295,7 +295,8 @@ Known issues (missed targets, failing tests and parts not yet built):
     on an unrelated change.
 16. Yosys 0.69 maps a compare with a constant left operand wrongly under
     `-cmp2softlogic` (`>` as `>=` and `>=` as `>`). The two such compares
-    in `shared_lookup.sv` now have the constant on the right, and a scan of
-    the elaborated design found no other, but no step of the flow repeats
-    the scan, so new code can bring the error back unseen by every RTL
-    bench.
+    in `shared_lookup.sv` now have the constant on the right, and
+    `make synth` refuses a netlist whose elaborated design has any other
+    (`scripts/check_compares.py`, 451 compares and none on the left at
+    2655f91; the tree of dca1905 gives 48). Compares that Yosys itself
+    builds later in synthesis are not checked.
