@@ -403,9 +403,9 @@ at zero after configuration, which is the same idle context.
 
 A reset of a buffer's tdc side is seen through that channel's reset flag
 in its slot and treated as today. The row in flight is dropped, the
-pointers return to zero, a window still collecting flags is flagged and
-closed without hits, and one already copying is closed with the hits sent
-so far.
+pointers return to zero, and the window is flagged as overflowed and
+closed without further hits. A window already copying keeps the hits sent
+so far, and its status entry follows them unless one went out before them.
 
 A context word with an uncorrectable error tells nothing about its own
 state, so the recovery is decided from state outside it. The channel lowers

@@ -17,8 +17,10 @@ supervisor and the soft tdc reset, DR80 to DR89 from the review of the
 channel-logic rework (doc/channel_rework.rst), DR90 and DR91 from moving
 the network's RAMs into block RAM, DR92 to DR95 from the engines' shared
 RAM, the pulser's shorter schedule and their resource count, DR96 to DR101
-from the work on the rated trigger rate, and DR102 from the table-port
-rule. Rows
+from the work on the rated trigger rate, DR102 from the table-port rule,
+DR103 from joining the clock-loss settlement with the window entry on
+demand, and DR104 and DR105 from copies of the loss cases at twice the
+rated trigger rate. Rows
 are never removed. A cover marked planned is not written yet. Model checks
 are those of ``make -f tests/model/tests.mk model-tests`` (tests/model/,
 results in doc/model_tests.rst), and formal/link.m is the Murphi model of the link
@@ -1127,3 +1129,55 @@ named without a remark passed when it was last run.
      - planned: system case with table writes on every channel of one
        group at the rated trigger rate, every trigger started within the
        reach
+   * - DR103
+     - With the settled clock-loss hold (DR70) and the window entry on
+       demand (DR96) together, ``top_clock_loss`` and ``top_soft_reset``
+       each built one event near the tdc reset without its hits and
+       without a flag. In ``top_clock_loss`` the trigger stamped 4987 was
+       released 0.03 us after the machine clock stopped, and six channels
+       were in their copy pass, waiting for their window entries to pass
+       the shared lookup, when the latency buffers' tdc side was reset 15
+       evt cycles later. The matcher closed a cut copy pass with the hits
+       sent so far and no status entry, so the event came out with no
+       words where the model has 7 hits, against doc/interface.rst
+       (Trigger matching). The window entry, now asked for at the first
+       hit of the scan, keeps a channel in its copy pass before its first
+       hit for longer, which exposed the rule.
+     - serious
+     - Fixed. A cut copy pass sends an overflow status entry after the
+       hits that have already gone out, unless its status entry went out
+       before them, and a status entry loaded in the reset cycle carries
+       the overflow. doc/interface.rst now says that the status word then
+       follows those hits, and that a channel whose status word went out
+       for an injection alone keeps that word, which is left open.
+     - ``make -C tb/top top-cases``, each case fails on one event with
+       the old copy rule planted; ``make -f tb/evt/matcher.mk`` lockstep;
+       copies of both cases at 600 kHz of triggers cut a copy pass after
+       its first hit in 6 of 18 runs, and each such event passed
+       (runs/copy_cut_reset.md)
+   * - DR104
+     - ``top_clock_loss`` with seed 13 and 600 kHz of triggers: a trigger
+       came 12 ns before the hold's release, so after the quiet point that
+       decided the release. Its retired event came after the event of the
+       next trigger (stamp 20 of the new epoch) and carried the new epoch,
+       as doc/specification.rst allows for a trigger between the release
+       and the arming (DR70). The bench counts every trigger from 100 ns
+       before the channels run as held and compares events in trigger
+       order, so it fails on that pair.
+     - minor
+     - Open. The bench should take the two events of such a pair in
+       either order. The case files run at 300 kHz, where no trigger has
+       fallen into that gap.
+     - planned: ``top_clock_loss`` copy at 600 kHz, seed 13
+   * - DR105
+     - ``top_soft_reset`` with seed 4 and 600 kHz of triggers: the raw
+       words of channel 1 differ by one hit (sample 1374), offered in the
+       cycle in which the tdc unit reset was already low and the channel
+       group's reset not yet. The latency buffer's write side refused it,
+       while the bench's reference front end still runs in that cycle,
+       because it follows the group reset. The event check of that run
+       passed.
+     - minor
+     - Open. The reference front end should stop at the unit reset, as
+       the bench's capture of the RTL words does.
+     - planned: ``top_soft_reset`` copy at 600 kHz, seed 4

@@ -181,8 +181,13 @@ own sample. When the matcher holds no earlier word of the channel, the span
 starts 255 cycles before the marker. The channel is also flagged as
 overflowed in a window when the matcher reads a word with an uncorrectable
 SECDED error, when the buffer is full at the end of the window's scan, and
-when the tdc side of the buffer is reset while the window is being scanned.
-In the last case the window gets no hits from that channel.
+when the tdc side of the buffer is reset while the window is being scanned
+or its hits copied. In the last case the window gets no further hits from
+that channel. Hits that had already gone to the lookup stay in the event,
+and the status word then follows them, which is the only case in which a
+status word comes after hits of its channel. A status word that had gone
+out before the reset is kept as it was and none is added, so such a
+channel may be flagged for an injection alone.
 
 A trigger is retired instead of matched when the tdc domain is in reset
 while it waits, or when its window start would lie 896 cycles or more

@@ -326,8 +326,11 @@ takes no other entry, and about half of all channel windows hold no hit at
 channel's constants: at the first hit that the scan finds, or when the
 scan ends with a flag and no hit. A channel with neither gives its end
 entry alone. A window entry is always followed by a hit or status entry,
-unless the buffer's tdc side is reset during the copy pass, so the lookup
-takes it before the matcher is ready and reads W of the right trigger.
+so the lookup takes it before the matcher is ready and reads W of the right
+trigger. That holds at a reset of the buffer's tdc side too, because a copy
+pass that the reset cuts still sends the channel's overflow status entry,
+after the hits that have already gone out, unless its status entry went
+out before them.
 
 Every distance is taken in 11 bits, so a word must never lie 1024 cycles or
 more from the reference it is judged against. New words stay within reach of

@@ -819,11 +819,16 @@ is assumed to allow 15 ms (Clock loss and recovery in doc/specification.rst).
 The bench therefore prints the recovery time without the model's lock time,
 which is the design's own share, and adds the assumed 15 ms beside it.
 
-A window that the matchers are scanning when the tdc side of the latency
-buffers is reset is flagged as overflowed on each channel whose scan is cut,
-with no hits from it (doc/interface.rst, Trigger matching). A trigger near
-the reset may therefore also come out as the model's event with such
-channels replaced by their status word.
+A window that the matchers are scanning or copying when the tdc side of
+the latency buffers is reset is flagged as overflowed on each channel whose
+pass is cut (doc/interface.rst, Trigger matching). A trigger near the reset
+may therefore also come out as the model's event with each such channel
+cut. The bench takes a cut channel in two forms: the first of the model's
+hits for it, none if its scan was cut, followed by an overflow status word,
+or the model's status word followed by fewer than all of the model's hits.
+Every other difference fails the check. Planted, a matcher that closes a
+cut copy pass without a status entry, as it did before DR103, fails both
+cases on one event each.
 
 Soft tdc reset
 ~~~~~~~~~~~~~~

@@ -335,7 +335,7 @@ module matcher
     // the window start in place of its sample, whenever it will be empty in
     // the next cycle. A hit in hand is thus already in it, and push_hit only
     // sets entry_valid. The distance then needs no register of its own.
-    if (entry_load)      entry_word <= RAW_BITS'({2{load_status}} & {overflow_flag, inject_flag});
+    if (entry_load)      entry_word <= RAW_BITS'({2{load_status}} & {overflow_flag || buffer_reset, inject_flag});
     else if (!entry_next) entry_word <= {distance, read_data[17:0]};
   end
 
@@ -504,9 +504,12 @@ module matcher
       endcase
 
       // A reset of the buffer's tdc side empties it under us and the read
-      // pipeline returns nothing more. A window still collecting flags is
-      // flagged and closed without hits, and one already copying is closed
-      // with the hits sent so far.
+      // pipeline returns nothing more. The window is flagged as overflowed
+      // and closed without further hits. A copy pass that the reset cuts
+      // still sends its status entry, after the hits already sent, because
+      // closing it quietly would drop its other hits unflagged. A status
+      // entry loaded in the reset cycle carries the overflow, and one sent
+      // before it already flags the window.
       if (buffer_reset) begin
         mode              <= READ_NONE;
         old_end           <= '0;
@@ -523,10 +526,12 @@ module matcher
           STATUS: begin
             overflow_flag <= 1'b1;
             copies        <= '0;
+            state         <= load_status ? CLOSE : STATUS;
           end
           COPY: begin
-            copies <= '0;
-            state  <= CLOSE;
+            overflow_flag <= 1'b1;
+            copies        <= '0;
+            state         <= overflow_flag || inject_flag ? CLOSE : STATUS;
           end
           default: ;
         endcase

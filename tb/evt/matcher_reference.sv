@@ -298,7 +298,7 @@ module matcher_reference
     if (rst_n && (load_window || push_hit || load_status || load_end)) begin
       entry_kind <= KIND_WINDOW | ({2{push_hit}} & KIND_HIT) | ({2{load_status}} & KIND_STATUS) |
                     ({2{load_end}} & KIND_END);
-      entry_word <= push_hit ? {difference, word[17:0]} : RAW_BITS'({2{load_status}} & {overflow_flag, inject_flag});
+      entry_word <= push_hit ? {difference, word[17:0]} : RAW_BITS'({2{load_status}} & {overflow_flag || buffer_reset, inject_flag});
     end
     if (rst_n && load_window) entry_bank <= bank;
 
@@ -481,9 +481,9 @@ module matcher_reference
       endcase
 
       // A reset of the buffer's tdc side empties it under us and the read
-      // pipeline returns nothing more. A window still collecting flags is
-      // flagged and closed without hits, and one already copying is closed
-      // with the hits sent so far.
+      // pipeline returns nothing more. The window is flagged and closed
+      // without further hits, and a cut copy pass sends its status entry
+      // after the hits already sent unless one went out before them.
       if (buffer_reset) begin
         mode              <= READ_NONE;
         old_end           <= '0;
@@ -500,10 +500,12 @@ module matcher_reference
           STATUS: begin
             overflow_flag <= 1'b1;
             copy_any      <= 1'b0;
+            state         <= load_status ? CLOSE : STATUS;
           end
           COPY: begin
-            copy_any <= 1'b0;
-            state    <= CLOSE;
+            overflow_flag <= 1'b1;
+            copy_any      <= 1'b0;
+            state         <= overflow_flag || inject_flag ? CLOSE : STATUS;
           end
           default: ;
         endcase

@@ -518,45 +518,54 @@ std::array<be::ChannelState, kChannels> Bench::window_channels(const ModelTrigge
     return channels;
 }
 
-// The model's event with the channels that the received event flags as overflowed
-// and leaves without hits put in that form, for a window that was being scanned when
-// the tdc side of the latency buffers was reset (doc/interface.rst, Trigger
-// matching). Empty when the received event flags no such channel.
+// The model's event with each channel that the reset of the latency buffers' tdc
+// side cut put in the form that the received event gives it (doc/interface.rst,
+// Trigger matching). A cut channel carries the first of the model's hits that had
+// gone to the lookup, none in a flag scan, and then an overflow status word, or the
+// model's status word and the first of its hits when that word had gone out before
+// the reset. Empty when no channel of the received event is cut in this way.
 static std::vector<uint64_t> reset_scan_event(const std::vector<uint64_t>& model, const std::vector<uint64_t>& received,
                                               uint32_t number)
 {
     if (model.size() < 2 || received.size() < 2) return {};
-    std::array<uint64_t, kChannels> status{};
-    std::array<bool, kChannels> hits{};
-    for (size_t w = 1; w + 1 < received.size(); ++w) {
-        const uint64_t word = received[w];
-        const int channel = static_cast<int>(word >> 54 & 0x3F);
-        if (word >> 60 == 0x1) hits[channel] = true;
-        if (word >> 60 == 0x5 && (word >> 53 & 1) && (word & ((uint64_t{1} << 51) - 1)) == 0) status[channel] = word;
-    }
+    std::array<std::vector<uint64_t>, kChannels> got, want;
+    for (size_t w = 1; w + 1 < received.size(); ++w) got[received[w] >> 54 & 0x3F].push_back(received[w]);
+    for (size_t w = 1; w + 1 < model.size(); ++w) want[model[w] >> 54 & 0x3F].push_back(model[w]);
+
+    const auto is_status = [](uint64_t word) { return word >> 60 == 0x5; };
+    const auto is_overflow = [](uint64_t word) {
+        return word >> 60 == 0x5 && (word >> 53 & 1) && (word & ((uint64_t{1} << 51) - 1)) == 0;
+    };
+
+    // the words from `from` on equal the model's first hits, fewer than all when `fewer`
+    const auto first_hits = [](const std::vector<uint64_t>& words, size_t from, size_t to,
+                               const std::vector<uint64_t>& hits, bool fewer) {
+        const size_t count = to - from;
+        if (count > hits.size() || (fewer && count == hits.size())) return false;
+        return std::equal(words.begin() + static_cast<long>(from), words.begin() + static_cast<long>(to), hits.begin());
+    };
+
+    std::vector<uint64_t> body;
     bool any = false;
     for (int channel = 0; channel < kChannels; ++channel) {
-        if (hits[channel]) status[channel] = 0;
-        any = any || status[channel] != 0;
+        const auto& cut = got[channel];
+        const auto& full = want[channel];
+        const bool model_status = !full.empty() && is_status(full.front());
+        const std::vector<uint64_t> hits(full.begin() + (model_status ? 1 : 0), full.end());
+
+        bool taken = false;
+        if (cut != full && !cut.empty()) {
+            if (is_overflow(cut.back()) && (cut.size() == 1 || !model_status))
+                taken = first_hits(cut, 0, cut.size() - 1, hits, false);
+            else if (model_status && cut.front() == full.front())
+                taken = first_hits(cut, 1, cut.size(), hits, true);
+        }
+        body.insert(body.end(), taken ? cut.begin() : full.begin(), taken ? cut.end() : full.end());
+        any = any || taken;
     }
     if (!any) return {};
 
-    std::vector<uint64_t> body;
-    bool flagged = false;
-    size_t w = 1;
-    for (int channel = 0; channel < kChannels; ++channel) {
-        const size_t from = w;
-        while (w + 1 < model.size() && static_cast<int>(model[w] >> 54 & 0x3F) == channel) ++w;
-        if (status[channel]) {
-            body.push_back(status[channel]);
-            flagged = true;
-            continue;
-        }
-        for (size_t k = from; k < w; ++k) {
-            body.push_back(model[k]);
-            if (model[k] >> 60 == 0x5) flagged = true;
-        }
-    }
+    const bool flagged = std::any_of(body.begin(), body.end(), is_status);
     const bool truncated = body.size() > 255;
     if (truncated) body.resize(255);
     uint64_t header = model.front() & ~(uint64_t{0x6} << 56) & ~(uint64_t{0xFF} << 48);
