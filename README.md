@@ -122,18 +122,40 @@ in traffic (`bergamot_top` cases, `doc/testbench.rst`), and there are targets fo
 coverage, a gate-level smoke test and a four-state run. Figures name the
 run record or check that made them.
 
-At 27e1d3c the netlist packs into 81,069 of 83,640 logic cells
-(96.9%) and 52,798 flops, with 94 of 208 EBR, 24 multipliers and 268
-distributed RAMs (`make pack`). `make release` was not run on 27e1d3c. Its last run (`runs/seventh_pnr.md`), on a netlist of this change
-before the clock-loss settlement, the back-end trimming, the refresh-timer
-copies and PULSER_INTERVAL, routed all four seeds at 95.9% fill: clk_tdc
-(123.4 to 131.1 MHz), clk_tx (130.3 to 140.4) and clk_reg are met on every
-seed for the first time with clk_tx, hold is met everywhere, and clk_evt
-(67.4 to 70.0), rgmii_rxc (110.3 to 116.5) and the pulser clock (78.3 to
-84.0) are missed.
+Since 27e1d3c the configuration masters, the builder's trigger number, the
+clock supervisor and the settlement books are triplicated, and the pulser
+takes each copy of its settings through a synchronizer of its own. A soft
+tdc reset is held until its triggers are settled and advances the epoch.
+The matchers send a window entry only for a trigger with a hit or flag and
+the dispatcher judges the reach at the release with 12 cycles of margin, so
+no trigger is late at 300 kHz (`runs/rate_late_trigger.md`). The four
+engines share one RAM and select the calibration word on carry chains
+(`runs/calib_resources.md`), the network keeps its packet table and reply
+FIFO in block RAM and is within its budget (`runs/net_resources.md`), and
+the builder reads its event buffer through `block_ram`
+(`runs/trigger_resources.md`). For timing, the builder's room and fill
+flags, the receive address compares and the pulser's toggle and fire are
+registered, the reader offers its words without hit_ready, and the rx link
+reset has a copy for each receive unit. The gate-level smoke test and the
+four-state run pass, after a Yosys mapping error in the lookup's round
+robin was found and `make synth` was made to refuse the pattern behind it.
+The next version of the channel logic is specified in
+`doc/channel_rework.rst` and not built.
+
+At ccb206f the netlist packs into 80,309 of 83,640 logic cells (96.0%)
+and 53,086 flops, with 97 of 208 EBR, 26 multipliers and 208 distributed
+RAMs (`make pack`). The last release run (`runs/eighth_pnr.md`) placed and
+routed the netlist of dca1905 at 97.3% fill: seeds 1 to 3 meet clk_tdc,
+clk_tx and clk_reg with hold met everywhere, and miss clk_evt (74.8 to
+76.7 MHz), the pulser clock (101.9 to 107.6) and rgmii_rxc (108.7 to
+124.7). Seed 4 stalled in routing. The final tree of this landing was not
+placed and routed.
 
 `.ci/run` from a fresh clone of 27e1d3c passed in 25 min 19 s on a shared
-machine (28 steps pass, the budget step fails as listed).
+machine (28 steps pass, the budget step fails as listed). The tree of this
+landing was run through `scripts/run_tests.py` before its last two
+changes (8f92fe7): 26 steps passed, and `top-cases` and `crossings-list`
+failed as ccb206f and d25859e then fixed.
 
 Met, as far as it was run:
 
@@ -154,25 +176,27 @@ Met, as far as it was run:
 Known issues (missed targets, failing tests and parts not yet built):
 
 1. The resource budget is not met (`make budget`, a known failure in CI).
-   With every unit built the netlist of dca1905 packs into 81,397 logic cells
-   and 53,335 flops against 63,000 and 47,000 (CI run of dca1905). A front
-   channel is 1,125 logic cells and 651 flops (1,000 and 650), a back end
-   with its share of the lookup and output buffer 778 cells and 520 flops
-   (450 and 350), the pulser and engines 4,363 cells (3,000), the voted
-   control, registers and supervisors 4,591 (4,500, over since the
-   configuration masters were triplicated), the trigger path, builder and
-   SDRAM 5,418 (4,000) and the network 5,978 (5,000). The network is
-   within its budget since b15b7e2 (4,833 cells on f3d25d2,
-   `runs/net_resources.md`), but parts whose RTL did not change moved by
-   up to 362 cells between syntheses, so its spare cells are not a firm
-   margin. Three different
-   attempts have missed the logic-cell bar: the front-end and matcher rework
+   With every unit built the netlist of ccb206f packs into 80,309 logic
+   cells and 53,086 flops against 63,000 and 47,000 (`make budget` on
+   ccb206f; 81,397 and 53,335 at dca1905). A front channel is 1,126 logic
+   cells and 650 flops (1,000 and 650), a back end with its share of the
+   lookup and output buffer 797 cells and 522 flops (450 and 350), the
+   pulser and engines 3,357 cells (3,000, 4,363 at dca1905), the voted
+   control, registers and supervisors 5,254 (4,500, since the configuration
+   masters, the clock supervisor and the settlement books were
+   triplicated), the trigger path, builder and SDRAM 5,196 (4,000) and the
+   network 4,835 (5,000, within). Parts whose RTL did not change moved by
+   up to 362 cells between syntheses, because cells are charged by the
+   nets they drive, so the split between parts is not firm. The pulser and
+   engines stay over because the select of 32 calibration streams alone
+   takes 519 cells (`runs/calib_resources.md`). Three different attempts
+   have missed the logic-cell bar: the front-end and matcher rework
    of f77e21d, the trimming of 27e1d3c, and the channel-logic rework of
    `doc/channel_rework.rst` (typed latency-buffer rows, one matcher for four
    channels with its state in a context RAM), whose estimates come to about
    81,400 cells and 46,300 flops at 32 channels and 88,900 cells and 49,970
-   flops at 35, more than the device's 83,640. The best figure is 81,069
-   cells at 27e1d3c, before the masters were triplicated. The cause is the
+   flops at 35, more than the device's 83,640. The best figure is 80,309
+   cells at ccb206f. The cause is the
    fixed cost of a channel: its 192-tap line and the encoder's transition
    marks alone take about 700 cells, and SECDED on every RAM (the lookup's
    field RAMs would add about 2,960 cells, DR65) and triplication add to
@@ -185,20 +209,22 @@ Known issues (missed targets, failing tests and parts not yet built):
    part is the output reader, the builder's second (72,64) code and CRC,
    the voted ring offsets and the dispatch, and 4,000 needs another
    architecture (`runs/trigger_resources.md`).
-2. Timing is not met (`runs/seventh_pnr.md`, seeds 1 to 4, on a netlist
-   before the last changes of this landing). clk_evt reaches 67.4 to 70.0
-   MHz against 90: its worst path is now the builder's count of buffer words
-   in use, which feeds the room decision and the staging of the next word in
-   one cycle. The pulser clock reaches 78.3 to 84.0 MHz against 125, because
-   the reset of the pulser's gate crossing reaches the pulse gate of every
-   line within half a period. rgmii_rxc reaches 110.3 to 116.5 MHz, limited
-   by the receive checks. clk_tdc, clk_tx and clk_reg are met and hold is
-   met on every seed. No bitstream was packed, because nextpnr stops on the
-   timing errors. 27e1d3c was not placed and routed, and
-   `make crossings` was not run on these routes. Out of context the back end
-   of 8 channels reaches 108.5 to 118.5 MHz on evt against the aim of 120
-   (106.5 to 118.7 on dca1905, seeds 1 to 4), mostly on the lookup's paths
-   into the output buffer (`runs/rate_late_trigger.md`).
+2. Timing is not met (`runs/eighth_pnr.md`, seeds 1 to 3 of dca1905,
+   seed 4 stalled in routing and was stopped). clk_evt reaches 74.8 to
+   76.7 MHz against 90, the pulser clock 101.9 to 107.6 and rgmii_rxc
+   108.7 to 124.7 against 125. clk_tdc (123.8 to 125.2), clk_tx (126.4 to
+   129.1) and clk_reg are met, and hold is met on every routed seed. The
+   builder path of the seventh run is gone. A seed with fixes for the three
+   worst paths (the pulser's toggle and fire, the rx crossing's compares
+   and an entry rule of the lookup) removed each of them and found the next
+   one about as long: clk_evt stays at 76.3 MHz, with several unrelated
+   paths near 13 ns that are mostly routing across a device 97% full. The
+   lookup rule was left out (DR102), so the table-request path of clk_evt
+   remains. No bitstream was packed, because nextpnr stops on the timing
+   errors, and `make crossings` was not run on these routes. Out of context
+   the back end of 8 channels reaches 108.5 to 118.5 MHz on evt against
+   the aim of 120 (106.5 to 118.7 on dca1905, seeds 1 to 4), mostly on the
+   lookup's paths into the output buffer (`runs/rate_late_trigger.md`).
 3. The rated trigger rate is not met at the trigger latency of the
    requirements. Since the matcher sends its window entry only for a
    trigger with a hit or flag and ends the copy pass at its last hit
@@ -246,7 +272,13 @@ Known issues (missed targets, failing tests and parts not yet built):
    be retired behind a later trigger's event (DR70, DR73).
 7. After an evt reset, a trigger whose widened window starts before the
    release of the latency buffers' crossing finds no word from before it
-   and is not flagged (DR48).
+   and is not flagged (DR48). In copies of the loss cases at twice the
+   rated trigger rate, a raw hit offered in the cycle between the evt unit
+   reset and the group reset was refused by the RTL's latency buffer and
+   kept by the bench's reference front end (DR105), and the retired event
+   of a trigger 12 ns before a hold's release came after the next
+   trigger's event, which the specification allows and the case bench
+   refuses (DR104). Neither copy is committed.
 8. The output reader's tags cannot show an upset that moves a read pointer
    forward within one event's words, which drops them unflagged; tags are 8
    bits, and at most three open triggers a channel are assumed (asserted in
