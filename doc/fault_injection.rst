@@ -195,6 +195,24 @@ depending on where the release fell.
 Results
 -------
 
+The last run was ``make -C tb/top faults FAULT_JOBS=4`` on the tree of
+e59d2f5, with the configuration masters, the clock supervisor and the
+settlement books triplicated. It took about 58 minutes on a machine shared
+with other work, most of it the fault-free run of ``top_bench`` (3,390 s).
+Of 21,039 injections (5,670 in ``system_bench`` at the idle, bank-swap and
+traffic moments, 15,375 in ``top_bench`` at the configuration, idle and
+traffic moments) 21,035 passed. No site was reported as not held, and the
+control copies equalled their fault-free runs. ``top_bench`` swaps no bank
+in traffic, so it has no bank-swap moment.
+
+The four misses are all in ``system_bench`` at the traffic moment, in the
+field RAMs of one lookup group that have no check code (DR65): one bit each
+of ``coefficient_a``, ``coefficient_c``, ``hit_codes`` and ``scale``
+changed one hit word of event 43 or 45. Every triplicated register and
+every RAM word with SECDED passed at every moment.
+
+The run before, described below, was made on the tree of 4e8a720.
+
 Run with ``make -C tb/top faults FAULT_JOBS=12`` on the tree of 4e8a720 with
 the uncommitted RTL changes of 22 December (the renamed ``holding_copies`` of
 ``cdc_config.sv`` among them) and ``flow/protected.txt`` as it stood then
