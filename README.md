@@ -144,18 +144,17 @@ The next version of the channel logic is specified in
 
 At ccb206f the netlist packs into 80,309 of 83,640 logic cells (96.0%)
 and 53,086 flops, with 97 of 208 EBR, 26 multipliers and 208 distributed
-RAMs (`make pack`). The last release run (`runs/eighth_pnr.md`) placed and
-routed the netlist of dca1905 at 97.3% fill: seeds 1 to 3 meet clk_tdc,
-clk_tx and clk_reg with hold met everywhere, and miss clk_evt (74.8 to
-76.7 MHz), the pulser clock (101.9 to 107.6) and rgmii_rxc (108.7 to
-124.7). Seed 4 stalled in routing. The final tree of this landing was not
-placed and routed.
+RAMs (`make pack`). The last release run (`runs/ninth_pnr.md`) placed and
+routed the netlist of cc2c3b2 at 95.9% fill: seeds 2 to 4 meet clk_tdc
+(124.5 to 128.8 MHz), clk_reg and, for the first time, the pulser clock
+(134.0 to 137.6), with hold met everywhere; clk_tx is met on seeds 2 and 4
+and missed on seed 3 (113.1), and clk_evt (69.5 to 76.8) and rgmii_rxc
+(113.4 to 118.2) are missed. Seed 1 stalled in routing. The final tree of
+this landing was not placed and routed.
 
-`.ci/run` from a fresh clone of 27e1d3c passed in 25 min 19 s on a shared
-machine (28 steps pass, the budget step fails as listed). The tree of this
-landing was run through `scripts/run_tests.py` before its last two
-changes (8f92fe7): 26 steps passed, and `top-cases` and `crossings-list`
-failed as ccb206f and d25859e then fixed.
+`.ci/run` from a fresh clone of e59d2f5 passed in 10 min 5 s on a shared
+machine (28 steps pass, the budget step fails as listed). The commits after
+it change only documents and run records.
 
 Met, as far as it was run:
 
@@ -209,11 +208,13 @@ Known issues (missed targets, failing tests and parts not yet built):
    part is the output reader, the builder's second (72,64) code and CRC,
    the voted ring offsets and the dispatch, and 4,000 needs another
    architecture (`runs/trigger_resources.md`).
-2. Timing is not met (`runs/eighth_pnr.md`, seeds 1 to 3 of dca1905,
-   seed 4 stalled in routing and was stopped). clk_evt reaches 74.8 to
-   76.7 MHz against 90, the pulser clock 101.9 to 107.6 and rgmii_rxc
-   108.7 to 124.7 against 125. clk_tdc (123.8 to 125.2), clk_tx (126.4 to
-   129.1) and clk_reg are met, and hold is met on every routed seed. The
+2. Timing is not met (`runs/ninth_pnr.md`, seeds 2 to 4 of cc2c3b2, seed 1
+   stalled in routing). clk_evt reaches 69.5 to 76.8 MHz against 90, on
+   paths from the builder's room flag and the engines' table request that
+   are mostly routing, and rgmii_rxc 113.4 to 118.2 against 125. clk_tx
+   misses on seed 3 (113.1). The pulser clock, clk_tdc, clk_reg and hold are
+   met on every routed seed. The eighth run (`runs/eighth_pnr.md`, dca1905)
+   had the pulser clock at 101.9 to 107.6 MHz. The
    builder path of the seventh run is gone. A seed with fixes for the three
    worst paths (the pulser's toggle and fire, the rx crossing's compares
    and an entry rule of the lookup) removed each of them and found the next
