@@ -653,6 +653,8 @@ The flags of the header are set as follows.
 * Bits 47:40 count the events dropped because the ring had no room and the
   triggers lost because the trigger FIFO was full, since the previous
   header that was written.
+  An event built before the SDRAM has been initialized is dropped and
+  counted in the same way.
 
 Channels appear in ascending order. The CRC is the Ethernet CRC-32
 (polynomial 0x04C11DB7, reflected, initial value and final XOR 0xFFFFFFFF)
@@ -1024,8 +1026,9 @@ is seen outside the board.
      - No pulser pulse reaches a line. Histograms pause, and no injection
        marker or flag is produced for the time in reset.
 
-A reset of one domain never changes the configuration registers, the table
-selection, the clock epoch or the stream epoch. The first access after a
+A reset of one domain never changes the configuration registers or the
+table selection. Only a tdc reset advances the clock epoch, and only an evt
+reset the stream epoch. The first access after a
 reset ends is served normally once STATUS.CONFIG_VALID shows the domain's
 copy, and is refused with status 3 before that.
 

@@ -104,6 +104,8 @@ Every field is big-endian. Reserved bits are sent as zero and ignored on
 receive. A packet whose type is unknown, whose length disagrees with its
 type, or whose UDP length is shorter than its fields is dropped and counted
 in the link error counter.
+A register request with n outside 1 to 16 is dropped and counted in the
+link error counter.
 
 .. list-table:: Packet types
    :header-rows: 1
@@ -302,7 +304,8 @@ On an acknowledgement ``(e, a, l)`` the board does the following.
   H, then A becomes a, the packets below a leave the table, S becomes
   ``max(S, a)`` and L becomes ``max(L, l)``.
 * Anything else (a beyond H, or not on a packet boundary) is a protocol
-  error. It is dropped and counted, and cannot happen with a correct DAQ.
+  error. It is dropped and counted in the stream errors (LINK_STATUS[7]),
+  and cannot happen with a correct DAQ.
 
 Note that an acknowledgement may legitimately lie beyond S. After a replay
 moves S back, acknowledgements for the packets sent before the replay are

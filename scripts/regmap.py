@@ -96,14 +96,14 @@ REGISTERS = [
     ]),
     ("CALIBRATION", 0x0015, "RW", "Code-density calibration", [
         ("PULSER", 8, 8, 1, "fire injections"),
-        ("M", 4, 0, 18, "M = 2^m accepted injections per table, 12 to 20 (a write outside is taken as the nearest), used from the next histogram"),
+        ("M", 4, 0, 18, "M = 2^m accepted injections per table, 12 to 20 (a write outside is taken as the nearest and reads back as taken), used from the next histogram"),
     ]),
     ("PULSER_INTERVAL", 0x0019, "RW", "Time between histogram pulses of an engine", [
-        ("RANDOM", 24, 20, 16, "LFSR bits added to BASE, 0 to 16 (more are taken as 16)"),
-        ("BASE", 17, 0, 92232, "least interval in pulser cycles (8 ns), at least 1024 (a write below is taken as 1024)"),
+        ("RANDOM", 24, 20, 16, "LFSR bits added to BASE, 0 to 16 (more are taken as 16, and reads back as written)"),
+        ("BASE", 17, 0, 92232, "least interval in pulser cycles (8 ns), at least 1024 (a write below is taken as 1024 and reads back as 1024)"),
     ]),
     ("MATCH_OFFSET", 0x0020, "RW", "Window offset L before the trigger", [
-        ("L", 10, 0, 600, "tdc cycles, at most 768"),
+        ("L", 10, 0, 600, "tdc cycles, at most 768; a larger value is not allowed"),
     ]),
     ("MATCH_WIDTH", 0x0021, "RW", "Window width W", [
         ("W", 8, 0, 12, "tdc cycles"),
@@ -445,7 +445,7 @@ def doc_text():
         "   * - LINK_STATUS[6]",
         "     - frames aborted",
         "   * - LINK_STATUS[7]",
-        "     - stream errors",
+        "     - stream errors: acknowledgements refused as protocol errors, and packet-table words read with an uncorrectable error",
         "   * - LINK_STATUS[8]",
         "     - stream epoch, 7:0",
         "   * - LINK_STATUS[9]",
