@@ -14,7 +14,7 @@ LPF             := constraints/top.lpf constraints/pins.lpf
 NEXTPNR_DEVICE  := --85k --package CABGA554 --speed 8 $(addprefix --lpf ,$(LPF))
 PRE_PLACE       := constraints/lines_place.py
 SEED            := $(shell cat flow/seed)
-RELEASE_SEEDS   := $(SEED) 2 3 4
+RELEASE_SEEDS   := $(SEED) $(filter-out $(SEED),1 2 3 4)
 
 .PHONY: all test lint synth synth-units control-sets carry-check pack budget pnr release model crossings crossings-list planted scripts-check pins-check \
         protection protection-placed \
@@ -127,15 +127,18 @@ planted:
 
 # Full-size runs outside CI: the committed seed and three others side by side.
 # nextpnr places and routes on one core, so the four seeds run together.
+# A seed whose router has not converged after three hours is stopped (pnr.rc 124)
+RELEASE_TIMEOUT := 3h
+
 release: $(FLOW)/bergamot.json
 	$(MAKE) -j 4 $(addprefix $(FLOW)/release/seed_,$(addsuffix /done,$(RELEASE_SEEDS)))
 	$(PYTHON) scripts/release_report.py $(FLOW)/release $(RELEASE_SEEDS)
 
 $(FLOW)/release/seed_%/done: $(FLOW)/bergamot.json
 	@mkdir -p $(dir $@)
-	nextpnr-ecp5 $(NEXTPNR_DEVICE) --json $(FLOW)/bergamot.json --pre-place $(PRE_PLACE) \
+	timeout $(RELEASE_TIMEOUT) nextpnr-ecp5 $(NEXTPNR_DEVICE) --json $(FLOW)/bergamot.json --pre-place $(PRE_PLACE) \
 	  --placer static --seed $* \
-	  --report $(dir $@)report.json --write $(dir $@)routed.json \
+	  --report $(dir $@)report.json --write $(dir $@)routed.json --sdf $(dir $@)routed.sdf \
 	  --textcfg $(dir $@)bergamot.config -q -l $(dir $@)pnr.log; echo $$? > $(dir $@)pnr.rc
 	ecppack $(dir $@)bergamot.config $(dir $@)bergamot.bit
 	touch $@
