@@ -110,16 +110,17 @@ module pulser #(
     .ENTRIES (1),
     .COPIES  (1)
   ) gate_crossing (
-    .clk_src   (clk_evt),
-    .rst_src_n (evt_rst_n),
-    .master    (gate_master),
-    .written   (gate_master != gate_previous),
-    .refresh   (refresh_count == '1),
-    .clk_dst   (clk_pulser),
-    .rst_dst_n (pulser_rst_n),
-    .working   (gate_working),
-    .valid     (gate_valid),
-    .update    (unused_gate_update)
+    .clk_src       (clk_evt),
+    .rst_src_n     (evt_rst_n),
+    .master        (gate_master),
+    .written       (gate_master != gate_previous),
+    .refresh       (refresh_count == '1),
+    .clk_dst       (clk_pulser),
+    .rst_dst_n     (pulser_rst_n),
+    .rst_working_n (pulser_rst_n),
+    .working       (gate_working),
+    .valid         (gate_valid),
+    .update        (unused_gate_update)
   );
 
   // While CALIBRATION.PULSER is clear the schedule keeps running and only the
@@ -196,16 +197,17 @@ module pulser #(
     .COPIES      (3),
     .RESET_VALUE ({5'd16, 18'(HISTOGRAM_BASE)})
   ) interval_crossing (
-    .clk_src   (clk_reg),
-    .rst_src_n (reg_rst_n),
-    .master    ({histogram_random, histogram_base}),
-    .written   ({histogram_random, histogram_base} != interval_previous),
-    .refresh   (interval_refresh == '1),
-    .clk_dst   (clk_pulser),
-    .rst_dst_n (pulser_rst_n),
-    .working   ({random_sync, base_sync}),
-    .valid     (unused_interval_valid),
-    .update    (unused_interval_update)
+    .clk_src       (clk_reg),
+    .rst_src_n     (reg_rst_n),
+    .master        ({histogram_random, histogram_base}),
+    .written       ({histogram_random, histogram_base} != interval_previous),
+    .refresh       (interval_refresh == '1),
+    .clk_dst       (clk_pulser),
+    .rst_dst_n     (pulser_rst_n),
+    .rst_working_n (pulser_rst_n),
+    .working       ({random_sync, base_sync}),
+    .valid         (unused_interval_valid),
+    .update        (unused_interval_update)
   );
 
   // The mask and the reloads are registered, because the vote of the

@@ -8,7 +8,9 @@
 // three hold the new tag, the decision and the vote of the holding words are
 // registered, one of each per working copy, and the working copies load from
 // them in the next cycle. Between updates each working copy loads the vote of
-// all copies every cycle.
+// all copies every cycle. The crossing (source, transfers, holding and
+// decision registers) and the working copies have separate resets, so a reset
+// of the source's domain reloads the copies but never clears them.
 module cdc_config #(
   parameter int              WIDTH       = 8,
   parameter int              ENTRIES     = 1,
@@ -22,7 +24,12 @@ module cdc_config #(
   input  logic                            refresh,
 
   input  logic                            clk_dst,
+  // also read as data by the working tag, safe because it is released
+  // synchronously to clk_dst
+  /* verilator lint_off SYNCASYNCNET */
   input  logic                            rst_dst_n,
+  /* verilator lint_on SYNCASYNCNET */
+  input  logic                            rst_working_n,
   output logic [ENTRIES-1:0][WIDTH-1:0]   working,
   output logic                            valid,
   output logic                            update
@@ -233,6 +240,12 @@ module cdc_config #(
 
       {loaded_tag, loaded_index, loaded_value} = decision_copies[c].word;
       working_next[c] = voted;
+
+      // The tag belongs to the crossing. It follows the holding registers
+      // to 0 while the crossing is held, so that the first transfer after
+      // the release is fresh and a cleared holding register is not.
+      if (!rst_dst_n) working_next[c].tag = 1'b0;
+
       if (decision_copies[c].load) begin
         working_next[c].tag = loaded_tag;
         for (int e = 0; e < ENTRIES; e++)
@@ -244,8 +257,8 @@ module cdc_config #(
 
   // The valid flag is read through a synchronizer in reg, which must see a
   // flop, so the vote is registered once more
-  always_ff @(posedge clk_dst or negedge rst_dst_n) begin
-    if (!rst_dst_n) begin
+  always_ff @(posedge clk_dst or negedge rst_working_n) begin
+    if (!rst_working_n) begin
       working_copies <= {COPIES{working_t'{entries: {ENTRIES{RESET_VALUE}}, valid: 1'b0, tag: 1'b0}}};
       update         <= 1'b0;
       valid          <= 1'b0;

@@ -153,14 +153,14 @@ module bergamot_top #(
     .soft_hold, .soft_write, .soft_data, .loss_threshold, .return_threshold, .settle_cycles,
     .phase_step_enable, .phase_step_direction, .pulser_enable, .pulser_base, .pulser_random,
     .phy_reset_n, .mdc (phy_mdc), .mdio_out, .mdio_enable, .mdio_in (phy_mdio),
-    .clk_tdc, .tdc_epoch, .tdc_config_valid, .tdc_status,
-    .clk_evt, .match_offset, .match_width, .match_early, .match_late, .active_bank,
+    .clk_tdc, .tdc_rst_n, .tdc_epoch, .tdc_config_valid, .tdc_status,
+    .clk_evt, .evt_rst_n, .match_offset, .match_width, .match_early, .match_late, .active_bank,
     .evt_config_valid, .evt_status,
     .table_request, .table_write, .table_channel, .table_address, .table_write_data,
     .table_read_data, .table_error, .table_done,
     .m_log2, .swap_valid, .swap_channel ({1'b0, swap_channel}), .swap_bank, .swap_ready,
-    .clk_tx, .tx_mac, .tx_ip, .tx_config_valid, .tx_status,
-    .clk_rx, .rx_mac, .rx_ip, .rx_config_valid, .rx_status,
+    .clk_tx, .tx_rst_n, .tx_mac, .tx_ip, .tx_config_valid, .tx_status,
+    .clk_rx, .rx_rst_n, .rx_mac, .rx_ip, .rx_config_valid, .rx_status,
     .net_mac, .net_ip, .link_status
   );
 
@@ -169,19 +169,20 @@ module bergamot_top #(
   // Unit resets. The tdc units stay in reset until the coarse count is aligned and
   // the tdc working copy (the clock epoch) has arrived, and the evt units until their
   // working copies have arrived, so nothing is stamped or matched with stale values.
-  // Both keep the asynchronous assertion of the domain reset.
+  // Only the release waits. Once out, a unit goes back into reset with its domain
+  // only, whatever the working copies do.
   logic coarse_aligned;
   logic tdc_unit_rst_n;
   logic evt_unit_rst_n;
 
   always_ff @(posedge clk_tdc or negedge tdc_rst_n) begin
-    if (!tdc_rst_n) tdc_unit_rst_n <= 1'b0;
-    else            tdc_unit_rst_n <= coarse_aligned && tdc_config_valid;
+    if (!tdc_rst_n)                              tdc_unit_rst_n <= 1'b0;
+    else if (coarse_aligned && tdc_config_valid) tdc_unit_rst_n <= 1'b1;
   end
 
   always_ff @(posedge clk_evt or negedge evt_rst_n) begin
-    if (!evt_rst_n) evt_unit_rst_n <= 1'b0;
-    else            evt_unit_rst_n <= evt_config_valid;
+    if (!evt_rst_n)            evt_unit_rst_n <= 1'b0;
+    else if (evt_config_valid) evt_unit_rst_n <= 1'b1;
   end
 
   // Coarse count, one sample-index copy per four channels
@@ -222,11 +223,20 @@ module bergamot_top #(
   logic [ENGINES-1:0]        gate_enable;
   logic [ENGINES-1:0]        burst_active;
 
+  // The reg side of the pulser's interval crossing is reset with the pulser
+  // domain and not with reg, so that the crossing is reset as a unit and a
+  // reg reset leaves the pulser's interval alone.
+  logic pulser_source_rst_n;
+
+  reset_sync pulser_source_sync (
+    .clk (clk_reg), .arst_n (!reset_request[DOMAIN_PULSER]), .rst_n (pulser_source_rst_n)
+  );
+
   pulser #(.ENGINES(ENGINES)) pulser (
     .clk_pulser, .pulser_rst_n,
     .clk_evt, .evt_rst_n (evt_unit_rst_n),
     .gate_channel, .gate_enable, .burst_active,
-    .clk_reg, .reg_rst_n, .histogram_base (pulser_base), .histogram_random (pulser_random),
+    .clk_reg, .reg_rst_n (pulser_source_rst_n), .histogram_base (pulser_base), .histogram_random (pulser_random),
     .enable (pulser_enable),
     .phase_enable (phase_step_enable), .phase_direction (phase_step_direction),
     .pulse (lane_pulse), .inject_toggle (lane_toggle),

@@ -63,12 +63,14 @@ module registers #(
 
   // tdc domain
   input  logic        clk_tdc,
+  input  logic        tdc_rst_n,
   output logic [7:0]  tdc_epoch,
   output logic        tdc_config_valid,
   input  logic [15:0][31:0] tdc_status,
 
   // evt domain
   input  logic        clk_evt,
+  input  logic        evt_rst_n,
   output logic [10:0] match_offset,
   output logic [8:0]  match_width,
   output logic [3:0]  match_early,
@@ -95,12 +97,14 @@ module registers #(
 
   // tx and rx domains
   input  logic        clk_tx,
+  input  logic        tx_rst_n,
   output logic [47:0] tx_mac,
   output logic [31:0] tx_ip,
   output logic        tx_config_valid,
   input  logic [15:0][31:0] tx_status,
 
   input  logic        clk_rx,
+  input  logic        rx_rst_n,
   output logic [47:0] rx_mac,
   output logic [31:0] rx_ip,
   output logic        rx_config_valid,
@@ -120,9 +124,12 @@ module registers #(
   localparam logic [1:0] STATUS_READ_ONLY = 2'd2;
   localparam logic [1:0] STATUS_IN_RESET  = 2'd3;
 
-  // Crossing resets, one pair per destination domain. The reg-side resets
-  // are also read as data, so an access waiting on a crossing ends when the
-  // crossing is reset.
+  // Crossing resets, one pair per destination domain, taken by the
+  // transfers, the holding registers and the sources of the working copies.
+  // A reg reset clears them and the copies reload, but the working copies
+  // themselves and everything else on the far side take that domain's own
+  // reset. The reg-side resets are also read as data, so an access waiting
+  // on a crossing ends when the crossing is reset.
   /* verilator lint_off SYNCASYNCNET */
   logic tdc_src_rst_n, tdc_dst_rst_n;
   logic evt_src_rst_n, evt_dst_rst_n;
@@ -291,7 +298,9 @@ module registers #(
     .respond (status_valid[3]), .response_data (rx_status[status_request[3][3:0]])
   );
 
-  // Table port crossing. The evt side holds table_request until table_done.
+  // Table port crossing. The evt side holds table_request until table_done,
+  // through a reset of the crossing too, so the table port is never left
+  // with an access cut short.
   logic        table_start;
   logic        table_refuse;
   logic        table_ready;
@@ -316,8 +325,8 @@ module registers #(
     .respond (table_request && table_done), .response_data ({table_error, table_read_data})
   );
 
-  always_ff @(posedge clk_evt or negedge evt_dst_rst_n) begin
-    if (!evt_dst_rst_n) begin
+  always_ff @(posedge clk_evt or negedge evt_rst_n) begin
+    if (!evt_rst_n) begin
       table_request    <= 1'b0;
       table_write      <= 1'b0;
       table_channel    <= '0;
@@ -521,11 +530,17 @@ module registers #(
   logic       unused_swap_done;
   logic       unused_swap_response;
 
+  // A swap lands in the bank master, which a reg reset keeps, so its
+  // crossing is reset with evt alone and a swap in flight is never lost.
+  logic swap_rst_n;
+
+  reset_sync swap_sync (.clk(clk_reg), .arst_n(!reset_request[DOMAIN_EVT]), .rst_n(swap_rst_n));
+
   cdc_transaction #(.REQUEST_BITS(7), .RESPONSE_BITS(1)) swap_crossing (
-    .clk_src (clk_evt), .rst_src_n (evt_dst_rst_n),
+    .clk_src (clk_evt), .rst_src_n (evt_rst_n),
     .start (swap_valid), .request ({swap_channel, swap_bank}),
     .ready (swap_ready), .done (unused_swap_done), .response (unused_swap_response),
-    .clk_dst (clk_reg), .rst_dst_n (evt_src_rst_n),
+    .clk_dst (clk_reg), .rst_dst_n (swap_rst_n),
     .request_valid (swap_arrived), .request_data (swap_word),
     .respond (1'b1), .response_data (1'b0)
   );
@@ -535,16 +550,16 @@ module registers #(
   bus_state_t state;
 
   logic accept;
-  assign accept       = state == IDLE && bus_request && !bus_done;
-  assign status_start = accept && status_window && !bus_write && status_ready[status_domain];
+  logic write_local;
 
-  always_ff @(posedge clk_reg or negedge reg_rst_n) begin
-    if (!reg_rst_n) begin
-      state               <= IDLE;
-      bus_done            <= 1'b0;
-      bus_status          <= STATUS_DONE;
-      bus_read_data       <= '0;
-      scratch             <= RESET_SCRATCH;
+  assign accept       = reg_rst_n && state == IDLE && bus_request && !bus_done;
+  assign status_start = accept && status_window && !bus_write && status_ready[status_domain];
+  assign write_local  = accept && !status_window && local_hit && bus_write && !read_only;
+
+  // Masters. They are retained state, so only the end of configuration
+  // clears them and a reg reset leaves the working copies as they are.
+  always_ff @(posedge clk_reg or negedge reg_por_rst_n) begin
+    if (!reg_por_rst_n) begin
       clock_thresholds_copies    <= {3{RESET_CLOCK_THRESHOLDS}};
       clock_settle_copies        <= {3{RESET_CLOCK_SETTLE}};
       pulser_phase_copies        <= {3{RESET_PULSER_PHASE}};
@@ -554,11 +569,54 @@ module registers #(
       match_width_master_copies  <= {3{RESET_MATCH_WIDTH}};
       match_widen_master_copies  <= {3{RESET_MATCH_WIDEN}};
       bank_master_copies         <= {3{{RESET_ACTIVE_BANK_HIGH, RESET_ACTIVE_BANK_LOW}}};
-      table_select        <= RESET_TABLE_SELECT;
-      table_data          <= RESET_TABLE_DATA;
+      table_select               <= RESET_TABLE_SELECT;
       mac_high_copies            <= {3{RESET_MAC_HIGH[15:0]}};
       mac_low_copies             <= {3{RESET_MAC_LOW}};
       ip_address_copies          <= {3{RESET_IP_ADDRESS}};
+    end else begin
+      if (write_local) begin
+        unique case (bus_address)
+          ADDR_CLOCK_THRESHOLDS: clock_thresholds_copies <= {3{bus_write_data & MASK_CLOCK_THRESHOLDS}};
+          ADDR_CLOCK_SETTLE:     clock_settle_copies     <= {3{bus_write_data & MASK_CLOCK_SETTLE}};
+          ADDR_PULSER_PHASE:     pulser_phase_copies     <= {3{bus_write_data & MASK_PULSER_PHASE}};
+          ADDR_PULSER_INTERVAL:  begin
+            pulser_interval_copies <= {3{bus_write_data & MASK_PULSER_INTERVAL}};
+            if (bus_write_data[PULSER_INTERVAL_BASE_LSB +: PULSER_INTERVAL_BASE_BITS] < 18'd1024)
+              for (int copy = 0; copy < 3; copy++) pulser_interval_copies[copy][PULSER_INTERVAL_BASE_LSB +: PULSER_INTERVAL_BASE_BITS] <= 18'd1024;
+          end
+          ADDR_CALIBRATION:      begin
+            calibration_copies <= {3{bus_write_data & MASK_CALIBRATION}};
+            for (int copy = 0; copy < 3; copy++) calibration_copies[copy][CALIBRATION_M_LSB +: CALIBRATION_M_BITS] <= clamped_m;
+          end
+          ADDR_MATCH_OFFSET:     match_offset_master_copies <= {3{bus_write_data & MASK_MATCH_OFFSET}};
+          ADDR_MATCH_WIDTH:      match_width_master_copies  <= {3{bus_write_data & MASK_MATCH_WIDTH}};
+          ADDR_MATCH_WIDEN:      match_widen_master_copies  <= {3{bus_write_data & MASK_MATCH_WIDEN}};
+          ADDR_ACTIVE_BANK_LOW:  for (int copy = 0; copy < 3; copy++) bank_master_copies[copy][31:0] <= bus_write_data;
+          ADDR_ACTIVE_BANK_HIGH: for (int copy = 0; copy < 3; copy++) bank_master_copies[copy][63:32] <= bus_write_data;
+          ADDR_TABLE_SELECT:     table_select       <= bus_write_data & MASK_TABLE_SELECT;
+          ADDR_MAC_HIGH:         mac_high_copies    <= {3{bus_write_data[15:0]}};
+          ADDR_MAC_LOW:          mac_low_copies     <= {3{bus_write_data}};
+          ADDR_IP_ADDRESS:       ip_address_copies  <= {3{bus_write_data}};
+          default:               ;
+        endcase
+      end
+
+      // An engine swap lands after a host write of the same cycle, also
+      // during a reg reset
+      if (swap_arrived)
+        for (int copy = 0; copy < 3; copy++) bank_master_copies[copy][swap_word[6:1]] <= swap_word[0];
+    end
+  end
+
+  // Bus, local registers and the write strobes of the crossings
+  always_ff @(posedge clk_reg or negedge reg_rst_n) begin
+    if (!reg_rst_n) begin
+      state               <= IDLE;
+      bus_done            <= 1'b0;
+      bus_status          <= STATUS_DONE;
+      bus_read_data       <= '0;
+      scratch             <= RESET_SCRATCH;
+      table_data          <= RESET_TABLE_DATA;
       phy_reset_bit       <= RESET_PHY_CONTROL[0];
       refused             <= '0;
       soft_write          <= 1'b0;
@@ -571,15 +629,15 @@ module registers #(
       table_refuse        <= 1'b0;
       mdio_start          <= 1'b0;
     end else begin
-      bus_done      <= 1'b0;
-      soft_write    <= 1'b0;
-      match_written <= 1'b0;
-      bank_written  <= 1'b0;
+      bus_done            <= 1'b0;
+      soft_write          <= 1'b0;
+      match_written       <= 1'b0;
+      bank_written        <= swap_arrived;
       calibration_written <= 1'b0;
-      net_written   <= 1'b0;
-      table_start   <= 1'b0;
-      table_refuse  <= 1'b0;
-      mdio_start    <= 1'b0;
+      net_written         <= 1'b0;
+      table_start         <= 1'b0;
+      table_refuse        <= 1'b0;
+      mdio_start          <= 1'b0;
 
       if (state == STATUS_WAIT) begin
         if (status_done[status_domain]) begin
@@ -621,41 +679,13 @@ module registers #(
               soft_write <= 1'b1;
               soft_data  <= bus_write_data[DOMAINS-1:0];
             end
-            ADDR_CLOCK_THRESHOLDS: clock_thresholds_copies <= {3{bus_write_data & MASK_CLOCK_THRESHOLDS}};
-            ADDR_CLOCK_SETTLE:     clock_settle_copies     <= {3{bus_write_data & MASK_CLOCK_SETTLE}};
-            ADDR_PULSER_PHASE:     pulser_phase_copies     <= {3{bus_write_data & MASK_PULSER_PHASE}};
-            ADDR_PULSER_INTERVAL:  begin
-              pulser_interval_copies <= {3{bus_write_data & MASK_PULSER_INTERVAL}};
-              if (bus_write_data[PULSER_INTERVAL_BASE_LSB +: PULSER_INTERVAL_BASE_BITS] < 18'd1024)
-                for (int copy = 0; copy < 3; copy++) pulser_interval_copies[copy][PULSER_INTERVAL_BASE_LSB +: PULSER_INTERVAL_BASE_BITS] <= 18'd1024;
-            end
-            ADDR_CALIBRATION:      begin
-              calibration_copies         <= {3{bus_write_data & MASK_CALIBRATION}};
-              for (int copy = 0; copy < 3; copy++) calibration_copies[copy][CALIBRATION_M_LSB +: CALIBRATION_M_BITS] <= clamped_m;
-              calibration_written <= 1'b1;
-            end
-            ADDR_MATCH_OFFSET:     begin
-              match_offset_master_copies <= {3{bus_write_data & MASK_MATCH_OFFSET}};
-              match_written       <= 1'b1;
-            end
-            ADDR_MATCH_WIDTH:      begin
-              match_width_master_copies <= {3{bus_write_data & MASK_MATCH_WIDTH}};
-              match_written      <= 1'b1;
-            end
-            ADDR_MATCH_WIDEN:      begin
-              match_widen_master_copies <= {3{bus_write_data & MASK_MATCH_WIDEN}};
-              match_written      <= 1'b1;
-            end
-            ADDR_ACTIVE_BANK_LOW:  begin
-              for (int copy = 0; copy < 3; copy++) bank_master_copies[copy][31:0] <= bus_write_data;
-              bank_written      <= 1'b1;
-            end
-            ADDR_ACTIVE_BANK_HIGH: begin
-              for (int copy = 0; copy < 3; copy++) bank_master_copies[copy][63:32] <= bus_write_data;
-              bank_written       <= 1'b1;
-            end
-            ADDR_TABLE_SELECT:     table_select <= bus_write_data & MASK_TABLE_SELECT;
-            ADDR_TABLE_DATA:       table_data   <= bus_write_data & MASK_TABLE_DATA;
+            ADDR_CALIBRATION:      calibration_written <= 1'b1;
+            ADDR_MATCH_OFFSET,
+            ADDR_MATCH_WIDTH,
+            ADDR_MATCH_WIDEN:      match_written <= 1'b1;
+            ADDR_ACTIVE_BANK_LOW,
+            ADDR_ACTIVE_BANK_HIGH: bank_written <= 1'b1;
+            ADDR_TABLE_DATA:       table_data <= bus_write_data & MASK_TABLE_DATA;
             ADDR_TABLE_COMMAND:    begin
               if (!table_busy && !table_ready) begin
                 bus_status <= STATUS_IN_RESET;
@@ -664,19 +694,10 @@ module registers #(
               table_start  <= !table_busy && table_ready;
               table_refuse <= !table_busy && !table_ready;
             end
-            ADDR_MAC_HIGH:         begin
-              mac_high_copies    <= {3{bus_write_data[15:0]}};
-              net_written <= 1'b1;
-            end
-            ADDR_MAC_LOW:          begin
-              mac_low_copies     <= {3{bus_write_data}};
-              net_written <= 1'b1;
-            end
-            ADDR_IP_ADDRESS:       begin
-              ip_address_copies  <= {3{bus_write_data}};
-              net_written <= 1'b1;
-            end
-            ADDR_MDIO_COMMAND:     mdio_start    <= !mdio_busy;
+            ADDR_MAC_HIGH,
+            ADDR_MAC_LOW,
+            ADDR_IP_ADDRESS:       net_written <= 1'b1;
+            ADDR_MDIO_COMMAND:     mdio_start <= !mdio_busy;
             ADDR_PHY_CONTROL:      phy_reset_bit <= bus_write_data[0];
             default:               ;
           endcase
@@ -684,12 +705,6 @@ module registers #(
       end
 
       if (table_finished) table_data <= 32'(table_response[11:0]) & MASK_TABLE_DATA;
-
-      // An engine swap lands after a host write of the same cycle
-      if (swap_arrived) begin
-        for (int copy = 0; copy < 3; copy++) bank_master_copies[copy][swap_word[6:1]] <= swap_word[0];
-        bank_written                <= 1'b1;
-      end
     end
   end
 
@@ -726,7 +741,7 @@ module registers #(
   cdc_config #(.WIDTH(8), .COPIES(COPIES)) tdc_config (
     .clk_src (clk_reg), .rst_src_n (tdc_src_rst_n),
     .master (clock_epoch), .written (1'b0), .refresh (refresh),
-    .clk_dst (clk_tdc), .rst_dst_n (tdc_dst_rst_n),
+    .clk_dst (clk_tdc), .rst_dst_n (tdc_dst_rst_n), .rst_working_n (tdc_rst_n),
     .working (tdc_epoch), .valid (tdc_config_valid), .update (unused_tdc_update)
   );
 
@@ -737,7 +752,7 @@ module registers #(
     .master ({match_offset_master[10:0], match_width_master[8:0],
               match_widen_master[MATCH_WIDEN_E_EARLY_LSB +: 4], match_widen_master[MATCH_WIDEN_E_LATE_LSB +: 4]}),
     .written (match_written), .refresh (refresh),
-    .clk_dst (clk_evt), .rst_dst_n (evt_dst_rst_n),
+    .clk_dst (clk_evt), .rst_dst_n (evt_dst_rst_n), .rst_working_n (evt_rst_n),
     .working ({match_offset, match_width, match_early, match_late}),
     .valid (match_valid), .update (unused_evt_update)
   );
@@ -745,7 +760,7 @@ module registers #(
   cdc_config #(.WIDTH(CHANNELS), .COPIES(COPIES)) bank_config (
     .clk_src (clk_reg), .rst_src_n (evt_src_rst_n),
     .master (bank_master[CHANNELS-1:0]), .written (bank_written), .refresh (refresh),
-    .clk_dst (clk_evt), .rst_dst_n (evt_dst_rst_n),
+    .clk_dst (clk_evt), .rst_dst_n (evt_dst_rst_n), .rst_working_n (evt_rst_n),
     .working (active_bank), .valid (bank_valid), .update (unused_bank_update)
   );
 
@@ -753,7 +768,7 @@ module registers #(
     .clk_src (clk_reg), .rst_src_n (evt_src_rst_n),
     .master (calibration[CALIBRATION_M_LSB +: CALIBRATION_M_BITS]),
     .written (calibration_written), .refresh (refresh),
-    .clk_dst (clk_evt), .rst_dst_n (evt_dst_rst_n),
+    .clk_dst (clk_evt), .rst_dst_n (evt_dst_rst_n), .rst_working_n (evt_rst_n),
     .working (m_log2), .valid (calibration_valid), .update (unused_calibration_update)
   );
 
@@ -769,14 +784,14 @@ module registers #(
   cdc_config #(.WIDTH(80), .COPIES(COPIES), .RESET_VALUE(NET_RESET)) tx_config (
     .clk_src (clk_reg), .rst_src_n (tx_src_rst_n),
     .master ({mac_high, mac_low, ip_address}), .written (net_written), .refresh (refresh),
-    .clk_dst (clk_tx), .rst_dst_n (tx_dst_rst_n),
+    .clk_dst (clk_tx), .rst_dst_n (tx_dst_rst_n), .rst_working_n (tx_rst_n),
     .working ({tx_mac, tx_ip}), .valid (tx_config_valid), .update (unused_tx_update)
   );
 
   cdc_config #(.WIDTH(80), .COPIES(COPIES), .RESET_VALUE(NET_RESET)) rx_config (
     .clk_src (clk_reg), .rst_src_n (rx_src_rst_n),
     .master ({mac_high, mac_low, ip_address}), .written (net_written), .refresh (refresh),
-    .clk_dst (clk_rx), .rst_dst_n (rx_dst_rst_n),
+    .clk_dst (clk_rx), .rst_dst_n (rx_dst_rst_n), .rst_working_n (rx_rst_n),
     .working ({rx_mac, rx_ip}), .valid (rx_config_valid), .update (unused_rx_update)
   );
 

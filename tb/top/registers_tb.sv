@@ -104,14 +104,14 @@ module registers_tb;
     .soft_hold, .soft_write, .soft_data, .loss_threshold, .return_threshold, .settle_cycles,
     .phase_step_enable, .phase_step_direction, .pulser_enable,
     .phy_reset_n, .mdc, .mdio_out, .mdio_enable, .mdio_in (1'b1),
-    .clk_tdc, .tdc_epoch, .tdc_config_valid, .tdc_status,
-    .clk_evt, .match_offset, .match_width, .match_early, .match_late, .active_bank,
+    .clk_tdc, .tdc_rst_n, .tdc_epoch, .tdc_config_valid, .tdc_status,
+    .clk_evt, .evt_rst_n, .match_offset, .match_width, .match_early, .match_late, .active_bank,
     .evt_config_valid, .evt_status,
     .table_request, .table_write, .table_channel, .table_address, .table_write_data,
     .table_read_data, .table_error, .table_done,
     .m_log2, .swap_valid, .swap_channel, .swap_bank, .swap_ready,
-    .clk_tx, .tx_mac, .tx_ip, .tx_config_valid, .tx_status,
-    .clk_rx, .rx_mac, .rx_ip, .rx_config_valid, .rx_status,
+    .clk_tx, .tx_rst_n, .tx_mac, .tx_ip, .tx_config_valid, .tx_status,
+    .clk_rx, .rx_rst_n, .rx_mac, .rx_ip, .rx_config_valid, .rx_status,
     .net_mac, .net_ip, .link_status
   );
 
@@ -563,16 +563,17 @@ module registers_tb;
     read_expect("trigger of the loss settled", ADDR_SETTLED_TRIGGERS, 32'h1);
     expect_equal("retired event issued", 32'(issued), 1);
 
-    // reg soft reset: registers back to their reset values
+    // reg soft reset: local registers back to their reset values, the
+    // configuration and its working copies kept
     write_register(ADDR_SOFT_RESET, 32'(1 << DOMAIN_REG));
     wait (!reg_rst_n);
     wait (reg_rst_n);
     read_expect("SCRATCH after reg reset", ADDR_SCRATCH, RESET_SCRATCH);
     read_expect("recovery time kept through a reg reset", ADDR_RECOVERY_TIME, 32'(recovery_seen));
     read_expect("trigger count kept through a reg reset", ADDR_TRIGGER_COUNT, 32'h1);
-    read_expect("MATCH_OFFSET after reg reset", ADDR_MATCH_OFFSET, RESET_MATCH_OFFSET);
+    read_expect("MATCH_OFFSET kept through a reg reset", ADDR_MATCH_OFFSET, 32'd700);
     wait_cycles(60);
-    expect_equal("evt copy follows the reset master", 32'(match_offset), 600);
+    expect_equal("evt copy kept through a reg reset", 32'(match_offset), 700);
 
     // Trigger late in the hold. It rises eight cycles before the settle time
     // ends and is counted about five before, so no quiet point falls between
