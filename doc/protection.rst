@@ -103,19 +103,19 @@ synthesis ties those bits off. The list names them as constant bits.
 Some protected state is still a single copy, and it is known issue 5 of
 the README. Such state is normally listed in ``flow/protected.txt`` as
 ``single`` and reported as not protected, so that the list stays true. No
-register is listed that way today. Synthesis names the PHY_CONTROL flop
-after the PHY reset output, so the list names it in a comment. The reset
-requests and soft-reset bits are named in a comment too, because the short
-fault campaign would pick them and miss (doc/design_review.rst, DR74).
+register is listed that way today. The counter of the PHY reset pulse
+(PHY_CONTROL) is named in a comment, and so are the reset requests and
+soft-reset bits, because the short fault campaign would pick them and miss
+(doc/design_review.rst, DR74).
 
 .. list-table:: Protected state that is still a single copy
    :header-rows: 1
 
    * - State
      - Where
-   * - PHY_CONTROL (the PHY reset bit)
+   * - PHY_CONTROL (the PHY reset pulse counter)
      - ``rtl/top/registers.sv``
-   * - reset requests, soft-reset bits and the reg pulse counter
+   * - reset requests, soft-reset bits and the counter of the REG and RX pulses
      - ``rtl/top/reset_control.sv``
 
 The swap requests of the code-density engines and the run state and trigger

@@ -294,6 +294,15 @@ against the 2.5 MHz maximum and 160 ns minimum of IEEE 802.3 clause 22
 The read leaves about 40 ns, less the pad and board delays. MDIO has an
 external pull-up and is released while the PHY drives it.
 
+PHY reset
+---------
+
+The PHY reset pin is driven low for 2^19 reg cycles after power-up and after
+every write of PHY_CONTROL.RESET. That is 10.486 ms at the nominal clock and
+10.485 ms with the oscillator 50 ppm fast, against the PHY's minimum reset
+pulse of 10 ms (assumed data-sheet figure). The pulse ends by itself, so no
+register write can leave the PHY in reset.
+
 Clock inputs
 ------------
 

@@ -221,7 +221,7 @@ module registers #(
   assign mac_low = 32'(majority(mac_low_copies[0], mac_low_copies[1], mac_low_copies[2]));
   assign ip_address = 32'(majority(ip_address_copies[0], ip_address_copies[1], ip_address_copies[2]));
 
-  logic        phy_reset_bit;
+  logic        phy_reset_start;
   logic [15:0] refused;
 
   logic        match_written;
@@ -363,19 +363,21 @@ module registers #(
     .mdio_in
   );
 
-  // PHY reset: held after power-up, then under register control
+  // PHY reset: a pulse of PHY_RESET_CYCLES after power-up and after each
+  // write of PHY_CONTROL.RESET. It ends by itself, because the request that
+  // would end a held reset could not reach the board.
   logic [$clog2(PHY_RESET_CYCLES + 1)-1:0] phy_reset_count;
+  logic                                    phy_resetting;
+
+  assign phy_resetting = phy_reset_count != $bits(phy_reset_count)'(PHY_RESET_CYCLES);
 
   always_ff @(posedge clk_reg or negedge reg_por_rst_n) begin
-    if (!reg_por_rst_n)
-      phy_reset_count <= '0;
-    else if (phy_reset_count != $bits(phy_reset_count)'(PHY_RESET_CYCLES))
-      phy_reset_count <= phy_reset_count + 1'b1;
+    if (!reg_por_rst_n)       phy_reset_count <= '0;
+    else if (phy_reset_start) phy_reset_count <= '0;
+    else if (phy_resetting)   phy_reset_count <= phy_reset_count + 1'b1;
   end
 
-  always_ff @(posedge clk_reg) begin
-    phy_reset_n <= phy_reset_count == $bits(phy_reset_count)'(PHY_RESET_CYCLES) && !phy_reset_bit;
-  end
+  always_ff @(posedge clk_reg) phy_reset_n <= !phy_resetting;
 
   // Configuration valid flags, synchronized for STATUS
   logic [3:0] config_valid;
@@ -508,7 +510,7 @@ module registers #(
         local_data[MDIO_COMMAND_BUSY_LSB] = mdio_busy;
         local_data[MDIO_COMMAND_READ_DATA_LSB +: MDIO_COMMAND_READ_DATA_BITS] = mdio_read_data;
       end
-      ADDR_PHY_CONTROL:      local_data = 32'(phy_reset_bit);
+      ADDR_PHY_CONTROL:      local_data[PHY_CONTROL_RESET_LSB] = phy_resetting;
       default: begin
         local_hit  = link_hit;
         read_only  = link_hit;
@@ -617,7 +619,7 @@ module registers #(
       bus_read_data       <= '0;
       scratch             <= RESET_SCRATCH;
       table_data          <= RESET_TABLE_DATA;
-      phy_reset_bit       <= RESET_PHY_CONTROL[0];
+      phy_reset_start     <= 1'b0;
       refused             <= '0;
       soft_write          <= 1'b0;
       soft_data           <= '0;
@@ -631,6 +633,7 @@ module registers #(
     end else begin
       bus_done            <= 1'b0;
       soft_write          <= 1'b0;
+      phy_reset_start     <= 1'b0;
       match_written       <= 1'b0;
       bank_written        <= swap_arrived;
       calibration_written <= 1'b0;
@@ -698,7 +701,7 @@ module registers #(
             ADDR_MAC_LOW,
             ADDR_IP_ADDRESS:       net_written <= 1'b1;
             ADDR_MDIO_COMMAND:     mdio_start <= !mdio_busy;
-            ADDR_PHY_CONTROL:      phy_reset_bit <= bus_write_data[0];
+            ADDR_PHY_CONTROL:      phy_reset_start <= bus_write_data[PHY_CONTROL_RESET_LSB];
             default:               ;
           endcase
         end

@@ -89,23 +89,31 @@ module reset_control (
     .q   ({tdc_locked, transmit_locked, toggle_sync, trigger_sync})
   );
 
-  // Soft resets. The reg bit resets the register block under us, so it is
-  // turned into a fixed 16-cycle pulse here and clears itself.
-  logic [3:0] reg_pulse_count;
+  // Soft resets. The reg and rx bits are fixed 16-cycle pulses that clear
+  // themselves, because a reset of either would stop the request that clears
+  // it from reaching us. A write of 0 does not cut a pulse short. Sixteen
+  // reg cycles hold rx for 40 RXC cycles, and every synchronizer and crossing
+  // reset that the request feeds asserts asynchronously within the first.
+  localparam logic [DOMAINS-1:0] PULSE_DOMAINS = DOMAINS'(1 << DOMAIN_REG) | DOMAINS'(1 << DOMAIN_RX);
+
+  logic [3:0]         pulse_count;
+  logic [DOMAINS-1:0] soft_next;
+
+  always_comb begin
+    soft_next = soft_hold;
+    if (pulse_count == 4'd1) soft_next = soft_hold & ~PULSE_DOMAINS;
+    if (soft_write)          soft_next = soft_data | (soft_next & PULSE_DOMAINS);
+  end
 
   always_ff @(posedge clk_reg or negedge reg_por_rst_n) begin
     if (!reg_por_rst_n) begin
-      soft_hold       <= '0;
-      reg_pulse_count <= '0;
+      soft_hold   <= '0;
+      pulse_count <= '0;
     end else begin
-      if (soft_write) soft_hold <= soft_data;
+      soft_hold <= soft_next;
 
-      if (soft_write && soft_data[DOMAIN_REG]) begin
-        reg_pulse_count <= 4'd15;
-      end else if (reg_pulse_count != 0) begin
-        reg_pulse_count <= reg_pulse_count - 4'd1;
-        if (reg_pulse_count == 4'd1) soft_hold[DOMAIN_REG] <= 1'b0;
-      end
+      if (soft_write && |(soft_data & PULSE_DOMAINS)) pulse_count <= 4'd15;
+      else if (pulse_count != 0)                       pulse_count <= pulse_count - 4'd1;
     end
   end
 
