@@ -307,6 +307,7 @@ module registers #(
   logic        table_finished;
   logic [13:0] table_response;
   logic        table_busy;
+  logic        table_writing;
   logic [1:0]  table_last_error;
   logic        table_refused;
   logic        table_arrived;
@@ -707,7 +708,9 @@ module registers #(
         end
       end
 
-      if (table_finished) table_data <= 32'(table_response[11:0]) & MASK_TABLE_DATA;
+      // A write never loads TABLE_DATA, because the host may send the same
+      // word to several addresses
+      if (table_finished && !table_writing) table_data <= 32'(table_response[11:0]) & MASK_TABLE_DATA;
     end
   end
 
@@ -718,10 +721,12 @@ module registers #(
   always_ff @(posedge clk_reg or negedge reg_rst_n) begin
     if (!reg_rst_n) begin
       table_busy       <= 1'b0;
+      table_writing    <= 1'b0;
       table_last_error <= '0;
       table_refused    <= 1'b0;
     end else if (table_start) begin
       table_busy    <= 1'b1;
+      table_writing <= bus_write_data[TABLE_COMMAND_WRITE_LSB];
       table_refused <= 1'b0;
     end else if (table_refuse) begin
       table_refused    <= 1'b1;
