@@ -272,9 +272,12 @@ cycle, and a metastable first flop can delay it by one more.
 MDC and MDIO
 ------------
 
-MDC is the reg clock divided by 20, 2.5 MHz with 200 ns high and 200 ns low,
-against the 2.5 MHz maximum and 160 ns minimum of IEEE 802.3 clause 22
-(assumed).
+MDC is the reg clock divided by 22, with 11 reg cycles high and 11 low.
+IEEE 802.3 clause 22 asks for a period of at least 400 ns and high and low
+times of at least 160 ns. The reg clock comes from the 25 MHz oscillator, so
+with the oscillator 50 ppm fast a reg cycle is 19.999 ns and the MDC period
+440 x (1 - 50e-6) = 439.98 ns, with 219.99 ns high and low. A divider of 20
+would give 399.98 ns and miss the minimum.
 
 .. list-table::
    :header-rows: 1
@@ -282,16 +285,22 @@ against the 2.5 MHz maximum and 160 ns minimum of IEEE 802.3 clause 22
    * - Path
      - Budget
      - Required
+   * - MDC period, oscillator 50 ppm fast
+     - 439.98 ns
+     - 400 ns
+   * - MDC high and low
+     - 219.99 ns each
+     - 160 ns
    * - MDIO written, changes with the falling MDC edge
-     - 200 ns setup and 200 ns hold at the rising edge, less a few ns of
-       pad skew
+     - 219.99 ns setup and 219.99 ns hold at the rising edge, less a few ns
+       of pad skew
      - 10 ns each
    * - MDIO read, PHY drives 0 to 300 ns after the rising edge (assumed)
      - sampled through two reg flops one reg cycle before the next rising
-       edge, which sees the pin about 340 ns after the last one
+       edge, which sees the pin 19 reg cycles (380 ns) after the last one
      - 300 ns
 
-The read leaves about 40 ns, less the pad and board delays. MDIO has an
+The read leaves about 80 ns, less the pad and board delays. MDIO has an
 external pull-up and is released while the PHY drives it.
 
 PHY reset

@@ -347,7 +347,9 @@ module registers #(
   logic        unused_mdio_done;
   logic [15:0] mdio_read_data;
 
-  mdio_master #(.HALF_PERIOD(10)) mdio (
+  // MDC is the reg clock divided by 22 (440 ns), because 20 would give 399.98
+  // ns with the oscillator 50 ppm fast, below the 400 ns of clause 22
+  mdio_master #(.HALF_PERIOD(11)) mdio (
     .clk              (clk_reg),
     .rst_n            (reg_rst_n),
     .command_valid    (mdio_start),
