@@ -1571,6 +1571,18 @@ during reset, so the first compare after the release sees no change. No port
 accepts a transfer while the logic behind it is in reset, and its peer counts
 what it could not deliver where the protocol says so.
 
+The configuration crossings from reg are reset as a unit in the same way,
+but the working copies at their far end, the valid flags and the units that
+wait for them take only the reset of the domain that uses them. A reg reset
+therefore clears the transfers and holding registers, and once it ends the
+source sends every entry again, which loads the values that the copies
+already hold. The working tag is cleared with the holding registers, so the
+first transfer after the release is fresh. The evt side of the table port
+keeps its request until ``table_done`` through a reg reset. The crossing that
+carries the engines' bank swaps into the ACTIVE_BANK master is reset with evt
+alone, and the pulser's interval crossing with the pulser domain alone,
+because the state at both ends of each is kept through a reg reset.
+
 A few registers, called the retained state, are cleared only by the end of
 configuration: the configuration master, the table selection master, the
 trigger count and the clock epoch in reg, and the stream epoch with its token
