@@ -1614,11 +1614,12 @@ never changes the configuration.
        numbers restart at 0 and reg writes off the triggers counted until
        the release (Triggers at a clock loss)
    * - reg
-     - register bus, session, supervisor windows, transfers in flight
+     - register bus with SCRATCH and TABLE_DATA, session, an MDIO frame in
+       progress, transfers in flight
      - the register port drops and counts requests for 100 ms, the other domains keep
        running on their working copies
-     - a session-open is needed before any request, the supervisor restarts
-       its windows without touching the tdc reset request
+     - a session-open is needed before any request, the working copies are
+       sent again with the values they already hold
    * - tx
      - transmitter, packet FIFO read side, reply FIFO read side
      - frames in progress are cut, the readout's timer replays from A
