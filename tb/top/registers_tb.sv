@@ -163,9 +163,14 @@ module registers_tb;
   assign dispatch_idle  = evt_rst_n && !retire_valid;
   assign dispatch_armed = tdc_rst_n;
 
-  // Table RAM stand-in in the evt domain, answering three cycles after a request
+  // Table RAM stand-in in the evt domain, answering three cycles after a request.
+  // A write returns the word it replaced, as the lookups do.
   logic [11:0] table_memory [64][1024];
   logic [1:0]  table_delay;
+
+  initial
+    for (int channel = 0; channel < 64; channel++)
+      for (int address = 0; address < 1024; address++) table_memory[channel][address] = '0;
 
   always_ff @(posedge clk_evt) begin
     table_done <= 1'b0;
@@ -177,8 +182,8 @@ module registers_tb;
         table_delay <= '0;
         table_done  <= 1'b1;
         table_error <= table_address == 10'h3FF ? 2'd2 : 2'd0;
+        table_read_data <= table_memory[table_channel][table_address];
         if (table_write) table_memory[table_channel][table_address] <= table_write_data;
-        else             table_read_data <= table_memory[table_channel][table_address];
       end
     end
   end
@@ -279,6 +284,75 @@ module registers_tb;
 
   task automatic wait_cycles(input int count);
     repeat (count) @(posedge clk_reg);
+  endtask
+
+  task automatic table_command(input logic write);
+    write_register(ADDR_TABLE_COMMAND, 32'(write));
+    do access(1'b0, ADDR_TABLE_COMMAND, '0, data, status); while (data[31]);
+  endtask
+
+  // TABLE_DATA holds the host's word through a write command, so one word
+  // can be written to several addresses
+  task automatic table_data_kept();
+    write_register(ADDR_TABLE_DATA, 32'hCD2);
+    write_register(ADDR_TABLE_SELECT, 32'h00A1_0000);
+    table_command(1'b1);
+    expect_equal("table write of 0xCD2 to 0x0A1", data, 32'h0);
+    read_expect("TABLE_DATA after a table write", ADDR_TABLE_DATA, 32'hCD2);
+    write_register(ADDR_TABLE_SELECT, 32'h00A2_0000);
+    table_command(1'b1);
+    expect_equal("table write of TABLE_DATA to 0x0A2", data, 32'h0);
+    for (int address = 'h0A1; address <= 'h0A2; address++) begin
+      write_register(ADDR_TABLE_DATA, 32'h0);
+      write_register(ADDR_TABLE_SELECT, 32'(address) << 16);
+      table_command(1'b0);
+      read_expect($sformatf("table word 0x%03h of channel 0 read back", address), ADDR_TABLE_DATA, 32'hCD2);
+    end
+  endtask
+
+  // MDC period in reg cycles over a whole write frame. Clause 22 asks for at
+  // least 400 ns, which must hold with the oscillator 50 ppm fast.
+  task automatic mdc_period();
+    int cycles, shortest, high, shortest_high, low, shortest_low, rises;
+    realtime period_ns;
+    shortest = 1 << 30;
+    shortest_high = 1 << 30;
+    shortest_low = 1 << 30;
+    rises = 0;
+    cycles = -1;
+    write_register(ADDR_MDIO_COMMAND, 32'h1234_0022);
+    high = 0;
+    low = 0;
+    for (int cycle = 0; cycle < 4000; cycle++) begin
+      @(posedge clk_reg);
+      #1;
+      if (mdc) begin
+        if (low > 0 && low < shortest_low && rises > 0) shortest_low = low;
+        if (low > 0) begin
+          rises++;
+          if (cycles > 0 && cycles < shortest) shortest = cycles;
+          cycles = 0;
+        end
+        low = 0;
+        high++;
+      end else begin
+        if (high > 0 && high < shortest_high) shortest_high = high;
+        high = 0;
+        low++;
+      end
+      if (cycles >= 0) cycles++;
+      if (!registers.mdio_busy && cycle > 10) break;
+    end
+    period_ns = real'(shortest) * 20.0 / 1.00005;
+    $display("MDC: %0d rising edges, shortest period %0d reg cycles (%.2f ns at +50 ppm), high %0d, low %0d cycles",
+             rises, shortest, period_ns, shortest_high, shortest_low);
+    checks++;
+    if (rises != 64 || period_ns < 400.0 || real'(shortest_high) * 20.0 / 1.00005 < 160.0
+        || real'(shortest_low) * 20.0 / 1.00005 < 160.0) begin
+      failures++;
+      $display("FAIL MDC period %.2f ns at +50 ppm against 400 ns (%0d reg cycles, %0d high, %0d low, %0d rises)",
+               period_ns, shortest, shortest_high, shortest_low, rises);
+    end
   endtask
 
   // Copies of a working value must agree with each other and with the output
@@ -479,6 +553,8 @@ module registers_tb;
     write_register(ADDR_TABLE_COMMAND, 32'h0);
     do access(1'b0, ADDR_TABLE_COMMAND, '0, data, status); while (data[31]);
     expect_equal("table error passed back", data, 32'h2);
+    table_data_kept();
+    mdc_period();
 
     // Each domain reset alone
     domain_reset(DOMAIN_EVT, ADDR_EVT_STATUS, "evt");
