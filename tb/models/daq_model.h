@@ -54,6 +54,8 @@ class DaqModel {
   // stream
   void start();
   void restart(uint32_t new_token);
+  // the board's new address after the host has written MAC and IPv4 registers
+  void set_board(const Endpoint& board) { board_ = board; }
   void pause(bool paused);
   void silence(bool silent) { silent_ = silent; }
   void drop_next_data(unsigned count) { drop_data_ += count; }

@@ -48,6 +48,7 @@ enum Address : uint16_t {
     kClockThresholds = 0x0010, kClockSettle = 0x0011, kClockStatus = 0x0012, kLostTriggers = 0x0013,
     kMatchOffset = 0x0020, kMatchWidth = 0x0021, kMatchWiden = 0x0022, kActiveBankLow = 0x0030,
     kTableSelect = 0x0038, kTableData = 0x0039, kTableCommand = 0x003A,
+    kMacHigh = 0x0040, kMacLow = 0x0041, kIpAddress = 0x0042, kPhyControl = 0x0044,
     kEvtStatus = 0x0080, kTdcStatus = 0x00C0,
 };
 constexpr uint32_t kBusy = 1u << 31;
@@ -96,6 +97,12 @@ struct Settings {
     uint32_t pulser_rate_value = 0;
     bool need_tables = false;
     bool expect_tables = true;
+    // reg reset in the stream, at a board address other than the reset one
+    uint32_t board_mac_low = 0;
+    uint32_t board_ip = 0;
+    // reset bit written alone and cleared by a second request
+    uint16_t hold_register = 0;
+    uint32_t hold_value = 0;
 };
 
 struct ModelTrigger {
@@ -133,6 +140,11 @@ private:
     struct Request {
         std::vector<daq::Operation> operations;
         std::function<void(const Reply&)> done;
+        // sent again with the same sequence number after each wait, and
+        // given up with an empty reply when lost_ok
+        int64_t wait_ps = 200'000'000;
+        int tries = 1;
+        bool lost_ok = false;
     };
     struct TableAccess {
         TableWord word;
@@ -182,6 +194,11 @@ private:
     {
         requests_.push_back({std::move(operations), std::move(done)});
     }
+    void request_again(std::vector<daq::Operation> operations, int64_t wait_ps, int tries, bool lost_ok,
+                       std::function<void(const Reply&)> done)
+    {
+        requests_.push_back({std::move(operations), std::move(done), wait_ps, tries, lost_ok});
+    }
     bool host_idle() const { return requests_.empty() && !outstanding_; }
     void poll_host(int64_t now);
     void table_access(const TableWord& word, bool write, std::function<void(uint32_t, uint32_t)> done)
@@ -193,6 +210,10 @@ private:
     void common_steps();
     void loss_steps();
     void calibration_steps();
+    void reg_reset_steps();
+    void reachability_steps();
+    void reachable_step(const char* name);
+    void watch_units(int64_t now);
     void poll_script(int64_t now);
     void fail_step(const char* what)
     {
@@ -205,6 +226,7 @@ private:
     void finish();
     void finish_loss(const std::vector<std::vector<uint64_t>>& received);
     void finish_calibration(const std::vector<std::vector<uint64_t>>& received);
+    void finish_reg_reset(const std::vector<std::vector<uint64_t>>& received);
 
     Settings settings_;
     tb::Checks checks_;
@@ -303,6 +325,12 @@ private:
     std::vector<uint64_t> ring_current_;
     std::vector<std::vector<uint64_t>> ring_events_;
     long broken_ring_events_ = 0;
+
+    // reg reset and reachability
+    int64_t readdressed_at_ = -1, reg_reset_at_ = -1, written_at_ = -1, asked_at_ = -1;
+    unsigned answers_before_ = 0;
+    uint8_t stream_epoch_before_ = 0;
+    long unit_drops_ = 0, wrong_source_ = 0, arp_replies_ = 0, arp_before_ = 0;
 };
 
 Bench* bench = nullptr;
@@ -702,8 +730,22 @@ void Bench::poll_host(int64_t now)
         }
         done.done(reply.operations);
     }
-    if (outstanding_ && now - sent_at_ > 200'000'000) {
-        fail_step("no register reply within 200 us");
+    if (outstanding_ && now - sent_at_ > requests_.front().wait_ps) {
+        Request& current = requests_.front();
+        if (--current.tries > 0) {
+            daq_.send_register(static_cast<uint16_t>(sequence_ - 1), session_, current.operations);
+            sent_at_ = now;
+        } else if (current.lost_ok) {
+            outstanding_ = false;
+            Request lost = std::move(current);
+            requests_.pop_front();
+            lost.done({});
+        } else {
+            char text[128];
+            std::snprintf(text, sizeof text, "no register reply to the request on 0x%04x within %.0f us of its last "
+                          "try", current.operations.front().address, current.wait_ps * 1e-6);
+            fail_step(text);
+        }
         return;
     }
     if (session_open_ && !outstanding_ && !requests_.empty()) {
@@ -767,6 +809,7 @@ void Bench::common_steps()
         }});
 
     steps_.push_back({"tdc domain", 400'000'000, [this, &s](int64_t now, bool first) {
+        if (s.kind == "reachability") return true;
         if (first) pending_ = 0;
         if (machine_n_ < 0) {
             if (now < s.tdc_start_ps) return false;
@@ -1018,6 +1061,243 @@ void Bench::poll_script(int64_t now)
 }
 
 // ---------------------------------------------------------------------------
+// reg reset in the stream and reset bits written alone
+
+void Bench::watch_units(int64_t)
+{
+    if ((state_ & (kTdcUnit | kEvtUnit)) != (kTdcUnit | kEvtUnit)) ++unit_drops_;
+}
+
+// The board runs at an address other than the reset one, the DAQ acknowledges
+// every packet, and a reg reset comes in the middle of the traffic. Only the
+// register port may notice it. The quiet time is cut short through the
+// counter, as at power-up, once a session-open in it has been dropped.
+void Bench::reg_reset_steps()
+{
+    const Settings& s = settings_;
+
+    steps_.push_back({"board address", 100'000'000, [this, &s](int64_t now, bool first) {
+        if (first) {
+            pending_ = 1;
+            request({write_op(kMacLow, s.board_mac_low), write_op(kIpAddress, s.board_ip)}, [this, &s](const Reply& r) {
+                checks_.check(r[0].status == 0 && r[1].status == 0, "MAC_LOW %08x and IP_ADDRESS %08x written: "
+                              "status %u, %u", s.board_mac_low, s.board_ip, r[0].status, r[1].status);
+                for (int byte = 0; byte < 4; ++byte)
+                    board_.mac[2 + byte] = static_cast<uint8_t>(s.board_mac_low >> (24 - 8 * byte));
+                board_.ip = s.board_ip;
+                daq_.set_board(board_);
+                pending_ = 0;
+            });
+            return false;
+        }
+        if (pending_ == 0 && readdressed_at_ < 0) readdressed_at_ = now;
+        return readdressed_at_ >= 0 && now > readdressed_at_ + 10'000'000;
+    }});
+
+    steps_.push_back({"traffic before the reg reset", static_cast<int64_t>(s.before_ps) + 100'000'000,
+                      [this, &s](int64_t now, bool first) {
+        if (first) {
+            start_hits(now, s.before_ps + s.after_ps + 600e6);
+            next_trigger_ps_ = now + 1'000'000 + static_cast<int64_t>((s.match.offset + 40) * 8333.0);
+            traffic_end_ps_ = INT64_MAX;
+            reg_reset_at_ = now + 1'000'000 + static_cast<int64_t>(s.before_ps);
+        }
+        watch_units(now);
+        return now >= reg_reset_at_;
+    }});
+
+    steps_.push_back({"reg reset", 100'000'000, [this](int64_t now, bool first) {
+        watch_units(now);
+        if (first) {
+            reg_reset_at_ = now;
+            answers_before_ = daq_.answers;
+            stream_epoch_before_ = daq_.epoch();
+            daq_.clear_restarted();
+            pending_ = 1;
+            request_again({write_op(kSoftReset, 4)}, 20'000'000, 1, true, [this](const Reply& r) {
+                if (!r.empty()) checks_.check(r[0].status == 0, "SOFT_RESET.REG written: status %u", r[0].status);
+                pending_ = 0;
+            });
+            return false;
+        }
+        return pending_ == 0;
+    }});
+
+    steps_.push_back({"quiet time", 300'000'000, [this](int64_t now, bool first) {
+        watch_units(now);
+        auto& quiet = dut_->rootp->case_bench__DOT__dut__DOT__network__DOT__registers__DOT__quiet;
+        if (first) {
+            session_open_ = false;
+            const double cycles = static_cast<double>(now - reg_reset_at_) / kRegPs;
+            checks_.check(quiet <= cycles, "register port quiet again after the reg reset: %u cycles of %u "
+                          "counted %.1f us after the write", quiet, kQuietCycles, (now - reg_reset_at_) * 1e-6);
+            ++session_;
+            daq_.send_session_open(sequence_, session_);
+            opened_at_ = now;
+            pending_ = 1;
+            return false;
+        }
+        if (pending_ == 1) {
+            if (!session_open_ && now < opened_at_ + 40'000'000) return false;
+            checks_.check(!session_open_, "session-open %.1f us after the reg reset dropped in the quiet time",
+                          (opened_at_ - reg_reset_at_) * 1e-6);
+            if (quiet > 0 && quiet < kQuietCycles - 64) quiet = kQuietCycles - 64;
+            pending_ = 2;
+            opened_at_ = -1;
+            written_at_ = now;
+        }
+        if (!session_open_ && now - written_at_ > 200'000'000) {
+            fail_step("no session-open answered at the configured address in 200 us after the quiet time");
+            return false;
+        }
+        if (!session_open_ && (opened_at_ < 0 || now - opened_at_ > 20'000'000)) {
+            opened_at_ = now;
+            daq_.send_session_open(sequence_, session_);
+        }
+        return session_open_;
+    }});
+
+    steps_.push_back({"registers after the reg reset", 100'000'000, [this, &s](int64_t now, bool first) {
+        watch_units(now);
+        if (!first) return pending_ == 0;
+        pending_ = 1;
+        request({read_op(kMacLow), read_op(kIpAddress), read_op(kMatchOffset), read_op(kMatchWidth),
+                 read_op(kMatchWiden), read_op(kActiveBankLow), read_op(kStatus), read_op(kClockStatus)},
+                [this, &s](const Reply& r) {
+            bool ok = true;
+            for (const auto& operation : r) ok = ok && operation.status == 0;
+            const uint32_t widen = static_cast<uint32_t>(s.match.late << 8 | s.match.early);
+            checks_.check(ok && r[0].data == s.board_mac_low && r[1].data == s.board_ip
+                          && r[2].data == static_cast<uint32_t>(s.match.offset)
+                          && r[3].data == static_cast<uint32_t>(s.match.width) && r[4].data == widen
+                          && r[5].data == s.active_bank, "configuration kept through the reg reset: MAC_LOW %08x, "
+                          "IP_ADDRESS %08x, L %u, W %u, widen %03x, bank %08x", r[0].data, r[1].data, r[2].data,
+                          r[3].data, r[4].data, r[5].data);
+            checks_.check((r[6].data >> 20 & 0xF) == 0xF && (r[7].data >> 8 & 0xFF) == clock_epoch_,
+                          "STATUS %08x with every working copy valid, clock epoch %u (%u before)", r[6].data,
+                          r[7].data >> 8 & 0xFF, clock_epoch_);
+            pending_ = 0;
+        });
+        return false;
+    }});
+
+    steps_.push_back({"traffic after the reg reset", static_cast<int64_t>(s.after_ps) + 100'000'000,
+                      [this, &s](int64_t now, bool first) {
+        watch_units(now);
+        if (first) traffic_end_ps_ = now + static_cast<int64_t>(s.after_ps);
+        return now > traffic_end_ps_ && now > last_trigger_ps_ + 1'000'000;
+    }});
+}
+
+// A register request, a resync request and an ARP request, each sent again
+// until answered, as a host would
+void Bench::reachable_step(const char* name)
+{
+    steps_.push_back({name, 1'000'000'000, [this, name](int64_t now, bool first) {
+        if (first) {
+            asked_at_ = now;
+            written_at_ = -1;
+            answers_before_ = daq_.answers;
+            arp_before_ = arp_replies_;
+            daq_.start();
+            pending_ = 1;
+            request_again({read_op(kStatus), read_op(kSoftReset), read_op(kPhyControl)}, 50'000'000, 16, false,
+                          [this, name](const Reply& r) {
+                checks_.check(r[0].status == 0 && r[1].status == 0 && r[2].status == 0 && (r[1].data & 0x3F) == 0
+                              && (r[2].data & 1) == 0 && (r[0].data >> 12 & 1) == 0 && (r[0].data >> 16 & 1) == 0,
+                              "%s: SOFT_RESET %08x and PHY_CONTROL %08x read back clear, STATUS %08x with "
+                              "neither the rx reset nor the PHY reset", name,
+                              r[1].data, r[2].data, r[0].data);
+                pending_ = 0;
+            });
+        }
+        if (arp_replies_ == arp_before_ && dut_->phy_reset_n && (written_at_ < 0 || now - written_at_ > 50'000'000)) {
+            written_at_ = now;
+            phy_.send_frame(daq::build_arp_request(host_, board_.ip));
+        }
+        if (pending_ != 0 || daq_.answers == answers_before_ || arp_replies_ == arp_before_) return false;
+        checks_.note("%s: register reply, resync answer and ARP reply within %.1f us", name, (now - asked_at_) * 1e-6);
+        return true;
+    }});
+}
+
+// The reset bit of the case written alone, then cleared by a second request
+// 40 us later, and then written alone once more without a clear
+void Bench::reachability_steps()
+{
+    const Settings& s = settings_;
+
+    for (const bool cleared : {true, false}) {
+        steps_.push_back({cleared ? "reset bit written" : "reset bit written again", 100'000'000,
+                          [this, &s](int64_t now, bool first) {
+            if (first) {
+                written_at_ = now;
+                pending_ = 1;
+                request_again({write_op(s.hold_register, s.hold_value)}, 40'000'000, 1, true, [this](const Reply&) {
+                    pending_ = 0;
+                });
+                return false;
+            }
+            return pending_ == 0 && now >= written_at_ + 40'000'000;
+        }});
+        if (cleared)
+            steps_.push_back({"clearing write 40 us later", 400'000'000, [this, &s](int64_t, bool first) {
+                if (!first) return pending_ == 0;
+                pending_ = 1;
+                request_again({write_op(s.hold_register, 0)}, 50'000'000, 6, false, [this, &s](const Reply& r) {
+                    checks_.check(r[0].status == 0, "clearing write to 0x%04x answered: status %u", s.hold_register,
+                                  r[0].status);
+                    pending_ = 0;
+                });
+                return false;
+            }});
+        reachable_step(cleared ? "reachable after the clearing write" : "reachable without a clearing write");
+    }
+}
+
+void Bench::finish_reg_reset(const std::vector<std::vector<uint64_t>>& received)
+{
+    long differ = 0, unstamped = 0, before = 0;
+    for (size_t i = 0; i < triggers_.size(); ++i) {
+        const ModelTrigger& trigger = triggers_[i];
+        if (trigger.rise_ps < reg_reset_at_) ++before;
+        if (trigger.stamp < 0) ++unstamped;
+        if (i >= received.size() || trigger.stamp < 0) continue;
+        const auto model = model_event(i, settings_.active_bank, false, 0);
+        if (received[i] == model) continue;
+        if (++differ > 3) continue;
+        checks_.note("event %zu (trigger at %.3f us, %.3f us after the reg reset): %zu words at the DAQ, number %llu",
+                     i, trigger.rise_ps * 1e-6, (trigger.rise_ps - reg_reset_at_) * 1e-6, received[i].size(),
+                     static_cast<unsigned long long>(received[i].back() >> 44 & 0xFFFF));
+        for (size_t w = 0; w < std::max(received[i].size(), model.size()) && w < 6; ++w) {
+            char daq[24] = "-", expected[24] = "-";
+            if (w < received[i].size())
+                std::snprintf(daq, sizeof daq, "%016llx", static_cast<unsigned long long>(received[i][w]));
+            if (w < model.size())
+                std::snprintf(expected, sizeof expected, "%016llx", static_cast<unsigned long long>(model[w]));
+            checks_.note("  %2zu daq %s model %s%s", w, daq, expected, std::string(daq) == expected ? "" : "  <");
+        }
+    }
+    checks_.check(received.size() == triggers_.size() && before > 0 && static_cast<size_t>(before) < triggers_.size(),
+                  "one event per trigger: %zu events at the DAQ for %zu triggers, %ld before the reg reset",
+                  received.size(), triggers_.size(), before);
+    checks_.check(differ == 0 && unstamped == 0, "every event as the model builds it and numbered in trigger order: "
+                  "%ld differ, %ld triggers not stamped", differ, unstamped);
+    checks_.check(daq_.answers == answers_before_ && daq_.epoch() == stream_epoch_before_ && !daq_.restarted_stream(),
+                  "no resync answer after the reg reset: %u answers before it, %u at the end, stream epoch %u then "
+                  "%u, stream %s", answers_before_, daq_.answers, stream_epoch_before_, daq_.epoch(),
+                  daq_.restarted_stream() ? "restarted" : "continued");
+    checks_.check(unit_drops_ == 0, "tdc and evt units out of reset throughout: %ld polls found one in reset",
+                  unit_drops_);
+    checks_.check(readdressed_at_ >= 0 && wrong_source_ == 0, "every frame from the board carries the configured "
+                  "MAC and IPv4 address: %ld do not", wrong_source_);
+    if (settings_.trigger_count_register)
+        checks_.check(trigger_count_ == static_cast<int64_t>(triggers_.size()), "TRIGGER_COUNT (0x%04x) %lld for %zu "
+                      "triggers sent (-1: not readable)", settings_.trigger_count_register,
+                      static_cast<long long>(trigger_count_), triggers_.size());
+}
+
+// ---------------------------------------------------------------------------
 // Pins
 
 void Bench::start_hits(int64_t now, double duration_ps)
@@ -1066,20 +1346,31 @@ void Bench::drive(int64_t now)
     }
 }
 
+// A PHY held in reset passes no frame either way.
 void Bench::poll_link(int64_t now)
 {
+    const bool phy_running = dut_->phy_reset_n;
     while (phy_.has_received()) {
         const auto frame = phy_.pop_received();
+        if (!phy_running) continue;
         if (!frame.fcs_good || frame.error) {
             ++board_bad_frames_;
             continue;
         }
+        const daq::Parsed parsed = daq::parse_frame(frame.data);
+        if (parsed.kind == daq::Parsed::Kind::arp_reply) ++arp_replies_;
+        if (readdressed_at_ >= 0 && now > readdressed_at_ + 10'000'000 && parsed.kind == daq::Parsed::Kind::udp
+            && (parsed.source.mac != board_.mac || parsed.source.ip != board_.ip))
+            ++wrong_source_;
         daq_.receive(frame.data);
     }
     daq_.tick(static_cast<uint64_t>(now));
     pump_tables();
     poll_host(now);
-    while (daq_.has_frame()) phy_.send_frame(daq_.pop_frame());
+    while (daq_.has_frame()) {
+        auto frame = daq_.pop_frame();
+        if (phy_running) phy_.send_frame(std::move(frame));
+    }
 }
 
 // ---------------------------------------------------------------------------
@@ -1101,6 +1392,8 @@ int Bench::run()
     dut_->eval();
     common_steps();
     if (settings_.kind == "loss") loss_steps();
+    else if (settings_.kind == "reg_reset") reg_reset_steps();
+    else if (settings_.kind == "reachability") reachability_steps();
     else calibration_steps();
 
     // Drain: every trigger sent and its event at the DAQ, or no new event for 100 us
@@ -1176,6 +1469,11 @@ void Bench::finish()
     if (aborted_) checks_.note("run stopped in step %zu of %zu", step_index_ + 1, steps_.size());
     checks_.check(step_index_ == steps_.size(), "every step of the run finished: %zu of %zu", step_index_,
                   steps_.size());
+    if (settings_.kind == "reachability") {
+        checks_.note("%u resync answers, %ld ARP replies, %ld stray register replies", daq_.answers, arp_replies_,
+                     stray_replies_);
+        return;
+    }
 
     // Words of the last 32 samples may still be on their way on either side.
     for (auto* words : {&rtl_words_, &model_words_})
@@ -1207,6 +1505,7 @@ void Bench::finish()
                   ring_events_.size(), received.size(), broken_ring_events_);
 
     if (settings_.kind == "loss") finish_loss(received);
+    else if (settings_.kind == "reg_reset") finish_reg_reset(received);
     else finish_calibration(received);
 
     checks_.check(daq_.header_errors == 0 && board_bad_frames_ == 0 && stray_replies_ == 0,
@@ -1561,12 +1860,20 @@ int main(int argc, char** argv)
     s.expect_tables = file.number("expect_tables", 1) != 0;
     s.limit_ps = static_cast<int64_t>(file.number("limit_us", 1500) * 1e6);
     s.need_tables = s.kind == "loss";
+    if (s.kind == "reg_reset") {
+        s.before_ps = file.number("before_reset_us", 30) * 1e6;
+        s.after_ps = file.number("after_reset_us", 60) * 1e6;
+    }
+    s.board_mac_low = value("board_mac_low");
+    s.board_ip = value("board_ip");
+    s.hold_register = address("hold_register");
+    s.hold_value = value("hold_value");
     for (const auto& key : file.unused()) {
         std::fprintf(stderr, "%s: unknown key %s\n", argv[1], key.c_str());
         return 2;
     }
-    if (s.kind != "loss" && s.kind != "calibration") {
-        std::fprintf(stderr, "%s: kind must be loss, soft_reset or calibration\n", argv[1]);
+    if (s.kind != "loss" && s.kind != "calibration" && s.kind != "reg_reset" && s.kind != "reachability") {
+        std::fprintf(stderr, "%s: kind must be loss, soft_reset, calibration, reg_reset or reachability\n", argv[1]);
         return 2;
     }
 
