@@ -188,6 +188,15 @@ module registers_tb;
     end
   end
 
+  // Working copies watched through a reg reset
+  logic watch_copies = 1'b0;
+  int   copy_disturbances = 0;
+
+  always @(posedge clk_reg)
+    if (watch_copies && (!tdc_config_valid || !evt_config_valid || !tx_config_valid || !rx_config_valid
+                         || match_offset != 11'd700 || tx_ip != 32'h0A00_0001 || rx_ip != 32'h0A00_0001))
+      copy_disturbances++;
+
   // Recovery time as the bench sees it: reg cycles from the cycle after the
   // loss flag clears until the tdc hold is released and the tdc copy is
   // valid again
@@ -639,8 +648,9 @@ module registers_tb;
     read_expect("trigger of the loss settled", ADDR_SETTLED_TRIGGERS, 32'h1);
     expect_equal("retired event issued", 32'(issued), 1);
 
-    // reg soft reset: local registers back to their reset values, the
-    // configuration and its working copies kept
+    // reg soft reset: SCRATCH back to its reset value, the configuration and
+    // every working copy kept, also through the next refresh
+    watch_copies = 1'b1;
     write_register(ADDR_SOFT_RESET, 32'(1 << DOMAIN_REG));
     wait (!reg_rst_n);
     wait (reg_rst_n);
@@ -648,7 +658,12 @@ module registers_tb;
     read_expect("recovery time kept through a reg reset", ADDR_RECOVERY_TIME, 32'(recovery_seen));
     read_expect("trigger count kept through a reg reset", ADDR_TRIGGER_COUNT, 32'h1);
     read_expect("MATCH_OFFSET kept through a reg reset", ADDR_MATCH_OFFSET, 32'd700);
-    wait_cycles(60);
+    read_expect("IP_ADDRESS kept through a reg reset", ADDR_IP_ADDRESS, 32'h0A00_0001);
+    @(negedge clk_reg);
+    registers.refresh_count = 16'hFFF0;
+    wait_cycles(80);
+    watch_copies = 1'b0;
+    expect_equal("reg cycles with a working copy invalid or changed by the reg reset", 32'(copy_disturbances), 0);
     expect_equal("evt copy kept through a reg reset", 32'(match_offset), 700);
 
     // Trigger late in the hold. It rises eight cycles before the settle time
