@@ -926,6 +926,75 @@ the two.
 The tables themselves are compared with the model's engine in the unit
 testbench of the engine (Code-density engine unit testbench), not here.
 
+reg reset in traffic
+~~~~~~~~~~~~~~~~~~~~
+
+``top_reg_reset`` (``kind reg_reset``) first moves the board to MAC
+02:00:00:00:00:31 and 192.168.100.51, so that a copy falling back to the
+reset address shows. The DAQ model follows the new address. Physics and
+300 kHz of triggers then run with the DAQ acknowledging every packet, and
+after 50 us one request writes SOFT_RESET.REG. The register port must
+restart its 100 ms quiet time, so a session-open 20 us after the reset is
+dropped. The bench then sets the quiet counter of ``register_engine`` close
+to its end, as at power-up, because 100 ms is far beyond a CI run. A new
+session is opened at the configured address and the configuration is read
+back, and traffic goes on for another 60 us.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Check
+     - Rule
+   * - quiet time
+     - the quiet counter restarted at the reset, a session-open 20 us after
+       it dropped, a session-open at the configured address answered once
+       the quiet time ends
+   * - configuration kept
+     - MAC_LOW, IP_ADDRESS, L, W, widening and ACTIVE_BANK read back as
+       written, STATUS.CONFIG_VALID set for all four copies, the clock epoch
+       unchanged
+   * - units
+     - ``tdc_unit_rst_n`` and ``evt_unit_rst_n`` high at every poll from the
+       start of the traffic to its end
+   * - stream
+     - no resync answer after the reset, the DAQ's stream epoch unchanged and
+       no restart flag
+   * - events
+     - one event per trigger, each equal to the model's and numbered in
+       trigger order across the reset, the DAQ stream equal to the
+       builder's ring writes
+   * - address
+     - every UDP frame from the board, from 10 us after the new address was
+       written, carries the configured MAC and IPv4 address
+   * - TRIGGER_COUNT and raw words
+     - as in the loss cases
+
+Reset bits written alone
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``top_rx_reset_alone`` and ``top_phy_reset_alone`` (``kind reachability``)
+write SOFT_RESET.RX or PHY_CONTROL.RESET in a request of their own, without
+the machine clock, so they take a few seconds. The bit is cleared by a
+second request 40 us later, and then written alone once more with no
+clearing write. The PHY model passes no frame in either direction while
+``phy_reset_n`` is low, as a PHY in reset does. The register host sends a
+request again with the same sequence number every 50 us, so a reply lost
+while the PHY is in reset comes back from the board's cached reply.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Check
+     - Rule
+   * - clearing write
+     - answered with status 0 within six tries
+   * - reachable, after the clearing write and without one
+     - a register read answered within 16 tries, with SOFT_RESET bits 5:0,
+       PHY_CONTROL.RESET and the rx and PHY reset bits of STATUS clear, a
+       resync answer and an ARP reply from the board
+
 Running
 ~~~~~~~
 
@@ -962,6 +1031,11 @@ values.
        triggers at 150 ns spacing runs from 2 us before the write that
        clears the bit to 4 us after it, so triggers are owed when the bit
        clears.
+   * - ``top_reg_reset``
+     - 2 MHz of hits and 300 kHz of triggers, SOFT_RESET.REG after 50 us of
+       traffic, 60 us of traffic after the new session, about 12 s
+   * - ``top_rx_reset_alone``, ``top_phy_reset_alone``
+     - no machine clock, hits or triggers, about 3 s each
    * - ``top_pulser_traffic``
      - 4 MHz of hits on all channels, 300 kHz of triggers and the pulser for
        100 us. No table can be built in that time, so the swap checks are
@@ -1080,6 +1154,40 @@ have not run on a design with the pulser and engines, so their swap, table
 and injection checks are unexercised in this tree. They do not reset the
 pulser domain, do not compare the built tables with the model's engine,
 and do not cover a host write to ACTIVE_BANK that meets an engine swap.
+
+Register block testbench
+------------------------
+
+``tb/top/registers_tb.sv`` runs the frame of ``bergamot_top`` (clocks on
+the PLL models, ``reset_control``, ``registers`` and their crossings) with
+the bus driven directly and stand-ins for the units. Each domain's status
+word counts its own cycles, the dispatcher issues every retired event at
+once, and the table RAM answers three evt cycles after a request, returning
+the replaced word on a write as the lookups do. It covers the status codes,
+the working copies and their votes, the domain resets, the supervisor and
+the trigger books. ``make -C tb/top test`` runs it (the step ``top-tests``
+of ``make test``). Its build takes about 20 s and its run 2 s.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Check
+     - Rule
+   * - TABLE_DATA kept
+     - with TABLE_DATA = 0xCD2, a write command to word 0x0A1 of channel 0
+       and a second one to 0x0A2, TABLE_DATA still reads 0xCD2 after the
+       first, and both words read back 0xCD2
+   * - MDC period
+     - the shortest MDC period of a write frame, in reg cycles times
+       20 ns / 1.00005 (the oscillator 50 ppm fast), at least 400 ns, and
+       high and low each at least 160 ns (IEEE 802.3 clause 22), over 64
+       rising edges
+   * - reg reset
+     - SCRATCH back at its reset value, MATCH_OFFSET and IP_ADDRESS read back
+       as written, and from the reset to 80 cycles after the next refresh
+       (brought forward through the refresh counter) every working copy
+       valid and unchanged
 
 Four-state run of bergamot_top
 ------------------------------
