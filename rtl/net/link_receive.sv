@@ -35,6 +35,8 @@ module link_receive
   output logic [168:0] control_data,
   input  logic         control_ready,
 
+  // an accepted UDP frame for neither port, counted with the ignored frames
+  output logic         port_ignored,
   output logic [15:0]  error_count,
   output logic [15:0]  overflow_count
 );
@@ -134,6 +136,7 @@ module link_receive
     request_valid  <= 1'b0;
     request_commit <= 1'b0;
     request_abort  <= 1'b0;
+    port_ignored   <= 1'b0;
 
     if (!rst_n) begin
       error_count    <= '0;
@@ -190,7 +193,10 @@ module link_receive
         end else begin
           error_count <= error_count + 1'b1;
         end
-      end else if (rejected || accepted) begin
+      end else if (accepted) begin
+        request_abort <= 1'b1;
+        port_ignored  <= 1'b1;
+      end else if (rejected) begin
         request_abort <= 1'b1;
       end
     end

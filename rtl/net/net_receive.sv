@@ -18,6 +18,8 @@ module net_receive
   input  logic        frame_start,
   input  logic        frame_end,
   input  logic        frame_good,
+  // the link's verdict on an accepted frame for neither board port
+  input  logic        port_ignored,
 
   // UDP payload
   output logic        payload_valid,
@@ -237,6 +239,10 @@ module net_receive
         payload_left  <= payload_left - 1'b1;
         payload_done  <= payload_left == 16'd1;
       end
+
+      // The link judges the port four cycles after the frame end, long
+      // before the next frame can end, so the two increments never meet.
+      if (port_ignored) ignored_count <= ignored_count + 1'b1;
 
       if (frame_end) begin
         in_frame <= 1'b0;

@@ -168,10 +168,11 @@ module net_top
   logic [47:0] arp_mac;
   logic [31:0] arp_ip;
   logic [15:0] rx_ignored;
+  logic        port_ignored;
 
   net_receive checks (
     .clk(rx_clk), .rst_n(checks_rst_n), .board_mac(rx_mac), .board_ip(rx_ip),
-    .byte_valid, .byte_data, .frame_start, .frame_end, .frame_good,
+    .byte_valid, .byte_data, .frame_start, .frame_end, .frame_good, .port_ignored,
     .payload_valid, .payload_data, .payload_index, .payload_port,
     .accept, .reject, .source_mac, .source_ip, .source_port, .payload_length,
     .arp_request, .arp_mac, .arp_ip, .ignored_count(rx_ignored)
@@ -198,7 +199,7 @@ module net_top
     .request_commit, .request_abort, .request_free,
     .request_resetting(request_write_resetting),
     .control_valid(control_write), .control_data(control_entry), .control_ready(control_space),
-    .error_count(link_errors), .overflow_count(rx_overflows)
+    .port_ignored, .error_count(link_errors), .overflow_count(rx_overflows)
   );
 
   // crossings out of rx

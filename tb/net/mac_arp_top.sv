@@ -40,7 +40,7 @@ module mac_arp_top (
 
   net_receive checks (
     .clk(rx_clk), .rst_n(rx_rst_n), .board_mac(MAC), .board_ip(IP),
-    .byte_valid, .byte_data, .frame_start, .frame_end, .frame_good,
+    .byte_valid, .byte_data, .frame_start, .frame_end, .frame_good, .port_ignored(1'b0),
     .payload_valid, .payload_data, .payload_index, .payload_port(udp_port),
     .accept(udp_accept), .reject, .source_mac, .source_ip, .source_port,
     .payload_length(udp_length),

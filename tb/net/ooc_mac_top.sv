@@ -58,7 +58,7 @@ module ooc_mac_top (
 
   net_receive checks (
     .clk(rx_clk), .rst_n(rx_rst_n), .board_mac, .board_ip,
-    .byte_valid, .byte_data, .frame_start, .frame_end, .frame_good,
+    .byte_valid, .byte_data, .frame_start, .frame_end, .frame_good, .port_ignored(1'b0),
     .payload_valid, .payload_data, .payload_index, .payload_port, .accept, .reject,
     .source_mac, .source_ip, .source_port, .payload_length,
     .arp_request, .arp_mac, .arp_ip, .ignored_count
