@@ -179,13 +179,16 @@ module link_receive
       // a FIFO reset under the frame loses entries already written
       if (request_resetting) overflow <= 1'b1;
 
+      // A malformed request is a link error even when the FIFO had no room.
+      // One of more than 16 operations always trips the entry limit above,
+      // so the form must be judged before the overflow.
       if (accepted && register_frame) begin
         if ((register_ok || session_ok) && !overflow) begin
           request_commit <= 1'b1;
         end else begin
           request_abort <= 1'b1;
-          if (overflow) overflow_count <= overflow_count + 1'b1;
-          else          error_count    <= error_count + 1'b1;
+          if (!(register_ok || session_ok)) error_count    <= error_count + 1'b1;
+          else                              overflow_count <= overflow_count + 1'b1;
         end
       end else if (accepted && stream_frame) begin
         if (acknowledge_ok || resync_ok) begin
