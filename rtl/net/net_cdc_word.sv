@@ -29,7 +29,11 @@ module net_cdc_word #(
 
   logic             acknowledge;
   logic             request_synced;
-  logic             destination_running;
+  // Low from configuration, because it gates the loads of the never-reset
+  // word and must be known at the first edge, before the reset has reached it.
+  /* verilator lint_off PROCASSINIT */
+  logic             destination_running = 1'b0;
+  /* verilator lint_on PROCASSINIT */
 
   // source holds the word until the toggle comes back
   logic             request;

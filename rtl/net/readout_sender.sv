@@ -58,9 +58,7 @@ module readout_sender
   state_t state;
 
   // commands to the protected state
-  logic            command_resync;
   logic [31:0]     resync_token;
-  destination_t    resync_destination;
   logic            command_replay;
   logic            command_ack;
   logic [31:0]     ack_position;
@@ -72,10 +70,13 @@ module readout_sender
   logic            packet_new;
   logic [7:0]      packet_length;
   logic [8:0]      header_countdown;
-  // The epoch outlives resets, so its step flop starts cleared at
-  // configuration instead of stepping it on the first edge.
+  // The epoch and destination outlive resets, so the flops that step and
+  // load them start cleared at configuration instead of acting on the first
+  // edges, before the reset has arrived.
   /* verilator lint_off PROCASSINIT */
-  logic            epoch_step = 1'b0;
+  logic            epoch_step         = 1'b0;
+  logic            command_resync     = 1'b0;
+  destination_t    resync_destination = '0;
   /* verilator lint_on PROCASSINIT */
 
   stream_offsets_t offsets;

@@ -173,7 +173,12 @@ module bergamot_top #(
   // only, whatever the working copies do.
   logic coarse_aligned;
   logic tdc_unit_rst_n;
-  logic evt_unit_rst_n;
+  // Low from configuration. The never-reset stream epoch and destination load
+  // at every evt edge, so the sender must be held from the first edge on,
+  // before evt_rst_n has reached this flop.
+  /* verilator lint_off PROCASSINIT */
+  logic evt_unit_rst_n = 1'b0;
+  /* verilator lint_on PROCASSINIT */
 
   always_ff @(posedge clk_tdc or negedge tdc_rst_n) begin
     if (!tdc_rst_n)                              tdc_unit_rst_n <= 1'b0;
