@@ -822,9 +822,14 @@ other line is one step, taken in order.
      - the evt domain is reset alone
    * - ``deliver <name>``
      - a packet marked ``held=<name>`` earlier is delivered now
+   * - ``board counts <counter>=n``
+     - LINK_STATUS[2] (``ignored``), [3] (``errors``) or [4] (``overflows``)
+       moved by n since the case began
 
 A ``lost`` field means that the packet is checked but not delivered (from
-the board) or not sent (from the testbench). ``held=<name>`` delays a
+the board) or not sent (from the testbench). On a sent packet ``port=n``
+replaces the board's stream or register port, and ``operations=n`` gives a
+register request n operations. ``held=<name>`` delays a
 packet until its ``deliver`` step. Packet names are ``data``, ``probe``,
 ``resync_answer``, ``resync_request``, ``ack``, ``register_request``,
 ``register_reply``, ``session_open`` and ``session_reply``, and field names

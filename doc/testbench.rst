@@ -538,6 +538,52 @@ with every bench rebuilt. It ended with 25 passed, 10 failed.
        and the epoch, which has no reset, counts it at the first evt edge.
        With seeds 2 and 3 these cases pass.
 
+Link counters on net_top
+------------------------
+
+``tb/net/tb_link_cases.cpp`` plays message sequences against ``net_top``
+alone, in the language of doc/link_protocol.rst (Test cases). Besides the
+cases of ``tests/cases/link/`` it runs those of
+``tests/cases/link_counters/``, which check how the frames that the board
+drops are counted. These cases use three more forms.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Form
+     - Meaning
+   * - ``port=n`` on a sent packet
+     - the packet goes to UDP port n of the board's MAC and IPv4 address
+   * - ``operations=n`` on a register request
+     - the request holds n operations on the same address (8 + 8n bytes)
+   * - ``board counts ignored=a errors=b overflows=c``
+     - LINK_STATUS[2], [3] and [4] as ``net_top`` hands them to reg, counted
+       from the start of the case and read 5 us after the step, so that the
+       crossing into reg has followed
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Case
+     - What it checks
+   * - ``other_udp_port``
+     - a resync request and a session-open sent to port 50007 get no answer
+       and are both counted in LINK_STATUS[2], neither in [3] or [4], and a
+       resync request to the stream port is answered after them
+   * - ``register_request_17``
+     - a register request of 17 operations (144 bytes) gets no reply, nothing
+       of it is executed, and it is counted in LINK_STATUS[3] and not in [4].
+       The same sequence number with one operation is executed after it, and
+       then a request of 16 operations.
+
+``make -C tb/net link-counters`` runs them, as the step
+``unit-net-counters`` of ``make test``. On the tree of a61b71b both cases
+fail, the first with ``ignored counted 0``, the second with ``errors counted
+0`` and ``overflows counted 1``, so the step is listed in
+``tests/known_failures.txt``.
+
 Testbench of bergamot_top
 -------------------------
 

@@ -39,6 +39,7 @@ STEPS = [
     ("unit-event",          "make --no-print-directory -C tb/event test", []),
     ("unit-net",            "make --no-print-directory -C tb/net test"
                             " && make --no-print-directory -C tb/net fault", []),
+    ("unit-net-counters",   "make --no-print-directory -C tb/net link-counters", ["unit-net"]),
     ("top-tests",           "make --no-print-directory -C tb/top test", ["model-selftest"]),
     ("top-bench",           "make --no-print-directory -C tb/top top-bench", ["model-selftest"]),
     ("top-cases",           "make --no-print-directory -C tb/top top-cases", ["model-selftest"]),

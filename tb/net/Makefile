@@ -13,9 +13,10 @@ VERILATOR_FLAGS := --cc --exe --build -j 2 -Wall --assert -Wno-PINCONNECTEMPTY -
 
 TESTS := tb_mac_arp tb_net_top tb_link_cases
 CASES := $(ROOT)/tests/cases/link
+COUNTER_CASES := $(ROOT)/tests/cases/link_counters
 NET_GENERICS := -GTIMER_CYCLES=9000 -GFLUSH_CYCLES=180 -GQUIET_CYCLES=500
 
-.PHONY: all test lint fault $(TESTS) reply_decode_tb
+.PHONY: all test lint fault link-counters $(TESTS) reply_decode_tb
 all: test
 
 define testbench
@@ -33,6 +34,10 @@ $(eval $(call testbench,tb_net_top,net_top,$(NET_GENERICS)))
 $(eval $(call testbench,tb_link_cases,net_top,$(NET_GENERICS),$(CASES)))
 
 test: $(TESTS) reply_decode_tb
+
+# LINK_STATUS counts of dropped frames, a step of its own in make test
+link-counters: $(BUILD)/tb_link_cases/Vtb_link_cases
+	$(BUILD)/tb_link_cases/Vtb_link_cases $(COUNTER_CASES)
 
 # SECDED correction of reply words in register_transmit, in SystemVerilog
 $(BUILD)/reply_decode_tb/reply_decode_tb: reply_decode_tb.sv $(RTL)/common/secded.sv $(RTL)/net/register_transmit.sv

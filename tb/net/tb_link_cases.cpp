@@ -119,6 +119,7 @@ class CaseRunner {
     // past the quiet time of the testbench build
     bench_.run_us(15);
     executed_at_start_ = bench_.slave.transactions;
+    counts_at_start_ = counts();
   }
 
   bool run(const std::vector<Step>& steps) {
@@ -161,6 +162,8 @@ class CaseRunner {
       unsigned count = bench_.slave.transactions - executed_at_start_;
       if (count != number(step.fields.at("count")))
         fail("register bus saw " + std::to_string(count) + " transactions");
+    } else if (w.size() >= 2 && w[0] == "board" && w[1] == "counts") {
+      check_counts(step);
     } else if (w.size() >= 2 && w[0] == "reset" && w[1] == "readout") {
       bench_.ring_reset = true;
       bench_.reset_domain(bench_.dut.evt_rst_n, bench_.evt, 20);
@@ -197,18 +200,21 @@ class CaseRunner {
     } else if (kind == "register_request") {
       port = kRegisterPort;
       bool write = std::find(step.words.begin(), step.words.end(), "write") != step.words.end();
-      payload = {0x10, 1};
+      unsigned operations = f.count("operations") ? number(f.at("operations")) : 1;
+      payload = {0x10, uint8_t(operations)};
       daq::put16(payload, uint16_t(number(f.at("seq"))));
       daq::put32(payload, number(f.at("session")));
-      payload.push_back(write ? 2 : 1);
-      payload.push_back(0);
-      daq::put16(payload, f.at("address") == "scratch" ? kScratch : uint16_t(number(f.at("address"))));
-      daq::put32(payload, write ? number(f.at("data")) : 0);
+      for (unsigned i = 0; i < operations; i++) {
+        payload.push_back(write ? 2 : 1);
+        payload.push_back(0);
+        daq::put16(payload, f.at("address") == "scratch" ? kScratch : uint16_t(number(f.at("address"))));
+        daq::put32(payload, write ? number(f.at("data")) : 0);
+      }
     } else {
       fail("unknown packet " + kind);
     }
     daq::Endpoint to = bench_.board;
-    to.port = port;
+    to.port = f.count("port") ? uint16_t(number(f.at("port"))) : port;
     daq::Endpoint from = bench_.host;
     from.port = port == kStreamPort ? 40000 : 40001;
     return daq::build_udp(from, to, payload);
@@ -274,6 +280,27 @@ class CaseRunner {
     }
   }
 
+  // LINK_STATUS[2], [3] and [4] as net_top carries them into reg
+  std::map<std::string, unsigned> counts() {
+    return {{"ignored", bench_.dut.status_rx_ignored},
+            {"errors", bench_.dut.status_link_errors},
+            {"overflows", bench_.dut.status_rx_overflows}};
+  }
+
+  // Counts are taken after the crossing into reg has had time to follow
+  void check_counts(const Step& step) {
+    bench_.run_us(5);
+    auto now = counts();
+    for (const auto& [key, value] : step.fields) {
+      if (!now.count(key)) {
+        fail("no counter " + key);
+        continue;
+      }
+      unsigned seen = (now[key] - counts_at_start_[key]) & 0xFFFF;
+      if (seen != number(value)) fail(key + " counted " + std::to_string(seen));
+    }
+  }
+
   std::string name_;
   Bench bench_;
   bool ok_ = true;
@@ -283,6 +310,7 @@ class CaseRunner {
   std::string forbidden_;
   size_t forbidden_until_ = 0;
   unsigned executed_at_start_ = 0;
+  std::map<std::string, unsigned> counts_at_start_;
 };
 
 }  // namespace
