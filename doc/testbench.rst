@@ -1041,6 +1041,37 @@ while the PHY is in reset comes back from the board's cached reply.
        PHY_CONTROL.RESET and the rx and PHY reset bits of STATUS clear, a
        resync answer and an ARP reply from the board
 
+Power-up from random flops
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The case kind ``quiet_start`` powers the board up with every flop that has
+no initial value started at random (``randReset(2)`` and the seed of the
+run in Verilator's context), once for each of ``seeds`` seeds from ``seed``
+on, in one process. Only the oscillator and the PHY's receive clock run, and
+nothing is sent to the board for ``quiet_us``. Until the first resync
+request the board sends no stream traffic (doc/link_protocol.rst, Addresses
+and ports), and with nothing sent it has nothing to answer either, so any
+frame fails the seed and is printed with its UDP port, type, epoch and
+flags. Then a resync request is sent, and its answer must open epoch 1 at
+offset 0 with no flags set.
+
+Random start values can do two things that the device, whose flops all take
+their configuration values, cannot. The output flops can toggle the pins
+before the PLLs lock, so a frame with a bad FCS that ends before 2 us is
+only counted. An assertion can fire on state that its reset has not reached
+yet, so errors are only counted up to 3 us (the last domain of the run, evt,
+is released at about 2.9 us), and any error after that fails the seed. The
+case also passes ``+sdram_checks_from_ns=3000`` to ``sdram_model.sv``, which
+neither checks nor decodes the SDRAM pins before that time.
+
+``top_quiet_start`` runs 32 seeds for 45 us each, past the 43 us that the
+four-state run below judges, in about 25 s. On the tree of a61b71b seeds 4,
+6, 10, 16, 17, 29 and 32 send an unsolicited resync answer (type 3, epoch 1,
+flags 3) at 3.7 us, and the later request is answered in epoch 2, so the
+case is listed in ``tb/top/cases/known_failures.txt``. At that rate (7 of
+32) a set of 32 fresh seeds misses the fault with a probability of about
+0.04%.
+
 Running
 ~~~~~~~
 
@@ -1056,7 +1087,7 @@ long one (``CASE_TIMEOUT``). ``CASE_DESIGN`` builds the bench around
 another tree and ``CASE_BUILD`` moves the build. These cases start from all
 flops at zero, as ``top_bench`` does, through the case keyword
 ``initial zero``, which makes the runner leave out the random initial
-values.
+values. ``top_quiet_start`` sets its own.
 
 .. list-table::
    :header-rows: 1
@@ -1093,6 +1124,9 @@ values.
        minute, and the pulser and engines slow the bench further, so we
        expect well over half an hour, and ``top-cases-long`` allows 7,200 s
        a case.
+   * - ``top_quiet_start``
+     - 32 power-ups from random flops, seeds 1 to 32, 45 us each without
+       traffic, then one resync request
 
 Last run
 ~~~~~~~~

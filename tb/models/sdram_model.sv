@@ -61,6 +61,13 @@ module sdram_model #(
 
   initial refresh_loss_ok = $test$plusargs("sdram_refresh_loss_ok");
 
+  // With +sdram_checks_from_ns=T the pins are neither checked nor decoded
+  // before T, for runs whose flops start random and so move the pins at time
+  // zero
+  real checks_from;
+
+  initial if (!$value$plusargs("sdram_checks_from_ns=%f", checks_from)) checks_from = 0.0;
+
   logic [15:0] memory [WORDS];
 
   // Bank and device state
@@ -149,18 +156,20 @@ module sdram_model #(
 
   // Input setup and hold
   always @(cke, cs_n, ras_n, cas_n, we_n, ba, a, dqm) begin
-    if (last_edge > NEVER && $realtime - last_edge < T_IH) violation("command or address hold time");
+    if (last_edge > NEVER && $realtime - last_edge < T_IH && $realtime >= checks_from)
+      violation("command or address hold time");
     last_input_change = $realtime;
   end
 
   always @(dq_in, dq_in_driven) begin
-    if (last_write_edge > NEVER && $realtime - last_write_edge < T_DH) violation("write data hold time");
+    if (last_write_edge > NEVER && $realtime - last_write_edge < T_DH && $realtime >= checks_from)
+      violation("write data hold time");
     last_dq_change = $realtime;
   end
 
   // Bus contention on either clock phase
   always @(posedge clk or negedge clk) begin
-    if (dq_driven && dq_in_driven) violation("DQ driven by controller and device at once");
+    if (dq_driven && dq_in_driven && $realtime >= checks_from) violation("DQ driven by controller and device at once");
   end
 
   always @(posedge clk) begin
@@ -174,10 +183,11 @@ module sdram_model #(
     if (first_edge == NEVER) first_edge = now;
     if (mode_set && last_edge > NEVER)
       require(now - last_edge >= (cas_latency == 2 ? T_CK_CL2 : T_CK_CL3) - 0.001, "clock period below tCK for the CAS latency");
-    if (last_input_change > NEVER) require(now - last_input_change >= T_IS, "command or address setup time");
+    if (last_input_change > NEVER && now >= checks_from)
+      require(now - last_input_change >= T_IS, "command or address setup time");
     last_edge = now;
     edges_since_mode++;
-    require(cke === 1'b1, "CKE low (power down and self refresh are not modelled)");
+    if (now >= checks_from) require(cke === 1'b1, "CKE low (power down and self refresh are not modelled)");
 
     if (initialized && now - last_refresh > T_REFI) begin
       if (!refresh_loss_ok) violation("refresh interval exceeded");
@@ -194,7 +204,7 @@ module sdram_model #(
     end
     pipe_valid[4] = 1'b0;
 
-    command = cs_n === 1'b0;
+    command = cs_n === 1'b0 && now >= checks_from;
     bank    = int'(ba);
 
     if (command && {ras_n, cas_n, we_n} != 3'b111) begin

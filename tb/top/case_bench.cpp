@@ -103,6 +103,8 @@ struct Settings {
     // reset bit written alone and cleared by a second request
     uint16_t hold_register = 0;
     uint32_t hold_value = 0;
+    // power-up from random flops, nothing sent before the resync request
+    double quiet_ps = 45e6;
 };
 
 struct ModelTrigger {
@@ -125,6 +127,7 @@ class Bench {
 public:
     explicit Bench(const Settings& settings);
     int run();
+    int run_quiet_start();
 
     void tdc_edge(double t_ps, uint32_t count, bool aligned, bool live, uint32_t toggles);
     void raw_word(int channel, uint32_t raw);
@@ -354,6 +357,123 @@ Bench::Bench(const Settings& settings) : settings_(settings), checks_("case_benc
     rtl_words_.resize(kChannels);
     model_words_.resize(kChannels);
     plan_tables();
+}
+
+// ---------------------------------------------------------------------------
+// Power-up from random flops
+
+// Every flop without an initial value starts from this case's seed. Nothing is
+// sent to the board for the quiet time, so no frame may leave it, and the first
+// resync request must then open epoch 1.
+int Bench::run_quiet_start()
+{
+    context_ = std::make_unique<VerilatedContext>();
+    context_->commandArgs(tb::argument_count, tb::arguments);
+    const char* sdram_checks[] = {"+sdram_checks_from_ns=3000"};
+    context_->commandArgsAdd(1, sdram_checks);
+    context_->randReset(2);
+    context_->randSeed(static_cast<int>(settings_.seed));
+
+    // An assertion may fire on random state before the resets have reached
+    // its flops, so errors stop the run only once the domains are released.
+    context_->errorLimit(1'000'000);
+    dut_ = std::make_unique<Vcase_bench>(context_.get());
+    dut_->oscillator = 0;
+    dut_->machine_clock_p = 0;
+    dut_->trigger_p = 0;
+    dut_->hit_p = 0;
+    dut_->rgmii_rxc = 0;
+    dut_->rgmii_rx_ctl = 0;
+    dut_->rgmii_rxd = 0;
+    context_->time(0);
+    dut_->eval();
+
+    constexpr uint32_t kToken = 0x51E7;
+    constexpr int64_t kPinNoisePs = 2'000'000;
+    constexpr int64_t kReleasedPs = 3'000'000;
+    const int64_t answer_limit = static_cast<int64_t>(settings_.quiet_ps) + 200'000'000;
+    long early_frames = 0, noise_frames = 0;
+    int early_errors = -1;
+    bool requested = false, answered = false;
+    int64_t now = 0;
+
+    while (!answered && !context_->gotFinish() && now <= answer_limit) {
+        now = std::min(oscillator_edge(oscillator_n_), rxc_edge(rxc_n_));
+        if (dut_->eventsPending()) now = std::min(now, static_cast<int64_t>(dut_->nextTimeSlot()));
+        context_->time(static_cast<uint64_t>(now));
+        drive(now);
+        const bool rx_edge = rxc_edge(rxc_n_) == now;
+        if (rx_edge) {
+            dut_->rgmii_rxc = rxc_n_ % 2;
+            ++rxc_n_;
+        }
+        dut_->eval();
+        if (rx_edge) {
+            const auto pins = phy_.rx_pins(!dut_->rgmii_rxc);
+            dut_->rgmii_rxd = pins.rxd;
+            dut_->rgmii_rx_ctl = pins.ctl;
+            dut_->eval();
+        }
+        if (dut_->rgmii_txc != txc_level_) {
+            txc_level_ = dut_->rgmii_txc;
+            phy_.sample_tx(txc_level_, dut_->rgmii_txd, dut_->rgmii_tx_ctl);
+        }
+
+        while (phy_.has_received()) {
+            const auto frame = phy_.pop_received();
+            const auto parsed = daq::parse_frame(frame.data);
+            const auto& payload = parsed.payload;
+            const bool udp = frame.fcs_good && !frame.error && parsed.kind == daq::Parsed::Kind::udp;
+            const int type = udp && !payload.empty() ? payload[0] : -1;
+            // Random starts of the output flops can toggle the pins before the
+            // PLLs lock, which the device cannot do.
+            if (!requested && !frame.fcs_good && now < kPinNoisePs) {
+                ++noise_frames;
+                continue;
+            }
+            if (!requested) {
+                ++early_frames;
+                checks_.check(false, "frame at %.3f us before any request: %zu bytes, UDP port %u, type %d, epoch "
+                              "%d, flags %d", now * 1e-6, frame.data.size(), udp ? unsigned(parsed.source.port) : 0u, type,
+                              udp && payload.size() > 1 ? payload[1] : -1,
+                              udp && payload.size() > 3 ? daq::get16(&payload[2]) : -1);
+                continue;
+            }
+            if (type != 0x03 || payload.size() < 16) {
+                checks_.check(false, "frame at %.3f us after the resync request is not a resync answer: type %d",
+                              now * 1e-6, type);
+                continue;
+            }
+            answered = true;
+            const uint32_t epoch = payload[1], flags = daq::get16(&payload[2]);
+            const uint32_t offset = daq::get32(&payload[4]), token = daq::get32(&payload[8]);
+            checks_.check(epoch == 1 && flags == 0 && offset == 0 && token == kToken,
+                          "first resync request answered in epoch 1: epoch %u, flags %u, offset %u, token %x",
+                          epoch, flags, offset, token);
+        }
+
+        if (early_errors < 0 && now >= kReleasedPs) {
+            early_errors = context_->errorCount();
+            context_->errorLimit(early_errors + 1);
+        }
+
+        if (!requested && now >= static_cast<int64_t>(settings_.quiet_ps)) {
+            requested = true;
+            checks_.check(early_frames == 0, "no frame from the board in the first %.0f us: %ld",
+                          settings_.quiet_ps * 1e-6, early_frames);
+            std::vector<uint8_t> payload{0x04, 0, 0, 0};
+            daq::put32(payload, kToken);
+            phy_.send_frame(daq::build_udp(host_, board_, payload));
+        }
+    }
+    dut_->final();
+    checks_.check(answered, "resync answer within 200 us of the request");
+    checks_.check(early_errors >= 0 && context_->errorCount() == early_errors,
+                  "no assertion failed after 3 us: %d before, %d after", early_errors,
+                  context_->errorCount() - std::max(early_errors, 0));
+    checks_.note("seed %llu, simulated %.1f us, %ld frames with a bad FCS before 2 us",
+                 static_cast<unsigned long long>(settings_.seed), now * 1e-6, noise_frames);
+    return checks_.finish();
 }
 
 // ---------------------------------------------------------------------------
@@ -1806,6 +1926,24 @@ extern "C" void case_table_write(int channel, int address, unsigned int word)
 extern "C" void case_release(double t_ps, unsigned int bank) { bench->release(t_ps, bank); }
 extern "C" void case_take(double t_ps, unsigned int bank) { bench->take(t_ps, bank); }
 
+// one power-up a seed, from the case's seed on
+static int quiet_start(const Settings& settings, int seeds, const std::string& name)
+{
+    int failed = 0;
+    for (int i = 0; i < seeds; ++i) {
+        Settings one = settings;
+        one.seed = settings.seed + static_cast<uint64_t>(i);
+        std::printf("seed %llu\n", static_cast<unsigned long long>(one.seed));
+        Bench top(one);
+        bench = &top;
+        if (top.run_quiet_start() != 0) ++failed;
+        bench = nullptr;
+    }
+    std::printf("%s %s (case_bench, %d of %d seeds failed)\n", failed == 0 ? "PASS" : "FAIL", name.c_str(), failed,
+                seeds);
+    return failed == 0 ? 0 : 1;
+}
+
 int main(int argc, char** argv)
 {
     tb::argument_count = argc;
@@ -1868,12 +2006,15 @@ int main(int argc, char** argv)
     s.board_ip = value("board_ip");
     s.hold_register = address("hold_register");
     s.hold_value = value("hold_value");
+    const int seeds = static_cast<int>(file.number("seeds", 1));
+    s.quiet_ps = file.number("quiet_us", 45) * 1e6;
     for (const auto& key : file.unused()) {
         std::fprintf(stderr, "%s: unknown key %s\n", argv[1], key.c_str());
         return 2;
     }
+    if (s.kind == "quiet_start") return quiet_start(s, seeds, name);
     if (s.kind != "loss" && s.kind != "calibration" && s.kind != "reg_reset" && s.kind != "reachability") {
-        std::fprintf(stderr, "%s: kind must be loss, soft_reset, calibration, reg_reset or reachability\n", argv[1]);
+        std::fprintf(stderr, "%s: kind must be loss, soft_reset, calibration, reg_reset, reachability or quiet_start\n", argv[1]);
         return 2;
     }
 
