@@ -1365,7 +1365,8 @@ which agree to the nanosecond.
        5,000 reg cycles
 
 Each port is checked from the release of the domain that drives it, and the
-run ends 20 us after the last release. The rules are applied at the pins.
+run ends 20 us after the last release, and not before 45 us. The rules are
+applied at the pins, and two signals of ``net_top`` are judged as well.
 ``sdram_clk`` rises half an evt cycle after the command pins change, so the
 SDRAM rules are sampled there, as the device samples them.
 
@@ -1389,9 +1390,12 @@ SDRAM rules are sampled there, as the device samples them.
      - ``evt_unit_rst_n``
      - bytes with DQM low known at a rising ``sdram_clk`` with WRITE, free
        otherwise
-   * - ``rgmii_txc``, ``rgmii_tx_ctl``
+   * - ``rgmii_txc``
      - ``tx_rst_n``
      - never X or Z
+   * - ``rgmii_tx_ctl``
+     - ``tx_rst_n``
+     - low
    * - ``rgmii_txd``
      - ``tx_rst_n``
      - known at a rising TXC with TX_CTL high and at the falling TXC after
@@ -1402,9 +1406,24 @@ SDRAM rules are sampled there, as the device samples them.
    * - ``phy_mdio``
      - ``reg_rst_n``
      - never X (Z is pulled up)
+   * - ``udp_valid`` of ``net_top`` (stream packet and register reply
+       offered to the transmitter)
+     - ``tx_rst_n``
+     - low
+   * - ``status_epoch`` of ``net_top`` (LINK_STATUS[8])
+     - 2 us after ``reg_rst_n`` and ``evt_unit_rst_n``
+     - zero
 
-The first unknown value of each port is printed as ``XCHECK <port> = <value>
-at <time> us``, and the summary counts every unknown value seen. The
+Nothing is sent to the board, so it has no request to answer, and until the
+first resync request it sends no stream traffic (doc/link_protocol.rst,
+Addresses and ports). No frame may therefore leave it, and the stream epoch
+must stay at 0. The transmitter decodes an unknown state as idle, so an
+unknown packet offered to it can leave ``rgmii_tx_ctl`` low, which is why the
+offer is judged as well. The epoch reaches reg through a word crossing whose
+register holds no value until the first transfer after both releases.
+
+The first offence of each port is printed as ``XCHECK <port> = <value> at
+<time> us``, and the summary counts every offence seen. The
 testbench also counts the SDRAM commands other than NOP, the writes and the
 RGMII cycles with TX_CTL high, so a rule that was never exercised shows.
 
@@ -1426,6 +1445,7 @@ elaboration has its own limit (``XCHECK_ELABORATION_TIMEOUT``, 600 s) and
 takes about 5 s. ``XCHECK_CHANNELS`` (2) sets the channel count of the top
 and of the testbench, ``XCHECK_TIME`` (20) the check time in microseconds
 after the last release, and ``XCHECK_DESIGN`` elaborates another tree.
+``make test`` runs it as the step ``xcheck``.
 
 Two channels is the smallest count that the top elaborates, and we use it
 because of the simulation speed. Icarus evaluates the line flops at every
@@ -1505,6 +1525,18 @@ showed after the fix.
 Earlier, without the elaboration, the RTL was run in a copy rewritten by
 hand for Icarus and passed with 2 and 32 channels (148 s to 2,102 s),
 because of the optimistic ``if``.
+
+With the rules for ``udp_valid`` and ``status_epoch`` the run fails on the
+tree of a61b71b, in 24 s, with ::
+
+    XCHECK udp_valid = x0 at 3.023 us
+    XCHECK status_epoch = xxxxxxxx at 4.890 us
+
+and the step is listed in ``tests/known_failures.txt``. The stream
+destination of ``readout_pointers`` is unknown from the first evt edges, so
+the sender's state and the packet FIFO turn unknown after the evt release,
+while ``rgmii_tx_ctl`` stays low because ``net_transmit`` decodes its
+unknown state as IDLE.
 
 The run does not cover a frame from the PHY or a DAQ, and it ends before
 the SDRAM power-up wait (200 us), so no SDRAM command other than NOP, no

@@ -43,6 +43,7 @@ STEPS = [
     ("top-tests",           "make --no-print-directory -C tb/top test", ["model-selftest"]),
     ("top-bench",           "make --no-print-directory -C tb/top top-bench", ["model-selftest"]),
     ("top-cases",           "make --no-print-directory -C tb/top top-cases", ["model-selftest"]),
+    ("xcheck",              "make --no-print-directory -C tb/top xcheck", []),
     ("top-faults",          "make --no-print-directory -C tb/top faults-short faults-planted", ["model-selftest"]),
     ("planted",             "python3 scripts/plant_faults.py run",
                             ["unit-front", "unit-evt", "unit-event", "unit-net", "pins-check", "device-check"]),

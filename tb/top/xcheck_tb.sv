@@ -10,6 +10,7 @@ module xcheck_tb;
   // Run times in microseconds
   parameter real RELEASE_LIMIT    = 200.0;
   parameter real CHECK_TIME       = 20.0;
+  parameter real MINIMUM_END      = 45.0;
 
   // Board delays in nanoseconds
   parameter real BOARD_OUT        = 4.0;
@@ -141,7 +142,7 @@ module xcheck_tb;
     end
   end
 
-  localparam int PORTS = 18;
+  localparam int PORTS = 20;
 
   string port_name [PORTS];
   string port_rule [PORTS];
@@ -160,12 +161,14 @@ module xcheck_tb;
     port_name[9]  = "sdram_a";      port_rule[9]  = "known at a rising sdram_clk with CS low and a command other than NOP";
     port_name[10] = "sdram_dq";     port_rule[10] = "bytes with DQM low known at a rising sdram_clk with WRITE";
     port_name[11] = "rgmii_txc";    port_rule[11] = "never X or Z";
-    port_name[12] = "rgmii_tx_ctl"; port_rule[12] = "never X or Z";
+    port_name[12] = "rgmii_tx_ctl"; port_rule[12] = "low, nothing is sent to the board";
     port_name[13] = "rgmii_txd";    port_rule[13] = "known at a rising TXC with TX_CTL high and at the falling TXC after it";
     port_name[14] = "phy_mdc";      port_rule[14] = "never X or Z";
     port_name[15] = "mdio_enable";  port_rule[15] = "never X or Z";
     port_name[16] = "phy_mdio";     port_rule[16] = "never X, Z is pulled up";
     port_name[17] = "phy_reset_n";  port_rule[17] = "never X or Z";
+    port_name[18] = "udp_valid";    port_rule[18] = "low, no stream packet before a resync request and no reply";
+    port_name[19] = "status_epoch"; port_rule[19] = "zero from 2 us after the reg and evt releases, no resync request";
   end
 
   task automatic offence(input int port, input string value);
@@ -187,11 +190,31 @@ module xcheck_tb;
   `XCHECK_ALWAYS(6,  sdram_dqm,       armed_evt)
   `XCHECK_ALWAYS(7,  dut.sdram_dq_oe, armed_evt)
   `XCHECK_ALWAYS(11, rgmii_txc,       armed_tx)
-  `XCHECK_ALWAYS(12, rgmii_tx_ctl,    armed_tx)
   `XCHECK_ALWAYS(14, phy_mdc,         armed_reg)
   `XCHECK_ALWAYS(15, dut.mdio_enable, armed_reg)
   `XCHECK_ALWAYS(16, phy_mdio,        armed_reg)
   `XCHECK_ALWAYS(17, phy_reset_n,     armed_reg)
+
+  // Nothing reaches the board, so no frame may leave it. A stream packet or
+  // reply offered to the transmitter is judged too, because the frame that it
+  // starts can stay hidden at the pins when the transmitter decodes an unknown
+  // state as idle.
+  always @(rgmii_tx_ctl or armed_tx) if (armed_tx && rgmii_tx_ctl !== 1'b0) offence(12, $sformatf("%b", rgmii_tx_ctl));
+  always @(dut.network.udp_valid or armed_tx)
+    if (armed_tx && dut.network.udp_valid !== '0) offence(18, $sformatf("%b", dut.network.udp_valid));
+
+  // The stream epoch reaches reg (LINK_STATUS[8]) through a word crossing that
+  // holds no value until its first transfer after both releases.
+  bit armed_epoch;
+
+  initial begin
+    wait (armed_reg && armed_evt);
+    #2000.0;
+    armed_epoch = 1'b1;
+  end
+
+  always @(dut.network.status_epoch or armed_epoch)
+    if (armed_epoch && dut.network.status_epoch !== '0) offence(19, $sformatf("%b", dut.network.status_epoch));
 
   // SDRAM address, bank and write data where the device samples them
   int commands, writes;
@@ -240,6 +263,7 @@ module xcheck_tb;
     end
 
     #(CHECK_TIME * 1000.0);
+    while ($realtime < MINIMUM_END * 1000.0) #10.0;
 
     failures = reasserted;
     $display("xcheck: %0d SDRAM commands other than NOP, %0d writes, %0d RGMII cycles with TX_CTL high",

@@ -25,7 +25,7 @@ flow-script, pin-plan, device and register-map checks, Verilator lint of the
 top, the reference model's self-tests, planted faults and model tests, the
 unit testbenches (the code-density engine among them), the top-level
 testbenches (frame, system and `bergamot_top` itself) with a short
-fault-injection campaign, the planted
+fault-injection campaign, the four-state power-up run, the planted
 faults of `tests/planted_faults.tsv` in copies of the tree, synthesis, the
 clock-crossing list, the protected-register check, packing and the
 resource budget. Logs go to `build/test/`. The summary ends
@@ -56,7 +56,7 @@ it needs and calls `make test`. Synthesis of the whole design takes about
 | `-C tb/top faults` | fault-injection campaign: one upset at a time in every copy of every protected register and one bit in a word of every RAM, compared with the fault-free run (outside CI; `faults-short` and `faults-planted` run in CI, `doc/fault_injection.rst`) |
 | `-C tb/top coverage` | the system cases and `top_bench` rebuilt with Verilator line coverage and run, the data merged with `verilator_coverage` and counted per file of `flow/rtl.f` by `scripts/line_coverage.py`, failing below 90%, when a run leaves no data or a file with a procedural block has none (`doc/testbench.rst`, Line coverage) |
 | `-C tb/top gate-smoke` | after `make synth`: the synthesized netlist and the RTL in Verilator on the pins (`tb/top/gate_bench.sv`), the netlist with the Yosys ECP5 cell library from its installed location and the line model in place of each delay line's first flop rank, failing on any difference between the two pin transcripts or when the netlist is missing (`doc/testbench.rst`, Gate-level smoke test) |
-| `-C tb/top xcheck` | four-state power-up run in Icarus of the design as Yosys `read_slang` elaborates it, failing on an unknown control output after reset (`doc/testbench.rst`, Four-state run of bergamot_top) |
+| `-C tb/top xcheck` | four-state power-up run in Icarus of the design as Yosys `read_slang` elaborates it, failing on an unknown control output after reset, on any frame or stream packet offered while nothing is sent to the board, and on a stream epoch other than 0 (in CI, `doc/testbench.rst`, Four-state run of bergamot_top) |
 | `-C tb/top top-cases` | the cases of `tb/top/cases/top` on `bergamot_top` against the model, machine-clock loss, soft tdc reset and pulser in traffic (in CI; `top-cases-long` and `system-tests-long` outside CI) |
 | `-f tb/calib/calib.mk calib` | the code-density engine against the model's tables (in CI) |
 | `-f tb/calib/calib.mk calib-four` | the same cases on the four-engine build, each on the engine of its name, and RAM upsets on engine 2 (in CI, with `calib-four-planted`) |
