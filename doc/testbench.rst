@@ -579,10 +579,9 @@ drops are counted. These cases use three more forms.
        then a request of 16 operations.
 
 ``make -C tb/net link-counters`` runs them, as the step
-``unit-net-counters`` of ``make test``. On the tree of a61b71b both cases
-fail, the first with ``ignored counted 0``, the second with ``errors counted
-0`` and ``overflows counted 1``, so the step is listed in
-``tests/known_failures.txt``.
+``unit-net-counters`` of ``make test``. Before the receive counters were
+mended (a61b71b) both cases failed, the first with ``ignored counted 0``,
+the second with ``errors counted 0`` and ``overflows counted 1``.
 
 Testbench of bergamot_top
 -------------------------
@@ -1065,11 +1064,11 @@ case also passes ``+sdram_checks_from_ns=3000`` to ``sdram_model.sv``, which
 neither checks nor decodes the SDRAM pins before that time.
 
 ``top_quiet_start`` runs 32 seeds for 45 us each, past the 43 us that the
-four-state run below judges, in about 25 s. On the tree of a61b71b seeds 4,
-6, 10, 16, 17, 29 and 32 send an unsolicited resync answer (type 3, epoch 1,
-flags 3) at 3.7 us, and the later request is answered in epoch 2, so the
-case is listed in ``tb/top/cases/known_failures.txt``. At that rate (7 of
-32) a set of 32 fresh seeds misses the fault with a probability of about
+four-state run below judges, in about 25 s. Before the sender's resync
+command and destination had initial values (a61b71b), seeds 4, 6, 10, 16,
+17, 29 and 32 sent an unsolicited resync answer (type 3, epoch 1, flags 3)
+at 3.7 us, and the later request was answered in epoch 2. At that rate (7
+of 32) a set of 32 fresh seeds misses the fault with a probability of about
 0.04%.
 
 Running
@@ -1526,17 +1525,16 @@ Earlier, without the elaboration, the RTL was run in a copy rewritten by
 hand for Icarus and passed with 2 and 32 channels (148 s to 2,102 s),
 because of the optimistic ``if``.
 
-With the rules for ``udp_valid`` and ``status_epoch`` the run fails on the
+With the rules for ``udp_valid`` and ``status_epoch`` the run failed on the
 tree of a61b71b, in 24 s, with ::
 
     XCHECK udp_valid = x0 at 3.023 us
     XCHECK status_epoch = xxxxxxxx at 4.890 us
 
-and the step is listed in ``tests/known_failures.txt``. The stream
-destination of ``readout_pointers`` is unknown from the first evt edges, so
-the sender's state and the packet FIFO turn unknown after the evt release,
-while ``rgmii_tx_ctl`` stays low because ``net_transmit`` decodes its
-unknown state as IDLE.
+There the stream destination of ``readout_pointers`` was unknown from the
+first evt edges, so the sender's state and the packet FIFO turned unknown
+after the evt release, while ``rgmii_tx_ctl`` stayed low because
+``net_transmit`` decodes an unknown state as IDLE.
 
 The run does not cover a frame from the PHY or a DAQ, and it ends before
 the SDRAM power-up wait (200 us), so no SDRAM command other than NOP, no
