@@ -152,7 +152,9 @@ module event_ring #(
   logic [32:0] read_reach;
   logic [31:0] read_span;
 
-  assign read_reach = 33'(read_request_offset - acked_offset) + {21'h0, read_request_words, 3'b000};
+  // The distance is taken in 32 bits before it is widened, so that it wraps
+  // with the offsets
+  assign read_reach = {1'b0, 32'(read_request_offset - acked_offset)} + {21'h0, read_request_words, 3'b000};
   assign read_span  = write_offset - acked_offset;
 
   always_ff @(posedge clk) begin
