@@ -116,6 +116,7 @@ module trigger_settle #(
   logic [31:0]  owed;
   logic         owing;
   logic         quiet;
+  logic [15:0]  issued_step;
 
   assign books = (books_copies[0] & books_copies[1]) | (books_copies[0] & books_copies[2]) |
                  (books_copies[1] & books_copies[2]);
@@ -125,6 +126,9 @@ module trigger_settle #(
   assign owed          = books.trigger_count - books.accounted;
   assign owing         = owed != 0 && !owed[31];
   assign quiet         = books.quiet_count == QUIET_BITS'(QUIET_CYCLES);
+
+  // Step of the wrapping issued count, taken in 16 bits before it is widened
+  assign issued_step   = issued_binary - books.issued_previous;
 
   always_comb begin
     books_next = books;
@@ -137,7 +141,7 @@ module trigger_settle #(
     if (evt_request || owed[31])
       books_next.accounted = books.trigger_count + 32'(trigger_edge);
     else
-      books_next.accounted = books.accounted + 32'(issued_binary - books.issued_previous);
+      books_next.accounted = books.accounted + 32'(issued_step);
 
     // quiet point and the release that waits for one
     books_next.tdc_previous = tdc_request;
