@@ -21,10 +21,11 @@ module event_builder #(
   input  logic [31:0]                  trigger_stamp,
   input  logic [7:0]                   trigger_epoch,
   // trigger_flags: 0 window before the clock epoch, 1 retired without hits,
-  // 2 triggers lost ahead of this one
+  // 2 triggers lost ahead of this one, whose number is trigger_lost
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [3:0]                   trigger_flags,
   /* verilator lint_on UNUSEDSIGNAL */
+  input  logic [7:0]                   trigger_lost,
   output logic                         trigger_ready,
 
   // Every element of hit_word, hit_end and hit_error carries the same beat,
@@ -119,7 +120,8 @@ module event_builder #(
   logic                    fill_error;
   logic [31:0]             fill_stamp;
   logic [7:0]              fill_epoch;
-  logic [2:0]              fill_flags;
+  logic [1:0]              fill_flags;
+  logic [7:0]              fill_lost;
 
   logic        buffer_room;
   logic        fill_full;
@@ -158,12 +160,13 @@ module event_builder #(
   assign keep_word    = beat_take && !beat_end && !fill_full;
   assign close_event  = beat_take && beat_end && last_channel;
 
-  // Bit 56 of the slot carries the lost-trigger flag to the commit side, which
-  // counts it as a dropped event and clears it before the header goes out.
-  // Bit 40 carries an uncorrectable word from a back end. The commit side
-  // puts the dropped count over bits 47:40, so it never leaves the builder.
-  assign header_flags = {fill_flags[0] | fill_flags[1], fill_status_seen, fill_truncated, fill_flags[2]};
-  assign slot_word    = {TAG_HEADER, header_flags, fill_count, 7'h00, fill_error | beat_error, fill_epoch,
+  // Bits 56 and 47:41 of the slot carry the number of triggers lost ahead of
+  // this one to the commit side, which counts them as dropped events and
+  // clears bit 56 before the header goes out. Bit 40 carries an
+  // uncorrectable word from a back end. The commit side puts the dropped
+  // count over bits 47:40, so neither leaves the builder.
+  assign header_flags = {fill_flags[0] | fill_flags[1], fill_status_seen, fill_truncated, fill_lost[7]};
+  assign slot_word    = {TAG_HEADER, header_flags, fill_count, fill_lost[6:0], fill_error | beat_error, fill_epoch,
                          fill_stamp};
 
   always_ff @(posedge clk) begin
@@ -181,6 +184,7 @@ module event_builder #(
       fill_stamp       <= '0;
       fill_epoch       <= '0;
       fill_flags       <= '0;
+      fill_lost        <= '0;
     end else begin
       if (trigger_take) begin
         fill_state       <= FILL_CHANNELS;
@@ -195,7 +199,8 @@ module event_builder #(
         fill_error       <= 1'b0;
         fill_stamp       <= trigger_stamp;
         fill_epoch       <= trigger_epoch;
-        fill_flags       <= trigger_flags[2:0];
+        fill_flags       <= trigger_flags[1:0];
+        fill_lost        <= trigger_lost;
       end
 
       if (beat_take) begin
@@ -275,7 +280,11 @@ module event_builder #(
   logic [7:0]  remaining;
   logic [31:0] crc;
   logic        event_error;
-  logic [7:0]  dropped_since_header;
+  logic [15:0] dropped_since_header;
+  logic [7:0]  dropped_field;
+  logic [7:0]  slot_lost;
+  logic [7:0]  dropped_step;
+  logic [16:0] dropped_sum;
   logic [15:0] trigger_number;
 
   // The trigger number goes into every trailer, so it is kept in three
@@ -303,7 +312,13 @@ module event_builder #(
 
   assign room_check     = commit_state == COMMIT_CHECK;
   assign trailer_high   = {TAG_TRAILER, trigger_number, 12'h000};
-  assign header_out     = {header_high, dropped_since_header, header_low};
+  assign header_out     = {header_high, dropped_field, header_low};
+
+  // Dropped events and lost triggers wait here until a header is written,
+  // which reports up to 255 of them and leaves the rest for the next ones
+  assign slot_lost    = {read_word[56], read_word[47:41]};
+  assign dropped_step = commit_state == COMMIT_SLOT ? slot_lost : 8'd1;
+  assign dropped_sum  = 17'(dropped_since_header) + 17'(dropped_step);
 
   always_comb begin
     ring_write_valid = 1'b0;
@@ -364,6 +379,7 @@ module event_builder #(
       crc_low_due          <= 1'b0;
       event_error          <= 1'b0;
       dropped_since_header <= '0;
+      dropped_field        <= '0;
       dropped_events       <= '0;
       trigger_number_copies <= '0;
       buffer_corrected     <= '0;
@@ -391,9 +407,9 @@ module event_builder #(
         COMMIT_SLOT:
           if (word_ready) begin
             header_high  <= {read_word[63:57], 1'b0, read_word[55:48]};
-            if (read_word[56]) begin
-              trigger_number_copies <= {3{trigger_number + 1'b1}};
-              if (dropped_since_header != '1) dropped_since_header <= dropped_since_header + 1'b1;
+            if (slot_lost != '0) begin
+              trigger_number_copies <= {3{trigger_number + 16'(slot_lost)}};
+              dropped_since_header  <= dropped_sum[16] ? '1 : dropped_sum[15:0];
             end
             header_low   <= read_word[39:0];
             event_count    <= read_word[55:48];
@@ -411,19 +427,20 @@ module event_builder #(
 
         COMMIT_DECIDE:
           if (room_ok) begin
-            crc          <= '1;
-            commit_state <= COMMIT_HEADER;
+            crc           <= '1;
+            dropped_field <= dropped_since_header[15:8] != '0 ? 8'hFF : dropped_since_header[7:0];
+            commit_state  <= COMMIT_HEADER;
           end else begin
             read_address   <= read_address + ADDRESS_BITS'(event_count);
             dropped_events <= dropped_events + 1'b1;
             trigger_number_copies <= {3{trigger_number + 1'b1}};
-            if (dropped_since_header != '1) dropped_since_header <= dropped_since_header + 1'b1;
+            dropped_since_header  <= dropped_sum[16] ? '1 : dropped_sum[15:0];
             commit_state   <= COMMIT_IDLE;
           end
 
         COMMIT_HEADER:
           if (write_take) begin
-            dropped_since_header <= '0;
+            dropped_since_header <= dropped_since_header - 16'(dropped_field);
             remaining            <= event_count;
             commit_state         <= event_count == '0 ? COMMIT_CRC : COMMIT_BODY;
           end

@@ -35,6 +35,7 @@ module backend_array
   output logic [31:0]                       trigger_stamp,
   output logic [7:0]                        trigger_epoch,
   output logic [3:0]                        trigger_flags,
+  output logic [7:0]                        trigger_lost,
   input  logic                              trigger_ready,
 
   // retired events asked for by reg
@@ -85,11 +86,11 @@ module backend_array
 
   // Trigger stamping and FIFO
   logic        stamp_valid;
-  logic [40:0] stamp_data;
+  logic [47:0] stamp_data;
   logic        stamp_ready;
   logic        stamp_open;
   logic        fifo_valid;
-  logic [40:0] fifo_data;
+  logic [47:0] fifo_data;
   logic        fifo_pop;
   logic        fifo_reset;
   logic        fifo_empty;
@@ -137,7 +138,7 @@ module backend_array
     .window_offset, .window_width, .early_margin, .late_margin,
     .match_valid, .match_window_start, .match_window_low, .match_window_high, .match_width,
     .match_retire, .group_ready, .horizon,
-    .trigger_valid, .trigger_stamp, .trigger_epoch, .trigger_flags, .trigger_ready,
+    .trigger_valid, .trigger_stamp, .trigger_epoch, .trigger_flags, .trigger_lost, .trigger_ready,
     .retire_valid, .retire_count, .retire_epoch, .retire_done, .issued_gray,
     .idle(dispatch_idle), .armed(dispatch_armed),
     .retired_triggers

@@ -21,7 +21,7 @@ module trigger_dispatch #(
 
   // trigger FIFO
   input  logic                    fifo_valid,
-  input  logic [40:0]             fifo_data,
+  input  logic [47:0]             fifo_data,
   output logic                    fifo_pop,
   input  logic                    fifo_empty,
 
@@ -51,6 +51,7 @@ module trigger_dispatch #(
   output logic [31:0]             trigger_stamp,
   output logic [7:0]              trigger_epoch,
   output logic [3:0]              trigger_flags,
+  output logic [7:0]              trigger_lost,
   input  logic                    trigger_ready,
 
   // retired events asked for by reg, and what reg needs to ask
@@ -113,7 +114,7 @@ module trigger_dispatch #(
   // Held trigger
   logic        hold_valid;
   logic        hold_forced;
-  logic        hold_lost;
+  logic [7:0]  hold_lost;
   logic [7:0]  hold_epoch;
   logic [31:0] hold_stamp;
   logic [10:0] hold_start;
@@ -211,7 +212,7 @@ module trigger_dispatch #(
       end else if (retire_take) begin
         hold_valid  <= 1'b1;
         hold_forced <= 1'b1;
-        {hold_lost, hold_epoch, hold_stamp} <= {1'b0, owed_epoch, 32'd0};
+        {hold_lost, hold_epoch, hold_stamp} <= {8'd0, owed_epoch, 32'd0};
       end else if (release_trigger) begin
         hold_valid <= 1'b0;
       end
@@ -246,7 +247,8 @@ module trigger_dispatch #(
   end
 
   typedef struct packed {
-    logic [2:0]  flags;
+    logic [7:0]  lost;
+    logic [1:0]  flags;
     logic [7:0]  epoch;
     logic [31:0] stamp;
   } record_t;
@@ -263,7 +265,7 @@ module trigger_dispatch #(
 
   always_ff @(posedge clk) begin
     if (queue_room)
-      queue[queue_write] <= '{flags: {hold_lost, retire, before_epoch || !time_valid}, epoch: hold_epoch,
+      queue[queue_write] <= '{lost: hold_lost, flags: {retire, before_epoch || !time_valid}, epoch: hold_epoch,
                               stamp: hold_stamp};
   end
 
@@ -286,23 +288,35 @@ module trigger_dispatch #(
   assign head          = queue[queue_read];
   assign trigger_stamp = head.flags[1] ? '0 : head.stamp;
   assign trigger_epoch = head.epoch;
-  assign trigger_flags = {1'b0, head.flags};
+  assign trigger_flags = {1'b0, head.lost != '0, head.flags};
+  assign trigger_lost  = head.lost;
 
   // Retired events for reg, the events issued and the idle flag. Reg asks
   // only while idle, and its answer waits until every retired record it
-  // asked for has been taken by the builder, so the issued count that
-  // reg reads after the answer includes them. A record with the lost flag
-  // is one more event, which the builder counts as dropped.
+  // asked for has been taken by the builder and counted, so the issued count
+  // that reg reads after the answer includes them. Each trigger lost ahead of
+  // a record is one more event, which the builder counts as dropped.
+  //
+  // Reg reads the issued count through a Gray crossing, so it moves by at
+  // most one a cycle. The events of a record wait in the backlog and are
+  // counted over the next cycles. The backlog stays below 2^16, because it
+  // holds only triggers that have already arrived and drains at one an evt
+  // cycle, more than four times the fastest trigger rate.
   logic [15:0] issued;
   logic [15:0] issued_next;
+  logic [15:0] backlog;
+  logic        counting;
 
-  assign issued_next = issued + 16'(queue_pop) + 16'(queue_pop && head.flags[2]);
-  assign retire_done = !retire_valid && owed == '0 && !(hold_valid && hold_forced) && queue_used == '0;
+  assign counting    = backlog != '0;
+  assign issued_next = issued + 16'(counting);
+  assign retire_done = !retire_valid && owed == '0 && !(hold_valid && hold_forced) && queue_used == '0 &&
+                       !counting;
 
   always_ff @(posedge clk) begin
     if (!local_rst_n) begin
       owed        <= '0;
       owed_epoch  <= '0;
+      backlog     <= '0;
       issued      <= '0;
       issued_gray <= '0;
       idle        <= 1'b0;
@@ -310,9 +324,11 @@ module trigger_dispatch #(
     end else begin
       owed        <= owed + (retire_valid ? retire_count : 16'd0) - 16'(retire_take);
       if (retire_valid) owed_epoch <= retire_epoch;
+      backlog     <= backlog + (queue_pop ? 16'(head.lost) + 16'd1 : 16'd0) - 16'(counting);
       issued      <= issued_next;
       issued_gray <= issued_next ^ (issued_next >> 1);
-      idle        <= !fifo_valid && fifo_empty && !hold_valid && queue_used == '0 && owed == '0 && !retire_valid;
+      idle        <= !fifo_valid && fifo_empty && !hold_valid && queue_used == '0 && owed == '0 && !retire_valid &&
+                     !counting;
       armed       <= time_valid;
     end
   end

@@ -9,7 +9,7 @@ module trigger_sampler #(
   input  logic [7:0]  epoch,
 
   output logic        stamp_valid,
-  output logic [40:0] stamp_data,
+  output logic [47:0] stamp_data,
   input  logic        stamp_ready,
   input  logic        stamp_open,
   output logic [15:0] lost_triggers
@@ -19,7 +19,8 @@ module trigger_sampler #(
   logic       trigger_previous;
   logic [31:0] coarse_previous;
   logic [2:0] holdoff;
-  logic       lost_pending;
+  logic [15:0] lost_pending;
+  logic [7:0]  lost_carried;
   logic       rising;
 
   sync_bits #(.WIDTH(1)) trigger_synchronizer (.clk(clk_tdc), .d(trigger_in), .q(trigger_sync));
@@ -30,12 +31,15 @@ module trigger_sampler #(
 
   assign rising = trigger_sync && !trigger_previous && holdoff == '0;
 
+  // A record carries at most 255 lost triggers, and the rest wait for the next
+  assign lost_carried = lost_pending[15:8] != '0 ? 8'hFF : lost_pending[7:0];
+
   always_ff @(posedge clk_tdc) begin
     if (!rst_tdc_n) begin
       trigger_previous <= 1'b1;
       holdoff          <= '0;
       stamp_valid      <= 1'b0;
-      lost_pending     <= 1'b0;
+      lost_pending     <= '0;
       lost_triggers    <= '0;
     end else begin
       trigger_previous <= trigger_sync;
@@ -49,13 +53,17 @@ module trigger_sampler #(
         // counts it and settles it as a retired event.
         if (stamp_ready) begin
           stamp_valid  <= 1'b1;
-          stamp_data   <= {lost_pending, epoch, coarse_previous};
-          lost_pending <= 1'b0;
+          stamp_data   <= {lost_carried, epoch, coarse_previous};
+          lost_pending <= lost_pending - 16'(lost_carried);
         end else if (stamp_open) begin
-          lost_pending <= 1'b1;
+          if (lost_pending != '1) lost_pending <= lost_pending + 1'b1;
           if (lost_triggers != '1) lost_triggers <= lost_triggers + 1'b1;
         end
       end
+
+      // Losses ahead of an evt reset belong to the stream that it ends, and
+      // reg writes them off with it.
+      if (!stamp_open) lost_pending <= '0;
     end
   end
 

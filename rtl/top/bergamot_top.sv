@@ -395,6 +395,7 @@ module bergamot_top #(
   logic [31:0] trigger_stamp;
   logic [7:0]  trigger_epoch;
   logic [3:0]  trigger_flags;
+  logic [7:0]  trigger_lost;
   logic [CHANNELS-1:0]       hit_valid, hit_end, hit_error, hit_ready;
   logic [CHANNELS-1:0][63:0] hit_word;
   logic [CHANNELS-1:0]       calibration_valid;
@@ -417,7 +418,7 @@ module bergamot_top #(
     .window_offset (match_offset), .window_width (match_width),
     .early_margin (match_early), .late_margin (match_late),
     .active_bank,
-    .trigger_valid, .trigger_stamp, .trigger_epoch, .trigger_flags, .trigger_ready,
+    .trigger_valid, .trigger_stamp, .trigger_epoch, .trigger_flags, .trigger_lost, .trigger_ready,
     .retire_valid, .retire_count, .retire_epoch, .retire_done, .issued_gray, .dispatch_idle, .dispatch_armed,
     .hit_valid, .hit_word, .hit_end, .hit_error, .hit_ready,
     .table_request (channel_table_request),
@@ -519,7 +520,7 @@ module bergamot_top #(
 
   event_builder #(.NUM_CHANNELS(CHANNELS)) builder (
     .clk (clk_evt), .rst_n (evt_unit_rst_n),
-    .trigger_valid, .trigger_stamp, .trigger_epoch, .trigger_flags, .trigger_ready,
+    .trigger_valid, .trigger_stamp, .trigger_epoch, .trigger_flags, .trigger_lost, .trigger_ready,
     .hit_valid, .hit_word, .hit_end, .hit_error, .hit_ready,
     .ring_write_valid, .ring_write_ready, .ring_write_word, .ring_write_idle, .ring_commit,
     .ring_free_bytes,

@@ -35,6 +35,7 @@ module tb_event_system #(
   logic [31:0]                   trigger_stamp = '0;
   logic [7:0]                    trigger_epoch = '0;
   logic [3:0]                    trigger_flags = '0;
+  logic [7:0]                    trigger_lost = '0;
   logic                          trigger_ready;
   logic [CHANNELS-1:0]           hit_valid = '0;
   logic [CHANNELS-1:0][63:0]     hit_word = '0;
@@ -68,7 +69,7 @@ module tb_event_system #(
 
   event_builder #(.NUM_CHANNELS(CHANNELS)) builder (
     .clk, .rst_n,
-    .trigger_valid, .trigger_stamp, .trigger_epoch, .trigger_flags, .trigger_ready,
+    .trigger_valid, .trigger_stamp, .trigger_epoch, .trigger_flags, .trigger_lost, .trigger_ready,
     .hit_valid, .hit_word, .hit_end, .hit_error, .hit_ready,
     .ring_write_valid, .ring_write_ready, .ring_write_word, .ring_write_idle, .ring_commit, .ring_free_bytes,
     .dropped_events, .buffer_corrected, .buffer_uncorrectable
@@ -349,6 +350,7 @@ module tb_event_system #(
   int          received = 0;
   int          dropped_seen = 0;
   int          drop_reports = 0;
+  int          unreported = 0;
 
   function automatic logic [31:0] reference_crc(logic [63:0] words[$], logic [31:0] trailer_high);
     logic [31:0] state = 32'hFFFFFFFF;
@@ -371,6 +373,7 @@ module tb_event_system #(
     logic [63:0] covered [$];
     longint      number;
     int          skipped;
+    int          reported;
     int          start;
 
     for (int i = 1; i < words.size() - 1; i++) body.push_back(words[i]);
@@ -383,6 +386,11 @@ module tb_event_system #(
     skipped = int'(16'(trailer[59:44] - 16'(last_trigger + 1)));
     number  = last_trigger + 1 + longint'(skipped);
 
+    // a header reports up to 255 missing events, the rest go to the next
+    unreported += skipped;
+    reported    = unreported > 255 ? 255 : unreported;
+    unreported -= reported;
+
     // A double upset in the buffer must show as a CRC error, never pass silently
     if (bad_crc_expected.exists(int'(number))) begin
       if (trailer[31:0] == reference_crc(covered, trailer[63:32]))
@@ -394,8 +402,8 @@ module tb_event_system #(
     end
     if (trailer[31:0] != reference_crc(covered, trailer[63:32]))
       fail($sformatf("CRC mismatch at offset %0d", parse_offset));
-    if (header[47:40] != 8'(skipped > 255 ? 255 : skipped))
-      fail($sformatf("trigger %0d: dropped count %0d, %0d triggers missing", number, header[47:40], skipped));
+    if (header[47:40] != 8'(reported))
+      fail($sformatf("trigger %0d: dropped count %0d, %0d expected", number, header[47:40], reported));
     if (skipped != 0) drop_reports++;
     dropped_seen += skipped;
     last_trigger  = number;
@@ -564,6 +572,7 @@ module tb_event_system #(
     generated = 0;
     received = 0;
     dropped_seen = 0;
+    unreported   = 0;
     last_trigger = -1;
     parse_offset = 0;
     read_next = 0;

@@ -28,6 +28,7 @@ module ooc_trigger #(
   output logic [31:0]         trigger_stamp,
   output logic [7:0]          trigger_epoch,
   output logic [3:0]          trigger_flags,
+  output logic [7:0]          trigger_lost,
   input  logic                trigger_ready,
   output logic [15:0]         retired_triggers,
   output logic [15:0]         trigger_single_errors,
@@ -56,11 +57,11 @@ module ooc_trigger #(
 
   // Trigger path as in backend_array
   logic        stamp_valid;
-  logic [40:0] stamp_data;
+  logic [47:0] stamp_data;
   logic        stamp_ready;
   logic        stamp_open;
   logic        fifo_valid;
-  logic [40:0] fifo_data;
+  logic [47:0] fifo_data;
   logic        fifo_pop;
   logic        fifo_reset;
   logic        fifo_empty;
@@ -93,7 +94,7 @@ module ooc_trigger #(
     .early_margin(working[7:4]), .late_margin(working[3:0]),
     .match_valid, .match_window_start, .match_window_low, .match_window_high, .match_width,
     .match_retire, .group_ready, .horizon,
-    .trigger_valid, .trigger_stamp, .trigger_epoch, .trigger_flags, .trigger_ready,
+    .trigger_valid, .trigger_stamp, .trigger_epoch, .trigger_flags, .trigger_lost, .trigger_ready,
     .retire_valid(1'b0), .retire_count('0), .retire_epoch('0), .retire_done(), .issued_gray(),
     .idle(), .armed(),
     .retired_triggers

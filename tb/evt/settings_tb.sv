@@ -38,6 +38,7 @@ module settings_tb #(
   logic [31:0]                       trigger_stamp;
   logic [7:0]                        trigger_epoch;
   logic [3:0]                        trigger_flags;
+  logic [7:0]                        trigger_lost;
   logic                              trigger_ready;
   logic                              builder_ready;
   logic                              builder_hold = 0;
@@ -69,7 +70,7 @@ module settings_tb #(
     .raw_valid, .raw_word, .raw_ready,
     .clk_evt, .rst_evt_n,
     .window_offset, .window_width, .early_margin, .late_margin, .active_bank,
-    .trigger_valid, .trigger_stamp, .trigger_epoch, .trigger_flags, .trigger_ready,
+    .trigger_valid, .trigger_stamp, .trigger_epoch, .trigger_flags, .trigger_lost, .trigger_ready,
     .retire_valid(1'b0), .retire_count('0), .retire_epoch('0),
     .hit_valid, .hit_word, .hit_end, .hit_error, .hit_ready,
     .table_request, .table_write, .table_address, .table_write_data,
@@ -83,7 +84,7 @@ module settings_tb #(
 
   event_builder #(.NUM_CHANNELS(CHANNELS)) builder (
     .clk(clk_evt), .rst_n(rst_evt_n),
-    .trigger_valid(trigger_valid && !builder_hold), .trigger_stamp, .trigger_epoch, .trigger_flags,
+    .trigger_valid(trigger_valid && !builder_hold), .trigger_stamp, .trigger_epoch, .trigger_flags, .trigger_lost,
     .trigger_ready(builder_ready),
     .hit_valid, .hit_word, .hit_end, .hit_error, .hit_ready,
     .ring_write_valid, .ring_write_ready, .ring_write_word, .ring_write_idle(1'b1), .ring_commit,

@@ -35,6 +35,7 @@ module settle_tb #(
   logic [31:0]                       trigger_stamp;
   logic [7:0]                        trigger_epoch;
   logic [3:0]                        trigger_flags;
+  logic [7:0]                        trigger_lost;
   logic                              trigger_ready;
   logic                              builder_ready;
   logic                              builder_hold = 0;
@@ -88,7 +89,7 @@ module settle_tb #(
     .clk_evt, .rst_evt_n,
     .window_offset(11'(OFFSET)), .window_width(9'(WIDTH)), .early_margin(4'd3), .late_margin(4'd4),
     .active_bank('0),
-    .trigger_valid, .trigger_stamp, .trigger_epoch, .trigger_flags, .trigger_ready,
+    .trigger_valid, .trigger_stamp, .trigger_epoch, .trigger_flags, .trigger_lost, .trigger_ready,
     .retire_valid, .retire_count, .retire_epoch, .retire_done, .issued_gray, .dispatch_idle, .dispatch_armed,
     .hit_valid, .hit_word, .hit_end, .hit_error, .hit_ready,
     .table_request, .table_write, .table_address, .table_write_data,
@@ -101,7 +102,7 @@ module settle_tb #(
 
   event_builder #(.NUM_CHANNELS(CHANNELS)) builder (
     .clk(clk_evt), .rst_n(rst_evt_n),
-    .trigger_valid(trigger_valid && !builder_hold), .trigger_stamp, .trigger_epoch, .trigger_flags,
+    .trigger_valid(trigger_valid && !builder_hold), .trigger_stamp, .trigger_epoch, .trigger_flags, .trigger_lost,
     .trigger_ready(builder_ready),
     .hit_valid, .hit_word, .hit_end, .hit_error, .hit_ready,
     .ring_write_valid, .ring_write_ready, .ring_write_word, .ring_write_idle(1'b1), .ring_commit,

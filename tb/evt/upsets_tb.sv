@@ -43,6 +43,7 @@ module upsets_tb #(
   logic [31:0]                       trigger_stamp;
   logic [7:0]                        trigger_epoch;
   logic [3:0]                        trigger_flags;
+  logic [7:0]                        trigger_lost;
   logic                              trigger_ready;
   logic [CHANNELS-1:0]               hit_valid;
   logic [CHANNELS-1:0][63:0]         hit_word;
@@ -76,7 +77,7 @@ module upsets_tb #(
     .clk_evt, .rst_evt_n,
     .window_offset(11'(OFFSET)), .window_width(9'(WIDTH)), .early_margin(4'(EARLY)), .late_margin(4'(LATE)),
     .active_bank,
-    .trigger_valid, .trigger_stamp, .trigger_epoch, .trigger_flags, .trigger_ready,
+    .trigger_valid, .trigger_stamp, .trigger_epoch, .trigger_flags, .trigger_lost, .trigger_ready,
     .retire_valid(1'b0), .retire_count('0), .retire_epoch('0),
     .hit_valid, .hit_word, .hit_end, .hit_error, .hit_ready,
     .table_request, .table_write, .table_address, .table_write_data, .table_done,
@@ -88,7 +89,7 @@ module upsets_tb #(
 
   event_builder #(.NUM_CHANNELS(CHANNELS)) builder (
     .clk(clk_evt), .rst_n(rst_evt_n),
-    .trigger_valid, .trigger_stamp, .trigger_epoch, .trigger_flags, .trigger_ready,
+    .trigger_valid, .trigger_stamp, .trigger_epoch, .trigger_flags, .trigger_lost, .trigger_ready,
     .hit_valid, .hit_word, .hit_end, .hit_error, .hit_ready,
     .ring_write_valid, .ring_write_ready, .ring_write_word, .ring_write_idle(1'b1),
     .ring_free_bytes(26'h3FF_FFFF)

@@ -101,6 +101,7 @@ module system_bench
   logic [31:0]                       trigger_stamp;
   logic [7:0]                        trigger_epoch;
   logic [3:0]                        trigger_flags;
+  logic [7:0]                        trigger_lost;
   logic                              trigger_ready;
   logic [CHANNELS-1:0]               hit_valid;
   logic [CHANNELS-1:0][63:0]         hit_word;
@@ -135,7 +136,7 @@ module system_bench
     .raw_valid, .raw_word, .raw_ready, .buffer_reset, .lost_triggers,
     .clk_evt, .rst_evt_n,
     .window_offset, .window_width, .early_margin, .late_margin, .active_bank,
-    .trigger_valid, .trigger_stamp, .trigger_epoch, .trigger_flags, .trigger_ready,
+    .trigger_valid, .trigger_stamp, .trigger_epoch, .trigger_flags, .trigger_lost, .trigger_ready,
     .retire_valid, .retire_count, .retire_epoch, .retire_done, .issued_gray, .dispatch_idle, .dispatch_armed,
     .hit_valid, .hit_word, .hit_end, .hit_error, .hit_ready,
     .table_request, .table_write, .table_address, .table_write_data,
@@ -167,7 +168,7 @@ module system_bench
 
   event_builder #(.NUM_CHANNELS(CHANNELS)) builder (
     .clk(clk_evt), .rst_n(rst_evt_n),
-    .trigger_valid, .trigger_stamp, .trigger_epoch, .trigger_flags, .trigger_ready,
+    .trigger_valid, .trigger_stamp, .trigger_epoch, .trigger_flags, .trigger_lost, .trigger_ready,
     .hit_valid, .hit_word, .hit_end, .hit_error, .hit_ready,
     .ring_write_valid, .ring_write_ready, .ring_write_word(builder_word), .ring_write_idle, .ring_commit,
     .ring_free_bytes, .dropped_events, .buffer_corrected, .buffer_uncorrectable

@@ -1299,14 +1299,17 @@ void EvtSide::finish(tb::Checks& checks)
         default: return std::string("other");
         }
     };
-    uint32_t previous_number = UINT32_MAX;
+    // A header reports up to 255 missing events and leaves the rest to the next ones
+    uint32_t previous_number = UINT32_MAX, unreported = 0;
     int64_t previous_session = -1;
     for (const auto& entry : events_) {
         const auto& event = entry.second;
         const uint32_t number = static_cast<uint32_t>((event.back() >> 44) & 0xFFFF);
-        if (entry.first != previous_session) previous_number = UINT32_MAX;
+        if (entry.first != previous_session) previous_number = UINT32_MAX, unreported = 0;
         previous_session = entry.first;
-        const int dropped = static_cast<int>(std::min<uint32_t>(number - previous_number - 1, 255));
+        unreported += (number - previous_number - 1) & 0xFFFF;
+        const int dropped = static_cast<int>(std::min<uint32_t>(unreported, 255));
+        unreported -= static_cast<uint32_t>(dropped);
         previous_number = number;
         auto found = numbered.find({entry.first, number});
         if (found == numbered.end()) {
