@@ -221,6 +221,13 @@ void test_stream() {
     tight.acknowledge(static_cast<uint32_t>(big.size() * 8));
     check(tight.write_event(first) && tight.dropped() == 0, "room after the acknowledgement");
 
+    // lost triggers beyond 255 wait for the next headers
+    tight.lose_triggers(300);
+    check(tight.dropped() == 300 && tight.header_dropped() == 255, "300 lost, 255 in the next header");
+    check(tight.write_event(first) && tight.dropped() == 45 && tight.header_dropped() == 45,
+          "the other 45 in the header after");
+    check(tight.write_event(first) && tight.dropped() == 0, "nothing left after two headers");
+
     Ack ack{7, 1024, 4096};
     Ack parsed;
     check(parse_ack(ack_packet(ack), parsed) && parsed.epoch == 7 && parsed.offset == 1024

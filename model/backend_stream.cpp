@@ -32,7 +32,7 @@ uint32_t get32(const std::vector<uint8_t>& bytes, size_t at) {
 bool Stream::write_event(const std::vector<uint64_t>& words) {
     const uint64_t bytes = words.size() * 8;
     if (uint64_t{written_ - acked_} + bytes > kRingBytes) {
-        dropped_ = std::min(dropped_ + 1, 255);
+        dropped_ = std::min(dropped_ + 1, 65535);
         return false;
     }
 
@@ -41,9 +41,11 @@ bool Stream::write_event(const std::vector<uint64_t>& words) {
         for (int shift = 56; shift >= 0; shift -= 8) ring_.push_back(static_cast<uint8_t>(word >> shift));
     }
     written_ += static_cast<uint32_t>(bytes);
-    dropped_ = 0;
+    dropped_ -= header_dropped();
     return true;
 }
+
+void Stream::lose_triggers(int count) { dropped_ = std::min(dropped_ + count, 65535); }
 
 void Stream::acknowledge(uint32_t offset) {
     uint32_t freed = offset - acked_;

@@ -1,6 +1,7 @@
 // Back end of the reference model: SECDED, matching, lookup, events, stream
 #pragma once
 
+#include <algorithm>
 #include <array>
 #include <cstddef>
 #include <cstdint>
@@ -176,14 +177,19 @@ class Stream {
 public:
     // appends the event when it fits below A + ring size, or counts it as dropped
     bool write_event(const std::vector<uint64_t>& words);
+    // triggers lost at a full trigger FIFO ahead of the next event
+    void lose_triggers(int count);
     // frees the ring below the offset (32-bit wrap)
     void acknowledge(uint32_t offset);
     void reset();
 
     uint32_t written() const { return written_; }
     uint32_t acked() const { return acked_; }
-    // events dropped since the last written header, saturating at 255
+    // events dropped and triggers lost that no written header has reported,
+    // saturating at 65,535
     int dropped() const { return dropped_; }
+    // the share of them that the next header reports
+    int header_dropped() const { return std::min(dropped_, 255); }
 
     uint8_t byte_at(uint32_t offset) const;
     // first event header at or after offset and below offset + length, or -1
