@@ -158,7 +158,8 @@ The trigger input is sampled in the tdc domain through two flops, and its
 rising edge gives the trigger stamp ``{epoch[7:0], C[31:0]}`` of the sample in
 which it is first seen high. Triggers closer than 4 cycles to the previous one
 are merged into it. Triggers are numbered from 0 after the evt reset in the
-order they reach the event builder.
+order they reach the event builder. A trigger lost because the trigger FIFO
+was full takes the number after the trigger before it and has no event.
 
 Trigger matching
 ----------------
@@ -583,7 +584,7 @@ wire and in SDRAM.
    * - 55:48
      - number of hit and status words
    * - 47:40
-     - events dropped since the previous header, saturating at 255
+     - events dropped and triggers lost, up to 255
    * - 39:32
      - clock epoch of the trigger
    * - 31:0
@@ -651,8 +652,12 @@ The flags of the header are set as follows.
 * Bit 58 is set when the event holds at least one status word.
 * Bit 57 is set when hit or status words beyond the 255th were dropped.
 * Bits 47:40 count the events dropped because the ring had no room and the
-  triggers lost because the trigger FIFO was full, since the previous
-  header that was written.
+  triggers lost because the trigger FIFO was full, that no earlier header
+  has reported, the losses just ahead of its own trigger included. A header
+  reports at most 255 and leaves the rest to the next headers. For example,
+  when 300 triggers are lost ahead of trigger 1000, the header of event
+  1000 reports 255 and that of event 1001 reports 45. The count waiting for
+  a header saturates at 65,535.
   An event built before the SDRAM has been initialized is dropped and
   counted in the same way.
 

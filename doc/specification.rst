@@ -1100,12 +1100,24 @@ is busy with earlier events. The trigger input is specified at least 25 ns
 high and 25 ns low, so triggers come at most every 50 ns. The worst legal
 setting (L = 0, W = 511) holds a trigger for 531 cycles, 4.4 us, in which 89
 triggers can arrive. The FIFO has 128 entries. Each is the 32-bit stamp,
-the 8-bit epoch and a bit that marks a trigger lost ahead of it, 41 bits
-with 7 SECDED bits, so the FIFO takes two EBR. At the defaults a trigger
-waits only for the triggers ahead of it (Trigger bursts below), and a burst
-would need 74 triggers at the minimum spacing to fill it. A trigger that finds the FIFO full is counted
-in TDC_STATUS[1] (doc/registers.rst) and as a dropped event in the next
-header. The write side compares against the read pointer registered after
+the 8-bit epoch and the number of triggers lost ahead of it (8 bits), 48
+bits with 7 SECDED bits, so the FIFO takes two EBR. At the defaults a
+trigger waits only for the triggers ahead of it (Trigger bursts below), and
+a burst of 74 triggers at the minimum spacing fills it. No burst limit is
+specified, so a full FIFO is part of normal operation.
+
+A trigger that finds the FIFO full is counted in TDC_STATUS[1]
+(doc/registers.rst) and added to the sampler's count of lost triggers. The
+next record takes up to 255 of them, and the rest wait for the records
+after it. The dispatcher counts each lost trigger as an issued event, and
+the builder gives each one a trigger number and reports it in the dropped
+field of a header (doc/interface.rst, Event format), so the trigger numbers
+stay in step with the triggers. The sampler's count saturates at 65,535.
+It is cleared while the FIFO is in reset, because those losses belong to
+the stream that an evt reset ends. Losses beyond the saturation stay owed
+in reg and are retired at the next settlement (Triggers at a clock loss).
+
+The write side compares against the read pointer registered after
 its Gray conversion, so the FIFO looks full for one tdc cycle longer than it
 is. The FIFO reads its EBR through the EBR's own output register, as the
 latency buffer does, so the whole decoder has the next cycle to itself and
@@ -1219,12 +1231,12 @@ Trigger queue
 ~~~~~~~~~~~~~
 
 The dispatcher releases a trigger to the matchers without waiting for the
-event builder. The record of each released trigger (stamp, epoch and three
-flags, 43 bits) waits in a queue of four records in the dispatch, and the
-builder takes the records in order through its trigger port, as it took
-the one output register before. A trigger is released only while the
-queue has room, so the matchers run at most four triggers ahead of the
-builder. The output buffers hold 128 words a channel, and an average event
+event builder. The record of each released trigger (stamp, epoch, two flags
+and the count of triggers lost ahead of it, 50 bits) waits in a queue of
+four records in the dispatch, and the builder takes the records in order
+through its trigger port, as it took the one output register before. A
+trigger is released only while the queue has room, so the matchers run at
+most four triggers ahead of the builder. The output buffers hold 128 words a channel, and an average event
 leaves about two words in a channel (13 hits over 32 channels and the end
 word), so the queue, not the buffers, sets how far the matchers run ahead.
 
@@ -1269,8 +1281,8 @@ event in the DR38 runs.
 
 The bench retired 4 triggers late with one record. Four records are the
 fewest for which even the longer builder time leaves well under one late
-trigger in the bench, and they cost 172 flops in place of the 44 of the
-output register. At 600 kHz the builder is busy 56 to 71% of the time and
+trigger in the bench, and they cost 200 flops, where the output register
+took 44. At 600 kHz the builder is busy 56 to 71% of the time and
 the bound stays at 2e-3 to 0.1 with four records, so twice the rate
 remains a measured figure and not a target. Eight records gave 1 late
 trigger of 1,128 at 600 kHz against 4 with four, and the same figures at
@@ -1704,11 +1716,15 @@ Triggers queued in the trigger FIFO vanish with its crossing reset, and a
 trigger can arrive between the loss and its detection or while the tdc
 domain is held. The reg domain therefore counts every trigger edge at all
 times, through its own two-flop synchronizer (TRIGGER_COUNT). The
-dispatcher counts every record that the builder takes, and one more for a
-record with the lost flag, which the builder counts as a dropped event. It
-passes this count of issued events to reg in Gray code. Because the input is
-at least 25 ns high and 25 ns low, reg sees every edge that the tdc sampler
-sees. Reg keeps the difference as owed triggers and settles it with retired
+dispatcher counts every record that the builder takes and every trigger
+lost ahead of it, and passes this count of issued events to reg in Gray
+code. The count moves by at most one an evt cycle, because a larger step
+would change two Gray bits at once and reg could read a value that was
+never issued. The events of a record are counted one a cycle from a
+backlog, and the dispatcher is idle only when the backlog is empty. The
+count is 16 bits and wraps, and reg adds each step modulo 2^16. Because
+the input is at least 25 ns high and 25 ns low, reg sees every edge that
+the tdc sampler sees. Reg keeps the difference as owed triggers and settles it with retired
 events (``rtl/top/trigger_settle.sv``). A quiet point is 16 reg cycles with
 no trigger edge, no request in flight and the dispatcher idle (FIFO empty,
 nothing held, queue empty, nothing owed).
@@ -1755,12 +1771,10 @@ order, though the count does not. The same holds for the triggers still
 owed when the 4096-cycle limit ends a clock-loss hold, or the 4095-cycle
 limit a soft tdc reset.
 
-A trigger that meets the FIFO in reset is left to reg, while one that finds
-it full is counted in TDC_STATUS[1] and as a dropped event in the next
-header. A run of triggers lost at a full FIFO gives one dropped event, so
-the rest of the run stays owed and is retired at the next settlement. A
-full FIFO needs trigger rates beyond the specified ones (Trigger FIFO
-depth).
+A trigger that meets the FIFO in reset is left to reg. One that finds it
+full is carried with a later record and issued as a dropped event, so reg
+owes nothing for it. A full FIFO can occur at the specified trigger rates
+(Trigger FIFO depth).
 
 Protection
 ----------
