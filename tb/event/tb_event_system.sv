@@ -700,7 +700,7 @@ module tb_event_system #(
         run_at_rate(400, 150, 13, 5);
         acks_enabled = 1'b1;
         run_at_rate(200, 150, 13, 5);
-        // A shorter pause drops fewer than 255, so the count is exact
+        // A shorter pause drops fewer than 255, which one header reports
         acks_enabled = 1'b0;
         run_at_rate(120, 150, 13, 5);
         acks_enabled = 1'b1;
