@@ -167,6 +167,9 @@ Cases
    * - ``system_ring_full`` (DR9)
      - a 400-byte ring and a 40 us DAQ pause: whole events dropped, the gap
        reported in the next header, no drop while there was room
+   * - ``system_trigger_burst``, ``system_trigger_burst_stall``
+     - a burst of triggers at the shortest legal spacing that fills the
+       trigger FIFO, then single triggers (Trigger bursts below)
    * - ``system_window_edges`` (DR12)
      - a walk constant of 3000 u moves corrected times across both window
        edges, hits copied from the widening are cut or kept on their
@@ -401,6 +404,69 @@ access in the first cycle catches it.
      - ``link_first_access_rx``
      - session-open and write taken: executed 0 times, replies missing.
        ``link_reset_rx`` and ``link_stream`` pass.
+
+Trigger bursts
+~~~~~~~~~~~~~~
+
+The trigger input may be 25 ns high and 25 ns low, and no burst length is
+specified, so a burst can fill the trigger FIFO. A trigger that meets the
+full FIFO must still be counted, as a dropped event in the next header
+written (doc/interface.rst, Event format), so that every trigger of the
+experiment is an event or a count and the trailer numbers follow the
+trigger count. The burst cases replace the random triggers around the burst
+with the burst itself and keep 25 ns high and 25 ns low (``burst_high_ns``,
+``burst_low_ns``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Case
+     - Stimulus
+   * - ``system_trigger_burst``
+     - default window settings, 4 MHz of hits, 290 triggers from 10 us into
+       the traffic, then 300 kHz of single triggers up to 300 us
+   * - ``system_trigger_burst_stall``
+     - W = 255, 600 triggers, and the ring takes no word for 40 us from the
+       first trigger of the burst. The first two events fill the builder's
+       buffer, so the FIFO stops and more than 255 triggers are lost before
+       one record. Single triggers come at 40 kHz and stop 60 us before the
+       end (``triggers_until_us``), so that their events are all built.
+
+The bench marks a trigger as lost when the sampler's ``lost_triggers``
+(TDC_STATUS[1]) steps two tdc edges after the edge that stamped it, which
+comes before the next trigger of a burst. A lost trigger starts no matcher,
+and the matcher starts of the later triggers are shifted past it. Triggers
+that wait in the FIFO past the reach are retired, which the burst allows, so
+these cases only print how many were. Both check the following on top of the
+event comparison, in which a header counts at most 255 dropped events and
+passes the rest to the next header.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Check
+     - Rule
+   * - FIFO filled
+     - ``lost_triggers`` above 0, and every step of it placed on one trigger
+   * - every trigger an event or counted
+     - the events and the sum of bits 47:40 over all headers add up to the
+       triggers sent
+   * - trailer numbers in step
+     - the events, in order, belong to the triggers that were not lost, in
+       order. Each carries its trigger's index among all triggers in its
+       trailer (low 16 bits), and a stamped event carries its trigger's
+       stamp. At least one stamped event follows the burst.
+   * - issued count one Gray bit a cycle
+     - ``issued_gray`` of the dispatcher, which reg samples at any of its
+       edges, changes in at most one bit from one evt cycle to the next. A
+       change to zero is an evt reset and is not counted. This check runs
+       in every case of ``system_bench``.
+
+The case keys are ``burst_triggers``, ``burst_at_us`` (from the start of the
+traffic) and ``burst_ring_stall_us``. Each case runs in about 5 s once the
+bench is built.
 
 Last run of the reset and stall cases
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -2201,6 +2267,25 @@ difference. Planted, a copy pass that ends one hit early differed in
 1,751,742 of 1,927,408 cycles (seed 1), besides 976 errors against the
 model. The matcher of dca1905 failed the entry check on seed 1 with 1,830
 errors, and each one printed was a window entry followed by the end entry.
+
+Trigger books across the count wrap
+-----------------------------------
+
+``tb/evt/settle_wrap_tb.sv`` runs ``trigger_settle`` alone with its
+crossings, because the 16-bit issued count wraps only after 65,536 events,
+which no other bench reaches. A stand-in for the dispatcher issues one event
+16 evt cycles after every trigger edge it sees, and retired events asked for
+by reg one a cycle, answering once they are all out, as the dispatcher does.
+Its armed flag rises about 65 evt cycles after the tdc request falls.
+
+The bench sends 65,535 triggers 25.3 ns high and 25.3 ns low, two more to
+cross the wrap, holds the tdc request for 2,000 reg cycles as at a clock
+loss, releases it and sends ten more. After each step ``settled`` must rise
+within 400 reg cycles, TRIGGER_COUNT must equal the triggers sent, and no
+retired event may be asked for, because every trigger was issued in step.
+SETTLED_TRIGGERS must read 0 at the end. It runs as ``make -C tb/evt
+settle_wrap`` (the step ``unit-evt-backend`` of ``make test``) in about 6 s
+with the build.
 
 Output buffer, window settings and upsets in evt
 ------------------------------------------------

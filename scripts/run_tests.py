@@ -26,7 +26,7 @@ STEPS = [
     ("unit-front",          "sh tb/front/run.sh", ["model-selftest"]),
     ("unit-evt",            "make --no-print-directory -C tb/evt lint secded compare latency_buffer lookup model synth planted",
                             ["model-selftest"]),
-    ("unit-evt-backend",    "make --no-print-directory -C tb/evt backend settle", ["unit-evt"]),
+    ("unit-evt-backend",    "make --no-print-directory -C tb/evt backend settle settle_wrap", ["unit-evt"]),
     ("unit-evt-shared",     "make --no-print-directory -f tb/evt/shared_lookup.mk"
                             " && make --no-print-directory -f tb/evt/matcher.mk", ["model-selftest"]),
     ("unit-evt-buffers",    "make --no-print-directory -f tb/evt/output_buffer.mk"

@@ -11,7 +11,7 @@ RTL ?= $(COMMON) $(EVT)
 
 VERILATOR_FLAGS := --binary --timing --timescale 1ns/1ps -Wall -Wno-fatal -Wno-UNUSEDPARAM --assert -O2 -j 2
 
-TESTS := secded compare latency_buffer lookup backend settle model
+TESTS := secded compare latency_buffer lookup backend settle settle_wrap model
 
 .PHONY: all test lint synth planted rate clean $(TESTS)
 
@@ -43,6 +43,9 @@ $(eval $(call testbench,backend,$(ROOT)/tb/evt/lookup_reference.sv))
 SETTLE_RTL := $(addprefix $(ROOT)/rtl/,common/crossing_reset.sv common/cdc_transaction.sv top/trigger_settle.sv \
   event/event_crc.sv event/event_builder.sv)
 $(eval $(call testbench,settle,$(SETTLE_RTL)))
+
+# The reg-side books alone across the wrap of the issued count
+$(eval $(call testbench,settle_wrap,$(SETTLE_RTL)))
 
 # Four channels on one shared lookup against the C++ back-end model, word for word
 MODEL_LIBRARY := $(BUILD)/model/libbergamot_backend.a

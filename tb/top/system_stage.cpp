@@ -61,6 +61,7 @@ struct ModelTrigger {
     int64_t words = 0;            // buffer contents it was matched against
     int64_t stamp_time = 0;       // ps
     int64_t dispatch_time = -1;   // ps, when the builder took the trigger
+    bool lost = false;            // met a full trigger FIFO
     std::array<int, tb::kChannels> bank{};
 };
 
@@ -85,7 +86,13 @@ public:
         pause_from_ps_ = file.number("pause_from_us", -1.0) * 1e6;
         pause_to_ps_ = file.number("pause_to_us", -1.0) * 1e6;
         trigger_rate_hz_ = file.number("trigger_rate_hz", 300e3);
+        burst_triggers_ = static_cast<int>(file.number("burst_triggers", 0));
+        burst_at_ps_ = file.number("burst_at_us", 5.0) * 1e6;
+        burst_high_ps_ = file.number("burst_high_ns", 25.0) * 1e3;
+        burst_low_ps_ = file.number("burst_low_ns", 25.0) * 1e3;
+        burst_stall_ps_ = file.number("burst_ring_stall_us", 0.0) * 1e6;
         traffic_us_ = file.number("duration_us", 30.0);
+        triggers_until_us_ = file.number("triggers_until_us", traffic_us_);
         bank_swap_ps_ = file.number("bank_swap_us", -1.0) * 1e6;
         swap_after_dispatch_ = static_cast<int>(file.number("bank_swap_after_dispatch", -1));
         expect_drops_ = file.number("expect_drops", 0) != 0;
@@ -230,6 +237,9 @@ public:
                     if (!pending && matcher_pending_[channel] && dut.rst_evt_n) starts_[channel].push_back(next);
                     matcher_pending_[channel] = pending;
                 }
+#ifndef TB_LINK
+                gray_step(dut.rootp->system_bench__DOT__issued_gray, next);
+#endif
                 after_rise(dut, next);
                 evt_high_ = true;
             } else {
@@ -246,6 +256,17 @@ public:
         tdc_time_ = t_edge;
         count_ = static_cast<int64_t>(dut.count);
         timed_ = timed;
+
+        // The sampler counts a trigger that meets a full FIFO two edges after the first
+        // synchronizer flop took it, before the next trigger of a burst arrives.
+        const uint32_t lost_now = dut.lost_triggers;
+        if (burst_triggers_ > 0 && lost_now > sampler_lost_ && !triggers_.empty())
+            for (uint32_t n = sampler_lost_; n < lost_now; ++n) {
+                if (triggers_.back().lost) ++lost_unplaced_;
+                triggers_.back().lost = true;
+            }
+        sampler_lost_ = lost_now;
+
         if (trigger_rose_) {
             trigger_rose_ = false;
             const bool first_cycle = first_trigger_at_ >= 0 && trigger_rise_time_ == first_trigger_at_;
@@ -941,13 +962,37 @@ private:
         // the first window must lie wholly after the tables were loaded
         double t = static_cast<double>(now) + (config_.offset + 40) * tb::kTdcPeriodPs;
         const double end = static_cast<double>(now) + traffic_us_ * 1e6;
+        const double last = static_cast<double>(now) + triggers_until_us_ * 1e6;
         std::exponential_distribution<double> gap(trigger_rate_hz_ * 1e-12);
-        while (t < end) {
+        while (t < last) {
             trigger_changes_.push_back({static_cast<int64_t>(t), true});
             trigger_changes_.push_back({static_cast<int64_t>(t) + 40000, false});
             t += 100000.0 + gap(random_);
         }
         if (bank_swap_ps_ >= 0.0) bank_swap_at_ = now + static_cast<int64_t>(bank_swap_ps_);
+        if (burst_triggers_ > 0) {
+            // a burst at the shortest legal spacing in place of the random triggers around it
+            const double period = burst_high_ps_ + burst_low_ps_;
+            const double from = static_cast<double>(now) + burst_at_ps_;
+            const double to = from + burst_triggers_ * period;
+            std::vector<std::pair<int64_t, bool>> kept;
+            for (size_t i = 0; i + 1 < trigger_changes_.size(); i += 2)
+                if (trigger_changes_[i].first < from - 200000.0 || trigger_changes_[i].first > to + 200000.0) {
+                    kept.push_back(trigger_changes_[i]);
+                    kept.push_back(trigger_changes_[i + 1]);
+                }
+            for (int k = 0; k < burst_triggers_; ++k) {
+                const double rise = from + k * period;
+                kept.push_back({static_cast<int64_t>(rise), true});
+                kept.push_back({static_cast<int64_t>(rise + burst_high_ps_), false});
+            }
+            std::sort(kept.begin(), kept.end());
+            trigger_changes_ = kept;
+            // the ring takes no word from the first trigger of the burst on
+            stall_from_ = static_cast<int64_t>(from);
+            stall_to_ = static_cast<int64_t>(from + burst_stall_ps_);
+            burst_end_ = static_cast<int64_t>(to);
+        }
         if (tdc_reset_ps_ >= 0.0) {
             // no trigger is pending when the tdc domain is reset or released
             std::vector<std::pair<int64_t, bool>> kept;
@@ -1097,7 +1142,8 @@ private:
         }
         const uint64_t used = written_ - acked_;
         dut.ring_free_bytes = static_cast<uint32_t>(std::min<uint64_t>(ring_bytes_ - std::min(used, ring_bytes_), (1u << 26) - 1));
-        dut.ring_write_ready = std::uniform_real_distribution<double>(0.0, 100.0)(random_) < ready_percent_;
+        dut.ring_write_ready = std::uniform_real_distribution<double>(0.0, 100.0)(random_) < ready_percent_
+            && !(now >= stall_from_ && now < stall_to_);
         if (dut.dropped_events != last_dropped_) {
             if (used + 255 * 8 + 16 < ring_bytes_) ++drops_with_room_;
             last_dropped_ = dut.dropped_events;
@@ -1112,6 +1158,28 @@ private:
         }
 #endif
     }
+
+    // Reg samples the issued count at any evt edge, so it may change in one bit only.
+    // A change to zero is the evt reset, which reg writes off.
+    void gray_step(uint16_t gray, int64_t now)
+    {
+        const int bits = __builtin_popcount(static_cast<unsigned>(gray ^ issued_gray_));
+        if (bits > 1 && gray != 0 && gray_seen_) {
+            if (gray_jumps_ == 0) {
+                gray_first_jump_ = now;
+                gray_first_from_ = issued_gray_;
+                gray_first_to_ = gray;
+            }
+            ++gray_jumps_;
+        }
+        issued_gray_ = gray;
+        gray_seen_ = true;
+    }
+
+    uint16_t issued_gray_ = 0, gray_first_from_ = 0, gray_first_to_ = 0;
+    bool gray_seen_ = false;
+    long gray_jumps_ = 0;
+    int64_t gray_first_jump_ = -1;
 
     // Table access of the first evt cycle after a release: a write of a bank 1 word,
     // which no event reads here, then a read of the same word.
@@ -1172,7 +1240,13 @@ private:
     double ready_percent_ = 100.0, ack_delay_ps_ = 0.0, pause_from_ps_ = -1.0, pause_to_ps_ = -1.0;
     int swap_after_dispatch_ = -1;
     bool expect_drops_ = false;
-    double trigger_rate_hz_ = 0.0, traffic_us_ = 0.0, bank_swap_ps_ = -1.0, evt_reset_ps_ = -1.0;
+    double trigger_rate_hz_ = 0.0, traffic_us_ = 0.0, triggers_until_us_ = 0.0, bank_swap_ps_ = -1.0;
+    double evt_reset_ps_ = -1.0;
+    int burst_triggers_ = 0;
+    double burst_at_ps_ = 0.0, burst_high_ps_ = 0.0, burst_low_ps_ = 0.0, burst_stall_ps_ = 0.0;
+    int64_t stall_from_ = -1, stall_to_ = -1, burst_end_ = -1;
+    uint32_t sampler_lost_ = 0;
+    long lost_unplaced_ = 0;
     int walk_a_ = 0, evt_reset_cycles_ = 0;
     bool file_window_check_ = false;
 
@@ -1254,6 +1328,13 @@ void EvtSide::finish(tb::Checks& checks)
                     if (i <= starts.size()) starts.insert(starts.begin() + static_cast<long>(i), triggers_[i].stamp_time);
     }
 
+    // A trigger lost at a full trigger FIFO starts no matcher. It gets its stamp time
+    // as a start, so that the starts of the later triggers stay at their index.
+    for (size_t i = 0; i < triggers_.size(); ++i)
+        if (triggers_[i].lost)
+            for (auto& starts : starts_)
+                if (i <= starts.size()) starts.insert(starts.begin() + static_cast<long>(i), triggers_[i].stamp_time);
+
     // the model's events, one per trigger, numbered from 0 after each evt reset
     std::array<be::ChannelState, tb::kChannels> channels;
     for (int channel = 0; channel < tb::kChannels; ++channel) {
@@ -1299,17 +1380,18 @@ void EvtSide::finish(tb::Checks& checks)
         default: return std::string("other");
         }
     };
-    // A header reports up to 255 missing events and leaves the rest to the next ones
-    uint32_t previous_number = UINT32_MAX, unreported = 0;
+    // a header counts at most 255 and leaves the rest to the next one
+    uint32_t previous_number = UINT32_MAX;
+    uint32_t carried = 0;
     int64_t previous_session = -1;
     for (const auto& entry : events_) {
         const auto& event = entry.second;
         const uint32_t number = static_cast<uint32_t>((event.back() >> 44) & 0xFFFF);
-        if (entry.first != previous_session) previous_number = UINT32_MAX, unreported = 0;
+        if (entry.first != previous_session) previous_number = UINT32_MAX, carried = 0;
         previous_session = entry.first;
-        unreported += (number - previous_number - 1) & 0xFFFF;
-        const int dropped = static_cast<int>(std::min<uint32_t>(unreported, 255));
-        unreported -= static_cast<uint32_t>(dropped);
+        const uint32_t owed = static_cast<uint32_t>(static_cast<uint16_t>(number - previous_number - 1)) + carried;
+        const int dropped = static_cast<int>(std::min<uint32_t>(owed, 255));
+        carried = owed - static_cast<uint32_t>(dropped);
         previous_number = number;
         auto found = numbered.find({entry.first, number});
         if (found == numbered.end()) {
@@ -1429,7 +1511,8 @@ void EvtSide::finish(tb::Checks& checks)
 
     for (const auto& entry : rtl_only) checks.note("only in RTL events:   %5ld %s", entry.second, entry.first.c_str());
     for (const auto& entry : model_only) checks.note("only in model events: %5ld %s", entry.second, entry.first.c_str());
-    const uint32_t total_dropped = last_dropped_;
+    // a trigger lost at the sampler counts as a dropped event
+    const uint32_t total_dropped = last_dropped_ + (burst_triggers_ > 0 ? lost_triggers_ : 0);
     checks.note("%zu triggers stamped, %ld not stamped, %zu events received, %u dropped", triggers_.size(),
                 unstamped_triggers_, events_.size(), total_dropped);
     // a message sequence may hold no event at all
@@ -1465,12 +1548,69 @@ void EvtSide::finish(tb::Checks& checks)
         if (late_retired(i)) ++late;
         else if (undecided_start(i)) ++undecided;
     }
-    checks.check(undecided == 0, "no trigger taken within 4 cycles of the 896-cycle reach: %ld", undecided);
-    checks.check(late == 0, "no trigger retired for lying beyond the reach while the tdc domain ran: %ld", late);
+    if (burst_triggers_ > 0) {
+        // a burst keeps triggers in the FIFO past the reach, which retires them
+        checks.note("%ld triggers retired for lying beyond the reach, %ld taken within 4 cycles of it", late,
+                    undecided);
+    } else {
+        checks.check(undecided == 0, "no trigger taken within 4 cycles of the 896-cycle reach: %ld", undecided);
+        checks.check(late == 0, "no trigger retired for lying beyond the reach while the tdc domain ran: %ld", late);
+    }
     checks.check(events_.size() + total_dropped == triggers_.size(),
                  "every trigger built or dropped: %zu + %u of %zu", events_.size(), total_dropped, triggers_.size());
+    if (burst_triggers_ > 0) {
+        checks.check(lost_triggers_ > 0, "burst of %d triggers filled the trigger FIFO: %u lost at the sampler",
+                     burst_triggers_, lost_triggers_);
+
+        // every trigger is an event or counted in the dropped field of a later header
+        long counted = 0, widest = 0;
+        for (const auto& entry : events_) {
+            const long field = static_cast<long>((entry.second.front() >> 40) & 0xFF);
+            counted += field;
+            widest = std::max(widest, field);
+        }
+        checks.check(static_cast<long>(events_.size()) + counted == static_cast<long>(triggers_.size()),
+                     "every trigger an event or counted in a header: %zu events and %ld counted (at most %ld in one "
+                     "header) for %zu triggers", events_.size(), counted, widest, triggers_.size());
+
+        // Events come in trigger order, one for every trigger that the sampler did not
+        // lose, and each carries its trigger's index among all triggers in the trailer.
+        std::vector<size_t> kept;
+        for (size_t i = 0; i < triggers_.size(); ++i)
+            if (!triggers_[i].lost) kept.push_back(i);
+        long in_step = 0, out_of_step = 0, stamps_wrong = 0, after_burst = 0;
+        long first_lag = 0, last_lag = 0;
+        for (size_t j = 0; j < events_.size() && j < kept.size(); ++j) {
+            const ModelTrigger& trigger = triggers_[kept[j]];
+            const uint64_t header = events_[j].second.front();
+            const uint32_t number = static_cast<uint32_t>((events_[j].second.back() >> 44) & 0xFFFF);
+            const bool stamped = ((header >> 59) & 1) == 0;
+            if (stamped && (header & 0xFFFFFFFFull) != static_cast<uint32_t>(trigger.stamp)) ++stamps_wrong;
+            if (stamped && trigger.stamp_time > burst_end_) ++after_burst;
+            const long lag = static_cast<long>(static_cast<int16_t>(static_cast<uint16_t>(kept[j] - number)));
+            if (lag == 0) {
+                ++in_step;
+                continue;
+            }
+            if (out_of_step++ == 0) first_lag = lag;
+            last_lag = lag;
+        }
+        checks.check(lost_unplaced_ == 0 && kept.size() + lost_triggers_ == triggers_.size(),
+                     "lost triggers placed in the trigger sequence: %zu of %u", triggers_.size() - kept.size(),
+                     lost_triggers_);
+        checks.check(events_.size() == kept.size() && after_burst > 0 && out_of_step == 0 && stamps_wrong == 0,
+                     "trailer numbers in step with the triggers: %ld events in step, %ld behind (first by %ld, last by "
+                     "%ld), %ld stamps out of order, %ld stamped events after the burst", in_step, out_of_step,
+                     first_lag, last_lag, stamps_wrong, after_burst);
+    }
     checks.check(broken_events_ == 0, "no event cut short in the ring: %ld", broken_events_);
 #ifndef TB_LINK
+    char first_jump[64] = "";
+    if (gray_jumps_ > 0)
+        std::snprintf(first_jump, sizeof first_jump, ", first at %.3f us, %04x to %04x", gray_first_jump_ * 1e-6,
+                      gray_first_from_, gray_first_to_);
+    checks.check(gray_jumps_ == 0, "issued count to reg one Gray bit a cycle: %ld evt cycles changed more%s",
+                 gray_jumps_, first_jump);
     checks.check(reg_trigger_count_ == trigger_rises_, "reg counted %ld of %ld trigger edges, %ld settled as retired events",
                  reg_trigger_count_, trigger_rises_, reg_settled_);
 #endif
