@@ -19,8 +19,9 @@ the network's RAMs into block RAM, DR92 to DR95 from the engines' shared
 RAM, the pulser's shorter schedule and their resource count, DR96 to DR101
 from the work on the rated trigger rate, DR102 from the table-port rule,
 DR103 from joining the clock-loss settlement with the window entry on
-demand, and DR104 and DR105 from copies of the loss cases at twice the
-rated trigger rate. Rows
+demand, DR104 and DR105 from copies of the loss cases at twice the
+rated trigger rate, and DR106 to DR115 from runs of the whole design against
+its reset, trigger-accounting, register and power-up rules. Rows
 are never removed. A cover marked planned is not written yet. Model checks
 are those of ``make -f tests/model/tests.mk model-tests`` (tests/model/,
 results in doc/model_tests.rst), and formal/link.m is the Murphi model of the link
@@ -347,8 +348,8 @@ named without a remark passed when it was last run.
      - The builder maps before-epoch and retired onto header bit 59, and a
        lost trigger counts as a dropped event and advances the trigger
        number.
-     - tb/event ``events`` checks bit 59 from random flags. A directed case
-       for the lost flag is planned.
+     - tb/event ``events`` checks bit 59 from random flags, and
+       ``system_trigger_burst`` loses triggers at a full FIFO (DR108).
    * - DR37
      - At the fast corner below about 15 C the pulser width test compared
        split pulses against the nominal 157-tap period, rejected nearly all
@@ -1181,3 +1182,90 @@ named without a remark passed when it was last run.
      - Open. The reference front end should stop at the unit reset, as
        the bench's capture of the RTL words does.
      - planned: ``top_soft_reset`` copy at 600 kHz, seed 4
+   * - DR106
+     - One register request writing SOFT_RESET.REG in a running stream: the
+       reg side reset every configuration crossing together with its working
+       copies, the tdc and evt unit resets waited again for the copies, and
+       the stream restarted with a resync answer, new trigger numbers and an
+       emptied ring. tx and rx ran on the reset addresses until the next
+       refresh.
+     - serious
+     - A configuration crossing has a reset for its transfer logic (reg or
+       domain) and another for its working copies (domain only), the masters
+       and TABLE_SELECT are cleared only at configuration, and a unit reset,
+       once released, follows only its own domain.
+     - ``top_reg_reset``, ``registers_tb`` (reg reset block)
+   * - DR107
+     - SOFT_RESET.RX or PHY_CONTROL.RESET written in a request of its own: rx
+       or the PHY stayed in reset while the bit was set, and the request that
+       clears the bit could never arrive.
+     - serious
+     - Both bits are pulses that clear themselves, rx for 16 reg cycles and
+       the PHY for the power-up pulse of 2^19 reg cycles, and a write of 0
+       does not cut a pulse short.
+     - ``top_rx_reset_alone``, ``top_phy_reset_alone``
+   * - DR108
+     - A burst of 290 triggers at the minimum spacing: the sampler kept one
+       lost flag for a run of losses, so 125 triggers had no event and only
+       17 were counted, and the later trailer numbers lagged the trigger
+       count by 108.
+     - serious
+     - The record carries the number of triggers lost ahead of it (12 bits),
+       the dispatcher counts each one as an issued event, and the builder
+       numbers each and carries the dropped count past 255 into later
+       headers.
+     - ``system_trigger_burst``, ``system_trigger_burst_stall``
+   * - DR109
+     - A record with the lost flag stepped the issued count by two in one evt
+       cycle, so two bits of its Gray code changed together and reg could
+       read a count never issued.
+     - serious
+     - The events of a record wait in a backlog and the issued count moves by
+       at most one an evt cycle.
+     - the Gray-step check of every system case
+   * - DR110
+     - 65,537 triggers issued in step: the 32-bit cast in ``trigger_settle``
+       widened both 16-bit counts before the subtraction, so the wrap from
+       65,535 to 0 made the books owe 65,536 triggers for good.
+     - serious
+     - The step is taken in 16 bits and widened afterwards. The ring's read
+       distance had the same pattern and is taken in 32 bits.
+     - ``settle_wrap_tb``. The ring's read distance at the 4 GB wrap has no
+       test.
+   * - DR111
+     - A table write command loaded TABLE_DATA with the word that it
+       replaced.
+     - minor
+     - TABLE_DATA is loaded by finished reads only.
+     - ``registers_tb`` (table_data_kept)
+   * - DR112
+     - A UDP frame to the board's addresses on neither of its ports was
+       dropped without a count in LINK_STATUS[2].
+     - minor
+     - The link receiver reports the ignored port, and the receive counter
+       counts it with the other ignored frames.
+     - tb/net ``other_udp_port``
+   * - DR113
+     - A register request with n = 17 tripped the entry limit of the link
+       receiver and was counted as a receive FIFO overflow.
+     - minor
+     - A malformed request is counted in LINK_STATUS[3] before any overflow
+       is considered.
+     - tb/net ``register_request_17``
+   * - DR114
+     - MDC was the reg clock divided by 20, a 399.98 ns period with the
+       oscillator 50 ppm fast, against the 400 ns minimum of IEEE 802.3
+       clause 22.
+     - minor
+     - The divider is 22 (439.98 ns at +50 ppm), and the MDIO budget includes
+       the tolerance.
+     - ``registers_tb`` (mdc_period)
+   * - DR115
+     - Started from random flops, the sender's resync command and
+       destination, which have no reset, loaded the never-reset stream copies
+       before the evt release, and the board sent an unsolicited resync
+       answer at 3.7 us in about one start of four.
+     - serious
+     - The resync command and destination, the evt unit reset and the
+       destination flag of the word crossings start at 0 at configuration.
+     - ``top_quiet_start``, ``make -C tb/top xcheck``

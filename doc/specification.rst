@@ -1100,7 +1100,7 @@ is busy with earlier events. The trigger input is specified at least 25 ns
 high and 25 ns low, so triggers come at most every 50 ns. The worst legal
 setting (L = 0, W = 511) holds a trigger for 531 cycles, 4.4 us, in which 89
 triggers can arrive. The FIFO has 128 entries. Each is the 32-bit stamp,
-the 8-bit epoch and the number of triggers lost ahead of it (8 bits), 48
+the 8-bit epoch and the number of triggers lost ahead of it (12 bits), 52
 bits with 7 SECDED bits, so the FIFO takes two EBR. At the defaults a
 trigger waits only for the triggers ahead of it (Trigger bursts below), and
 a burst of 74 triggers at the minimum spacing fills it. No burst limit is
@@ -1108,8 +1108,10 @@ specified, so a full FIFO is part of normal operation.
 
 A trigger that finds the FIFO full is counted in TDC_STATUS[1]
 (doc/registers.rst) and added to the sampler's count of lost triggers. The
-next record takes up to 255 of them, and the rest wait for the records
-after it. The dispatcher counts each lost trigger as an issued event, and
+next record takes up to 4,095 of them, and the rest wait for the records
+after it. A run of 4,095 losses needs the FIFO full for 205 us of triggers
+at the minimum spacing, and only a longer run puts the numbers after it
+behind the triggers. The dispatcher counts each lost trigger as an issued event, and
 the builder gives each one a trigger number and reports it in the dropped
 field of a header (doc/interface.rst, Event format), so the trigger numbers
 stay in step with the triggers. The sampler's count saturates at 65,535.
@@ -1232,7 +1234,7 @@ Trigger queue
 
 The dispatcher releases a trigger to the matchers without waiting for the
 event builder. The record of each released trigger (stamp, epoch, two flags
-and the count of triggers lost ahead of it, 50 bits) waits in a queue of
+and the count of triggers lost ahead of it, 54 bits) waits in a queue of
 four records in the dispatch, and the builder takes the records in order
 through its trigger port, as it took the one output register before. A
 trigger is released only while the queue has room, so the matchers run at

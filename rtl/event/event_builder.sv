@@ -25,7 +25,7 @@ module event_builder #(
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [3:0]                   trigger_flags,
   /* verilator lint_on UNUSEDSIGNAL */
-  input  logic [7:0]                   trigger_lost,
+  input  logic [11:0]                  trigger_lost,
   output logic                         trigger_ready,
 
   // Every element of hit_word, hit_end and hit_error carries the same beat,
@@ -121,7 +121,7 @@ module event_builder #(
   logic [31:0]             fill_stamp;
   logic [7:0]              fill_epoch;
   logic [1:0]              fill_flags;
-  logic [7:0]              fill_lost;
+  logic [11:0]             fill_lost;
 
   logic        buffer_room;
   logic        fill_full;
@@ -160,13 +160,13 @@ module event_builder #(
   assign keep_word    = beat_take && !beat_end && !fill_full;
   assign close_event  = beat_take && beat_end && last_channel;
 
-  // Bits 56 and 47:41 of the slot carry the number of triggers lost ahead of
-  // this one to the commit side, which counts them as dropped events and
-  // clears bit 56 before the header goes out. Bit 40 carries an
-  // uncorrectable word from a back end. The commit side puts the dropped
-  // count over bits 47:40, so neither leaves the builder.
+  // Bits 63:60, 56 and 47:41 of the slot carry the number of triggers lost
+  // ahead of this one to the commit side, which counts them as dropped events
+  // and puts the header tag and a clear bit 56 in their place. Bit 40 carries
+  // an uncorrectable word from a back end. The commit side puts the dropped
+  // count over bits 47:40, so none of them leaves the builder.
   assign header_flags = {fill_flags[0] | fill_flags[1], fill_status_seen, fill_truncated, fill_lost[7]};
-  assign slot_word    = {TAG_HEADER, header_flags, fill_count, fill_lost[6:0], fill_error | beat_error, fill_epoch,
+  assign slot_word    = {fill_lost[11:8], header_flags, fill_count, fill_lost[6:0], fill_error | beat_error, fill_epoch,
                          fill_stamp};
 
   always_ff @(posedge clk) begin
@@ -282,8 +282,8 @@ module event_builder #(
   logic        event_error;
   logic [15:0] dropped_since_header;
   logic [7:0]  dropped_field;
-  logic [7:0]  slot_lost;
-  logic [7:0]  dropped_step;
+  logic [11:0] slot_lost;
+  logic [11:0] dropped_step;
   logic [16:0] dropped_sum;
   logic [15:0] trigger_number;
 
@@ -316,8 +316,8 @@ module event_builder #(
 
   // Dropped events and lost triggers wait here until a header is written,
   // which reports up to 255 of them and leaves the rest for the next ones
-  assign slot_lost    = {read_word[56], read_word[47:41]};
-  assign dropped_step = commit_state == COMMIT_SLOT ? slot_lost : 8'd1;
+  assign slot_lost    = {read_word[63:60], read_word[56], read_word[47:41]};
+  assign dropped_step = commit_state == COMMIT_SLOT ? slot_lost : 12'd1;
   assign dropped_sum  = 17'(dropped_since_header) + 17'(dropped_step);
 
   always_comb begin
@@ -406,7 +406,7 @@ module event_builder #(
 
         COMMIT_SLOT:
           if (word_ready) begin
-            header_high  <= {read_word[63:57], 1'b0, read_word[55:48]};
+            header_high  <= {TAG_HEADER, read_word[59:57], 1'b0, read_word[55:48]};
             if (slot_lost != '0) begin
               trigger_number_copies <= {3{trigger_number + 16'(slot_lost)}};
               dropped_since_header  <= dropped_sum[16] ? '1 : dropped_sum[15:0];

@@ -35,7 +35,7 @@ module backend_array
   output logic [31:0]                       trigger_stamp,
   output logic [7:0]                        trigger_epoch,
   output logic [3:0]                        trigger_flags,
-  output logic [7:0]                        trigger_lost,
+  output logic [11:0]                       trigger_lost,
   input  logic                              trigger_ready,
 
   // retired events asked for by reg
@@ -86,11 +86,11 @@ module backend_array
 
   // Trigger stamping and FIFO
   logic        stamp_valid;
-  logic [47:0] stamp_data;
+  logic [51:0] stamp_data;
   logic        stamp_ready;
   logic        stamp_open;
   logic        fifo_valid;
-  logic [47:0] fifo_data;
+  logic [51:0] fifo_data;
   logic        fifo_pop;
   logic        fifo_reset;
   logic        fifo_empty;

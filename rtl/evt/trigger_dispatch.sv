@@ -21,7 +21,7 @@ module trigger_dispatch #(
 
   // trigger FIFO
   input  logic                    fifo_valid,
-  input  logic [47:0]             fifo_data,
+  input  logic [51:0]             fifo_data,
   output logic                    fifo_pop,
   input  logic                    fifo_empty,
 
@@ -51,7 +51,7 @@ module trigger_dispatch #(
   output logic [31:0]             trigger_stamp,
   output logic [7:0]              trigger_epoch,
   output logic [3:0]              trigger_flags,
-  output logic [7:0]              trigger_lost,
+  output logic [11:0]             trigger_lost,
   input  logic                    trigger_ready,
 
   // retired events asked for by reg, and what reg needs to ask
@@ -114,7 +114,7 @@ module trigger_dispatch #(
   // Held trigger
   logic        hold_valid;
   logic        hold_forced;
-  logic [7:0]  hold_lost;
+  logic [11:0] hold_lost;
   logic [7:0]  hold_epoch;
   logic [31:0] hold_stamp;
   logic [10:0] hold_start;
@@ -212,7 +212,7 @@ module trigger_dispatch #(
       end else if (retire_take) begin
         hold_valid  <= 1'b1;
         hold_forced <= 1'b1;
-        {hold_lost, hold_epoch, hold_stamp} <= {8'd0, owed_epoch, 32'd0};
+        {hold_lost, hold_epoch, hold_stamp} <= {12'd0, owed_epoch, 32'd0};
       end else if (release_trigger) begin
         hold_valid <= 1'b0;
       end
@@ -247,7 +247,7 @@ module trigger_dispatch #(
   end
 
   typedef struct packed {
-    logic [7:0]  lost;
+    logic [11:0] lost;
     logic [1:0]  flags;
     logic [7:0]  epoch;
     logic [31:0] stamp;

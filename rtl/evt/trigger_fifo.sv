@@ -1,6 +1,6 @@
 // Dual-clock trigger FIFO in EBR with SECDED, reset as a unit
 module trigger_fifo #(
-  parameter int WIDTH        = 48,
+  parameter int WIDTH        = 52,
   parameter int ECC_BITS     = 7,
   parameter int ADDRESS_BITS = 7
 ) (

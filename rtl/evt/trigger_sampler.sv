@@ -9,7 +9,7 @@ module trigger_sampler #(
   input  logic [7:0]  epoch,
 
   output logic        stamp_valid,
-  output logic [47:0] stamp_data,
+  output logic [51:0] stamp_data,
   input  logic        stamp_ready,
   input  logic        stamp_open,
   output logic [15:0] lost_triggers
@@ -20,7 +20,7 @@ module trigger_sampler #(
   logic [31:0] coarse_previous;
   logic [2:0] holdoff;
   logic [15:0] lost_pending;
-  logic [7:0]  lost_carried;
+  logic [11:0] lost_carried;
   logic       rising;
 
   sync_bits #(.WIDTH(1)) trigger_synchronizer (.clk(clk_tdc), .d(trigger_in), .q(trigger_sync));
@@ -31,8 +31,8 @@ module trigger_sampler #(
 
   assign rising = trigger_sync && !trigger_previous && holdoff == '0;
 
-  // A record carries at most 255 lost triggers, and the rest wait for the next
-  assign lost_carried = lost_pending[15:8] != '0 ? 8'hFF : lost_pending[7:0];
+  // A record carries at most 4,095 lost triggers, and the rest wait for the next
+  assign lost_carried = lost_pending[15:12] != '0 ? 12'hFFF : lost_pending[11:0];
 
   always_ff @(posedge clk_tdc) begin
     if (!rst_tdc_n) begin

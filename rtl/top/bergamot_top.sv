@@ -395,7 +395,7 @@ module bergamot_top #(
   logic [31:0] trigger_stamp;
   logic [7:0]  trigger_epoch;
   logic [3:0]  trigger_flags;
-  logic [7:0]  trigger_lost;
+  logic [11:0] trigger_lost;
   logic [CHANNELS-1:0]       hit_valid, hit_end, hit_error, hit_ready;
   logic [CHANNELS-1:0][63:0] hit_word;
   logic [CHANNELS-1:0]       calibration_valid;

@@ -35,7 +35,7 @@ module tb_event_system #(
   logic [31:0]                   trigger_stamp = '0;
   logic [7:0]                    trigger_epoch = '0;
   logic [3:0]                    trigger_flags = '0;
-  logic [7:0]                    trigger_lost = '0;
+  logic [11:0]                   trigger_lost = '0;
   logic                          trigger_ready;
   logic [CHANNELS-1:0]           hit_valid = '0;
   logic [CHANNELS-1:0][63:0]     hit_word = '0;

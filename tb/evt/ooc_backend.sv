@@ -25,7 +25,7 @@ module ooc_backend
   output logic [31:0]                       trigger_stamp,
   output logic [7:0]                        trigger_epoch,
   output logic [3:0]                        trigger_flags,
-  output logic [7:0]                        trigger_lost,
+  output logic [11:0]                       trigger_lost,
   input  logic                              trigger_ready,
   input  logic                              retire_valid,
   input  logic [15:0]                       retire_count,

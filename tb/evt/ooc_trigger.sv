@@ -28,7 +28,7 @@ module ooc_trigger #(
   output logic [31:0]         trigger_stamp,
   output logic [7:0]          trigger_epoch,
   output logic [3:0]          trigger_flags,
-  output logic [7:0]          trigger_lost,
+  output logic [11:0]         trigger_lost,
   input  logic                trigger_ready,
   output logic [15:0]         retired_triggers,
   output logic [15:0]         trigger_single_errors,
@@ -57,11 +57,11 @@ module ooc_trigger #(
 
   // Trigger path as in backend_array
   logic        stamp_valid;
-  logic [47:0] stamp_data;
+  logic [51:0] stamp_data;
   logic        stamp_ready;
   logic        stamp_open;
   logic        fifo_valid;
-  logic [47:0] fifo_data;
+  logic [51:0] fifo_data;
   logic        fifo_pop;
   logic        fifo_reset;
   logic        fifo_empty;

@@ -38,7 +38,7 @@ module settings_tb #(
   logic [31:0]                       trigger_stamp;
   logic [7:0]                        trigger_epoch;
   logic [3:0]                        trigger_flags;
-  logic [7:0]                        trigger_lost;
+  logic [11:0]                       trigger_lost;
   logic                              trigger_ready;
   logic                              builder_ready;
   logic                              builder_hold = 0;

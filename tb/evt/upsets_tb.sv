@@ -43,7 +43,7 @@ module upsets_tb #(
   logic [31:0]                       trigger_stamp;
   logic [7:0]                        trigger_epoch;
   logic [3:0]                        trigger_flags;
-  logic [7:0]                        trigger_lost;
+  logic [11:0]                       trigger_lost;
   logic                              trigger_ready;
   logic [CHANNELS-1:0]               hit_valid;
   logic [CHANNELS-1:0][63:0]         hit_word;
