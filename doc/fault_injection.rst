@@ -196,9 +196,11 @@ Results
 -------
 
 The last run was ``make -C tb/top faults FAULT_JOBS=4`` on the tree of
-e59d2f5, with the configuration masters, the clock supervisor and the
-settlement books triplicated. It took about 58 minutes on a machine shared
-with other work, most of it the fault-free run of ``top_bench`` (3,390 s).
+476accc, with the split resets of the configuration crossings and the
+lost-trigger count in the trigger FIFO, the dispatch queue and the builder.
+It took 68 minutes on a machine shared with a place and route, most of it
+the fault-free run of ``top_bench`` (4,125 s). The run on e59d2f5 gave the
+same counts and the same four misses.
 Of 21,039 injections (5,670 in ``system_bench`` at the idle, bank-swap and
 traffic moments, 15,375 in ``top_bench`` at the configuration, idle and
 traffic moments) 21,035 passed. No site was reported as not held, and the

@@ -142,8 +142,26 @@ robin was found and `make synth` was made to refuse the pattern behind it.
 The next version of the channel logic is specified in
 `doc/channel_rework.rst` and not built.
 
-At ccb206f the netlist packs into 80,309 of 83,640 logic cells (96.0%)
-and 53,086 flops, with 97 of 208 EBR, 26 multipliers and 208 distributed
+Since a61b71b a reg reset leaves the stream, the tdc and evt units and
+every working copy alone. Each configuration crossing has one reset for its
+transfer logic (reg or its domain) and another for its working copies (the
+domain only), and the masters are cleared only at configuration.
+SOFT_RESET.RX and PHY_CONTROL.RESET are pulses that clear themselves, so a
+write of either bit alone no longer leaves the board unreachable. A trigger
+record carries the number of triggers lost ahead of it at a full trigger
+FIFO (up to 4,095), and each of them is counted in the issued count, which
+crosses to reg by at most one step an evt cycle, and in the headers'
+dropped field, which carries past 255 into the next headers. The
+settlement books take the step of the issued count modulo 2^16, TABLE_DATA
+is loaded by table reads only, MDC is the reg clock divided by 22 (439.98
+ns at +50 ppm), a frame on neither UDP port and a register request of more
+than 16 operations are counted where `doc/registers.rst` says, and the
+sender's resync command and destination start at 0 at configuration. Each
+of these has a case that failed on a61b71b and passes now (DR106 to DR115
+in `doc/design_review.rst`).
+
+At 4457b10 the netlist packs into 80,552 of 83,640 logic cells (96.3%)
+and 53,228 flops, with 97 of 208 EBR, 26 multipliers and 208 distributed
 RAMs (`make pack`). The last release run (`runs/ninth_pnr.md`) placed and
 routed the netlist of cc2c3b2 at 95.9% fill: seeds 2 to 4 meet clk_tdc
 (124.5 to 128.8 MHz), clk_reg and, for the first time, the pulser clock
@@ -161,11 +179,11 @@ Met, as far as it was run:
 | Target | Result | Source |
 |---|---|---|
 | RTL raw words equal the model's | 0 differences on 800,072 samples (encoder and pairing, seeds 1 to 4), every raw word of 32 channels in the system testbench, with bundle losses compared word for word (`front_bundle_loss`, `front_buffer_full`) | `tb/front/run.sh`, `tb/top` front cases |
-| RTL event words equal the model's | 0 differences over four channels sharing one lookup, five runs; every event word in all 44 system cases, the `bergamot_top` bench and the `top_pulser_traffic` case with the pulser firing into all four engines | `make -C tb/evt model`, `tb/top` system cases, `make -C tb/top top-bench top-cases` |
+| RTL event words equal the model's | 0 differences over four channels sharing one lookup, five runs; every event word in all 46 system cases, the `bergamot_top` bench and the `top_pulser_traffic` case with the pulser firing into all four engines | `make -C tb/evt model`, `tb/top` system cases, `make -C tb/top top-bench top-cases` |
 | Calibrated INL within one bin (model) | 0.20, 0.33, 0.40 bin at fast, typical, slow; at most 0.44 bin from 10 to 40 C | model checks `calibrated_inl`, `inl_temperature_band` |
 | Walk-corrected leading time within two bins (model) | worst mean 0.088 bin over 24 amplitudes, worst single hit 0.773 bin, RMS 0.240 bin over 4,800 hits | model check `walk_residual` |
 | Code-density engine equals the model | tables, scales and verdicts word for word at m = 12 on channels of all four engines, a commensurate pulser refused with the old table kept, an evt reset mid-histogram, 2,000 RAM upsets, on one engine and on each engine of the four-engine build with its shared RAM; 4 planted faults caught | `make -f tb/calib/calib.mk calib calib-planted calib-four calib-four-planted` |
-| A single upset in triplicated state or a RAM word with SECDED leaves the output unchanged | 21,039 injections on e59d2f5, idle, in traffic, in a bank swap and during a configuration transfer; 21,035 passed, and the 4 misses are in the lookup's field RAMs without a check code (DR65) | `make -C tb/top faults`, `doc/fault_injection.rst` |
+| A single upset in triplicated state or a RAM word with SECDED leaves the output unchanged | 21,039 injections on 476accc, idle, in traffic, in a bank swap and during a configuration transfer; 21,035 passed, and the 4 misses are in the lookup's field RAMs without a check code (DR65) | `make -C tb/top faults`, `doc/fault_injection.rst` |
 | Link and sender pipeline model-checked | three link configurations and the sender pipeline pass in 3 min 11 s, 15 planted faults caught in 4 min 11 s, on b15b7e2 | `make model`, `make -C formal model-bugs` |
 | SDRAM load at 300,000 triggers/s | 36.1 MB/s written, 133.7 MB/s read with reads unlimited, no drops (simulation) | `runs/event_ooc.md` |
 | Units timed alone, a third above their clocks | front channel 176.8 to 179.6 MHz (aim 160), lookup group 145.1 and 142.8 MHz evt (aim 120), back end of 8 channels with the new matcher and dispatch 129.2 and 128.7 MHz, event builder 144.7 MHz, pulser 211 MHz (aim 166), engines 122.6 and 123.0 MHz, whole `net_top` with its copies kept 172.6 to 189.4 MHz rx, 182.1 to 187.3 tx, 81.3 to 85.4 reg (aim 66.7) and 128.2 to 137.3 evt on four seeds | `runs/front_rework.md`, `runs/lookup_rework.md`, `runs/matcher_rework.md`, `runs/output_reader_ooc.md`, `runs/calib_ooc.md`, `runs/net_resources.md`; the back end with the new reader alone gave 120.6 and 110.7 MHz (`runs/output_reader_ooc.md`), and the back end of 8 channels gives 108.5 to 118.5 MHz on seeds 1 to 4 with the window entry on demand and 106.5 to 118.7 on dca1905, below the aim (`runs/rate_late_trigger.md`) |
@@ -175,16 +193,17 @@ Met, as far as it was run:
 Known issues (missed targets, failing tests and parts not yet built):
 
 1. The resource budget is not met (`make budget`, a known failure in CI).
-   With every unit built the netlist of ccb206f packs into 80,309 logic
-   cells and 53,086 flops against 63,000 and 47,000 (`make budget` on
-   ccb206f; 81,397 and 53,335 at dca1905). A front channel is 1,126 logic
-   cells and 650 flops (1,000 and 650), a back end with its share of the
-   lookup and output buffer 797 cells and 522 flops (450 and 350), the
-   pulser and engines 3,357 cells (3,000, 4,363 at dca1905), the voted
-   control, registers and supervisors 5,254 (4,500, since the configuration
-   masters, the clock supervisor and the settlement books were
-   triplicated), the trigger path, builder and SDRAM 5,196 (4,000) and the
-   network 4,835 (5,000, within). Parts whose RTL did not change moved by
+   With every unit built the netlist of 4457b10 packs into 80,552 logic
+   cells and 53,228 flops against 63,000 and 47,000 (`make budget` on
+   4457b10; 80,309 and 53,086 at ccb206f, before the mends of DR106 to
+   DR115). A front channel is 1,125 logic cells and 650 flops (1,000 and
+   650), a back end with its share of the lookup and output buffer 800
+   cells and 523 flops (450 and 350), the pulser and engines 3,462 cells
+   (3,000), the voted control, registers and supervisors 5,002 (4,500,
+   since the configuration masters, the clock supervisor and the
+   settlement books were triplicated), the trigger path, builder and SDRAM
+   5,494 (4,000, with the lost-trigger count and its carry) and the network
+   4,874 (5,000, within). Parts whose RTL did not change moved by
    up to 362 cells between syntheses, because cells are charged by the
    nets they drive, so the split between parts is not firm. The pulser and
    engines stay over because the select of 32 calibration streams alone
@@ -258,7 +277,7 @@ Known issues (missed targets, failing tests and parts not yet built):
    trigger and issued counts are single flops (DR72), and so are the
    dispatch queue's records and the horizon copies (DR69) and the reset
    requests and soft-reset bits of `reset_control` (DR74). The full
-   campaign of `make -C tb/top faults` on e59d2f5 missed 4 of 21,039
+   campaign of `make -C tb/top faults` on 476accc missed 4 of 21,039
    injections, all in the lookup's field RAMs without a check code. The copies are not placed apart: on the routed
    seed 1 of f77e21d, 17 of 28 triplicated registers have copies of a bit in
    one tile, and two attempts with placement regions did not legalise
@@ -287,8 +306,15 @@ Known issues (missed targets, failing tests and parts not yet built):
    ps rms. Above that the histogram passes, with INL close to a genuine
    one.
 10. Testbench gaps. The pulser domain's reset alone is not run, nor a reset
-    through SOFT_RESET in traffic of any domain but tdc, and the reset
-    assertions start at the second edge of a reset. The fault campaign injects no flop of the tdc
+    through SOFT_RESET in traffic of the evt, tx, rx or pulser domain (the
+    rx and PHY pulses are run without a machine clock), and the reset
+    assertions start at the second edge of a reset. The receive-counter
+    cases read `net_top`'s counters, not LINK_STATUS through the register
+    block, and the four-state run judges two internal signals of `net_top`
+    by name, because `rgmii_tx_ctl` stays low even with an unknown sender
+    state. The Gray-step check of the issued count runs only in the system
+    bench. The ring's read distance across the 4 GB wrap of the stream
+    offsets (DR110) has no test. The fault campaign injects no flop of the tdc
     front end and no upset during a domain reset. `tb/top/case_bench.cpp`
     repeats about 300 lines of `top_bench.cpp` and reads internal signal
     names, `tb/evt/settle_tb.sv` repeats set-up of `settings_tb` and
@@ -332,3 +358,16 @@ Known issues (missed targets, failing tests and parts not yet built):
     (`scripts/check_compares.py`, 451 compares and none on the left at
     2655f91; the tree of dca1905 gives 48). Compares that Yosys itself
     builds later in synthesis are not checked.
+17. The lost-trigger count has limits. A record carries at most 4,095
+    lost triggers, so only a run of more losses between two records (the
+    trigger FIFO full for 205 us of triggers at the minimum spacing) puts
+    the trigger numbers after it behind. The sampler's count saturates at
+    65,535, and the losses beyond it stay owed in reg until the next
+    settlement. The dropped count waiting for a header saturates at 65,535.
+18. A register write can still take the link away through the PHY itself:
+    an MDIO_COMMAND write that sets power-down, isolate or loopback in PHY
+    register 0 (IEEE 802.3 clause 22) stops every frame, and the
+    PHY_CONTROL.RESET that would undo it can then not arrive. The register
+    block does not refuse such a write. After a PHY_CONTROL.RESET pulse
+    (10.5 ms) the reply to the write is normally lost, and the host must
+    open a new session.
