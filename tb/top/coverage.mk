@@ -11,7 +11,7 @@ COVERAGE_TIMEOUT ?= 900
 COVERAGE_PARALLEL ?= 2
 
 COVERAGE_EXTRA := $(COVERAGE_TB)/coverage_final.sv $(COVERAGE_TB)/coverage_final.cpp
-COVERAGE_STAGES := front system link
+COVERAGE_STAGES := front system link link_ring
 COVERAGE_BINARIES := $(foreach stage,$(COVERAGE_STAGES),$(COVERAGE_BUILD)/$(stage)/bergamot_tb) \
   $(COVERAGE_BUILD)/top/top_bench
 
@@ -29,7 +29,8 @@ coverage:
 	python3 $(COVERAGE_ROOT)/scripts/line_coverage.py $(COVERAGE_BUILD)/merged.info \
 	  --root $(COVERAGE_ROOT) --files $(COVERAGE_ROOT)/flow/rtl.f --limit $(COVERAGE_LIMIT) \
 	  --read $(COVERAGE_BUILD)/front/Vfront_bench__verFiles.dat $(COVERAGE_BUILD)/system/Vsystem_bench__verFiles.dat \
-	    $(COVERAGE_BUILD)/link/Vlink_bench__verFiles.dat $(COVERAGE_BUILD)/top/Vtop_bench__verFiles.dat \
+	    $(COVERAGE_BUILD)/link/Vlink_bench__verFiles.dat $(COVERAGE_BUILD)/link_ring/Vlink_bench__verFiles.dat \
+	    $(COVERAGE_BUILD)/top/Vtop_bench__verFiles.dat \
 	  --expect $(COVERAGE_BUILD)/data $(notdir $(basename $(SYSTEM_CASES))) top_bench
 
 coverage-build: $(COVERAGE_BINARIES)
@@ -51,6 +52,13 @@ $(COVERAGE_BUILD)/link/bergamot_tb: $(LINK_RTL) $(LINK_SOURCES) $(TB_HEADERS) $(
 	$(subst --timescale 1ps/1ps,--timescale 1ns/1ps --timing,$(SYSTEM_VERILATOR)) --coverage-line \
 	  -CFLAGS "-DTB_LINK -I$(DESIGN_ROOT)/tb/models" -LDFLAGS "$(BACKEND_LIBRARY)" \
 	  --top-module link_bench -GTIMER_CYCLES=4000 -GQUIET_CYCLES=2000 -Mdir $(dir $@) -o bergamot_tb \
+	  $(LINK_RTL) $(LINK_SOURCES) $(COVERAGE_EXTRA) > $(dir $@)build.log 2>&1 || (tail -40 $(dir $@)build.log; exit 1)
+
+$(COVERAGE_BUILD)/link_ring/bergamot_tb: $(LINK_RTL) $(LINK_SOURCES) $(TB_HEADERS) $(MODEL_LIBRARY) $(BACKEND_LIBRARY) $(COVERAGE_EXTRA)
+	@mkdir -p $(dir $@)
+	$(subst --timescale 1ps/1ps,--timescale 1ns/1ps --timing,$(SYSTEM_VERILATOR)) --coverage-line \
+	  -CFLAGS "-DTB_LINK -I$(DESIGN_ROOT)/tb/models" -LDFLAGS "$(BACKEND_LIBRARY)" \
+	  --top-module link_bench -GTIMER_CYCLES=4000 -GQUIET_CYCLES=2000 -GRING_BITS=12 -Mdir $(dir $@) -o bergamot_tb \
 	  $(LINK_RTL) $(LINK_SOURCES) $(COVERAGE_EXTRA) > $(dir $@)build.log 2>&1 || (tail -40 $(dir $@)build.log; exit 1)
 
 $(COVERAGE_BUILD)/top/top_bench: $(TOP_RTL) $(TOP_SOURCES) $(TOP_HEADERS) $(TOP_FRONT_LIBRARY) $(TOP_BACKEND_LIBRARY) $(COVERAGE_EXTRA)
