@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Runs one system case, or top_bench, with its coverage data in BUILD/data
+# Runs one system or top case, or top_bench, with its coverage data in BUILD/data
 set -uo pipefail
 
 build=$1
@@ -16,7 +16,9 @@ if [ "$case" = top_bench ]; then
 else
   stage=$(awk '$1 == "stage" { print $2 }' "$case")
   binary=$build/$stage/bergamot_tb
-  arguments=("$case" +verilator+rand+reset+2 +verilator+seed+7)
+  arguments=("$case")
+  # as in run_cases.sh, a case with "initial zero" starts from all flops at zero
+  [ "$(awk '$1 == "initial" { print $2 }' "$case")" = zero ] || arguments+=(+verilator+rand+reset+2 +verilator+seed+7)
 fi
 
 # The bench writes its data in final, so a crash or a time-out leaves none

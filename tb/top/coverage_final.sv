@@ -13,3 +13,4 @@ bind front_bench  coverage_final coverage_final_instance ();
 bind system_bench coverage_final coverage_final_instance ();
 bind link_bench   coverage_final coverage_final_instance ();
 bind top_bench    coverage_final coverage_final_instance ();
+bind case_bench   coverage_final coverage_final_instance ();
