@@ -1613,21 +1613,27 @@ Line coverage
 
 The sign-off asks that the testbench covers 90% of the RTL's lines. We
 measure it over the top-level benches, that is every case of
-``tb/top/cases/`` and ``top_bench``, with Verilator's line coverage
-(``--coverage-line``), and count the files of ``flow/rtl.f``. The unit
-benches are not included.
+``tb/top/cases/``, the short cases of ``tb/top/cases/top/`` (those of
+``make -C tb/top top-cases``) and ``top_bench``, with Verilator's line
+coverage (``--coverage-line``), and count the files of ``flow/rtl.f``. The
+unit benches and the ``*_long`` cases are not included.
 
-The front, system and link benches and ``top_bench`` are built again under
-``build/coverage/`` with the flags of ``system.mk`` and ``top.mk`` plus
+The front, system and link benches, the link bench with the 4 KB ring,
+``case_bench`` and ``top_bench`` are built again under ``build/coverage/``
+with the flags of ``system.mk``, ``case_bench.mk`` and ``top.mk`` plus
 ``--coverage-line``. ``tb/top/coverage_final.sv`` is bound into each bench
 and writes the run's data from a ``final`` block through
 ``tb/top/coverage_final.cpp``, to the file named by ``COVERAGE_FILE``, so the
-C++ sides of the benches are unchanged. Every case runs on the binary of its
-stage with the seeds of ``run_cases.sh``. A case with a planted fault runs
-only on the clean binary, because the planted builds differ only in the
-testbench. ``verilator_coverage`` merges the data files and writes them as
-an lcov file, and ``scripts/line_coverage.py`` counts the lines of each file.
-A line counts as covered when any instance ran it in any run.
+C++ sides of the benches are unchanged. A case with several seeds, such as
+``top_quiet_start``, builds a new model for each seed, and every model after
+the first writes a numbered file next to the named one
+(``top_quiet_start-2.dat`` and so on). Every case runs on the binary of its
+stage with the seeds and initial values of ``run_cases.sh``. A case with a
+planted fault runs only on the clean binary, because the planted builds
+differ only in the testbench. ``verilator_coverage`` merges the data files
+and writes them as an lcov file, and ``scripts/line_coverage.py`` counts the
+lines of each file. A line counts as covered when any instance ran it in
+any run.
 
 Run it with ::
 
@@ -1641,21 +1647,17 @@ time-out), when the lcov file has a line it does not parse, when a file of
 ``flow/rtl.f`` is in no bench, and when a file with a procedural block has
 no data. Verilator gives no line points to continuous assignments,
 instances and package declarations, so a file without a procedural block is
-listed apart and left out of the total.
+listed apart and left out of the total. With the data file of
+``top_clock_loss`` taken out of the last run's data, the script fails with
+``no coverage data from top_clock_loss``.
 
-We checked that the target fails on three bad inputs made from the data of
-the last run: without the data file of ``top_bench`` (eight files without
-data, among them ``registers.sv``), with the front cases only (files such as
-``secded.sv`` without data), and with one line of the lcov file changed to
-text that it does not parse.
-
-The last run was ``make -C tb/top coverage COVERAGE_PARALLEL=1`` on the
-working tree of e868414 with the coverage files added (not a commit). It
-took 264 s with the benches already built, every one of the 37 cases and
-``top_bench`` passed, and the target passed with 2,563 of 2,752 lines, or
-93.1%. Seven files have no line points (the five packages,
-``channel_backend.sv`` and ``rgmii_tx.sv``). These files miss the most
-lines.
+The last run was ``make -C tb/top coverage COVERAGE_PARALLEL=4`` on bb153a6
+with the coverage scripts of this change. It took 322 s, the benches built
+again and the model libraries already there, and every one of the 46
+system cases, the 7 short top cases and ``top_bench`` passed. The target fails with 3,210 of 3,640 lines,
+or 88.2%, below the limit. Seven files have no line points (the five
+packages, ``channel_backend.sv`` and ``rgmii_tx.sv``). These ten files have
+the lowest figures.
 
 .. list-table::
    :header-rows: 1
@@ -1664,28 +1666,58 @@ lines.
    * - File
      - Lines run
      - Lines missed
-   * - ``rtl/top/registers.sv``
-     - 170 of 217
-     - soft reset, clock thresholds, pulser phase, network and MDIO
-       registers, refused and read-only accesses
-   * - ``rtl/net/mdio_master.sv``
-     - 15 of 36
-     - every transfer, as no bench starts one
-   * - ``rtl/net/net_transmit.sv``
-     - 64 of 83
-     - 91 to 109 lie in functions that run only at elaboration
    * - ``rtl/event/event_crc.sv``
      - 0 of 14
      - all lie in functions that run only at elaboration
+   * - ``rtl/net/mdio_master.sv``
+     - 15 of 36
+     - every transfer, as no bench starts one
+   * - ``rtl/calib/density_engine.sv``
+     - 259 of 545
+     - 263 lines from the 64th period block of a side on (758 to 1141):
+       the sums, histogram bumps, phase and flatness checks, table build,
+       scale writes and histogram clear. The rest are the dispatch of those
+       steps, the table wait, an overflow marker on a pending injection and
+       two period lanes.
+   * - ``rtl/net/net_transmit.sv``
+     - 77 of 95
+     - 112 to 136 lie in a function that runs only at elaboration
+   * - ``rtl/calib/pulser.sv``
+     - 79 of 97
+     - the burst, which is due once in 2\ :sup:`30` pulser cycles
+   * - ``rtl/net/register_bus_master.sv``
+     - 20 of 24
+     - the time-out of a slave that never answers
+   * - ``rtl/top/registers.sv``
+     - 228 of 258
+     - MDIO command, clock thresholds, pulser phase, the high words of
+       ACTIVE_BANK and the MAC, SETTLED_TRIGGERS, refused and read-only
+       accesses, a refused table access and one cut by an evt reset
+   * - ``rtl/event/event_ring.sv``
+     - 10 of 11
+     - the count of reads beyond the ring's span
+   * - ``rtl/net/readout_transmit.sv``
+     - 41 of 44
+     - a packet FIFO reset while the destination word is awaited, and the
+       default state
    * - ``rtl/net/register_engine.sv``
-     - 126 of 139
+     - 126 of 134
      - dropped requests (damaged, wrong session, no room for the reply)
-   * - ``rtl/evt/matcher.sv``
-     - 140 of 152
-     - the overflow paths of START, SCAN, STATUS and COPY
-   * - ``rtl/top/reset_control.sv``
-     - 55 of 63
-     - soft reset of reg, machine-clock loss, lost triggers
+       and a reply cut by a tx reset
+
+The density engine holds 286 of the 430 missed lines, and they are the
+reason the total is below 90%. A channel's calibration moves on to its
+histogram only after 64 period blocks of each side, and the histogram
+needs 2\ :sup:`m` accepted injections (4,096 at m = 12). The short cases
+run for at most a few hundred microseconds, and ``top_pulser_traffic``,
+with an injection every 9.2 us on average, sees 56 injections over all 32
+channels in its 100 us, so no channel gets there. The same cause leaves
+the table-build and swap flags of ``bergamot_top.sv`` (382 to 387) unrun.
+Of the top-level cases only ``top_pulser_traffic_long`` (60 ms) reaches
+these paths, and it is neither in CI nor in this target. The engine's unit
+bench (``tb/calib/density_engine_tb.sv``) builds tables, but the unit
+benches are not counted. The other files miss 144 lines between them, 4.0%
+of the total.
 
 The lines of functions that Verilator evaluates at elaboration count as
 missed, which makes the figure slightly low. The measure says nothing about

@@ -54,7 +54,7 @@ it needs and calls `make test`. Synthesis of the whole design takes about
 | `crossings` | routed delay of every crossing against its bound (after `pnr`) |
 | `planted` | the planted-fault table, each fault in a copy of the tree |
 | `-C tb/top faults` | fault-injection campaign: one upset at a time in every copy of every protected register and one bit in a word of every RAM, compared with the fault-free run (outside CI; `faults-short` and `faults-planted` run in CI, `doc/fault_injection.rst`) |
-| `-C tb/top coverage` | the system cases and `top_bench` rebuilt with Verilator line coverage and run, the data merged with `verilator_coverage` and counted per file of `flow/rtl.f` by `scripts/line_coverage.py`, failing below 90%, when a run leaves no data or a file with a procedural block has none (`doc/testbench.rst`, Line coverage) |
+| `-C tb/top coverage` | the system cases, the short cases of `top-cases` and `top_bench` rebuilt with Verilator line coverage and run, the data merged with `verilator_coverage` and counted per file of `flow/rtl.f` by `scripts/line_coverage.py`, failing below 90%, when a run leaves no data or a file with a procedural block has none (`doc/testbench.rst`, Line coverage) |
 | `-C tb/top gate-smoke` | after `make synth`: the synthesized netlist and the RTL in Verilator on the pins (`tb/top/gate_bench.sv`), the netlist with the Yosys ECP5 cell library from its installed location and the line model in place of each delay line's first flop rank, failing on any difference between the two pin transcripts or when the netlist is missing (`doc/testbench.rst`, Gate-level smoke test) |
 | `-C tb/top xcheck` | four-state power-up run in Icarus of the design as Yosys `read_slang` elaborates it, failing on an unknown control output after reset, on any frame or stream packet offered while nothing is sent to the board, and on a stream epoch other than 0 (in CI, `doc/testbench.rst`, Four-state run of bergamot_top) |
 | `-C tb/top top-cases` | the cases of `tb/top/cases/top` on `bergamot_top` against the model, machine-clock loss, soft tdc reset and pulser in traffic (in CI; `top-cases-long` and `system-tests-long` outside CI) |
@@ -188,7 +188,7 @@ Met, as far as it was run:
 | SDRAM load at 300,000 triggers/s | 36.1 MB/s written, 133.7 MB/s read with reads unlimited, no drops (simulation) | `runs/event_ooc.md` |
 | Units timed alone, a third above their clocks | front channel 176.8 to 179.6 MHz (aim 160), lookup group 145.1 and 142.8 MHz evt (aim 120), back end of 8 channels with the new matcher and dispatch 129.2 and 128.7 MHz, event builder 144.7 MHz, pulser 211 MHz (aim 166), engines 122.6 and 123.0 MHz, whole `net_top` with its copies kept 172.6 to 189.4 MHz rx, 182.1 to 187.3 tx, 81.3 to 85.4 reg (aim 66.7) and 128.2 to 137.3 evt on four seeds | `runs/front_rework.md`, `runs/lookup_rework.md`, `runs/matcher_rework.md`, `runs/output_reader_ooc.md`, `runs/calib_ooc.md`, `runs/net_resources.md`; the back end with the new reader alone gave 120.6 and 110.7 MHz (`runs/output_reader_ooc.md`), and the back end of 8 channels gives 108.5 to 118.5 MHz on seeds 1 to 4 with the window entry on demand and 106.5 to 118.7 on dca1905, below the aim (`runs/rate_late_trigger.md`) |
 | Design's own share of the recovery after a machine-clock loss | 28.7 us from the clock's return to timestamping with CLOCK_SETTLE at 250 cycles, 17 us of it waiting for the retired events of a burst at the start of the hold, RECOVERY_TIME equal to the bench's own measure within 12 ns, TRIGGER_COUNT equal to the triggers sent, every event in trigger order | `top_clock_loss` (`make -C tb/top top-cases`); the PLL's assumed lock time is under known issues |
-| Testbench line coverage of the RTL at least 90% | 93.1% (2,563 of 2,752 lines) over the system cases and the `bergamot_top` bench | `make -C tb/top coverage` on e868414 with the coverage scripts of this change, not rerun on 27e1d3c |
+| Testbench line coverage of the RTL at least 90% | 88.2% (3,210 of 3,640 lines) over the system cases, the short `bergamot_top` cases and the `bergamot_top` bench, missed (item 11) | `make -C tb/top coverage` on bb153a6 with the coverage scripts of this change |
 
 Known issues (missed targets, failing tests and parts not yet built):
 
@@ -331,6 +331,10 @@ Known issues (missed targets, failing tests and parts not yet built):
     Verilator runs at the stated rates and the 35-channel release are not
     done, and `scripts/line_clock_spread.py` cannot measure the line clock
     spread, because nextpnr 0.11 returns 0 ns on the global clock network.
+    Line coverage (`make -C tb/top coverage`) is 88.2%, below 90%, because
+    no short case runs long enough for a calibration histogram, so 286 lines
+    of the density engine, most of them its histogram and table path, are
+    not run (`doc/testbench.rst`, Line coverage).
 12. Planted fault 2 (a longer SDRAM write recovery) is recorded as
     equivalent, and fault 7 does not build; both stay in the table with
     their reasons.
