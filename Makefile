@@ -127,7 +127,9 @@ planted:
 
 # Full-size runs outside CI: the committed seed and three others side by side.
 # nextpnr places and routes on one core, so the four seeds run together.
-# A seed whose router has not converged after three hours is stopped (pnr.rc 124)
+# A seed whose router has not converged after three hours is stopped (pnr.rc 124).
+# A seed that misses timing still writes its configuration, which is packed, and
+# release_report.py judges the timing of every seed.
 RELEASE_TIMEOUT := 3h
 
 release: $(FLOW)/bergamot.json
@@ -136,10 +138,10 @@ release: $(FLOW)/bergamot.json
 
 $(FLOW)/release/seed_%/done: $(FLOW)/bergamot.json
 	@mkdir -p $(dir $@)
-	timeout $(RELEASE_TIMEOUT) nextpnr-ecp5 $(NEXTPNR_DEVICE) --json $(FLOW)/bergamot.json --pre-place $(PRE_PLACE) \
+	status=0; timeout $(RELEASE_TIMEOUT) nextpnr-ecp5 $(NEXTPNR_DEVICE) --json $(FLOW)/bergamot.json --pre-place $(PRE_PLACE) \
 	  --placer static --seed $* \
 	  --report $(dir $@)report.json --write $(dir $@)routed.json --sdf $(dir $@)routed.sdf \
-	  --textcfg $(dir $@)bergamot.config -q -l $(dir $@)pnr.log; echo $$? > $(dir $@)pnr.rc
+	  --textcfg $(dir $@)bergamot.config -q -l $(dir $@)pnr.log || status=$$?; echo $$status > $(dir $@)pnr.rc
 	ecppack $(dir $@)bergamot.config $(dir $@)bergamot.bit
 	touch $@
 

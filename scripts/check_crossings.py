@@ -590,17 +590,24 @@ def classify(design, paths, errors):
 
 def pulse_flop(netlist, cell_name):
     """A flop of pulser.sv that feeds, through one LUT, the pulse input of a delay line. Synthesis
-    renames the falling-edge flop, so the structure decides and not the name."""
+    renames the falling-edge flop, so the structure decides and not the name. After packing the
+    LUT is a TRELLIS_COMB and the net name is gone, so there its output must enter a cell of
+    tdc_line.sv."""
     cell = netlist.cells[cell_name]
     if cell["type"] != "TRELLIS_FF" or source_file(cell) != "pulser.sv":
         return False
     for bit in netlist.bits(cell_name, "Q"):
         for sink, _ in netlist.sinks.get(bit, []):
-            if netlist.cells[sink]["type"] != "LUT4":
-                continue
-            for out in netlist.bits(sink, "Z"):
-                if any(re.search(r"(^|\.)line\.pulse$", name) for name in netlist.names.get(out, [])):
-                    return True
+            kind = netlist.cells[sink]["type"]
+            if kind == "LUT4":
+                for out in netlist.bits(sink, "Z"):
+                    if any(re.search(r"(^|\.)line\.pulse$", name) for name in netlist.names.get(out, [])):
+                        return True
+            elif kind == "TRELLIS_COMB":
+                for out in netlist.bits(sink, "F"):
+                    if any(source_file(netlist.cells[line]) == "tdc_line.sv"
+                           for line, _ in netlist.sinks.get(out, [])):
+                        return True
     return False
 
 
@@ -1013,7 +1020,15 @@ def command_bound(args):
         print(f"{source:>8s} {destination:>8s} {row['paths']:5d} {worst} {skew_text} {limit}  {group} into {sync}")
 
     # Every cross-clock path that nextpnr timed must be one of ours, and no longer
+    cells = design.netlist.cells
     for pair, (total, start, end, port) in sorted(reported.items()):
+        if (start in cells and end in cells and pulse_flop(design.netlist, start)
+                and source_file(cells[end]) == "tdc_line.sv"):
+            # A pulser edge runs down the delay line as a hit does, so this path has no bound,
+            # and the pair's other crossings are then not compared with nextpnr
+            print(f"check_crossings: nextpnr's worst {pair[0]} -> {pair[1]} path ({start} to {end}, "
+                  f"{total:.3f} ns) is the pulser into a delay line, not compared")
+            continue
         if pair not in timed:
             errors.append(f"nextpnr times a {pair[0]} -> {pair[1]} path ({start} to {end} {port}, "
                           f"{total:.3f} ns) that is not a listed crossing")
