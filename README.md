@@ -162,13 +162,15 @@ in `doc/design_review.rst`).
 
 At 4457b10 the netlist packs into 80,552 of 83,640 logic cells (96.3%)
 and 53,228 flops, with 97 of 208 EBR, 26 multipliers and 208 distributed
-RAMs (`make pack`). The last release run (`runs/ninth_pnr.md`) placed and
-routed the netlist of cc2c3b2 at 95.9% fill: seeds 2 to 4 meet clk_tdc
-(124.5 to 128.8 MHz), clk_reg and, for the first time, the pulser clock
-(134.0 to 137.6), with hold met everywhere; clk_tx is met on seeds 2 and 4
-and missed on seed 3 (113.1), and clk_evt (69.5 to 76.8) and rgmii_rxc
-(113.4 to 118.2) are missed. Seed 1 stalled in routing. The final tree of
-this landing was not placed and routed.
+RAMs (`make pack`). The last release run (`runs/tenth_pnr.md`) placed and
+routed this netlist, whose RTL is that of the final tree: the committed
+seed 2 and seed 1 routed, and seeds 3 and 4 were stopped at their
+three-hour limit. Both routed seeds meet clk_tdc (121.9 and 126.1 MHz),
+clk_reg and the pulser clock (138.5 and 134.8), with hold met everywhere,
+and miss clk_evt (77.7 and 80.0 against 90), clk_tx (106.5 and 112.8
+against 125) and rgmii_rxc (108.5 and 113.5 against 125). Both pack into a
+bitstream, every crossing of both is within its routed bound, and the
+gate-level smoke test passes on the netlist.
 
 `.ci/run` from a fresh clone of e59d2f5 passed in 10 min 5 s on a shared
 machine (28 steps pass, the budget step fails as listed). The commits after
@@ -227,21 +229,24 @@ Known issues (missed targets, failing tests and parts not yet built):
    part is the output reader, the builder's second (72,64) code and CRC,
    the voted ring offsets and the dispatch, and 4,000 needs another
    architecture (`runs/trigger_resources.md`).
-2. Timing is not met (`runs/ninth_pnr.md`, seeds 2 to 4 of cc2c3b2, seed 1
-   stalled in routing). clk_evt reaches 69.5 to 76.8 MHz against 90, on
-   paths from the builder's room flag and the engines' table request that
-   are mostly routing, and rgmii_rxc 113.4 to 118.2 against 125. clk_tx
-   misses on seed 3 (113.1). The pulser clock, clk_tdc, clk_reg and hold are
-   met on every routed seed. The eighth run (`runs/eighth_pnr.md`, dca1905)
-   had the pulser clock at 101.9 to 107.6 MHz. The
+2. Timing is not met (`runs/tenth_pnr.md`, seeds 2 and 1 of 4457b10, seeds 3
+   and 4 stopped at three hours with 31,844 and 57,351 overused wires).
+   clk_evt reaches 77.7 and 80.0 MHz against 90, on paths from the engines'
+   state and the table crossing into the matchers that are mostly routing
+   (11.2 of 12.9 ns on seed 2), rgmii_rxc 108.5 and 113.5 against 125 and
+   clk_tx 106.5 and 112.8 against 125, the last two on the compares of the
+   rx and tx configuration crossings, whose holding and decision registers
+   were placed up to 50 rows apart. The pulser clock, clk_tdc, clk_reg and
+   hold are met on both routed seeds. In the ninth run (`runs/ninth_pnr.md`,
+   cc2c3b2) clk_tx was met on two of three seeds and clk_evt reached 69.5
+   to 76.8 MHz. The
    builder path of the seventh run is gone. A seed with fixes for the three
    worst paths (the pulser's toggle and fire, the rx crossing's compares
    and an entry rule of the lookup) removed each of them and found the next
    one about as long: clk_evt stays at 76.3 MHz, with several unrelated
    paths near 13 ns that are mostly routing across a device 97% full. The
    lookup rule was left out (DR102), so the table-request path of clk_evt
-   remains. No bitstream was packed, because nextpnr stops on the timing
-   errors, and `make crossings` was not run on these routes. Out of context
+   remains. Out of context
    the back end of 8 channels reaches 108.5 to 118.5 MHz on evt against
    the aim of 120 (106.5 to 118.7 on dca1905, seeds 1 to 4), mostly on the
    lookup's paths into the output buffer (`runs/rate_late_trigger.md`).
@@ -322,12 +327,13 @@ Known issues (missed targets, failing tests and parts not yet built):
     `tb/calib/engine_case.cpp` rebuilds the calibration bench of
     `model/src/run.cpp` (`duplicates --change`).
 11. Release checks that fail or were not done. The gate-level smoke test
-    (`make -C tb/top gate-smoke`) passes, after the lookup's round robin
-    was rewritten around a Yosys mapping error (item 16), and the four-state
-    run (`make -C tb/top xcheck`) passes in 16 to 32 s, now that the SDRAM
-    sequencer and the reset network start as the device leaves them at
-    configuration and the elaborated design keeps its hierarchy
-    (`doc/testbench.rst`). Full-length
+    (`make -C tb/top gate-smoke`) passes on the netlist of 4457b10, and the
+    four-state run (`make -C tb/top xcheck`), now in CI, passes. The placed
+    protection check fails on seed 2 of the tenth run with 45 triplicated
+    registers whose copies of a bit share a tile or sit next to each other
+    (item 5). The crossing bounds were checked on the routed seeds with
+    `scripts/check_crossings.py bound` by hand, since `make crossings`
+    follows `make pnr`, which stops on the timing errors. Full-length
     Verilator runs at the stated rates and the 35-channel release are not
     done, and `scripts/line_clock_spread.py` cannot measure the line clock
     spread, because nextpnr 0.11 returns 0 ns on the global clock network.
