@@ -172,9 +172,9 @@ against 125) and rgmii_rxc (108.5 and 113.5 against 125). Both pack into a
 bitstream, every crossing of both is within its routed bound, and the
 gate-level smoke test passes on the netlist.
 
-`.ci/run` from a fresh clone of e59d2f5 passed in 10 min 5 s on a shared
-machine (28 steps pass, the budget step fails as listed). The commits after
-it change only documents and run records.
+`.ci/run` from a fresh clone of 4b7bba5 passed in 14 min 35 s on a shared
+machine (30 steps pass, the budget step fails as listed). The commit after
+it changes only this paragraph.
 
 Met, as far as it was run:
 
