@@ -245,7 +245,9 @@ package regmap_pkg;
   // PHY_CONTROL, RW
   localparam logic [23:0] ADDR_PHY_CONTROL = 24'h000044;
   localparam logic [31:0] RESET_PHY_CONTROL = 32'h00000000;
-  localparam logic [31:0] MASK_PHY_CONTROL = 32'h00000001;
+  localparam logic [31:0] MASK_PHY_CONTROL = 32'hFFFF0001;
+  localparam int PHY_CONTROL_UNDONE_LSB = 16;
+  localparam int PHY_CONTROL_UNDONE_BITS = 16;
   localparam int PHY_CONTROL_RESET_LSB = 0;
   localparam int PHY_CONTROL_RESET_BITS = 1;
 
