@@ -78,6 +78,11 @@ register in the flat netlist and gives its width per copy.
      - reg
      - 32 each, 64 for ACTIVE_BANK, 16 for MAC_HIGH
      - configuration masters, bits outside each register's mask tied off
+   * - ``registers.confirm_copies``
+     - reg
+     - 26
+     - wait for the request that confirms a link write, with the kinds of
+       write waiting (doc/registers.rst, Link writes)
    * - ``builder.trigger_number_copies``
      - evt
      - 16
@@ -115,16 +120,16 @@ soft-reset bits, because the short fault campaign would pick them and miss
      - Where
    * - PHY_CONTROL (the PHY reset pulse counter)
      - ``rtl/top/registers.sv``
-   * - reset requests, soft-reset bits and the counter of the REG and RX pulses
+   * - reset requests, soft-reset bits and the counter of the REG, TX and RX pulses
      - ``rtl/top/reset_control.sv``
 
 The swap requests of the code-density engines and the run state and trigger
 enable are not built.
 
-Three counts of the reg domain are kept as single copies on purpose, because
+Four counts of the reg domain are kept as single copies on purpose, because
 they feed nothing but their own register: LOST_TRIGGERS (triggers while tdc
-is held), SETTLED_TRIGGERS (retired events asked for) and the edge count of
-the last window in CLOCK_STATUS. No event word, reset or retire request
+is held), SETTLED_TRIGGERS (retired events asked for), the edge count of
+the last window in CLOCK_STATUS and PHY_CONTROL.UNDONE. No event word, reset or retire request
 depends on them, so an upset changes only the value the host reads until the
 next count. They are not in ``flow/protected.txt``.
 

@@ -65,6 +65,7 @@ module net_top
   input  logic [31:0] bus_read_data,
   input  logic [1:0]  bus_status,
   input  logic        bus_done,
+  output logic        request_taken,
 
   // event ring, evt domain
   input  logic [31:0] write_offset,
@@ -267,6 +268,7 @@ module net_top
     .reply_valid(reply_write), .reply_data(reply_entry), .reply_commit, .reply_abort,
     .reply_free, .reply_resetting(reply_write_resetting),
     .bus_request, .bus_write, .bus_address, .bus_write_data, .bus_read_data, .bus_status, .bus_done,
+    .request_taken,
     .dropped_count(status_register_dropped), .executed_count(status_register_executed)
   );
 

@@ -36,6 +36,7 @@ module register_engine
   input  logic [1:0]  bus_status,
   input  logic        bus_done,
 
+  output logic        request_taken,
   output logic [15:0] dropped_count,
   output logic [15:0] executed_count
 );
@@ -200,9 +201,10 @@ module register_engine
   assign command_valid = state == EXECUTE && !buffer_stale && !damaged;
 
   always_ff @(posedge clk) begin
-    open         <= 1'b0;
-    advance      <= 1'b0;
-    buffer_write <= 1'b0;
+    open          <= 1'b0;
+    advance       <= 1'b0;
+    request_taken <= 1'b0;
+    buffer_write  <= 1'b0;
     reply_valid  <= 1'b0;
     reply_commit <= 1'b0;
     reply_abort  <= 1'b0;
@@ -264,7 +266,8 @@ module register_engine
             end else if (!have_session || !header_current) begin
               dropped_count <= dropped_count + 1'b1;
             end else if (header_next) begin
-              state <= LOAD;
+              state         <= LOAD;
+              request_taken <= 1'b1;
             end else if (request_data[47:32] == next_sequence - 1'b1 && have_reply) begin
               then_reply       <= 1'b1;
               reply_operations <= cached_operations;

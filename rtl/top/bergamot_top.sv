@@ -8,7 +8,8 @@
 module bergamot_top #(
   parameter int CHANNELS         = bergamot_pkg::NUM_CHANNELS,
   parameter int COPIES           = 3,
-  parameter int PHY_RESET_CYCLES = 1 << 19
+  parameter int PHY_RESET_CYCLES = 1 << 19,
+  parameter int CONFIRM_CYCLES   = 1 << 23
 ) (
   // LVDS inputs
   input  logic [CHANNELS-1:0] hit_p,
@@ -106,6 +107,7 @@ module bergamot_top #(
   logic [31:0] bus_write_data;
   logic [31:0] bus_read_data;
   logic        bus_done;
+  logic        request_taken;
   logic [1:0]  bus_status;
 
   // Working configuration in the unit domains
@@ -144,7 +146,8 @@ module bergamot_top #(
   registers #(
     .CHANNELS         (CHANNELS),
     .COPIES           (COPIES),
-    .PHY_RESET_CYCLES (PHY_RESET_CYCLES)
+    .PHY_RESET_CYCLES (PHY_RESET_CYCLES),
+    .CONFIRM_CYCLES   (CONFIRM_CYCLES)
   ) registers (
     .clk_reg, .reg_rst_n, .reg_por_rst_n, .reset_request,
     .bus_request, .bus_write, .bus_address, .bus_write_data, .bus_read_data, .bus_done, .bus_status,
@@ -152,7 +155,7 @@ module bergamot_top #(
     .loss_count, .lost_triggers, .window_edges, .trigger_count, .settled_triggers,
     .soft_hold, .soft_write, .soft_data, .loss_threshold, .return_threshold, .settle_cycles,
     .phase_step_enable, .phase_step_direction, .pulser_enable, .pulser_base, .pulser_random,
-    .phy_reset_n, .mdc (phy_mdc), .mdio_out, .mdio_enable, .mdio_in (phy_mdio),
+    .phy_reset_n, .mdc (phy_mdc), .mdio_out, .mdio_enable, .mdio_in (phy_mdio), .request_taken,
     .clk_tdc, .tdc_rst_n, .tdc_epoch, .tdc_config_valid, .tdc_status,
     .clk_evt, .evt_rst_n, .match_offset, .match_width, .match_early, .match_late, .active_bank,
     .evt_config_valid, .evt_status,
@@ -580,7 +583,7 @@ module bergamot_top #(
     .mdio_command_register ('0), .mdio_command_data ('0),
     .mdio_busy (), .mdio_done (), .mdio_read_data (),
     .bus_request, .bus_write, .bus_address, .bus_write_data,
-    .bus_read_data, .bus_status, .bus_done,
+    .bus_read_data, .bus_status, .bus_done, .request_taken,
     .write_offset, .ack_offset, .ack_valid,
     .read_request_valid, .read_request_offset, .read_request_words, .read_request_ready,
     .read_valid, .read_word, .read_last,

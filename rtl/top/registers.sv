@@ -10,7 +10,8 @@
 module registers #(
   parameter int CHANNELS         = 32,
   parameter int COPIES           = 3,
-  parameter int PHY_RESET_CYCLES = 1 << 19
+  parameter int PHY_RESET_CYCLES = 1 << 19,
+  parameter int CONFIRM_CYCLES   = 1 << 23
 ) (
   input  logic        clk_reg,
   // mdio_master takes its reset synchronously, which is safe here because
@@ -60,6 +61,7 @@ module registers #(
   output logic        mdio_out,
   output logic        mdio_enable,
   input  logic        mdio_in,
+  input  logic        request_taken,
 
   // tdc domain
   input  logic        clk_tdc,
@@ -222,12 +224,14 @@ module registers #(
   assign ip_address = 32'(majority(ip_address_copies[0], ip_address_copies[1], ip_address_copies[2]));
 
   logic        phy_reset_start;
+  logic        mdio_undo;
   logic [15:0] refused;
 
   logic        match_written;
   logic        bank_written;
   logic        calibration_written;
   logic        net_written;
+  logic        mdio_written;
 
   assign loss_threshold       = clock_thresholds[CLOCK_THRESHOLDS_LOSS_LSB +: CLOCK_THRESHOLDS_LOSS_BITS];
   assign return_threshold     = clock_thresholds[CLOCK_THRESHOLDS_RETURN_LSB +: CLOCK_THRESHOLDS_RETURN_BITS];
@@ -375,9 +379,65 @@ module registers #(
   assign phy_resetting = phy_reset_count != $bits(phy_reset_count)'(PHY_RESET_CYCLES);
 
   always_ff @(posedge clk_reg or negedge reg_por_rst_n) begin
-    if (!reg_por_rst_n)       phy_reset_count <= '0;
-    else if (phy_reset_start) phy_reset_count <= '0;
-    else if (phy_resetting)   phy_reset_count <= phy_reset_count + 1'b1;
+    if (!reg_por_rst_n)                       phy_reset_count <= '0;
+    else if (phy_reset_start || mdio_undo)    phy_reset_count <= '0;
+    else if (phy_resetting)                   phy_reset_count <= phy_reset_count + 1'b1;
+  end
+
+  // Link writes. A management write frame or an address write could leave the
+  // host with no path back, so each one waits for the next request taken for
+  // execution, which shows that the reply got out and requests get in. Without
+  // it the board undoes them after CONFIRM_CYCLES: a PHY reset for management
+  // frames, the reset addresses for MAC and IP. The wait is kept in three voted
+  // copies and only power-up clears it, so a reg reset does not lose it.
+  localparam int CONFIRM_BITS = $clog2(CONFIRM_CYCLES + 1);
+
+  typedef struct packed {
+    logic                    mdio;
+    logic                    address;
+    logic [CONFIRM_BITS-1:0] count;
+  } confirm_t;
+
+  confirm_t [2:0] confirm_copies;
+  confirm_t       confirm;
+  confirm_t       confirm_next;
+  logic           confirm_due;
+  logic           address_undo;
+  logic           address_undone;
+  logic [15:0]    undone;
+
+  assign confirm      = confirm_t'(majority(64'(confirm_copies[0]), 64'(confirm_copies[1]), 64'(confirm_copies[2])));
+  assign confirm_due  = (confirm.mdio || confirm.address) && confirm.count == CONFIRM_BITS'(CONFIRM_CYCLES);
+  assign mdio_undo    = confirm_due && confirm.mdio;
+  assign address_undo = confirm_due && confirm.address;
+
+  always_comb begin
+    confirm_next = confirm;
+    if (confirm.mdio || confirm.address) confirm_next.count = confirm.count + 1'b1;
+    if (request_taken || confirm_due)    confirm_next = '0;
+    if (phy_reset_start)                 confirm_next.mdio = 1'b0;
+
+    if (mdio_written) begin
+      confirm_next.mdio  = 1'b1;
+      confirm_next.count = '0;
+    end
+
+    if (net_written) begin
+      confirm_next.address = 1'b1;
+      confirm_next.count   = '0;
+    end
+  end
+
+  always_ff @(posedge clk_reg or negedge reg_por_rst_n) begin
+    if (!reg_por_rst_n) begin
+      confirm_copies <= '0;
+      address_undone <= 1'b0;
+      undone         <= '0;
+    end else begin
+      confirm_copies <= {3{confirm_next}};
+      address_undone <= address_undo;
+      if (confirm_due && undone != 16'hFFFF) undone <= undone + 16'd1;
+    end
   end
 
   always_ff @(posedge clk_reg) phy_reset_n <= !phy_resetting;
@@ -513,7 +573,10 @@ module registers #(
         local_data[MDIO_COMMAND_BUSY_LSB] = mdio_busy;
         local_data[MDIO_COMMAND_READ_DATA_LSB +: MDIO_COMMAND_READ_DATA_BITS] = mdio_read_data;
       end
-      ADDR_PHY_CONTROL:      local_data[PHY_CONTROL_RESET_LSB] = phy_resetting;
+      ADDR_PHY_CONTROL:      begin
+        local_data[PHY_CONTROL_RESET_LSB] = phy_resetting;
+        local_data[PHY_CONTROL_UNDONE_LSB +: PHY_CONTROL_UNDONE_BITS] = undone;
+      end
       default: begin
         local_hit  = link_hit;
         read_only  = link_hit;
@@ -579,6 +642,12 @@ module registers #(
       mac_low_copies             <= {3{RESET_MAC_LOW}};
       ip_address_copies          <= {3{RESET_IP_ADDRESS}};
     end else begin
+      if (address_undo) begin
+        mac_high_copies   <= {3{RESET_MAC_HIGH[15:0]}};
+        mac_low_copies    <= {3{RESET_MAC_LOW}};
+        ip_address_copies <= {3{RESET_IP_ADDRESS}};
+      end
+
       if (write_local) begin
         unique case (bus_address)
           ADDR_CLOCK_THRESHOLDS: clock_thresholds_copies <= {3{bus_write_data & MASK_CLOCK_THRESHOLDS}};
@@ -633,6 +702,7 @@ module registers #(
       table_start         <= 1'b0;
       table_refuse        <= 1'b0;
       mdio_start          <= 1'b0;
+      mdio_written        <= 1'b0;
     end else begin
       bus_done            <= 1'b0;
       soft_write          <= 1'b0;
@@ -644,6 +714,7 @@ module registers #(
       table_start         <= 1'b0;
       table_refuse        <= 1'b0;
       mdio_start          <= 1'b0;
+      mdio_written        <= 1'b0;
 
       if (state == STATUS_WAIT) begin
         if (status_done[status_domain]) begin
@@ -703,7 +774,10 @@ module registers #(
             ADDR_MAC_HIGH,
             ADDR_MAC_LOW,
             ADDR_IP_ADDRESS:       net_written <= 1'b1;
-            ADDR_MDIO_COMMAND:     mdio_start <= !mdio_busy;
+            ADDR_MDIO_COMMAND:     begin
+              mdio_start   <= !mdio_busy;
+              mdio_written <= !mdio_busy && !bus_write_data[MDIO_COMMAND_READ_LSB];
+            end
             ADDR_PHY_CONTROL:      phy_reset_start <= bus_write_data[PHY_CONTROL_RESET_LSB];
             default:               ;
           endcase
@@ -793,14 +867,14 @@ module registers #(
 
   cdc_config #(.WIDTH(80), .COPIES(COPIES), .RESET_VALUE(NET_RESET)) tx_config (
     .clk_src (clk_reg), .rst_src_n (tx_src_rst_n),
-    .master ({mac_high, mac_low, ip_address}), .written (net_written), .refresh (refresh),
+    .master ({mac_high, mac_low, ip_address}), .written (net_written || address_undone), .refresh (refresh),
     .clk_dst (clk_tx), .rst_dst_n (tx_dst_rst_n), .rst_working_n (tx_rst_n),
     .working ({tx_mac, tx_ip}), .valid (tx_config_valid), .update (unused_tx_update)
   );
 
   cdc_config #(.WIDTH(80), .COPIES(COPIES), .RESET_VALUE(NET_RESET)) rx_config (
     .clk_src (clk_reg), .rst_src_n (rx_src_rst_n),
-    .master ({mac_high, mac_low, ip_address}), .written (net_written), .refresh (refresh),
+    .master ({mac_high, mac_low, ip_address}), .written (net_written || address_undone), .refresh (refresh),
     .clk_dst (clk_rx), .rst_dst_n (rx_dst_rst_n), .rst_working_n (rx_rst_n),
     .working ({rx_mac, rx_ip}), .valid (rx_config_valid), .update (unused_rx_update)
   );

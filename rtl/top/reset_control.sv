@@ -89,12 +89,14 @@ module reset_control (
     .q   ({tdc_locked, transmit_locked, toggle_sync, trigger_sync})
   );
 
-  // Soft resets. The reg and rx bits are fixed 16-cycle pulses that clear
-  // themselves, because a reset of either would stop the request that clears
-  // it from reaching us. A write of 0 does not cut a pulse short. Sixteen
-  // reg cycles hold rx for 40 RXC cycles, and every synchronizer and crossing
-  // reset that the request feeds asserts asynchronously within the first.
-  localparam logic [DOMAINS-1:0] PULSE_DOMAINS = DOMAINS'(1 << DOMAIN_REG) | DOMAINS'(1 << DOMAIN_RX);
+  // Soft resets. The reg, tx and rx bits are fixed 16-cycle pulses that clear
+  // themselves, because a reset of reg or rx would stop the request that
+  // clears it from reaching us, and a held tx would stop every reply. A write
+  // of 0 does not cut a pulse short. Sixteen reg cycles hold rx and tx for 40
+  // clock cycles, and every synchronizer and crossing reset that the request
+  // feeds asserts asynchronously within the first.
+  localparam logic [DOMAINS-1:0] PULSE_DOMAINS = DOMAINS'(1 << DOMAIN_REG) | DOMAINS'(1 << DOMAIN_TX)
+                                                 | DOMAINS'(1 << DOMAIN_RX);
 
   logic [3:0]         pulse_count;
   logic [DOMAINS-1:0] soft_next;

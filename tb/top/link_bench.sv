@@ -171,6 +171,7 @@ module link_bench
     .mdio_command_valid(1'b0), .mdio_command_read(1'b0), .mdio_command_phy('0),
     .mdio_command_register('0), .mdio_command_data('0), .mdio_busy, .mdio_done, .mdio_read_data,
     .bus_request, .bus_write, .bus_address, .bus_write_data, .bus_read_data, .bus_status, .bus_done,
+    .request_taken (),
     .write_offset, .ack_offset, .ack_valid,
     .read_request_valid, .read_request_offset, .read_request_words, .read_request_ready,
     .read_valid, .read_word, .read_last,

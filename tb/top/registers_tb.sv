@@ -8,6 +8,7 @@ module registers_tb;
   import top_pkg::*;
 
   localparam int CHANNELS = 32;
+  localparam int CONFIRM_CYCLES = 20_000;
   localparam logic [23:0] OLD_SCALE_ADDRESSES [4] = '{24'h00_0100, 24'h00_0105, 24'h00_0146, 24'h00_017F};
 
   // Board clocks
@@ -87,6 +88,7 @@ module registers_tb;
   logic [1:0]  table_error;
   logic        table_done;
   logic        phy_reset_n, mdc, mdio_out, mdio_enable;
+  logic        request_taken = 1'b0;
   logic [47:0] net_mac;
   logic [31:0] net_ip;
   logic [15:0][31:0] link_status;
@@ -96,14 +98,14 @@ module registers_tb;
     for (int word = 0; word < 11; word++) link_status[word] = 32'h11C0_0000 + 32'(word);
   end
 
-  registers #(.CHANNELS(CHANNELS), .COPIES(3), .PHY_RESET_CYCLES(100)) registers (
+  registers #(.CHANNELS(CHANNELS), .COPIES(3), .PHY_RESET_CYCLES(100), .CONFIRM_CYCLES(CONFIRM_CYCLES)) registers (
     .clk_reg, .reg_rst_n, .reg_por_rst_n, .reset_request,
     .bus_request, .bus_write, .bus_address, .bus_write_data, .bus_read_data, .bus_done, .bus_status,
     .system_lock, .tdc_lock, .transmit_lock, .machine_clock_lost, .tdc_held, .clock_epoch,
     .loss_count, .lost_triggers, .window_edges, .trigger_count, .settled_triggers,
     .soft_hold, .soft_write, .soft_data, .loss_threshold, .return_threshold, .settle_cycles,
     .phase_step_enable, .phase_step_direction, .pulser_enable,
-    .phy_reset_n, .mdc, .mdio_out, .mdio_enable, .mdio_in (1'b1),
+    .phy_reset_n, .mdc, .mdio_out, .mdio_enable, .mdio_in (1'b1), .request_taken,
     .clk_tdc, .tdc_rst_n, .tdc_epoch, .tdc_config_valid, .tdc_status,
     .clk_evt, .evt_rst_n, .match_offset, .match_width, .match_early, .match_late, .active_bank,
     .evt_config_valid, .evt_status,
@@ -295,6 +297,19 @@ module registers_tb;
     repeat (count) @(posedge clk_reg);
   endtask
 
+  // The link's pulse for the next request taken for execution
+  task automatic take_request();
+    @(posedge clk_reg);
+    request_taken <= 1'b1;
+    @(posedge clk_reg);
+    request_taken <= 1'b0;
+  endtask
+
+  // PHY reset pulses seen
+  int phy_resets = 0;
+
+  always @(negedge phy_reset_n) phy_resets++;
+
   task automatic table_command(input logic write);
     write_register(ADDR_TABLE_COMMAND, 32'(write));
     do access(1'b0, ADDR_TABLE_COMMAND, '0, data, status); while (data[31]);
@@ -330,6 +345,7 @@ module registers_tb;
     rises = 0;
     cycles = -1;
     write_register(ADDR_MDIO_COMMAND, 32'h1234_0022);
+    take_request();
     high = 0;
     low = 0;
     for (int cycle = 0; cycle < 4000; cycle++) begin
@@ -455,6 +471,7 @@ module registers_tb;
     write_register(ADDR_MATCH_WIDEN, 32'h0000_0502);
     write_register(ADDR_ACTIVE_BANK_LOW, 32'h8000_0001);
     write_register(ADDR_IP_ADDRESS, 32'h0A00_0001);
+    take_request();
     wait_cycles(40);
     expect_equal("match offset written", 32'(match_offset), 700);
     expect_equal("match early written", 32'(match_early), 2);
@@ -779,13 +796,68 @@ module registers_tb;
     storm_triggers = data;
     read_expect("storm triggers of the soft tdc reset all settled", ADDR_SETTLED_TRIGGERS, storm_triggers);
 
+    // Link writes: undone without a confirming request, kept with one
+    wait (phy_reset_n);
+    phy_resets = 0;
+    read_expect("nothing undone yet", ADDR_PHY_CONTROL, 32'h0);
+    write_register(ADDR_MDIO_COMMAND, 32'h1940_0000);
+    wait_cycles(CONFIRM_CYCLES + 20);
+    expect_equal("PHY reset after an unconfirmed write frame", 32'(phy_resets), 1);
+    read_expect("one write undone", ADDR_PHY_CONTROL, 32'h0001_0001);
+    wait (phy_reset_n);
+    do access(1'b0, ADDR_MDIO_COMMAND, '0, data, status); while (data[31]);
+
+    write_register(ADDR_MDIO_COMMAND, 32'h1940_0000);
+    wait_cycles(CONFIRM_CYCLES / 2);
+    take_request();
+    wait_cycles(CONFIRM_CYCLES + 20);
+    expect_equal("no PHY reset after a confirmed write frame", 32'(phy_resets), 1);
+    do access(1'b0, ADDR_MDIO_COMMAND, '0, data, status); while (data[31]);
+
+    write_register(ADDR_MDIO_COMMAND, 32'h0000_0401);
+    wait_cycles(CONFIRM_CYCLES + 20);
+    expect_equal("no PHY reset after a read frame", 32'(phy_resets), 1);
+    do access(1'b0, ADDR_MDIO_COMMAND, '0, data, status); while (data[31]);
+
+    write_register(ADDR_MDIO_COMMAND, 32'h1940_0000);
+    write_register(ADDR_PHY_CONTROL, 32'h1);
+    wait (phy_reset_n);
+    wait_cycles(CONFIRM_CYCLES + 20);
+    expect_equal("the PHY_CONTROL.RESET pulse alone after a write frame", 32'(phy_resets), 2);
+    read_expect("a PHY_CONTROL.RESET pulse undoes nothing", ADDR_PHY_CONTROL, 32'h0001_0000);
+    do access(1'b0, ADDR_MDIO_COMMAND, '0, data, status); while (data[31]);
+
+    write_register(ADDR_IP_ADDRESS, 32'h0A00_0002);
+    write_register(ADDR_MAC_LOW, 32'h0000_0BAD);
+    wait_cycles(CONFIRM_CYCLES + 200);
+    read_expect("IP_ADDRESS back at reset", ADDR_IP_ADDRESS, RESET_IP_ADDRESS);
+    read_expect("MAC_LOW back at reset", ADDR_MAC_LOW, RESET_MAC_LOW);
+    expect_equal("tx IP back at reset", tx_ip, RESET_IP_ADDRESS);
+    expect_equal("rx IP back at reset", rx_ip, RESET_IP_ADDRESS);
+    expect_equal("no PHY reset for an address write", 32'(phy_resets), 2);
+    read_expect("two writes undone", ADDR_PHY_CONTROL, 32'h0002_0000);
+
+    write_register(ADDR_IP_ADDRESS, 32'h0A00_0003);
+    take_request();
+    wait_cycles(CONFIRM_CYCLES + 200);
+    read_expect("confirmed IP_ADDRESS kept", ADDR_IP_ADDRESS, 32'h0A00_0003);
+    expect_equal("confirmed tx IP kept", tx_ip, 32'h0A00_0003);
+    read_expect("still two writes undone", ADDR_PHY_CONTROL, 32'h0002_0000);
+
+    // A TX soft reset is a pulse
+    write_register(ADDR_SOFT_RESET, 32'(1 << DOMAIN_TX));
+    wait (!tx_rst_n);
+    wait (tx_rst_n);
+    wait_cycles(20);
+    read_expect("SOFT_RESET.TX clears itself", ADDR_SOFT_RESET, 32'h0);
+
     $display("registers_tb: %0d passed, %0d failed", checks - failures, failures);
     if (failures != 0) $fatal(1, "registers_tb failed");
     $finish;
   end
 
   initial begin
-    #2ms;
+    #8ms;
     $fatal(1, "registers_tb: time-out");
   end
 
