@@ -1084,9 +1084,10 @@ back, and traffic goes on for another 60 us.
 Reset bits written alone
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-``top_rx_reset_alone`` and ``top_phy_reset_alone`` (``kind reachability``)
-write SOFT_RESET.RX or PHY_CONTROL.RESET in a request of their own, without
-the machine clock, so they take a few seconds. The bit is cleared by a
+``top_rx_reset_alone``, ``top_tx_reset_alone`` and ``top_phy_reset_alone``
+(``kind reachability``) write SOFT_RESET.RX, SOFT_RESET.TX or
+PHY_CONTROL.RESET in a request of their own, without the machine clock, so
+they take a few seconds. The bit is cleared by a
 second request 40 us later, and then written alone once more with no
 clearing write. The PHY model passes no frame in either direction while
 ``phy_reset_n`` is low, as a PHY in reset does. The register host sends a
@@ -1103,8 +1104,136 @@ while the PHY is in reset comes back from the board's cached reply.
      - answered with status 0 within six tries
    * - reachable, after the clearing write and without one
      - a register read answered within 16 tries, with SOFT_RESET bits 5:0,
-       PHY_CONTROL.RESET and the rx and PHY reset bits of STATUS clear, a
+       PHY_CONTROL.RESET and the tx, rx and PHY reset bits of STATUS clear, a
        resync answer and an ARP reply from the board
+
+On a457d08, where SOFT_RESET.TX is still held, ``top_tx_reset_alone`` gets
+no reply to any of the 16 tries after the write without a clearing write.
+
+Link writes
+~~~~~~~~~~~
+
+The case kind ``link_write`` checks that the board undoes a link write that
+no request confirms (doc/registers.rst, Link writes). ``case_bench.sv``
+holds a clause 22 PHY at address 0. It answers read frames, stores write
+frames and returns every register to its reset value while ``phy_reset_n``
+is low (register 0 to 0x1140, 1 to 0x796D, 4 to 0x01E1, 9 to 0x0300).
+Frames to other PHY addresses get no answer. While register 0 has loopback
+(bit 14), power down (bit 11) or isolate (bit 10) set, the PHY model passes
+no frame in either direction, as in reset. ``bergamot_top`` gets
+CONFIRM_CYCLES = 20,000 (400 us) in place of 2^23, next to
+PHY_RESET_CYCLES = 2,000 (40 us), so a case takes 7 to 16 s.
+
+Each value in ``link_values`` is written to ``link_register`` in a request
+of its own. With ``confirm 0`` nothing confirms it. After a management write
+the host has its reply before the frame ends and sends nothing more, and
+after an address write the bench drops the reply and the host retries at
+the old address three times and gives up. From then on (for MDIO, from
+60 us after the frame ends) the host behaves as one that has lost the
+board. Every 200 us it sends a resync request with the DAQ's token, a
+session-open of a newer session and an ARP request, and its register read
+waits for the session. With ``confirm 1`` the next request confirms the
+write. For MDIO it is the poll of MDIO_COMMAND until BUSY clears, and for
+IP_ADDRESS a read at the new address. The host then sends nothing for twice
+the wait.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Check
+     - Rule
+   * - start
+     - MAC_HIGH, MAC_LOW and IP_ADDRESS at their reset values, PHY_CONTROL 0
+       and the stream running before the first write
+   * - cut (``confirm 0``, MDIO)
+     - the write frame reached PHY register 0 of the model
+   * - answered again
+     - a register reply, a resync answer and an ARP reply within
+       CONFIRM_CYCLES, the PHY pulse (MDIO only) and 250 us of the write,
+       because the host asks every 200 us. No session-open answered before
+       CONFIRM_CYCLES, and for MDIO frames to the board held back.
+   * - undone
+     - UNDONE one higher after each write. For MDIO exactly one PHY reset
+       pulse, starting 400 to 450 us after the write, register 0 of the
+       model at 0x1140 and a read frame through MDIO_COMMAND returning
+       0x1140. For an address MAC_HIGH, MAC_LOW and IP_ADDRESS at their
+       reset values and no PHY pulse.
+   * - kept (``confirm 1``)
+     - BUSY clear and the write frame at the model, or IP_ADDRESS read at the
+       new address. After twice the wait the board is reachable as above,
+       at the new address, UNDONE is unchanged, no PHY pulse has started
+       since the write, and the written value reads back (a read frame of
+       the PHY register, or IP_ADDRESS).
+
+The cases were run on a457d08, which specifies the rule but does not undo,
+with an unused CONFIRM_CYCLES added to ``bergamot_top``, and on a457d08 with
+a722669, which undoes. Times are for one case on one core.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 40 24 10
+
+   * - Case
+     - a457d08
+     - with a722669
+     - Time
+   * - ``top_mdio_power_down``
+     - fails. No answer within 690 us of the power-down write.
+     - pass (24 checks)
+     - 16 s
+   * - ``top_address_unconfirmed``
+     - fails. No answer within 650 us of the write.
+     - pass (8 checks)
+     - 7 s
+   * - ``top_tx_reset_alone``
+     - fails, as above
+     - pass
+     - 1 s
+   * - ``top_mdio_confirmed``
+     - pass, as nothing is undone
+     - pass (8 checks)
+     - 10 s
+   * - ``top_address_confirmed``
+     - pass, as nothing is undone
+     - pass (8 checks)
+     - 9 s
+
+The later checks only fail on a board or host that is wrong in another way,
+so we ran the cases on copies of the bench with a fault each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Fault
+     - Checks that failed
+   * - PHY model passes frames with the three bits set, on a457d08
+     - ``top_mdio_power_down``: no answer before the wait, UNDONE, the PHY
+       pulse, register 0 (0x1940) and the read frame (0x1940), for each write
+   * - host moves to the new address and writes PHY_CONTROL.RESET with it,
+       on a457d08
+     - ``top_address_unconfirmed``: UNDONE, the reset addresses
+       (IP_ADDRESS 0xC0A8644D) and no PHY pulse
+   * - board's wait halved, with a722669
+     - ``top_mdio_power_down``: the pulse starts at 201 us and the session
+       opens at 292 us. ``top_address_unconfirmed``: the session opens at
+       203 us.
+   * - host leaves out the confirming request, with a722669
+     - ``top_mdio_confirmed``: UNDONE 1 and one pulse, register 4 reads
+       0x01E1. ``top_address_confirmed``: the board no longer answers at the
+       new address.
+   * - write frame to PHY 1 (case file)
+     - ``top_mdio_confirmed``: the write frame at the model, register 4
+       reads 0x01E1. ``top_mdio_power_down``: register 0 after the frame,
+       no answer before the wait, UNDONE 0 when the host comes back, no
+       pulse yet.
+
+The start check and the tx reset bit of STATUS were not seen to fail. A
+held tx reset sends no reply at all, so that bit cannot show in one. Not
+covered are a PHY_CONTROL.RESET write ending the wait, a reg reset during
+the wait, a write that restarts the wait, and a session-open or cached
+reply reaching the board before the wait runs out.
 
 Power-up from random flops
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1176,8 +1305,17 @@ values. ``top_quiet_start`` sets its own.
    * - ``top_reg_reset``
      - 2 MHz of hits and 300 kHz of triggers, SOFT_RESET.REG after 50 us of
        traffic, 60 us of traffic after the new session, about 12 s
-   * - ``top_rx_reset_alone``, ``top_phy_reset_alone``
+   * - ``top_rx_reset_alone``, ``top_tx_reset_alone``,
+       ``top_phy_reset_alone``
      - no machine clock, hits or triggers, about 3 s each
+   * - ``top_mdio_power_down``
+     - 0x1940, 0x1540 and 0x5140 (power down, isolate, loopback) written to
+       PHY register 0 in turn, not confirmed, about 16 s
+   * - ``top_mdio_confirmed``
+     - 0x0DE1 written to PHY register 4 and confirmed, about 10 s
+   * - ``top_address_unconfirmed``, ``top_address_confirmed``
+     - IP_ADDRESS = 192.168.100.77, not confirmed or confirmed, about 8 s
+       each
    * - ``top_pulser_traffic``
      - 4 MHz of hits on all channels, 300 kHz of triggers and the pulser for
        100 us. No table can be built in that time, so the swap checks are

@@ -48,12 +48,23 @@ enum Address : uint16_t {
     kClockThresholds = 0x0010, kClockSettle = 0x0011, kClockStatus = 0x0012, kLostTriggers = 0x0013,
     kMatchOffset = 0x0020, kMatchWidth = 0x0021, kMatchWiden = 0x0022, kActiveBankLow = 0x0030,
     kTableSelect = 0x0038, kTableData = 0x0039, kTableCommand = 0x003A,
-    kMacHigh = 0x0040, kMacLow = 0x0041, kIpAddress = 0x0042, kPhyControl = 0x0044,
+    kMacHigh = 0x0040, kMacLow = 0x0041, kIpAddress = 0x0042, kMdioCommand = 0x0043, kPhyControl = 0x0044,
     kEvtStatus = 0x0080, kTdcStatus = 0x00C0,
 };
 constexpr uint32_t kBusy = 1u << 31;
 constexpr uint32_t kRefusedBit = 1u << 2;
 constexpr uint32_t kQuietCycles = 5'000'000;
+
+// reset addresses, MDIO_COMMAND and PHY register 0
+constexpr uint32_t kResetMacHigh = 0x0000'0200, kResetMacLow = 0x0000'0010, kResetIp = 0xC0A8'640A;
+constexpr uint32_t kMdioRead = 1u << 10;
+constexpr uint16_t kPhyControlReset = 0x1140;
+constexpr uint16_t kPhyCutBits = 0x4C00;
+
+// A host that has lost the board asks again every 200 us, so an answer can come
+// that much after the board is back.
+constexpr int64_t kRetryPs = 200'000'000;
+constexpr int64_t kAnswerMarginPs = kRetryPs + 50'000'000;
 
 // STATUS bits
 constexpr uint32_t kClockLost = 1u << 3;
@@ -105,6 +116,10 @@ struct Settings {
     uint32_t hold_value = 0;
     // power-up from random flops, nothing sent before the resync request
     double quiet_ps = 45e6;
+    // link writes, one after the other, each confirmed by the next request or not
+    uint16_t link_register = 0;
+    std::vector<uint32_t> link_values;
+    bool confirm = false;
 };
 
 struct ModelTrigger {
@@ -137,6 +152,15 @@ public:
     void table_write(int channel, int address, uint32_t word) { tables_[channel].set_word(address, word); }
     void release(double t_ps, uint32_t bank);
     void take(double t_ps, uint32_t bank);
+    void parameters(int confirm_cycles, int phy_reset_cycles)
+    {
+        confirm_ps_ = static_cast<int64_t>(confirm_cycles * kRegPs);
+        phy_pulse_ps_ = static_cast<int64_t>(phy_reset_cycles * kRegPs);
+    }
+    void mdio_frame(double t_ps, bool read, int phy, int address, uint32_t data)
+    {
+        mdio_frames_.push_back({std::llround(t_ps), read, phy, address, data});
+    }
 
 private:
     using Reply = std::vector<daq::Operation>;
@@ -192,6 +216,12 @@ private:
     void add_trigger(int64_t rise);
     void drive(int64_t now);
     void poll_link(int64_t now);
+    bool phy_passes() const { return dut_->phy_reset_n && !(dut_->phy_basic_control & kPhyCutBits); }
+    void send_arp()
+    {
+        if (phy_passes()) phy_.send_frame(daq::build_arp_request(host_, board_.ip));
+        else if (dut_->phy_reset_n) ++held_to_board_;
+    }
 
     void request(std::vector<daq::Operation> operations, std::function<void(const Reply&)> done)
     {
@@ -216,6 +246,12 @@ private:
     void reg_reset_steps();
     void reachability_steps();
     void reachable_step(const char* name);
+    void link_write_steps();
+    void unconfirmed_steps(size_t index, uint32_t value);
+    void confirmed_steps(uint32_t value);
+    void mdio_read_step(const char* name, int address, uint16_t expected);
+    void poll_mdio(std::function<void(uint32_t)> done);
+    void finish_link_write();
     void watch_units(int64_t now);
     void poll_script(int64_t now);
     void fail_step(const char* what)
@@ -334,6 +370,23 @@ private:
     unsigned answers_before_ = 0;
     uint8_t stream_epoch_before_ = 0;
     long unit_drops_ = 0, wrong_source_ = 0, arp_replies_ = 0, arp_before_ = 0;
+
+    // link writes
+    struct MdioFrame {
+        int64_t end_ps;
+        bool read;
+        int phy;
+        int address;
+        uint32_t data;
+    };
+    std::vector<MdioFrame> mdio_frames_;
+    std::vector<int64_t> phy_reset_falls_;
+    int64_t confirm_ps_ = 0, phy_pulse_ps_ = 0;
+    int64_t link_written_at_ = -1, cut_at_ = -1, reopened_at_ = -1;
+    long held_to_board_ = 0, held_from_board_ = 0, held_before_ = 0, lost_replies_ = 0, mdio_polls_ = 0;
+    bool lose_reply_ = false, phy_reset_level_ = false;
+    uint32_t undone_before_ = 0;
+    Reply after_undo_;
 };
 
 Bench* bench = nullptr;
@@ -929,7 +982,7 @@ void Bench::common_steps()
         }});
 
     steps_.push_back({"tdc domain", 400'000'000, [this, &s](int64_t now, bool first) {
-        if (s.kind == "reachability") return true;
+        if (s.kind == "reachability" || s.kind == "link_write") return true;
         if (first) pending_ = 0;
         if (machine_n_ < 0) {
             if (now < s.tdc_start_ps) return false;
@@ -1324,16 +1377,16 @@ void Bench::reachable_step(const char* name)
             request_again({read_op(kStatus), read_op(kSoftReset), read_op(kPhyControl)}, 50'000'000, 16, false,
                           [this, name](const Reply& r) {
                 checks_.check(r[0].status == 0 && r[1].status == 0 && r[2].status == 0 && (r[1].data & 0x3F) == 0
-                              && (r[2].data & 1) == 0 && (r[0].data >> 12 & 1) == 0 && (r[0].data >> 16 & 1) == 0,
-                              "%s: SOFT_RESET %08x and PHY_CONTROL %08x read back clear, STATUS %08x with "
-                              "neither the rx reset nor the PHY reset", name,
+                              && (r[2].data & 1) == 0 && (r[0].data >> 11 & 3) == 0 && (r[0].data >> 16 & 1) == 0,
+                              "%s: SOFT_RESET %08x and PHY_CONTROL %08x read back with no reset running, STATUS "
+                              "%08x with neither the tx or rx reset nor the PHY reset", name,
                               r[1].data, r[2].data, r[0].data);
                 pending_ = 0;
             });
         }
         if (arp_replies_ == arp_before_ && dut_->phy_reset_n && (written_at_ < 0 || now - written_at_ > 50'000'000)) {
             written_at_ = now;
-            phy_.send_frame(daq::build_arp_request(host_, board_.ip));
+            send_arp();
         }
         if (pending_ != 0 || daq_.answers == answers_before_ || arp_replies_ == arp_before_) return false;
         checks_.note("%s: register reply, resync answer and ARP reply within %.1f us", name, (now - asked_at_) * 1e-6);
@@ -1373,6 +1426,275 @@ void Bench::reachability_steps()
             }});
         reachable_step(cleared ? "reachable after the clearing write" : "reachable without a clearing write");
     }
+}
+
+// ---------------------------------------------------------------------------
+// Link writes
+
+// A read frame through MDIO_COMMAND, polled until BUSY clears, and the frame as the PHY model answered it
+void Bench::mdio_read_step(const char* name, int address, uint16_t expected)
+{
+    steps_.push_back({name, 300'000'000, [this, name, address, expected](int64_t, bool first) {
+        if (!first) return pending_ == 0;
+        pending_ = 1;
+        const size_t frames_before = mdio_frames_.size();
+        request({write_op(kMdioCommand, kMdioRead | static_cast<uint32_t>(address))},
+                [this, name, address, expected, frames_before](const Reply&) {
+            mdio_polls_ = 0;
+            poll_mdio([this, name, address, expected, frames_before](uint32_t command) {
+                uint32_t model = 0x10000;
+                for (size_t i = frames_before; i < mdio_frames_.size(); ++i)
+                    if (mdio_frames_[i].read && mdio_frames_[i].phy == 0 && mdio_frames_[i].address == address)
+                        model = mdio_frames_[i].data;
+                checks_.check(!(command & kBusy) && (command & 0xFFFF) == expected && model == expected,
+                              "%s: MDIO_COMMAND %08x after %ld polls, PHY model answered %05x, %04x expected", name,
+                              command, mdio_polls_, model, expected);
+                pending_ = 0;
+            });
+        });
+        return false;
+    }});
+}
+
+void Bench::poll_mdio(std::function<void(uint32_t)> done)
+{
+    request({read_op(kMdioCommand)}, [this, done](const Reply& r) {
+        if ((r[0].data & kBusy) && ++mdio_polls_ < 200) {
+            poll_mdio(done);
+            return;
+        }
+        done(r[0].data);
+    });
+}
+
+// Nothing confirms the write. For MDIO_COMMAND the host gets its reply before the
+// frame ends and sends nothing more until the link is cut. For an address the
+// reply is lost, and the host retries at the old address three times and gives up.
+// Then, as a host that has lost the board, it sends a resync request, a
+// session-open of a newer session and an ARP request every 200 us.
+void Bench::unconfirmed_steps(size_t index, uint32_t value)
+{
+    const Settings& s = settings_;
+    const bool mdio = s.link_register == kMdioCommand;
+    const uint16_t data = static_cast<uint16_t>(value >> 16);
+    char text[96];
+    std::snprintf(text, sizeof text, "write %zu of 0x%04x = %08x", index + 1, s.link_register, value);
+    const std::string name = text;
+
+    steps_.push_back({"unconfirmed link write", 400'000'000,
+                      [this, &s, mdio, data, value, name](int64_t now, bool first) {
+        if (first) {
+            link_written_at_ = now;
+            cut_at_ = -1;
+            pending_ = 1;
+            lose_reply_ = !mdio;
+            request_again({write_op(s.link_register, value)}, 50'000'000, 4, true, [this](const Reply&) {
+                lose_reply_ = false;
+                pending_ = 0;
+            });
+            return false;
+        }
+        if (pending_ != 0) return false;
+        if (!mdio) {
+            cut_at_ = now;
+            return true;
+        }
+        if (cut_at_ < 0) {
+            for (const auto& frame : mdio_frames_)
+                if (frame.end_ps > link_written_at_ && !frame.read && frame.phy == static_cast<int>(value >> 5 & 0x1F)
+                    && frame.address == static_cast<int>(value & 0x1F))
+                    cut_at_ = frame.end_ps;
+            if (cut_at_ < 0) return false;
+            checks_.check(dut_->phy_basic_control == data, "%s: write frame ended %.1f us after the request, PHY "
+                          "register 0 now %04x", name.c_str(), (cut_at_ - link_written_at_) * 1e-6,
+                          dut_->phy_basic_control);
+        }
+        return now >= cut_at_ + 60'000'000;
+    }});
+
+    steps_.push_back({"answered again", 4'000'000'000, [this, mdio, name](int64_t now, bool first) {
+        const int64_t deadline = link_written_at_ + confirm_ps_ + (mdio ? phy_pulse_ps_ : 0) + kAnswerMarginPs;
+        if (first) {
+            session_open_ = false;
+            ++session_;
+            opened_at_ = -1;
+            reopened_at_ = -1;
+            written_at_ = -1;
+            held_before_ = held_to_board_;
+            answers_before_ = daq_.answers;
+            arp_before_ = arp_replies_;
+            daq_.resync_interval_ps = kRetryPs;
+            daq_.start();
+            pending_ = 1;
+            request({read_op(kStatus), read_op(kPhyControl), read_op(kMacHigh), read_op(kMacLow), read_op(kIpAddress)},
+                    [this](const Reply& r) {
+                after_undo_ = r;
+                pending_ = 0;
+            });
+        }
+        if (session_open_ && reopened_at_ < 0) reopened_at_ = now;
+        if (!session_open_ && (opened_at_ < 0 || now - opened_at_ >= kRetryPs)) {
+            opened_at_ = now;
+            daq_.send_session_open(sequence_, session_);
+        }
+        if (arp_replies_ == arp_before_ && (written_at_ < 0 || now - written_at_ >= kRetryPs)) {
+            written_at_ = now;
+            send_arp();
+        }
+        if (pending_ == 0 && daq_.answers > answers_before_ && arp_replies_ > arp_before_) {
+            checks_.check(now <= deadline, "%s: register reply, resync answer and ARP reply %.1f us after the write, "
+                          "within %.1f us", name.c_str(), (now - link_written_at_) * 1e-6,
+                          (deadline - link_written_at_) * 1e-6);
+            checks_.check(reopened_at_ >= link_written_at_ + confirm_ps_ && (!mdio || held_to_board_ > held_before_),
+                          "%s: no answer before the wait of %.1f us ran out: session open %.1f us after the "
+                          "write, %ld frames to the board held back by the PHY", name.c_str(), confirm_ps_ * 1e-6,
+                          (reopened_at_ - link_written_at_) * 1e-6, held_to_board_ - held_before_);
+            daq_.resync_interval_ps = 20'000'000;
+            return true;
+        }
+        if (now > deadline) {
+            char text[200];
+            std::snprintf(text, sizeof text, "%s: no register reply, resync answer and ARP reply within %.1f us of "
+                          "the write (%s, %s, %s)", name.c_str(), (deadline - link_written_at_) * 1e-6,
+                          pending_ == 0 ? "replied" : "no reply", daq_.answers > answers_before_ ? "answered" : "no "
+                          "answer", arp_replies_ > arp_before_ ? "ARP reply" : "no ARP reply");
+            fail_step(text);
+        }
+        return false;
+    }});
+
+    steps_.push_back({"undone", 100'000'000, [this, mdio, index, name](int64_t, bool) {
+        const Reply& r = after_undo_;
+        bool ok = true;
+        for (const auto& operation : r) ok = ok && operation.status == 0;
+        const uint32_t undone = r[1].data >> 16;
+        checks_.check(ok && undone == undone_before_ + index + 1 && (r[1].data & 1) == 0, "%s: PHY_CONTROL %08x, "
+                      "UNDONE %u expected", name.c_str(), r[1].data, undone_before_ + static_cast<uint32_t>(index) + 1);
+        if (!mdio) {
+            checks_.check(r[2].data == kResetMacHigh && r[3].data == kResetMacLow && r[4].data == kResetIp,
+                          "%s: MAC_HIGH %08x, MAC_LOW %08x and IP_ADDRESS %08x back at their reset values",
+                          name.c_str(), r[2].data, r[3].data, r[4].data);
+            checks_.check(phy_reset_falls_.empty() || phy_reset_falls_.back() < link_written_at_,
+                          "%s: no PHY reset pulse after an address write", name.c_str());
+            return true;
+        }
+        std::vector<int64_t> falls;
+        for (int64_t fall : phy_reset_falls_)
+            if (fall > link_written_at_) falls.push_back(fall);
+        const double after = falls.empty() ? -1.0 : (falls.front() - link_written_at_) * 1e-6;
+        checks_.check(falls.size() == 1 && falls.front() >= link_written_at_ + confirm_ps_
+                      && falls.front() <= link_written_at_ + confirm_ps_ + 50'000'000,
+                      "%s: one PHY reset pulse, starting %.1f us after the write (%zu pulses, %.1f to %.1f us "
+                      "expected)", name.c_str(), after, falls.size(), confirm_ps_ * 1e-6, confirm_ps_ * 1e-6 + 50.0);
+        checks_.check(dut_->phy_basic_control == kPhyControlReset, "%s: PHY model register 0 back at %04x: %04x",
+                      name.c_str(), kPhyControlReset, dut_->phy_basic_control);
+        return true;
+    }});
+
+    if (mdio) mdio_read_step("PHY register 0 read through the board", 0, kPhyControlReset);
+}
+
+// The write is followed by a request that confirms it, and the host then sends
+// nothing for twice the wait. For MDIO_COMMAND that request polls BUSY, and for
+// an address it goes to the new address.
+void Bench::confirmed_steps(uint32_t value)
+{
+    const Settings& s = settings_;
+    const bool mdio = s.link_register == kMdioCommand;
+
+    steps_.push_back({"confirmed link write", 400'000'000, [this, &s, mdio, value](int64_t now, bool first) {
+        if (!first) return pending_ == 0;
+        link_written_at_ = now;
+        pending_ = 1;
+        request_again({write_op(s.link_register, value)}, 50'000'000, 4, false,
+                      [this, &s, mdio, value](const Reply& r) {
+            checks_.check(r[0].status == 0, "0x%04x = %08x written: status %u", s.link_register, value, r[0].status);
+            if (mdio) {
+                mdio_polls_ = 0;
+                poll_mdio([this, value](uint32_t command) {
+                    bool seen = false;
+                    for (const auto& frame : mdio_frames_)
+                        seen = seen || (frame.end_ps > link_written_at_ && !frame.read && frame.phy == 0
+                                        && frame.address == static_cast<int>(value & 0x1F)
+                                        && frame.data == value >> 16);
+                    checks_.check(!(command & kBusy) && seen, "BUSY clear after %ld polls and the write frame at the "
+                                  "PHY model", mdio_polls_);
+                    pending_ = 0;
+                });
+                return;
+            }
+            board_.ip = value;
+            daq_.set_board(board_);
+            request({read_op(kIpAddress)}, [this, value](const Reply& again) {
+                checks_.check(again[0].data == value, "request at the new address answered: IP_ADDRESS %08x",
+                              again[0].data);
+                pending_ = 0;
+            });
+        });
+        return false;
+    }});
+
+    steps_.push_back({"twice the wait", 4'000'000'000, [this](int64_t now, bool) {
+        return now >= link_written_at_ + 2 * confirm_ps_;
+    }});
+
+    reachable_step("reachable after twice the wait");
+
+    steps_.push_back({"kept", 100'000'000, [this, mdio, value](int64_t, bool first) {
+        if (!first) return pending_ == 0;
+        pending_ = 1;
+        request({read_op(kPhyControl), read_op(kIpAddress)}, [this, mdio, value](const Reply& r) {
+            long falls = 0;
+            for (int64_t fall : phy_reset_falls_)
+                if (fall > link_written_at_) ++falls;
+            checks_.check(r[0].data >> 16 == undone_before_ && falls == 0, "confirmed write kept: UNDONE %u (%u "
+                          "before), %ld PHY reset pulses since the write", r[0].data >> 16, undone_before_, falls);
+            if (!mdio)
+                checks_.check(r[1].data == value, "IP_ADDRESS still %08x: %08x", value, r[1].data);
+            pending_ = 0;
+        });
+        return false;
+    }});
+
+    if (mdio) mdio_read_step("written PHY register read back through the board", static_cast<int>(value & 0x1F),
+                             static_cast<uint16_t>(value >> 16));
+}
+
+// The board must be at its reset address with the stream running and nothing
+// undone before the first write.
+void Bench::link_write_steps()
+{
+    const Settings& s = settings_;
+
+    steps_.push_back({"reset address and stream", 100'000'000, [this](int64_t, bool first) {
+        if (first) {
+            pending_ = 1;
+            request({read_op(kMacHigh), read_op(kMacLow), read_op(kIpAddress), read_op(kPhyControl)},
+                    [this](const Reply& r) {
+                checks_.check(r[0].data == kResetMacHigh && r[1].data == kResetMacLow && r[2].data == kResetIp
+                              && board_.ip == kResetIp && r[3].data == 0, "board at its reset address: MAC_HIGH %08x, "
+                              "MAC_LOW %08x, IP_ADDRESS %08x, PHY_CONTROL %08x", r[0].data, r[1].data, r[2].data,
+                              r[3].data);
+                undone_before_ = r[3].data >> 16;
+                pending_ = 0;
+            });
+            return false;
+        }
+        return pending_ == 0 && daq_.running();
+    }});
+
+    for (size_t i = 0; i < s.link_values.size(); ++i) {
+        if (s.confirm) confirmed_steps(s.link_values[i]);
+        else unconfirmed_steps(i, s.link_values[i]);
+    }
+}
+
+void Bench::finish_link_write()
+{
+    checks_.note("%zu MDIO frames, %ld frames to the board and %ld from it held back by the PHY, %ld register "
+                 "replies lost, %ld stray, %u header errors, %ld bad frames from the board", mdio_frames_.size(),
+                 held_to_board_, held_from_board_, lost_replies_, stray_replies_, daq_.header_errors,
+                 board_bad_frames_);
 }
 
 void Bench::finish_reg_reset(const std::vector<std::vector<uint64_t>>& received)
@@ -1466,18 +1788,29 @@ void Bench::drive(int64_t now)
     }
 }
 
-// A PHY held in reset passes no frame either way.
+// A PHY held in reset, powered down, isolated or looped back passes no frame either way.
 void Bench::poll_link(int64_t now)
 {
-    const bool phy_running = dut_->phy_reset_n;
+    const bool phy_running = phy_passes();
+    if (phy_reset_level_ && !dut_->phy_reset_n) phy_reset_falls_.push_back(now);
+    phy_reset_level_ = dut_->phy_reset_n;
+
     while (phy_.has_received()) {
         const auto frame = phy_.pop_received();
-        if (!phy_running) continue;
+        if (!phy_running) {
+            if (dut_->phy_reset_n) ++held_from_board_;
+            continue;
+        }
         if (!frame.fcs_good || frame.error) {
             ++board_bad_frames_;
             continue;
         }
         const daq::Parsed parsed = daq::parse_frame(frame.data);
+        if (lose_reply_ && parsed.kind == daq::Parsed::Kind::udp && parsed.source.port == 50001) {
+            lose_reply_ = false;
+            ++lost_replies_;
+            continue;
+        }
         if (parsed.kind == daq::Parsed::Kind::arp_reply) ++arp_replies_;
         if (readdressed_at_ >= 0 && now > readdressed_at_ + 10'000'000 && parsed.kind == daq::Parsed::Kind::udp
             && (parsed.source.mac != board_.mac || parsed.source.ip != board_.ip))
@@ -1490,6 +1823,7 @@ void Bench::poll_link(int64_t now)
     while (daq_.has_frame()) {
         auto frame = daq_.pop_frame();
         if (phy_running) phy_.send_frame(std::move(frame));
+        else if (dut_->phy_reset_n) ++held_to_board_;
     }
 }
 
@@ -1514,6 +1848,7 @@ int Bench::run()
     if (settings_.kind == "loss") loss_steps();
     else if (settings_.kind == "reg_reset") reg_reset_steps();
     else if (settings_.kind == "reachability") reachability_steps();
+    else if (settings_.kind == "link_write") link_write_steps();
     else calibration_steps();
 
     // Drain: every trigger sent and its event at the DAQ, or no new event for 100 us
@@ -1592,6 +1927,10 @@ void Bench::finish()
     if (settings_.kind == "reachability") {
         checks_.note("%u resync answers, %ld ARP replies, %ld stray register replies", daq_.answers, arp_replies_,
                      stray_replies_);
+        return;
+    }
+    if (settings_.kind == "link_write") {
+        finish_link_write();
         return;
     }
 
@@ -1925,6 +2264,14 @@ extern "C" void case_table_write(int channel, int address, unsigned int word)
 }
 extern "C" void case_release(double t_ps, unsigned int bank) { bench->release(t_ps, bank); }
 extern "C" void case_take(double t_ps, unsigned int bank) { bench->take(t_ps, bank); }
+extern "C" void case_parameters(int confirm_cycles, int phy_reset_cycles)
+{
+    bench->parameters(confirm_cycles, phy_reset_cycles);
+}
+extern "C" void case_mdio_frame(double t_ps, svBit read, int phy, int address, int data)
+{
+    bench->mdio_frame(t_ps, read != 0, phy, address, static_cast<uint32_t>(data));
+}
 
 // one power-up a seed, from the case's seed on
 static int quiet_start(const Settings& settings, int seeds, const std::string& name)
@@ -2006,6 +2353,13 @@ int main(int argc, char** argv)
     s.board_ip = value("board_ip");
     s.hold_register = address("hold_register");
     s.hold_value = value("hold_value");
+    s.link_register = address("link_register");
+    for (std::string list = file.text("link_values", ""); !list.empty();) {
+        const auto comma = list.find(',');
+        s.link_values.push_back(static_cast<uint32_t>(std::stoul(list.substr(0, comma), nullptr, 0)));
+        list = comma == std::string::npos ? "" : list.substr(comma + 1);
+    }
+    s.confirm = file.number("confirm", 0) != 0;
     const int seeds = static_cast<int>(file.number("seeds", 1));
     s.quiet_ps = file.number("quiet_us", 45) * 1e6;
     for (const auto& key : file.unused()) {
@@ -2013,8 +2367,14 @@ int main(int argc, char** argv)
         return 2;
     }
     if (s.kind == "quiet_start") return quiet_start(s, seeds, name);
-    if (s.kind != "loss" && s.kind != "calibration" && s.kind != "reg_reset" && s.kind != "reachability") {
-        std::fprintf(stderr, "%s: kind must be loss, soft_reset, calibration, reg_reset, reachability or quiet_start\n", argv[1]);
+    if (s.kind != "loss" && s.kind != "calibration" && s.kind != "reg_reset" && s.kind != "reachability"
+        && s.kind != "link_write") {
+        std::fprintf(stderr, "%s: kind must be loss, soft_reset, calibration, reg_reset, reachability, link_write or "
+                     "quiet_start\n", argv[1]);
+        return 2;
+    }
+    if (s.kind == "link_write" && (s.link_values.empty() || !s.link_register)) {
+        std::fprintf(stderr, "%s: link_write needs link_register and link_values\n", argv[1]);
         return 2;
     }
 

@@ -1,7 +1,10 @@
-// bergamot_top on its pins for the top-level cases, with taps for the clock-loss and calibration checks
+// bergamot_top on its pins for the top-level cases, with taps for the clock-loss and calibration checks and a
+// model of the PHY's management registers
 module case_bench #(
   parameter int  CHANNELS         = bergamot_pkg::NUM_CHANNELS,
   parameter int  PHY_RESET_CYCLES = 2_000,
+  parameter int  CONFIRM_CYCLES   = 20_000,
+  parameter real MDIO_OUT         = 40.0,
   parameter real BOARD_OUT        = 4.0,
   parameter real BOARD_IN         = 1.5
 ) (
@@ -17,7 +20,8 @@ module case_bench #(
   input  logic                rgmii_rx_ctl,
   input  logic [3:0]          rgmii_rxd,
   output logic                phy_mdc,
-  output logic                phy_reset_n
+  output logic                phy_reset_n,
+  output logic [15:0]         phy_basic_control
 );
 
   timeunit 1ns;
@@ -29,7 +33,7 @@ module case_bench #(
   wire  [15:0] sdram_dq;
   wire         phy_mdio;
 
-  bergamot_top #(.CHANNELS(CHANNELS), .PHY_RESET_CYCLES(PHY_RESET_CYCLES)) dut (
+  bergamot_top #(.CHANNELS(CHANNELS), .PHY_RESET_CYCLES(PHY_RESET_CYCLES), .CONFIRM_CYCLES(CONFIRM_CYCLES)) dut (
     .hit_p, .machine_clock_p, .trigger_p, .oscillator,
     .sdram_clk, .sdram_cke, .sdram_cs_n, .sdram_ras_n, .sdram_cas_n, .sdram_we_n,
     .sdram_ba, .sdram_a, .sdram_dqm, .sdram_dq,
@@ -66,6 +70,9 @@ module case_bench #(
     .dq_in(chip_dq_in), .dq_in_driven(chip_dq_oe), .dq_out(chip_dq_out), .dq_driven(chip_dq_driven)
   );
 
+  import "DPI-C" function void case_parameters(input int confirm_cycles, input int phy_reset_cycles);
+  import "DPI-C" function void case_mdio_frame(input real t_ps, input bit read, input int phy, input int address,
+                                               input int data);
   import "DPI-C" function void case_tdc_edge(input real t_ps, input int unsigned count, input bit aligned,
                                              input bit live, input int unsigned toggles);
   import "DPI-C" function void case_raw_word(input int channel, input int unsigned raw);
@@ -128,6 +135,96 @@ module case_bench #(
     if (dut.evt_unit_rst_n && dut.backend.match_valid) case_release($realtime / 1ps, 32'(dut.active_bank));
     if (dut.evt_unit_rst_n && dut.trigger_valid && dut.trigger_ready) case_take($realtime / 1ps, 32'(dut.active_bank));
     if (dut.evt_unit_rst_n && dut.ring_write_valid && dut.ring_write_ready) case_ring_write(dut.ring_write_word);
+  end
+
+  // Clause 22 PHY at address 0
+  function automatic logic [15:0] phy_reset_value(int index);
+    case (index)
+      0:       return 16'h1140;
+      1:       return 16'h796D;
+      2:       return 16'h0022;
+      3:       return 16'h1622;
+      4:       return 16'h01E1;
+      9:       return 16'h0300;
+      default: return 16'h0000;
+    endcase
+  endfunction
+
+  logic [15:0] phy_registers [32];
+  logic        mdio_drive = 1'b0, mdio_bit = 1'b1;
+  logic        mdio_drive_late, mdio_bit_late;
+  int          preamble_ones = 0, frame_bit = -1;
+  logic [13:0] frame_head;
+  logic [15:0] frame_data, answer;
+
+  initial begin
+    case_parameters(CONFIRM_CYCLES, PHY_RESET_CYCLES);
+    for (int index = 0; index < 32; index++) phy_registers[index] = phy_reset_value(index);
+  end
+
+  assign phy_basic_control = phy_registers[0];
+
+  // MDIO changes MDIO_OUT after the rising MDC edge, and the board pulls the line up
+  assign #(MDIO_OUT) mdio_drive_late = mdio_drive;
+  assign #(MDIO_OUT) mdio_bit_late   = mdio_bit;
+  assign phy_mdio = mdio_drive_late ? mdio_bit_late : 1'bz;
+  pullup (phy_mdio);
+
+  // Bit 0 of a frame is the first start bit. frame_head collects start, operation,
+  // PHY address and register, and is complete when the first turnaround bit arrives.
+  always @(posedge phy_mdc or negedge phy_reset_n) begin
+    if (!phy_reset_n) begin
+      for (int index = 0; index < 32; index++) phy_registers[index] <= phy_reset_value(index);
+      mdio_drive    <= 1'b0;
+      mdio_bit      <= 1'b1;
+      preamble_ones <= 0;
+      frame_bit     <= -1;
+    end else begin
+      automatic logic       bit_in = phy_mdio !== 1'b0;
+      automatic logic       read   = frame_head[11:10] == 2'b10;
+      automatic logic       ours   = frame_head[9:5] == 5'd0;
+      automatic int         index  = int'(frame_head[4:0]);
+      automatic logic [15:0] value = {frame_data[14:0], bit_in};
+
+      if (frame_bit < 0) begin
+        preamble_ones <= bit_in ? preamble_ones + 1 : 0;
+        if (!bit_in && preamble_ones >= 32) begin
+          frame_head <= '0;
+          frame_bit  <= 1;
+        end
+      end else if (frame_bit < 14) begin
+        frame_head <= {frame_head[12:0], bit_in};
+        frame_bit  <= frame_bit + 1;
+      end else if (frame_bit == 14) begin
+        frame_bit <= 15;
+        if (frame_head[13:12] != 2'b01 || frame_head[11:10] == 2'b00 || frame_head[11:10] == 2'b11) begin
+          frame_bit     <= -1;
+          preamble_ones <= 0;
+        end else if (read && ours) begin
+          answer     <= phy_registers[index];
+          mdio_drive <= 1'b1;
+          mdio_bit   <= 1'b0;
+        end
+      end else if (frame_bit < 31) begin
+        frame_data <= value;
+        frame_bit  <= frame_bit + 1;
+        if (read && ours) mdio_bit <= answer[30 - frame_bit];
+      end else begin
+        mdio_drive    <= 1'b0;
+        mdio_bit      <= 1'b1;
+        frame_bit     <= -1;
+        preamble_ones <= 0;
+
+        // bit 15 of register 0 is a reset that clears itself
+        if (!read && ours && index == 0 && value[15])
+          for (int other = 0; other < 32; other++) phy_registers[other] <= phy_reset_value(other);
+        else if (!read && ours)
+          phy_registers[index] <= value;
+
+        case_mdio_frame($realtime / 1ps, read, int'(frame_head[9:5]), index,
+                        int'(read ? (ours ? answer : 16'hFFFF) : value));
+      end
+    end
   end
 
 endmodule
