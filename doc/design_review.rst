@@ -20,8 +20,9 @@ RAM, the pulser's shorter schedule and their resource count, DR96 to DR101
 from the work on the rated trigger rate, DR102 from the table-port rule,
 DR103 from joining the clock-loss settlement with the window entry on
 demand, DR104 and DR105 from copies of the loss cases at twice the
-rated trigger rate, and DR106 to DR115 from runs of the whole design against
-its reset, trigger-accounting, register and power-up rules. Rows
+rated trigger rate, DR106 to DR115 from runs of the whole design against
+its reset, trigger-accounting, register and power-up rules, and DR116 to
+DR118 from register writes that could take the link away. Rows
 are never removed. A cover marked planned is not written yet. Model checks
 are those of ``make -f tests/model/tests.mk model-tests`` (tests/model/,
 results in doc/model_tests.rst), and formal/link.m is the Murphi model of the link
@@ -1269,3 +1270,30 @@ named without a remark passed when it was last run.
      - The resync command and destination, the evt unit reset and the
        destination flag of the word crossings start at 0 at configuration.
      - ``top_quiet_start``, ``make -C tb/top xcheck``
+   * - DR116
+     - A management write frame setting power down, isolate or loopback in
+       PHY register 0 (MDIO_COMMAND = 0x1940_0000, 0x1540_0000 or
+       0x5140_0000) stopped every frame through the PHY. The only ways back
+       were register requests, so the board stayed cut off until it was
+       powered again.
+     - serious
+     - Every write frame waits for the next request taken for execution.
+       Without one within 2^23 reg cycles the board starts the PHY reset
+       pulse, which restores every PHY register (doc/registers.rst, Link
+       writes).
+     - ``top_mdio_power_down``, ``top_mdio_confirmed``, ``registers_tb``
+   * - DR117
+     - SOFT_RESET.TX written alone held tx in reset, so no reply reached the
+       host, which sends nothing new without one.
+     - serious
+     - TX is a 16-cycle pulse like REG and RX.
+     - ``top_tx_reset_alone``, ``registers_tb``
+   * - DR118
+     - A write of MAC_HIGH, MAC_LOW or IP_ADDRESS that the host could not
+       follow (a lost reply, a mistyped address, a group MAC) left the
+       board at an address the host did not use.
+     - major
+     - Address writes wait for a confirming request like write frames,
+       and without one the board takes its reset addresses again.
+     - ``top_address_unconfirmed``, ``top_address_confirmed``,
+       ``registers_tb``

@@ -1141,6 +1141,19 @@ fixed below, or the order is stated to be free.
      - Once the open is taken, requests of the previous session are
        dropped. An operation already executing completes, and its reply is
        sent.
+   * - MAC_HIGH, MAC_LOW, IP_ADDRESS
+     - host write, undo of an unconfirmed address write in the same cycle
+     - The undo is applied first and the host write wins. The write starts
+       a new wait for its confirming request.
+   * - PHY reset pulse
+     - write of PHY_CONTROL.RESET, undo of an unconfirmed write frame
+     - Either starts the pulse again from the beginning. The host write
+       ends the wait for the write frames before it, so no undo follows it.
+   * - Wait for a confirming request
+     - link write, request taken for execution
+     - They never meet in one cycle, because a request is taken before its
+       operations run. A link write in a request is confirmed by the next
+       request and never by its own.
    * - Domain reset
      - write to SOFT_RESET, transfer in flight to that domain
      - The transfer is refused with status 3 if it has not reached the
