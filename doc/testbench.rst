@@ -1230,10 +1230,177 @@ so we ran the cases on copies of the bench with a fault each.
        pulse yet.
 
 The start check and the tx reset bit of STATUS were not seen to fail. A
-held tx reset sends no reply at all, so that bit cannot show in one. Not
-covered are a PHY_CONTROL.RESET write ending the wait, a reg reset during
-the wait, a write that restarts the wait, and a session-open or cached
-reply reaching the board before the wait runs out.
+held tx reset sends no reply at all, so that bit cannot show in one. Requests
+that meet the wait are covered by the cases below.
+
+Requests during the wait
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The case kind ``link_wait`` lets other traffic from the host meet the wait of
+a write frame, and checks which of it confirms the frame (doc/registers.rst,
+Link writes, and the rows on the PHY reset pulse and the wait in
+doc/interface.rst, Where requests meet). It uses the PHY model and the
+shortened wait of ``link_write``. ``case_bench.sv`` also reports every cycle
+in which ``mdio_written`` of the register block is high, so the wait is timed
+from the cycle in which the block took the write, and an undo must start
+within 1 us of CONFIRM_CYCLES after it. Every frame in ``link_values`` is
+harmless, so the link stays up and whatever the host sends reaches the board.
+We write 0x0DE1 to PHY register 4 (the reset value with both pause bits)
+rather than the reset value itself, so that a read after an undo shows
+0x01E1 again. ``top_link_restart`` adds 0x0200 to register 9, which stops
+advertising 1000BASE-T half duplex. The key ``host`` sets what the host does
+during the wait.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 52 20
+
+   * - Case (``host``)
+     - Host during the wait
+     - Outcome
+   * - ``top_link_cached_reply`` (``retry``)
+     - The bench drops the reply to the write frame, and 50 us later the
+       host sends the request again with the same sequence number. The board
+       answers from its cached reply, and the host sends nothing more.
+     - undone
+   * - ``top_link_session_open`` (``session_open``)
+     - After the reply the host sends a session-open of a newer session and a
+       resync request every 100 us until the wait has run out, and no
+       register request.
+     - undone
+   * - ``top_link_restart`` (``restart``)
+     - Frame A, then frame B in a new request 200 us (half the wait) later,
+       then nothing. The request that carries B confirms A, and B starts
+       the wait again.
+     - one undo, CONFIRM_CYCLES after B
+   * - ``top_link_reg_reset`` (``reg_reset``, ``confirm 1``)
+     - SOFT_RESET.REG follows the frame in the same request, and the reply
+       is lost. The bench skips the quiet time as at power-up, and the host
+       opens the next session and sends a request at once.
+     - kept
+   * - ``top_link_reg_reset_unconfirmed`` (``reg_reset``, ``confirm 0``)
+     - as above, but after the session-open the host sends nothing
+     - undone
+
+SOFT_RESET.REG has to be in the same request as the frame, because the next
+request would confirm it. A reg reset also ends an MDIO frame in progress
+(doc/specification.rst, Resets). Here it comes in the frame's preamble, and
+the PHY model sees no frame at all in the two reg reset cases. The register
+block still waits, since the write started a frame, and these cases check
+only the wait. After every undo the host opens a newer session once the PHY
+pulse is over.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Check
+     - Rule
+   * - cached reply (``retry``)
+     - exactly one reply dropped, the repeated request answered with status
+       0, and 100 us after the write one write frame at the PHY model and
+       one taken by the register block
+   * - heard during the wait (``session_open``)
+     - every session-open and at least three resync requests answered
+       before the wait ran out
+   * - frames taken (``restart``)
+     - each request answered with status 0, with one write frame taken
+   * - reg reset (``reg_reset``)
+     - the quiet counter of ``register_engine`` restarted by the request
+   * - undone
+     - exactly one PHY reset pulse since the first write frame, starting
+       400 to 401 us after the last one was taken. After the pulse a newer
+       session is answered, PHY_CONTROL reads UNDONE one higher with RESET
+       clear, and (except after a reg reset) every written PHY register
+       reads its reset value through MDIO_COMMAND.
+   * - kept (``confirm 1``)
+     - the request of the new session answered with UNDONE unchanged and
+       sent within the wait, and after twice the wait UNDONE still unchanged
+       and no PHY reset pulse since the write
+
+All five pass on the RTL of 53650e9. The check counts include the common
+ones, and times are for one case on one core.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 46 20
+
+   * - Case
+     - Result
+     - Time
+   * - ``top_link_cached_reply``
+     - pass (8 checks), pulse 400.03 us after the write
+     - 7 s
+   * - ``top_link_session_open``
+     - pass (8 checks), 4 session-opens and 4 resync requests answered
+     - 6 s
+   * - ``top_link_restart``
+     - pass (9 checks), pulse 400.03 us after B
+     - 8 s
+   * - ``top_link_reg_reset``
+     - pass (8 checks), request of the new session 41 us after the write
+     - 9 s
+   * - ``top_link_reg_reset_unconfirmed``
+     - pass (6 checks), pulse 400.03 us after the write
+     - 5 s
+
+Each check was seen to fail on a copy of the RTL or of the bench with one
+fault, or on a changed case file. The copies were made outside the
+committed files and built with their own ``CASE_BUILD``, with
+``CASE_DESIGN`` pointing at the copy for the RTL faults.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Fault
+     - Checks that failed
+   * - a repeated request answered from the cached reply sets
+       ``request_taken`` (``register_engine.sv``)
+     - ``top_link_cached_reply``: no pulse, UNDONE 0, register 4 reads
+       0x0DE1
+   * - a session-open of a newer session sets ``request_taken``
+     - ``top_link_session_open``: no pulse, UNDONE 0, register 4 reads
+       0x0DE1
+   * - the count of the wait cleared only when the undo is due, so B goes
+       on with the count of A (``registers.sv``)
+     - ``top_link_restart``: the pulse starts 199.2 us after B
+   * - a reg reset clears the wait (``registers.sv``)
+     - ``top_link_reg_reset_unconfirmed``: no pulse, UNDONE 0.
+       ``top_link_reg_reset`` passes, as it must.
+   * - bench drops no reply
+     - ``top_link_cached_reply``: cached reply (0 replies dropped)
+   * - bench sends the request again with the next sequence number
+     - ``top_link_cached_reply``: two write frames and two taken, the pulse
+       450.03 us after the first
+   * - session-opens of an older session
+     - ``top_link_session_open``: 0 of 4 session-opens answered
+   * - a register read after B
+     - ``top_link_restart``: no pulse, UNDONE 0, registers 4 and 9 read
+       0x0DE1 and 0x0200
+   * - frame A, and in a second run frame B, sent as a read frame (case
+       file)
+     - ``top_link_restart``: frames taken (0 write frames taken for A, then
+       for B)
+   * - SOFT_RESET written 0
+     - both reg reset cases: quiet counter at 5,000,000 cycles 2 us after
+       the request
+   * - request of the new session sent only after the wait and the pulse
+     - ``top_link_reg_reset``: UNDONE 1 in that reply and after twice the
+       wait, the request 500 us after the write, one pulse
+
+With SOFT_RESET written 0 the frame reaches the PHY model, which shows that
+the reg reset is what cuts it.
+
+A PHY_CONTROL.RESET write ending the wait is not covered. Nor is a reg reset
+that ends a frame after its preamble, which the next request of a host that
+does not poll BUSY can cause. The cut frame is then confirmed, and the PHY
+model takes the ones of the next frame's preamble as the rest of the cut one.
+With 0x1140 written to register 0 and SOFT_RESET.REG sent 22 us after it in
+a request of its own, the read frame that followed wrote 0x1FFF to register 0
+(power down and isolate), and the board was not reached again. That was a
+scratch run on a copy of the bench. Whether a real PHY does the same depends
+on how it treats a frame cut short.
 
 Power-up from random flops
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1316,6 +1483,11 @@ values. ``top_quiet_start`` sets its own.
    * - ``top_address_unconfirmed``, ``top_address_confirmed``
      - IP_ADDRESS = 192.168.100.77, not confirmed or confirmed, about 8 s
        each
+   * - ``top_link_cached_reply``, ``top_link_session_open``,
+       ``top_link_restart``, ``top_link_reg_reset``,
+       ``top_link_reg_reset_unconfirmed``
+     - harmless write frames met by a cached reply, session-opens, a second
+       frame or a reg reset, 5 to 9 s each
    * - ``top_pulser_traffic``
      - 4 MHz of hits on all channels, 300 kHz of triggers and the pulser for
        100 us. No table can be built in that time, so the swap checks are

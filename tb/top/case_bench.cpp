@@ -120,6 +120,8 @@ struct Settings {
     uint16_t link_register = 0;
     std::vector<uint32_t> link_values;
     bool confirm = false;
+    // write frames met by a cached reply, session-opens, a second write or a reg reset
+    std::string host;
 };
 
 struct ModelTrigger {
@@ -137,6 +139,20 @@ struct TableWord {
 
 daq::Operation read_op(uint16_t address) { return {1, 0, address, 0}; }
 daq::Operation write_op(uint16_t address, uint32_t data) { return {2, 0, address, data}; }
+
+// reset values of the PHY model in case_bench.sv
+uint16_t phy_reset_value(int index)
+{
+    switch (index) {
+    case 0: return 0x1140;
+    case 1: return 0x796D;
+    case 2: return 0x0022;
+    case 3: return 0x1622;
+    case 4: return 0x01E1;
+    case 9: return 0x0300;
+    default: return 0x0000;
+    }
+}
 
 class Bench {
 public:
@@ -161,6 +177,7 @@ public:
     {
         mdio_frames_.push_back({std::llround(t_ps), read, phy, address, data});
     }
+    void link_write(double t_ps) { link_writes_.push_back(std::llround(t_ps)); }
 
 private:
     using Reply = std::vector<daq::Operation>;
@@ -252,6 +269,18 @@ private:
     void mdio_read_step(const char* name, int address, uint16_t expected);
     void poll_mdio(std::function<void(uint32_t)> done);
     void finish_link_write();
+    void link_start_step();
+    void link_wait_steps();
+    void cached_reply_steps(uint32_t value);
+    void session_open_steps(uint32_t value);
+    void restart_steps(uint32_t first, uint32_t second);
+    void reg_reset_wait_steps(uint32_t value);
+    void write_frame_step(const char* name, uint32_t value);
+    void undo_step();
+    void new_session_step(const char* name);
+    void phy_control_step(const char* name, uint32_t undone);
+    std::vector<int64_t> phy_falls_after(int64_t from) const;
+    long write_frames_after(int64_t from, uint32_t value) const;
     void watch_units(int64_t now);
     void poll_script(int64_t now);
     void fail_step(const char* what)
@@ -387,6 +416,12 @@ private:
     bool lose_reply_ = false, phy_reset_level_ = false;
     uint32_t undone_before_ = 0;
     Reply after_undo_;
+
+    // requests that meet the wait
+    std::vector<int64_t> link_writes_;
+    int64_t wait_from_ = -1, first_write_at_ = -1, confirmed_at_ = -1;
+    size_t writes_before_ = 0;
+    long opens_sent_ = 0, opens_answered_ = 0;
 };
 
 Bench* bench = nullptr;
@@ -982,7 +1017,7 @@ void Bench::common_steps()
         }});
 
     steps_.push_back({"tdc domain", 400'000'000, [this, &s](int64_t now, bool first) {
-        if (s.kind == "reachability" || s.kind == "link_write") return true;
+        if (s.kind == "reachability" || s.kind == "link_write" || s.kind == "link_wait") return true;
         if (first) pending_ = 0;
         if (machine_n_ < 0) {
             if (now < s.tdc_start_ps) return false;
@@ -1662,10 +1697,8 @@ void Bench::confirmed_steps(uint32_t value)
 
 // The board must be at its reset address with the stream running and nothing
 // undone before the first write.
-void Bench::link_write_steps()
+void Bench::link_start_step()
 {
-    const Settings& s = settings_;
-
     steps_.push_back({"reset address and stream", 100'000'000, [this](int64_t, bool first) {
         if (first) {
             pending_ = 1;
@@ -1682,11 +1715,305 @@ void Bench::link_write_steps()
         }
         return pending_ == 0 && daq_.running();
     }});
+}
 
+void Bench::link_write_steps()
+{
+    const Settings& s = settings_;
+
+    link_start_step();
     for (size_t i = 0; i < s.link_values.size(); ++i) {
         if (s.confirm) confirmed_steps(s.link_values[i]);
         else unconfirmed_steps(i, s.link_values[i]);
     }
+}
+
+// ---------------------------------------------------------------------------
+// Requests that meet the wait of a write frame
+
+std::vector<int64_t> Bench::phy_falls_after(int64_t from) const
+{
+    std::vector<int64_t> falls;
+    for (int64_t fall : phy_reset_falls_)
+        if (fall > from) falls.push_back(fall);
+    return falls;
+}
+
+long Bench::write_frames_after(int64_t from, uint32_t value) const
+{
+    long frames = 0;
+    for (const auto& frame : mdio_frames_)
+        if (frame.end_ps > from && !frame.read && frame.phy == static_cast<int>(value >> 5 & 0x1F)
+            && frame.address == static_cast<int>(value & 0x1F) && frame.data == value >> 16)
+            ++frames;
+    return frames;
+}
+
+// A write frame in a request of its own, answered as usual. The wait runs from
+// the cycle in which the register block took the write.
+void Bench::write_frame_step(const char* name, uint32_t value)
+{
+    steps_.push_back({name, 300'000'000, [this, name, value](int64_t now, bool first) {
+        if (first) {
+            writes_before_ = link_writes_.size();
+            if (first_write_at_ < 0) first_write_at_ = now;
+            pending_ = 1;
+            request({write_op(kMdioCommand, value)}, [this, name, value](const Reply& r) {
+                checks_.check(r[0].status == 0 && link_writes_.size() == writes_before_ + 1, "%s: MDIO_COMMAND = "
+                              "%08x answered with status %u, %zu write frames started", name, value, r[0].status,
+                              link_writes_.size() - writes_before_);
+                pending_ = 0;
+            });
+            return false;
+        }
+        if (pending_ != 0) return false;
+        if (link_writes_.size() == writes_before_) {
+            fail_step("no write frame taken by the register block");
+            return false;
+        }
+        wait_from_ = link_writes_.back();
+        return true;
+    }});
+}
+
+// The host sends nothing until the wait and the PHY pulse are over. Then there
+// must be exactly one pulse, CONFIRM_CYCLES after the last write frame.
+void Bench::undo_step()
+{
+    steps_.push_back({"undone after the wait", 4'000'000'000, [this](int64_t now, bool) {
+        if (now < wait_from_ + confirm_ps_ + phy_pulse_ps_ + 20'000'000) return false;
+        const auto falls = phy_falls_after(first_write_at_);
+        const double after = falls.empty() ? -1.0 : (falls.front() - wait_from_) * 1e-6;
+        checks_.check(falls.size() == 1 && falls.front() >= wait_from_ + confirm_ps_
+                      && falls.front() <= wait_from_ + confirm_ps_ + 1'000'000,
+                      "one PHY reset pulse, starting %.3f us after the last write frame was taken (%zu pulses, %.1f "
+                      "to %.1f us expected)", after, falls.size(), confirm_ps_ * 1e-6, confirm_ps_ * 1e-6 + 1.0);
+        return true;
+    }});
+}
+
+// A session-open newer than every one before, sent again every 20 us
+void Bench::new_session_step(const char* name)
+{
+    steps_.push_back({name, 300'000'000, [this, name](int64_t now, bool first) {
+        if (first) {
+            ++session_;
+            session_open_ = false;
+            opened_at_ = -1;
+        }
+        if (session_open_) return true;
+        if (opened_at_ < 0 || now - opened_at_ >= 20'000'000) {
+            opened_at_ = now;
+            daq_.send_session_open(sequence_, session_);
+        }
+        return false;
+    }});
+}
+
+void Bench::phy_control_step(const char* name, uint32_t undone)
+{
+    steps_.push_back({name, 300'000'000, [this, name, undone](int64_t, bool first) {
+        if (!first) return pending_ == 0;
+        pending_ = 1;
+        request_again({read_op(kPhyControl)}, 50'000'000, 4, false, [this, name, undone](const Reply& r) {
+            checks_.check(r[0].status == 0 && r[0].data >> 16 == undone_before_ + undone && (r[0].data & 1) == 0,
+                          "%s: PHY_CONTROL %08x, UNDONE %u expected and RESET clear", name, r[0].data,
+                          undone_before_ + undone);
+            pending_ = 0;
+        });
+        return false;
+    }});
+}
+
+// The reply to the write frame is lost, and the host sends the request again
+// with the same sequence number 50 us later. The board answers from its cached
+// reply, which confirms nothing, and the host then waits for the undo.
+void Bench::cached_reply_steps(uint32_t value)
+{
+    steps_.push_back({"write frame with its reply lost", 300'000'000, [this, value](int64_t now, bool first) {
+        if (first) {
+            writes_before_ = link_writes_.size();
+            first_write_at_ = now;
+            lose_reply_ = true;
+            pending_ = 1;
+            request_again({write_op(kMdioCommand, value)}, 50'000'000, 2, false, [this](const Reply& r) {
+                checks_.check(r[0].status == 0 && lost_replies_ == 1, "request sent again answered with status %u, "
+                              "%ld reply lost", r[0].status, lost_replies_);
+                pending_ = 0;
+            });
+            return false;
+        }
+        if (pending_ != 0) return false;
+        if (link_writes_.size() == writes_before_) {
+            fail_step("no write frame taken by the register block");
+            return false;
+        }
+        wait_from_ = link_writes_[writes_before_];
+        return true;
+    }});
+
+    steps_.push_back({"answered from the cached reply", 300'000'000, [this, value](int64_t now, bool) {
+        if (now < first_write_at_ + 100'000'000) return false;
+        checks_.check(write_frames_after(first_write_at_, value) == 1 && link_writes_.size() == writes_before_ + 1,
+                      "request sent again answered from the cached reply: %ld write frames at the PHY model, %zu "
+                      "taken by the register block", write_frames_after(first_write_at_, value),
+                      link_writes_.size() - writes_before_);
+        return true;
+    }});
+
+    undo_step();
+    new_session_step("new session after the undo");
+    phy_control_step("PHY_CONTROL after the undo", 1);
+    const int address = static_cast<int>(value & 0x1F);
+    mdio_read_step("written PHY register back at its reset value", address, phy_reset_value(address));
+}
+
+// After the write frame the host sends a session-open of a newer session and a
+// resync request every 100 us, and no register request, until the wait runs out.
+void Bench::session_open_steps(uint32_t value)
+{
+    write_frame_step("write frame", value);
+
+    steps_.push_back({"session-opens and resync requests", 4'000'000'000, [this](int64_t now, bool first) {
+        if (first) {
+            opened_at_ = -1;
+            session_open_ = false;
+            answers_before_ = daq_.answers;
+        }
+        if (session_open_) {
+            ++opens_answered_;
+            session_open_ = false;
+        }
+        if (now >= wait_from_ + confirm_ps_) {
+            const unsigned resyncs = daq_.answers - answers_before_;
+            checks_.check(opens_answered_ == opens_sent_ && opens_sent_ >= 3 && resyncs >= 3,
+                          "answered before the wait ran out: %ld of %ld session-opens, %u resync requests",
+                          opens_answered_, opens_sent_, resyncs);
+            return true;
+        }
+        if (opened_at_ < 0 || now - opened_at_ >= 100'000'000) {
+            opened_at_ = now;
+            ++session_;
+            ++opens_sent_;
+            daq_.send_session_open(sequence_, session_);
+            daq_.start();
+        }
+        return false;
+    }});
+
+    undo_step();
+    new_session_step("new session after the undo");
+    phy_control_step("PHY_CONTROL after the undo", 1);
+    const int address = static_cast<int>(value & 0x1F);
+    mdio_read_step("written PHY register back at its reset value", address, phy_reset_value(address));
+}
+
+// Write frame B comes half a wait after A. Its request confirms A and B starts
+// the wait again, so the only undo comes CONFIRM_CYCLES after B.
+void Bench::restart_steps(uint32_t first, uint32_t second)
+{
+    write_frame_step("write frame A", first);
+
+    steps_.push_back({"half the wait", 4'000'000'000, [this](int64_t now, bool) {
+        return now >= wait_from_ + confirm_ps_ / 2;
+    }});
+
+    write_frame_step("write frame B", second);
+    undo_step();
+    new_session_step("new session after the undo");
+    phy_control_step("PHY_CONTROL after the undo", 1);
+    const int address_a = static_cast<int>(first & 0x1F), address_b = static_cast<int>(second & 0x1F);
+    mdio_read_step("register of A back at its reset value", address_a, phy_reset_value(address_a));
+    mdio_read_step("register of B back at its reset value", address_b, phy_reset_value(address_b));
+}
+
+// SOFT_RESET.REG follows the write frame in the same request, because the next
+// request would confirm the frame. The reply is lost in the quiet time, which
+// the bench skips as at power-up. With confirm 1 a request of the next session
+// confirms, and with confirm 0 the host opens that session and sends nothing more.
+void Bench::reg_reset_wait_steps(uint32_t value)
+{
+    steps_.push_back({"write frame and SOFT_RESET.REG", 300'000'000, [this, value](int64_t now, bool first) {
+        if (first) {
+            writes_before_ = link_writes_.size();
+            first_write_at_ = now;
+            reg_reset_at_ = now;
+            pending_ = 1;
+            request_again({write_op(kMdioCommand, value), write_op(kSoftReset, 4)}, 20'000'000, 1, true,
+                          [this](const Reply&) { pending_ = 0; });
+            return false;
+        }
+        if (pending_ != 0) return false;
+        if (link_writes_.size() == writes_before_) {
+            fail_step("no write frame taken by the register block");
+            return false;
+        }
+        wait_from_ = link_writes_[writes_before_];
+        return true;
+    }});
+
+    steps_.push_back({"quiet time skipped", 100'000'000, [this](int64_t now, bool) {
+        auto& quiet = dut_->rootp->case_bench__DOT__dut__DOT__network__DOT__registers__DOT__quiet;
+        const double cycles = static_cast<double>(now - reg_reset_at_) / kRegPs;
+        checks_.check(quiet <= cycles, "register port quiet again after the reg reset: %u cycles of %u counted %.1f "
+                      "us after the request", quiet, kQuietCycles, (now - reg_reset_at_) * 1e-6);
+        if (quiet > 0 && quiet < kQuietCycles - 64) quiet = kQuietCycles - 64;
+        return true;
+    }});
+
+    new_session_step("new session after the reg reset");
+
+    if (!settings_.confirm) {
+        undo_step();
+        new_session_step("new session after the undo");
+        phy_control_step("PHY_CONTROL after the undo", 1);
+        return;
+    }
+
+    steps_.push_back({"confirming request", 300'000'000, [this](int64_t now, bool first) {
+        if (!first) return pending_ == 0;
+        pending_ = 1;
+        request_again({read_op(kPhyControl)}, 50'000'000, 4, false, [this, now](const Reply& r) {
+            confirmed_at_ = now;
+            checks_.check(r[0].status == 0 && r[0].data >> 16 == undone_before_ && (r[0].data & 1) == 0,
+                          "request of the new session answered: PHY_CONTROL %08x", r[0].data);
+            pending_ = 0;
+        });
+        return false;
+    }});
+
+    steps_.push_back({"twice the wait", 4'000'000'000, [this](int64_t now, bool first) {
+        if (first)
+            checks_.check(confirmed_at_ >= 0 && confirmed_at_ < wait_from_ + confirm_ps_, "confirming request sent "
+                          "%.1f us after the write frame was taken, within the wait of %.1f us",
+                          (confirmed_at_ - wait_from_) * 1e-6, confirm_ps_ * 1e-6);
+        return now >= wait_from_ + 2 * confirm_ps_;
+    }});
+
+    phy_control_step("write frame kept", 0);
+
+    steps_.push_back({"no PHY reset pulse", 100'000'000, [this, value](int64_t, bool) {
+        checks_.check(phy_falls_after(first_write_at_).empty(), "no PHY reset pulse since the write frame: %zu",
+                      phy_falls_after(first_write_at_).size());
+        checks_.note("%ld write frames to register %u at the PHY model, %ld MDIO frames since the write",
+                     write_frames_after(first_write_at_, value), value & 0x1F,
+                     static_cast<long>(std::count_if(mdio_frames_.begin(), mdio_frames_.end(),
+                                                     [this](const MdioFrame& frame) {
+                                                         return frame.end_ps > first_write_at_;
+                                                     })));
+        return true;
+    }});
+}
+
+void Bench::link_wait_steps()
+{
+    const Settings& s = settings_;
+
+    link_start_step();
+    if (s.host == "retry") cached_reply_steps(s.link_values[0]);
+    else if (s.host == "session_open") session_open_steps(s.link_values[0]);
+    else if (s.host == "restart") restart_steps(s.link_values[0], s.link_values[1]);
+    else reg_reset_wait_steps(s.link_values[0]);
 }
 
 void Bench::finish_link_write()
@@ -1849,6 +2176,7 @@ int Bench::run()
     else if (settings_.kind == "reg_reset") reg_reset_steps();
     else if (settings_.kind == "reachability") reachability_steps();
     else if (settings_.kind == "link_write") link_write_steps();
+    else if (settings_.kind == "link_wait") link_wait_steps();
     else calibration_steps();
 
     // Drain: every trigger sent and its event at the DAQ, or no new event for 100 us
@@ -1929,7 +2257,7 @@ void Bench::finish()
                      stray_replies_);
         return;
     }
-    if (settings_.kind == "link_write") {
+    if (settings_.kind == "link_write" || settings_.kind == "link_wait") {
         finish_link_write();
         return;
     }
@@ -2268,6 +2596,7 @@ extern "C" void case_parameters(int confirm_cycles, int phy_reset_cycles)
 {
     bench->parameters(confirm_cycles, phy_reset_cycles);
 }
+extern "C" void case_link_write(double t_ps) { bench->link_write(t_ps); }
 extern "C" void case_mdio_frame(double t_ps, svBit read, int phy, int address, int data)
 {
     bench->mdio_frame(t_ps, read != 0, phy, address, static_cast<uint32_t>(data));
@@ -2360,6 +2689,7 @@ int main(int argc, char** argv)
         list = comma == std::string::npos ? "" : list.substr(comma + 1);
     }
     s.confirm = file.number("confirm", 0) != 0;
+    s.host = file.text("host", "");
     const int seeds = static_cast<int>(file.number("seeds", 1));
     s.quiet_ps = file.number("quiet_us", 45) * 1e6;
     for (const auto& key : file.unused()) {
@@ -2368,9 +2698,17 @@ int main(int argc, char** argv)
     }
     if (s.kind == "quiet_start") return quiet_start(s, seeds, name);
     if (s.kind != "loss" && s.kind != "calibration" && s.kind != "reg_reset" && s.kind != "reachability"
-        && s.kind != "link_write") {
-        std::fprintf(stderr, "%s: kind must be loss, soft_reset, calibration, reg_reset, reachability, link_write or "
-                     "quiet_start\n", argv[1]);
+        && s.kind != "link_write" && s.kind != "link_wait") {
+        std::fprintf(stderr, "%s: kind must be loss, soft_reset, calibration, reg_reset, reachability, link_write, "
+                     "link_wait or quiet_start\n", argv[1]);
+        return 2;
+    }
+    const size_t frames = s.host == "restart" ? 2 : 1;
+    if (s.kind == "link_wait" && (s.link_values.size() != frames
+                                  || (s.host != "retry" && s.host != "session_open" && s.host != "restart"
+                                      && s.host != "reg_reset"))) {
+        std::fprintf(stderr, "%s: link_wait needs host retry, session_open, restart or reg_reset, and one write frame "
+                     "in link_values (two for restart)\n", argv[1]);
         return 2;
     }
     if (s.kind == "link_write" && (s.link_values.empty() || !s.link_register)) {

@@ -71,6 +71,7 @@ module case_bench #(
   );
 
   import "DPI-C" function void case_parameters(input int confirm_cycles, input int phy_reset_cycles);
+  import "DPI-C" function void case_link_write(input real t_ps);
   import "DPI-C" function void case_mdio_frame(input real t_ps, input bit read, input int phy, input int address,
                                                input int data);
   import "DPI-C" function void case_tdc_edge(input real t_ps, input int unsigned count, input bit aligned,
@@ -136,6 +137,10 @@ module case_bench #(
     if (dut.evt_unit_rst_n && dut.trigger_valid && dut.trigger_ready) case_take($realtime / 1ps, 32'(dut.active_bank));
     if (dut.evt_unit_rst_n && dut.ring_write_valid && dut.ring_write_ready) case_ring_write(dut.ring_write_word);
   end
+
+  // write frames as the register block starts their wait
+  always @(posedge dut.clk_reg)
+    if (dut.registers.mdio_written) case_link_write($realtime / 1ps);
 
   // Clause 22 PHY at address 0
   function automatic logic [15:0] phy_reset_value(int index);
