@@ -1628,10 +1628,9 @@ never changes the configuration.
        numbers restart at 0 and reg writes off the triggers counted until
        the release (Triggers at a clock loss)
    * - reg
-     - register bus with SCRATCH and TABLE_DATA, session, an MDIO frame in
-       progress, transfers in flight
+     - register bus with SCRATCH and TABLE_DATA, session, transfers in flight
      - the register port drops and counts requests for 100 ms, the other domains keep
-       running on their working copies
+       running on their working copies, an MDIO frame in progress finishes
      - a session-open is needed before any request, the working copies are
        sent again with the values they already hold
    * - tx

@@ -14,12 +14,12 @@ module registers #(
   parameter int CONFIRM_CYCLES   = 1 << 23
 ) (
   input  logic        clk_reg,
-  // mdio_master takes its reset synchronously, which is safe here because
-  // reg_rst_n is released synchronously to clk_reg
-  /* verilator lint_off SYNCASYNCNET */
   input  logic        reg_rst_n,
-  /* verilator lint_on SYNCASYNCNET */
+  // mdio_master takes its reset synchronously, which is safe here because
+  // reg_por_rst_n is released synchronously to clk_reg
+  /* verilator lint_off SYNCASYNCNET */
   input  logic        reg_por_rst_n,
+  /* verilator lint_on SYNCASYNCNET */
   input  logic [top_pkg::DOMAINS-1:0] reset_request,
 
   // register bus
@@ -352,10 +352,12 @@ module registers #(
   logic [15:0] mdio_read_data;
 
   // MDC is the reg clock divided by 22 (440 ns), because 20 would give 399.98
-  // ns with the oscillator 50 ppm fast, below the 400 ns of clause 22
+  // ns with the oscillator 50 ppm fast, below the 400 ns of clause 22. A reg
+  // reset lets a frame finish, because a PHY takes the rest of a cut frame
+  // from the next one and can write a register that no frame named.
   mdio_master #(.HALF_PERIOD(11)) mdio (
     .clk              (clk_reg),
-    .rst_n            (reg_rst_n),
+    .rst_n            (reg_por_rst_n),
     .command_valid    (mdio_start),
     .command_read     (bus_write_data[MDIO_COMMAND_READ_LSB]),
     .command_phy      (bus_write_data[MDIO_COMMAND_PHY_LSB +: MDIO_COMMAND_PHY_BITS]),
