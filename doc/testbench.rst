@@ -1281,14 +1281,33 @@ during the wait.
    * - ``top_link_reg_reset_unconfirmed`` (``reg_reset``, ``confirm 0``)
      - as above, but after the session-open the host sends nothing
      - undone
+   * - ``top_link_reg_reset_frame`` (``reg_reset_in_frame``)
+     - SOFT_RESET.REG in a request of its own ``reset_after_us`` (22 us)
+       after the frame was taken, so that the reset meets the frame after
+       its preamble. After the quiet time the host opens the next session,
+       sends a read frame of the same register and polls BUSY. The board
+       must then answer right away and again after twice the wait.
+     - kept
 
-SOFT_RESET.REG has to be in the same request as the frame, because the next
-request would confirm it. A reg reset also ends an MDIO frame in progress
-(doc/specification.rst, Resets). Here it comes in the frame's preamble, and
-the PHY model sees no frame at all in the two reg reset cases. The register
-block still waits, since the write started a frame, and these cases check
+SOFT_RESET.REG has to be in the same request as the frame in the first two
+reg reset cases, because the next request would confirm it. A reg reset lets
+an MDIO frame in progress finish (doc/specification.rst, Resets), so the
+write frame of these cases reaches the PHY model during the quiet time.
+Before ce8f526 the reset ended the frame in its preamble and the model saw
+no frame at all. The register block waits either way, and these cases check
 only the wait. After every undo the host opens a newer session once the PHY
 pulse is over.
+
+``top_link_reg_reset_frame`` checks the frame itself. We write 0x1140 to PHY
+register 0, which is its reset value and harmless, and the request that
+carries SOFT_RESET.REG confirms the frame, so nothing may be undone. The PHY
+model has no time-out. Like a PHY that keeps its place in a frame, it
+counts on across any pause of MDC, so a frame that the board cuts after its
+preamble would take its remaining bits from the preamble of the next frame.
+The bench reports the model's frame bit at the moment ``reg_rst_n`` falls,
+and reads the model's registers directly at the end of the run. Replies in
+this case are given up after four tries rather than ending the run, so that
+a board that has cut itself off still reaches the checks on the PHY model.
 
 .. list-table::
    :header-rows: 1
@@ -1317,9 +1336,24 @@ pulse is over.
      - the request of the new session answered with UNDONE unchanged and
        sent within the wait, and after twice the wait UNDONE still unchanged
        and no PHY reset pulse since the write
+   * - reset in the frame (``reg_reset_in_frame``)
+     - the reg reset at bit 1 to 31 of the write frame at the PHY model,
+       counted from the first start bit
+   * - read data (``reg_reset_in_frame``)
+     - MDIO_COMMAND with BUSY clear and READ_DATA equal to the written value
+   * - reachable (``reg_reset_in_frame``)
+     - a register reply, a resync answer and an ARP reply within 16 tries,
+       after the read frame and again after twice the wait, followed by the
+       checks of ``confirm 1``
+   * - frames and registers (``reg_reset_in_frame``)
+     - at the end of the run, exactly two frames at the PHY model since the
+       write, the write frame as sent and a read frame of the same register,
+       with the model between frames, and every register of the model at its
+       reset value or at a value that one of these frames wrote
 
-All five pass on the RTL of 53650e9. The check counts include the common
-ones, and times are for one case on one core.
+The first five pass on the RTL of 53650e9 and again on ce8f526, with the
+same check counts. The check counts include the common ones, and times are
+for one case on one core.
 
 .. list-table::
    :header-rows: 1
@@ -1343,6 +1377,10 @@ ones, and times are for one case on one core.
    * - ``top_link_reg_reset_unconfirmed``
      - pass (6 checks), pulse 400.03 us after the write
      - 5 s
+   * - ``top_link_reg_reset_frame``
+     - pass on ce8f526 (13 checks), reset at bit 20 of the frame (22.92 us
+       after it was taken), READ_DATA 0x1140
+     - 8 s
 
 Each check was seen to fail on a copy of the RTL or of the bench with one
 fault, or on a changed case file. The copies were made outside the
@@ -1389,18 +1427,44 @@ committed files and built with their own ``CASE_BUILD``, with
      - ``top_link_reg_reset``: UNDONE 1 in that reply and after twice the
        wait, the request 500 us after the write, one pulse
 
-With SOFT_RESET written 0 the frame reaches the PHY model, which shows that
-the reg reset is what cuts it.
+On 53650e9, with SOFT_RESET written 0 the frame reached the PHY model, which
+showed that the reg reset was what cut it.
 
-A PHY_CONTROL.RESET write ending the wait is not covered. Nor is a reg reset
-that ends a frame after its preamble, which the next request of a host that
-does not poll BUSY can cause. The cut frame is then confirmed, and the PHY
-model takes the ones of the next frame's preamble as the rest of the cut one.
-With 0x1140 written to register 0 and SOFT_RESET.REG sent 22 us after it in
-a request of its own, the read frame that followed wrote 0x1FFF to register 0
-(power down and isolate), and the board was not reached again. That was a
-scratch run on a copy of the bench. Whether a real PHY does the same depends
-on how it treats a frame cut short.
+``top_link_reg_reset_frame`` was run on ce8f526 and on a copy of it with
+``mdio_master`` reset by ``reg_rst_n`` again, as before ce8f526. On the copy
+the reset cut the write frame at its bit 20, the PHY model took the ones of
+the read frame's preamble as the rest of it and wrote 0x1FFF to register 0
+(power down and isolate), and from then on no frame passed the PHY. The
+failing run takes 11 s.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Fault
+     - Checks that failed
+   * - ``mdio_master`` reset by ``reg_rst_n`` (``registers.sv``)
+     - read data (no reply after 2 polls), reachable after the read frame
+       (no reply to the 16th try), so the run stopped in step 10 of 15.
+       Frames (one write frame of 0x1FFF and no read frame) and registers
+       (register 0 = 0x1FFF).
+   * - a request taken does not clear the wait (``registers.sv``)
+     - UNDONE 1 and one PHY reset pulse. The frames and registers pass,
+       because the pulse returns register 0 to 0x1140.
+   * - host sends the requests after twice the wait in a session that it
+       never opened
+     - reachable after twice the wait (no reply to the 16th try)
+   * - ``reset_after_us 40`` (case file), a reset after the frame has ended
+     - reset in the frame (bit -1), everything else passes
+   * - ``reset_after_us 5`` (case file) with ``mdio_master`` reset by
+       ``reg_rst_n``, a reset in the preamble
+     - reset in the frame (bit -1) and frames (no write frame), while the
+       board stays reachable, because a frame cut in its preamble leaves the
+       PHY waiting for the next one
+
+Whether a real PHY takes the rest of a cut frame from the next one depends on
+how it treats a frame cut short, and the model assumes the worst case. A
+PHY_CONTROL.RESET write ending the wait is not covered.
 
 Power-up from random flops
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -122,6 +122,7 @@ struct Settings {
     bool confirm = false;
     // write frames met by a cached reply, session-opens, a second write or a reg reset
     std::string host;
+    double reset_after_ps = 22e6;
 };
 
 struct ModelTrigger {
@@ -178,6 +179,7 @@ public:
         mdio_frames_.push_back({std::llround(t_ps), read, phy, address, data});
     }
     void link_write(double t_ps) { link_writes_.push_back(std::llround(t_ps)); }
+    void reg_reset_seen(double t_ps, int frame_bit) { reg_resets_.push_back({std::llround(t_ps), frame_bit}); }
 
 private:
     using Reply = std::vector<daq::Operation>;
@@ -269,12 +271,16 @@ private:
     void mdio_read_step(const char* name, int address, uint16_t expected);
     void poll_mdio(std::function<void(uint32_t)> done);
     void finish_link_write();
+    void finish_reg_reset_in_frame();
     void link_start_step();
     void link_wait_steps();
     void cached_reply_steps(uint32_t value);
     void session_open_steps(uint32_t value);
     void restart_steps(uint32_t first, uint32_t second);
     void reg_reset_wait_steps(uint32_t value);
+    void reg_reset_in_frame_steps(uint32_t value);
+    void poll_read_data();
+    void quiet_skip_step();
     void write_frame_step(const char* name, uint32_t value);
     void undo_step();
     void new_session_step(const char* name);
@@ -422,6 +428,10 @@ private:
     int64_t wait_from_ = -1, first_write_at_ = -1, confirmed_at_ = -1;
     size_t writes_before_ = 0;
     long opens_sent_ = 0, opens_answered_ = 0;
+
+    // reg resets with the PHY model's frame bit at each, and the read data of the new session
+    std::vector<std::pair<int64_t, int>> reg_resets_;
+    int64_t read_data_ = -1;
 };
 
 Bench* bench = nullptr;
@@ -1952,15 +1962,7 @@ void Bench::reg_reset_wait_steps(uint32_t value)
         return true;
     }});
 
-    steps_.push_back({"quiet time skipped", 100'000'000, [this](int64_t now, bool) {
-        auto& quiet = dut_->rootp->case_bench__DOT__dut__DOT__network__DOT__registers__DOT__quiet;
-        const double cycles = static_cast<double>(now - reg_reset_at_) / kRegPs;
-        checks_.check(quiet <= cycles, "register port quiet again after the reg reset: %u cycles of %u counted %.1f "
-                      "us after the request", quiet, kQuietCycles, (now - reg_reset_at_) * 1e-6);
-        if (quiet > 0 && quiet < kQuietCycles - 64) quiet = kQuietCycles - 64;
-        return true;
-    }});
-
+    quiet_skip_step();
     new_session_step("new session after the reg reset");
 
     if (!settings_.confirm) {
@@ -2005,6 +2007,147 @@ void Bench::reg_reset_wait_steps(uint32_t value)
     }});
 }
 
+// The quiet counter must have restarted at the reg reset, and is then set close
+// to its end as at power-up
+void Bench::quiet_skip_step()
+{
+    steps_.push_back({"quiet time skipped", 100'000'000, [this](int64_t now, bool) {
+        auto& quiet = dut_->rootp->case_bench__DOT__dut__DOT__network__DOT__registers__DOT__quiet;
+        const double cycles = static_cast<double>(now - reg_reset_at_) / kRegPs;
+        checks_.check(quiet <= cycles, "register port quiet again after the reg reset: %u cycles of %u counted %.1f "
+                      "us after the request", quiet, kQuietCycles, (now - reg_reset_at_) * 1e-6);
+        if (quiet > 0 && quiet < kQuietCycles - 64) quiet = kQuietCycles - 64;
+        return true;
+    }});
+}
+
+// SOFT_RESET.REG comes in a request of its own while the write frame is on MDIO
+// after its preamble. That request confirms the frame. The new session reads the
+// register through a read frame and then checks that the board stays reachable
+// until twice the wait has passed.
+void Bench::reg_reset_in_frame_steps(uint32_t value)
+{
+    const Settings& s = settings_;
+    const uint32_t address = value & 0x1F;
+
+    write_frame_step("write frame", value);
+
+    steps_.push_back({"SOFT_RESET.REG during the frame", 300'000'000, [this, &s](int64_t now, bool first) {
+        if (first) pending_ = -1;
+        if (pending_ < 0) {
+            if (now < wait_from_ + static_cast<int64_t>(s.reset_after_ps)) return false;
+            reg_reset_at_ = now;
+            pending_ = 1;
+            request_again({write_op(kSoftReset, 4)}, 20'000'000, 1, true, [this](const Reply&) { pending_ = 0; });
+            return false;
+        }
+        if (pending_ != 0) return false;
+
+        int64_t reset_at = -1;
+        int frame_bit = -2;
+        for (const auto& [at, bit] : reg_resets_)
+            if (at >= reg_reset_at_ && reset_at < 0) {
+                reset_at = at;
+                frame_bit = bit;
+            }
+        checks_.check(reset_at >= 0 && frame_bit >= 1 && frame_bit <= 31, "reg reset %.2f us after the write frame "
+                      "was taken, at bit %d of the frame at the PHY model (1 to 31 expected, -1 in the preamble or "
+                      "idle)", reset_at < 0 ? -1.0 : (reset_at - wait_from_) * 1e-6, frame_bit);
+        return true;
+    }});
+
+    quiet_skip_step();
+    new_session_step("new session after the reg reset");
+
+    steps_.push_back({"read frame", 1'500'000'000, [this, address, value](int64_t, bool first) {
+        if (!first) {
+            if (pending_ != 0) return false;
+            char data[16] = "no reply";
+            if (read_data_ >= 0) std::snprintf(data, sizeof data, "%04llx", static_cast<long long>(read_data_));
+            checks_.check(read_data_ == (value >> 16), "read frame of PHY register %u: MDIO_COMMAND READ_DATA %s "
+                          "after %ld polls, %04x expected", address, data, mdio_polls_, value >> 16);
+            return true;
+        }
+        pending_ = 1;
+        mdio_polls_ = 0;
+        request_again({write_op(kMdioCommand, kMdioRead | address)}, 50'000'000, 4, true, [this](const Reply& r) {
+            if (r.empty()) {
+                pending_ = 0;
+                return;
+            }
+            poll_read_data();
+        });
+        return false;
+    }});
+
+    reachable_step("reachable after the read frame");
+
+    steps_.push_back({"twice the wait", 4'000'000'000, [this](int64_t now, bool) {
+        return now >= wait_from_ + 2 * confirm_ps_;
+    }});
+
+    reachable_step("reachable after twice the wait");
+    phy_control_step("write frame kept", 0);
+
+    steps_.push_back({"no PHY reset pulse", 100'000'000, [this](int64_t, bool) {
+        checks_.check(phy_falls_after(first_write_at_).empty(), "no PHY reset pulse since the write frame: %zu",
+                      phy_falls_after(first_write_at_).size());
+        return true;
+    }});
+}
+
+// Replies may be lost here if the PHY model has stopped passing frames, so each
+// poll is given up after four tries and the run goes on to the checks on the model.
+void Bench::poll_read_data()
+{
+    request_again({read_op(kMdioCommand)}, 50'000'000, 4, true, [this](const Reply& r) {
+        if (!r.empty() && (r[0].data & kBusy) && ++mdio_polls_ < 200) {
+            poll_read_data();
+            return;
+        }
+        read_data_ = r.empty() || (r[0].data & kBusy) ? -1 : static_cast<int64_t>(r[0].data & 0xFFFF);
+        pending_ = 0;
+    });
+}
+
+// The PHY model must have seen exactly the frames that the board was asked for,
+// whole, and hold no register value that no frame named.
+void Bench::finish_reg_reset_in_frame()
+{
+    const uint32_t value = settings_.link_values[0];
+    const int address = static_cast<int>(value & 0x1F);
+    const uint32_t data = value >> 16;
+    std::vector<MdioFrame> frames;
+    for (const auto& frame : mdio_frames_)
+        if (first_write_at_ >= 0 && frame.end_ps > first_write_at_) frames.push_back(frame);
+
+    std::string seen;
+    for (const auto& frame : frames) {
+        char text[48];
+        std::snprintf(text, sizeof text, "%s%s PHY %d register %d %04x", seen.empty() ? "" : ", ",
+                      frame.read ? "read" : "write", frame.phy, frame.address, frame.data);
+        seen += text;
+    }
+    const int frame_bit = dut_->rootp->case_bench__DOT__frame_bit;
+    const bool expected = frames.size() == 2 && !frames[0].read && frames[0].phy == 0 && frames[0].address == address
+                          && frames[0].data == data && frames[1].read && frames[1].phy == 0
+                          && frames[1].address == address;
+    checks_.check(expected && frame_bit < 0, "frames at the PHY model since the write: %s (write of %04x to register "
+                  "%d, then a read of it, expected), model %s", seen.empty() ? "none" : seen.c_str(), data, address,
+                  frame_bit < 0 ? "between frames" : "inside a frame");
+
+    std::string stray;
+    for (int index = 0; index < 32; ++index) {
+        const uint16_t held = dut_->rootp->case_bench__DOT__phy_registers[index];
+        if (held == phy_reset_value(index) || (index == address && held == data)) continue;
+        char text[32];
+        std::snprintf(text, sizeof text, " %d = %04x", index, held);
+        stray += text;
+    }
+    checks_.check(stray.empty(), "every PHY model register at its reset value or a value that a frame named:%s",
+                  stray.empty() ? " yes" : stray.c_str());
+}
+
 void Bench::link_wait_steps()
 {
     const Settings& s = settings_;
@@ -2013,6 +2156,7 @@ void Bench::link_wait_steps()
     if (s.host == "retry") cached_reply_steps(s.link_values[0]);
     else if (s.host == "session_open") session_open_steps(s.link_values[0]);
     else if (s.host == "restart") restart_steps(s.link_values[0], s.link_values[1]);
+    else if (s.host == "reg_reset_in_frame") reg_reset_in_frame_steps(s.link_values[0]);
     else reg_reset_wait_steps(s.link_values[0]);
 }
 
@@ -2258,6 +2402,7 @@ void Bench::finish()
         return;
     }
     if (settings_.kind == "link_write" || settings_.kind == "link_wait") {
+        if (settings_.host == "reg_reset_in_frame") finish_reg_reset_in_frame();
         finish_link_write();
         return;
     }
@@ -2597,6 +2742,7 @@ extern "C" void case_parameters(int confirm_cycles, int phy_reset_cycles)
     bench->parameters(confirm_cycles, phy_reset_cycles);
 }
 extern "C" void case_link_write(double t_ps) { bench->link_write(t_ps); }
+extern "C" void case_reg_reset(double t_ps, int frame_bit) { bench->reg_reset_seen(t_ps, frame_bit); }
 extern "C" void case_mdio_frame(double t_ps, svBit read, int phy, int address, int data)
 {
     bench->mdio_frame(t_ps, read != 0, phy, address, static_cast<uint32_t>(data));
@@ -2690,6 +2836,7 @@ int main(int argc, char** argv)
     }
     s.confirm = file.number("confirm", 0) != 0;
     s.host = file.text("host", "");
+    s.reset_after_ps = file.number("reset_after_us", 22) * 1e6;
     const int seeds = static_cast<int>(file.number("seeds", 1));
     s.quiet_ps = file.number("quiet_us", 45) * 1e6;
     for (const auto& key : file.unused()) {
@@ -2706,9 +2853,9 @@ int main(int argc, char** argv)
     const size_t frames = s.host == "restart" ? 2 : 1;
     if (s.kind == "link_wait" && (s.link_values.size() != frames
                                   || (s.host != "retry" && s.host != "session_open" && s.host != "restart"
-                                      && s.host != "reg_reset"))) {
-        std::fprintf(stderr, "%s: link_wait needs host retry, session_open, restart or reg_reset, and one write frame "
-                     "in link_values (two for restart)\n", argv[1]);
+                                      && s.host != "reg_reset" && s.host != "reg_reset_in_frame"))) {
+        std::fprintf(stderr, "%s: link_wait needs host retry, session_open, restart, reg_reset or reg_reset_in_frame, "
+                     "and one write frame in link_values (two for restart)\n", argv[1]);
         return 2;
     }
     if (s.kind == "link_write" && (s.link_values.empty() || !s.link_register)) {

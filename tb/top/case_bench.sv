@@ -72,6 +72,7 @@ module case_bench #(
 
   import "DPI-C" function void case_parameters(input int confirm_cycles, input int phy_reset_cycles);
   import "DPI-C" function void case_link_write(input real t_ps);
+  import "DPI-C" function void case_reg_reset(input real t_ps, input int frame_bit);
   import "DPI-C" function void case_mdio_frame(input real t_ps, input bit read, input int phy, input int address,
                                                input int data);
   import "DPI-C" function void case_tdc_edge(input real t_ps, input int unsigned count, input bit aligned,
@@ -177,6 +178,8 @@ module case_bench #(
 
   // Bit 0 of a frame is the first start bit. frame_head collects start, operation,
   // PHY address and register, and is complete when the first turnaround bit arrives.
+  // There is no time-out, so a frame cut short by a pause of MDC takes its remaining
+  // bits from the next frame, as in a PHY that keeps its place.
   always @(posedge phy_mdc or negedge phy_reset_n) begin
     if (!phy_reset_n) begin
       for (int index = 0; index < 32; index++) phy_registers[index] <= phy_reset_value(index);
@@ -231,5 +234,8 @@ module case_bench #(
       end
     end
   end
+
+  // the PHY model's place in its frame when a reg reset starts
+  always @(negedge dut.reg_rst_n) case_reg_reset($realtime / 1ps, frame_bit);
 
 endmodule
