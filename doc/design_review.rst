@@ -22,7 +22,7 @@ DR103 from joining the clock-loss settlement with the window entry on
 demand, DR104 and DR105 from copies of the loss cases at twice the
 rated trigger rate, DR106 to DR115 from runs of the whole design against
 its reset, trigger-accounting, register and power-up rules, and DR116 to
-DR118 from register writes that could take the link away. Rows
+DR119 from register writes that could take the link away. Rows
 are never removed. A cover marked planned is not written yet. Model checks
 are those of ``make -f tests/model/tests.mk model-tests`` (tests/model/,
 results in doc/model_tests.rst), and formal/link.m is the Murphi model of the link
@@ -1281,7 +1281,10 @@ named without a remark passed when it was last run.
        Without one within 2^23 reg cycles the board starts the PHY reset
        pulse, which restores every PHY register (doc/registers.rst, Link
        writes).
-     - ``top_mdio_power_down``, ``top_mdio_confirmed``, ``registers_tb``
+     - ``top_mdio_power_down``, ``top_mdio_confirmed``,
+       ``top_link_cached_reply``, ``top_link_session_open``,
+       ``top_link_restart``, ``top_link_reg_reset``,
+       ``top_link_reg_reset_unconfirmed``, ``registers_tb``
    * - DR117
      - SOFT_RESET.TX written alone held tx in reset, so no reply reached the
        host, which sends nothing new without one.
@@ -1297,3 +1300,14 @@ named without a remark passed when it was last run.
        and without one the board takes its reset addresses again.
      - ``top_address_unconfirmed``, ``top_address_confirmed``,
        ``registers_tb``
+   * - DR119
+     - SOFT_RESET.REG written while a management frame was on MDIO, after
+       its preamble, cut the frame. A PHY that does not time out a cut frame
+       takes its rest from the next frame: with 0x1140 written to register 0
+       and the reset 22 us later, the following read frame wrote 0x1FFF to
+       register 0 (power down and isolate). The reset's request had
+       confirmed the cut frame, so nothing undid it.
+     - serious
+     - The MDIO master takes the power-up reset only, so a frame always
+       finishes.
+     - ``top_link_reg_reset_frame``

@@ -1293,9 +1293,7 @@ SOFT_RESET.REG has to be in the same request as the frame in the first two
 reg reset cases, because the next request would confirm it. A reg reset lets
 an MDIO frame in progress finish (doc/specification.rst, Resets), so the
 write frame of these cases reaches the PHY model during the quiet time.
-Before ce8f526 the reset ended the frame in its preamble and the model saw
-no frame at all. The register block waits either way, and these cases check
-only the wait. After every undo the host opens a newer session once the PHY
+These cases check only the wait. After every undo the host opens a newer session once the PHY
 pulse is over.
 
 ``top_link_reg_reset_frame`` checks the frame itself. We write 0x1140 to PHY
@@ -1464,7 +1462,8 @@ failing run takes 11 s.
 
 Whether a real PHY takes the rest of a cut frame from the next one depends on
 how it treats a frame cut short, and the model assumes the worst case. A
-PHY_CONTROL.RESET write ending the wait is not covered.
+PHY_CONTROL.RESET write ending the wait is checked only in ``registers_tb``,
+not in a ``bergamot_top`` case.
 
 Power-up from random flops
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
