@@ -196,14 +196,13 @@ Results
 -------
 
 The last run was ``make -C tb/top faults FAULT_JOBS=4`` on the tree of
-476accc, with the split resets of the configuration crossings and the
-lost-trigger count in the trigger FIFO, the dispatch queue and the builder.
-It took 68 minutes on a machine shared with a place and route, most of it
-the fault-free run of ``top_bench`` (4,125 s). The run on e59d2f5 gave the
-same counts and the same four misses.
-Of 21,039 injections (5,670 in ``system_bench`` at the idle, bank-swap and
-traffic moments, 15,375 in ``top_bench`` at the configuration, idle and
-traffic moments) 21,035 passed. No site was reported as not held, and the
+a722669, with the wait for a confirming link write in three voted copies.
+It took 65 minutes on a machine shared with a place and route, most of it
+the fault-free run of ``top_bench`` (3,815 s). The runs on 476accc and
+e59d2f5 gave the same four misses.
+Of 21,273 injections (5,670 in ``system_bench`` at the idle, bank-swap and
+traffic moments, 15,609 in ``top_bench`` at the configuration, idle and
+traffic moments) 21,269 passed. No site was reported as not held, and the
 control copies equalled their fault-free runs. ``top_bench`` swaps no bank
 in traffic, so it has no bank-swap moment.
 

@@ -2024,12 +2024,11 @@ listed apart and left out of the total. With the data file of
 ``top_clock_loss`` taken out of the last run's data, the script fails with
 ``no coverage data from top_clock_loss``.
 
-The last run was ``make -C tb/top coverage COVERAGE_PARALLEL=4`` on bb153a6
-with the coverage scripts of this change. It took 322 s, the benches built
-again and the model libraries already there, and every one of the 46
-system cases, the 7 short top cases and ``top_bench`` passed. The target fails with 3,210 of 3,640 lines,
-or 88.2%, below the limit. Seven files have no line points (the five
-packages, ``channel_backend.sv`` and ``rgmii_tx.sv``). These ten files have
+The last run was ``make -C tb/top coverage`` on caaafae. It took about
+13 minutes on a machine shared with four place-and-route runs, and every one
+of the 46 system cases, the 18 short top cases and ``top_bench`` passed. The
+target fails with 3,268 of 3,672 lines, or 89.0%, below the limit. Seven files have no line points (the five
+packages, ``channel_backend.sv`` and ``rgmii_tx.sv``). These nine files have
 the lowest figures.
 
 .. list-table::
@@ -2042,9 +2041,6 @@ the lowest figures.
    * - ``rtl/event/event_crc.sv``
      - 0 of 14
      - all lie in functions that run only at elaboration
-   * - ``rtl/net/mdio_master.sv``
-     - 15 of 36
-     - every transfer, as no bench starts one
    * - ``rtl/calib/density_engine.sv``
      - 259 of 545
      - 263 lines from the 64th period block of a side on (758 to 1141):
@@ -2062,10 +2058,11 @@ the lowest figures.
      - 20 of 24
      - the time-out of a slave that never answers
    * - ``rtl/top/registers.sv``
-     - 228 of 258
-     - MDIO command, clock thresholds, pulser phase, the high words of
-       ACTIVE_BANK and the MAC, SETTLED_TRIGGERS, refused and read-only
-       accesses, a refused table access and one cut by an evt reset
+     - 263 of 288
+     - clock thresholds, the high word of ACTIVE_BANK and an engine swap
+       into it, SETTLED_TRIGGERS, the lowest pulser interval, refused,
+       read-only and unused-address accesses, a refused table access and
+       one cut by an evt reset
    * - ``rtl/event/event_ring.sv``
      - 10 of 11
      - the count of reads beyond the ring's span
@@ -2074,11 +2071,11 @@ the lowest figures.
      - a packet FIFO reset while the destination word is awaited, and the
        default state
    * - ``rtl/net/register_engine.sv``
-     - 126 of 134
+     - 128 of 136
      - dropped requests (damaged, wrong session, no room for the reply)
        and a reply cut by a tx reset
 
-The density engine holds 286 of the 430 missed lines, and they are the
+The density engine holds 286 of the 404 missed lines, and they are the
 reason the total is below 90%. A channel's calibration moves on to its
 histogram only after 64 period blocks of each side, and the histogram
 needs 2\ :sup:`m` accepted injections (4,096 at m = 12). The short cases
