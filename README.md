@@ -160,21 +160,39 @@ sender's resync command and destination start at 0 at configuration. Each
 of these has a case that failed on a61b71b and passes now (DR106 to DR115
 in `doc/design_review.rst`).
 
-At 4457b10 the netlist packs into 80,552 of 83,640 logic cells (96.3%)
-and 53,228 flops, with 97 of 208 EBR, 26 multipliers and 208 distributed
-RAMs (`make pack`). The last release run (`runs/tenth_pnr.md`) placed and
-routed this netlist, whose RTL is that of the final tree: the committed
-seed 2 and seed 1 routed, and seeds 3 and 4 were stopped at their
-three-hour limit. Both routed seeds meet clk_tdc (121.9 and 126.1 MHz),
-clk_reg and the pulser clock (138.5 and 134.8), with hold met everywhere,
-and miss clk_evt (77.7 and 80.0 against 90), clk_tx (106.5 and 112.8
-against 125) and rgmii_rxc (108.5 and 113.5 against 125). Both pack into a
-bitstream, every crossing of both is within its routed bound, and the
-gate-level smoke test passes on the netlist.
+Since a722669 no register write can take the link away for good. A
+management write frame and a write of MAC_HIGH, MAC_LOW or IP_ADDRESS wait
+for the next register request that the board takes for execution, which
+shows that the reply reached the host. Without one within 2^23 reg cycles
+(167.8 ms) the board undoes them: a PHY reset pulse after a write frame,
+which restores every PHY register, and the reset addresses after an
+address write. PHY_CONTROL.UNDONE counts these (`doc/registers.rst`, Link
+writes). SOFT_RESET.TX is now a pulse like REG and RX, because a held tx
+reset keeps every reply from the host. Since ce8f526 a management frame
+finishes through a reg reset, because a PHY takes the rest of a cut frame
+from the next one. A write frame that powers the PHY down, isolates it or
+loops it back, a TX reset written alone, an address write that the host
+does not follow and a reg reset in the middle of a frame each have a
+`bergamot_top` case that fails on the tree before its mend and passes now
+(DR116 to DR119 in `doc/design_review.rst`, `doc/testbench.rst`, Link
+writes and Requests during the wait).
 
-`.ci/run` from a fresh clone of 4b7bba5 passed in 14 min 35 s on a shared
-machine (30 steps pass, the budget step fails as listed). The commit after
-it changes only this paragraph.
+At ce8f526 the netlist packs into 81,062 of 83,640 logic cells (96.9%)
+and 53,325 flops, with 97 of 208 EBR, 26 multipliers and 208 distributed
+RAMs (`make pack`). The last release run (`runs/eleventh_pnr.md`) placed
+and routed this netlist, whose RTL is that of the final tree. The
+committed seed 2 routed after its three-hour limit was lifted near the
+end, and seeds 1, 3 and 4 were stopped at the limit. Seed 2 meets clk_tdc
+(124.7 MHz), clk_reg (68.7) and the pulser clock (146.4), with hold met
+everywhere. It misses clk_evt (79.6 against 90), clk_tx (118.0 against
+125) and rgmii_rxc (110.5 against 125). It packs into a bitstream, every
+crossing is within its routed bound, and the gate-level smoke test passes
+on the netlist.
+
+`.ci/run` from a fresh clone of 53650e9, whose RTL is that of a722669,
+passed in 13 min 12 s on a shared machine, with 29 steps passing. The
+budget step failed as listed, and the crossing list failed because
+`doc/crossings.rst` was stale. The list was regenerated in 91ba4d0.
 
 Met, as far as it was run:
 
@@ -185,27 +203,27 @@ Met, as far as it was run:
 | Calibrated INL within one bin (model) | 0.20, 0.33, 0.40 bin at fast, typical, slow; at most 0.44 bin from 10 to 40 C | model checks `calibrated_inl`, `inl_temperature_band` |
 | Walk-corrected leading time within two bins (model) | worst mean 0.088 bin over 24 amplitudes, worst single hit 0.773 bin, RMS 0.240 bin over 4,800 hits | model check `walk_residual` |
 | Code-density engine equals the model | tables, scales and verdicts word for word at m = 12 on channels of all four engines, a commensurate pulser refused with the old table kept, an evt reset mid-histogram, 2,000 RAM upsets, on one engine and on each engine of the four-engine build with its shared RAM; 4 planted faults caught | `make -f tb/calib/calib.mk calib calib-planted calib-four calib-four-planted` |
-| A single upset in triplicated state or a RAM word with SECDED leaves the output unchanged | 21,039 injections on 476accc, idle, in traffic, in a bank swap and during a configuration transfer; 21,035 passed, and the 4 misses are in the lookup's field RAMs without a check code (DR65) | `make -C tb/top faults`, `doc/fault_injection.rst` |
+| A single upset in triplicated state or a RAM word with SECDED leaves the output unchanged | 21,273 injections on a722669, idle, in traffic, in a bank swap and during a configuration transfer; 21,269 passed, and the 4 misses are in the lookup's field RAMs without a check code (DR65) | `make -C tb/top faults`, `doc/fault_injection.rst` |
 | Link and sender pipeline model-checked | three link configurations and the sender pipeline pass in 3 min 11 s, 15 planted faults caught in 4 min 11 s, on b15b7e2 | `make model`, `make -C formal model-bugs` |
 | SDRAM load at 300,000 triggers/s | 36.1 MB/s written, 133.7 MB/s read with reads unlimited, no drops (simulation) | `runs/event_ooc.md` |
 | Units timed alone, a third above their clocks | front channel 176.8 to 179.6 MHz (aim 160), lookup group 145.1 and 142.8 MHz evt (aim 120), back end of 8 channels with the new matcher and dispatch 129.2 and 128.7 MHz, event builder 144.7 MHz, pulser 211 MHz (aim 166), engines 122.6 and 123.0 MHz, whole `net_top` with its copies kept 172.6 to 189.4 MHz rx, 182.1 to 187.3 tx, 81.3 to 85.4 reg (aim 66.7) and 128.2 to 137.3 evt on four seeds | `runs/front_rework.md`, `runs/lookup_rework.md`, `runs/matcher_rework.md`, `runs/output_reader_ooc.md`, `runs/calib_ooc.md`, `runs/net_resources.md`; the back end with the new reader alone gave 120.6 and 110.7 MHz (`runs/output_reader_ooc.md`), and the back end of 8 channels gives 108.5 to 118.5 MHz on seeds 1 to 4 with the window entry on demand and 106.5 to 118.7 on dca1905, below the aim (`runs/rate_late_trigger.md`) |
 | Design's own share of the recovery after a machine-clock loss | 28.7 us from the clock's return to timestamping with CLOCK_SETTLE at 250 cycles, 17 us of it waiting for the retired events of a burst at the start of the hold, RECOVERY_TIME equal to the bench's own measure within 12 ns, TRIGGER_COUNT equal to the triggers sent, every event in trigger order | `top_clock_loss` (`make -C tb/top top-cases`); the PLL's assumed lock time is under known issues |
-| Testbench line coverage of the RTL at least 90% | 88.2% (3,210 of 3,640 lines) over the system cases, the short `bergamot_top` cases and the `bergamot_top` bench, missed (item 11) | `make -C tb/top coverage` on bb153a6 with the coverage scripts of this change |
+| Testbench line coverage of the RTL at least 90% | 89.0% (3,268 of 3,672 lines) over the system cases, the short `bergamot_top` cases and the `bergamot_top` bench, missed (item 11) | `make -C tb/top coverage` on caaafae |
 
 Known issues (missed targets, failing tests and parts not yet built):
 
 1. The resource budget is not met (`make budget`, a known failure in CI).
-   With every unit built the netlist of 4457b10 packs into 80,552 logic
-   cells and 53,228 flops against 63,000 and 47,000 (`make budget` on
-   4457b10; 80,309 and 53,086 at ccb206f, before the mends of DR106 to
-   DR115). A front channel is 1,125 logic cells and 650 flops (1,000 and
-   650), a back end with its share of the lookup and output buffer 800
-   cells and 523 flops (450 and 350), the pulser and engines 3,462 cells
-   (3,000), the voted control, registers and supervisors 5,002 (4,500,
-   since the configuration masters, the clock supervisor and the
-   settlement books were triplicated), the trigger path, builder and SDRAM
-   5,494 (4,000, with the lost-trigger count and its carry) and the network
-   4,874 (5,000, within). Parts whose RTL did not change moved by
+   With every unit built the netlist of ce8f526 packs into 81,062 logic
+   cells and 53,325 flops against 63,000 and 47,000 (`make budget` on
+   ce8f526; 80,309 and 53,086 at ccb206f, before the mends of DR106 to
+   DR119). A front channel is 1,123 logic cells and 650 flops (1,000 and
+   650), a back end with its share of the lookup and output buffer 799
+   cells and 521 flops (450 and 350), the pulser and engines 3,574 cells
+   (3,000), the voted control, registers and supervisors 5,422 (4,500,
+   since the configuration masters, the clock supervisor, the settlement
+   books and the wait of the link writes were triplicated), the trigger
+   path, builder and SDRAM 5,464 (4,000, with the lost-trigger count and
+   its carry) and the network 4,959 (5,000, within). Parts whose RTL did not change moved by
    up to 362 cells between syntheses, because cells are charged by the
    nets they drive, so the split between parts is not firm. The pulser and
    engines stay over because the select of 32 calibration streams alone
@@ -229,15 +247,16 @@ Known issues (missed targets, failing tests and parts not yet built):
    part is the output reader, the builder's second (72,64) code and CRC,
    the voted ring offsets and the dispatch, and 4,000 needs another
    architecture (`runs/trigger_resources.md`).
-2. Timing is not met (`runs/tenth_pnr.md`, seeds 2 and 1 of 4457b10, seeds 3
-   and 4 stopped at three hours with 31,844 and 57,351 overused wires).
-   clk_evt reaches 77.7 and 80.0 MHz against 90, on paths from the engines'
-   state and the table crossing into the matchers that are mostly routing
-   (11.2 of 12.9 ns on seed 2), rgmii_rxc 108.5 and 113.5 against 125 and
-   clk_tx 106.5 and 112.8 against 125, the last two on the compares of the
-   rx and tx configuration crossings, whose holding and decision registers
-   were placed up to 50 rows apart. The pulser clock, clk_tdc, clk_reg and
-   hold are met on both routed seeds. In the ninth run (`runs/ninth_pnr.md`,
+2. Timing is not met (`runs/eleventh_pnr.md`, seed 2 of ce8f526; seeds 1,
+   3 and 4 stopped at three hours with 52,959, 39,191 and 100,613 overused
+   wires). clk_evt reaches 79.6 MHz against 90, on a path from the
+   builder's room flag into the output reader that is mostly routing (10.4
+   of 12.6 ns). rgmii_rxc reaches 110.5 and clk_tx 118.0 against 125, both
+   on the compares of the rx and tx configuration crossings, whose holding
+   and decision registers are placed far apart. The pulser clock, clk_tdc,
+   clk_reg and hold are met. In the tenth run (`runs/tenth_pnr.md`,
+   4457b10) seeds 2 and 1 reached 77.7 and 80.0 MHz on clk_evt, 106.5 and
+   112.8 on clk_tx and 108.5 and 113.5 on rgmii_rxc. In the ninth run (`runs/ninth_pnr.md`,
    cc2c3b2) clk_tx was met on two of three seeds and clk_evt reached 69.5
    to 76.8 MHz. The
    builder path of the seventh run is gone. A seed with fixes for the three
@@ -282,7 +301,7 @@ Known issues (missed targets, failing tests and parts not yet built):
    trigger and issued counts are single flops (DR72), and so are the
    dispatch queue's records and the horizon copies (DR69) and the reset
    requests and soft-reset bits of `reset_control` (DR74). The full
-   campaign of `make -C tb/top faults` on 476accc missed 4 of 21,039
+   campaign of `make -C tb/top faults` on a722669 missed 4 of 21,273
    injections, all in the lookup's field RAMs without a check code. The copies are not placed apart: on the routed
    seed 1 of f77e21d, 17 of 28 triplicated registers have copies of a bit in
    one tile, and two attempts with placement regions did not legalise
@@ -312,7 +331,7 @@ Known issues (missed targets, failing tests and parts not yet built):
    one.
 10. Testbench gaps. The pulser domain's reset alone is not run, nor a reset
     through SOFT_RESET in traffic of the evt, tx, rx or pulser domain (the
-    rx and PHY pulses are run without a machine clock), and the reset
+    rx, tx and PHY pulses are run without a machine clock), and the reset
     assertions start at the second edge of a reset. The receive-counter
     cases read `net_top`'s counters, not LINK_STATUS through the register
     block, and the four-state run judges two internal signals of `net_top`
@@ -327,9 +346,9 @@ Known issues (missed targets, failing tests and parts not yet built):
     `tb/calib/engine_case.cpp` rebuilds the calibration bench of
     `model/src/run.cpp` (`duplicates --change`).
 11. Release checks that fail or were not done. The gate-level smoke test
-    (`make -C tb/top gate-smoke`) passes on the netlist of 4457b10, and the
+    (`make -C tb/top gate-smoke`) passes on the netlist of ce8f526, and the
     four-state run (`make -C tb/top xcheck`), now in CI, passes. The placed
-    protection check fails on seed 2 of the tenth run with 45 triplicated
+    protection check fails on seed 2 of the eleventh run with 46 triplicated
     registers whose copies of a bit share a tile or sit next to each other
     (item 5). The crossing bounds were checked on the routed seeds with
     `scripts/check_crossings.py bound` by hand, since `make crossings`
@@ -337,7 +356,7 @@ Known issues (missed targets, failing tests and parts not yet built):
     Verilator runs at the stated rates and the 35-channel release are not
     done, and `scripts/line_clock_spread.py` cannot measure the line clock
     spread, because nextpnr 0.11 returns 0 ns on the global clock network.
-    Line coverage (`make -C tb/top coverage`) is 88.2%, below 90%, because
+    Line coverage (`make -C tb/top coverage`) is 89.0%, below 90%, because
     no short case runs long enough for a calibration histogram, so 286 lines
     of the density engine, most of them its histogram and table path, are
     not run (`doc/testbench.rst`, Line coverage).
@@ -374,10 +393,11 @@ Known issues (missed targets, failing tests and parts not yet built):
     the trigger numbers after it behind. The sampler's count saturates at
     65,535, and the losses beyond it stay owed in reg until the next
     settlement. The dropped count waiting for a header saturates at 65,535.
-18. A register write can still take the link away through the PHY itself:
-    an MDIO_COMMAND write that sets power-down, isolate or loopback in PHY
-    register 0 (IEEE 802.3 clause 22) stops every frame, and the
-    PHY_CONTROL.RESET that would undo it can then not arrive. The register
-    block does not refuse such a write. After a PHY_CONTROL.RESET pulse
-    (10.5 ms) the reply to the write is normally lost, and the host must
-    open a new session.
+18. A link write that cuts the link still costs an outage: up to 167.8 ms
+    until the undo, then the 10.5 ms PHY reset pulse and the PHY's own
+    link-up time. The undo goes back to reset values, not to the values
+    before the write, so it also undoes earlier confirmed PHY writes, and
+    after an address write the host must know the reset addresses. A write
+    that leaves the link lossy but working can be confirmed by a request
+    that gets through, and then stays. The PHY reset pulse counter is still
+    a single copy (item 5).
