@@ -192,7 +192,9 @@ on the netlist.
 `.ci/run` from a fresh clone of 53650e9, whose RTL is that of a722669,
 passed in 13 min 12 s on a shared machine, with 29 steps passing. The
 budget step failed as listed, and the crossing list failed because
-`doc/crossings.rst` was stale. The list was regenerated in 91ba4d0.
+`doc/crossings.rst` was stale. The list now comes from the netlist of
+ce8f526, whose synthesis again grouped the control word's paths into the
+sender differently (item 15).
 
 Met, as far as it was run:
 
