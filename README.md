@@ -189,12 +189,9 @@ everywhere. It misses clk_evt (79.6 against 90), clk_tx (118.0 against
 crossing is within its routed bound, and the gate-level smoke test passes
 on the netlist.
 
-`.ci/run` from a fresh clone of 53650e9, whose RTL is that of a722669,
-passed in 13 min 12 s on a shared machine, with 29 steps passing. The
-budget step failed as listed, and the crossing list failed because
-`doc/crossings.rst` was stale. The list now comes from the netlist of
-ce8f526, whose synthesis again grouped the control word's paths into the
-sender differently (item 15).
+`.ci/run` from a fresh clone of 425ee67 passed in 13 min 8 s on a shared
+machine (30 steps pass, the budget step fails as listed). The commit after
+it changes only this paragraph.
 
 Met, as far as it was run:
 
