@@ -90,6 +90,7 @@ module pulser #(
   logic [GATE_BITS-1:0] gate_working;
   logic                 gate_valid;
   logic                 unused_gate_update;
+  logic                 unused_gate_idle;
 
   for (genvar e = 0; e < ENGINES; e++) begin : g_master
     assign gate_master[e*4 +: 4] = {gate_enable[e], gate_channel[e]};
@@ -120,7 +121,8 @@ module pulser #(
     .rst_working_n (pulser_rst_n),
     .working       (gate_working),
     .valid         (gate_valid),
-    .update        (unused_gate_update)
+    .update        (unused_gate_update),
+    .idle          (unused_gate_idle)
   );
 
   // While CALIBRATION.PULSER is clear the schedule keeps running and only the
@@ -181,6 +183,7 @@ module pulser #(
   logic [9:0]            interval_refresh;
   logic                  unused_interval_valid;
   logic                  unused_interval_update;
+  logic                  unused_interval_idle;
 
   always_ff @(posedge clk_reg or negedge reg_rst_n) begin
     if (!reg_rst_n) begin
@@ -207,7 +210,8 @@ module pulser #(
     .rst_working_n (pulser_rst_n),
     .working       ({random_sync, base_sync}),
     .valid         (unused_interval_valid),
-    .update        (unused_interval_update)
+    .update        (unused_interval_update),
+    .idle          (unused_interval_idle)
   );
 
   // The mask and the reloads are registered, because the vote of the

@@ -32,7 +32,14 @@ module cdc_config #(
   input  logic                            rst_working_n,
   output logic [ENTRIES-1:0][WIDTH-1:0]   working,
   output logic                            valid,
-  output logic                            update
+  output logic                            update,
+  // No entry waits to be sent and every copy's transfer has been answered.
+  // Each destination answers in the cycle after its word arrives, and the
+  // answer reaches the source through two flops and the busy flop, at least
+  // two source cycles later. The working copies load two destination cycles
+  // after the second agreeing word arrives, so with a destination clock at
+  // least as fast as the source's, every word sent has been loaded by then.
+  output logic                            idle
 );
 
   localparam int INDEX_BITS = ENTRIES > 1 ? $clog2(ENTRIES) : 1;
@@ -105,6 +112,7 @@ module cdc_config #(
 
   logic send;
   assign send = any_dirty && &copy_ready;
+  assign idle = !any_dirty && &copy_ready;
 
   source_t source_next;
 

@@ -387,16 +387,29 @@ module registers #(
   end
 
   // Link writes. A management write frame or an address write could leave the
-  // host with no path back, so each one waits for the next request taken for
-  // execution, which shows that the reply got out and requests get in. Without
-  // it the board undoes them after CONFIRM_CYCLES: a PHY reset for management
-  // frames, the reset addresses for MAC and IP. The wait is kept in three voted
+  // host with no path back, so it must be confirmed. A write takes effect
+  // when its frame ends, or when the tx and rx working copies hold the new
+  // addresses. The first request taken after that is answered through the
+  // link as the write left it, and the host, which keeps one request
+  // outstanding, sends the next only when that reply has reached it, so the
+  // second request taken after the effect confirms. A request taken earlier
+  // may have crossed the link before the PHY applied the frame and confirms
+  // nothing. Without a confirmation the board undoes the writes
+  // CONFIRM_CYCLES after the last one: a PHY reset for management frames,
+  // the reset addresses for MAC and IP. The wait is kept in three voted
   // copies and only power-up clears it, so a reg reset does not lose it.
+  //
+  // taken_busy records whether the frame was still running when the request
+  // in execution was taken, and BUSY reads set in such a request, so a read
+  // of BUSY clear comes from the first request after a frame's effect.
   localparam int CONFIRM_BITS = $clog2(CONFIRM_CYCLES + 1);
 
   typedef struct packed {
+    logic                    taken_busy;
     logic                    mdio;
     logic                    address;
+    logic                    effect;    // every pending write has taken effect
+    logic                    answered;  // a request was taken after the effect
     logic [CONFIRM_BITS-1:0] count;
   } confirm_t;
 
@@ -404,30 +417,45 @@ module registers #(
   confirm_t       confirm;
   confirm_t       confirm_next;
   logic           confirm_due;
+  logic           effect_now;
   logic           address_undo;
   logic           address_undone;
+  logic           tx_address_idle;
+  logic           rx_address_idle;
   logic [15:0]    undone;
 
   assign confirm      = confirm_t'(majority(64'(confirm_copies[0]), 64'(confirm_copies[1]), 64'(confirm_copies[2])));
   assign confirm_due  = (confirm.mdio || confirm.address) && confirm.count == CONFIRM_BITS'(CONFIRM_CYCLES);
   assign mdio_undo    = confirm_due && confirm.mdio;
   assign address_undo = confirm_due && confirm.address;
+  assign effect_now   = confirm.effect
+                        || ((!confirm.mdio || !mdio_busy) && (!confirm.address || (tx_address_idle && rx_address_idle)));
 
   always_comb begin
     confirm_next = confirm;
-    if (confirm.mdio || confirm.address) confirm_next.count = confirm.count + 1'b1;
-    if (request_taken || confirm_due)    confirm_next = '0;
-    if (phy_reset_start)                 confirm_next.mdio = 1'b0;
+    if (confirm.mdio || confirm.address) begin
+      confirm_next.count  = confirm.count + 1'b1;
+      confirm_next.effect = effect_now;
+      if (request_taken && effect_now) confirm_next.answered = 1'b1;
+      if (request_taken && confirm.answered) begin
+        confirm_next.mdio    = 1'b0;
+        confirm_next.address = 1'b0;
+      end
+    end
+    if (confirm_due)     {confirm_next.mdio, confirm_next.address} = '0;
+    if (phy_reset_start) confirm_next.mdio = 1'b0;
 
-    if (mdio_written) begin
-      confirm_next.mdio  = 1'b1;
-      confirm_next.count = '0;
+    if (mdio_written) confirm_next.mdio = 1'b1;
+    if (net_written)  confirm_next.address = 1'b1;
+
+    // a new write starts the wait again, and a closed wait keeps nothing
+    if (mdio_written || net_written || !(confirm_next.mdio || confirm_next.address)) begin
+      confirm_next.effect   = 1'b0;
+      confirm_next.answered = 1'b0;
+      confirm_next.count    = '0;
     end
 
-    if (net_written) begin
-      confirm_next.address = 1'b1;
-      confirm_next.count   = '0;
-    end
+    if (request_taken) confirm_next.taken_busy = mdio_busy;
   end
 
   always_ff @(posedge clk_reg or negedge reg_por_rst_n) begin
@@ -572,7 +600,7 @@ module registers #(
       ADDR_MAC_LOW:          local_data = mac_low;
       ADDR_IP_ADDRESS:       local_data = ip_address;
       ADDR_MDIO_COMMAND:     begin
-        local_data[MDIO_COMMAND_BUSY_LSB] = mdio_busy;
+        local_data[MDIO_COMMAND_BUSY_LSB] = mdio_busy || confirm.taken_busy;
         local_data[MDIO_COMMAND_READ_DATA_LSB +: MDIO_COMMAND_READ_DATA_BITS] = mdio_read_data;
       end
       ADDR_PHY_CONTROL:      begin
@@ -822,13 +850,14 @@ module registers #(
   logic unused_tdc_update, unused_evt_update, unused_tx_update, unused_rx_update;
   logic unused_bank_update;
   logic unused_calibration_update;
+  logic unused_tdc_idle, unused_evt_idle, unused_bank_idle, unused_calibration_idle;
   logic match_valid, bank_valid, calibration_valid;
 
   cdc_config #(.WIDTH(8), .COPIES(COPIES)) tdc_config (
     .clk_src (clk_reg), .rst_src_n (tdc_src_rst_n),
     .master (clock_epoch), .written (1'b0), .refresh (refresh),
     .clk_dst (clk_tdc), .rst_dst_n (tdc_dst_rst_n), .rst_working_n (tdc_rst_n),
-    .working (tdc_epoch), .valid (tdc_config_valid), .update (unused_tdc_update)
+    .working (tdc_epoch), .valid (tdc_config_valid), .update (unused_tdc_update), .idle (unused_tdc_idle)
   );
 
   cdc_config #(.WIDTH(28), .COPIES(COPIES),
@@ -840,14 +869,14 @@ module registers #(
     .written (match_written), .refresh (refresh),
     .clk_dst (clk_evt), .rst_dst_n (evt_dst_rst_n), .rst_working_n (evt_rst_n),
     .working ({match_offset, match_width, match_early, match_late}),
-    .valid (match_valid), .update (unused_evt_update)
+    .valid (match_valid), .update (unused_evt_update), .idle (unused_evt_idle)
   );
 
   cdc_config #(.WIDTH(CHANNELS), .COPIES(COPIES)) bank_config (
     .clk_src (clk_reg), .rst_src_n (evt_src_rst_n),
     .master (bank_master[CHANNELS-1:0]), .written (bank_written), .refresh (refresh),
     .clk_dst (clk_evt), .rst_dst_n (evt_dst_rst_n), .rst_working_n (evt_rst_n),
-    .working (active_bank), .valid (bank_valid), .update (unused_bank_update)
+    .working (active_bank), .valid (bank_valid), .update (unused_bank_update), .idle (unused_bank_idle)
   );
 
   cdc_config #(.WIDTH(5), .COPIES(COPIES), .RESET_VALUE(RESET_CALIBRATION[4:0])) calibration_config (
@@ -855,7 +884,7 @@ module registers #(
     .master (calibration[CALIBRATION_M_LSB +: CALIBRATION_M_BITS]),
     .written (calibration_written), .refresh (refresh),
     .clk_dst (clk_evt), .rst_dst_n (evt_dst_rst_n), .rst_working_n (evt_rst_n),
-    .working (m_log2), .valid (calibration_valid), .update (unused_calibration_update)
+    .working (m_log2), .valid (calibration_valid), .update (unused_calibration_update), .idle (unused_calibration_idle)
   );
 
   // The flags are voted in logic, so they are registered once in evt before
@@ -871,14 +900,14 @@ module registers #(
     .clk_src (clk_reg), .rst_src_n (tx_src_rst_n),
     .master ({mac_high, mac_low, ip_address}), .written (net_written || address_undone), .refresh (refresh),
     .clk_dst (clk_tx), .rst_dst_n (tx_dst_rst_n), .rst_working_n (tx_rst_n),
-    .working ({tx_mac, tx_ip}), .valid (tx_config_valid), .update (unused_tx_update)
+    .working ({tx_mac, tx_ip}), .valid (tx_config_valid), .update (unused_tx_update), .idle (tx_address_idle)
   );
 
   cdc_config #(.WIDTH(80), .COPIES(COPIES), .RESET_VALUE(NET_RESET)) rx_config (
     .clk_src (clk_reg), .rst_src_n (rx_src_rst_n),
     .master ({mac_high, mac_low, ip_address}), .written (net_written || address_undone), .refresh (refresh),
     .clk_dst (clk_rx), .rst_dst_n (rx_dst_rst_n), .rst_working_n (rx_rst_n),
-    .working ({rx_mac, rx_ip}), .valid (rx_config_valid), .update (unused_rx_update)
+    .working ({rx_mac, rx_ip}), .valid (rx_config_valid), .update (unused_rx_update), .idle (rx_address_idle)
   );
 
 endmodule

@@ -305,6 +305,20 @@ module registers_tb;
     request_taken <= 1'b0;
   endtask
 
+  // The documented confirmation of a link write: read MDIO_COMMAND until BUSY
+  // is clear, each read in a request of its own, then one more request. The
+  // crossings of an address write take well under 100 cycles.
+  task automatic confirm_link();
+    logic [31:0] busy_word;
+    logic [1:0]  busy_status;
+    do begin
+      take_request();
+      access(1'b0, ADDR_MDIO_COMMAND, '0, busy_word, busy_status);
+    end while (busy_word[31]);
+    wait_cycles(100);
+    take_request();
+  endtask
+
   // PHY reset pulses seen
   int phy_resets = 0;
 
@@ -345,7 +359,6 @@ module registers_tb;
     rises = 0;
     cycles = -1;
     write_register(ADDR_MDIO_COMMAND, 32'h1234_0022);
-    take_request();
     high = 0;
     low = 0;
     for (int cycle = 0; cycle < 4000; cycle++) begin
@@ -378,6 +391,7 @@ module registers_tb;
       $display("FAIL MDC period %.2f ns at +50 ppm against 400 ns (%0d reg cycles, %0d high, %0d low, %0d rises)",
                period_ns, shortest, shortest_high, shortest_low, rises);
     end
+    confirm_link();
   endtask
 
   // Copies of a working value must agree with each other and with the output
@@ -471,6 +485,8 @@ module registers_tb;
     write_register(ADDR_MATCH_WIDEN, 32'h0000_0502);
     write_register(ADDR_ACTIVE_BANK_LOW, 32'h8000_0001);
     write_register(ADDR_IP_ADDRESS, 32'h0A00_0001);
+    wait_cycles(100);
+    take_request();
     take_request();
     wait_cycles(40);
     expect_equal("match offset written", 32'(match_offset), 700);
@@ -807,24 +823,44 @@ module registers_tb;
     wait (phy_reset_n);
     do access(1'b0, ADDR_MDIO_COMMAND, '0, data, status); while (data[31]);
 
+    // Requests taken while the frame runs confirm nothing, however many, and
+    // BUSY reads set in each of them, even once the frame has ended. The
+    // first request after the frame is not enough either.
+    write_register(ADDR_MDIO_COMMAND, 32'h1940_0000);
+    for (int i = 0; i < 4; i++) begin
+      wait_cycles(200);
+      take_request();
+    end
+    wait (!registers.mdio_busy);
+    access(1'b0, ADDR_MDIO_COMMAND, '0, data, status);
+    expect_equal("BUSY set in a request taken during the frame", 32'(data[31]), 1);
+    take_request();
+    access(1'b0, ADDR_MDIO_COMMAND, '0, data, status);
+    expect_equal("BUSY clear in the first request after the frame", 32'(data[31]), 0);
+    wait_cycles(CONFIRM_CYCLES + 20);
+    expect_equal("PHY reset after requests during the frame and one after it", 32'(phy_resets), 2);
+    read_expect("two write frames undone", ADDR_PHY_CONTROL, 32'h0002_0000);
+    wait (phy_reset_n);
+    do access(1'b0, ADDR_MDIO_COMMAND, '0, data, status); while (data[31]);
+
     write_register(ADDR_MDIO_COMMAND, 32'h1940_0000);
     wait_cycles(CONFIRM_CYCLES / 2);
-    take_request();
+    confirm_link();
     wait_cycles(CONFIRM_CYCLES + 20);
-    expect_equal("no PHY reset after a confirmed write frame", 32'(phy_resets), 1);
+    expect_equal("no PHY reset after a confirmed write frame", 32'(phy_resets), 2);
     do access(1'b0, ADDR_MDIO_COMMAND, '0, data, status); while (data[31]);
 
     write_register(ADDR_MDIO_COMMAND, 32'h0000_0401);
     wait_cycles(CONFIRM_CYCLES + 20);
-    expect_equal("no PHY reset after a read frame", 32'(phy_resets), 1);
+    expect_equal("no PHY reset after a read frame", 32'(phy_resets), 2);
     do access(1'b0, ADDR_MDIO_COMMAND, '0, data, status); while (data[31]);
 
     write_register(ADDR_MDIO_COMMAND, 32'h1940_0000);
     write_register(ADDR_PHY_CONTROL, 32'h1);
     wait (phy_reset_n);
     wait_cycles(CONFIRM_CYCLES + 20);
-    expect_equal("the PHY_CONTROL.RESET pulse alone after a write frame", 32'(phy_resets), 2);
-    read_expect("a PHY_CONTROL.RESET pulse undoes nothing", ADDR_PHY_CONTROL, 32'h0001_0000);
+    expect_equal("the PHY_CONTROL.RESET pulse alone after a write frame", 32'(phy_resets), 3);
+    read_expect("a PHY_CONTROL.RESET pulse undoes nothing", ADDR_PHY_CONTROL, 32'h0002_0000);
     do access(1'b0, ADDR_MDIO_COMMAND, '0, data, status); while (data[31]);
 
     write_register(ADDR_IP_ADDRESS, 32'h0A00_0002);
@@ -834,15 +870,27 @@ module registers_tb;
     read_expect("MAC_LOW back at reset", ADDR_MAC_LOW, RESET_MAC_LOW);
     expect_equal("tx IP back at reset", tx_ip, RESET_IP_ADDRESS);
     expect_equal("rx IP back at reset", rx_ip, RESET_IP_ADDRESS);
-    expect_equal("no PHY reset for an address write", 32'(phy_resets), 2);
-    read_expect("two writes undone", ADDR_PHY_CONTROL, 32'h0002_0000);
+    expect_equal("no PHY reset for an address write", 32'(phy_resets), 3);
+    read_expect("three writes undone", ADDR_PHY_CONTROL, 32'h0003_0000);
+
+    // A request taken before the working copies hold the new address, and one
+    // after, do not confirm it
+    write_register(ADDR_IP_ADDRESS, 32'h0A00_0004);
+    take_request();
+    wait_cycles(100);
+    take_request();
+    wait_cycles(CONFIRM_CYCLES + 200);
+    read_expect("IP_ADDRESS confirmed too early back at reset", ADDR_IP_ADDRESS, RESET_IP_ADDRESS);
+    read_expect("four writes undone", ADDR_PHY_CONTROL, 32'h0004_0000);
 
     write_register(ADDR_IP_ADDRESS, 32'h0A00_0003);
+    wait_cycles(100);
+    take_request();
     take_request();
     wait_cycles(CONFIRM_CYCLES + 200);
     read_expect("confirmed IP_ADDRESS kept", ADDR_IP_ADDRESS, 32'h0A00_0003);
     expect_equal("confirmed tx IP kept", tx_ip, 32'h0A00_0003);
-    read_expect("still two writes undone", ADDR_PHY_CONTROL, 32'h0002_0000);
+    read_expect("still four writes undone", ADDR_PHY_CONTROL, 32'h0004_0000);
 
     // A TX soft reset is a pulse
     write_register(ADDR_SOFT_RESET, 32'(1 << DOMAIN_TX));
