@@ -1311,3 +1311,18 @@ named without a remark passed when it was last run.
      - The MDIO master takes the power-up reset only, so a frame always
        finishes.
      - ``top_link_reg_reset_frame``
+   * - DR120
+     - A write frame setting loopback, power down or isolate was confirmed
+       by a read of MDIO_COMMAND taken while the frame was still on MDIO, or
+       by the read the host sent as the frame ended, which the PHY still
+       passed. A host polling BUSY after the write (the usual sequence)
+       therefore confirmed the frame before the PHY applied it, and its
+       next read got no reply. Nothing undid the frame. An address write
+       had the same gap, as a request taken at the old addresses before the
+       rx copy changed confirmed it.
+     - serious
+     - A link write takes effect when its frame ends or when both working
+       copies hold the new addresses. Only the second request taken after
+       that confirms, and BUSY reads set in a request taken while a frame
+       was running (doc/registers.rst, Link writes).
+     - ``registers_tb``, ``top_mdio_poll_busy``

@@ -1152,8 +1152,13 @@ fixed below, or the order is stated to be free.
    * - Wait for a confirming request
      - link write, request taken for execution
      - They never meet in one cycle, because a request is taken before its
-       operations run. A link write in a request is confirmed by the next
-       request and never by its own.
+       operations run. A link write in a request is never confirmed by its
+       own request.
+   * - Wait for a confirming request
+     - end of the write frame or arrival of the new addresses, request
+       taken for execution in the same cycle
+     - The request counts as taken after the effect, and BUSY reads clear
+       in it. It is the first of the two that confirm.
    * - Domain reset
      - write to SOFT_RESET, transfer in flight to that domain
      - The transfer is refused with status 3 if it has not reached the

@@ -80,9 +80,11 @@ register in the flat netlist and gives its width per copy.
      - configuration masters, bits outside each register's mask tied off
    * - ``registers.confirm_copies``
      - reg
-     - 26
-     - wait for the request that confirms a link write, with the kinds of
-       write waiting (doc/registers.rst, Link writes)
+     - 29
+     - wait for the requests that confirm a link write, with the kinds of
+       write waiting, whether they have taken effect and a request been
+       taken since, and whether a frame ran when the current request was
+       taken (doc/registers.rst, Link writes)
    * - ``builder.trigger_number_copies``
      - evt
      - 16

@@ -161,20 +161,27 @@ of these has a case that failed on a61b71b and passes now (DR106 to DR115
 in `doc/design_review.rst`).
 
 Since a722669 no register write can take the link away for good. A
-management write frame and a write of MAC_HIGH, MAC_LOW or IP_ADDRESS wait
-for the next register request that the board takes for execution, which
-shows that the reply reached the host. Without one within 2^23 reg cycles
-(167.8 ms) the board undoes them: a PHY reset pulse after a write frame,
-which restores every PHY register, and the reset addresses after an
-address write. PHY_CONTROL.UNDONE counts these (`doc/registers.rst`, Link
-writes). SOFT_RESET.TX is now a pulse like REG and RX, because a held tx
-reset keeps every reply from the host. Since ce8f526 a management frame
-finishes through a reg reset, because a PHY takes the rest of a cut frame
-from the next one. A write frame that powers the PHY down, isolates it or
-loops it back, a TX reset written alone, an address write that the host
-does not follow and a reg reset in the middle of a frame each have a
+management write frame and a write of MAC_HIGH, MAC_LOW or IP_ADDRESS must
+be confirmed. Since 4a130e7 a write takes effect when its frame ends or
+when the tx and rx working copies hold the new addresses, and only the
+second register request that the board takes for execution after that
+confirms it. The first was answered through the link as the write left
+it, and the host sends the second only once that reply has arrived. A
+request taken while the frame is still on MDIO confirms nothing, and BUSY
+reads set in it, so a host that polls BUSY and then sends one more
+request confirms a harmless write. Without a confirmation within 2^23
+reg cycles (167.8 ms) of the write the board undoes it: a PHY reset pulse
+after a write frame, which restores every PHY register, and the reset
+addresses after an address write. PHY_CONTROL.UNDONE counts these
+(`doc/registers.rst`, Link writes). SOFT_RESET.TX is a pulse like REG and
+RX, because a held tx reset keeps every reply from the host, and a
+management frame finishes through a reg reset, because a PHY takes the
+rest of a cut frame from the next one. A write frame that powers the PHY
+down, isolates it or loops it back, with and without a host that polls
+BUSY, a TX reset written alone, an address write that the host does not
+follow and a reg reset in the middle of a frame each have a
 `bergamot_top` case that fails on the tree before its mend and passes now
-(DR116 to DR119 in `doc/design_review.rst`, `doc/testbench.rst`, Link
+(DR116 to DR120 in `doc/design_review.rst`, `doc/testbench.rst`, Link
 writes and Requests during the wait).
 
 At ce8f526 the netlist packs into 81,062 of 83,640 logic cells (96.9%)
@@ -399,4 +406,10 @@ Known issues (missed targets, failing tests and parts not yet built):
     after an address write the host must know the reset addresses. A write
     that leaves the link lossy but working can be confirmed by a request
     that gets through, and then stays. The PHY reset pulse counter is still
-    a single copy (item 5).
+    a single copy (item 5). A host that goes quiet right after the read
+    that shows BUSY clear gets a PHY reset 167.8 ms after its write, in
+    the middle of a run, because one more request is needed. The effect of
+    an address write is judged from the crossings' answers in reg, which
+    come at least two reg cycles after the working copies load only while
+    the destination clock is at least as fast as reg (125 MHz against 50
+    MHz here).
