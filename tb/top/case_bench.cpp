@@ -120,6 +120,8 @@ struct Settings {
     uint16_t link_register = 0;
     std::vector<uint32_t> link_values;
     bool confirm = false;
+    // requests after the write's effect, -1 for those of doc/registers.rst
+    int confirm_requests = -1;
     // write frames met by a cached reply, session-opens, a second write or a reg reset
     std::string host;
     double reset_after_ps = 22e6;
@@ -270,6 +272,8 @@ private:
     void confirmed_steps(uint32_t value);
     void mdio_read_step(const char* name, int address, uint16_t expected);
     void poll_mdio(std::function<void(uint32_t)> done);
+    void read_repeated(int count, uint16_t address, std::function<void(int, uint32_t)> check);
+    void address_undone_steps(uint32_t value);
     void finish_link_write();
     void finish_reg_reset_in_frame();
     void link_start_step();
@@ -1639,20 +1643,34 @@ void Bench::unconfirmed_steps(size_t index, uint32_t value)
     if (mdio) mdio_read_step("PHY register 0 read through the board", 0, kPhyControlReset);
 }
 
-// The write is followed by a request that confirms it, and the host then sends
-// nothing for twice the wait. For MDIO_COMMAND that request polls BUSY, and for
-// an address it goes to the new address.
+void Bench::read_repeated(int count, uint16_t address, std::function<void(int, uint32_t)> check)
+{
+    if (count == 0) {
+        pending_ = 0;
+        return;
+    }
+    request({read_op(address)}, [this, count, address, check](const Reply& r) {
+        check(count, r[0].data);
+        read_repeated(count - 1, address, check);
+    });
+}
+
+// The write is followed by the requests that confirm it, and the host then sends
+// nothing for twice the wait. For MDIO_COMMAND the host polls BUSY until it reads
+// clear and then reads PHY_CONTROL once. For an address it reads IP_ADDRESS twice
+// at the new address, or confirm_requests times, and with one read the write is undone.
 void Bench::confirmed_steps(uint32_t value)
 {
     const Settings& s = settings_;
     const bool mdio = s.link_register == kMdioCommand;
+    const int requests = mdio ? 1 : s.confirm_requests >= 0 ? s.confirm_requests : 2;
 
-    steps_.push_back({"confirmed link write", 400'000'000, [this, &s, mdio, value](int64_t now, bool first) {
+    steps_.push_back({"confirmed link write", 400'000'000, [this, &s, mdio, value, requests](int64_t now, bool first) {
         if (!first) return pending_ == 0;
         link_written_at_ = now;
         pending_ = 1;
         request_again({write_op(s.link_register, value)}, 50'000'000, 4, false,
-                      [this, &s, mdio, value](const Reply& r) {
+                      [this, &s, mdio, value, requests](const Reply& r) {
             checks_.check(r[0].status == 0, "0x%04x = %08x written: status %u", s.link_register, value, r[0].status);
             if (mdio) {
                 mdio_polls_ = 0;
@@ -1664,16 +1682,15 @@ void Bench::confirmed_steps(uint32_t value)
                                         && frame.data == value >> 16);
                     checks_.check(!(command & kBusy) && seen, "BUSY clear after %ld polls and the write frame at the "
                                   "PHY model", mdio_polls_);
-                    pending_ = 0;
+                    read_repeated(1, kPhyControl, [](int, uint32_t) {});
                 });
                 return;
             }
             board_.ip = value;
             daq_.set_board(board_);
-            request({read_op(kIpAddress)}, [this, value](const Reply& again) {
-                checks_.check(again[0].data == value, "request at the new address answered: IP_ADDRESS %08x",
-                              again[0].data);
-                pending_ = 0;
+            read_repeated(requests, kIpAddress, [this, value, requests](int left, uint32_t data) {
+                checks_.check(data == value, "request %d at the new address answered: IP_ADDRESS %08x",
+                              requests - left + 1, data);
             });
         });
         return false;
@@ -1682,6 +1699,11 @@ void Bench::confirmed_steps(uint32_t value)
     steps_.push_back({"twice the wait", 4'000'000'000, [this](int64_t now, bool) {
         return now >= link_written_at_ + 2 * confirm_ps_;
     }});
+
+    if (!mdio && requests < 2) {
+        address_undone_steps(value);
+        return;
+    }
 
     reachable_step("reachable after twice the wait");
 
@@ -1703,6 +1725,45 @@ void Bench::confirmed_steps(uint32_t value)
 
     if (mdio) mdio_read_step("written PHY register read back through the board", static_cast<int>(value & 0x1F),
                              static_cast<uint16_t>(value >> 16));
+}
+
+// After twice the wait the new address must be dead. The host goes back to the
+// reset address and opens a new session there, because the request that went
+// unanswered has used up its sequence number.
+void Bench::address_undone_steps(uint32_t value)
+{
+    steps_.push_back({"no answer at the new address", 300'000'000, [this, value](int64_t, bool first) {
+        if (!first) return pending_ == 0;
+        pending_ = 1;
+        request_again({read_op(kIpAddress)}, 50'000'000, 2, true, [this, value](const Reply& r) {
+            checks_.check(r.empty(), "no reply at %08x after twice the wait%s", value,
+                          r.empty() ? "" : ", the board still answers there");
+            board_.ip = kResetIp;
+            daq_.set_board(board_);
+            pending_ = 0;
+        });
+        return false;
+    }});
+
+    new_session_step("new session at the reset address");
+    reachable_step("reachable at the reset address");
+
+    steps_.push_back({"undone", 100'000'000, [this](int64_t, bool first) {
+        if (!first) return pending_ == 0;
+        pending_ = 1;
+        request({read_op(kPhyControl), read_op(kMacHigh), read_op(kMacLow), read_op(kIpAddress)},
+                [this](const Reply& r) {
+            checks_.check(r[0].data >> 16 == undone_before_ + 1 && (r[0].data & 1) == 0, "PHY_CONTROL %08x, UNDONE "
+                          "%u expected", r[0].data, undone_before_ + 1);
+            checks_.check(r[1].data == kResetMacHigh && r[2].data == kResetMacLow && r[3].data == kResetIp,
+                          "MAC_HIGH %08x, MAC_LOW %08x and IP_ADDRESS %08x back at their reset values", r[1].data,
+                          r[2].data, r[3].data);
+            checks_.check(phy_falls_after(link_written_at_).empty(), "no PHY reset pulse after an address write: %zu",
+                          phy_falls_after(link_written_at_).size());
+            pending_ = 0;
+        });
+        return false;
+    }});
 }
 
 // The board must be at its reset address with the stream running and nothing
@@ -1937,10 +1998,11 @@ void Bench::restart_steps(uint32_t first, uint32_t second)
     mdio_read_step("register of B back at its reset value", address_b, phy_reset_value(address_b));
 }
 
-// SOFT_RESET.REG follows the write frame in the same request, because the next
-// request would confirm the frame. The reply is lost in the quiet time, which
-// the bench skips as at power-up. With confirm 1 a request of the next session
-// confirms, and with confirm 0 the host opens that session and sends nothing more.
+// SOFT_RESET.REG follows the write frame in the same request, so no request of
+// the old session is taken after the frame. The reply is lost in the quiet time,
+// which the bench skips as at power-up. With confirm 1 the second request of the
+// next session confirms, and with confirm 0 the host opens that session and sends
+// nothing more.
 void Bench::reg_reset_wait_steps(uint32_t value)
 {
     steps_.push_back({"write frame and SOFT_RESET.REG", 300'000'000, [this, value](int64_t now, bool first) {
@@ -1972,14 +2034,15 @@ void Bench::reg_reset_wait_steps(uint32_t value)
         return;
     }
 
-    steps_.push_back({"confirming request", 300'000'000, [this](int64_t now, bool first) {
-        if (!first) return pending_ == 0;
-        pending_ = 1;
+    steps_.push_back({"two requests", 300'000'000, [this](int64_t now, bool first) {
+        if (first) pending_ = 2;
+        if (pending_ == 0) return true;
+        if (!host_idle()) return false;
         request_again({read_op(kPhyControl)}, 50'000'000, 4, false, [this, now](const Reply& r) {
             confirmed_at_ = now;
             checks_.check(r[0].status == 0 && r[0].data >> 16 == undone_before_ && (r[0].data & 1) == 0,
-                          "request of the new session answered: PHY_CONTROL %08x", r[0].data);
-            pending_ = 0;
+                          "request %d of the new session answered: PHY_CONTROL %08x", 3 - pending_, r[0].data);
+            --pending_;
         });
         return false;
     }});
@@ -2835,6 +2898,7 @@ int main(int argc, char** argv)
         list = comma == std::string::npos ? "" : list.substr(comma + 1);
     }
     s.confirm = file.number("confirm", 0) != 0;
+    s.confirm_requests = static_cast<int>(file.number("confirm_requests", -1));
     s.host = file.text("host", "");
     s.reset_after_ps = file.number("reset_after_us", 22) * 1e6;
     const int seeds = static_cast<int>(file.number("seeds", 1));
@@ -2860,6 +2924,10 @@ int main(int argc, char** argv)
     }
     if (s.kind == "link_write" && (s.link_values.empty() || !s.link_register)) {
         std::fprintf(stderr, "%s: link_write needs link_register and link_values\n", argv[1]);
+        return 2;
+    }
+    if (s.confirm_requests >= 0 && !(s.kind == "link_write" && s.confirm && s.link_register != kMdioCommand)) {
+        std::fprintf(stderr, "%s: confirm_requests needs confirm 1 and an address register\n", argv[1]);
         return 2;
     }
 
