@@ -66,6 +66,11 @@ constexpr uint16_t kPhyCutBits = 0x4C00;
 constexpr int64_t kRetryPs = 200'000'000;
 constexpr int64_t kAnswerMarginPs = kRetryPs + 50'000'000;
 
+// host of the BUSY poll
+constexpr int64_t kTurnaroundPs = 2'000'000;
+constexpr int64_t kLostAskPs = 100'000'000;
+constexpr int64_t kLostForPs = 1'400'000'000;
+
 // STATUS bits
 constexpr uint32_t kClockLost = 1u << 3;
 constexpr uint32_t kTdcHeld = 1u << 4;
@@ -283,6 +288,7 @@ private:
     void restart_steps(uint32_t first, uint32_t second);
     void reg_reset_wait_steps(uint32_t value);
     void reg_reset_in_frame_steps(uint32_t value);
+    void poll_busy_steps(uint32_t value, uint32_t undone);
     void poll_read_data();
     void quiet_skip_step();
     void write_frame_step(const char* name, uint32_t value);
@@ -432,6 +438,12 @@ private:
     int64_t wait_from_ = -1, first_write_at_ = -1, confirmed_at_ = -1;
     size_t writes_before_ = 0;
     long opens_sent_ = 0, opens_answered_ = 0;
+
+    // BUSY poll
+    int64_t poll_at_ = -1;
+    long busy_reads_ = 0;
+    int requests_left_ = 0;
+    bool poll_lost_ = false, busy_cleared_ = false;
 
     // reg resets with the PHY model's frame bit at each, and the read data of the new session
     std::vector<std::pair<int64_t, int>> reg_resets_;
@@ -2159,6 +2171,130 @@ void Bench::reg_reset_in_frame_steps(uint32_t value)
     }});
 }
 
+// The host reads MDIO_COMMAND 2 us after each reply while BUSY reads set. After the
+// read that shows BUSY clear it sends confirm_requests reads of PHY_CONTROL (one by
+// default) and goes quiet. A frame that sets a cut bit of PHY register 0 leaves a
+// poll unanswered, and the host, having lost the board, then sends a resync request
+// and a session-open of a newer session every 100 us. The write is kept only after
+// a PHY_CONTROL read. UNDONE must read undone above its value at the start.
+void Bench::poll_busy_steps(uint32_t value, uint32_t undone)
+{
+    const Settings& s = settings_;
+    const int address = static_cast<int>(value & 0x1F);
+    const uint16_t data = static_cast<uint16_t>(value >> 16);
+    const bool cut = (value & 0x3FF) == 0 && (data & kPhyCutBits) != 0;
+    const bool kept = !cut && s.confirm_requests != 0;
+
+    write_frame_step("write frame", value);
+
+    steps_.push_back({"BUSY polled", 400'000'000, [this, &s, cut, value, data](int64_t now, bool first) {
+        if (first) {
+            // pulses are counted from this frame on
+            first_write_at_ = wait_from_;
+            busy_reads_ = 0;
+            poll_lost_ = false;
+            busy_cleared_ = false;
+            requests_left_ = s.confirm_requests >= 0 ? s.confirm_requests : 1;
+            poll_at_ = now + kTurnaroundPs;
+        }
+        if (poll_at_ >= 0 && now >= poll_at_) {
+            poll_at_ = -1;
+            const bool polling = !busy_cleared_;
+            request_again({read_op(polling ? kMdioCommand : kPhyControl)}, kLostAskPs, 1, true,
+                          [this, polling](const Reply& r) {
+                if (r.empty()) {
+                    poll_lost_ = true;
+                    return;
+                }
+                if (!polling) --requests_left_;
+                else if (r[0].data & kBusy) ++busy_reads_;
+                else busy_cleared_ = true;
+                if (!busy_cleared_ || requests_left_ > 0)
+                    poll_at_ = static_cast<int64_t>(context_->time()) + kTurnaroundPs;
+            });
+        }
+        if (poll_at_ >= 0 || !host_idle()) return false;
+
+        if (cut)
+            checks_.check(poll_lost_ && !busy_cleared_ && dut_->phy_basic_control == data, "%08x cut the link: %ld "
+                          "reads of MDIO_COMMAND answered with BUSY set, the next %s, PHY model register 0 %04x",
+                          value, busy_reads_, poll_lost_ ? "unanswered" : "answered", dut_->phy_basic_control);
+        else
+            checks_.check(!poll_lost_ && busy_cleared_ && requests_left_ == 0
+                          && write_frames_after(wait_from_, value) == 1, "%08x: BUSY clear after %ld reads with "
+                          "BUSY set, %d PHY_CONTROL reads answered, the write frame at the PHY model", value,
+                          busy_reads_, s.confirm_requests >= 0 ? s.confirm_requests : 1);
+        return true;
+    }});
+
+    if (cut) {
+        steps_.push_back({"board lost", 4'000'000'000, [this, value](int64_t now, bool first) {
+            if (first) {
+                session_open_ = false;
+                opened_at_ = -1;
+                opens_sent_ = 0;
+                answers_before_ = daq_.answers;
+                daq_.resync_interval_ps = kLostAskPs;
+            }
+            if (session_open_ || now >= wait_from_ + kLostForPs) {
+                const auto falls = phy_falls_after(wait_from_);
+                checks_.check(falls.size() == 1 && falls.front() >= wait_from_ + confirm_ps_
+                              && falls.front() <= wait_from_ + confirm_ps_ + 1'000'000,
+                              "%08x: one PHY reset pulse, starting %.3f us after the write frame was taken (%zu "
+                              "pulses, %.1f to %.1f us expected)", value,
+                              falls.empty() ? -1.0 : (falls.front() - wait_from_) * 1e-6, falls.size(),
+                              confirm_ps_ * 1e-6, confirm_ps_ * 1e-6 + 1.0);
+                daq_.resync_interval_ps = 20'000'000;
+                char text[200];
+                std::snprintf(text, sizeof text, "%08x: board answered again: session-open %ld of %ld answered %.1f "
+                              "us after the write frame was taken, after the wait and the PHY pulse and within "
+                              "%.0f us, %u resync answers", value, session_open_ ? opens_sent_ : 0L, opens_sent_,
+                              session_open_ ? (now - wait_from_) * 1e-6 : -1.0, kLostForPs * 1e-6,
+                              daq_.answers - answers_before_);
+                if (!session_open_) {
+                    fail_step(text);
+                    return false;
+                }
+                checks_.check(now >= wait_from_ + confirm_ps_ + phy_pulse_ps_, "%s", text);
+                return true;
+            }
+            if (opened_at_ < 0 || now - opened_at_ >= kLostAskPs) {
+                opened_at_ = now;
+                ++session_;
+                ++opens_sent_;
+                daq_.start();
+                daq_.send_session_open(sequence_, session_);
+            }
+            return false;
+        }});
+        phy_control_step("PHY_CONTROL after the undo", undone);
+        mdio_read_step("PHY register 0 back at its reset value", 0, kPhyControlReset);
+        return;
+    }
+
+    if (!kept) {
+        undo_step();
+        new_session_step("new session after the undo");
+        phy_control_step("PHY_CONTROL after the undo", undone);
+        mdio_read_step("written PHY register back at its reset value", address, phy_reset_value(address));
+        return;
+    }
+
+    steps_.push_back({"twice the wait", 4'000'000'000, [this](int64_t now, bool) {
+        return now >= wait_from_ + 2 * confirm_ps_;
+    }});
+
+    phy_control_step("write frame kept", undone);
+
+    steps_.push_back({"no PHY reset pulse", 100'000'000, [this](int64_t, bool) {
+        checks_.check(phy_falls_after(wait_from_).empty(), "no PHY reset pulse since the write frame: %zu",
+                      phy_falls_after(wait_from_).size());
+        return true;
+    }});
+
+    mdio_read_step("written PHY register read back through the board", address, data);
+}
+
 // Replies may be lost here if the PHY model has stopped passing frames, so each
 // poll is given up after four tries and the run goes on to the checks on the model.
 void Bench::poll_read_data()
@@ -2220,6 +2356,14 @@ void Bench::link_wait_steps()
     else if (s.host == "session_open") session_open_steps(s.link_values[0]);
     else if (s.host == "restart") restart_steps(s.link_values[0], s.link_values[1]);
     else if (s.host == "reg_reset_in_frame") reg_reset_in_frame_steps(s.link_values[0]);
+    else if (s.host == "poll_busy") {
+        uint32_t undone = 0;
+        for (uint32_t value : s.link_values) {
+            const bool cut = (value & 0x3FF) == 0 && (value >> 16 & kPhyCutBits) != 0;
+            if (cut || s.confirm_requests == 0) ++undone;
+            poll_busy_steps(value, undone);
+        }
+    }
     else reg_reset_wait_steps(s.link_values[0]);
 }
 
@@ -2915,19 +3059,22 @@ int main(int argc, char** argv)
         return 2;
     }
     const size_t frames = s.host == "restart" ? 2 : 1;
-    if (s.kind == "link_wait" && (s.link_values.size() != frames
+    if (s.kind == "link_wait" && (s.host == "poll_busy" ? s.link_values.empty() : s.link_values.size() != frames
                                   || (s.host != "retry" && s.host != "session_open" && s.host != "restart"
                                       && s.host != "reg_reset" && s.host != "reg_reset_in_frame"))) {
-        std::fprintf(stderr, "%s: link_wait needs host retry, session_open, restart, reg_reset or reg_reset_in_frame, "
-                     "and one write frame in link_values (two for restart)\n", argv[1]);
+        std::fprintf(stderr, "%s: link_wait needs host retry, session_open, restart, reg_reset, reg_reset_in_frame "
+                     "or poll_busy, and one write frame in link_values (two for restart, one or more for "
+                     "poll_busy)\n", argv[1]);
         return 2;
     }
     if (s.kind == "link_write" && (s.link_values.empty() || !s.link_register)) {
         std::fprintf(stderr, "%s: link_write needs link_register and link_values\n", argv[1]);
         return 2;
     }
-    if (s.confirm_requests >= 0 && !(s.kind == "link_write" && s.confirm && s.link_register != kMdioCommand)) {
-        std::fprintf(stderr, "%s: confirm_requests needs confirm 1 and an address register\n", argv[1]);
+    if (s.confirm_requests >= 0 && !(s.kind == "link_wait" && s.host == "poll_busy")
+        && !(s.kind == "link_write" && s.confirm && s.link_register != kMdioCommand)) {
+        std::fprintf(stderr, "%s: confirm_requests needs host poll_busy, or confirm 1 and an address register\n",
+                     argv[1]);
         return 2;
     }
 
