@@ -2216,9 +2216,11 @@ void Bench::poll_busy_steps(uint32_t value, uint32_t undone)
         if (poll_at_ >= 0 || !host_idle()) return false;
 
         if (cut)
-            checks_.check(poll_lost_ && !busy_cleared_ && dut_->phy_basic_control == data, "%08x cut the link: %ld "
-                          "reads of MDIO_COMMAND answered with BUSY set, the next %s, PHY model register 0 %04x",
-                          value, busy_reads_, poll_lost_ ? "unanswered" : "answered", dut_->phy_basic_control);
+            checks_.check(busy_reads_ > 0 && poll_lost_ && !busy_cleared_ && dut_->phy_basic_control == data,
+                          "%08x cut the link: %ld reads of MDIO_COMMAND answered with BUSY set, the next %s, "
+                          "PHY model register 0 %04x", value, busy_reads_,
+                          poll_lost_ ? "unanswered" : busy_cleared_ ? "with BUSY clear" : "answered",
+                          dut_->phy_basic_control);
         else
             checks_.check(!poll_lost_ && busy_cleared_ && requests_left_ == 0
                           && write_frames_after(wait_from_, value) == 1, "%08x: BUSY clear after %ld reads with "
