@@ -125,7 +125,7 @@ struct Settings {
     uint16_t link_register = 0;
     std::vector<uint32_t> link_values;
     bool confirm = false;
-    // requests after the write's effect, -1 for those of doc/registers.rst
+    // confirming requests of the host, -1 for the count of doc/registers.rst
     int confirm_requests = -1;
     // write frames met by a cached reply, session-opens, a second write or a reg reset
     std::string host;
