@@ -1132,10 +1132,15 @@ the old address three times and gives up. From then on (for MDIO, from
 60 us after the frame ends) the host behaves as one that has lost the
 board. Every 200 us it sends a resync request with the DAQ's token, a
 session-open of a newer session and an ARP request, and its register read
-waits for the session. With ``confirm 1`` the next request confirms the
-write. For MDIO it is the poll of MDIO_COMMAND until BUSY clears, and for
-IP_ADDRESS a read at the new address. The host then sends nothing for twice
-the wait.
+waits for the session. With ``confirm 1`` the host sends the requests that
+doc/registers.rst gives for confirming a write. For MDIO it polls
+MDIO_COMMAND until BUSY reads clear and then reads PHY_CONTROL once. For
+IP_ADDRESS it reads IP_ADDRESS twice at the new address. The host then
+sends nothing for twice the wait. ``confirm_requests`` sets the number of
+reads at the new address, and with one read the write must be undone.
+After twice the wait the host then tries the new address, goes back to the
+reset address and opens a new session there, because the unanswered
+request has used up its sequence number.
 
 .. list-table::
    :header-rows: 1
@@ -1160,11 +1165,17 @@ the wait.
        0x1140. For an address MAC_HIGH, MAC_LOW and IP_ADDRESS at their
        reset values and no PHY pulse.
    * - kept (``confirm 1``)
-     - BUSY clear and the write frame at the model, or IP_ADDRESS read at the
-       new address. After twice the wait the board is reachable as above,
-       at the new address, UNDONE is unchanged, no PHY pulse has started
-       since the write, and the written value reads back (a read frame of
-       the PHY register, or IP_ADDRESS).
+     - BUSY clear and the write frame at the model, or both reads at the
+       new address answered with IP_ADDRESS as written. After twice the
+       wait the board is reachable as above, at the new address, UNDONE is
+       unchanged, no PHY pulse has started since the write, and the written
+       value reads back (a read frame of the PHY register, or IP_ADDRESS).
+   * - undone (``confirm_requests 1``)
+     - the read at the new address answered, no reply there after twice
+       the wait, and at the reset address a new session, a register reply,
+       a resync answer and an ARP reply. UNDONE is one higher, MAC_HIGH,
+       MAC_LOW and IP_ADDRESS are at their reset values, and no PHY pulse
+       has started since the write.
 
 The cases were run on a457d08, which specifies the rule but does not undo,
 with an unused CONFIRM_CYCLES added to ``bergamot_top``, and on a457d08 with
@@ -1243,8 +1254,9 @@ doc/interface.rst, Where requests meet). It uses the PHY model and the
 shortened wait of ``link_write``. ``case_bench.sv`` also reports every cycle
 in which ``mdio_written`` of the register block is high, so the wait is timed
 from the cycle in which the block took the write, and an undo must start
-within 1 us of CONFIRM_CYCLES after it. Every frame in ``link_values`` is
-harmless, so the link stays up and whatever the host sends reaches the board.
+within 1 us of CONFIRM_CYCLES after it. Except in ``top_mdio_poll_busy``,
+every frame in ``link_values`` is harmless, so the link stays up and
+whatever the host sends reaches the board.
 We write 0x0DE1 to PHY register 4 (the reset value with both pause bits)
 rather than the reset value itself, so that a read after an undo shows
 0x01E1 again. ``top_link_restart`` adds 0x0200 to register 9, which stops
@@ -1270,13 +1282,15 @@ during the wait.
      - undone
    * - ``top_link_restart`` (``restart``)
      - Frame A, then frame B in a new request 200 us (half the wait) later,
-       then nothing. The request that carries B confirms A, and B starts
-       the wait again.
+       then nothing. The request that carries B is the first taken after A
+       took effect, so it confirms nothing, and B starts the wait again for
+       both.
      - one undo, CONFIRM_CYCLES after B
    * - ``top_link_reg_reset`` (``reg_reset``, ``confirm 1``)
      - SOFT_RESET.REG follows the frame in the same request, and the reply
        is lost. The bench skips the quiet time as at power-up, and the host
-       opens the next session and sends a request at once.
+       opens the next session and at once sends two reads of PHY_CONTROL,
+       the second after the reply to the first.
      - kept
    * - ``top_link_reg_reset_unconfirmed`` (``reg_reset``, ``confirm 0``)
      - as above, but after the session-open the host sends nothing
@@ -1288,18 +1302,35 @@ during the wait.
        sends a read frame of the same register and polls BUSY. The board
        must then answer right away and again after twice the wait.
      - kept
+   * - ``top_mdio_poll_busy`` (``poll_busy``)
+     - Loopback, power down and isolate are written to PHY register 0 in
+       turn. After each reply the host reads MDIO_COMMAND again 2 us later
+       while BUSY reads set. Once a read goes unanswered for 100 us, the
+       host sends a resync request and a session-open of a newer session
+       every 100 us, for up to 1.4 ms after the write.
+     - each undone
+   * - ``top_mdio_poll_confirmed`` (``poll_busy``)
+     - the same poll, and 2 us after the read that shows BUSY clear one read
+       of PHY_CONTROL, then nothing
+     - kept
+   * - ``top_mdio_poll_quiet`` (``poll_busy``, ``confirm_requests 0``)
+     - the same poll, then nothing after the read that shows BUSY clear
+     - undone
 
-SOFT_RESET.REG has to be in the same request as the frame in the first two
-reg reset cases, because the next request would confirm it. A reg reset lets
-an MDIO frame in progress finish (doc/specification.rst, Resets), so the
-write frame of these cases reaches the PHY model during the quiet time.
+In the first two reg reset cases SOFT_RESET.REG is in the same request as
+the frame, so no request of the old session is taken after the frame. A reg
+reset lets an MDIO frame in progress finish (doc/specification.rst,
+Resets), so the write frame of these cases reaches the PHY model during the
+quiet time.
 These cases check only the wait. After every undo the host opens a newer session once the PHY
 pulse is over.
 
 ``top_link_reg_reset_frame`` checks the frame itself. We write 0x1140 to PHY
-register 0, which is its reset value and harmless, and the request that
-carries SOFT_RESET.REG confirms the frame, so nothing may be undone. The PHY
-model has no time-out. Like a PHY that keeps its place in a frame, it
+register 0, which is its reset value and harmless, so nothing may be
+undone. The request that carries SOFT_RESET.REG is taken during the frame
+and confirms nothing. The frame ends in the quiet time, the read frame of
+the new session is the first request after it, and the first poll of BUSY
+confirms. The PHY model has no time-out. Like a PHY that keeps its place in a frame, it
 counts on across any pause of MDC, so a frame that the board cuts after its
 preamble would take its remaining bits from the preamble of the next frame.
 The bench reports the model's frame bit at the moment ``reg_rst_n`` falls,
@@ -1331,9 +1362,9 @@ a board that has cut itself off still reaches the checks on the PHY model.
        clear, and (except after a reg reset) every written PHY register
        reads its reset value through MDIO_COMMAND.
    * - kept (``confirm 1``)
-     - the request of the new session answered with UNDONE unchanged and
-       sent within the wait, and after twice the wait UNDONE still unchanged
-       and no PHY reset pulse since the write
+     - both requests of the new session answered with UNDONE unchanged,
+       the second sent within the wait, and after twice the wait UNDONE
+       still unchanged and no PHY reset pulse since the write
    * - reset in the frame (``reg_reset_in_frame``)
      - the reg reset at bit 1 to 31 of the write frame at the PHY model,
        counted from the first start bit
@@ -1343,6 +1374,21 @@ a board that has cut itself off still reaches the checks on the PHY model.
      - a register reply, a resync answer and an ARP reply within 16 tries,
        after the read frame and again after twice the wait, followed by the
        checks of ``confirm 1``
+   * - cut (``poll_busy``, a cut bit in register 0)
+     - at least one read of MDIO_COMMAND answered, every answered read
+       with BUSY set, the next read unanswered, and the value in register 0
+       of the PHY model
+   * - answered again (``poll_busy``, a cut bit)
+     - one PHY reset pulse, starting 400 to 401 us after the frame was
+       taken, and a session-open answered after the wait and the pulse and
+       within 1.4 ms of the write. Then PHY_CONTROL reads UNDONE one higher
+       for each write so far, with RESET clear, and a read frame of
+       register 0 returns 0x1140.
+   * - polled (``poll_busy``, harmless frame)
+     - BUSY read clear, every read of PHY_CONTROL answered and the write
+       frame at the PHY model. Undone and kept are then checked as in the
+       rows above, with the written register read back through
+       MDIO_COMMAND (0x01E1 after the undo, 0x0DE1 when kept).
    * - frames and registers (``reg_reset_in_frame``)
      - at the end of the run, exactly two frames at the PHY model since the
        write, the write frame as sent and a read frame of the same register,
@@ -1465,6 +1511,116 @@ how it treats a frame cut short, and the model assumes the worst case. A
 PHY_CONTROL.RESET write ending the wait is checked only in ``registers_tb``,
 not in a ``bergamot_top`` case.
 
+Confirmation by the second request
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Since 4a130e7 a link write is confirmed only by the second request taken
+after it took effect, that is after the frame ended or the new addresses
+reached both paths (doc/registers.rst, Link writes). Before, on 49c9456, the
+next request taken after the write confirmed it, and a host polling BUSY
+sends that request while the frame is still on MDIO. A frame that sets
+loopback, power down or isolate was therefore confirmed by the poll before
+it took effect, and the board stayed cut off. ``top_mdio_poll_busy`` is this
+case. On 49c9456 it fails on its first frame:
+
+::
+
+    ok   51400000 cut the link: 7 reads of MDIO_COMMAND answered with BUSY set, the next unanswered, PHY model register 0 5140
+    FAIL 51400000: one PHY reset pulse, starting -1.000 us after the write frame was taken (0 pulses, 400.0 to 401.0 us expected)
+    FAIL 51400000: board answered again: session-open 0 of 13 answered -1.0 us after the write frame was taken, after the wait and the PHY pulse and within 1400 us, 0 resync answers
+    run stopped in step 7 of 20
+
+On 4a130e7 every frame is undone 400.03 us after it was taken, and the
+board answers the fifth session-open, 532.2 us after the write.
+
+Three cases confirmed with a single request and failed on 4a130e7, with the
+checks unchanged. ``top_mdio_confirmed`` read UNDONE 1, saw one PHY pulse and
+read register 4 back as 0x01E1. ``top_address_confirmed`` got no reply at the
+new address after twice the wait and ran into its time limit.
+``top_link_reg_reset`` read UNDONE 1 after twice the wait and saw one pulse.
+Their hosts now send the sequence of doc/registers.rst: a read of
+PHY_CONTROL after the read that shows BUSY clear, two reads at the new
+address, and two requests in the new session. ``top_mdio_poll_quiet`` and
+``top_address_one_request`` stop one request short of it and expect the
+undo.
+
+Every short top case was run with the bench of 75bbbac on 4a130e7 and on
+49c9456 (``CASE_DESIGN`` at an exported tree of 49c9456 and a
+``CASE_BUILD`` of its own). Times are for one case on one core, with two
+cases running at a time.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 24 30 16
+
+   * - Case
+     - 4a130e7
+     - 49c9456
+     - Time
+   * - ``top_mdio_poll_busy``
+     - pass (21 checks)
+     - fails, as above
+     - 21 s
+   * - ``top_mdio_poll_confirmed``
+     - pass (8 checks)
+     - pass
+     - 9 s
+   * - ``top_mdio_poll_quiet``
+     - pass (8 checks)
+     - fails. No pulse, UNDONE 0, register 4 reads 0x0DE1.
+     - 6 s
+   * - ``top_address_one_request``
+     - pass (10 checks)
+     - fails. The board still answers at the new address after twice the
+       wait, and the new session at the reset address is not answered.
+     - 11 s
+   * - ``top_address_confirmed``
+     - pass (9 checks)
+     - pass
+     - 13 s
+   * - ``top_mdio_confirmed``
+     - pass (8 checks)
+     - pass
+     - 9 s
+   * - ``top_link_reg_reset``
+     - pass (9 checks)
+     - pass
+     - 13 s
+
+The other 15 short cases pass on both trees with the same check counts.
+All 22 took 3 min 51 s on 4a130e7.
+
+The checks that 49c9456 does not fail were seen to fail on copies of
+4a130e7 with one fault each, built outside the committed files as above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Fault
+     - Checks that failed
+   * - a confirmed write does not end the wait (``registers.sv``)
+     - ``top_mdio_poll_confirmed``: UNDONE 1, one pulse, register 4 reads
+       0x01E1. ``top_mdio_confirmed``: the same. ``top_link_reg_reset``:
+       UNDONE 1 and one pulse. ``top_address_confirmed``: no reply at the
+       new address after twice the wait, then the time limit.
+   * - an address undo does not step UNDONE (``registers.sv``)
+     - ``top_address_one_request``: UNDONE 0, everything else passes
+   * - PHY model passes frames with a cut bit set (bench)
+     - ``top_mdio_poll_busy``, for each frame: the cut (the next read
+       answered), no pulse, the session-open answered 37 us after the
+       write and so before the wait ran out, UNDONE and register 0 (0x5140, 0x1940, 0x1540)
+   * - MDIO_COMMAND reads BUSY from ``mdio_busy`` alone, without the flag
+       of the request that reads it (``registers.sv``)
+     - none. ``top_mdio_poll_busy``, ``top_mdio_poll_confirmed``,
+       ``top_mdio_poll_quiet`` and ``top_mdio_confirmed`` pass.
+
+The last fault is missed because in these runs no read of MDIO_COMMAND was
+taken during a frame and executed after it ended. Had one been, the read of
+PHY_CONTROL would have been the first request after the effect, and
+``top_mdio_poll_confirmed`` would have failed. Only ``registers_tb`` checks
+this read.
+
 Power-up from random flops
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -1542,15 +1698,19 @@ values. ``top_quiet_start`` sets its own.
      - 0x1940, 0x1540 and 0x5140 (power down, isolate, loopback) written to
        PHY register 0 in turn, not confirmed, about 16 s
    * - ``top_mdio_confirmed``
-     - 0x0DE1 written to PHY register 4 and confirmed, about 10 s
-   * - ``top_address_unconfirmed``, ``top_address_confirmed``
-     - IP_ADDRESS = 192.168.100.77, not confirmed or confirmed, about 8 s
-       each
+     - 0x0DE1 written to PHY register 4 and confirmed, about 9 s
+   * - ``top_address_unconfirmed``, ``top_address_one_request``,
+       ``top_address_confirmed``
+     - IP_ADDRESS = 192.168.100.77, not confirmed, followed by one request
+       or confirmed, 7 to 13 s each
    * - ``top_link_cached_reply``, ``top_link_session_open``,
        ``top_link_restart``, ``top_link_reg_reset``,
-       ``top_link_reg_reset_unconfirmed``
+       ``top_link_reg_reset_unconfirmed``, ``top_link_reg_reset_frame``
      - harmless write frames met by a cached reply, session-opens, a second
-       frame or a reg reset, 5 to 9 s each
+       frame or a reg reset, 6 to 13 s each
+   * - ``top_mdio_poll_busy``, ``top_mdio_poll_confirmed``,
+       ``top_mdio_poll_quiet``
+     - write frames followed by a poll of BUSY, 6 to 21 s each
    * - ``top_pulser_traffic``
      - 4 MHz of hits on all channels, 300 kHz of triggers and the pulser for
        100 us. No table can be built in that time, so the swap checks are
