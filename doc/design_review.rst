@@ -1277,8 +1277,8 @@ named without a remark passed when it was last run.
        were register requests, so the board stayed cut off until it was
        powered again.
      - serious
-     - Every write frame waits for the next request taken for execution.
-       Without one within 2^23 reg cycles the board starts the PHY reset
+     - Every write frame waits for the requests that confirm it (DR120).
+       Without them within 2^23 reg cycles the board starts the PHY reset
        pulse, which restores every PHY register (doc/registers.rst, Link
        writes).
      - ``top_mdio_power_down``, ``top_mdio_confirmed``,
@@ -1325,4 +1325,6 @@ named without a remark passed when it was last run.
        copies hold the new addresses. Only the second request taken after
        that confirms, and BUSY reads set in a request taken while a frame
        was running (doc/registers.rst, Link writes).
-     - ``registers_tb``, ``top_mdio_poll_busy``
+     - ``registers_tb``, ``top_mdio_poll_busy``,
+       ``top_mdio_poll_confirmed``, ``top_mdio_poll_quiet``,
+       ``top_address_one_request``

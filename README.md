@@ -384,8 +384,11 @@ Known issues (missed targets, failing tests and parts not yet built):
     had a row of 8 paths from `network.control_data` into the sender's
     packet length (named `read_request_words`), which loads no bit of that
     word, and the netlist of 1abae9e, with no change in the network, has
-    none. `doc/crossings.rst` was regenerated, so the check can fail again
-    on an unrelated change.
+    none. The netlist of 4a130e7, whose change touches no network logic,
+    again splits those paths into rows into `packet_first` and
+    `packet_new` (25,457 paths in 174 groups, against 25,447 in 172 for
+    ce8f526). `doc/crossings.rst` was regenerated each time, so the check
+    can fail again on an unrelated change.
 16. Yosys 0.69 maps a compare with a constant left operand wrongly under
     `-cmp2softlogic` (`>` as `>=` and `>=` as `>`). The two such compares
     in `shared_lookup.sv` now have the constant on the right, and
