@@ -196,13 +196,14 @@ Results
 -------
 
 The last run was ``make -C tb/top faults FAULT_JOBS=4`` on the tree of
-a722669, with the wait for a confirming link write in three voted copies.
-It took 65 minutes on a machine shared with a place and route, most of it
-the fault-free run of ``top_bench`` (3,815 s). The runs on 476accc and
-e59d2f5 gave the same four misses.
-Of 21,273 injections (5,670 in ``system_bench`` at the idle, bank-swap and
-traffic moments, 15,609 in ``top_bench`` at the configuration, idle and
-traffic moments) 21,269 passed. No site was reported as not held, and the
+4a130e7, whose wait for the requests that confirm a link write is 29 bits
+in three voted copies. It took 88 minutes on a machine shared with four
+place-and-route runs, most of it the fault-free run of ``top_bench``
+(4,738 s). The runs on 476accc, e59d2f5 and a722669 gave the same four
+misses.
+Of 21,300 injections (5,670 in ``system_bench`` at the idle, bank-swap and
+traffic moments, 15,636 in ``top_bench`` at the configuration, idle and
+traffic moments) 21,296 passed. No site was reported as not held, and the
 control copies equalled their fault-free runs. ``top_bench`` swaps no bank
 in traffic, so it has no bank-swap moment.
 

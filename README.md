@@ -209,7 +209,7 @@ Met, as far as it was run:
 | Calibrated INL within one bin (model) | 0.20, 0.33, 0.40 bin at fast, typical, slow; at most 0.44 bin from 10 to 40 C | model checks `calibrated_inl`, `inl_temperature_band` |
 | Walk-corrected leading time within two bins (model) | worst mean 0.088 bin over 24 amplitudes, worst single hit 0.773 bin, RMS 0.240 bin over 4,800 hits | model check `walk_residual` |
 | Code-density engine equals the model | tables, scales and verdicts word for word at m = 12 on channels of all four engines, a commensurate pulser refused with the old table kept, an evt reset mid-histogram, 2,000 RAM upsets, on one engine and on each engine of the four-engine build with its shared RAM; 4 planted faults caught | `make -f tb/calib/calib.mk calib calib-planted calib-four calib-four-planted` |
-| A single upset in triplicated state or a RAM word with SECDED leaves the output unchanged | 21,273 injections on a722669, idle, in traffic, in a bank swap and during a configuration transfer; 21,269 passed, and the 4 misses are in the lookup's field RAMs without a check code (DR65) | `make -C tb/top faults`, `doc/fault_injection.rst` |
+| A single upset in triplicated state or a RAM word with SECDED leaves the output unchanged | 21,300 injections on 4a130e7, idle, in traffic, in a bank swap and during a configuration transfer; 21,296 passed, and the 4 misses are in the lookup's field RAMs without a check code (DR65) | `make -C tb/top faults`, `doc/fault_injection.rst` |
 | Link and sender pipeline model-checked | three link configurations and the sender pipeline pass in 3 min 11 s, 15 planted faults caught in 4 min 11 s, on b15b7e2 | `make model`, `make -C formal model-bugs` |
 | SDRAM load at 300,000 triggers/s | 36.1 MB/s written, 133.7 MB/s read with reads unlimited, no drops (simulation) | `runs/event_ooc.md` |
 | Units timed alone, a third above their clocks | front channel 176.8 to 179.6 MHz (aim 160), lookup group 145.1 and 142.8 MHz evt (aim 120), back end of 8 channels with the new matcher and dispatch 129.2 and 128.7 MHz, event builder 144.7 MHz, pulser 211 MHz (aim 166), engines 122.6 and 123.0 MHz, whole `net_top` with its copies kept 172.6 to 189.4 MHz rx, 182.1 to 187.3 tx, 81.3 to 85.4 reg (aim 66.7) and 128.2 to 137.3 evt on four seeds | `runs/front_rework.md`, `runs/lookup_rework.md`, `runs/matcher_rework.md`, `runs/output_reader_ooc.md`, `runs/calib_ooc.md`, `runs/net_resources.md`; the back end with the new reader alone gave 120.6 and 110.7 MHz (`runs/output_reader_ooc.md`), and the back end of 8 channels gives 108.5 to 118.5 MHz on seeds 1 to 4 with the window entry on demand and 106.5 to 118.7 on dca1905, below the aim (`runs/rate_late_trigger.md`) |
@@ -307,7 +307,7 @@ Known issues (missed targets, failing tests and parts not yet built):
    trigger and issued counts are single flops (DR72), and so are the
    dispatch queue's records and the horizon copies (DR69) and the reset
    requests and soft-reset bits of `reset_control` (DR74). The full
-   campaign of `make -C tb/top faults` on a722669 missed 4 of 21,273
+   campaign of `make -C tb/top faults` on 4a130e7 missed 4 of 21,300
    injections, all in the lookup's field RAMs without a check code. The copies are not placed apart: on the routed
    seed 1 of f77e21d, 17 of 28 triplicated registers have copies of a bit in
    one tile, and two attempts with placement regions did not legalise
