@@ -2184,10 +2184,10 @@ listed apart and left out of the total. With the data file of
 ``top_clock_loss`` taken out of the last run's data, the script fails with
 ``no coverage data from top_clock_loss``.
 
-The last run was ``make -C tb/top coverage`` on caaafae. It took about
-13 minutes on a machine shared with four place-and-route runs, and every one
-of the 46 system cases, the 18 short top cases and ``top_bench`` passed. The
-target fails with 3,268 of 3,672 lines, or 89.0%, below the limit. Seven files have no line points (the five
+The last run was ``make -C tb/top coverage`` on 4742038. It took about
+10 minutes on a machine shared with four place-and-route runs, and every one
+of the 46 system cases, the 22 short top cases and ``top_bench`` passed. The
+target fails with 3,275 of 3,679 lines, or 89.0%, below the limit. Seven files have no line points (the five
 packages, ``channel_backend.sv`` and ``rgmii_tx.sv``). These nine files have
 the lowest figures.
 
@@ -2218,7 +2218,7 @@ the lowest figures.
      - 20 of 24
      - the time-out of a slave that never answers
    * - ``rtl/top/registers.sv``
-     - 263 of 288
+     - 270 of 295
      - clock thresholds, the high word of ACTIVE_BANK and an engine swap
        into it, SETTLED_TRIGGERS, the lowest pulser interval, refused,
        read-only and unused-address accesses, a refused table access and

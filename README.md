@@ -214,7 +214,7 @@ Met, as far as it was run:
 | SDRAM load at 300,000 triggers/s | 36.1 MB/s written, 133.7 MB/s read with reads unlimited, no drops (simulation) | `runs/event_ooc.md` |
 | Units timed alone, a third above their clocks | front channel 176.8 to 179.6 MHz (aim 160), lookup group 145.1 and 142.8 MHz evt (aim 120), back end of 8 channels with the new matcher and dispatch 129.2 and 128.7 MHz, event builder 144.7 MHz, pulser 211 MHz (aim 166), engines 122.6 and 123.0 MHz, whole `net_top` with its copies kept 172.6 to 189.4 MHz rx, 182.1 to 187.3 tx, 81.3 to 85.4 reg (aim 66.7) and 128.2 to 137.3 evt on four seeds | `runs/front_rework.md`, `runs/lookup_rework.md`, `runs/matcher_rework.md`, `runs/output_reader_ooc.md`, `runs/calib_ooc.md`, `runs/net_resources.md`; the back end with the new reader alone gave 120.6 and 110.7 MHz (`runs/output_reader_ooc.md`), and the back end of 8 channels gives 108.5 to 118.5 MHz on seeds 1 to 4 with the window entry on demand and 106.5 to 118.7 on dca1905, below the aim (`runs/rate_late_trigger.md`) |
 | Design's own share of the recovery after a machine-clock loss | 28.7 us from the clock's return to timestamping with CLOCK_SETTLE at 250 cycles, 17 us of it waiting for the retired events of a burst at the start of the hold, RECOVERY_TIME equal to the bench's own measure within 12 ns, TRIGGER_COUNT equal to the triggers sent, every event in trigger order | `top_clock_loss` (`make -C tb/top top-cases`); the PLL's assumed lock time is under known issues |
-| Testbench line coverage of the RTL at least 90% | 89.0% (3,268 of 3,672 lines) over the system cases, the short `bergamot_top` cases and the `bergamot_top` bench, missed (item 11) | `make -C tb/top coverage` on caaafae |
+| Testbench line coverage of the RTL at least 90% | 89.0% (3,275 of 3,679 lines) over the system cases, the short `bergamot_top` cases and the `bergamot_top` bench, missed (item 11) | `make -C tb/top coverage` on 4742038 |
 
 Known issues (missed targets, failing tests and parts not yet built):
 
