@@ -186,6 +186,12 @@ public:
         mdio_frames_.push_back({std::llround(t_ps), read, phy, address, data});
     }
     void link_write(double t_ps) { link_writes_.push_back(std::llround(t_ps)); }
+    void request_taken(double t_ps, bool frame_running) { takes_.push_back({std::llround(t_ps), frame_running}); }
+    void command_read(double t_ps, bool frame_running)
+    {
+        command_reads_.push_back({std::llround(t_ps), frame_running});
+    }
+    void frame_end(double t_ps) { frame_ends_.push_back(std::llround(t_ps)); }
     void reg_reset_seen(double t_ps, int frame_bit) { reg_resets_.push_back({std::llround(t_ps), frame_bit}); }
 
 private:
@@ -444,6 +450,14 @@ private:
     long busy_reads_ = 0;
     int requests_left_ = 0;
     bool poll_lost_ = false, busy_cleared_ = false;
+
+    // requests taken and MDIO_COMMAND reads, with the frame running or not in that reg cycle
+    struct Probe {
+        int64_t at_ps;
+        bool frame_running;
+    };
+    std::vector<Probe> takes_, command_reads_;
+    std::vector<int64_t> frame_ends_;
 
     // reg resets with the PHY model's frame bit at each, and the read data of the new session
     std::vector<std::pair<int64_t, int>> reg_resets_;
@@ -2951,6 +2965,15 @@ extern "C" void case_parameters(int confirm_cycles, int phy_reset_cycles)
     bench->parameters(confirm_cycles, phy_reset_cycles);
 }
 extern "C" void case_link_write(double t_ps) { bench->link_write(t_ps); }
+extern "C" void case_request_taken(double t_ps, svBit frame_running)
+{
+    bench->request_taken(t_ps, frame_running != 0);
+}
+extern "C" void case_command_read(double t_ps, svBit frame_running)
+{
+    bench->command_read(t_ps, frame_running != 0);
+}
+extern "C" void case_frame_end(double t_ps) { bench->frame_end(t_ps); }
 extern "C" void case_reg_reset(double t_ps, int frame_bit) { bench->reg_reset_seen(t_ps, frame_bit); }
 extern "C" void case_mdio_frame(double t_ps, svBit read, int phy, int address, int data)
 {

@@ -72,6 +72,9 @@ module case_bench #(
 
   import "DPI-C" function void case_parameters(input int confirm_cycles, input int phy_reset_cycles);
   import "DPI-C" function void case_link_write(input real t_ps);
+  import "DPI-C" function void case_request_taken(input real t_ps, input bit frame_running);
+  import "DPI-C" function void case_command_read(input real t_ps, input bit frame_running);
+  import "DPI-C" function void case_frame_end(input real t_ps);
   import "DPI-C" function void case_reg_reset(input real t_ps, input int frame_bit);
   import "DPI-C" function void case_mdio_frame(input real t_ps, input bit read, input int phy, input int address,
                                                input int data);
@@ -142,6 +145,17 @@ module case_bench #(
   // write frames as the register block starts their wait
   always @(posedge dut.clk_reg)
     if (dut.registers.mdio_written) case_link_write($realtime / 1ps);
+
+  // requests taken, MDIO_COMMAND reads and frame ends, with mdio_busy of that cycle
+  logic frame_running_previous = 1'b0;
+
+  always @(posedge dut.clk_reg) begin
+    if (dut.request_taken) case_request_taken($realtime / 1ps, dut.registers.mdio_busy);
+    if (dut.registers.accept && !dut.bus_write && dut.bus_address == regmap_pkg::ADDR_MDIO_COMMAND)
+      case_command_read($realtime / 1ps, dut.registers.mdio_busy);
+    if (frame_running_previous && !dut.registers.mdio_busy) case_frame_end($realtime / 1ps);
+    frame_running_previous <= dut.registers.mdio_busy;
+  end
 
   // Clause 22 PHY at address 0
   function automatic logic [15:0] phy_reset_value(int index);
