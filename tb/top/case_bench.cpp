@@ -71,6 +71,11 @@ constexpr int64_t kTurnaroundPs = 2'000'000;
 constexpr int64_t kLostAskPs = 100'000'000;
 constexpr int64_t kLostForPs = 1'400'000'000;
 
+// A long poll reads EVT_STATUS 15 times, each a round trip to the evt domain,
+// before it reads MDIO_COMMAND. A frame is 64 MDC periods.
+constexpr int kStraddleOperations = 16;
+constexpr int64_t kFramePs = 64 * 440'000;
+
 // STATUS bits
 constexpr uint32_t kClockLost = 1u << 3;
 constexpr uint32_t kTdcHeld = 1u << 4;
@@ -296,6 +301,8 @@ private:
     void reg_reset_in_frame_steps(uint32_t value);
     void poll_busy_steps(uint32_t value, uint32_t undone);
     void poll_read_data();
+    int64_t straddle_poll(int64_t now, bool busy);
+    void straddle_check();
     void quiet_skip_step();
     void write_frame_step(const char* name, uint32_t value);
     void undo_step();
@@ -458,6 +465,12 @@ private:
     };
     std::vector<Probe> takes_, command_reads_;
     std::vector<int64_t> frame_ends_;
+
+    // long polls timed against the end of the write frame
+    int64_t poll_sent_ = -1, take_latency_ = 0, execution_ = 0, reply_latency_ = 0;
+    int64_t straddle_taken_ = -1, straddle_read_ = -1;
+    long long_polls_ = 0, straddle_poll_ = 0;
+    bool straddle_busy_ = false;
 
     // reg resets with the PHY model's frame bit at each, and the read data of the new session
     std::vector<std::pair<int64_t, int>> reg_resets_;
@@ -2191,6 +2204,8 @@ void Bench::reg_reset_in_frame_steps(uint32_t value)
 // poll unanswered, and the host, having lost the board, then sends a resync request
 // and a session-open of a newer session every 100 us. The write is kept only after
 // a PHY_CONTROL read. UNDONE must read undone above its value at the start.
+// Host poll_straddle polls with long requests and times one to straddle the end of
+// the frame (straddle_poll).
 void Bench::poll_busy_steps(uint32_t value, uint32_t undone)
 {
     const Settings& s = settings_;
@@ -2198,10 +2213,11 @@ void Bench::poll_busy_steps(uint32_t value, uint32_t undone)
     const uint16_t data = static_cast<uint16_t>(value >> 16);
     const bool cut = (value & 0x3FF) == 0 && (data & kPhyCutBits) != 0;
     const bool kept = !cut && s.confirm_requests != 0;
+    const bool straddle = s.host == "poll_straddle";
 
     write_frame_step("write frame", value);
 
-    steps_.push_back({"BUSY polled", 400'000'000, [this, &s, cut, value, data](int64_t now, bool first) {
+    steps_.push_back({"BUSY polled", 400'000'000, [this, &s, cut, value, data, straddle](int64_t now, bool first) {
         if (first) {
             // pulses are counted from this frame on
             first_write_at_ = wait_from_;
@@ -2210,24 +2226,33 @@ void Bench::poll_busy_steps(uint32_t value, uint32_t undone)
             busy_cleared_ = false;
             requests_left_ = s.confirm_requests >= 0 ? s.confirm_requests : 1;
             poll_at_ = now + kTurnaroundPs;
+            long_polls_ = 0;
+            straddle_poll_ = 0;
         }
         if (poll_at_ >= 0 && now >= poll_at_) {
             poll_at_ = -1;
+            poll_sent_ = now;
             const bool polling = !busy_cleared_;
-            request_again({read_op(polling ? kMdioCommand : kPhyControl)}, kLostAskPs, 1, true,
-                          [this, polling](const Reply& r) {
+            std::vector<daq::Operation> operations;
+            if (polling && straddle) operations.assign(kStraddleOperations - 1, read_op(kEvtStatus));
+            operations.push_back(read_op(polling ? kMdioCommand : kPhyControl));
+            request_again(operations, kLostAskPs, 1, true, [this, polling, straddle](const Reply& r) {
                 if (r.empty()) {
                     poll_lost_ = true;
                     return;
                 }
+                const int64_t now = static_cast<int64_t>(context_->time());
+                const bool busy = (r.back().data & kBusy) != 0;
                 if (!polling) --requests_left_;
-                else if (r[0].data & kBusy) ++busy_reads_;
+                else if (busy) ++busy_reads_;
                 else busy_cleared_ = true;
                 if (!busy_cleared_ || requests_left_ > 0)
-                    poll_at_ = static_cast<int64_t>(context_->time()) + kTurnaroundPs;
+                    poll_at_ = polling && straddle ? straddle_poll(now, busy) : now + kTurnaroundPs;
             });
         }
         if (poll_at_ >= 0 || !host_idle()) return false;
+
+        if (straddle) straddle_check();
 
         if (cut)
             checks_.check(busy_reads_ > 0 && poll_lost_ && !busy_cleared_ && dut_->phy_basic_control == data,
@@ -2311,6 +2336,59 @@ void Bench::poll_busy_steps(uint32_t value, uint32_t undone)
     mdio_read_step("written PHY register read back through the board", address, data);
 }
 
+// Returns the time of the next long poll. The probes give the last poll's delay
+// from sending to the take and from the take to its read of MDIO_COMMAND. Polls go
+// out after the usual turnaround while another would still fit before the frame
+// ends, and the last one is sent so that the board takes it half that read delay
+// before the end. A poll that misses the end is followed at once by another.
+int64_t Bench::straddle_poll(int64_t now, bool busy)
+{
+    const int64_t normal = now + kTurnaroundPs;
+    ++long_polls_;
+
+    const Probe* taken = nullptr;
+    for (const auto& take : takes_)
+        if (take.at_ps >= poll_sent_) taken = &take;
+    const Probe* read = command_reads_.empty() ? nullptr : &command_reads_.back();
+    if (!taken || !read || read->at_ps < taken->at_ps) {
+        fail_step("long poll not seen as taken and reading MDIO_COMMAND by the probes");
+        return normal;
+    }
+    take_latency_ = taken->at_ps - poll_sent_;
+    execution_ = read->at_ps - taken->at_ps;
+    reply_latency_ = now - read->at_ps;
+
+    if (taken->frame_running && !read->frame_running && straddle_poll_ == 0) {
+        straddle_poll_ = long_polls_;
+        straddle_taken_ = taken->at_ps;
+        straddle_read_ = read->at_ps;
+        straddle_busy_ = busy;
+    }
+    if (!busy || straddle_poll_ > 0) return normal;
+
+    const int64_t target = wait_from_ + kFramePs - execution_ / 2 - take_latency_;
+    if (normal + take_latency_ + execution_ + reply_latency_ + kTurnaroundPs <= target) return normal;
+    return std::max(target, now);
+}
+
+// Fails when no poll straddled the end, because then nothing was checked.
+void Bench::straddle_check()
+{
+    const int64_t end = frame_ends_.empty() ? -1 : frame_ends_.back();
+    checks_.note("%ld long polls, the last taken %.3f us after sending, its MDIO_COMMAND read %.3f us after the "
+                 "take and answered %.3f us after the read, frame ended %.3f us after the write", long_polls_,
+                 take_latency_ * 1e-6, execution_ * 1e-6, reply_latency_ * 1e-6,
+                 end < 0 ? -1.0 : (end - wait_from_) * 1e-6);
+    if (straddle_poll_ == 0) {
+        checks_.check(false, "a poll taken while the write frame ran read MDIO_COMMAND after the frame ended: none "
+                      "in %ld polls", long_polls_);
+        return;
+    }
+    checks_.check(straddle_busy_, "poll %ld taken %.3f us before the frame ended and read MDIO_COMMAND %.3f us "
+                  "after it: BUSY %s, set expected", straddle_poll_, (end - straddle_taken_) * 1e-6,
+                  (straddle_read_ - end) * 1e-6, straddle_busy_ ? "set" : "clear");
+}
+
 // Replies may be lost here if the PHY model has stopped passing frames, so each
 // poll is given up after four tries and the run goes on to the checks on the model.
 void Bench::poll_read_data()
@@ -2372,7 +2450,7 @@ void Bench::link_wait_steps()
     else if (s.host == "session_open") session_open_steps(s.link_values[0]);
     else if (s.host == "restart") restart_steps(s.link_values[0], s.link_values[1]);
     else if (s.host == "reg_reset_in_frame") reg_reset_in_frame_steps(s.link_values[0]);
-    else if (s.host == "poll_busy") {
+    else if (s.host == "poll_busy" || s.host == "poll_straddle") {
         uint32_t undone = 0;
         for (uint32_t value : s.link_values) {
             const bool cut = (value & 0x3FF) == 0 && (value >> 16 & kPhyCutBits) != 0;
@@ -3084,22 +3162,23 @@ int main(int argc, char** argv)
         return 2;
     }
     const size_t frames = s.host == "restart" ? 2 : 1;
-    if (s.kind == "link_wait" && (s.host == "poll_busy" ? s.link_values.empty() : s.link_values.size() != frames
+    const bool poll = s.host == "poll_busy" || s.host == "poll_straddle";
+    if (s.kind == "link_wait" && (poll ? s.link_values.empty() : s.link_values.size() != frames
                                   || (s.host != "retry" && s.host != "session_open" && s.host != "restart"
                                       && s.host != "reg_reset" && s.host != "reg_reset_in_frame"))) {
-        std::fprintf(stderr, "%s: link_wait needs host retry, session_open, restart, reg_reset, reg_reset_in_frame "
-                     "or poll_busy, and one write frame in link_values (two for restart, one or more for "
-                     "poll_busy)\n", argv[1]);
+        std::fprintf(stderr, "%s: link_wait needs host retry, session_open, restart, reg_reset, reg_reset_in_frame, "
+                     "poll_busy or poll_straddle, and one write frame in link_values (two for restart, one or more "
+                     "for the polls)\n", argv[1]);
         return 2;
     }
     if (s.kind == "link_write" && (s.link_values.empty() || !s.link_register)) {
         std::fprintf(stderr, "%s: link_write needs link_register and link_values\n", argv[1]);
         return 2;
     }
-    if (s.confirm_requests >= 0 && !(s.kind == "link_wait" && s.host == "poll_busy")
+    if (s.confirm_requests >= 0 && !(s.kind == "link_wait" && poll)
         && !(s.kind == "link_write" && s.confirm && s.link_register != kMdioCommand)) {
-        std::fprintf(stderr, "%s: confirm_requests needs host poll_busy, or confirm 1 and an address register\n",
-                     argv[1]);
+        std::fprintf(stderr, "%s: confirm_requests needs host poll_busy or poll_straddle, or confirm 1 and an address "
+                     "register\n", argv[1]);
         return 2;
     }
 
