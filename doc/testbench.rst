@@ -1316,6 +1316,23 @@ during the wait.
    * - ``top_mdio_poll_quiet`` (``poll_busy``, ``confirm_requests 0``)
      - the same poll, then nothing after the read that shows BUSY clear
      - undone
+   * - ``top_mdio_poll_straddle`` (``poll_straddle``)
+     - as ``top_mdio_poll_confirmed``, but each poll reads EVT_STATUS 15
+       times before it reads MDIO_COMMAND, and one poll is taken while the
+       frame runs and reads MDIO_COMMAND after the frame has ended
+     - kept
+
+The long polls of ``poll_straddle`` are timed from probes.
+``case_bench.sv`` reports every cycle in which ``register_engine`` takes a
+request (``request_taken``), every read of MDIO_COMMAND and every end of a
+frame, each with ``mdio_busy`` of that cycle. From the last poll the host
+knows how long a poll takes to be taken after it is sent (about 1.75 us) and
+how long it then takes to reach MDIO_COMMAND (3.42 us). The frame is due to
+end 64 MDC periods after the write was taken. The host polls 2 us after each
+reply as long as one more poll would still fit before the timed one, and
+sends the timed poll so that the board takes it half the second delay before
+that end. A poll that still finishes before the end is followed at once by
+another.
 
 In the first two reg reset cases SOFT_RESET.REG is in the same request as
 the frame, so no request of the old session is taken after the frame. A reg
@@ -1389,6 +1406,10 @@ a board that has cut itself off still reaches the checks on the PHY model.
        frame at the PHY model. Undone and kept are then checked as in the
        rows above, with the written register read back through
        MDIO_COMMAND (0x01E1 after the undo, 0x0DE1 when kept).
+   * - straddle (``poll_straddle``)
+     - a poll taken with ``mdio_busy`` set whose read of MDIO_COMMAND came
+       with ``mdio_busy`` clear, answered with BUSY set. A run without such
+       a poll fails.
    * - frames and registers (``reg_reset_in_frame``)
      - at the end of the run, exactly two frames at the PHY model since the
        write, the write frame as sent and a read frame of the same register,
@@ -1611,15 +1632,31 @@ The checks that 49c9456 does not fail were seen to fail on copies of
        answered), no pulse, the session-open answered 37 us after the
        write and so before the wait ran out, UNDONE and register 0 (0x5140, 0x1940, 0x1540)
    * - MDIO_COMMAND reads BUSY from ``mdio_busy`` alone, without the flag
-       of the request that reads it (``registers.sv``)
-     - none. ``top_mdio_poll_busy``, ``top_mdio_poll_confirmed``,
+       of the request that reads it (``registers.sv``, on 18fdafe)
+     - ``top_mdio_poll_straddle``: BUSY clear in the straddling poll,
+       UNDONE 1, one pulse, register 4 reads 0x01E1.
+       ``top_mdio_poll_busy``, ``top_mdio_poll_confirmed``,
        ``top_mdio_poll_quiet`` and ``top_mdio_confirmed`` pass.
 
-The last fault is missed because in these runs no read of MDIO_COMMAND was
-taken during a frame and executed after it ended. Had one been, the read of
-PHY_CONTROL would have been the first request after the effect, and
-``top_mdio_poll_confirmed`` would have failed. Only ``registers_tb`` checks
-this read.
+Only ``top_mdio_poll_straddle`` catches the last fault, because it is the
+only case with a poll that is taken while the frame runs and reads
+MDIO_COMMAND after the frame has ended. With the fault that poll reads BUSY
+clear, the read of PHY_CONTROL after it is then the first request after the
+frame's effect, and nothing confirms the frame. On the copy of 18fdafe with
+the bench of 86801be the case fails with
+
+::
+
+    FAIL poll 3 taken 1.720 us before the frame ended and read MDIO_COMMAND 1.700 us after it: BUSY clear, set expected
+    FAIL write frame kept: PHY_CONTROL 00010000, UNDONE 0 expected and RESET clear
+    FAIL no PHY reset pulse since the write frame: 1
+    FAIL written PHY register read back through the board: MDIO_COMMAND 000001e1 after 16 polls, PHY model answered 001e1, 0de1 expected
+
+and passes all 9 checks on 86801be itself in 9 to 15 s, with the same
+poll reading BUSY set. Seeds 1 to 7 give the same straddle to within
+0.04 us. With the host's frame length set to 80 MDC periods in a copy of
+the bench, the timed poll came after the end and the straddle check failed
+("none in 4 polls") while every other check passed.
 
 Power-up from random flops
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1709,7 +1746,7 @@ values. ``top_quiet_start`` sets its own.
      - harmless write frames met by a cached reply, session-opens, a second
        frame or a reg reset, 6 to 13 s each
    * - ``top_mdio_poll_busy``, ``top_mdio_poll_confirmed``,
-       ``top_mdio_poll_quiet``
+       ``top_mdio_poll_quiet``, ``top_mdio_poll_straddle``
      - write frames followed by a poll of BUSY, 6 to 21 s each
    * - ``top_pulser_traffic``
      - 4 MHz of hits on all channels, 300 kHz of triggers and the pulser for
