@@ -1325,6 +1325,6 @@ named without a remark passed when it was last run.
        copies hold the new addresses. Only the second request taken after
        that confirms, and BUSY reads set in a request taken while a frame
        was running (doc/registers.rst, Link writes).
-     - ``registers_tb``, ``top_mdio_poll_busy``,
+     - ``registers_tb``, ``top_mdio_poll_busy``, ``top_mdio_poll_straddle``,
        ``top_mdio_poll_confirmed``, ``top_mdio_poll_quiet``,
        ``top_address_one_request``

@@ -1535,128 +1535,63 @@ not in a ``bergamot_top`` case.
 Confirmation by the second request
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Since 4a130e7 a link write is confirmed only by the second request taken
-after it took effect, that is after the frame ended or the new addresses
-reached both paths (doc/registers.rst, Link writes). Before, on 49c9456, the
-next request taken after the write confirmed it, and a host polling BUSY
-sends that request while the frame is still on MDIO. A frame that sets
-loopback, power down or isolate was therefore confirmed by the poll before
-it took effect, and the board stayed cut off. ``top_mdio_poll_busy`` is this
-case. On 49c9456 it fails on its first frame:
-
-::
-
-    ok   51400000 cut the link: 7 reads of MDIO_COMMAND answered with BUSY set, the next unanswered, PHY model register 0 5140
-    FAIL 51400000: one PHY reset pulse, starting -1.000 us after the write frame was taken (0 pulses, 400.0 to 401.0 us expected)
-    FAIL 51400000: board answered again: session-open 0 of 13 answered -1.0 us after the write frame was taken, after the wait and the PHY pulse and within 1400 us, 0 resync answers
-    run stopped in step 7 of 20
-
-On 4a130e7 every frame is undone 400.03 us after it was taken, and the
-board answers the fifth session-open, 532.2 us after the write.
-
-Three cases confirmed with a single request and failed on 4a130e7, with the
-checks unchanged. ``top_mdio_confirmed`` read UNDONE 1, saw one PHY pulse and
-read register 4 back as 0x01E1. ``top_address_confirmed`` got no reply at the
-new address after twice the wait and ran into its time limit.
-``top_link_reg_reset`` read UNDONE 1 after twice the wait and saw one pulse.
-Their hosts now send the sequence of doc/registers.rst: a read of
-PHY_CONTROL after the read that shows BUSY clear, two reads at the new
-address, and two requests in the new session. ``top_mdio_poll_quiet`` and
-``top_address_one_request`` stop one request short of it and expect the
-undo.
-
-Every short top case was run with the bench of 75bbbac on 4a130e7 and on
-49c9456 (``CASE_DESIGN`` at an exported tree of 49c9456 and a
-``CASE_BUILD`` of its own). Times are for one case on one core, with two
-cases running at a time.
+A link write is confirmed only by the second request taken after it took
+effect, that is after the frame ended or the new addresses reached both
+paths (doc/registers.rst, Link writes). The hosts of these cases poll BUSY
+as the documents describe, and each case checks one side of that rule.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 24 30 16
+   :widths: 30 50 10 10
 
    * - Case
-     - 4a130e7
-     - 49c9456
+     - Host and outcome
+     - Checks
      - Time
    * - ``top_mdio_poll_busy``
-     - pass (21 checks)
-     - fails, as above
+     - loopback, power down and isolate, each polled every 2 us. The
+       frame cuts the link after some polls answered with BUSY set, and the
+       host then sends a resync and a newer session-open every 100 us. Each
+       frame is undone CONFIRM_CYCLES after it was taken, and the board
+       answers again.
+     - 21
      - 21 s
    * - ``top_mdio_poll_confirmed``
-     - pass (8 checks)
-     - pass
+     - a harmless frame polled until BUSY reads clear, then a read of
+       PHY_CONTROL. The frame is kept.
+     - 8
      - 9 s
    * - ``top_mdio_poll_quiet``
-     - pass (8 checks)
-     - fails. No pulse, UNDONE 0, register 4 reads 0x0DE1.
+     - as above without the read of PHY_CONTROL. The frame is undone.
+     - 8
      - 6 s
+   * - ``top_mdio_poll_straddle``
+     - polls of 15 reads of EVT_STATUS and one of MDIO_COMMAND, one of
+       them taken while the frame runs and reading MDIO_COMMAND after it
+       ended. That read must show BUSY set, and the frame is kept. The case
+       fails if no poll straddles the end of the frame.
+     - 9
+     - 9 to 15 s
    * - ``top_address_one_request``
-     - pass (10 checks)
-     - fails. The board still answers at the new address after twice the
-       wait, and the new session at the reset address is not answered.
+     - IP_ADDRESS written, then one request at the new address. The
+       write is undone and the board answers at its reset address.
+     - 10
      - 11 s
    * - ``top_address_confirmed``
-     - pass (9 checks)
-     - pass
+     - IP_ADDRESS written, then two reads at the new address. Kept.
+     - 9
      - 13 s
-   * - ``top_mdio_confirmed``
-     - pass (8 checks)
-     - pass
-     - 9 s
-   * - ``top_link_reg_reset``
-     - pass (9 checks)
-     - pass
-     - 13 s
+   * - ``top_mdio_confirmed``, ``top_link_reg_reset``
+     - the documented sequence after a frame, and two requests in the
+       session after a reg reset. Kept.
+     - 8, 9
+     - 9 s, 13 s
 
-The other 15 short cases pass on both trees with the same check counts.
-All 22 took 3 min 51 s on 4a130e7.
-
-The checks that 49c9456 does not fail were seen to fail on copies of
-4a130e7 with one fault each, built outside the committed files as above.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 45 55
-
-   * - Fault
-     - Checks that failed
-   * - a confirmed write does not end the wait (``registers.sv``)
-     - ``top_mdio_poll_confirmed``: UNDONE 1, one pulse, register 4 reads
-       0x01E1. ``top_mdio_confirmed``: the same. ``top_link_reg_reset``:
-       UNDONE 1 and one pulse. ``top_address_confirmed``: no reply at the
-       new address after twice the wait, then the time limit.
-   * - an address undo does not step UNDONE (``registers.sv``)
-     - ``top_address_one_request``: UNDONE 0, everything else passes
-   * - PHY model passes frames with a cut bit set (bench)
-     - ``top_mdio_poll_busy``, for each frame: the cut (the next read
-       answered), no pulse, the session-open answered 37 us after the
-       write and so before the wait ran out, UNDONE and register 0 (0x5140, 0x1940, 0x1540)
-   * - MDIO_COMMAND reads BUSY from ``mdio_busy`` alone, without the flag
-       of the request that reads it (``registers.sv``, on 18fdafe)
-     - ``top_mdio_poll_straddle``: BUSY clear in the straddling poll,
-       UNDONE 1, one pulse, register 4 reads 0x01E1.
-       ``top_mdio_poll_busy``, ``top_mdio_poll_confirmed``,
-       ``top_mdio_poll_quiet`` and ``top_mdio_confirmed`` pass.
-
-Only ``top_mdio_poll_straddle`` catches the last fault, because it is the
-only case with a poll that is taken while the frame runs and reads
-MDIO_COMMAND after the frame has ended. With the fault that poll reads BUSY
-clear, the read of PHY_CONTROL after it is then the first request after the
-frame's effect, and nothing confirms the frame. On the copy of 18fdafe with
-the bench of 86801be the case fails with
-
-::
-
-    FAIL poll 3 taken 1.720 us before the frame ended and read MDIO_COMMAND 1.700 us after it: BUSY clear, set expected
-    FAIL write frame kept: PHY_CONTROL 00010000, UNDONE 0 expected and RESET clear
-    FAIL no PHY reset pulse since the write frame: 1
-    FAIL written PHY register read back through the board: MDIO_COMMAND 000001e1 after 16 polls, PHY model answered 001e1, 0de1 expected
-
-and passes all 9 checks on 86801be itself in 9 to 15 s, with the same
-poll reading BUSY set. Seeds 1 to 7 give the same straddle to within
-0.04 us. With the host's frame length set to 80 MDC periods in a copy of
-the bench, the timed poll came after the end and the straddle check failed
-("none in 4 polls") while every other check passed.
+Times are for one case on one core with two cases running at a time. How
+each case failed on the tree before the rule, and on copies with a planted
+fault, is recorded in ``runs/link_confirm_cases.md``. A board that reads
+BUSY from the running frame alone passes every case but
+``top_mdio_poll_straddle``.
 
 Power-up from random flops
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
