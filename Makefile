@@ -127,10 +127,10 @@ planted:
 
 # Full-size runs outside CI: the committed seed and three others side by side.
 # nextpnr places and routes on one core, so the four seeds run together.
-# A seed whose router has not converged after three hours is stopped (pnr.rc 124).
+# A seed whose router has not converged after four hours is stopped (pnr.rc 124).
 # A seed that misses timing still writes its configuration, which is packed, and
 # release_report.py judges the timing of every seed.
-RELEASE_TIMEOUT := 3h
+RELEASE_TIMEOUT := 4h
 
 release: $(FLOW)/bergamot.json
 	$(MAKE) -j 4 $(addprefix $(FLOW)/release/seed_,$(addsuffix /done,$(RELEASE_SEEDS)))

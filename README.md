@@ -184,21 +184,24 @@ follow and a reg reset in the middle of a frame each have a
 (DR116 to DR120 in `doc/design_review.rst`, `doc/testbench.rst`, Link
 writes and Requests during the wait).
 
-At ce8f526 the netlist packs into 81,062 of 83,640 logic cells (96.9%)
-and 53,325 flops, with 97 of 208 EBR, 26 multipliers and 208 distributed
-RAMs (`make pack`). The last release run (`runs/eleventh_pnr.md`) placed
-and routed this netlist, whose RTL is that of the final tree. The
-committed seed 2 routed after its three-hour limit was lifted near the
-end, and seeds 1, 3 and 4 were stopped at the limit. Seed 2 meets clk_tdc
-(124.7 MHz), clk_reg (68.7) and the pulser clock (146.4), with hold met
-everywhere. It misses clk_evt (79.6 against 90), clk_tx (118.0 against
-125) and rgmii_rxc (110.5 against 125). It packs into a bitstream, every
-crossing is within its routed bound, and the gate-level smoke test passes
-on the netlist.
+At 4a130e7, whose RTL is that of the final tree, the netlist packs into
+81,308 of 83,640 logic cells (97.2%) and 53,334 flops, with 97 of 208 EBR,
+26 multipliers and 208 distributed RAMs (`make pack`), 246 cells more than
+ce8f526. The last release run (`runs/twelfth_pnr.md`) placed and routed
+this netlist. Only seed 1 routed, after 13,508 s of routing with its limit
+lifted near the end, so it is now the committed seed (`flow/seed`). Seeds
+2, 3 and 4 were stopped at their limit of 3 h 45 min with 72,610, 39,086
+and 85,362 overused wires, and two trials of nextpnr's router2 diverged.
+Seed 1 meets clk_tdc (126.3 MHz), clk_reg (66.0) and the pulser clock
+(133.6), with hold met everywhere. It misses clk_evt (78.4 against 90),
+clk_tx (118.1 against 125) and rgmii_rxc (105.5 against 125). It packs
+into a bitstream, every crossing is within its routed bound, and the
+gate-level smoke test passes on the netlist.
 
-`.ci/run` from a fresh clone of 425ee67 passed in 13 min 8 s on a shared
-machine (30 steps pass, the budget step fails as listed). The commit after
-it changes only this paragraph.
+`.ci/run` from a fresh clone of 4387a44 passed in 12 min 5 s on a shared
+machine (30 steps pass, the budget step fails as listed). The commits after
+it change only this README, the run records, `flow/seed` and the time
+limit of `make release`.
 
 Met, as far as it was run:
 
@@ -219,17 +222,17 @@ Met, as far as it was run:
 Known issues (missed targets, failing tests and parts not yet built):
 
 1. The resource budget is not met (`make budget`, a known failure in CI).
-   With every unit built the netlist of ce8f526 packs into 81,062 logic
-   cells and 53,325 flops against 63,000 and 47,000 (`make budget` on
-   ce8f526; 80,309 and 53,086 at ccb206f, before the mends of DR106 to
-   DR119). A front channel is 1,123 logic cells and 650 flops (1,000 and
-   650), a back end with its share of the lookup and output buffer 799
-   cells and 521 flops (450 and 350), the pulser and engines 3,574 cells
-   (3,000), the voted control, registers and supervisors 5,422 (4,500,
+   With every unit built the netlist of 4a130e7 packs into 81,308 logic
+   cells and 53,334 flops against 63,000 and 47,000 (`make budget` in the
+   CI run of 4387a44; 80,309 and 53,086 at ccb206f, before the mends of
+   DR106 to DR120). A front channel is 1,124 logic cells and 650 flops
+   (1,000 and 650), a back end with its share of the lookup and output
+   buffer 799 cells and 523 flops (450 and 350), the pulser and engines
+   3,514 cells (3,000), the voted control, registers and supervisors 5,722 (4,500,
    since the configuration masters, the clock supervisor, the settlement
    books and the wait of the link writes were triplicated), the trigger
-   path, builder and SDRAM 5,464 (4,000, with the lost-trigger count and
-   its carry) and the network 4,959 (5,000, within). Parts whose RTL did not change moved by
+   path, builder and SDRAM 5,500 (4,000, with the lost-trigger count and
+   its carry) and the network 4,884 (5,000, within). Parts whose RTL did not change moved by
    up to 362 cells between syntheses, because cells are charged by the
    nets they drive, so the split between parts is not firm. The pulser and
    engines stay over because the select of 32 calibration streams alone
@@ -253,14 +256,19 @@ Known issues (missed targets, failing tests and parts not yet built):
    part is the output reader, the builder's second (72,64) code and CRC,
    the voted ring offsets and the dispatch, and 4,000 needs another
    architecture (`runs/trigger_resources.md`).
-2. Timing is not met (`runs/eleventh_pnr.md`, seed 2 of ce8f526; seeds 1,
-   3 and 4 stopped at three hours with 52,959, 39,191 and 100,613 overused
-   wires). clk_evt reaches 79.6 MHz against 90, on a path from the
-   builder's room flag into the output reader that is mostly routing (10.4
-   of 12.6 ns). rgmii_rxc reaches 110.5 and clk_tx 118.0 against 125, both
+2. Timing is not met (`runs/twelfth_pnr.md`, seed 1 of 4a130e7, the only
+   seed of four that routed, after 13,508 s of routing; seeds 2, 3 and 4
+   stopped at 3 h 45 min with 72,610, 39,086 and 85,362 overused wires).
+   The router barely converges on a device 97.2% full. clk_evt reaches
+   78.4 MHz against 90, on a path from the engines' state into a matcher's
+   calibration word that is mostly routing (11.1 of 12.8 ns). rgmii_rxc
+   reaches 105.5 and clk_tx 118.1 against 125, both
    on the compares of the rx and tx configuration crossings, whose holding
    and decision registers are placed far apart. The pulser clock, clk_tdc,
-   clk_reg and hold are met. In the tenth run (`runs/tenth_pnr.md`,
+   clk_reg and hold are met. In the eleventh run (`runs/eleventh_pnr.md`,
+   ce8f526) seed 2 reached 79.6 MHz on clk_evt, on the builder's room flag
+   into the output reader, 118.0 on clk_tx and 110.5 on rgmii_rxc. In the
+   tenth run (`runs/tenth_pnr.md`,
    4457b10) seeds 2 and 1 reached 77.7 and 80.0 MHz on clk_evt, 106.5 and
    112.8 on clk_tx and 108.5 and 113.5 on rgmii_rxc. In the ninth run (`runs/ninth_pnr.md`,
    cc2c3b2) clk_tx was met on two of three seeds and clk_evt reached 69.5
@@ -352,9 +360,9 @@ Known issues (missed targets, failing tests and parts not yet built):
     `tb/calib/engine_case.cpp` rebuilds the calibration bench of
     `model/src/run.cpp` (`duplicates --change`).
 11. Release checks that fail or were not done. The gate-level smoke test
-    (`make -C tb/top gate-smoke`) passes on the netlist of ce8f526, and the
+    (`make -C tb/top gate-smoke`) passes on the netlist of 4a130e7, and the
     four-state run (`make -C tb/top xcheck`), now in CI, passes. The placed
-    protection check fails on seed 2 of the eleventh run with 46 triplicated
+    protection check fails on seed 1 of the twelfth run with 46 triplicated
     registers whose copies of a bit share a tile or sit next to each other
     (item 5). The crossing bounds were checked on the routed seeds with
     `scripts/check_crossings.py bound` by hand, since `make crossings`
